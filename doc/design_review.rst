@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each reviewer looked for
+one kind of failure across the whole design (ordinary operation, limits with
+errors and mode changes, and the budgets), worked concrete cases through the
+plan step by step and recomputed its budgets. Only faults that could be shown
+with a failing case were reported, and faults found by more than one reviewer
+were merged. The plan was then fixed, and the specification carries every fix.
+A second review of the fixed plan, done the same way, added S1.
+
+Tests are named as the testbench names its runs. The pipeline and message
+models are the Murphi models described in the specification (section Model
+checking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Back-to-back 256-byte reads at address offset 4 or 8 touch five lines
+       and 17 words each, five of them in macro 0. Each completion takes 8.5
+       beats, so macro 0 gets 4.25 write cycles for five words and falls
+       further behind with every read, with no way to hold off ``ctl_rx``.
+       Five lines a read also cap ``ctl_rx`` near 85%.
+     - High
+     - Reads are cut at 512-byte address boundaries, so only the first and
+       last read of a transfer are unaligned and no read touches more than
+       eight lines. Each ring macro has its own write queue, and the splitter
+       holds back a read while the words that outstanding reads can still
+       deliver to one macro could overfill its queue. Full rate is claimed for
+       4 KB transfers only. Small unaligned reads run slower and lose no data.
+     - ``+test=review`` (256-byte reads at offsets 4 and 8, data checked).
+       ``+test=workload`` and ``+test=unaligned`` (figures, aligned and
+       unaligned 4 KB transfers).
+   * - R2
+     - 64 reads of 4 bytes at a 64-byte stride return as 64 one-slot
+       completions, two a beat, all for word 0 of a line and so for macro 0.
+       Only 16 can be written in 32 ns and the other 48 have nowhere to wait.
+       A tag check that takes one header a cycle also falls 32 behind.
+     - High
+     - Per-macro write queues, pacing of short reads in the splitter against
+       the queue depth, and a tag table that takes both slots of a beat in
+       one cycle.
+     - ``+test=review`` (``NUM_TAGS`` outstanding 4-byte and 16-byte reads
+       answered back to back, two completions a beat). Pipeline model.
+   * - R3
+     - An 8-byte read at 0x3C is split by the completer at the 64-byte
+       boundary into two completions for one tag in slots 0 and 1 of one
+       beat. Both read a remaining count of 8 and both write 4, so the count
+       never reaches zero, the read ends in a false time-out and every later
+       read waits behind it.
+     - High
+     - Two update lanes, a three-input subtract when both slots name one tag,
+       and forwarding from an update to both slots of the next beat. This is
+       the second one-cycle path of the timing budget.
+     - ``+test=review`` (the 8-byte read at 0x3C, and a 260-byte read at
+       0x103C whose first 4-byte completion shares a beat with the next one).
+       Pipeline model.
+   * - R4
+     - With one ``fab_m`` packet for a whole 1 KB transfer, a host posted
+       write that arrives before the second read's completions waits for the
+       end of the packet, so completions pass a posted write. Once host writes
+       use up the posted credit, the root complex holds its next write with
+       those completions behind it, and nothing moves until the time-out.
+     - High
+     - Each read request is its own ``fab_m`` packet with its own tuser and
+       rotation. A read's packet starts once its last completion has passed
+       the tag check, and waiting host requests go first at every packet
+       boundary.
+     - ``+test=review`` (host posted writes between the completions of one
+       transfer, posted credit at its minimum). Message model (order and
+       deadlock).
+   * - R5
+     - The fabric sends a DMA write and then the completion for an earlier
+       host read of a status register. If the write waits in a single command
+       queue behind a read that needs ring lines, or for posted credit, while
+       the completion goes out, the host can read stale data.
+     - High
+     - ``fab_s`` fills a posted, a non-posted and a completion queue in
+       arrival order. A read or a completion waits for every older posted
+       write, a posted write may pass both, and a completion may pass a read
+       that waits for ring lines or credit.
+     - ``+test=review`` (posted credit withheld while a fabric completion
+       follows a DMA write, and the mirror case with a read waiting for ring
+       lines).
+   * - R6
+     - ``rst_tl_n`` asserts after beat 6 of a 1 KB DMA write on ``fab_s``.
+       The fabric keeps beat 7 valid, and after the reset the splitter takes
+       its tuser as a descriptor and writes to an address that the fabric
+       never gave. An open ``fab_m`` packet stays open across ``rst_tl_n``,
+       and after ``rst_fab_n`` read-out resumes in the middle of a read.
+     - High
+     - The side that keeps running tracks packet boundaries. After
+       ``rst_tl_n``, ``fab_s`` drops the interrupted packet up to its
+       ``tlast``. When ``rst_tl_n`` asserts, an open ``fab_m`` read packet is
+       closed at once with the reset status. After ``rst_fab_n``, data of
+       reads issued before it is discarded at read-out.
+     - ``+test=resets`` (each reset alone in mid-packet on ``fab_s`` and on
+       ``fab_m``, in every cycle of a clk_tl to clk_fab transfer, each
+       followed by an access in the first cycle after the reset ends).
+   * - R7
+     - A single 64-byte read whose completion is lost, followed by no input.
+       With only an input term in its enable, the reassembly gate stays shut,
+       the time-out counter stops and the fabric never gets its error. The
+       same cause strands the last beat of a burst in the parser and the
+       read-out after the last completion. A synchronous reset also needs the
+       clock.
+     - High
+     - Each gate's enable has an input term, a busy term and a time-out tick
+       from a free-running prescaler in the ungated clock control, and every
+       gate is held open while its domain's reset is asserted.
+     - ``+test=errors`` (lost completion on an idle block ends in a time-out
+       status on ``fab_m``). ``+test=review`` (last beat of a burst and its
+       read-out complete with no further input). RTL assertions that no unit
+       receives a valid input while its gate is closed.
+   * - R8
+     - A 512-byte read answered with UR carries no data, so its count never
+       reaches zero. It ends only at the time-out and holds its lines
+       meanwhile, and the ring fills in about half a microsecond. A
+       zero-length read gets no line and a count of zero, so its tag is free
+       at issue and its 1-DW completion lands on a free or reused tag.
+     - Medium
+     - A UR or CA completion ends its read at once, in request order, with
+       that status on ``fab_m``, and frees its tag. Poisoned data is marked in
+       the status. A zero-length read takes one line and a count of one byte,
+       and ends as an empty packet.
+     - ``+test=errors`` (UR, CA and poisoned completions, zero-length and
+       one-byte reads, each followed by more reads on the same tag).
+   * - R9
+     - Every line of a read is held from its reservation, so it lives through
+       the whole completion span of its read (16 ns for a 512-byte read), not
+       half of it. The plan's terms gave 539 ns of line life against the
+       544 ns that 16 KB lasts at 30.1 B/ns, and the sum was misstated.
+     - Medium
+     - The ring is reserved when the transmit arbiter grants the read, at most
+       four cycles before ``ctl_tx``, and a read's packet starts at most four
+       cycles after its last completion has passed the tag check. Line life is
+       then 533 ns, a margin of 11 ns for aligned 4 KB transfers, and 541 ns
+       for unaligned ones.
+     - ``+test=workload`` and ``+test=unaligned`` at a 500 ns round trip,
+       with the figures held by the limits. RTL assertions on the two
+       four-cycle latencies.
+   * - S1
+     - DMA reads hold all 256 ring lines and the non-posted command queue is
+       full. The next packet on ``fab_s`` is another read command, so
+       ``fab_s_tready`` is low, and the completion for host read H1 waits
+       behind it. On ``fab_m`` host read H2 goes out ahead of finished read
+       data, and the fabric holds ``fab_m_tready`` low until H1's completion
+       leaves. No line is freed and nothing moves. Letting completions pass
+       reads inside the block does not help, because the completion never
+       enters its queue.
+     - High
+     - Two credit ports. The fabric sends a DMA read command only against a
+       read-command credit (``fab_s_np_credit`` returns one when a command
+       entry is freed), so a read command never blocks ``fab_s``. The bridge
+       sends a host read on ``fab_m`` only against a host read credit from
+       ``fab_m_np_credit``, and host writes and read data pass host reads
+       that wait for credit.
+     - ``+test=review`` (ring full and all read-command credits used, a
+       fabric completion then taken at once, and no host read sent without
+       credit). The testbench's fabric model checks both credit rules in
+       every run.

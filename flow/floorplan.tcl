@@ -1,0 +1,50 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $build/synth/synth.v
+link_design $design
+read_sdc $func_sdc
+
+# AREA
+# Every flop becomes a scan flop after this stage, so the core is sized for the
+# scan netlist. Macros count by their LEF outline.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} { incr flops }
+}
+set db [ord::get_db]
+set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set scan_area [expr {$flops * double([$scan_master getWidth] - [$flop_master getWidth]) * [$flop_master getHeight] / $dbu / $dbu}]
+
+# OUTLINE
+# core = (cells + scan + macros) / (utilization - tap share), as a 2:1
+# rectangle on whole rows (an even number, so the rails pair up) and sites.
+set core_area [expr {($cell_area + $scan_area + $macro_area) / ($utilization - $tap_share)}]
+set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {int(ceil($aspect * $core_height / $macro_grid_x)) * $macro_grid_x}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "FLOORPLAN cells %.1f um2, scan %.1f um2 (%d flops), macros %.1f um2" $cell_area $scan_area $flops $macro_area]
+puts [format "FLOORPLAN core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+write_db $build/place/2_1_floorplan.odb

@@ -1,0 +1,66 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build/place/3_3_placed.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set report [open $build/place/report_place.txt w]
+
+# SLACK BY CLOCK
+# Setup per capturing clock; hold is read with ideal clocks and only shows
+# what the tree will have to keep.
+foreach clock {clk_tl clk_fab clk_noc clk_apb} {
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    set total [expr {$total + $slack}]
+    incr failing
+  }
+  if {$worst eq ""} {
+    set worst [get_property [lindex [find_timing_paths -path_delay max -to [get_clocks $clock]] 0] slack]
+  }
+  puts $report [format "REPORT setup %-8s wns %8.1f ps  tns %10.1f ps  failing %d" $clock $worst $total $failing]
+}
+puts $report [format "REPORT hold     all      wns %8.1f ps" [worst_slack -min]]
+
+# SIZE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
+  }
+}
+puts $report [format "REPORT cells %d  cell_area %.1f um2  utilization %.1f %%" $cells $cell_area \
+  [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report [format "REPORT flavours LVT %d  RVT %d  SLVT %d (%.1f %%)" [dict get $flavours L] [dict get $flavours R] \
+  [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
+close $report
+
+# PATHS
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/place/report_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $build/place/report_paths.txt
+
+set file [open $build/place/report_place.txt]
+puts -nonewline [read $file]
+close $file

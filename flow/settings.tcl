@@ -1,0 +1,82 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+set design marias_brg
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ring_macro fakeram_256x128
+set buffer_macro fakeram7_64x256
+set macro_lefs [list $platform/lef/$ring_macro.lef $platform/lef/$buffer_macro.lef]
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/$ring_macro.lib $platform/lib/NLDM/$buffer_macro.lib
+
+set func_sdc constraints/func.sdc
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# FLOORPLAN
+# Cells, taps and macros over the core; a 2:1 core with the long side east-west.
+set utilization 0.50
+set aspect 2.0
+set core_margin 2.16                   ;# eight rows, and a whole number of sites
+set row_height 0.27
+set site_width 0.054
+set tap_share 0.012                    ;# tap area over core area at a 25 um pitch
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# MACROS
+# Macro origins sit on a 2.16 um grid in y (rows and M4 tracks agree there)
+# and on a 0.432 um grid in x (sites and M5 tracks).
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set west_strip 12.0                    ;# APB, synchronizers and west NoC stages
+set pair_channel 10.0                  ;# between the two macros of a pair
+set pair_gap 8.0                       ;# between the backs of the two ring pairs
+set buffer_channel 10.0                ;# between the write buffer macros
+set macro_halo 1.0                     ;# rows are cut this far around each macro
+set corridor_width 10.0                ;# clock trunk corridor on the centre line
+
+# The NoC band is centred on the core, 50 um high on the planned outline.
+set band_height 50.0
+
+# PINS
+set pin_layer_ns M5
+set pin_layer_ew M4
+set pin_layer_ew_upper M6
+set pin_edge_margin 5.0                ;# no pins this close to a corner
+
+# TAPS
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.60
+
+# The resizer keeps to the synthesis cell set; no new flop may lack a scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* SDFL*}
+
+
+# SCAN
+# Sixteen chains, each inside one clock domain; the ports take the same clocks
+# in the constraints.
+set scan_chains {
+  clk_tl  {0 1 2 3 4 5 6 7 8 9}
+  clk_fab {10 11 12}
+  clk_noc {13 14}
+  clk_apb {15}
+}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+set_thread_count 8

@@ -1,0 +1,436 @@
+// Ring read-out realigner and fab_m packet builder on clk_fab.
+module brg_gearbox
+  import brg_pkg::*;
+(
+  input  logic                clk,            // gearbox region of clk_fab
+  input  logic                rst,            // rst_fab
+  input  logic                tl_rst_fab,
+
+  // Ring read-out
+  input  logic                rl_valid,
+  input  logic [511:0]        ring_rdata,
+  input  logic                rl_first,
+  input  logic                rl_last,
+  input  logic [XFER_W-1:0]   rl_xfer,
+  input  logic [OFFSET_W-1:0] rl_offset,
+  input  logic [LEN_W-1:0]    rl_len,
+  input  logic [5:0]          rl_addr,
+  input  logic [2:0]          rl_status,
+  input  logic                rl_nodata,
+  output logic                gb_line_pop,
+
+  // Host writes
+  input  logic                hp_valid,
+  input  logic [63:0]         hp_addr,
+  input  logic [LEN_W-1:0]    hp_len,
+  input  logic [511:0]        hp_data,
+  input  logic [63:0]         hp_keep,
+  input  logic                hp_word_last,
+  output logic                hp_pop,
+
+  // Host reads
+  input  logic                hn_valid,
+  input  logic [63:0]         hn_addr,
+  input  logic [LEN_W-1:0]    hn_len,
+  input  logic [2:0]          hn_handle,
+  output logic                hn_pop,
+  input  logic                np_grant,
+
+  // Beats to the fab_m port
+  output logic                gbm_valid,
+  output logic [511:0]        gbm_data,
+  output logic [63:0]         gbm_keep,
+  output logic [127:0]        gbm_user,
+  output logic                gbm_last,
+  input  logic                gbm_ready,
+
+  output logic                gb_clk_req
+);
+
+  localparam int SLOT_W = $clog2(GB_LINES);
+  localparam int COUNT_W = $clog2(GB_LINES + 1);
+  localparam int CREDIT_W = $clog2(HOST_READS + 1);
+  localparam int STAGE_BYTES = 71;                 // 64 lanes plus 7 for the byte step
+
+  typedef enum logic [2:0] {
+    EMIT_NONE,
+    EMIT_CLOSE,
+    EMIT_HOST_WORD,
+    EMIT_HOST_READ,
+    EMIT_READ_BEAT,
+    EMIT_READ_EMPTY
+  } emit_t;
+
+  function automatic logic [SLOT_W-1:0] slot_step(input logic [SLOT_W-1:0] ptr, input logic [1:0] steps);
+    int sum;
+    sum = int'(ptr) + int'(steps);
+    if (sum >= GB_LINES) begin
+      sum = sum - GB_LINES;
+    end
+    return SLOT_W'(sum);
+  endfunction
+
+  // LINE SLOTS
+  logic [511:0]          slot_data [GB_LINES];
+  logic [GB_LINES-1:0]   slot_first;
+  logic [GB_LINES-1:0]   slot_last;
+  logic [GB_LINES-1:0]   slot_nodata;
+  logic [5:0]            slot_amount [GB_LINES];
+  logic [LEN_W-1:0]      slot_len [GB_LINES];
+  logic [2:0]            slot_status [GB_LINES];
+  logic [XFER_W-1:0]     slot_xfer [GB_LINES];
+  logic [OFFSET_W-1:0]   slot_offset [GB_LINES];
+  logic [SLOT_W-1:0]     wr_ptr;
+  logic [SLOT_W-1:0]     rd_ptr;
+  logic [SLOT_W-1:0]     rd_ptr_second;
+  logic [COUNT_W-1:0]    line_count;
+  logic                  capture_in_read;    // lines of a read still to come
+
+  // Open packet
+  logic                  pkt_open;
+  logic                  pkt_host;           // open packet is a host write
+  logic [1:0]            pkt_kind;
+  logic [XFER_W-1:0]     pkt_xfer;
+  logic [LEN_W-1:0]      pkt_len;
+  logic [2:0]            pkt_status;
+  logic [63:0]           pkt_field;          // offset for read data, address for host requests
+  logic [5:0]            read_amount;
+  logic [LEN_W-1:0]      read_remaining;
+
+  // Rotation stage
+  logic                  p_valid;
+  logic [STAGE_BYTES*8-1:0] p_bytes;
+  logic [2:0]            p_shift;
+  logic [63:0]           p_keep;
+  logic                  p_last;
+  logic [1:0]            p_kind;
+  logic [XFER_W-1:0]     p_xfer;
+  logic [LEN_W-1:0]      p_len;
+  logic [2:0]            p_status;
+  logic [63:0]           p_field;
+  logic [2:0]            p_handle;
+
+  // Credits and pops
+  logic [CREDIT_W-1:0]   host_credit;
+  logic [1:0]            pop_pending;
+
+  // Beat choice
+  emit_t                 emit;
+  logic                  p_free;
+  logic                  hp_visible;
+  logic                  hn_visible;
+  logic                  host_select;
+  logic [511:0]          cur_line;
+  logic [511:0]          next_line;
+  logic [1023:0]         line_pair;
+  logic [STAGE_BYTES*8-1:0] pair_shifted;
+  logic [5:0]            beat_amount;
+  logic [LEN_W-1:0]      beat_remaining;
+  logic                  beat_last;
+  logic                  beat_spans;         // the beat needs the next line too
+  logic                  beat_lines_ok;
+  logic [1:0]            pop_lines;
+  logic [2:0]            pops_total;
+  logic [63:0]           beat_keep;
+
+  // LINE CAPTURE
+  // ring_rdata comes straight from the macros, so it goes into the slot flops with
+  // only the hold multiplexer in front (one clk_tl period from the macro clock).
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < GB_LINES; i++) begin
+      if (rl_valid && wr_ptr == SLOT_W'(i)) begin
+        slot_data[i] <= ring_rdata;
+        slot_first[i] <= rl_first;
+        slot_last[i] <= rl_last;
+        slot_nodata[i] <= rl_nodata;
+        slot_amount[i] <= rl_addr;
+        slot_len[i] <= rl_len;
+        slot_status[i] <= rl_status;
+        slot_xfer[i] <= rl_xfer;
+        slot_offset[i] <= rl_offset;
+      end
+    end
+  end
+
+  // HEAD OF THE SLOTS
+  assign rd_ptr_second = slot_step(rd_ptr, 2'd1);
+  assign cur_line = slot_data[rd_ptr];
+  assign next_line = slot_data[rd_ptr_second];
+
+  // Beat shape: a read's beat j takes lanes from its lines j and j+1
+  assign beat_amount = pkt_open ? read_amount : slot_amount[rd_ptr];
+  assign beat_remaining = pkt_open ? read_remaining : slot_len[rd_ptr];
+  assign beat_last = beat_remaining <= LEN_W'(64);
+  assign beat_spans = (beat_amount != 6'd0) && (({1'b0, beat_remaining} + 14'(beat_amount)) > 14'd64);
+  assign beat_lines_ok = (line_count != '0) && (!beat_spans || line_count >= COUNT_W'(2));
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      beat_keep[i] = beat_last ? (LEN_W'(i) < beat_remaining) : 1'b1;
+    end
+  end
+
+  // BEAT CHOICE
+  // hp_valid and hn_valid still show the old head in the clk_fab cycle after a pop,
+  // because the parser advances its head at the next clk_fab edge.
+  assign p_free = ~p_valid | gbm_ready;
+  assign hp_visible = hp_valid & ~hp_pop;
+  assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
+
+  // At a packet boundary: host writes, then host reads with credit, then read data
+  always_comb begin
+    emit = EMIT_NONE;
+    if (p_free) begin
+      if (tl_rst_fab) begin
+        if (pkt_open) begin
+          emit = EMIT_CLOSE;
+        end
+      end else if (pkt_open) begin
+        if (pkt_host) begin
+          if (hp_visible) begin
+            emit = EMIT_HOST_WORD;
+          end
+        end else if (beat_lines_ok) begin
+          emit = EMIT_READ_BEAT;
+        end
+      end else if (hp_visible) begin
+        emit = EMIT_HOST_WORD;
+      end else if (hn_visible) begin
+        emit = EMIT_HOST_READ;
+      end else if (line_count != '0) begin
+        if (slot_nodata[rd_ptr]) begin
+          emit = EMIT_READ_EMPTY;
+        end else if (beat_lines_ok) begin
+          emit = EMIT_READ_BEAT;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pop_lines = 2'd0;
+    if (emit == EMIT_READ_EMPTY) begin
+      pop_lines = 2'd1;
+    end else if (emit == EMIT_READ_BEAT) begin
+      pop_lines = (beat_last && beat_spans) ? 2'd2 : 2'd1;
+    end
+  end
+
+  // SLOT POINTERS AND LINE CREDITS
+  // A beat can free two lines, and gb_line_pop returns one a cycle, so the rest waits
+  // in pop_pending.
+  assign pops_total = {1'b0, pop_pending} + {1'b0, pop_lines};
+
+  always_ff @(posedge clk) begin
+    if (rst | tl_rst_fab) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      line_count <= '0;
+      capture_in_read <= 1'b0;
+      pop_pending <= '0;
+      gb_line_pop <= 1'b0;
+    end else begin
+      if (rl_valid) begin
+        wr_ptr <= slot_step(wr_ptr, 2'd1);
+        capture_in_read <= ~rl_last;
+      end
+      rd_ptr <= slot_step(rd_ptr, pop_lines);
+      line_count <= line_count + COUNT_W'(rl_valid) - COUNT_W'(pop_lines);
+      gb_line_pop <= pops_total != 3'd0;
+      pop_pending <= 2'(pops_total - 3'(pops_total != 3'd0));
+    end
+  end
+
+  // PACKET STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pkt_open <= 1'b0;
+      pkt_host <= 1'b0;
+      hp_pop <= 1'b0;
+      hn_pop <= 1'b0;
+      host_credit <= '0;
+    end else begin
+      case (emit)
+        EMIT_CLOSE: begin
+          pkt_open <= 1'b0;
+        end
+        EMIT_HOST_WORD: begin
+          pkt_open <= ~hp_word_last;
+          pkt_host <= 1'b1;
+        end
+        EMIT_READ_BEAT: begin
+          pkt_open <= ~beat_last;
+          pkt_host <= 1'b0;
+        end
+        default: begin
+        end
+      endcase
+      hp_pop <= emit == EMIT_HOST_WORD;
+      hn_pop <= emit == EMIT_HOST_READ;
+      host_credit <= host_credit + CREDIT_W'(np_grant) - CREDIT_W'(emit == EMIT_HOST_READ);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pkt_open) begin
+      if (emit == EMIT_HOST_WORD) begin
+        pkt_kind <= KIND_HOST_WRITE;
+        pkt_xfer <= '0;
+        pkt_len <= hp_len;
+        pkt_status <= ST_OK;
+        pkt_field <= hp_addr;
+      end else if (emit == EMIT_READ_BEAT) begin
+        pkt_kind <= KIND_READ_DATA;
+        pkt_xfer <= slot_xfer[rd_ptr];
+        pkt_len <= slot_len[rd_ptr];
+        pkt_status <= slot_status[rd_ptr];
+        pkt_field <= 64'(slot_offset[rd_ptr]);
+      end
+    end
+    if (emit == EMIT_READ_BEAT) begin
+      read_amount <= beat_amount;
+      read_remaining <= beat_remaining - LEN_W'(64);
+    end
+  end
+
+  // ROTATION, FIRST STEP
+  // Lines are shifted right in 8-byte steps here and in byte steps after the stage
+  // register, so that half of the rotator sits next to the fab_m port registers.
+  assign line_pair = {next_line, cur_line};
+  assign pair_shifted = (STAGE_BYTES*8)'(line_pair >> {beat_amount[5:3], 6'd0});
+  assign host_select = pkt_open ? pkt_host : hp_visible;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+    end else if (p_free) begin
+      p_valid <= emit != EMIT_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_free) begin
+      if (host_select) begin
+        p_bytes <= {{(STAGE_BYTES-64)*8{1'b0}}, hp_data};
+        p_shift <= 3'd0;
+      end else begin
+        p_bytes <= pair_shifted;
+        p_shift <= beat_amount[2:0];
+      end
+
+      case (emit)
+        EMIT_HOST_WORD: begin
+          p_keep <= hp_keep;
+          p_last <= hp_word_last;
+        end
+        EMIT_READ_BEAT: begin
+          p_keep <= beat_keep;
+          p_last <= beat_last;
+        end
+        default: begin
+          p_keep <= '0;
+          p_last <= 1'b1;
+        end
+      endcase
+
+      if (pkt_open) begin
+        p_kind <= pkt_kind;
+        p_xfer <= pkt_xfer;
+        p_len <= pkt_len;
+        p_status <= (emit == EMIT_CLOSE) ? ST_RESET : pkt_status;
+        p_field <= pkt_field;
+        p_handle <= '0;
+      end else if (emit == EMIT_HOST_WORD) begin
+        p_kind <= KIND_HOST_WRITE;
+        p_xfer <= '0;
+        p_len <= hp_len;
+        p_status <= ST_OK;
+        p_field <= hp_addr;
+        p_handle <= '0;
+      end else if (emit == EMIT_HOST_READ) begin
+        p_kind <= KIND_HOST_READ;
+        p_xfer <= '0;
+        p_len <= hn_len;
+        p_status <= ST_OK;
+        p_field <= hn_addr;
+        p_handle <= hn_handle;
+      end else begin
+        p_kind <= KIND_READ_DATA;
+        p_xfer <= slot_xfer[rd_ptr];
+        p_len <= slot_len[rd_ptr];
+        p_status <= slot_status[rd_ptr];
+        p_field <= 64'(slot_offset[rd_ptr]);
+        p_handle <= '0;
+      end
+    end
+  end
+
+  // ROTATION, SECOND STEP
+  assign gbm_valid = p_valid;
+  assign gbm_data = 512'(p_bytes >> {p_shift, 3'd0});
+  assign gbm_keep = p_keep;
+  assign gbm_last = p_last;
+
+  always_comb begin
+    gbm_user = '0;
+    gbm_user[1:0] = p_kind;
+    gbm_user[15:8] = p_xfer;
+    gbm_user[28:16] = p_len;
+    gbm_user[31:29] = p_status;
+    gbm_user[95:32] = p_field;
+    gbm_user[98:96] = p_handle;
+  end
+
+  // CLOCK REQUEST
+  assign gb_clk_req = rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab
+                    | (line_count != '0) | pkt_open | p_valid
+                    | hp_pop | hn_pop | gb_line_pop | (pop_pending != '0);
+
+  // CHECKS
+  inputs_open_gate: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab) |-> gb_clk_req);
+
+  line_credit_bound: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0 || tl_rst_fab !== 1'b0)
+    rl_valid |-> line_count < COUNT_W'(GB_LINES));
+
+  lines_in_read_order: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0 || tl_rst_fab !== 1'b0)
+    rl_valid |-> rl_first == !capture_in_read);
+
+  host_credit_bound: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    np_grant |-> host_credit < CREDIT_W'(HOST_READS) || emit == EMIT_HOST_READ);
+
+  read_starts_on_first_line: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (emit == EMIT_READ_EMPTY || (emit == EMIT_READ_BEAT && !pkt_open)) |-> slot_first[rd_ptr]);
+
+  read_continues_own_lines: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (emit == EMIT_READ_BEAT && pkt_open) |-> !slot_first[rd_ptr]);
+
+  one_packet_per_read: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (emit == EMIT_READ_BEAT) |->
+      (beat_last ? (beat_spans ? (!slot_last[rd_ptr] && slot_last[rd_ptr_second]) : slot_last[rd_ptr])
+                 : !slot_last[rd_ptr]));
+
+  empty_read_one_line: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (emit == EMIT_READ_EMPTY) |-> slot_last[rd_ptr]);
+
+  host_writes_first: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (!pkt_open && (emit == EMIT_HOST_READ || emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY)) |-> !hp_visible);
+
+  host_write_pop_one_cycle: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    hp_pop |=> !hp_pop);
+
+  host_read_pop_one_cycle: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    hn_pop |=> !hn_pop);
+
+endmodule

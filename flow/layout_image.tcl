@@ -8,6 +8,4 @@ read_def $build/place/placed.def
 # this scale.
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
-  -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} \
   $::env(IMAGE)

@@ -75,9 +75,12 @@ $(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sd
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/3_3_placed.odb
 
 # PICTURE
+# The full-size picture is several hundred kB; the committed one is scaled
+# and reduced to 32 colours.
 doc/layout.png: $(PLACE_DIR)/placed.def flow/layout_image.tcl
-	@IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl > $(PLACE_DIR)/layout_image.log 2>&1 \
-	  || { tail -20 $(PLACE_DIR)/layout_image.log; exit 1; }
+	@IMAGE=$(PLACE_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl \
+	  > $(PLACE_DIR)/layout_image.log 2>&1 || { tail -20 $(PLACE_DIR)/layout_image.log; exit 1; }
+	@convert $(PLACE_DIR)/layout_full.png -resize 60% -colors 32 $@
 
 # EQUIVALENCE
 # eqcheck refuses paths through links, so it runs in the real folder with its

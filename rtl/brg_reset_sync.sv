@@ -1,0 +1,21 @@
+// Reset synchronizer from an asynchronous active-low pin to an active-high domain reset.
+module brg_reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,      // pin, asynchronous
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic [STAGES-1:0] chain;  // active low, stage 0 samples the pin
+
+  // The flops have no asynchronous reset, so assertion is synchronized as well
+  always_ff @(posedge clk) begin
+    chain <= {chain[STAGES-2:0], rst_n};
+  end
+
+  // Scan mode hands the pin straight to the domain
+  assign rst = scan_mode ? ~rst_n : ~chain[STAGES-1];
+
+endmodule

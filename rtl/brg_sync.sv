@@ -1,0 +1,21 @@
+// Two-flop synchronizer for independent single-bit signals.
+module brg_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;  // may go metastable, feeds stage2 only
+  logic [WIDTH-1:0] stage2;
+
+  // No reset, so the output follows the source through a reset of this side alone
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule

@@ -63,16 +63,6 @@ module brg_fab_port (
   logic         s_out_load;
   logic         s_skid_valid_next;
 
-  // fab_m skid
-  logic         m_skid_valid;
-  logic [511:0] m_skid_data;
-  logic [63:0]  m_skid_keep;
-  logic [127:0] m_skid_user;
-  logic         m_skid_last;
-  logic         m_take;
-  logic         m_out_load;
-  logic         m_skid_valid_next;
-
   // FAB_S PACKET BOUNDARIES
   // A beat taken while the clk_tl side is in reset is dropped, and so is the rest of
   // its packet, so the splitter never starts in the middle of a packet.
@@ -154,18 +144,10 @@ module brg_fab_port (
     end
   end
 
-  // FAB_M PORT WITH SKID
-  assign m_take = gbm_valid & gbm_ready;
-  assign m_out_load = ~fab_m_tvalid | fab_m_tready;
-
-  always_comb begin
-    m_skid_valid_next = m_skid_valid;
-    if (m_out_load) begin
-      m_skid_valid_next = 1'b0;
-    end else if (m_take) begin
-      m_skid_valid_next = 1'b1;
-    end
-  end
+  // FAB_M PORT
+  // The gearbox's stage register holds a beat while these registers wait, so the
+  // ready back to it is combinational from fab_m_tready.
+  assign gbm_ready = ~fab_m_tvalid | fab_m_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,34 +155,19 @@ module brg_fab_port (
       fab_m_tlast <= 1'b0;
       fab_m_tkeep <= '0;
       fab_m_tuser <= '0;
-      m_skid_valid <= 1'b0;
-      gbm_ready <= 1'b0;
-    end else begin
-      if (m_out_load) begin
-        fab_m_tvalid <= m_skid_valid | m_take;
+    end else if (gbm_ready) begin
+      fab_m_tvalid <= gbm_valid;
+      if (gbm_valid) begin
+        fab_m_tlast <= gbm_last;
+        fab_m_tkeep <= gbm_keep;
+        fab_m_tuser <= gbm_user;
       end
-      if (m_out_load & (m_skid_valid | m_take)) begin
-        fab_m_tlast <= m_skid_valid ? m_skid_last : gbm_last;
-        fab_m_tkeep <= m_skid_valid ? m_skid_keep : gbm_keep;
-        fab_m_tuser <= m_skid_valid ? m_skid_user : gbm_user;
-      end
-      m_skid_valid <= m_skid_valid_next;
-      gbm_ready <= ~m_skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_out_load) begin
-      fab_m_tdata <= m_skid_valid ? m_skid_data : gbm_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~m_out_load & ~m_skid_valid) begin
-      m_skid_data <= gbm_data;
-      m_skid_keep <= gbm_keep;
-      m_skid_user <= gbm_user;
-      m_skid_last <= gbm_last;
+    if (gbm_ready) begin
+      fab_m_tdata <= gbm_data;
     end
   end
 
@@ -216,9 +183,5 @@ module brg_fab_port (
   fab_m_beat_held: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     fab_m_tvalid && !fab_m_tready |=> fab_m_tvalid && $stable(fab_m_tdata) && $stable(fab_m_tuser) && $stable(fab_m_tlast));
-
-  fab_m_skid_never_overrun: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    gbm_ready |-> !m_skid_valid);
 
 endmodule

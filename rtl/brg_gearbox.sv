@@ -47,7 +47,7 @@ module brg_gearbox
   output logic                gb_clk_req
 );
 
-  localparam int SLOT_W = $clog2(GB_LINES);
+  localparam int SLOT_W = $clog2(GB_LINES);      // GB_LINES is a power of two, pointers wrap
   localparam int COUNT_W = $clog2(GB_LINES + 1);
   localparam int CREDIT_W = $clog2(HOST_READS + 1);
   localparam int STAGE_BYTES = 71;                 // 64 lanes plus 7 for the byte step
@@ -60,15 +60,6 @@ module brg_gearbox
     EMIT_READ_BEAT,
     EMIT_READ_EMPTY
   } emit_t;
-
-  function automatic logic [SLOT_W-1:0] slot_step(input logic [SLOT_W-1:0] ptr, input logic [1:0] steps);
-    int sum;
-    sum = int'(ptr) + int'(steps);
-    if (sum >= GB_LINES) begin
-      sum = sum - GB_LINES;
-    end
-    return SLOT_W'(sum);
-  endfunction
 
   // LINE SLOTS
   logic [511:0]          slot_data [GB_LINES];
@@ -153,7 +144,7 @@ module brg_gearbox
   end
 
   // HEAD OF THE SLOTS
-  assign rd_ptr_second = slot_step(rd_ptr, 2'd1);
+  assign rd_ptr_second = rd_ptr + SLOT_W'(1);
   assign cur_line = slot_data[rd_ptr];
   assign next_line = slot_data[rd_ptr_second];
 
@@ -231,10 +222,10 @@ module brg_gearbox
       gb_line_pop <= 1'b0;
     end else begin
       if (rl_valid) begin
-        wr_ptr <= slot_step(wr_ptr, 2'd1);
+        wr_ptr <= wr_ptr + SLOT_W'(1);
         capture_in_read <= ~rl_last;
       end
-      rd_ptr <= slot_step(rd_ptr, pop_lines);
+      rd_ptr <= rd_ptr + SLOT_W'(pop_lines);
       line_count <= line_count + COUNT_W'(rl_valid) - COUNT_W'(pop_lines);
       gb_line_pop <= pops_total != 3'd0;
       pop_pending <= 2'(pops_total - 3'(pops_total != 3'd0));

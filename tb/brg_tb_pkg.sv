@@ -1,0 +1,451 @@
+package brg_tb_pkg;
+
+  import brg_pkg::*;
+
+  // CONTROLLER ACTIONS FOR A READ
+  localparam int ACT_OK = 0;
+  localparam int ACT_UR = 1;
+  localparam int ACT_CA = 2;
+  localparam int ACT_POISON = 3;
+  localparam int ACT_DROP = 4;           // no completion, the read times out
+  localparam int ACT_LATE = 5;           // times out, then a late completion arrives
+  localparam int ACT_HALF = 6;           // only the first completion arrives, the read times out
+
+  // COMPLETION SPLIT MODES
+  localparam int SPLIT_MAX = 0;          // largest completions, ending on 64-byte boundaries
+  localparam int SPLIT_RCB = 1;          // one completion per 64-byte block
+  localparam int SPLIT_FIRST_RCB = 2;    // first to the next 64-byte boundary, then largest
+  localparam int SPLIT_RANDOM = 3;
+
+  // CTL_RX ITEM CLASSES
+  localparam int CLS_POSTED = 0;
+  localparam int CLS_NP = 1;
+  localparam int CLS_CPL = 2;
+
+  // TLP TYPES
+  localparam logic [7:0] FT_MRD3 = 8'b000_00000;
+  localparam logic [7:0] FT_MRD4 = 8'b001_00000;
+  localparam logic [7:0] FT_MWR3 = 8'b010_00000;
+  localparam logic [7:0] FT_MWR4 = 8'b011_00000;
+  localparam logic [7:0] FT_CPL = 8'b000_01010;
+  localparam logic [7:0] FT_CPLD = 8'b010_01010;
+  localparam logic [7:0] FT_MSG = 8'b001_10100;
+
+  // DATA PATTERNS
+  function automatic logic [7:0] host_byte(longint unsigned addr);
+    longint unsigned h;
+    h = (addr ^ 64'h5a5a_0f0f_3c3c_a5a5) * 64'h9e37_79b9_7f4a_7c15;
+    return h[63:56] ^ h[39:32];
+  endfunction
+
+  function automatic logic [7:0] dev_byte(longint unsigned addr);
+    longint unsigned h;
+    h = (addr ^ 64'h1234_5678_9abc_def0) * 64'hc2b2_ae3d_27d4_eb4f;
+    return h[63:56] ^ h[31:24];
+  endfunction
+
+  function automatic logic [7:0] write_byte(int unsigned id, int unsigned offset);
+    longint unsigned h;
+    h = ({32'h0, id} << 16 ^ {32'h0, offset} ^ 64'h0bad_cafe_0000_0000) * 64'h9e37_79b9_7f4a_7c15;
+    return h[63:56] ^ h[47:40];
+  endfunction
+
+  // REQUEST BYTE ENABLES
+  // A zero-length request is one DW with both byte enables zero.
+  function automatic void req_shape(longint unsigned addr, int len, output int ndw,
+                                    output logic [3:0] fbe, output logic [3:0] lbe);
+    longint unsigned last;
+    if (len == 0) begin
+      ndw = 1;
+      fbe = 4'h0;
+      lbe = 4'h0;
+      return;
+    end
+    last = addr + longint'(len) - 1;
+    ndw = int'((last >> 2) - (addr >> 2)) + 1;
+    fbe = 4'hf << addr[1:0];
+    if (ndw == 1) begin
+      fbe = fbe & (4'hf >> (2'd3 - last[1:0]));
+      lbe = 4'h0;
+    end else begin
+      lbe = 4'hf >> (2'd3 - last[1:0]);
+    end
+  endfunction
+
+  function automatic logic [31:0] hdr_dw0(logic [7:0] fmt_type, int ndw, logic [2:0] tc,
+                                          logic [2:0] attr, logic ep);
+    logic [31:0] dw;
+    dw = 32'h0;
+    dw[31:24] = fmt_type;
+    dw[22:20] = tc;
+    dw[18] = attr[2];
+    dw[14] = ep;
+    dw[13:12] = attr[1:0];
+    dw[9:0] = 10'(ndw);
+    return dw;
+  endfunction
+
+  function automatic int hdr_len(logic [31:0] dw0);
+    int n;
+    n = int'(dw0[9:0]);
+    if (n == 0) begin
+      n = 1024;
+    end
+    return n;
+  endfunction
+
+  function automatic int hdr_dws(logic [31:0] dw0);
+    return dw0[29] ? 4 : 3;
+  endfunction
+
+  function automatic int tlp_dws(logic [31:0] dw0);
+    return hdr_dws(dw0) + (dw0[30] ? hdr_len(dw0) : 0);
+  endfunction
+
+  // TRANSFERS AND THEIR CUTS
+
+  class read_cut;
+    int id;
+    int xfer;
+    int offset;
+    int len;
+    longint unsigned addr;
+    longint fab_seq;
+    int action;
+    int split_mode;
+    int rtt;
+    int tag;
+    longint mrd_cycle;
+    longint first_cpl_cycle;
+    longint last_cpl_rxseq;
+    bit mrd_seen;
+    bit delivered;
+    bit optional;                        // a reset may lose it
+    bit forbidden;                       // a reset must lose it
+    bit tl_victim;                       // outstanding when rst_tl_n asserted
+    int exp_status;
+    int late_delay;
+
+    function new();
+      tag = -1;
+      mrd_cycle = -1;
+      first_cpl_cycle = -1;
+      last_cpl_rxseq = -1;
+      mrd_seen = 0;
+      delivered = 0;
+      optional = 0;
+      forbidden = 0;
+      tl_victim = 0;
+      split_mode = SPLIT_MAX;
+      rtt = 0;
+      late_delay = 0;
+    endfunction
+  endclass
+
+  class dma_write;
+    int id;
+    longint unsigned addr;
+    int len;
+    longint fab_seq;
+    logic [7:0] data[];
+    int bytes_in;                        // bytes the fabric handed over
+    int next_byte;                       // next byte expected on ctl_tx
+    bit complete_in;                     // last beat taken
+    bit optional;                        // its payload was cut by a reset
+
+    function new(int id_value, longint unsigned addr_value, int len_value);
+      id = id_value;
+      addr = addr_value;
+      len = len_value;
+      data = new[len_value];
+      for (int i = 0; i < len_value; i++) begin
+        data[i] = write_byte(id_value, i);
+      end
+      bytes_in = 0;
+      next_byte = 0;
+      complete_in = 0;
+      optional = 0;
+      fab_seq = -1;
+    endfunction
+  endclass
+
+  class host_write;
+    longint unsigned addr;               // first byte
+    int len;
+    logic [7:0] data[];
+    longint rxseq;
+    bit optional;
+
+    function new(longint unsigned addr_value, int len_value);
+      addr = addr_value;
+      len = len_value;
+      data = new[len_value];
+      for (int i = 0; i < len_value; i++) begin
+        data[i] = 8'($urandom);
+      end
+      rxseq = -1;
+      optional = 0;
+    endfunction
+  endclass
+
+  class host_read;
+    longint unsigned addr;
+    int len;
+    int tag;
+    logic [15:0] req_id;
+    logic [2:0] tc;
+    logic [2:0] attr;
+    int handle;
+    longint rxseq;
+    longint cpl_seq;                     // fab_s order of the fabric's completion
+    int fab_status;                      // what the fabric answers with
+    int exp_status;                      // PCIe status the controller expects
+    int done_bytes;
+    bit sent_fab_m;                      // seen on fab_m
+    bit cpl_taken;                       // fabric completion fully taken on fab_s
+    bit optional;
+    int answer_delay;
+
+    function new();
+      handle = -1;
+      rxseq = -1;
+      cpl_seq = -1;
+      fab_status = 0;
+      exp_status = 0;
+      done_bytes = 0;
+      sent_fab_m = 0;
+      cpl_taken = 0;
+      optional = 0;
+      answer_delay = 40;
+      tc = 3'd0;
+      attr = 3'd0;
+    endfunction
+  endclass
+
+  class rx_item;
+    logic [31:0] dw[$];
+    int cls;
+    longint ready;
+    int ph;
+    int pd;
+    int nph;
+    read_cut cut;                        // completion of a DMA read
+    bit last_of_read;
+    bit first_of_read;
+    host_write hw;
+    host_read hr;
+    bit unexpected;                      // the bridge drops it
+
+    function new();
+      cls = CLS_CPL;
+      ready = 0;
+      ph = 0;
+      pd = 0;
+      nph = 0;
+      last_of_read = 0;
+      first_of_read = 0;
+      unexpected = 0;
+    endfunction
+  endclass
+
+  class fab_packet;
+    logic [127:0] user;
+    logic [511:0] data[$];
+    logic [63:0] keep[$];
+    int op;
+    read_cut cuts[$];
+    dma_write wr;
+    host_read hr;
+    int xfer;
+    longint unsigned addr;
+    int len;
+    bit drop_expected;                   // reserved op, dropped and counted
+
+    function new();
+      drop_expected = 0;
+    endfunction
+  endclass
+
+  // REFERENCE MODEL
+  // Cutting and TLP rules of the bridge, used by the scoreboard to build
+  // every expected request, write, completion and fabric packet.
+
+  class brg_ref_model;
+
+    // Reads are cut at 512-byte address boundaries.
+    static function void cut_read(int xfer, longint unsigned addr, int len, ref read_cut cuts[$]);
+      longint unsigned a;
+      longint unsigned stop;
+      longint unsigned boundary;
+      read_cut c;
+      cuts.delete();
+      if (len == 0) begin
+        c = new();
+        c.xfer = xfer;
+        c.offset = 0;
+        c.addr = addr;
+        c.len = 0;
+        cuts.push_back(c);
+        return;
+      end
+      a = addr;
+      stop = addr + longint'(len);
+      while (a < stop) begin
+        boundary = (a & ~64'h1ff) + 64'h200;
+        c = new();
+        c.xfer = xfer;
+        c.offset = int'(a - addr);
+        c.addr = a;
+        c.len = int'(((boundary < stop) ? boundary : stop) - a);
+        cuts.push_back(c);
+        a = a + longint'(c.len);
+      end
+    endfunction
+
+    // Writes are cut at 256-byte address boundaries.
+    static function int write_chunk_len(longint unsigned addr, int remaining);
+      longint unsigned boundary;
+      boundary = (addr & ~64'hff) + 64'h100;
+      if (addr + longint'(remaining) <= boundary) begin
+        return remaining;
+      end
+      return int'(boundary - addr);
+    endfunction
+
+    static function void mrd_header(read_cut c, logic [15:0] req_id, logic [7:0] tag,
+                                    ref logic [31:0] hdr[4]);
+      int ndw;
+      logic [3:0] fbe;
+      logic [3:0] lbe;
+      longint unsigned dw_addr;
+      req_shape(c.addr, c.len, ndw, fbe, lbe);
+      dw_addr = c.addr & ~64'h3;
+      hdr[0] = hdr_dw0(FT_MRD4, ndw, 3'd0, 3'd0, 1'b0);
+      hdr[1] = {req_id, tag, lbe, fbe};
+      hdr[2] = dw_addr[63:32];
+      hdr[3] = {dw_addr[31:2], 2'b00};
+    endfunction
+
+    static function void mwr_header(longint unsigned addr, int len, logic [15:0] req_id,
+                                    ref logic [31:0] hdr[4]);
+      int ndw;
+      logic [3:0] fbe;
+      logic [3:0] lbe;
+      longint unsigned dw_addr;
+      req_shape(addr, len, ndw, fbe, lbe);
+      dw_addr = addr & ~64'h3;
+      hdr[0] = hdr_dw0(FT_MWR4, ndw, 3'd0, 3'd0, 1'b0);
+      hdr[1] = {req_id, 8'h00, lbe, fbe};
+      hdr[2] = dw_addr[63:32];
+      hdr[3] = {dw_addr[31:2], 2'b00};
+    endfunction
+
+    // Completer split: each completion but the last ends on a 64-byte
+    // boundary and carries at most 64 DW.
+    static function void split_cpl(longint unsigned addr, int len, int mode, ref int sizes[$]);
+      longint unsigned a;
+      longint unsigned stop;
+      longint unsigned limit;
+      longint unsigned e;
+      int k;
+      bit first;
+      sizes.delete();
+      a = addr;
+      stop = addr + longint'(len);
+      first = 1;
+      while (a < stop) begin
+        limit = (a & ~64'h3) + 64'd256;
+        if (mode == SPLIT_RCB || (mode == SPLIT_FIRST_RCB && first)) begin
+          e = (a & ~64'h3f) + 64'd64;
+        end else if (mode == SPLIT_RANDOM) begin
+          k = $urandom_range(4, 1);
+          e = (a & ~64'h3f) + 64'd64 * longint'(k);
+        end else if (stop <= limit) begin
+          e = stop;
+        end else begin
+          e = limit & ~64'h3f;
+        end
+        if (stop < e) begin
+          e = stop;
+        end
+        sizes.push_back(int'(e - a));
+        a = e;
+        first = 0;
+      end
+    endfunction
+
+    // One completion TLP of a DMA read, with data from host memory.
+    static function void dma_cpl(read_cut c, longint unsigned a, int n, int remaining,
+                                 logic [15:0] req_id, logic [2:0] status, logic ep,
+                                 ref logic [31:0] dws[$]);
+      int ndw;
+      longint unsigned dw_addr;
+      logic [31:0] d;
+      longint unsigned x;
+      logic [11:0] count;
+      dws.delete();
+      count = 12'(remaining);
+      if (status != CPL_SC) begin
+        dws.push_back(hdr_dw0(FT_CPL, 0, 3'd0, 3'd0, 1'b0));
+        dws.push_back({16'h0100, status, 1'b0, count});
+        dws.push_back({req_id, 8'(c.tag), 1'b0, a[6:0]});
+        return;
+      end
+      if (n == 0) begin
+        // zero-length read: one DW, byte count 1
+        dw_addr = a & ~64'h3;
+        dws.push_back(hdr_dw0(FT_CPLD, 1, 3'd0, 3'd0, ep));
+        dws.push_back({16'h0100, status, 1'b0, 12'd1});
+        dws.push_back({req_id, 8'(c.tag), 1'b0, dw_addr[6:0]});
+        dws.push_back(32'hdead_beef);
+        return;
+      end
+      ndw = int'(((a + longint'(n) - 1) >> 2) - (a >> 2)) + 1;
+      dw_addr = a & ~64'h3;
+      dws.push_back(hdr_dw0(FT_CPLD, ndw, 3'd0, 3'd0, ep));
+      dws.push_back({16'h0100, status, 1'b0, count});
+      dws.push_back({req_id, 8'(c.tag), 1'b0, a[6:0]});
+      for (int i = 0; i < ndw; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          x = dw_addr + longint'(4 * i + b);
+          if (x >= a && x < a + longint'(n)) begin
+            d[8*b +: 8] = host_byte(x);
+          end else begin
+            d[8*b +: 8] = 8'hee;
+          end
+        end
+        dws.push_back(d);
+      end
+    endfunction
+
+    // Host read completions from the bridge are cut at 256-byte boundaries.
+    static function int host_cpl_len(longint unsigned a, int remaining);
+      longint unsigned boundary;
+      boundary = (a & ~64'hff) + 64'h100;
+      if (a + longint'(remaining) <= boundary) begin
+        return remaining;
+      end
+      return int'(boundary - a);
+    endfunction
+
+    static function void host_request(longint unsigned addr, int len, logic [7:0] fmt_type,
+                                      logic [15:0] req_id, logic [7:0] tag, logic [2:0] tc,
+                                      logic [2:0] attr, ref logic [31:0] dws[$]);
+      int ndw;
+      logic [3:0] fbe;
+      logic [3:0] lbe;
+      longint unsigned dw_addr;
+      req_shape(addr, len, ndw, fbe, lbe);
+      dw_addr = addr & ~64'h3;
+      dws.delete();
+      dws.push_back(hdr_dw0(fmt_type, ndw, tc, attr, 1'b0));
+      dws.push_back({req_id, tag, lbe, fbe});
+      if (fmt_type[5]) begin
+        dws.push_back(dw_addr[63:32]);
+      end
+      dws.push_back({dw_addr[31:2], 2'b00});
+    endfunction
+
+  endclass
+
+endpackage

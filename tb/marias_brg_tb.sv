@@ -1,0 +1,3305 @@
+`timescale 1ns/1ps
+
+module marias_brg_tb;
+
+  import brg_pkg::*;
+  import brg_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  real period_ns = 1.0;
+  real tl_half = 0.5;
+  real tl_skew = 0.1;
+  real noc_half = 0.498;
+  real apb_half = 5.0;
+  int unsigned seed_value = 1;
+  real watchdog_ns = 60000.0;
+
+  // PORTS
+  logic clk_tl = 1'b0;
+  logic clk_fab = 1'b0;
+  logic clk_noc = 1'b0;
+  logic clk_apb = 1'b0;
+  logic rst_tl_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic rst_noc_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = 16'h0;
+  wire [15:0] scan_out;
+
+  logic ctl_rx_valid = 1'b0;
+  logic [255:0] ctl_rx_data = '0;
+  logic [1:0] ctl_rx_sop = 2'b00;
+  logic [1:0] ctl_rx_eop = 2'b00;
+  logic [3:0] ctl_rx_eop_dw = 4'h0;
+  wire ctl_rx_cr_ph;
+  wire [4:0] ctl_rx_cr_pd;
+  wire ctl_rx_cr_nph;
+  wire ctl_tx_valid;
+  wire [255:0] ctl_tx_data;
+  wire [1:0] ctl_tx_sop;
+  wire [1:0] ctl_tx_eop;
+  wire [3:0] ctl_tx_eop_dw;
+  logic ctl_tx_ready = 1'b0;
+  logic ctl_tx_cr_ph = 1'b0;
+  logic ctl_tx_cr_nph = 1'b0;
+  logic ctl_tx_cr_ch = 1'b0;
+  logic [5:0] ctl_tx_cr_pd = 6'h0;
+  logic [5:0] ctl_tx_cr_cd = 6'h0;
+
+  logic fab_s_tvalid = 1'b0;
+  logic fab_s_tlast = 1'b0;
+  logic [511:0] fab_s_tdata = '0;
+  logic [63:0] fab_s_tkeep = '0;
+  logic [127:0] fab_s_tuser = '0;
+  wire fab_s_tready;
+  wire fab_s_np_credit;
+  wire fab_m_tvalid;
+  wire fab_m_tlast;
+  wire [511:0] fab_m_tdata;
+  wire [63:0] fab_m_tkeep;
+  wire [127:0] fab_m_tuser;
+  logic fab_m_tready = 1'b0;
+  logic fab_m_np_credit = 1'b0;
+  wire fab_tl_active;
+
+  logic [287:0] noc_w_in = '0;
+  logic [287:0] noc_e_in = '0;
+  wire [287:0] noc_e_out;
+  wire [287:0] noc_w_out;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'h0;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [3:0] apb_pstrb = 4'h0;
+  logic [2:0] apb_pprot = 3'h0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  marias_brg dut (.*);
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_REQUESTER_ID = 12'h008;
+  localparam logic [11:0] REG_CPL_TIMEOUT = 12'h00c;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_UNEXPECTED_CPL = 12'h020;
+  localparam logic [11:0] REG_TIMEOUTS = 12'h024;
+  localparam logic [11:0] REG_UR_CPL = 12'h028;
+  localparam logic [11:0] REG_CA_CPL = 12'h02c;
+  localparam logic [11:0] REG_POISONED_CPL = 12'h030;
+  localparam logic [11:0] REG_DROPPED_TLP = 12'h034;
+  localparam logic [11:0] REG_DROPPED_FAB = 12'h038;
+  localparam logic [11:0] REG_SCRATCH = 12'h03c;
+
+  // Settling allowance after a reset pin moves, in cycles of its own clock:
+  // two synchronizer flops, the synchronous reset and the port register.
+  localparam int SYNC_CYCLES = 6;
+
+  // BENCH STATE
+  longint tl_cycle = 0;
+  longint fab_cycle = 0;
+  longint noc_cycle = 0;
+  longint apb_cycle = 0;
+  int error_count = 0;
+  bit tl_on = 1'b0;                      // clk_tl side checked
+  bit fab_on = 1'b0;                     // clk_fab side checked
+  bit noc_on = 1'b0;
+  bit tl_in_reset = 1'b1;
+  bit fab_in_reset = 1'b1;
+  longint tl_reset_edge = 0;             // clk_tl cycle of the last rst_tl_n edge
+  longint fab_reset_edge = 0;            // clk_fab cycle of the last rst_fab_n edge
+  longint tl_assert_fab_cycle = 0;       // clk_fab cycle in which rst_tl_n was last asserted
+  longint progress_cycle = 0;
+  bit fab_active_seen = 1'b0;
+
+  // COUNTER MIRRORS
+  int cnt_unexpected = 0;
+  int cnt_timeouts = 0;
+  int cnt_ur = 0;
+  int cnt_ca = 0;
+  int cnt_poisoned = 0;
+  int cnt_dropped_tlp = 0;
+  int cnt_dropped_fab = 0;
+
+  function automatic void fail(string msg);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, msg);
+    if (error_count >= 25) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string msg);
+    $display("%0.3f ns: %s", $realtime, msg);
+  endfunction
+
+  //==========================================================================
+  // CONTROLLER MODEL
+  //==========================================================================
+
+  // settings
+  int ctl_rtt = 500;                     // clk_tl cycles from a request's first beat to its first completion
+  int ctl_split = SPLIT_MAX;
+  bit ctl_split_random = 1'b0;
+  int tx_ready_mode = 0;                 // 0 always, 1 random, 2 periodic
+  int tx_ready_pct = 100;
+  int cr_return_delay = 8;
+  int init_ph = 32;
+  int init_pd = 512;
+  int init_nph = 32;
+  int init_ch = 32;
+  int init_cd = 512;
+  bit withhold_posted = 1'b0;
+  bit withhold_np = 1'b0;
+  bit withhold_cpl = 1'b0;
+  bit ctl_hold = 1'b0;                   // park completions until released
+  bit ctl_interleave = 1'b0;             // spread one read's completions so others slip between
+  int grant_start_delay = 0;             // clk_tl cycles after rst_tl_n before the first grant
+  logic [15:0] cfg_req_id = 16'h0000;    // REQUESTER_ID as the bridge should use it
+  logic [15:0] cfg_req_id_old = 16'h0000;
+  longint cfg_req_id_settle = 0;         // either value is taken until this cycle
+  logic [15:0] root_id = 16'h0008;       // requester ID of host requests
+  logic [15:0] completer_id = 16'h0100;
+
+  // transmit credits granted to the bridge
+  int g_ph = 0;
+  int g_pd = 0;
+  int g_nph = 0;
+  int g_ch = 0;
+  int g_cd = 0;
+  int u_ph = 0;
+  int u_pd = 0;
+  int u_nph = 0;
+  int u_ch = 0;
+  int u_cd = 0;
+  int p_ph = 0;
+  int p_pd = 0;
+  int p_nph = 0;
+  int p_ch = 0;
+  int p_cd = 0;
+  typedef struct {
+    longint due;
+    int ph;
+    int pd;
+    int nph;
+    int ch;
+    int cd;
+  } credit_return_t;
+  credit_return_t cr_ret_q[$];
+
+  // transmit parser
+  logic [31:0] txp_dw[$];
+  bit txp_open = 1'b0;
+  longint txp_start = 0;
+  bit tx_ready_now = 1'b0;
+  int tx_stall_phase = 0;
+
+  // receive sender
+  rx_item rx_q[$];
+  rx_item rx_held[$];
+  rx_item rx_cur = null;
+  int rx_pos = 0;
+  int rx_ph = 0;
+  int rx_pd = 0;
+  int rx_nph = 0;
+  longint rx_seq = 0;
+  logic n_rx_valid = 1'b0;
+  logic [255:0] n_rx_data = '0;
+  logic [1:0] n_rx_sop = 2'b00;
+  logic [1:0] n_rx_eop = 2'b00;
+  logic [3:0] n_rx_eop_dw = 4'h0;
+  logic n_cr_ph = 1'b0;
+  logic n_cr_nph = 1'b0;
+  logic n_cr_ch = 1'b0;
+  logic [5:0] n_cr_pd = 6'h0;
+  logic [5:0] n_cr_cd = 6'h0;
+  longint rx_last_cycle = 0;             // last cycle with a beat on ctl_rx
+
+  // scoreboard
+  read_cut ctl_tag_read[256];
+  longint tag_timeout_cycle[256];
+  read_cut mrd_expect[$];
+  read_cut fabm_expect[$];
+  dma_write wr_expect[$];
+  host_write hw_expect[$];
+  host_read hr_expect[$];
+  host_read hr_by_tag[256];
+  host_read hr_by_handle[8];
+  int host_tag_next = 0;
+  int cut_id_next = 0;
+  int reads_done = 0;
+  int mrd_count = 0;
+  int writes_done = 0;
+  int host_writes_done = 0;
+  int host_reads_done = 0;
+  int cpl_to_fabm_max = 0;               // clk_tl cycles, idle case
+  int timeout_value = 16'h0f42;          // CPL_TIMEOUT as the bridge should use it
+
+  // measuring window
+  bit win_on = 1'b0;
+  longint win_start = 0;
+  longint win_end = 0;
+  longint win_cycles = 0;
+  longint win_rx_beats = 0;
+  longint win_tx_beats = 0;
+  longint win_min_rtt = 64'h7fff_ffff;
+  longint win_reads = 0;
+  real win_start_ns = 0.0;
+  real win_end_ns = 0.0;
+  bit tag_seen[256];
+
+  function automatic int ceil4(int n);
+    return (n + 3) / 4;
+  endfunction
+
+  function automatic bit req_id_ok(logic [15:0] id);
+    if (id == cfg_req_id) begin
+      return 1'b1;
+    end
+    return (tl_cycle <= cfg_req_id_settle) && (id == cfg_req_id_old);
+  endfunction
+
+  // CTL_RX SCHEDULE
+
+  function automatic void rx_push(rx_item it);
+    int i;
+    i = rx_q.size();
+    while (i > 0 && rx_q[i - 1].ready > it.ready) begin
+      i--;
+    end
+    rx_q.insert(i, it);
+  endfunction
+
+  function automatic rx_item rx_pick(longint cyc);
+    rx_item it;
+    bit np_blocked;
+    np_blocked = 1'b0;
+    for (int i = 0; i < rx_q.size(); i++) begin
+      it = rx_q[i];
+      if (it.ready > cyc) begin
+        return null;
+      end
+      if (it.cls == CLS_POSTED) begin
+        if (it.ph > rx_ph || it.pd > rx_pd) begin
+          return null;
+        end
+        rx_ph -= it.ph;
+        rx_pd -= it.pd;
+        rx_q.delete(i);
+        return it;
+      end else if (it.cls == CLS_NP) begin
+        if (!np_blocked && it.nph <= rx_nph) begin
+          rx_nph -= it.nph;
+          rx_q.delete(i);
+          return it;
+        end
+        np_blocked = 1'b1;
+      end else begin
+        rx_q.delete(i);
+        return it;
+      end
+    end
+    return null;
+  endfunction
+
+  // Called when an item's first DW is placed on ctl_rx in cycle cyc.
+  function automatic void rx_started(rx_item it, longint cyc);
+    rx_seq++;
+    if (it.cut != null) begin
+      if (it.first_of_read && it.cut.first_cpl_cycle < 0) begin
+        it.cut.first_cpl_cycle = cyc;
+        if (win_on && cyc >= win_start && cyc < win_end && it.cut.mrd_cycle >= 0) begin
+          win_reads++;
+          if (cyc - it.cut.mrd_cycle < win_min_rtt) begin
+            win_min_rtt = cyc - it.cut.mrd_cycle;
+          end
+        end
+      end
+      if (it.last_of_read) begin
+        it.cut.last_cpl_rxseq = rx_seq;
+        if (it.cut.tag >= 0 && ctl_tag_read[it.cut.tag] == it.cut) begin
+          ctl_tag_read[it.cut.tag] = null;
+        end
+      end
+    end
+    if (it.hw != null) begin
+      it.hw.rxseq = rx_seq;
+      hw_expect.push_back(it.hw);
+    end
+    if (it.hr != null) begin
+      it.hr.rxseq = rx_seq;
+      hr_expect.push_back(it.hr);
+      hr_by_tag[it.hr.tag] = it.hr;
+    end
+    if (it.unexpected) begin
+      cnt_unexpected++;
+    end
+    if (it.dw[0][31:24] == FT_CPL || it.dw[0][31:24] == FT_CPLD) begin
+      if (!it.unexpected) begin
+        if (it.dw[1][15:13] == CPL_UR) begin
+          cnt_ur++;
+        end
+        if (it.dw[1][15:13] == CPL_CA) begin
+          cnt_ca++;
+        end
+        if (it.dw[0][14]) begin
+          cnt_poisoned++;
+        end
+      end
+    end else if (it.dw[0][31:24] == FT_MSG) begin
+      cnt_dropped_tlp++;
+    end
+  endfunction
+
+  function automatic void rx_build_beat(longint cyc);
+    int used;
+    n_rx_valid = 1'b0;
+    n_rx_sop = 2'b00;
+    n_rx_eop = 2'b00;
+    n_rx_eop_dw = 4'h0;
+    for (int i = 0; i < 8; i++) begin
+      n_rx_data[32*i +: 32] = $urandom;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (rx_cur == null) begin
+        rx_cur = rx_pick(cyc);
+        if (rx_cur != null) begin
+          rx_pos = 0;
+          n_rx_sop[k] = 1'b1;
+          rx_started(rx_cur, cyc);
+        end
+      end
+      if (rx_cur != null) begin
+        n_rx_valid = 1'b1;
+        used = 0;
+        for (int i = 0; i < 4; i++) begin
+          if (rx_pos < rx_cur.dw.size()) begin
+            n_rx_data[32*(4*k+i) +: 32] = rx_cur.dw[rx_pos];
+            rx_pos++;
+            used++;
+          end
+        end
+        if (rx_pos == rx_cur.dw.size()) begin
+          n_rx_eop[k] = 1'b1;
+          n_rx_eop_dw[2*k +: 2] = 2'(used - 1);
+          rx_cur = null;
+        end
+      end
+    end
+  endfunction
+
+  // COMPLETER
+
+  function automatic void schedule_completions(read_cut c, longint req_cycle);
+    int sizes[$];
+    logic [31:0] dws[$];
+    longint unsigned a;
+    int remaining;
+    int mode;
+    rx_item it;
+    longint ready;
+    logic [15:0] rid;
+    rid = txp_dw[1][31:16];
+    ready = req_cycle + ((c.rtt > 0) ? c.rtt : ctl_rtt);
+    if (c.action == ACT_DROP || c.action == ACT_LATE) begin
+      return;
+    end
+    if (c.action == ACT_UR || c.action == ACT_CA) begin
+      it = new();
+      brg_ref_model::dma_cpl(c, c.addr, 0, (c.len == 0) ? 1 : c.len, rid,
+                             (c.action == ACT_UR) ? CPL_UR : CPL_CA, 1'b0, dws);
+      it.dw = dws;
+      it.cut = c;
+      it.first_of_read = 1'b1;
+      it.last_of_read = 1'b1;
+      it.ready = ready;
+      if (ctl_hold) begin
+        rx_held.push_back(it);
+      end else begin
+        rx_push(it);
+      end
+      return;
+    end
+    mode = ctl_split_random ? int'($urandom_range(3, 0)) : c.split_mode;
+    if (c.len == 0) begin
+      sizes.push_back(0);
+    end else begin
+      brg_ref_model::split_cpl(c.addr, c.len, mode, sizes);
+    end
+    a = c.addr;
+    remaining = (c.len == 0) ? 1 : c.len;
+    for (int i = 0; i < sizes.size(); i++) begin
+      if (c.action == ACT_HALF && i > 0) begin
+        break;
+      end
+      it = new();
+      brg_ref_model::dma_cpl(c, a, sizes[i], remaining, rid, CPL_SC,
+                             (c.action == ACT_POISON && i == 0) ? 1'b1 : 1'b0, dws);
+      it.dw = dws;
+      it.cut = c;
+      it.first_of_read = (i == 0);
+      it.last_of_read = (i == sizes.size() - 1);
+      it.ready = ready;
+      if (ctl_interleave) begin
+        ready += longint'($urandom_range(12, 0));
+      end
+      if (ctl_hold) begin
+        rx_held.push_back(it);
+      end else begin
+        rx_push(it);
+      end
+      a += longint'(sizes[i]);
+      remaining -= sizes[i];
+    end
+  endfunction
+
+  // A completion for a tag with no read outstanding, which the bridge drops.
+  function automatic void send_unexpected(int tag, longint unsigned addr, int len, longint ready);
+    read_cut c;
+    rx_item it;
+    logic [31:0] dws[$];
+    c = new();
+    c.tag = tag;
+    c.addr = addr;
+    c.len = len;
+    it = new();
+    brg_ref_model::dma_cpl(c, addr, len, len, cfg_req_id, CPL_SC, 1'b0, dws);
+    it.dw = dws;
+    it.unexpected = 1'b1;
+    it.ready = ready;
+    rx_push(it);
+  endfunction
+
+  function automatic void release_held();
+    while (rx_held.size() > 0) begin
+      rx_held[0].ready = tl_cycle + 1;
+      rx_push(rx_held.pop_front());
+    end
+    ctl_hold = 1'b0;
+  endfunction
+
+  // HOST REQUESTS
+
+  function automatic void host_write_req(longint unsigned addr, int len, longint ready);
+    host_write hw;
+    rx_item it;
+    logic [31:0] dws[$];
+    longint unsigned dw_addr;
+    int ndw;
+    logic [31:0] d;
+    longint unsigned x;
+    hw = new(addr, len);
+    brg_ref_model::host_request(addr, len, (addr >= 64'h1_0000_0000) ? FT_MWR4 : FT_MWR3,
+                                root_id, 8'h00, 3'd0, 3'd0, dws);
+    ndw = hdr_len(dws[0]);
+    dw_addr = addr & ~64'h3;
+    for (int i = 0; i < ndw; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        x = dw_addr + longint'(4 * i + b);
+        if (x >= addr && x < addr + longint'(len)) begin
+          d[8*b +: 8] = hw.data[x - addr];
+        end else begin
+          d[8*b +: 8] = 8'($urandom);
+        end
+      end
+      dws.push_back(d);
+    end
+    it = new();
+    it.dw = dws;
+    it.cls = CLS_POSTED;
+    it.ph = 1;
+    it.pd = ceil4(ndw);
+    it.hw = hw;
+    it.ready = ready;
+    rx_push(it);
+  endfunction
+
+  function automatic host_read host_read_req(longint unsigned addr, int len, int fab_status,
+                                             logic [2:0] tc, logic [2:0] attr, longint ready);
+    host_read hr;
+    rx_item it;
+    logic [31:0] dws[$];
+    int guard;
+    hr = new();
+    guard = 0;
+    while (hr_by_tag[host_tag_next] != null && guard < 256) begin
+      host_tag_next = (host_tag_next + 1) % 256;
+      guard++;
+    end
+    hr.tag = host_tag_next;
+    host_tag_next = (host_tag_next + 1) % 256;
+    hr.addr = addr;
+    hr.len = len;
+    hr.req_id = root_id;
+    hr.tc = tc;
+    hr.attr = attr;
+    hr.fab_status = fab_status;
+    hr.exp_status = (fab_status == 1) ? 1 : ((fab_status == 4) ? 4 : 0);
+    brg_ref_model::host_request(addr, len, (addr >= 64'h1_0000_0000) ? FT_MRD4 : FT_MRD3,
+                                root_id, 8'(hr.tag), tc, attr, dws);
+    it = new();
+    it.dw = dws;
+    it.cls = CLS_NP;
+    it.nph = 1;
+    it.hr = hr;
+    it.ready = ready;
+    rx_push(it);
+    return hr;
+  endfunction
+
+  // An unhandled TLP type, which the bridge drops and counts.
+  function automatic void host_message(longint ready);
+    rx_item it;
+    it = new();
+    it.dw.push_back({FT_MSG, 24'h0});
+    it.dw.push_back({root_id, 8'h00, 8'h7f});
+    it.dw.push_back(32'h0);
+    it.dw.push_back(32'h0);
+    it.cls = CLS_POSTED;
+    it.ph = 1;
+    it.pd = 0;
+    it.ready = ready;
+    rx_push(it);
+  endfunction
+
+  // CTL_TX CHECKS
+
+  function automatic void write_passed_check(longint seq, string what);
+    foreach (wr_expect[i]) begin
+      if (wr_expect[i].fab_seq < seq && !wr_expect[i].optional) begin
+        fail($sformatf("%s passed the older DMA write %0d (fab_s order %0d < %0d)",
+                       what, wr_expect[i].id, wr_expect[i].fab_seq, seq));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void got_mrd();
+    read_cut c;
+    logic [31:0] hdr[4];
+    int tag;
+    tag = int'(txp_dw[1][15:8]);
+    if (mrd_expect.size() == 0) begin
+      fail($sformatf("MRd with no DMA read expected: %h %h %h %h", txp_dw[0], txp_dw[1],
+                     txp_dw[2], txp_dw[3]));
+      return;
+    end
+    c = mrd_expect.pop_front();
+    brg_ref_model::mrd_header(c, txp_dw[1][31:16], 8'(tag), hdr);
+    if (txp_dw[0] != hdr[0] || txp_dw[1] != hdr[1] || txp_dw[2] != hdr[2] || txp_dw[3] != hdr[3]) begin
+      fail($sformatf("MRd for xfer %0d offset %0d: got %h %h %h %h, expected %h %h %h %h",
+                     c.xfer, c.offset, txp_dw[0], txp_dw[1], txp_dw[2], txp_dw[3],
+                     hdr[0], hdr[1], hdr[2], hdr[3]));
+    end
+    if (!req_id_ok(txp_dw[1][31:16])) begin
+      fail($sformatf("MRd requester ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
+    end
+    if (tag >= NUM_TAGS) begin
+      fail($sformatf("MRd tag %0d beyond NUM_TAGS", tag));
+    end
+    if (ctl_tag_read[tag] != null) begin
+      fail($sformatf("MRd reuses tag %0d, still outstanding for xfer %0d offset %0d",
+                     tag, ctl_tag_read[tag].xfer, ctl_tag_read[tag].offset));
+    end
+    if (tag_timeout_cycle[tag] > 0 && txp_start - tag_timeout_cycle[tag] < longint'(timeout_value - 1) * 256 - 64) begin
+      fail($sformatf("tag %0d reused %0d cycles after its time-out", tag,
+                     txp_start - tag_timeout_cycle[tag]));
+    end
+    tag_timeout_cycle[tag] = 0;
+    write_passed_check(c.fab_seq, $sformatf("MRd for xfer %0d offset %0d", c.xfer, c.offset));
+    c.tag = tag;
+    c.mrd_cycle = txp_start;
+    c.mrd_seen = 1'b1;
+    mrd_count++;
+    tag_seen[tag & 255] = 1'b1;
+    ctl_tag_read[tag] = c;
+    schedule_completions(c, txp_start);
+  endfunction
+
+  function automatic void got_mwr();
+    dma_write w;
+    logic [31:0] hdr[4];
+    longint unsigned a;
+    longint unsigned dw_addr;
+    longint unsigned x;
+    int n;
+    int ndw;
+    int bad;
+    logic [7:0] got;
+    logic [63:0] taddr;
+    taddr = {txp_dw[2], txp_dw[3]};
+    while (wr_expect.size() > 0) begin
+      w = wr_expect[0];
+      a = w.addr + longint'(w.next_byte);
+      if (w.optional && (a != taddr || w.next_byte >= w.bytes_in)) begin
+        void'(wr_expect.pop_front());
+        continue;
+      end
+      break;
+    end
+    if (wr_expect.size() == 0) begin
+      fail($sformatf("MWr with no DMA write expected: %h %h %h %h", txp_dw[0], txp_dw[1],
+                     txp_dw[2], txp_dw[3]));
+      return;
+    end
+    w = wr_expect[0];
+    a = w.addr + longint'(w.next_byte);
+    n = brg_ref_model::write_chunk_len(a, w.len - w.next_byte);
+    brg_ref_model::mwr_header(a, n, txp_dw[1][31:16], hdr);
+    if (txp_dw[0] != hdr[0] || txp_dw[1][31:16] != hdr[1][31:16] || txp_dw[1][7:0] != hdr[1][7:0]
+        || txp_dw[2] != hdr[2] || txp_dw[3] != hdr[3]) begin
+      fail($sformatf("MWr of DMA write %0d at byte %0d: got %h %h %h %h, expected %h %h %h %h",
+                     w.id, w.next_byte, txp_dw[0], txp_dw[1], txp_dw[2], txp_dw[3],
+                     hdr[0], hdr[1], hdr[2], hdr[3]));
+      void'(wr_expect.pop_front());
+      return;
+    end
+    if (!req_id_ok(txp_dw[1][31:16])) begin
+      fail($sformatf("MWr requester ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
+    end
+    if (w.optional && w.next_byte + n > w.bytes_in) begin
+      fail($sformatf("MWr of DMA write %0d carries bytes that never arrived", w.id));
+    end
+    ndw = hdr_len(txp_dw[0]);
+    dw_addr = a & ~64'h3;
+    bad = 0;
+    for (int i = 0; i < ndw && 4 + i < txp_dw.size(); i++) begin
+      for (int b = 0; b < 4; b++) begin
+        x = dw_addr + longint'(4 * i + b);
+        if (x >= a && x < a + longint'(n)) begin
+          got = txp_dw[4 + i][8*b +: 8];
+          if (got != w.data[x - w.addr] && bad < 4) begin
+            fail($sformatf("MWr of DMA write %0d byte %0d: got %h, expected %h", w.id,
+                           x - w.addr, got, w.data[x - w.addr]));
+            bad++;
+          end
+        end
+      end
+    end
+    w.next_byte += n;
+    if (w.next_byte >= w.len) begin
+      void'(wr_expect.pop_front());
+      writes_done++;
+    end
+  endfunction
+
+  function automatic void host_read_finished(host_read hr);
+    hr_by_tag[hr.tag] = null;
+    if (hr.handle >= 0 && hr_by_handle[hr.handle] == hr) begin
+      hr_by_handle[hr.handle] = null;
+    end
+    host_reads_done++;
+  endfunction
+
+  function automatic void got_cpl();
+    host_read hr;
+    int tag;
+    int n;
+    int ndw;
+    longint unsigned a;
+    longint unsigned dw_addr;
+    longint unsigned x;
+    logic [31:0] exp0;
+    logic [31:0] exp1;
+    logic [31:0] exp2;
+    logic [2:0] st;
+    int bad;
+    tag = int'(txp_dw[2][15:8]);
+    hr = hr_by_tag[tag];
+    if (hr == null) begin
+      fail($sformatf("completion on ctl_tx for tag %0d with no host read outstanding: %h %h %h",
+                     tag, txp_dw[0], txp_dw[1], txp_dw[2]));
+      return;
+    end
+    if (!hr.sent_fab_m && !hr.optional) begin
+      fail($sformatf("completion for host read tag %0d before it went to the fabric", tag));
+    end
+    if (!req_id_ok(txp_dw[1][31:16])) begin
+      fail($sformatf("completer ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
+    end
+    st = txp_dw[1][15:13];
+    if (hr.exp_status != 0) begin
+      exp0 = hdr_dw0(FT_CPL, 0, hr.tc, hr.attr, 1'b0);
+      if (txp_dw[0][31:24] != FT_CPL || st != 3'(hr.exp_status)) begin
+        fail($sformatf("host read tag %0d: expected Cpl with status %0d, got %h %h %h", tag,
+                       hr.exp_status, txp_dw[0], txp_dw[1], txp_dw[2]));
+      end
+      if (txp_dw[2][31:16] != hr.req_id) begin
+        fail($sformatf("host read tag %0d: requester ID %h, expected %h", tag,
+                       txp_dw[2][31:16], hr.req_id));
+      end
+      host_read_finished(hr);
+      return;
+    end
+    if (hr.done_bytes == 0 && hr.cpl_seq >= 0) begin
+      write_passed_check(hr.cpl_seq, $sformatf("completion for host read tag %0d", tag));
+    end
+    a = hr.addr + longint'(hr.done_bytes);
+    n = brg_ref_model::host_cpl_len(a, hr.len - hr.done_bytes);
+    if (hr.len == 0) begin
+      ndw = 1;
+      exp1 = {16'h0, 3'b000, 1'b0, 12'd1};
+    end else begin
+      ndw = int'(((a + longint'(n) - 1) >> 2) - (a >> 2)) + 1;
+      exp1 = {16'h0, 3'b000, 1'b0, 12'(hr.len - hr.done_bytes)};
+    end
+    exp0 = hdr_dw0(FT_CPLD, ndw, hr.tc, hr.attr, 1'b0);
+    exp2 = {hr.req_id, 8'(hr.tag), 1'b0, a[6:0]};
+    if (txp_dw[0] != exp0 || txp_dw[1][15:0] != exp1[15:0] || txp_dw[2] != exp2) begin
+      fail($sformatf("CplD for host read tag %0d at byte %0d: got %h %h %h, expected %h ....%h %h",
+                     tag, hr.done_bytes, txp_dw[0], txp_dw[1], txp_dw[2], exp0, exp1[15:0], exp2));
+      host_read_finished(hr);
+      return;
+    end
+    dw_addr = a & ~64'h3;
+    bad = 0;
+    for (int i = 0; i < ndw && 3 + i < txp_dw.size(); i++) begin
+      for (int b = 0; b < 4; b++) begin
+        x = dw_addr + longint'(4 * i + b);
+        if (x >= a && x < a + longint'(n) && txp_dw[3 + i][8*b +: 8] != dev_byte(x) && bad < 4) begin
+          fail($sformatf("CplD for host read tag %0d byte %0d: got %h, expected %h", tag,
+                         x - hr.addr, txp_dw[3 + i][8*b +: 8], dev_byte(x)));
+          bad++;
+        end
+      end
+    end
+    hr.done_bytes += n;
+    if (hr.done_bytes >= hr.len) begin
+      host_read_finished(hr);
+    end
+  endfunction
+
+  function automatic void credit_use(int ph, int pd, int nph, int ch, int cd);
+    u_ph += ph;
+    u_pd += pd;
+    u_nph += nph;
+    u_ch += ch;
+    u_cd += cd;
+    if (u_ph > g_ph || u_pd > g_pd || u_nph > g_nph || u_ch > g_ch || u_cd > g_cd) begin
+      fail($sformatf("bridge overran its transmit credits: used %0d/%0d/%0d/%0d/%0d of %0d/%0d/%0d/%0d/%0d (PH PD NPH CPLH CPLD)",
+                     u_ph, u_pd, u_nph, u_ch, u_cd, g_ph, g_pd, g_nph, g_ch, g_cd));
+    end
+    cr_ret_q.push_back('{tl_cycle + cr_return_delay, ph, pd, nph, ch, cd});
+  endfunction
+
+  function automatic void tx_tlp_done();
+    logic [7:0] ft;
+    int len;
+    if (txp_dw.size() < 3) begin
+      fail($sformatf("TLP of %0d DW on ctl_tx", txp_dw.size()));
+      return;
+    end
+    ft = txp_dw[0][31:24];
+    len = hdr_len(txp_dw[0]);
+    if (txp_dw.size() != tlp_dws(txp_dw[0])) begin
+      fail($sformatf("TLP on ctl_tx of %0d DW, header %h says %0d", txp_dw.size(), txp_dw[0],
+                     tlp_dws(txp_dw[0])));
+      return;
+    end
+    progress_cycle = tl_cycle;
+    if (ft == FT_MRD4) begin
+      credit_use(0, 0, 1, 0, 0);
+      got_mrd();
+    end else if (ft == FT_MWR4) begin
+      credit_use(1, ceil4(len), 0, 0, 0);
+      got_mwr();
+    end else if (ft == FT_CPLD) begin
+      credit_use(0, 0, 0, 1, ceil4(len));
+      got_cpl();
+    end else if (ft == FT_CPL) begin
+      credit_use(0, 0, 0, 1, 0);
+      got_cpl();
+    end else begin
+      fail($sformatf("TLP type %h on ctl_tx", ft));
+    end
+  endfunction
+
+  function automatic void tx_take_beat();
+    bit s;
+    bit e;
+    int last;
+    bit any;
+    any = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      s = ctl_tx_sop[k];
+      e = ctl_tx_eop[k];
+      last = e ? int'(ctl_tx_eop_dw[2*k +: 2]) : 3;
+      if (!txp_open) begin
+        if (!s) begin
+          if (e) begin
+            fail("ctl_tx eop with no TLP open");
+          end
+          continue;
+        end
+        txp_open = 1'b1;
+        txp_dw.delete();
+        txp_start = tl_cycle;
+      end else if (s) begin
+        fail("ctl_tx sop inside an open TLP");
+        txp_dw.delete();
+        txp_start = tl_cycle;
+      end
+      any = 1'b1;
+      for (int i = 0; i <= last; i++) begin
+        txp_dw.push_back(ctl_tx_data[32*(4*k+i) +: 32]);
+      end
+      if (txp_dw.size() > 1100) begin
+        fail("ctl_tx TLP runs past 1024 DW");
+        txp_open = 1'b0;
+        txp_dw.delete();
+      end
+      if (e && txp_open) begin
+        txp_open = 1'b0;
+        tx_tlp_done();
+      end
+    end
+    if (!any) begin
+      fail("ctl_tx beat with both slots idle");
+    end
+  endfunction
+
+  // CONTROLLER CYCLE
+  // Sampled just before a clk_tl edge: what moves at that edge, and what
+  // the controller drives after it.
+  function automatic void tl_sample();
+    bit ready_next;
+    if (!tl_on) begin
+      return;
+    end
+    if (win_on && tl_cycle >= win_start && tl_cycle < win_end) begin
+      win_cycles++;
+      if (ctl_rx_valid) begin
+        win_rx_beats++;
+      end
+      if (ctl_tx_valid && ctl_tx_ready) begin
+        win_tx_beats++;
+      end
+    end
+    if (ctl_rx_valid) begin
+      rx_last_cycle = tl_cycle;
+    end
+
+    // transmit beats
+    if (tl_in_reset) begin
+      if (tl_cycle - tl_reset_edge > SYNC_CYCLES) begin
+        if (ctl_tx_valid) begin
+          fail("ctl_tx_valid while rst_tl_n is asserted");
+        end
+        if (ctl_rx_cr_ph || ctl_rx_cr_nph || ctl_rx_cr_pd != 0) begin
+          fail("ctl_rx credit returned while rst_tl_n is asserted");
+        end
+      end
+      return;
+    end
+    if (ctl_tx_valid && ctl_tx_ready) begin
+      tx_take_beat();
+    end
+
+    // credits returned by the bridge
+    rx_ph += int'(ctl_rx_cr_ph);
+    rx_pd += int'(ctl_rx_cr_pd);
+    rx_nph += int'(ctl_rx_cr_nph);
+    if (ctl_rx_cr_pd > 5'd16) begin
+      fail($sformatf("ctl_rx_cr_pd of %0d in one cycle", ctl_rx_cr_pd));
+    end
+    if (rx_ph > RX_CR_PH || rx_pd > RX_CR_PD || rx_nph > RX_CR_NPH) begin
+      fail($sformatf("bridge returned more receive credit than it advertises: PH %0d PD %0d NPH %0d",
+                     rx_ph, rx_pd, rx_nph));
+      rx_ph = (rx_ph > RX_CR_PH) ? RX_CR_PH : rx_ph;
+      rx_pd = (rx_pd > RX_CR_PD) ? RX_CR_PD : rx_pd;
+      rx_nph = (rx_nph > RX_CR_NPH) ? RX_CR_NPH : rx_nph;
+    end
+
+    // transmit credit returns and grants
+    while (cr_ret_q.size() > 0 && cr_ret_q[0].due <= tl_cycle) begin
+      p_ph += cr_ret_q[0].ph;
+      p_pd += cr_ret_q[0].pd;
+      p_nph += cr_ret_q[0].nph;
+      p_ch += cr_ret_q[0].ch;
+      p_cd += cr_ret_q[0].cd;
+      void'(cr_ret_q.pop_front());
+    end
+    n_cr_ph = 1'b0;
+    n_cr_pd = 6'h0;
+    n_cr_nph = 1'b0;
+    n_cr_ch = 1'b0;
+    n_cr_cd = 6'h0;
+    if (tl_cycle - tl_reset_edge >= longint'(grant_start_delay)) begin
+      if (!withhold_posted) begin
+        if (p_ph > 0) begin
+          n_cr_ph = 1'b1;
+          p_ph--;
+          g_ph++;
+        end
+        if (p_pd > 0) begin
+          n_cr_pd = 6'((p_pd > 63) ? 63 : p_pd);
+          p_pd -= int'(n_cr_pd);
+          g_pd += int'(n_cr_pd);
+        end
+      end
+      if (!withhold_np && p_nph > 0) begin
+        n_cr_nph = 1'b1;
+        p_nph--;
+        g_nph++;
+      end
+      if (!withhold_cpl) begin
+        if (p_ch > 0) begin
+          n_cr_ch = 1'b1;
+          p_ch--;
+          g_ch++;
+        end
+        if (p_cd > 0) begin
+          n_cr_cd = 6'((p_cd > 63) ? 63 : p_cd);
+          p_cd -= int'(n_cr_cd);
+          g_cd += int'(n_cr_cd);
+        end
+      end
+    end
+
+    // transmit ready pattern
+    case (tx_ready_mode)
+      1: ready_next = ($urandom_range(99, 0) < tx_ready_pct);
+      2: begin
+        tx_stall_phase = (tx_stall_phase + 1) % 40;
+        ready_next = (tx_stall_phase >= 12);
+      end
+      default: ready_next = 1'b1;
+    endcase
+    tx_ready_now = ready_next;
+
+    // receive beat for the next cycle
+    rx_build_beat(tl_cycle + 1);
+  endfunction
+
+  function automatic void tl_drive();
+    ctl_rx_valid = n_rx_valid;
+    ctl_rx_data = n_rx_data;
+    ctl_rx_sop = n_rx_sop;
+    ctl_rx_eop = n_rx_eop;
+    ctl_rx_eop_dw = n_rx_eop_dw;
+    ctl_tx_ready = tx_ready_now;
+    ctl_tx_cr_ph = n_cr_ph;
+    ctl_tx_cr_pd = n_cr_pd;
+    ctl_tx_cr_nph = n_cr_nph;
+    ctl_tx_cr_ch = n_cr_ch;
+    ctl_tx_cr_cd = n_cr_cd;
+  endfunction
+
+  function automatic void tl_idle_inputs();
+    n_rx_valid = 1'b0;
+    n_rx_sop = 2'b00;
+    n_rx_eop = 2'b00;
+    n_rx_eop_dw = 4'h0;
+    n_cr_ph = 1'b0;
+    n_cr_pd = 6'h0;
+    n_cr_nph = 1'b0;
+    n_cr_ch = 1'b0;
+    n_cr_cd = 6'h0;
+    tx_ready_now = 1'b0;
+  endfunction
+
+  //==========================================================================
+  // FABRIC MODEL
+  //==========================================================================
+
+  // settings
+  int fs_idle_pct = 0;                   // gaps between fab_s beats
+  int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic
+  int fm_ready_pct = 100;
+  int hr_credit_init = 4;                // host read credits granted after rst_fab_n
+  int hr_answer_delay = 40;              // clk_fab cycles from a host read to its completion
+  bit hr_answer_random = 1'b0;
+  int fab_grant_start = 0;               // clk_fab cycles after rst_fab_n before the first grant
+
+  // fab_s
+  fab_packet fs_q[$];
+  fab_packet fs_cur = null;
+  int fs_beat = 0;
+  bit fs_tail_drop = 1'b0;
+  bit fs_valid_now = 1'b0;
+  int fs_credits = 0;
+  longint fs_seq = 0;
+  int xfer_next = 0;
+  int write_id_next = 0;
+  logic n_fs_valid = 1'b0;
+  logic n_fs_last = 1'b0;
+  logic [511:0] n_fs_data = '0;
+  logic [63:0] n_fs_keep = '0;
+  logic [127:0] n_fs_user = '0;
+
+  // fab_m
+  bit fm_ready_now = 1'b0;
+  int fm_stall_phase = 0;
+  logic [511:0] fm_data[$];
+  logic [63:0] fm_keep[$];
+  logic [127:0] fm_user0 = '0;
+  bit fm_open = 1'b0;
+  bit fm_prev_valid = 1'b0;
+  bit fm_prev_ready = 1'b0;
+  logic [511:0] fm_prev_data = '0;
+  logic [63:0] fm_prev_keep = '0;
+  logic [127:0] fm_prev_user = '0;
+  logic fm_prev_last = 1'b0;
+  read_cut fm_cut = null;                // read whose packet is open
+  longint fm_start_cycle = 0;
+  int fm_credits = 0;                    // host read credits the bridge holds
+  int fm_grant_pending = 0;
+  logic n_fm_credit = 1'b0;
+  fab_packet fcpl_sched[$];
+  longint fcpl_due[$];
+  bit tl_close_pending = 1'b0;           // an open read packet must close with status 5
+  int tl_close_budget = 0;
+
+  function automatic logic [127:0] desc(int op, int xfer, int len, int status, longint unsigned addr);
+    logic [127:0] u;
+    u = '0;
+    u[1:0] = 2'(op);
+    u[15:8] = 8'(xfer);
+    u[28:16] = 13'(len);
+    u[31:29] = 3'(status);
+    u[95:32] = addr;
+    return u;
+  endfunction
+
+  function automatic int action_status(int action);
+    case (action)
+      ACT_UR: return int'(ST_UR);
+      ACT_CA: return int'(ST_CA);
+      ACT_POISON: return int'(ST_POISONED);
+      ACT_DROP, ACT_LATE, ACT_HALF: return int'(ST_TIMEOUT);
+      default: return int'(ST_OK);
+    endcase
+  endfunction
+
+  function automatic fab_packet dma_read(longint unsigned addr, int len, int action = ACT_OK,
+                                         int split = -1, int rtt = 0);
+    fab_packet p;
+    p = new();
+    p.op = 0;
+    p.xfer = xfer_next;
+    xfer_next = (xfer_next + 1) % 256;
+    p.addr = addr;
+    p.len = len;
+    p.user = desc(0, p.xfer, len, 0, addr);
+    p.data.push_back({16{$urandom}});
+    p.keep.push_back(64'h0);
+    brg_ref_model::cut_read(p.xfer, addr, len, p.cuts);
+    foreach (p.cuts[i]) begin
+      p.cuts[i].action = action;
+      p.cuts[i].split_mode = (split < 0) ? ctl_split : split;
+      p.cuts[i].rtt = rtt;
+      p.cuts[i].exp_status = action_status(action);
+    end
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  function automatic fab_packet dma_write_req(longint unsigned addr, int len);
+    fab_packet p;
+    int nbeats;
+    int rem;
+    logic [511:0] d;
+    p = new();
+    p.op = 1;
+    p.addr = addr;
+    p.len = len;
+    p.wr = new(write_id_next, addr, len);
+    write_id_next++;
+    p.user = desc(1, 0, len, 0, addr);
+    nbeats = (len + 63) / 64;
+    for (int b = 0; b < nbeats; b++) begin
+      rem = len - 64 * b;
+      for (int j = 0; j < 64; j++) begin
+        d[8*j +: 8] = (j < rem) ? p.wr.data[64 * b + j] : 8'($urandom);
+      end
+      p.data.push_back(d);
+      p.keep.push_back((rem >= 64) ? 64'hffff_ffff_ffff_ffff : ((64'h1 << rem) - 1));
+    end
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  function automatic fab_packet fab_reserved(int nbeats);
+    fab_packet p;
+    p = new();
+    p.op = 3;
+    p.user = desc(3, 0, 64 * nbeats, 0, 64'h0);
+    for (int b = 0; b < nbeats; b++) begin
+      p.data.push_back({16{$urandom}});
+      p.keep.push_back(64'hffff_ffff_ffff_ffff);
+    end
+    p.drop_expected = 1'b1;
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  function automatic void fab_answer(host_read hr);
+    fab_packet p;
+    int nbeats;
+    int rem;
+    logic [511:0] d;
+    logic [127:0] u;
+    int len;
+    p = new();
+    p.op = 2;
+    p.hr = hr;
+    len = (hr.fab_status == 0) ? hr.len : 0;
+    u = desc(2, 0, len, hr.fab_status, 64'h0);
+    u[34:32] = 3'(hr.handle);
+    p.user = u;
+    if (len == 0) begin
+      p.data.push_back({16{$urandom}});
+      p.keep.push_back(64'h0);
+    end else begin
+      nbeats = (len + 63) / 64;
+      for (int b = 0; b < nbeats; b++) begin
+        rem = len - 64 * b;
+        for (int j = 0; j < 64; j++) begin
+          d[8*j +: 8] = (j < rem) ? dev_byte(hr.addr + longint'(64 * b + j)) : 8'($urandom);
+        end
+        p.data.push_back(d);
+        p.keep.push_back((rem >= 64) ? 64'hffff_ffff_ffff_ffff : ((64'h1 << rem) - 1));
+      end
+    end
+    fcpl_sched.push_back(p);
+    fcpl_due.push_back(fab_cycle + longint'(hr_answer_random ? $urandom_range(2 * hr.answer_delay, 4)
+                                                             : hr.answer_delay));
+  endfunction
+
+  function automatic fab_packet fs_pick();
+    fab_packet p;
+    for (int i = 0; i < fs_q.size(); i++) begin
+      p = fs_q[i];
+      if (p.op == 0 && fs_credits <= 0) begin
+        continue;
+      end
+      fs_q.delete(i);
+      return p;
+    end
+    return null;
+  endfunction
+
+  // FAB_S ACCEPTANCE
+  function automatic void fs_accept();
+    fab_packet p;
+    bit last;
+    p = fs_cur;
+    last = (fs_beat == p.data.size() - 1);
+    progress_cycle = tl_cycle;
+    if (fs_tail_drop) begin
+      if (last) begin
+        cnt_dropped_fab++;
+        fs_tail_drop = 1'b0;
+      end
+    end else begin
+      if (fs_beat == 0) begin
+        fs_seq++;
+        case (p.op)
+          0: begin
+            fs_credits--;
+            if (fs_credits < 0) begin
+              fail("bench sent a read command without credit");
+            end
+            foreach (p.cuts[i]) begin
+              p.cuts[i].fab_seq = fs_seq;
+              p.cuts[i].id = cut_id_next++;
+              mrd_expect.push_back(p.cuts[i]);
+              fabm_expect.push_back(p.cuts[i]);
+            end
+          end
+          1: begin
+            p.wr.fab_seq = fs_seq;
+            wr_expect.push_back(p.wr);
+          end
+          2: begin
+            p.hr.cpl_seq = fs_seq;
+          end
+          default: ;
+        endcase
+      end
+      if (p.op == 1) begin
+        p.wr.bytes_in += $countones(p.keep[fs_beat]);
+        if (last) begin
+          p.wr.complete_in = 1'b1;
+        end
+      end
+      if (p.op == 2 && last) begin
+        p.hr.cpl_taken = 1'b1;
+        fm_grant_pending++;
+      end
+      if (p.op == 3 && last) begin
+        cnt_dropped_fab++;
+      end
+    end
+    if (last) begin
+      fs_cur = null;
+    end else begin
+      fs_beat++;
+    end
+  endfunction
+
+  // FAB_M PACKETS
+
+  function automatic read_cut match_read(int xfer, int offset);
+    read_cut c;
+    while (fabm_expect.size() > 0) begin
+      c = fabm_expect[0];
+      if (c.xfer == xfer && c.offset == offset) begin
+        void'(fabm_expect.pop_front());
+        if (c.forbidden) begin
+          fail($sformatf("fab_m read data for xfer %0d offset %0d, which rst_fab_n must discard",
+                         xfer, offset));
+        end
+        return c;
+      end
+      if (c.optional || c.forbidden) begin
+        void'(fabm_expect.pop_front());
+        continue;
+      end
+      fail($sformatf("fab_m read data for xfer %0d offset %0d, expected xfer %0d offset %0d next",
+                     xfer, offset, c.xfer, c.offset));
+      foreach (fabm_expect[i]) begin
+        if (fabm_expect[i].xfer == xfer && fabm_expect[i].offset == offset) begin
+          c = fabm_expect[i];
+          fabm_expect.delete(i);
+          return c;
+        end
+      end
+      return null;
+    end
+    fail($sformatf("fab_m read data for xfer %0d offset %0d with no read expected", xfer, offset));
+    return null;
+  endfunction
+
+  function automatic void check_posted_order(longint rxseq, string what);
+    foreach (hw_expect[i]) begin
+      if (!hw_expect[i].optional && hw_expect[i].rxseq < rxseq) begin
+        fail($sformatf("%s passed an earlier host write to %h (ctl_rx order %0d < %0d)", what,
+                       hw_expect[i].addr, hw_expect[i].rxseq, rxseq));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void fm_read_packet(logic [127:0] ulast);
+    read_cut c;
+    int xfer;
+    int offset;
+    int len;
+    int st;
+    int nb;
+    int bad;
+    logic [63:0] k;
+    xfer = int'(fm_user0[15:8]);
+    offset = int'(fm_user0[43:32]);
+    len = int'(fm_user0[28:16]);
+    st = int'(ulast[31:29]);
+    c = (fm_cut != null) ? fm_cut : match_read(xfer, offset);
+    fm_cut = null;
+    if (c == null) begin
+      return;
+    end
+    if (st == int'(ST_RESET)) begin
+      if (!c.tl_victim) begin
+        fail($sformatf("fab_m read xfer %0d offset %0d closed with status 5 and no rst_tl_n",
+                       xfer, offset));
+      end
+      if (fm_keep[fm_keep.size() - 1] != 64'h0) begin
+        fail($sformatf("fab_m read xfer %0d offset %0d: closing beat with tkeep %h", xfer, offset,
+                       fm_keep[fm_keep.size() - 1]));
+      end
+      bad = 0;
+      for (int b = 0; b < fm_data.size() - 1; b++) begin
+        for (int j = 0; j < 64 && 64 * b + j < c.len; j++) begin
+          if (fm_data[b][8*j +: 8] != host_byte(c.addr + longint'(64 * b + j)) && bad < 4) begin
+            fail($sformatf("fab_m read xfer %0d offset %0d byte %0d before the close: got %h, expected %h",
+                           xfer, offset, 64 * b + j, fm_data[b][8*j +: 8],
+                           host_byte(c.addr + longint'(64 * b + j))));
+            bad++;
+          end
+        end
+      end
+      tl_close_pending = 1'b0;
+      return;
+    end
+    if (len != c.len) begin
+      fail($sformatf("fab_m read xfer %0d offset %0d: length %0d, expected %0d", xfer, offset,
+                     len, c.len));
+    end
+    if (st != c.exp_status) begin
+      fail($sformatf("fab_m read xfer %0d offset %0d: status %0d, expected %0d", xfer, offset,
+                     st, c.exp_status));
+    end
+    if (c.tl_victim) begin
+      tl_close_pending = 1'b0;
+    end
+    if ((st == int'(ST_OK) || st == int'(ST_POISONED)) && c.len > 0) begin
+      nb = (c.len + 63) / 64;
+      if (fm_data.size() != nb) begin
+        fail($sformatf("fab_m read xfer %0d offset %0d: %0d beats for %0d bytes", xfer, offset,
+                       fm_data.size(), c.len));
+      end
+      bad = 0;
+      for (int b = 0; b < fm_data.size() && b < nb; b++) begin
+        k = (c.len - 64 * b >= 64) ? 64'hffff_ffff_ffff_ffff : ((64'h1 << (c.len - 64 * b)) - 1);
+        if (fm_keep[b] != k) begin
+          fail($sformatf("fab_m read xfer %0d offset %0d beat %0d: tkeep %h, expected %h", xfer,
+                         offset, b, fm_keep[b], k));
+        end
+        for (int j = 0; j < 64 && 64 * b + j < c.len; j++) begin
+          if (fm_data[b][8*j +: 8] != host_byte(c.addr + longint'(64 * b + j)) && bad < 4) begin
+            fail($sformatf("fab_m read xfer %0d offset %0d byte %0d: got %h, expected %h", xfer,
+                           offset, 64 * b + j, fm_data[b][8*j +: 8],
+                           host_byte(c.addr + longint'(64 * b + j))));
+            bad++;
+          end
+        end
+      end
+    end else begin
+      if (fm_data.size() != 1 || fm_keep[0] != 64'h0) begin
+        fail($sformatf("fab_m read xfer %0d offset %0d with status %0d or no data: %0d beats, tkeep %h",
+                       xfer, offset, st, fm_data.size(), fm_keep[0]));
+      end
+    end
+    if (c.last_cpl_rxseq >= 0) begin
+      check_posted_order(c.last_cpl_rxseq, $sformatf("read data xfer %0d offset %0d", xfer, offset));
+    end
+    if (st == int'(ST_TIMEOUT)) begin
+      cnt_timeouts++;
+    end
+    if (st == int'(ST_TIMEOUT) && c.tag >= 0) begin
+      tag_timeout_cycle[c.tag] = tl_cycle;
+      if (ctl_tag_read[c.tag] == c) begin
+        ctl_tag_read[c.tag] = null;
+      end
+      if (c.action == ACT_LATE) begin
+        send_unexpected(c.tag, c.addr, (c.len > 64 || c.len == 0) ? 4 : c.len, tl_cycle + 20);
+      end
+    end
+    if (c.tag >= 0 && ctl_tag_read[c.tag] == c && (st == int'(ST_OK) || st == int'(ST_POISONED))) begin
+      fail($sformatf("fab_m read xfer %0d offset %0d delivered before its last completion", xfer, offset));
+    end
+    if (c.first_cpl_cycle >= 0 && rx_last_cycle > 0 && tl_cycle - rx_last_cycle > 1) begin
+      if (int'(tl_cycle - rx_last_cycle) - int'(fm_data.size()) * 2 > cpl_to_fabm_max
+          && fm_start_cycle > rx_last_cycle) begin
+        cpl_to_fabm_max = int'(fm_start_cycle - rx_last_cycle);
+      end
+    end
+    c.delivered = 1'b1;
+    reads_done++;
+  endfunction
+
+  function automatic void fm_host_write_packet(logic [127:0] ulast);
+    host_write hw;
+    longint unsigned a;
+    longint unsigned dw_addr;
+    longint unsigned x;
+    int nb;
+    int bad;
+    bit kexp;
+    hw = null;
+    a = fm_user0[95:32];
+    while (hw_expect.size() > 0) begin
+      if (hw_expect[0].addr == a && hw_expect[0].len == int'(fm_user0[28:16])) begin
+        hw = hw_expect.pop_front();
+        break;
+      end
+      if (hw_expect[0].optional) begin
+        void'(hw_expect.pop_front());
+        continue;
+      end
+      break;
+    end
+    if (hw == null) begin
+      if (hw_expect.size() > 0) begin
+        fail($sformatf("fab_m host write to %h length %0d, expected %h length %0d next", a,
+                       fm_user0[28:16], hw_expect[0].addr, hw_expect[0].len));
+        void'(hw_expect.pop_front());
+      end else begin
+        fail($sformatf("fab_m host write to %h with none expected", a));
+      end
+      return;
+    end
+    dw_addr = hw.addr & ~64'h3;
+    nb = int'((hw.addr + longint'(hw.len) - dw_addr + 63) / 64);
+    if (ulast[31:29] == ST_RESET) begin
+      if (!hw.optional) begin
+        fail($sformatf("fab_m host write to %h closed with status 5 and no rst_tl_n", hw.addr));
+      end
+      if (fm_keep[fm_keep.size() - 1] != 64'h0) begin
+        fail($sformatf("fab_m host write to %h: closing beat with tkeep %h", hw.addr,
+                       fm_keep[fm_keep.size() - 1]));
+      end
+      tl_close_pending = 1'b0;
+      nb = fm_data.size() - 1;
+    end else if (ulast[31:29] != 3'd0) begin
+      fail($sformatf("fab_m host write to %h with status %0d", hw.addr, ulast[31:29]));
+    end else if (fm_data.size() != nb) begin
+      fail($sformatf("fab_m host write to %h: %0d beats, expected %0d", hw.addr, fm_data.size(), nb));
+    end
+    bad = 0;
+    for (int b = 0; b < fm_data.size() && b < nb; b++) begin
+      for (int j = 0; j < 64; j++) begin
+        x = dw_addr + longint'(64 * b + j);
+        kexp = (x >= hw.addr && x < hw.addr + longint'(hw.len));
+        if (fm_keep[b][j] != kexp && bad < 4) begin
+          fail($sformatf("fab_m host write to %h beat %0d lane %0d: tkeep %0d", hw.addr, b, j,
+                         fm_keep[b][j]));
+          bad++;
+        end else if (kexp && fm_data[b][8*j +: 8] != hw.data[x - hw.addr] && bad < 4) begin
+          fail($sformatf("fab_m host write to %h byte %0d: got %h, expected %h", hw.addr,
+                         x - hw.addr, fm_data[b][8*j +: 8], hw.data[x - hw.addr]));
+          bad++;
+        end
+      end
+    end
+    host_writes_done++;
+  endfunction
+
+  function automatic void fm_host_read_packet();
+    host_read hr;
+    longint unsigned a;
+    int h;
+    hr = null;
+    a = fm_user0[95:32];
+    while (hr_expect.size() > 0) begin
+      if (hr_expect[0].addr == a && hr_expect[0].len == int'(fm_user0[28:16])) begin
+        hr = hr_expect.pop_front();
+        break;
+      end
+      if (hr_expect[0].optional) begin
+        void'(hr_expect.pop_front());
+        continue;
+      end
+      break;
+    end
+    if (hr == null) begin
+      fail($sformatf("fab_m host read of %h length %0d not expected next", a, fm_user0[28:16]));
+      return;
+    end
+    if (fm_data.size() != 1 || fm_keep[0] != 64'h0) begin
+      fail($sformatf("fab_m host read of %h: %0d beats, tkeep %h", a, fm_data.size(), fm_keep[0]));
+    end
+    fm_credits--;
+    if (fm_credits < 0) begin
+      fail("bridge sent a host read on fab_m without credit");
+      fm_credits = 0;
+    end
+    check_posted_order(hr.rxseq, $sformatf("host read of %h", a));
+    h = int'(fm_user0[98:96]);
+    if (hr_by_handle[h] != null) begin
+      fail($sformatf("host read handle %0d given out twice", h));
+    end
+    hr.handle = h;
+    hr.sent_fab_m = 1'b1;
+    hr_by_handle[h] = hr;
+    fab_answer(hr);
+  endfunction
+
+  function automatic void fm_take_beat();
+    logic [127:0] u;
+    u = fab_m_tuser;
+    progress_cycle = tl_cycle;
+    if (!fm_open) begin
+      fm_open = 1'b1;
+      fm_user0 = u;
+      fm_data.delete();
+      fm_keep.delete();
+      fm_start_cycle = tl_cycle;
+      fm_cut = null;
+      if (u[1:0] == KIND_READ_DATA) begin
+        fm_cut = match_read(int'(u[15:8]), int'(u[43:32]));
+        if (fm_cut != null && fm_cut.tl_victim && tl_in_reset
+            && fab_cycle - tl_assert_fab_cycle > SYNC_CYCLES + 2) begin
+          fail($sformatf("fab_m read xfer %0d offset %0d started after rst_tl_n took effect",
+                         fm_cut.xfer, fm_cut.offset));
+        end
+      end else if (u[1:0] == 2'd3) begin
+        fail("fab_m packet of kind 3");
+      end
+    end else begin
+      if (u[1:0] != fm_user0[1:0] || u[28:8] != fm_user0[28:8] || u[127:32] != fm_user0[127:32]) begin
+        fail($sformatf("fab_m tuser changed inside a packet: %h then %h", fm_user0, u));
+      end
+    end
+    fm_data.push_back(fab_m_tdata);
+    fm_keep.push_back(fab_m_tkeep);
+    if (fm_data.size() > 70) begin
+      fail("fab_m packet runs past 70 beats");
+      fm_open = 1'b0;
+      return;
+    end
+    if (fab_m_tlast) begin
+      fm_open = 1'b0;
+      case (fm_user0[1:0])
+        KIND_READ_DATA: fm_read_packet(u);
+        KIND_HOST_WRITE: fm_host_write_packet(u);
+        KIND_HOST_READ: fm_host_read_packet();
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // FABRIC CYCLE
+  function automatic void fab_sample();
+    bit ready_next;
+    bit gap;
+    bit accepted;
+    if (!fab_on) begin
+      return;
+    end
+    if (fab_in_reset) begin
+      if (fab_cycle - fab_reset_edge > SYNC_CYCLES) begin
+        if (fab_m_tvalid) begin
+          fail("fab_m_tvalid while rst_fab_n is asserted");
+        end
+        if (fab_s_tready) begin
+          fail("fab_s_tready while rst_fab_n is asserted");
+        end
+      end
+      fab_idle_inputs();
+      return;
+    end
+
+    // clk_tl side seen from the fabric
+    if (fab_tl_active != fab_active_seen) begin
+      fab_active_seen = fab_tl_active;
+      if (!fab_tl_active) begin
+        fab_tl_lost();
+      end else begin
+        fs_credits = NP_CMD_DEPTH;
+      end
+    end
+    if (!fab_tl_active && fab_s_tready) begin
+      fail("fab_s_tready while fab_tl_active is low");
+    end
+
+    // fab_s
+    accepted = (fs_cur != null) && fs_valid_now && fab_s_tready;
+    if (accepted) begin
+      fs_accept();
+    end
+    if (fab_s_np_credit) begin
+      fs_credits++;
+      if (fs_credits > NP_CMD_DEPTH) begin
+        fail($sformatf("fab_s_np_credit returned a credit beyond %0d", NP_CMD_DEPTH));
+        fs_credits = NP_CMD_DEPTH;
+      end
+    end
+
+    // fab_m
+    if (fm_prev_valid && !fm_prev_ready) begin
+      if (!fab_m_tvalid || fab_m_tdata != fm_prev_data || fab_m_tkeep != fm_prev_keep
+          || fab_m_tuser != fm_prev_user || fab_m_tlast != fm_prev_last) begin
+        fail("fab_m beat changed or withdrawn before it was taken");
+      end
+    end
+    if (fab_m_tvalid && fm_ready_now) begin
+      fm_take_beat();
+    end
+    if (tl_close_pending) begin
+      if (!fm_open) begin
+        tl_close_pending = 1'b0;
+      end else if (fm_ready_now) begin
+        tl_close_budget--;
+        if (tl_close_budget < 0) begin
+          fail("open fab_m read packet not closed at once after rst_tl_n");
+          tl_close_pending = 1'b0;
+        end
+      end
+    end
+    fm_prev_valid = fab_m_tvalid;
+    fm_prev_ready = fm_ready_now;
+    fm_prev_data = fab_m_tdata;
+    fm_prev_keep = fab_m_tkeep;
+    fm_prev_user = fab_m_tuser;
+    fm_prev_last = fab_m_tlast;
+
+    // host read answers due
+    while (fcpl_due.size() > 0 && fcpl_due[0] <= fab_cycle) begin
+      fs_q.push_back(fcpl_sched.pop_front());
+      void'(fcpl_due.pop_front());
+    end
+
+    // fab_m ready and host read credit
+    case (fm_ready_mode)
+      1: ready_next = ($urandom_range(99, 0) < fm_ready_pct);
+      2: begin
+        fm_stall_phase = (fm_stall_phase + 1) % 30;
+        ready_next = (fm_stall_phase >= 10);
+      end
+      default: ready_next = 1'b1;
+    endcase
+    fm_ready_now = ready_next;
+    n_fm_credit = 1'b0;
+    if (fm_grant_pending > 0 && fab_cycle - fab_reset_edge >= longint'(fab_grant_start)) begin
+      n_fm_credit = 1'b1;
+      fm_grant_pending--;
+      fm_credits++;
+    end
+
+    // fab_s beat for the next cycle
+    if (accepted) begin
+      fs_valid_now = 1'b0;
+    end
+    if (!fs_valid_now) begin
+      gap = (fs_idle_pct > 0) && ($urandom_range(99, 0) < fs_idle_pct);
+      if (fs_cur == null && !gap && fab_tl_active) begin
+        fs_cur = fs_pick();
+        fs_beat = 0;
+      end
+      fs_valid_now = (fs_cur != null) && !gap;
+    end
+    n_fs_valid = fs_valid_now;
+    if (fs_valid_now) begin
+      n_fs_data = fs_cur.data[fs_beat];
+      n_fs_keep = fs_cur.keep[fs_beat];
+      n_fs_last = (fs_beat == fs_cur.data.size() - 1);
+      n_fs_user = (fs_beat == 0) ? fs_cur.user : ~fs_cur.user;
+    end else begin
+      n_fs_last = 1'b0;
+      n_fs_keep = 64'h0;
+    end
+  endfunction
+
+  function automatic void fab_drive();
+    fab_s_tvalid = n_fs_valid;
+    fab_s_tdata = n_fs_data;
+    fab_s_tkeep = n_fs_keep;
+    fab_s_tuser = n_fs_user;
+    fab_s_tlast = n_fs_last;
+    fab_m_tready = fm_ready_now;
+    fab_m_np_credit = n_fm_credit;
+  endfunction
+
+  function automatic void fab_idle_inputs();
+    n_fs_valid = 1'b0;
+    n_fs_last = 1'b0;
+    n_fs_keep = 64'h0;
+    fs_valid_now = 1'b0;
+    fm_ready_now = 1'b0;
+    n_fm_credit = 1'b0;
+    fm_prev_valid = 1'b0;
+  endfunction
+
+  // The fabric learns from fab_tl_active that its outstanding transfers are
+  // lost. A packet already under way is finished, and the bridge drops the rest.
+  function automatic void fab_tl_lost();
+    fs_credits = 0;
+    fs_q.delete();
+    fcpl_sched.delete();
+    fcpl_due.delete();
+    for (int h = 0; h < 8; h++) begin
+      hr_by_handle[h] = null;
+    end
+    if (fs_cur != null) begin
+      if (fs_beat > 0) begin
+        fs_tail_drop = 1'b1;
+      end else if (fs_cur.op == 2) begin
+        fs_cur = null;
+        fs_valid_now = 1'b0;
+      end
+    end
+  endfunction
+
+  //==========================================================================
+  // NOC MODEL
+  //==========================================================================
+
+  logic [287:0] noc_hist_w[$];
+  logic [287:0] noc_hist_e[$];
+  bit noc_in_reset = 1'b1;
+  longint noc_reset_edge = 0;
+  longint noc_checked = 0;
+  bit noc_rst_next = 1'b0;
+  int noc_mode = 1;                      // 0 zero, 1 random every cycle, 2 walking one
+
+  function automatic logic [287:0] noc_value(int which);
+    logic [287:0] v;
+    case (noc_mode)
+      0: v = '0;
+      2: begin
+        v = '0;
+        v[(noc_cycle * 7 + which * 13) % 288] = 1'b1;
+      end
+      default: begin
+        for (int i = 0; i < 9; i++) begin
+          v[32*i +: 32] = $urandom;
+        end
+      end
+    endcase
+    return v;
+  endfunction
+
+  function automatic void noc_sample();
+    logic [287:0] exp_e;
+    logic [287:0] exp_w;
+    longint since;
+    if (!noc_on || noc_hist_w.size() < 3) begin
+      return;
+    end
+    exp_e = noc_hist_w[noc_hist_w.size() - 3];
+    exp_w = noc_hist_e[noc_hist_e.size() - 3];
+    since = noc_cycle - noc_reset_edge;
+    if (noc_in_reset) begin
+      if (since > SYNC_CYCLES && (noc_e_out != '0 || noc_w_out != '0)) begin
+        fail("NoC output not cleared while rst_noc_n is asserted");
+      end
+    end else if (since <= SYNC_CYCLES + 2) begin
+      if ((noc_e_out != exp_e && noc_e_out != '0) || (noc_w_out != exp_w && noc_w_out != '0)) begin
+        fail("NoC output neither cleared nor two cycles old after rst_noc_n");
+      end
+    end else begin
+      if (noc_e_out != exp_e) begin
+        fail($sformatf("noc_e_out is not noc_w_in of two clk_noc cycles before: %h, expected %h",
+                       noc_e_out[63:0], exp_e[63:0]));
+      end
+      if (noc_w_out != exp_w) begin
+        fail($sformatf("noc_w_out is not noc_e_in of two clk_noc cycles before: %h, expected %h",
+                       noc_w_out[63:0], exp_w[63:0]));
+      end
+      noc_checked++;
+    end
+  endfunction
+
+  function automatic void noc_drive();
+    if (rst_noc_n != noc_rst_next) begin
+      rst_noc_n = noc_rst_next;
+      noc_in_reset = !noc_rst_next;
+      noc_reset_edge = noc_cycle;
+    end
+    noc_w_in = noc_value(0);
+    noc_e_in = noc_value(1);
+    noc_hist_w.push_back(noc_w_in);
+    noc_hist_e.push_back(noc_e_in);
+    if (noc_hist_w.size() > 4) begin
+      void'(noc_hist_w.pop_front());
+      void'(noc_hist_e.pop_front());
+    end
+  endfunction
+
+  //==========================================================================
+  // APB MASTER
+  //==========================================================================
+
+  real apb_skew = 1.0;
+  bit apb_rst_next = 1'b0;
+  bit apb_in_reset = 1'b1;
+  longint apb_reset_edge = 0;
+  bit apb_abort = 1'b0;
+  bit apb_first_access = 1'b0;           // start an access with the first cycle after rst_apb_n
+
+  // One process carries out every APB transfer, so that the bench's many
+  // register accesses share a single copy of the protocol.
+  bit apb_req = 1'b0;
+  bit apb_req_write = 1'b0;
+  logic [11:0] apb_req_addr = 12'h0;
+  logic [31:0] apb_req_wdata = 32'h0;
+  logic [3:0] apb_req_strb = 4'h0;
+  logic [31:0] apb_rsp_data = 32'h0;
+  bit apb_rsp_err = 1'b0;
+  bit apb_rsp_done = 1'b0;
+
+  task automatic apb_server();
+    int waits;
+    forever begin
+      wait (apb_req);
+      if (!apb_first_access) begin
+        @(posedge clk_apb);
+        #(apb_skew);
+      end
+      apb_first_access = 1'b0;
+      apb_rsp_done = 1'b0;
+      apb_rsp_data = 32'h0;
+      apb_rsp_err = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_req_write;
+      apb_paddr = apb_req_addr;
+      apb_pwdata = apb_req_write ? apb_req_wdata : $urandom;
+      apb_pstrb = apb_req_write ? apb_req_strb : 4'h0;
+      apb_pprot = 3'($urandom);
+      @(posedge clk_apb);
+      #(apb_skew);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        #(2.0 * apb_half - 2.0 * apb_skew);
+        if (apb_pready) begin
+          apb_rsp_data = apb_prdata;
+          apb_rsp_err = apb_pslverr;
+          apb_rsp_done = 1'b1;
+          break;
+        end
+        waits++;
+        if (waits > 3000) begin
+          fail($sformatf("APB access to %h never completed", apb_req_addr));
+          break;
+        end
+        @(posedge clk_apb);
+        #(apb_skew);
+      end
+      @(posedge clk_apb);
+      #(apb_skew);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_req = 1'b0;
+    end
+  endtask
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    apb_req_write = write;
+    apb_req_addr = addr;
+    apb_req_wdata = wdata;
+    apb_req_strb = strb;
+    apb_req = 1'b1;
+    wait (!apb_req);
+    rdata = apb_rsp_data;
+    slverr = apb_rsp_err;
+    done = apb_rsp_done;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_err = 1'b0,
+                           logic [3:0] strb = 4'hf);
+    logic [31:0] r;
+    bit err;
+    bit done;
+    apb_access(1'b1, addr, data, strb, r, err, done);
+    if (done && err != expect_err) begin
+      fail($sformatf("APB write to %h: PSLVERR %0d, expected %0d", addr, err, expect_err));
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0);
+    bit err;
+    bit done;
+    apb_access(1'b0, addr, 32'h0, 4'h0, data, err, done);
+    if (done && err != expect_err) begin
+      fail($sformatf("APB read of %h: PSLVERR %0d, expected %0d", addr, err, expect_err));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff,
+                            bit expect_err = 1'b0);
+    logic [31:0] r;
+    apb_read(addr, r, expect_err);
+    if ((r & mask) != (value & mask)) begin
+      fail($sformatf("APB register %h reads %h, expected %h (mask %h)", addr, r, value, mask));
+    end
+  endtask
+
+  // Waits until the configuration has reached clk_tl.
+  task automatic cfg_settle();
+    logic [31:0] r;
+    for (int i = 0; i < 50; i++) begin
+      apb_read(REG_STATUS, r);
+      if (!r[2]) begin
+        return;
+      end
+    end
+    fail("STATUS keeps a configuration update pending");
+  endtask
+
+  task automatic set_requester_id(logic [15:0] id);
+    cfg_req_id_old = cfg_req_id;
+    cfg_req_id = id;
+    cfg_req_id_settle = 64'h7fff_ffff_ffff;
+    apb_write(REG_REQUESTER_ID, {16'h0, id});
+    cfg_settle();
+    cfg_req_id_settle = tl_cycle + 50;
+  endtask
+
+  task automatic set_timeout(int ticks);
+    apb_write(REG_CPL_TIMEOUT, 32'(ticks));
+    cfg_settle();
+    timeout_value = ticks;
+  endtask
+
+  task automatic check_counters(string where);
+    logic [11:0] addr[7];
+    int value[7];
+    addr = '{REG_UNEXPECTED_CPL, REG_TIMEOUTS, REG_UR_CPL, REG_CA_CPL, REG_POISONED_CPL,
+             REG_DROPPED_TLP, REG_DROPPED_FAB};
+    value = '{cnt_unexpected, cnt_timeouts, cnt_ur, cnt_ca, cnt_poisoned, cnt_dropped_tlp,
+              cnt_dropped_fab};
+    for (int i = 0; i < 7; i++) begin
+      apb_expect(addr[i], 32'(value[i]));
+    end
+    note($sformatf("counters checked %s", where));
+  endtask
+
+  //==========================================================================
+  // DOMAIN LOOPS AND RESETS
+  //==========================================================================
+
+  bit tl_rst_next = 1'b0;
+  bit fab_rst_next = 1'b0;
+
+  // clk_tl side of the controller and the bench lose everything in flight.
+  function automatic void tl_reset_actions();
+    rx_q.delete();
+    rx_held.delete();
+    rx_cur = null;
+    ctl_hold = 1'b0;
+    rx_ph = 0;
+    rx_pd = 0;
+    rx_nph = 0;
+    g_ph = 0;
+    g_pd = 0;
+    g_nph = 0;
+    g_ch = 0;
+    g_cd = 0;
+    u_ph = 0;
+    u_pd = 0;
+    u_nph = 0;
+    u_ch = 0;
+    u_cd = 0;
+    p_ph = 0;
+    p_pd = 0;
+    p_nph = 0;
+    p_ch = 0;
+    p_cd = 0;
+    cr_ret_q.delete();
+    txp_open = 1'b0;
+    txp_dw.delete();
+    for (int t = 0; t < 256; t++) begin
+      ctl_tag_read[t] = null;
+      tag_timeout_cycle[t] = 0;
+      hr_by_tag[t] = null;
+    end
+    mrd_expect.delete();
+    foreach (fabm_expect[i]) begin
+      fabm_expect[i].optional = 1'b1;
+      fabm_expect[i].tl_victim = 1'b1;
+    end
+    if (fm_open && fm_user0[1:0] != KIND_HOST_READ) begin
+      if (fm_cut != null) begin
+        fm_cut.tl_victim = 1'b1;
+      end
+      tl_close_pending = 1'b1;
+      tl_close_budget = SYNC_CYCLES + 4;
+    end
+    wr_expect.delete();
+    foreach (hw_expect[i]) begin
+      hw_expect[i].optional = 1'b1;
+    end
+    foreach (hr_expect[i]) begin
+      hr_expect[i].optional = 1'b1;
+    end
+    cnt_unexpected = 0;
+    cnt_timeouts = 0;
+    cnt_ur = 0;
+    cnt_ca = 0;
+    cnt_poisoned = 0;
+    cnt_dropped_tlp = 0;
+    cnt_dropped_fab = 0;
+    cfg_req_id_old = 16'h0000;
+    tl_idle_inputs();
+  endfunction
+
+  function automatic void tl_release_actions();
+    rx_ph = RX_CR_PH;
+    rx_pd = RX_CR_PD;
+    rx_nph = RX_CR_NPH;
+    p_ph = init_ph;
+    p_pd = init_pd;
+    p_nph = init_nph;
+    p_ch = init_ch;
+    p_cd = init_cd;
+    cfg_req_id_settle = tl_cycle + 400;
+  endfunction
+
+  // The fabric resets with rst_fab_n: what it had under way is lost.
+  function automatic void fab_reset_actions();
+    if (fs_cur != null && fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1) begin
+      fs_cur.wr.optional = 1'b1;
+    end
+    fs_cur = null;
+    fs_tail_drop = 1'b0;
+    fs_q.delete();
+    fcpl_sched.delete();
+    fcpl_due.delete();
+    fs_credits = 0;
+    for (int h = 0; h < 8; h++) begin
+      if (hr_by_handle[h] != null && !hr_by_handle[h].cpl_taken) begin
+        hr_by_handle[h].exp_status = 4;
+      end
+      hr_by_handle[h] = null;
+    end
+    foreach (wr_expect[i]) begin
+      if (!wr_expect[i].complete_in) begin
+        wr_expect[i].optional = 1'b1;
+      end
+    end
+    foreach (fabm_expect[i]) begin
+      if (fabm_expect[i].mrd_seen) begin
+        fabm_expect[i].forbidden = 1'b1;
+      end else begin
+        fabm_expect[i].optional = 1'b1;
+      end
+    end
+    if (fm_open) begin
+      if (fm_user0[1:0] == KIND_HOST_WRITE && hw_expect.size() > 0) begin
+        void'(hw_expect.pop_front());
+      end
+      fm_open = 1'b0;
+      fm_cut = null;
+    end
+    if (hw_expect.size() > 0) begin
+      hw_expect[0].optional = 1'b1;
+    end
+    tl_close_pending = 1'b0;
+    fm_credits = 0;
+    fm_grant_pending = 0;
+    fab_active_seen = 1'b0;
+    fab_idle_inputs();
+  endfunction
+
+  function automatic void tl_drive_all();
+    if (rst_tl_n != tl_rst_next) begin
+      rst_tl_n = tl_rst_next;
+      tl_reset_edge = tl_cycle;
+      if (!tl_rst_next) begin
+        tl_in_reset = 1'b1;
+        tl_assert_fab_cycle = fab_cycle;
+        tl_reset_actions();
+      end else begin
+        tl_in_reset = 1'b0;
+        tl_release_actions();
+      end
+    end
+    tl_drive();
+  endfunction
+
+  function automatic void fab_drive_all();
+    if (rst_fab_n != fab_rst_next) begin
+      rst_fab_n = fab_rst_next;
+      fab_reset_edge = fab_cycle;
+      if (!fab_rst_next) begin
+        fab_in_reset = 1'b1;
+        fab_reset_actions();
+      end else begin
+        fab_in_reset = 1'b0;
+        fm_grant_pending = hr_credit_init;
+      end
+    end
+    fab_drive();
+  endfunction
+
+  task automatic tl_loop();
+    forever begin
+      @(posedge clk_tl);
+      tl_cycle++;
+      #(tl_skew);
+      tl_drive_all();
+      #(2.0 * tl_half - 2.0 * tl_skew);
+      if (tl_in_reset) begin
+        tl_sample();
+        tl_idle_inputs();
+      end else begin
+        tl_sample();
+      end
+    end
+  endtask
+
+  task automatic fab_loop();
+    forever begin
+      @(posedge clk_fab);
+      fab_cycle++;
+      #(tl_skew);
+      fab_drive_all();
+      #(4.0 * tl_half - 2.0 * tl_skew);
+      fab_sample();
+    end
+  endtask
+
+  task automatic noc_loop();
+    forever begin
+      @(posedge clk_noc);
+      noc_cycle++;
+      #(0.1);
+      noc_drive();
+      #(2.0 * noc_half - 0.2);
+      noc_sample();
+    end
+  endtask
+
+  task automatic apb_loop();
+    forever begin
+      @(posedge clk_apb);
+      apb_cycle++;
+      #(apb_skew / 2.0);
+      if (rst_apb_n != apb_rst_next) begin
+        rst_apb_n = apb_rst_next;
+        apb_in_reset = !apb_rst_next;
+        apb_reset_edge = apb_cycle;
+      end
+      if (apb_in_reset && apb_cycle - apb_reset_edge > 4 && apb_pready) begin
+        fail("PREADY while rst_apb_n is asserted");
+      end
+    end
+  endtask
+
+  task automatic tl_wait(int n);
+    repeat (n) @(posedge clk_tl);
+  endtask
+
+  task automatic fab_wait(int n);
+    repeat (n) @(posedge clk_fab);
+  endtask
+
+  // RESET PULSES (cycles of the domain's own clock)
+
+  task automatic pulse_tl_reset(int cycles);
+    tl_rst_next = 1'b0;
+    while (rst_tl_n) @(posedge clk_tl);
+    tl_wait(cycles);
+    tl_rst_next = 1'b1;
+    while (!rst_tl_n) @(posedge clk_tl);
+  endtask
+
+  task automatic pulse_fab_reset(int cycles);
+    fab_rst_next = 1'b0;
+    while (rst_fab_n) @(posedge clk_fab);
+    fab_wait(cycles);
+    fab_rst_next = 1'b1;
+    while (!rst_fab_n) @(posedge clk_fab);
+  endtask
+
+  task automatic pulse_noc_reset(int cycles);
+    noc_rst_next = 1'b0;
+    while (rst_noc_n) @(posedge clk_noc);
+    repeat (cycles) @(posedge clk_noc);
+    noc_rst_next = 1'b1;
+    while (!rst_noc_n) @(posedge clk_noc);
+  endtask
+
+  task automatic pulse_apb_reset(int cycles);
+    apb_rst_next = 1'b0;
+    while (rst_apb_n) @(posedge clk_apb);
+    repeat (cycles) @(posedge clk_apb);
+    apb_rst_next = 1'b1;
+    while (!rst_apb_n) @(posedge clk_apb);
+  endtask
+
+  // Waits for the clk_tl side to come back after rst_tl_n and for its
+  // configuration to arrive.
+  task automatic wait_tl_up();
+    int n;
+    n = 0;
+    while (!fab_tl_active) begin
+      @(posedge clk_fab);
+      n++;
+      if (n > 2000) begin
+        fail("fab_tl_active does not rise after rst_tl_n");
+        return;
+      end
+    end
+  endtask
+
+  //==========================================================================
+  // TRAFFIC
+  //==========================================================================
+
+  longint unsigned read_base = 64'h0000_0012_0000_0000;
+  longint unsigned write_base = 64'h0000_0034_0000_0000;
+  longint unsigned host_base = 64'h0000_0000_8000_0000;
+  longint unsigned host_base64 = 64'h0000_0056_0000_0000;
+  longint unsigned read_next = 0;
+  longint unsigned write_next = 0;
+  bit gen_on = 1'b0;
+  int gen_kind = 0;                      // 0 aligned workload, 1 unaligned workload, 2 random
+  bit gen_reads = 1'b1;
+  bit gen_writes = 1'b1;
+  int gen_host_pct = 0;
+  int gen_error_pct = 0;
+  int gen_rtt_min = 0;
+  int gen_rtt_max = 0;
+
+  function automatic int count_op(int op);
+    int n;
+    n = 0;
+    foreach (fs_q[i]) begin
+      if (fs_q[i].op == op) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int rand_len();
+    int r;
+    r = $urandom_range(99, 0);
+    if (r < 4) begin
+      return 0;
+    end else if (r < 15) begin
+      return $urandom_range(8, 1);
+    end else if (r < 40) begin
+      return $urandom_range(64, 1);
+    end else if (r < 75) begin
+      return $urandom_range(600, 1);
+    end
+    return $urandom_range(4096, 1);
+  endfunction
+
+  function automatic int rand_action();
+    int r;
+    r = $urandom_range(99, 0);
+    if (r >= gen_error_pct) begin
+      return ACT_OK;
+    end
+    case ($urandom_range(2, 0))
+      0: return ACT_UR;
+      1: return ACT_CA;
+      default: return ACT_POISON;
+    endcase
+  endfunction
+
+  function automatic void random_host_request();
+    longint unsigned a;
+    int len;
+    a = ($urandom_range(1, 0) ? host_base : host_base64) + longint'($urandom_range(20'hfffff, 0));
+    if ($urandom_range(1, 0)) begin
+      len = $urandom_range(256 - int'(a[1:0]), 1);
+      host_write_req(a, len, tl_cycle + 1);
+    end else begin
+      void'(host_read_req(a, $urandom_range(512, 1), 0, 3'($urandom_range(7, 0)),
+                          3'($urandom_range(7, 0)), tl_cycle + 1));
+    end
+  endfunction
+
+  task automatic traffic_gen();
+    longint unsigned a;
+    int len;
+    forever begin
+      @(posedge clk_fab);
+      if (!gen_on || !fab_tl_active || fab_in_reset || tl_in_reset) begin
+        continue;
+      end
+      if (gen_kind < 2) begin
+        if (gen_reads && count_op(0) == 0) begin
+          a = read_base + read_next;
+          read_next += 64'h1000;
+          if (gen_kind == 1) begin
+            a += longint'($urandom_range(63, 1));
+          end
+          void'(dma_read(a, 4096));
+        end
+        if (gen_writes && count_op(1) == 0) begin
+          a = write_base + write_next;
+          write_next += 64'h1000;
+          if (gen_kind == 1) begin
+            a += longint'($urandom_range(63, 1));
+          end
+          void'(dma_write_req(a, 4096));
+        end
+      end else begin
+        if (gen_reads && count_op(0) < 2 && $urandom_range(99, 0) < 25) begin
+          a = read_base + longint'($urandom_range(24'hffffff, 0));
+          len = rand_len();
+          void'(dma_read(a, len, rand_action(), -1,
+                         (gen_rtt_max > 0) ? $urandom_range(gen_rtt_max, gen_rtt_min) : 0));
+        end
+        if (gen_writes && count_op(1) < 1 && $urandom_range(99, 0) < 15) begin
+          a = write_base + longint'($urandom_range(24'hffffff, 0));
+          len = rand_len();
+          void'(dma_write_req(a, (len == 0) ? 1 : len));
+        end
+        if (gen_host_pct > 0 && rx_q.size() < 4 && $urandom_range(99, 0) < gen_host_pct) begin
+          random_host_request();
+        end
+      end
+    end
+  endtask
+
+  //==========================================================================
+  // WAITING AND SUMMARIES
+  //==========================================================================
+
+  function automatic bit quiet();
+    if (rx_q.size() > 0 || rx_held.size() > 0 || rx_cur != null) begin
+      return 1'b0;
+    end
+    if (fs_q.size() > 0 || fs_cur != null || fcpl_sched.size() > 0 || fm_open || txp_open) begin
+      return 1'b0;
+    end
+    foreach (mrd_expect[i]) begin
+      if (!mrd_expect[i].optional) begin
+        return 1'b0;
+      end
+    end
+    foreach (fabm_expect[i]) begin
+      if (!fabm_expect[i].optional && !fabm_expect[i].forbidden) begin
+        return 1'b0;
+      end
+    end
+    foreach (wr_expect[i]) begin
+      if (!wr_expect[i].optional) begin
+        return 1'b0;
+      end
+    end
+    foreach (hw_expect[i]) begin
+      if (!hw_expect[i].optional) begin
+        return 1'b0;
+      end
+    end
+    foreach (hr_expect[i]) begin
+      if (!hr_expect[i].optional) begin
+        return 1'b0;
+      end
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (hr_by_tag[t] != null) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string pending_summary();
+    string s;
+    s = $sformatf("ctl_rx queue %0d, fab_s queue %0d%s, MRd expected %0d, fab_m reads expected %0d, DMA writes %0d, host writes %0d, host reads to fab_m %0d",
+                  rx_q.size() + rx_held.size(), fs_q.size(), (fs_cur != null) ? " and one under way" : "",
+                  mrd_expect.size(), fabm_expect.size(), wr_expect.size(), hw_expect.size(),
+                  hr_expect.size());
+    if (mrd_expect.size() > 0) begin
+      s = {s, $sformatf("; next MRd xfer %0d offset %0d", mrd_expect[0].xfer, mrd_expect[0].offset)};
+    end
+    if (fabm_expect.size() > 0) begin
+      s = {s, $sformatf("; next fab_m read xfer %0d offset %0d tag %0d, completions from cycle %0d",
+                        fabm_expect[0].xfer, fabm_expect[0].offset, fabm_expect[0].tag,
+                        fabm_expect[0].first_cpl_cycle)};
+    end
+    if (wr_expect.size() > 0) begin
+      s = {s, $sformatf("; DMA write %0d at byte %0d of %0d", wr_expect[0].id,
+                        wr_expect[0].next_byte, wr_expect[0].len)};
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (hr_by_tag[t] != null) begin
+        s = {s, $sformatf("; host read tag %0d handle %0d %0d of %0d bytes", t, hr_by_tag[t].handle,
+                          hr_by_tag[t].done_bytes, hr_by_tag[t].len)};
+        break;
+      end
+    end
+    return s;
+  endfunction
+
+  // Completion of all outstanding work is watched by one process.
+  bit drain_busy = 1'b0;
+  int drain_limit = 0;
+  longint drain_start = 0;
+  string drain_what = "";
+
+  task automatic drain_watch();
+    forever begin
+      @(posedge clk_tl);
+      if (drain_busy) begin
+        if (quiet()) begin
+          drain_busy = 1'b0;
+        end else if (tl_cycle - drain_start > longint'(drain_limit)) begin
+          fail($sformatf("%s did not finish in %0d cycles: %s", drain_what, drain_limit,
+                         pending_summary()));
+          drain_busy = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  task automatic drain(int limit, string what);
+    drain_limit = limit;
+    drain_what = what;
+    drain_start = tl_cycle;
+    drain_busy = 1'b1;
+    wait (!drain_busy);
+  endtask
+
+  task automatic wait_mrds(int count, int stall_limit);
+    int last;
+    longint t_last;
+    last = mrd_count;
+    t_last = tl_cycle;
+    while (mrd_count < count) begin
+      @(posedge clk_tl);
+      if (mrd_count != last) begin
+        last = mrd_count;
+        t_last = tl_cycle;
+      end
+      if (tl_cycle - t_last > longint'(stall_limit)) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_credits_home(string where);
+    tl_wait(100);
+    if (rx_ph != RX_CR_PH || rx_pd != RX_CR_PD || rx_nph != RX_CR_NPH) begin
+      fail($sformatf("%s: receive credits not all returned: PH %0d PD %0d NPH %0d", where, rx_ph,
+                     rx_pd, rx_nph));
+    end
+    if (fab_tl_active && fs_credits != NP_CMD_DEPTH) begin
+      fail($sformatf("%s: %0d of %0d read command credits returned", where, fs_credits, NP_CMD_DEPTH));
+    end
+  endtask
+
+  // Further reads until the bridge gives the tag out again.
+  task automatic follow_tag(int tag, string what);
+    fab_packet q;
+    if (tag < 0) begin
+      fail($sformatf("%s: the read never got a tag", what));
+      return;
+    end
+    tag_seen[tag] = 1'b0;
+    for (int batch = 0; batch < 40; batch++) begin
+      for (int i = 0; i < 8; i++) begin
+        q = dma_read(read_base + 64'h0100_0000 + longint'((batch * 8 + i) * 64), 64);
+      end
+      drain(4000, what);
+      if (tag_seen[tag]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: tag %0d not given out again in 320 reads", what, tag));
+  endtask
+
+  //==========================================================================
+  // TESTS
+  //==========================================================================
+
+  task automatic run_workload(bit unaligned);
+    real rx_pct;
+    real tx_pct;
+    string prefix;
+    ctl_rtt = 500;
+    ctl_split = SPLIT_MAX;
+    gen_kind = unaligned ? 1 : 0;
+    win_start = tl_cycle + 1600;
+    win_end = win_start + 10000;
+    win_on = 1'b1;
+    gen_on = 1'b1;
+    while (tl_cycle < win_end) begin
+      @(posedge clk_tl);
+      if (tl_cycle == win_start) begin
+        win_start_ns = $realtime;
+      end
+    end
+    win_end_ns = $realtime;
+    gen_on = 1'b0;
+    drain(20000, "workload");
+    rx_pct = 100.0 * real'(win_rx_beats) / real'(win_cycles);
+    tx_pct = 100.0 * real'(win_tx_beats) / real'(win_cycles);
+    prefix = unaligned ? "unaligned_" : "";
+    $display("FIGURE %srx_beat_pct %0.2f", prefix, rx_pct);
+    $display("FIGURE %stx_beat_pct %0.2f", prefix, tx_pct);
+    $display("FIGURE %sread_rtt_ns %0.1f", prefix, real'(win_min_rtt) * period_ns);
+    $display("FIGURE %swindow_start_ns %0.1f", prefix, win_start_ns);
+    $display("FIGURE %swindow_end_ns %0.1f", prefix, win_end_ns);
+    note($sformatf("window of %0d cycles: %0d reads, %0d DMA reads and %0d DMA writes finished in the run",
+                   win_cycles, win_reads, reads_done, writes_done));
+    if (win_reads == 0) begin
+      fail("no read completed in the measuring window");
+    end
+    if (real'(win_min_rtt) * period_ns < 500.0) begin
+      fail("controller model gave a read less than 500 ns");
+    end
+    if (unaligned && (rx_pct < 99.5 || tx_pct < 99.5)) begin
+      fail($sformatf("unaligned 4 KB transfers below full rate: ctl_rx %0.2f%%, ctl_tx %0.2f%%",
+                     rx_pct, tx_pct));
+    end
+  endtask
+
+  task automatic run_review();
+    fab_packet p;
+    fab_packet q;
+    int base_count;
+
+    // R7: one read and one lost completion on an idle block
+    ctl_rtt = 100;
+    p = dma_read(read_base + 64'h1000, 64);
+    drain(3000, "single read");
+    $display("FIGURE cpl_to_fab_m_ns %0.1f", real'(cpl_to_fabm_max) * period_ns);
+    set_timeout(2);
+    tl_wait(50);
+    p = dma_read(read_base + 64'h2000, 64, ACT_DROP);
+    drain(3000, "lost completion on an idle block");
+    p = dma_read(read_base + 64'h2400, 512, ACT_HALF);
+    drain(3000, "half-completed read on an idle block");
+    set_timeout(16'h0f42);
+
+    // last beat of a burst and the read-out after it, with no further input
+    for (int i = 0; i < 8; i++) begin
+      p = dma_read(read_base + 64'h3000 + longint'(i * 256), 256);
+    end
+    drain(3000, "burst of eight reads");
+
+    // R1: 256-byte reads at offsets 4 and 8, back to back
+    ctl_rtt = 150;
+    for (int i = 0; i < 64; i++) begin
+      p = dma_read(read_base + 64'h10000 + longint'(i * 512) + ((i % 2 == 1) ? 8 : 4), 256, ACT_OK,
+                   (i % 4 < 2) ? SPLIT_MAX : SPLIT_RCB);
+    end
+    drain(12000, "R1 unaligned 256-byte reads");
+
+    // R2: NUM_TAGS short reads whose completions come back to back
+    for (int size_sel = 0; size_sel < 2; size_sel++) begin
+      for (int word = 0; word < 4; word++) begin
+        ctl_hold = 1'b1;
+        base_count = mrd_count;
+        for (int i = 0; i < NUM_TAGS; i++) begin
+          p = dma_read(read_base + 64'h20000 + longint'(i * 64 + word * 16),
+                       (size_sel == 0) ? 4 : 16);
+        end
+        wait_mrds(base_count + NUM_TAGS, 300);
+        note($sformatf("R2: %0d reads of %0d bytes outstanding at word %0d", mrd_count - base_count,
+                       (size_sel == 0) ? 4 : 16, word));
+        release_held();
+        drain(12000, "R2 short reads");
+      end
+    end
+
+    // R3: two completions of one tag in one beat, in either slot order
+    ctl_rtt = 60;
+    for (int v = 0; v < 2; v++) begin
+      ctl_hold = 1'b1;
+      p = dma_read(read_base + 64'h3c, 8, ACT_OK, SPLIT_RCB);
+      q = dma_read(read_base + 64'h103c, 260, ACT_OK, SPLIT_FIRST_RCB);
+      wait_mrds(mrd_count + 2, 200);
+      tl_wait(70);
+      if (v == 1) begin
+        host_write_req(host_base + 64'h40, 4, tl_cycle + 1);
+      end
+      release_held();
+      drain(3000, "R3 completions sharing a beat");
+      p = dma_read(read_base + 64'h203c, 8, ACT_OK, SPLIT_RCB);
+      drain(3000, "R3 8-byte read");
+      p = dma_read(read_base + 64'h303c, 260, ACT_OK, SPLIT_FIRST_RCB);
+      drain(3000, "R3 260-byte read");
+    end
+
+    // completions of many tags interleaved
+    ctl_interleave = 1'b1;
+    ctl_rtt = 200;
+    for (int i = 0; i < 24; i++) begin
+      p = dma_read(read_base + 64'h40000 + longint'(i * 1024) + longint'($urandom_range(3, 0) * 4),
+                   $urandom_range(1024, 1), ACT_OK, SPLIT_RCB);
+    end
+    drain(8000, "interleaved completions");
+    ctl_interleave = 1'b0;
+  endtask
+
+  task automatic run_ordering();
+    fab_packet p;
+    fab_packet r;
+    fab_packet w;
+    host_read h1;
+    host_read h2;
+    longint t0;
+    int done_before;
+
+    // R4: host writes between the completions of one transfer's reads
+    ctl_rtt = 200;
+    fm_ready_mode = 1;
+    fm_ready_pct = 70;
+    for (int trial = 0; trial < 6; trial++) begin
+      p = dma_read(read_base + 64'h40000 + longint'(trial * 64'h1000), 1024);
+      p.cuts[1].rtt = 230 + trial * 4;
+      t0 = tl_cycle;
+      while (!p.cuts[0].mrd_seen && tl_cycle - t0 < 1000) @(posedge clk_tl);
+      for (int i = 0; i < 6; i++) begin
+        host_write_req(host_base + 64'h1000 * longint'(i) + longint'(trial * 8), 128 + 16 * i,
+                       p.cuts[0].mrd_cycle + 200 + longint'(trial * 3 + i));
+      end
+      drain(6000, "R4 host writes between read completions");
+    end
+    fm_ready_mode = 0;
+
+    // R5: a fabric completion must not pass a DMA write that waits for posted credit
+    h1 = host_read_req(host_base + 64'h2000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h1.answer_delay = 300;
+    t0 = tl_cycle;
+    while (!h1.sent_fab_m && tl_cycle - t0 < 2000) @(posedge clk_tl);
+    withhold_posted = 1'b1;
+    w = dma_write_req(write_base + 64'h1000, 512);
+    w = dma_write_req(write_base + 64'h2000, 256);
+    tl_wait(1500);
+    if (hr_by_tag[h1.tag] == null || h1.done_bytes > 0) begin
+      fail("R5: host read completion passed a DMA write waiting for posted credit");
+    end
+    withhold_posted = 1'b0;
+    drain(4000, "R5 completion behind a DMA write");
+
+    // R5 mirror: a read waiting for ring lines lets a completion and a write go ahead
+    ctl_rtt = 1500;
+    h2 = host_read_req(host_base + 64'h3000, 128, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h2.answer_delay = 150;
+    for (int i = 0; i < 4; i++) begin
+      p = dma_read(read_base + 64'h80000 + longint'(i * 4096), 4096);
+    end
+    r = dma_read(read_base + 64'h90000, 512);
+    tl_wait(200);
+    w = dma_write_req(write_base + 64'h4000, 512);
+    t0 = tl_cycle;
+    while ((hr_by_tag[h2.tag] != null || !w.wr.complete_in || wr_expect.size() > 0)
+           && tl_cycle - t0 < 1200) @(posedge clk_tl);
+    if (r.cuts[0].mrd_seen) begin
+      fail("R5: the read behind a full ring was sent before the completion and write queued after it");
+    end else if (hr_by_tag[h2.tag] != null || wr_expect.size() > 0) begin
+      fail("R5: a completion or write waited behind a read that waits for ring lines");
+    end
+    drain(8000, "R5 read waiting for ring lines");
+
+    // the same with non-posted credit withheld
+    ctl_rtt = 200;
+    withhold_np = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      p = dma_read(read_base + 64'ha0000 + longint'(i * 512), 512);
+    end
+    h2 = host_read_req(host_base + 64'h4000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h2.answer_delay = 60;
+    w = dma_write_req(write_base + 64'h6000, 256);
+    tl_wait(1000);
+    if (hr_by_tag[h2.tag] != null || wr_expect.size() > 0) begin
+      fail("R5: a completion or write waited behind a read that waits for non-posted credit");
+    end
+    withhold_np = 1'b0;
+    drain(4000, "reads behind withheld non-posted credit");
+
+    // shared streams: the ring full, command credits used up, host read H1's
+    // completion held behind DMA writes that wait for posted credit, and H2
+    // waiting for the single fab_m credit, while read data must keep moving
+    ctl_rtt = 1000;
+    done_before = reads_done;
+    for (int i = 0; i < 10; i++) begin
+      p = dma_read(read_base + 64'hc0000 + longint'(i * 4096), 4096);
+    end
+    tl_wait(100);
+    withhold_posted = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      w = dma_write_req(write_base + 64'h10000 + longint'(i * 4096), 1024);
+    end
+    h1 = host_read_req(host_base + 64'h5000, 256, 0, 3'd0, 3'd0, tl_cycle + 100);
+    h1.answer_delay = 20;
+    h2 = host_read_req(host_base + 64'h6000, 256, 0, 3'd0, 3'd0, tl_cycle + 110);
+    h2.answer_delay = 20;
+    tl_wait(2500);
+    if (reads_done < done_before + 8) begin
+      fail("read data stopped behind a host read waiting for fab_m credit");
+    end
+    withhold_posted = 1'b0;
+    drain(20000, "host reads against DMA reads on shared streams");
+    ctl_rtt = 200;
+  endtask
+
+  task automatic run_errors();
+    fab_packet p;
+    int tag;
+    ctl_rtt = 40;
+
+    p = dma_read(read_base + 64'h1000, 512, ACT_UR);
+    drain(2000, "UR completion");
+    follow_tag(p.cuts[0].tag, "after UR");
+    p = dma_read(read_base + 64'h2000, 512, ACT_CA);
+    drain(2000, "CA completion");
+    follow_tag(p.cuts[0].tag, "after CA");
+    p = dma_read(read_base + 64'h3000, 512, ACT_POISON);
+    drain(2000, "poisoned completion");
+    follow_tag(p.cuts[0].tag, "after poisoned");
+    p = dma_read(read_base + 64'h3400, 0, ACT_UR);
+    drain(2000, "UR on a zero-length read");
+
+    // a completion for a tag with nothing outstanding
+    send_unexpected(5, read_base + 64'h4000, 64, tl_cycle + 2);
+    send_unexpected(NUM_TAGS + 3, read_base + 64'h4040, 16, tl_cycle + 2);
+    drain(1000, "unexpected completion");
+    tl_wait(100);
+    p = dma_read(read_base + 64'h4000, 64);
+    drain(2000, "read after unexpected completion");
+
+    // time-out, then the late completion is dropped
+    set_timeout(2);
+    p = dma_read(read_base + 64'h5000, 64, ACT_LATE);
+    drain(4000, "time-out");
+    tl_wait(200);
+    follow_tag(p.cuts[0].tag, "after time-out");
+    p = dma_read(read_base + 64'h5400, 512, ACT_HALF);
+    drain(4000, "time-out with part of the data");
+    follow_tag(p.cuts[0].tag, "after partial time-out");
+    set_timeout(16'h0f42);
+
+    // zero-length and one-byte reads
+    p = dma_read(read_base + 64'h6000, 0);
+    drain(2000, "zero-length read");
+    follow_tag(p.cuts[0].tag, "after zero-length read");
+    for (int off = 0; off < 5; off++) begin
+      p = dma_read(read_base + 64'h7000 + longint'((off == 4) ? 63 : off), 1);
+    end
+    drain(2000, "one-byte reads");
+    follow_tag(p.cuts[0].tag, "after one-byte read");
+    p = dma_read(read_base + 64'h7ffe, 4);
+    drain(2000, "read across a 4 KB boundary");
+
+    // dropped TLP types and packets
+    host_message(tl_cycle + 1);
+    drain(1000, "message TLP");
+    p = fab_reserved(2);
+    drain(1000, "reserved fab_s operation");
+
+    // host reads that the fabric answers with UR and CA, and a zero-length one
+    void'(host_read_req(host_base + 64'h100, 64, 1, 3'd0, 3'd0, tl_cycle + 1));
+    void'(host_read_req(host_base + 64'h200, 64, 4, 3'd0, 3'd0, tl_cycle + 1));
+    void'(host_read_req(host_base + 64'h300, 1, 0, 3'd2, 3'd1, tl_cycle + 1));
+    drain(3000, "host reads with error status");
+    check_counters("after the error cases");
+  endtask
+
+  // rst_tl_n swept over the cycles of a fab_m packet and a fab_s packet
+  task automatic run_reset_tl();
+    fab_packet r;
+    fab_packet w;
+    longint t0;
+    ctl_rtt = 100;
+    fm_ready_mode = 1;
+    fm_ready_pct = 60;
+    for (int i = 0; i < 10; i++) begin
+      r = dma_read(read_base + longint'(i) * 64'h10000, 2048);
+      t0 = tl_cycle;
+      while (!(fm_open && fm_cut != null && fm_cut.xfer == r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      w = dma_write_req(write_base + longint'(i) * 64'h10000, 1024);
+      host_write_req(host_base + longint'(i * 256), 64, tl_cycle + 1);
+      t0 = tl_cycle;
+      while (w.wr.bytes_in < 384 && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      tl_wait(i);
+      tl_rst_next = 1'b0;
+      while (rst_tl_n) @(posedge clk_tl);
+      tl_wait(30);
+      host_write_req(host_base + 64'h8000 + longint'(i * 64), 32, tl_cycle + 3);
+      tl_rst_next = 1'b1;
+      while (!rst_tl_n) @(posedge clk_tl);
+      t0 = tl_cycle;
+      while (fab_tl_active && tl_cycle - t0 < 20) @(posedge clk_tl);
+      r = dma_read(read_base + 64'h0100_0000 + longint'(i * 4096), 512);
+      wait_tl_up();
+      cfg_settle();
+      w = dma_write_req(write_base + 64'h0100_0000 + longint'(i * 4096), 300);
+      void'(host_read_req(host_base + 64'h9000, 100, 0, 3'd0, 3'd0, tl_cycle + 1));
+      drain(6000, $sformatf("traffic after rst_tl_n at step %0d", i));
+      check_counters($sformatf("after rst_tl_n at step %0d", i));
+    end
+    fm_ready_mode = 0;
+  endtask
+
+  // rst_fab_n swept over the cycles of a fab_m packet and a fab_s packet
+  task automatic run_reset_fab();
+    fab_packet r;
+    fab_packet w;
+    host_read h;
+    longint t0;
+    ctl_rtt = 100;
+    fm_ready_mode = 1;
+    fm_ready_pct = 60;
+    for (int i = 0; i < 10; i++) begin
+      h = host_read_req(host_base + longint'(i * 512), 128, 0, 3'd0, 3'd0, tl_cycle + 1);
+      h.answer_delay = 600;
+      r = dma_read(read_base + longint'(i) * 64'h10000, 2048);
+      t0 = tl_cycle;
+      while (!(fm_open && fm_cut != null && fm_cut.xfer == r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      w = dma_write_req(write_base + longint'(i) * 64'h10000, 1024);
+      for (int k = 0; k < 3; k++) begin
+        host_write_req(host_base + 64'h4000 + longint'(i * 1024 + k * 256), 200, tl_cycle + 1);
+      end
+      t0 = tl_cycle;
+      while (w.wr.bytes_in < 384 && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      tl_wait(i);
+      pulse_fab_reset(16);
+      h = host_read_req(host_base + 64'ha000 + longint'(i * 64), 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+      wait_tl_up();
+      r = dma_read(read_base + 64'h0100_0000 + longint'(i * 4096), 700);
+      w = dma_write_req(write_base + 64'h0100_0000 + longint'(i * 4096), 300);
+      drain(8000, $sformatf("traffic after rst_fab_n at step %0d", i));
+      check_counters($sformatf("after rst_fab_n at step %0d", i));
+    end
+    fm_ready_mode = 0;
+  endtask
+
+  task automatic random_phase(int cycles);
+    gen_on = 1'b1;
+    tl_wait(cycles);
+    gen_on = 1'b0;
+  endtask
+
+  // Waits until every read command has gone out as requests.
+  task automatic reads_issued();
+    longint t0;
+    gen_on = 1'b0;
+    t0 = tl_cycle;
+    while ((mrd_expect.size() > 0 || count_op(0) > 0 || (fs_cur != null && fs_cur.op == 0))
+           && tl_cycle - t0 < 5000) @(posedge clk_tl);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] r;
+    bit err;
+    bit done;
+    ctl_rtt = 200;
+    gen_kind = 2;
+    gen_host_pct = 15;
+    gen_error_pct = 5;
+    fm_ready_mode = 1;
+    fm_ready_pct = 80;
+    apb_write(REG_SCRATCH, 32'h1234_5678);
+    set_requester_id(16'h1234);
+    set_timeout(16'h0100);
+
+    // rst_noc_n alone
+    random_phase(1500);
+    pulse_noc_reset(8);
+    random_phase(500);
+    drain(10000, "traffic around rst_noc_n");
+
+    // rst_apb_n alone, in the middle of a counter read, then an access in its first cycle
+    gen_error_pct = 0;
+    random_phase(800);
+    fork
+      begin
+        apb_access(1'b0, REG_UR_CPL, 32'h0, 4'h0, r, err, done);
+        if (!done || err || r != 32'(cnt_ur)) begin
+          fail($sformatf("counter read held over rst_apb_n: done %0d PSLVERR %0d data %h, expected %h",
+                         done, err, r, cnt_ur));
+        end
+      end
+      begin
+        repeat (1) @(posedge clk_apb);
+        pulse_apb_reset(8);
+      end
+    join
+    apb_first_access = 1'b1;
+    apb_expect(REG_SCRATCH, 32'h0);
+    cfg_req_id_old = cfg_req_id;
+    cfg_req_id = 16'h0000;
+    cfg_req_id_settle = tl_cycle + 400;
+    timeout_value = 16'h0f42;
+    random_phase(600);
+    drain(10000, "traffic around rst_apb_n");
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_REQUESTER_ID, 32'h0);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
+    check_counters("after rst_apb_n");
+    gen_error_pct = 5;
+
+    // rst_fab_n alone
+    random_phase(1500);
+    reads_issued();
+    pulse_fab_reset(16);
+    random_phase(600);
+    drain(12000, "traffic after rst_fab_n");
+    check_counters("after rst_fab_n");
+
+    // rst_tl_n alone
+    random_phase(1500);
+    gen_on = 1'b1;
+    pulse_tl_reset(32);
+    gen_on = 1'b0;
+    wait_tl_up();
+    cfg_settle();
+    random_phase(600);
+    drain(12000, "traffic after rst_tl_n");
+    check_counters("after rst_tl_n");
+
+    // all four together, each at its minimum length
+    random_phase(1500);
+    reads_issued();
+    fork
+      pulse_tl_reset(32);
+      pulse_fab_reset(16);
+      pulse_noc_reset(8);
+      pulse_apb_reset(8);
+    join
+    cfg_req_id_old = cfg_req_id;
+    cfg_req_id = 16'h0000;
+    cfg_req_id_settle = tl_cycle + 400;
+    wait_tl_up();
+    cfg_settle();
+    random_phase(800);
+    drain(12000, "traffic after all resets");
+    apb_expect(REG_SCRATCH, 32'h0);
+    check_counters("after all resets");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] r;
+    fab_packet p;
+    bit err;
+    bit done;
+    int n;
+
+    // reset values
+    apb_expect(REG_ID, 32'h4252_4701);
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_REQUESTER_ID, 32'h0);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
+    apb_expect(REG_STATUS, 32'h3, 32'h7);
+    apb_expect(REG_SCRATCH, 32'h0);
+    check_counters("at reset");
+
+    // read-write registers
+    apb_write(REG_SCRATCH, 32'hffff_ffff);
+    apb_expect(REG_SCRATCH, 32'hffff_ffff);
+    apb_write(REG_SCRATCH, 32'ha5a5_a5a5);
+    apb_expect(REG_SCRATCH, 32'ha5a5_a5a5);
+    apb_write(REG_SCRATCH, 32'h5a5a_5a5a);
+    apb_expect(REG_SCRATCH, 32'h5a5a_5a5a);
+    for (int b = 0; b < 32; b += 3) begin
+      apb_write(REG_SCRATCH, 32'h1 << b);
+      apb_expect(REG_SCRATCH, 32'h1 << b);
+    end
+    apb_write(REG_SCRATCH, 32'h0);
+    apb_expect(REG_SCRATCH, 32'h0);
+    apb_write(REG_SCRATCH, 32'h1122_3344, 1'b0, 4'b0001);
+    apb_expect(REG_SCRATCH, 32'h0000_0044);
+    apb_write(REG_SCRATCH, 32'h5566_7788, 1'b0, 4'b1010);
+    apb_expect(REG_SCRATCH, 32'h5500_7744);
+    apb_write(REG_SCRATCH, 32'h99aa_bbcc, 1'b0, 4'b0000);
+    apb_expect(REG_SCRATCH, 32'h5500_7744);
+    apb_write(REG_SCRATCH, 32'h0);
+    apb_write(REG_REQUESTER_ID, 32'hffff_ffff);
+    apb_expect(REG_REQUESTER_ID, 32'h0000_ffff);
+    apb_write(REG_REQUESTER_ID, 32'h0000_1200, 1'b0, 4'b0010);
+    apb_expect(REG_REQUESTER_ID, 32'h0000_12ff);
+    apb_write(REG_CTRL, 32'hffff_fffe);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, 32'h0000_0001, 1'b0, 4'b1110);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, 32'hffff_ffff);
+    apb_expect(REG_CTRL, 32'h1);
+    apb_write(REG_CPL_TIMEOUT, 32'hffff_0f42);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0000_0f42);
+    apb_write(REG_REQUESTER_ID, 32'h0000_ffff);
+    apb_expect(REG_REQUESTER_ID, 32'h0000_ffff, 32'h0000_ffff);
+    apb_write(REG_REQUESTER_ID, 32'h0000_0000);
+    apb_expect(REG_REQUESTER_ID, 32'h0, 32'h0000_ffff);
+    apb_write(REG_CPL_TIMEOUT, 32'h0000_5aa5);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0000_5aa5, 32'h0000_ffff);
+    apb_write(REG_CPL_TIMEOUT, 32'h0000_0f42);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0000_0f42, 32'h0000_ffff);
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, 32'h1);
+    apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_CTRL, 32'h1, 32'h1);
+    cfg_settle();
+
+    // read-only and unmapped
+    apb_write(REG_ID, 32'h0, 1'b1);
+    apb_expect(REG_ID, 32'h4252_4701);
+    apb_write(REG_STATUS, 32'h0, 1'b1);
+    apb_write(REG_UNEXPECTED_CPL, 32'h5, 1'b1);
+    apb_write(REG_TIMEOUTS, 32'h5, 1'b1);
+    apb_write(REG_UR_CPL, 32'h5, 1'b1);
+    apb_write(REG_CA_CPL, 32'h5, 1'b1);
+    apb_write(REG_POISONED_CPL, 32'h5, 1'b1);
+    apb_write(REG_DROPPED_TLP, 32'h5, 1'b1);
+    apb_write(REG_DROPPED_FAB, 32'h5, 1'b1);
+    check_counters("after writes to read-only counters");
+    apb_read(12'h014, r, 1'b1);
+    apb_read(12'h01c, r, 1'b1);
+    apb_read(12'h040, r, 1'b1);
+    apb_read(12'h800, r, 1'b1);
+    apb_read(12'hffc, r, 1'b1);
+    apb_write(12'h018, 32'h1, 1'b1);
+    apb_write(12'h044, 32'h1, 1'b1);
+    apb_write(12'hffc, 32'h1, 1'b1);
+    apb_expect(REG_SCRATCH, 32'h0);
+
+    // REQUESTER_ID in requests and completions
+    set_requester_id(16'hbeef);
+    ctl_rtt = 80;
+    p = dma_read(read_base + 64'h100, 200);
+    p = dma_write_req(write_base + 64'h100, 300);
+    void'(host_read_req(host_base + 64'h100, 100, 0, 3'd0, 3'd0, tl_cycle + 1));
+    drain(3000, "traffic with REQUESTER_ID set");
+    set_requester_id(16'h0000);
+
+    // CTRL enable stops new commands
+    apb_write(REG_CTRL, 32'h0);
+    cfg_settle();
+    n = mrd_count;
+    p = dma_read(read_base + 64'h200, 64);
+    tl_wait(1500);
+    if (mrd_count != n) begin
+      fail("a DMA read went out with CTRL.enable at 0");
+    end
+    apb_write(REG_CTRL, 32'h1);
+    drain(3000, "read after CTRL.enable returns to 1");
+
+    // counters track events and read back
+    p = dma_read(read_base + 64'h300, 64, ACT_UR);
+    p = dma_read(read_base + 64'h400, 64, ACT_CA);
+    p = dma_read(read_base + 64'h500, 128, ACT_POISON);
+    host_message(tl_cycle + 1);
+    send_unexpected(9, read_base, 8, tl_cycle + 400);
+    p = fab_reserved(1);
+    drain(3000, "counter events");
+    check_counters("after counted events");
+
+    // counter reads while the clk_tl side is in reset
+    tl_rst_next = 1'b0;
+    while (rst_tl_n) @(posedge clk_tl);
+    tl_wait(40);
+    apb_access(1'b0, REG_TIMEOUTS, 32'h0, 4'h0, r, err, done);
+    if (!done || !err || r != 32'h0) begin
+      fail($sformatf("counter read with clk_tl in reset: done %0d PSLVERR %0d data %h", done, err, r));
+    end
+    apb_expect(REG_SCRATCH, 32'h0);
+    apb_expect(REG_STATUS, 32'h2, 32'h3);
+    tl_rst_next = 1'b1;
+    wait_tl_up();
+    cfg_settle();
+    apb_expect(REG_STATUS, 32'h3, 32'h7);
+    check_counters("after rst_tl_n");
+
+    // NoC patterns
+    noc_mode = 2;
+    repeat (600) @(posedge clk_noc);
+    noc_mode = 0;
+    repeat (20) @(posedge clk_noc);
+    noc_mode = 1;
+    repeat (600) @(posedge clk_noc);
+  endtask
+
+  task automatic run_random(int unsigned s);
+    ctl_rtt = 300;
+    gen_kind = 2;
+    gen_host_pct = 20;
+    gen_error_pct = 4;
+    gen_rtt_min = 60;
+    gen_rtt_max = 600;
+    ctl_split_random = 1'b1;
+    ctl_interleave = 1'b1;
+    tx_ready_mode = 1;
+    tx_ready_pct = 85;
+    fm_ready_mode = (s % 2 == 0) ? 2 : 1;
+    fm_ready_pct = 75;
+    fs_idle_pct = 15;
+    hr_answer_random = 1'b1;
+    random_phase(14000);
+    drain(20000, "random traffic");
+  endtask
+
+  //==========================================================================
+  // MAIN
+  //==========================================================================
+
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+
+  task automatic bring_up();
+    // every reset held well past its minimum from time zero
+    tl_wait(4);
+    tl_on = 1'b1;
+    fab_on = 1'b1;
+    repeat (12) @(posedge clk_apb);
+    apb_rst_next = 1'b1;
+    noc_rst_next = 1'b1;
+    fab_rst_next = 1'b1;
+    tl_rst_next = 1'b1;
+    repeat (10) @(posedge clk_noc);
+    noc_on = 1'b1;
+    wait_tl_up();
+    cfg_settle();
+  endtask
+
+  task automatic finish_run();
+    gen_on = 1'b0;
+    drain(30000, "final drain");
+    check_credits_home("end of run");
+    check_counters("at the end");
+    if (noc_checked == 0) begin
+      fail("no NoC transfer was checked");
+    end
+    note($sformatf("%0d DMA reads, %0d DMA writes, %0d host writes, %0d host reads finished",
+                   reads_done, writes_done, host_writes_done, host_reads_done));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    real p;
+    int unsigned s;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("period_ns=%f", p)) begin
+      period_ns = p;
+    end
+    if ($value$plusargs("seed=%d", s)) begin
+      seed_value = s;
+      void'($urandom(s));
+    end
+    tl_half = period_ns / 2.0;
+    tl_skew = period_ns / 10.0;
+    for (int t = 0; t < 256; t++) begin
+      ctl_tag_read[t] = null;
+      hr_by_tag[t] = null;
+      tag_timeout_cycle[t] = 0;
+      tag_seen[t] = 1'b0;
+    end
+    for (int h = 0; h < 8; h++) begin
+      hr_by_handle[h] = null;
+    end
+    case (test_name)
+      "ordering": begin
+        init_ph = 2;
+        init_pd = 32;
+        init_nph = 4;
+        hr_credit_init = 1;
+      end
+      "reset_tl": begin
+        init_ph = 1;
+        init_pd = 16;
+        init_nph = 1;
+        init_ch = 1;
+        init_cd = 16;
+      end
+      "reset_fab": begin
+        hr_credit_init = 1;
+      end
+      default: ;
+    endcase
+
+    fork
+      begin
+        // clk_fab rises with every other clk_tl edge
+        #(tl_half);
+        forever begin
+          clk_tl = 1'b1;
+          clk_fab = ~clk_fab;
+          #(tl_half);
+          clk_tl = 1'b0;
+          #(tl_half);
+        end
+      end
+      begin
+        #(0.37);
+        forever begin
+          clk_noc = ~clk_noc;
+          #(noc_half);
+        end
+      end
+      begin
+        #(1.3);
+        forever begin
+          clk_apb = ~clk_apb;
+          #(apb_half);
+        end
+      end
+      tl_loop();
+      fab_loop();
+      noc_loop();
+      apb_loop();
+      traffic_gen();
+      apb_server();
+      drain_watch();
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog at %0.1f ns, %s", $realtime, pending_summary());
+        $finish;
+      end
+    join_none
+
+    bring_up();
+    note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "workload", "unaligned", "review", "ordering", "errors", "reset_tl", "reset_fab", "resets",
+      "apb", "random": begin
+        test_go = 1'b1;
+        wait (test_done);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Each test runs as a process of its own.
+  initial begin
+    wait (test_go);
+    if (test_name == "workload" || test_name == "unaligned") begin
+      run_workload(test_name == "unaligned");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "review") begin
+      run_review();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ordering") begin
+      run_ordering();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "errors") begin
+      run_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_tl") begin
+      run_reset_tl();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_fab") begin
+      run_reset_fab();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      run_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "apb") begin
+      run_apb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      run_random(seed_value);
+      test_done = 1'b1;
+    end
+  end
+endmodule

@@ -111,14 +111,22 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_tl_n rst_fab_n rs
 set_false_path -hold -from [get_ports {rst_tl_n rst_fab_n rst_noc_n rst_apb_n}]
 
 # CLK_APB AND CLK_TL CROSSINGS
-# The configuration copy and the counter snapshot cross by a toggle handshake
-# with the data held still while the toggle passes a two-flop synchronizer.
-# One clk_tl period bounds the data bus skew well inside the two cycles that
-# the synchronizer takes, and hold has no meaning between unrelated clocks.
+# The configuration copy and the counter snapshot cross by a four-phase
+# handshake with the data held still while the request passes a two-flop
+# synchronizer, which also takes the clk_apb reset into clk_tl. One clk_tl
+# period bounds the data bus skew well inside the two cycles that the
+# synchronizer takes, and hold has no meaning between unrelated clocks.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_apb] -to [get_clocks clk_tl]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_tl]
 
-# The snapshot data and the acknowledge toggle return the same way, held
-# until the clk_apb side has taken them.
+# The acknowledges, the snapshot data and the clk_tl reset return the same
+# way, the data held until the clk_apb side has taken them.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_tl] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_apb]
+
+# CLK_FAB TO CLK_APB CROSSING
+# The STATUS register reads the clk_fab side's reset through a two-flop
+# synchronizer in clk_apb. The bound matches the other crossings, and hold has
+# no meaning between unrelated clocks.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_fab] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_apb]

@@ -80,6 +80,7 @@ module brg_gearbox
   // Open packet
   logic                  pkt_open;
   logic                  pkt_host;           // open packet is a host write
+  logic                  pkt_cut;            // rst_tl_n cut the open packet, close beat owed
   logic [1:0]            pkt_kind;
   logic [XFER_W-1:0]     pkt_xfer;
   logic [LEN_W-1:0]      pkt_len;
@@ -168,11 +169,12 @@ module brg_gearbox
   assign hp_visible = hp_valid & ~hp_pop;
   assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
 
-  // At a packet boundary: host writes, then host reads with credit, then read data
+  // At a packet boundary: host writes, then host reads with credit, then read data.
+  // A packet cut by rst_tl_n is closed first, even when fab_m stalls past the reset.
   always_comb begin
     emit = EMIT_NONE;
     if (p_free) begin
-      if (tl_rst_fab) begin
+      if (tl_rst_fab || pkt_cut) begin
         if (pkt_open) begin
           emit = EMIT_CLOSE;
         end
@@ -237,6 +239,7 @@ module brg_gearbox
     if (rst) begin
       pkt_open <= 1'b0;
       pkt_host <= 1'b0;
+      pkt_cut <= 1'b0;
       hp_pop <= 1'b0;
       hn_pop <= 1'b0;
       host_credit <= '0;
@@ -256,6 +259,7 @@ module brg_gearbox
         default: begin
         end
       endcase
+      pkt_cut <= (pkt_cut | tl_rst_fab) & pkt_open & (emit != EMIT_CLOSE);
       hp_pop <= emit == EMIT_HOST_WORD;
       hn_pop <= emit == EMIT_HOST_READ;
       host_credit <= host_credit + CREDIT_W'(np_grant) - CREDIT_W'(emit == EMIT_HOST_READ);
@@ -374,7 +378,7 @@ module brg_gearbox
 
   // CLOCK REQUEST
   assign gb_clk_req = rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab
-                    | (line_count != '0) | pkt_open | p_valid
+                    | (line_count != '0) | pkt_open | pkt_cut | p_valid
                     | hp_pop | hn_pop | gb_line_pop | (pop_pending != '0);
 
   // CHECKS

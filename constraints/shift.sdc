@@ -95,9 +95,10 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS TO AND FROM CLK_APB
-# The functional handshakes and status synchronizers still join clk_apb to
-# clk_tl and clk_fab, and the clocks are unrelated here too. Each keeps its
-# functional bound, and hold has no meaning between unrelated clocks.
+# The functional handshakes still join clk_apb and clk_tl, and the clocks are
+# unrelated here too. Each keeps its functional bound, and hold has no meaning
+# between unrelated clocks. The clk_fab status crossing carries only the
+# reset, which is constant while the chains shift.
 
 # Configuration and snapshot requests, and the clk_apb reset, into clk_tl
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_apb] -to [get_clocks clk_tl]
@@ -106,7 +107,3 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_tl]
 # Acknowledges, snapshot data and the clk_tl reset into clk_apb
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_tl] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_apb]
-
-# The clk_fab reset into the STATUS synchronizer
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_fab] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_apb]

@@ -100,10 +100,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # between unrelated clocks. The clk_fab status crossing carries only the
 # reset, which is constant while the chains shift.
 
-# Configuration and snapshot requests, and the clk_apb reset, into clk_tl
+# Configuration and snapshot requests and their data into clk_tl
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_apb] -to [get_clocks clk_tl]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_tl]
 
-# Acknowledges, snapshot data and the clk_tl reset into clk_apb
+# Acknowledges and snapshot data into clk_apb
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_tl] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_apb]

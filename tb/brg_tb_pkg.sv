@@ -118,6 +118,8 @@ package brg_tb_pkg;
     longint mrd_cycle;
     longint first_cpl_cycle;
     longint last_cpl_rxseq;
+    longint last_cpl_end;                // cycle of the last beat of its last completion
+    longint fabm_start;                  // cycle of its first beat on fab_m
     bit mrd_seen;
     bit delivered;
     bit optional;                        // a reset may lose it
@@ -131,6 +133,8 @@ package brg_tb_pkg;
       mrd_cycle = -1;
       first_cpl_cycle = -1;
       last_cpl_rxseq = -1;
+      last_cpl_end = -1;
+      fabm_start = -1;
       mrd_seen = 0;
       delivered = 0;
       optional = 0;

@@ -240,7 +240,6 @@ module marias_brg_tb;
   int writes_done = 0;
   int host_writes_done = 0;
   int host_reads_done = 0;
-  int cpl_to_fabm_max = 0;               // clk_tl cycles, idle case
   int timeout_value = 16'h0f42;          // CPL_TIMEOUT as the bridge should use it
 
   // measuring window
@@ -388,6 +387,9 @@ module marias_brg_tb;
           end
         end
         if (rx_pos == rx_cur.dw.size()) begin
+          if (rx_cur.cut != null && rx_cur.last_of_read) begin
+            rx_cur.cut.last_cpl_end = cyc;
+          end
           n_rx_eop[k] = 1'b1;
           n_rx_eop_dw[2*k +: 2] = 2'(used - 1);
           rx_cur = null;
@@ -1024,6 +1026,7 @@ module marias_brg_tb;
   fab_packet fs_cur = null;
   int fs_beat = 0;
   bit fs_tail_drop = 1'b0;
+  bit fs_lost = 1'b0;                    // packet under way was taken while rst_tl_n was asserted
   bit fs_valid_now = 1'b0;
   int fs_credits = 0;
   longint fs_seq = 0;
@@ -1202,6 +1205,10 @@ module marias_brg_tb;
     end else begin
       if (fs_beat == 0) begin
         fs_seq++;
+        // a packet that starts while rst_tl_n is asserted is lost with the clk_tl side
+        fs_lost = tl_in_reset;
+      end
+      if (fs_beat == 0 && !fs_lost) begin
         case (p.op)
           0: begin
             fs_credits--;
@@ -1225,17 +1232,17 @@ module marias_brg_tb;
           default: ;
         endcase
       end
-      if (p.op == 1) begin
+      if (p.op == 1 && !fs_lost) begin
         p.wr.bytes_in += $countones(p.keep[fs_beat]);
         if (last) begin
           p.wr.complete_in = 1'b1;
         end
       end
-      if (p.op == 2 && last) begin
+      if (p.op == 2 && last && !fs_lost) begin
         p.hr.cpl_taken = 1'b1;
         fm_grant_pending++;
       end
-      if (p.op == 3 && last) begin
+      if (p.op == 3 && last && !fs_lost) begin
         cnt_dropped_fab++;
       end
     end
@@ -1387,12 +1394,7 @@ module marias_brg_tb;
     if (c.tag >= 0 && ctl_tag_read[c.tag] == c && (st == int'(ST_OK) || st == int'(ST_POISONED))) begin
       fail($sformatf("fab_m read xfer %0d offset %0d delivered before its last completion", xfer, offset));
     end
-    if (c.first_cpl_cycle >= 0 && rx_last_cycle > 0 && tl_cycle - rx_last_cycle > 1) begin
-      if (int'(tl_cycle - rx_last_cycle) - int'(fm_data.size()) * 2 > cpl_to_fabm_max
-          && fm_start_cycle > rx_last_cycle) begin
-        cpl_to_fabm_max = int'(fm_start_cycle - rx_last_cycle);
-      end
-    end
+    c.fabm_start = fm_start_cycle;
     c.delivered = 1'b1;
     reads_done++;
   endfunction
@@ -1840,7 +1842,7 @@ module marias_brg_tb;
           break;
         end
         waits++;
-        if (waits > 3000) begin
+        if (waits > 300) begin
           fail($sformatf("APB access to %h never completed", apb_req_addr));
           break;
         end
@@ -1903,7 +1905,7 @@ module marias_brg_tb;
     logic [31:0] r;
     for (int i = 0; i < 50; i++) begin
       apb_read(REG_STATUS, r);
-      if (!r[2]) begin
+      if (r[2:0] == 3'b011) begin
         return;
       end
     end
@@ -2271,10 +2273,18 @@ module marias_brg_tb;
     a = ($urandom_range(1, 0) ? host_base : host_base64) + longint'($urandom_range(20'hfffff, 0));
     if ($urandom_range(1, 0)) begin
       len = $urandom_range(256 - int'(a[1:0]), 1);
+    end else begin
+      len = $urandom_range(512, 1);
+    end
+    // a request never crosses a 4 KB boundary
+    if (int'(a[11:0]) + len > 4096) begin
+      len = 4096 - int'(a[11:0]);
+    end
+    if (len <= 256 - int'(a[1:0]) && $urandom_range(1, 0)) begin
       host_write_req(a, len, tl_cycle + 1);
     end else begin
-      void'(host_read_req(a, $urandom_range(512, 1), 0, 3'($urandom_range(7, 0)),
-                          3'($urandom_range(7, 0)), tl_cycle + 1));
+      void'(host_read_req(a, len, 0, 3'($urandom_range(7, 0)), 3'($urandom_range(7, 0)),
+                          tl_cycle + 1));
     end
   endfunction
 
@@ -2526,7 +2536,10 @@ module marias_brg_tb;
     ctl_rtt = 100;
     p = dma_read(read_base + 64'h1000, 64);
     drain(3000, "single read");
-    $display("FIGURE cpl_to_fab_m_ns %0.1f", real'(cpl_to_fabm_max) * period_ns);
+    $display("FIGURE cpl_to_fab_m_ns %0.1f",
+             real'(p.cuts[0].fabm_start - p.cuts[0].last_cpl_end) * period_ns);
+    $display("FIGURE mrd_to_fab_m_ns %0.1f",
+             real'(p.cuts[0].fabm_start - p.cuts[0].mrd_cycle) * period_ns);
     set_timeout(2);
     tl_wait(50);
     p = dma_read(read_base + 64'h2000, 64, ACT_DROP);
@@ -2769,6 +2782,7 @@ module marias_brg_tb;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
+    grant_start_delay = SYNC_CYCLES;
     for (int i = 0; i < 10; i++) begin
       r = dma_read(read_base + longint'(i) * 64'h10000, 2048);
       t0 = tl_cycle;
@@ -2778,14 +2792,8 @@ module marias_brg_tb;
       t0 = tl_cycle;
       while (w.wr.bytes_in < 384 && tl_cycle - t0 < 3000) @(posedge clk_tl);
       tl_wait(i);
-      tl_rst_next = 1'b0;
-      while (rst_tl_n) @(posedge clk_tl);
-      tl_wait(30);
-      host_write_req(host_base + 64'h8000 + longint'(i * 64), 32, tl_cycle + 3);
-      tl_rst_next = 1'b1;
-      while (!rst_tl_n) @(posedge clk_tl);
-      t0 = tl_cycle;
-      while (fab_tl_active && tl_cycle - t0 < 20) @(posedge clk_tl);
+      pulse_tl_reset(32);
+      host_write_req(host_base + 64'h8000 + longint'(i * 64), 32, tl_cycle + SYNC_CYCLES);
       r = dma_read(read_base + 64'h0100_0000 + longint'(i * 4096), 512);
       wait_tl_up();
       cfg_settle();
@@ -2795,6 +2803,20 @@ module marias_brg_tb;
       check_counters($sformatf("after rst_tl_n at step %0d", i));
     end
     fm_ready_mode = 0;
+
+    // a host write and the first credit grants in the first cycle after the reset
+    grant_start_delay = 0;
+    tl_rst_next = 1'b0;
+    while (rst_tl_n) @(posedge clk_tl);
+    tl_wait(32);
+    host_write_req(host_base + 64'hc000, 16, 0);
+    tl_rst_next = 1'b1;
+    while (!rst_tl_n) @(posedge clk_tl);
+    wait_tl_up();
+    cfg_settle();
+    w = dma_write_req(write_base + 64'h0200_0000, 64);
+    r = dma_read(read_base + 64'h0200_0000, 64);
+    drain(6000, "accesses in the first cycle after rst_tl_n");
   endtask
 
   // rst_fab_n swept over the cycles of a fab_m packet and a fab_s packet
@@ -2806,6 +2828,7 @@ module marias_brg_tb;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
+    fab_grant_start = SYNC_CYCLES;
     for (int i = 0; i < 10; i++) begin
       h = host_read_req(host_base + longint'(i * 512), 128, 0, 3'd0, 3'd0, tl_cycle + 1);
       h.answer_delay = 600;
@@ -2828,6 +2851,13 @@ module marias_brg_tb;
       check_counters($sformatf("after rst_fab_n at step %0d", i));
     end
     fm_ready_mode = 0;
+
+    // the one host read credit granted in the first cycle after the reset
+    fab_grant_start = 0;
+    pulse_fab_reset(16);
+    h = host_read_req(host_base + 64'hb000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    wait_tl_up();
+    drain(6000, "host read against a credit granted in the first cycle after rst_fab_n");
   endtask
 
   task automatic random_phase(int cycles);
@@ -3008,6 +3038,8 @@ module marias_brg_tb;
     apb_write(REG_DROPPED_TLP, 32'h5, 1'b1);
     apb_write(REG_DROPPED_FAB, 32'h5, 1'b1);
     check_counters("after writes to read-only counters");
+    apb_read(12'h005, r, 1'b1);
+    apb_write(12'h03e, 32'h1, 1'b1);
     apb_read(12'h014, r, 1'b1);
     apb_read(12'h01c, r, 1'b1);
     apb_read(12'h040, r, 1'b1);
@@ -3048,6 +3080,27 @@ module marias_brg_tb;
     p = fab_reserved(1);
     drain(3000, "counter events");
     check_counters("after counted events");
+
+    // rst_apb_n alone: registers back to reset values, counters kept, and an
+    // access in the first cycle after it
+    apb_write(REG_SCRATCH, 32'hcafe_f00d);
+    set_requester_id(16'h4321);
+    set_timeout(16'h0123);
+    pulse_apb_reset(8);
+    apb_first_access = 1'b1;
+    apb_expect(REG_SCRATCH, 32'h0);
+    cfg_req_id_old = cfg_req_id;
+    cfg_req_id = 16'h0000;
+    cfg_req_id_settle = tl_cycle + 400;
+    timeout_value = 16'h0f42;
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_REQUESTER_ID, 32'h0);
+    apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
+    check_counters("after rst_apb_n");
+    cfg_settle();
+    p = dma_read(read_base + 64'h600, 100);
+    p = dma_write_req(write_base + 64'h600, 100);
+    drain(3000, "traffic after rst_apb_n");
 
     // counter reads while the clk_tl side is in reset
     tl_rst_next = 1'b0;
@@ -3112,6 +3165,7 @@ module marias_brg_tb;
     tl_rst_next = 1'b1;
     repeat (10) @(posedge clk_noc);
     noc_on = 1'b1;
+    repeat (6) @(posedge clk_apb);
     wait_tl_up();
     cfg_settle();
   endtask

@@ -67,9 +67,9 @@ module brg_apb_regs (
   logic [15:0] hold_req_id;
   logic [15:0] hold_timeout;
   logic        cfg_ack_apb;
-  logic        snap_req;
-  logic [2:0]  snap_index;
-  logic        snap_ack_apb;
+  logic        snapshot_req;
+  logic [2:0]  snapshot_index;
+  logic        snapshot_ack_apb;
   logic        tl_reset_apb;
   logic        tl_reset_apb_prev;
   logic        fab_reset_apb;
@@ -82,14 +82,14 @@ module brg_apb_regs (
   logic        word_mapped;
   logic [31:0] read_value;
   logic        cfg_idle;
-  logic        snap_idle;
+  logic        snapshot_idle;
 
   // clk_tl side
   logic        cfg_req_tl;
   logic        cfg_ack;
-  logic        snap_req_tl;
-  logic        snap_ack;
-  logic [15:0] snap_data;
+  logic        snapshot_req_tl;
+  logic        snapshot_ack;
+  logic [15:0] snapshot_data;
   logic        apb_reset_tl;
   logic [15:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
@@ -97,14 +97,14 @@ module brg_apb_regs (
   // SYNCHRONIZERS
   brg_sync #(.WIDTH(4)) u_sync_apb (
     .clk (clk_apb),
-    .d   ({cfg_ack, snap_ack, rst_tl, rst_fab}),
-    .q   ({cfg_ack_apb, snap_ack_apb, tl_reset_apb, fab_reset_apb})
+    .d   ({cfg_ack, snapshot_ack, rst_tl, rst_fab}),
+    .q   ({cfg_ack_apb, snapshot_ack_apb, tl_reset_apb, fab_reset_apb})
   );
 
   brg_sync #(.WIDTH(3)) u_sync_tl (
     .clk (clk_tl),
-    .d   ({cfg_req, snap_req, rst_apb}),
-    .q   ({cfg_req_tl, snap_req_tl, apb_reset_tl})
+    .d   ({cfg_req, snapshot_req, rst_apb}),
+    .q   ({cfg_req_tl, snapshot_req_tl, apb_reset_tl})
   );
 
   // ADDRESS DECODE
@@ -145,8 +145,8 @@ module brg_apb_regs (
       reg_req_id <= REQ_ID_RESET;
       reg_timeout <= TIMEOUT_RESET;
       reg_scratch <= '0;
-      snap_req <= 1'b0;
-      snap_index <= '0;
+      snapshot_req <= 1'b0;
+      snapshot_index <= '0;
     end else begin
       case (apb_state)
         APB_IDLE: begin
@@ -173,7 +173,7 @@ module brg_apb_regs (
                 reg_enable <= apb_pwdata[0];
               end
             end else if (word_counter && !tl_reset_apb) begin
-              snap_index <= 3'(word - WORD_COUNTER_FIRST);
+              snapshot_index <= 3'(word - WORD_COUNTER_FIRST);
               apb_state <= APB_SNAPSHOT;
             end else begin
               apb_prdata <= word_counter ? '0 : read_value;
@@ -188,19 +188,19 @@ module brg_apb_regs (
         // answer with an error at once if the clk_tl side goes into reset.
         APB_SNAPSHOT: begin
           if (tl_reset_apb) begin
-            snap_req <= 1'b0;
+            snapshot_req <= 1'b0;
             apb_prdata <= '0;
             apb_pslverr <= 1'b1;
             apb_pready <= 1'b1;
             apb_state <= APB_RESPOND;
-          end else if (snap_req & snap_ack_apb) begin
-            snap_req <= 1'b0;
-            apb_prdata <= {16'h0000, snap_data};
+          end else if (snapshot_req & snapshot_ack_apb) begin
+            snapshot_req <= 1'b0;
+            apb_prdata <= {16'h0000, snapshot_data};
             apb_pslverr <= 1'b0;
             apb_pready <= 1'b1;
             apb_state <= APB_RESPOND;
-          end else if (snap_idle) begin
-            snap_req <= 1'b1;
+          end else if (snapshot_idle) begin
+            snapshot_req <= 1'b1;
           end
         end
 
@@ -219,7 +219,7 @@ module brg_apb_regs (
     end
   end
 
-  assign snap_idle = ~snap_req & ~snap_ack_apb;
+  assign snapshot_idle = ~snapshot_req & ~snapshot_ack_apb;
 
   // CONFIGURATION COPY, CLK_APB SIDE
   // Four-phase handshake: the copy changes only while request and acknowledge are
@@ -295,12 +295,12 @@ module brg_apb_regs (
   // COUNTER SNAPSHOT, CLK_TL SIDE
   always_ff @(posedge clk_tl) begin
     if (rst_tl) begin
-      snap_ack <= 1'b0;
-      snap_data <= '0;
+      snapshot_ack <= 1'b0;
+      snapshot_data <= '0;
     end else begin
-      snap_ack <= snap_req_tl;
-      if (snap_req_tl & ~snap_ack) begin
-        snap_data <= counter[snap_index];
+      snapshot_ack <= snapshot_req_tl;
+      if (snapshot_req_tl & ~snapshot_ack) begin
+        snapshot_data <= counter[snapshot_index];
       end
     end
   end
@@ -312,7 +312,7 @@ module brg_apb_regs (
 
   snapshot_index_held: assert property (
     @(posedge clk_apb) disable iff (rst_apb !== 1'b0)
-    snap_req |=> $stable(snap_index));
+    snapshot_req |=> $stable(snapshot_index));
 
   response_one_cycle: assert property (
     @(posedge clk_apb) disable iff (rst_apb !== 1'b0)

@@ -48,86 +48,86 @@ module brg_fab_port (
   localparam logic [1:0] OP_RESERVED = 2'd3;
 
   // fab_s skid
-  logic         s_skid_valid;
-  logic [511:0] s_skid_data;
-  logic [63:0]  s_skid_keep;
-  logic [127:0] s_skid_user;
-  logic         s_skid_last;
+  logic         fs_skid_valid;
+  logic [511:0] fs_skid_data;
+  logic [63:0]  fs_skid_keep;
+  logic [127:0] fs_skid_user;
+  logic         fs_skid_last;
 
   // fab_s packet tracking
-  logic         s_in_packet;    // a beat without tlast was taken at the pins
-  logic         s_drop_packet;  // the packet in progress is being dropped
-  logic         s_take;
-  logic         s_drop_beat;
-  logic         s_push;
-  logic         s_out_load;
-  logic         s_skid_valid_next;
+  logic         in_packet;    // a beat without tlast was taken at the pins
+  logic         drop_packet;  // the packet in progress is being dropped
+  logic         fab_s_take;
+  logic         drop_beat;
+  logic         fs_push;
+  logic         fs_load;
+  logic         fs_skid_valid_next;
 
   // FAB_S PACKET BOUNDARIES
   // A beat taken while the clk_tl side is in reset is dropped, and so is the rest of
   // its packet, so the splitter never starts in the middle of a packet.
-  assign s_take = fab_s_tvalid & fab_s_tready;
-  assign s_drop_beat = tl_rst_fab | (s_in_packet ? s_drop_packet : (fab_s_tuser[1:0] == OP_RESERVED));
-  assign s_push = s_take & ~s_drop_beat;
+  assign fab_s_take = fab_s_tvalid & fab_s_tready;
+  assign drop_beat = tl_rst_fab | (in_packet ? drop_packet : (fab_s_tuser[1:0] == OP_RESERVED));
+  assign fs_push = fab_s_take & ~drop_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_in_packet <= 1'b0;
-      s_drop_packet <= 1'b0;
+      in_packet <= 1'b0;
+      drop_packet <= 1'b0;
       fab_drop <= 1'b0;
     end else begin
-      if (s_take) begin
-        s_in_packet <= ~fab_s_tlast;
-        s_drop_packet <= s_drop_beat & ~fab_s_tlast;
-      end else if (tl_rst_fab & s_in_packet) begin
-        s_drop_packet <= 1'b1;
+      if (fab_s_take) begin
+        in_packet <= ~fab_s_tlast;
+        drop_packet <= drop_beat & ~fab_s_tlast;
+      end else if (tl_rst_fab & in_packet) begin
+        drop_packet <= 1'b1;
       end
-      fab_drop <= s_take & s_drop_beat & fab_s_tlast & ~tl_rst_fab;
+      fab_drop <= fab_s_take & drop_beat & fab_s_tlast & ~tl_rst_fab;
     end
   end
 
   // FAB_S PORT WITH SKID
   // fs_ready comes from a clk_tl register that changes only at clk_fab edges.
-  assign s_out_load = ~fs_valid | fs_ready;
+  assign fs_load = ~fs_valid | fs_ready;
 
   always_comb begin
-    s_skid_valid_next = s_skid_valid;
-    if (s_out_load) begin
-      s_skid_valid_next = 1'b0;
-    end else if (s_push) begin
-      s_skid_valid_next = 1'b1;
+    fs_skid_valid_next = fs_skid_valid;
+    if (fs_load) begin
+      fs_skid_valid_next = 1'b0;
+    end else if (fs_push) begin
+      fs_skid_valid_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | tl_rst_fab) begin
       fs_valid <= 1'b0;
-      s_skid_valid <= 1'b0;
+      fs_skid_valid <= 1'b0;
       fab_s_tready <= 1'b0;
     end else begin
-      if (s_out_load) begin
-        fs_valid <= s_skid_valid | s_push;
+      if (fs_load) begin
+        fs_valid <= fs_skid_valid | fs_push;
       end
-      s_skid_valid <= s_skid_valid_next;
-      fab_s_tready <= ~s_skid_valid_next;
+      fs_skid_valid <= fs_skid_valid_next;
+      fab_s_tready <= ~fs_skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_out_load) begin
-      fs_data <= s_skid_valid ? s_skid_data : fab_s_tdata;
-      fs_keep <= s_skid_valid ? s_skid_keep : fab_s_tkeep;
-      fs_user <= s_skid_valid ? s_skid_user : fab_s_tuser;
-      fs_last <= s_skid_valid ? s_skid_last : fab_s_tlast;
+    if (fs_load) begin
+      fs_data <= fs_skid_valid ? fs_skid_data : fab_s_tdata;
+      fs_keep <= fs_skid_valid ? fs_skid_keep : fab_s_tkeep;
+      fs_user <= fs_skid_valid ? fs_skid_user : fab_s_tuser;
+      fs_last <= fs_skid_valid ? fs_skid_last : fab_s_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~s_out_load & ~s_skid_valid) begin
-      s_skid_data <= fab_s_tdata;
-      s_skid_keep <= fab_s_tkeep;
-      s_skid_user <= fab_s_tuser;
-      s_skid_last <= fab_s_tlast;
+    if (~fs_load & ~fs_skid_valid) begin
+      fs_skid_data <= fab_s_tdata;
+      fs_skid_keep <= fab_s_tkeep;
+      fs_skid_user <= fab_s_tuser;
+      fs_skid_last <= fab_s_tlast;
     end
   end
 
@@ -174,7 +174,7 @@ module brg_fab_port (
   // CHECKS
   fs_skid_never_overrun: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    fab_s_tready |-> !s_skid_valid);
+    fab_s_tready |-> !fs_skid_valid);
 
   fs_quiet_in_tl_reset: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

@@ -90,17 +90,17 @@ module brg_gearbox
   logic [LEN_W-1:0]      read_remaining;
 
   // Rotation stage
-  logic                  p_valid;
-  logic [STAGE_BYTES*8-1:0] p_bytes;
-  logic [2:0]            p_shift;
-  logic [63:0]           p_keep;
-  logic                  p_last;
-  logic [1:0]            p_kind;
-  logic [XFER_W-1:0]     p_xfer;
-  logic [LEN_W-1:0]      p_len;
-  logic [2:0]            p_status;
-  logic [63:0]           p_field;
-  logic [2:0]            p_handle;
+  logic                  stage_valid;
+  logic [STAGE_BYTES*8-1:0] stage_bytes;
+  logic [2:0]            stage_shift;
+  logic [63:0]           stage_keep;
+  logic                  stage_last;
+  logic [1:0]            stage_kind;
+  logic [XFER_W-1:0]     stage_xfer;
+  logic [LEN_W-1:0]      stage_len;
+  logic [2:0]            stage_status;
+  logic [63:0]           stage_field;
+  logic [2:0]            stage_handle;
 
   // Credits and pops
   logic [CREDIT_W-1:0]   host_credit;
@@ -108,7 +108,7 @@ module brg_gearbox
 
   // Beat choice
   emit_t                 emit;
-  logic                  p_free;
+  logic                  stage_free;
   logic                  hp_visible;
   logic                  hn_visible;
   logic                  host_select;
@@ -165,7 +165,7 @@ module brg_gearbox
   // BEAT CHOICE
   // hp_valid and hn_valid still show the old head in the clk_fab cycle after a pop,
   // because the parser advances its head at the next clk_fab edge.
-  assign p_free = ~p_valid | gbm_ready;
+  assign stage_free = ~stage_valid | gbm_ready;
   assign hp_visible = hp_valid & ~hp_pop;
   assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
 
@@ -173,7 +173,7 @@ module brg_gearbox
   // A packet cut by rst_tl_n is closed first, even when fab_m stalls past the reset.
   always_comb begin
     emit = EMIT_NONE;
-    if (p_free) begin
+    if (stage_free) begin
       if (tl_rst_fab || pkt_cut) begin
         if (pkt_open) begin
           emit = EMIT_CLOSE;
@@ -297,88 +297,88 @@ module brg_gearbox
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p_valid <= 1'b0;
-    end else if (p_free) begin
-      p_valid <= emit != EMIT_NONE;
+      stage_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= emit != EMIT_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p_free) begin
+    if (stage_free) begin
       if (host_select) begin
-        p_bytes <= {{(STAGE_BYTES-64)*8{1'b0}}, hp_data};
-        p_shift <= 3'd0;
+        stage_bytes <= {{(STAGE_BYTES-64)*8{1'b0}}, hp_data};
+        stage_shift <= 3'd0;
       end else begin
-        p_bytes <= pair_shifted;
-        p_shift <= beat_amount[2:0];
+        stage_bytes <= pair_shifted;
+        stage_shift <= beat_amount[2:0];
       end
 
       case (emit)
         EMIT_HOST_WORD: begin
-          p_keep <= hp_keep;
-          p_last <= hp_word_last;
+          stage_keep <= hp_keep;
+          stage_last <= hp_word_last;
         end
         EMIT_READ_BEAT: begin
-          p_keep <= beat_keep;
-          p_last <= beat_last;
+          stage_keep <= beat_keep;
+          stage_last <= beat_last;
         end
         default: begin
-          p_keep <= '0;
-          p_last <= 1'b1;
+          stage_keep <= '0;
+          stage_last <= 1'b1;
         end
       endcase
 
       if (pkt_open) begin
-        p_kind <= pkt_kind;
-        p_xfer <= pkt_xfer;
-        p_len <= pkt_len;
-        p_status <= (emit == EMIT_CLOSE) ? ST_RESET : pkt_status;
-        p_field <= pkt_field;
-        p_handle <= '0;
+        stage_kind <= pkt_kind;
+        stage_xfer <= pkt_xfer;
+        stage_len <= pkt_len;
+        stage_status <= (emit == EMIT_CLOSE) ? ST_RESET : pkt_status;
+        stage_field <= pkt_field;
+        stage_handle <= '0;
       end else if (emit == EMIT_HOST_WORD) begin
-        p_kind <= KIND_HOST_WRITE;
-        p_xfer <= '0;
-        p_len <= hp_len;
-        p_status <= ST_OK;
-        p_field <= hp_addr;
-        p_handle <= '0;
+        stage_kind <= KIND_HOST_WRITE;
+        stage_xfer <= '0;
+        stage_len <= hp_len;
+        stage_status <= ST_OK;
+        stage_field <= hp_addr;
+        stage_handle <= '0;
       end else if (emit == EMIT_HOST_READ) begin
-        p_kind <= KIND_HOST_READ;
-        p_xfer <= '0;
-        p_len <= hn_len;
-        p_status <= ST_OK;
-        p_field <= hn_addr;
-        p_handle <= hn_handle;
+        stage_kind <= KIND_HOST_READ;
+        stage_xfer <= '0;
+        stage_len <= hn_len;
+        stage_status <= ST_OK;
+        stage_field <= hn_addr;
+        stage_handle <= hn_handle;
       end else begin
-        p_kind <= KIND_READ_DATA;
-        p_xfer <= slot_xfer[rd_ptr];
-        p_len <= slot_len[rd_ptr];
-        p_status <= slot_status[rd_ptr];
-        p_field <= 64'(slot_offset[rd_ptr]);
-        p_handle <= '0;
+        stage_kind <= KIND_READ_DATA;
+        stage_xfer <= slot_xfer[rd_ptr];
+        stage_len <= slot_len[rd_ptr];
+        stage_status <= slot_status[rd_ptr];
+        stage_field <= 64'(slot_offset[rd_ptr]);
+        stage_handle <= '0;
       end
     end
   end
 
   // ROTATION, SECOND STEP
-  assign gbm_valid = p_valid;
-  assign gbm_data = 512'(p_bytes >> {p_shift, 3'd0});
-  assign gbm_keep = p_keep;
-  assign gbm_last = p_last;
+  assign gbm_valid = stage_valid;
+  assign gbm_data = 512'(stage_bytes >> {stage_shift, 3'd0});
+  assign gbm_keep = stage_keep;
+  assign gbm_last = stage_last;
 
   always_comb begin
     gbm_user = '0;
-    gbm_user[1:0] = p_kind;
-    gbm_user[15:8] = p_xfer;
-    gbm_user[28:16] = p_len;
-    gbm_user[31:29] = p_status;
-    gbm_user[95:32] = p_field;
-    gbm_user[98:96] = p_handle;
+    gbm_user[1:0] = stage_kind;
+    gbm_user[15:8] = stage_xfer;
+    gbm_user[28:16] = stage_len;
+    gbm_user[31:29] = stage_status;
+    gbm_user[95:32] = stage_field;
+    gbm_user[98:96] = stage_handle;
   end
 
   // CLOCK REQUEST
   assign gb_clk_req = rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab
-                    | (line_count != '0) | pkt_open | pkt_cut | p_valid
+                    | (line_count != '0) | pkt_open | pkt_cut | stage_valid
                     | hp_pop | hn_pop | gb_line_pop | (pop_pending != '0);
 
   // CHECKS

@@ -74,7 +74,7 @@ checking).
        rotation. A read's packet starts once its last completion has passed
        the tag check, and waiting host requests go first at every packet
        boundary.
-     - ``+test=review`` (host posted writes between the completions of one
+     - ``+test=ordering`` (host posted writes between the completions of one
        transfer, posted credit at its minimum). Message model (order and
        deadlock).
    * - R5
@@ -87,9 +87,9 @@ checking).
        arrival order. A read or a completion waits for every older posted
        write, a posted write may pass both, and a completion may pass a read
        that waits for ring lines or credit.
-     - ``+test=review`` (posted credit withheld while a fabric completion
-       follows a DMA write, and the mirror case with a read waiting for ring
-       lines).
+     - ``+test=ordering`` (posted credit withheld while a fabric completion
+       follows a DMA write, and the mirror cases with a read waiting for ring
+       lines or for non-posted credit).
    * - R6
      - ``rst_tl_n`` asserts after beat 6 of a 1 KB DMA write on ``fab_s``.
        The fabric keeps beat 7 valid, and after the reset the splitter takes
@@ -99,12 +99,14 @@ checking).
      - High
      - The side that keeps running tracks packet boundaries. After
        ``rst_tl_n``, ``fab_s`` drops the interrupted packet up to its
-       ``tlast``. When ``rst_tl_n`` asserts, an open ``fab_m`` read packet is
-       closed at once with the reset status. After ``rst_fab_n``, data of
-       reads issued before it is discarded at read-out.
-     - ``+test=resets`` (each reset alone in mid-packet on ``fab_s`` and on
-       ``fab_m``, in every cycle of a clk_tl to clk_fab transfer, each
-       followed by an access in the first cycle after the reset ends).
+       ``tlast``. When ``rst_tl_n`` asserts, an open ``fab_m`` packet is closed
+       at once with the reset status. After ``rst_fab_n``, read commands not
+       yet issued are dropped, and the data of reads issued before it is
+       discarded at read-out.
+     - ``+test=reset_tl`` and ``+test=reset_fab`` (each reset swept over the
+       cycles of a ``fab_m`` packet and a ``fab_s`` packet, each followed by an
+       access in the first cycle after the reset ends). ``+test=resets`` (each
+       reset alone and all four together at their minimum lengths).
    * - R7
      - A single 64-byte read whose completion is lost, followed by no input.
        With only an input term in its enable, the reassembly gate stays shut,
@@ -116,10 +118,10 @@ checking).
      - Each gate's enable has an input term, a busy term and a time-out tick
        from a free-running prescaler in the ungated clock control, and every
        gate is held open while its domain's reset is asserted.
-     - ``+test=errors`` (lost completion on an idle block ends in a time-out
-       status on ``fab_m``). ``+test=review`` (last beat of a burst and its
-       read-out complete with no further input). RTL assertions that no unit
-       receives a valid input while its gate is closed.
+     - ``+test=review`` (a lost completion on an idle block ends in a time-out
+       status on ``fab_m``, and the last beat of a burst and its read-out
+       complete with no further input). RTL assertions that no unit receives a
+       valid input while its gate is closed.
    * - R8
      - A 512-byte read answered with UR carries no data, so its count never
        reaches zero. It ends only at the time-out and holds its lines
@@ -163,7 +165,7 @@ checking).
        sends a host read on ``fab_m`` only against a host read credit from
        ``fab_m_np_credit``, and host writes and read data pass host reads
        that wait for credit.
-     - ``+test=review`` (ring full and all read-command credits used, a
-       fabric completion then taken at once, and no host read sent without
-       credit). The testbench's fabric model checks both credit rules in
-       every run.
+     - ``+test=ordering`` (ring full and all read command credits used, the
+       completion for H1 taken while H2 waits for its credit and read data
+       keeps moving). The testbench's fabric model checks both credit rules
+       in every run.

@@ -1,0 +1,763 @@
+Marias-BRG interface
+====================
+
+This document specifies what is seen at the ports and registers of
+``marias_brg``. Every signal is active high except the four resets. A beat on
+a valid and ready pair moves at a rising edge of its clock at which both are
+high, and a source never withdraws or changes a beat that it offers until the
+beat has moved. The block's own sources follow that rule on ``ctl_tx`` and
+``fab_m``. The rules inside the block (ordering, tags, error handling, resets)
+are in *Marias-BRG specification*.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_tl``
+     - in
+     - 1
+     - 1.0 GHz, controller PLL
+   * - ``clk_fab``
+     - in
+     - 1
+     - 500 MHz from the same PLL, rising edges aligned with every other
+       ``clk_tl`` rising edge
+   * - ``clk_noc``
+     - in
+     - 1
+     - 1.0 GHz, asynchronous
+   * - ``clk_apb``
+     - in
+     - 1
+     - 100 MHz, asynchronous
+   * - ``rst_tl_n``, ``rst_fab_n``, ``rst_noc_n``, ``rst_apb_n``
+     - in
+     - 1 each
+     - domain resets, active low, asynchronous at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift, opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - each reset pin drives its domain's reset directly
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan chains, bits 9 to 0 on clk_tl, 12 to 10 on clk_fab, 14 and 13 on
+       clk_noc, 15 on clk_apb
+
+Controller, clk_tl
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ctl_rx_valid``
+     - in
+     - 1
+     - beat valid. There is no ready, and every valid beat is taken.
+   * - ``ctl_rx_data``
+     - in
+     - 256
+     - DW *i* in bits [32\ *i* + 31 : 32\ *i*]. Slot 0 is DW 0 to 3, slot 1 is DW 4
+       to 7.
+   * - ``ctl_rx_sop``
+     - in
+     - 2
+     - bit *k*: a TLP starts at DW 4\ *k*
+   * - ``ctl_rx_eop``
+     - in
+     - 2
+     - bit *k*: a TLP ends in slot *k*
+   * - ``ctl_rx_eop_dw``
+     - in
+     - 4
+     - bits [2\ *k* + 1 : 2\ *k*]: index (0 to 3) of the last DW within slot *k*,
+       valid with ``ctl_rx_eop[k]``
+   * - ``ctl_rx_cr_ph``
+     - out
+     - 1
+     - returns one posted header credit
+   * - ``ctl_rx_cr_pd``
+     - out
+     - 5
+     - returns *N* posted data credits of 16 bytes, 0 to 16
+   * - ``ctl_rx_cr_nph``
+     - out
+     - 1
+     - returns one non-posted header credit
+   * - ``ctl_tx_valid``
+     - out
+     - 1
+     - beat valid
+   * - ``ctl_tx_data``
+     - out
+     - 256
+     - same layout as ``ctl_rx_data``
+   * - ``ctl_tx_sop``, ``ctl_tx_eop``
+     - out
+     - 2 each
+     - same meaning as on ``ctl_rx``
+   * - ``ctl_tx_eop_dw``
+     - out
+     - 4
+     - same meaning as on ``ctl_rx``
+   * - ``ctl_tx_ready``
+     - in
+     - 1
+     - the controller takes the beat at this edge
+   * - ``ctl_tx_cr_ph``, ``ctl_tx_cr_nph``, ``ctl_tx_cr_ch``
+     - in
+     - 1 each
+     - the link partner grants one posted, non-posted or completion header
+       credit
+   * - ``ctl_tx_cr_pd``, ``ctl_tx_cr_cd``
+     - in
+     - 6 each
+     - the link partner grants *N* posted or completion data credits of 16
+       bytes, 0 to 63
+
+Fabric, clk_fab
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fab_s_tvalid``, ``fab_s_tready``
+     - in, out
+     - 1 each
+     - beat handshake from the fabric
+   * - ``fab_s_tdata``
+     - in
+     - 512
+     - byte *i* in bits [8\ *i* + 7 : 8\ *i*]
+   * - ``fab_s_tkeep``
+     - in
+     - 64
+     - bit *i*: byte *i* is valid
+   * - ``fab_s_tuser``
+     - in
+     - 128
+     - descriptor, valid on the first beat of a packet
+   * - ``fab_s_tlast``
+     - in
+     - 1
+     - last beat of a packet
+   * - ``fab_s_np_credit``
+     - out
+     - 1
+     - one DMA read command entry freed, a one-cycle pulse
+   * - ``fab_m_tvalid``, ``fab_m_tready``
+     - out, in
+     - 1 each
+     - beat handshake to the fabric
+   * - ``fab_m_tdata``, ``fab_m_tkeep``
+     - out
+     - 512, 64
+     - as on ``fab_s``
+   * - ``fab_m_tuser``
+     - out
+     - 128
+     - packet fields, repeated on every beat
+   * - ``fab_m_tlast``
+     - out
+     - 1
+     - last beat of a packet
+   * - ``fab_m_np_credit``
+     - in
+     - 1
+     - the fabric grants one host read slot, a one-cycle pulse
+   * - ``fab_tl_active``
+     - out
+     - 1
+     - the clk_tl side is out of reset and the clk_fab side is running
+
+NoC, clk_noc
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``noc_w_in``
+     - in
+     - 288
+     - eastbound link from the west neighbour
+   * - ``noc_e_out``
+     - out
+     - 288
+     - ``noc_w_in`` after exactly two clk_noc registers
+   * - ``noc_e_in``
+     - in
+     - 288
+     - westbound link from the east neighbour
+   * - ``noc_w_out``
+     - out
+     - 288
+     - ``noc_e_in`` after exactly two clk_noc registers
+
+The link has no flow control, and the block passes all 288 bits unchanged.
+Both stages of each direction clear to zero while ``rst_noc_n`` is asserted.
+
+APB, clk_apb
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB4 transfer control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - write byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer ends at this edge
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - transfer ends in error, valid with ``apb_pready``
+
+Controller interface
+--------------------
+
+Beats
+~~~~~
+
+A beat carries up to two TLPs. A TLP starts at a slot boundary (DW 0 or DW
+4) and its DWs follow without gaps across beats. After its last DW the rest of
+that slot is idle, so a second TLP can start in slot 1 of the beat in which
+one ends in slot 0. Header DWs are 32-bit values in PCIe bit numbering (DW 0
+bits 31 to 29 are Fmt, 28 to 24 Type, 22 to 20 TC, bit 14 EP, 9 to 0 the
+length in DW with 0 meaning 1024). A data DW holds the byte at the lowest
+address in bits [7:0]. ``ctl_tx`` uses exactly the format of ``ctl_rx``.
+
+The block handles these TLPs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - TLP
+     - Fmt, Type
+     - Fields used
+   * - MRd
+     - 000 or 001, 00000
+     - DW 1: Requester ID [31:16], Tag [15:8], Last BE [7:4], First BE [3:0].
+       Address in DW 2 (3-DW) or DW 2 and 3 (4-DW), bits [1:0] zero.
+   * - MWr
+     - 010 or 011, 00000
+     - as MRd
+   * - Cpl
+     - 000, 01010
+     - DW 1: Completer ID [31:16], Status [15:13] (000 SC, 001 UR, 100 CA),
+       BCM [12], Byte Count [11:0] (0 meaning 4096). DW 2: Requester ID
+       [31:16], Tag [15:8], Lower Address [6:0].
+   * - CplD
+     - 010, 01010
+     - as Cpl
+
+Every other TLP on ``ctl_rx`` is dropped and counted in ``DROPPED_TLP``,
+because the controller handles configuration, messages and I/O itself. A
+poisoned host write (MWr with EP set) is dropped and counted in the same way.
+The credits of a dropped TLP are returned at once: a posted header and its
+data credits for a message or a poisoned write, a non-posted header for any
+other request. A TLP that begins with a prefix is dropped and counted without
+a credit return.
+
+Receive side
+~~~~~~~~~~~~
+
+A host MRd or MWr goes to the fabric on ``fab_m`` (see Fabric interface). A
+completion goes to reassembly and is checked against its tag (see Where
+requests meet). A zero-length request is one DW with both byte enables zero.
+
+The controller advertises these receive credits for the block, which are
+sized to its receive queues:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Credit
+     - Advertised
+     - Returned when
+   * - Posted header
+     - 4
+     - a host write has left its queue for ``fab_m``
+   * - Posted data
+     - 16 (256 bytes)
+     - with the header, all the data credits of that write, ceiling of
+       (length in DW + 3) / 4
+   * - Non-posted header
+     - 8
+     - every completion for that host read has been sent on ``ctl_tx``
+   * - Non-posted data
+     - 0
+     - never (no non-posted request with data is handled)
+   * - Completion header and data
+     - unlimited
+     - never
+
+Returns are registered outputs. Each of ``ctl_rx_cr_ph`` and
+``ctl_rx_cr_nph`` returns one credit in each cycle in which it is high, and
+``ctl_rx_cr_pd`` returns its value in each cycle.
+
+Transmit side
+~~~~~~~~~~~~~
+
+``ctl_tx_valid`` may be high whatever ``ctl_tx_ready`` does, and a beat with
+valid stays unchanged until it is taken. The block sends these TLPs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - TLP
+     - Header
+     - Fields
+   * - MRd
+     - 4-DW, Fmt 001
+     - Requester ID from ``REQUESTER_ID``, tag 0 to ``NUM_TAGS`` - 1, TC 0, no
+       attributes, 64-bit address. A read is at most 512 bytes and never
+       crosses a 512-byte or 4 KB boundary. A zero-length read is one DW with
+       both byte enables zero.
+   * - MWr
+     - 4-DW, Fmt 011
+     - Requester ID from ``REQUESTER_ID``, tag 0, TC 0, no attributes. A
+       write is at most 256 bytes and never crosses a 256-byte or 4 KB
+       boundary.
+   * - CplD
+     - 3-DW, Fmt 010
+     - Completer ID from ``REQUESTER_ID``, Requester ID, tag, TC and
+       attributes of the host read, status SC, BCM 0. A completion carries at
+       most 256 bytes and ends at a 256-byte address boundary or at the end of
+       the read. Byte Count is the count still to be sent including this TLP,
+       and Lower Address the address bits [6:0] of its first byte. A
+       zero-length host read gets one CplD of one DW with Byte Count 1 and
+       data zero.
+   * - Cpl
+     - 3-DW, Fmt 000
+     - as CplD, with UR or CA status and no data. A host read answered by the
+       fabric with a non-SC status gets one Cpl with that status, and every
+       host read lost by ``rst_fab_n`` gets one Cpl with CA.
+
+The transmit credits are zero after ``rst_tl_n``, and every grant on
+``ctl_tx_cr_*`` adds to them. The controller grants the link partner's
+initial values as ordinary grants after the reset. A TLP is sent only when
+its header credit and all its data credits are available. Data credits are
+counted as PCIe counts them, the ceiling of (Length field in DW) / 4, which
+for an unaligned TLP can be one more than the ceiling of its bytes / 16. An
+MRd takes one non-posted header credit, an MWr one posted header credit and
+its data credits, and a Cpl or CplD one completion header credit and its data
+credits. A grant and a use in the same cycle both count.
+
+Idle DWs of a beat, the rest of a slot after a TLP's last DW, and the bytes
+of the first and last payload DW outside the byte enables are zero.
+
+Fabric interface
+----------------
+
+``fab_s``, from the fabric
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first beat of every packet carries a descriptor in ``fab_s_tuser``. The
+other beats' ``tuser`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - op: 0 DMA read command, 1 DMA write, 2 completion for a host read, 3
+       reserved (the packet is dropped and counted in ``DROPPED_FAB``)
+   * - [15:8]
+     - transfer id of a read, echoed on ``fab_m``
+   * - [28:16]
+     - length in bytes: read 0 to 4096, write 1 to 4096, completion 0 to 4096
+   * - [31:29]
+     - completion status (op 2): 0 SC, 1 UR, 4 CA
+   * - [95:32]
+     - byte address (op 0 and 1). For op 2, bits [34:32] are the host read
+       handle.
+   * - others
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Packet
+     - Form
+   * - Read command
+     - One beat with ``tlast``. ``tdata`` and ``tkeep`` are ignored, and so
+       are any further beats up to ``tlast``. Sent only against a read
+       command credit.
+   * - Write
+     - The first byte in lane 0, 64 bytes a beat, ``tlast`` on beat
+       ceiling(length / 64).
+   * - Completion, SC
+     - As a write, with the bytes that the host read asked for, from its first
+       requested byte on. A zero-length host read is answered with length 0,
+       one beat with ``tkeep`` zero.
+   * - Completion, UR or CA
+     - One beat with ``tkeep`` zero.
+
+The descriptor's length decides every TLP, and ``fab_s_tkeep`` is not used.
+Beats of a write or completion after beat ceiling(length / 64) are ignored up
+to ``tlast``.
+
+A read command may cross 4 KB boundaries. The block cuts it into reads of at
+most 512 bytes at 512-byte address boundaries, and each read comes back as one
+``fab_m`` packet. A write is cut into MWr TLPs at 256-byte address
+boundaries. A write or completion is stored whole before its first TLP
+starts, so the 4 KB write buffer holds at most one write of 4 KB.
+
+After ``fab_tl_active`` rises the fabric holds 8 read command credits. It
+sends a read command only against a credit, and ``fab_s_np_credit`` returns
+one when the block frees the command's entry, after the command's last read
+has been granted. DMA writes and completions need no credit, so a read
+command never holds up a write or a completion on ``fab_s``. When
+``fab_tl_active`` falls every outstanding credit is void, and the count
+restarts at 8 when it rises again.
+
+``fab_s_tready`` is low at the start of a packet while ``CTRL.enable`` is 0,
+or while the posted or the completion queue has no free entry, and inside a
+packet while the write buffer has no free line.
+
+Packets that the block does not take as they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Packet
+     - Outcome
+   * - op 3
+     - dropped, counted in ``DROPPED_FAB``
+   * - read command longer than 4096 bytes
+     - dropped, its credit returned at once
+   * - write of length 0 or longer than 4096 bytes, or whose ``tlast`` comes
+       before beat ceiling(length / 64)
+     - dropped whole
+   * - completion with status UR
+     - one Cpl with UR to the host
+   * - completion with status CA or any other non-SC code, longer than 4096
+       bytes, or whose ``tlast`` comes early
+     - one Cpl with CA to the host
+
+``fab_m``, to the fabric
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - kind: 0 read data (the result of one read request), 1 host write, 2 host
+       read
+   * - [15:8]
+     - transfer id (kind 0)
+   * - [28:16]
+     - length in bytes. Kind 0: the read request's length. Kind 1: bytes
+       written, from the first to the last enabled byte. Kind 2: bytes
+       requested.
+   * - [31:29]
+     - status: 0 OK, 1 UR, 2 CA, 3 time-out, 4 poisoned, 5 cut by
+       ``rst_tl_n``
+   * - [43:32]
+     - offset of this read request within its transfer (kind 0)
+   * - [95:32]
+     - byte address of the first enabled or requested byte (kinds 1 and 2)
+   * - [98:96]
+     - host read handle (kind 2), returned by the fabric in its completion
+   * - others
+     - 0
+
+``fab_m_tuser`` is the same on every beat of a packet, except that the status
+is final on the ``tlast`` beat. Lanes with ``tkeep`` zero carry undefined
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Packet
+     - Form
+   * - Read data
+     - One packet per read request, in request order. The data is rotated so
+       that the first byte is in lane 0, 64 bytes a beat, ``tkeep``
+       contiguous from lane 0. A poisoned read is delivered whole with status
+       4. A zero-length read, and a read that ends with UR, CA or time-out, is
+       one beat with ``tkeep`` zero.
+   * - Host write
+     - Lane *i* of the first beat holds the byte at (address & ~3) + *i*, and
+       the following beats carry the next 64 bytes each. ``tkeep`` follows
+       the TLP's byte enables. Status 0.
+   * - Host read
+     - One beat with ``tkeep`` zero. Sent only against a host read credit.
+   * - Closed by ``rst_tl_n``
+     - When the clk_tl side enters reset during a read data or host write
+       packet, the beats already built are delivered and one closing beat
+       follows, with ``tlast``, ``tkeep`` zero and the packet's tuser with
+       status 5.
+
+The block holds no host read credits after ``rst_fab_n``. Each pulse on
+``fab_m_np_credit`` grants one, and each host read sent uses one. The fabric
+never has more than 8 credits granted and unused. Host writes and read data
+pass a host read that waits for credit.
+
+``fab_tl_active`` is a clk_fab register. It is low while the clk_fab side
+or the clk_tl side is in reset, and its fall tells the fabric that every
+transfer outstanding on either stream is lost, a beat taken at the edge where
+it falls included. It falls at the same edge as ``fab_s_tready``, and both
+rise one clk_fab cycle after the clk_tl side leaves reset.
+
+Configuration registers
+-----------------------
+
+The registers are 32 bits wide at byte offsets on APB4. A register access
+ends in its first access cycle, with no wait state. A counter read waits,
+with ``apb_pready`` low, while a snapshot of the counter crosses into clk_tl
+and back, about four clk_apb cycles. A transfer to an unmapped offset, to an
+offset that is not a multiple of four, or a write to a read-only register ends
+with ``apb_pslverr``, reads 0 and changes nothing. ``apb_pstrb`` selects the
+bytes written, and a write with no strobe set changes nothing and ends
+without error. Fields not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 8 14 51
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4252_4701
+     -
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0001
+     - [0] enable. At 0 the block takes no new ``fab_s`` packet. Packets
+       already taken, and the reads of commands already taken, go on.
+   * - 0x008
+     - ``REQUESTER_ID``
+     - RW
+     - 0x0000_0000
+     - [15:0] Requester ID of MRd and MWr, and Completer ID of completions
+   * - 0x00C
+     - ``CPL_TIMEOUT``
+     - RW
+     - 0x0000_0F42
+     - [15:0] completion time-out in ticks of 256 clk_tl cycles (0x0F42 is
+       3,906 ticks, about 1 ms). 0 disables the time-out.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x0000_0004
+     - [0] clk_tl side out of reset, [1] clk_fab side out of reset, [2] a
+       configuration copy is owed or not yet acknowledged
+   * - 0x020
+     - ``UNEXPECTED_CPL``
+     - RO
+     - 0
+     - [15:0] completions dropped as unexpected
+   * - 0x024
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - [15:0] reads ended by time-out
+   * - 0x028
+     - ``UR_CPL``
+     - RO
+     - 0
+     - [15:0] reads ended by a UR completion
+   * - 0x02C
+     - ``CA_CPL``
+     - RO
+     - 0
+     - [15:0] reads ended by a CA completion
+   * - 0x030
+     - ``POISONED_CPL``
+     - RO
+     - 0
+     - [15:0] poisoned completions
+   * - 0x034
+     - ``DROPPED_TLP``
+     - RO
+     - 0
+     - [15:0] ``ctl_rx`` TLPs dropped for their type or because they are
+       poisoned host writes
+   * - 0x038
+     - ``DROPPED_FAB``
+     - RO
+     - 0
+     - [15:0] ``fab_s`` packets dropped for op 3, or as the rest of a packet
+       interrupted by ``rst_tl_n``
+   * - 0x03C
+     - ``SCRATCH``
+     - RW
+     - 0x0000_0000
+     - [31:0]
+
+``STATUS`` bits 0 and 1 are seen through a two-flop synchronizer on
+clk_apb, so they follow a reset by two to three clk_apb cycles. Its reset
+value holds while the clk_tl and clk_fab sides are in reset.
+
+The counters saturate at 0xFFFF. They live in clk_tl, keep their values
+through ``rst_apb_n`` and clear on ``rst_tl_n``. A counter read that starts
+while the APB side sees the clk_tl side in reset, or during which it sees a
+clk_tl reset, ends at once with ``apb_pslverr`` and data 0.
+
+``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
+four-phase handshake after every write to any of them, after ``rst_apb_n``,
+and when the APB side sees the clk_tl side leave reset. The new values take
+effect in clk_tl about 13 ns after the write's setup phase when no copy is in
+flight, and about five clk_apb cycles later when one is. The clk_tl copy
+keeps its values through ``rst_tl_n``, so the first TLP after that reset
+already carries the programmed Requester ID, and ``rst_apb_n`` returns it to
+the reset values within two clk_tl cycles of the APB side's own reset.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Resource
+     - Case
+     - Outcome
+   * - One tag
+     - completion for a tag with no open read (free, or at or above
+       ``NUM_TAGS``)
+     - dropped as unexpected, counted, nothing on ``fab_m``
+   * - One tag
+     - completion for a tag in its quarantine after a time-out
+     - dropped as unexpected and counted
+   * - One tag
+     - late completion of a timed-out read after the tag has been allocated
+       again
+     - checked against the new read like any completion. If its fields fit
+       the new read it is taken as that read's data, because the two cannot
+       be told apart.
+   * - One tag
+     - two completions for one tag in one beat
+     - both are applied in order, and the count drops by both lengths
+   * - One tag
+     - completion and time-out in the same cycle
+     - the completion is applied first, and the read times out only if it is
+       still open at the next tick
+   * - One ring line
+     - write of a completion and read-out of the same line
+     - a line is read only after every write of its read has reached the
+       macro, and a line is reserved again only after it has been read out
+   * - One write buffer entry
+     - ``fab_s`` data and ``ctl_tx`` read-out
+     - an entry is written again only after its TLP has been read out
+   * - One credit
+     - grant and use in the same cycle
+     - both count
+   * - One credit
+     - ``fab_s_np_credit`` pulse and a new read command in the same cycle
+     - the command uses a credit that the fabric held before the pulse
+   * - APB access
+     - during ``rst_apb_n``
+     - ``apb_pready`` stays low, and the access ends after the reset
+   * - APB access
+     - during ``rst_tl_n``
+     - counter reads end at once with ``apb_pslverr`` and data 0. Other
+       registers are accessed as usual, and a write is copied into clk_tl
+       after the reset ends.
+   * - APB access
+     - in the first cycle after ``rst_tl_n`` ends
+     - until ``STATUS[0]`` reads 1 a counter read may still end with
+       ``apb_pslverr`` and data 0. After that it returns the count, 0.
+   * - One fabric address
+     - host write, and DMA read data for the same address
+     - a host write that arrived on ``ctl_rx`` before the read's last
+       completion goes out on ``fab_m`` before the read's packet. For a host
+       write that arrived later the order is free.
+   * - One fabric address
+     - host write and host read
+     - a host read never passes an earlier host write. A host write may pass
+       a host read that waits for credit.
+   * - One host address
+     - DMA write, then DMA read on ``fab_s``
+     - the MRd goes out after the MWr, so the read returns the written data
+   * - One host address
+     - DMA read, then DMA write on ``fab_s``
+     - the order is free, because a write may pass a read that waits for ring
+       lines or credit
+   * - One host address
+     - DMA write, then a completion for a host read on ``fab_s``
+     - the completion goes out after the write
+   * - One handle
+     - two fabric completions for one host read handle
+     - the first completes the host read and frees the handle. A second one
+       for a handle that is free is dropped and counted in ``DROPPED_FAB``.
+       If the handle has been allocated again it is taken as the completion
+       of the new host read.

@@ -1,0 +1,835 @@
+Marias-BRG specification
+========================
+
+Marias-BRG is the transaction-layer bridge between one PCIe Gen5 x8 controller
+and the FPGA fabric. The device carries four copies, one behind each
+controller. The block is built on ASAP7 for 1.0 GHz, has about 50,000
+instances and six SRAM macros, and is implemented flat as one level named
+``marias_brg``. At this size a flat flow reaches GDS in about an hour, while a
+partition would add budgets, abstracts and a flat timing step without
+shortening the work.
+
+The controller side is a 256-bit TLP stream in each direction at 1.0 GHz with
+credit returns. The fabric side is a 512-bit AXI4-Stream in each direction at
+500 MHz, and configuration is a 32-bit APB4 port. A 288-bit NoC link in each
+direction passes through the block from west to east. Ports, beat formats and
+registers are specified in *Marias-BRG interface*, and what the chip top must
+provide is in *Marias-BRG integration notes*.
+
+Data flow
+---------
+
+A DMA read starts as a read command on ``fab_s``. The splitter cuts it into
+read requests, reserves ring lines in the reassembly buffer, allocates a tag
+and takes non-posted credit, and the transmit assembler sends each memory read
+on ``ctl_tx``. Completions return on ``ctl_rx``. The receive parser passes them
+to reassembly, which checks them against the tag table, writes their data into
+the ring and counts down the tag's remaining bytes. Lines leave the ring in
+request order and are captured on clk_fab. Each read request goes out on
+``fab_m`` as a packet of its own, rotated so that its first byte is in lane 0.
+
+A DMA write arrives on ``fab_s`` with its data. The data goes into the write
+buffer, the splitter cuts the write at 256-byte payloads and 4 KB boundaries
+and takes posted credit, and the transmit assembler joins each header to its
+payload on ``ctl_tx``.
+
+Memory requests from the host arrive on ``ctl_rx``. The parser queues them,
+and the gearbox sends them on ``fab_m`` with their data. The fabric answers a
+host read with a completion on ``fab_s``, which the transmit assembler sends on
+``ctl_tx`` under completion credit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 17 45
+
+   * - Unit
+     - Module
+     - Clock and region
+     - Function
+   * - Controller ports
+     - ``brg_ctl_port``
+     - clk_tl, ungated
+     - ``ctl_`` port registers, two-beat transmit skid, receive credit
+       return, transmit credit intake
+   * - Receive parser
+     - ``brg_rx_parser``
+     - clk_tl, receive
+     - two TLP slots a beat, header decode, completions to reassembly, host
+       request queues, host read table
+   * - Request splitter
+     - ``brg_req_split``
+     - clk_tl, splitter
+     - ``fab_s`` intake, posted, non-posted and completion queues in arrival
+       order, cutting, transmit arbiter, tag allocation, ring reservation,
+       transmit credit counters, host read completions
+   * - Completion reassembly
+     - ``brg_cpl_reasm``
+     - clk_tl, reassembly
+     - tag table with two update lanes, completion checks, per-macro write
+       queues, in-order ring read, completion time-out, four 256x128 macros
+   * - Transmit assembler
+     - ``brg_tx_asm``
+     - clk_tl, transmit
+     - write buffer in two 64x256 macros, header build, payload byte rotator,
+       two-slot beat packing
+   * - Realigner and gearbox
+     - ``brg_gearbox``
+     - clk_fab, gearbox
+     - ring line capture, 512-bit byte rotator, packing, host request merge
+       onto ``fab_m``
+   * - Fabric ports
+     - ``brg_fab_port``
+     - clk_fab, ungated
+     - ``fab_`` port registers, ``fab_s`` skid, packet tracking and drops
+   * - NoC stages
+     - ``brg_noc_pipe``
+     - clk_noc
+     - two register stages in each direction
+   * - Configuration
+     - ``brg_apb_regs``
+     - clk_apb and clk_tl
+     - APB4 registers, configuration update into clk_tl, counters and their
+       snapshot
+   * - Clock control
+     - ``brg_clk_ctrl``
+     - clk_tl and clk_fab, ungated
+     - clk_fab phase, time-out ticks, reset views, regional gate enables
+   * - Wrappers
+     - ``brg_sram_256x128``, ``brg_sram_64x256``, ``brg_clock_gate``,
+       ``brg_sync``, ``brg_reset_sync``
+     -
+     - macros, integrated clock gates and synchronizers
+
+The sizing parameter is the tag count ``NUM_TAGS``. It is 64 in the plan and
+may be set anywhere from 32 to 96 once the first synthesis has counted the
+cells.
+
+Pipeline
+--------
+
+Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
+(see Timing budget). The main latencies are these:
+
+* ``ctl_rx`` is registered once at the pins, and the valid bit of that port
+  register also opens the receive gate.
+* The transmit arbiter in the splitter grants a read, reserves its tag and
+  ring lines, takes its credit and hands the MRd to the transmit assembler in
+  one cycle. An MRd that finds the assembler's command queue empty is on the
+  ``ctl_tx`` port register three cycles later.
+* A payload TLP's first beat follows its command by about six cycles (buffer
+  read, capture, rotator, packer), and later TLPs overlap.
+* ``ctl_tx`` has its output registers and a one-beat skid, so a stall of
+  ``ctl_tx_ready`` costs one bubble and no beat is lost.
+* The gearbox captures a ring line at the clk_fab edge that closes the read
+  cycle. A beat is in its stage register two clk_fab cycles later and on the
+  ``fab_m`` pins two cycles after that, so a read's first beat is on
+  ``fab_m`` two clk_fab cycles after the capture of the last line it needs.
+* ``fab_s`` beats enter the ``fab_s`` port registers at the pins, with a
+  one-beat skid. The splitter copies the valid bit, the last bit and the
+  descriptor into clk_tl registers at the clk_tl edge between two clk_fab
+  edges, and only the write buffer's write enable and data go straight from
+  the clk_fab registers to the macro pins.
+
+Two latencies set the ring budget. Each is fixed and carries an assertion in
+the RTL:
+
+* A read request's first beat leaves the ``ctl_tx`` port register at most four
+  clk_tl cycles after the transmit arbiter grants the read and its ring lines
+  are reserved, not counting cycles in which ``ctl_tx`` is held.
+* A read's first ring line is read at most four clk_tl cycles after its last
+  completion has passed the tag check, and never before the ring writes of its
+  own data.
+
+The clk_tl and clk_fab sides exchange signals only through registers, with at
+most about four gate levels between the launching register and the capturing
+register or macro pin, and every such path is timed at one clk_tl period with
+no exception. A clk_fab register that clk_tl logic reads is counted once, in
+the clk_tl cycle that closes on a clk_fab edge. The clock control marks that
+cycle by sampling a free-running clk_fab toggle flop in clk_tl, so the block
+finds the phase of clk_fab by itself. The mark stays low while either side is
+in reset, and after a clk_fab reset the first clk_fab edge is not marked, so
+no exchange happens at it. A clk_tl register that clk_fab logic reads changes
+only at a clk_fab edge.
+
+Ring
+----
+
+The reassembly buffer is a ring of 256 lines of 64 bytes in four
+``fakeram_256x128`` macros. Line *n* is address *n* in all four macros, and
+macro *k* holds bytes 16\ *k* to 16\ *k* + 15 of each line. Every byte of a read
+sits at its address offset within the line, so a completion split at the
+64-byte read completion boundary starts and ends on a 16-byte word boundary,
+and only the first and last words of a read can be partial. Receive data is
+rotated by DW into line position before it is queued.
+
+The ring is reserved in request order, one line for each 64-byte block that a
+read touches, in the cycle in which the transmit arbiter grants the read. Each
+line is freed when it is read out, so lines are freed in ring order.
+
+The macros alternate write and read cycles in a fixed phase with clk_fab. A
+read is presented at the clk_tl edge that falls between two clk_fab edges, and
+the line is captured by clk_fab flops in the gearbox one clk_tl period later.
+Each macro has a short write queue of its own. A write cycle takes one word
+for each macro from whichever completions are waiting, each at its own line.
+The ring therefore moves 32 bytes per ns in each direction (four 16-byte
+words, or one 64-byte line, every 2 ns) when completion words are spread over
+the macros. Bursts of short or unaligned completions load one macro, and the
+splitter paces reads against the write queues (see Tags and credits).
+
+Write buffer
+------------
+
+The write buffer holds 4 KB of DMA write payload and completion data from the
+fabric in two ``fakeram7_64x256`` macros. It has 64 lines of 64 bytes. Bytes
+0 to 31 of line *n* are at address *n* of the first macro, and bytes 32 to 63
+at address *n* of the second. Every data beat of a DMA write or of a
+successful completion takes one line, every packet starts on a new line, and
+lines are freed in order as their TLPs are read out.
+
+The two macros work on opposite phases. The first macro is written at the
+clk_tl edge between two clk_fab edges and read in the cycle that closes on a
+clk_fab edge, and the second the other way round, so in every clk_tl cycle
+one macro takes a write while the other gives a read. A ``fab_s`` beat is
+written as its low half at the first of these edges and its high half at the
+second. The buffer therefore moves 32 bytes in and 32 bytes out in every
+clk_tl cycle. While the clk_fab side is in reset the phase mark stays low, so
+payload reads from the first macro wait for the end of that reset.
+
+A write or a completion is queued only after its last beat has been taken,
+so its first TLP starts only when the whole packet is in the buffer. A write
+cut short by a reset therefore never starts, and its lines are given back at
+once. The transmit assembler rotates the payload from the buffer, whose first
+byte is in lane 0, into PCIe DW lanes by its address.
+
+Ordering
+--------
+
+* The splitter cuts reads at 512-byte and writes at 256-byte address
+  boundaries, and no request crosses a 4 KB boundary. Only the first and last
+  requests of a transfer can be unaligned, and no read touches more than
+  eight lines.
+* Completions for one tag arrive in address order, and completions for
+  different tags may interleave in any order. Two completions of one tag can
+  arrive in one beat.
+* Every read request ends on ``fab_m`` exactly once, in request order, with its
+  status.
+* A read's packet may start once its last completion has passed the tag
+  check. A host request that arrived on ``ctl_rx`` before that completion goes
+  out on ``fab_m`` before the packet. At every ``fab_m`` packet boundary the
+  gearbox picks a waiting host write first, then a host read that has credit,
+  then read data. Completions therefore never pass an earlier posted request,
+  and host writes and read data pass host reads that wait for credit.
+* Host reads never pass earlier host writes.
+* On the transmit side ``fab_s`` fills a posted, a non-posted and a completion
+  queue in arrival order. A read or a completion waits for every older posted
+  write, a posted write may pass both, and a completion may pass a read that
+  waits for ring lines or credit.
+
+Tags and credits
+----------------
+
+Tags 0 to ``NUM_TAGS`` - 1 are allocated in the splitter and freed by
+reassembly. A tag's entry holds its remaining byte count, its first ring line
+and line count, the read's address bits, transfer and offset, and its status.
+A read ends when its count reaches zero, when a UR or CA completion arrives,
+or at its time-out. A tag is free again as soon as its read has ended, except
+after a time-out (see Error handling).
+
+The tag table takes both slots of a beat in one cycle with two update lanes.
+When both slots name one tag, the new count is the old count less both
+lengths, and each update is forwarded to both slots of the next beat, so
+back-to-back completions for one tag update its count in every cycle.
+
+Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
+and every read holds its ring lines from the grant. The splitter also holds
+back a read while its words could overfill one macro's write queue.
+Reassembly counts, for each macro, the words that outstanding reads can still
+deliver beyond their balanced share, with a margin for the reads that can be
+granted before the hold takes effect, and raises the hold from these counts.
+
+The block keeps these credits:
+
+* Transmit credits for posted, non-posted and completion headers and data.
+  They are zero after ``rst_tl_n`` and grow by the controller's grants. A
+  request is sent only when its header and data credits are both available.
+* Receive credits, which the block returns to the controller when an entry
+  leaves its receive queue.
+* Read command credits on ``fab_s`` (``fab_s_np_credit``) and host read
+  credits on ``fab_m`` (``fab_m_np_credit``). A DMA read command never blocks
+  ``fab_s``, because the fabric sends one only against a free command entry,
+  and a host read never blocks ``fab_m``, because the gearbox sends one only
+  against a fabric credit.
+* Four gearbox line credits inside the block, one for each line slot in the
+  gearbox, which pace the ring read-out against ``fab_m_tready``.
+
+The credit values and rules seen at the ports are given in *Marias-BRG
+interface*.
+
+Error handling
+--------------
+
+Reassembly checks every completion against its tag. A completion for a tag
+that has no open read, or whose fields do not match the open read, is
+unexpected: it is dropped, its data is not written, and it is counted.
+
+* UR or CA status ends the read at once with that status on ``fab_m``, frees
+  the tag and discards any data already received. The read keeps its place in
+  request order.
+* A poisoned completion (EP set) is written as usual. The read is delivered
+  whole, with the poisoned status.
+* A read times out when it has been open for ``CPL_TIMEOUT`` ticks of 256
+  clk_tl cycles. It ends with the time-out status, and its tag stays out of
+  use for one more time-out period, so that a late completion for it is
+  taken as unexpected.
+* A zero-length read takes one line and a count of one byte. Its completion
+  (one DW) ends it, and it goes out on ``fab_m`` as a one-beat packet with
+  ``tkeep`` zero.
+* A TLP of a type that the block does not handle is dropped and counted, and
+  so is a ``fab_s`` packet with the reserved operation.
+
+Every error read ends as a one-beat ``fab_m`` packet with ``tkeep`` zero,
+except a poisoned one. The status codes and the counters are given in
+*Marias-BRG interface*.
+
+Clock gating
+------------
+
+clk_tl has one regional gate for each of four regions (receive, reassembly,
+transmit and splitter), and clk_fab has one for the gearbox. Port registers,
+the APB logic, the clock control and the synchronizers stay ungated. Each
+gate is an integrated clock gate behind ``brg_clock_gate`` with its test input
+on ``scan_en``.
+
+Each gate's enable is the OR of these terms:
+
+* Input. Every input-valid register from another unit that can change the
+  region's state, credit returns and configuration updates included.
+* Busy. Any stage of the region holds work, any queue is not empty, any
+  output pulse register is set, or a read-out is pending. A gated unit keeps
+  every event pulse that it drives one cycle wide in this way.
+* Tick. A one-cycle tick from the free-running prescaler in the clock control
+  (one clk_tl cycle in 256 for the clk_tl gates, one clk_fab cycle in 128 for
+  the gearbox), so the time-out counters advance with no other input.
+* Reset. The gate is held open while its domain's reset is asserted, because
+  the flops take that reset synchronously.
+
+The input and busy terms come from the unit as one combinational request, and
+the clock control ORs in the tick and the reset with nothing registered on the
+enable path. Each gated unit carries an assertion that it never receives a
+valid input while its gate is closed.
+
+The receive gate opens from the valid bit of the ``ctl_rx`` port register. It
+is the first one-cycle path of the timing budget, into a gate whose clock
+arrives about 180 ps before the port register's, so the valid port register
+and the receive gate are placed close together.
+
+Modes and scan
+--------------
+
+* ``func``: all four clocks at speed, ``scan_en`` and ``scan_mode`` low.
+* ``shift``: all four clocks at 100 MHz from their own pins, ``scan_en`` and
+  ``scan_mode`` high, and the four reset pins held high.
+
+``scan_en`` drives the test input of every clock gate, so every region is
+clocked during shift. ``scan_mode`` makes each reset pin drive its domain's
+synchronized reset directly. Every flop becomes an SDFH scan flop after the
+floorplan, and the chains are stitched by location after a first global
+placement. The SDFH flop has only an inverted output, so a bit is inverted at
+every stage of a chain, and ``scan_out`` shows ``scan_in`` inverted once for
+each flop of the chain. No chain ends on the first stage of a synchronizer.
+There are 16 chains, each within one clock domain and balanced by flop count
+inside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - clk_tl
+     - controller ports, receive, splitter, reassembly, transmit, clock
+       control, clk_tl side of the configuration
+   * - ``scan_in[12:10]``, ``scan_out[12:10]``
+     - clk_fab
+     - fabric ports, gearbox
+   * - ``scan_in[14:13]``, ``scan_out[14:13]``
+     - clk_noc
+     - NoC stages
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - clk_apb
+     - APB registers and their synchronizers
+
+The split gives chains of similar length on the planned flop counts and is
+checked against the first synthesis count.
+
+Resets
+------
+
+Each clock domain has its own reset pin, asserted low and asynchronous at the
+pin. ``brg_reset_sync`` passes it through two flops of the domain's clock, and
+every flop takes the synchronized reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. Assertion and release each take two edges of
+the domain's clock. The regional gates open while their domain's reset is
+asserted, so every gated flop sees the reset at the gate's next edge. The
+clock control keeps a sampled copy of each of the two synchronous domains'
+resets in the other domain, and the APB side sees the clk_tl and clk_fab
+resets through a two-flop synchronizer on clk_apb. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - A reset of this domain alone
+   * - ``rst_tl_n``
+     - Tags, ring, credits, queues and counters go idle or to zero. No
+       ``ctl_rx`` beat is taken and no receive credit is returned while it is
+       held, ``ctl_tx_valid`` is low, and ``fab_s_tready`` and
+       ``fab_tl_active`` are low, which tells the fabric that its outstanding
+       transfers are lost. ``fab_s`` beats held in the port registers are
+       lost, and after the reset ``fab_s`` drops the rest of a packet that was
+       in progress up to its ``tlast``. The gearbox clears its line slots and
+       closes an open ``fab_m`` packet with the reset status. Transmit credits
+       restart from zero. The configuration copy in clk_tl keeps its values
+       and is refreshed after the reset. The reset comes with the controller's
+       transaction-layer reset, so no completion for an earlier tag follows
+       it.
+   * - ``rst_fab_n``
+     - The fabric ports and the gearbox go idle, ``fab_s_tready``,
+       ``fab_m_tvalid`` and ``fab_tl_active`` are low, and the host read
+       credits restart from zero. In clk_tl the non-posted queue, the reads not
+       yet granted and the read command credits not yet returned are dropped,
+       because the fabric starts again with a full set of credits. Reads
+       already granted are still taken into the ring and discarded at
+       read-out. A write or completion whose packet is not complete is
+       dropped, while complete ones stay queued and are sent. Every host read
+       already sent on ``fab_m`` is answered on ``ctl_tx`` with a
+       completer-abort completion, and a partly sent host write is dropped.
+   * - ``rst_noc_n``
+     - All four NoC stages clear to zero, and flits in flight are lost.
+   * - ``rst_apb_n``
+     - The registers return to their reset values, the clk_tl copy of the
+       configuration returns to the reset values within two clk_tl cycles,
+       and a configuration copy follows. The counters live in clk_tl and are
+       kept.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be held until its own flops have cleared and every other domain
+that watches it has seen it. Flops in every domain take a reset at one edge,
+the tag table and the queues included, so no reset needs a sequence. The
+terms are:
+
+* Pin phase. The first synchronizer flop may miss the pin's first period, so
+  the synchronized reset can be one period shorter than the pin.
+* Own flops. The ungated flops clear at the first edge of the synchronized
+  reset, and the gated ones at the same edge, because the reset opens the
+  gate's enable in the cycle before it.
+* Sampled copy. The other clock of the synchronous pair needs one of its own
+  edges inside the synchronized reset (2 ns for clk_fab, 1 ns for clk_tl).
+* APB side. A level is seen by a two-flop synchronizer for certain only if one
+  sampling edge falls clear of both its transitions, so it must last more than
+  one clk_apb period. We take two periods, 20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 52 18
+
+   * - Reset
+     - Minimum
+     - Longest need after the pin phase
+     - Margin
+   * - ``rst_tl_n``
+     - 32 clk_tl cycles (32 ns)
+     - APB side, 20 ns (own flops 1 ns, clk_fab copy 2 ns), plus 1 ns of pin
+       phase: 21 ns
+     - 11 ns
+   * - ``rst_fab_n``
+     - 16 clk_fab cycles (32 ns)
+     - APB side (``STATUS[1]``), 20 ns (own flops 2 ns, clk_tl copy 1 ns),
+       plus 2 ns of pin phase: 22 ns
+     - 10 ns
+   * - ``rst_noc_n``
+     - 8 clk_noc cycles (8 ns)
+     - own flops, 1 ns, plus 1 ns of pin phase: 2 ns. No other domain watches
+       it.
+     - 6 ns
+   * - ``rst_apb_n``
+     - 8 clk_apb cycles (80 ns)
+     - own flops 10 ns, which also covers the clk_tl side seeing it, plus
+       10 ns of pin phase: 20 ns
+     - 60 ns
+
+The configuration copy needs no length of either reset, because its
+four-phase handshake changes the copied values only while both request and
+acknowledge are low, and a copy in flight completes its four phases before
+the next one starts. The clk_fab logic needs clk_tl running as well, since
+both clocks come from one PLL and the clk_fab phase is found in clk_tl. The
+resets may be asserted in any order and may overlap.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized from the
+synthesized cell area (see Area and outline). The drawing gives core
+coordinates in um on the planned outline.
+
+.. code-block:: text
+
+                fab_m pins                                 fab_s pins
+    137 +------------------------------------+--+-----------------------------+
+        | fab_m port registers, gearbox      |  | fab_s port registers,       |
+        |   (clk_fab)                        |  | splitter                    |
+    111 |    +--+  +--+   +--+  +--+         |  |                             |
+     94 |-W--|R0|ch|R1|---|R2|ch|R3|--tag---|T-|---+-----+ch+-----+-------E--|
+        |    |  |  |  |   |  |  |  |  table  |  |   | WB0 |  | WB1 |          |
+     44 |-W--|  |  |  |---|  |  |  |---------|--|---+-----+--+-----+-------E--|
+     27 |    +--+  +--+   +--+  +--+         |  |                             |
+        | receive parser, ctl_rx port regs   |  | transmit, ctl_tx port regs  |
+      0 +------------------------------------+--+-----------------------------+
+                ctl_rx pins        clk_tl, clk_fab              ctl_tx pins
+        x=0                                x=137                         x=274
+
+* Read traffic flows north through the west half and write traffic south
+  through the east half. The NoC band, 50 um high, is centred on the core and
+  crosses both halves.
+* The four ring macros stand in two pairs in the west half, centred on the
+  band, starting 12 um from the west core edge. The macros of a pair face each
+  other across a 10 um channel that holds the write and read registers and
+  the macros' hold buffers, and the pairs stand back to back 8 um apart. The
+  macro pins are on the west edge, so the western macro of each pair is
+  mirrored about its vertical axis.
+* The two write buffer macros face each other across a 10 um channel in the
+  east half, inside the band, the pair centred between the corridor and the
+  east edge. The western one is mirrored in the same way.
+* Every macro has a 1 um halo in which no rows are placed.
+* The west strip holds the APB registers, the configuration synchronizers and
+  the west NoC stages (eastbound stage 1 and westbound stage 2). The east
+  strip holds the east NoC stages. Each direction's stage-to-stage path
+  crosses the block.
+* The NoC wires run on M6 over the macros and on M4 and M6 elsewhere, with
+  repeaters in the band outside the macros.
+* The trunk corridor is 10 um wide on the centre line and runs the full
+  height of the core as a placement blockage. Only the trunk's own buffers
+  are placed in it.
+* The west half carries the denser logic (tag table, write queues, gearbox),
+  so the tag table and the reassembly control sit beside the corridor, in
+  about 25 um between the last ring macro and the corridor on the planned
+  outline. The first synthesis count decides whether the outline or the
+  split between the halves must move.
+* Pins are placed by interface over the unit that takes them, in bit order:
+  ``fab_m`` on the west half and ``fab_s`` on the east half of the north edge,
+  ``ctl_rx`` on the west half and ``ctl_tx`` on the east half of the south
+  edge with clk_tl and clk_fab at the foot of the corridor, ``noc_w_`` across
+  the band on the west edge with APB, the other clocks, the resets and the
+  scan ports beside it, and ``noc_e_`` across the band on the east edge.
+  North and south pins are on M5, west and east pins on M4, with the outgoing
+  NoC bus on M6. Counts per edge are given in *Marias-BRG integration
+  notes*.
+* Power grid: M1 and M2 rails, M5 and M6 straps over the core and the macros,
+  whose supply pins are on M4, and an M8 and M9 mesh carrying the block's
+  supply pins. Signals are routed on M2 to M7.
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 16 24 20
+
+   * - Clock
+     - Source and entry
+     - Period
+     - Sinks
+     - Structure
+   * - clk_tl
+     - controller PLL, south edge centre
+     - 1.0 ns
+     - controller ports, receive, splitter, reassembly and its macros,
+       transmit and its macros, clock control, clk_tl side of the
+       configuration
+     - planned trunk, four regional gates
+   * - clk_fab
+     - same PLL, south edge centre
+     - 2.0 ns, rising edges aligned with clk_tl
+     - fabric ports, gearbox, clock control
+     - planned trunk, one regional gate
+   * - clk_noc
+     - NoC PLL, west edge at the band
+     - 1.0 ns, asynchronous
+     - NoC stages
+     - tree along the band
+   * - clk_apb
+     - west edge
+     - 10 ns, asynchronous
+     - APB registers, synchronizers
+     - small tree in the west strip
+
+clk_tl and clk_fab are timed together as one synchronous pair, with no
+exception between them. clk_noc and clk_apb are asynchronous to each other
+and to the pair, and every crossing to or from them goes through a two-flop
+synchronizer or a handshake built from one.
+
+From the south entry a spine runs north on the centre line through the
+corridor. Branches of matched electrical length leave it for the five
+regional gates and for the ungated taps, and the tree builder balances each
+region below its gate. We follow the principle of the distribution in *A Novel
+Clock Distribution Scheme for High Performance System and A Structural
+Analysis of Coplanar and Microstrip Transmission Line* (section II), which
+makes the electrical length from the driver to every receiver equal instead
+of relying on the symmetry of an H-tree, whose skew that paper shows to grow
+faster with distance (section V). Its differential low-swing lines and phase
+blenders are circuit techniques that a standard-cell flow cannot use, so we
+take only the matched lengths. Each regional gate is placed at the corner of
+its region nearest the spine.
+
+The targets hold at SS with extracted parasitics and the late derate, and are
+also reported at FF:
+
+* Insertion delay at most 350 ps on clk_tl, clk_fab and clk_noc, to match the
+  controller on the same PLL and the ring neighbours on the NoC.
+* Skew at most 80 ps across the clk_tl and clk_fab sinks together, gated
+  sinks and macro clock pins included, and within clk_noc.
+* Arrival at every regional gate at most 150 ps.
+
+For each regional gate we report its location, its clock arrival and its
+enable slack at both corners.
+
+Timing budget
+-------------
+
+A clk_tl stage at SS has 1,000 ps, less 30 ps of setup uncertainty, about
+95 ps of scan flop clock-to-output and about 35 ps of setup, so about 840 ps
+is left for logic and wire. The paths that shape the RTL are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Path
+     - From, to
+     - Budget
+   * - 1
+     - ``ctl_rx`` valid port register to the receive gate's enable, one
+       cycle
+     - see below
+   * - 2
+     - tag table remaining-count update, one cycle, two lanes
+     - see below
+   * - 3
+     - ring macro read to the clk_fab capture registers, one clk_tl period
+     - 1,000 ps less 60 ps of clk_fab uncertainty, 240 ps of macro
+       clock-to-output (218 ps with the 10% derate that a typical-only view
+       takes) and 50 ps of setup leave 650 ps for the wire to the gearbox
+   * - 4
+     - NoC stage 1 to stage 2 across the block, clk_noc
+     - about 200 ps of repeated wire over about 270 um against about 840 ps
+   * - 5
+     - 512-bit rotator from the capture registers to the ``fab_m`` port
+       registers at the north edge, clk_fab
+     - 2,000 ps less 60 ps of uncertainty and the register overheads, about
+       1,800 ps for six levels of byte multiplexers and the wire north
+
+Hold is set by the 0 ns minimum port delays, the macros' 50 ps hold and the
+scan paths.
+
+Path 1, receive gate enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The valid port register launches on the ungated clock, at about 300 ps of
+insertion, and the receive gate latches its enable on a clock that arrives at
+about 120 ps. The enable path is the parser's request OR (the valid bit and
+the parser's busy term) and the clock control's OR with the tick and the
+reset, three gate levels with nothing registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Plan (ps)
+     - At the limits (ps)
+   * - Period
+     - 1,000
+     - 1,000
+   * - Gate clock earlier than the port register's clock
+     - -180
+     - -230
+   * - Port register clock-to-output
+     - -95
+     - -95
+   * - Gate enable setup (ICG at SS)
+     - -60
+     - -60
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Left for three gate levels and wire
+     - 635
+     - 585
+
+The limits column takes the gate at 120 ps and the port register at the
+350 ps insertion limit. Three gate levels at SS take about 80 ps, so the path
+closes with a wide margin as long as the port register and the gate are no
+more than a few tens of micrometres apart. Hold on the enable is met by the
+same 180 ps the other way.
+
+Path 2, tag count update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is read a stage ahead, and the stage that updates the count holds
+the loop: select between the table's value and the forwarded updates of the
+last beat, subtract one or both slot lengths, and write the new count into
+the table entry and the forwarding registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - Plan (ps)
+   * - Left for logic and wire in one clk_tl stage
+     - 840
+   * - Forwarding select, tag compares precomputed (two levels)
+     - 60
+   * - Three-input subtract of 13-bit counts (carry-save level and a 13-bit
+       adder)
+     - 220
+   * - Zero detect and end of read
+     - 80
+   * - Write enable decode and fan-out to the entries of ``NUM_TAGS``
+     - 150
+   * - Wire in the reassembly region
+     - 80
+   * - Margin
+     - 250
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros take 8,730 um2 (four of 16.72 x 84.0 um and two of 33.25 x
+46.8 um). We estimate 9,500 um2 of standard cells with scan. This figure is
+an estimate, to be replaced by the count of the first synthesis, from which
+the floorplan sizes the core as the cells, the increase of every flop to a
+scan flop and the macros over 50% utilization less the 1.2% of the core that
+the tap cells take at a 25 um pitch:
+
+* (9,500 + 8,730) / (0.50 - 0.012) = 37,360 um2,
+* a 2:1 core of about 274 x 137 um, on 508 rows of 0.27 um (an even count, so
+  that the rails pair up), with a margin of eight rows around it.
+
+The ring macros, 84 um high, then leave about 26 um above and below them, and
+the write buffer macros, 46.8 um high, fit inside the 50 um band.
+
+Throughput and ring
+~~~~~~~~~~~~~~~~~~~
+
+Both sides move 32 bytes per ns (256 bits at 1 GHz and 512 bits at 500 MHz).
+A completion is limited to the 256-byte maximum payload. With a 3-DW header
+starting on a 4-DW slot boundary it occupies 68 DW for 64 DW of data, 8.5
+beats, so one beat a cycle gives a payload rate of 256 / 8.5 = 30.1 bytes per
+ns. The ring's 16,384 bytes last 544 ns at that rate.
+
+The round trip is counted from a read request's first beat on ``ctl_tx`` to
+the first beat of its first completion on ``ctl_rx``. Every line of a read is
+held from its reservation until it is read out. For a 512-byte read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - Reservation to ``ctl_tx`` (at most four cycles)
+     - 4
+   * - Round trip
+     - 500
+   * - Two completions of 8.5 beats arriving
+     - 16
+   * - Last completion to the first line read (at most four cycles)
+     - 4
+   * - Read-out, one line every 2 ns, on average over eight lines
+     - 9
+   * - Line life
+     - 533
+
+Lines are reserved at the payload rate, so 533 ns of line life needs
+533 x 30.1 = 16,040 bytes, against 16,384. The margin is 11 ns, or about
+5 lines. An unaligned 4 KB transfer touches 65 lines instead of 64, so its
+line life counts as 533 x 65 / 64 = 541 ns, a margin of 3 ns. Full rate is
+claimed for 4 KB DMA reads, aligned or not. Short and unaligned small reads
+are slower, because each costs a whole line and its partial words load one
+macro, and the pacing keeps them from losing data.
+
+At a 500 ns round trip 16 KB in flight is 32 reads of 512 bytes, so 64 tags
+keep reads at full rate down to 256 bytes each, and 32 tags down to 512
+bytes.
+
+``ctl_tx`` uses the same two-slot beat format as ``ctl_rx``. A 256-byte write
+with its 4-DW header takes 8.5 beats and a read request half a beat.
+
+The sustained workload checks these figures at a 500 ns round trip. It prints
+``FIGURE rx_beat_pct`` (the share of clk_tl cycles with a beat on ``ctl_rx``
+in the measuring window), ``FIGURE tx_beat_pct`` (the same on ``ctl_tx``) and
+``FIGURE read_rtt_ns`` (the shortest round trip that the controller model gave
+a read in that window). The limits require both beat shares to be at least
+99.5% and the round trip at least 500 ns.
+
+Write buffer bandwidth
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro is single-ported and takes one access a cycle. On opposite phases
+the two macros take one 32-byte write and give one 32-byte read in every
+clk_tl cycle, so the buffer moves 32 bytes per ns each way. ``fab_s`` brings at
+most 64 bytes every 2 ns, also 32 bytes per ns, and ``ctl_tx`` carries at most
+30.1 bytes per ns of write payload, so the buffer limits neither side. 4 KB
+holds sixteen 256-byte payloads.
+
+Clock targets
+~~~~~~~~~~~~~
+
+The spine runs about 110 um from the south entry to the northern gates, and
+the matched branches give every gate the same electrical length. We plan
+about 120 ps of arrival at the gates, against the 150 ps target, and about
+300 ps of insertion to the sinks, against 350 ps. The 30 ps left at the gates
+covers the gate enable paths, path 1 in particular, and the 50 ps left on
+insertion covers the regional trees, which span up to about 135 x 40 um below
+their gates. The early gate clock costs path 1 the 180 ps shown above. The
+80 ps skew target applies across both clocks because every clk_tl to clk_fab
+crossing is timed in one clk_tl period.
+
+The NoC stages sit at both ends of the band, about 270 um apart, so the clk_noc
+tree reaches the east strip across the whole block from its west entry and
+the west sinks are delayed to match within 80 ps.
+
+IR budget
+~~~~~~~~~
+
+Static IR drop is limited to 3% per rail at SS, taking 4 mW for each
+``fakeram_256x128`` and 5 mW for each ``fakeram7_64x256``. At 0.63 V that is
+18.9 mV on VDD and on VSS. The macros draw 6.3 mA each for the ring and 7.9 mA
+each for the write buffer, 41 mA in all, through their M4 supply pins from
+the M5 and M6 straps. The standard cells' share comes from the power analysis
+with the sustained workload's activity.
+
+In a hierarchy the limit is shared out between the levels, because the drops
+of the levels add. The block is one level, so it takes its share as 3%
+measured from its own supply pins, and the drop of the chip's grid above
+those pins belongs to the top (see *Marias-BRG integration notes*).
+
+Model checking
+--------------
+
+The tag and ring protocol and the reassembly pipeline are model-checked with
+Murphi before their RTL is written. ``make model`` runs the models outside
+CI.

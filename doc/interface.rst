@@ -1,13 +1,14 @@
 Marias-BRG interface
 ====================
 
-This document specifies what is seen at the ports and registers of
-``marias_brg``. Every signal is active high except the four resets. A beat on
-a valid and ready pair moves at a rising edge of its clock at which both are
-high, and a source never withdraws or changes a beat that it offers until the
-beat has moved. The block's own sources follow that rule on ``ctl_tx`` and
-``fab_m``. The rules inside the block (ordering, tags, error handling, resets)
-are in *Marias-BRG specification*.
+``marias_brg`` has a controller interface on clk_tl, a fabric interface on
+clk_fab, a NoC link on clk_noc and an APB4 configuration port on clk_apb.
+Every signal is active high except the four resets. A beat on a valid and
+ready pair moves at a rising edge of its clock at which both are high, and a
+source never withdraws or changes a beat that it offers until the beat has
+moved. The block's own sources keep that rule on ``ctl_tx`` and ``fab_m``.
+The rules inside the block (ordering, tags, error handling, resets) are in
+*Marias-BRG specification*.
 
 Ports
 -----
@@ -192,7 +193,7 @@ Fabric, clk_fab
    * - ``fab_tl_active``
      - out
      - 1
-     - the clk_tl side is out of reset and the clk_fab side is running
+     - neither the clk_tl side nor the clk_fab side is in reset
 
 NoC, clk_noc
 ~~~~~~~~~~~~
@@ -338,14 +339,11 @@ sized to its receive queues:
      - a host write has left its queue for ``fab_m``
    * - Posted data
      - 16 (256 bytes)
-     - with the header, all the data credits of that write, ceiling of
-       (length in DW + 3) / 4
+     - with the header, all the data credits of that write, the ceiling of
+       (length in DW) / 4
    * - Non-posted header
      - 8
      - every completion for that host read has been sent on ``ctl_tx``
-   * - Non-posted data
-     - 0
-     - never (no non-posted request with data is handled)
    * - Completion header and data
      - unlimited
      - never
@@ -450,9 +448,10 @@ other beats' ``tuser`` is ignored.
      - The first byte in lane 0, 64 bytes a beat, ``tlast`` on beat
        ceiling(length / 64).
    * - Completion, SC
-     - As a write, with the bytes that the host read asked for, from its first
-       requested byte on. A zero-length host read is answered with length 0,
-       one beat with ``tkeep`` zero.
+     - As a write, with the length and the bytes of the host read (``fab_m``
+       kind 2), from its first requested byte on. A zero-length host read,
+       shown with length 0, is answered with length 0, one beat with
+       ``tkeep`` zero, and goes to the host as one CplD of one DW.
    * - Completion, UR or CA
      - One beat with ``tkeep`` zero.
 
@@ -614,7 +613,7 @@ without error. Fields not listed read as zero and ignore writes.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0x0000_0004
+     - see text
      - [0] clk_tl side out of reset, [1] clk_fab side out of reset, [2] a
        configuration copy is owed or not yet acknowledged
    * - 0x020
@@ -661,13 +660,12 @@ without error. Fields not listed read as zero and ignore writes.
      - [31:0]
 
 ``STATUS`` bits 0 and 1 are seen through a two-flop synchronizer on
-clk_apb, so they follow a reset by two to three clk_apb cycles. Its reset
-value holds while the clk_tl and clk_fab sides are in reset.
+clk_apb, so they follow a reset by two to three clk_apb cycles. Bit 2 is 1
+after ``rst_apb_n`` until the configuration copy that follows it has been
+acknowledged.
 
 The counters saturate at 0xFFFF. They live in clk_tl, keep their values
-through ``rst_apb_n`` and clear on ``rst_tl_n``. A counter read that starts
-while the APB side sees the clk_tl side in reset, or during which it sees a
-clk_tl reset, ends at once with ``apb_pslverr`` and data 0.
+through ``rst_apb_n`` and clear on ``rst_tl_n``.
 
 ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
 four-phase handshake after every write to any of them, after ``rst_apb_n``,
@@ -708,16 +706,18 @@ resource, or says that their order is free.
      - two completions for one tag in one beat
      - both are applied in order, and the count drops by both lengths
    * - One tag
-     - completion and time-out in the same cycle
-     - the completion is applied first, and the read times out only if it is
-       still open at the next tick
+     - completion and time-out at once
+     - a time-out is not taken while a completion for the tag is in the tag
+       check. The completion is applied, and the read times out later only
+       if it is still open.
    * - One ring line
      - write of a completion and read-out of the same line
      - a line is read only after every write of its read has reached the
        macro, and a line is reserved again only after it has been read out
-   * - One write buffer entry
+   * - One write buffer line
      - ``fab_s`` data and ``ctl_tx`` read-out
-     - an entry is written again only after its TLP has been read out
+     - a line is written again only after the TLP that reads it has been read
+       out, and lines are freed in order
    * - One credit
      - grant and use in the same cycle
      - both count
@@ -729,9 +729,10 @@ resource, or says that their order is free.
      - ``apb_pready`` stays low, and the access ends after the reset
    * - APB access
      - during ``rst_tl_n``
-     - counter reads end at once with ``apb_pslverr`` and data 0. Other
-       registers are accessed as usual, and a write is copied into clk_tl
-       after the reset ends.
+     - a counter read that starts while the APB side sees the clk_tl side in
+       reset, or during which it sees a clk_tl reset, ends at once with
+       ``apb_pslverr`` and data 0. Other registers are accessed as usual, and
+       a write is copied into clk_tl after the reset ends.
    * - APB access
      - in the first cycle after ``rst_tl_n`` ends
      - until ``STATUS[0]`` reads 1 a counter read may still end with
@@ -755,6 +756,10 @@ resource, or says that their order is free.
    * - One host address
      - DMA write, then a completion for a host read on ``fab_s``
      - the completion goes out after the write
+   * - ``fab_s`` stream
+     - a packet offered while the clk_tl side is in reset, none of whose
+       beats was taken before the reset
+     - taken as a new packet once ``fab_s_tready`` rises after the reset
    * - One handle
      - two fabric completions for one host read handle
      - the first completes the host read and frees the handle. A second one

@@ -52,7 +52,7 @@ Units
    * - Controller ports
      - ``brg_ctl_port``
      - clk_tl, ungated
-     - ``ctl_`` port registers, two-beat transmit skid, receive credit
+     - ``ctl_`` port registers, one-beat transmit skid, receive credit
        return, transmit credit intake
    * - Receive parser
      - ``brg_rx_parser``
@@ -124,9 +124,9 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
 * ``ctl_tx`` has its output registers and a one-beat skid, so a stall of
   ``ctl_tx_ready`` costs one bubble and no beat is lost.
 * The gearbox captures a ring line at the clk_fab edge that closes the read
-  cycle. A beat is in its stage register two clk_fab cycles later and on the
-  ``fab_m`` pins two cycles after that, so a read's first beat is on
-  ``fab_m`` two clk_fab cycles after the capture of the last line it needs.
+  cycle. A beat can be in its stage register at the next clk_fab edge and on
+  the ``fab_m`` pins at the one after, so a read's first beat is on ``fab_m``
+  two clk_fab cycles (4 ns) after the capture of the last line it needs.
 * ``fab_s`` beats enter the ``fab_s`` port registers at the pins, with a
   one-beat skid. The splitter copies the valid bit, the last bit and the
   descriptor into clk_tl registers at the clk_tl edge between two clk_fab
@@ -231,17 +231,25 @@ Ordering
 Tags and credits
 ----------------
 
-Tags 0 to ``NUM_TAGS`` - 1 are allocated in the splitter and freed by
-reassembly. A tag's entry holds its remaining byte count, its first ring line
-and line count, the read's address bits, transfer and offset, and its status.
-A read ends when its count reaches zero, when a UR or CA completion arrives,
-or at its time-out. A tag is free again as soon as its read has ended, except
-after a time-out (see Error handling).
+Tags 0 to ``NUM_TAGS`` - 1 are allocated by the transmit arbiter and
+returned by reassembly, one tag a cycle. A tag's entry holds its remaining
+byte count, its first ring line and line count, the read's address bits,
+transfer and offset, and its status. A read ends when its count reaches zero,
+when a UR or CA completion arrives, or at its time-out, and its entry stays in
+use until its last line has been read out of the ring. The tag is returned
+then, or after a time-out when its quarantine has also ended (see Error
+handling). The arbiter may allocate a tag again in the cycle in which it is
+returned.
 
-The tag table takes both slots of a beat in one cycle with two update lanes.
-When both slots name one tag, the new count is the old count less both
-lengths, and each update is forwarded to both slots of the next beat, so
-back-to-back completions for one tag update its count in every cycle.
+The tag check has two stages. The lookup stage reads the entries named by
+both slots of a beat. The update stage has two lanes. Each lane takes the
+entry's count, or the count that either lane of the previous beat has just
+written when it names the same tag, and when both slots name one tag the
+second lane takes the first lane's result, so that its subtract has three
+inputs (the count less both lengths). Both lanes write the table and the
+forwarding registers in the same cycle, so back-to-back completions for one
+tag update its count in every cycle. A time-out is not taken while a
+completion for that tag is in either stage.
 
 Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
 and every read holds its ring lines from the grant. The splitter also holds
@@ -275,9 +283,9 @@ Reassembly checks every completion against its tag. A completion for a tag
 that has no open read, or whose fields do not match the open read, is
 unexpected: it is dropped, its data is not written, and it is counted.
 
-* UR or CA status ends the read at once with that status on ``fab_m``, frees
-  the tag and discards any data already received. The read keeps its place in
-  request order.
+* UR or CA status ends the read at once and discards any data already
+  received. The read keeps its place in request order and goes out on
+  ``fab_m`` in its turn with that status.
 * A poisoned completion (EP set) is written as usual. The read is delivered
   whole, with the poisoned status.
 * A read times out when it has been open for ``CPL_TIMEOUT`` ticks of 256
@@ -287,8 +295,9 @@ unexpected: it is dropped, its data is not written, and it is counted.
 * A zero-length read takes one line and a count of one byte. Its completion
   (one DW) ends it, and it goes out on ``fab_m`` as a one-beat packet with
   ``tkeep`` zero.
-* A TLP of a type that the block does not handle is dropped and counted, and
-  so is a ``fab_s`` packet with the reserved operation.
+* A TLP of a type that the block does not handle, or a poisoned host write,
+  is dropped and counted, and so is a ``fab_s`` packet with the reserved
+  operation.
 
 Every error read ends as a one-beat ``fab_m`` packet with ``tkeep`` zero,
 except a poisoned one. The status codes and the counters are given in
@@ -624,7 +633,8 @@ is left for logic and wire. The paths that shape the RTL are these:
      - tag table remaining-count update, one cycle, two lanes
      - see below
    * - 3
-     - ring macro read to the clk_fab capture registers, one clk_tl period
+     - ring macro read to the gearbox line slots, one clk_tl period, with only
+       the slot's hold multiplexer in front
      - 1,000 ps less 60 ps of clk_fab uncertainty, 240 ps of macro
        clock-to-output (218 ps with the 10% derate that a typical-only view
        takes) and 50 ps of setup leave 650 ps for the wire to the gearbox
@@ -632,10 +642,11 @@ is left for logic and wire. The paths that shape the RTL are these:
      - NoC stage 1 to stage 2 across the block, clk_noc
      - about 200 ps of repeated wire over about 270 um against about 840 ps
    * - 5
-     - 512-bit rotator from the capture registers to the ``fab_m`` port
-       registers at the north edge, clk_fab
+     - 512-bit rotator on clk_fab, in two steps: 8-byte steps from the line
+       slots into the stage register, then byte steps from the stage register
+       into the ``fab_m`` port registers at the north edge
      - 2,000 ps less 60 ps of uncertainty and the register overheads, about
-       1,800 ps for six levels of byte multiplexers and the wire north
+       1,800 ps for each step, three levels of multiplexers and the wire
 
 Hold is set by the 0 ns minimum port delays, the macros' 50 ps hold and the
 scan paths.

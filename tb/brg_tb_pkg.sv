@@ -209,8 +209,10 @@ package brg_tb_pkg;
     bit cpl_taken;                       // fabric completion fully taken on fab_s
     bit optional;
     int answer_delay;
+    bit answer_short;                    // the fabric ends its completion early
 
     function new();
+      answer_short = 0;
       handle = -1;
       rxseq = -1;
       cpl_seq = -1;
@@ -238,9 +240,11 @@ package brg_tb_pkg;
     bit first_of_read;
     host_write hw;
     host_read hr;
-    bit unexpected;                      // the bridge drops it
+    bit unexpected;                      // the bridge drops it as unexpected
+    bit dropped;                         // the bridge drops it for its type
 
     function new();
+      dropped = 0;
       cls = CLS_CPL;
       ready = 0;
       ph = 0;

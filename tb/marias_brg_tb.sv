@@ -353,7 +353,7 @@ module marias_brg_tb;
           cnt_poisoned++;
         end
       end
-    end else if (it.dw[0][31:24] == FT_MSG) begin
+    end else if (it.dw[0][31:24] == FT_MSG || it.dropped) begin
       cnt_dropped_tlp++;
     end
   endfunction
@@ -491,6 +491,10 @@ module marias_brg_tb;
   // HOST REQUESTS
 
   function automatic void host_write_req(longint unsigned addr, int len, longint ready);
+    void'(host_write_item(addr, len, ready));
+  endfunction
+
+  function automatic rx_item host_write_item(longint unsigned addr, int len, longint ready);
     host_write hw;
     rx_item it;
     logic [31:0] dws[$];
@@ -522,6 +526,7 @@ module marias_brg_tb;
     it.hw = hw;
     it.ready = ready;
     rx_push(it);
+    return it;
   endfunction
 
   function automatic host_read host_read_req(longint unsigned addr, int len, int fab_status,
@@ -544,7 +549,7 @@ module marias_brg_tb;
     hr.tc = tc;
     hr.attr = attr;
     hr.fab_status = fab_status;
-    hr.exp_status = (fab_status == 1) ? 1 : ((fab_status == 4) ? 4 : 0);
+    hr.exp_status = (fab_status == 0) ? 0 : ((fab_status == 1) ? 1 : 4);
     brg_ref_model::host_request(addr, len, (addr >= 64'h1_0000_0000) ? FT_MRD4 : FT_MRD3,
                                 root_id, 8'(hr.tag), tc, attr, dws);
     it = new();
@@ -570,6 +575,15 @@ module marias_brg_tb;
     it.pd = 0;
     it.ready = ready;
     rx_push(it);
+  endfunction
+
+  // A poisoned host write, which the bridge drops and counts.
+  function automatic void host_write_poisoned(longint unsigned addr, int len, longint ready);
+    rx_item it;
+    it = host_write_item(addr, len, ready);
+    it.dw[0][14] = 1'b1;
+    it.hw = null;
+    it.dropped = 1'b1;
   endfunction
 
   // CTL_TX CHECKS
@@ -676,13 +690,16 @@ module marias_brg_tb;
     for (int i = 0; i < ndw && 4 + i < txp_dw.size(); i++) begin
       for (int b = 0; b < 4; b++) begin
         x = dw_addr + longint'(4 * i + b);
+        got = txp_dw[4 + i][8*b +: 8];
         if (x >= a && x < a + longint'(n)) begin
-          got = txp_dw[4 + i][8*b +: 8];
           if (got != w.data[x - w.addr] && bad < 4) begin
             fail($sformatf("MWr of DMA write %0d byte %0d: got %h, expected %h", w.id,
                            x - w.addr, got, w.data[x - w.addr]));
             bad++;
           end
+        end else if (got != 8'h0 && bad < 4) begin
+          fail($sformatf("MWr of DMA write %0d: byte outside the byte enables is %h", w.id, got));
+          bad++;
         end
       end
     end
@@ -766,9 +783,15 @@ module marias_brg_tb;
     for (int i = 0; i < ndw && 3 + i < txp_dw.size(); i++) begin
       for (int b = 0; b < 4; b++) begin
         x = dw_addr + longint'(4 * i + b);
-        if (x >= a && x < a + longint'(n) && txp_dw[3 + i][8*b +: 8] != dev_byte(x) && bad < 4) begin
-          fail($sformatf("CplD for host read tag %0d byte %0d: got %h, expected %h", tag,
-                         x - hr.addr, txp_dw[3 + i][8*b +: 8], dev_byte(x)));
+        if (x >= a && x < a + longint'(n)) begin
+          if (txp_dw[3 + i][8*b +: 8] != dev_byte(x) && bad < 4) begin
+            fail($sformatf("CplD for host read tag %0d byte %0d: got %h, expected %h", tag,
+                           x - hr.addr, txp_dw[3 + i][8*b +: 8], dev_byte(x)));
+            bad++;
+          end
+        end else if (txp_dw[3 + i][8*b +: 8] != 8'h0 && bad < 4) begin
+          fail($sformatf("CplD for host read tag %0d: byte outside the read is %h", tag,
+                         txp_dw[3 + i][8*b +: 8]));
           bad++;
         end
       end
@@ -839,6 +862,9 @@ module marias_brg_tb;
           if (e) begin
             fail("ctl_tx eop with no TLP open");
           end
+          if (ctl_tx_data[128*k +: 128] != '0) begin
+            fail($sformatf("ctl_tx idle slot %0d is not zero", k));
+          end
           continue;
         end
         txp_open = 1'b1;
@@ -852,6 +878,11 @@ module marias_brg_tb;
       any = 1'b1;
       for (int i = 0; i <= last; i++) begin
         txp_dw.push_back(ctl_tx_data[32*(4*k+i) +: 32]);
+      end
+      for (int i = last + 1; i < 4; i++) begin
+        if (ctl_tx_data[32*(4*k+i) +: 32] != 32'h0) begin
+          fail($sformatf("ctl_tx DW %0d after the end of a TLP is not zero", 4 * k + i));
+        end
       end
       if (txp_dw.size() > 1100) begin
         fail("ctl_tx TLP runs past 1024 DW");
@@ -1144,6 +1175,53 @@ module marias_brg_tb;
     return p;
   endfunction
 
+  // A read command longer than 4096 bytes, which the bridge drops and whose
+  // credit it returns at once.
+  function automatic fab_packet fab_long_read(int len);
+    fab_packet p;
+    p = new();
+    p.op = 0;
+    p.xfer = xfer_next;
+    xfer_next = (xfer_next + 1) % 256;
+    p.len = len;
+    p.user = desc(0, p.xfer, len, 0, read_base);
+    p.data.push_back({16{$urandom}});
+    p.keep.push_back(64'h0);
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  // A write that the bridge drops whole: length 0, or tlast before its last beat.
+  function automatic fab_packet fab_bad_write(int len, int nbeats);
+    fab_packet p;
+    p = new();
+    p.op = 1;
+    p.len = len;
+    p.user = desc(1, 0, len, 0, write_base + 64'h00ff_0000);
+    for (int b = 0; b < nbeats; b++) begin
+      p.data.push_back({16{$urandom}});
+      p.keep.push_back(64'hffff_ffff_ffff_ffff);
+    end
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  // A completion for a handle with no host read open, dropped and counted.
+  function automatic fab_packet fab_stray_cpl(int handle);
+    fab_packet p;
+    logic [127:0] u;
+    p = new();
+    p.op = 2;
+    u = desc(2, 0, 64, 0, 64'h0);
+    u[34:32] = 3'(handle);
+    p.user = u;
+    p.data.push_back({16{$urandom}});
+    p.keep.push_back(64'hffff_ffff_ffff_ffff);
+    p.drop_expected = 1'b1;
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
   function automatic void fab_answer(host_read hr);
     fab_packet p;
     int nbeats;
@@ -1163,6 +1241,9 @@ module marias_brg_tb;
       p.keep.push_back(64'h0);
     end else begin
       nbeats = (len + 63) / 64;
+      if (hr.answer_short && nbeats > 1) begin
+        nbeats--;
+      end
       for (int b = 0; b < nbeats; b++) begin
         rem = len - 64 * b;
         for (int j = 0; j < 64; j++) begin
@@ -1223,26 +1304,30 @@ module marias_brg_tb;
             end
           end
           1: begin
-            p.wr.fab_seq = fs_seq;
-            wr_expect.push_back(p.wr);
+            if (p.wr != null) begin
+              p.wr.fab_seq = fs_seq;
+              wr_expect.push_back(p.wr);
+            end
           end
           2: begin
-            p.hr.cpl_seq = fs_seq;
+            if (p.hr != null) begin
+              p.hr.cpl_seq = fs_seq;
+            end
           end
           default: ;
         endcase
       end
-      if (p.op == 1 && !fs_lost) begin
+      if (p.op == 1 && p.wr != null && !fs_lost) begin
         p.wr.bytes_in += $countones(p.keep[fs_beat]);
         if (last) begin
           p.wr.complete_in = 1'b1;
         end
       end
-      if (p.op == 2 && last && !fs_lost) begin
+      if (p.op == 2 && p.hr != null && last && !fs_lost) begin
         p.hr.cpl_taken = 1'b1;
         fm_grant_pending++;
       end
-      if (p.op == 3 && last && !fs_lost) begin
+      if (p.drop_expected && last && !fs_lost) begin
         cnt_dropped_fab++;
       end
     end
@@ -2714,6 +2799,8 @@ module marias_brg_tb;
 
   task automatic run_errors();
     fab_packet p;
+    fab_packet w;
+    host_read h;
     int tag;
     ctl_rtt = 40;
 
@@ -2766,11 +2853,36 @@ module marias_brg_tb;
     p = fab_reserved(2);
     drain(1000, "reserved fab_s operation");
 
-    // host reads that the fabric answers with UR and CA, and a zero-length one
+    // host reads that the fabric answers with UR, CA, another code or a short
+    // packet, a one-byte and a zero-length one
     void'(host_read_req(host_base + 64'h100, 64, 1, 3'd0, 3'd0, tl_cycle + 1));
     void'(host_read_req(host_base + 64'h200, 64, 4, 3'd0, 3'd0, tl_cycle + 1));
-    void'(host_read_req(host_base + 64'h300, 1, 0, 3'd2, 3'd1, tl_cycle + 1));
+    void'(host_read_req(host_base + 64'h280, 64, 2, 3'd0, 3'd0, tl_cycle + 1));
+    h = host_read_req(host_base + 64'h2c0, 200, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h.answer_short = 1'b1;
+    h.exp_status = 4;
+    void'(host_read_req(host_base + 64'h301, 1, 0, 3'd2, 3'd1, tl_cycle + 1));
+    void'(host_read_req(host_base + 64'h340, 0, 0, 3'd0, 3'd0, tl_cycle + 1));
     drain(3000, "host reads with error status");
+
+    // a second completion for a handle that is free again
+    h = host_read_req(host_base + 64'h380, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
+    drain(3000, "host read before a second completion");
+    p = fab_stray_cpl(h.handle);
+    drain(1000, "second completion for a free handle");
+
+    // a poisoned host write
+    host_write_poisoned(host_base + 64'h3c0, 64, tl_cycle + 1);
+    drain(1000, "poisoned host write");
+
+    // fab_s packets that the bridge does not take as they are
+    p = fab_long_read(5000);
+    p = fab_bad_write(0, 1);
+    p = fab_bad_write(256, 2);
+    drain(2000, "malformed fab_s packets");
+    p = dma_read(read_base + 64'h8000, 128);
+    w = dma_write_req(write_base + 64'h8000, 128);
+    drain(2000, "traffic after malformed fab_s packets");
     check_counters("after the error cases");
   endtask
 

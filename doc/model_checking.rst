@@ -1,0 +1,271 @@
+Model checking
+==============
+
+We check two parts of the tag and ring protocol with Murphi before their RTL
+exists. The pipeline model follows the tag check of ``brg_cpl_reasm`` cycle by
+cycle. The message model follows tags, ring lines and packets between the
+splitter, the reassembly, the gearbox, the controller and the fabric. Both
+run at the smallest sizes at which requests collide. ``make model`` runs
+them with ``model/run.sh``, outside CI. The script needs the Debian package
+``rumur`` and a C compiler. It translates each model, compiles it with
+``-O2 -mcx16``, runs it on four threads with a five-minute limit, and fails on
+a missing tool, a compile error, a time-out or an error trace. Build products
+go to ``build/model/``.
+
+Each model has a constant ``FAULT`` that plants one known fault. The script
+also runs every fault variant on one thread, so that its trace is a shortest
+one, and fails unless the variant stops with its expected message. For the
+pipeline model, ``model/decode_trace.py`` turns a trace into one line of
+inputs per cycle (``build/model/pipe_fault*.trace.txt``).
+
+Pipeline model
+--------------
+
+``model/reasm_pipe.m`` fires one rule per clk_tl cycle. In each cycle the
+completer puts up to two completion headers (slot 0 and slot 1 of a beat)
+into the lookup stage, and one side event may happen: a grant from the
+splitter, a time-out, the end of a quarantine or a gearbox stall.
+
+The model contains:
+
+* the tag table in flops, with a busy bit (held until read-out), an open bit
+  (the count is running), the remaining count, the status, the zero-length
+  flag, the line count and the quarantine bit
+* the lookup stage, which reads both slots' entries, and the update stage with
+  two lanes, the three-input subtract when both slots name one tag, and
+  forwarding registers that feed both slots of the next beat from both lanes
+* the grant (``rd_issue``), which lands in the table at the end of its cycle,
+  may reuse a tag in the cycle of its ``tag_free``, and may be answered by a
+  completion in the very next cycle
+* the time-out, which may fire in any cycle for an open read, the quarantine
+  of one more time-out period, and late completions from the completer until
+  the quarantine ends
+* UR and CA completions, which end a read at once, also beside a data
+  completion of the same tag in one beat
+* zero-length reads, with a count of one and a one-DW completion
+* one write queue (standing for the most loaded macro) with one ring write
+  every second cycle, and the registered ``wq_hold``
+* the read-out in request order from a FIFO of tags, one line per read cycle,
+  waiting until none of the read's words is queued, and ``tag_free`` with one
+  port and the splitter's free pool behind it
+
+Sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Size
+     - Reason
+   * - Tags
+     - 2
+     - two reads in flight, so that lanes and forwarding see two tags
+   * - Ring lines
+     - 3
+     - a two-line read beside a one-line read, and a full ring
+   * - Read length
+     - 0 to 3 DW
+     - a pair in one beat followed by a third completion (a 2-DW read takes
+       two lines, like the 8-byte read at 0x3C)
+   * - Write queue
+     - 4 words, hold margin 3
+     - small enough that two reads can overfill it
+
+What it checks, at every state or step:
+
+* no remaining count underflows, and no open read is left with nothing still
+  to arrive (the lost-count check, which catches R3)
+* every read ends exactly once, with the status of what happened to it, and
+  only after all of its data has been counted
+* reads go out in request order, and every read goes out
+* no completion of a live read is dropped, and no late completion is counted
+* no ring write lands after the read's lines were freed
+* the write queue never overflows
+* a tag is in the splitter's pool only when its entry is free, and a free
+  entry is never missing from the pool (no leaked tag)
+* at most one tag is returned per cycle
+* twelve cover points, which must all be reached: a pair of one tag in one
+  beat, forwarding from the other lane, a pair after forwarding, UR or CA
+  beside data, a dropped late completion, a grant while a late completion of
+  that tag is in lookup, a completion sent in the cycle of its grant, read-out
+  and quarantine end of one tag in one cycle, a zero-length read sent out, a
+  full write queue, a full ring, and ``wq_hold`` with a free tag
+
+The drain check (``CHECK_DRAIN``) proves that from every state some
+continuation sends every read out, empties the pipeline and the queue and
+returns every tag. Rumur proves this liveness property on one thread, and it
+takes more than five minutes at the full sizes (329 s). We therefore run it
+with reads of up to 2 DW, a queue of 3 words and a margin of 2.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Run (``model/run.sh``)
+     - Result
+     - States
+     - Time
+   * - ``pipe``
+     - no error, all covers reached
+     - 426,330
+     - 48 s
+   * - ``pipe_drain``
+     - no error
+     - 95,012
+     - 66 s
+
+The design as planned passed. While we wrote the model we had to settle the
+points below. Each has a fault variant that breaks it and fails, and the
+specification carries them.
+
+* The table read and its write are one beat apart (lookup, then update). A
+  deeper pipeline needs forwarding from every stage in between.
+* Each slot of the next beat compares its tag with both lanes' results. When
+  both slots name one tag, both forwarding registers hold the final count.
+* A time-out is not taken while either stage holds a completion for that tag.
+  It waits for a later tick.
+* A tag is held until its read has been read out, so the read's fields for
+  ``fab_m`` stay in its entry. A timed-out tag is returned once both the
+  read-out and the quarantine have ended. ``tag_free`` is decided from the
+  entry's state after the cycle's writes, because both can end in the same
+  cycle.
+* The quarantine timer keeps running after the read-out.
+* ``tag_free`` has one port. A quarantine end that would return a tag in the
+  cycle in which the read-out returns another waits for a later tick.
+* The read-out of any read, error and time-out reads included, waits until
+  none of its words is in a write queue, because its lines are reused at once.
+* ``wq_hold`` counts the words of the read granted in the same cycle, besides
+  the queued words, the words that open reads can still deliver, and a margin
+  of one read. It is a register, so the grant in the next cycle does not see
+  it.
+* ``rd_issue`` needs no forwarding. A completion for the new read reads the
+  new entry in lookup, one cycle after the grant at the earliest.
+
+One assumption is needed and cannot be checked in the design: a late
+completion reaches the tag check no later than the end of the quarantine,
+that is, within one more time-out period after the time-out.
+
+What the model leaves out: the poisoned status (a sticky bit on the same
+forwarding path), the receive parser, the ring's data (the model checks only
+that a line's writes land before its read-out and before it is freed), the
+other three macros, the balanced share of long completions (every completion
+costs one word, the worst case for short ones), resets, and the tick period
+(a time-out may come in any cycle). The model also spends a gearbox credit on
+every line of a read, including the lines of error reads.
+
+Fault variants
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - FAULT
+     - Planted fault
+     - What the run printed
+   * - 1
+     - one lane, so two slots of one tag in a beat keep only slot 1's update
+     - ``invariant "remaining count lost" failed`` (3,011 states)
+   * - 2
+     - no forwarding to the next beat
+     - ``invariant "remaining count lost" failed`` (6,318 states)
+   * - 3
+     - forwarding only from lane *k* to slot *k*
+     - ``invariant "remaining count lost" failed`` (9,755 states)
+   * - 4
+     - time-out taken while the tag is in the pipeline
+     - ``Assertion failed: ... read ended twice`` (4,217 states)
+   * - 5
+     - no quarantine after a time-out
+     - ``Assertion failed: ... late completion counted against a live read``
+       (142,041 states)
+   * - 6
+     - ``wq_hold`` leaves out the read granted in the same cycle
+     - ``Assertion failed: ... write queue overflow`` (416,721 states)
+   * - 7
+     - ``tag_free`` from the entry bits before the cycle's writes
+     - ``invariant "tag leaked" failed`` (4,482 states)
+   * - 8
+     - read-out of a read without data does not wait for its queued words
+     - ``Assertion failed: ... ring write after its lines were freed``
+       (74,360 states)
+   * - 9
+     - quarantine timer stops at read-out (run at the drain sizes)
+     - ``liveness property "every read ends and every tag returns" violated``
+       (83,478 states)
+
+Test cases for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace below is the shortest one for its fault. Cycle 1 is the first
+cycle of the model. A completion sent in cycle *n* is in the lookup stage in
+cycle *n* + 1 and in the update stage in cycle *n* + 2. In the model a read
+can be answered at once. A testbench cannot do that, so it applies the same
+order on ``ctl_rx`` after the read's MRd, with the beats as given. Every test
+ends by checking each read's ``fab_m`` packet (one packet, in request order,
+with its status and data), the counters, and that all tags and lines come
+back (a further burst of ``NUM_TAGS`` reads must all issue).
+
+``pipe_pair_one_beat`` (FAULT 1, R3)
+   Cycle 1: grant tag 0 for a 2-DW read. Send two 1-DW completions of tag 0
+   in slot 0 and slot 1 of one beat. In the bench this is an 8-byte read at
+   0x3C, answered with two 4-byte CplD split at 0x40, in one ``ctl_rx`` beat.
+   The read must end with status OK.
+
+``pipe_back_to_back`` (FAULT 2)
+   Cycle 1: grant tag 0 for 2 DW, and send a 1-DW completion in slot 1.
+   Cycle 2: send the second 1-DW completion in slot 1 of the next beat. In
+   the bench: the same 8-byte read, its two completions in slot 1 of two
+   consecutive beats.
+
+``pipe_cross_lane`` (FAULT 3)
+   Cycle 1: grant tag 0 for 2 DW, and send a 1-DW completion in slot 1.
+   Cycle 2: send the second one in slot 0 of the next beat.
+
+``pipe_timeout_in_flight`` (FAULT 4)
+   Cycle 1: grant tag 0 for a zero-length read, and send its 1-DW completion.
+   Cycle 3: the time-out expires while that completion is in the update
+   stage. In the bench: ``CPL_TIMEOUT`` at 1 tick, a zero-length read whose
+   completion is placed in each of the eight cycles around the expiry in
+   turn. The read must end exactly once, with OK or with time-out, and a
+   dropped completion must be counted in UNEXPECTED_CPL.
+
+``pipe_late_after_timeout`` (FAULT 5)
+   Cycle 2: grant tag 0 for a zero-length read. Cycle 3: its time-out. Cycle
+   4: its read-out. Cycle 5: a late 1-DW completion for tag 0 arrives while
+   tag 0 would be granted again. In the bench: time out a read, then send its
+   completion within the next time-out period while further reads are
+   issued. The completion must be counted as unexpected, the tag must not
+   appear in an MRd until the quarantine has ended, and the next read on it
+   must end OK.
+
+``pipe_hold_same_cycle`` (FAULT 6)
+   Cycle 1: grant tag 0 for 3 DW, and send two 1-DW completions. Cycle 2:
+   grant tag 1 for 3 DW, and send one completion of each tag. Cycle 3: send
+   two 1-DW completions of tag 1. In the bench: back-to-back 12-byte reads on
+   one macro's words, each answered with 4-byte completions two per beat.
+   The splitter must not grant the second read while the hold covers the
+   first, and no data may be lost (R2).
+
+``pipe_retire_at_quarantine_end`` (FAULT 7)
+   Cycle 2: grant tag 0 for a zero-length read. Cycle 3: its time-out.
+   Cycle 4: its read-out and its quarantine end in the same cycle. In the
+   bench: time out a read that waits behind an older read, and release the
+   older read so that the read-out falls on each cycle around the end of the
+   quarantine in turn. The tag must come back.
+
+``pipe_error_beside_data`` (FAULT 8)
+   Cycle 1: grant tag 0 for 3 DW, and send a 1-DW completion of tag 0 in slot
+   0 and a CA completion of tag 0 in slot 1 of one beat. In the bench: a
+   12-byte read answered with a 4-byte CplD and a CA Cpl in one beat, followed
+   by reads that reuse its line. The read must end with CA, and the next
+   read's data must be intact.
+
+``pipe_quarantine_after_readout`` (FAULT 9)
+   A read times out and is read out before its quarantine ends. In the bench:
+   after such a read, wait two time-out periods, then issue ``NUM_TAGS``
+   reads at once. Every one must issue.

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# The steps of `make ci`, each counted as passed or failed.
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# FUNCTION
+step "signoff function" signoff run signoff/marias_brg.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step "four-state check" make --no-print-directory xcheck
+step "four-state check refuses a design without reset" make --no-print-directory xcheck-bad
+
+# FLOW THROUGH PLACEMENT
+step "synthesis" make --no-print-directory synth
+step "placement" make --no-print-directory place
+step "equivalence" make --no-print-directory eqcheck
+step "signoff early" signoff run signoff/marias_brg.toml --early build/marias_brg/place/placed.def --out build/signoff/ci_early
+step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "floorplan checker refuses a bad floorplan" make --no-print-directory check-floorplan-bad
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -11,3 +11,4 @@ and the FPGA fabric, built as the hard block ``marias_brg``.
    interface
    integration
    design_review
+   model_checking

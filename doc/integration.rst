@@ -211,7 +211,9 @@ write buffer macro, 26 mW for the six.
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout:
+The hand-off is these views of the routed block, which the Makefile is to
+build from a clean checkout. The flow reaches placement so far, so none of
+them has been built yet.
 
 .. list-table::
    :header-rows: 1

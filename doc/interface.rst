@@ -312,10 +312,17 @@ The block handles these TLPs:
 Every other TLP on ``ctl_rx`` is dropped and counted in ``DROPPED_TLP``,
 because the controller handles configuration, messages and I/O itself. A
 poisoned host write (MWr with EP set) is dropped and counted in the same way.
-The credits of a dropped TLP are returned at once: a posted header and its
-data credits for a message or a poisoned write, a non-posted header for any
-other request. A TLP that begins with a prefix is dropped and counted without
-a credit return.
+The credits of a dropped TLP are returned at once:
+
+* a message or a poisoned write returns a posted header and its data credits,
+* MRdLk, I/O, configuration and atomic requests return a non-posted header,
+* locked completions, reserved types and a TLP that begins with a prefix
+  return nothing.
+
+Two dropped TLPs in one beat are counted in two successive cycles, so the
+count can fall short only after more than eight beats in a row that each
+carry two dropped TLPs. EP on a host MRd is ignored, and the Requester ID of
+a completion is not checked.
 
 Receive side
 ~~~~~~~~~~~~
@@ -522,7 +529,8 @@ Packets that the block does not take as they are:
    * - [43:32]
      - offset of this read request within its transfer (kind 0)
    * - [95:32]
-     - byte address of the first enabled or requested byte (kinds 1 and 2)
+     - byte address of the first enabled or requested byte, or the DW address
+       of a zero-length request (kinds 1 and 2)
    * - [98:96]
      - host read handle (kind 2), returned by the fabric in its completion
    * - others
@@ -760,6 +768,12 @@ resource, or says that their order is free.
      - a packet offered while the clk_tl side is in reset, none of whose
        beats was taken before the reset
      - taken as a new packet once ``fab_s_tready`` rises after the reset
+   * - One handle
+     - ``rst_fab_n`` while the fabric's completion for a host read is on
+       ``fab_s``
+     - a completion whose last beat was taken before the reset is sent.
+       Otherwise the partial packet is dropped and the host read gets one Cpl
+       with CA. A host read never gets both.
    * - One handle
      - two fabric completions for one host read handle
      - the first completes the host read and frees the handle. A second one

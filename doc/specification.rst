@@ -231,32 +231,44 @@ Ordering
 Tags and credits
 ----------------
 
-Tags 0 to ``NUM_TAGS`` - 1 are allocated by the transmit arbiter and
-returned by reassembly, one tag a cycle. A tag's entry holds its remaining
-byte count, its first ring line and line count, the read's address bits,
-transfer and offset, and its status. A read ends when its count reaches zero,
-when a UR or CA completion arrives, or at its time-out, and its entry stays in
-use until its last line has been read out of the ring. The tag is returned
-then, or after a time-out when its quarantine has also ended (see Error
-handling). The arbiter may allocate a tag again in the cycle in which it is
-returned.
+Tags 0 to ``NUM_TAGS`` - 1 are allocated by the transmit arbiter. A tag's
+entry is in flops and holds its remaining byte count, its first ring line and
+line count, the read's address bits, transfer and offset (the fields that its
+``fab_m`` packet needs), its status and a quarantine bit. The grant writes the
+entry at the end of its cycle, and a completion for the new read reads it in
+the lookup stage one cycle later at the earliest, so the grant needs no
+forwarding.
 
-The tag check has two stages. The lookup stage reads the entries named by
-both slots of a beat. The update stage has two lanes. Each lane takes the
-entry's count, or the count that either lane of the previous beat has just
-written when it names the same tag, and when both slots name one tag the
-second lane takes the first lane's result, so that its subtract has three
-inputs (the count less both lengths). Both lanes write the table and the
-forwarding registers in the same cycle, so back-to-back completions for one
-tag update its count in every cycle. A time-out is not taken while a
-completion for that tag is in either stage.
+A read ends when its count reaches zero, when a UR or CA completion arrives,
+or at its time-out. Its entry stays in use until its last line has been read
+out of the ring. The tag is returned then, or, after a time-out, once both
+the read-out and the quarantine have ended. Reassembly returns one tag a
+cycle, decided from each entry's state after the cycle's own writes, because
+a read-out and the end of a quarantine can finish in the same cycle. A
+quarantine end that would return a tag in the cycle in which a read-out
+returns another waits for a later tick. The arbiter may allocate a tag again
+in the cycle in which it is returned.
+
+The tag check has two stages, a table read and its write exactly one beat
+apart. The lookup stage reads the entries named by both slots of a beat. The
+update stage has two lanes. Each lane takes the entry's count, or the count
+that either lane of the previous beat has just written when it names the same
+tag, so each slot compares its tag with both lanes. When both slots name one
+tag the second lane takes the first lane's result, so that its subtract has
+three inputs (the count less both lengths), and both forwarding registers
+hold the final count. Both lanes write the table and the forwarding registers
+in the same cycle, so back-to-back completions for one tag update its count
+in every cycle. A completion whose entry, after forwarding, has no open read
+is unexpected: it writes and forwards nothing.
 
 Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
 and every read holds its ring lines from the grant. The splitter also holds
 back a read while its words could overfill one macro's write queue.
-Reassembly counts, for each macro, the words that outstanding reads can still
-deliver beyond their balanced share, with a margin for the reads that can be
-granted before the hold takes effect, and raises the hold from these counts.
+Reassembly raises the hold, a register, when for some macro the words in its
+queue, the words that open reads can still deliver to it beyond their balanced
+share, the words of the read granted in the same cycle and a margin of one
+read could exceed the queue's depth. The same-cycle term is needed because
+the arbiter's next grant cannot see the registered hold.
 
 The block keeps these credits:
 
@@ -280,21 +292,31 @@ Error handling
 --------------
 
 Reassembly checks every completion against its tag. A completion for a tag
-that has no open read, or whose fields do not match the open read, is
-unexpected: it is dropped, its data is not written, and it is counted.
+that has no open read is unexpected: it is dropped, its data is not written,
+and it is counted.
 
-* UR or CA status ends the read at once and discards any data already
-  received. The read keeps its place in request order and goes out on
-  ``fab_m`` in its turn with that status.
+* UR or CA status ends the read at once, whatever its count, and discards the
+  data already received. A data completion and a UR or CA completion of one
+  tag can share a beat, and the read then ends with the error. The read keeps
+  its place in request order and goes out on ``fab_m`` in its turn with that
+  status.
 * A poisoned completion (EP set) is written as usual. The read is delivered
   whole, with the poisoned status.
 * A read times out when it has been open for ``CPL_TIMEOUT`` ticks of 256
-  clk_tl cycles. It ends with the time-out status, and its tag stays out of
-  use for one more time-out period, so that a late completion for it is
-  taken as unexpected.
+  clk_tl cycles. A time-out is not taken in a cycle in which either stage of
+  the tag check holds a completion for that tag, and waits for a later tick.
+  The read ends with the time-out status, and its tag stays out of use for
+  one more time-out period, so that a late completion for it is taken as
+  unexpected. The quarantine keeps running after the read has been read out.
+  A completion later than that period can be taken as data of a new read of
+  the tag, which the block cannot detect, so the design relies on completers
+  answering within two time-out periods.
 * A zero-length read takes one line and a count of one byte. Its completion
-  (one DW) ends it, and it goes out on ``fab_m`` as a one-beat packet with
-  ``tkeep`` zero.
+  (one DW) ends it without writing data, and it goes out on ``fab_m`` as a
+  one-beat packet with ``tkeep`` zero.
+* The read-out of every read, error and time-out reads included, waits until
+  none of its words is left in a write queue, because its lines are reserved
+  again as soon as they are freed.
 * A TLP of a type that the block does not handle, or a poisoned host write,
   is dropped and counted, and so is a ``fab_s`` packet with the reserved
   operation.
@@ -419,7 +441,9 @@ transfer while the logic behind it is in reset.
        read-out. A write or completion whose packet is not complete is
        dropped, while complete ones stay queued and are sent. Every host read
        already sent on ``fab_m`` is answered on ``ctl_tx`` with a
-       completer-abort completion, and a partly sent host write is dropped.
+       completer-abort completion, and the rest of a partly sent host write is
+       dropped and its credits returned. Host requests not yet sent stay
+       queued and are sent after the reset.
    * - ``rst_noc_n``
      - All four NoC stages clear to zero, and flits in flight are lost.
    * - ``rst_apb_n``
@@ -842,5 +866,9 @@ Model checking
 --------------
 
 The tag and ring protocol and the reassembly pipeline are model-checked with
-Murphi before their RTL is written. ``make model`` runs the models outside
-CI.
+Murphi before their RTL is written, at the smallest sizes at which requests
+collide. ``make model`` runs the models outside CI. *Marias-BRG model
+checking* describes the models, their sizes, what they leave out, their
+results and the planted faults, and gives each counterexample as a test for
+the testbench. The rules that the models settled are part of this
+specification, in Tags and credits, Ring and Error handling.

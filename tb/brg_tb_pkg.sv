@@ -10,12 +10,15 @@ package brg_tb_pkg;
   localparam int ACT_DROP = 4;           // no completion, the read times out
   localparam int ACT_LATE = 5;           // times out, then a late completion arrives
   localparam int ACT_HALF = 6;           // only the first completion arrives, the read times out
+  localparam int ACT_RACE = 7;           // the completion meets the time-out, either may win
+  localparam int ACT_DATA_CA = 8;        // a 4-byte CplD and then a CA completion
 
   // COMPLETION SPLIT MODES
   localparam int SPLIT_MAX = 0;          // largest completions, ending on 64-byte boundaries
   localparam int SPLIT_RCB = 1;          // one completion per 64-byte block
   localparam int SPLIT_FIRST_RCB = 2;    // first to the next 64-byte boundary, then largest
   localparam int SPLIT_RANDOM = 3;
+  localparam int SPLIT_DW = 4;           // one DW a completion, beyond the PCIe boundary rule
 
   // CTL_RX ITEM CLASSES
   localparam int CLS_POSTED = 0;
@@ -363,7 +366,9 @@ package brg_tb_pkg;
       first = 1;
       while (a < stop) begin
         limit = (a & ~64'h3) + 64'd256;
-        if (mode == SPLIT_RCB || (mode == SPLIT_FIRST_RCB && first)) begin
+        if (mode == SPLIT_DW) begin
+          e = (a & ~64'h3) + 64'd4;
+        end else if (mode == SPLIT_RCB || (mode == SPLIT_FIRST_RCB && first)) begin
           e = (a & ~64'h3f) + 64'd64;
         end else if (mode == SPLIT_RANDOM) begin
           k = $urandom_range(4, 1);

@@ -237,6 +237,7 @@ module marias_brg_tb;
   int cut_id_next = 0;
   int reads_done = 0;
   int mrd_count = 0;
+  int race_timeouts = 0;
   int writes_done = 0;
   int host_writes_done = 0;
   int host_reads_done = 0;
@@ -412,6 +413,23 @@ module marias_brg_tb;
     rid = txp_dw[1][31:16];
     ready = req_cycle + ((c.rtt > 0) ? c.rtt : ctl_rtt);
     if (c.action == ACT_DROP || c.action == ACT_LATE) begin
+      return;
+    end
+    if (c.action == ACT_DATA_CA) begin
+      it = new();
+      brg_ref_model::dma_cpl(c, c.addr, 4, c.len, rid, CPL_SC, 1'b0, dws);
+      it.dw = dws;
+      it.cut = c;
+      it.first_of_read = 1'b1;
+      it.ready = ready;
+      rx_push(it);
+      it = new();
+      brg_ref_model::dma_cpl(c, c.addr + 4, 0, c.len - 4, rid, CPL_CA, 1'b0, dws);
+      it.dw = dws;
+      it.cut = c;
+      it.last_of_read = 1'b1;
+      it.ready = ready;
+      rx_push(it);
       return;
     end
     if (c.action == ACT_UR || c.action == ACT_CA) begin
@@ -1109,6 +1127,7 @@ module marias_brg_tb;
       ACT_CA: return int'(ST_CA);
       ACT_POISON: return int'(ST_POISONED);
       ACT_DROP, ACT_LATE, ACT_HALF: return int'(ST_TIMEOUT);
+      ACT_DATA_CA: return int'(ST_CA);
       default: return int'(ST_OK);
     endcase
   endfunction
@@ -1426,7 +1445,11 @@ module marias_brg_tb;
       fail($sformatf("fab_m read xfer %0d offset %0d: length %0d, expected %0d", xfer, offset,
                      len, c.len));
     end
-    if (st != c.exp_status) begin
+    if (c.action == ACT_RACE && st == int'(ST_TIMEOUT)) begin
+      // the completion lost the race and was dropped as unexpected
+      cnt_unexpected++;
+      race_timeouts++;
+    end else if (st != c.exp_status) begin
       fail($sformatf("fab_m read xfer %0d offset %0d: status %0d, expected %0d", xfer, offset,
                      st, c.exp_status));
     end
@@ -1723,6 +1746,7 @@ module marias_brg_tb;
         fm_stall_phase = (fm_stall_phase + 1) % 30;
         ready_next = (fm_stall_phase >= 10);
       end
+      3: ready_next = 1'b0;
       default: ready_next = 1'b1;
     endcase
     fm_ready_now = ready_next;
@@ -2972,6 +2996,128 @@ module marias_brg_tb;
     drain(6000, "host read against a credit granted in the first cycle after rst_fab_n");
   endtask
 
+  // A burst of NUM_TAGS reads, all outstanding at once: every tag and line
+  // must have come back.
+  task automatic tag_burst(string what);
+    fab_packet p;
+    int base;
+    base = mrd_count;
+    ctl_hold = 1'b1;
+    for (int i = 0; i < NUM_TAGS; i++) begin
+      p = dma_read(read_base + 64'h0300_0000 + longint'(i * 64), 64);
+    end
+    wait_mrds(base + NUM_TAGS, 400);
+    if (mrd_count - base != NUM_TAGS) begin
+      fail($sformatf("%s: only %0d of %0d reads issued at once", what, mrd_count - base, NUM_TAGS));
+    end
+    release_held();
+    drain(6000, what);
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (tl_cycle < cycle) @(posedge clk_tl);
+  endtask
+
+  // Counterexamples of the reassembly pipeline model, as ctl_rx sequences.
+  task automatic run_model();
+    fab_packet p;
+    fab_packet q;
+    rx_item c1;
+    rx_item c2;
+    longint t0;
+    longint m0;
+    longint x;
+    int l_ok;
+    int d0;
+    int center;
+    ctl_rtt = 60;
+
+    // two 1-DW completions of one tag: in one beat, in slot 1 of two beats,
+    // and in slot 1 then slot 0
+    for (int v = 0; v < 3; v++) begin
+      ctl_hold = 1'b1;
+      p = dma_read(read_base + 64'h3c + longint'(v * 64'h1000), 8, ACT_OK, SPLIT_RCB);
+      t0 = tl_cycle;
+      while (!p.cuts[0].mrd_seen && tl_cycle - t0 < 500) @(posedge clk_tl);
+      tl_wait(20);
+      c1 = rx_held.pop_front();
+      c2 = rx_held.pop_front();
+      ctl_hold = 1'b0;
+      x = tl_cycle + 2;
+      if (v > 0) begin
+        host_write_req(host_base + 64'h100 + longint'(v * 64), 4, x);
+      end
+      c1.ready = x;
+      rx_push(c1);
+      if (v == 1) begin
+        host_write_req(host_base + 64'h120 + longint'(v * 64), 4, x);
+      end
+      c2.ready = x;
+      rx_push(c2);
+      drain(2000, $sformatf("two completions of one tag, case %0d", v));
+    end
+
+    // 12-byte reads on one macro's words, answered one DW a completion
+    for (int i = 0; i < 32; i++) begin
+      p = dma_read(read_base + 64'h10000 + longint'(i * 64), 12, ACT_OK, SPLIT_DW);
+    end
+    drain(6000, "12-byte reads answered one DW at a time");
+
+    // data and CA for one tag in one beat, then reads that reuse the line
+    p = dma_read(read_base + 64'h20000, 12, ACT_DATA_CA);
+    drain(2000, "data beside a CA completion");
+    for (int i = 0; i < 8; i++) begin
+      p = dma_read(read_base + 64'h20000, 12, ACT_OK, SPLIT_DW);
+    end
+    drain(2000, "reads after data beside CA");
+
+    // the time-out against a completion in the tag check
+    set_timeout(1);
+    p = dma_read(read_base + 64'h30000, 0);
+    drain(2000, "zero-length read");
+    l_ok = int'(p.cuts[0].fabm_start - p.cuts[0].last_cpl_end);
+    t0 = tl_cycle;
+    q = dma_read(read_base + 64'h30040, 0, ACT_DROP);
+    drain(2000, "zero-length read timing out");
+    m0 = q.cuts[0].mrd_cycle;
+    d0 = int'(q.cuts[0].fabm_start - m0);
+    center = d0 - l_ok + 1;
+    note($sformatf("time-out seen on fab_m %0d cycles after the MRd, completion to fab_m %0d cycles",
+                   d0, l_ok));
+    race_timeouts = 0;
+    for (int k = -6; k < 6; k++) begin
+      wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
+      p = dma_read(read_base + 64'h30080 + longint'((k + 6) * 64), 0, ACT_RACE, -1, center + k);
+      drain(2000, $sformatf("completion %0d cycles from the time-out", k));
+    end
+    note($sformatf("%0d of 12 completions met the time-out too late", race_timeouts));
+
+    // a timed-out read whose read-out waits behind an older read until the
+    // end of its quarantine: the older read's lines fill the gearbox while
+    // fab_m_tready is held low, and fab_m_tready comes back in each cycle of
+    // a window around the quarantine end
+    for (int k = -12; k < 12; k += 2) begin
+      wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
+      fm_ready_mode = 3;
+      p = dma_read(read_base + 64'h40000 + longint'((k + 12) * 512), 512);
+      q = dma_read(read_base + 64'h48000 + longint'((k + 12) * 64), 0, ACT_DROP);
+      x = tl_cycle;
+      while (!q.cuts[0].mrd_seen && tl_cycle - x < 1000) @(posedge clk_tl);
+      x = q.cuts[0].mrd_cycle + longint'(d0) - longint'(l_ok) + 256 - 8 + longint'(k);
+      wait_until(x);
+      fm_ready_mode = 0;
+      drain(3000, $sformatf("read-out %0d cycles from the end of a quarantine", k));
+    end
+    tag_burst("tags after read-outs at the end of a quarantine");
+
+    // a read timed out and read out before its quarantine ends
+    p = dma_read(read_base + 64'h50000, 64, ACT_DROP);
+    drain(2000, "time-out before the quarantine test");
+    tl_wait(600);
+    tag_burst("tags two time-out periods after a time-out");
+    set_timeout(16'h0f42);
+  endtask
+
   task automatic random_phase(int cycles);
     gen_on = 1'b1;
     tl_wait(cycles);
@@ -3387,7 +3533,7 @@ module marias_brg_tb;
     note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
     case (test_name)
       "workload", "unaligned", "review", "ordering", "errors", "reset_tl", "reset_fab", "resets",
-      "apb", "random": begin
+      "apb", "random", "model": begin
         test_go = 1'b1;
         wait (test_done);
       end
@@ -3457,6 +3603,14 @@ module marias_brg_tb;
     wait (test_go);
     if (test_name == "apb") begin
       run_apb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "model") begin
+      run_model();
       test_done = 1'b1;
     end
   end

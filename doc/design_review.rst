@@ -11,8 +11,7 @@ were merged. The plan was then fixed, and the specification carries every fix.
 A second review of the fixed plan, done the same way, added S1.
 
 Tests are named as the testbench names its runs. The pipeline and message
-models are the Murphi models described in the specification (section Model
-checking).
+models are the Murphi models described in *Marias-BRG model checking*.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +134,7 @@ checking).
        and ends as an empty packet.
      - ``+test=errors`` (UR, CA and poisoned completions, zero-length and
        one-byte reads, each followed by more reads on the same tag).
+       Pipeline model (zero-length reads, UR or CA beside data of one tag).
    * - R9
      - Every line of a read is held from its reservation, so it lives through
        the whole completion span of its read (16 ns for a 512-byte read), not

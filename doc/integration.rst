@@ -39,9 +39,10 @@ Clocks
      - configuration clock, 100 MHz, asynchronous
      - no phase relation needed
 
-The block's insertion delay on ``clk_tl``, ``clk_fab`` and ``clk_noc`` is at
-most 350 ps, the same as the controller's and the NoC neighbours', and the
-timing model reports it for each clock pin.
+The block's insertion delay on ``clk_tl``, ``clk_fab`` and ``clk_noc`` is
+held to the targets of *Marias-BRG specification* (section Clock plan), which
+match the controller and the NoC neighbours, and the timing model reports it
+for each clock pin.
 
 ``clk_fab`` and ``clk_tl`` are timed inside the block as one synchronous pair
 with no exception between them, and both are defined at the pins with no
@@ -196,17 +197,18 @@ What the top must provide
   in the ring's latency.
 * The 16 scan chains are connected at the top with ``scan_en`` and
   ``scan_mode``, each chain on its own clock (see the port list).
-* The supply reaches the block's M8 and M9 supply pins from the top mesh.
+* The top's mesh reaches the block's M8 and M9 supply pins (see Power).
 
 Power
 -----
 
-Static IR drop is limited to 3% per rail at SS. In a hierarchy the limit is
-shared out between the levels, because their drops add. The block's share is
-3% measured from its own supply pins, 18.9 mV at 0.63 V, and the top's grid
-and package drop up to those pins is the top's own share of the device's
-budget. The block's analysis takes 4 mW for each ring macro and 5 mW for each
-write buffer macro, 26 mW for the six.
+The supply enters the block on its M8 and M9 supply pins. Static IR drop is
+limited to 3% per rail at SS, and because the drops of the levels of a
+hierarchy add, that limit is shared between them. The block takes its share
+as 3% measured from its own supply pins, 18.9 mV at 0.63 V (derived in
+*Marias-BRG specification*, section IR budget). The drop of the top's grid
+and package up to those pins is the top's own share of the device's budget,
+and must be planned there.
 
 Hand-off views
 --------------

@@ -319,10 +319,8 @@ The credits of a dropped TLP are returned at once:
 * locked completions, reserved types and a TLP that begins with a prefix
   return nothing.
 
-Two dropped TLPs in one beat are counted in two successive cycles, so the
-count can fall short only after more than eight beats in a row that each
-carry two dropped TLPs. EP on a host MRd is ignored, and the Requester ID of
-a completion is not checked.
+EP on a host MRd is ignored, and the Requester ID of a completion is not
+checked.
 
 Receive side
 ~~~~~~~~~~~~
@@ -617,7 +615,8 @@ without error. Fields not listed read as zero and ignore writes.
      - RW
      - 0x0000_0F42
      - [15:0] completion time-out in ticks of 256 clk_tl cycles (0x0F42 is
-       3,906 ticks, about 1 ms). 0 disables the time-out.
+       3,906 ticks, about 1 ms), timed as *Marias-BRG specification* (Error
+       handling) gives. 0 disables the time-out.
    * - 0x010
      - ``STATUS``
      - RO
@@ -643,12 +642,13 @@ without error. Fields not listed read as zero and ignore writes.
      - ``CA_CPL``
      - RO
      - 0
-     - [15:0] reads ended by a CA completion
+     - [15:0] reads ended by a completion with CA or another status that is
+       neither SC nor UR
    * - 0x030
      - ``POISONED_CPL``
      - RO
      - 0
-     - [15:0] poisoned completions
+     - [15:0] successful completions with EP set that were taken
    * - 0x034
      - ``DROPPED_TLP``
      - RO
@@ -673,7 +673,9 @@ after ``rst_apb_n`` until the configuration copy that follows it has been
 acknowledged.
 
 The counters saturate at 0xFFFF. They live in clk_tl, keep their values
-through ``rst_apb_n`` and clear on ``rst_tl_n``.
+through ``rst_apb_n`` and clear on ``rst_tl_n``. Two events of one kind in
+one beat are counted in two successive cycles, so a count can fall short
+only after more than eight beats in a row that each carry two such events.
 
 ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
 four-phase handshake after every write to any of them, after ``rst_apb_n``,
@@ -705,11 +707,15 @@ resource, or says that their order is free.
      - completion for a tag in its quarantine after a time-out
      - dropped as unexpected and counted
    * - One tag
+     - successful completion whose byte count, lower address or shape does
+       not fit the open read
+     - dropped as unexpected and counted. The read ends at its time-out.
+   * - One tag
      - late completion of a timed-out read after the tag has been allocated
        again
-     - checked against the new read like any completion. If its fields fit
-       the new read it is taken as that read's data, because the two cannot
-       be told apart.
+     - checked against the new read like any completion. If its byte count
+       and lower address fit the new read it is taken as that read's data,
+       because the two cannot be told apart.
    * - One tag
      - two completions for one tag in one beat
      - both are applied in order, and the count drops by both lengths

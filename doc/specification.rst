@@ -115,6 +115,10 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
 
 * ``ctl_rx`` is registered once at the pins, and the valid bit of that port
   register also opens the receive gate.
+* The parser passes a completion beat to reassembly one cycle after the port
+  register. The lookup stage of the tag check takes the next cycle and the
+  update stage the one after, and the ring writer and the write queues
+  follow.
 * The transmit arbiter in the splitter grants a read, reserves its tag and
   ring lines, takes its credit and hands the MRd to the transmit assembler in
   one cycle. An MRd that finds the assembler's command queue empty is on the
@@ -172,12 +176,21 @@ line is freed when it is read out, so lines are freed in ring order.
 The macros alternate write and read cycles in a fixed phase with clk_fab. A
 read is presented at the clk_tl edge that falls between two clk_fab edges, and
 the line is captured by clk_fab flops in the gearbox one clk_tl period later.
-Each macro has a short write queue of its own. A write cycle takes one word
-for each macro from whichever completions are waiting, each at its own line.
-The ring therefore moves 32 bytes per ns in each direction (four 16-byte
-words, or one 64-byte line, every 2 ns) when completion words are spread over
-the macros. Bursts of short or unaligned completions load one macro, and the
-splitter paces reads against the write queues (see Tags and credits).
+Each macro has a write queue of 8 words of its own. A write cycle takes one
+word for each macro from whichever completions are waiting, each at its own
+line. The ring therefore moves 32 bytes per ns in each direction (four
+16-byte words, or one 64-byte line, every 2 ns) when completion words are
+spread over the macros. Bursts of short or unaligned completions load one
+macro, and the splitter paces reads against the write queues (see Tags and
+credits).
+
+The read-out takes the oldest read once it has ended, no completion of it is
+still in the ring writer and no word for its lines waits in a write queue. It
+reads one line in each read cycle while the gearbox has a free line slot, and
+frees each line as it goes. A read with data goes to the gearbox line by
+line. An error, time-out or zero-length read sends one slot without data and
+frees its other lines without slots. A read granted before or during a
+clk_fab reset frees its lines and sends nothing.
 
 Write buffer
 ------------
@@ -263,12 +276,19 @@ is unexpected: it writes and forwards nothing.
 
 Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
 and every read holds its ring lines from the grant. The splitter also holds
-back a read while its words could overfill one macro's write queue.
-Reassembly raises the hold, a register, when for some macro the words in its
-queue, the words that open reads can still deliver to it beyond their balanced
-share, the words of the read granted in the same cycle and a margin of one
-read could exceed the queue's depth. The same-cycle term is needed because
-the arbiter's next grant cannot see the registered hold.
+back a read while its words could overfill one macro's write queue. For each
+macro, reassembly charges every open read with the words that it can still
+deliver to that macro beyond its balanced share, in sixteenths of a word:
+each payload DW of a read gives every macro one sixteenth of a word of drain
+time, because a macro writes one word every two cycles and a beat carries
+eight DWs. The charge is added at the grant and released when the read ends.
+The hold, a register, rises when for some macro the queued words, the charges
+of the open reads and an allowance of the largest charge (18 sixteenths) for
+each read granted in this or the previous cycle exceed 4 words. The other 4
+of the 8 words cover the words between the tag check and the queues and one
+read granted before the hold reaches the splitter. The allowance for the
+same-cycle grant is needed because the arbiter's next grant cannot see the
+registered hold.
 
 The block keeps these credits:
 
@@ -291,26 +311,35 @@ interface*.
 Error handling
 --------------
 
-Reassembly checks every completion against its tag. A completion for a tag
-that has no open read is unexpected: it is dropped, its data is not written,
-and it is counted.
+Reassembly checks every completion against its tag. A successful completion
+is taken only when its byte count equals the read's remaining count, its
+lower address is where that count puts the next byte, it carries data, and it
+ends on a 16-byte word boundary unless it is the read's last. A completion for
+a tag with no open read, or a successful one that fails these checks, is
+unexpected: it is dropped, its data is not written, and it is counted. The
+read it was meant for then ends at its time-out.
 
-* UR or CA status ends the read at once, whatever its count, and discards the
-  data already received. A data completion and a UR or CA completion of one
+* A completion with any status other than SC ends the read at once, whatever
+  its count, and discards the data already received. UR gives the UR status,
+  and every other code the CA status. A data completion and a UR or CA completion of one
   tag can share a beat, and the read then ends with the error. The read keeps
   its place in request order and goes out on ``fab_m`` in its turn with that
   status.
 * A poisoned completion (EP set) is written as usual. The read is delivered
   whole, with the poisoned status.
-* A read times out when it has been open for ``CPL_TIMEOUT`` ticks of 256
-  clk_tl cycles. A time-out is not taken in a cycle in which either stage of
-  the tag check holds a completion for that tag, and waits for a later tick.
+* Each entry keeps the tick count at its grant, and a scan visits one entry
+  a cycle. A read times out once more than ``CPL_TIMEOUT`` ticks of 256 clk_tl
+  cycles have passed since its grant, that is between ``CPL_TIMEOUT`` and
+  ``CPL_TIMEOUT`` + 1 tick periods after the grant, plus up to ``NUM_TAGS`` + 2
+  cycles for the scan. A time-out is not taken in a cycle in which a
+  completion for that tag is in the tag check, and waits for the next visit.
   The read ends with the time-out status, and its tag stays out of use for
-  one more time-out period, so that a late completion for it is taken as
-  unexpected. The quarantine keeps running after the read has been read out.
-  A completion later than that period can be taken as data of a new read of
-  the tag, which the block cannot detect, so the design relies on completers
-  answering within two time-out periods.
+  one more time-out period, timed the same way from the time-out, so that a
+  late completion for it is taken as unexpected. The quarantine keeps running
+  after the read has been read out. A completion later than that can be taken
+  as data of a new read of the tag, which the block cannot detect, so the
+  design relies on completers answering within two time-out periods. With
+  ``CPL_TIMEOUT`` at 0 no read times out.
 * A zero-length read takes one line and a count of one byte. Its completion
   (one DW) ends it without writing data, and it goes out on ``fab_m`` as a
   one-beat packet with ``tkeep`` zero.
@@ -437,8 +466,8 @@ transfer while the logic behind it is in reset.
        credits restart from zero. In clk_tl the non-posted queue, the reads not
        yet granted and the read command credits not yet returned are dropped,
        because the fabric starts again with a full set of credits. Reads
-       already granted are still taken into the ring and discarded at
-       read-out. A write or completion whose packet is not complete is
+       granted before or during the reset are still taken into the ring and
+       discarded at read-out. A write or completion whose packet is not complete is
        dropped, while complete ones stay queued and are sent. Every host read
        already sent on ``fab_m`` is answered on ``ctl_tx`` with a
        completer-abort completion, and the rest of a partly sent host write is
@@ -719,10 +748,13 @@ same 180 ps the other way.
 Path 2, tag count update
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table is read a stage ahead, and the stage that updates the count holds
-the loop: select between the table's value and the forwarded updates of the
-last beat, subtract one or both slot lengths, and write the new count into
-the table entry and the forwarding registers.
+The lookup stage reads the table and also compares each slot's tag with both
+lanes of the beat ahead, so the update stage starts from registered hits. In
+the update stage each lane selects the table's count or a forwarded one (or,
+for the second lane, the first lane's result), checks the completion's byte
+count and lower address against it, subtracts one or both lengths, and writes
+the new count into the table entry and its forwarding register. Counts are
+10 bits, because a read is at most 512 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -730,21 +762,24 @@ the table entry and the forwarding registers.
 
    * - Term
      - Plan (ps)
-   * - Left for logic and wire in one clk_tl stage
-     - 840
-   * - Forwarding select, tag compares precomputed (two levels)
+   * - Count select from registered hits (two levels)
      - 60
-   * - Three-input subtract of 13-bit counts (carry-save level and a 13-bit
-       adder)
-     - 220
-   * - Zero detect and end of read
-     - 80
-   * - Write enable decode and fan-out to the entries of ``NUM_TAGS``
+   * - Byte count and address check, accept
+     - 100
+   * - Write enable decode and fan-out to the ``NUM_TAGS`` entries
      - 150
    * - Wire in the reassembly region
      - 80
-   * - Margin
-     - 250
+   * - Longest chain
+     - 390
+   * - Three-input subtract of 10-bit counts, beside the check (carry-save
+       level and a 10-bit adder)
+     - 200
+   * - Margin against 840 ps
+     - 450
+
+The figures are planning estimates for SS, to be replaced by the timing of
+the first synthesis.
 
 Sizes and margins
 -----------------

@@ -256,11 +256,15 @@ module brg_rx_post_queue
     if (rst) begin
       hp_full <= 1'b0;
       hp_valid <= 1'b0;
+      hp_word_last <= 1'b0;
       head_started <= 1'b0;
       word_head <= '0;
       posted_out <= '0;
     end else begin
       hp_full <= hp_full_next;
+      if (load) begin
+        hp_word_last <= word_last[word_head];
+      end
       if (fab_edge_next || fab_rst_tl) begin
         hp_valid <= hp_full_next;
       end
@@ -288,7 +292,6 @@ module brg_rx_post_queue
       last = word_last[word_head];
       ndw = word_ndw[word_head];
       hp_data <= word_data[word_head];
-      hp_word_last <= last;
       hp_addr <= desc_addr[load_desc];
       hp_len <= desc_len[load_desc];
       for (int i = 0; i < 16; i++) begin

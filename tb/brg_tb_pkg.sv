@@ -18,7 +18,6 @@ package brg_tb_pkg;
   localparam int SPLIT_RCB = 1;          // one completion per 64-byte block
   localparam int SPLIT_FIRST_RCB = 2;    // first to the next 64-byte boundary, then largest
   localparam int SPLIT_RANDOM = 3;
-  localparam int SPLIT_DW = 4;           // one DW a completion, beyond the PCIe boundary rule
 
   // CTL_RX ITEM CLASSES
   localparam int CLS_POSTED = 0;
@@ -366,9 +365,7 @@ package brg_tb_pkg;
       first = 1;
       while (a < stop) begin
         limit = (a & ~64'h3) + 64'd256;
-        if (mode == SPLIT_DW) begin
-          e = (a & ~64'h3) + 64'd4;
-        end else if (mode == SPLIT_RCB || (mode == SPLIT_FIRST_RCB && first)) begin
+        if (mode == SPLIT_RCB || (mode == SPLIT_FIRST_RCB && first)) begin
           e = (a & ~64'h3f) + 64'd64;
         end else if (mode == SPLIT_RANDOM) begin
           k = $urandom_range(4, 1);

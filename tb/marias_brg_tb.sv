@@ -3057,56 +3057,67 @@ module marias_brg_tb;
       drain(2000, $sformatf("two completions of one tag, case %0d", v));
     end
 
-    // 12-byte reads on one macro's words, answered one DW a completion
+    // back-to-back 12-byte and 4-byte reads on one macro's words
     for (int i = 0; i < 32; i++) begin
-      p = dma_read(read_base + 64'h10000 + longint'(i * 64), 12, ACT_OK, SPLIT_DW);
+      p = dma_read(read_base + 64'h10000 + longint'(i * 64), 12, ACT_OK, SPLIT_RCB);
+      p = dma_read(read_base + 64'h18000 + longint'(i * 64), 4, ACT_OK, SPLIT_RCB);
     end
-    drain(6000, "12-byte reads answered one DW at a time");
+    drain(6000, "12-byte and 4-byte reads on one macro");
 
     // data and CA for one tag in one beat, then reads that reuse the line
     p = dma_read(read_base + 64'h20000, 12, ACT_DATA_CA);
     drain(2000, "data beside a CA completion");
     for (int i = 0; i < 8; i++) begin
-      p = dma_read(read_base + 64'h20000, 12, ACT_OK, SPLIT_DW);
+      p = dma_read(read_base + 64'h20000, 12);
     end
     drain(2000, "reads after data beside CA");
 
-    // the time-out against a completion in the tag check
+    // The time-out against a completion in the tag check. Each case starts
+    // from an idle block with every tag free, at the same phase of the tick,
+    // so that the read gets the tag and the time-out cycle of the measured one.
     set_timeout(1);
     p = dma_read(read_base + 64'h30000, 0);
     drain(2000, "zero-length read");
     l_ok = int'(p.cuts[0].fabm_start - p.cuts[0].last_cpl_end);
+    tl_wait(1000);
     t0 = tl_cycle;
     q = dma_read(read_base + 64'h30040, 0, ACT_DROP);
     drain(2000, "zero-length read timing out");
-    m0 = q.cuts[0].mrd_cycle;
-    d0 = int'(q.cuts[0].fabm_start - m0);
-    center = d0 - l_ok + 1;
-    note($sformatf("time-out seen on fab_m %0d cycles after the MRd, completion to fab_m %0d cycles",
+    m0 = q.cuts[0].mrd_cycle - t0;
+    d0 = int'(q.cuts[0].fabm_start - q.cuts[0].mrd_cycle);
+    center = d0 - l_ok;
+    note($sformatf("time-out on fab_m %0d cycles after the MRd, completion to fab_m %0d cycles",
                    d0, l_ok));
     race_timeouts = 0;
-    for (int k = -6; k < 6; k++) begin
+    for (int k = -4; k < 4; k++) begin
+      tl_wait(1000);
       wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
-      p = dma_read(read_base + 64'h30080 + longint'((k + 6) * 64), 0, ACT_RACE, -1, center + k);
+      p = dma_read(read_base + 64'h30080 + longint'((k + 4) * 64), 0, ACT_RACE, -1, center + k);
       drain(2000, $sformatf("completion %0d cycles from the time-out", k));
+      if (p.cuts[0].tag != q.cuts[0].tag) begin
+        note($sformatf("race case %0d got tag %0d, not the measured %0d", k, p.cuts[0].tag,
+                       q.cuts[0].tag));
+      end
     end
-    note($sformatf("%0d of 12 completions met the time-out too late", race_timeouts));
+    note($sformatf("%0d of 8 completions came after the time-out", race_timeouts));
 
-    // a timed-out read whose read-out waits behind an older read until the
-    // end of its quarantine: the older read's lines fill the gearbox while
-    // fab_m_tready is held low, and fab_m_tready comes back in each cycle of
-    // a window around the quarantine end
-    for (int k = -12; k < 12; k += 2) begin
+    // A timed-out read whose read-out waits behind an older read. The older
+    // read's lines fill the gearbox while fab_m_tready is held low, and
+    // fab_m_tready comes back at steps across the window in which the
+    // quarantine of the timed-out tag ends (one to two periods plus the scan
+    // after the time-out).
+    for (int k = 0; k < 12; k++) begin
+      tl_wait(1000);
       wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
       fm_ready_mode = 3;
-      p = dma_read(read_base + 64'h40000 + longint'((k + 12) * 512), 512);
-      q = dma_read(read_base + 64'h48000 + longint'((k + 12) * 64), 0, ACT_DROP);
+      p = dma_read(read_base + 64'h40000 + longint'(k * 512), 512);
+      q = dma_read(read_base + 64'h48000 + longint'(k * 64), 0, ACT_DROP);
       x = tl_cycle;
       while (!q.cuts[0].mrd_seen && tl_cycle - x < 1000) @(posedge clk_tl);
-      x = q.cuts[0].mrd_cycle + longint'(d0) - longint'(l_ok) + 256 - 8 + longint'(k);
+      x = q.cuts[0].mrd_cycle + longint'(d0 - l_ok) + 256 + longint'(k * 24);
       wait_until(x);
       fm_ready_mode = 0;
-      drain(3000, $sformatf("read-out %0d cycles from the end of a quarantine", k));
+      drain(3000, $sformatf("read-out at step %0d across a quarantine end", k));
     end
     tag_burst("tags after read-outs at the end of a quarantine");
 

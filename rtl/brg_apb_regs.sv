@@ -108,7 +108,10 @@ module brg_apb_regs (
   );
 
   // ADDRESS DECODE
-  assign setup = apb_psel & ~apb_penable;
+  // A transfer is decoded in its setup phase, or in its access phase if the setup
+  // phase fell in the last cycles of the synchronized rst_apb; that one then takes
+  // one wait state.
+  assign setup = apb_psel & (apb_state == APB_IDLE);
   // An address that is not a multiple of four is unmapped
   assign word = apb_paddr[11:2];
   assign word_aligned = apb_paddr[1:0] == 2'b00;
@@ -245,7 +248,7 @@ module brg_apb_regs (
         cfg_req <= 1'b0;
       end
 
-      if (setup && apb_pwrite && apb_state == APB_IDLE && word_writable && word != WORD_SCRATCH) begin
+      if (setup && apb_pwrite && word_writable && word != WORD_SCRATCH) begin
         cfg_pending <= 1'b1;
       end else if (tl_reset_apb_prev & ~tl_reset_apb) begin
         cfg_pending <= 1'b1;

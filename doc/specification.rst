@@ -143,9 +143,11 @@ the RTL:
 * A read request's first beat leaves the ``ctl_tx`` port register at most four
   clk_tl cycles after the transmit arbiter grants the read and its ring lines
   are reserved, not counting cycles in which ``ctl_tx`` is held.
-* A read's first ring line is read at most four clk_tl cycles after its last
-  completion has passed the tag check, and never before the ring writes of its
-  own data.
+* A read's first ring line is read at most four clk_tl cycles after the last
+  beat of its last completion has left the update stage of the tag check, not
+  counting cycles without a free gearbox line slot, cycles of a clk_fab reset,
+  or cycles in which a word of that line waits behind a word of another line
+  in its queue. No line is read before the ring writes of its own data.
 
 The clk_tl and clk_fab sides exchange signals only through registers, with at
 most about four gate levels between the launching register and the capturing
@@ -312,21 +314,24 @@ Error handling
 --------------
 
 Reassembly checks every completion against its tag. A successful completion
-is taken only when its byte count equals the read's remaining count, its
-lower address is where that count puts the next byte, it carries data, and it
-ends on a 16-byte word boundary unless it is the read's last. A completion for
+is taken only when it is a CplD, its byte count equals the read's remaining
+count, its lower address is where that count puts the next byte (bits 6 to 2
+only for a zero-length read), and it ends on a 16-byte word boundary unless it
+is the read's last, which may run on only to the end of its last DW. A completion for
 a tag with no open read, or a successful one that fails these checks, is
 unexpected: it is dropped, its data is not written, and it is counted. The
 read it was meant for then ends at its time-out.
 
 * A completion with any status other than SC ends the read at once, whatever
   its count, and discards the data already received. UR gives the UR status,
-  and every other code the CA status. A data completion and a UR or CA completion of one
+  and every other code the CA status. No field of such a completion is
+  checked. A data completion and a UR or CA completion of one
   tag can share a beat, and the read then ends with the error. The read keeps
   its place in request order and goes out on ``fab_m`` in its turn with that
   status.
 * A poisoned completion (EP set) is written as usual. The read is delivered
-  whole, with the poisoned status.
+  whole, with the poisoned status. The status on ``fab_m`` is chosen in the
+  order time-out, UR, CA, poisoned, OK.
 * Each entry keeps the tick count at its grant, and a scan visits one entry
   a cycle. A read times out once more than ``CPL_TIMEOUT`` ticks of 256 clk_tl
   cycles have passed since its grant, that is between ``CPL_TIMEOUT`` and
@@ -334,7 +339,8 @@ read it was meant for then ends at its time-out.
   cycles for the scan. A time-out is not taken in a cycle in which a
   completion for that tag is in the tag check, and waits for the next visit.
   The read ends with the time-out status, and its tag stays out of use for
-  one more time-out period, timed the same way from the time-out, so that a
+  one more time-out period, timed the same way from the time-out (at the next
+  visit when ``CPL_TIMEOUT`` is 0), so that a
   late completion for it is taken as unexpected. The quarantine keeps running
   after the read has been read out. A completion later than that can be taken
   as data of a new read of the tag, which the block cannot detect, so the
@@ -847,6 +853,12 @@ bytes.
 
 ``ctl_tx`` uses the same two-slot beat format as ``ctl_rx``. A 256-byte write
 with its 4-DW header takes 8.5 beats and a read request half a beat.
+
+Host writes reach ``fab_m`` at one 64-byte word every two clk_fab cycles at
+most, 16 bytes per ns, because the parser advances its queue head one clk_fab
+cycle after the gearbox takes a word. A stream of host writes therefore runs
+at half the ``ctl_rx`` rate, held back by the posted credits. The full-rate
+claim covers DMA reads and writes, not host writes.
 
 The sustained workload checks these figures at a 500 ns round trip. It prints
 ``FIGURE rx_beat_pct`` (the share of clk_tl cycles with a beat on ``ctl_rx``

@@ -7,7 +7,7 @@ one kind of failure across the whole design (ordinary operation, limits with
 errors and mode changes, and the budgets), worked concrete cases through the
 plan step by step and recomputed its budgets. Only faults that could be shown
 with a failing case were reported, and faults found by more than one reviewer
-were merged. The plan was then fixed, and the specification carries every fix.
+were merged. The plan was then fixed, and the specification carries the fixes.
 A second review of the fixed plan, done the same way, added S1.
 
 Tests are named as the testbench names its runs. The pipeline and message
@@ -26,7 +26,7 @@ models are the Murphi models described in *Marias-BRG model checking*.
      - Back-to-back 256-byte reads at address offset 4 or 8 touch five lines
        and 17 words each, five of them in macro 0. Each completion takes 8.5
        beats, so macro 0 gets 4.25 write cycles for five words and falls
-       further behind with every read, with no way to hold off ``ctl_rx``.
+       further behind with each read, with no way to hold off ``ctl_rx``.
        Five lines a read also cap ``ctl_rx`` near 85%.
      - High
      - Reads are cut at 512-byte address boundaries, so only the first and
@@ -71,7 +71,7 @@ models are the Murphi models described in *Marias-BRG model checking*.
      - High
      - Each read request is its own ``fab_m`` packet with its own tuser and
        rotation. A read's packet starts once its last completion has passed
-       the tag check, and waiting host requests go first at every packet
+       the tag check, and waiting host requests go first at each packet
        boundary.
      - ``+test=ordering`` (host posted writes between the completions of one
        transfer, posted credit at its minimum). Message model (order and
@@ -83,8 +83,8 @@ models are the Murphi models described in *Marias-BRG model checking*.
        the completion goes out, the host can read stale data.
      - High
      - ``fab_s`` fills a posted, a non-posted and a completion queue in
-       arrival order. A read or a completion waits for every older posted
-       write, a posted write may pass both, and a completion may pass a read
+       arrival order. A read or a completion waits for all older posted
+       writes, a posted write may pass both, and a completion may pass a read
        that waits for ring lines or credit.
      - ``+test=ordering`` (posted credit withheld while a fabric completion
        follows a DMA write, and the mirror cases with a read waiting for ring
@@ -115,7 +115,7 @@ models are the Murphi models described in *Marias-BRG model checking*.
        clock.
      - High
      - Each gate's enable has an input term, a busy term and a time-out tick
-       from a free-running prescaler in the ungated clock control, and every
+       from a free-running prescaler in the ungated clock control, and each
        gate is held open while its domain's reset is asserted.
      - ``+test=review`` (a lost completion on an idle block ends in a time-out
        status on ``fab_m``, and the last beat of a burst and its read-out

@@ -174,7 +174,7 @@ top owns the rest of each path.
      - ``scan_en`` and ``scan_mode`` with ``clk_tl``
 
 Every minimum delay is 0. Every input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loading 10 fF.
+``BUFx4_ASAP7_75t_R`` and each output as loading 10 fF.
 
 What the top must provide
 -------------------------
@@ -191,7 +191,7 @@ What the top must provide
   unused, and only for host reads that it can answer. It may hold
   ``fab_m_tready`` low while it waits to send a completion on ``fab_s``,
   because the credits keep ``fab_s`` from waiting on ``fab_m``.
-* The fabric treats every transfer outstanding on ``fab_s`` and ``fab_m`` as
+* The fabric treats all transfers outstanding on ``fab_s`` and ``fab_m`` as
   lost when ``fab_tl_active`` falls.
 * The NoC neighbours count the block's two clk_noc stages in each direction
   in the ring's latency.
@@ -226,7 +226,7 @@ them has been built yet.
    * - GDS
      - the routed block with the macros' layouts merged
    * - LEF
-     - the abstract: outline, pins, obstructions and supply pins
+     - the abstract, with outline, pins, obstructions and supply pins
    * - Liberty
      - the timing model of the functional mode at SS and FF, with the clock
        insertion of each clock pin
@@ -238,5 +238,5 @@ them has been built yet.
      - the constraints of the ``func`` and ``shift`` modes
 
 The SRAM macros have only a typical timing view, to which the block's
-constraints add a 10% derate, so every timing figure through a macro is an
-estimate until a view at each corner exists.
+constraints add a 10% derate, and all timing figures through a macro are
+estimates until a view at each corner exists.

@@ -48,7 +48,7 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - scan shift, opens every clock gate
+     - scan shift, opens all clock gates
    * - ``scan_mode``
      - in
      - 1
@@ -73,7 +73,7 @@ Controller, clk_tl
    * - ``ctl_rx_valid``
      - in
      - 1
-     - beat valid. There is no ready, and every valid beat is taken.
+     - beat valid. There is no ready, and each valid beat is taken.
    * - ``ctl_rx_data``
      - in
      - 256
@@ -181,7 +181,7 @@ Fabric, clk_fab
    * - ``fab_m_tuser``
      - out
      - 128
-     - packet fields, repeated on every beat
+     - packet fields, repeated on each beat
    * - ``fab_m_tlast``
      - out
      - 1
@@ -348,7 +348,7 @@ sized to its receive queues:
        (length in DW) / 4
    * - Non-posted header
      - 8
-     - every completion for that host read has been sent on ``ctl_tx``
+     - all completions for that host read have been sent on ``ctl_tx``
    * - Completion header and data
      - unlimited
      - never
@@ -373,13 +373,13 @@ valid stays unchanged until it is taken. The block sends these TLPs:
    * - MRd
      - 4-DW, Fmt 001
      - Requester ID from ``REQUESTER_ID``, tag 0 to ``NUM_TAGS`` - 1, TC 0, no
-       attributes, 64-bit address. A read is at most 512 bytes and never
-       crosses a 512-byte or 4 KB boundary. A zero-length read is one DW with
+       attributes, 64-bit address. A read is at most 512 bytes and does not
+       cross a 512-byte or 4 KB boundary. A zero-length read is one DW with
        both byte enables zero.
    * - MWr
      - 4-DW, Fmt 011
      - Requester ID from ``REQUESTER_ID``, tag 0, TC 0, no attributes. A
-       write is at most 256 bytes and never crosses a 256-byte or 4 KB
+       write is at most 256 bytes and does not cross a 256-byte or 4 KB
        boundary.
    * - CplD
      - 3-DW, Fmt 010
@@ -396,7 +396,7 @@ valid stays unchanged until it is taken. The block sends these TLPs:
        fabric with a non-SC status gets one Cpl with that status, and every
        host read lost by ``rst_fab_n`` gets one Cpl with CA.
 
-The transmit credits are zero after ``rst_tl_n``, and every grant on
+The transmit credits are zero after ``rst_tl_n``, and each grant on
 ``ctl_tx_cr_*`` adds to them. The controller grants the link partner's
 initial values as ordinary grants after the reset. A TLP is sent only when
 its header credit and all its data credits are available. Data credits are
@@ -415,7 +415,7 @@ Fabric interface
 ``fab_s``, from the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first beat of every packet carries a descriptor in ``fab_s_tuser``. The
+The first beat of each packet carries a descriptor in ``fab_s_tuser``. The
 other beats' ``tuser`` is ignored.
 
 .. list-table::
@@ -430,7 +430,8 @@ other beats' ``tuser`` is ignored.
    * - [15:8]
      - transfer id of a read, echoed on ``fab_m``
    * - [28:16]
-     - length in bytes: read 0 to 4096, write 1 to 4096, completion 0 to 4096
+     - length in bytes, 0 to 4096 for a read, 1 to 4096 for a write and 0 to
+       4096 for a completion
    * - [31:29]
      - completion status (op 2): 0 SC, 1 UR, 4 CA
    * - [95:32]
@@ -460,7 +461,7 @@ other beats' ``tuser`` is ignored.
    * - Completion, UR or CA
      - One beat with ``tkeep`` zero.
 
-The descriptor's length decides every TLP, and ``fab_s_tkeep`` is not used.
+The descriptor's length decides all TLPs, and ``fab_s_tkeep`` is not used.
 Beats of a write or completion after beat ceiling(length / 64) are ignored up
 to ``tlast``.
 
@@ -474,8 +475,8 @@ After ``fab_tl_active`` rises the fabric holds 8 read command credits. It
 sends a read command only against a credit, and ``fab_s_np_credit`` returns
 one when the block frees the command's entry, after the command's last read
 has been granted. DMA writes and completions need no credit, so a read
-command never holds up a write or a completion on ``fab_s``. When
-``fab_tl_active`` falls every outstanding credit is void, and the count
+command does not hold up a write or a completion on ``fab_s``. When
+``fab_tl_active`` falls all outstanding credits are void, and the count
 restarts at 8 when it rises again.
 
 ``fab_s_tready`` is low at the start of a packet while ``CTRL.enable`` is 0,
@@ -534,7 +535,7 @@ Packets that the block does not take as they are:
    * - others
      - 0
 
-``fab_m_tuser`` is the same on every beat of a packet, except that the status
+``fab_m_tuser`` is the same on all beats of a packet, except that the status
 is final on the ``tlast`` beat. Lanes with ``tkeep`` zero carry undefined
 data.
 
@@ -568,9 +569,9 @@ never has more than 8 credits granted and unused. Host writes and read data
 pass a host read that waits for credit.
 
 ``fab_tl_active`` is a clk_fab register. It is low while the clk_fab side
-or the clk_tl side is in reset, and its fall tells the fabric that every
-transfer outstanding on either stream is lost, a beat taken at the edge where
-it falls included. It falls at the same edge as ``fab_s_tready``, and both
+or the clk_tl side is in reset, and its fall tells the fabric that all
+transfers outstanding on either stream are lost, a beat taken at the edge
+where it falls included. It falls at the same edge as ``fab_s_tready``, and both
 rise one clk_fab cycle after the clk_tl side leaves reset.
 
 Configuration registers
@@ -678,7 +679,7 @@ one beat are counted in two successive cycles, so a count can fall short
 only after more than eight beats in a row that each carry two such events.
 
 ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
-four-phase handshake after every write to any of them, after ``rst_apb_n``,
+four-phase handshake after each write to any of them, after ``rst_apb_n``,
 and when the APB side sees the clk_tl side leave reset. The new values take
 effect in clk_tl about 13 ns after the write's setup phase when no copy is in
 flight, and about five clk_apb cycles later when one is. The clk_tl copy
@@ -726,7 +727,7 @@ resource, or says that their order is free.
        if it is still open.
    * - One ring line
      - write of a completion and read-out of the same line
-     - a line is read only after every write of its read has reached the
+     - a line is read only after all writes of its read has reached the
        macro, and a line is reserved again only after it has been read out
    * - One write buffer line
      - ``fab_s`` data and ``ctl_tx`` read-out

@@ -26,7 +26,7 @@ on ``ctl_tx``. Completions return on ``ctl_rx``. The receive parser passes them
 to reassembly, which checks them against the tag table, writes their data into
 the ring and counts down the tag's remaining bytes. Lines leave the ring in
 request order and are captured on clk_fab. Each read request goes out on
-``fab_m`` as a packet of its own, rotated so that its first byte is in lane 0.
+``fab_m`` as a separate packet, rotated so that its first byte is in lane 0.
 
 A DMA write arrives on ``fab_s`` with its data. The data goes into the write
 buffer, the splitter cuts the write at 256-byte payloads and 4 KB boundaries
@@ -125,7 +125,7 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
   ``ctl_tx`` port register three cycles later.
 * A payload TLP's first beat follows its command by about six cycles (buffer
   read, capture, rotator, packer), and later TLPs overlap.
-* ``ctl_tx`` has its output registers and a one-beat skid, so a stall of
+* ``ctl_tx`` has its output registers and a one-beat skid. A stall of
   ``ctl_tx_ready`` costs one bubble and no beat is lost.
 * The gearbox captures a ring line at the clk_fab edge that closes the read
   cycle. A beat can be in its stage register at the next clk_fab edge and on
@@ -147,15 +147,15 @@ the RTL:
   beat of its last completion has left the update stage of the tag check, not
   counting cycles without a free gearbox line slot, cycles of a clk_fab reset,
   or cycles in which a word of that line waits behind a word of another line
-  in its queue. No line is read before the ring writes of its own data.
+  in its queue. No line is read before the ring writes of its data.
 
 The clk_tl and clk_fab sides exchange signals only through registers, with at
 most about four gate levels between the launching register and the capturing
-register or macro pin, and every such path is timed at one clk_tl period with
+register or macro pin, and all such paths are timed at one clk_tl period with
 no exception. A clk_fab register that clk_tl logic reads is counted once, in
 the clk_tl cycle that closes on a clk_fab edge. The clock control marks that
-cycle by sampling a free-running clk_fab toggle flop in clk_tl, so the block
-finds the phase of clk_fab by itself. The mark stays low while either side is
+cycle by sampling a free-running clk_fab toggle flop in clk_tl, and the block
+thus finds the phase of clk_fab by itself. The mark stays low while either side is
 in reset, and after a clk_fab reset the first clk_fab edge is not marked, so
 no exchange happens at it. A clk_tl register that clk_fab logic reads changes
 only at a clk_fab edge.
@@ -173,14 +173,14 @@ rotated by DW into line position before it is queued.
 
 The ring is reserved in request order, one line for each 64-byte block that a
 read touches, in the cycle in which the transmit arbiter grants the read. Each
-line is freed when it is read out, so lines are freed in ring order.
+line is freed when it is read out, and lines are therefore freed in ring
+order.
 
 The macros alternate write and read cycles in a fixed phase with clk_fab. A
 read is presented at the clk_tl edge that falls between two clk_fab edges, and
 the line is captured by clk_fab flops in the gearbox one clk_tl period later.
-Each macro has a write queue of 8 words of its own. A write cycle takes one
-word for each macro from whichever completions are waiting, each at its own
-line. The ring therefore moves 32 bytes per ns in each direction (four
+Each macro has a write queue of 8 words. A write cycle takes one word for
+each macro from whichever completions are waiting, each at its line. The ring therefore moves 32 bytes per ns in each direction (four
 16-byte words, or one 64-byte line, every 2 ns) when completion words are
 spread over the macros. Bursts of short or unaligned completions load one
 macro, and the splitter paces reads against the write queues (see Tags and
@@ -201,15 +201,15 @@ The write buffer holds 4 KB of DMA write payload and completion data from the
 fabric in two ``fakeram7_64x256`` macros. It has 64 lines of 64 bytes. Bytes
 0 to 31 of line *n* are at address *n* of the first macro, and bytes 32 to 63
 at address *n* of the second. Every data beat of a DMA write or of a
-successful completion takes one line, every packet starts on a new line, and
+successful completion takes one line, each packet starts on a new line, and
 lines are freed in order as their TLPs are read out.
 
 The two macros work on opposite phases. The first macro is written at the
 clk_tl edge between two clk_fab edges and read in the cycle that closes on a
-clk_fab edge, and the second the other way round, so in every clk_tl cycle
+clk_fab edge, and the second the other way round, and in each clk_tl cycle
 one macro takes a write while the other gives a read. A ``fab_s`` beat is
 written as its low half at the first of these edges and its high half at the
-second. The buffer therefore moves 32 bytes in and 32 bytes out in every
+second. The buffer therefore moves 32 bytes in and 32 bytes out in each
 clk_tl cycle. While the clk_fab side is in reset the phase mark stays low, so
 payload reads from the first macro wait for the end of that reset.
 
@@ -233,13 +233,13 @@ Ordering
   status.
 * A read's packet may start once its last completion has passed the tag
   check. A host request that arrived on ``ctl_rx`` before that completion goes
-  out on ``fab_m`` before the packet. At every ``fab_m`` packet boundary the
+  out on ``fab_m`` before the packet. At each ``fab_m`` packet boundary the
   gearbox picks a waiting host write first, then a host read that has credit,
   then read data. Completions therefore never pass an earlier posted request,
   and host writes and read data pass host reads that wait for credit.
 * Host reads never pass earlier host writes.
 * On the transmit side ``fab_s`` fills a posted, a non-posted and a completion
-  queue in arrival order. A read or a completion waits for every older posted
+  queue in arrival order. A read or a completion waits for all older posted
   write, a posted write may pass both, and a completion may pass a read that
   waits for ring lines or credit.
 
@@ -251,14 +251,14 @@ entry is in flops and holds its remaining byte count, its first ring line and
 line count, the read's address bits, transfer and offset (the fields that its
 ``fab_m`` packet needs), its status and a quarantine bit. The grant writes the
 entry at the end of its cycle, and a completion for the new read reads it in
-the lookup stage one cycle later at the earliest, so the grant needs no
+the lookup stage one cycle later at the earliest, and the grant needs no
 forwarding.
 
 A read ends when its count reaches zero, when a UR or CA completion arrives,
 or at its time-out. Its entry stays in use until its last line has been read
 out of the ring. The tag is returned then, or, after a time-out, once both
 the read-out and the quarantine have ended. Reassembly returns one tag a
-cycle, decided from each entry's state after the cycle's own writes, because
+cycle, decided from each entry's state after the writes of that cycle, because
 a read-out and the end of a quarantine can finish in the same cycle. A
 quarantine end that would return a tag in the cycle in which a read-out
 returns another waits for a later tick. The arbiter may allocate a tag again
@@ -268,20 +268,20 @@ The tag check has two stages, a table read and its write exactly one beat
 apart. The lookup stage reads the entries named by both slots of a beat. The
 update stage has two lanes. Each lane takes the entry's count, or the count
 that either lane of the previous beat has just written when it names the same
-tag, so each slot compares its tag with both lanes. When both slots name one
+tag. Each slot thus compares its tag with both lanes. When both slots name one
 tag the second lane takes the first lane's result, so that its subtract has
 three inputs (the count less both lengths), and both forwarding registers
 hold the final count. Both lanes write the table and the forwarding registers
-in the same cycle, so back-to-back completions for one tag update its count
-in every cycle. A completion whose entry, after forwarding, has no open read
-is unexpected: it writes and forwards nothing.
+in the same cycle, and back-to-back completions for one tag update its count
+in each cycle. A completion whose entry, after forwarding, has no open read
+is unexpected, and it writes and forwards nothing.
 
 Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
 and every read holds its ring lines from the grant. The splitter also holds
 back a read while its words could overfill one macro's write queue. For each
-macro, reassembly charges every open read with the words that it can still
+macro, reassembly charges each open read with the words that it can still
 deliver to that macro beyond its balanced share, in sixteenths of a word:
-each payload DW of a read gives every macro one sixteenth of a word of drain
+each payload DW of a read gives each macro one sixteenth of a word of drain
 time, because a macro writes one word every two cycles and a beat carries
 eight DWs. The charge is added at the grant and released when the read ends.
 The hold, a register, rises when for some macro the queued words, the charges
@@ -300,9 +300,9 @@ The block keeps these credits:
 * Receive credits, which the block returns to the controller when an entry
   leaves its receive queue.
 * Read command credits on ``fab_s`` (``fab_s_np_credit``) and host read
-  credits on ``fab_m`` (``fab_m_np_credit``). A DMA read command never blocks
+  credits on ``fab_m`` (``fab_m_np_credit``). A DMA read command does not block
   ``fab_s``, because the fabric sends one only against a free command entry,
-  and a host read never blocks ``fab_m``, because the gearbox sends one only
+  and a host read does not block ``fab_m``, because the gearbox sends one only
   against a fabric credit.
 * Four gearbox line credits inside the block, one for each line slot in the
   gearbox, which pace the ring read-out against ``fab_m_tready``.
@@ -313,18 +313,18 @@ interface*.
 Error handling
 --------------
 
-Reassembly checks every completion against its tag. A successful completion
+Reassembly checks each completion against its tag. A successful completion
 is taken only when it is a CplD, its byte count equals the read's remaining
 count, its lower address is where that count puts the next byte (bits 6 to 2
 only for a zero-length read), and it ends on a 16-byte word boundary unless it
 is the read's last, which may run on only to the end of its last DW. A completion for
 a tag with no open read, or a successful one that fails these checks, is
-unexpected: it is dropped, its data is not written, and it is counted. The
+unexpected. It is dropped, its data is not written, and it is counted. The
 read it was meant for then ends at its time-out.
 
 * A completion with any status other than SC ends the read at once, whatever
   its count, and discards the data already received. UR gives the UR status,
-  and every other code the CA status. No field of such a completion is
+  and any other code the CA status. No field of such a completion is
   checked. A data completion and a UR or CA completion of one
   tag can share a beat, and the read then ends with the error. The read keeps
   its place in request order and goes out on ``fab_m`` in its turn with that
@@ -349,7 +349,7 @@ read it was meant for then ends at its time-out.
 * A zero-length read takes one line and a count of one byte. Its completion
   (one DW) ends it without writing data, and it goes out on ``fab_m`` as a
   one-beat packet with ``tkeep`` zero.
-* The read-out of every read, error and time-out reads included, waits until
+* The read-out of any read, error and time-out reads included, waits until
   none of its words is left in a write queue, because its lines are reserved
   again as soon as they are freed.
 * A TLP of a type that the block does not handle, or a poisoned host write,
@@ -375,16 +375,16 @@ Each gate's enable is the OR of these terms:
   region's state, credit returns and configuration updates included.
 * Busy. Any stage of the region holds work, any queue is not empty, any
   output pulse register is set, or a read-out is pending. A gated unit keeps
-  every event pulse that it drives one cycle wide in this way.
+  each event pulse that it drives one cycle wide in this way.
 * Tick. A one-cycle tick from the free-running prescaler in the clock control
   (one clk_tl cycle in 256 for the clk_tl gates, one clk_fab cycle in 128 for
-  the gearbox), so the time-out counters advance with no other input.
+  the gearbox). The time-out counters then advance with no other input.
 * Reset. The gate is held open while its domain's reset is asserted, because
   the flops take that reset synchronously.
 
 The input and busy terms come from the unit as one combinational request, and
 the clock control ORs in the tick and the reset with nothing registered on the
-enable path. Each gated unit carries an assertion that it never receives a
+enable path. Each gated unit carries an assertion that it receives no
 valid input while its gate is closed.
 
 The receive gate opens from the valid bit of the ``ctl_rx`` port register. It
@@ -399,12 +399,12 @@ Modes and scan
 * ``shift``: all four clocks at 100 MHz from their own pins, ``scan_en`` and
   ``scan_mode`` high, and the four reset pins held high.
 
-``scan_en`` drives the test input of every clock gate, so every region is
+``scan_en`` drives the test input of each clock gate, and all regions are
 clocked during shift. ``scan_mode`` makes each reset pin drive its domain's
 synchronized reset directly. Every flop becomes an SDFH scan flop after the
 floorplan, and the chains are stitched by location after a first global
 placement. The SDFH flop has only an inverted output, so a bit is inverted at
-every stage of a chain, and ``scan_out`` shows ``scan_in`` inverted once for
+each stage of a chain, and ``scan_out`` shows ``scan_in`` inverted once for
 each flop of the chain. No chain ends on the first stage of a synchronizer.
 There are 16 chains, each within one clock domain and balanced by flop count
 inside it:
@@ -438,10 +438,10 @@ Resets
 
 Each clock domain has its own reset pin, asserted low and asynchronous at the
 pin. ``brg_reset_sync`` passes it through two flops of the domain's clock, and
-every flop takes the synchronized reset synchronously, because no ASAP7 scan
+all flops take the synchronized reset synchronously, because no ASAP7 scan
 flop has an asynchronous reset. Assertion and release each take two edges of
 the domain's clock. The regional gates open while their domain's reset is
-asserted, so every gated flop sees the reset at the gate's next edge. The
+asserted, and the gated flops see the reset at the gate's next edge. The
 clock control keeps a sampled copy of each of the two synchronous domains'
 resets in the other domain, and the APB side sees the clk_tl and clk_fab
 resets through a two-flop synchronizer on clk_apb. No port accepts a
@@ -490,9 +490,9 @@ transfer while the logic behind it is in reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must be held until its own flops have cleared and every other domain
-that watches it has seen it. Flops in every domain take a reset at one edge,
-the tag table and the queues included, so no reset needs a sequence. The
+A reset must be held until the flops of its domain have cleared and each other domain
+that watches it has seen it. Flops in all domains take a reset at one edge,
+the tag table and the queues included, and no reset needs a sequence. The
 terms are:
 
 * Pin phase. The first synchronizer flop may miss the pin's first period, so
@@ -500,7 +500,7 @@ terms are:
 * Own flops. The ungated flops clear at the first edge of the synchronized
   reset, and the gated ones at the same edge, because the reset opens the
   gate's enable in the cycle before it.
-* Sampled copy. The other clock of the synchronous pair needs one of its own
+* Sampled copy. The other clock of the synchronous pair needs one of its
   edges inside the synchronized reset (2 ns for clk_fab, 1 ns for clk_tl).
 * APB side. A level is seen by a two-flop synchronizer for certain only if one
   sampling edge falls clear of both its transitions, so it must last more than
@@ -585,7 +585,7 @@ coordinates in um on the planned outline.
 * The NoC wires run on M6 over the macros and on M4 and M6 elsewhere, with
   repeaters in the band outside the macros.
 * The trunk corridor is 10 um wide on the centre line and runs the full
-  height of the core as a placement blockage. Only the trunk's own buffers
+  height of the core as a placement blockage. Only the trunk buffers
   are placed in it.
 * The west half carries the denser logic (tag table, write queues, gearbox),
   so the tag table and the reassembly control sit beside the corridor, in
@@ -642,7 +642,7 @@ Clock plan
 
 clk_tl and clk_fab are timed together as one synchronous pair, with no
 exception between them. clk_noc and clk_apb are asynchronous to each other
-and to the pair, and every crossing to or from them goes through a two-flop
+and to the pair, and each crossing to or from them goes through a two-flop
 synchronizer or a handshake built from one.
 
 From the south entry a spine runs north on the centre line through the
@@ -654,7 +654,7 @@ Analysis of Coplanar and Microstrip Transmission Line* (section II), which
 makes the electrical length from the driver to every receiver equal instead
 of relying on the symmetry of an H-tree, whose skew that paper shows to grow
 faster with distance (section V). Its differential low-swing lines and phase
-blenders are circuit techniques that a standard-cell flow cannot use, so we
+blenders are circuit techniques that a standard-cell flow cannot use, and we
 take only the matched lengths. Each regional gate is placed at the corner of
 its region nearest the spine.
 
@@ -674,7 +674,7 @@ Timing budget
 -------------
 
 A clk_tl stage at SS has 1,000 ps, less 30 ps of setup uncertainty, about
-95 ps of scan flop clock-to-output and about 35 ps of setup, so about 840 ps
+95 ps of scan flop clock-to-output and about 35 ps of setup. About 840 ps
 is left for logic and wire. The paths that shape the RTL are these:
 
 .. list-table::
@@ -746,7 +746,7 @@ reset, three gate levels with nothing registered.
      - 585
 
 The limits column takes the gate at 120 ps and the port register at the
-350 ps insertion limit. Three gate levels at SS take about 80 ps, so the path
+350 ps insertion limit. Three gate levels at SS take about 80 ps, and the path
 closes with a wide margin as long as the port register and the gate are no
 more than a few tens of micrometres apart. Hold on the enable is met by the
 same 180 ps the other way.
@@ -796,7 +796,7 @@ Area and outline
 The macros take 8,730 um2 (four of 16.72 x 84.0 um and two of 33.25 x
 46.8 um). We estimate 9,500 um2 of standard cells with scan. This figure is
 an estimate, to be replaced by the count of the first synthesis, from which
-the floorplan sizes the core as the cells, the increase of every flop to a
+the floorplan sizes the core as the cells, the growth of each flop into a
 scan flop and the macros over 50% utilization less the 1.2% of the core that
 the tap cells take at a 25 um pitch:
 
@@ -872,23 +872,23 @@ Write buffer bandwidth
 
 Each macro is single-ported and takes one access a cycle. On opposite phases
 the two macros take one 32-byte write and give one 32-byte read in every
-clk_tl cycle, so the buffer moves 32 bytes per ns each way. ``fab_s`` brings at
+clk_tl cycle. The buffer moves 32 bytes per ns each way. ``fab_s`` brings at
 most 64 bytes every 2 ns, also 32 bytes per ns, and ``ctl_tx`` carries at most
-30.1 bytes per ns of write payload, so the buffer limits neither side. 4 KB
+30.1 bytes per ns of write payload, and the buffer limits neither side. 4 KB
 holds sixteen 256-byte payloads.
 
 Clock targets
 ~~~~~~~~~~~~~
 
 The spine runs about 110 um from the south entry to the northern gates, and
-the matched branches give every gate the same electrical length. We plan
+the matched branches give each gate the same electrical length. We plan
 about 120 ps of arrival at the gates, against the 150 ps target, and about
 300 ps of insertion to the sinks, against 350 ps. The 30 ps left at the gates
 covers the gate enable paths, path 1 in particular, and the 50 ps left on
 insertion covers the regional trees, which span up to about 135 x 40 um below
 their gates. The early gate clock costs path 1 the 180 ps shown above. The
-80 ps skew target applies across both clocks because every clk_tl to clk_fab
-crossing is timed in one clk_tl period.
+80 ps skew target applies across both clocks because the clk_tl to clk_fab
+crossings are timed in one clk_tl period.
 
 The NoC stages sit at both ends of the band, about 270 um apart, so the clk_noc
 tree reaches the east strip across the whole block from its west entry and

@@ -88,7 +88,7 @@ models are the Murphi models described in *Marias-BRG model checking*.
        that waits for ring lines or credit.
      - ``+test=ordering`` (posted credit withheld while a fabric completion
        follows a DMA write, and the mirror cases with a read waiting for ring
-       lines or for non-posted credit).
+       lines or for non-posted credit). Message model (order).
    * - R6
      - ``rst_tl_n`` asserts after beat 6 of a 1 KB DMA write on ``fab_s``.
        The fabric keeps beat 7 valid, and after the reset the splitter takes
@@ -168,4 +168,4 @@ models are the Murphi models described in *Marias-BRG model checking*.
      - ``+test=ordering`` (ring full and all read command credits used, the
        completion for H1 taken while H2 waits for its credit and read data
        keeps moving). The testbench's fabric model checks both credit rules
-       in every run.
+       in every run. Message model (deadlock, and the two credit rules).

@@ -183,7 +183,12 @@ What the top must provide
   16 posted data credits (256 bytes), 8 non-posted headers and unlimited
   completions, sends only MRd, MWr, Cpl and CplD to the block, and grants the
   link partner's initial transmit credits on ``ctl_tx_cr_*`` after each
-  ``rst_tl_n``, as ordinary grants.
+  ``rst_tl_n``, as ordinary grants. After ``rst_tl_n`` rises it offers its
+  first ``ctl_rx`` beat or grant no earlier than in the cycle that ends at the
+  fourth clk_tl edge, and the fabric its first ``fab_m_np_credit`` pulse after
+  ``rst_fab_n`` likewise on clk_fab, because the block leaves reset two or
+  three edges after the pin (see *Marias-BRG interface*, section Resets at the
+  ports).
 * The fabric holds 8 read command credits each time ``fab_tl_active`` rises,
   sends a DMA read command on ``fab_s`` only against a credit, and takes a
   credit back for each pulse on ``fab_s_np_credit``. It grants host read

@@ -571,8 +571,8 @@ pass a host read that waits for credit.
 ``fab_tl_active`` is a clk_fab register. It is low while the clk_fab side
 or the clk_tl side is in reset, and its fall tells the fabric that all
 transfers outstanding on either stream are lost, a beat taken at the edge
-where it falls included. It falls at the same edge as ``fab_s_tready``, and both
-rise one clk_fab cycle after the clk_tl side leaves reset.
+where it falls included. It falls at the same edge as ``fab_s_tready``, and
+both rise together (see Resets at the ports).
 
 Configuration registers
 -----------------------
@@ -686,6 +686,44 @@ flight, and about five clk_apb cycles later when one is. The clk_tl copy
 keeps its values through ``rst_tl_n``, so the first TLP after that reset
 already carries the programmed Requester ID, and ``rst_apb_n`` returns it to
 the reset values within two clk_tl cycles of the APB side's own reset.
+
+Resets at the ports
+-------------------
+
+Each reset pin is asynchronous. Inside the block a domain enters reset at the
+second edge of its clock that samples the pin low, and leaves it at the second
+edge that samples the pin high. With the pin's phase against the clock, that
+is two or three edges after the pin moves. The ports of a domain take
+transfers from the cycle after the edge at which the domain leaves reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Ports
+   * - ``rst_tl_n``
+     - ``ctl_rx`` beats and ``ctl_tx_cr_*`` grants are taken from the first
+       clk_tl cycle after the domain leaves reset, and lost before it.
+       ``ctl_rx_cr_*`` and ``ctl_tx_valid`` stay low until then. ``fab_s``
+       follows ``fab_s_tready`` and ``fab_tl_active``, which rise one clk_fab
+       cycle after the clk_fab side has seen the clk_tl side leave reset.
+   * - ``rst_fab_n``
+     - ``fab_s_tready`` rises and ``fab_m_np_credit`` pulses are counted from
+       the first clk_fab cycle after the domain leaves reset.
+       ``fab_m_tvalid`` and ``fab_s_np_credit`` stay low until then.
+   * - ``rst_noc_n``
+     - ``noc_w_in`` and ``noc_e_in`` are taken from the first clk_noc cycle
+       after the domain leaves reset, and both outputs are zero until the
+       first flit has passed both stages.
+   * - ``rst_apb_n``
+     - a transfer may start as soon as the pin rises. One whose setup phase
+       falls while the domain is still in reset is decoded in its access phase
+       and ends with wait states.
+
+A beat or grant that arrives between the fall of a pin and the edge at which
+the domain enters reset may be taken, and is then lost with the rest of the
+domain's state.
 
 Where requests meet
 -------------------

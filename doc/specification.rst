@@ -240,7 +240,7 @@ Ordering
 * Host reads never pass earlier host writes.
 * On the transmit side ``fab_s`` fills a posted, a non-posted and a completion
   queue in arrival order. A read or a completion waits for all older posted
-  write, a posted write may pass both, and a completion may pass a read that
+  writes, a posted write may pass both, and a completion may pass a read that
   waits for ring lines or credit.
 
 Tags and credits
@@ -251,8 +251,8 @@ entry is in flops and holds its remaining byte count, its first ring line and
 line count, the read's address bits, transfer and offset (the fields that its
 ``fab_m`` packet needs), its status and a quarantine bit. The grant writes the
 entry at the end of its cycle, and a completion for the new read reads it in
-the lookup stage one cycle later at the earliest, and the grant needs no
-forwarding.
+the lookup stage one cycle later at the earliest. The grant therefore needs
+no forwarding.
 
 A read ends when its count reaches zero, when a UR or CA completion arrives,
 or at its time-out. Its entry stays in use until its last line has been read
@@ -261,7 +261,7 @@ the read-out and the quarantine have ended. Reassembly returns one tag a
 cycle, decided from each entry's state after the writes of that cycle, because
 a read-out and the end of a quarantine can finish in the same cycle. A
 quarantine end that would return a tag in the cycle in which a read-out
-returns another waits for a later tick. The arbiter may allocate a tag again
+returns another waits for the next scan visit. The arbiter may allocate a tag again
 in the cycle in which it is returned.
 
 The tag check has two stages, a table read and its write exactly one beat
@@ -283,7 +283,8 @@ macro, reassembly charges each open read with the words that it can still
 deliver to that macro beyond its balanced share, in sixteenths of a word:
 each payload DW of a read gives each macro one sixteenth of a word of drain
 time, because a macro writes one word every two cycles and a beat carries
-eight DWs. The charge is added at the grant and released when the read ends.
+eight DWs. The charge is added two cycles after the grant and released two
+cycles after the read ends, or at the read-out for a timed-out read.
 The hold, a register, rises when for some macro the queued words, the charges
 of the open reads and an allowance of the largest charge (18 sixteenths) for
 each read granted in this or the previous cycle exceed 4 words. The other 4
@@ -317,18 +318,17 @@ Reassembly checks each completion against its tag. A successful completion
 is taken only when it is a CplD, its byte count equals the read's remaining
 count, its lower address is where that count puts the next byte (bits 6 to 2
 only for a zero-length read), and it ends on a 16-byte word boundary unless it
-is the read's last, which may run on only to the end of its last DW. A completion for
-a tag with no open read, or a successful one that fails these checks, is
-unexpected. It is dropped, its data is not written, and it is counted. The
+is the read's last, which may run on only to the end of its last DW. A
+completion for a tag with no open read, or a successful one that fails these
+checks, is unexpected. It is dropped, its data is not written, and it is counted. The
 read it was meant for then ends at its time-out.
 
 * A completion with any status other than SC ends the read at once, whatever
   its count, and discards the data already received. UR gives the UR status,
   and any other code the CA status. No field of such a completion is
-  checked. A data completion and a UR or CA completion of one
-  tag can share a beat, and the read then ends with the error. The read keeps
-  its place in request order and goes out on ``fab_m`` in its turn with that
-  status.
+  checked. A data completion and a UR or CA completion of one tag can share a
+  beat, and the read then ends with the error. The read keeps its place in
+  request order and goes out on ``fab_m`` in its turn with that status.
 * A poisoned completion (EP set) is written as usual. The read is delivered
   whole, with the poisoned status. The status on ``fab_m`` is chosen in the
   order time-out, UR, CA, poisoned, OK.
@@ -340,9 +340,9 @@ read it was meant for then ends at its time-out.
   completion for that tag is in the tag check, and waits for the next visit.
   The read ends with the time-out status, and its tag stays out of use for
   one more time-out period, timed the same way from the time-out (at the next
-  visit when ``CPL_TIMEOUT`` is 0), so that a
-  late completion for it is taken as unexpected. The quarantine keeps running
-  after the read has been read out. A completion later than that can be taken
+  visit when ``CPL_TIMEOUT`` is 0), so that a late completion for it is taken
+  as unexpected. The quarantine keeps running after the read has been read
+  out. A completion later than that can be taken
   as data of a new read of the tag, which the block cannot detect, so the
   design relies on completers answering within two time-out periods. With
   ``CPL_TIMEOUT`` at 0 no read times out.
@@ -384,8 +384,8 @@ Each gate's enable is the OR of these terms:
 
 The input and busy terms come from the unit as one combinational request, and
 the clock control ORs in the tick and the reset with nothing registered on the
-enable path. Each gated unit carries an assertion that it receives no
-valid input while its gate is closed.
+enable path. Each gated unit carries an assertion that it receives no valid
+input while its gate is closed.
 
 The receive gate opens from the valid bit of the ``ctl_rx`` port register. It
 is the first one-cycle path of the timing budget, into a gate whose clock

@@ -48,7 +48,8 @@ models are the Murphi models described in *Marias-BRG model checking*.
        the queue depth, and a tag table that takes both slots of a beat in
        one cycle.
      - ``+test=review`` (``NUM_TAGS`` outstanding 4-byte and 16-byte reads
-       answered back to back, two completions a beat). Pipeline model.
+       answered back to back, two completions a beat). Pipeline model, and
+       ``+test=model`` (its write queue counterexample).
    * - R3
      - An 8-byte read at 0x3C is split by the completer at the 64-byte
        boundary into two completions for one tag in slots 0 and 1 of one
@@ -61,7 +62,8 @@ models are the Murphi models described in *Marias-BRG model checking*.
        the second one-cycle path of the timing budget.
      - ``+test=review`` (the 8-byte read at 0x3C, and a 260-byte read at
        0x103C whose first 4-byte completion shares a beat with the next one).
-       Pipeline model.
+       Pipeline model, and ``+test=model`` (its one-tag pair
+       counterexamples).
    * - R4
      - With one ``fab_m`` packet for a whole 1 KB transfer, a host posted
        write that arrives before the second read's completions waits for the
@@ -134,7 +136,8 @@ models are the Murphi models described in *Marias-BRG model checking*.
        and ends as an empty packet.
      - ``+test=errors`` (UR, CA and poisoned completions, zero-length and
        one-byte reads, each followed by more reads on the same tag).
-       Pipeline model (zero-length reads, UR or CA beside data of one tag).
+       Pipeline model (zero-length reads, UR or CA beside data of one tag),
+       and ``+test=model`` (its time-out and quarantine counterexamples).
    * - R9
      - Every line of a read is held from its reservation, so it lives through
        the whole completion span of its read (16 ns for a 512-byte read), not

@@ -503,6 +503,8 @@ Packets that the block does not take as they are:
    * - completion with status CA or any other non-SC code, longer than 4096
        bytes, or whose ``tlast`` comes early
      - one Cpl with CA to the host
+   * - completion for a handle that has no host read waiting for its answer
+     - dropped, counted in ``DROPPED_FAB`` (see Where requests meet)
 
 ``fab_m``, to the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,8 +662,9 @@ without error. Fields not listed read as zero and ignore writes.
      - ``DROPPED_FAB``
      - RO
      - 0
-     - [15:0] ``fab_s`` packets dropped for op 3, or as the rest of a packet
-       interrupted by ``rst_tl_n``
+     - [15:0] ``fab_s`` packets dropped for op 3, as the rest of a packet
+       interrupted by ``rst_tl_n``, or as a completion for a handle that has
+       no host read waiting for its answer
    * - 0x03C
      - ``SCRATCH``
      - RW
@@ -821,7 +824,7 @@ resource, or says that their order is free.
        with CA. A host read never gets both.
    * - One handle
      - two fabric completions for one host read handle
-     - the first completes the host read and frees the handle. A second one
-       for a handle that is free is dropped and counted in ``DROPPED_FAB``.
-       If the handle has been allocated again it is taken as the completion
-       of the new host read.
+     - a completion for a handle that has no host read waiting for its answer
+       (free, or already answered or being answered) is dropped and counted in
+       ``DROPPED_FAB``. If the handle has been allocated to a new host read,
+       the completion is taken as that read's answer.

@@ -12,6 +12,9 @@ them with ``model/run.sh``, outside CI. The script needs the Debian package
 a missing tool, a compile error, a time-out or an error trace. Build products
 go to ``build/model/``.
 
+The figures below come from one run of ``model/run.sh``, which took 8.5
+minutes in all on four threads.
+
 Each model has a constant ``FAULT`` that plants one known fault. The script
 also runs every fault variant on one thread, so that its trace is a shortest
 one, and fails unless the variant stops with its expected message. For the
@@ -112,11 +115,11 @@ Results
    * - ``pipe``
      - no error, all covers reached
      - 426,330
-     - 48 s
+     - 50 s
    * - ``pipe_drain``
      - no error
      - 95,012
-     - 66 s
+     - 64 s
 
 The design as planned passed. While we wrote the model we had to settle the
 points below. Each has a fault variant that breaks it and fails, and the
@@ -169,30 +172,30 @@ Fault variants
      - What the run printed
    * - 1
      - one lane, so two slots of one tag in a beat keep only slot 1's update
-     - ``invariant "remaining count lost" failed`` (3,011 states)
+     - ``invariant "remaining count lost" failed`` (4,103 states)
    * - 2
      - no forwarding to the next beat
-     - ``invariant "remaining count lost" failed`` (6,318 states)
+     - ``invariant "remaining count lost" failed`` (17,978 states)
    * - 3
      - forwarding only from lane *k* to slot *k*
-     - ``invariant "remaining count lost" failed`` (9,755 states)
+     - ``invariant "remaining count lost" failed`` (17,980 states)
    * - 4
      - time-out taken while the tag is in the pipeline
-     - ``Assertion failed: ... read ended twice`` (4,217 states)
+     - ``Assertion failed: ... read ended twice`` (3,233 states)
    * - 5
      - no quarantine after a time-out
      - ``Assertion failed: ... late completion counted against a live read``
-       (142,041 states)
+       (236,530 states)
    * - 6
      - ``wq_hold`` leaves out the read granted in the same cycle
-     - ``Assertion failed: ... write queue overflow`` (416,721 states)
+     - ``Assertion failed: ... write queue overflow`` (255,634 states)
    * - 7
      - ``tag_free`` from the entry bits before the cycle's writes
-     - ``invariant "tag leaked" failed`` (4,482 states)
+     - ``invariant "tag leaked" failed`` (7,045 states)
    * - 8
      - read-out of a read without data does not wait for its queued words
      - ``Assertion failed: ... ring write after its lines were freed``
-       (74,360 states)
+       (57,470 states)
    * - 9
      - quarantine timer stops at read-out (run at the drain sizes)
      - ``liveness property "every read ends and every tag returns" violated``
@@ -269,3 +272,211 @@ back (a further burst of ``NUM_TAGS`` reads must all issue).
    A read times out and is read out before its quarantine ends. In the bench:
    after such a read, wait two time-out periods, then issue ``NUM_TAGS``
    reads at once. Every one must issue.
+
+Message model
+-------------
+
+``model/tag_ring_msg.m`` has one rule for each message that a party sends or
+takes. The parties are the fabric (on ``fab_s`` and ``fab_m``), the bridge
+(``fab_s`` intake, transmit arbiter, tag check, read-out and gearbox) and the
+controller with the host behind it (on ``ctl_tx`` and ``ctl_rx``). Each link
+is a FIFO. Every rule that takes a message matches it against the state of
+the party that takes it, and a message that the state does not expect is an
+error.
+
+The model contains:
+
+* DMA read commands, sent by the fabric against ``fab_s_np_credit``, DMA
+  writes and the fabric's completions for host reads, which fill the posted,
+  non-posted and completion queues in arrival order
+* the transmit arbiter, which grants reads in command order and reserves the
+  tag (the lowest free one) and one or two ring lines in the grant, and sends
+  DMA writes and completions on ``ctl_tx``, a read or completion only after
+  every older DMA write
+* the controller, which answers each MRd with one or two completions (the
+  split at the 64-byte boundary) or with UR or CA, in any interleaving
+  between tags, and which sends host writes against PH credit and host reads
+  against NPH credit. A completion does not pass a host write that the
+  controller has already issued, which is the PCIe ordering rule.
+* the time-out of an open read, the quarantine, and late completions until
+  the quarantine ends
+* the read-out in request order into one ``fab_m`` packet per read, and the
+  gearbox, which picks a host write, then a host read that has
+  ``fab_m_np_credit``, then read data, at every packet boundary
+* a fabric that takes a host read only against a credit it has granted, and
+  that holds ``fab_m_tready`` low for every packet while a completion it
+  sent for a host read is still in ``fab_s``
+
+What it checks:
+
+* ownership: every ring line in use belongs to exactly one read (until the
+  fabric takes its packet), no tag is held by two reads, and every
+  completion is counted against the read that owns its tag
+* data and status: a packet with status OK carries all of its read's data,
+  and an error or time-out status matches what happened to the read
+* order: read data in request order on ``fab_m``, host writes in order, no
+  read data or host read ahead of an earlier host write, DMA writes in order
+  on ``ctl_tx``, and no MRd or completion ahead of an earlier DMA write
+* deadlock: the run fails on any state in which no rule can fire, other than
+  the state in which every read has been delivered and every request
+  answered. Every rule uses up a finite budget or moves a message on, so
+  with no stuck state every run ends with all reads delivered exactly once.
+* cover points that must be reached, among them a completion that passes a
+  read waiting for ring lines, host writes and read data that pass a host
+  read waiting for credit, the fabric holding ``fab_m`` with read data
+  waiting, a late completion on its way to a quarantined tag and a full ring
+  with a command waiting
+
+We run it in two configurations, because the two together take more than
+five minutes. Both have 2 tags, 2 ring lines, one read command entry
+(``NP_DEPTH``), one posted and one completion entry, one host write entry,
+two host read entries, one fabric host read slot and links that hold two
+messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 12 12
+
+   * - Run
+     - Traffic
+     - Result
+     - States
+     - Time
+   * - ``msg``
+     - 3 DMA reads (with UR, CA, time-out and late completions), 1 host
+       write, 1 host read
+     - no error, covers reached
+     - 5,849,428
+     - 26 s
+   * - ``msg_credit``
+     - 3 DMA reads (no errors), 1 DMA write, 1 host write, 2 host reads
+     - no error, covers reached
+     - 7,512,100
+     - 31 s
+
+The design as planned passed in both. With all the traffic together, in one
+run, the model did not finish in five minutes. A run with 3 DMA reads,
+errors, a DMA write, a host write and one host read took 41.5 million states
+and 184 s, and was left out of ``make model`` to keep its margin.
+
+The message model needs the following rules, which the specification
+carries.
+
+* The fabric sends a read command only against ``fab_s_np_credit``, and the
+  bridge returns one when a command leaves its queue. A read command then
+  never waits at the head of ``fab_s``, so the completions and writes behind
+  it always reach their queues.
+* A read or completion leaves for ``ctl_tx`` only after every DMA write that
+  arrived before it. A completion may pass a read that waits for a tag, ring
+  lines or credit.
+* The read-out sends reads in request order, each once it has ended.
+* At every packet boundary the gearbox takes a waiting host write first. A
+  host read goes only against ``fab_m_np_credit``, and while it waits for
+  credit, host writes and read data pass it.
+* A timed-out tag is not granted again before its quarantine ends.
+* The receive side puts a host request into its queue before the first ring
+  line of any read whose last completion came after that request. The model
+  takes ``ctl_rx`` in order, one TLP at a time, so it assumes this rule.
+
+The model also rests on these assumptions about the parties outside the
+bridge: the time-out is longer than an MRd's stay in the transmit path, late
+completions arrive before the quarantine ends, and the fabric takes a host
+read for which it has granted a credit.
+
+What the model leaves out: cycles and beats (the pipeline model has them),
+more than one read per command (the cut of a transfer), poisoned data,
+resets, the gearbox's line slots (a read's lines are held until the fabric
+takes its packet, which stands for the ring lines and the slots together),
+and credit limits on ``ctl_tx`` for non-posted requests and completions
+(they are always available here, and only the posted credit is withheld).
+
+Fault variants
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - FAULT
+     - Run
+     - Planted fault
+     - What the run printed
+   * - 1
+     - credit
+     - the fabric sends read commands without ``fab_s_np_credit``
+     - ``deadlock`` (1,723,576 states)
+   * - 2
+     - error
+     - the gearbox picks read data ahead of a waiting host write
+     - ``Assertion failed: ... read data passed an earlier host write``
+       (8,172 states)
+   * - 3
+     - credit
+     - a fabric completion leaves ahead of an older DMA write
+     - ``Assertion failed: ... completion passed an earlier DMA write``
+       (23,735 states)
+   * - 4
+     - error
+     - no quarantine after a time-out
+     - ``completion for a tag with no open read`` (748 states)
+   * - 5
+     - error
+     - the read-out takes any ended read, not the oldest
+     - ``Assertion failed: ... read data out of request order``
+       (12,974 states)
+   * - 6
+     - credit
+     - the gearbox sends host reads without ``fab_m_np_credit``
+     - ``host read on fab_m without fab_m_np_credit`` (286 states)
+   * - 7
+     - error
+     - a read's packet starts after its first completion
+     - ``Assertion failed: ... read data sent before all of its
+       completions`` (1,861 states)
+
+Test cases for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``msg_read_command_blocks_fab_s`` (FAULT 1, the deadlock without credits)
+   The fabric sends read R0 (one line) and read R1 (two lines), and then read
+   R2 (one line). R0 is granted and answered, and R1 waits in the command
+   queue for the lines that R0 holds. The host sends host read H1, which goes
+   out on ``fab_m``, and the fabric answers H1 on ``fab_s`` behind R2. R0's
+   packet starts on ``fab_m``, and the fabric holds ``fab_m_tready`` low
+   until H1's completion has left ``fab_s``. Without the read command credit
+   R2 waits at the head of ``fab_s`` and nothing moves. In the bench the
+   fabric model uses up its ``NP_CMD_DEPTH`` credits with reads that fill the
+   ring, sends one more read and then the completion, and holds
+   ``fab_m_tready`` as above. The bench must see that the fabric's read
+   command waits for a credit, and that H1's completion reaches ``ctl_tx``.
+
+``msg_host_write_before_data`` (FAULT 2, R4)
+   A read is granted and its MRd goes out. The host sends a host write, and
+   then the read's last completion (the model reaches the end of the read by
+   its time-out). The host write must be on ``fab_m`` before the read's
+   packet.
+
+``msg_completion_after_dma_write`` (FAULT 3, R5)
+   The fabric sends a DMA write while ``ctl_tx`` has no posted credit. The
+   host sends a host read, the fabric answers it, and the answer must not
+   reach ``ctl_tx`` before the DMA write.
+
+``msg_late_completion_after_timeout`` (FAULT 4)
+   A read is granted and its MRd goes out, and the read times out. The
+   controller then sends its completion. It must be counted as unexpected,
+   and the tag must not be used again before the quarantine ends.
+
+``msg_timeout_behind_older_read`` (FAULT 5)
+   Reads R0 (tag 0) and R1 (tag 1) are granted, and R1 times out while R0 is
+   still open. R1's packet must wait until R0's has gone.
+
+``msg_host_read_waits_for_credit`` (FAULT 6)
+   The host sends a host read while the fabric has granted no
+   ``fab_m_np_credit``. The read must wait, and host writes and read data
+   behind it must go out.
+
+``msg_split_completion`` (FAULT 7)
+   A read is answered with two completions, split at the 64-byte boundary,
+   with other traffic between them. Its packet must start only after the
+   second one, and carry all of the data.
+

@@ -1,5 +1,3 @@
--- Reassembly pipeline of brg_cpl_reasm, one rule firing per clk_tl cycle.
-
 -- SIZES
 const
   NUM_TAGS : 2;

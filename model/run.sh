@@ -39,12 +39,19 @@ runs=(
     "pipe_fault8|reasm_pipe|ring write after its lines were freed|FAULT=8"
     "pipe_fault9|reasm_pipe|liveness property \"every read ends and every tag returns\" violated|FAULT=9 $pipe_drain"
 )
-if [[ -f "$model_dir/tag_ring_msg.m" ]]; then
-    runs+=(
-        "msg|tag_ring_msg|pass|"
-        "msg_drain|tag_ring_msg|pass|CHECK_DRAIN=true"
-    )
-fi
+# The message model's second configuration, for credits and the deadlock case.
+msg_credit="READS=3 HOST_READS=2 DMA_WRITES=1 HOST_WRITES=1 ERRORS=false"
+runs+=(
+    "msg|tag_ring_msg|pass|"
+    "msg_credit|tag_ring_msg|pass|$msg_credit"
+    "msg_fault1|tag_ring_msg|deadlock|FAULT=1 $msg_credit"
+    "msg_fault2|tag_ring_msg|read data passed an earlier host write|FAULT=2"
+    "msg_fault3|tag_ring_msg|completion passed an earlier DMA write|FAULT=3 $msg_credit"
+    "msg_fault4|tag_ring_msg|completion for a tag with no open read|FAULT=4"
+    "msg_fault5|tag_ring_msg|read data out of request order|FAULT=5"
+    "msg_fault6|tag_ring_msg|host read on fab_m without fab_m_np_credit|FAULT=6 $msg_credit"
+    "msg_fault7|tag_ring_msg|read data sent before all of its completions|FAULT=7"
+)
 
 # Write a copy of the model with the given constants replaced, and fail if
 # any of them is not declared exactly once.
@@ -86,7 +93,14 @@ for entry in "${runs[@]}"; do
     if [[ "$expect" != pass ]]; then
         run_threads=1
     fi
-    if ! rumur --threads "$run_threads" --colour off --output "$base.c" "$base.m" >"$base.gen.log" 2>&1; then
+    # The message model ends in a state whose only rule leaves it unchanged,
+    # so only a state with no rule at all counts as a deadlock.
+    deadlock=stuttering
+    if [[ "$model" == tag_ring_msg ]]; then
+        deadlock=stuck
+    fi
+    if ! rumur --threads "$run_threads" --colour off --deadlock-detection "$deadlock" \
+            --output "$base.c" "$base.m" >"$base.gen.log" 2>&1; then
         cat "$base.gen.log" >&2
         summary+=("$name: FAIL (rumur could not translate $model.m)")
         failures=$((failures + 1))

@@ -1,0 +1,917 @@
+-- SIZES
+const
+  NUM_TAGS : 2;
+  RING_LINES : 2;
+  NP_DEPTH : 1;                  -- fab_s read command entries, fab_s_np_credit
+  P_DEPTH : 1;                   -- fab_s posted queue
+  C_DEPTH : 1;                   -- fab_s completion queue
+  HP_DEPTH : 1;                  -- host write queue, the controller's PH credit
+  HOST_TABLE : 2;                -- host read table, the controller's NPH credit
+  FABRIC_SLOTS : 1;              -- host reads the fabric takes at once
+  CHANNEL : 2;                   -- messages in flight on one link
+
+-- Traffic.  The default is the error configuration: three DMA reads, each
+-- answered by one or two completions, UR or CA, or a time-out with late
+-- completions, beside a host write and a host read.  The credit
+-- configuration (run by model/run.sh) adds a second host read and a DMA
+-- write and leaves out the errors.
+  READS : 3;                     -- DMA read commands from the fabric
+  DMA_WRITES : 0;
+  HOST_WRITES : 1;
+  HOST_READS : 1;
+  READ_LEN : 2;                  -- a read's count, sent as one or two completions
+  ERRORS : true;                 -- UR, CA, time-outs and late completions
+
+-- Planted faults, 0 for the design as planned:
+--   1 the fabric sends read commands without fab_s_np_credit
+--   2 the gearbox picks read data ahead of a waiting host write
+--   3 a fabric completion leaves for ctl_tx ahead of an older DMA write
+--   4 no quarantine after a time-out
+--   5 the read-out takes any ended read, not the oldest
+--   6 the gearbox sends host reads without fab_m_np_credit
+--   7 a read's packet starts after its first completion
+  FAULT : 0;
+
+type
+  tag_t : 0..NUM_TAGS - 1;
+  read_t : 0..READS - 1;
+  handle_t : 0..HOST_TABLE - 1;
+  lines_t : 1..RING_LINES;
+  count_t : 0..READ_LEN;
+  status_t : enum { ST_OK, ST_ERR, ST_TIMEOUT };
+
+  kind_t : enum {
+    FS_READ, FS_WRITE, FS_CPL,   -- fab_s
+    TX_MRD, TX_MWR, TX_CPLD,     -- ctl_tx
+    RX_CPL, RX_MWR, RX_MRD,      -- ctl_rx
+    M_WRITE, M_READ, M_DATA      -- fab_m
+  };
+
+  msg_t : record
+    kind : kind_t;
+    tag : tag_t;
+    read : read_t;
+    lines : lines_t;
+    len : count_t;               -- completion length, 0 for UR or CA
+    err : boolean;
+    handle : handle_t;
+    host_read : 0..HOST_READS;
+    status : status_t;
+    writes_before : 0..DMA_WRITES;   -- DMA writes the fabric sent before it
+    host_writes_before : 0..HOST_WRITES;  -- host writes that must go first
+  end;
+
+  channel_t : record
+    count : 0..CHANNEL;
+    entry : array [0..CHANNEL - 1] of msg_t;
+  end;
+
+  tag_state_t : enum { T_FREE, T_OPEN, T_ENDED, T_RETIRED };
+
+  tag_entry_t : record
+    state : tag_state_t;
+    read : read_t;
+    rem : count_t;
+    lines : lines_t;
+    status : status_t;
+    quar : boolean;
+    host_writes_before : 0..HOST_WRITES;
+  end;
+
+  queued_t : record
+    read : read_t;               -- read commands
+    lines : lines_t;
+    handle : handle_t;           -- completions
+    host_read : 0..HOST_READS;
+    posted_ahead : 0..P_DEPTH;   -- older DMA writes still queued
+    writes_before : 0..DMA_WRITES;
+  end;
+
+  host_read_state_t : enum { H_IDLE, H_QUEUED, H_PACKET, H_FABRIC, H_ANSWERED, H_CPL };
+
+  host_request_t : record
+    valid : boolean;
+    read : read_t;
+    rem : count_t;
+    late : boolean;              -- its read timed out in the bridge
+  end;
+
+var
+-- LINKS
+  fab_s : channel_t;
+  ctl_tx : channel_t;
+  ctl_rx : channel_t;
+  fab_m_valid : boolean;
+  fab_m : msg_t;
+
+-- SPLITTER AND TRANSMIT QUEUES
+  p_queue : array [0..P_DEPTH - 1] of queued_t;
+  p_count : 0..P_DEPTH;
+  np_queue : array [0..NP_DEPTH - 1] of queued_t;
+  np_count : 0..NP_DEPTH;
+  c_queue : array [0..C_DEPTH - 1] of queued_t;
+  c_count : 0..C_DEPTH;
+  tx_posted_credit : 0..1;      -- non-posted and completion credit never run out here
+
+-- TAGS, RING AND READ-OUT
+  tags : array [tag_t] of tag_entry_t;
+  order : array [0..NUM_TAGS - 1] of tag_t;
+  order_count : 0..NUM_TAGS;
+  ring_used : 0..RING_LINES;
+
+-- RECEIVE SIDE AND GEARBOX
+  hp_count : 0..HP_DEPTH;
+  hp_index : array [0..HP_DEPTH - 1] of 0..HOST_WRITES;
+  hn : array [0..HOST_TABLE - 1] of handle_t;
+  hn_posted_ahead : array [0..HOST_TABLE - 1] of 0..HP_DEPTH;
+  hn_writes_before : array [0..HOST_TABLE - 1] of 0..HOST_WRITES;
+  hn_count : 0..HOST_TABLE;
+  host_table : array [handle_t] of host_read_state_t;
+  host_table_read : array [handle_t] of 0..HOST_READS;
+  host_writes_received : 0..HOST_WRITES;
+  fab_m_credit : 0..FABRIC_SLOTS;
+
+-- FABRIC
+  reads_sent : 0..READS;
+  np_credit : 0..NP_DEPTH;
+  dma_writes_sent : 0..DMA_WRITES;
+  next_read_data : 0..READS;
+  host_writes_seen : 0..HOST_WRITES;
+  fabric_credits_out : 0..FABRIC_SLOTS;
+  fabric_slots_busy : 0..FABRIC_SLOTS;
+
+-- CONTROLLER AND HOST
+  host_req : array [tag_t] of host_request_t;
+  read_outcome_err : array [read_t] of boolean;
+  read_outcome_timeout : array [read_t] of boolean;
+  dma_writes_seen : 0..DMA_WRITES;
+  host_writes_issued : 0..HOST_WRITES;
+  host_write_pending : boolean;
+  ph_credit : 0..HP_DEPTH;
+  host_reads_sent : 0..HOST_READS;
+  host_reads_open : array [0..HOST_READS] of boolean;
+  nph_credit : 0..HOST_TABLE;
+
+-- HELPERS
+
+procedure clear_msg(var m : msg_t);
+begin
+  undefine m;
+end;
+
+procedure push(var c : channel_t; m : msg_t);
+begin
+  assert c.count < CHANNEL "link overfilled";
+  c.entry[c.count] := m;
+  c.count := c.count + 1;
+end;
+
+procedure pop(var c : channel_t);
+begin
+  for i : 0..CHANNEL - 2 do
+    if i + 1 < c.count then
+      c.entry[i] := c.entry[i + 1];
+    endif;
+  endfor;
+  c.count := c.count - 1;
+  undefine c.entry[c.count];
+end;
+
+procedure clear_tag(t : tag_t);
+begin
+  tags[t].state := T_FREE;
+  undefine tags[t].read;
+  undefine tags[t].rem;
+  undefine tags[t].lines;
+  undefine tags[t].status;
+  undefine tags[t].host_writes_before;
+end;
+
+procedure pop_order(i : 0..NUM_TAGS - 1);
+begin
+  for j : 0..NUM_TAGS - 2 do
+    if j >= i & j + 1 < order_count then
+      order[j] := order[j + 1];
+    endif;
+  endfor;
+  order_count := order_count - 1;
+  undefine order[order_count];
+end;
+
+function ended(t : tag_t) : boolean;
+begin
+  if FAULT = 7 & tags[t].state = T_OPEN then
+    return tags[t].rem < READ_LEN;
+  endif;
+  return tags[t].state = T_ENDED;
+end;
+
+-- A DMA write leaving the posted queue lets the commands behind it move.
+procedure posted_left();
+begin
+  for i : 0..NP_DEPTH - 1 do
+    if i < np_count then
+      if np_queue[i].posted_ahead > 0 then
+        np_queue[i].posted_ahead := np_queue[i].posted_ahead - 1;
+      endif;
+    endif;
+  endfor;
+  for i : 0..C_DEPTH - 1 do
+    if i < c_count then
+      if c_queue[i].posted_ahead > 0 then
+        c_queue[i].posted_ahead := c_queue[i].posted_ahead - 1;
+      endif;
+    endif;
+  endfor;
+  for i : 0..P_DEPTH - 1 do
+    if i + 1 < p_count then
+      p_queue[i] := p_queue[i + 1];
+    endif;
+  endfor;
+  p_count := p_count - 1;
+  undefine p_queue[p_count];
+end;
+
+-- The fabric holds fab_m_tready low while a completion that it sent for a
+-- host read has not yet been taken from fab_s.
+function fabric_holds() : boolean;
+begin
+  for i : 0..CHANNEL - 1 do
+    if i < fab_s.count then
+      if fab_s.entry[i].kind = FS_CPL then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function all_done() : boolean;
+begin
+  return reads_sent = READS & next_read_data = READS
+    & dma_writes_seen = DMA_WRITES
+    & host_writes_seen = HOST_WRITES & !host_write_pending
+    & host_reads_sent = HOST_READS
+    & (forall k : 0..HOST_READS do !host_reads_open[k] end)
+    & (forall t : tag_t do tags[t].state = T_FREE & !tags[t].quar & !host_req[t].valid end)
+    & fab_s.count = 0 & ctl_tx.count = 0 & ctl_rx.count = 0 & !fab_m_valid;
+end;
+
+-- FABRIC
+
+ruleset lines : lines_t do
+  rule "fabric sends a read command"
+    reads_sent < READS & fab_s.count < CHANNEL & (np_credit > 0 | FAULT = 1)
+  ==>
+  var m : msg_t;
+  begin
+    clear_msg(m);
+    m.kind := FS_READ;
+    m.read := reads_sent;
+    m.lines := lines;
+    m.writes_before := dma_writes_sent;
+    push(fab_s, m);
+    reads_sent := reads_sent + 1;
+    if FAULT != 1 then
+      np_credit := np_credit - 1;
+    endif;
+  end;
+end;
+
+rule "fabric sends a DMA write"
+  dma_writes_sent < DMA_WRITES & fab_s.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  clear_msg(m);
+  m.kind := FS_WRITE;
+  m.writes_before := dma_writes_sent;
+  push(fab_s, m);
+  dma_writes_sent := dma_writes_sent + 1;
+end;
+
+ruleset h : handle_t do
+  rule "fabric answers a host read"
+    host_table[h] = H_FABRIC & fab_s.count < CHANNEL
+  ==>
+  var m : msg_t;
+  begin
+    clear_msg(m);
+    m.kind := FS_CPL;
+    m.handle := h;
+    m.host_read := host_table_read[h];
+    m.writes_before := dma_writes_sent;
+    push(fab_s, m);
+    host_table[h] := H_ANSWERED;
+  end;
+end;
+
+rule "fabric grants fab_m_np_credit"
+  fabric_credits_out + fabric_slots_busy < FABRIC_SLOTS
+==>
+begin
+  fabric_credits_out := fabric_credits_out + 1;
+  fab_m_credit := fab_m_credit + 1;
+end;
+
+rule "fabric takes a fab_m packet"
+  fab_m_valid & !fabric_holds()
+==>
+var t : tag_t;
+begin
+  switch fab_m.kind
+  case M_WRITE:
+    assert fab_m.host_writes_before = host_writes_seen "host write out of order on fab_m";
+    host_writes_seen := host_writes_seen + 1;
+  case M_READ:
+    assert host_writes_seen >= fab_m.host_writes_before "host read passed an earlier host write";
+    if fabric_credits_out = 0 then
+      error "host read on fab_m without fab_m_np_credit";
+    endif;
+    fabric_credits_out := fabric_credits_out - 1;
+    fabric_slots_busy := fabric_slots_busy + 1;
+    if host_table[fab_m.handle] != H_PACKET then
+      error "host read on fab_m that the bridge does not hold";
+    endif;
+    host_table[fab_m.handle] := H_FABRIC;
+  case M_DATA:
+    assert fab_m.read = next_read_data "read data out of request order";
+    assert host_writes_seen >= fab_m.host_writes_before "read data passed an earlier host write";
+    if fab_m.status = ST_OK then
+      assert !read_outcome_err[fab_m.read] & !read_outcome_timeout[fab_m.read] "read data sent OK after an error";
+      assert fab_m.len = READ_LEN "read data sent before all of its completions";
+    elsif fab_m.status = ST_ERR then
+      assert read_outcome_err[fab_m.read] "UR or CA status that the controller never sent";
+    else
+      assert read_outcome_timeout[fab_m.read] "time-out status without a time-out";
+    endif;
+    read_outcome_err[fab_m.read] := false;
+    read_outcome_timeout[fab_m.read] := false;
+    next_read_data := next_read_data + 1;
+    ring_used := ring_used - fab_m.lines;
+  else
+    error "unexpected packet on fab_m";
+  endswitch;
+  fab_m_valid := false;
+  clear_msg(fab_m);
+end;
+
+-- BRIDGE, FAB_S INTAKE
+
+rule "bridge takes the fab_s head"
+  fab_s.count > 0
+  & (fab_s.entry[0].kind != FS_READ | np_count < NP_DEPTH)
+  & (fab_s.entry[0].kind != FS_WRITE | p_count < P_DEPTH)
+  & (fab_s.entry[0].kind != FS_CPL | c_count < C_DEPTH)
+==>
+var m : msg_t;
+var q : queued_t;
+begin
+  m := fab_s.entry[0];
+  pop(fab_s);
+  undefine q;
+  switch m.kind
+  case FS_READ:
+    q.read := m.read;
+    q.lines := m.lines;
+    q.posted_ahead := p_count;
+    q.writes_before := m.writes_before;
+    np_queue[np_count] := q;
+    np_count := np_count + 1;
+  case FS_WRITE:
+    q.writes_before := m.writes_before;
+    p_queue[p_count] := q;
+    p_count := p_count + 1;
+  case FS_CPL:
+    if host_table[m.handle] != H_ANSWERED then
+      error "fabric completion for a host read that is not out";
+    endif;
+    host_table[m.handle] := H_CPL;
+    fabric_slots_busy := fabric_slots_busy - 1;
+    q.handle := m.handle;
+    q.host_read := m.host_read;
+    q.posted_ahead := p_count;
+    q.writes_before := m.writes_before;
+    c_queue[c_count] := q;
+    c_count := c_count + 1;
+  else
+    error "unexpected packet on fab_s";
+  endswitch;
+end;
+
+-- BRIDGE, TRANSMIT ARBITER
+
+ruleset t : tag_t do
+  rule "arbiter grants a read, reserving its tag and lines"
+    np_count > 0 & np_queue[0].posted_ahead = 0
+    & tags[t].state = T_FREE & !tags[t].quar
+    & ring_used + np_queue[0].lines <= RING_LINES
+    & ctl_tx.count < CHANNEL
+    & (forall u : tag_t do u < t -> !(tags[u].state = T_FREE & !tags[u].quar) end)
+  ==>
+  var m : msg_t;
+  begin
+    tags[t].state := T_OPEN;
+    tags[t].read := np_queue[0].read;
+    tags[t].rem := READ_LEN;
+    tags[t].lines := np_queue[0].lines;
+    tags[t].status := ST_OK;
+    undefine tags[t].host_writes_before;
+    ring_used := ring_used + np_queue[0].lines;
+    order[order_count] := t;
+    order_count := order_count + 1;
+
+    clear_msg(m);
+    m.kind := TX_MRD;
+    m.tag := t;
+    m.read := np_queue[0].read;
+    m.writes_before := np_queue[0].writes_before;
+    push(ctl_tx, m);
+
+    for i : 0..NP_DEPTH - 1 do
+      if i + 1 < np_count then
+        np_queue[i] := np_queue[i + 1];
+      endif;
+    endfor;
+    np_count := np_count - 1;
+    undefine np_queue[np_count];
+    if FAULT != 1 then
+      np_credit := np_credit + 1;
+    endif;
+  end;
+end;
+
+rule "transmit sends a DMA write"
+  p_count > 0 & tx_posted_credit > 0 & ctl_tx.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  clear_msg(m);
+  m.kind := TX_MWR;
+  m.writes_before := p_queue[0].writes_before;
+  push(ctl_tx, m);
+  tx_posted_credit := 0;
+  posted_left();
+end;
+
+rule "transmit sends a completion for a host read"
+  c_count > 0 & (c_queue[0].posted_ahead = 0 | FAULT = 3)
+  & ctl_tx.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  clear_msg(m);
+  m.kind := TX_CPLD;
+  m.handle := c_queue[0].handle;
+  m.host_read := c_queue[0].host_read;
+  m.writes_before := c_queue[0].writes_before;
+  push(ctl_tx, m);
+  cover "completion passes a read that waits" ERRORS | np_count > 0;
+  host_table[c_queue[0].handle] := H_IDLE;
+  undefine host_table_read[c_queue[0].handle];
+  nph_credit := nph_credit + 1;
+  for i : 0..C_DEPTH - 1 do
+    if i + 1 < c_count then
+      c_queue[i] := c_queue[i + 1];
+    endif;
+  endfor;
+  c_count := c_count - 1;
+  undefine c_queue[c_count];
+end;
+
+-- BRIDGE, RECEIVE AND TAG CHECK
+
+rule "bridge takes the ctl_rx head"
+  ctl_rx.count > 0
+==>
+var m : msg_t;
+var t : tag_t;
+var found : boolean;
+begin
+  m := ctl_rx.entry[0];
+  pop(ctl_rx);
+  switch m.kind
+  case RX_CPL:
+    t := m.tag;
+    if tags[t].state = T_OPEN & !tags[t].quar then
+      if tags[t].read != m.read then
+        error "completion taken for a read that does not own the tag";
+      endif;
+      if m.err then
+        tags[t].state := T_ENDED;
+        tags[t].status := ST_ERR;
+        undefine tags[t].rem;
+        tags[t].host_writes_before := host_writes_received;
+      else
+        assert m.len <= tags[t].rem "remaining count underflow";
+        tags[t].rem := tags[t].rem - m.len;
+        if tags[t].rem = 0 then
+          tags[t].state := T_ENDED;
+          undefine tags[t].rem;
+          tags[t].host_writes_before := host_writes_received;
+        endif;
+      endif;
+    elsif tags[t].quar then
+      -- late completion of a timed-out read, dropped and counted
+    else
+      error "completion for a tag with no open read";
+    endif;
+  case RX_MWR:
+    if hp_count = HP_DEPTH then
+      error "host write without a free entry";
+    endif;
+    hp_index[hp_count] := host_writes_received;
+    hp_count := hp_count + 1;
+    host_writes_received := host_writes_received + 1;
+  case RX_MRD:
+    found := false;
+    for h : handle_t do
+      if !found & host_table[h] = H_IDLE then
+        found := true;
+        host_table[h] := H_QUEUED;
+        host_table_read[h] := m.host_read;
+        hn[hn_count] := h;
+        hn_posted_ahead[hn_count] := hp_count;
+        hn_writes_before[hn_count] := host_writes_received;
+        hn_count := hn_count + 1;
+      endif;
+    endfor;
+    if !found then
+      error "host read without a free table entry";
+    endif;
+  else
+    error "unexpected TLP on ctl_rx";
+  endswitch;
+end;
+
+ruleset t : tag_t do
+  -- The time-out is far longer than the MRd's stay in ctl_tx.
+  rule "time-out of an open read"
+    ERRORS & tags[t].state = T_OPEN & !tags[t].quar
+    & !(exists i : 0..CHANNEL - 1 do
+          i < ctl_tx.count & ctl_tx.entry[i].kind = TX_MRD & ctl_tx.entry[i].tag = t
+        end)
+  ==>
+  begin
+    tags[t].state := T_ENDED;
+    tags[t].status := ST_TIMEOUT;
+    undefine tags[t].rem;
+    tags[t].host_writes_before := host_writes_received;
+    tags[t].quar := (FAULT != 4);
+    read_outcome_timeout[tags[t].read] := true;
+    if host_req[t].valid then
+      host_req[t].late := true;
+    endif;
+  end;
+
+  -- The controller's late window closes with the quarantine.
+  rule "end of a quarantine"
+    (tags[t].quar | (FAULT = 4 & host_req[t].valid & host_req[t].late))
+    & !(exists i : 0..CHANNEL - 1 do
+          i < ctl_rx.count & ctl_rx.entry[i].kind = RX_CPL & ctl_rx.entry[i].tag = t
+        end)
+  ==>
+  begin
+    tags[t].quar := false;
+    if tags[t].state = T_RETIRED then
+      clear_tag(t);
+    endif;
+    if host_req[t].valid & host_req[t].late then
+      undefine host_req[t];
+      host_req[t].valid := false;
+    endif;
+  end;
+end;
+
+-- GEARBOX
+
+function host_read_ready() : boolean;
+begin
+  return hn_count > 0 & hn_posted_ahead[0] = 0 & (fab_m_credit > 0 | FAULT = 6);
+end;
+
+ruleset i : 0..NUM_TAGS - 1 do
+  rule "gearbox starts a fab_m packet"
+    !fab_m_valid
+    & (i = 0 | FAULT = 5)
+    & (hp_count > 0 | host_read_ready() | (i < order_count & ended(order[i])))
+  ==>
+  var t : tag_t;
+  var data_first : boolean;
+  begin
+    clear_msg(fab_m);
+    data_first := FAULT = 2 & i < order_count;
+    if data_first then
+      data_first := ended(order[i]);
+    endif;
+
+    if hp_count > 0 & !data_first then
+      fab_m.kind := M_WRITE;
+      fab_m.host_writes_before := hp_index[0];
+      cover "host write passes a host read that waits for credit" ERRORS | (hn_count > 0 & fab_m_credit = 0);
+      for j : 0..HP_DEPTH - 1 do
+        if j + 1 < hp_count then
+          hp_index[j] := hp_index[j + 1];
+        endif;
+      endfor;
+      hp_count := hp_count - 1;
+      undefine hp_index[hp_count];
+      for j : 0..HOST_TABLE - 1 do
+        if j < hn_count then
+          if hn_posted_ahead[j] > 0 then
+            hn_posted_ahead[j] := hn_posted_ahead[j] - 1;
+          endif;
+        endif;
+      endfor;
+      ph_credit := ph_credit + 1;
+    elsif host_read_ready() & !data_first then
+      fab_m.kind := M_READ;
+      fab_m.handle := hn[0];
+      fab_m.host_writes_before := hn_writes_before[0];
+      if fab_m_credit > 0 then
+        fab_m_credit := fab_m_credit - 1;
+      endif;
+      host_table[hn[0]] := H_PACKET;
+      for j : 0..HOST_TABLE - 2 do
+        if j + 1 < hn_count then
+          hn[j] := hn[j + 1];
+          hn_posted_ahead[j] := hn_posted_ahead[j + 1];
+          hn_writes_before[j] := hn_writes_before[j + 1];
+        endif;
+      endfor;
+      hn_count := hn_count - 1;
+      undefine hn[hn_count];
+      undefine hn_posted_ahead[hn_count];
+      undefine hn_writes_before[hn_count];
+    else
+      -- read-out of a read into its fab_m packet
+      cover "read data passes a host read that waits for credit" ERRORS | hn_count > 0;
+      t := order[i];
+      fab_m.kind := M_DATA;
+      fab_m.read := tags[t].read;
+      fab_m.lines := tags[t].lines;
+      if tags[t].state = T_OPEN then
+        fab_m.status := ST_OK;
+        fab_m.len := READ_LEN - tags[t].rem;
+        fab_m.host_writes_before := host_writes_received;
+      else
+        fab_m.status := tags[t].status;
+        if tags[t].status = ST_OK then
+          fab_m.len := READ_LEN;
+        endif;
+        fab_m.host_writes_before := tags[t].host_writes_before;
+      endif;
+      pop_order(i);
+      if tags[t].quar then
+        tags[t].state := T_RETIRED;
+        undefine tags[t].read;
+        undefine tags[t].rem;
+        undefine tags[t].lines;
+        undefine tags[t].status;
+        undefine tags[t].host_writes_before;
+      else
+        clear_tag(t);
+      endif;
+    endif;
+    fab_m_valid := true;
+  end;
+end;
+
+-- CONTROLLER AND HOST
+
+rule "controller takes the ctl_tx head"
+  ctl_tx.count > 0
+==>
+var m : msg_t;
+begin
+  m := ctl_tx.entry[0];
+  pop(ctl_tx);
+  switch m.kind
+  case TX_MRD:
+    assert dma_writes_seen >= m.writes_before "read request passed an earlier DMA write";
+    if host_req[m.tag].valid then
+      error "MRd reuses a tag that the controller still owes completions for";
+    endif;
+    host_req[m.tag].valid := true;
+    host_req[m.tag].read := m.read;
+    host_req[m.tag].rem := READ_LEN;
+    host_req[m.tag].late := false;
+  case TX_MWR:
+    assert m.writes_before = dma_writes_seen "DMA write out of order on ctl_tx";
+    dma_writes_seen := dma_writes_seen + 1;
+  case TX_CPLD:
+    assert dma_writes_seen >= m.writes_before "completion passed an earlier DMA write";
+    if !host_reads_open[m.host_read] then
+      error "completion for a host read that is not open";
+    endif;
+    host_reads_open[m.host_read] := false;
+  else
+    error "unexpected TLP on ctl_tx";
+  endswitch;
+end;
+
+rule "controller grants a posted credit"
+  tx_posted_credit = 0
+==>
+begin
+  tx_posted_credit := 1;
+end;
+
+-- Completions on ctl_rx: one DW, the rest, or UR or CA.  A completion may not
+-- pass a host write that the controller has already issued.
+ruleset t : tag_t; choice : 0..2 do
+  rule "controller sends a completion"
+    host_req[t].valid & !host_write_pending & ctl_rx.count < CHANNEL
+    & host_req[t].rem > 0 & (choice != 1 | host_req[t].rem >= 2)
+    & (choice != 2 | ERRORS)
+  ==>
+  var m : msg_t;
+  begin
+    clear_msg(m);
+    m.kind := RX_CPL;
+    m.tag := t;
+    m.read := host_req[t].read;
+    m.err := (choice = 2);
+    if choice = 0 then
+      m.len := host_req[t].rem;
+    elsif choice = 1 then
+      m.len := 1;
+    else
+      m.len := 0;
+    endif;
+    push(ctl_rx, m);
+    if !host_req[t].late & choice = 2 then
+      read_outcome_err[host_req[t].read] := true;
+    endif;
+    if choice = 1 then
+      host_req[t].rem := host_req[t].rem - 1;
+    else
+      host_req[t].rem := 0;
+    endif;
+    if host_req[t].rem = 0 & !host_req[t].late then
+      undefine host_req[t];
+      host_req[t].valid := false;
+    endif;
+  end;
+end;
+
+rule "controller issues a host write"
+  host_writes_issued < HOST_WRITES & !host_write_pending
+==>
+begin
+  host_write_pending := true;
+end;
+
+rule "controller sends its host write"
+  host_write_pending & ph_credit > 0 & ctl_rx.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  clear_msg(m);
+  m.kind := RX_MWR;
+  push(ctl_rx, m);
+  ph_credit := ph_credit - 1;
+  host_write_pending := false;
+  host_writes_issued := host_writes_issued + 1;
+end;
+
+rule "controller sends a host read"
+  host_reads_sent < HOST_READS & nph_credit > 0 & !host_write_pending
+  & ctl_rx.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  clear_msg(m);
+  m.kind := RX_MRD;
+  m.host_read := host_reads_sent;
+  push(ctl_rx, m);
+  nph_credit := nph_credit - 1;
+  host_reads_open[host_reads_sent] := true;
+  host_reads_sent := host_reads_sent + 1;
+end;
+
+rule "everything finished"
+  all_done()
+==>
+begin
+end;
+
+startstate
+begin
+  undefine fab_s;
+  fab_s.count := 0;
+  undefine ctl_tx;
+  ctl_tx.count := 0;
+  undefine ctl_rx;
+  ctl_rx.count := 0;
+  fab_m_valid := false;
+  undefine fab_m;
+
+  undefine p_queue;
+  p_count := 0;
+  undefine np_queue;
+  np_count := 0;
+  undefine c_queue;
+  c_count := 0;
+  tx_posted_credit := 0;
+
+  for t : tag_t do
+    clear_tag(t);
+    tags[t].quar := false;
+    undefine host_req[t];
+    host_req[t].valid := false;
+  endfor;
+  undefine order;
+  order_count := 0;
+  ring_used := 0;
+
+  hp_count := 0;
+  undefine hp_index;
+  undefine hn;
+  undefine hn_posted_ahead;
+  undefine hn_writes_before;
+  hn_count := 0;
+  for h : handle_t do
+    host_table[h] := H_IDLE;
+  endfor;
+  undefine host_table_read;
+  host_writes_received := 0;
+  fab_m_credit := 0;
+
+  reads_sent := 0;
+  np_credit := NP_DEPTH;
+  dma_writes_sent := 0;
+  next_read_data := 0;
+  host_writes_seen := 0;
+  fabric_credits_out := 0;
+  fabric_slots_busy := 0;
+
+  for r : read_t do
+    read_outcome_err[r] := false;
+    read_outcome_timeout[r] := false;
+  endfor;
+  dma_writes_seen := 0;
+  host_writes_issued := 0;
+  host_write_pending := false;
+  ph_credit := HP_DEPTH;
+  host_reads_sent := 0;
+  for k : 0..HOST_READS do
+    host_reads_open[k] := false;
+  endfor;
+  nph_credit := HOST_TABLE;
+end;
+
+-- CHECKS
+
+invariant "ring overfilled"
+  ring_used <= RING_LINES;
+
+function lines_owned() : 0..2 * RING_LINES + NUM_TAGS * RING_LINES;
+var lines : 0..2 * RING_LINES + NUM_TAGS * RING_LINES;
+begin
+  lines := 0;
+  for t : tag_t do
+    if tags[t].state = T_OPEN | tags[t].state = T_ENDED then
+      lines := lines + tags[t].lines;
+    endif;
+  endfor;
+  if fab_m_valid then
+    if fab_m.kind = M_DATA then
+      lines := lines + fab_m.lines;
+    endif;
+  endif;
+  return lines;
+end;
+
+invariant "ring line without exactly one owner"
+  lines_owned() = ring_used;
+
+invariant "tag held by two reads"
+  forall t : tag_t do
+    forall u : tag_t do
+      (t != u & tags[t].state != T_FREE & tags[t].state != T_RETIRED
+       & tags[u].state != T_FREE & tags[u].state != T_RETIRED)
+      -> tags[t].read != tags[u].read
+    end
+  end;
+
+cover "ring full while a read command waits"
+  ring_used = RING_LINES & np_count > 0;
+cover "late completion on its way to a quarantined tag"
+  !ERRORS | exists i : 0..CHANNEL - 1 do
+    i < ctl_rx.count & ctl_rx.entry[i].kind = RX_CPL & tags[ctl_rx.entry[i].tag].quar
+  end;
+cover "two reads open at once"
+  exists t : tag_t do
+    exists u : tag_t do
+      t != u & tags[t].state = T_OPEN & tags[u].state = T_OPEN
+    end
+  end;
+cover "read ended by UR or CA"
+  !ERRORS | exists t : tag_t do tags[t].state = T_ENDED & tags[t].status = ST_ERR end;
+cover "timed-out read retired while in quarantine"
+  !ERRORS | exists t : tag_t do tags[t].state = T_RETIRED end;
+cover "fabric holds fab_m with read data waiting"
+  ERRORS | (fab_m_valid & fab_m.kind = M_DATA & fabric_holds());
+cover "read waits behind a DMA write that waits for credit"
+  ERRORS | (p_count > 0 & tx_posted_credit = 0 & np_count > 0 & np_queue[0].posted_ahead > 0);

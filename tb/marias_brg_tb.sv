@@ -162,7 +162,7 @@ module marias_brg_tb;
   bit withhold_cpl = 1'b0;
   bit ctl_hold = 1'b0;                   // park completions until released
   bit ctl_interleave = 1'b0;             // spread one read's completions so others slip between
-  int grant_start_delay = 0;             // clk_tl cycles after rst_tl_n before the first grant
+  int grant_start_delay = SYNC_CYCLES;   // clk_tl cycles after rst_tl_n before the first grant
   logic [15:0] cfg_req_id = 16'h0000;    // REQUESTER_ID as the bridge should use it
   logic [15:0] cfg_req_id_old = 16'h0000;
   longint cfg_req_id_settle = 0;         // either value is taken until this cycle
@@ -226,6 +226,7 @@ module marias_brg_tb;
   // scoreboard
   read_cut ctl_tag_read[256];
   longint tag_timeout_cycle[256];
+  longint tag_quarantine[256];           // earliest cycle the tag may be given out again
   read_cut mrd_expect[$];
   read_cut fabm_expect[$];
   dma_write wr_expect[$];
@@ -325,8 +326,10 @@ module marias_brg_tb;
       end
       if (it.last_of_read) begin
         it.cut.last_cpl_rxseq = rx_seq;
-        if (it.cut.tag >= 0 && ctl_tag_read[it.cut.tag] == it.cut) begin
-          ctl_tag_read[it.cut.tag] = null;
+        if (it.cut.tag >= 0) begin
+          if (ctl_tag_read[it.cut.tag] == it.cut) begin
+            ctl_tag_read[it.cut.tag] = null;
+          end
         end
       end
     end
@@ -388,8 +391,10 @@ module marias_brg_tb;
           end
         end
         if (rx_pos == rx_cur.dw.size()) begin
-          if (rx_cur.cut != null && rx_cur.last_of_read) begin
-            rx_cur.cut.last_cpl_end = cyc;
+          if (rx_cur.cut != null) begin
+            if (rx_cur.last_of_read) begin
+              rx_cur.cut.last_cpl_end = cyc;
+            end
           end
           n_rx_eop[k] = 1'b1;
           n_rx_eop_dw[2*k +: 2] = 2'(used - 1);
@@ -407,6 +412,7 @@ module marias_brg_tb;
     longint unsigned a;
     int remaining;
     int mode;
+    int n;
     rx_item it;
     longint ready;
     logic [15:0] rid;
@@ -416,15 +422,17 @@ module marias_brg_tb;
       return;
     end
     if (c.action == ACT_DATA_CA) begin
+      // the data up to the first 64-byte boundary, then CA in the same beat
+      n = int'(((c.addr & ~64'h3f) + 64'd64) - c.addr);
       it = new();
-      brg_ref_model::dma_cpl(c, c.addr, 4, c.len, rid, CPL_SC, 1'b0, dws);
+      brg_ref_model::dma_cpl(c, c.addr, n, c.len, rid, CPL_SC, 1'b0, dws);
       it.dw = dws;
       it.cut = c;
       it.first_of_read = 1'b1;
       it.ready = ready;
       rx_push(it);
       it = new();
-      brg_ref_model::dma_cpl(c, c.addr + 4, 0, c.len - 4, rid, CPL_CA, 1'b0, dws);
+      brg_ref_model::dma_cpl(c, c.addr + longint'(n), 0, c.len - n, rid, CPL_CA, 1'b0, dws);
       it.dw = dws;
       it.cut = c;
       it.last_of_read = 1'b1;
@@ -555,9 +563,11 @@ module marias_brg_tb;
     int guard;
     hr = new();
     guard = 0;
-    while (hr_by_tag[host_tag_next] != null && guard < 256) begin
+    for (int i = 0; i < 256; i++) begin
+      if (hr_by_tag[host_tag_next] == null) begin
+        break;
+      end
       host_tag_next = (host_tag_next + 1) % 256;
-      guard++;
     end
     hr.tag = host_tag_next;
     host_tag_next = (host_tag_next + 1) % 256;
@@ -643,9 +653,9 @@ module marias_brg_tb;
       fail($sformatf("MRd reuses tag %0d, still outstanding for xfer %0d offset %0d",
                      tag, ctl_tag_read[tag].xfer, ctl_tag_read[tag].offset));
     end
-    if (tag_timeout_cycle[tag] > 0 && txp_start - tag_timeout_cycle[tag] < longint'(timeout_value - 1) * 256 - 64) begin
-      fail($sformatf("tag %0d reused %0d cycles after its time-out", tag,
-                     txp_start - tag_timeout_cycle[tag]));
+    if (tag_timeout_cycle[tag] > 0 && txp_start < tag_quarantine[tag]) begin
+      fail($sformatf("tag %0d reused %0d cycles after its time-out was seen, within its quarantine",
+                     tag, txp_start - tag_timeout_cycle[tag]));
     end
     tag_timeout_cycle[tag] = 0;
     write_passed_check(c.fab_seq, $sformatf("MRd for xfer %0d offset %0d", c.xfer, c.offset));
@@ -730,8 +740,10 @@ module marias_brg_tb;
 
   function automatic void host_read_finished(host_read hr);
     hr_by_tag[hr.tag] = null;
-    if (hr.handle >= 0 && hr_by_handle[hr.handle] == hr) begin
-      hr_by_handle[hr.handle] = null;
+    if (hr.handle >= 0) begin
+      if (hr_by_handle[hr.handle] == hr) begin
+        hr_by_handle[hr.handle] = null;
+      end
     end
     host_reads_done++;
   endfunction
@@ -793,8 +805,12 @@ module marias_brg_tb;
     if (txp_dw[0] != exp0 || txp_dw[1][15:0] != exp1[15:0] || txp_dw[2] != exp2) begin
       fail($sformatf("CplD for host read tag %0d at byte %0d: got %h %h %h, expected %h ....%h %h",
                      tag, hr.done_bytes, txp_dw[0], txp_dw[1], txp_dw[2], exp0, exp1[15:0], exp2));
-      host_read_finished(hr);
-      return;
+      // follow the TLP's own length, so that the rest of the read is still checked
+      n = hdr_len(txp_dw[0]) * 4 - int'(a[1:0]);
+      if (n > hr.len - hr.done_bytes || txp_dw[0][31:24] != FT_CPLD) begin
+        n = hr.len - hr.done_bytes;
+      end
+      ndw = int'(((a + longint'(n) - 1) >> 2) - (a >> 2)) + 1;
     end
     dw_addr = a & ~64'h3;
     bad = 0;
@@ -1068,7 +1084,7 @@ module marias_brg_tb;
   int hr_credit_init = 4;                // host read credits granted after rst_fab_n
   int hr_answer_delay = 40;              // clk_fab cycles from a host read to its completion
   bit hr_answer_random = 1'b0;
-  int fab_grant_start = 0;               // clk_fab cycles after rst_fab_n before the first grant
+  int fab_grant_start = SYNC_CYCLES;     // clk_fab cycles after rst_fab_n before the first grant
 
   // fab_s
   fab_packet fs_q[$];
@@ -1294,6 +1310,8 @@ module marias_brg_tb;
   function automatic void fs_accept();
     fab_packet p;
     bit last;
+    bit has_write;
+    bit has_read;
     p = fs_cur;
     last = (fs_beat == p.data.size() - 1);
     progress_cycle = tl_cycle;
@@ -1336,13 +1354,15 @@ module marias_brg_tb;
           default: ;
         endcase
       end
-      if (p.op == 1 && p.wr != null && !fs_lost) begin
+      has_write = (p.wr != null);
+      if (p.op == 1 && has_write && !fs_lost) begin
         p.wr.bytes_in += $countones(p.keep[fs_beat]);
         if (last) begin
           p.wr.complete_in = 1'b1;
         end
       end
-      if (p.op == 2 && p.hr != null && last && !fs_lost) begin
+      has_read = (p.hr != null);
+      if (p.op == 2 && has_read && last && !fs_lost) begin
         p.hr.cpl_taken = 1'b1;
         fm_grant_pending++;
       end
@@ -1492,6 +1512,9 @@ module marias_brg_tb;
     end
     if (st == int'(ST_TIMEOUT) && c.tag >= 0) begin
       tag_timeout_cycle[c.tag] = tl_cycle;
+      // the time-out comes at least CPL_TIMEOUT periods after the grant and
+      // the quarantine lasts at least one more period
+      tag_quarantine[c.tag] = c.mrd_cycle + 2 * longint'(timeout_value) * 256 - 64;
       if (ctl_tag_read[c.tag] == c) begin
         ctl_tag_read[c.tag] = null;
       end
@@ -1499,8 +1522,11 @@ module marias_brg_tb;
         send_unexpected(c.tag, c.addr, (c.len > 64 || c.len == 0) ? 4 : c.len, tl_cycle + 20);
       end
     end
-    if (c.tag >= 0 && ctl_tag_read[c.tag] == c && (st == int'(ST_OK) || st == int'(ST_POISONED))) begin
-      fail($sformatf("fab_m read xfer %0d offset %0d delivered before its last completion", xfer, offset));
+    if (c.tag >= 0 && (st == int'(ST_OK) || st == int'(ST_POISONED))) begin
+      if (ctl_tag_read[c.tag] == c) begin
+        fail($sformatf("fab_m read xfer %0d offset %0d delivered before its last completion", xfer,
+                       offset));
+      end
     end
     c.fabm_start = fm_start_cycle;
     c.delivered = 1'b1;
@@ -1592,8 +1618,14 @@ module marias_brg_tb;
       break;
     end
     if (hr == null) begin
-      fail($sformatf("fab_m host read of %h length %0d not expected next", a, fm_user0[28:16]));
-      return;
+      if (hr_expect.size() == 0) begin
+        fail($sformatf("fab_m host read of %h length %0d with none expected", a, fm_user0[28:16]));
+        return;
+      end
+      // answer the oldest one anyway, so that the run goes on
+      hr = hr_expect.pop_front();
+      fail($sformatf("fab_m host read of %h length %0d, expected %h length %0d", a,
+                     fm_user0[28:16], hr.addr, hr.len));
     end
     if (fm_data.size() != 1 || fm_keep[0] != 64'h0) begin
       fail($sformatf("fab_m host read of %h: %0d beats, tkeep %h", a, fm_data.size(), fm_keep[0]));
@@ -1627,10 +1659,11 @@ module marias_brg_tb;
       fm_cut = null;
       if (u[1:0] == KIND_READ_DATA) begin
         fm_cut = match_read(int'(u[15:8]), int'(u[43:32]));
-        if (fm_cut != null && fm_cut.tl_victim && tl_in_reset
-            && fab_cycle - tl_assert_fab_cycle > SYNC_CYCLES + 2) begin
-          fail($sformatf("fab_m read xfer %0d offset %0d started after rst_tl_n took effect",
-                         fm_cut.xfer, fm_cut.offset));
+        if (fm_cut != null) begin
+          if (fm_cut.tl_victim && tl_in_reset && fab_cycle - tl_assert_fab_cycle > SYNC_CYCLES + 2) begin
+            fail($sformatf("fab_m read xfer %0d offset %0d started after rst_tl_n took effect",
+                           fm_cut.xfer, fm_cut.offset));
+          end
         end
       end else if (u[1:0] == 2'd3) begin
         fail("fab_m packet of kind 3");
@@ -1663,6 +1696,7 @@ module marias_brg_tb;
     bit ready_next;
     bit gap;
     bit accepted;
+    bit busy;
     if (!fab_on) begin
       return;
     end
@@ -1693,7 +1727,11 @@ module marias_brg_tb;
     end
 
     // fab_s
-    accepted = (fs_cur != null) && fs_valid_now && fab_s_tready;
+    // The simulator drops a compare with null that is joined in one
+    // expression with a bit it has folded to a constant, so every compare
+    // with null stands in a statement of its own.
+    busy = (fs_cur != null);
+    accepted = busy && fs_valid_now && fab_s_tready;
     if (accepted) begin
       fs_accept();
     end
@@ -1763,11 +1801,13 @@ module marias_brg_tb;
     end
     if (!fs_valid_now) begin
       gap = (fs_idle_pct > 0) && ($urandom_range(99, 0) < fs_idle_pct);
-      if (fs_cur == null && !gap && fab_tl_active) begin
+      busy = (fs_cur != null);
+      if (!busy && !gap && fab_tl_active) begin
         fs_cur = fs_pick();
         fs_beat = 0;
       end
-      fs_valid_now = (fs_cur != null) && !gap;
+      busy = (fs_cur != null);
+      fs_valid_now = busy && !gap;
     end
     n_fs_valid = fs_valid_now;
     if (fs_valid_now) begin
@@ -2132,8 +2172,10 @@ module marias_brg_tb;
 
   // The fabric resets with rst_fab_n: what it had under way is lost.
   function automatic void fab_reset_actions();
-    if (fs_cur != null && fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1) begin
-      fs_cur.wr.optional = 1'b1;
+    if (fs_cur != null) begin
+      if (fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1) begin
+        fs_cur.wr.optional = 1'b1;
+      end
     end
     fs_cur = null;
     fs_tail_drop = 1'b0;
@@ -2142,8 +2184,10 @@ module marias_brg_tb;
     fcpl_due.delete();
     fs_credits = 0;
     for (int h = 0; h < 8; h++) begin
-      if (hr_by_handle[h] != null && !hr_by_handle[h].cpl_taken) begin
-        hr_by_handle[h].exp_status = 4;
+      if (hr_by_handle[h] != null) begin
+        if (!hr_by_handle[h].cpl_taken) begin
+          hr_by_handle[h].exp_status = 4;
+        end
       end
       hr_by_handle[h] = null;
     end
@@ -2254,6 +2298,13 @@ module marias_brg_tb;
         rst_apb_n = apb_rst_next;
         apb_in_reset = !apb_rst_next;
         apb_reset_edge = apb_cycle;
+        if (!apb_rst_next && apb_cycle > 20) begin
+          // the clk_tl copy of the configuration returns to its reset values
+          cfg_req_id_old = cfg_req_id;
+          cfg_req_id = 16'h0000;
+          cfg_req_id_settle = tl_cycle + 400;
+          timeout_value = 16'h0f42;
+        end
       end
       if (apb_in_reset && apb_cycle - apb_reset_edge > 4 && apb_pready) begin
         fail("PREADY while rst_apb_n is asserted");
@@ -2445,11 +2496,40 @@ module marias_brg_tb;
   // WAITING AND SUMMARIES
   //==========================================================================
 
-  function automatic bit quiet();
-    if (rx_q.size() > 0 || rx_held.size() > 0 || rx_cur != null) begin
+  function automatic bit host_read_open(int tag);
+    bit open;
+    open = (hr_by_tag[tag] != null);
+    return open;
+  endfunction
+
+  function automatic bit read_packet_open(int xfer);
+    if (!fm_open) begin
       return 1'b0;
     end
-    if (fs_q.size() > 0 || fs_cur != null || fcpl_sched.size() > 0 || fm_open || txp_open) begin
+    if (fm_cut == null) begin
+      return 1'b0;
+    end
+    return fm_cut.xfer == xfer;
+  endfunction
+
+  function automatic bit read_command_under_way();
+    if (fs_cur == null) begin
+      return 1'b0;
+    end
+    return fs_cur.op == 0;
+  endfunction
+
+  function automatic bit quiet();
+    if (rx_q.size() > 0 || rx_held.size() > 0) begin
+      return 1'b0;
+    end
+    if (rx_cur != null) begin
+      return 1'b0;
+    end
+    if (fs_q.size() > 0 || fcpl_sched.size() > 0 || fm_open || txp_open) begin
+      return 1'b0;
+    end
+    if (fs_cur != null) begin
       return 1'b0;
     end
     foreach (mrd_expect[i]) begin
@@ -2753,7 +2833,7 @@ module marias_brg_tb;
     w = dma_write_req(write_base + 64'h1000, 512);
     w = dma_write_req(write_base + 64'h2000, 256);
     tl_wait(1500);
-    if (hr_by_tag[h1.tag] == null || h1.done_bytes > 0) begin
+    if (!host_read_open(h1.tag) || h1.done_bytes > 0) begin
       fail("R5: host read completion passed a DMA write waiting for posted credit");
     end
     withhold_posted = 1'b0;
@@ -2770,11 +2850,11 @@ module marias_brg_tb;
     tl_wait(200);
     w = dma_write_req(write_base + 64'h4000, 512);
     t0 = tl_cycle;
-    while ((hr_by_tag[h2.tag] != null || !w.wr.complete_in || wr_expect.size() > 0)
+    while ((host_read_open(h2.tag) || !w.wr.complete_in || wr_expect.size() > 0)
            && tl_cycle - t0 < 1200) @(posedge clk_tl);
     if (r.cuts[0].mrd_seen) begin
       fail("R5: the read behind a full ring was sent before the completion and write queued after it");
-    end else if (hr_by_tag[h2.tag] != null || wr_expect.size() > 0) begin
+    end else if (host_read_open(h2.tag) || wr_expect.size() > 0) begin
       fail("R5: a completion or write waited behind a read that waits for ring lines");
     end
     drain(8000, "R5 read waiting for ring lines");
@@ -2789,7 +2869,7 @@ module marias_brg_tb;
     h2.answer_delay = 60;
     w = dma_write_req(write_base + 64'h6000, 256);
     tl_wait(1000);
-    if (hr_by_tag[h2.tag] != null || wr_expect.size() > 0) begin
+    if (host_read_open(h2.tag) || wr_expect.size() > 0) begin
       fail("R5: a completion or write waited behind a read that waits for non-posted credit");
     end
     withhold_np = 1'b0;
@@ -2922,7 +3002,7 @@ module marias_brg_tb;
     for (int i = 0; i < 10; i++) begin
       r = dma_read(read_base + longint'(i) * 64'h10000, 2048);
       t0 = tl_cycle;
-      while (!(fm_open && fm_cut != null && fm_cut.xfer == r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      while (!read_packet_open(r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
       w = dma_write_req(write_base + longint'(i) * 64'h10000, 1024);
       host_write_req(host_base + longint'(i * 256), 64, tl_cycle + 1);
       t0 = tl_cycle;
@@ -2970,7 +3050,7 @@ module marias_brg_tb;
       h.answer_delay = 600;
       r = dma_read(read_base + longint'(i) * 64'h10000, 2048);
       t0 = tl_cycle;
-      while (!(fm_open && fm_cut != null && fm_cut.xfer == r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      while (!read_packet_open(r.xfer) && tl_cycle - t0 < 3000) @(posedge clk_tl);
       w = dma_write_req(write_base + longint'(i) * 64'h10000, 1024);
       for (int k = 0; k < 3; k++) begin
         host_write_req(host_base + 64'h4000 + longint'(i * 1024 + k * 256), 200, tl_cycle + 1);
@@ -3063,14 +3143,16 @@ module marias_brg_tb;
       p = dma_read(read_base + 64'h18000 + longint'(i * 64), 4, ACT_OK, SPLIT_RCB);
     end
     drain(6000, "12-byte and 4-byte reads on one macro");
+    check_counters("after short reads on one macro");
 
-    // data and CA for one tag in one beat, then reads that reuse the line
-    p = dma_read(read_base + 64'h20000, 12, ACT_DATA_CA);
+    // data and CA for one tag in one beat, then reads that reuse the lines
+    p = dma_read(read_base + 64'h20000, 128, ACT_DATA_CA);
     drain(2000, "data beside a CA completion");
     for (int i = 0; i < 8; i++) begin
-      p = dma_read(read_base + 64'h20000, 12);
+      p = dma_read(read_base + 64'h20000, 128);
     end
     drain(2000, "reads after data beside CA");
+    check_counters("after data beside CA");
 
     // The time-out against a completion in the tag check. Each case starts
     // from an idle block with every tag free, at the same phase of the tick,
@@ -3100,6 +3182,7 @@ module marias_brg_tb;
       end
     end
     note($sformatf("%0d of 8 completions came after the time-out", race_timeouts));
+    check_counters("after the time-out races");
 
     // A timed-out read whose read-out waits behind an older read. The older
     // read's lines fill the gearbox while fab_m_tready is held low, and
@@ -3119,6 +3202,7 @@ module marias_brg_tb;
       fm_ready_mode = 0;
       drain(3000, $sformatf("read-out at step %0d across a quarantine end", k));
     end
+    check_counters("after read-outs across the quarantine end");
     tag_burst("tags after read-outs at the end of a quarantine");
 
     // a read timed out and read out before its quarantine ends
@@ -3140,7 +3224,7 @@ module marias_brg_tb;
     longint t0;
     gen_on = 1'b0;
     t0 = tl_cycle;
-    while ((mrd_expect.size() > 0 || count_op(0) > 0 || (fs_cur != null && fs_cur.op == 0))
+    while ((mrd_expect.size() > 0 || count_op(0) > 0 || read_command_under_way())
            && tl_cycle - t0 < 5000) @(posedge clk_tl);
   endtask
 
@@ -3182,10 +3266,6 @@ module marias_brg_tb;
     join
     apb_first_access = 1'b1;
     apb_expect(REG_SCRATCH, 32'h0);
-    cfg_req_id_old = cfg_req_id;
-    cfg_req_id = 16'h0000;
-    cfg_req_id_settle = tl_cycle + 400;
-    timeout_value = 16'h0f42;
     random_phase(600);
     drain(10000, "traffic around rst_apb_n");
     apb_expect(REG_CTRL, 32'h1);
@@ -3222,9 +3302,6 @@ module marias_brg_tb;
       pulse_noc_reset(8);
       pulse_apb_reset(8);
     join
-    cfg_req_id_old = cfg_req_id;
-    cfg_req_id = 16'h0000;
-    cfg_req_id_settle = tl_cycle + 400;
     wait_tl_up();
     cfg_settle();
     random_phase(800);
@@ -3358,10 +3435,6 @@ module marias_brg_tb;
     pulse_apb_reset(8);
     apb_first_access = 1'b1;
     apb_expect(REG_SCRATCH, 32'h0);
-    cfg_req_id_old = cfg_req_id;
-    cfg_req_id = 16'h0000;
-    cfg_req_id_settle = tl_cycle + 400;
-    timeout_value = 16'h0f42;
     apb_expect(REG_CTRL, 32'h1);
     apb_expect(REG_REQUESTER_ID, 32'h0);
     apb_expect(REG_CPL_TIMEOUT, 32'h0f42);

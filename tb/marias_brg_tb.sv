@@ -128,10 +128,24 @@ module marias_brg_tb;
   int cnt_dropped_tlp = 0;
   int cnt_dropped_fab = 0;
 
+  // Errors of one kind (the same first words) are printed three times, and
+  // the run stops after 200 errors in all.
+  int error_kinds[string];
+
   function automatic void fail(string msg);
+    string kind;
     error_count++;
-    $display("ERROR at %0.3f ns: %s", $realtime, msg);
-    if (error_count >= 25) begin
+    kind = msg.substr(0, (msg.len() > 20) ? 19 : msg.len() - 1);
+    if (!error_kinds.exists(kind)) begin
+      error_kinds[kind] = 0;
+    end
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, msg);
+    end else if (error_kinds[kind] == 4) begin
+      $display("ERROR at %0.3f ns: %s (further errors of this kind not shown)", $realtime, msg);
+    end
+    if (error_count >= 200) begin
       $display("BENCH FAIL: %0d errors", error_count);
       $finish;
     end
@@ -1637,8 +1651,12 @@ module marias_brg_tb;
     end
     check_posted_order(hr.rxseq, $sformatf("host read of %h", a));
     h = int'(fm_user0[98:96]);
+    // A handle is free once the bridge has the fabric's completion and has
+    // queued its TLPs, which can be before they show on ctl_tx.
     if (hr_by_handle[h] != null) begin
-      fail($sformatf("host read handle %0d given out twice", h));
+      if (!hr_by_handle[h].cpl_taken) begin
+        fail($sformatf("host read handle %0d given out again before its completion came from the fabric", h));
+      end
     end
     hr.handle = h;
     hr.sent_fab_m = 1'b1;
@@ -2399,6 +2417,17 @@ module marias_brg_tb;
     return n;
   endfunction
 
+  function automatic int host_waiting();
+    int n;
+    n = 0;
+    foreach (rx_q[i]) begin
+      if (rx_q[i].cls != CLS_CPL) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
   function automatic int rand_len();
     int r;
     r = $urandom_range(99, 0);
@@ -2485,7 +2514,7 @@ module marias_brg_tb;
           len = rand_len();
           void'(dma_write_req(a, (len == 0) ? 1 : len));
         end
-        if (gen_host_pct > 0 && rx_q.size() < 4 && $urandom_range(99, 0) < gen_host_pct) begin
+        if (gen_host_pct > 0 && host_waiting() < 4 && $urandom_range(99, 0) < gen_host_pct) begin
           random_host_request();
         end
       end
@@ -2969,12 +2998,6 @@ module marias_brg_tb;
     void'(host_read_req(host_base + 64'h340, 0, 0, 3'd0, 3'd0, tl_cycle + 1));
     drain(3000, "host reads with error status");
 
-    // a second completion for a handle that is free again
-    h = host_read_req(host_base + 64'h380, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
-    drain(3000, "host read before a second completion");
-    p = fab_stray_cpl(h.handle);
-    drain(1000, "second completion for a free handle");
-
     // a poisoned host write
     host_write_poisoned(host_base + 64'h3c0, 64, tl_cycle + 1);
     drain(1000, "poisoned host write");
@@ -2988,6 +3011,14 @@ module marias_brg_tb;
     w = dma_write_req(write_base + 64'h8000, 128);
     drain(2000, "traffic after malformed fab_s packets");
     check_counters("after the error cases");
+
+    // a second completion for a handle that is free again
+    h = host_read_req(host_base + 64'h380, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
+    drain(3000, "host read before a second completion");
+    p = fab_stray_cpl(h.handle);
+    drain(1000, "second completion for a free handle");
+    h = host_read_req(host_base + 64'h3a0, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
+    drain(3000, "host read after a second completion");
   endtask
 
   // rst_tl_n swept over the cycles of a fab_m packet and a fab_s packet

@@ -252,6 +252,8 @@ module marias_brg_tb;
   int cut_id_next = 0;
   int reads_done = 0;
   int mrd_count = 0;
+  int closes_seen = 0;                   // fab_m packets closed by rst_tl_n
+  int tails_dropped = 0;                 // fab_s packets whose rest rst_tl_n cut off
   int race_timeouts = 0;
   int writes_done = 0;
   int host_writes_done = 0;
@@ -1105,7 +1107,8 @@ module marias_brg_tb;
   fab_packet fs_cur = null;
   int fs_beat = 0;
   bit fs_tail_drop = 1'b0;
-  bit fs_lost = 1'b0;                    // packet under way was taken while rst_tl_n was asserted
+  bit fs_lost = 1'b0;
+  bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low                    // packet under way was taken while rst_tl_n was asserted
   bit fs_valid_now = 1'b0;
   int fs_credits = 0;
   longint fs_seq = 0;
@@ -1332,6 +1335,7 @@ module marias_brg_tb;
     if (fs_tail_drop) begin
       if (last) begin
         cnt_dropped_fab++;
+        tails_dropped++;
         fs_tail_drop = 1'b0;
       end
     end else begin
@@ -1473,6 +1477,7 @@ module marias_brg_tb;
         end
       end
       tl_close_pending = 1'b0;
+      closes_seen++;
       return;
     end
     if (len != c.len) begin
@@ -1589,6 +1594,7 @@ module marias_brg_tb;
                        fm_keep[fm_keep.size() - 1]));
       end
       tl_close_pending = 1'b0;
+      closes_seen++;
       nb = fm_data.size() - 1;
     end else if (ulast[31:29] != 3'd0) begin
       fail($sformatf("fab_m host write to %h with status %0d", hw.addr, ulast[31:29]));
@@ -1820,7 +1826,7 @@ module marias_brg_tb;
     if (!fs_valid_now) begin
       gap = (fs_idle_pct > 0) && ($urandom_range(99, 0) < fs_idle_pct);
       busy = (fs_cur != null);
-      if (!busy && !gap && fab_tl_active) begin
+      if (!busy && !gap && (fab_tl_active || fs_eager)) begin
         fs_cur = fs_pick();
         fs_beat = 0;
       end
@@ -3050,6 +3056,11 @@ module marias_brg_tb;
       check_counters($sformatf("after rst_tl_n at step %0d", i));
     end
     fm_ready_mode = 0;
+    note($sformatf("%0d fab_m packets closed by rst_tl_n, %0d fab_s packets dropped to their tlast",
+                   closes_seen, tails_dropped));
+    if (closes_seen == 0 || tails_dropped == 0) begin
+      fail("the rst_tl_n sweep met no open fab_m packet or no fab_s packet under way");
+    end
 
     // a host write and the first credit grants in the first cycle after the reset
     grant_start_delay = 0;
@@ -3099,11 +3110,19 @@ module marias_brg_tb;
     end
     fm_ready_mode = 0;
 
-    // the one host read credit granted in the first cycle after the reset
+    // a DMA write offered and the one host read credit granted in the first
+    // cycle after the reset
     fab_grant_start = 0;
-    pulse_fab_reset(16);
+    fab_rst_next = 1'b0;
+    while (rst_fab_n) @(posedge clk_fab);
+    fab_wait(16);
+    w = dma_write_req(write_base + 64'h0200_0000, 200);
+    fs_eager = 1'b1;
+    fab_rst_next = 1'b1;
+    while (!rst_fab_n) @(posedge clk_fab);
     h = host_read_req(host_base + 64'hb000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
     wait_tl_up();
+    fs_eager = 1'b0;
     drain(6000, "host read against a credit granted in the first cycle after rst_fab_n");
   endtask
 

@@ -6,10 +6,10 @@ close $file
 # PORT
 # The port becomes an inner wire, as gatesyn ref --remove-port does to the
 # reference.
-set start [string first "module $top (" $text]
+if {![regexp -indices "module $top\\s*\\(" $text opening]} { error "no module $top" }
+set start [lindex $opening 0]
 set end [string first ");" $text $start]
-set header [string range $text $start $end]
-set ports [lmap name [split [string range $header [string length "module $top ("] end-1] ,] { string trim $name }]
+set ports [lmap name [split [string range $text [expr {[lindex $opening 1] + 1}] [expr {$end - 1}]] ,] { string trim $name }]
 if {$port ni $ports} { error "$top has no port $port" }
 set ports [lsearch -all -inline -not -exact $ports $port]
 set text [string replace $text $start [expr {$end + 1}] "module $top ([join $ports {, }]);"]

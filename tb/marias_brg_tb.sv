@@ -1108,7 +1108,8 @@ module marias_brg_tb;
   int fs_beat = 0;
   bit fs_tail_drop = 1'b0;
   bit fs_lost = 1'b0;
-  bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low                    // packet under way was taken while rst_tl_n was asserted
+  bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low
+  bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets                    // packet under way was taken while rst_tl_n was asserted
   bit fs_valid_now = 1'b0;
   int fs_credits = 0;
   longint fs_seq = 0;
@@ -1312,6 +1313,15 @@ module marias_brg_tb;
 
   function automatic fab_packet fs_pick();
     fab_packet p;
+    if (fs_reads_first && fs_credits > 0) begin
+      for (int i = 0; i < fs_q.size(); i++) begin
+        if (fs_q[i].op == 0) begin
+          p = fs_q[i];
+          fs_q.delete(i);
+          return p;
+        end
+      end
+    end
     for (int i = 0; i < fs_q.size(); i++) begin
       p = fs_q[i];
       if (p.op == 0 && fs_credits <= 0) begin
@@ -2492,7 +2502,10 @@ module marias_brg_tb;
         continue;
       end
       if (gen_kind < 2) begin
-        if (gen_reads && count_op(0) == 0) begin
+        // Read commands are one beat each and wait only for credit, so two are
+        // kept ready and go ahead of the next write: the command queue stays
+        // full and no read waits behind a write that arrived before it.
+        if (gen_reads && count_op(0) < 2) begin
           a = read_base + read_next;
           read_next += 64'h1000;
           if (gen_kind == 1) begin
@@ -2716,6 +2729,7 @@ module marias_brg_tb;
     ctl_rtt = 500;
     ctl_split = SPLIT_MAX;
     gen_kind = unaligned ? 1 : 0;
+    fs_reads_first = 1'b1;
     win_start = tl_cycle + 1600;
     win_end = win_start + 10000;
     win_on = 1'b1;

@@ -1595,6 +1595,10 @@ module marias_brg_tb;
     end
     dw_addr = hw.addr & ~64'h3;
     nb = int'((hw.addr + longint'(hw.len) - dw_addr + 63) / 64);
+    if (nb == 0) begin
+      // a zero-length write is one beat with tkeep zero
+      nb = 1;
+    end
     if (ulast[31:29] == ST_RESET) begin
       if (!hw.optional) begin
         fail($sformatf("fab_m host write to %h closed with status 5 and no rst_tl_n", hw.addr));
@@ -3018,9 +3022,10 @@ module marias_brg_tb;
     void'(host_read_req(host_base + 64'h340, 0, 0, 3'd0, 3'd0, tl_cycle + 1));
     drain(3000, "host reads with error status");
 
-    // a poisoned host write
+    // a poisoned host write, and a zero-length one
     host_write_poisoned(host_base + 64'h3c0, 64, tl_cycle + 1);
-    drain(1000, "poisoned host write");
+    host_write_req(host_base + 64'h3e0, 0, tl_cycle + 1);
+    drain(1000, "poisoned and zero-length host writes");
 
     // fab_s packets that the bridge does not take as they are
     p = fab_long_read(5000);
@@ -3507,6 +3512,26 @@ module marias_brg_tb;
     p = dma_read(read_base + 64'h600, 100);
     p = dma_write_req(write_base + 64'h600, 100);
     drain(3000, "traffic after rst_apb_n");
+
+    // a counter read under way when rst_tl_n asserts
+    fork
+      begin
+        apb_access(1'b0, REG_TIMEOUTS, 32'h0, 4'h0, r, err, done);
+        if (!done || (err && r != 32'h0)) begin
+          fail($sformatf("counter read cut by rst_tl_n: done %0d PSLVERR %0d data %h", done, err, r));
+        end
+      end
+      begin
+        @(posedge clk_apb);
+        @(posedge clk_apb);
+        tl_rst_next = 1'b0;
+      end
+    join
+    tl_wait(40);
+    tl_rst_next = 1'b1;
+    wait_tl_up();
+    cfg_settle();
+    check_counters("after a counter read cut by rst_tl_n");
 
     // counter reads while the clk_tl side is in reset
     tl_rst_next = 1'b0;

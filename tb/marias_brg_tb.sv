@@ -2959,6 +2959,7 @@ module marias_brg_tb;
     fab_packet w;
     host_read h;
     int tag;
+    int n;
     ctl_rtt = 40;
 
     p = dma_read(read_base + 64'h1000, 512, ACT_UR);
@@ -2990,6 +2991,17 @@ module marias_brg_tb;
     p = dma_read(read_base + 64'h5400, 512, ACT_HALF);
     drain(4000, "time-out with part of the data");
     follow_tag(p.cuts[0].tag, "after partial time-out");
+    // CPL_TIMEOUT at 0 keeps a read open, and it times out once a time-out
+    // is set again
+    set_timeout(0);
+    n = reads_done;
+    p = dma_read(read_base + 64'h5800, 64, ACT_DROP);
+    tl_wait(1500);
+    if (reads_done != n) begin
+      fail("a read ended with CPL_TIMEOUT at 0");
+    end
+    set_timeout(1);
+    drain(3000, "time-out after CPL_TIMEOUT is set again");
     set_timeout(16'h0f42);
 
     // zero-length and one-byte reads

@@ -73,24 +73,24 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # Each chain stays in one clock domain, so its ports take that clock, with 30%
 # of the period outside. The controls go with clk_tl.
 set outside [at_mean_arrival clk_tl]
-set scan_tl [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set scan_tl [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$outside -max 300 $scan_tl
 set_input_delay {*}$outside -min 0 $scan_tl
-set scan_tl [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set scan_tl [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$outside -max 300 $scan_tl
 set_output_delay {*}$outside -min 0 $scan_tl
 
 set outside [at_mean_arrival clk_fab]
-set_input_delay {*}$outside -max 600 [get_ports {scan_in[10] scan_in[11] scan_in[12]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[10] scan_in[11] scan_in[12]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[10] scan_out[11] scan_out[12]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[10] scan_out[11] scan_out[12]}]
+set_input_delay {*}$outside -max 600 [get_ports {scan_in[11] scan_in[12] scan_in[13]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[11] scan_in[12] scan_in[13]}]
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[11] scan_out[12] scan_out[13]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[11] scan_out[12] scan_out[13]}]
 
 set outside [at_mean_arrival clk_noc]
-set_input_delay {*}$outside -max 300 [get_ports {scan_in[13] scan_in[14]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[13] scan_in[14]}]
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[13] scan_out[14]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 set outside [at_mean_arrival clk_apb]
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[15]}]

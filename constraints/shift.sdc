@@ -68,25 +68,25 @@ set_output_delay {*}$outside -max 3000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # SCAN CHAINS
-# Chains 0 to 9 shift in clk_tl, 10 to 12 in clk_fab, 13 and 14 in clk_noc
-# and 15 in clk_apb.
+# Chains 0 to 10 shift in clk_tl, 11 to 13 in clk_fab, 14 in clk_noc and 15
+# in clk_apb.
 set outside [at_mean_arrival clk_tl]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
 set outside [at_mean_arrival clk_fab]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[10] scan_in[11] scan_in[12]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[10] scan_in[11] scan_in[12]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[10] scan_out[11] scan_out[12]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[10] scan_out[11] scan_out[12]}]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[11] scan_in[12] scan_in[13]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[11] scan_in[12] scan_in[13]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[11] scan_out[12] scan_out[13]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[11] scan_out[12] scan_out[13]}]
 
 set outside [at_mean_arrival clk_noc]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[13] scan_in[14]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[13] scan_in[14]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[13] scan_out[14]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 set outside [at_mean_arrival clk_apb]
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[15]}]

@@ -8,25 +8,28 @@ estimate_parasitics -placement
 
 set report [open $build/place/report_place.txt w]
 
-# SLACK BY CLOCK
-# Setup per capturing clock; hold is read with ideal clocks and only shows
-# what the tree will have to keep.
-foreach clock {clk_tl clk_fab clk_noc clk_apb} {
-  set worst ""
-  set total 0.0
-  set failing 0
-  foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-    set total [expr {$total + $slack}]
-    incr failing
+# SLACK BY PATH GROUP
+# One group for each capturing clock, and one for the set_max_delay bounds.
+# Hold is read with ideal clocks and only shows what the tree will have to keep.
+proc group_slacks {text} {
+  set found {}
+  set group ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max_delay/setup group (.+)$} $line -> group]} continue
+    if {$group ne "" && [regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} { dict lappend found $group $slack }
   }
-  if {$worst eq ""} {
-    set worst [get_property [lindex [find_timing_paths -path_delay max -to [get_clocks $clock]] 0] slack]
-  }
-  puts $report [format "REPORT setup %-8s wns %8.1f ps  tns %10.1f ps  failing %d" $clock $worst $total $failing]
+  return $found
 }
-puts $report [format "REPORT hold     all      wns %8.1f ps" [worst_slack -min]]
+with_output_to_variable worst { report_checks -path_delay max -group_path_count 1 -format end -digits 1 }
+with_output_to_variable failing { report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end -digits 1 }
+set failing [group_slacks $failing]
+dict for {group slacks} [group_slacks $worst] {
+  set violators [expr {[dict exists $failing $group] ? [dict get $failing $group] : {}}]
+  set total [expr {[llength $violators] ? [tcl::mathop::+ {*}$violators] : 0.0}]
+  puts $report [format "REPORT setup %-10s wns %8.1f ps  tns %10.1f ps  failing %d" [string map {" " _} $group] \
+    [lindex $slacks 0] $total [llength $violators]]
+}
+puts $report [format "REPORT hold   all        wns %8.1f ps" [worst_slack -min]]
 
 # SIZE
 set block [ord::get_db_block]

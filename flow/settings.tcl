@@ -69,12 +69,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* SDFL*}
 
 
 # SCAN
-# Sixteen chains, each inside one clock domain; the ports take the same clocks
+# Sixteen chains, each inside one clock domain, shared out by flop count
+# (23,510 clk_tl, 5,011 clk_fab, 1,154 clk_noc and 151 clk_apb flops at the
+# first synthesis, so no chain passes 2,140). The ports take the same clocks
 # in the constraints.
 set scan_chains {
-  clk_tl  {0 1 2 3 4 5 6 7 8 9}
-  clk_fab {10 11 12}
-  clk_noc {13 14}
+  clk_tl  {0 1 2 3 4 5 6 7 8 9 10}
+  clk_fab {11 12 13}
+  clk_noc {14}
   clk_apb {15}
 }
 set scan_out_buffer BUFx2_ASAP7_75t_R

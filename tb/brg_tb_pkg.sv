@@ -212,9 +212,11 @@ package brg_tb_pkg;
     bit optional;
     int answer_delay;
     bit answer_short;                    // the fabric ends its completion early
+    bit aborted;                         // lost by rst_fab_n, answered with CA
 
     function new();
       answer_short = 0;
+      aborted = 0;
       handle = -1;
       rxseq = -1;
       cpl_seq = -1;

@@ -253,6 +253,7 @@ module marias_brg_tb;
   int reads_done = 0;
   int mrd_count = 0;
   int closes_seen = 0;                   // fab_m packets closed by rst_tl_n
+  int aborts_seen = 0;                   // host reads answered with CA after rst_fab_n
   int tails_dropped = 0;                 // fab_s packets whose rest rst_tl_n cut off
   int race_timeouts = 0;
   int writes_done = 0;
@@ -800,6 +801,9 @@ module marias_brg_tb;
       if (txp_dw[2][31:16] != hr.req_id) begin
         fail($sformatf("host read tag %0d: requester ID %h, expected %h", tag,
                        txp_dw[2][31:16], hr.req_id));
+      end
+      if (hr.aborted) begin
+        aborts_seen++;
       end
       host_read_finished(hr);
       return;
@@ -1886,7 +1890,14 @@ module marias_brg_tb;
     fs_q.delete();
     fcpl_sched.delete();
     fcpl_due.delete();
+    // The bridge keeps its host read credits through rst_tl_n, so the fabric
+    // grants again the credit of every host read that it will not answer.
     for (int h = 0; h < 8; h++) begin
+      if (hr_by_handle[h] != null) begin
+        if (!hr_by_handle[h].cpl_taken) begin
+          fm_grant_pending++;
+        end
+      end
       hr_by_handle[h] = null;
     end
     if (fs_cur != null) begin
@@ -2225,6 +2236,7 @@ module marias_brg_tb;
       if (hr_by_handle[h] != null) begin
         if (!hr_by_handle[h].cpl_taken) begin
           hr_by_handle[h].exp_status = 4;
+          hr_by_handle[h].aborted = 1'b1;
         end
       end
       hr_by_handle[h] = null;
@@ -3140,6 +3152,10 @@ module marias_brg_tb;
       check_counters($sformatf("after rst_fab_n at step %0d", i));
     end
     fm_ready_mode = 0;
+    note($sformatf("%0d host reads answered with CA after rst_fab_n", aborts_seen));
+    if (aborts_seen < 10) begin
+      fail("the rst_fab_n sweep did not see a CA completion for each host read it cut off");
+    end
 
     // a DMA write offered and the one host read credit granted in the first
     // cycle after the reset

@@ -33,7 +33,7 @@ set aspect 2.0
 set core_margin 2.16                   ;# eight rows, and a whole number of sites
 set row_height 0.27
 set site_width 0.054
-set tap_share 0.012                    ;# tap area over core area at a 25 um pitch
+set tap_share 0.0022                   ;# taps and end caps over the core at a 25 um pitch
 set signal_layers M2-M7
 set clock_layers M4-M7
 

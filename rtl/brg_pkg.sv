@@ -2,7 +2,7 @@
 package brg_pkg;
 
   // SIZING
-  localparam int NUM_TAGS = 64;          // tag count, 32 to 96
+  localparam int NUM_TAGS = 32;          // tag count, 32 to 96 (set by the first synthesis count)
   localparam int TAG_W = 7;
 
   // RING AND BUFFERS

@@ -180,6 +180,7 @@ package brg_tb_pkg;
     int len;
     logic [7:0] data[];
     longint rxseq;
+    longint rx_cycle;                    // cycle of its first beat on ctl_rx
     bit optional;
 
     function new(longint unsigned addr_value, int len_value);

@@ -352,6 +352,7 @@ module marias_brg_tb;
     end
     if (it.hw != null) begin
       it.hw.rxseq = rx_seq;
+      it.hw.rx_cycle = cyc;
       hw_expect.push_back(it.hw);
     end
     if (it.hr != null) begin
@@ -1445,8 +1446,9 @@ module marias_brg_tb;
   function automatic void check_posted_order(longint rxseq, string what);
     foreach (hw_expect[i]) begin
       if (!hw_expect[i].optional && hw_expect[i].rxseq < rxseq) begin
-        fail($sformatf("%s passed an earlier host write to %h (ctl_rx order %0d < %0d)", what,
-                       hw_expect[i].addr, hw_expect[i].rxseq, rxseq));
+        fail($sformatf("%s passed an earlier host write to %h of %0d bytes (ctl_rx order %0d < %0d, the write's first beat in cycle %0d, now cycle %0d)",
+                       what, hw_expect[i].addr, hw_expect[i].len, hw_expect[i].rxseq, rxseq,
+                       hw_expect[i].rx_cycle, tl_cycle));
         return;
       end
     end
@@ -1538,7 +1540,9 @@ module marias_brg_tb;
       end
     end
     if (c.last_cpl_rxseq >= 0) begin
-      check_posted_order(c.last_cpl_rxseq, $sformatf("read data xfer %0d offset %0d", xfer, offset));
+      check_posted_order(c.last_cpl_rxseq,
+                         $sformatf("read data xfer %0d offset %0d of %0d bytes (last completion ended in cycle %0d, packet started in cycle %0d)",
+                                   xfer, offset, c.len, c.last_cpl_end, fm_start_cycle));
     end
     if (st == int'(ST_TIMEOUT)) begin
       cnt_timeouts++;
@@ -2865,6 +2869,7 @@ module marias_brg_tb;
 
   task automatic run_ordering();
     fab_packet p;
+    fab_packet q;
     fab_packet r;
     fab_packet w;
     host_read h1;
@@ -2888,6 +2893,21 @@ module marias_brg_tb;
       drain(6000, "R4 host writes between read completions");
     end
     fm_ready_mode = 0;
+
+    // Two host writes just ahead of a short read's last completion: the read's
+    // packet is ready while the first write is on fab_m, and the second write
+    // must still go before it at the packet boundary.
+    ctl_rtt = 100;
+    for (int k = 0; k < 16; k++) begin
+      p = dma_read(read_base + 64'h70000 + longint'(k * 64) + 4, 20);
+      t0 = tl_cycle;
+      while (!p.cuts[0].mrd_seen && tl_cycle - t0 < 1000) @(posedge clk_tl);
+      host_write_req(host_base + 64'h71c4 + longint'(k * 1024), 200,
+                     p.cuts[0].mrd_cycle + 100 - 8 - longint'(k));
+      host_write_req(host_base64 + 64'h42b9 + longint'(k * 256), 12,
+                     p.cuts[0].mrd_cycle + 100 - 1);
+      drain(3000, "two host writes just ahead of a read's last completion");
+    end
 
     // R5: a fabric completion must not pass a DMA write that waits for posted credit
     h1 = host_read_req(host_base + 64'h2000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);

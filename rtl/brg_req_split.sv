@@ -68,6 +68,8 @@ module brg_req_split
   output logic         tlp_continues,
   output logic         tlp_packet_end,
   input  logic [1:0]   tx_free,
+  input  logic         tx_read_ok,
+  input  logic [3:0]   tx_started,
 
   output logic         sp_clk_req
 );
@@ -145,7 +147,6 @@ module brg_req_split
   // LINES
   logic [5:0]   wr_line;
   logic [6:0]   free_lines;
-  logic         resv_p;                 // a posted packet holds a queue entry before it is queued
   logic         resv_c;
   logic         ready_target;
 
@@ -154,6 +155,7 @@ module brg_req_split
   logic         enq_n;
   logic         enq_c;
   logic         enq_c_nodata;
+  logic         enq_c_zero;             // zero-length host read: one CplD of one zero DW
   logic [2:0]   enq_c_status;
   logic         enq_credit;             // a dropped read command gives its credit back
   logic [4:0]   enq_first_pd;
@@ -172,18 +174,32 @@ module brg_req_split
   logic [1:0]   pq_rd;
   logic [2:0]   p_count;
   logic         p_done;                 // last piece of the head granted
+  logic         p_open;                 // the newest posted entry is still arriving
+  logic [1:0]   p_open_idx;
+  logic         head_open;
+  logic         cut_start;              // a posted packet ends short or is cut by rst_fab_n
+  logic         cut_step;               // second cycle of the cut
+  logic [6:0]   cut_taken;
+  logic [5:0]   cut_line;
+  logic [1:0]   cut_idx;
+  logic [12:0]  cut_len;                // length kept, at a piece boundary
+  logic [12:0]  cut_rem;                // the kept bytes after the first piece
+  logic         cut_none;
+  logic [6:0]   cut_lines;
 
   logic         pc_valid;               // current piece of the head
   logic [63:0]  pc_addr;
   logic [8:0]   pc_len;
   logic [4:0]   pc_pd;
   logic [12:0]  pc_rem;                 // bytes after this piece
+  logic [12:0]  pc_end;                 // packet bytes up to the end of this piece
   logic [11:0]  pc_buf;
   logic         pc_first;
   logic [63:0]  pn_addr;                // the piece after it
   logic [8:0]   pn_len;
   logic [4:0]   pn_pd;
   logic [12:0]  pn_rem;
+  logic [12:0]  pn_end;
   logic [11:0]  pn_buf;
 
   // NON-POSTED QUEUE
@@ -193,6 +209,12 @@ module brg_req_split
   logic [3:0]   nq_first_lines [NP_DEPTH];
   logic [12:0]  nq_rem [NP_DEPTH];
   logic [2:0]   nq_ahead [NP_DEPTH];
+  logic [3:0]   nq_bar [NP_DEPTH];      // the last older write piece, numbered as granted
+  logic         nq_bar_wait [NP_DEPTH]; // it has not started in the assembler yet
+  logic [3:0]   main_granted;           // MWr, CplD and Cpl granted, modulo 16
+  logic [3:0]   last_p_seq;
+  logic         last_p_wait;
+  logic [3:0]   grant_seq;
   logic [2:0]   nq_wr;
   logic [2:0]   nq_rd;
   logic [3:0]   n_count;
@@ -214,6 +236,7 @@ module brg_req_split
   logic [2:0]   cq_handle [C_DEPTH];
   logic [12:0]  cq_len [C_DEPTH];
   logic         cq_nodata [C_DEPTH];
+  logic         cq_zero [C_DEPTH];
   logic [2:0]   cq_status [C_DEPTH];
   logic [5:0]   cq_line [C_DEPTH];
   logic [2:0]   cq_ahead [C_DEPTH];
@@ -230,6 +253,7 @@ module brg_req_split
   logic [2:0]   ce_state;
   logic         ce_abort;
   logic         ce_nodata;
+  logic         ce_zero;
   logic [2:0]   ce_status;
   logic [12:0]  ce_len;
   logic [15:0]  ce_req_id;
@@ -267,15 +291,14 @@ module brg_req_split
 
   // ARBITER
   logic         elig_p;
+  logic         piece_arrived;          // this piece and the one after it have arrived
   logic         elig_n;
   logic         elig_c;
   logic [1:0]   last_class;
   logic [1:0]   last_payload;
   logic         prefer_n;
   logic         cmd_room;
-  logic         read_room;
   logic         n_ready;
-  logic         drain;
   logic         can_p;
   logic         can_n;
   logic         can_c;
@@ -362,7 +385,8 @@ module brg_req_split
   // steps back. This happens only at a clk_fab edge or with fs_valid low, so
   // both halves of every beat see one line.
   assign fab_drop_open = fab_rst_tl & pkt_open;
-  assign rewind = (last_beat & cur_short) | fab_drop_open;
+  assign rewind = ((last_beat & cur_short) | fab_drop_open) & ((cur_kind != PKT_P) | ~pkt_open);
+  assign cut_start = ((last_beat & cur_short) | fab_drop_open) & (cur_kind == PKT_P) & pkt_open;
   assign rewind_lines = fab_drop_open ? pkt_taken : taken_after;
   assign rewind_line = pkt_open ? pkt_line : wr_line;
 
@@ -403,12 +427,43 @@ module brg_req_split
     end else begin
       if (rewind) begin
         wr_line <= rewind_line;
+      end else if (cut_step) begin
+        wr_line <= cut_line + cut_lines[5:0];
       end else if (beat_line) begin
         wr_line <= wr_line + 6'd1;
       end
-      free_lines <= free_lines + {6'd0, wb_free} - {6'd0, beat_line} + (rewind ? rewind_lines : 7'd0);
+      free_lines <= free_lines + {6'd0, wb_free} - {6'd0, beat_line} + (rewind ? rewind_lines : 7'd0)
+                  + (cut_step ? cut_taken - cut_lines : 7'd0);
     end
   end
+
+  // POSTED PACKET CUT
+  // A posted packet that ends short, or is cut by rst_fab_n, keeps its pieces
+  // whose bytes have all arrived and gives back the lines after them. Its
+  // pieces go out before the packet is whole, each once the piece after it has
+  // arrived too, so a kept piece never shares a line with a lost one that has
+  // already been granted. fs_ready is held low during the two cycles.
+  always_ff @(posedge clk) begin
+    logic [12:0] arrived;
+    logic [4:0]  arrived_pieces;         // whole 256-byte pieces after the first
+    arrived = {(cut_start & last_beat) ? taken_after : pkt_taken, 6'd0};
+    arrived_pieces = 5'((arrived - {3'd0, pkt_first_len}) >> 8);
+    if (rst) begin
+      cut_step <= 1'b0;
+    end else begin
+      cut_step <= cut_start;
+    end
+    if (cut_start) begin
+      cut_taken <= (cut_start & last_beat) ? taken_after : pkt_taken;
+      cut_line <= pkt_open ? pkt_line : wr_line;
+      cut_idx <= p_open_idx;
+      cut_none <= (arrived < {3'd0, pkt_first_len});
+      cut_rem <= {arrived_pieces, 8'd0};
+      cut_len <= {3'd0, pkt_first_len} + {arrived_pieces, 8'd0};
+    end
+  end
+
+  assign cut_lines = cut_none ? 7'd0 : 7'((cut_len + 13'd63) >> 6);
 
   assign wb_wr_line = wr_line;
 
@@ -420,9 +475,9 @@ module brg_req_split
     logic [3:0] c_next;
     open_next = accept ? ~in_last : pkt_open;
     free_next = free_lines - {6'd0, beat_line};
-    p_next = p_count + {2'd0, resv_p | (first_beat & (first_kind == PKT_P))};
+    p_next = p_count + {2'd0, first_beat & (first_kind == PKT_P)};
     c_next = c_count + {3'd0, resv_c | (first_beat & (first_kind == PKT_C))};
-    ready_target = ~fab_rst_tl & (free_next != 7'd0)
+    ready_target = ~fab_rst_tl & ~cut_start & ~cut_step & (free_next != 7'd0)
                  & (open_next | (cfg_enable & (p_next < 3'(P_DEPTH)) & (c_next < 4'(C_DEPTH))));
   end
 
@@ -435,30 +490,34 @@ module brg_req_split
   end
 
   // ENQUEUE
-  // A packet joins its queue in the cycle after its last beat, with its first
-  // piece worked out. Posted and completion packets keep an entry reserved
-  // from their first beat.
+  // A posted packet joins its queue in the cycle after its first beat, the
+  // others in the cycle after their last beat, with the first piece worked
+  // out. A completion keeps an entry reserved from its first beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_p <= 1'b0;
       enq_n <= 1'b0;
       enq_c <= 1'b0;
       enq_c_nodata <= 1'b0;
+      enq_c_zero <= 1'b0;
       enq_c_status <= 3'd0;
       enq_credit <= 1'b0;
-      resv_p <= 1'b0;
       resv_c <= 1'b0;
+      p_open <= 1'b0;
+      p_open_idx <= 2'd0;
     end else begin
-      enq_p <= last_beat & (cur_kind == PKT_P) & ~cur_short;
+      enq_p <= first_beat & (first_kind == PKT_P) & ~(in_last & cur_short);
       enq_n <= last_beat & (cur_kind == PKT_N);
       enq_c <= last_beat & (cur_kind == PKT_C);
-      enq_c_nodata <= ~cur_data | cur_short;
+      enq_c_nodata <= ~((in_status == CPL_SC) & len_read_ok) | cur_short;
+      enq_c_zero <= (in_status == CPL_SC) & (in_len == 13'd0);
       enq_c_status <= ((in_status == CPL_UR) & ~cur_data) ? CPL_UR : CPL_CA;
       enq_credit <= last_beat & (in_op == OP_READ) & (cur_kind == PKT_DROP);
       if (first_beat & (first_kind == PKT_P) & ~in_last) begin
-        resv_p <= 1'b1;
+        p_open <= 1'b1;
+        p_open_idx <= pq_wr;
       end else if (last_beat | fab_drop_open) begin
-        resv_p <= 1'b0;
+        p_open <= 1'b0;
       end
       if (first_beat & (first_kind == PKT_C) & ~in_last) begin
         resv_c <= 1'b1;
@@ -482,6 +541,8 @@ module brg_req_split
       pq_first_len[pq_wr] <= pkt_first_len[8:0];
       pq_first_pd[pq_wr] <= enq_first_pd;
       pq_rem[pq_wr] <= enq_rem;
+    end else if (cut_step & ~cut_none) begin
+      pq_rem[cut_idx] <= cut_rem;
     end
   end
 
@@ -493,23 +554,29 @@ module brg_req_split
     end else begin
       if (enq_p) begin
         pq_wr <= pq_wr + 2'd1;
+      end else if (cut_step & cut_none) begin
+        pq_wr <= pq_wr - 2'd1;
       end
       if (p_done) begin
         pq_rd <= pq_rd + 2'd1;
       end
-      p_count <= p_count + {2'd0, enq_p} - {2'd0, p_done};
+      p_count <= p_count + {2'd0, enq_p} - {2'd0, p_done} - {2'd0, cut_step & cut_none};
     end
   end
 
-  // Pieces after the first start at a 256-byte boundary.
+  // Pieces after the first start at a 256-byte boundary. The head may be the
+  // packet still arriving.
   assign p_done = grant_p & (pc_rem == 13'd0);
+  assign head_open = p_open & (p_open_idx == pq_rd);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_valid <= 1'b0;
     end else if (grant_p) begin
       pc_valid <= ~p_done;
-    end else if (~pc_valid & (p_count != 3'd0)) begin
+    end else if (cut_step & cut_none & (cut_idx == pq_rd)) begin
+      pc_valid <= 1'b0;
+    end else if (~pc_valid & (p_count != 3'd0) & ~cut_step) begin
       pc_valid <= 1'b1;
     end
   end
@@ -520,6 +587,7 @@ module brg_req_split
       pc_len <= pn_len;
       pc_pd <= pn_pd;
       pc_rem <= pn_rem;
+      pc_end <= pn_end;
       pc_buf <= pn_buf;
       pc_first <= 1'b0;
     end else if (~pc_valid) begin
@@ -527,8 +595,11 @@ module brg_req_split
       pc_len <= pq_first_len[pq_rd];
       pc_pd <= pq_first_pd[pq_rd];
       pc_rem <= pq_rem[pq_rd];
+      pc_end <= {4'd0, pq_first_len[pq_rd]};
       pc_buf <= {pq_line[pq_rd], 6'd0};
       pc_first <= 1'b1;
+    end else if (cut_step & ~cut_none & (cut_idx == pq_rd)) begin
+      pc_rem <= cut_len - pc_end;
     end
   end
 
@@ -537,6 +608,7 @@ module brg_req_split
     pn_len <= (pc_rem >= 13'd256) ? 9'd256 : pc_rem[8:0];
     pn_pd <= (pc_rem >= 13'd256) ? 5'd16 : 5'((pc_rem + 13'd15) >> 4);
     pn_rem <= (pc_rem >= 13'd256) ? pc_rem - 13'd256 : 13'd0;
+    pn_end <= pc_end + ((pc_rem >= 13'd256) ? 13'd256 : pc_rem);
     pn_buf <= pc_buf + {3'd0, pc_len};
   end
 
@@ -565,6 +637,45 @@ module brg_req_split
           nq_ahead[i] <= p_ahead;
         end else if (p_done & (nq_ahead[i] != 3'd0)) begin
           nq_ahead[i] <= nq_ahead[i] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // A read goes to the assembler's read queue, which passes queued writes.
+  // So it waits until its last older write piece has started there: that
+  // piece's number is its bar, taken when its count of older writes reaches
+  // zero.
+  assign grant_seq = main_granted + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_granted <= 4'd0;
+      last_p_seq <= 4'd0;
+      last_p_wait <= 1'b0;
+      for (int i = 0; i < NP_DEPTH; i++) begin
+        nq_bar[i] <= 4'd0;
+        nq_bar_wait[i] <= 1'b0;
+      end
+    end else begin
+      if (grant_p | grant_c) begin
+        main_granted <= grant_seq;
+      end
+      if (grant_p) begin
+        last_p_seq <= grant_seq;
+        last_p_wait <= 1'b1;
+      end else if (~not_started(last_p_seq)) begin
+        last_p_wait <= 1'b0;
+      end
+      for (int i = 0; i < NP_DEPTH; i++) begin
+        if (enq_n & (nq_wr == 3'(i))) begin
+          nq_bar[i] <= grant_p ? grant_seq : last_p_seq;
+          nq_bar_wait[i] <= (p_ahead == 3'd0) & (grant_p | last_p_wait);
+        end else if (p_done & (nq_ahead[i] == 3'd1)) begin
+          nq_bar[i] <= grant_seq;
+          nq_bar_wait[i] <= 1'b1;
+        end else if (~not_started(nq_bar[i])) begin
+          nq_bar_wait[i] <= 1'b0;
         end
       end
     end
@@ -622,12 +733,19 @@ module brg_req_split
     nn_offset <= nc_offset + {2'd0, nc_len};
   end
 
+  // 1 while the piece numbered seq has not started in the assembler. Only
+  // recent numbers are asked, so the difference does not wrap.
+  function automatic logic not_started(logic [3:0] seq);
+    return $signed(tx_started - seq) < 0;
+  endfunction
+
   // COMPLETION QUEUE
   always_ff @(posedge clk) begin
     if (enq_c) begin
       cq_handle[cq_wr] <= in_handle;
       cq_len[cq_wr] <= in_len;
       cq_nodata[cq_wr] <= enq_c_nodata;
+      cq_zero[cq_wr] <= enq_c_zero;
       cq_status[cq_wr] <= enq_c_status;
       cq_line[cq_wr] <= pkt_line;
     end
@@ -708,7 +826,9 @@ module brg_req_split
   // Takes one host read at a time, an abort first: selects its table entry,
   // copies the fields, works out the first piece and then sends the pieces.
   // The first CplD ends 256 bytes after the 128-byte boundary below its first
-  // byte, because only address bits [6:0] are known.
+  // byte, because only address bits [6:0] are known. A zero-length host read
+  // gets one CplD of one zero DW, which the assembler builds without buffer
+  // data.
   assign c_last = ce_nodata | (cc_rem == 13'd0);
   assign c_done = grant_c & c_last;
   assign ce_first_room = 9'd256 - {2'b00, cc_lo};
@@ -752,6 +872,7 @@ module brg_req_split
   always_ff @(posedge clk) begin
     if (ce_state == CE_FETCH) begin
       ce_nodata <= ce_abort | cq_nodata[cq_rd];
+      ce_zero <= ~ce_abort & cq_zero[cq_rd];
       ce_status <= ce_abort ? CPL_CA : cq_status[cq_rd];
       ce_len <= cq_len[cq_rd];
       ce_req_id <= hrd_req_id;
@@ -768,7 +889,7 @@ module brg_req_split
     end else if (ce_state == CE_FIRST) begin
       cc_len <= (ce_len > {4'd0, ce_first_room}) ? ce_first_room : ce_len[8:0];
     end else if (ce_state == CE_NEED) begin
-      cc_cd <= 5'(({8'd0, cc_lo[1:0]} + {1'b0, cc_len} + 10'd15) >> 4);
+      cc_cd <= ce_zero ? 5'd1 : 5'(({8'd0, cc_lo[1:0]} + {1'b0, cc_len} + 10'd15) >> 4);
       cc_rem <= ce_len - {4'd0, cc_len};
     end else if (grant_c) begin
       cc_lo <= 7'd0;
@@ -867,14 +988,16 @@ module brg_req_split
   // ELIGIBILITY
   // Registered from this cycle's state. A class granted in this cycle is
   // therefore blocked in the next, when its flags are one grant old.
+  assign piece_arrived = ({1'b0, pkt_taken, 6'd0} >= {1'b0, pc_end} + 14'd256);
   always_ff @(posedge clk) begin
     if (rst) begin
       elig_p <= 1'b0;
       elig_n <= 1'b0;
       elig_c <= 1'b0;
     end else begin
-      elig_p <= pc_valid & (avail_ph != 8'd0) & (avail_pd >= {7'd0, pc_pd});
-      elig_n <= nc_valid & (nq_ahead[nq_rd] == 3'd0) & (avail_nph != 8'd0) & (tag_free_map != '0)
+      elig_p <= pc_valid & (avail_ph != 8'd0) & (avail_pd >= {7'd0, pc_pd})
+              & (~head_open | piece_arrived) & ~cut_start & ~cut_step;
+      elig_n <= nc_valid & (nq_ahead[nq_rd] == 3'd0) & ~nq_bar_wait[nq_rd] & (avail_nph != 8'd0) & (tag_free_map != '0)
               & (ring_avail >= {5'd0, nc_lines}) & ~fab_rst_tl;
       elig_c <= (ce_state == CE_READY) & (ce_abort | (cq_ahead[cq_rd] == 3'd0)) & (avail_cplh != 8'd0)
               & (ce_nodata | (avail_cd >= {7'd0, cc_cd}));
@@ -884,16 +1007,13 @@ module brg_req_split
   // ARBITER
   // Reads and completions that are eligible are older than every waiting
   // posted write, so they go first, reads and completions taking turns. A
-  // write passes them only when they wait for ring lines, tags or credit. An
-  // eligible read waits for an empty command queue in the assembler, and
-  // nothing else is granted meanwhile, so that the read meets its budget.
-  assign cmd_room = (tx_free == 2'd2) | ((tx_free == 2'd1) & ~tlp_valid);
-  assign read_room = (tx_free == 2'd2) & ~tlp_valid;
+  // write passes them while they wait for ring lines, tags, credit or, for a
+  // read, a place in the assembler's stream that meets its budget.
+  assign cmd_room = (tx_free == 2'd2) | ((tx_free == 2'd1) & ~(tlp_valid & (tlp_kind != TLP_MRD)));
   assign n_ready = elig_n & ~wq_hold & ~fab_rst_tl & (last_class != CLASS_N);
-  assign drain = n_ready & ~read_room;
-  assign can_n = n_ready & read_room;
-  assign can_c = elig_c & cmd_room & (last_class != CLASS_C) & ~drain;
-  assign can_p = elig_p & cmd_room & (last_class != CLASS_P) & ~drain;
+  assign can_n = n_ready & tx_read_ok;
+  assign can_c = elig_c & cmd_room & (last_class != CLASS_C);
+  assign can_p = elig_p & cmd_room & (last_class != CLASS_P) & ~fab_rst_tl & ~cut_step;
   assign grant_n = can_n & (prefer_n | ~can_c);
   assign grant_c = can_c & ~grant_n;
   assign grant_p = can_p & ~can_n & ~can_c;
@@ -907,7 +1027,7 @@ module brg_req_split
       last_class <= grant_p ? CLASS_P : grant_n ? CLASS_N : grant_c ? CLASS_C : CLASS_NONE;
       if (grant_p) begin
         last_payload <= CLASS_P;
-      end else if (grant_c & ~ce_nodata) begin
+      end else if (grant_c & ~ce_nodata & ~ce_zero) begin
         last_payload <= CLASS_C;
       end
       if (grant_n) begin
@@ -1096,9 +1216,9 @@ module brg_req_split
     @(posedge clk) disable iff (rst !== 1'b0)
     grant_p | grant_c |-> cmd_room);
 
-  read_room_kept: assert property (
+  read_window_kept: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    grant_n |-> read_room & ~wq_hold);
+    grant_n |-> tx_read_ok & ~wq_hold & ~nq_bar_wait[nq_rd]);
 
   posted_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
@@ -1146,7 +1266,13 @@ module brg_req_split
 
   fabric_side_stable: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    ~fab_edge_next & ~fab_rst_tl |=> $stable(fs_ready) & $stable(wb_wr_line) & $stable(np_credit));
+    ~fab_edge_next & ~fab_rst_tl |=> $stable(fs_ready) & $stable(np_credit));
+
+  // A beat under way keeps its line. Only rst_fab_n moves the line early,
+  // while no beat can be taken.
+  write_line_stable: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    fs_valid & fs_ready & ~fab_edge_next & ~fab_rst_tl |=> $stable(wb_wr_line) | fab_rst_tl);
 
   descriptor_spare_bits_zero: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

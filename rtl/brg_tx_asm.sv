@@ -26,7 +26,9 @@ module brg_tx_asm (
   input  logic [11:0]  tlp_buf_addr,
   input  logic         tlp_continues,
   input  logic         tlp_packet_end,
-  output logic [1:0]   tx_free,
+  output logic [1:0]   tx_free,          // free slots for MWr, CplD and Cpl
+  output logic         tx_read_ok,       // an MRd granted in this cycle meets its budget
+  output logic [3:0]   tx_started,       // MWr, CplD and Cpl started, modulo 16
 
   // Beats to the controller port
   output logic         txb_valid,
@@ -43,13 +45,14 @@ module brg_tx_asm (
   localparam logic [1:0] TLP_MWR = 2'd1;
   localparam logic [1:0] TLP_CPLD = 2'd2;
 
-  localparam int CMD_DEPTH = 2;
   localparam int WORD_DEPTH = 3;
 
   // COMMAND DECODE
   logic         cmd_cpl;                // completion kinds, 3-DW header
   logic         cmd_data;               // payload follows the header
-  logic         cmd_zero;               // zero-length read
+  logic         cmd_read;
+  logic         cmd_zero;               // zero-length MRd or CplD: one DW, no buffer data
+  logic         cmd_four;               // 4-DW first slot
   logic [1:0]   cmd_addr_low;
   logic [9:0]   cmd_ldw;                // payload length in DW
   logic [1:0]   cmd_last_byte;          // last byte's place in its DW
@@ -67,7 +70,8 @@ module brg_tx_asm (
   logic [8:0]   cmd_end_byte;           // TLP byte after the last payload byte
   logic [4:0]   cmd_buf_low;
   logic [4:0]   cmd_rotate;
-  logic         cmd_word_ahead;         // first chunk needs two buffer words
+  logic         cmd_word_ahead;         // first beat at slot 0 needs two buffer words
+  logic         cmd_late_word;          // a TLP starting at slot 1 takes its first word in the next beat
   logic [3:0]   cmd_words_more;         // words after the first one
   logic         cmd_shared_start;       // first word was read for the previous piece
   logic [4:0]   cmd_end_low;
@@ -76,30 +80,43 @@ module brg_tx_asm (
   logic [6:0]   cmd_first_word;
   logic         cmd_skip_mark;
 
-  // COMMAND QUEUE
-  logic [127:0] cq_header [CMD_DEPTH];
-  logic         cq_read [CMD_DEPTH];    // MRd, never held in the packer
-  logic         cq_cpl [CMD_DEPTH];
-  logic         cq_data [CMD_DEPTH];
-  logic [4:0]   cq_data_byte [CMD_DEPTH];
-  logic [8:0]   cq_end_byte [CMD_DEPTH];
-  logic [4:0]   cq_rotate [CMD_DEPTH];
-  logic         cq_preload [CMD_DEPTH];
-  logic         cq_hi_from_lo [CMD_DEPTH];
-  logic [3:0]   cq_reads [CMD_DEPTH];
-  logic [6:0]   cq_first_word [CMD_DEPTH];
-  logic         cq_shared_end [CMD_DEPTH];
-  logic         cq_packet_end [CMD_DEPTH];
-  logic         cq_skip_mark [CMD_DEPTH];
-  logic [5:0]   cq_skip_line [CMD_DEPTH];
-  logic [CMD_DEPTH-1:0] cq_valid;
-  logic [CMD_DEPTH-1:0] cq_taken;       // the reader has taken the entry
-  logic         cq_head;
-  logic [1:0]   cq_count;
-  logic         cq_push;
-  logic         cq_pop;
-  logic         cq_tail;
-  logic [1:0]   cq_count_next;
+  // MAIN QUEUE (MWr, CplD, Cpl)
+  logic [127:0] mq_header [2];
+  logic         mq_cpl [2];
+  logic         mq_four [2];
+  logic         mq_data [2];
+  logic [4:0]   mq_data_byte [2];
+  logic [8:0]   mq_end_byte [2];
+  logic [4:0]   mq_rotate [2];
+  logic         mq_word_ahead [2];
+  logic         mq_late_word [2];
+  logic         mq_shared [2];
+  logic [3:0]   mq_reads [2];
+  logic [6:0]   mq_first_word [2];
+  logic         mq_shared_end [2];
+  logic         mq_packet_end [2];
+  logic         mq_skip_mark [2];
+  logic [5:0]   mq_skip_line [2];
+  logic [1:0]   mq_valid;
+  logic [1:0]   mq_taken;               // the reader has taken the entry
+  logic         mq_head;
+  logic [1:0]   mq_count;
+  logic         mq_push;
+  logic         mq_tail;
+  logic [1:0]   mq_pops;
+  logic [1:0]   mq_count_next;
+
+  // READ QUEUE (MRd)
+  logic [127:0] rq_header [2];
+  logic         rq_head;
+  logic [1:0]   rq_count;
+  logic         rq_push;
+  logic [1:0]   rq_pops;
+  logic [1:0]   rq_count_next;
+  logic         in_read;                // an MRd arrives in this cycle
+  logic [1:0]   reads_here;             // MRds this cycle could place, queued or arriving
+  logic [127:0] read_header0;
+  logic [127:0] read_header1;
 
   // BUFFER READER
   logic         rd_active;
@@ -121,10 +138,13 @@ module brg_tx_asm (
   // WORD QUEUE
   logic [255:0] wq_data [WORD_DEPTH];
   logic [1:0]   wq_head;
+  logic [1:0]   wq_head1;
   logic [1:0]   wq_tail;
   logic [1:0]   wq_count;
-  logic         wq_pop;
-  logic [255:0] wq_word;
+  logic [1:0]   wq_pops;
+  logic [1:0]   wq_count_next;
+  logic [255:0] wq_word0;
+  logic [255:0] wq_word1;
   logic [255:0] buf_rdata0;
   logic [255:0] buf_rdata1;
   logic [255:0] buf_word;
@@ -135,73 +155,105 @@ module brg_tx_asm (
   logic [63:0]  line_set;
   logic         line_reclaim;
 
-  // CHUNK GENERATOR
-  logic         gen_started;            // counters below belong to the head command
-  logic         gen_first;              // next chunk carries the header
-  logic [8:0]   gen_left;
-  logic [3:0]   gen_pops;
-  logic [255:0] gen_low;                // last word taken from the word queue
-  logic         gen_busy;
-  logic         gen_header_only;
-  logic         gen_first_now;
-  logic [8:0]   gen_left_now;
-  logic [3:0]   gen_pops_now;
-  logic         gen_preload;
-  logic         gen_hi_from_lo;
-  logic         gen_need_word;
-  logic         gen_fire;
-  logic         gen_last;
-  logic [511:0] gen_window;
-  logic [279:0] gen_shifted;
-  logic [279:0] gen_bytes;
+  // BEAT GENERATOR
+  logic         x_started;              // the head TLP has produced a beat or its preload
+  logic         x_first;                // its next beat carries its header
+  logic         x_off;                  // it started in slot 1
+  logic [8:0]   x_left;                 // stream bytes from the next beat to its end
+  logic [4:0]   x_keep_lo;
+  logic         x_word_neg;             // the next beat's upper word is before the payload
+  logic         x_word_zero;            // the next beat's upper word is the first payload word
+  logic [3:0]   x_pops;                 // words still to take
+  logic [255:0] x_low;                  // last word taken from the word queue
+
+  logic         xh;
+  logic         xn;
+  logic         x_valid;
+  logic         x_data;
+  logic         x_shared;
+  logic         x_first_now;
+  logic         x_off_now;
+  logic [8:0]   x_left_now;
+  logic [4:0]   x_keep_lo_now;
+  logic         x_word_neg_now;
+  logic         x_word_zero_now;
+  logic [3:0]   x_pops_now;
+  logic         x_preload;
+  logic         x_hi_from_low;
+  logic         x_pop;
+  logic         x_ready;
+  logic         x_last;
+  logic         x_end0;                 // ends in slot 0
+
+  logic         slot0_x;
+  logic         slot0_read;
+  logic         beat;
+  logic         slot1_free;
+  logic         fill_read;
+  logic         fill_main;
+  logic         fill_idx;
+  logic         fill_ok;
+  logic         fill_pop;
+  logic         fill_mwr;
+  logic         x_done;
+  logic         preload_now;
+  logic [255:0] x_window_hi;
+  logic [511:0] x_window;
+  logic [4:0]   x_rotate;
+  logic [279:0] x_shifted;
+  logic [1:0]   starts;
+  logic [3:0]   started_count;
 
   // ROTATOR STAGE
   logic         r1_valid;
   logic [279:0] r1_bytes;
+  logic [127:0] r1_fill;                // slot 1 header
   logic [1:0]   r1_shift;
   logic [4:0]   r1_keep_lo;
   logic [5:0]   r1_keep_hi;
-  logic         r1_hdr3;                // DW0-2 carry the header
-  logic         r1_hdr4;                // DW3 carries the header too
-  logic         r1_two;                 // two slots
-  logic         r1_sop;
-  logic         r1_eop0;
-  logic         r1_eop1;
-  logic [1:0]   r1_eop_dw;
-  logic         r1_read;
+  logic         r1_hdr3;                // slot 0 DW0-2 carry a header
+  logic         r1_hdr4;                // and DW3
+  logic         r1_fill3;               // slot 1 DW0-2 carry a header
+  logic         r1_fill4;
+  logic [1:0]   r1_sop;
+  logic [1:0]   r1_eop;
+  logic [3:0]   r1_eop_dw;
+  logic [1:0]   r1_read;
   logic         r1_free;
-  logic         bypass;
-  logic         r1_load;
+  logic [255:0] final_beat;
 
   logic [279:0] r1_bytes_next;
-  logic [1:0]   r1_shift_next;
+  logic [127:0] r1_fill_next;
   logic [4:0]   r1_keep_lo_next;
   logic [5:0]   r1_keep_hi_next;
   logic         r1_hdr3_next;
   logic         r1_hdr4_next;
-  logic         r1_two_next;
-  logic         r1_sop_next;
-  logic         r1_eop0_next;
-  logic         r1_eop1_next;
-  logic [1:0]   r1_eop_dw_next;
-  logic         r1_read_next;
+  logic         r1_fill3_next;
+  logic         r1_fill4_next;
+  logic [1:0]   r1_sop_next;
+  logic [1:0]   r1_eop_next;
+  logic [3:0]   r1_eop_dw_next;
+  logic [1:0]   r1_read_next;
 
-  // PACKER
+  // STATE AFTER THIS CYCLE
+  logic         next_started;
+  logic         next_first;
+  logic         next_off;
+  logic [8:0]   next_left;
+  logic [4:0]   next_keep_lo;
+  logic         next_word_neg;
+  logic         next_word_zero;
+  logic [3:0]   next_pops;
   logic         advance;
-  logic [255:0] chunk;
-  logic         hold_valid;
-  logic [127:0] hold_data;
-  logic         hold_eop;
-  logic [1:0]   hold_eop_dw;
-  logic         hold_sop;
-  logic         pack_keep_one;          // park a lone slot for the next chunk
+  logic         read_window;            // registered part of tx_read_ok
 
   // COMMAND DECODE
   // Header fields follow the TLP layout of the controller interface. Requests
   // carry TC 0 and no attributes.
   assign cmd_cpl = tlp_kind[1];
-  assign cmd_data = (tlp_kind == TLP_MWR) | (tlp_kind == TLP_CPLD);
-  assign cmd_zero = (tlp_kind == TLP_MRD) & (tlp_len == 10'd0);
+  assign cmd_data = ((tlp_kind == TLP_MWR) | (tlp_kind == TLP_CPLD)) & (tlp_len != 10'd0);
+  assign cmd_read = (tlp_kind == TLP_MRD);
+  assign cmd_zero = ~tlp_kind[0] & (tlp_len == 10'd0);
   assign cmd_addr_low = tlp_addr[1:0];
   assign cmd_ldw = cmd_zero ? 10'd1 : 10'(({1'b0, tlp_len} + {9'd0, cmd_addr_low} + 11'd3) >> 2);
   assign cmd_last_byte = cmd_addr_low + tlp_len[1:0] + 2'd3;
@@ -232,7 +284,7 @@ module brg_tx_asm (
   always_comb begin
     if (cmd_cpl) begin
       cmd_dw0 = {cmd_fmt, 5'b01010, 1'b0, tlp_tc, 1'b0, tlp_attr[2], 4'b0000, tlp_attr[1:0], 2'b00,
-                 cmd_data ? cmd_ldw : 10'd0};
+                 (tlp_kind == TLP_CPLD) ? cmd_ldw : 10'd0};
       cmd_dw1 = {cfg_req_id, tlp_status, 1'b0, tlp_byte_count};
       cmd_dw2 = {tlp_req_id, tlp_tag, 1'b0, tlp_addr[6:0]};
       cmd_dw3 = 32'd0;
@@ -246,14 +298,17 @@ module brg_tx_asm (
 
   assign cmd_header = {cmd_dw3, cmd_dw2, cmd_dw1, cmd_dw0};
 
-  // Payload placement. A chunk is 32 bytes of the TLP; chunk c takes buffer
-  // bytes from buf - data_byte + 32c on, so the window of two buffer words
-  // moves by one word per chunk.
+  // Payload placement. A beat holds 32 bytes of the TLP stream; beat c of a
+  // TLP starting in slot 0 takes buffer bytes from buf - data_byte + 32c on,
+  // so the window of two buffer words moves by one word per beat. Starting in
+  // slot 1 moves the stream by 16 bytes, which flips bit 4 of the rotation.
   assign cmd_data_byte = {~cmd_cpl, cmd_cpl, cmd_cpl, cmd_addr_low};
-  assign cmd_end_byte = cmd_data ? ({4'd0, cmd_data_byte} + tlp_len[8:0]) : (cmd_cpl ? 9'd12 : 9'd16);
+  assign cmd_four = ~cmd_cpl | cmd_zero;
+  assign cmd_end_byte = cmd_data ? ({4'd0, cmd_data_byte} + tlp_len[8:0]) : (cmd_four ? 9'd16 : 9'd12);
   assign cmd_buf_low = tlp_buf_addr[4:0];
   assign cmd_rotate = cmd_buf_low - cmd_data_byte;
   assign cmd_word_ahead = (cmd_buf_low >= cmd_data_byte);
+  assign cmd_late_word = ({1'b0, cmd_buf_low} + 6'd16 < {1'b0, cmd_data_byte});
   assign cmd_words_more = 4'(({4'd0, cmd_buf_low} + tlp_len[8:0] - 9'd1) >> 5);
   assign cmd_shared_start = tlp_continues & (cmd_buf_low != 5'd0);
   assign cmd_end_low = cmd_buf_low + tlp_len[4:0];
@@ -266,72 +321,99 @@ module brg_tx_asm (
                        & ((tlp_buf_addr[5] & ~((cmd_words_more == 4'd0) & cmd_shared_end))
                           | ((cmd_words_more == 4'd0) & tlp_packet_end));
 
-  // COMMAND QUEUE
-  // A header-only command goes straight to the rotator stage when nothing is
-  // queued, so a read request is on txb in the second cycle after it arrives.
-  assign r1_free = ~r1_valid | advance;
-  assign bypass = tlp_valid & ~cmd_data & (cq_count == 2'd0) & r1_free;
-  assign cq_push = tlp_valid & ~bypass;
-  assign cq_tail = cq_head ^ cq_count[0];
-  assign cq_count_next = cq_count + {1'b0, cq_push} - {1'b0, cq_pop};
+  // MAIN QUEUE
+  assign in_read = tlp_valid & cmd_read;
+  assign mq_push = tlp_valid & ~cmd_read;
+  assign mq_tail = mq_head ^ mq_count[0];
+  assign mq_count_next = mq_count + {1'b0, mq_push} - mq_pops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cq_valid <= '0;
-      cq_taken <= '0;
-      cq_head <= 1'b0;
-      cq_count <= 2'd0;
+      mq_valid <= 2'b00;
+      mq_taken <= 2'b00;
+      mq_head <= 1'b0;
+      mq_count <= 2'd0;
       tx_free <= 2'd2;
     end else begin
-      if (cq_pop) begin
-        cq_valid[cq_head] <= 1'b0;
-        cq_head <= ~cq_head;
+      if (mq_pops != 2'd0) begin
+        mq_valid[mq_head] <= 1'b0;
       end
-      if (cq_push) begin
-        cq_valid[cq_tail] <= 1'b1;
-        cq_taken[cq_tail] <= ~cmd_data;
+      if (mq_pops == 2'd2) begin
+        mq_valid[~mq_head] <= 1'b0;
+      end
+      mq_head <= mq_head ^ mq_pops[0];
+      if (mq_push) begin
+        mq_valid[mq_tail] <= 1'b1;
+        mq_taken[mq_tail] <= ~cmd_data;
       end
       if (rd_load) begin
-        cq_taken[rd_next] <= 1'b1;
+        mq_taken[rd_next] <= 1'b1;
       end
-      cq_count <= cq_count_next;
-      tx_free <= 2'd2 - cq_count_next;
+      mq_count <= mq_count_next;
+      tx_free <= 2'd2 - mq_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cq_push) begin
-      cq_header[cq_tail] <= cmd_header;
-      cq_read[cq_tail] <= (tlp_kind == TLP_MRD);
-      cq_cpl[cq_tail] <= cmd_cpl;
-      cq_data[cq_tail] <= cmd_data;
-      cq_data_byte[cq_tail] <= cmd_data_byte;
-      cq_end_byte[cq_tail] <= cmd_end_byte;
-      cq_rotate[cq_tail] <= cmd_rotate;
-      cq_preload[cq_tail] <= cmd_word_ahead & ~cmd_shared_start;
-      cq_hi_from_lo[cq_tail] <= cmd_shared_start & ~cmd_word_ahead;
-      cq_reads[cq_tail] <= cmd_reads;
-      cq_first_word[cq_tail] <= cmd_first_word;
-      cq_shared_end[cq_tail] <= cmd_shared_end;
-      cq_packet_end[cq_tail] <= tlp_packet_end;
-      cq_skip_mark[cq_tail] <= cmd_skip_mark;
-      cq_skip_line[cq_tail] <= tlp_buf_addr[11:6];
+    if (mq_push) begin
+      mq_header[mq_tail] <= cmd_header;
+      mq_cpl[mq_tail] <= cmd_cpl;
+      mq_four[mq_tail] <= cmd_four;
+      mq_data[mq_tail] <= cmd_data;
+      mq_data_byte[mq_tail] <= cmd_data_byte;
+      mq_end_byte[mq_tail] <= cmd_end_byte;
+      mq_rotate[mq_tail] <= cmd_rotate;
+      mq_word_ahead[mq_tail] <= cmd_word_ahead;
+      mq_late_word[mq_tail] <= cmd_late_word;
+      mq_shared[mq_tail] <= cmd_shared_start;
+      mq_reads[mq_tail] <= cmd_reads;
+      mq_first_word[mq_tail] <= cmd_first_word;
+      mq_shared_end[mq_tail] <= cmd_shared_end;
+      mq_packet_end[mq_tail] <= tlp_packet_end;
+      mq_skip_mark[mq_tail] <= cmd_skip_mark;
+      mq_skip_line[mq_tail] <= tlp_buf_addr[11:6];
+    end
+  end
+
+  // READ QUEUE
+  // An MRd takes the next TLP boundary, ahead of queued writes and
+  // completions; the splitter grants it only after the last older write has
+  // started. With an empty queue the arriving MRd is placed in its own cycle.
+  assign reads_here = rq_count + {1'b0, in_read};
+  assign read_header0 = (rq_count != 2'd0) ? rq_header[rq_head] : cmd_header;
+  assign read_header1 = (rq_count == 2'd2) ? rq_header[~rq_head] : cmd_header;
+  assign rq_push = in_read & ({1'b0, rq_pops} <= {1'b0, rq_count});
+  assign rq_count_next = rq_count + {1'b0, rq_push} - ((rq_pops > rq_count) ? rq_count : rq_pops);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_head <= 1'b0;
+      rq_count <= 2'd0;
+    end else begin
+      rq_head <= rq_head ^ (((rq_pops > rq_count) ? rq_count[0] : rq_pops[0]));
+      rq_count <= rq_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_push) begin
+      rq_header[rq_head ^ rq_count[0]] <= cmd_header;
     end
   end
 
   // BUFFER READER
-  // Runs ahead of the chunk generator through the queued payload commands.
+  // Runs ahead of the beat generator through the queued payload commands.
   // u_wbuf0 holds the even words and reads when fab_edge_next is 1, u_wbuf1
   // the odd words with fab_edge_next 0. A read is issued only if its word
-  // finds room in the word queue, counting the word taken in this cycle, so
+  // finds room in the word queue, counting the words taken in this cycle, so
   // that a steady stream keeps its phase.
   assign rd_last = (rd_left == 4'd1);
-  assign rd_fire = rd_active & (rd_word[0] == ~fab_edge_next) & ({1'b0, wq_count} + {2'd0, rd_pending} <= {2'd1, wq_pop});
-  assign rd_next = rd_active ? ~rd_index : (cq_valid[cq_head] & ~cq_taken[cq_head]) ? cq_head : ~cq_head;
-  assign rd_next_ok = cq_valid[rd_next] & ~cq_taken[rd_next];
+  assign rd_fire = rd_active & (rd_word[0] == ~fab_edge_next) & ({1'b0, wq_count} + {2'd0, rd_pending} <= 3'd2 + {1'b0, wq_pops});
+  assign rd_next = rd_active ? ~rd_index : (mq_valid[mq_head] & ~mq_taken[mq_head]) ? mq_head : ~mq_head;
+  assign rd_next_ok = mq_valid[rd_next] & ~mq_taken[rd_next];
   assign rd_load = (~rd_active | (rd_fire & rd_last)) & rd_next_ok;
   assign rd_mark = rd_fire & ((rd_word[0] & ~(rd_last & rd_shared_end)) | (rd_last & rd_packet_end));
-  assign rd_skip_mark = rd_load & cq_skip_mark[rd_next];
+  assign rd_skip_mark = rd_load & mq_skip_mark[rd_next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -340,7 +422,7 @@ module brg_tx_asm (
       rd_pending_odd <= 1'b0;
     end else begin
       if (rd_load) begin
-        rd_active <= (cq_reads[rd_next] != 4'd0);
+        rd_active <= (mq_reads[rd_next] != 4'd0);
       end else if (rd_fire & rd_last) begin
         rd_active <= 1'b0;
       end
@@ -352,10 +434,10 @@ module brg_tx_asm (
   always_ff @(posedge clk) begin
     if (rd_load) begin
       rd_index <= rd_next;
-      rd_word <= cq_first_word[rd_next];
-      rd_left <= cq_reads[rd_next];
-      rd_shared_end <= cq_shared_end[rd_next];
-      rd_packet_end <= cq_packet_end[rd_next];
+      rd_word <= mq_first_word[rd_next];
+      rd_left <= mq_reads[rd_next];
+      rd_shared_end <= mq_shared_end[rd_next];
+      rd_packet_end <= mq_packet_end[rd_next];
     end else if (rd_fire) begin
       rd_word <= rd_word + 7'd1;
       rd_left <= rd_left - 4'd1;
@@ -384,13 +466,22 @@ module brg_tx_asm (
   );
 
   // WORD QUEUE
-  // Read data is valid for one cycle only, so every read lands here.
+  // Read data is valid for one cycle only, so every read lands here. A beat
+  // can take two words: the last of one TLP and the first of the next.
   assign buf_word = rd_pending_odd ? buf_rdata1 : buf_rdata0;
+  assign wq_head1 = (wq_head == 2'd2) ? 2'd0 : wq_head + 2'd1;
+  assign wq_count_next = wq_count + {1'b0, rd_pending} - wq_pops;
+
   always_comb begin
     case (wq_head)
-      2'd1: wq_word = wq_data[1];
-      2'd2: wq_word = wq_data[2];
-      default: wq_word = wq_data[0];
+      2'd1: wq_word0 = wq_data[1];
+      2'd2: wq_word0 = wq_data[2];
+      default: wq_word0 = wq_data[0];
+    endcase
+    case (wq_head1)
+      2'd1: wq_word1 = wq_data[1];
+      2'd2: wq_word1 = wq_data[2];
+      default: wq_word1 = wq_data[0];
     endcase
   end
 
@@ -403,10 +494,12 @@ module brg_tx_asm (
       if (rd_pending) begin
         wq_tail <= (wq_tail == 2'd2) ? 2'd0 : wq_tail + 2'd1;
       end
-      if (wq_pop) begin
-        wq_head <= (wq_head == 2'd2) ? 2'd0 : wq_head + 2'd1;
+      if (wq_pops == 2'd1) begin
+        wq_head <= wq_head1;
+      end else if (wq_pops == 2'd2) begin
+        wq_head <= (wq_head1 == 2'd2) ? 2'd0 : wq_head1 + 2'd1;
       end
-      wq_count <= wq_count + {1'b0, rd_pending} - {1'b0, wq_pop};
+      wq_count <= wq_count_next;
     end
   end
 
@@ -429,7 +522,7 @@ module brg_tx_asm (
       line_set[rd_word[6:1]] = 1'b1;
     end
     if (rd_skip_mark) begin
-      line_set[cq_skip_line[rd_next]] = 1'b1;
+      line_set[mq_skip_line[rd_next]] = 1'b1;
     end
   end
 
@@ -447,96 +540,223 @@ module brg_tx_asm (
     end
   end
 
-  // CHUNK GENERATOR
-  // Works on the head command. A payload TLP takes one word from the word
-  // queue per chunk as the upper half of its window, and the lower half is
-  // the word taken before.
-  assign gen_busy = cq_valid[cq_head];
-  assign gen_header_only = ~cq_data[cq_head];
-  assign gen_first_now = gen_started ? gen_first : 1'b1;
-  assign gen_left_now = gen_started ? gen_left : cq_end_byte[cq_head];
-  assign gen_pops_now = gen_started ? gen_pops : cq_reads[cq_head];
-  assign gen_preload = ~gen_started & cq_preload[cq_head] & ~gen_header_only;
-  assign gen_hi_from_lo = gen_first_now & cq_hi_from_lo[cq_head];
-  assign gen_need_word = ~gen_header_only & (gen_pops_now != 4'd0) & ~gen_hi_from_lo;
-  assign gen_last = (gen_left_now <= 9'd32);
-  assign gen_fire = gen_busy & r1_free & ~gen_preload & ~(gen_need_word & (wq_count == 2'd0));
-  assign wq_pop = gen_busy & (gen_preload ? (wq_count != 2'd0) : (gen_fire & gen_need_word));
-  assign cq_pop = gen_fire & (gen_header_only | gen_last);
+  // BEAT GENERATOR
+  // Builds one ctl_tx beat a cycle. Slot 0 holds the next beat of the TLP
+  // under way, or at a TLP boundary an MRd first, else the next queued TLP.
+  // When slot 0 ends a TLP, slot 1 takes the next TLP whose first slot is all
+  // header: another MRd first, else an MWr (which then runs one slot on) or a
+  // Cpl. A CplD always starts in slot 0.
+  assign xh = mq_head;
+  assign xn = ~mq_head;
+  assign x_valid = mq_valid[xh];
+  assign x_data = mq_data[xh];
+  assign x_shared = mq_shared[xh];
+  assign x_first_now = x_started ? x_first : 1'b1;
+  assign x_off_now = x_started & x_off;
+  assign x_left_now = x_started ? x_left : mq_end_byte[xh];
+  assign x_keep_lo_now = x_started ? x_keep_lo : mq_data_byte[xh];
+  assign x_word_neg_now = x_started & x_word_neg;
+  assign x_word_zero_now = x_started ? x_word_zero : ~mq_word_ahead[xh];
+  assign x_pops_now = x_started ? x_pops : mq_reads[xh];
+  assign x_preload = ~x_started & x_data & mq_word_ahead[xh] & ~x_shared;
+  assign x_hi_from_low = x_word_zero_now & x_shared;
+  assign x_pop = x_data & ~x_word_neg_now & (x_pops_now != 4'd0) & ~x_hi_from_low;
+  assign x_ready = ~x_preload & (~x_pop | (wq_count != 2'd0));
+  assign x_last = (x_left_now <= 9'd32);
+  assign x_end0 = (x_left_now <= 9'd16);
+
+  assign slot0_x = x_valid & (x_started | (reads_here == 2'd0)) & x_ready;
+  assign slot0_read = ~(x_valid & x_started) & (reads_here != 2'd0);
+  assign beat = r1_free & (slot0_x | slot0_read);
+  assign x_done = beat & slot0_x & x_last;
+  assign preload_now = r1_free & x_valid & ~x_started & (reads_here == 2'd0) & x_preload & (wq_count != 2'd0);
+  assign slot1_free = (slot0_x & x_last & x_end0) | slot0_read;
+
+  // Slot 1 filler
+  assign fill_read = slot1_free & (slot0_read ? (reads_here == 2'd2) : (reads_here != 2'd0));
+  assign fill_idx = slot0_read ? xh : xn;
+  assign fill_mwr = mq_data[fill_idx];
+  assign fill_pop = fill_mwr & ~mq_late_word[fill_idx] & ~mq_shared[fill_idx] & (mq_reads[fill_idx] != 4'd0);
+  assign fill_ok = mq_valid[fill_idx] & ~(mq_data[fill_idx] & mq_cpl[fill_idx])
+                 & (slot0_read ? ~x_started : 1'b1)
+                 & (~fill_pop | (wq_count > {1'b0, slot0_x & x_pop}));
+  assign fill_main = slot1_free & ~fill_read & fill_ok;
+
+  assign rq_pops = {1'b0, beat & slot0_read} + {1'b0, beat & fill_read};
+  assign mq_pops = {1'b0, x_done} + {1'b0, beat & fill_main & ~fill_mwr};
+  assign wq_pops = preload_now ? 2'd1 : ({1'b0, beat & slot0_x & x_pop} + {1'b0, beat & fill_main & fill_pop});
+  assign starts = {1'b0, beat & slot0_x & x_first_now} + {1'b0, beat & fill_main};
+
+  // DW rotation and slot 0 header
+  assign x_window_hi = x_hi_from_low ? x_low : wq_word0;
+  assign x_window = {x_window_hi, x_low};
+  assign x_rotate = {mq_rotate[xh][4] ^ x_off_now, mq_rotate[xh][3:0]};
+  assign x_shifted = 280'(x_window >> {x_rotate[4:2], 5'd0});
+
+  always_comb begin
+    r1_bytes_next = x_shifted;
+    r1_fill_next = 128'd0;
+    r1_keep_lo_next = 5'd0;
+    r1_keep_hi_next = 6'd0;
+    r1_hdr3_next = 1'b0;
+    r1_hdr4_next = 1'b0;
+    r1_fill3_next = 1'b0;
+    r1_fill4_next = 1'b0;
+    r1_sop_next = 2'b00;
+    r1_eop_next = 2'b00;
+    r1_eop_dw_next = 4'd0;
+    r1_read_next = 2'b00;
+    if (slot0_read) begin
+      r1_bytes_next[127:0] = read_header0;
+      r1_hdr3_next = 1'b1;
+      r1_hdr4_next = 1'b1;
+      r1_sop_next[0] = 1'b1;
+      r1_eop_next[0] = 1'b1;
+      r1_eop_dw_next[1:0] = 2'd3;
+      r1_read_next[0] = 1'b1;
+    end else begin
+      if (x_first_now) begin
+        r1_bytes_next[95:0] = mq_header[xh][95:0];
+        if (mq_four[xh]) begin
+          r1_bytes_next[127:96] = mq_header[xh][127:96];
+        end
+        r1_hdr3_next = 1'b1;
+        r1_hdr4_next = mq_four[xh];
+        r1_sop_next[0] = 1'b1;
+      end
+      if (x_data) begin
+        r1_keep_lo_next = x_keep_lo_now;
+        r1_keep_hi_next = x_last ? x_left_now[5:0] : 6'd32;
+      end
+      r1_eop_next[0] = x_last & x_end0;
+      r1_eop_next[1] = x_last & ~x_end0;
+      if (x_last) begin
+        r1_eop_dw_next = x_end0 ? {2'd0, 2'((x_left_now - 9'd1) >> 2)} : {2'((x_left_now - 9'd1) >> 2), 2'd0};
+      end
+    end
+    if (fill_read) begin
+      r1_fill_next = slot0_read ? read_header1 : read_header0;
+      r1_fill3_next = 1'b1;
+      r1_fill4_next = 1'b1;
+      r1_sop_next[1] = 1'b1;
+      r1_eop_next[1] = 1'b1;
+      r1_eop_dw_next[3:2] = 2'd3;
+      r1_read_next[1] = 1'b1;
+    end else if (fill_main) begin
+      r1_fill_next = mq_header[fill_idx];
+      r1_fill3_next = 1'b1;
+      r1_fill4_next = mq_four[fill_idx];
+      r1_sop_next[1] = 1'b1;
+      r1_eop_next[1] = ~fill_mwr;
+      r1_eop_dw_next[3:2] = fill_mwr ? 2'd0 : {1'b1, mq_four[fill_idx]};
+    end
+  end
+
+  // Head TLP counters after this cycle. An MWr placed in slot 1 becomes the
+  // TLP under way with its stream one slot on.
+  always_comb begin
+    next_started = x_started;
+    next_first = x_first;
+    next_off = x_off;
+    next_left = x_left;
+    next_keep_lo = x_keep_lo;
+    next_word_neg = x_word_neg;
+    next_word_zero = x_word_zero;
+    next_pops = x_pops;
+    if (preload_now) begin
+      next_started = 1'b1;
+      next_first = 1'b1;
+      next_off = 1'b0;
+      next_left = mq_end_byte[xh];
+      next_keep_lo = mq_data_byte[xh];
+      next_word_neg = 1'b0;
+      next_word_zero = 1'b0;
+      next_pops = mq_reads[xh] - 4'd1;
+    end else if (beat & slot0_x & ~x_last) begin
+      next_started = 1'b1;
+      next_first = 1'b0;
+      next_off = x_off_now;
+      next_left = x_left_now - 9'd32;
+      next_keep_lo = 5'd0;
+      next_word_neg = 1'b0;
+      next_word_zero = x_word_neg_now;
+      next_pops = x_pops_now - {3'd0, x_pop};
+    end else if (beat & fill_main & fill_mwr) begin
+      next_started = 1'b1;
+      next_first = 1'b0;
+      next_off = 1'b1;
+      next_left = mq_end_byte[fill_idx] - 9'd16;
+      next_keep_lo = mq_data_byte[fill_idx] - 5'd16;
+      next_word_neg = 1'b0;
+      next_word_zero = mq_late_word[fill_idx];
+      next_pops = mq_reads[fill_idx] - {3'd0, fill_pop};
+    end else if (x_done | (beat & slot0_read)) begin
+      next_started = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gen_started <= 1'b0;
-      gen_first <= 1'b0;
-      gen_left <= 9'd0;
-      gen_pops <= 4'd0;
-    end else if (gen_fire) begin
-      gen_started <= ~cq_pop;
-      gen_first <= 1'b0;
-      gen_left <= gen_left_now - 9'd32;
-      gen_pops <= gen_pops_now - {3'd0, wq_pop};
-    end else if (wq_pop) begin
-      gen_started <= 1'b1;
-      gen_first <= 1'b1;
-      gen_left <= gen_left_now;
-      gen_pops <= gen_pops_now - 4'd1;
+      x_started <= 1'b0;
+      x_first <= 1'b0;
+      x_off <= 1'b0;
+      x_left <= 9'd0;
+      x_keep_lo <= 5'd0;
+      x_word_neg <= 1'b0;
+      x_word_zero <= 1'b0;
+      x_pops <= 4'd0;
+      started_count <= 4'd0;
+    end else begin
+      x_started <= next_started;
+      x_first <= next_first;
+      x_off <= next_off;
+      x_left <= next_left;
+      x_keep_lo <= next_keep_lo;
+      x_word_neg <= next_word_neg;
+      x_word_zero <= next_word_zero;
+      x_pops <= next_pops;
+      started_count <= started_count + {2'd0, starts};
     end
   end
 
+  assign tx_started = started_count;
+
+  // The last word taken is the lower half of the next window.
   always_ff @(posedge clk) begin
-    if (wq_pop) begin
-      gen_low <= wq_word;
+    if (preload_now) begin
+      x_low <= wq_word0;
+    end else if (beat & fill_main & fill_pop) begin
+      x_low <= (slot0_x & x_pop) ? wq_word1 : wq_word0;
+    end else if (beat & slot0_x & x_pop) begin
+      x_low <= wq_word0;
     end
   end
 
-  // DW rotation and header
-  assign gen_window = {gen_hi_from_lo ? gen_low : wq_word, gen_low};
-  assign gen_shifted = 280'(gen_window >> {cq_rotate[cq_head][4:2], 5'd0});
-
-  always_comb begin
-    gen_bytes = gen_shifted;
-    if (gen_header_only) begin
-      gen_bytes = {152'd0, cq_header[cq_head]};
-    end else if (gen_first_now) begin
-      gen_bytes[95:0] = cq_header[cq_head][95:0];
-      if (~cq_cpl[cq_head]) begin
-        gen_bytes[127:96] = cq_header[cq_head][127:96];
-      end
+  // Read window for the splitter. An MRd granted now arrives next cycle and
+  // is placed in that cycle or the one after: at the end of the TLP under way
+  // (in slot 1 when it ends in slot 0), or at once when nothing is queued.
+  // A TLP ending in slot 0 in the very next beat gives its slot 1 to a queued
+  // TLP, so then the window needs the queue to hold nothing else. The TLP under
+  // way must have all its words queued, so that it cannot stall, and txb must
+  // move in this cycle, since a stall would shift the window.
+  always_ff @(posedge clk) begin
+    logic end0;
+    end0 = ((next_left - 9'd1) & 9'd16) == 9'd0;
+    if (rst) begin
+      read_window <= 1'b0;
+    end else begin
+      read_window <= (rq_count_next == 2'd0)
+                  & (next_started ? (next_pops <= {2'd0, wq_count_next})
+                                    & (end0 ? ((next_left > 9'd32) & (next_left <= 9'd96)) | ((next_left <= 9'd32) & (mq_count_next < 2'd2))
+                                            : (next_left <= 9'd64))
+                                  : (mq_count_next == 2'd0));
     end
   end
+
+  assign tx_read_ok = read_window & advance;
 
   // ROTATOR STAGE
-  always_comb begin
-    if (bypass) begin
-      r1_bytes_next = {152'd0, cmd_header};
-      r1_shift_next = 2'd0;
-      r1_keep_lo_next = 5'd0;
-      r1_keep_hi_next = 6'd0;
-      r1_hdr3_next = 1'b1;
-      r1_hdr4_next = ~cmd_cpl;
-      r1_two_next = 1'b0;
-      r1_sop_next = 1'b1;
-      r1_eop0_next = 1'b1;
-      r1_eop1_next = 1'b0;
-      r1_eop_dw_next = cmd_cpl ? 2'd2 : 2'd3;
-      r1_read_next = (tlp_kind == TLP_MRD);
-    end else begin
-      r1_bytes_next = gen_bytes;
-      r1_shift_next = gen_header_only ? 2'd0 : cq_rotate[cq_head][1:0];
-      r1_keep_lo_next = gen_first_now ? cq_data_byte[cq_head] : 5'd0;
-      r1_keep_hi_next = gen_header_only ? 6'd0 : (gen_last ? gen_left_now[5:0] : 6'd32);
-      r1_hdr3_next = gen_first_now;
-      r1_hdr4_next = gen_first_now & ~cq_cpl[cq_head];
-      r1_two_next = (gen_left_now > 9'd16);
-      r1_sop_next = gen_first_now;
-      r1_eop0_next = (gen_left_now <= 9'd16);
-      r1_eop1_next = (gen_left_now > 9'd16) & gen_last;
-      r1_eop_dw_next = 2'((gen_left_now - 9'd1) >> 2);
-      r1_read_next = cq_read[cq_head];
-    end
-  end
-
-  assign r1_load = bypass | gen_fire;
+  assign r1_free = ~r1_valid | advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,23 +765,23 @@ module brg_tx_asm (
       r1_keep_hi <= 6'd0;
       r1_hdr3 <= 1'b0;
       r1_hdr4 <= 1'b0;
-      r1_two <= 1'b0;
-      r1_sop <= 1'b0;
-      r1_eop0 <= 1'b0;
-      r1_eop1 <= 1'b0;
-      r1_eop_dw <= 2'd0;
-      r1_read <= 1'b0;
+      r1_fill3 <= 1'b0;
+      r1_fill4 <= 1'b0;
+      r1_sop <= 2'b00;
+      r1_eop <= 2'b00;
+      r1_eop_dw <= 4'd0;
+      r1_read <= 2'b00;
     end else if (r1_free) begin
-      r1_valid <= r1_load;
-      if (r1_load) begin
+      r1_valid <= beat;
+      if (beat) begin
         r1_keep_lo <= r1_keep_lo_next;
         r1_keep_hi <= r1_keep_hi_next;
         r1_hdr3 <= r1_hdr3_next;
         r1_hdr4 <= r1_hdr4_next;
-        r1_two <= r1_two_next;
+        r1_fill3 <= r1_fill3_next;
+        r1_fill4 <= r1_fill4_next;
         r1_sop <= r1_sop_next;
-        r1_eop0 <= r1_eop0_next;
-        r1_eop1 <= r1_eop1_next;
+        r1_eop <= r1_eop_next;
         r1_eop_dw <= r1_eop_dw_next;
         r1_read <= r1_read_next;
       end
@@ -569,32 +789,30 @@ module brg_tx_asm (
   end
 
   always_ff @(posedge clk) begin
-    if (r1_free & r1_load) begin
+    if (beat) begin
       r1_bytes <= r1_bytes_next;
-      r1_shift <= r1_shift_next;
+      r1_fill <= r1_fill_next;
+      r1_shift <= x_rotate[1:0];
     end
   end
 
-  // Byte rotation, header and idle bytes
+  // Byte rotation, headers and idle bytes
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       if ((i < 12 & r1_hdr3) | (i < 16 & r1_hdr4)) begin
-        chunk[8*i +: 8] = r1_bytes[8*i +: 8];
+        final_beat[8*i +: 8] = r1_bytes[8*i +: 8];
+      end else if ((i >= 16) & (((i < 28) & r1_fill3) | r1_fill4)) begin
+        final_beat[8*i +: 8] = r1_fill[8*(i - 16) +: 8];
       end else if ((5'(i) >= r1_keep_lo) & (6'(i) < r1_keep_hi)) begin
-        chunk[8*i +: 8] = r1_bytes[8*(i + int'(r1_shift)) +: 8];
+        final_beat[8*i +: 8] = r1_bytes[8*(i + int'(r1_shift)) +: 8];
       end else begin
-        chunk[8*i +: 8] = 8'd0;
+        final_beat[8*i +: 8] = 8'd0;
       end
     end
   end
 
-  // PACKER
-  // A TLP that ends in slot 0 leaves slot 1 to the next TLP when the next
-  // chunk is one cycle behind. A read request is never parked, so that it
-  // keeps its latency from the grant. A parked slot in the middle of a TLP
-  // waits for the next chunk, because a TLP has no idle DW inside.
+  // BEAT OUTPUT
   assign advance = ~txb_valid | txb_ready;
-  assign pack_keep_one = ~hold_valid & r1_valid & ~r1_two & ~r1_read & (gen_fire | bypass);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,62 +820,23 @@ module brg_tx_asm (
       txb_sop <= 2'b00;
       txb_eop <= 2'b00;
       txb_eop_dw <= 4'd0;
-      hold_valid <= 1'b0;
-      hold_sop <= 1'b0;
-      hold_eop <= 1'b0;
-      hold_eop_dw <= 2'd0;
     end else if (advance) begin
-      if (hold_valid & ~r1_valid & ~hold_eop) begin
-        txb_valid <= 1'b0;
-      end else if (hold_valid) begin
-        txb_valid <= 1'b1;
-        txb_sop <= {r1_valid & r1_sop, hold_sop};
-        txb_eop <= {r1_valid & r1_eop0, hold_eop};
-        txb_eop_dw <= {r1_valid & r1_eop0 ? r1_eop_dw : 2'd0, hold_eop ? hold_eop_dw : 2'd0};
-        hold_valid <= r1_valid & r1_two;
-        hold_sop <= 1'b0;
-        hold_eop <= r1_eop1;
-        hold_eop_dw <= r1_eop_dw;
-      end else if (pack_keep_one) begin
-        txb_valid <= 1'b0;
-        txb_sop <= 2'b00;
-        txb_eop <= 2'b00;
-        txb_eop_dw <= 4'd0;
-        hold_valid <= 1'b1;
-        hold_sop <= r1_sop;
-        hold_eop <= r1_eop0;
-        hold_eop_dw <= r1_eop_dw;
-      end else begin
-        txb_valid <= r1_valid;
-        txb_sop <= {1'b0, r1_valid & r1_sop};
-        txb_eop <= {r1_valid & r1_eop1, r1_valid & r1_eop0};
-        txb_eop_dw <= {r1_valid & r1_eop1 ? r1_eop_dw : 2'd0, r1_valid & r1_eop0 ? r1_eop_dw : 2'd0};
-        hold_valid <= 1'b0;
-        hold_sop <= 1'b0;
-        hold_eop <= 1'b0;
-        hold_eop_dw <= 2'd0;
-      end
+      txb_valid <= r1_valid;
+      txb_sop <= r1_valid ? r1_sop : 2'b00;
+      txb_eop <= r1_valid ? r1_eop : 2'b00;
+      txb_eop_dw <= r1_valid ? r1_eop_dw : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (hold_valid & ~r1_valid & ~hold_eop) begin
-        txb_data <= txb_data;
-      end else if (hold_valid) begin
-        txb_data <= {r1_valid ? chunk[127:0] : 128'd0, hold_data};
-        hold_data <= chunk[255:128];
-      end else if (pack_keep_one) begin
-        hold_data <= chunk[127:0];
-      end else begin
-        txb_data <= r1_valid ? chunk : 256'd0;
-      end
+    if (advance & r1_valid) begin
+      txb_data <= final_beat;
     end
   end
 
   // GATE REQUEST
-  assign tx_clk_req = tlp_valid | (fs_valid & fs_ready) | (cq_count != 2'd0) | rd_active | rd_pending
-                    | (wq_count != 2'd0) | r1_valid | hold_valid | txb_valid | line_reclaim | wb_free;
+  assign tx_clk_req = tlp_valid | (fs_valid & fs_ready) | (mq_count != 2'd0) | (rq_count != 2'd0) | rd_active
+                    | rd_pending | (wq_count != 2'd0) | r1_valid | txb_valid | line_reclaim | wb_free;
 
   // CHECKS
   // Read requests are counted into and out of the assembler. One that
@@ -672,7 +851,7 @@ module brg_tx_asm (
   logic         txb_stall;
 
   assign txb_stall = txb_valid & ~txb_ready;
-  assign reads_in_now = reads_in + {7'd0, tlp_valid & (tlp_kind == TLP_MRD)};
+  assign reads_in_now = reads_in + {7'd0, in_read};
   assign reads_out_now = reads_out + ((txb_valid & txb_ready) ? {7'd0, txb_read[0]} + {7'd0, txb_read[1]} : 8'd0);
 
   always_ff @(posedge clk) begin
@@ -685,15 +864,7 @@ module brg_tx_asm (
       end
     end else begin
       if (advance) begin
-        if (hold_valid & ~r1_valid & ~hold_eop) begin
-          txb_read <= 2'b00;
-        end else if (hold_valid) begin
-          txb_read <= {r1_valid & r1_read, 1'b0};
-        end else if (pack_keep_one) begin
-          txb_read <= 2'b00;
-        end else begin
-          txb_read <= {1'b0, r1_valid & r1_read};
-        end
+        txb_read <= r1_valid ? r1_read : 2'b00;
       end
       reads_in <= reads_in_now;
       reads_out <= reads_out_now;
@@ -707,31 +878,35 @@ module brg_tx_asm (
 
   ring_budget: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    $signed(reads_out_now - reads_in_seen[2]) >= 0);
+    ~txb_stall |-> $signed(reads_out_now - reads_in_seen[2]) >= 0);
 
   gate_open_for_inputs: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     tlp_valid | (fs_valid & fs_ready) |-> tx_clk_req);
 
-  command_queue_bound: assert property (
+  main_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    cq_push |-> (cq_count < 2'd2) | cq_pop);
+    mq_push |-> (mq_count < 2'd2) | (mq_pops != 2'd0));
+
+  read_queue_bound: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    in_read |-> (rq_count < 2'd2) | (rq_pops != 2'd0));
 
   command_payload_length: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    tlp_valid & cmd_data |-> (tlp_len != 10'd0) & (tlp_len <= 10'd256));
+    tlp_valid & cmd_data |-> (tlp_len <= 10'd256));
 
   word_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    {1'b0, wq_count} + {2'd0, rd_pending} <= 3'd3);
+    ({1'b0, wq_count} + {2'd0, rd_pending} <= 3'd3) & (wq_pops <= wq_count));
 
   every_word_used: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    cq_pop & ~gen_header_only |-> (gen_pops_now == {3'd0, wq_pop}));
+    x_done & x_data |-> (x_pops_now == {3'd0, x_pop}));
 
   line_marked_once: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    ((line_set & line_done) == 64'd0) & ~(rd_mark & rd_skip_mark & (rd_word[6:1] == cq_skip_line[rd_next])));
+    ((line_set & line_done) == 64'd0) & ~(rd_mark & rd_skip_mark & (rd_word[6:1] == mq_skip_line[rd_next])));
 
   txb_held: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

@@ -214,6 +214,11 @@ module marias_brg_tb;
   bit txp_open = 1'b0;
   longint txp_start = 0;
   bit tx_ready_now = 1'b0;
+  bit tx_prev_held = 1'b0;               // a ctl_tx beat waited for ready in the last cycle
+  logic [255:0] tx_prev_data = '0;
+  logic [1:0] tx_prev_sop = 2'b00;
+  logic [1:0] tx_prev_eop = 2'b00;
+  logic [3:0] tx_prev_eop_dw = 4'h0;
   int tx_stall_phase = 0;
 
   // receive sender
@@ -987,6 +992,17 @@ module marias_brg_tb;
       end
       return;
     end
+    if (tx_prev_held) begin
+      if (!ctl_tx_valid || ctl_tx_data != tx_prev_data || ctl_tx_sop != tx_prev_sop
+          || ctl_tx_eop != tx_prev_eop || ctl_tx_eop_dw != tx_prev_eop_dw) begin
+        fail("ctl_tx beat changed or withdrawn before it was taken");
+      end
+    end
+    tx_prev_held = ctl_tx_valid && !ctl_tx_ready;
+    tx_prev_data = ctl_tx_data;
+    tx_prev_sop = ctl_tx_sop;
+    tx_prev_eop = ctl_tx_eop;
+    tx_prev_eop_dw = ctl_tx_eop_dw;
     if (ctl_tx_valid && ctl_tx_ready) begin
       tx_take_beat();
     end
@@ -2176,6 +2192,7 @@ module marias_brg_tb;
     cr_ret_q.delete();
     txp_open = 1'b0;
     txp_dw.delete();
+    tx_prev_held = 1'b0;
     for (int t = 0; t < 256; t++) begin
       ctl_tag_read[t] = null;
       tag_timeout_cycle[t] = 0;
@@ -3486,6 +3503,7 @@ module marias_brg_tb;
     apb_write(REG_CTRL, 32'h0);
     apb_expect(REG_CTRL, 32'h0, 32'h1);
     apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_STATUS, 32'h7, 32'h7);
     apb_expect(REG_CTRL, 32'h1, 32'h1);
     cfg_settle();
 
@@ -3615,7 +3633,7 @@ module marias_brg_tb;
     gen_rtt_max = 600;
     ctl_split_random = 1'b1;
     ctl_interleave = 1'b1;
-    tx_ready_mode = 1;
+    tx_ready_mode = (s % 2 == 0) ? 2 : 1;
     tx_ready_pct = 85;
     fm_ready_mode = (s % 2 == 0) ? 2 : 1;
     fm_ready_pct = 75;

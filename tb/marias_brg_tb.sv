@@ -3254,6 +3254,12 @@ module marias_brg_tb;
       t0 = tl_cycle;
       while (!p.cuts[0].mrd_seen && tl_cycle - t0 < 500) @(posedge clk_tl);
       tl_wait(20);
+      if (rx_held.size() < 2) begin
+        fail($sformatf("two completions of one tag, case %0d: the read's request never came", v));
+        release_held();
+        drain(2000, "read with no request");
+        continue;
+      end
       c1 = rx_held.pop_front();
       c2 = rx_held.pop_front();
       ctl_hold = 1'b0;

@@ -838,6 +838,11 @@ module marias_brg_tb;
       end
       ndw = int'(((a + longint'(n) - 1) >> 2) - (a >> 2)) + 1;
     end
+    if (hr.len == 0 && txp_dw.size() > 3) begin
+      if (txp_dw[3] != 32'h0) begin
+        fail($sformatf("CplD for the zero-length host read tag %0d carries data %h", tag, txp_dw[3]));
+      end
+    end
     dw_addr = a & ~64'h3;
     bad = 0;
     for (int i = 0; i < ndw && 3 + i < txp_dw.size(); i++) begin

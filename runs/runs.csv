@@ -3,3 +3,5 @@ eqcheck_golden_x,2026-12-23,305d07b,eqcheck,,,,,,,,"placed netlist against the R
 synth_first,2026-12-23,0d549ba,synth,,,,,,18007.1,124221,"first full synthesis: 29,827 flops, SLVT 1.0%; core resized to 344.7 x 172.3 um"
 place_first,2026-12-23,0d549ba,detail_place,34.5,0.0,-8.5,,,21170.7,136570,"worst setup clk_tl +34.5 (u_split in_len to free_lines, 30 cells); clk_fab +223.0, clk_noc +91.9; ideal clocks; utilization 50.7%"
 place_taps,2026-12-23,32fafca,detail_place,81.9,0.0,-8.5,,,21130.0,136223,"core sized with the taps' real 0.22% share: 341.7 x 170.6 um, utilization 51.6%; clk_fab +245.3, clk_noc +98.5; ideal clocks"
+flow_checks,2026-12-23,32fafca,global_place,,,,,,,,"global placement stops on an unmatched port, unconstrained resets, overlapping macros and a cut VDD pin"
+early_first,2026-12-23,32fafca,signoff_early,,,,,,,,"signoff --early on placed.def: lock, placement, exceptions, constrained and sdc pass (PARTIAL)"

@@ -184,7 +184,8 @@ result routing_layers [expr {$high <= $top_level && $highest <= $top_level}] \
 
 # SCAN
 # Every flop is a scan flop with SE on scan_en, and each scan_in port starts a
-# chain that passes through flops of one clock domain to its scan_out port.
+# chain that passes through flops of one clock domain to its scan_out port,
+# ending on no synchronizer's first stage.
 set plain [llength [lmap inst $flops { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else { continue } }]]
 set scan_enable [$block findBTerm scan_en]
 set loose 0
@@ -198,7 +199,7 @@ result scan_flops [expr {$plain == 0 && $loose == 0 && [llength $flops] > 0 && $
 # The cell that drives a net, seen through buffers and inverters (repair puts
 # both on chains); an input port's name where the net comes from one.
 proc driver_through_buffers {net} {
-  while {1} {
+  while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
     }
@@ -212,6 +213,7 @@ proc driver_through_buffers {net} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $input eq "NULL"} { return $inst }
     set net [$input getNet]
   }
+  return ""
 }
 
 proc clock_root {net} {
@@ -237,6 +239,14 @@ dict for {domain chains} $scan_chains {
     set count 0
     set clocks {}
     set inst [expr {$out eq "NULL" ? "" : [driver_through_buffers $out]}]
+    if {[llength $inst] == 1 && [string match SDFH* [[$inst getMaster] getName]]} {
+      set source [driver_through_buffers [[$inst findITerm D] getNet]]
+      set foreign [expr {[string match "port rst_*" $source]}]
+      if {[llength $source] == 1 && [string match SDFH* [[$source getMaster] getName]]} {
+        set foreign [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
+      }
+      if {$foreign} { lappend broken "$chain ends on the synchronizer stage [$inst getName]" }
+    }
     set starts 0
     while {[llength $inst] == 1 && [string match SDFH* [[$inst getMaster] getName]] && $count <= [llength $flops]} {
       incr count
@@ -249,7 +259,7 @@ dict for {domain chains} $scan_chains {
     incr chained $count
   }
 }
-result chains [expr {![llength $chain_faults] && $chained == [llength $flops]}] \
+result chains [expr {![llength $chain_faults] && ![llength $broken] && $chained == [llength $flops]}] \
   "$chained of [llength $flops] flops on 16 chains, lengths $lengths, faults [lrange $chain_faults 0 3] [lrange $broken 0 1]"
 
 if {$failures} {

@@ -34,19 +34,25 @@ foreach inst [$block getInsts] {
   dict lappend flops_of $domain $inst
 }
 
-# A chain must not end on a synchronizer's first stage, whose D comes from a
-# reset pin or from a flop of another domain.
+# A chain must not end on a synchronizer's first stage, whose D comes, through
+# buffers and inverters, from a reset pin or from a flop of another domain.
 proc first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[string match rst_* [$bterm getName]]} { return 1 }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {![string match SDFH* [[$driver getMaster] getName]]} { return 0 }
-    return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne $domain}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match rst_* [$bterm getName]]} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne $domain}]
+    }
+    if {![regexp {^(BUF|INV)} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
@@ -89,6 +95,9 @@ dict for {domain chains} $scan_chains {
     set order [lsort -integer -index 1 $order]
     set order [lmap entry [lsort -integer -index 0 $order] { lindex $entry 2 }]
     if {[first_stage [lindex $order end] $domain]} { set order [lreverse $order] }
+    if {[first_stage [lindex $order end] $domain]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {

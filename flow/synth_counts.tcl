@@ -17,3 +17,4 @@ set logic [expr {[dict get $counts cells] - [dict get $counts macros]}]
 dict for {name value} $counts { puts [format "%-12s %6d" $name $value] }
 puts [format "%-12s %6.1f %%" slvt_share [expr {100.0 * [dict get $counts SLVT] / max(1, $logic)}]]
 if {[dict get $counts SLVT] > 0.25 * $logic} { error "SLVT cells exceed a quarter of the cells" }
+if {[dict get $counts clock_gates] != 5} { error "[dict get $counts clock_gates] clock gates, where the plan has five regional gates" }

@@ -48,7 +48,7 @@ $(PLACE_DIR)/$(3): $(PLACE_DIR)/$(1).sha
 endef
 
 # SYNTHESIS
-$(eval $(call hashed,$(SYNTH_DIR)/inputs.sha,$(RTL_FILES) tools/synth.tcl constraints/func.sdc))
+$(eval $(call hashed,$(SYNTH_DIR)/inputs.sha,$(RTL_FILES) tools/synth.tcl constraints/func.sdc flow/synth_counts.tcl))
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis"
 	@$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \

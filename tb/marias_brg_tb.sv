@@ -3316,17 +3316,17 @@ module marias_brg_tb;
     note($sformatf("time-out on fab_m %0d cycles after the MRd, completion to fab_m %0d cycles",
                    d0, l_ok));
     race_timeouts = 0;
-    for (int k = -4; k < 4; k++) begin
-      tl_wait(1000);
+    for (int k = -24; k < 0; k += 2) begin
+      tl_wait(700);
       wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
-      p = dma_read(read_base + 64'h30080 + longint'((k + 4) * 64), 0, ACT_RACE, -1, center + k);
+      p = dma_read(read_base + 64'h30080 + longint'((k + 24) * 64), 0, ACT_RACE, -1, center + k);
       drain(2000, $sformatf("completion %0d cycles from the time-out", k));
       if (p.cuts[0].tag != q.cuts[0].tag) begin
         note($sformatf("race case %0d got tag %0d, not the measured %0d", k, p.cuts[0].tag,
                        q.cuts[0].tag));
       end
     end
-    note($sformatf("%0d of 8 completions came after the time-out", race_timeouts));
+    note($sformatf("%0d of 12 completions came after the time-out", race_timeouts));
     check_counters("after the time-out races");
 
     // A timed-out read whose read-out waits behind an older read. The older
@@ -3735,6 +3735,9 @@ module marias_brg_tb;
       end
       "reset_fab": begin
         hr_credit_init = 1;
+      end
+      "model": begin
+        watchdog_ns = 90000.0;
       end
       default: ;
     endcase

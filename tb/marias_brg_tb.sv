@@ -3241,6 +3241,9 @@ module marias_brg_tb;
   task automatic run_model();
     fab_packet p;
     fab_packet q;
+    fab_packet r;
+    fab_packet probes[$];
+    longint quarantine_end;
     rx_item c1;
     rx_item c2;
     longint t0;
@@ -3329,23 +3332,50 @@ module marias_brg_tb;
     note($sformatf("%0d of 12 completions came after the time-out", race_timeouts));
     check_counters("after the time-out races");
 
-    // A timed-out read whose read-out waits behind an older read. The older
-    // read's lines fill the gearbox while fab_m_tready is held low, and
-    // fab_m_tready comes back at steps across the window in which the
-    // quarantine of the timed-out tag ends (one to two periods plus the scan
-    // after the time-out).
-    for (int k = 0; k < 12; k++) begin
-      tl_wait(1000);
+    // A timed-out read whose read-out waits behind an older read until the
+    // end of its quarantine. First the quarantine end is found from outside:
+    // the same pair of reads with fab_m free, then reads with a 60-cycle round
+    // trip every 8 cycles until one gets the timed-out tag again.
+    tl_wait(700);
+    wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
+    p = dma_read(read_base + 64'h40000, 512);
+    q = dma_read(read_base + 64'h48000, 0, ACT_DROP);
+    drain(3000, "timed-out read behind an older read");
+    quarantine_end = -1;
+    probes.delete();
+    for (int i = 0; i < 100 && quarantine_end < 0; i++) begin
+      r = dma_read(read_base + 64'h4c000 + longint'(i * 64), 64, ACT_OK, -1, 60);
+      probes.push_back(r);
+      tl_wait(8);
+      foreach (probes[j]) begin
+        if (probes[j].cuts[0].mrd_seen && probes[j].cuts[0].tag == q.cuts[0].tag && quarantine_end < 0) begin
+          quarantine_end = probes[j].cuts[0].mrd_cycle - q.cuts[0].mrd_cycle;
+        end
+      end
+    end
+    drain(3000, "reads that look for the end of a quarantine");
+    note($sformatf("tag %0d given out again %0d cycles after its timed-out read's MRd",
+                   q.cuts[0].tag, quarantine_end));
+    if (quarantine_end < 0) begin
+      fail("a timed-out tag was not given out again within 800 cycles");
+      quarantine_end = 2 * 256 + 100;
+    end
+
+    // Then the older read's lines fill the gearbox while fab_m_tready is held
+    // low, and fab_m_tready comes back in each of 20 cycles around the time
+    // that puts the timed-out read's read-out at its quarantine end.
+    for (int k = -10; k < 10; k++) begin
+      tl_wait(700);
       wait_until(t0 + 256 * ((tl_cycle - t0) / 256 + 1));
       fm_ready_mode = 3;
-      p = dma_read(read_base + 64'h40000 + longint'(k * 512), 512);
-      q = dma_read(read_base + 64'h48000 + longint'(k * 64), 0, ACT_DROP);
+      p = dma_read(read_base + 64'h40000 + longint'((k + 10) * 512), 512);
+      q = dma_read(read_base + 64'h48000 + longint'((k + 10) * 64), 0, ACT_DROP);
       x = tl_cycle;
       while (!q.cuts[0].mrd_seen && tl_cycle - x < 1000) @(posedge clk_tl);
-      x = q.cuts[0].mrd_cycle + longint'(d0 - l_ok) + 256 + longint'(k * 24);
+      x = q.cuts[0].mrd_cycle + quarantine_end - 16 + longint'(k);
       wait_until(x);
       fm_ready_mode = 0;
-      drain(3000, $sformatf("read-out at step %0d across a quarantine end", k));
+      drain(3000, $sformatf("read-out %0d cycles from a quarantine end", k));
     end
     check_counters("after read-outs across the quarantine end");
     tag_burst("tags after read-outs at the end of a quarantine");

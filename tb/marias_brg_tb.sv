@@ -241,6 +241,7 @@ module marias_brg_tb;
   logic [5:0] n_cr_pd = 6'h0;
   logic [5:0] n_cr_cd = 6'h0;
   longint rx_last_cycle = 0;             // last cycle with a beat on ctl_rx
+  bit rx_beat_in_reset = 1'b0;           // offer one host write while rst_tl_n is held
 
   // scoreboard
   read_cut ctl_tag_read[256];
@@ -994,6 +995,20 @@ module marias_brg_tb;
         if (ctl_rx_cr_ph || ctl_rx_cr_nph || ctl_rx_cr_pd != 0) begin
           fail("ctl_rx credit returned while rst_tl_n is asserted");
         end
+      end
+      // A host write offered while the clk_tl side is held in reset must
+      // leave no trace: nothing on fab_m and no credit returned.
+      if (rx_beat_in_reset) begin
+        rx_beat_in_reset = 1'b0;
+        n_rx_valid = 1'b1;
+        n_rx_sop = 2'b01;
+        n_rx_eop = 2'b01;
+        n_rx_eop_dw = 4'h3;
+        n_rx_data = '0;
+        n_rx_data[31:0] = hdr_dw0(FT_MWR3, 1, 3'd0, 3'd0, 1'b0);
+        n_rx_data[63:32] = {root_id, 8'h00, 4'h0, 4'hf};
+        n_rx_data[95:64] = 32'h8000_0f00;
+        n_rx_data[127:96] = 32'hdead_beef;
       end
       return;
     end
@@ -2335,8 +2350,8 @@ module marias_brg_tb;
       tl_drive_all();
       #(2.0 * tl_half - 2.0 * tl_skew);
       if (tl_in_reset) begin
-        tl_sample();
         tl_idle_inputs();
+        tl_sample();
       end else begin
         tl_sample();
       end
@@ -3130,7 +3145,13 @@ module marias_brg_tb;
       t0 = tl_cycle;
       while (w.wr.bytes_in < 384 && tl_cycle - t0 < 3000) @(posedge clk_tl);
       tl_wait(i);
-      pulse_tl_reset(32);
+      tl_rst_next = 1'b0;
+      while (rst_tl_n) @(posedge clk_tl);
+      tl_wait(20);
+      rx_beat_in_reset = 1'b1;
+      tl_wait(12);
+      tl_rst_next = 1'b1;
+      while (!rst_tl_n) @(posedge clk_tl);
       host_write_req(host_base + 64'h8000 + longint'(i * 64), 32, tl_cycle + SYNC_CYCLES);
       r = dma_read(read_base + 64'h0100_0000 + longint'(i * 4096), 512);
       wait_tl_up();

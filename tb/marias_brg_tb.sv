@@ -1150,7 +1150,8 @@ module marias_brg_tb;
   bit fs_tail_drop = 1'b0;
   bit fs_lost = 1'b0;
   bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low
-  bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets                    // packet under way was taken while rst_tl_n was asserted
+  bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets
+  int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held                    // packet under way was taken while rst_tl_n was asserted
   bit fs_valid_now = 1'b0;
   int fs_credits = 0;
   longint fs_seq = 0;
@@ -1792,6 +1793,13 @@ module marias_brg_tb;
         end
       end
       fab_idle_inputs();
+      // credit pulses while the gearbox is held in reset must not count
+      if (fm_credit_in_reset > 0 && fab_cycle - fab_reset_edge > 2) begin
+        n_fm_credit = fab_cycle[0];
+        if (fab_cycle[0]) begin
+          fm_credit_in_reset--;
+        end
+      end
       return;
     end
 
@@ -3192,7 +3200,9 @@ module marias_brg_tb;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
-    fab_grant_start = SYNC_CYCLES;
+    // grants start late after each reset, so that a host read queued at the
+    // reset would go out early on a credit pulse that the reset should void
+    fab_grant_start = 60;
     for (int i = 0; i < 10; i++) begin
       h = host_read_req(host_base + longint'(i * 512), 128, 0, 3'd0, 3'd0, tl_cycle + 1);
       h.answer_delay = 600;
@@ -3206,6 +3216,7 @@ module marias_brg_tb;
       t0 = tl_cycle;
       while (w.wr.bytes_in < 384 && tl_cycle - t0 < 3000) @(posedge clk_tl);
       tl_wait(i);
+      fm_credit_in_reset = 3;
       pulse_fab_reset(16);
       h = host_read_req(host_base + 64'ha000 + longint'(i * 64), 64, 0, 3'd0, 3'd0, tl_cycle + 1);
       wait_tl_up();

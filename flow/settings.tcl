@@ -64,6 +64,12 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 80                  ;# ps, across clk_tl and clk_fab sinks
+set hold_margin 10                     ;# ps, for the FF corner still to come
+
 # The resizer keeps to the synthesis cell set; no new flop may lack a scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* SDFL*}
 

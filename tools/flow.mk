@@ -70,7 +70,9 @@ $(eval $(call stage,scan_swap,$(PLACE_DIR)/2_5_pdn.odb,2_6_scan.odb))
 $(eval $(call stage,global_place,$(PLACE_DIR)/2_6_scan.odb constraints/func.sdc,3_1_global.odb))
 $(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_global.odb,3_2_stitched.odb))
 $(eval $(call stage,detail_place,$(PLACE_DIR)/3_2_stitched.odb constraints/func.sdc,3_3_placed.odb))
-$(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc,report_place.txt))
+$(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/report.tcl,report_place.txt))
+$(eval $(call stage,clock_tree,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc,4_1_cts.odb))
+$(eval $(call stage,report_cts,$(PLACE_DIR)/4_1_cts.odb constraints/func.sdc flow/report.tcl,report_cts.txt))
 
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/3_3_placed.odb
 
@@ -99,12 +101,15 @@ $(EQ_DIR)/result.txt: $(PLACE_DIR)/placed.v $(SYNTH_DIR)/synth.v tools/eqcheck.y
 	@cp $(EQ_DIR)/eqcheck.log $@
 
 # TARGETS
-.PHONY: synth floorplan place place-report layout-image eqcheck check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place place-report cts cts-report layout-image eqcheck check-floorplan check-floorplan-bad signoff-early ci-flow
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(PLACE_DIR)/2_6_scan.odb
 place: $(PLACE_DIR)/3_3_placed.odb
 place-report: $(PLACE_DIR)/report_place.txt
+	@cat $<
+cts: $(PLACE_DIR)/4_1_cts.odb
+cts-report: $(PLACE_DIR)/report_cts.txt
 	@cat $<
 layout-image: doc/layout.png
 eqcheck: $(EQ_DIR)/result.txt

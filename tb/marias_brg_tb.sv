@@ -116,7 +116,6 @@ module marias_brg_tb;
   longint tl_reset_edge = 0;             // clk_tl cycle of the last rst_tl_n edge
   longint fab_reset_edge = 0;            // clk_fab cycle of the last rst_fab_n edge
   longint tl_assert_fab_cycle = 0;       // clk_fab cycle in which rst_tl_n was last asserted
-  longint progress_cycle = 0;
   bit fab_active_seen = 1'b0;
 
   // COUNTER MIRRORS
@@ -240,7 +239,6 @@ module marias_brg_tb;
   logic n_cr_ch = 1'b0;
   logic [5:0] n_cr_pd = 6'h0;
   logic [5:0] n_cr_cd = 6'h0;
-  longint rx_last_cycle = 0;             // last cycle with a beat on ctl_rx
   bit rx_beat_in_reset = 1'b0;           // offer one host write while rst_tl_n is held
 
   // scoreboard
@@ -895,7 +893,6 @@ module marias_brg_tb;
                      tlp_dws(txp_dw[0])));
       return;
     end
-    progress_cycle = tl_cycle;
     if (ft == FT_MRD4) begin
       credit_use(0, 0, 1, 0, 0);
       got_mrd();
@@ -981,9 +978,6 @@ module marias_brg_tb;
       if (ctl_tx_valid && ctl_tx_ready) begin
         win_tx_beats++;
       end
-    end
-    if (ctl_rx_valid) begin
-      rx_last_cycle = tl_cycle;
     end
 
     // transmit beats
@@ -1139,7 +1133,6 @@ module marias_brg_tb;
   int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic
   int fm_ready_pct = 100;
   int hr_credit_init = 4;                // host read credits granted after rst_fab_n
-  int hr_answer_delay = 40;              // clk_fab cycles from a host read to its completion
   bit hr_answer_random = 1'b0;
   int fab_grant_start = SYNC_CYCLES;     // clk_fab cycles after rst_fab_n before the first grant
 
@@ -1383,7 +1376,6 @@ module marias_brg_tb;
     bit has_read;
     p = fs_cur;
     last = (fs_beat == p.data.size() - 1);
-    progress_cycle = tl_cycle;
     if (fs_tail_drop) begin
       if (last) begin
         cnt_dropped_fab++;
@@ -1732,7 +1724,6 @@ module marias_brg_tb;
   function automatic void fm_take_beat();
     logic [127:0] u;
     u = fab_m_tuser;
-    progress_cycle = tl_cycle;
     if (!fm_open) begin
       fm_open = 1'b1;
       fm_user0 = u;
@@ -2042,7 +2033,6 @@ module marias_brg_tb;
   bit apb_rst_next = 1'b0;
   bit apb_in_reset = 1'b1;
   longint apb_reset_edge = 0;
-  bit apb_abort = 1'b0;
   bit apb_first_access = 1'b0;           // start an access with the first cycle after rst_apb_n
 
   // One process carries out every APB transfer, so that the bench's many

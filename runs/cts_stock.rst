@@ -2,9 +2,9 @@ Stock clock tree
 ================
 
 Before the trunk of the plan is built, the stock tree builder was run once
-on the first placement (``make cts cts-report``, commit of this record, on the
-placed database of commit 32fafca), to learn what 30,000 sinks and five
-regional gates cost. The clock wires are estimated on M5, the skew is bounded
+on the first placement (``make cts cts-report``, with the scripts of commit
+6cde6ed on the placed database of commit 32fafca), to learn what 30,000 sinks
+and five regional gates cost. The clock wires are estimated on M5, the skew is bounded
 at 80 ps, the constraints are read again with ``clock_tree_built`` set so that
 the port budgets count from the tree's mean arrival, and setup and hold are
 repaired (hold to 10 ps at SS) before legalization. Wires are placement

@@ -5,4 +5,4 @@ place_first,2026-12-23,0d549ba,detail_place,34.5,0.0,-8.5,,,21170.7,136570,"wors
 place_taps,2026-12-23,32fafca,detail_place,81.9,0.0,-8.5,,,21130.0,136223,"core sized with the taps' real 0.22% share: 341.7 x 170.6 um, utilization 51.6%; clk_fab +245.3, clk_noc +98.5; ideal clocks"
 flow_checks,2026-12-23,32fafca,global_place,,,,,,,,"global placement stops on an unmatched port, unconstrained resets, overlapping macros and a cut VDD pin"
 early_first,2026-12-23,32fafca,signoff_early,,,,,,,,"signoff --early on placed.def: lock, placement, exceptions, constrained and sdc pass (PARTIAL)"
-cts_stock,2026-12-23,32fafca,clock_tree,42.9,0.0,10.2,,,21473.6,138904,"stock tree before the trunk: clk_tl 273-333 ps, clk_fab 268-322 ps; transmit gate clock 161 ps; 1,677 hold buffers"
+cts_stock,2026-12-23,6cde6ed,clock_tree,42.9,0.0,10.2,,,21473.6,138904,"stock tree before the trunk: clk_tl 273-333 ps, clk_fab 268-322 ps; transmit gate clock 161 ps; 1,677 hold buffers"

@@ -2944,6 +2944,15 @@ module marias_brg_tb;
       drain(3000, "two host writes just ahead of a read's last completion");
     end
 
+    // host reads of 4 KB and 2 KB, whose completions fill the write buffer,
+    // between 4 KB DMA writes
+    w = dma_write_req(write_base + 64'h20000, 4096);
+    h1 = host_read_req(host_base64 + 64'h10000, 4096, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h2 = host_read_req(host_base64 + 64'h20010, 2048, 0, 3'd1, 3'd2, tl_cycle + 1);
+    w = dma_write_req(write_base + 64'h21000, 4096);
+    w = dma_write_req(write_base + 64'h22004, 4000);
+    drain(8000, "4 KB host reads between 4 KB DMA writes");
+
     // R5: a fabric completion must not pass a DMA write that waits for posted credit
     h1 = host_read_req(host_base + 64'h2000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
     h1.answer_delay = 300;

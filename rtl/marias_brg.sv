@@ -203,6 +203,8 @@ module marias_brg
   logic         tlp_continues;
   logic         tlp_packet_end;
   logic [1:0]   tx_free;
+  logic         tx_read_ok;
+  logic [3:0]   tx_started;
 
   // FABRIC PORT SIGNALS
   logic         fs_valid;
@@ -511,6 +513,8 @@ module marias_brg
     .tlp_continues    (tlp_continues),
     .tlp_packet_end   (tlp_packet_end),
     .tx_free          (tx_free),
+    .tx_read_ok       (tx_read_ok),
+    .tx_started       (tx_started),
     .sp_clk_req       (sp_clk_req)
   );
 
@@ -519,6 +523,8 @@ module marias_brg
     .clk            (clk_tx),
     .rst            (rst_tl),
     .fab_edge_next  (fab_edge_next),
+    .tx_read_ok     (tx_read_ok),
+    .tx_started     (tx_started),
     .cfg_req_id     (cfg_req_id),
     .fs_valid       (fs_valid),
     .fs_data        (fs_data),

@@ -3139,6 +3139,7 @@ module marias_brg_tb;
     fab_packet r;
     fab_packet w;
     longint t0;
+    int n;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
@@ -3174,6 +3175,22 @@ module marias_brg_tb;
     if (closes_seen == 0 || tails_dropped == 0) begin
       fail("the rst_tl_n sweep met no open fab_m packet or no fab_s packet under way");
     end
+
+    // Data credits count DW as PCIe does: a 16-byte write at byte 1 is five
+    // DW and needs two credits, so it waits while the bridge holds one.
+    init_pd = 1;
+    pulse_tl_reset(32);
+    wait_tl_up();
+    cfg_settle();
+    n = writes_done;
+    w = dma_write_req(write_base + 64'h0300_0001, 16);
+    tl_wait(300);
+    if (writes_done != n) begin
+      fail("a 16-byte write at byte 1 went out on one data credit");
+    end
+    p_pd += 1;
+    drain(2000, "write on its second data credit");
+    init_pd = 16;
 
     // a host write and the first credit grants in the first cycle after the reset
     grant_start_delay = 0;

@@ -85,6 +85,7 @@
       "+test=reset_tl",
       "+test=reset_fab",
       "+test=resets",
+      "+test=model",
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2"

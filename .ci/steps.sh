@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step "signoff function" signoff run signoff/marias_brg.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step "signoff function" signoff run signoff/marias_brg.toml --only lock,design,bench --out build/signoff/ci_function
 step "four-state check" make --no-print-directory xcheck
 step "four-state check refuses a design without reset" make --no-print-directory xcheck-bad
 

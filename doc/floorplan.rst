@@ -3,10 +3,15 @@ Floorplan, pins and power grid
 
 The floorplan follows the plan's drawing (see *Marias-BRG specification*,
 Floorplan) on an outline that the flow computes from the synthesized netlist.
-Every figure below comes from the first synthesis of the whole RTL and the
-placement that followed it (commit 32fafca, recorded in *First synthesis
-count* and *First placement* under ``runs/``). The scripts are in ``flow/``,
-one for each stage, with their settings in ``flow/settings.tcl``.
+The scripts are in ``flow/``, one for each stage, with their settings in
+``flow/settings.tcl``.
+
+The first synthesis of the whole RTL, with 64 tags (commit 0d549ba), counted
+124,221 cells and 29,827 flops, 18,007 um2 of standard cells against the 9,500
+that the plan estimated, and gave a core of 341.7 x 170.6 um (see *First
+synthesis count* and *First placement* under ``runs/``). The tag count was
+then set to 32. Every figure below comes from the synthesis and placement of
+that RTL (commit dbb2bf6, run ``place_tags32``).
 
 .. image:: layout.png
 
@@ -16,20 +21,19 @@ Outline
 The core holds the standard cells, the growth of every flop into a scan flop,
 the macros and the taps at 50% utilization:
 
-- standard cells 18,007 um2 (LEF area of the 124,221 synthesized cells),
-- scan 2,174 um2, the SDFHx1 over DFFHQNx1 area of each of the 29,827 flops,
+- standard cells 15,560 um2 (LEF area of the 106,589 synthesized cells),
+- scan 1,882 um2, the SDFHx1 over DFFHQNx1 area of each of the 25,812 flops,
 - macros 8,730 um2, four of 16.72 x 84.0 um and two of 33.25 x 46.8 um,
 - taps and end caps, 0.22% of the core at a 25 um pitch.
 
-So the core is (18,007 + 2,174 + 8,730) / (0.50 - 0.0022) = 58,079 um2. As a
+So the core is (15,560 + 1,882 + 8,730) / (0.50 - 0.0022) = 52,575 um2. As a
 2:1 rectangle on an even number of 0.27 um rows (the rails pair up) and a
-width on the 0.432 um macro grid, that is 341.7 x 170.6 um on 632 rows, with
-a margin of eight rows (2.16 um) to a die of 346.0 x 175.0 um. The plan's
-270 x 135 um rested on an estimate of 9,500 um2 of cells, about half of what
-synthesis gives; the outline grows with the count, by script, and joins the
-limits at RTL freeze.
+width on the 0.432 um macro grid, that is 325.3 x 162.5 um on 602 rows, with
+a margin of eight rows (2.16 um) to a die of 329.6 x 166.9 um. The plan's
+270 x 135 um rested on an estimate of 9,500 um2 of cells; the outline follows
+the count, by script, and joins the limits at RTL freeze.
 
-After placement and repair, cells, taps and macros take 51.6% of the core.
+After placement and repair, cells, taps and macros take 51.5% of the core.
 
 Macros
 ------
@@ -41,12 +45,12 @@ where the sites (0.054 um) and the M5 tracks (0.048 um) agree.
 =========================  ======  ===========================  ==============
 Macro                      Orient  Core corner (die, um)        Role
 =========================  ======  ===========================  ==============
-``u_reasm.u_ring0``        MY      (14.256, 45.360)             ring, pair 0
-``u_reasm.u_ring1``        R0      (41.040, 45.360)             ring, pair 0
-``u_reasm.u_ring2``        MY      (65.664, 45.360)             ring, pair 1
-``u_reasm.u_ring3``        R0      (92.448, 45.360)             ring, pair 1
-``u_tx_asm.u_wbuf0``       MY      (220.320, 64.800)            write buffer
-``u_tx_asm.u_wbuf1``       R0      (263.520, 64.800)            write buffer
+``u_reasm.u_ring0``        MY      (14.256, 41.040)             ring, pair 0
+``u_reasm.u_ring1``        R0      (41.040, 41.040)             ring, pair 0
+``u_reasm.u_ring2``        MY      (65.664, 41.040)             ring, pair 1
+``u_reasm.u_ring3``        R0      (92.448, 41.040)             ring, pair 1
+``u_tx_asm.u_wbuf0``       MY      (207.792, 60.480)            write buffer
+``u_tx_asm.u_wbuf1``       R0      (250.992, 60.480)            write buffer
 =========================  ======  ===========================  ==============
 
 - The ring macros start 12 um from the west core edge, which leaves the west
@@ -54,22 +58,22 @@ Macro                      Orient  Core corner (die, um)        Role
   macros of a pair stand 10.06 um apart, and the pairs 7.9 um back to back.
   Their pins are on the macro's west edge, so the western macro of each pair
   is mirrored and both face the channel.
-- The rings are centred on the core's height within the 2.16 um grid (87.36
-  against 87.48 um), so they reach 42 um above and below the centre of the
+- The rings are centred on the core's height within the 2.16 um grid (83.04
+  against 83.43 um), so they reach 42 um above and below the centre of the
   50 um NoC band.
-- 59 um stay between the last ring macro and the corridor for the tag table
+- 51 um stay between the last ring macro and the corridor for the tag table
   and the reassembly control.
 - The write buffers face each other across 9.95 um in the east half, the pair
   centred between the corridor and the east core edge, and lie inside the
-  band (64.8 to 111.6 um against 62.5 to 112.5 um).
+  band (60.5 to 107.3 um against 58.4 to 108.4 um).
 - Each macro is locked in place and has a 1 um halo in which the rows are cut,
   so no cell lies there.
 
 Trunk corridor
 --------------
 
-A hard placement blockage 10.04 um wide stands on the centre line (x = 168.0
-to 178.0 um) over the full core height, for the clk_tl and clk_fab trunk from
+A hard placement blockage 10.04 um wide stands on the centre line (x = 159.8
+to 169.8 um) over the full core height, for the clk_tl and clk_fab trunk from
 the south pins. It keeps every cell out. The tap cells that fall into it are
 moved to its west edge, or to its east edge where a tap already stands
 there, which keeps every cell within the tap distance. The trunk buffers go
@@ -79,7 +83,7 @@ Rows and taps
 -------------
 
 Taps are placed at a 25 um pitch, with a tap cell as end cap at each row end
-(3,142 taps and 1,264 end caps, 159 of them moved out of the corridor). The rows in the 10 um macro channels are
+(2,786 taps and 1,204 end caps, 160 of them moved out of the corridor). The rows in the 10 um macro channels are
 8.06 um long once the halos are cut, shorter than tapcell serves, but their
 end caps are taps, so every row piece holds one. The tap stage places a tap in
 any row piece left bare; on this floorplan there are none.
@@ -93,20 +97,20 @@ spread evenly over the unit that takes it, on tracks of its layer.
 =======  =====  ======  ===========================================================
 Edge     Pins   Layer   Interfaces, west to east or south to north
 =======  =====  ======  ===========================================================
-South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 163 um),
-                        ``clk_tl`` and ``clk_fab`` at 172 and 174 um, at the foot
-                        of the corridor, ``ctl_tx`` over the transmit side (183 to
-                        341 um)
+South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 155 um),
+                        ``clk_tl`` and ``clk_fab`` at 164 and 166 um, at the foot
+                        of the corridor, ``ctl_tx`` over the transmit side (175 to
+                        325 um)
 North    1,417  M5      ``fab_m`` and ``fab_tl_active`` over the gearbox (5 to
-                        163 um), ``fab_s`` over the splitter (183 to 341 um)
+                        155 um), ``fab_s`` over the splitter (175 to 325 um)
 West     704    M4, M6  APB, ``clk_apb`` and the resets below the band, ``clk_noc``
                         and ``rst_noc_n`` at its foot, ``noc_w_in`` on M4 and
                         ``noc_w_out`` on M6 across it, the scan ports above it
 East     576    M4, M6  ``noc_e_out`` on M4 and ``noc_e_in`` on M6 across the band
 =======  =====  ======  ===========================================================
 
-The densest edge is the north one: 709 pins over 158 um, one every 0.223 um
-(4.6 M5 tracks). Each NoC bus puts 288 pins over the 48 um of the band, one
+The densest edge is the north one: 709 pins over 150 um, one every 0.211 um
+(4.4 M5 tracks). Each NoC bus puts 288 pins over the 48 um of the band, one
 every 0.167 um (3.5 M4 or 2.6 M6 tracks).
 
 Power grid

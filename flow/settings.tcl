@@ -76,9 +76,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* SDFL*}
 
 # SCAN
 # Sixteen chains, each inside one clock domain, shared out by flop count
-# (23,510 clk_tl, 5,011 clk_fab, 1,154 clk_noc and 151 clk_apb flops at the
-# first synthesis, so no chain passes 2,140). The ports take the same clocks
-# in the constraints.
+# (19,512 clk_tl, 4,995 clk_fab, 1,154 clk_noc and 151 clk_apb flops with 32
+# tags, so no chain passes 1,782). The ports take the same clocks in the
+# constraints.
 set scan_chains {
   clk_tl  {0 1 2 3 4 5 6 7 8 9 10}
   clk_fab {11 12 13}

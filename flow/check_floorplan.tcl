@@ -99,6 +99,22 @@ if {$corridor eq ""} {
     [format "%.2f um wide, %d logic cells inside" [um [$corridor getDX]] $inside]
 }
 
+# REGIONAL CLOCK GATES
+# Each of the five gates stands beside the corridor on its region's side.
+set gate_sides {u_cg_rx west u_cg_reasm west u_cg_gearbox west u_cg_tx east u_cg_split east}
+set misplaced_gates {}
+dict for {name side} $gate_sides {
+  set gate ""
+  foreach inst $cells {
+    if {[string match "$name.*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} { set gate $inst }
+  }
+  if {$gate eq "" || $corridor eq ""} { lappend misplaced_gates "$name (missing)"; continue }
+  set box [$gate getBBox]
+  set gap [expr {$side eq "west" ? [$corridor xMin] - [$box xMax] : [$box xMin] - [$corridor xMax]}]
+  if {$gap < 0 || $gap > round(($gate_offset + 4.0) * $dbu)} { lappend misplaced_gates "$name ([um $gap] um $side)" }
+}
+result clock_gates [expr {![llength $misplaced_gates]}] "[llength $misplaced_gates] of 5 gates away from the corridor [lrange $misplaced_gates 0 4]"
+
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
 foreach macro $macros {

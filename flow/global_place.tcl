@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/place/2_6_scan.odb
+read_db $build/place/2_7_scan.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

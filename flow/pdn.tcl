@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/place/2_4_taps.odb
+read_db $build/place/2_5_gates.odb
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -37,4 +37,4 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-write_db $build/place/2_5_pdn.odb
+write_db $build/place/2_6_pdn.odb

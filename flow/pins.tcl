@@ -66,10 +66,11 @@ set east_half_x0 [expr {$die_width / 2 + $corridor_width}]
 set east_half_x1 [expr {$die_width - $pin_edge_margin}]
 
 # SOUTH
-# Receive pins over the receive parser in the west half, transmit pins over
+# Receive pins over the receive parser in the west half, with ctl_rx_valid
+# nearest the corridor and the receive gate that it opens, transmit pins over
 # the transmit unit in the east half, and the controller PLL's two clocks at
 # the foot of the trunk corridor.
-place_row [ports ctl_rx_valid ctl_rx_sop ctl_rx_eop ctl_rx_eop_dw ctl_rx_data ctl_rx_cr_ph ctl_rx_cr_pd ctl_rx_cr_nph] \
+place_row [ports ctl_rx_cr_ph ctl_rx_cr_pd ctl_rx_cr_nph ctl_rx_data ctl_rx_eop_dw ctl_rx_eop ctl_rx_sop ctl_rx_valid] \
   south $pin_layer_ns $west_half_x0 $west_half_x1
 place_row [ports clk_tl clk_fab] south $pin_layer_ns [expr {$die_width / 2 - 1.0}] [expr {$die_width / 2 + 1.0}]
 place_row [ports ctl_tx_data ctl_tx_valid ctl_tx_sop ctl_tx_eop ctl_tx_eop_dw ctl_tx_ready ctl_tx_cr_ph ctl_tx_cr_nph ctl_tx_cr_ch ctl_tx_cr_pd ctl_tx_cr_cd] \

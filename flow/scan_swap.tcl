@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/place/2_5_pdn.odb
+read_db $build/place/2_6_pdn.odb
 
 # SCAN FLOPS
 # Each DFFHQNx<n> becomes the SDFHx<n> of the same flavour, which keeps the
@@ -38,4 +38,4 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-write_db $build/place/2_6_scan.odb
+write_db $build/place/2_7_scan.odb

@@ -52,6 +52,10 @@ set corridor_width 10.0                ;# clock trunk corridor on the centre lin
 # The NoC band is centred on the core, 50 um high on the planned outline.
 set band_height 50.0
 
+# REGIONAL CLOCK GATES
+set gate_offset 2.0                    ;# from the corridor edge
+set gate_foot 5.0                      ;# above the core's foot, or the band's top
+
 # PINS
 set pin_layer_ns M5
 set pin_layer_ew M4

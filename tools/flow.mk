@@ -44,7 +44,7 @@ $(PLACE_DIR)/$(3): $(PLACE_DIR)/$(1).sha
 	@echo "stage $(1)"
 	@STAGE=$(1) $(LAYPNR) --no-guess -exit tools/stage.tcl > $(PLACE_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/$(1).log; exit 1; }
-	@grep -h "^FLOORPLAN\|^MACRO\|^TAPS\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
+	@grep -h "^FLOORPLAN\|^MACRO\|^TAPS\|^GATE\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
 endef
 
 # SYNTHESIS
@@ -65,9 +65,10 @@ $(eval $(call stage,floorplan,$(SYNTH_DIR)/synth.v constraints/func.sdc,2_1_floo
 $(eval $(call stage,macros,$(PLACE_DIR)/2_1_floorplan.odb,2_2_macros.odb))
 $(eval $(call stage,pins,$(PLACE_DIR)/2_2_macros.odb,2_3_pins.odb))
 $(eval $(call stage,taps,$(PLACE_DIR)/2_3_pins.odb,2_4_taps.odb))
-$(eval $(call stage,pdn,$(PLACE_DIR)/2_4_taps.odb,2_5_pdn.odb))
-$(eval $(call stage,scan_swap,$(PLACE_DIR)/2_5_pdn.odb,2_6_scan.odb))
-$(eval $(call stage,global_place,$(PLACE_DIR)/2_6_scan.odb constraints/func.sdc,3_1_global.odb))
+$(eval $(call stage,gates,$(PLACE_DIR)/2_4_taps.odb,2_5_gates.odb))
+$(eval $(call stage,pdn,$(PLACE_DIR)/2_5_gates.odb,2_6_pdn.odb))
+$(eval $(call stage,scan_swap,$(PLACE_DIR)/2_6_pdn.odb,2_7_scan.odb))
+$(eval $(call stage,global_place,$(PLACE_DIR)/2_7_scan.odb constraints/func.sdc,3_1_global.odb))
 $(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_global.odb,3_2_stitched.odb))
 $(eval $(call stage,detail_place,$(PLACE_DIR)/3_2_stitched.odb constraints/func.sdc,3_3_placed.odb))
 $(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/report.tcl,report_place.txt))
@@ -104,7 +105,7 @@ $(EQ_DIR)/result.txt: $(PLACE_DIR)/placed.v $(SYNTH_DIR)/synth.v tools/eqcheck.y
 .PHONY: synth floorplan place place-report cts cts-report layout-image eqcheck check-floorplan check-floorplan-bad signoff-early ci-flow
 
 synth: $(SYNTH_DIR)/synth.v
-floorplan: $(PLACE_DIR)/2_6_scan.odb
+floorplan: $(PLACE_DIR)/2_7_scan.odb
 place: $(PLACE_DIR)/3_3_placed.odb
 place-report: $(PLACE_DIR)/report_place.txt
 	@cat $<

@@ -11,7 +11,7 @@ The first synthesis of the whole RTL, with 64 tags (commit 0d549ba), counted
 that the plan estimated, and gave a core of 341.7 x 170.6 um (see *First
 synthesis count* and *First placement* under ``runs/``). The tag count was
 then set to 32. Every figure below comes from the synthesis and placement of
-that RTL (commit dbb2bf6, run ``place_tags32``).
+that RTL (commit dbb2bf6, runs ``place_tags32`` and ``place_gates``).
 
 .. image:: layout.png
 
@@ -33,7 +33,7 @@ a margin of eight rows (2.16 um) to a die of 329.6 x 166.9 um. The plan's
 270 x 135 um rested on an estimate of 9,500 um2 of cells; the outline follows
 the count, by script, and joins the limits at RTL freeze.
 
-After placement and repair, cells, taps and macros take 51.5% of the core.
+After placement and repair, cells, taps and macros take 51.9% of the core.
 
 Macros
 ------
@@ -79,6 +79,27 @@ moved to its west edge, or to its east edge where a tap already stands
 there, which keeps every cell within the tap distance. The trunk buffers go
 into the corridor at the clock tree stage.
 
+Regional clock gates
+--------------------
+
+Each of the five gates is locked 2 um from the corridor's edge at the corner
+of its region nearest the spine, before the grid and placement:
+
+==================  =========================  ====================================
+Gate                Place (um)                 Region
+==================  =========================  ====================================
+``u_cg_rx``         156.8, 7.0 (west side)     receive, at the foot of the spine
+``u_cg_tx``         171.9, 7.0 (east side)     transmit, at the foot of the spine
+``u_cg_reasm``      156.8, 83.4 (west side)    reassembly, at the centre of the band
+``u_cg_gearbox``    156.8, 113.4 (west side)   gearbox (clk_fab), north of the band
+``u_cg_split``      171.9, 113.4 (east side)   splitter, north of the band
+==================  =========================  ====================================
+
+The ``ctl_rx`` valid, start, end and end-pointer pins are at the corridor end
+of the receive pins, so the valid port register and the receive gate that it
+opens a cycle ahead stand close together (enable slack +424 ps with ideal
+clocks, run ``place_gates``).
+
 Rows and taps
 -------------
 
@@ -97,7 +118,8 @@ spread evenly over the unit that takes it, on tracks of its layer.
 =======  =====  ======  ===========================================================
 Edge     Pins   Layer   Interfaces, west to east or south to north
 =======  =====  ======  ===========================================================
-South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 155 um),
+South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 155 um, its
+                        credits first and its valid bit last),
                         ``clk_tl`` and ``clk_fab`` at 164 and 166 um, at the foot
                         of the corridor, ``ctl_tx`` over the transmit side (175 to
                         325 um)
@@ -147,7 +169,8 @@ Checks
 
 ``flow/check_floorplan.tcl`` holds the placed design to this plan: the 2:1
 outline, a utilization between 45% and 56%, the macro pairs and their
-orientation, the corridor and the halos free of logic cells, every pin on its
+orientation, the five regional gates beside the corridor, the corridor and
+the halos free of logic cells, every pin on its
 edge and every bus in bit order, ``clk_tl`` and ``clk_fab`` in the corridor,
 the routing layers, and sixteen scan chains each within one clock domain and
 covering every flop. It refuses ``tests/cases/bad_floorplan.def``.

@@ -42,5 +42,32 @@ Report lines::
     u_split.free_lines[6]$_DFF_P_/D   928.7   855.8   72.9   from u_split.in_len[4], 27 cells
     u_cg_rx.u_icg/ENA                 888.4   464.2  424.3   clk_tl group
 
-Not checked: the tree was not rebuilt on these places, so the gates' clock
-arrivals are not known yet.
+Stock tree on these places
+--------------------------
+
+The stock tree stage (``make cts cts-report``, scripts of commit 469837e with
+the stage's end checks as in the commit of this record) was run again on
+this placement:
+
+==============================  ==================  ==================
+Figure                          Gates where placed  Gates by corridor
+                                (cts_stock)         (cts_gates)
+==============================  ==================  ==================
+``u_cg_rx`` clock, late (ps)    119                 100
+``u_cg_reasm``                  70                  64
+``u_cg_tx``                     161                 110
+``u_cg_split``                  129                 103
+``u_cg_gearbox`` (clk_fab)      122                 88
+clk_tl latency, builder (ps)    302 to 317          322 to 339
+clk_tl latency, derated (ps)    273 to 333          292 to 356
+clk_fab latency, derated (ps)   268 to 322          289 to 343
+clk_tl WNS behind the tree      +42.9               +56.4
+clk_fab WNS                     +235.7              +220.3
+clk_noc WNS                     +100.3              +91.3
+hold (SS), all                  +10.2               +10.2
+==============================  ==================  ==================
+
+Every gate's clock now comes within the plan's 150 ps. The latest clk_tl
+sink reads 356 ps with the late derate, 6 ps over the plan's 350 ps, on a
+stock tree and placement wires: the trunk has to win that back. The two runs
+differ in RTL (64 and 32 tags), so only the gate arrivals compare closely.

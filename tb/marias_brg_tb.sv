@@ -102,6 +102,14 @@ module marias_brg_tb;
   // two synchronizer flops, the synchronous reset and the port register.
   localparam int SYNC_CYCLES = 6;
 
+  // A domain leaves reset at the second or third edge of its clock after the
+  // pin rises, and its ports take transfers from the cycle after that edge.
+  // The bench offers the first transfer that must count at TAKE_EDGE, and one
+  // that must be lost at LOST_EDGE. A value the bench drives in cycle N is
+  // sampled at edge N+1, counted from the cycle in which the pin rose.
+  localparam int LOST_EDGE = 2;
+  localparam int TAKE_EDGE = 4;
+
   // BENCH STATE
   longint tl_cycle = 0;
   longint fab_cycle = 0;
@@ -240,6 +248,7 @@ module marias_brg_tb;
   logic [5:0] n_cr_pd = 6'h0;
   logic [5:0] n_cr_cd = 6'h0;
   bit rx_beat_in_reset = 1'b0;           // offer one host write while rst_tl_n is held
+  bit tl_early_offer = 1'b0;             // a host write and every grant at LOST_EDGE after rst_tl_n
 
   // scoreboard
   read_cut ctl_tag_read[256];
@@ -994,15 +1003,7 @@ module marias_brg_tb;
       // leave no trace: nothing on fab_m and no credit returned.
       if (rx_beat_in_reset) begin
         rx_beat_in_reset = 1'b0;
-        n_rx_valid = 1'b1;
-        n_rx_sop = 2'b01;
-        n_rx_eop = 2'b01;
-        n_rx_eop_dw = 4'h3;
-        n_rx_data = '0;
-        n_rx_data[31:0] = hdr_dw0(FT_MWR3, 1, 3'd0, 3'd0, 1'b0);
-        n_rx_data[63:32] = {root_id, 8'h00, 4'h0, 4'hf};
-        n_rx_data[95:64] = 32'h8000_0f00;
-        n_rx_data[127:96] = 32'hdead_beef;
+        rx_stray_write(32'h8000_0f00);
       end
       return;
     end
@@ -1095,6 +1096,35 @@ module marias_brg_tb;
 
     // receive beat for the next cycle
     rx_build_beat(tl_cycle + 1);
+
+    // A host write and a grant of each credit type sampled before the ports
+    // take transfers are lost, so the bench neither expects the write nor
+    // counts the grants.
+    if (tl_early_offer && tl_cycle - tl_reset_edge == longint'(LOST_EDGE - 2)) begin
+      tl_early_offer = 1'b0;
+      if (n_rx_valid || n_cr_ph || n_cr_nph || n_cr_ch || n_cr_pd != 0 || n_cr_cd != 0) begin
+        fail("bench: ctl_rx or a credit grant already in use where the lost offer is due");
+      end
+      rx_stray_write(32'h8000_0f40);
+      n_cr_ph = 1'b1;
+      n_cr_pd = 6'd16;
+      n_cr_nph = 1'b1;
+      n_cr_ch = 1'b1;
+      n_cr_cd = 6'd16;
+    end
+  endfunction
+
+  // A one-beat host write of 4 bytes that the bridge must never take.
+  function automatic void rx_stray_write(logic [31:0] addr);
+    n_rx_valid = 1'b1;
+    n_rx_sop = 2'b01;
+    n_rx_eop = 2'b01;
+    n_rx_eop_dw = 4'h3;
+    n_rx_data = '0;
+    n_rx_data[31:0] = hdr_dw0(FT_MWR3, 1, 3'd0, 3'd0, 1'b0);
+    n_rx_data[63:32] = {root_id, 8'h00, 4'h0, 4'hf};
+    n_rx_data[95:64] = addr;
+    n_rx_data[127:96] = 32'hdead_beef;
   endfunction
 
   function automatic void tl_drive();
@@ -1144,7 +1174,8 @@ module marias_brg_tb;
   bit fs_lost = 1'b0;
   bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low
   bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets
-  int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held                    // packet under way was taken while rst_tl_n was asserted
+  int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held
+  bit fab_early_offer = 1'b0;            // a fab_m_np_credit pulse at LOST_EDGE after rst_fab_n
   bit fs_valid_now = 1'b0;
   int fs_credits = 0;
   longint fs_seq = 0;
@@ -1874,6 +1905,15 @@ module marias_brg_tb;
       n_fm_credit = 1'b1;
       fm_grant_pending--;
       fm_credits++;
+    end
+
+    // a pulse before the ports take transfers is lost and not counted
+    if (fab_early_offer && fab_cycle - fab_reset_edge == longint'(LOST_EDGE - 2)) begin
+      fab_early_offer = 1'b0;
+      if (n_fm_credit) begin
+        fail("bench: fab_m_np_credit already in use where the lost pulse is due");
+      end
+      n_fm_credit = 1'b1;
     end
 
     // fab_s beat for the next cycle
@@ -2797,15 +2837,25 @@ module marias_brg_tb;
     end
     win_end_ns = $realtime;
     gen_on = 1'b0;
-    drain(20000, "workload");
+
+    // Figures are printed as soon as the window closes, so that a failure
+    // later in the run does not hide them. The round trip is the shortest
+    // from an MRd to its first completion on ctl_rx within the window.
+    if (win_cycles == 0) begin
+      fail("measuring window counted no clk_tl cycle");
+      win_cycles = 1;
+    end
     rx_pct = 100.0 * real'(win_rx_beats) / real'(win_cycles);
     tx_pct = 100.0 * real'(win_tx_beats) / real'(win_cycles);
     prefix = unaligned ? "unaligned_" : "";
     $display("FIGURE %srx_beat_pct %0.2f", prefix, rx_pct);
     $display("FIGURE %stx_beat_pct %0.2f", prefix, tx_pct);
-    $display("FIGURE %sread_rtt_ns %0.1f", prefix, real'(win_min_rtt) * period_ns);
+    if (win_reads > 0) begin
+      $display("FIGURE %sread_rtt_ns %0.1f", prefix, real'(win_min_rtt) * period_ns);
+    end
     $display("FIGURE %swindow_start_ns %0.1f", prefix, win_start_ns);
     $display("FIGURE %swindow_end_ns %0.1f", prefix, win_end_ns);
+    drain(20000, "workload");
     note($sformatf("window of %0d cycles: %0d reads, %0d DMA reads and %0d DMA writes finished in the run",
                    win_cycles, win_reads, reads_done, writes_done));
     if (win_reads == 0) begin
@@ -3140,6 +3190,8 @@ module marias_brg_tb;
     fab_packet w;
     longint t0;
     int n;
+    int m;
+    int c;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
@@ -3192,19 +3244,54 @@ module marias_brg_tb;
     drain(2000, "write on its second data credit");
     init_pd = 16;
 
-    // a host write and the first credit grants in the first cycle after the reset
-    grant_start_delay = 0;
+    // a host write and the first credit grants in the first cycle that the
+    // ports take, after a host write and grants that are lost
+    grant_start_delay = TAKE_EDGE - 2;
     tl_rst_next = 1'b0;
     while (rst_tl_n) @(posedge clk_tl);
     tl_wait(32);
-    host_write_req(host_base + 64'hc000, 16, 0);
+    tl_early_offer = 1'b1;
     tl_rst_next = 1'b1;
     while (!rst_tl_n) @(posedge clk_tl);
+    host_write_req(host_base + 64'hc000, 16, tl_reset_edge + longint'(TAKE_EDGE - 1));
     wait_tl_up();
     cfg_settle();
-    w = dma_write_req(write_base + 64'h0200_0000, 64);
-    r = dma_read(read_base + 64'h0200_0000, 64);
+    if (tl_early_offer) begin
+      fail("bench: the lost host write and grants after rst_tl_n were never offered");
+    end
+
+    // The bridge holds one credit of each kind. Grants are withheld, so that
+    // a counted lost grant shows as a second TLP of its kind and an overrun.
+    // Reads go first and writes alone after them, because a read or a
+    // completion may wait behind a write that is held by posted credit.
+    withhold_np = 1'b1;
+    withhold_cpl = 1'b1;
+    m = mrd_count;
+    c = host_reads_done;
+    for (int k = 0; k < 2; k++) begin
+      r = dma_read(read_base + 64'h0200_0000 + longint'(k * 4096), 64);
+      void'(host_read_req(host_base + 64'hd000 + longint'(k * 64), 16, 0, 3'd0, 3'd0, tl_cycle + 1));
+    end
+    tl_wait(600);
+    if (mrd_count - m != 1 || host_reads_done - c != 1) begin
+      fail($sformatf("one NPH and one CPLH after rst_tl_n: %0d MRd and %0d host read completions out",
+                     mrd_count - m, host_reads_done - c));
+    end
+    withhold_np = 1'b0;
+    withhold_cpl = 1'b0;
+    drain(6000, "reads after rst_tl_n on one credit");
+    withhold_posted = 1'b1;
+    n = writes_done;
+    for (int k = 0; k < 2; k++) begin
+      w = dma_write_req(write_base + 64'h0200_0000 + longint'(k * 4096), 64);
+    end
+    tl_wait(600);
+    if (writes_done - n != 1) begin
+      fail($sformatf("one PH after rst_tl_n: %0d DMA writes out", writes_done - n));
+    end
+    withhold_posted = 1'b0;
     drain(6000, "accesses in the first cycle after rst_tl_n");
+    grant_start_delay = SYNC_CYCLES;
   endtask
 
   // rst_fab_n swept over the cycles of a fab_m packet and a fab_s packet
@@ -3247,20 +3334,29 @@ module marias_brg_tb;
       fail("the rst_fab_n sweep did not see a CA completion for each host read it cut off");
     end
 
-    // a DMA write offered and the one host read credit granted in the first
-    // cycle after the reset
-    fab_grant_start = 0;
+    // A DMA write offered from the pin's rise, a credit pulse that is lost,
+    // and the one host read credit granted in the first cycle that the ports
+    // take. Two host reads wait, so a counted lost pulse sends the second one
+    // without credit while the first is still unanswered.
+    fab_grant_start = TAKE_EDGE - 2;
     fab_rst_next = 1'b0;
     while (rst_fab_n) @(posedge clk_fab);
     fab_wait(16);
     w = dma_write_req(write_base + 64'h0200_0000, 200);
     fs_eager = 1'b1;
+    fab_early_offer = 1'b1;
     fab_rst_next = 1'b1;
     while (!rst_fab_n) @(posedge clk_fab);
     h = host_read_req(host_base + 64'hb000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h.answer_delay = 400;
+    h = host_read_req(host_base + 64'hb400, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
     wait_tl_up();
     fs_eager = 1'b0;
-    drain(6000, "host read against a credit granted in the first cycle after rst_fab_n");
+    if (fab_early_offer) begin
+      fail("bench: the lost fab_m_np_credit pulse after rst_fab_n was never offered");
+    end
+    drain(6000, "host reads against a credit granted in the first cycle after rst_fab_n");
+    fab_grant_start = SYNC_CYCLES;
   endtask
 
   // A burst of NUM_TAGS reads, all outstanding at once: every tag and line

@@ -45,8 +45,8 @@ Report lines::
 Stock tree on these places
 --------------------------
 
-The stock tree stage (``make cts cts-report``, scripts of commit 469837e with
-the stage's end checks as in the commit of this record) was run again on
+The stock tree stage (``make cts cts-report``, scripts of commit f31111b on
+the RTL of commit dbb2bf6) was run again on
 this placement:
 
 ==============================  ==================  ==================

@@ -68,12 +68,14 @@ module brg_rx_host_reads
 
   logic hn_full;
 
+  // A zero-length read (First BE 0000) keeps its DW address.
   function automatic logic [1:0] lead_zeros(logic [3:0] be);
     casez (be)
       4'b???1: return 2'd0;
       4'b??10: return 2'd1;
       4'b?100: return 2'd2;
-      default: return 2'd3;
+      4'b1000: return 2'd3;
+      default: return 2'd0;
     endcase
   endfunction
 

@@ -1,6 +1,10 @@
 include = "signoff/marias_brg.limits.toml"
 design = "design.json"
 
+# clk_fab is divided from the controller PLL that gives clk_tl, with rising
+# edges aligned, and the two are timed together as one synchronous pair.
+related_clocks = [["clk_fab", "clk_tl"]]
+
 [files]
 synth = "build/marias_brg/synth/synth.v"
 def = "build/marias_brg/place/placed.def"
@@ -29,3 +33,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tl_n", "rst_fab_n", "rst_noc_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each domain's reset pin is asynchronous and enters only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.cfg_ack", "u_apb.snapshot_req", "u_apb.snapshot_ack"]
+reason = "request and acknowledge levels of the configuration copy and counter snapshot handshakes between clk_apb and clk_tl"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_enable", "u_apb.hold_req_id", "u_apb.hold_timeout"]
+reason = "the configuration copy is held while the request level crosses, and clk_tl loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_index", "u_apb.snapshot_data"]
+reason = "the counter index and the snapshot are held while the request and acknowledge levels cross, and each side loads them on the synchronized level"

@@ -351,9 +351,11 @@ module brg_cpl_reasm
   // Data framing of the beat for the ring writer
   logic       stream_open;
   logic [6:0] stream_tag;
+  logic       stream_accept;
   logic       ctl_main_active;
   logic       ctl_main_new;
   logic [6:0] ctl_main_tag;
+  logic       ctl_main_accept;
   logic [2:0] ctl_rotate;
   logic [3:0] ctl_main_push;
   logic [3:0] ctl_main_wrap;
@@ -364,6 +366,7 @@ module brg_cpl_reasm
   logic       ctl_end_wrap;
   logic       ctl_late_start;
   logic [6:0] ctl_late_tag;
+  logic       ctl_late_accept;
   logic [3:0] ctl_late_push;
   logic       ctl_late_wrap;
 
@@ -381,9 +384,11 @@ module brg_cpl_reasm
     .start_accept    ({accept_sc[1] && !lk_nodata[1], accept_sc[0] && !lk_nodata[0]}),
     .stream_open     (stream_open),
     .stream_tag      (stream_tag),
+    .stream_accept   (stream_accept),
     .ctl_main_active (ctl_main_active),
     .ctl_main_new    (ctl_main_new),
     .ctl_main_tag    (ctl_main_tag),
+    .ctl_main_accept (ctl_main_accept),
     .ctl_rotate      (ctl_rotate),
     .ctl_main_push   (ctl_main_push),
     .ctl_main_wrap   (ctl_main_wrap),
@@ -394,6 +399,7 @@ module brg_cpl_reasm
     .ctl_end_wrap    (ctl_end_wrap),
     .ctl_late_start  (ctl_late_start),
     .ctl_late_tag    (ctl_late_tag),
+    .ctl_late_accept (ctl_late_accept),
     .ctl_late_push   (ctl_late_push),
     .ctl_late_wrap   (ctl_late_wrap)
   );
@@ -414,6 +420,7 @@ module brg_cpl_reasm
   logic       read_valid;
   logic [7:0] read_line;
   logic       line_pending;
+  logic [7:0] writer_line;
   logic [3:0] queue_words [4];
   logic [3:0] queue_blocked;
   logic [3:0]   ring_enable;
@@ -443,6 +450,7 @@ module brg_cpl_reasm
     .late_start    (ctl_late_start),
     .late_push     (ctl_late_push),
     .late_wrap     (ctl_late_wrap),
+    .writer_line   (writer_line),
     .read_valid    (read_valid),
     .read_line     (read_line),
     .line_pending  (line_pending),
@@ -603,6 +611,8 @@ module brg_cpl_reasm
   logic       credit_ok;
   logic [3:0] line_index;
   logic       stream_block;
+  logic       line_block;
+  logic       head_ended;
   logic       head_ready;
   logic       kind_slot;
   logic       kind_data;
@@ -619,15 +629,45 @@ module brg_cpl_reasm
                         || (ctl_main_active && ctl_main_tag == head_tag)
                         || (ctl_late_start && ctl_late_tag == head_tag);
 
-  assign head_ready = (order_count != '0) && head_fresh && head_busy && !head_open && !stream_block;
+  assign head_ended = (order_count != '0) && head_fresh && head_busy && !head_open;
   assign kind_slot = !head_discard && (head_nodata || head_ur || head_ca || head_timeout);
   assign kind_data = !head_discard && !kind_slot;
+  assign head_ready = head_ended && (kind_data ? !line_block : !stream_block);
   assign need_slot = kind_data || (kind_slot && line_index == 4'd0);
   // Lines are reserved and freed in ring order, so the next line to read or
   // free is a running ring pointer.
   logic [7:0] free_line;
 
   assign read_line = free_line;
+
+  // A data line is read as soon as the last completion's words for it are in
+  // the queues, while later words of that completion still stream in. The
+  // running completion of the head read writes its lines in ascending order,
+  // so it blocks only the line it is on. The check is registered for timing:
+  // it compares the writer's line with both lines the pointer can hold next
+  // cycle, and ring_free tells which one it holds.
+  logic       writer_hit;
+  logic       late_hit;
+  logic [7:0] next_line;
+  logic       block_same;
+  logic       block_next;
+
+  assign writer_hit = ctl_main_active ? (ctl_main_accept && ctl_main_tag == head_tag)
+                      : (!ctl_late_start && stream_open && stream_accept && stream_tag == head_tag);
+  assign late_hit = ctl_late_start && ctl_late_accept && ctl_late_tag == head_tag;
+  assign next_line = free_line + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_same <= 1'b0;
+      block_next <= 1'b0;
+    end else begin
+      block_same <= (writer_hit && writer_line == free_line) || (late_hit && up_line[1] == free_line);
+      block_next <= (writer_hit && writer_line == next_line) || (late_hit && up_line[1] == next_line);
+    end
+  end
+
+  assign line_block = ring_free ? block_next : block_same;
   assign step = head_ready && !line_pending
                 && (!need_slot || (fab_edge_next && !fab_rst_tl && credit_ok));
   assign slot_now = step && need_slot;
@@ -1031,7 +1071,25 @@ module brg_cpl_reasm
 
   read_after_writes: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    step |-> !line_pending && !stream_block);
+    step |-> !line_pending && (kind_data || !stream_block));
+
+  // Words of the head read that reach the queues after a line was read must
+  // belong to a later line of the read.
+  logic [7:0] read_limit;
+
+  assign read_limit = {4'd0, line_index} + {7'd0, step && kind_data};
+
+  main_words_after_read: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    head_fresh && head_busy && kind_data && ctl_main_active && ctl_main_accept
+    && ctl_main_tag == head_tag && ctl_main_push != 4'd0
+    |-> 8'(writer_line - head_line) >= read_limit);
+
+  late_words_after_read: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    head_fresh && head_busy && kind_data && ctl_late_start && ctl_late_accept
+    && ctl_late_tag == head_tag && ctl_late_push != 4'd0
+    |-> 8'(up_line[1] - head_line) >= read_limit);
 
   ring_order: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
@@ -1046,7 +1104,7 @@ module brg_cpl_reasm
   logic [2:0] budget_cycles;
   logic       budget_wait;
 
-  assign budget_wait = head_ready && kind_data && line_index == 4'd0 && !step;
+  assign budget_wait = head_ended && !stream_block && kind_data && line_index == 4'd0 && !step;
 
   always_ff @(posedge clk) begin
     if (rst || !budget_wait) begin

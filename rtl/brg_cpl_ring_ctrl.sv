@@ -23,6 +23,7 @@ module brg_cpl_ring_ctrl #(
   input  logic         late_start,
   input  logic [3:0]   late_push,
   input  logic         late_wrap,
+  output logic [7:0]   writer_line,      // line of the running completion's next word
 
   // Read-out
   input  logic         read_valid,       // read read_line at the clk_fab edge closing this cycle
@@ -54,6 +55,7 @@ module brg_cpl_ring_ctrl #(
   end
 
   assign main_line = main_new ? start_line0 : line;
+  assign writer_line = main_line;
   assign late_dw = beat_data[255:224];
 
   // WORDS

@@ -17,11 +17,13 @@ module brg_cpl_stream (
   // Completion that runs on into the next beat
   output logic       stream_open,
   output logic [6:0] stream_tag,
+  output logic       stream_accept,     // its data goes to the ring
 
   // Controls for the ring writer, one cycle later
   output logic       ctl_main_active,   // the completion owning slot 0 has DWs or ends here
   output logic       ctl_main_new,      // it starts in this beat
   output logic [6:0] ctl_main_tag,
+  output logic       ctl_main_accept,   // its data goes to the ring
   output logic [2:0] ctl_rotate,        // beat DW b goes to line DW (b + rotate) mod 8 of a half line
   output logic [3:0] ctl_main_push,     // macro k takes a word of that completion
   output logic [3:0] ctl_main_wrap,     // and the word lies in the next line
@@ -32,11 +34,11 @@ module brg_cpl_stream (
   output logic       ctl_end_wrap,      // the completion continues in the next line
   output logic       ctl_late_start,    // a completion starts in slot 1
   output logic [6:0] ctl_late_tag,
+  output logic       ctl_late_accept,
   output logic [3:0] ctl_late_push,     // macro k takes its word (DW 7)
   output logic       ctl_late_wrap      // and it continues in the next line
 );
 
-  logic       stream_accept;
   logic [3:0] stream_pos;               // next line DW
 
   // MAIN COMPLETION
@@ -128,14 +130,18 @@ module brg_cpl_stream (
     if (rst) begin
       ctl_main_active <= 1'b0;
       ctl_main_new <= 1'b0;
+      ctl_main_accept <= 1'b0;
       ctl_main_push <= '0;
       ctl_late_start <= 1'b0;
+      ctl_late_accept <= 1'b0;
       ctl_late_push <= '0;
     end else begin
       ctl_main_active <= main_active && beat_any;
       ctl_main_new <= main_new;
+      ctl_main_accept <= main_active && main_accept;
       ctl_main_push <= main_push_shape & {4{main_accept}};
       ctl_late_start <= beat_start[1];
+      ctl_late_accept <= start_accept[1];
       ctl_late_push <= late_push_shape & {4{start_accept[1]}};
     end
   end

@@ -105,12 +105,14 @@ module brg_gearbox
   // Credits and pops
   logic [CREDIT_W-1:0]   host_credit;
   logic [1:0]            pop_pending;
+  logic                  write_closed;       // a host write packet ended at the last edge
 
   // Beat choice
   emit_t                 emit;
   logic                  stage_free;
   logic                  hp_visible;
   logic                  hn_visible;
+  logic                  host_hidden;        // the parser may not yet show a waiting host request
   logic                  host_select;
   logic [511:0]          cur_line;
   logic [511:0]          next_line;
@@ -164,10 +166,13 @@ module brg_gearbox
 
   // BEAT CHOICE
   // hp_valid and hn_valid still show the old head in the clk_fab cycle after a pop,
-  // because the parser advances its head at the next clk_fab edge.
+  // because the parser advances its head at the next clk_fab edge. A host read that
+  // waits for the write just ended shows one clk_fab cycle later still, so read data
+  // does not start in either cycle and a host request that is waiting goes first.
   assign stage_free = ~stage_valid | gbm_ready;
   assign hp_visible = hp_valid & ~hp_pop;
   assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
+  assign host_hidden = hp_pop | hn_pop | write_closed;
 
   // At a packet boundary: host writes, then host reads with credit, then read data.
   // A packet cut by rst_tl_n is closed first, even when fab_m stalls past the reset.
@@ -190,7 +195,7 @@ module brg_gearbox
         emit = EMIT_HOST_WORD;
       end else if (hn_visible) begin
         emit = EMIT_HOST_READ;
-      end else if (line_count != '0) begin
+      end else if (line_count != '0 && !host_hidden) begin
         if (slot_nodata[rd_ptr]) begin
           emit = EMIT_READ_EMPTY;
         end else if (beat_lines_ok) begin
@@ -242,6 +247,7 @@ module brg_gearbox
       pkt_cut <= 1'b0;
       hp_pop <= 1'b0;
       hn_pop <= 1'b0;
+      write_closed <= 1'b0;
       host_credit <= '0;
     end else begin
       case (emit)
@@ -262,6 +268,7 @@ module brg_gearbox
       pkt_cut <= (pkt_cut | tl_rst_fab) & pkt_open & (emit != EMIT_CLOSE);
       hp_pop <= emit == EMIT_HOST_WORD;
       hn_pop <= emit == EMIT_HOST_READ;
+      write_closed <= hp_pop & ~pkt_open;
       host_credit <= host_credit + CREDIT_W'(np_grant) - CREDIT_W'(emit == EMIT_HOST_READ);
     end
   end
@@ -379,7 +386,7 @@ module brg_gearbox
   // CLOCK REQUEST
   assign gb_clk_req = rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab
                     | (line_count != '0) | pkt_open | pkt_cut | stage_valid
-                    | hp_pop | hn_pop | gb_line_pop | (pop_pending != '0);
+                    | hp_pop | hn_pop | write_closed | gb_line_pop | (pop_pending != '0);
 
   // CHECKS
   inputs_open_gate: assert property (
@@ -419,6 +426,12 @@ module brg_gearbox
   host_writes_first: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     (!pkt_open && (emit == EMIT_HOST_READ || emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY)) |-> !hp_visible);
+
+  // Read data starts only on heads that the parser has settled.
+  read_data_after_host_heads: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (!pkt_open && (emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY))
+      |-> !hp_valid && !(hn_valid && host_credit != '0) && !hp_pop && !hn_pop && !write_closed);
 
   host_write_pop_one_cycle: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

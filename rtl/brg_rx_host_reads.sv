@@ -318,4 +318,8 @@ module brg_rx_host_reads
     @(posedge clk) disable iff (rst !== 1'b0)
     hn_valid && !fab_edge_next && !fab_rst_tl |=> $stable({hn_valid, hn_addr, hn_len, hn_handle}));
 
+  next_read_shown_after_pop: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    pop_counted && can_load |=> hn_valid);
+
 endmodule

@@ -382,6 +382,14 @@ module brg_rx_post_queue
     @(posedge clk) disable iff (rst !== 1'b0)
     hp_valid && !fab_edge_next && !fab_rst_tl |=> $stable({hp_valid, hp_word_last, hp_addr, hp_len, hp_keep, hp_data}));
 
+  next_word_shown_after_pop: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    pop_counted && !hp_word_last |=> hp_valid);
+
+  next_entry_shown_after_pop: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    pop_counted && hp_word_last && complete_count >= 3'd2 |=> hp_valid);
+
   write_credits_in_range: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     (!desc_push0 || (hdr_credits[0] <= 5'd16 && hdr_credits[0] != 5'd0))

@@ -9,3 +9,4 @@ cts_stock,2026-12-23,6cde6ed,clock_tree,42.9,0.0,10.2,,,21473.6,138904,"stock tr
 place_tags32,2026-12-23,dbb2bf6,detail_place,46.6,0.0,-8.2,,,18299.5,117373,"RTL with 32 tags: 106,589 synthesized cells, core 325.3 x 162.5 um, utilization 51.5%; clk_fab +182.2, clk_noc +83.0; ideal clocks"
 place_gates,2026-12-23,990c44e,detail_place,72.9,0.0,-8.2,,,18521.6,118271,"regional gates locked beside the corridor; receive gate enable +424.3; clk_fab +269.5, clk_noc +120.0; RTL of dbb2bf6"
 cts_gates,2026-12-23,f31111b,clock_tree,56.4,0.0,10.2,,,18839.3,120878,"stock tree on the gates by the corridor: gate clocks 64-110 ps; clk_tl 292-356 ps derated, 6 ps over 350"
+ci_head,2026-12-23,62fd652,detail_place,50.7,0.0,-8.4,,,19364.3,124830,"clean checkout: ci-flow passes (proof, checker, bad case refused), early sign-off PARTIAL with all five checks passing; 113,073 synthesized cells, core 330.5 x 165.2 um, utilization 51.8%; clk_fab +177.7, clk_noc +80.0"

@@ -12,3 +12,4 @@ and the FPGA fabric, built as the hard block ``marias_brg``.
    integration
    design_review
    model_checking
+   floorplan

@@ -56,3 +56,9 @@ reason = "the configuration copy is held while the request level crosses, and cl
 scheme = "qualified"
 from = ["u_apb.snapshot_index", "u_apb.snapshot_data"]
 reason = "the counter index and the snapshot are held while the request and acknowledge levels cross, and each side loads them on the synchronized level"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
+reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"

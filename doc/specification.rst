@@ -3,8 +3,9 @@ Marias-BRG specification
 
 Marias-BRG is the transaction-layer bridge between one PCIe Gen5 x8 controller
 and the FPGA fabric. The device carries four copies, one behind each
-controller. The block is built on ASAP7 for 1.0 GHz, has about 50,000
-instances and six SRAM macros, and is implemented flat as one level named
+controller. The block is built on ASAP7 for 1.0 GHz, holds six SRAM macros
+and about 113,000 cells (the plan counted on about 50,000), and is
+implemented flat as one level named
 ``marias_brg``. At this size a flat flow reaches GDS in about an hour, while a
 partition would add budgets, abstracts and a flat timing step without
 shortening the work.
@@ -794,17 +795,18 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The macros take 8,730 um2 (four of 16.72 x 84.0 um and two of 33.25 x
-46.8 um). We estimate 9,500 um2 of standard cells with scan. This figure is
-an estimate, to be replaced by the count of the first synthesis, from which
-the floorplan sizes the core as the cells, the growth of each flop into a
-scan flop and the macros over 50% utilization less the 1.2% of the core that
-the tap cells take at a 25 um pitch:
+46.8 um). The plan estimated 9,500 um2 of standard cells with scan. The first
+synthesis of the whole RTL replaced that estimate (*First synthesis count*
+and *Tag count* under ``runs/``): at NUM_TAGS = 64 it gave 124,221 cells and
+18,007 um2, and at NUM_TAGS = 32, the bound nearest the planned 50,000
+instances, about 113,000 cells and 16,400 um2. Flops are a quarter of the
+cells and half of the cell area. The floorplan sizes the core from the
+netlist as the cells, the growth of each flop into a scan flop and the
+macros over 50% utilization less the 0.22% of the core that the tap cells
+take at a 25 um pitch. For the count of commit 62fd652 that is a 2:1 core of
+330.5 x 165.2 um (*Floorplan, pins and power grid*).
 
-* (9,500 + 8,730) / (0.50 - 0.012) = 37,360 um2,
-* a 2:1 core of about 274 x 137 um, on 508 rows of 0.27 um (an even count, so
-  that the rails pair up), with a margin of eight rows around it.
-
-The ring macros, 84 um high, then leave about 26 um above and below them, and
+The ring macros, 84 um high, then leave about 40 um above and below them, and
 the write buffer macros, 46.8 um high, fit inside the 50 um band.
 
 Throughput and ring

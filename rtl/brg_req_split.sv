@@ -172,6 +172,7 @@ module brg_req_split
   logic [12:0]  pq_rem [P_DEPTH];
   logic [1:0]   pq_wr;
   logic [1:0]   pq_rd;
+  logic [1:0]   pq_next;
   logic [2:0]   p_count;
   logic         p_done;                 // last piece of the head granted
   logic         p_open;                 // the newest posted entry is still arriving
@@ -569,11 +570,16 @@ module brg_req_split
   assign p_done = grant_p & (pc_rem == 13'd0);
   assign head_open = p_open & (p_open_idx == pq_rd);
 
+  // When the last piece of the head is granted and another entry waits, its
+  // first piece is loaded at once, so the next packet keeps the pace of the
+  // pieces within one.
+  assign pq_next = pq_rd + 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_valid <= 1'b0;
     end else if (grant_p) begin
-      pc_valid <= ~p_done;
+      pc_valid <= ~p_done | (p_count >= 3'd2);
     end else if (cut_step & cut_none & (cut_idx == pq_rd)) begin
       pc_valid <= 1'b0;
     end else if (~pc_valid & (p_count != 3'd0) & ~cut_step) begin
@@ -582,7 +588,15 @@ module brg_req_split
   end
 
   always_ff @(posedge clk) begin
-    if (grant_p) begin
+    if (grant_p & p_done) begin
+      pc_addr <= pq_addr[pq_next];
+      pc_len <= pq_first_len[pq_next];
+      pc_pd <= pq_first_pd[pq_next];
+      pc_rem <= pq_rem[pq_next];
+      pc_end <= {4'd0, pq_first_len[pq_next]};
+      pc_buf <= {pq_line[pq_next], 6'd0};
+      pc_first <= 1'b1;
+    end else if (grant_p) begin
       pc_addr <= pn_addr;
       pc_len <= pn_len;
       pc_pd <= pn_pd;
@@ -1009,7 +1023,7 @@ module brg_req_split
   // posted write, so they go first, reads and completions taking turns. A
   // write passes them while they wait for ring lines, tags, credit or, for a
   // read, a place in the assembler's stream that meets its budget.
-  assign cmd_room = (tx_free == 2'd2) | ((tx_free == 2'd1) & ~(tlp_valid & (tlp_kind != TLP_MRD)));
+  assign cmd_room = (tx_free >= 2'd2) | ((tx_free == 2'd1) & ~(tlp_valid & (tlp_kind != TLP_MRD)));
   assign n_ready = elig_n & ~wq_hold & ~fab_rst_tl & (last_class != CLASS_N);
   assign can_n = n_ready & tx_read_ok;
   assign can_c = elig_c & cmd_room & (last_class != CLASS_C);

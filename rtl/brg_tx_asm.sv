@@ -46,6 +46,18 @@ module brg_tx_asm (
   localparam logic [1:0] TLP_CPLD = 2'd2;
 
   localparam int WORD_DEPTH = 3;
+  localparam int MQ_DEPTH = 3;            // main queue entries
+
+  // Index arithmetic of the three-entry main queue
+  function automatic logic [1:0] mq_inc(input logic [1:0] i);
+    return (i == 2'd2) ? 2'd0 : i + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] mq_add(input logic [1:0] i, input logic [1:0] n);
+    logic [2:0] t;
+    t = {1'b0, i} + {1'b0, n};
+    return (t >= 3'd3) ? 2'(t - 3'd3) : t[1:0];
+  endfunction
 
   // COMMAND DECODE
   logic         cmd_cpl;                // completion kinds, 3-DW header
@@ -81,28 +93,28 @@ module brg_tx_asm (
   logic         cmd_skip_mark;
 
   // MAIN QUEUE (MWr, CplD, Cpl)
-  logic [127:0] mq_header [2];
-  logic         mq_cpl [2];
-  logic         mq_four [2];
-  logic         mq_data [2];
-  logic [4:0]   mq_data_byte [2];
-  logic [8:0]   mq_end_byte [2];
-  logic [4:0]   mq_rotate [2];
-  logic         mq_word_ahead [2];
-  logic         mq_late_word [2];
-  logic         mq_shared [2];
-  logic [3:0]   mq_reads [2];
-  logic [6:0]   mq_first_word [2];
-  logic         mq_shared_end [2];
-  logic         mq_packet_end [2];
-  logic         mq_skip_mark [2];
-  logic [5:0]   mq_skip_line [2];
-  logic [1:0]   mq_valid;
-  logic [1:0]   mq_taken;               // the reader has taken the entry
-  logic         mq_head;
+  logic [127:0] mq_header [MQ_DEPTH];
+  logic         mq_cpl [MQ_DEPTH];
+  logic         mq_four [MQ_DEPTH];
+  logic         mq_data [MQ_DEPTH];
+  logic [4:0]   mq_data_byte [MQ_DEPTH];
+  logic [8:0]   mq_end_byte [MQ_DEPTH];
+  logic [4:0]   mq_rotate [MQ_DEPTH];
+  logic         mq_word_ahead [MQ_DEPTH];
+  logic         mq_late_word [MQ_DEPTH];
+  logic         mq_shared [MQ_DEPTH];
+  logic [3:0]   mq_reads [MQ_DEPTH];
+  logic [6:0]   mq_first_word [MQ_DEPTH];
+  logic         mq_shared_end [MQ_DEPTH];
+  logic         mq_packet_end [MQ_DEPTH];
+  logic         mq_skip_mark [MQ_DEPTH];
+  logic [5:0]   mq_skip_line [MQ_DEPTH];
+  logic [2:0]   mq_valid;
+  logic [2:0]   mq_taken;               // the reader has taken the entry
+  logic [1:0]   mq_head;
   logic [1:0]   mq_count;
   logic         mq_push;
-  logic         mq_tail;
+  logic [1:0]   mq_tail;
   logic [1:0]   mq_pops;
   logic [1:0]   mq_count_next;
 
@@ -120,7 +132,7 @@ module brg_tx_asm (
 
   // BUFFER READER
   logic         rd_active;
-  logic         rd_index;
+  logic [1:0]   rd_index;
   logic [6:0]   rd_word;
   logic [3:0]   rd_left;                // words still to read, current one included
   logic         rd_shared_end;
@@ -128,8 +140,11 @@ module brg_tx_asm (
   logic         rd_fire;
   logic         rd_last;
   logic         rd_pending;             // a read was issued in the previous cycle
+  logic         fen_q;                  // fab_edge_next in the last clocked cycle
+  logic         fab_stopped;            // clk_fab side stopped while reading: no buffer writes
+  logic         wbuf0_reads;            // u_wbuf0 in its read phase
   logic         rd_pending_odd;         // and it was of u_wbuf1
-  logic         rd_next;
+  logic [1:0]   rd_next;
   logic         rd_next_ok;
   logic         rd_load;
   logic         rd_mark;
@@ -166,8 +181,8 @@ module brg_tx_asm (
   logic [3:0]   x_pops;                 // words still to take
   logic [255:0] x_low;                  // last word taken from the word queue
 
-  logic         xh;
-  logic         xn;
+  logic [1:0]   xh;
+  logic [1:0]   xn;
   logic         x_valid;
   logic         x_data;
   logic         x_shared;
@@ -191,7 +206,7 @@ module brg_tx_asm (
   logic         slot1_free;
   logic         fill_read;
   logic         fill_main;
-  logic         fill_idx;
+  logic [1:0]   fill_idx;
   logic         fill_ok;
   logic         fill_pop;
   logic         fill_mwr;
@@ -324,24 +339,24 @@ module brg_tx_asm (
   // MAIN QUEUE
   assign in_read = tlp_valid & cmd_read;
   assign mq_push = tlp_valid & ~cmd_read;
-  assign mq_tail = mq_head ^ mq_count[0];
+  assign mq_tail = mq_add(mq_head, mq_count);
   assign mq_count_next = mq_count + {1'b0, mq_push} - mq_pops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mq_valid <= 2'b00;
-      mq_taken <= 2'b00;
-      mq_head <= 1'b0;
+      mq_valid <= 3'b000;
+      mq_taken <= 3'b000;
+      mq_head <= 2'd0;
       mq_count <= 2'd0;
-      tx_free <= 2'd2;
+      tx_free <= 2'd3;
     end else begin
       if (mq_pops != 2'd0) begin
         mq_valid[mq_head] <= 1'b0;
       end
       if (mq_pops == 2'd2) begin
-        mq_valid[~mq_head] <= 1'b0;
+        mq_valid[mq_inc(mq_head)] <= 1'b0;
       end
-      mq_head <= mq_head ^ mq_pops[0];
+      mq_head <= mq_add(mq_head, mq_pops);
       if (mq_push) begin
         mq_valid[mq_tail] <= 1'b1;
         mq_taken[mq_tail] <= ~cmd_data;
@@ -350,7 +365,7 @@ module brg_tx_asm (
         mq_taken[rd_next] <= 1'b1;
       end
       mq_count <= mq_count_next;
-      tx_free <= 2'd2 - mq_count_next;
+      tx_free <= 2'd3 - mq_count_next;
     end
   end
 
@@ -407,9 +422,36 @@ module brg_tx_asm (
   // the odd words with fab_edge_next 0. A read is issued only if its word
   // finds room in the word queue, counting the words taken in this cycle, so
   // that a steady stream keeps its phase.
+  // While the clk_fab side is in reset, fab_edge_next stays 0 and no word is
+  // written, so u_wbuf0 reads in both phases and buffered TLPs keep going out.
+  // Two zeros in a row mark the stop; fen_q is fresh whenever rd_active is 1,
+  // since the gate is then open in every cycle. The first half of a beat
+  // offered in the first stopped cycle is the one already written in the
+  // cycle before, and that beat is never taken (no fab_edge_next before
+  // fs_ready falls with fab_rst_tl).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fen_q <= 1'b0;
+    end else begin
+      fen_q <= fab_edge_next;
+    end
+  end
+
+  assign fab_stopped = rd_active & ~fab_edge_next & ~fen_q;
+  assign wbuf0_reads = fab_edge_next | fab_stopped;
   assign rd_last = (rd_left == 4'd1);
-  assign rd_fire = rd_active & (rd_word[0] == ~fab_edge_next) & ({1'b0, wq_count} + {2'd0, rd_pending} <= 3'd2 + {1'b0, wq_pops});
-  assign rd_next = rd_active ? ~rd_index : (mq_valid[mq_head] & ~mq_taken[mq_head]) ? mq_head : ~mq_head;
+  assign rd_fire = rd_active & ((rd_word[0] == ~fab_edge_next) | fab_stopped) & ({1'b0, wq_count} + {2'd0, rd_pending} <= 3'd2 + {1'b0, wq_pops});
+  always_comb begin
+    if (rd_active) begin
+      rd_next = mq_inc(rd_index);
+    end else if (mq_valid[mq_head] & ~mq_taken[mq_head]) begin
+      rd_next = mq_head;
+    end else if (mq_valid[mq_inc(mq_head)] & ~mq_taken[mq_inc(mq_head)]) begin
+      rd_next = mq_inc(mq_head);
+    end else begin
+      rd_next = mq_add(mq_head, 2'd2);
+    end
+  end
   assign rd_next_ok = mq_valid[rd_next] & ~mq_taken[rd_next];
   assign rd_load = (~rd_active | (rd_fire & rd_last)) & rd_next_ok;
   assign rd_mark = rd_fire & ((rd_word[0] & ~(rd_last & rd_shared_end)) | (rd_last & rd_packet_end));
@@ -449,9 +491,9 @@ module brg_tx_asm (
   // fs_data straight from the fabric port register.
   brg_sram_64x256 u_wbuf0 (
     .clk    (clk),
-    .enable (fab_edge_next ? (rd_fire & ~rd_word[0]) : (fs_valid & fs_ready)),
-    .write  (~fab_edge_next),
-    .addr   (fab_edge_next ? rd_word[6:1] : wb_wr_line),
+    .enable (wbuf0_reads ? (rd_fire & ~rd_word[0]) : (fs_valid & fs_ready)),
+    .write  (~wbuf0_reads),
+    .addr   (wbuf0_reads ? rd_word[6:1] : wb_wr_line),
     .wdata  (fs_data[255:0]),
     .rdata  (buf_rdata0)
   );
@@ -547,7 +589,7 @@ module brg_tx_asm (
   // header: another MRd first, else an MWr (which then runs one slot on) or a
   // Cpl. A CplD always starts in slot 0.
   assign xh = mq_head;
-  assign xn = ~mq_head;
+  assign xn = mq_inc(mq_head);
   assign x_valid = mq_valid[xh];
   assign x_data = mq_data[xh];
   assign x_shared = mq_shared[xh];
@@ -884,9 +926,14 @@ module brg_tx_asm (
     @(posedge clk) disable iff (rst !== 1'b0)
     tlp_valid | (fs_valid & fs_ready) |-> tx_clk_req);
 
+  // fen_q is fresh while the reader works
+  reader_clock_on: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    rd_active |-> tx_clk_req);
+
   main_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    mq_push |-> (mq_count < 2'd2) | (mq_pops != 2'd0));
+    mq_push |-> (mq_count < 2'd3) | (mq_pops != 2'd0));
 
   read_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

@@ -30,6 +30,7 @@ module brg_apb_regs (
   input  logic        ev_ca,
   input  logic        ev_poison,
   input  logic        ev_drop_tlp,
+  input  logic        ev_drop_fab,     // fabric completion for a handle with no host read waiting
   input  logic        fab_drop         // clk_fab register, two clk_tl cycles long
 );
 
@@ -283,7 +284,7 @@ module brg_apb_regs (
 
   // STATUS COUNTERS
   // fab_drop lasts one clk_fab cycle and is counted in its second clk_tl cycle.
-  assign counter_event = {fab_drop & fab_edge_next, ev_drop_tlp, ev_poison, ev_ca, ev_ur, ev_timeout, ev_unexp_cpl};
+  assign counter_event = {(fab_drop & fab_edge_next) | ev_drop_fab, ev_drop_tlp, ev_poison, ev_ca, ev_ur, ev_timeout, ev_unexp_cpl};
 
   always_ff @(posedge clk_tl) begin
     for (int i = 0; i < COUNTERS; i++) begin

@@ -46,7 +46,8 @@ module brg_req_split
   input  logic [7:0]   hrd_tag,
   input  logic [2:0]   hrd_tc,
   input  logic [2:0]   hrd_attr,
-  input  logic [6:0]   hrd_addr_lo,
+  input  logic [7:0]   hrd_addr_lo,
+  input  logic [7:0]   hrd_sent,
   input  logic [12:0]  hrd_byte_count,
   output logic         hrd_done_valid,
   output logic [2:0]   hrd_done_handle,
@@ -71,6 +72,7 @@ module brg_req_split
   input  logic         tx_read_ok,
   input  logic [3:0]   tx_started,
 
+  output logic         ev_drop_fab,
   output logic         sp_clk_req
 );
 
@@ -261,7 +263,7 @@ module brg_req_split
   logic [7:0]   ce_tag;
   logic [2:0]   ce_tc;
   logic [2:0]   ce_attr;
-  logic [6:0]   cc_lo;                  // current piece
+  logic [7:0]   cc_lo;                  // current piece
   logic [8:0]   cc_len;
   logic [4:0]   cc_cd;
   logic [12:0]  cc_rem;
@@ -350,12 +352,13 @@ module brg_req_split
   assign len_data_ok = (in_len != 13'd0) & len_read_ok;
   assign first_needed = 7'((in_len + 13'd63) >> 6);
 
-  // A completion whose handle already has one queued is dropped.
+  // A completion whose handle already has one queued, or whose host read is
+  // not waiting at the fabric, is dropped and counted.
   always_comb begin
     case (in_op)
       OP_READ: first_kind = len_read_ok ? PKT_N : PKT_DROP;
       OP_WRITE: first_kind = len_data_ok ? PKT_P : PKT_DROP;
-      OP_CPL: first_kind = cpl_owned[in_handle] ? PKT_DROP : PKT_C;
+      OP_CPL: first_kind = (cpl_owned[in_handle] | ~hrd_sent[in_handle]) ? PKT_DROP : PKT_C;
       default: first_kind = PKT_DROP;
     endcase
   end
@@ -839,13 +842,12 @@ module brg_req_split
   // COMPLETION ENGINE
   // Takes one host read at a time, an abort first: selects its table entry,
   // copies the fields, works out the first piece and then sends the pieces.
-  // The first CplD ends 256 bytes after the 128-byte boundary below its first
-  // byte, because only address bits [6:0] are known. A zero-length host read
-  // gets one CplD of one zero DW, which the assembler builds without buffer
-  // data.
+  // The first CplD ends at the next 256-byte address boundary. A zero-length
+  // host read gets one CplD of one zero DW, which the assembler builds
+  // without buffer data.
   assign c_last = ce_nodata | (cc_rem == 13'd0);
   assign c_done = grant_c & c_last;
-  assign ce_first_room = 9'd256 - {2'b00, cc_lo};
+  assign ce_first_room = 9'd256 - {1'b0, cc_lo};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -906,7 +908,7 @@ module brg_req_split
       cc_cd <= ce_zero ? 5'd1 : 5'(({8'd0, cc_lo[1:0]} + {1'b0, cc_len} + 10'd15) >> 4);
       cc_rem <= ce_len - {4'd0, cc_len};
     end else if (grant_c) begin
-      cc_lo <= 7'd0;
+      cc_lo <= 8'd0;
       cc_len <= cn_len;
       cc_cd <= cn_cd;
       cc_rem <= cn_rem;
@@ -1079,7 +1081,7 @@ module brg_req_split
       tlp_continues <= 1'b0;
       tlp_packet_end <= 1'b1;
     end else if (grant_c) begin
-      tlp_addr <= {57'd0, cc_lo};
+      tlp_addr <= {56'd0, cc_lo};
       tlp_len <= ce_nodata ? 10'd0 : {1'b0, cc_len};
       tlp_tag <= ce_tag;
       tlp_buf_addr <= cc_buf;
@@ -1172,7 +1174,16 @@ module brg_req_split
                     | in_valid | pkt_open | enq_p | enq_n | enq_c | enq_credit
                     | (p_count != 3'd0) | (n_count != 4'd0) | (c_count != 4'd0) | (ce_state != CE_IDLE)
                     | (abort_pend != 8'd0) | tlp_valid | rd_issue_valid | hrd_done_valid | done_late_valid
-                    | np_credit | (np_owed != 4'd0);
+                    | np_credit | (np_owed != 4'd0) | ev_drop_fab;
+
+  // STRAY COMPLETIONS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_drop_fab <= 1'b0;
+    end else begin
+      ev_drop_fab <= first_beat & (in_op == OP_CPL) & (first_kind == PKT_DROP);
+    end
+  end
 
   // CHECKS
   // Arrival numbers of fab_s packets, for the ordering check only.

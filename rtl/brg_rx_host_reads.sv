@@ -29,7 +29,8 @@ module brg_rx_host_reads
   output logic [7:0]   hrd_tag,
   output logic [2:0]   hrd_tc,
   output logic [2:0]   hrd_attr,
-  output logic [6:0]   hrd_addr_lo,
+  output logic [7:0]   hrd_addr_lo,
+  output logic [7:0]   hrd_sent,       // read is on the fabric and not yet answered
   output logic [12:0]  hrd_byte_count,
   input  logic         hrd_done_valid,
   input  logic [2:0]   hrd_done_handle,
@@ -292,7 +293,13 @@ module brg_rx_host_reads
   assign hrd_tag = entry_tag[hrd_sel];
   assign hrd_tc = entry_tc[hrd_sel];
   assign hrd_attr = entry_attr[hrd_sel];
-  assign hrd_addr_lo = entry_addr[hrd_sel][6:0];
+  assign hrd_addr_lo = entry_addr[hrd_sel][7:0];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      hrd_sent[i] = state[i] == SENT;
+    end
+  end
   assign hrd_byte_count = entry_byte_count[hrd_sel];
 
   assign busy = (queue_count != 4'd0) || hn_full || hn_valid || hrd_abort_valid;

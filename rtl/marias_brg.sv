@@ -152,7 +152,9 @@ module marias_brg
   logic [7:0]   hrd_tag;
   logic [2:0]   hrd_tc;
   logic [2:0]   hrd_attr;
-  logic [6:0]   hrd_addr_lo;
+  logic [7:0]   hrd_addr_lo;
+  logic [7:0]   hrd_sent;
+  logic         ev_drop_fab;
   logic [12:0]  hrd_byte_count;
   logic         hrd_done_valid;
   logic [2:0]   hrd_done_handle;
@@ -404,6 +406,7 @@ module marias_brg
     .hrd_tc           (hrd_tc),
     .hrd_attr         (hrd_attr),
     .hrd_addr_lo      (hrd_addr_lo),
+    .hrd_sent         (hrd_sent),
     .hrd_byte_count   (hrd_byte_count),
     .hrd_done_valid   (hrd_done_valid),
     .hrd_done_handle  (hrd_done_handle),
@@ -492,6 +495,7 @@ module marias_brg
     .hrd_tc           (hrd_tc),
     .hrd_attr         (hrd_attr),
     .hrd_addr_lo      (hrd_addr_lo),
+    .hrd_sent         (hrd_sent),
     .hrd_byte_count   (hrd_byte_count),
     .hrd_done_valid   (hrd_done_valid),
     .hrd_done_handle  (hrd_done_handle),
@@ -515,6 +519,7 @@ module marias_brg
     .tx_free          (tx_free),
     .tx_read_ok       (tx_read_ok),
     .tx_started       (tx_started),
+    .ev_drop_fab      (ev_drop_fab),
     .sp_clk_req       (sp_clk_req)
   );
 
@@ -665,6 +670,7 @@ module marias_brg
     .ev_ca         (ev_ca),
     .ev_poison     (ev_poison),
     .ev_drop_tlp   (ev_drop_tlp),
+    .ev_drop_fab   (ev_drop_fab),
     .fab_drop      (fab_drop)
   );
 

@@ -8,7 +8,7 @@ errors and mode changes, and the budgets), worked concrete cases through the
 plan step by step and recomputed its budgets. Only faults that could be shown
 with a failing case were reported, and faults found by more than one reviewer
 were merged. The plan was then fixed, and the specification carries the fixes.
-A second review of the fixed plan, done the same way, added S1.
+A second review of the fixed plan, done the same way, added S1 to S5.
 
 Tests are named as the testbench names its runs. The pipeline and message
 models are the Murphi models described in *Marias-BRG model checking*.
@@ -172,3 +172,53 @@ models are the Murphi models described in *Marias-BRG model checking*.
        completion for H1 taken while H2 waits for its credit and read data
        keeps moving). The testbench's fabric model checks both credit rules
        in every run. Message model (deadlock, and the two credit rules).
+   * - S2
+     - The fabric sends a 4 KB read command, three of its eight reads are
+       issued, and ``rst_fab_n`` is pulsed alone. If discarding stopped at the
+       first read issued after the reset, the five later reads of the old
+       command would reach the restarted fabric, which may have reused the
+       transfer id.
+     - High
+     - On ``rst_fab_n`` the splitter drops its non-posted queue, the read
+       pieces not yet granted and the command credits not yet returned, and
+       reassembly marks every outstanding read, and any read granted during
+       the reset, to be discarded at read-out.
+     - ``+test=reset_fab``, whose scoreboard refuses ``fab_m`` data of reads
+       that the reset must discard.
+   * - S3
+     - The host streams writes (256-byte writes with ``fab_m_tready`` high
+       three cycles in four, or 4-byte writes at any ready pattern). The host
+       request queue is never empty at a packet boundary, host requests
+       always go first, and finished DMA reads never start, so the ring fills
+       and DMA reads stop for as long as the stream lasts.
+     - Medium
+     - Open. The fix is to mark the host request queue's tail once when the
+       next read in order is complete, and to send that read after the
+       requests up to the mark and before any later one. It touches the
+       receive parser, reassembly and the gearbox and is not built yet.
+     - None yet. Listed as an open item of the sign-off configuration.
+   * - S4
+     - The fabric offers the first beat of a packet, ``rst_tl_n`` asserts
+       before the beat is taken, and AXI4-Stream forbids withdrawing it. After
+       the reset the beat is taken as a new packet, so a write from before the
+       reset reaches the host, or a completion with a stale handle is
+       answered.
+     - Medium
+     - Open. A stale completion is now dropped and counted, because its
+       handle has no host read waiting at the fabric. A stale write is still
+       executed. The fix is a generation number in clk_fab that advances on
+       each ``rst_tl_n``, shown beside ``fab_tl_active`` and required in every
+       ``fab_s`` descriptor. It adds ports and is not built yet.
+     - ``+test=resets`` and ``+test=errors`` (stale and second completions
+       dropped). The stale write has no test yet.
+   * - S5
+     - If write data on ``fab_s`` starts in lane 0 while the transmit path
+       expects bytes in their address lanes, unaligned writes land one or more
+       bytes off in host memory, and aligned traffic hides it.
+     - High
+     - Already settled before the RTL. The interface puts the first byte of
+       write and completion data in lane 0, and the transmit assembler has a
+       pipelined byte rotator that places it at its address offset in the
+       TLP.
+     - ``+test=unaligned`` and ``+test=random`` (payload bytes of unaligned
+       writes checked on ``ctl_tx``).

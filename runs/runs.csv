@@ -10,3 +10,5 @@ place_tags32,2026-12-23,dbb2bf6,detail_place,46.6,0.0,-8.2,,,18299.5,117373,"RTL
 place_gates,2026-12-23,990c44e,detail_place,72.9,0.0,-8.2,,,18521.6,118271,"regional gates locked beside the corridor; receive gate enable +424.3; clk_fab +269.5, clk_noc +120.0; RTL of dbb2bf6"
 cts_gates,2026-12-23,f31111b,clock_tree,56.4,0.0,10.2,,,18839.3,120878,"stock tree on the gates by the corridor: gate clocks 64-110 ps; clk_tl 292-356 ps derated, 6 ps over 350"
 ci_head,2026-12-23,62fd652,detail_place,50.7,0.0,-8.4,,,19364.3,124830,"clean checkout: ci-flow passes (proof, checker, bad case refused), early sign-off PARTIAL with all five checks passing; 113,073 synthesized cells, core 330.5 x 165.2 um, utilization 51.8%; clk_fab +177.7, clk_noc +80.0"
+place_integrated,2026-12-23,3bad1ac,detail_place,47.3,0.0,-8.5,,,19462.0,124709,"whole RTL after bench fixes: 113,323 synthesized cells, 27,400 flops, core 331.8 x 165.8 um, utilization 51.7%, SLVT 1.8%; clk_fab +208.9, clk_noc +110.2; ideal clocks"
+bench_integrated,2026-12-23,3bad1ac,bench,,,,,,,,"signoff function checks: 11 of 12 runs pass; workload rx 100.00% tx 100.00% rtt 501 ns; unaligned rx 88.39% (32 tags); before the fixes rx 99.22% and five runs failing"

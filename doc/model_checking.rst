@@ -160,6 +160,16 @@ costs one word, the worst case for short ones), resets, and the tick period
 (a time-out may come in any cycle). The model also spends a gearbox credit on
 every line of a read, including the lines of error reads.
 
+The RTL has since moved away from the model in one place. The model starts a
+read's read-out only when none of its words waits in a write queue. To meet
+the workload's rate, reassembly now reads each data line as soon as that
+line's own words have left the queues, and blocks only the line that the
+running completion still writes (*Integrated bench* under ``runs/``). Error,
+zero-length and discarded reads keep the whole-read rule. Two RTL assertions
+check that no word reaches a line already read, but the model has not been
+rerun with the per-line rule, so that part of the read-out rule now rests on the
+bench and the assertions alone.
+
 Fault variants
 ~~~~~~~~~~~~~~
 

@@ -18,7 +18,7 @@ help:
 	@echo "make model       Murphi models of the tag and ring protocol (outside CI)"
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, grid, scan swap and placement"
-	@echo "make eqcheck     equivalence of the placed netlist with the RTL"
+	@echo "make equivalence equivalence of the placed netlist with the RTL"
 	@echo "make xcheck      four-state check of the control outputs after reset"
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     every level rebuilt and the whole sign-off run"
@@ -41,5 +41,5 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-signoff: place eqcheck check-floorplan xcheck
+signoff: place equivalence check-floorplan xcheck
 	signoff run $(SIGNOFF_CONFIG)

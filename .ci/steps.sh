@@ -29,7 +29,7 @@ step "four-state check refuses a design without reset" make --no-print-directory
 # FLOW THROUGH PLACEMENT
 step "synthesis" make --no-print-directory synth
 step "placement" make --no-print-directory place
-step "equivalence" make --no-print-directory eqcheck
+step "equivalence" make --no-print-directory equivalence
 step "signoff early" signoff run signoff/marias_brg.toml --early build/marias_brg/place/placed.def --out build/signoff/ci_early
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan checker refuses a bad floorplan" make --no-print-directory check-floorplan-bad

@@ -1,5 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
-eqcheck_golden_x,2026-12-23,305d07b,eqcheck,,,,,,,,"placed netlist against the RTL: golden_x free gave no proof in 30 min, dont_care proved it in 42 s"
+equivalence_x,2026-12-23,305d07b,equivalence,,,,,,,,"placed netlist against the RTL: unknown reference values left free gave no proof in 30 min, taken as do-not-care proved it in 42 s (tools/equivalence_x_setting.rst)"
 synth_first,2026-12-23,0d549ba,synth,,,,,,18007.1,124221,"first full synthesis: 29,827 flops, SLVT 1.0%; core resized to 344.7 x 172.3 um"
 place_first,2026-12-23,0d549ba,detail_place,34.5,0.0,-8.5,,,21170.7,136570,"worst setup clk_tl +34.5 (u_split in_len to free_lines, 30 cells); clk_fab +223.0, clk_noc +91.9; ideal clocks; utilization 50.7%"
 place_taps,2026-12-23,32fafca,detail_place,81.9,0.0,-8.5,,,21130.0,136223,"core sized with the taps' real 0.22% share: 341.7 x 170.6 um, utilization 51.6%; clk_fab +245.3, clk_noc +98.5; ideal clocks"

@@ -74,7 +74,7 @@ The test command is `make ci` (what CI runs, through `.ci/run`). Other targets:
 | `make synth` | synthesis at the SS corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, placement, chains |
 | `make cts` | the clock tree stage |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan targets held against the placed design |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make signoff` | the flow and the whole sign-off run |

@@ -102,7 +102,7 @@ $(EQ_DIR)/result.txt: $(PLACE_DIR)/placed.v $(SYNTH_DIR)/synth.v tools/eqcheck.y
 	@cp $(EQ_DIR)/eqcheck.log $@
 
 # TARGETS
-.PHONY: synth floorplan place place-report cts cts-report layout-image eqcheck check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place place-report cts cts-report layout-image eqcheck equivalence check-floorplan check-floorplan-bad signoff-early ci-flow
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(PLACE_DIR)/2_7_scan.odb
@@ -114,6 +114,7 @@ cts-report: $(PLACE_DIR)/report_cts.txt
 	@cat $<
 layout-image: doc/layout.png
 eqcheck: $(EQ_DIR)/result.txt
+equivalence: eqcheck
 
 check-floorplan: $(PLACE_DIR)/placed.def
 	@CHECK_DEF=$(PLACE_DIR)/placed.def $(OPENROAD) -exit flow/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1; \

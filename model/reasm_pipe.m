@@ -113,7 +113,7 @@ var
   read_timeout : array [tag_t] of boolean;
   older : array [tag_t] of array [tag_t] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function in_pipe(t : tag_t) : boolean;
 begin

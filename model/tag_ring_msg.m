@@ -152,7 +152,7 @@ var
   host_reads_open : array [0..HOST_READS] of boolean;
   nph_credit : 0..HOST_TABLE;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_msg(var m : msg_t);
 begin

@@ -1,0 +1,48 @@
+DESIGN ?= marias_brg
+BUILD_DIR ?= build/$(DESIGN)
+PLACE_DIR ?= $(BUILD_DIR)/place
+OPENROAD ?= openroad
+CHECKS_DIR := build/checks
+
+LAYOUT_DEF ?= $(BUILD_DIR)/route/final.def
+CHECK_RUN = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit
+
+.PHONY: utilization utilization-bad vt-share vt-share-bad layout-cases
+
+# $(call own_check,SCRIPT,SETTINGS,LOG,TAG) runs SCRIPT with the SETTINGS in
+# its environment, shows the lines of its tag and keeps its exit status.
+define own_check
+@mkdir -p $(CHECKS_DIR); $(2) $(CHECK_RUN) $(1) > $(3) 2>&1; status=$$?; grep "^$(4)\|^CHECK" $(3); \
+  grep -q "^CHECK RESULT" $(3) || { tail -5 $(3); echo "$(1) stopped before its result"; status=1; }; \
+  exit $$status
+endef
+
+# $(call refused,SCRIPT,SETTINGS,LOG,TAG,REASON,CASE) passes only when the
+# check refuses CASE for REASON, the text of its failing result.
+define refused
+@mkdir -p $(CHECKS_DIR); $(2) $(CHECK_RUN) $(1) > $(3) 2>&1; status=$$?; grep "^$(4)\|^CHECK" $(3); \
+  if [ $$status = 0 ] || ! grep -q "^CHECK RESULT fail ($(5)" $(3); then \
+    echo "$(1) did not refuse $(6) for $(5)"; exit 1; fi; \
+  echo "$(1) refused $(6) as it should"
+endef
+
+# UTILIZATION
+utilization:
+	$(call own_check,checks/utilization.tcl,CHECK_DEF=$(LAYOUT_DEF),$(CHECKS_DIR)/utilization.log,UTILIZATION)
+
+utilization-bad:
+	$(call refused,checks/utilization.tcl,CHECK_DEF=tests/cases/over_utilized.def,$(CHECKS_DIR)/utilization_bad.log,UTILIZATION,utilization,tests/cases/over_utilized.def)
+
+# SLVT SHARE
+vt-share:
+	$(call own_check,checks/vt_share.tcl,CHECK_DEF=$(LAYOUT_DEF),$(CHECKS_DIR)/vt_share.log,SLVT)
+
+vt-share-bad:
+	$(call refused,checks/vt_share.tcl,CHECK_DEF=tests/cases/slvt_heavy.def,$(CHECKS_DIR)/vt_share_bad.log,SLVT,SLVT share,tests/cases/slvt_heavy.def)
+
+# The two small cases come from one generator; the committed copies are its
+# output.
+layout-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit tests/cases/layout_cases.tcl > $(CHECKS_DIR)/layout_cases.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/layout_cases.log; exit 1; }

@@ -32,6 +32,7 @@ package brg_tb_pkg;
   localparam logic [7:0] FT_CPL = 8'b000_01010;
   localparam logic [7:0] FT_CPLD = 8'b010_01010;
   localparam logic [7:0] FT_MSG = 8'b001_10100;
+  localparam logic [7:0] FT_CPLLK = 8'b000_01011;
 
   // DATA PATTERNS
   function automatic logic [7:0] host_byte(longint unsigned addr);

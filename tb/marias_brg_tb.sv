@@ -181,6 +181,7 @@ module marias_brg_tb;
   bit withhold_posted = 1'b0;
   bit withhold_np = 1'b0;
   bit withhold_cpl = 1'b0;
+  bit grant_fill = 1'b0;                 // grant until 264 headers and 4104 data credits of each kind are held
   bit ctl_hold = 1'b0;                   // park completions until released
   bit ctl_interleave = 1'b0;             // spread one read's completions so others slip between
   int grant_start_delay = SYNC_CYCLES;   // clk_tl cycles after rst_tl_n before the first grant
@@ -636,6 +637,19 @@ module marias_brg_tb;
     rx_push(it);
   endfunction
 
+  // A locked completion, which the bridge drops and counts without a credit.
+  function automatic void host_locked_cpl(int tag, longint ready);
+    rx_item it;
+    it = new();
+    it.dw.push_back(hdr_dw0(FT_CPLLK, 0, 3'd0, 3'd0, 1'b0));
+    it.dw.push_back({completer_id, CPL_SC, 1'b0, 12'd4});
+    it.dw.push_back({root_id, 8'(tag), 8'h00});
+    it.cls = CLS_CPL;
+    it.dropped = 1'b1;
+    it.ready = ready;
+    rx_push(it);
+  endfunction
+
   // A poisoned host write, which the bridge drops and counts.
   function automatic void host_write_poisoned(longint unsigned addr, int len, longint ready);
     rx_item it;
@@ -1051,7 +1065,18 @@ module marias_brg_tb;
     n_cr_nph = 1'b0;
     n_cr_ch = 1'b0;
     n_cr_cd = 6'h0;
-    if (tl_cycle - tl_reset_edge >= longint'(grant_start_delay)) begin
+    if (grant_fill) begin
+      n_cr_ph = (g_ph - u_ph < 264);
+      n_cr_pd = (g_pd - u_pd < 4104) ? 6'd63 : 6'd0;
+      n_cr_nph = (g_nph - u_nph < 264);
+      n_cr_ch = (g_ch - u_ch < 264);
+      n_cr_cd = (g_cd - u_cd < 4104) ? 6'd63 : 6'd0;
+      g_ph += int'(n_cr_ph);
+      g_pd += int'(n_cr_pd);
+      g_nph += int'(n_cr_nph);
+      g_ch += int'(n_cr_ch);
+      g_cd += int'(n_cr_cd);
+    end else if (tl_cycle - tl_reset_edge >= longint'(grant_start_delay)) begin
       if (!withhold_posted) begin
         if (p_ph > 0) begin
           n_cr_ph = 1'b1;
@@ -2000,6 +2025,8 @@ module marias_brg_tb;
   longint noc_checked = 0;
   bit noc_rst_next = 1'b0;
   int noc_mode = 1;                      // 0 zero, 1 random every cycle, 2 walking one
+  int noc_reset_lag = SYNC_CYCLES;       // clk_noc cycles after the pin falls until the outputs are zero
+  int noc_release_lag = SYNC_CYCLES + 2; // clk_noc cycles after the pin rises until the outputs follow
 
   function automatic logic [287:0] noc_value(int which);
     logic [287:0] v;
@@ -2029,10 +2056,10 @@ module marias_brg_tb;
     exp_w = noc_hist_e[noc_hist_e.size() - 3];
     since = noc_cycle - noc_reset_edge;
     if (noc_in_reset) begin
-      if (since > SYNC_CYCLES && (noc_e_out != '0 || noc_w_out != '0)) begin
+      if (since > longint'(noc_reset_lag) && (noc_e_out != '0 || noc_w_out != '0)) begin
         fail("NoC output not cleared while rst_noc_n is asserted");
       end
-    end else if (since <= SYNC_CYCLES + 2) begin
+    end else if (since <= longint'(noc_release_lag)) begin
       if ((noc_e_out != exp_e && noc_e_out != '0) || (noc_w_out != exp_w && noc_w_out != '0)) begin
         fail("NoC output neither cleared nor two cycles old after rst_noc_n");
       end
@@ -3148,6 +3175,14 @@ module marias_brg_tb;
     p = fab_reserved(2);
     drain(1000, "reserved fab_s operation");
 
+    // Two counted events in each beat of a run: eight such beats are counted
+    // in full, and a longer run may fall short but counts at least those.
+    event_burst(1'b0, 8, 1'b1);
+    event_burst(1'b1, 8, 1'b1);
+    event_burst(1'b0, 12, 1'b0);
+    event_burst(1'b1, 12, 1'b0);
+    check_counters("after runs of beats with two counted events");
+
     // host reads that the fabric answers with UR, CA, another code or a short
     // packet, a one-byte and a zero-length one
     void'(host_read_req(host_base + 64'h100, 64, 1, 3'd0, 3'd0, tl_cycle + 1));
@@ -3182,6 +3217,45 @@ module marias_brg_tb;
     drain(1000, "second completion for a free handle");
     h = host_read_req(host_base + 64'h3a0, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
     drain(3000, "host read after a second completion");
+  endtask
+
+  // A run of beats that each carry two locked completions, or two
+  // completions for tags beyond NUM_TAGS, all dropped and counted.
+  task automatic event_burst(bit unexpected, int beats, bit exact);
+    logic [11:0] addr;
+    logic [31:0] r;
+    longint t;
+    int count_start;
+    string what;
+    addr = unexpected ? REG_UNEXPECTED_CPL : REG_DROPPED_TLP;
+    count_start = unexpected ? cnt_unexpected : cnt_dropped_tlp;
+    what = $sformatf("%0d beats of two locked completions", beats);
+    if (unexpected) begin
+      what = $sformatf("%0d beats of two unexpected completions", beats);
+    end
+    t = tl_cycle + 2;
+    for (int i = 0; i < 2 * beats; i++) begin
+      if (unexpected) begin
+        send_unexpected(NUM_TAGS + (i % 8), read_base + 64'h9000 + longint'(i * 64), 4, t);
+      end else begin
+        host_locked_cpl(i, t);
+      end
+    end
+    drain(1000, what);
+    tl_wait(50);
+    apb_read(addr, r);
+    if (exact && r != 32'(count_start + 2 * beats)) begin
+      fail($sformatf("%s: counter %h reads %0d, expected %0d", what, addr, r, count_start + 2 * beats));
+    end
+    if (!exact && (r < 32'(count_start + 16) || r > 32'(count_start + 2 * beats))) begin
+      fail($sformatf("%s: counter %h reads %0d, expected %0d to %0d", what, addr, r, count_start + 16,
+                     count_start + 2 * beats));
+    end
+    if (unexpected) begin
+      cnt_unexpected = int'(r);
+    end else begin
+      cnt_dropped_tlp = int'(r);
+    end
   endtask
 
   // rst_tl_n swept over the cycles of a fab_m packet and a fab_s packet
@@ -3799,6 +3873,43 @@ module marias_brg_tb;
     cfg_settle();
     apb_expect(REG_STATUS, 32'h3, 32'h7);
     check_counters("after rst_tl_n");
+
+    // Grants in every cycle beyond what PCIe can advertise, as from a
+    // controller that passes on infinite credit. Once they stop, the credit
+    // held carries all the TLPs below.
+    grant_fill = 1'b1;
+    tl_wait(300);
+    grant_fill = 1'b0;
+    withhold_posted = 1'b1;
+    withhold_np = 1'b1;
+    withhold_cpl = 1'b1;
+    ctl_rtt = 80;
+    for (int i = 0; i < 100; i++) begin
+      p = dma_read(read_base + 64'h0400_0000 + longint'(i * 64), 64);
+    end
+    for (int i = 0; i < 40; i++) begin
+      p = dma_write_req(write_base + 64'h0400_0000 + longint'(i * 256), 256);
+    end
+    for (int i = 0; i < 20; i++) begin
+      void'(host_read_req(host_base + 64'h7000 + longint'(i * 64), 64, 0, 3'd0, 3'd0,
+                          tl_cycle + 1));
+    end
+    drain(20000, "traffic on credit granted beyond the PCIe limits");
+    withhold_posted = 1'b0;
+    withhold_np = 1'b0;
+    withhold_cpl = 1'b0;
+
+    // In scan mode rst_noc_n clears both stages at the first clk_noc edge
+    // after it falls, and they take flits from the first edge after it rises.
+    scan_mode = 1'b1;
+    noc_reset_lag = 0;
+    noc_release_lag = 1;
+    repeat (20) @(posedge clk_noc);
+    pulse_noc_reset(3);
+    repeat (20) @(posedge clk_noc);
+    noc_reset_lag = SYNC_CYCLES;
+    noc_release_lag = SYNC_CYCLES + 2;
+    scan_mode = 1'b0;
 
     // NoC patterns
     noc_mode = 2;

@@ -62,3 +62,19 @@ reason = "the counter index and the snapshot are held while the request and ackn
 what = "unread_input"
 names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
 reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "brg_apb_regs"
+text = ["default: begin"]
+reason = "apb_state holds three codes in two bits, reset loads APB_IDLE and every transition names one of the three, so the default item of the state case is never taken"
+
+[[coverage.exclude]]
+module = "brg_apb_regs"
+text = ["if (apb_psel & apb_penable) begin"]
+reason = "APB_RESPOND lasts the one clk_apb cycle in which the registered pready is high, and an APB4 master holds psel and penable until it samples pready high, so the else arm of this test is never taken"
+
+[[coverage.exclude]]
+module = "brg_req_split"
+text = ["cut_line <= pkt_open ? pkt_line : wr_line;"]
+reason = "the select is loaded only when cut_start is high, and cut_start has pkt_open as a factor, so it always takes pkt_line"

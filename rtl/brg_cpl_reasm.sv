@@ -952,10 +952,10 @@ module brg_cpl_reasm
 
   // EVENTS
   // Two completions a beat can each raise an event; the second goes out a cycle later.
-  logic [2:0] unexp_pending;
-  logic [2:0] ur_pending;
-  logic [2:0] ca_pending;
-  logic [2:0] poison_pending;
+  logic [3:0] unexp_pending;           // each holds eight
+  logic [3:0] ur_pending;
+  logic [3:0] ca_pending;
+  logic [3:0] poison_pending;
   logic [1:0] unexp_new;
   logic [1:0] ur_new;
   logic [1:0] ca_new;
@@ -974,15 +974,15 @@ module brg_cpl_reasm
     end
   end
 
-  function automatic logic [3:0] pending_total(logic [2:0] pending, logic [1:0] arriving);
-    return {1'b0, pending} + {2'd0, arriving};
+  function automatic logic [4:0] pending_total(logic [3:0] pending, logic [1:0] arriving);
+    return {1'b0, pending} + {3'd0, arriving};
   endfunction
 
-  function automatic logic [2:0] pending_left(logic [3:0] total);
-    if (total > 4'd8) begin
-      return 3'd7;
+  function automatic logic [3:0] pending_left(logic [4:0] total);
+    if (total > 5'd9) begin
+      return 4'd8;
     end
-    return 3'(total - {3'd0, total != 4'd0});
+    return 4'(total - {4'd0, total != 5'd0});
   endfunction
 
   always_ff @(posedge clk) begin
@@ -997,10 +997,10 @@ module brg_cpl_reasm
       ev_poison <= 1'b0;
       ev_timeout <= 1'b0;
     end else begin
-      ev_unexp_cpl <= (pending_total(unexp_pending, unexp_new) != 4'd0);
-      ev_ur <= (pending_total(ur_pending, ur_new) != 4'd0);
-      ev_ca <= (pending_total(ca_pending, ca_new) != 4'd0);
-      ev_poison <= (pending_total(poison_pending, poison_new) != 4'd0);
+      ev_unexp_cpl <= (pending_total(unexp_pending, unexp_new) != 5'd0);
+      ev_ur <= (pending_total(ur_pending, ur_new) != 5'd0);
+      ev_ca <= (pending_total(ca_pending, ca_new) != 5'd0);
+      ev_poison <= (pending_total(poison_pending, poison_new) != 5'd0);
       ev_timeout <= timeout_now;
       unexp_pending <= pending_left(pending_total(unexp_pending, unexp_new));
       ur_pending <= pending_left(pending_total(ur_pending, ur_new));
@@ -1023,8 +1023,8 @@ module brg_cpl_reasm
   assign busy = lk_any || stream_open || ctl_main_active || ctl_late_start || ring_busy
                 || (order_count != '0) || any_quar
                 || tag_free_valid || ring_free || rl_valid
-                || (unexp_pending != 3'd0) || (ur_pending != 3'd0) || (ca_pending != 3'd0)
-                || (poison_pending != 3'd0)
+                || (unexp_pending != 4'd0) || (ur_pending != 4'd0) || (ca_pending != 4'd0)
+                || (poison_pending != 4'd0)
                 || ev_unexp_cpl || ev_ur || ev_ca || ev_poison || ev_timeout;
 
   assign ra_clk_req = rxc_valid || rd_issue_valid || gb_line_pop

@@ -361,16 +361,16 @@ module brg_rx_parser
   // advertised credits bound every pending count.
   logic [2:0] ph_pending;
   logic [3:0] nph_pending;
-  logic [2:0] drop_pending;            // saturates after eight beats of two drops
+  logic [3:0] drop_pending;            // holds eight, so eight beats of two drops lose none
   logic [3:0] ph_total;
   logic [4:0] nph_total;
   logic [5:0] pd_total;
-  logic [3:0] drop_total;
+  logic [4:0] drop_total;
 
   assign ph_total = {1'b0, ph_pending} + {3'd0, entry_done} + {3'd0, drop_ph[0]} + {3'd0, drop_ph[1]};
   assign nph_total = {1'b0, nph_pending} + {4'd0, hrd_done_valid} + {4'd0, drop_nph[0]} + {4'd0, drop_nph[1]};
   assign pd_total = (entry_done ? {1'b0, entry_credits} : 6'd0) + {1'b0, drop_pd[0]} + {1'b0, drop_pd[1]};
-  assign drop_total = {1'b0, drop_pending} + {3'd0, drop_event[0]} + {3'd0, drop_event[1]};
+  assign drop_total = {1'b0, drop_pending} + {4'd0, drop_event[0]} + {4'd0, drop_event[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -387,11 +387,11 @@ module brg_rx_parser
       cr_pd <= pd_total[4:0];
       cr_nph <= (nph_total != 5'd0);
       nph_pending <= 4'(nph_total - {4'd0, nph_total != 5'd0});
-      ev_drop_tlp <= (drop_total != 4'd0);
-      if (drop_total > 4'd8) begin
-        drop_pending <= 3'd7;
+      ev_drop_tlp <= (drop_total != 5'd0);
+      if (drop_total > 5'd9) begin
+        drop_pending <= 4'd8;
       end else begin
-        drop_pending <= 3'(drop_total - {3'd0, drop_total != 4'd0});
+        drop_pending <= 4'(drop_total - {4'd0, drop_total != 5'd0});
       end
     end
   end
@@ -400,7 +400,7 @@ module brg_rx_parser
   logic busy;
 
   assign busy = beat_valid || post_busy || reads_busy
-                || (ph_pending != 3'd0) || (nph_pending != 4'd0) || (drop_pending != 3'd0)
+                || (ph_pending != 3'd0) || (nph_pending != 4'd0) || (drop_pending != 4'd0)
                 || cr_ph || (cr_pd != 5'd0) || cr_nph || ev_drop_tlp;
 
   assign rx_clk_req = rxb_valid || hp_pop || hn_pop || hrd_done_valid || abort_work || busy;

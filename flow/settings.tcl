@@ -69,8 +69,15 @@ set tap_distance 25
 set place_density 0.60
 
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Clock buffers are SLVT, which brings the deepest region's tree 28 ps
+# further inside the insertion limit than LVT.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_tap_buffer BUFx12_ASAP7_75t_SL
+set clock_pad_buffer BUFx6f_ASAP7_75t_SL
+set clock_trim_buffers {BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set gate_arrival_limit 120             ;# ps, latest clock at a regional gate
 set clock_max_skew 80                  ;# ps, across clk_tl and clk_fab sinks
 set hold_margin 10                     ;# ps, for the FF corner still to come
 

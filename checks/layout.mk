@@ -5,9 +5,11 @@ OPENROAD ?= openroad
 CHECKS_DIR := build/checks
 
 LAYOUT_DEF ?= $(BUILD_DIR)/route/final.def
+CLOCK_PARASITICS ?= extract
+GATE_REPORT ?= $(CHECKS_DIR)/gate_report.rst
 CHECK_RUN = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit
 
-.PHONY: utilization utilization-bad vt-share vt-share-bad layout-cases
+.PHONY: utilization utilization-bad vt-share vt-share-bad clock-targets clock-targets-bad gate-report layout-cases
 
 # $(call own_check,SCRIPT,SETTINGS,LOG,TAG) runs SCRIPT with the SETTINGS in
 # its environment, shows the lines of its tag and keeps its exit status.
@@ -46,3 +48,29 @@ layout-cases:
 	@mkdir -p $(CHECKS_DIR)
 	@BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit tests/cases/layout_cases.tcl > $(CHECKS_DIR)/layout_cases.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/layout_cases.log; exit 1; }
+
+# CLOCK TARGETS
+# The slow corner extracts the routed layout and judges the limits, and the
+# fast corner reads the same parasitics and reports its figures. Both run
+# whatever the first found, so that the gate report has both corners.
+CLOCK_SPEF := $(CHECKS_DIR)/clock_targets.spef
+CLOCK_FAST_PARASITICS = $(if $(filter extract,$(CLOCK_PARASITICS)),$(CLOCK_SPEF),$(CLOCK_PARASITICS))
+
+clock-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log
+	-$(call own_check,checks/clock_targets.tcl,CHECK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=ss CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF),$(CHECKS_DIR)/clock_targets_ss.log,CLOCK\|^GATE)
+	-$(call own_check,checks/clock_targets.tcl,CHECK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=ff CLOCK_PARASITICS=$(CLOCK_FAST_PARASITICS),$(CHECKS_DIR)/clock_targets_ff.log,CLOCK\|^GATE)
+	@grep -q "^CHECK RESULT pass" $(CHECKS_DIR)/clock_targets_ss.log && grep -q "^CHECK RESULT pass" $(CHECKS_DIR)/clock_targets_ff.log
+
+# Without a tree the clocks reach their sinks nanoseconds late. The placed
+# layout has no wires to extract, so its parasitics are estimated.
+clock-targets-bad:
+	$(call refused,checks/clock_targets.tcl,CHECK_DEF=$(PLACE_DIR)/placed.def CLOCK_CORNER=ss CLOCK_PARASITICS=placement,$(CHECKS_DIR)/clock_targets_bad.log,CLOCK\|^GATE,insertion_clk_tl,the layout before the clock tree)
+
+# GATE REPORT
+# Made from the last clock target runs, which are repeated when they are
+# missing or older than the layout.
+gate-report:
+	@if [ ! $(CHECKS_DIR)/clock_targets_ff.log -nt $(LAYOUT_DEF) ]; then $(MAKE) --no-print-directory clock-targets || true; fi
+	@tclsh checks/gate_report.tcl $(LAYOUT_DEF) $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log $(GATE_REPORT)

@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
 include tools/checks.mk
+-include checks/layout.mk
 
 .PHONY: help bench mutants coverage model xcheck xcheck-bad ci signoff
 
@@ -18,7 +19,10 @@ help:
 	@echo "make model       Murphi models of the tag and ring protocol (outside CI)"
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, grid, scan swap and placement"
+	@echo "make route       clock tree, repair, global and detailed routing, fill"
+	@echo "make gds         the routed layout streamed to GDS"
 	@echo "make equivalence equivalence of the placed netlist with the RTL"
+	@echo "make scan-shift  shift through every scan chain of the routed netlist"
 	@echo "make xcheck      four-state check of the control outputs after reset"
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     every level rebuilt and the whole sign-off run"
@@ -41,5 +45,14 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-signoff: place equivalence check-floorplan xcheck
-	signoff run $(SIGNOFF_CONFIG)
+# Every result is rebuilt from the committed files, the own checks run on the
+# routed layout, and the sign-off run follows whatever they found; a failed
+# own check is reported again at the end.
+OWN_CHECKS := equivalence check-floorplan xcheck scan-shift utilization vt-share clock-targets gate-report
+signoff:
+	@$(MAKE) --no-print-directory route gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; fi; \
+	  test $$status = 0 && test -z "$$failed"

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 # Port budgets count from the tree's mean arrival, as in sign-off.
 set ::clock_tree_built 1
-set report_db 4_1_cts.odb
+set report_db 4_2_repaired.odb
 set report_name report_cts
 source flow/report.tcl
 

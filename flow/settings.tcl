@@ -20,7 +20,31 @@ foreach vt {LVT RVT SLVT} {
   lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
   lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend slow_libs $platform/lib/NLDM/$ring_macro.lib $platform/lib/NLDM/$buffer_macro.lib
+set macro_libs [list $platform/lib/NLDM/$ring_macro.lib $platform/lib/NLDM/$buffer_macro.lib]
+set slow_libs [concat $slow_libs $macro_libs]
+
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
+# Two corners in one session: setup is repaired at SS and hold at both. The
+# macros have a single timing view, which serves both corners.
+proc read_corners {} {
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    if {[lsearch -exact $::macro_libs $lib] < 0} { read_liberty -corner ss $lib }
+  }
+  foreach lib $::fast_libs { read_liberty -corner ff $lib }
+  foreach lib $::macro_libs {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+  }
+}
 
 set func_sdc constraints/func.sdc
 set site asap7sc7p5t
@@ -79,7 +103,21 @@ set clock_trim_buffers {BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx5_ASAP7_75t_S
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set gate_arrival_limit 120             ;# ps, latest clock at a regional gate
 set clock_max_skew 80                  ;# ps, across clk_tl and clk_fab sinks
-set hold_margin 10                     ;# ps, for the FF corner still to come
+set hold_margin 5                      ;# ps, at the FF corner
+
+# REPAIR
+# The delay cells are freed for hold repair, where one stands for two or three
+# buffers on the input ports and scan paths.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+# Every threshold flavour has its own implant, so each gap is filled in the
+# flavour of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+set physical_cells {DECAP* FILLER* TAPCELL*}
 
 # The resizer keeps to the synthesis cell set; no new flop may lack a scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* ICG* SDFL*}

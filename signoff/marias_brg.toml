@@ -7,7 +7,8 @@ related_clocks = [["clk_fab", "clk_tl"]]
 
 [files]
 synth = "build/marias_brg/synth/synth.v"
-def = "build/marias_brg/place/placed.def"
+def = "build/marias_brg/route/final.def"
+gds = "build/marias_brg/route/final.gds"
 
 # MODES
 [[mode]]

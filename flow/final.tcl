@@ -1,0 +1,16 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build/place/5_3_repaired.odb
+
+# FILL
+# Decap first, then plain fillers in what is left.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# RESULTS
+file mkdir $build/route
+write_db $build/place/6_final.odb
+write_def $build/route/final.def
+write_verilog -remove_cells $physical_cells $build/route/final.v

@@ -2,6 +2,7 @@ DESIGN ?= marias_brg
 BUILD_DIR ?= build/$(DESIGN)
 SYNTH_DIR := $(BUILD_DIR)/synth
 PLACE_DIR := $(BUILD_DIR)/place
+ROUTE_DIR := $(BUILD_DIR)/route
 EQ_DIR := $(BUILD_DIR)/eqcheck
 RTL_FILES ?= rtl/brg_pkg.sv $(filter-out rtl/brg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export BUILD_DIR
@@ -9,6 +10,7 @@ export BUILD_DIR
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 EQCHECK ?= eqcheck
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -73,9 +75,28 @@ $(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_global.odb,3_2_stitched.odb))
 $(eval $(call stage,detail_place,$(PLACE_DIR)/3_2_stitched.odb constraints/func.sdc,3_3_placed.odb))
 $(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/report.tcl,report_place.txt))
 $(eval $(call stage,clock_tree,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc,4_1_cts.odb))
-$(eval $(call stage,report_cts,$(PLACE_DIR)/4_1_cts.odb constraints/func.sdc flow/report.tcl,report_cts.txt))
+$(eval $(call stage,cts_repair,$(PLACE_DIR)/4_1_cts.odb constraints/func.sdc tools/hooks/timing_aim.tcl,4_2_repaired.odb))
+$(eval $(call stage,report_cts,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sdc flow/report.tcl,report_cts.txt))
+$(eval $(call stage,global_route,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sdc tools/hooks/timing_aim.tcl,5_1_grt.odb))
+$(eval $(call stage,detail_route,$(PLACE_DIR)/5_1_grt.odb constraints/func.sdc tools/hooks/timing_aim.tcl,5_2_route.odb))
+$(eval $(call stage,route_repair,$(PLACE_DIR)/5_2_route.odb constraints/func.sdc tools/hooks/timing_aim.tcl tools/hooks/routed_repair.tcl,5_3_repaired.odb))
+$(eval $(call stage,final,$(PLACE_DIR)/5_3_repaired.odb,6_final.odb))
 
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/3_3_placed.odb
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(PLACE_DIR)/6_final.odb
+
+# GDS
+# KLayout streams the DEF with the kit's cell layouts; the SRAM macros have
+# none in the kit.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def flow/gds.py
+	@echo "stream"
+	@$(PYTHON_EXE) flow/gds.py $< $@ $(DESIGN) $(ASAP7)/KLayout/asap7.lyt $(GDS_LEFS) -- $(GDS_CELLS) > $(ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/gds.log; exit 1; }
+	@grep "^GDS" $(ROUTE_DIR)/gds.log
 
 # PICTURE
 # The full-size picture is several hundred kB; the committed one is scaled
@@ -102,14 +123,16 @@ $(EQ_DIR)/result.txt: $(PLACE_DIR)/placed.v $(SYNTH_DIR)/synth.v tools/eqcheck.y
 	@cp $(EQ_DIR)/eqcheck.log $@
 
 # TARGETS
-.PHONY: synth floorplan place place-report cts cts-report layout-image eqcheck equivalence check-floorplan check-floorplan-bad signoff-early ci-flow
+.PHONY: synth floorplan place place-report cts cts-report route gds layout-image eqcheck equivalence check-floorplan check-floorplan-bad signoff-early ci-flow
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(PLACE_DIR)/2_7_scan.odb
 place: $(PLACE_DIR)/3_3_placed.odb
 place-report: $(PLACE_DIR)/report_place.txt
 	@cat $<
-cts: $(PLACE_DIR)/4_1_cts.odb
+cts: $(PLACE_DIR)/4_2_repaired.odb
+route: $(PLACE_DIR)/6_final.odb
+gds: $(ROUTE_DIR)/final.gds
 cts-report: $(PLACE_DIR)/report_cts.txt
 	@cat $<
 layout-image: doc/layout.png

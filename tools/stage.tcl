@@ -10,7 +10,27 @@ set end_checks {
   detail_place {placement power_grid clocked timed}
   report_place {clocked timed}
   clock_tree {placement power_grid clocked}
+  cts_repair {placement power_grid clocked}
   report_cts {clocked}
+  global_route {placement power_grid clocked}
+  detail_route {placement power_grid clocked routed}
+  route_repair {placement power_grid clocked routed}
+  final {placement power_grid routed}
 }
-if {[dict exists $end_checks $::env(STAGE)]} { check_run [dict get $end_checks $::env(STAGE)] }
+
+# A stage calls `hook NAME` where laypnr's own commands serve; the commands
+# stand in tools/hooks/NAME.tcl, and another tool would skip them.
+proc hook {name} {
+  uplevel #0 [list source tools/hooks/$name.tcl]
+}
+# The macros' one Liberty view is read once for each corner, which laypnr
+# warns of (STA-1140). The kit's FF view of the RVT simple cells lacks the
+# A to Y arc groups of three XOR and XNOR cells that the SS view has
+# (STA-1122). With two corners loaded, the end checks time the first corner
+# (STA-1556). The router holds no step for the technology LEF's density
+# rules on M5 (DRT-9890); density is the DRC deck's. The kit has no antenna
+# rules (ANT-9700). --no-guess would stop at each.
+if {[dict exists $end_checks $::env(STAGE)]} {
+  check_run -allow {STA-1140 STA-1122 STA-1556 DRT-9890 ANT-9700} [dict get $end_checks $::env(STAGE)]
+}
 source flow/$::env(STAGE).tcl

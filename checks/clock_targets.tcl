@@ -49,7 +49,7 @@ switch $parasitics {
       incr signal_nets
       if {[$net getWire] eq "NULL"} { incr unrouted }
     }
-    puts "CLOCK parasitics extracted, $unrouted of $signal_nets signal nets without wires"
+    puts "CLOCK routing $unrouted of $signal_nets signal nets without wires"
     if {$unrouted} {
       puts "CHECK RESULT fail (layout not fully routed, so nothing to extract from)"
       exit 1
@@ -64,6 +64,7 @@ switch $parasitics {
       exit 1
     }
     read_spef $spef
+    puts "CLOCK parasitics extracted into $spef"
   }
   placement {
     # Clock wires are estimated on M5, as the tree stage does.

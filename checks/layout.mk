@@ -72,5 +72,5 @@ clock-targets-bad:
 # Made from the last clock target runs, which are repeated when they are
 # missing or older than the layout.
 gate-report:
-	@if [ ! $(CHECKS_DIR)/clock_targets_ff.log -nt $(LAYOUT_DEF) ]; then $(MAKE) --no-print-directory clock-targets || true; fi
+	@if [ ! -f $(LAYOUT_DEF) ] || [ ! $(CHECKS_DIR)/clock_targets_ff.log -nt $(LAYOUT_DEF) ]; then $(MAKE) --no-print-directory clock-targets || true; fi
 	@tclsh checks/gate_report.tcl $(LAYOUT_DEF) $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log $(GATE_REPORT)

@@ -15,7 +15,12 @@ module brg_reset_sync #(
     chain <= {chain[STAGES-2:0], rst_n};
   end
 
-  // Scan mode hands the pin straight to the domain
-  assign rst = scan_mode ? ~rst_n : ~chain[STAGES-1];
+  // Scan mode hands the pin straight to the domain. The domain reset is kept
+  // as one net, so that synthesis does not fold the bypass into every
+  // register's reset logic, where case analysis on scan_mode no longer cuts it.
+  (* keep *) logic domain_rst;
+
+  assign domain_rst = scan_mode ? ~rst_n : ~chain[STAGES-1];
+  assign rst = domain_rst;
 
 endmodule

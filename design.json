@@ -5,6 +5,9 @@
     "rtl/brg_apb_regs.sv",
     "rtl/brg_clk_ctrl.sv",
     "rtl/brg_clock_gate.sv",
+    "rtl/brg_cpl_stream.sv",
+    "rtl/brg_cpl_ring_ctrl.sv",
+    "rtl/brg_cpl_write_queue.sv",
     "rtl/brg_cpl_reasm.sv",
     "rtl/brg_ctl_port.sv",
     "rtl/brg_fab_port.sv",

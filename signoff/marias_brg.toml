@@ -5,10 +5,14 @@ design = "design.json"
 # edges aligned, and the two are timed together as one synchronous pair.
 related_clocks = [["clk_fab", "clk_tl"]]
 
+# The flow's results; another build folder is named by -D build=FOLDER.
+[vars]
+build = "build/marias_brg"
+
 [files]
-synth = "build/marias_brg/synth/synth.v"
-def = "build/marias_brg/route/final.def"
-gds = "build/marias_brg/route/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/route/final.def"
+gds = "$build/route/final.gds"
 
 # MODES
 [[mode]]
@@ -42,6 +46,11 @@ scheme = "reset"
 from = ["rst_tl_n", "rst_fab_n", "rst_noc_n", "rst_apb_n"]
 modes = ["func"]
 reason = "each domain's reset pin is asynchronous and enters only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_tl.chain[1]", "u_rst_fab.chain[1]", "u_rst_apb.chain[1]"]
+reason = "the reset state of clk_tl, clk_fab and clk_apb is read on the other side of the APB bridge as a level, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

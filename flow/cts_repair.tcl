@@ -17,7 +17,7 @@ hook timing_aim
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,9 +7,13 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer beside the pin.
+buffer_ports
+
 # REPAIR
 # scan_en is held by case analysis but still reaches every flop, so its tree
-# is built here.
+# is built here, and every later repair keeps its slew.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

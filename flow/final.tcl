@@ -4,7 +4,9 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $build/place/5_3_repaired.odb
 
 # FILL
-# Decap first, then plain fillers in what is left.
+# The corridor's blockages go first: fill must run through the corridor rows,
+# or the wells of the trunk cells there reach no tap.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

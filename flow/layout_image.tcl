@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $build/place/placed.def
+read_def $::env(IMAGE_DEF)
 
 # Cells, macros and pins, without the supply straps that would hide them at
 # this scale.

@@ -22,7 +22,8 @@ step() {
 }
 
 # FUNCTION
-step "signoff function" signoff run signoff/marias_brg.toml --only lock,design,bench --out build/signoff/ci_function
+# Coverage runs from RTL freeze on.
+step "signoff function and coverage" signoff run signoff/marias_brg.toml --only lock,design,bench,coverage --out build/signoff/ci_function
 step "four-state check" make --no-print-directory xcheck
 step "four-state check refuses a design without reset" make --no-print-directory xcheck-bad
 
@@ -33,6 +34,13 @@ step "equivalence" make --no-print-directory equivalence
 step "signoff early" signoff run signoff/marias_brg.toml --early build/marias_brg/place/placed.def --out build/signoff/ci_early
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan checker refuses a bad floorplan" make --no-print-directory check-floorplan-bad
+
+# OWN CHECKS ON THE PLACED NETLIST AND ON BAD CASES
+step "scan shift through every chain of the placed netlist" make --no-print-directory scan-shift SCAN_NETLIST=build/marias_brg/place/placed.v
+step "scan shift refuses broken chains" make --no-print-directory scan-shift-bad SCAN_NETLIST=build/marias_brg/place/placed.v
+step "utilization check refuses an over-full core" make --no-print-directory utilization-bad
+step "SLVT check refuses an SLVT-heavy layout" make --no-print-directory vt-share-bad
+step "clock target check refuses a layout without a tree" make --no-print-directory clock-targets-bad
 
 echo
 for name in "${failures[@]}"; do

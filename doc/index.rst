@@ -13,3 +13,5 @@ and the FPGA fabric, built as the hard block ``marias_brg``.
    design_review
    model_checking
    floorplan
+   clock_tree
+   clock_gates

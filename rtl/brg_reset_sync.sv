@@ -15,12 +15,18 @@ module brg_reset_sync #(
     chain <= {chain[STAGES-2:0], rst_n};
   end
 
-  // Scan mode hands the pin straight to the domain. The domain reset is kept
-  // as one net, so that synthesis does not fold the bypass into every
-  // register's reset logic, where case analysis on scan_mode no longer cuts it.
+  // Scan mode hands the pin straight to the domain. The two terms and the
+  // domain reset are kept as nets, so that case analysis on scan_mode cuts
+  // the pin's term: synthesis otherwise folds the bypass into each register's
+  // reset logic, or builds the select with a consensus term that the pin
+  // still reaches.
+  (* keep *) logic pin_term;
+  (* keep *) logic chain_term;
   (* keep *) logic domain_rst;
 
-  assign domain_rst = scan_mode ? ~rst_n : ~chain[STAGES-1];
+  assign pin_term = scan_mode & ~rst_n;
+  assign chain_term = ~scan_mode & ~chain[STAGES-1];
+  assign domain_rst = pin_term | chain_term;
   assign rst = domain_rst;
 
 endmodule

@@ -257,7 +257,7 @@ dict for {domain chains} $scan_chains {
     set inst [expr {$out eq "NULL" ? "" : [driver_through_buffers $out]}]
     if {[llength $inst] == 1 && [string match SDFH* [[$inst getMaster] getName]]} {
       set source [driver_through_buffers [[$inst findITerm D] getNet]]
-      set foreign [expr {[string match "port rst_*" $source]}]
+      set foreign [expr {[string match "port rst_*" $source] || [regexp {\.stage1\\?\[|\.chain\\?\[0} [$inst getName]]}]
       if {[llength $source] == 1 && [string match SDFH* [[$source getMaster] getName]]} {
         set foreign [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
       }

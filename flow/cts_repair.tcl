@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 read_corners
 read_db $build/place/4_1_cts.odb
+source flow/scan_ends.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells

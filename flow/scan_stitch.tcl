@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
   dict lappend flops_of $domain $inst
 }
 
-# A chain must not end on a synchronizer's first stage, whose D comes, through
-# buffers and inverters, from a reset pin or from a flop of another domain.
+# A chain must not end on a synchronizer's first stage: one named so by the
+# synchronizer wrappers (the database escapes the brackets), or one whose D comes, through buffers and inverters,
+# from a reset pin or from a flop of another domain.
 proc first_stage {inst domain} {
+  if {[regexp {\.stage1\\?\[|\.chain\\?\[0} [$inst getName]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {

@@ -73,6 +73,30 @@ what = "unread_input"
 names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
 reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"
 
+# OUTLINE AT RTL FREEZE
+# The frozen netlist (114,554 cells, 27,405 flops) with its scan flops,
+# taps and macros takes 50% of this core, a 2:1 rectangle on whole rows and
+# sites, with an eight-row margin to the die.
+[[goal]]
+figure = "core_width_um"
+min = 331.77
+max = 331.78
+
+[[goal]]
+figure = "core_height_um"
+min = 165.77
+max = 165.79
+
+[[goal]]
+figure = "die_width_um"
+min = 336.09
+max = 336.10
+
+[[goal]]
+figure = "die_height_um"
+min = 170.09
+max = 170.11
+
 # COVERAGE
 [[coverage.exclude]]
 module = "brg_apb_regs"

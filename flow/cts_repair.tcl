@@ -18,7 +18,7 @@ hook timing_aim
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -case_ports
+repair_design_with_test_trees
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -15,7 +15,7 @@ buffer_ports
 # scan_en is held by case analysis but still reaches every flop, so its tree
 # is built here, and every later repair keeps its slew.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_test_trees
 repair_timing -setup
 
 # DETAILED PLACEMENT

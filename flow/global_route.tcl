@@ -22,7 +22,7 @@ global_route -congestion_report_file $build/place/congestion.rpt
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
+repair_design_with_test_trees
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -106,6 +106,16 @@ set clock_max_skew 80                  ;# ps, across clk_tl and clk_fab sinks
 set hold_margin 5                      ;# ps, at the FF corner
 
 # REPAIR
+# The scan_en and scan_mode trees are constant in the functional constraints
+# but switch in shift, and sign-off judges their slew in both modes, so
+# repair lifts the case analysis while it sizes them.
+set test_ports {scan_en scan_mode}
+proc repair_design_with_test_trees {} {
+  unset_case_analysis [get_ports $::test_ports]
+  repair_design -case_ports
+  set_case_analysis 0 [get_ports $::test_ports]
+}
+
 # The delay cells are freed for hold repair, where one stands for two or three
 # buffers on the input ports and scan paths.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

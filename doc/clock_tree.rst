@@ -52,27 +52,32 @@ most 150 ps to the clock pin of every regional gate. ``checks/clock_targets.tcl`
 measures them on the routed layout with extracted parasitics, and
 ``checks/gate_report.tcl`` writes the report of the gates.
 
-On the routed layout of the first full pass (run ``route_first``), with
-parasitics extracted by ``make clock-targets``:
+On the routed layout that the flow builds at RTL freeze (run ``route_slew``),
+with parasitics extracted by ``make clock-targets``:
 
 ==========================================  ============  ============  =======
 Figure                                      SS            FF            Limit
 ==========================================  ============  ============  =======
-Insertion clk_tl                            286.7 ps      185.6 ps      350 ps
-Insertion clk_fab                           294.0 ps      193.9 ps      350 ps
-Insertion clk_noc                           237.0 ps      154.2 ps      350 ps
-Skew, clk_tl and clk_fab sinks together     33.7 ps       34.0 ps       80 ps
-Skew, clk_noc                               11.4 ps       8.9 ps        80 ps
-Clock at the regional gates                 48 to 87 ps   29 to 59 ps   150 ps
+Insertion clk_tl                            280.9 ps      179.3 ps      350 ps
+Insertion clk_fab                           281.7 ps      190.9 ps      350 ps
+Insertion clk_noc                           234.9 ps      156.3 ps      350 ps
+Skew, clk_tl and clk_fab sinks together     26.2 ps       29.4 ps       80 ps
+Skew, clk_noc                               10.0 ps       9.5 ps        80 ps
+Clock at the regional gates                 48 to 94 ps   33 to 62 ps   150 ps
 ==========================================  ============  ============  =======
 
 clk_tl has 21,094 sinks (1,001 ungated registers, 20,087 behind the gates and
 six macro clock pins), clk_fab 5,012 and clk_noc 1,154. Skew is the spread of
 the late arrivals. Measured from the earliest early arrival instead, it is
-69.3 ps at SS. The gates' locations, clocks and enable slacks are in the
+57.3 ps at SS. The gates' locations, clocks and enable slacks are in the
 regional clock gate report, which ``make gate-report`` writes.
 
 On placement estimates the branches met within 14.3 ps. Once routed, the
-gated regions arrive 20 to 30 ps after the padded taps, because their leaf
+gated regions arrive 20 to 40 ps after the padded taps, because their leaf
 wires grow while the pads are cells. The balance is still made on placement
 estimates.
+
+The tree builder reorders the flops of each scan chain. On one layout it left
+chain 15 ending on two synchronizer first stages, so the repair after the
+tree moves the nearest other flop to the end of such a chain
+(``flow/scan_ends.tcl``).

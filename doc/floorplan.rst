@@ -36,7 +36,7 @@ the count, by script, and joins the limits at RTL freeze.
 After placement and repair, cells, taps and macros take 51.9% of the core.
 
 At RTL freeze (commit 6d84df6)
-synthesis gives 114,554 cells with 27,405 flops, 16,522 um2 of cells and
+synthesis gives 114,554 cells with 27,405 flops, 16,540 um2 of cells and
 1,998 um2 of scan growth, and the same rule gives a core of 331.776 x 165.780 um
 on 614 rows and a die of 336.096 x 170.100 um. The sign-off configuration
 holds these four sizes as goals. After the clock trees, the port buffers,

@@ -12,3 +12,8 @@ cts_gates,2026-12-23,f31111b,clock_tree,56.4,0.0,10.2,,,18839.3,120878,"stock tr
 ci_head,2026-12-23,62fd652,detail_place,50.7,0.0,-8.4,,,19364.3,124830,"clean checkout: ci-flow passes (proof, checker, bad case refused), early sign-off PARTIAL with all five checks passing; 113,073 synthesized cells, core 330.5 x 165.2 um, utilization 51.8%; clk_fab +177.7, clk_noc +80.0"
 place_integrated,2026-12-23,3bad1ac,detail_place,47.3,0.0,-8.5,,,19462.0,124709,"whole RTL after bench fixes: 113,323 synthesized cells, 27,400 flops, core 331.8 x 165.8 um, utilization 51.7%, SLVT 1.8%; clk_fab +208.9, clk_noc +110.2; ideal clocks"
 bench_integrated,2026-12-23,3bad1ac,bench,,,,,,,,"signoff function checks: 11 of 12 runs pass; workload rx 100.00% tx 100.00% rtt 501 ns; unaligned rx 88.39% (32 tags); before the fixes rx 99.22% and five runs failing"
+route_first,2026-12-23,a6aaa70,signoff,101.2,0.0,12.4,0,0,21057.5,145405,"first routed layout (RTL 3125c3b, trunk 887ce41), whole sign-off full_1: slack passes at every corner; failed rtl (design.json), lvs (10 wells in the corridor), electrical (scan_en tree slew, 286 unbuffered ports), crossings (reset bypass folded into 1,684 registers); clock targets pass extracted (insertion 286.7/294.0/237.0 ps, skew 33.7 ps, gates 48-87 ps); utilization 54.55%"
+route_ports,2026-12-23,449f4dd,signoff,123.1,0.0,11.4,0,0,21109,,"port buffers, scan_en slew in repairs, fill through the corridor, reset bypass kept as a net; whole sign-off full_2: rtl, lvs, electrical, drc, routing, ir (VDD 1.15%), power (100.7 mW), clocks, sdc, constrained and exceptions pass; crossings still saw the reset pin through a consensus term, and a chain ended on a synchronizer stage"
+rtl_freeze,2026-12-23,6d84df6,synth,,,,,,16539.5,114554,"RTL freeze declared (runs/rtl_freeze.rst): 27,405 flops; core 331.776 x 165.780 um, die 336.096 x 170.100 um at 50% for the scan netlist"
+route_final,2026-12-23,1ec857a,signoff,101.0,0.0,11.7,0,0,21086.2,145467,"layout at RTL freeze and whole sign-off signoff_final (-j 4 --record): crossings, rtl, equiv, drc, lvs, routing, slack, power and ir (VDD 1.09%, VSS 1.22%) pass; electrical fails on 25 scan_en tree pins (0.351 ns at SS); bench, coverage, mutants and gatesim open on the unaligned run; own checks: clock targets pass (279.8/298.8/251.5 ps, skew 40.1 ps, gates 48-89 ps), SLVT 5.89%, utilization 54.61%"
+route_slew,2026-12-23,c225aa8,signoff,105.7,0.0,12.1,0,,21059.2,145107,"scan_en and scan_mode trees sized with their case analysis lifted; signoff --only electrical,slack passes; own checks: clock targets pass (280.9/281.7/234.9 ps, skew 26.2 ps, gates 48-94 ps), SLVT 5.95%, utilization 54.56%, scan shift and floorplan checker pass"

@@ -40,7 +40,7 @@ synthesis gives 114,554 cells with 27,405 flops, 16,540 um2 of cells and
 1,998 um2 of scan growth, and the same rule gives a core of 331.776 x 165.780 um
 on 614 rows and a die of 336.096 x 170.100 um. The sign-off configuration
 holds these four sizes as goals. After the clock trees, the port buffers,
-about 13,000 hold buffers and repair, cells, taps and macros take 54.7% of
+about 13,000 hold buffers and repair, cells, taps and macros take 54.6% of
 the core (run ``route_final``), against the 50% target.
 
 Macros

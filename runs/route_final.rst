@@ -24,11 +24,16 @@ crossings                               pass (7 of 7)
 placement, macros, grid, routing        pass
 drc, lvs                                pass
 parasitics, corners, slack              pass (36 of 36)
-clocks, sdc, constrained, exceptions    see below
+clocks, sdc, constrained, exceptions    pass
 power, ir                               pass
 electrical                              fail: 25 pins at SS
 bench, coverage, mutants, gatesim       open: the unaligned run
+goals (outline)                         pass
 ======================================  ==============================
+
+The verdict was SIGNOFF FAIL: 23 checks passed, electrical failed, and bench,
+coverage, mutants and gatesim stayed open under their pending rows. Power on
+the workload at SS was 99.76 mW.
 
 ================  ==========  ==========  ==========
 Worst slack (ps)  SS          FF          TT

@@ -34,6 +34,7 @@ utilization:
 
 utilization-bad:
 	$(call refused,checks/utilization.tcl,CHECK_DEF=tests/cases/over_utilized.def,$(CHECKS_DIR)/utilization_bad.log,UTILIZATION,utilization,tests/cases/over_utilized.def)
+	$(call refused,checks/utilization.tcl,CHECK_DEF=tests/cases/under_utilized.def,$(CHECKS_DIR)/utilization_low.log,UTILIZATION,utilization,tests/cases/under_utilized.def)
 
 # SLVT SHARE
 vt-share:

@@ -42,7 +42,10 @@ foreach kind $kinds {
 }
 
 # FIGURE
+# The target is 50%, met from 49% up: a core left emptier than that is an
+# outline sized too large.
 set limit 50.0
+set floor 49.0
 set used [expr {$area(cells) + $area(taps) + $area(macros)}]
 if {$core_area <= 0 || $count(cells) == 0} {
   puts "UTILIZATION core [format %.1f $core_area] um2 with $count(cells) standard cells"
@@ -51,9 +54,13 @@ if {$core_area <= 0 || $count(cells) == 0} {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "UTILIZATION core %.2f x %.2f um, %.1f um2" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
-puts [format "UTILIZATION figure %.2f %% (limit %.1f %%)" $utilization $limit]
+puts [format "UTILIZATION figure %.2f %% (limits %.1f to %.1f %%)" $utilization $floor $limit]
 if {$utilization > $limit} {
   puts [format "CHECK RESULT fail (utilization %.2f %% above %.1f %%)" $utilization $limit]
+  exit 1
+}
+if {$utilization < $floor} {
+  puts [format "CHECK RESULT fail (utilization %.2f %% below %.1f %%)" $utilization $floor]
   exit 1
 }
 puts "CHECK RESULT pass"

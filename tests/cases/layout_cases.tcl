@@ -61,6 +61,16 @@ set row {
 }
 write_case $directory/over_utilized.def over_utilized [lrepeat 8 $row]
 
+# UNDER UTILIZED
+# Logic and taps take 37% of every row, fillers and decaps the rest.
+set row {
+  TAPCELL_ASAP7_75t_R SDFHx1_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R
+}
+write_case $directory/under_utilized.def under_utilized [lrepeat 8 $row]
+
 # SLVT HEAVY
 # Three of every ten logic cells are swapped from RVT to SLVT (30%). The
 # fillers and decaps are SLVT too, and must not count.

@@ -2,11 +2,14 @@ DESIGN ?= marias_brg
 BUILD_DIR ?= build/$(DESIGN)
 PLACE_DIR ?= $(BUILD_DIR)/place
 OPENROAD ?= openroad
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD_DIR)/checks
 
 LAYOUT_DEF ?= $(BUILD_DIR)/route/final.def
 CLOCK_PARASITICS ?= extract
 GATE_REPORT ?= $(CHECKS_DIR)/gate_report.rst
+# The run that the report names, and the commit it was built from.
+RUN_NAME ?= $(notdir $(BUILD_DIR))
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECK_RUN = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit
 
 .PHONY: utilization utilization-bad vt-share vt-share-bad clock-targets clock-targets-bad gate-report layout-cases
@@ -74,4 +77,4 @@ clock-targets-bad:
 # missing or older than the layout.
 gate-report:
 	@if [ ! -f $(LAYOUT_DEF) ] || [ ! $(CHECKS_DIR)/clock_targets_ff.log -nt $(LAYOUT_DEF) ]; then $(MAKE) --no-print-directory clock-targets || true; fi
-	@tclsh checks/gate_report.tcl $(LAYOUT_DEF) $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log $(GATE_REPORT)
+	@tclsh checks/gate_report.tcl $(LAYOUT_DEF) $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log $(GATE_REPORT) $(RUN_NAME) $(RUN_COMMIT)

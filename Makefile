@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk
 
@@ -25,6 +26,8 @@ help:
 	@echo "make scan-shift  shift through every scan chain of the routed netlist"
 	@echo "make xcheck      four-state check of the control outputs after reset"
 	@echo "make ci          everything that CI runs"
+	@echo "make views       hand-off views of the routed block: GDS, netlists, LEF, SPEF, SDC, Liberty"
+	@echo "make placement-image  the placement picture of doc/floorplan.rst"
 	@echo "make signoff     every level rebuilt and the whole sign-off run"
 
 # FUNCTION

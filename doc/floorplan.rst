@@ -172,6 +172,23 @@ Routing layers
 Signals route on M2 to M7 and clocks on M4 to M7, below the top routing layer
 of the limits (M7). Pins stand on M4, M5 and M6.
 
+Placement picture
+-----------------
+
+The picture shows the placed cells in grey, the six macros in blue, the NoC
+band hatched in green, the trunk corridor hatched in orange and the five
+regional clock gates as red squares (each drawn 4 um wide, far larger than the
+cell). ``make placement-image`` draws it from the placed DEF, before the
+clock tree, and this one comes from run ``route_base``.
+
+.. image:: floorplan_placement.png
+
+- The corridor holds no cell, and the gates stand beside it at the foot, in
+  the band and north of it.
+- Each macro is clear of cells within its halo, and the 10 um channels of
+  the ring pairs hold cells over most of their length.
+- The band east of the write buffers holds few cells.
+
 Checks
 ------
 

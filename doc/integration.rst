@@ -4,10 +4,13 @@ Marias-BRG integration notes
 ``marias_brg`` is a hard block with one flat level, placed four times in the
 device, one copy behind each PCIe controller. Its controller side faces the
 controller on the south edge, its fabric side faces the fabric on the north
-edge, and the NoC link passes through it from west to east. These notes say
-what the chip top must provide and what it gets. Ports and registers are in
-*Marias-BRG interface*, and the design and its budgets in *Marias-BRG
-specification*.
+edge, and the NoC link passes through it from west to east. Ports and
+registers are in *Marias-BRG interface*, and the design and its budgets in
+*Marias-BRG specification*.
+
+Unless a figure names another run, it comes from the layout that the flow
+builds now (run ``route_base``) and from the views that ``make views`` wrote
+from it. These figures will be measured again on the final layout.
 
 Clocks
 ------
@@ -39,22 +42,51 @@ Clocks
      - configuration clock, 100 MHz, asynchronous
      - no phase relation needed
 
-The block's insertion delay on ``clk_tl``, ``clk_fab`` and ``clk_noc`` is
-held to the targets of *Marias-BRG specification* (section Clock plan), which
-match the controller and the NoC neighbours, and the timing model reports it
-for each clock pin.
-
 ``clk_fab`` and ``clk_tl`` are timed inside the block as one synchronous pair
 with no exception between them, and both are defined at the pins with no
 offset. The top must therefore drive both from the one PLL with matched
 insertion to the two pins, and keep the offset between their rising edges at
 the pins within 10 ps at SS and at FF, as a part of its own skew budget. The
 block finds the clk_fab phase by itself from a toggle flop, so no phase signal
-is needed. The fabric ports are timed on ``clk_fab``, and the fabric must
-clock its side of ``fab_s`` and ``fab_m`` with ``clk_fab`` or a clock of its
-phase.
+is needed. The fabric must clock its side of ``fab_s`` and ``fab_m`` with
+``clk_fab`` or a clock of its phase. In scan shift all four clocks run at
+100 MHz from their own pins.
 
-In scan shift all four clocks run at 100 MHz from their own pins.
+The top's tree must match the block's insertion delay, which is the mean
+clock arrival at the block's registers counted from the pin. The port budgets
+count from the same mean.
+
+.. list-table:: Mean clock arrival at the registers (run ``route_base``)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_tl``
+     - 247.8 ps
+     - 191.1 ps
+     - 160.0 ps
+   * - ``clk_fab``
+     - 254.1 ps
+     - 198.7 ps
+     - 168.5 ps
+   * - ``clk_noc``
+     - 206.3 ps
+     - 162.5 ps
+     - 138.6 ps
+   * - ``clk_apb``
+     - 146.2 ps
+     - 115.8 ps
+     - 99.4 ps
+
+These are the means of the late and early arrivals with the 5% derates and
+extracted parasitics, with no slew at the clock pin. The latest sink sets the
+insertion target of *Marias-BRG specification* (section Clock plan), which
+*Clock trees* reports. The clock pins of the six macros count in these means
+through their typical-only views, so the figures are estimates until views at
+each corner exist.
 
 Resets
 ------
@@ -92,7 +124,9 @@ be asserted in any order and may overlap.
 
 The lengths are derived in *Marias-BRG specification* (section Resets), which
 also says what a reset of each domain alone does. With ``scan_mode`` high each
-reset pin drives its domain's reset directly.
+reset pin drives its domain's reset directly. The path from each reset pin to
+the first synchronizer flop is bounded to 1,000 ps without the clock's
+latency.
 
 Pins
 ----
@@ -117,26 +151,65 @@ Pins
        centre, ``ctl_tx_*`` (281) over the east half
    * - West
      - 704
-     - M4, M6
+     - M4 (416), M6 (288)
      - ``noc_w_in`` (M4) and ``noc_w_out`` (M6) across the NoC band, 576.
        ``clk_noc`` and ``rst_noc_n`` below the band, then ``clk_apb``, the
        other three resets and the APB port (92). The scan ports above the band
        (34).
    * - East
      - 576
-     - M4, M6
+     - M4 (288), M6 (288)
      - ``noc_e_out`` (M4) and ``noc_e_in`` (M6) across the NoC band
    * - Total
      - 3,252
      -
      -
 
-Buses are placed in bit order. The NoC pins of the west and east edges span
-the same band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in``
-and ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by
-side connect bit by bit with straight wires. On the planned outline the north
-pins are about 0.18 um apart, more than three M5 tracks, and the NoC pins
-about 0.17 um apart over the 48 um of the band.
+The counts and layers are those of the abstract of run ``route_base``. Buses
+are placed in bit order. The NoC pins of the west and east edges span the same
+band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
+``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
+connect bit by bit with straight wires.
+
+NoC link
+--------
+
+Each direction of the 288-bit link has exactly two register stages on
+``clk_noc`` inside the block. Eastbound, stage 1 sits in the west strip and
+stage 2 in the east strip. Westbound it is the other way round. The NoC
+neighbours must count these two cycles in each direction in the ring's
+latency. Both stages clear to zero on ``rst_noc_n``.
+
+Scan
+----
+
+The 16 chains are stitched by location, each inside one clock domain. The
+top shifts each chain on its own clock, with ``scan_en`` and ``scan_mode``
+high and the four reset pins held high.
+
+.. list-table:: Scan chains (scan shift of the netlist of run ``route_base``)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``clk_tl``
+     - 1,917 (chain 10 1,918)
+   * - ``scan_in[13:11]``, ``scan_out[13:11]``
+     - ``clk_fab``
+     - 1,670 (chain 13 1,672)
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk_noc``
+     - 1,154
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_apb``
+     - 151
+
+The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
+inverted once for each flop of the chain. The longest chain takes 1,918
+shift cycles at 100 MHz.
 
 Port timing
 -----------
@@ -173,8 +246,58 @@ top owns the rest of each path.
      - 30% of the shift period
      - ``scan_en`` and ``scan_mode`` with ``clk_tl``
 
-Every minimum delay is 0. Every input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and each output as loading 10 fF.
+Every minimum delay is 0. The block is closed with every input driven by a
+``BUFx4_ASAP7_75t_R`` and each output loading 10 fF. Every data port is
+registered inside the block, so the timing model has no path from an input
+straight to an output.
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty models describe the block as one cell at SS, TT and FF for the
+``func`` and ``shift`` modes. Each was written in a session with only its own
+corner loaded, from the mode's constraints without a driving cell or an
+output load. A model holds the setup and hold checks of each input against its
+clock pin, the clock-to-output arcs, the pin capacitances, the minimum period
+and pulse width of each clock, the clock insertion as clock tree path arcs,
+and the block's leakage at its corner.
+
+The model's delays leave out the 5% derates while its setup and hold values
+include them. The top must therefore apply the same derates to the model's
+cell delays as to its own cells. We compared each model with the block on the
+extracted parasitics of its corner. Both were timed in the same constraints
+(the mode's budgets on the clock alone, 20 ps of slew at every input and
+10 fF at every output), and we took the difference of the worst setup and hold
+slack at each data port, model less block.
+
+.. list-table:: Model against block, worst difference at a data port (run ``route_base``)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - +2.0 / -0.7 ps
+     - +2.0 / -0.6 ps
+     - +2.0 / -0.3 ps
+   * - ``shift``
+     - +2.0 / -0.7 ps
+     - +2.0 / -0.6 ps
+     - +2.0 / -0.3 ps
+
+A positive difference means the model is optimistic. The largest one is the
+setup of the ``noc_e_in`` inputs (``noc_e_in[42]``), and the most
+pessimistic arc is ``apb_paddr[10]``. In ``func`` 6,278 port checks were
+compared, and in ``shift`` 6,274.
+
+The reset pins are the exception. Their 1,000 ps bound ignores the clock's
+latency inside the block, which a cell model can't express, so the model
+reads it with the insertion as credit. It is optimistic by up to 239.4 ps at
+SS (``rst_fab_n``), 190.3 ps at TT and 163.4 ps at FF. The top must time its
+reset wires flat with the block's netlist, parasitics and constraints, or
+take the model's slack on a reset pin less these figures.
 
 What the top must provide
 -------------------------
@@ -198,49 +321,93 @@ What the top must provide
   because the credits keep ``fab_s`` from waiting on ``fab_m``.
 * The fabric treats all transfers outstanding on ``fab_s`` and ``fab_m`` as
   lost when ``fab_tl_active`` falls.
-* The NoC neighbours count the block's two clk_noc stages in each direction
-  in the ring's latency.
-* The 16 scan chains are connected at the top with ``scan_en`` and
-  ``scan_mode``, each chain on its own clock (see the port list).
 * The top's mesh reaches the block's M8 and M9 supply pins (see Power).
+
+Constraints at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints for each mode are handed over as they apply to the
+block, with the port budgets resolved against this layout. They contain the
+four clocks, propagated, with their uncertainties, the case analysis of
+``scan_en`` and ``scan_mode`` (and of the reset pins in ``shift``), the 5%
+derates with 10% on the macros, every port delay with its reference register,
+and the exceptions (the bounds on the crossings to and from ``clk_apb`` and
+on the reset pins). The top adds these:
+
+* its own driving cells and loads on the block's pins, which were left out,
+* its clocks at their sources, so that the block's clocks follow the top's
+  tree to the pins, with ``clk_tl`` and ``clk_fab`` kept as one synchronous
+  pair and ``clk_noc`` and ``clk_apb`` asynchronous to them and to each
+  other,
+* the derates on the model instance, as said above,
+* the timing of its reset wires, as said above.
+
+The port delays name registers inside the block, so they serve flat timing
+with the block's netlist and parasitics. Timing on the model uses the
+budgets on the clock pins instead.
 
 Power
 -----
 
-The supply enters the block on its M8 and M9 supply pins. Static IR drop is
-limited to 3% per rail at SS, and because the drops of the levels of a
-hierarchy add, that limit is shared between them. The block takes its share
-as 3% measured from its own supply pins, 18.9 mV at 0.63 V (derived in
-*Marias-BRG specification*, section IR budget). The drop of the top's grid
-and package up to those pins is the top's own share of the device's budget,
-and must be planned there.
+The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
+1.6 um wide at a pitch of 21.6 um in each direction. Static IR drop is limited
+to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
+that limit is shared between them. The block takes its share as 3% measured
+from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
+specification*, section IR budget). Sign-off measured 1.09% on VDD and 1.22%
+on VSS on the layout at RTL freeze (run ``route_final``). The drop of the
+top's grid and package up to those pins is the top's own share of the
+device's budget, and must be planned there.
+
+The block drew 99.76 mW at SS on the sustained workload (sign-off of run
+``route_final``). Its leakage, which the models carry, is 1.83 mW at SS,
+0.92 mW at TT and 0.87 mW at FF (run ``route_base``). The macros' share of
+both rests on their typical-only views and is an estimate.
+
+Abstract
+--------
+
+The LEF abstract gives the 336.096 x 170.1 um outline, every signal pin on
+its layer and edge, and the VDD and VSS pins as the M8 and M9 straps of the
+mesh. M1 to M7 are blocked over the whole block, since signals, the lower
+straps and the macros fill them. The top may route over the block on M8 and
+M9 between the block's straps, about 16.8 um of free width in each pitch,
+and must keep its own straps on those layers in line with the block's.
 
 Hand-off views
 --------------
 
-The hand-off is these views of the routed block, which the Makefile is to
-build from a clean checkout. The flow reaches placement so far, so none of
-them has been built yet.
+``make views`` writes every view from the routed database into
+``build/marias_brg/views``. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
    * - View
      - Contents
-   * - GDS
-     - the routed block with the macros' layouts merged
-   * - LEF
-     - the abstract, with outline, pins, obstructions and supply pins
-   * - Liberty
-     - the timing model of the functional mode at SS and FF, with the clock
-       insertion of each clock pin
-   * - Netlist
-     - the routed, scan-stitched gate-level netlist
-   * - SPEF
-     - the parasitics extracted from the routed block
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+   * - ``marias_brg.gds``
+     - the routed block with the kit's cell layouts merged, as the flow
+       streams it. The SRAM macros have no layout in the kit.
+   * - ``marias_brg.lef``
+     - the abstract, as above
+   * - ``marias_brg_func_{ss,tt,ff}.lib``, ``marias_brg_shift_{ss,tt,ff}.lib``
+     - the timing models, as above
+   * - ``marias_brg.v``
+     - the routed, scan-stitched netlist for timing, without fill, decap and
+       tap cells
+   * - ``marias_brg_lvs.v``
+     - the same netlist with every physical cell and the supply connections,
+       for LVS
+   * - ``marias_brg_{ss,tt,ff}.spef``
+     - the parasitics extracted from the routed block. The kit has one set of
+       extraction rules, so the slow (maximum RC), typical and fast (minimum
+       RC) files hold the same extraction.
+   * - ``marias_brg_func.sdc``, ``marias_brg_shift.sdc``
+     - the constraints of each mode, as above
+   * - ``model_compare.txt``
+     - the comparison of each model with the block, and the mean clock
+       arrivals
 
 The SRAM macros have only a typical timing view, to which the block's
 constraints add a 10% derate, and all timing figures through a macro are

@@ -773,6 +773,12 @@ module brg_cpl_reasm
 
   logic [ORDER_W-1:0] order_second;    // entry after the head
 
+  // The queue has NUM_TAGS entries, so its pointers wrap there and not at a
+  // power of two.
+  function automatic logic [ORDER_W-1:0] order_next(logic [ORDER_W-1:0] index);
+    return (index == ORDER_W'(NUM_TAGS - 1)) ? '0 : index + ORDER_W'(1);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       order_head <= '0;
@@ -782,11 +788,13 @@ module brg_cpl_reasm
       head_tag <= '0;
       head_fresh <= 1'b0;
     end else begin
-      order_tail <= order_tail + ORDER_W'(rd_issue_valid);
+      if (rd_issue_valid) begin
+        order_tail <= order_next(order_tail);
+      end
       order_count <= order_count + (ORDER_W + 1)'(rd_issue_valid) - (ORDER_W + 1)'(readout_done);
       if (readout_done) begin
         order_head <= order_second;
-        order_second <= order_second + ORDER_W'(1);
+        order_second <= order_next(order_second);
       end
       if (rd_issue_valid && (order_count == '0 || (order_count == (ORDER_W + 1)'(1) && readout_done))) begin
         head_tag <= rd_issue_tag;

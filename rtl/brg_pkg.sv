@@ -2,7 +2,11 @@
 package brg_pkg;
 
   // SIZING
-  localparam int NUM_TAGS = 32;          // tag count, 32 to 96 (set by the first synthesis count)
+`ifdef BRG_NUM_TAGS
+  localparam int NUM_TAGS = `BRG_NUM_TAGS;
+`else
+  localparam int NUM_TAGS = 36;          // tag count, 32 to 96; 36 keeps unaligned 4 KB reads off the tag limit
+`endif
   localparam int TAG_W = 7;
 
   // RING AND BUFFERS
@@ -14,7 +18,7 @@ package brg_pkg;
 
   // CONTROLLER RECEIVE CREDITS
   localparam int RX_CR_PH = 4;
-  localparam int RX_CR_PD = 16;          // 16-byte units
+  localparam int RX_CR_PD = 32;          // 16-byte units
   localparam int RX_CR_NPH = 8;
 
   // FIELD WIDTHS

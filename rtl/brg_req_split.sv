@@ -296,6 +296,7 @@ module brg_req_split
   logic         elig_p;
   logic         piece_arrived;          // this piece and the one after it have arrived
   logic         elig_n;
+  logic         balanced_n;             // the read fills whole lines, so it adds no queue backlog
   logic         elig_c;
   logic [1:0]   last_class;
   logic [1:0]   last_payload;
@@ -1009,12 +1010,14 @@ module brg_req_split
     if (rst) begin
       elig_p <= 1'b0;
       elig_n <= 1'b0;
+      balanced_n <= 1'b0;
       elig_c <= 1'b0;
     end else begin
       elig_p <= pc_valid & (avail_ph != 8'd0) & (avail_pd >= {7'd0, pc_pd})
               & (~head_open | piece_arrived) & ~cut_start & ~cut_step;
       elig_n <= nc_valid & (nq_ahead[nq_rd] == 3'd0) & ~nq_bar_wait[nq_rd] & (avail_nph != 8'd0) & (tag_free_map != '0)
               & (ring_avail >= {5'd0, nc_lines}) & ~fab_rst_tl;
+      balanced_n <= (nc_addr[5:0] == 6'd0) & (nc_len[5:0] == 6'd0) & (nc_len != 10'd0);
       elig_c <= (ce_state == CE_READY) & (ce_abort | (cq_ahead[cq_rd] == 3'd0)) & (avail_cplh != 8'd0)
               & (ce_nodata | (avail_cd >= {7'd0, cc_cd}));
     end
@@ -1026,7 +1029,10 @@ module brg_req_split
   // write passes them while they wait for ring lines, tags, credit or, for a
   // read, a place in the assembler's stream that meets its budget.
   assign cmd_room = (tx_free >= 2'd2) | ((tx_free == 2'd1) & ~(tlp_valid & (tlp_kind != TLP_MRD)));
-  assign n_ready = elig_n & ~wq_hold & ~fab_rst_tl & (last_class != CLASS_N);
+
+  // A read of whole lines passes the pacing hold. It gives every macro its
+  // balanced share whenever its data comes, so it cannot add queue backlog.
+  assign n_ready = elig_n & (~wq_hold | balanced_n) & ~fab_rst_tl & (last_class != CLASS_N);
   assign can_n = n_ready & tx_read_ok;
   assign can_c = elig_c & cmd_room & (last_class != CLASS_C);
   assign can_p = elig_p & cmd_room & (last_class != CLASS_P) & ~fab_rst_tl & ~cut_step;
@@ -1243,7 +1249,7 @@ module brg_req_split
 
   read_window_kept: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    grant_n |-> tx_read_ok & ~wq_hold & ~nq_bar_wait[nq_rd]);
+    grant_n |-> tx_read_ok & (~wq_hold | balanced_n) & ~nq_bar_wait[nq_rd]);
 
   posted_queue_bound: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

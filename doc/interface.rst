@@ -341,11 +341,12 @@ sized to its receive queues:
      - Returned when
    * - Posted header
      - 4
-     - a host write has left its queue for ``fab_m``
+     - the host write's last word has moved out of the receive buffer
    * - Posted data
-     - 16 (256 bytes)
-     - with the header, all the data credits of that write, the ceiling of
-       (length in DW) / 4
+     - 32 (512 bytes)
+     - 4 as each 64-byte word of the write moves out of the receive buffer,
+       and the rest of the write's data credits, the ceiling of (length in
+       DW) / 4, with its last word
    * - Non-posted header
      - 8
      - all completions for that host read have been sent on ``ctl_tx``
@@ -355,7 +356,7 @@ sized to its receive queues:
 
 Returns are registered outputs. Each of ``ctl_rx_cr_ph`` and
 ``ctl_rx_cr_nph`` returns one credit in each cycle in which it is high, and
-``ctl_rx_cr_pd`` returns its value in each cycle.
+``ctl_rx_cr_pd`` returns its value, at most 16, in each cycle.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -663,8 +664,9 @@ without error. Fields not listed read as zero and ignore writes.
      - RO
      - 0
      - [15:0] ``fab_s`` packets dropped for op 3, as the rest of a packet
-       interrupted by ``rst_tl_n``, or as a completion for a handle that has
-       no host read waiting for its answer
+       interrupted by ``rst_tl_n``, as a packet offered while
+       ``fab_tl_active`` was low, or as a completion for a handle that has no
+       host read waiting for its answer
    * - 0x03C
      - ``SCRATCH``
      - RW
@@ -710,7 +712,13 @@ transfers from the cycle after the edge at which the domain leaves reset:
        clk_tl cycle after the domain leaves reset, and lost before it.
        ``ctl_rx_cr_*`` and ``ctl_tx_valid`` stay low until then. ``fab_s``
        follows ``fab_s_tready`` and ``fab_tl_active``, which rise one clk_fab
-       cycle after the clk_fab side has seen the clk_tl side leave reset.
+       cycle after the clk_fab side has seen the clk_tl side leave reset. A
+       ``fab_s`` packet whose first beat is offered at a clk_fab edge at which
+       ``fab_tl_active`` is low is dropped up to its ``tlast`` once
+       ``fab_s_tready`` rises, and counted in ``DROPPED_FAB``. Only during a
+       clk_fab reset and in the first clk_fab cycle after it, while
+       ``fab_tl_active`` is low because the clk_fab side itself was in reset,
+       is an offered packet taken as usual.
    * - ``rst_fab_n``
      - ``fab_s_tready`` rises and ``fab_m_np_credit`` pulses are counted from
        the first clk_fab cycle after the domain leaves reset.
@@ -797,11 +805,17 @@ resource, or says that their order is free.
      - host write, and DMA read data for the same address
      - a host write that arrived on ``ctl_rx`` before the read's last
        completion goes out on ``fab_m`` before the read's packet. For a host
-       write that arrived later the order is free.
+       write that arrived later the order is free, but later writes delay the
+       read's packet only by the writes queued when it was ready (see
+       *Marias-BRG specification*, Host writes).
    * - One fabric address
      - host write and host read
      - a host read never passes an earlier host write. A host write may pass
        a host read that waits for credit.
+   * - ``fab_m`` packet boundary
+     - host read with credit and DMA read data both ready
+     - they take turns, and read data may pass a host read that arrived
+       before its last completion
    * - One host address
      - DMA write, then DMA read on ``fab_s``
      - the MRd goes out after the MWr, so the read returns the written data
@@ -813,9 +827,10 @@ resource, or says that their order is free.
      - DMA write, then a completion for a host read on ``fab_s``
      - the completion goes out after the write
    * - ``fab_s`` stream
-     - a packet offered while the clk_tl side is in reset, none of whose
-       beats was taken before the reset
-     - taken as a new packet once ``fab_s_tready`` rises after the reset
+     - a packet whose first beat is offered while ``fab_tl_active`` is low
+       after a clk_tl reset, none of whose beats was taken before the reset
+     - dropped up to its ``tlast`` after the reset and counted in
+       ``DROPPED_FAB``. The next packet is taken as usual.
    * - One handle
      - ``rst_fab_n`` while the fabric's completion for a host read is on
        ``fab_s``

@@ -35,9 +35,10 @@ and takes posted credit, and the transmit assembler joins each header to its
 payload on ``ctl_tx``.
 
 Memory requests from the host arrive on ``ctl_rx``. The parser queues them,
-and the gearbox sends them on ``fab_m`` with their data. The fabric answers a
-host read with a completion on ``fab_s``, which the transmit assembler sends on
-``ctl_tx`` under completion credit.
+and the gearbox sends them on ``fab_m`` with their data. A host write is
+passed on word by word as its data arrives, without waiting for its last
+beat. The fabric answers a host read with a completion on ``fab_s``, which the
+transmit assembler sends on ``ctl_tx`` under completion credit.
 
 Units
 -----
@@ -132,6 +133,14 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
   cycle. A beat can be in its stage register at the next clk_fab edge and on
   the ``fab_m`` pins at the one after, so a read's first beat is on ``fab_m``
   two clk_fab cycles (4 ns) after the capture of the last line it needs.
+* Host write data is packed by DW into 64-byte words in a buffer of 11 words
+  in the receive region. A word moves from the buffer to one of two output
+  registers in the cycle after its last DW is written, and the gearbox sees
+  both output registers. It takes one word in each clk_fab cycle, the head
+  word, or the word behind it when it took the head at the previous edge, so
+  host writes need no clk_tl to clk_fab round trip for each word. A host
+  write's last data beat on ``ctl_rx`` is on the ``fab_m`` pins about eight
+  clk_tl cycles later when ``fab_m`` is free.
 * ``fab_s`` beats enter the ``fab_s`` port registers at the pins, with a
   one-beat skid. The splitter copies the valid bit, the last bit and the
   descriptor into clk_tl registers at the clk_tl edge between two clk_fab
@@ -233,12 +242,23 @@ Ordering
 * Every read request ends on ``fab_m`` exactly once, in request order, with its
   status.
 * A read's packet may start once its last completion has passed the tag
-  check. A host request that arrived on ``ctl_rx`` before that completion goes
-  out on ``fab_m`` before the packet. At each ``fab_m`` packet boundary the
-  gearbox picks a waiting host write first, then a host read that has credit,
-  then read data. Completions therefore never pass an earlier posted request,
-  and host writes and read data pass host reads that wait for credit.
-* Host reads never pass earlier host writes.
+  check. A host write that arrived on ``ctl_rx`` before that completion goes
+  out on ``fab_m`` before the packet. At a packet boundary the gearbox sends a
+  waiting host write first. When read data or a host read with credit waits
+  at a boundary while host writes go, the host write queue is marked at its
+  tail. The writes in the queue at that moment go first, the writes that
+  arrive later wait behind the mark, and the mark is lifted when the waiting
+  request has started. Read data passes the writes behind a mark only when
+  it was already waiting when the mark was placed, because every write that
+  arrived before its last completion is in the queue by then. Under a mark
+  placed for a host read alone, read data still waits for every queued
+  write. One read passes a mark, and the next read waits until the mark is
+  lifted. When both a host read with credit and read data can go, they take
+  turns. Completions therefore never pass an earlier posted request, and no
+  stream of host writes or host reads can keep read data off ``fab_m``.
+* Host reads never pass earlier host writes. Host writes and read data pass
+  host reads that wait for credit, and read data may pass a host read that
+  arrived before its last completion.
 * On the transmit side ``fab_s`` fills a posted, a non-posted and a completion
   queue in arrival order. A read or a completion waits for all older posted
   writes, a posted write may pass both, and a completion may pass a read that
@@ -460,8 +480,12 @@ transfer while the logic behind it is in reset.
        held, ``ctl_tx_valid`` is low, and ``fab_s_tready`` and
        ``fab_tl_active`` are low, which tells the fabric that its outstanding
        transfers are lost. ``fab_s`` beats held in the port registers are
-       lost, and after the reset ``fab_s`` drops the rest of a packet that was
-       in progress up to its ``tlast``. The gearbox clears its line slots and
+       lost. After the reset ``fab_s`` drops the rest of a packet that was in
+       progress up to its ``tlast``, and it also drops, up to its ``tlast``, a
+       packet whose first beat was offered while ``fab_tl_active`` was low,
+       because AXI4-Stream does not let the fabric withdraw a beat. The fabric
+       must therefore start a packet that it wants executed only while
+       ``fab_tl_active`` is high. The gearbox clears its line slots and
        closes an open ``fab_m`` packet with the reset status. Transmit credits
        restart from zero. The configuration copy in clk_tl keeps its values
        and is refreshed after the reset. The reset comes with the controller's
@@ -856,18 +880,51 @@ bytes.
 ``ctl_tx`` uses the same two-slot beat format as ``ctl_rx``. A 256-byte write
 with its 4-DW header takes 8.5 beats and a read request half a beat.
 
-Host writes reach ``fab_m`` at one 64-byte word every two clk_fab cycles at
-most, 16 bytes per ns, because the parser advances its queue head one clk_fab
-cycle after the gearbox takes a word. A stream of host writes therefore runs
-at half the ``ctl_rx`` rate, held back by the posted credits. The full-rate
-claim covers DMA reads and writes, not host writes.
-
 The sustained workload checks these figures at a 500 ns round trip. It prints
 ``FIGURE rx_beat_pct`` (the share of clk_tl cycles with a beat on ``ctl_rx``
 in the measuring window), ``FIGURE tx_beat_pct`` (the same on ``ctl_tx``) and
 ``FIGURE read_rtt_ns`` (the shortest round trip that the controller model gave
 a read in that window). The limits require both beat shares to be at least
 99.5% and the round trip at least 500 ns.
+
+Host writes
+~~~~~~~~~~~
+
+Host writes run at the full rate. A 256-byte write takes 8.5 beats on
+``ctl_rx`` (68 DW with a 4-DW header, or 67 DW with a 3-DW header rounded up to
+the slot) and four 64-byte words, 8 ns, on ``fab_m``, so ``fab_m`` is busy for
+8 of every 8.5 ns of such a stream.
+
+The stream is held only by the posted credits, so the credits must cover the
+credit loop. A word's data credits are returned when it moves from the buffer
+to an output register. From the ``ctl_rx`` beat that completes a word to its
+credit return on ``ctl_rx_cr_pd`` takes four clk_tl cycles (parser register,
+buffer write, move to the output register with the credit register, port
+register). The controller can use the credit one or two cycles later, so the
+loop is about six cycles. The controller needs all 16 credits of a 256-byte
+write before it starts it. When write *k* starts, write *k* - 1 started 8.5
+cycles earlier and has returned at most its first word, so up to 12 of its
+credits are still out. 16 + 12 = 28 credits keep the stream going, and we
+advertise 32 (512 bytes), which leaves about two cycles of margin on the loop.
+
+The buffer must hold every word that the advertised credits can bring in while
+``fab_m`` is stalled. Every write starts a new word, so a write with *c* data
+credits outstanding holds at most ceiling(*c* / 4) words, and with 4 posted
+header credits the buffer needs at most (32 + 3 x 4) / 4 = 11 words. The two
+output registers are not covered by credits.
+
+Host writes of fewer than 256 bytes are slower, because each is at least one
+``fab_m`` packet of one clk_fab cycle, while two short writes can share a
+``ctl_rx`` beat. With ``fab_m_tready`` high in only some cycles, ``fab_m``
+limits the stream, and the queue moves a word in every cycle in which
+``fab_m_tready`` is high once words are waiting.
+
+Read data that is ready at a packet boundary waits at most for the host writes
+that were in the queue when the mark was placed, at most six (four with a
+header credit still out and two whose last words are in the output
+registers), and one host read. With ``fab_m_tready`` high and 256-byte writes
+that is 24 words and one host read, plus up to four clk_fab cycles to place
+the mark and to refresh the block after a read passes it, 29 clk_fab cycles.
 
 Write buffer bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -55,8 +55,9 @@ module brg_fab_port (
   logic         fs_skid_last;
 
   // fab_s packet tracking
-  logic         in_packet;    // a beat without tlast was taken at the pins
-  logic         drop_packet;  // the packet in progress is being dropped
+  logic         in_packet;      // a beat without tlast was taken at the pins
+  logic         drop_packet;    // the packet in progress, or the one offered next, is dropped
+  logic         tl_reset_seen;  // fab_tl_active is low for a clk_tl reset
   logic         fab_s_take;
   logic         drop_beat;
   logic         fs_push;
@@ -65,15 +66,18 @@ module brg_fab_port (
 
   // FAB_S PACKET BOUNDARIES
   // A beat taken while the clk_tl side is in reset is dropped, and so is the rest of
-  // its packet, so the splitter never starts in the middle of a packet.
+  // its packet, so the splitter never starts in the middle of a packet. A first beat
+  // offered while fab_tl_active is low for a clk_tl reset cannot be withdrawn, so
+  // its packet is dropped when it is taken after the reset.
   assign fab_s_take = fab_s_tvalid & fab_s_tready;
-  assign drop_beat = tl_rst_fab | (in_packet ? drop_packet : (fab_s_tuser[1:0] == OP_RESERVED));
+  assign drop_beat = tl_rst_fab | drop_packet | (~in_packet & (fab_s_tuser[1:0] == OP_RESERVED));
   assign fs_push = fab_s_take & ~drop_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_packet <= 1'b0;
       drop_packet <= 1'b0;
+      tl_reset_seen <= 1'b0;
       fab_drop <= 1'b0;
     end else begin
       if (fab_s_take) begin
@@ -81,7 +85,10 @@ module brg_fab_port (
         drop_packet <= drop_beat & ~fab_s_tlast;
       end else if (tl_rst_fab & in_packet) begin
         drop_packet <= 1'b1;
+      end else if (tl_reset_seen & fab_s_tvalid) begin
+        drop_packet <= 1'b1;
       end
+      tl_reset_seen <= tl_rst_fab;
       fab_drop <= fab_s_take & drop_beat & fab_s_tlast & ~tl_rst_fab;
     end
   end
@@ -179,6 +186,10 @@ module brg_fab_port (
   fs_quiet_in_tl_reset: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     tl_rst_fab |=> !fs_valid && !fab_s_tready);
+
+  tl_reset_seen_is_inactive: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    tl_reset_seen |-> !fab_tl_active && !fab_s_tready);
 
   fab_m_beat_held: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

@@ -26,7 +26,17 @@ module brg_gearbox
   input  logic [511:0]        hp_data,
   input  logic [63:0]         hp_keep,
   input  logic                hp_word_last,
+  input  logic                hp_next_valid,
+  input  logic [63:0]         hp_next_addr,
+  input  logic [LEN_W-1:0]    hp_next_len,
+  input  logic [511:0]        hp_next_data,
+  input  logic [63:0]         hp_next_keep,
+  input  logic                hp_next_word_last,
+  input  logic                hp_block,
+  input  logic                hp_marked,
   output logic                hp_pop,
+  output logic                hold_request,
+  output logic                hold_read,
 
   // Host reads
   input  logic                hn_valid,
@@ -102,17 +112,27 @@ module brg_gearbox
   logic [63:0]           stage_field;
   logic [2:0]            stage_handle;
 
-  // Credits and pops
+  // Credits, pops and turns
   logic [CREDIT_W-1:0]   host_credit;
   logic [1:0]            pop_pending;
-  logic                  write_closed;       // a host write packet ended at the last edge
+  logic                  host_read_last;     // a host read went since the last read packet
+  logic                  read_started;       // a read packet started at the last edge
 
   // Beat choice
   emit_t                 emit;
   logic                  stage_free;
   logic                  hp_visible;
+  logic [63:0]           host_addr;
+  logic [LEN_W-1:0]      host_len;
+  logic [511:0]          host_data;
+  logic [63:0]           host_keep;
+  logic                  host_word_last;
   logic                  hn_visible;
-  logic                  host_hidden;        // the parser may not yet show a waiting host request
+  logic                  read_ready;
+  logic                  read_waiting;
+  logic                  other_ready;
+  logic                  other_start;
+  logic                  read_start;
   logic                  host_select;
   logic [511:0]          cur_line;
   logic [511:0]          next_line;
@@ -164,18 +184,42 @@ module brg_gearbox
     end
   end
 
-  // BEAT CHOICE
-  // hp_valid and hn_valid still show the old head in the clk_fab cycle after a pop,
-  // because the parser advances its head at the next clk_fab edge. A host read that
-  // waits for the write just ended shows one clk_fab cycle later still, so read data
-  // does not start in either cycle and a host request that is waiting goes first.
-  assign stage_free = ~stage_valid | gbm_ready;
-  assign hp_visible = hp_valid & ~hp_pop;
-  assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
-  assign host_hidden = hp_pop | hn_pop | write_closed;
+  // HOST WORD CHOICE
+  // The parser counts a take at the clk_fab edge after it, so after a take the
+  // head it shows is the word just taken and the word behind it is next.
+  always_comb begin
+    if (hp_pop) begin
+      hp_visible = hp_next_valid;
+      host_addr = hp_next_addr;
+      host_len = hp_next_len;
+      host_data = hp_next_data;
+      host_keep = hp_next_keep;
+      host_word_last = hp_next_word_last;
+    end else begin
+      hp_visible = hp_valid;
+      host_addr = hp_addr;
+      host_len = hp_len;
+      host_data = hp_data;
+      host_keep = hp_keep;
+      host_word_last = hp_word_last;
+    end
+  end
 
-  // At a packet boundary: host writes, then host reads with credit, then read data.
-  // A packet cut by rst_tl_n is closed first, even when fab_m stalls past the reset.
+  // BEAT CHOICE
+  // hn_valid still shows the old head in the clk_fab cycle after a pop, because
+  // the parser advances its head at the next clk_fab edge. Read data starts only
+  // while hp_block is low, which the parser holds high while a host write that
+  // may have arrived before the read's last completion is queued. A mark lets
+  // one read pass the writes behind it, and the parser lifts it one clk_fab edge
+  // after that read starts, so no second read starts at that edge.
+  assign stage_free = ~stage_valid | gbm_ready;
+  assign hn_visible = hn_valid & ~hn_pop & (host_credit != '0);
+  assign read_ready = (line_count != '0) & ~hp_block & ~(hp_marked & read_started)
+                    & (slot_nodata[rd_ptr] | beat_lines_ok);
+
+  // At a packet boundary: host writes, then host reads with credit and read data
+  // in turn. A packet cut by rst_tl_n is closed first, even when fab_m stalls
+  // past the reset.
   always_comb begin
     emit = EMIT_NONE;
     if (stage_free) begin
@@ -193,17 +237,25 @@ module brg_gearbox
         end
       end else if (hp_visible) begin
         emit = EMIT_HOST_WORD;
-      end else if (hn_visible) begin
+      end else if (hn_visible && !(read_ready && host_read_last)) begin
         emit = EMIT_HOST_READ;
-      end else if (line_count != '0 && !host_hidden) begin
+      end else if (read_ready) begin
         if (slot_nodata[rd_ptr]) begin
           emit = EMIT_READ_EMPTY;
-        end else if (beat_lines_ok) begin
+        end else begin
           emit = EMIT_READ_BEAT;
         end
       end
     end
   end
+
+  // Read data or a host read that waits at a boundary asks the parser to mark
+  // the host write queue, and hold_read says that read data waits. hold_request
+  // drops at the edge where either starts, and hold_read where read data starts.
+  assign read_waiting = (line_count != '0) & ~(pkt_open & ~pkt_host);
+  assign other_ready = hn_visible | read_waiting;
+  assign read_start = (emit == EMIT_READ_EMPTY) | ((emit == EMIT_READ_BEAT) & ~pkt_open);
+  assign other_start = (emit == EMIT_HOST_READ) | read_start;
 
   always_comb begin
     pop_lines = 2'd0;
@@ -247,7 +299,10 @@ module brg_gearbox
       pkt_cut <= 1'b0;
       hp_pop <= 1'b0;
       hn_pop <= 1'b0;
-      write_closed <= 1'b0;
+      hold_request <= 1'b0;
+      hold_read <= 1'b0;
+      read_started <= 1'b0;
+      host_read_last <= 1'b0;
       host_credit <= '0;
     end else begin
       case (emit)
@@ -255,7 +310,7 @@ module brg_gearbox
           pkt_open <= 1'b0;
         end
         EMIT_HOST_WORD: begin
-          pkt_open <= ~hp_word_last;
+          pkt_open <= ~host_word_last;
           pkt_host <= 1'b1;
         end
         EMIT_READ_BEAT: begin
@@ -268,7 +323,14 @@ module brg_gearbox
       pkt_cut <= (pkt_cut | tl_rst_fab) & pkt_open & (emit != EMIT_CLOSE);
       hp_pop <= emit == EMIT_HOST_WORD;
       hn_pop <= emit == EMIT_HOST_READ;
-      write_closed <= hp_pop & ~pkt_open;
+      hold_request <= other_ready & ~other_start & ~tl_rst_fab;
+      hold_read <= read_waiting & ~read_start & ~tl_rst_fab;
+      read_started <= read_start;
+      if (emit == EMIT_HOST_READ) begin
+        host_read_last <= 1'b1;
+      end else if (read_start) begin
+        host_read_last <= 1'b0;
+      end
       host_credit <= host_credit + CREDIT_W'(np_grant) - CREDIT_W'(emit == EMIT_HOST_READ);
     end
   end
@@ -278,9 +340,9 @@ module brg_gearbox
       if (emit == EMIT_HOST_WORD) begin
         pkt_kind <= KIND_HOST_WRITE;
         pkt_xfer <= '0;
-        pkt_len <= hp_len;
+        pkt_len <= host_len;
         pkt_status <= ST_OK;
-        pkt_field <= hp_addr;
+        pkt_field <= host_addr;
       end else if (emit == EMIT_READ_BEAT) begin
         pkt_kind <= KIND_READ_DATA;
         pkt_xfer <= slot_xfer[rd_ptr];
@@ -313,7 +375,7 @@ module brg_gearbox
   always_ff @(posedge clk) begin
     if (stage_free) begin
       if (host_select) begin
-        stage_bytes <= {{(STAGE_BYTES-64)*8{1'b0}}, hp_data};
+        stage_bytes <= {{(STAGE_BYTES-64)*8{1'b0}}, host_data};
         stage_shift <= 3'd0;
       end else begin
         stage_bytes <= pair_shifted;
@@ -322,8 +384,8 @@ module brg_gearbox
 
       case (emit)
         EMIT_HOST_WORD: begin
-          stage_keep <= hp_keep;
-          stage_last <= hp_word_last;
+          stage_keep <= host_keep;
+          stage_last <= host_word_last;
         end
         EMIT_READ_BEAT: begin
           stage_keep <= beat_keep;
@@ -345,9 +407,9 @@ module brg_gearbox
       end else if (emit == EMIT_HOST_WORD) begin
         stage_kind <= KIND_HOST_WRITE;
         stage_xfer <= '0;
-        stage_len <= hp_len;
+        stage_len <= host_len;
         stage_status <= ST_OK;
-        stage_field <= hp_addr;
+        stage_field <= host_addr;
         stage_handle <= '0;
       end else if (emit == EMIT_HOST_READ) begin
         stage_kind <= KIND_HOST_READ;
@@ -386,7 +448,7 @@ module brg_gearbox
   // CLOCK REQUEST
   assign gb_clk_req = rl_valid | hp_valid | hn_valid | np_grant | tl_rst_fab
                     | (line_count != '0) | pkt_open | pkt_cut | stage_valid
-                    | hp_pop | hn_pop | write_closed | gb_line_pop | (pop_pending != '0);
+                    | hp_pop | hn_pop | hold_request | gb_line_pop | (pop_pending != '0);
 
   // CHECKS
   inputs_open_gate: assert property (
@@ -427,15 +489,10 @@ module brg_gearbox
     @(posedge clk) disable iff (rst !== 1'b0)
     (!pkt_open && (emit == EMIT_HOST_READ || emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY)) |-> !hp_visible);
 
-  // Read data starts only on heads that the parser has settled.
-  read_data_after_host_heads: assert property (
+  // Read data starts only when no host write that must go first is queued.
+  read_data_after_host_writes: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    (!pkt_open && (emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY))
-      |-> !hp_valid && !(hn_valid && host_credit != '0) && !hp_pop && !hn_pop && !write_closed);
-
-  host_write_pop_one_cycle: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    hp_pop |=> !hp_pop);
+    (!pkt_open && (emit == EMIT_READ_BEAT || emit == EMIT_READ_EMPTY)) |-> !hp_block && !hp_visible);
 
   host_read_pop_one_cycle: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

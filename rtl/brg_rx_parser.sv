@@ -35,7 +35,17 @@ module brg_rx_parser
   output logic [511:0] hp_data,
   output logic [63:0]  hp_keep,
   output logic         hp_word_last,
+  output logic         hp_next_valid,
+  output logic [63:0]  hp_next_addr,
+  output logic [12:0]  hp_next_len,
+  output logic [511:0] hp_next_data,
+  output logic [63:0]  hp_next_keep,
+  output logic         hp_next_word_last,
+  output logic         hp_block,
+  output logic         hp_marked,
   input  logic         hp_pop,
+  input  logic         hold_request,
+  input  logic         hold_read,
 
   // Host non-posted queue
   output logic         hn_valid,
@@ -292,37 +302,47 @@ module brg_rx_parser
   end
 
   // HOST REQUEST QUEUES
-  logic       entry_done;
-  logic [4:0] entry_credits;
+  logic       free_header;
+  logic [2:0] free_data;
   logic       head_started;
   logic       post_busy;
   logic       abort_work;
   logic       reads_busy;
 
   brg_rx_post_queue u_post (
-    .clk           (clk),
-    .rst           (rst),
-    .beat_data     (beat_data),
-    .write_start   (write_start),
-    .main_count    (main_count),
-    .main_first    (main_first),
-    .main_end      (main_end),
-    .next_data     (next_data),
-    .next_end      (next_end),
-    .fab_edge_next (fab_edge_next),
-    .fab_rst_tl    (fab_rst_tl),
-    .hp_valid      (hp_valid),
-    .hp_addr       (hp_addr),
-    .hp_len        (hp_len),
-    .hp_data       (hp_data),
-    .hp_keep       (hp_keep),
-    .hp_word_last  (hp_word_last),
-    .hp_pop        (hp_pop),
-    .entry_done    (entry_done),
-    .entry_credits (entry_credits),
-    .posted_out    (posted_out),
-    .head_started  (head_started),
-    .busy          (post_busy)
+    .clk               (clk),
+    .rst               (rst),
+    .beat_data         (beat_data),
+    .write_start       (write_start),
+    .main_count        (main_count),
+    .main_first        (main_first),
+    .main_end          (main_end),
+    .next_data         (next_data),
+    .next_end          (next_end),
+    .fab_edge_next     (fab_edge_next),
+    .fab_rst_tl        (fab_rst_tl),
+    .hp_valid          (hp_valid),
+    .hp_addr           (hp_addr),
+    .hp_len            (hp_len),
+    .hp_data           (hp_data),
+    .hp_keep           (hp_keep),
+    .hp_word_last      (hp_word_last),
+    .hp_next_valid     (hp_next_valid),
+    .hp_next_addr      (hp_next_addr),
+    .hp_next_len       (hp_next_len),
+    .hp_next_data      (hp_next_data),
+    .hp_next_keep      (hp_next_keep),
+    .hp_next_word_last (hp_next_word_last),
+    .hp_block          (hp_block),
+    .hp_marked         (hp_marked),
+    .hp_pop            (hp_pop),
+    .hold_request      (hold_request),
+    .hold_read         (hold_read),
+    .free_header       (free_header),
+    .free_data         (free_data),
+    .posted_out        (posted_out),
+    .head_started      (head_started),
+    .busy              (post_busy)
   );
 
   brg_rx_host_reads u_reads (
@@ -357,24 +377,28 @@ module brg_rx_parser
   );
 
   // CREDIT RETURNS AND DROP EVENTS
-  // Returns of one cycle are summed and sent one header credit a cycle. The
-  // advertised credits bound every pending count.
+  // Returns of one cycle are summed and sent one header credit and at most 16
+  // data credits a cycle. The advertised credits bound every pending count.
   logic [2:0] ph_pending;
+  logic [5:0] pd_pending;
   logic [3:0] nph_pending;
   logic [3:0] drop_pending;            // holds eight, so eight beats of two drops lose none
   logic [3:0] ph_total;
   logic [4:0] nph_total;
-  logic [5:0] pd_total;
+  logic [6:0] pd_total;
+  logic [4:0] pd_send;
   logic [4:0] drop_total;
 
-  assign ph_total = {1'b0, ph_pending} + {3'd0, entry_done} + {3'd0, drop_ph[0]} + {3'd0, drop_ph[1]};
+  assign ph_total = {1'b0, ph_pending} + {3'd0, free_header} + {3'd0, drop_ph[0]} + {3'd0, drop_ph[1]};
   assign nph_total = {1'b0, nph_pending} + {4'd0, hrd_done_valid} + {4'd0, drop_nph[0]} + {4'd0, drop_nph[1]};
-  assign pd_total = (entry_done ? {1'b0, entry_credits} : 6'd0) + {1'b0, drop_pd[0]} + {1'b0, drop_pd[1]};
+  assign pd_total = {1'b0, pd_pending} + {4'd0, free_data} + {2'd0, drop_pd[0]} + {2'd0, drop_pd[1]};
+  assign pd_send = (pd_total > 7'd16) ? 5'd16 : pd_total[4:0];
   assign drop_total = {1'b0, drop_pending} + {4'd0, drop_event[0]} + {4'd0, drop_event[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ph_pending <= '0;
+      pd_pending <= '0;
       nph_pending <= '0;
       drop_pending <= '0;
       cr_ph <= 1'b0;
@@ -384,7 +408,8 @@ module brg_rx_parser
     end else begin
       cr_ph <= (ph_total != 4'd0);
       ph_pending <= 3'(ph_total - {3'd0, ph_total != 4'd0});
-      cr_pd <= pd_total[4:0];
+      cr_pd <= pd_send;
+      pd_pending <= 6'(pd_total - {2'd0, pd_send});
       cr_nph <= (nph_total != 5'd0);
       nph_pending <= 4'(nph_total - {4'd0, nph_total != 5'd0});
       ev_drop_tlp <= (drop_total != 5'd0);
@@ -400,15 +425,15 @@ module brg_rx_parser
   logic busy;
 
   assign busy = beat_valid || post_busy || reads_busy
-                || (ph_pending != 3'd0) || (nph_pending != 4'd0) || (drop_pending != 4'd0)
+                || (ph_pending != 3'd0) || (pd_pending != 6'd0) || (nph_pending != 4'd0) || (drop_pending != 4'd0)
                 || cr_ph || (cr_pd != 5'd0) || cr_nph || ev_drop_tlp;
 
-  assign rx_clk_req = rxb_valid || hp_pop || hn_pop || hrd_done_valid || abort_work || busy;
+  assign rx_clk_req = rxb_valid || hp_pop || hold_request || hn_pop || hrd_done_valid || abort_work || busy;
 
   // CHECKS
   inputs_open_gate: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    (rxb_valid || hp_pop || hn_pop || hrd_done_valid || abort_work) |-> rx_clk_req);
+    (rxb_valid || hp_pop || hold_request || hn_pop || hrd_done_valid || abort_work) |-> rx_clk_req);
 
   no_start_inside_tlp: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
@@ -420,7 +445,7 @@ module brg_rx_parser
 
   credits_in_range: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    pd_total <= 6'd16 && ph_total <= 4'(RX_CR_PH) && nph_total <= 5'(RX_CR_NPH));
+    pd_total <= 7'(RX_CR_PD) && ph_total <= 4'(RX_CR_PH) && nph_total <= 5'(RX_CR_NPH));
 
   partial_write_held: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

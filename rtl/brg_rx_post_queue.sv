@@ -18,25 +18,39 @@ module brg_rx_post_queue
   input  logic         fab_edge_next,
   input  logic         fab_rst_tl,
 
-  // Head word to the gearbox
+  // Head word and the word behind it, to the gearbox
   output logic         hp_valid,
   output logic [63:0]  hp_addr,
   output logic [12:0]  hp_len,
   output logic [511:0] hp_data,
   output logic [63:0]  hp_keep,
   output logic         hp_word_last,
+  output logic         hp_next_valid,
+  output logic [63:0]  hp_next_addr,
+  output logic [12:0]  hp_next_len,
+  output logic [511:0] hp_next_data,
+  output logic [63:0]  hp_next_keep,
+  output logic         hp_next_word_last,
+  output logic         hp_block,       // a queued write must go before read data
+  output logic         hp_marked,      // a mark placed for waiting read data is held
   input  logic         hp_pop,
+  input  logic         hold_request,   // read data or a host read waits at a packet boundary
+  input  logic         hold_read,      // read data waits
 
-  // Entry leaving, ordering count and work
-  output logic         entry_done,     // one entry left the queue
-  output logic [4:0]   entry_credits,  // its posted data credits
+  // Credits, ordering count and work
+  output logic         free_header,    // an entry's last word left the buffer
+  output logic [2:0]   free_data,      // data credits of the word that left the buffer
   output logic [2:0]   posted_out,     // entries that have left, modulo 8
   output logic         head_started,   // a word of the head entry went to the fabric
   output logic         busy
 );
 
-  localparam int WORDS = 6;            // plus the output word, covers 16 data credits
+  // Credits cover the buffer only. Every write starts a new word, so an entry
+  // with c data credits out holds at most ceiling(c / 4) words.
+  localparam int WORDS = (RX_CR_PD + 3 * RX_CR_PH) / 4;
+  localparam int WORD_W = $clog2(WORDS);
   localparam int DESCS = RX_CR_PH;
+  localparam int OPEN_W = $clog2(DESCS + 3);
 
   // DESCRIPTORS
   logic [63:0] desc_addr [DESCS];
@@ -45,30 +59,39 @@ module brg_rx_post_queue
   logic [3:0]  desc_first_be [DESCS];
   logic [3:0]  desc_last_be [DESCS];
   logic        desc_single [DESCS];    // one DW, first byte enables only
-  logic [1:0]  desc_head;
+  logic [1:0]  desc_head;              // entry of the next word to leave the buffer
   logic [1:0]  desc_tail;
   logic [2:0]  desc_count;
-  logic [2:0]  complete_count;         // entries fully received, from the head on
+  logic [OPEN_W-1:0] open_entries;     // entries not yet wholly taken or dropped
 
   // WORD BUFFER
-  logic [511:0] word_data [WORDS];
-  logic [4:0]   word_ndw [WORDS];      // DWs written, 1 to 16
-  logic         word_last [WORDS];
-  logic [2:0]   word_head;
-  logic [2:0]   word_tail;             // word being filled, or the next free one
-  logic [3:0]   word_pos;              // next DW position in word_tail
-  logic [2:0]   word_count;            // committed words
+  logic [511:0]      word_data [WORDS];
+  logic [4:0]        word_ndw [WORDS]; // DWs written, 1 to 16
+  logic              word_last [WORDS];
+  logic [WORD_W-1:0] word_head;
+  logic [WORD_W-1:0] word_tail;        // word being filled, or the next free one
+  logic [3:0]        word_pos;         // next DW position in word_tail
+  logic [WORD_W:0]   word_count;       // committed words
 
-  // OUTPUT WORD
-  logic hp_full;
+  // OUTPUT REGISTERS
+  logic       head_full;
+  logic       next_full;
+  logic       load_first;              // the next word out of the buffer starts an entry
+  logic [4:0] credits_left;            // data credits of the leaving entry not yet returned
 
-  function automatic logic [2:0] word_add(logic [2:0] index, logic [1:0] step);
-    logic [3:0] sum;
-    sum = {1'b0, index} + {2'b00, step};
-    if (sum >= 4'(WORDS)) begin
-      sum = sum - 4'(WORDS);
+  // TAIL MARK
+  logic              mark_active;
+  logic              mark_read;        // read data waited when the mark was placed
+  logic [OPEN_W-1:0] mark_count;       // entries still to go before the waiting read
+  logic              drop_rest;        // the rest of a partly sent entry is dropped
+
+  function automatic logic [WORD_W-1:0] word_add(logic [WORD_W-1:0] index, logic [1:0] step);
+    logic [WORD_W:0] sum;
+    sum = {1'b0, index} + (WORD_W + 1)'(step);
+    if (sum >= (WORD_W + 1)'(WORDS)) begin
+      sum = sum - (WORD_W + 1)'(WORDS);
     end
-    return sum[2:0];
+    return sum[WORD_W-1:0];
   endfunction
 
   // A zero-length write (First BE 0000) keeps its DW address.
@@ -149,9 +172,8 @@ module brg_rx_post_queue
   logic        main_spill;
   logic [1:0]  main_advance;
   logic [3:0]  pos_after_main;
-  logic [2:0]  tail_after_main;
-  logic [2:0]  tail_next;
-  logic [2:0]  next_word;
+  logic [WORD_W-1:0] tail_after_main;
+  logic [WORD_W-1:0] tail_next;
   logic [3:0]  pos_next;
   logic [1:0]  advance;
   logic [31:0] window;
@@ -164,7 +186,6 @@ module brg_rx_post_queue
   assign main_advance = {1'b0, main_fill} + {1'b0, main_end && (main_stop != 5'd16)};
   assign pos_after_main = main_end ? 4'd0 : main_stop[3:0];
   assign tail_after_main = word_add(word_tail, main_advance);
-  assign next_word = tail_after_main;
   assign tail_next = word_add(tail_after_main, {1'b0, next_data && next_end});
   assign advance = main_advance + {1'b0, next_data && next_end};
 
@@ -193,18 +214,26 @@ module brg_rx_post_queue
   end
 
   // WORD BUFFER WRITES
-  logic [2:0] word_second;
+  // Word selects come from the decoded tail, and the window terms only pick among
+  // them, to keep the wrap of the word index off the write enables.
+  logic [WORDS-1:0] tail_at;
 
-  assign word_second = word_add(word_tail, 2'd1);
+  always_comb begin
+    for (int e = 0; e < WORDS; e++) begin
+      tail_at[e] = (word_tail == WORD_W'(e));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < WORDS; e++) begin
       logic current;
       logic second;
       logic late;
-      current = (word_tail == 3'(e)) && (main_count != 4'd0);
-      second = (word_second == 3'(e)) && main_spill;
-      late = (next_word == 3'(e)) && next_data;
+      current = tail_at[e] && (main_count != 4'd0);
+      second = tail_at[(e + WORDS - 1) % WORDS] && main_spill;
+      late = next_data && ((main_advance == 2'd0 && tail_at[e])
+                           || (main_advance == 2'd1 && tail_at[(e + WORDS - 1) % WORDS])
+                           || (main_advance == 2'd2 && tail_at[(e + WORDS - 2) % WORDS]));
       for (int p = 0; p < 16; p++) begin
         if (p == 0 && late) begin
           word_data[e][31:0] <= beat_data[255:224];
@@ -225,50 +254,178 @@ module brg_rx_post_queue
     end
   end
 
-  // OUTPUT WORD CONTROL
-  logic       pop_counted;
-  logic       drop_word;
-  logic       take;
-  logic       take_last;
-  logic       load;
-  logic       hp_full_next;
-  logic [1:0] load_desc;
-  logic       desc_push0;
-  logic       desc_push1;
+  // OUTPUT REGISTERS
+  // The gearbox takes the head word, or the word behind it when it took the head
+  // at the previous clk_fab edge, and a take is counted at the next clk_fab edge.
+  // The shown valids change only at clk_fab edges, so a register is loaded between
+  // edges only while it is not shown.
+  logic             pop_counted;
+  logic             discard;
+  logic             take;
+  logic             take_last;
+  logic [1:0]       remain;
+  logic             load;
+  logic             load_head;
+  logic             load_next;
+  logic             load_last;
+  logic             head_full_next;
+  logic             next_full_next;
+  logic             head_last_next;
+  logic             mark_active_next;
+  logic             mark_read_next;
+  logic [OPEN_W-1:0] mark_count_next;
+  logic [OPEN_W-1:0] open_entries_next;
+  logic             drop_rest_next;
+  logic             show_edge;
+  logic             desc_push0;
+  logic             desc_push1;
+  logic [511:0]     load_data;
+  logic [63:0]      load_keep;
+  logic [4:0]       load_credits;
 
   assign pop_counted = hp_pop && fab_edge_next;
-  assign drop_word = fab_rst_tl && hp_full && head_started;
-  assign take = pop_counted || drop_word;
+  assign discard = drop_rest && head_full && (fab_edge_next || fab_rst_tl);
+  assign take = pop_counted || discard;
   assign take_last = take && hp_word_last;
+  assign remain = {1'b0, head_full} + {1'b0, next_full} - {1'b0, take};
+  assign load = (word_count != '0) && (remain != 2'd2);
+  assign load_head = load && (remain == 2'd0);
+  assign load_next = load && (remain == 2'd1);
+  assign load_last = word_last[word_head];
+  assign show_edge = fab_edge_next || fab_rst_tl;
+
+  assign head_full_next = (remain != 2'd0) || load;
+  assign next_full_next = (remain == 2'd2) || load_next;
 
   always_comb begin
-    if (take && !hp_word_last) begin
-      load = 1'b1;
+    if (load_head) begin
+      head_last_next = load_last;
     end else if (take) begin
-      load = (complete_count >= 3'd2);
+      head_last_next = hp_next_word_last;
     end else begin
-      load = !hp_full && (complete_count != 3'd0);
+      head_last_next = hp_word_last;
     end
   end
 
-  assign hp_full_next = load || (hp_full && !take);
-  assign load_desc = take_last ? desc_head + 2'd1 : desc_head;
+  // Keep from the DWs written and the byte enables of the entry's ends.
+  always_comb begin
+    logic       last;
+    logic [4:0] ndw;
+    last = word_last[word_head];
+    ndw = word_ndw[word_head];
+    load_data = word_data[word_head];
+    for (int i = 0; i < 16; i++) begin
+      logic [3:0] keep;
+      keep = (5'(i) < ndw) ? 4'hf : 4'h0;
+      if (i == 0 && load_first) begin
+        keep = keep & desc_first_be[desc_head];
+      end
+      if (last && !desc_single[desc_head] && 5'(i + 1) == ndw) begin
+        keep = keep & desc_last_be[desc_head];
+      end
+      load_keep[4*i +: 4] = keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      hp_data <= load_data;
+      hp_keep <= load_keep;
+      hp_word_last <= load_last;
+      hp_addr <= desc_addr[desc_head];
+      hp_len <= desc_len[desc_head];
+    end else if (take) begin
+      hp_data <= hp_next_data;
+      hp_keep <= hp_next_keep;
+      hp_word_last <= hp_next_word_last;
+      hp_addr <= hp_next_addr;
+      hp_len <= hp_next_len;
+    end
+    if (load_next) begin
+      hp_next_data <= load_data;
+      hp_next_keep <= load_keep;
+      hp_next_word_last <= load_last;
+      hp_next_addr <= desc_addr[desc_head];
+      hp_next_len <= desc_len[desc_head];
+    end
+  end
+
+  // CREDIT RETURN
+  // Four data credits leave with each word, and the rest of the entry's credits
+  // and its header credit with its last word.
+  assign load_credits = load_first ? desc_credits[desc_head] : credits_left;
+  assign free_header = load && load_last;
+  assign free_data = !load ? 3'd0 : (load_last ? load_credits[2:0] : 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hp_full <= 1'b0;
+      load_first <= 1'b1;
+    end else if (load) begin
+      load_first <= load_last;
+    end
+    if (load) begin
+      credits_left <= load_credits - 5'd4;
+    end
+  end
+
+  // TAIL MARK
+  // hold_request is a clk_fab register, read once in the cycle that closes on a
+  // clk_fab edge. The entries queued when it is first seen go before the waiting
+  // read data or host read, and later ones are not shown until it has started.
+  // Read data may pass the held entries only under a mark placed while it waited,
+  // because a write that arrived before its last completion is queued by then.
+  // Under a mark placed for a host read alone, read data waits for every entry.
+  assign open_entries_next = open_entries + OPEN_W'(desc_push0) + OPEN_W'(desc_push1) - OPEN_W'(take_last);
+  assign drop_rest_next = (drop_rest || (fab_rst_tl && head_started)) && !(discard && hp_word_last);
+
+  always_comb begin
+    mark_active_next = mark_active;
+    mark_read_next = mark_read;
+    mark_count_next = mark_count - OPEN_W'(take_last && mark_count != '0);
+    if (fab_rst_tl) begin
+      mark_active_next = 1'b0;
+    end else if (fab_edge_next) begin
+      if (!mark_active && hold_request) begin
+        mark_active_next = 1'b1;
+        mark_read_next = hold_read;
+        mark_count_next = open_entries - OPEN_W'(take_last);
+      end else if (mark_active && !(mark_read ? hold_read : hold_request)) begin
+        mark_active_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_full <= 1'b0;
+      next_full <= 1'b0;
       hp_valid <= 1'b0;
-      hp_word_last <= 1'b0;
+      hp_next_valid <= 1'b0;
+      hp_block <= 1'b0;
+      hp_marked <= 1'b0;
       head_started <= 1'b0;
+      drop_rest <= 1'b0;
+      mark_active <= 1'b0;
+      mark_read <= 1'b0;
+      mark_count <= '0;
+      open_entries <= '0;
       word_head <= '0;
       posted_out <= '0;
     end else begin
-      hp_full <= hp_full_next;
-      if (load) begin
-        hp_word_last <= word_last[word_head];
-      end
-      if (fab_edge_next || fab_rst_tl) begin
-        hp_valid <= hp_full_next;
+      head_full <= head_full_next;
+      next_full <= next_full_next;
+      drop_rest <= drop_rest_next;
+      mark_active <= mark_active_next;
+      mark_read <= mark_read_next;
+      mark_count <= mark_count_next;
+      open_entries <= open_entries_next;
+      if (show_edge) begin
+        hp_valid <= head_full_next && !drop_rest_next
+                    && (!mark_active_next || mark_count_next != '0);
+        hp_next_valid <= next_full_next && !drop_rest_next
+                         && (!mark_active_next || mark_count_next > OPEN_W'(head_last_next));
+        hp_block <= (mark_active_next && mark_read_next) ? (mark_count_next != '0) : (open_entries_next != '0);
+        hp_marked <= mark_active_next && mark_read_next;
       end
       if (take_last) begin
         head_started <= 1'b0;
@@ -280,32 +437,6 @@ module brg_rx_post_queue
       end
       if (take_last) begin
         posted_out <= posted_out + 3'd1;
-      end
-    end
-  end
-
-  // Keep from the DWs written and the byte enables of the entry's ends.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      logic       first;
-      logic       last;
-      logic [4:0] ndw;
-      first = !hp_full || hp_word_last;
-      last = word_last[word_head];
-      ndw = word_ndw[word_head];
-      hp_data <= word_data[word_head];
-      hp_addr <= desc_addr[load_desc];
-      hp_len <= desc_len[load_desc];
-      for (int i = 0; i < 16; i++) begin
-        logic [3:0] keep;
-        keep = (5'(i) < ndw) ? 4'hf : 4'h0;
-        if (i == 0 && first) begin
-          keep = keep & desc_first_be[load_desc];
-        end
-        if (last && !desc_single[load_desc] && 5'(i + 1) == ndw) begin
-          keep = keep & desc_last_be[load_desc];
-        end
-        hp_keep[4*i +: 4] <= keep;
       end
     end
   end
@@ -335,31 +466,33 @@ module brg_rx_post_queue
     end
   end
 
+  // Loads are taken off first, so the late advance passes one adder.
+  logic [WORD_W:0] words_kept;
+
+  assign words_kept = word_count - (WORD_W + 1)'(load);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_head <= '0;
       desc_tail <= '0;
       desc_count <= '0;
-      complete_count <= '0;
       word_tail <= '0;
       word_pos <= '0;
       word_count <= '0;
     end else begin
       desc_tail <= desc_tail + {1'b0, desc_push0} + {1'b0, desc_push1};
-      desc_count <= desc_count + {2'b00, desc_push0} + {2'b00, desc_push1} - {2'b00, take_last};
-      complete_count <= complete_count + {2'b00, main_end} + {2'b00, next_end} - {2'b00, take_last};
-      if (take_last) begin
+      desc_count <= desc_count + {2'b00, desc_push0} + {2'b00, desc_push1} - {2'b00, free_header};
+      if (free_header) begin
         desc_head <= desc_head + 2'd1;
       end
       word_tail <= tail_next;
       word_pos <= pos_next;
-      word_count <= word_count + {1'b0, advance} - {2'b00, load};
+      word_count <= words_kept + (WORD_W + 1)'(advance);
     end
   end
 
-  assign entry_done = take_last;
-  assign entry_credits = desc_credits[desc_head];
-  assign busy = (desc_count != 3'd0) || hp_valid;
+  assign busy = (open_entries != '0) || head_full || next_full || hp_valid || hp_block
+                || mark_active || drop_rest;
 
   // CHECKS
   descriptor_no_overflow: assert property (
@@ -368,27 +501,34 @@ module brg_rx_post_queue
 
   words_no_overflow: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    {1'b0, word_count} + 4'(advance) + 4'(pos_next != 4'd0) <= 4'(WORDS) + 4'(load));
+    {1'b0, word_count} + (WORD_W + 2)'(advance) + (WORD_W + 2)'(pos_next != 4'd0)
+      <= (WORD_W + 2)'(WORDS) + (WORD_W + 2)'(load));
 
-  pop_only_when_valid: assert property (
+  pop_only_when_full: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    pop_counted |-> hp_valid && hp_full);
+    pop_counted |-> head_full && !drop_rest);
 
   late_start_word_empty: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     next_data |-> pos_after_main == 4'd0);
 
-  head_stable_between_edges: assert property (
+  words_stable_between_edges: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    hp_valid && !fab_edge_next && !fab_rst_tl |=> $stable({hp_valid, hp_word_last, hp_addr, hp_len, hp_keep, hp_data}));
+    !fab_edge_next && !fab_rst_tl |=> $stable({hp_valid, hp_next_valid, hp_block, hp_marked})
+      && (!hp_valid || $stable({hp_word_last, hp_addr, hp_len, hp_keep, hp_data}))
+      && (!hp_next_valid || $stable({hp_next_word_last, hp_next_addr, hp_next_len, hp_next_keep, hp_next_data})));
 
-  next_word_shown_after_pop: assert property (
+  shown_words_held: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    pop_counted && !hp_word_last |=> hp_valid);
+    (!hp_valid || head_full) && (!hp_next_valid || (next_full && hp_valid)));
 
-  next_entry_shown_after_pop: assert property (
+  entry_credits_cover_words: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    pop_counted && hp_word_last && complete_count >= 3'd2 |=> hp_valid);
+    load && load_last |-> load_credits != 5'd0 && load_credits <= 5'd4);
+
+  open_entries_bound: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    open_entries <= OPEN_W'(DESCS + 2));
 
   write_credits_in_range: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

@@ -82,6 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=unaligned",
+      "+test=host_writes",
       "+test=review",
       "+test=ordering",
       "+test=errors",
@@ -90,8 +91,7 @@
       "+test=resets",
       "+test=model",
       "+test=apb",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

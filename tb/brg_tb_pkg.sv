@@ -248,9 +248,11 @@ package brg_tb_pkg;
     host_read hr;
     bit unexpected;                      // the bridge drops it as unexpected
     bit dropped;                         // the bridge drops it for its type
+    bit in_slot1;                        // starts in slot 1, slot 0 of its first beat idle
 
     function new();
       dropped = 0;
+      in_slot1 = 0;
       cls = CLS_CPL;
       ready = 0;
       ph = 0;

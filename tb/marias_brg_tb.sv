@@ -184,6 +184,7 @@ module marias_brg_tb;
   bit grant_fill = 1'b0;                 // grant until 264 headers and 4104 data credits of each kind are held
   bit ctl_hold = 1'b0;                   // park completions until released
   bit ctl_interleave = 1'b0;             // spread one read's completions so others slip between
+  int rx_gap_pct = 0;                    // idle ctl_rx cycles, inside TLPs too
   int grant_start_delay = SYNC_CYCLES;   // clk_tl cycles after rst_tl_n before the first grant
   logic [15:0] cfg_req_id = 16'h0000;    // REQUESTER_ID as the bridge should use it
   logic [15:0] cfg_req_id_old = 16'h0000;
@@ -283,6 +284,9 @@ module marias_brg_tb;
   longint win_rx_beats = 0;
   longint win_tx_beats = 0;
   longint win_min_rtt = 64'h7fff_ffff;
+  longint win_fm_cycles = 0;             // clk_fab cycles in the window
+  longint win_fm_ready = 0;              // of those, with fab_m_tready high
+  longint win_fm_beats = 0;              // of those, with a beat moving on fab_m
   longint win_reads = 0;
   real win_start_ns = 0.0;
   real win_end_ns = 0.0;
@@ -403,7 +407,15 @@ module marias_brg_tb;
     for (int i = 0; i < 8; i++) begin
       n_rx_data[32*i +: 32] = $urandom;
     end
+    if (rx_gap_pct > 0 && $urandom_range(99, 0) < rx_gap_pct) begin
+      return;
+    end
     for (int k = 0; k < 2; k++) begin
+      if (k == 0 && rx_cur == null && rx_q.size() > 0) begin
+        if (rx_q[0].in_slot1 && rx_q[0].ready <= cyc) begin
+          continue;
+        end
+      end
       if (rx_cur == null) begin
         rx_cur = rx_pick(cyc);
         if (rx_cur != null) begin
@@ -1185,7 +1197,7 @@ module marias_brg_tb;
 
   // settings
   int fs_idle_pct = 0;                   // gaps between fab_s beats
-  int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic
+  int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic, 3 never, 4 three cycles of four
   int fm_ready_pct = 100;
   int hr_credit_init = 4;                // host read credits granted after rst_fab_n
   bit hr_answer_random = 1'b0;
@@ -1197,6 +1209,8 @@ module marias_brg_tb;
   int fs_beat = 0;
   bit fs_tail_drop = 1'b0;
   bit fs_lost = 1'b0;
+  bit fs_stale = 1'b0;                   // first beat offered while fab_tl_active was low
+  int stale_dropped = 0;                 // such packets dropped to their tlast
   bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low
   bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets
   int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held
@@ -1432,7 +1446,13 @@ module marias_brg_tb;
     bit has_read;
     p = fs_cur;
     last = (fs_beat == p.data.size() - 1);
-    if (fs_tail_drop) begin
+    if (fs_stale) begin
+      if (last) begin
+        cnt_dropped_fab++;
+        stale_dropped++;
+        fs_stale = 1'b0;
+      end
+    end else if (fs_tail_drop) begin
       if (last) begin
         cnt_dropped_fab++;
         tails_dropped++;
@@ -1863,6 +1883,15 @@ module marias_brg_tb;
       fail("fab_s_tready while fab_tl_active is low");
     end
 
+    // A packet whose first beat is offered at an edge where fab_tl_active is
+    // low is dropped to its tlast, except just after a clk_fab reset, where
+    // fab_tl_active is low only because the clk_fab side was in reset.
+    busy = (fs_cur != null);
+    if (busy && fs_beat == 0 && fs_valid_now && !fab_tl_active && !fs_tail_drop
+        && fab_cycle - fab_reset_edge > SYNC_CYCLES) begin
+      fs_stale = 1'b1;
+    end
+
     // fab_s
     // The simulator drops a compare with null that is joined in one
     // expression with a bit it has folded to a constant, so every compare
@@ -1885,6 +1914,15 @@ module marias_brg_tb;
       if (!fab_m_tvalid || fab_m_tdata != fm_prev_data || fab_m_tkeep != fm_prev_keep
           || fab_m_tuser != fm_prev_user || fab_m_tlast != fm_prev_last) begin
         fail("fab_m beat changed or withdrawn before it was taken");
+      end
+    end
+    if (win_on && tl_cycle >= win_start && tl_cycle < win_end) begin
+      win_fm_cycles++;
+      if (fm_ready_now) begin
+        win_fm_ready++;
+      end
+      if (fab_m_tvalid && fm_ready_now) begin
+        win_fm_beats++;
       end
     end
     if (fab_m_tvalid && fm_ready_now) begin
@@ -1922,6 +1960,10 @@ module marias_brg_tb;
         ready_next = (fm_stall_phase >= 10);
       end
       3: ready_next = 1'b0;
+      4: begin
+        fm_stall_phase = (fm_stall_phase + 1) % 4;
+        ready_next = (fm_stall_phase != 0);
+      end
       default: ready_next = 1'b1;
     endcase
     fm_ready_now = ready_next;
@@ -2004,12 +2046,13 @@ module marias_brg_tb;
       end
       hr_by_handle[h] = null;
     end
+    // A first beat already offered cannot be withdrawn and is dropped with
+    // its packet, and one not yet offered is given up.
     if (fs_cur != null) begin
       if (fs_beat > 0) begin
         fs_tail_drop = 1'b1;
-      end else if (fs_cur.op == 2) begin
+      end else if (!fs_valid_now) begin
         fs_cur = null;
-        fs_valid_now = 1'b0;
       end
     end
   endfunction
@@ -2334,6 +2377,7 @@ module marias_brg_tb;
     end
     fs_cur = null;
     fs_tail_drop = 1'b0;
+    fs_stale = 1'b0;
     fs_q.delete();
     fcpl_sched.delete();
     fcpl_due.delete();
@@ -2662,6 +2706,27 @@ module marias_brg_tb;
     end
   endtask
 
+  // HOST WRITE STREAM
+  // Keeps three host writes waiting for credit, so that ctl_rx carries a
+  // write whenever the bridge has returned the credit for it.
+  bit hs_on = 1'b0;
+  int hs_len = 256;
+  longint unsigned hs_base = 0;
+  longint unsigned hs_next = 0;
+
+  task automatic host_stream();
+    forever begin
+      @(posedge clk_tl);
+      if (!hs_on || tl_in_reset) begin
+        continue;
+      end
+      while (host_waiting() < 3) begin
+        host_write_req(hs_base + (hs_next % 64'h10_0000), hs_len, tl_cycle + 1);
+        hs_next += longint'(hs_len);
+      end
+    end
+  endtask
+
   //==========================================================================
   // WAITING AND SUMMARIES
   //==========================================================================
@@ -2897,6 +2962,131 @@ module marias_brg_tb;
     end
   endtask
 
+  // Counts ctl_rx beats and fab_m beats over a window of clk_tl cycles.
+  task automatic host_window(string name, int cycles, output real rx_pct, output real fm_pct);
+    win_cycles = 0;
+    win_rx_beats = 0;
+    win_fm_cycles = 0;
+    win_fm_ready = 0;
+    win_fm_beats = 0;
+    win_start = tl_cycle + 1;
+    win_end = win_start + longint'(cycles);
+    win_on = 1'b1;
+    wait_until(win_end + 2);
+    win_on = 1'b0;
+    if (win_cycles == 0 || win_fm_ready == 0) begin
+      fail($sformatf("%s: the window counted no cycle", name));
+      rx_pct = 0.0;
+      fm_pct = 0.0;
+      return;
+    end
+    rx_pct = 100.0 * real'(win_rx_beats) / real'(win_cycles);
+    fm_pct = 100.0 * real'(win_fm_beats) / real'(win_fm_ready);
+    $display("FIGURE %s_rx_beat_pct %0.2f", name, rx_pct);
+    $display("FIGURE %s_fab_m_beat_pct %0.2f", name, fm_pct);
+  endtask
+
+  // Longest wait, in clk_tl cycles from the end of its last completion, of a
+  // read behind a stream of aligned host writes of len bytes. The receive
+  // credits bound the words queued ahead of it (each write starts a word), and
+  // two output registers, one host read and two clk_fab cycles to mark the
+  // queue come on top, then the read's own read-out.
+  function automatic int s3_bound(int len, bit ready75);
+    int words;
+    int beats;
+    words = RX_CR_PH * ((len + 63) / 64);
+    if (words > (RX_CR_PD + 3 * RX_CR_PH) / 4) begin
+      words = (RX_CR_PD + 3 * RX_CR_PH) / 4;
+    end
+    beats = words + 5;
+    if (ready75) begin
+      beats = (4 * beats + 2) / 3;
+    end
+    return 2 * beats + 24;
+  endfunction
+
+  task automatic s3_stream(string what, int len, longint unsigned base, int ready_mode);
+    fab_packet reads[$];
+    read_cut c;
+    longint worst;
+    longint wait_cycles;
+    int worst_index;
+    fm_ready_mode = ready_mode;
+    hs_base = base;
+    hs_len = len;
+    hs_on = 1'b1;
+    ctl_rtt = 100;
+    tl_wait(300);
+    for (int i = 0; i < 8; i++) begin
+      reads.push_back(dma_read(read_base + 64'h0200_0000 + longint'(i * 4096), 256));
+      tl_wait(250);
+    end
+    tl_wait(600);
+    hs_on = 1'b0;
+    drain(20000, what);
+    fm_ready_mode = 0;
+    worst = 0;
+    worst_index = 0;
+    foreach (reads[i]) begin
+      c = reads[i].cuts[0];
+      if (!c.delivered || c.last_cpl_end < 0) begin
+        fail($sformatf("S3, %s: read %0d never finished", what, i));
+        continue;
+      end
+      wait_cycles = c.fabm_start - c.last_cpl_end;
+      if (wait_cycles > worst) begin
+        worst = wait_cycles;
+        worst_index = i;
+      end
+    end
+    note($sformatf("S3, %s: finished reads waited up to %0d cycles for fab_m", what, worst));
+    if (worst > longint'(s3_bound(len, ready_mode == 4))) begin
+      fail($sformatf("S3, %s: read %0d waited %0d cycles for fab_m after its last completion, more than the %0d that the host writes ahead of it take",
+                     what, worst_index, worst, s3_bound(len, ready_mode == 4)));
+    end
+  endtask
+
+  task automatic run_host_writes();
+    real rx_pct;
+    real fm_pct;
+    real rx_slow;
+    real fm_slow;
+    ctl_rtt = 200;
+
+    // 256-byte writes with fab_m always ready: ctl_rx at full rate
+    hs_base = host_base64;
+    hs_len = 256;
+    hs_on = 1'b1;
+    tl_wait(400);
+    host_window("host", 4000, rx_pct, fm_pct);
+
+    // fab_m ready three cycles in four: the fabric sets the rate, and a host
+    // write word moves in every cycle that it is ready
+    fm_ready_mode = 4;
+    tl_wait(400);
+    host_window("host_ready75", 4000, rx_slow, fm_slow);
+    hs_on = 1'b0;
+    drain(8000, "host write stream");
+    fm_ready_mode = 0;
+    if (rx_pct < 99.5) begin
+      fail($sformatf("host writes below full rate: ctl_rx carries a beat in %0.2f%% of clk_tl cycles",
+                     rx_pct));
+    end
+    // 99.5% of ctl_rx cycles carry 8 / 8.5 as many fab_m words
+    if (fm_pct < 99.5 * 8.0 / 8.5) begin
+      fail($sformatf("host writes at full rate fill only %0.2f%% of fab_m cycles", fm_pct));
+    end
+    if (win_fm_beats != win_fm_ready) begin
+      fail($sformatf("host writes moved in %0d of the %0d fab_m cycles with fab_m_tready high, while more waited",
+                     win_fm_beats, win_fm_ready));
+    end
+
+    // S3: host write streams that keep the host request queue full
+    s3_stream("256-byte host writes, fab_m ready three cycles in four", 256, host_base64, 4);
+    s3_stream("256-byte host writes, fab_m always ready", 256, host_base64, 0);
+    s3_stream("4-byte host writes, fab_m always ready", 4, host_base, 0);
+  endtask
+
   task automatic run_review();
     fab_packet p;
     fab_packet q;
@@ -2977,6 +3167,38 @@ module marias_brg_tb;
     end
     drain(8000, "interleaved completions");
     ctl_interleave = 1'b0;
+
+    // Completions with idle ctl_rx cycles between their beats: a read ends
+    // with the header of its last completion, and its read-out catches up
+    // with the lines that are still being written.
+    ctl_rtt = 100;
+    rx_gap_pct = 75;
+    for (int i = 0; i < 12; i++) begin
+      p = dma_read(read_base + 64'h60000 + longint'(i * 1024) + ((i % 3 == 2) ? 64'h24 : 64'h0),
+                   (i % 2 == 0) ? 512 : 320, ACT_OK, (i % 4 < 2) ? SPLIT_MAX : SPLIT_FIRST_RCB);
+    end
+    drain(12000, "completions with idle cycles inside them");
+    rx_gap_pct = 0;
+
+    // Completions of eight 16-byte reads in one macro's word, in reverse order,
+    // so that the oldest read ends while its word waits behind seven others.
+    // A filler read between rounds moves the lines against the queue's entries.
+    ctl_rtt = 60;
+    for (int word = 0; word < 4; word++) begin
+      for (int round = 0; round < 4; round++) begin
+        ctl_hold = 1'b1;
+        base_count = mrd_count;
+        for (int i = 0; i < 8; i++) begin
+          p = dma_read(read_base + 64'h70000 + longint'(i * 64 + word * 16 + round * 4096), 16);
+        end
+        wait_mrds(base_count + 8, 300);
+        rx_held.reverse();
+        release_held();
+        drain(3000, $sformatf("reversed completions on macro %0d, round %0d", word, round));
+        p = dma_read(read_base + 64'h78000 + longint'(round * 64), 64);
+        drain(2000, "filler read");
+      end
+    end
   endtask
 
   task automatic run_ordering();
@@ -3301,6 +3523,7 @@ module marias_brg_tb;
     if (closes_seen == 0 || tails_dropped == 0) begin
       fail("the rst_tl_n sweep met no open fab_m packet or no fab_s packet under way");
     end
+    stale_packets();
 
     // Data credits count DW as PCIe does: a 16-byte write at byte 1 is five
     // DW and needs two credits, so it waits while the bridge holds one.
@@ -3368,12 +3591,94 @@ module marias_brg_tb;
     grant_start_delay = SYNC_CYCLES;
   endtask
 
+  // S4: a read command, a write and a completion each wait at their first
+  // beat when rst_tl_n asserts, and a write is first offered while the reset
+  // is held. Each is dropped to its tlast after the reset, and the packets
+  // behind it are taken from the first cycle. With CTRL.enable at 0 two read
+  // commands fill the fab_s port register and its skid, so that the next
+  // packet's first beat is held at the pins.
+  task automatic stale_packets();
+    fab_packet p;
+    fab_packet w;
+    host_read h;
+    longint t0;
+    int dropped_start;
+    bit offered;
+    dropped_start = stale_dropped;
+    ctl_rtt = 100;
+    for (int op = 0; op < 4; op++) begin
+      p = null;
+      h = null;
+      if (op == 2) begin
+        h = host_read_req(host_base + 64'he000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+        h.answer_delay = 200;
+        t0 = tl_cycle;
+        while (!h.sent_fab_m && tl_cycle - t0 < 2000) @(posedge clk_tl);
+      end
+      if (op < 3) begin
+        apb_write(REG_CTRL, 32'h0);
+        cfg_settle();
+        w = dma_read(read_base + 64'h0500_0000, 64);
+        w = dma_read(read_base + 64'h0500_0040, 64);
+      end
+      case (op)
+        0: p = dma_read(read_base + 64'h0500_0080, 256);
+        1: p = dma_write_req(write_base + 64'h0500_0000, 200);
+        default: ;
+      endcase
+      if (op < 3) begin
+        offered = 1'b0;
+        t0 = tl_cycle;
+        while (!offered && tl_cycle - t0 < 2000) begin
+          @(posedge clk_tl);
+          if (fs_cur != null) begin
+            if (fs_beat == 0 && fs_valid_now && !fab_s_tready) begin
+              offered = (op == 2) ? (fs_cur.hr == h) : (fs_cur == p);
+            end
+          end
+        end
+        if (!offered) begin
+          fail($sformatf("S4 case %0d: the packet's first beat was never held at the pins", op));
+        end
+        tl_wait(10);
+      end
+      tl_rst_next = 1'b0;
+      while (rst_tl_n) @(posedge clk_tl);
+      while (fab_tl_active) @(posedge clk_fab);
+      fab_wait(2);
+      if (op == 3) begin
+        fs_eager = 1'b1;
+        p = dma_write_req(write_base + 64'h0500_1000, 300);
+        fab_wait(4);
+        fs_eager = 1'b0;
+      end
+      // copied into clk_tl once the reset ends
+      apb_write(REG_CTRL, 32'h1);
+      tl_wait(32);
+      tl_rst_next = 1'b1;
+      w = dma_write_req(write_base + 64'h0500_2000 + longint'(op * 256), 100);
+      p = dma_read(read_base + 64'h0500_2000 + longint'(op * 4096), 128);
+      while (!rst_tl_n) @(posedge clk_tl);
+      wait_tl_up();
+      cfg_settle();
+      drain(6000, $sformatf("packets behind a stale fab_s packet, case %0d", op));
+      check_counters($sformatf("after a stale fab_s packet, case %0d", op));
+    end
+    note($sformatf("%0d fab_s packets offered while fab_tl_active was low dropped to their tlast",
+                   stale_dropped - dropped_start));
+    if (stale_dropped - dropped_start != 4) begin
+      fail($sformatf("S4: %0d of 4 packets offered while fab_tl_active was low were dropped",
+                     stale_dropped - dropped_start));
+    end
+  endtask
+
   // rst_fab_n swept over the cycles of a fab_m packet and a fab_s packet
   task automatic run_reset_fab();
     fab_packet r;
     fab_packet w;
     host_read h;
     longint t0;
+    int base;
     ctl_rtt = 100;
     fm_ready_mode = 1;
     fm_ready_pct = 60;
@@ -3431,6 +3736,41 @@ module marias_brg_tb;
     end
     drain(6000, "host reads against a credit granted in the first cycle after rst_fab_n");
     fab_grant_start = SYNC_CYCLES;
+
+    // Every tag outstanding when rst_fab_n asserts: the data of all of them
+    // is discarded, and every tag then serves a new read.
+    ctl_rtt = 60;
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    for (int i = 0; i < NUM_TAGS; i++) begin
+      r = dma_read(read_base + 64'h0400_0000 + longint'(i * 64), 64);
+    end
+    wait_mrds(base + NUM_TAGS, 400);
+    pulse_fab_reset(16);
+    release_held();
+    wait_tl_up();
+    drain(6000, "reads of every tag cut by rst_fab_n");
+    tag_burst("tags after rst_fab_n with every tag outstanding");
+
+    // A host read cut off by rst_fab_n on an otherwise idle block is answered
+    // with CA without further input, well within one tick period, whatever
+    // the phase of the tick.
+    for (int k = 0; k < 5; k++) begin
+      h = host_read_req(host_base + 64'hc000 + longint'(k * 64), 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+      h.answer_delay = 3000;
+      t0 = tl_cycle;
+      while (!h.sent_fab_m && tl_cycle - t0 < 2000) @(posedge clk_tl);
+      tl_wait(100 + 51 * k);
+      pulse_fab_reset(16);
+      t0 = tl_cycle;
+      while (host_read_open(h.tag) && tl_cycle - t0 < 200) @(posedge clk_tl);
+      if (host_read_open(h.tag)) begin
+        fail($sformatf("host read cut off by rst_fab_n not answered within 200 cycles on an idle block (case %0d)",
+                       k));
+      end
+      wait_tl_up();
+      drain(4000, "host read answered with CA on an idle block");
+    end
   endtask
 
   // A burst of NUM_TAGS reads, all outstanding at once: every tag and line
@@ -3604,6 +3944,74 @@ module marias_brg_tb;
     tl_wait(600);
     tag_burst("tags two time-out periods after a time-out");
     set_timeout(16'h0f42);
+    per_line_readout();
+  endtask
+
+  // Held completions of the reads since base_count, in request order.
+  task automatic take_held(int count, ref rx_item items[$]);
+    longint t0;
+    items.delete();
+    t0 = tl_cycle;
+    while (rx_held.size() < count && tl_cycle - t0 < 500) @(posedge clk_tl);
+    while (rx_held.size() > 0) begin
+      items.push_back(rx_held.pop_front());
+    end
+    ctl_hold = 1'b0;
+  endtask
+
+  // Counterexamples of the pipeline model with the per-line read-out, each
+  // after the ring has wrapped, so that a line read too early shows old bytes.
+  task automatic per_line_readout();
+    fab_packet p;
+    rx_item items[$];
+    longint x;
+    ctl_rtt = 60;
+
+    // A 12-byte read answered by one CplD whose header is in DW 4 to 6 of a
+    // beat, with data DW 0 in DW 7 and the other two in the next beat: alone,
+    // after a 1-DW completion of another read in slot 0, at 0x3C across two
+    // lines, and with idle cycles between its two beats.
+    for (int v = 0; v < 4; v++) begin
+      ctl_hold = 1'b1;
+      if (v == 1) begin
+        p = dma_read(read_base + 64'h58000, 4);
+      end
+      p = dma_read(read_base + 64'h60000 + longint'(v * 4096) + ((v == 2) ? 64'h3c : 64'h0), 12,
+                   ACT_OK, SPLIT_MAX);
+      take_held((v == 1) ? 2 : 1, items);
+      x = tl_cycle + 2;
+      foreach (items[i]) begin
+        items[i].ready = x;
+      end
+      items[0].in_slot1 = (v != 1);
+      rx_gap_pct = (v == 3) ? 60 : 0;
+      foreach (items[i]) begin
+        rx_push(items[i]);
+      end
+      drain(2000, $sformatf("12-byte read answered from slot 1, case %0d", v));
+      rx_gap_pct = 0;
+    end
+
+    // Two and four 4-byte reads on one macro, answered two a beat in reverse
+    // order, so that the oldest read's word waits behind the others' words.
+    for (int n = 2; n <= 4; n += 2) begin
+      for (int round = 0; round < 4; round++) begin
+        ctl_hold = 1'b1;
+        for (int i = 0; i < n; i++) begin
+          p = dma_read(read_base + 64'h68000 + longint'(round * 4096 + i * 64), 4);
+        end
+        take_held(n, items);
+        x = tl_cycle + 2;
+        for (int i = n - 1; i >= 0; i--) begin
+          items[i].ready = x;
+          rx_push(items[i]);
+        end
+        drain(2000, $sformatf("%0d reads answered in reverse order, round %0d", n, round));
+        p = dma_read(read_base + 64'h6c000 + longint'(round * 64), 64);
+        drain(2000, "filler read");
+      end
+    end
+    tag_burst("tags after the per-line read-out cases");
   endtask
 
   task automatic random_phase(int cycles);
@@ -3703,12 +4111,44 @@ module marias_brg_tb;
     check_counters("after all resets");
   endtask
 
+  // Counts the clk_fab edges from each edge of a rst_fab_n pulse, the first
+  // edge that samples the pin being edge 1, to the edge after which
+  // fab_tl_active has followed.
+  task automatic fab_reset_edges(output int fall, output int rise);
+    fab_wait(20);
+    fab_rst_next = 1'b0;
+    while (rst_fab_n) @(posedge clk_fab);
+    fall = 1;
+    #(0.5);
+    while (fab_tl_active && fall < 20) begin
+      @(posedge clk_fab);
+      #(0.5);
+      fall++;
+    end
+    fab_wait(16);
+    fab_rst_next = 1'b1;
+    while (!rst_fab_n) @(posedge clk_fab);
+    rise = 1;
+    #(0.5);
+    while (!fab_tl_active && rise < 40) begin
+      @(posedge clk_fab);
+      #(0.5);
+      rise++;
+    end
+  endtask
+
   task automatic run_apb();
     logic [31:0] r;
     fab_packet p;
     bit err;
     bit done;
+    bit owed;
     int n;
+    int up_reads;
+    int func_fall;
+    int func_rise;
+    int scan_fall;
+    int scan_rise;
 
     // reset values
     apb_expect(REG_ID, 32'h4252_4701);
@@ -3868,7 +4308,23 @@ module marias_brg_tb;
     end
     apb_expect(REG_SCRATCH, 32'h0);
     apb_expect(REG_STATUS, 32'h2, 32'h3);
+
+    // The copy that follows the end of rst_tl_n is owed from the read that
+    // first shows STATUS[0] or the one after it. Reads follow each other
+    // every three clk_apb cycles, and the copy takes at least that long.
     tl_rst_next = 1'b1;
+    up_reads = 0;
+    owed = 1'b0;
+    for (int i = 0; i < 200 && up_reads < 2; i++) begin
+      apb_read(REG_STATUS, r);
+      if (r[0]) begin
+        up_reads++;
+        owed = owed | r[2];
+      end
+    end
+    if (!owed) begin
+      fail("STATUS[2] never showed the configuration copy owed after rst_tl_n ended");
+    end
     wait_tl_up();
     cfg_settle();
     apb_expect(REG_STATUS, 32'h3, 32'h7);
@@ -3911,6 +4367,20 @@ module marias_brg_tb;
     noc_release_lag = SYNC_CYCLES + 2;
     scan_mode = 1'b0;
 
+    // In scan mode rst_fab_n is the clk_fab reset itself and skips the two
+    // synchronizer flops, so fab_tl_active falls and rises two edges earlier.
+    fab_reset_edges(func_fall, func_rise);
+    scan_mode = 1'b1;
+    fab_reset_edges(scan_fall, scan_rise);
+    scan_mode = 1'b0;
+    note($sformatf("fab_tl_active after rst_fab_n: falls at edge %0d, rises at edge %0d; in scan mode %0d and %0d",
+                   func_fall, func_rise, scan_fall, scan_rise));
+    if (scan_fall != func_fall - 2 || scan_rise != func_rise - 2) begin
+      fail("rst_fab_n in scan mode does not drive the clk_fab reset directly");
+    end
+    wait_tl_up();
+    fab_wait(20);
+
     // NoC patterns
     noc_mode = 2;
     repeat (600) @(posedge clk_noc);
@@ -3929,14 +4399,17 @@ module marias_brg_tb;
     gen_rtt_max = 600;
     ctl_split_random = 1'b1;
     ctl_interleave = 1'b1;
-    tx_ready_mode = (s % 2 == 0) ? 2 : 1;
     tx_ready_pct = 85;
-    fm_ready_mode = (s % 2 == 0) ? 2 : 1;
     fm_ready_pct = 75;
     fs_idle_pct = 15;
     hr_answer_random = 1'b1;
-    random_phase(14000);
-    drain(20000, "random traffic");
+    rx_gap_pct = 10;
+    for (int style = 0; style < 2; style++) begin
+      tx_ready_mode = ((s + style) % 2 == 0) ? 2 : 1;
+      fm_ready_mode = tx_ready_mode;
+      random_phase(14000);
+      drain(20000, "random traffic");
+    end
   endtask
 
   //==========================================================================
@@ -4058,6 +4531,7 @@ module marias_brg_tb;
       noc_loop();
       apb_loop();
       traffic_gen();
+      host_stream();
       apb_server();
       drain_watch();
       begin
@@ -4070,8 +4544,8 @@ module marias_brg_tb;
     bring_up();
     note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
     case (test_name)
-      "workload", "unaligned", "review", "ordering", "errors", "reset_tl", "reset_fab", "resets",
-      "apb", "random", "model": begin
+      "workload", "unaligned", "host_writes", "review", "ordering", "errors", "reset_tl",
+      "reset_fab", "resets", "apb", "random", "model": begin
         test_go = 1'b1;
         wait (test_done);
       end
@@ -4085,6 +4559,14 @@ module marias_brg_tb;
     wait (test_go);
     if (test_name == "workload" || test_name == "unaligned") begin
       run_workload(test_name == "unaligned");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "host_writes") begin
+      run_host_writes();
       test_done = 1'b1;
     end
   end

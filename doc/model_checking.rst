@@ -12,8 +12,10 @@ them with ``model/run.sh``, outside CI. The script needs the Debian package
 a missing tool, a compile error, a time-out or an error trace. Build products
 go to ``build/model/``.
 
-The figures below come from one run of ``model/run.sh``, which took 8.5
-minutes in all on four threads.
+The pipeline figures below come from one run of ``make model``, which took
+21 minutes in all on four threads on a loaded machine. The message model's
+figures come from the run of ``bash model/run.sh msg`` that followed the
+change of its gearbox rule (2.4 minutes).
 
 Each model has a constant ``FAULT`` that plants one known fault. The script
 also runs every fault variant on one thread, so that its trace is a shortest
@@ -25,9 +27,10 @@ Pipeline model
 --------------
 
 ``model/reasm_pipe.m`` fires one rule per clk_tl cycle. In each cycle the
-completer puts up to two completion headers (slot 0 and slot 1 of a beat)
-into the lookup stage, and one side event may happen: a grant from the
-splitter, a time-out, the end of a quarantine or a gearbox stall.
+completer puts the next beat into the lookup stage, with up to two completion
+headers (slot 0 and slot 1) or the second beat of a long completion, and one
+side event may happen: a grant from the splitter, a time-out, the end of a
+quarantine or a gearbox stall.
 
 The model contains:
 
@@ -46,11 +49,32 @@ The model contains:
 * UR and CA completions, which end a read at once, also beside a data
   completion of the same tag in one beat
 * zero-length reads, with a count of one and a one-DW completion
-* one write queue (standing for the most loaded macro) with one ring write
-  every second cycle, and the registered ``wq_hold``
-* the read-out in request order from a FIFO of tags, one line per read cycle,
-  waiting until none of the read's words is queued, and ``tag_free`` with one
-  port and the splitter's free pool behind it
+* completions of one beat and of two beats, with any number of cycles without
+  a beat between the two (``ctl_rx_valid`` low). A completion in slot 1 with
+  more than one DW always takes two beats, and one of two beats in slot 0
+  leaves slot 1 of its first beat empty.
+* the ring writer one cycle after the update stage, as ``brg_cpl_stream`` and
+  ``brg_cpl_ring_ctrl`` build it: the slot 0 completion or the open stream
+  with its current line (``writer_line``), a word for the next line when the
+  data wraps into it, and the first word of a slot 1 completion at its own
+  line (``up_line[1]``)
+* one write queue with one ring write every second cycle, and the registered
+  ``wq_hold``
+* the read-out in request order from a FIFO of tags, with the head entry
+  registered one cycle behind the table (``head_fresh``, ``head_open``), one
+  line per read cycle, ``tag_free`` with one port and the splitter's free pool
+  behind it
+
+The read-out follows the rule of ``brg_cpl_reasm``. The head read must have
+ended, and its lines are taken one at a time in ring order. A line of a read
+with data is read in a read cycle once no word for that line waits in the
+write queue and the registered line check is clear. The check is set when, in
+the cycle before, the ring writer's line for the head read's tag, or the first
+line of a slot 1 completion of that tag, was the line now at the pointer (or
+the next one, chosen by ``ring_free``). An error, time-out or zero-length read
+sends one slot without data in a read cycle and then frees its other lines in
+any cycle, each once no completion of its tag is in the ring writer and no word
+for that line is queued.
 
 Sizes:
 
@@ -67,13 +91,19 @@ Sizes:
    * - Ring lines
      - 3
      - a two-line read beside a one-line read, and a full ring
-   * - Read length
-     - 0 to 3 DW
-     - a pair in one beat followed by a third completion (a 2-DW read takes
-       two lines, like the 8-byte read at 0x3C)
+   * - Reads
+     - 0, 1 or 3 DW in one line, 2 DW in two lines
+     - the 2-DW read has its first DW at the end of line 0, like the 8-byte
+       read at 0x3C, so that a pair in one beat and a long completion both
+       cross a line. The 3-DW read gives a pair followed by a third completion.
    * - Write queue
      - 4 words, hold margin 3
      - small enough that two reads can overfill it
+
+The queue stands for the most loaded macro. Each completion gives it one word
+for every line that the completion covers, which is the worst case for short
+completions. The read-out's check of all four queues for a word of its line is
+a check of this one queue.
 
 What it checks, at every state or step:
 
@@ -83,23 +113,30 @@ What it checks, at every state or step:
   only after all of its data has been counted
 * reads go out in request order, and every read goes out
 * no completion of a live read is dropped, and no late completion is counted
-* no ring write lands after the read's lines were freed
+* no word is written to a line after that line has been read out or freed,
+  and when a read's last line goes, no word of the read is left in the queue
+  or the ring writer
 * the write queue never overflows
 * a tag is in the splitter's pool only when its entry is free, and a free
   entry is never missing from the pool (no leaked tag)
 * at most one tag is returned per cycle
-* twelve cover points, which must all be reached: a pair of one tag in one
+* sixteen cover points, which must all be reached: a pair of one tag in one
   beat, forwarding from the other lane, a pair after forwarding, UR or CA
   beside data, a dropped late completion, a grant while a late completion of
   that tag is in lookup, a completion sent in the cycle of its grant, read-out
   and quarantine end of one tag in one cycle, a zero-length read sent out, a
-  full write queue, a full ring, and ``wq_hold`` with a free tag
+  line read while the second beat of its read's last completion is still to
+  come, a line held by the line check alone, a line held by a queued word
+  alone, a gap before a second beat, a full write queue, a full ring, and
+  ``wq_hold`` with a free tag
 
 The drain check (``CHECK_DRAIN``) proves that from every state some
-continuation sends every read out, empties the pipeline and the queue and
-returns every tag. Rumur proves this liveness property on one thread, and it
-takes more than five minutes at the full sizes (329 s). We therefore run it
-with reads of up to 2 DW, a queue of 3 words and a margin of 2.
+continuation sends every read out, empties the pipeline, the writer and the
+queue and returns every tag. Rumur proves this liveness property on one
+thread. At reads of up to 2 DW and three ring lines it took 212 s on a loaded
+machine, and the planted fault 9 did not finish in five minutes, so we run it
+with two ring lines, reads of up to 2 DW, a queue of 3 words and a margin of 2.
+The drain check therefore never sees a two-line read beside another read.
 
 Results
 ~~~~~~~
@@ -114,16 +151,16 @@ Results
      - Time
    * - ``pipe``
      - no error, all covers reached
-     - 426,330
-     - 50 s
+     - 594,650
+     - 180 s
    * - ``pipe_drain``
      - no error
-     - 95,012
-     - 64 s
+     - 48,140
+     - 88 s
 
-The design as planned passed. While we wrote the model we had to settle the
-points below. Each has a fault variant that breaks it and fails, and the
-specification carries them.
+The design passed with the per-line read-out. While we wrote the model we
+had to settle the points below. Each has a fault variant that breaks it and
+fails, and the specification carries them.
 
 * The table read and its write are one beat apart (lookup, then update). A
   deeper pipeline needs forwarding from every stage in between.
@@ -139,36 +176,57 @@ specification carries them.
 * The quarantine timer keeps running after the read-out.
 * ``tag_free`` has one port. A quarantine end that would return a tag in the
   cycle in which the read-out returns another waits for a later tick.
-* The read-out of any read, error and time-out reads included, waits until
-  none of its words is in a write queue, because its lines are reused at once.
+* A read without data (error, time-out or zero-length) frees a line only once
+  no completion of its tag is in the ring writer and no word for the line is
+  queued, because the line is reserved again at once.
+* A data line needs both checks. The queue check covers words already pushed,
+  and the registered line check covers the word that the writer is still
+  building. The line check alone lets a line go while its word still waits
+  in the queue behind another read's word (fault 11), and the queue check
+  alone lets it go while the writer holds its word as a partial one
+  (fault 10).
+* The line check must also watch the first word of a slot 1 completion
+  (fault 12). Such a completion may carry the read's last data into a line
+  with nothing pushed yet.
+* The registered check is enough because the head entry is one cycle old. A
+  read is seen to have ended two cycles after its last completion leaves the
+  update stage, and by then the writer has been on that completion's first
+  line for one cycle, so the check already holds that line. The writer moves
+  forward at most one line a beat, and a word that wraps into the next line
+  is queued at once, where the queue check sees it.
 * ``wq_hold`` counts the words of the read granted in the same cycle, besides
-  the queued words, the words that open reads can still deliver, and a margin
-  of one read. It is a register, so the grant in the next cycle does not see
-  it.
+  the queued words, the words in the ring writer, the words that open reads
+  can still deliver, and a margin of one read. It is a register, so the grant
+  in the next cycle does not see it. The RTL keeps two of its eight queue
+  words for the words in the ring writer instead of counting them.
 * ``rd_issue`` needs no forwarding. A completion for the new read reads the
   new entry in lookup, one cycle after the grant at the earliest.
 
-One assumption is needed and cannot be checked in the design: a late
+The model also showed that the half of the line check that ``ring_free``
+selects (``block_next``) never decides a step. A data line is read only in a
+read cycle, and the cycle after a step is a write cycle, so a data step never
+follows a step directly. With the check reduced to ``block_same`` the model
+passed with the same 594,650 states (run by hand, not part of ``make
+model``). The logic is harmless, and we keep it because it does not rest on
+the strict alternation of read and write cycles.
+
+Two assumptions are needed and cannot be checked in the design. A late
 completion reaches the tag check no later than the end of the quarantine,
-that is, within one more time-out period after the time-out.
+that is, within one more time-out period after the time-out. The read and
+write cycles alternate strictly, which the clock control gives while neither
+clock is in reset.
 
 What the model leaves out: the poisoned status (a sticky bit on the same
-forwarding path), the receive parser, the ring's data (the model checks only
-that a line's writes land before its read-out and before it is freed), the
-other three macros, the balanced share of long completions (every completion
-costs one word, the worst case for short ones), resets, and the tick period
-(a time-out may come in any cycle). The model also spends a gearbox credit on
-every line of a read, including the lines of error reads.
-
-The RTL has since moved away from the model in one place. The model starts a
-read's read-out only when none of its words waits in a write queue. To meet
-the workload's rate, reassembly now reads each data line as soon as that
-line's own words have left the queues, and blocks only the line that the
-running completion still writes (*Integrated bench* under ``runs/``). Error,
-zero-length and discarded reads keep the whole-read rule. Two RTL assertions
-check that no word reaches a line already read, but the model has not been
-rerun with the per-line rule, so that part of the read-out rule now rests on the
-bench and the assertions alone.
+forwarding path), the receive parser, the ring's data and the position of
+words within a line (the model checks only that a line's words land before
+its read-out and before it is freed), the other three macros and the order of
+words between them, completions longer than two beats or two lines (the
+writer only moves forward, so a longer one repeats the same steps), reads
+discarded after a clk_fab reset, resets, the ring budget assertion, the
+balanced share of long completions (every completion costs one word for each
+line, the worst case for short ones), and the tick period (a time-out may come
+in any cycle). Gearbox credits are a stall event, which may hold any step
+that sends a slot.
 
 Fault variants
 ~~~~~~~~~~~~~~
@@ -182,34 +240,47 @@ Fault variants
      - What the run printed
    * - 1
      - one lane, so two slots of one tag in a beat keep only slot 1's update
-     - ``invariant "remaining count lost" failed`` (4,103 states)
+     - ``invariant "remaining count lost" failed`` (4,613 states)
    * - 2
      - no forwarding to the next beat
-     - ``invariant "remaining count lost" failed`` (17,978 states)
+     - ``invariant "remaining count lost" failed`` (21,394 states)
    * - 3
      - forwarding only from lane *k* to slot *k*
-     - ``invariant "remaining count lost" failed`` (17,980 states)
+     - ``invariant "remaining count lost" failed`` (21,396 states)
    * - 4
      - time-out taken while the tag is in the pipeline
-     - ``Assertion failed: ... read ended twice`` (3,233 states)
+     - ``Assertion failed: ... read ended twice`` (3,628 states)
    * - 5
      - no quarantine after a time-out
      - ``Assertion failed: ... late completion counted against a live read``
-       (236,530 states)
+       (319,631 states)
    * - 6
      - ``wq_hold`` leaves out the read granted in the same cycle
-     - ``Assertion failed: ... write queue overflow`` (255,634 states)
+     - ``Assertion failed: ... write queue overflow`` (475,875 states)
    * - 7
      - ``tag_free`` from the entry bits before the cycle's writes
-     - ``invariant "tag leaked" failed`` (7,045 states)
+     - ``invariant "tag leaked" failed`` (15,577 states)
    * - 8
-     - read-out of a read without data does not wait for its queued words
-     - ``Assertion failed: ... ring write after its lines were freed``
-       (57,470 states)
+     - a read without data frees its lines without waiting for the ring
+       writer and the queue
+     - ``Assertion failed: ... ring write after its line was read out``
+       (96,472 states)
    * - 9
      - quarantine timer stops at read-out (run at the drain sizes)
      - ``liveness property "every read ends and every tag returns" violated``
-       (83,478 states)
+       (35,532 states)
+   * - 10
+     - a data line is read without the registered line check
+     - ``Assertion failed: ... ring write after its line was read out``
+       (96,333 states)
+   * - 11
+     - a data line is read while a word for it waits in the queue
+     - ``Assertion failed: ... ring write after its line was read out``
+       (225,782 states)
+   * - 12
+     - the line check leaves out the first word of a slot 1 completion
+     - ``Assertion failed: ... ring write after its line was read out``
+       (97,563 states)
 
 Test cases for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,31 +319,33 @@ back (a further burst of ``NUM_TAGS`` reads must all issue).
    dropped completion must be counted in UNEXPECTED_CPL.
 
 ``pipe_late_after_timeout`` (FAULT 5)
-   Cycle 2: grant tag 0 for a zero-length read. Cycle 3: its time-out. Cycle
-   4: its read-out. Cycle 5: a late 1-DW completion for tag 0 arrives while
-   tag 0 would be granted again. In the bench: time out a read, then send its
-   completion within the next time-out period while further reads are
-   issued. The completion must be counted as unexpected, the tag must not
+   Cycle 1: grant tag 0 for a zero-length read. Cycle 2: its time-out.
+   Cycle 4: its read-out. Cycle 5: a late 1-DW completion for tag 0 arrives
+   while tag 0 would be granted again. In the bench: time out a read, then
+   send its completion within the next time-out period while further reads
+   are issued. The completion must be counted as unexpected, the tag must not
    appear in an MRd until the quarantine has ended, and the next read on it
    must end OK.
 
 ``pipe_hold_same_cycle`` (FAULT 6)
-   Cycle 1: grant tag 0 for 3 DW, and send two 1-DW completions. Cycle 2:
-   grant tag 1 for 3 DW, and send one completion of each tag. Cycle 3: send
-   two 1-DW completions of tag 1. In the bench: back-to-back 12-byte reads on
-   one macro's words, each answered with 4-byte completions two per beat.
-   The splitter must not grant the second read while the hold covers the
-   first, and no data may be lost (R2).
+   Cycle 2: grant tag 0 for 3 DW, and send two 1-DW completions of it in one
+   beat. Cycle 3: grant tag 1 for 2 DW over two lines, and send its whole
+   completion in slot 0 and the last 1-DW completion of tag 0 in slot 1. In
+   the bench: a 12-byte read at a 64-byte boundary answered with three 4-byte
+   CplD, two in one beat and the third in slot 1 of the next, and in the
+   cycle after its grant a second short read whose words fall in the same
+   macro. The splitter must not grant the second read while the hold covers
+   the first, and no data may be lost (R2).
 
 ``pipe_retire_at_quarantine_end`` (FAULT 7)
-   Cycle 2: grant tag 0 for a zero-length read. Cycle 3: its time-out.
+   Cycle 1: grant tag 0 for a zero-length read. Cycle 2: its time-out.
    Cycle 4: its read-out and its quarantine end in the same cycle. In the
    bench: time out a read that waits behind an older read, and release the
    older read so that the read-out falls on each cycle around the end of the
    quarantine in turn. The tag must come back.
 
 ``pipe_error_beside_data`` (FAULT 8)
-   Cycle 1: grant tag 0 for 3 DW, and send a 1-DW completion of tag 0 in slot
+   Cycle 2: grant tag 0 for 3 DW, and send a 1-DW completion of tag 0 in slot
    0 and a CA completion of tag 0 in slot 1 of one beat. In the bench: a
    12-byte read answered with a 4-byte CplD and a CA Cpl in one beat, followed
    by reads that reuse its line. The read must end with CA, and the next
@@ -282,6 +355,32 @@ back (a further burst of ``NUM_TAGS`` reads must all issue).
    A read times out and is read out before its quarantine ends. In the bench:
    after such a read, wait two time-out periods, then issue ``NUM_TAGS``
    reads at once. Every one must issue.
+
+The three cases below check the per-line read-out. Each must run after the
+ring has wrapped once with other data, so that a line read too early shows
+stale bytes on ``fab_m``.
+
+``pipe_slot1_long`` (FAULT 10 and FAULT 12)
+   Cycle 2: grant tag 0 for 3 DW in one line, and send its whole completion
+   in slot 1, so that its data runs on into the next beat. Cycle 3 or later:
+   the second beat. Cycle 6: the faulty read-out takes the line before the
+   second beat's word is written. In the bench: a 12-byte read at a 64-byte
+   boundary, answered by one CplD whose header is in DW 4 to 6 of a beat,
+   with its first data DW in DW 7 and the other two in DW 0 and 1 of the next
+   beat, and slot 0 of the first beat idle. Variants: slot 0 of the first
+   beat carries a 1-DW CplD of another read that ends there, and the same
+   read at 0x3C, so that the second beat fills line 1. The read must go out
+   with its 12 bytes.
+
+``pipe_word_behind_other_read`` (FAULT 11)
+   Cycle 2: grant tag 0 for 1 DW. Cycle 3: grant tag 1 for 1 DW, and send
+   tag 1's completion in slot 0 and tag 0's in slot 1 of one beat. Tag 0's
+   word then waits in the queue behind tag 1's, and the faulty read-out takes
+   tag 0's line in cycle 8 before the word is written. In the bench: 4-byte
+   reads R0 at 0x2000 and R1 at 0x2040, both on macro 0, answered in one beat
+   with R1's CplD in slot 0 and R0's in slot 1. Variant: four such reads
+   answered in reverse order, two per beat. Every read must go out with its
+   data, in request order.
 
 Message model
 -------------
@@ -311,8 +410,12 @@ The model contains:
 * the time-out of an open read, the quarantine, and late completions until
   the quarantine ends
 * the read-out in request order into one ``fab_m`` packet per read, and the
-  gearbox, which picks a host write, then a host read that has
-  ``fab_m_np_credit``, then read data, at every packet boundary
+  gearbox with its mark. At a packet boundary a waiting host write goes
+  first. When read data or a host read with ``fab_m_np_credit`` is ready and
+  host writes wait, the host write queue is marked at its tail, the writes
+  ahead of the mark go, and then the read data or the host read, which
+  removes the mark. When both are ready either may go, because the
+  specification leaves their order free beyond taking turns.
 * a fabric that takes a host read only against a credit it has granted, and
   that holds ``fab_m_tready`` low for every packet while a completion it
   sent for a host read is still in ``fab_s``
@@ -337,11 +440,12 @@ What it checks:
   waiting, a late completion on its way to a quarantined tag and a full ring
   with a command waiting
 
-We run it in two configurations, because the two together take more than
-five minutes. Both have 2 tags, 2 ring lines, one read command entry
+We run it in three configurations, because the traffic together takes more
+than five minutes. All have 2 tags, 2 ring lines, one read command entry
 (``NP_DEPTH``), one posted and one completion entry, one host write entry,
 two host read entries, one fabric host read slot and links that hold two
-messages.
+messages. The third has two host writes, the smallest number at which a
+write can arrive behind the mark.
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +460,35 @@ messages.
      - 3 DMA reads (with UR, CA, time-out and late completions), 1 host
        write, 1 host read
      - no error, covers reached
-     - 5,849,428
-     - 26 s
+     - 6,738,688
+     - 32 s
    * - ``msg_credit``
      - 3 DMA reads (no errors), 1 DMA write, 1 host write, 2 host reads
      - no error, covers reached
-     - 7,512,100
-     - 31 s
+     - 8,234,322
+     - 33 s
+   * - ``msg_host_writes``
+     - 2 DMA reads (no errors), 1 DMA write, 2 host writes, 1 host read
+     - fails, ``read data passed an earlier host write``
+     - 23,010 at the error
+     - 0 s
 
-The design as planned passed in both. With all the traffic together, in one
-run, the model did not finish in five minutes. A run with 3 DMA reads,
-errors, a DMA write, a host write and one host read took 41.5 million states
-and 184 s, and was left out of ``make model`` to keep its margin.
+The first two configurations pass. The third fails, and ``make model``
+therefore fails until the rule is changed. The failing case is the one below
+(``msg_host_write_behind_mark``). The mark is placed for a host read, a host
+write and then the read's last completion arrive behind it, and once the
+writes ahead of the mark have gone, the read's packet leaves before that host
+write. A host write that arrived before a read's last completion must go out
+first, so the single mark does not keep the order. With one mark for read
+data and one for host reads, each placed when its own class first waits,
+this configuration passed with every cover reached (1,051,398 states, 8 s on
+two threads). That variant was run on a copy of the model and is not in the
+repository, because the specification does not state it yet.
+
+With all the traffic together, in one run, the model did not finish in five
+minutes. A run with 3 DMA reads, errors, a DMA write, a host write and one
+host read took 41.5 million states and 184 s under the previous gearbox rule,
+and was left out of ``make model`` to keep its margin.
 
 The message model needs the following rules, which the specification
 carries.
@@ -380,9 +501,11 @@ carries.
   arrived before it. A completion may pass a read that waits for a tag, ring
   lines or credit.
 * The read-out sends reads in request order, each once it has ended.
-* At every packet boundary the gearbox takes a waiting host write first. A
-  host read goes only against ``fab_m_np_credit``, and while it waits for
-  credit, host writes and read data pass it.
+* At every packet boundary the gearbox takes a waiting host write first,
+  unless the writes ahead of the mark have gone. A host read goes only
+  against ``fab_m_np_credit``, and while it waits for credit, host writes and
+  read data pass it. The single mark breaks the order of host writes and read
+  data, as the third configuration shows.
 * A timed-out tag is not granted again before its quarantine ends.
 * The receive side puts a host request into its queue before the first ring
   line of any read whose last completion came after that request. The model
@@ -414,17 +537,17 @@ Fault variants
    * - 1
      - credit
      - the fabric sends read commands without ``fab_s_np_credit``
-     - ``deadlock`` (1,723,576 states)
+     - ``deadlock`` (1,838,639 states)
    * - 2
      - error
      - the gearbox picks read data ahead of a waiting host write
      - ``Assertion failed: ... read data passed an earlier host write``
-       (8,172 states)
+       (8,214 states)
    * - 3
      - credit
      - a fabric completion leaves ahead of an older DMA write
      - ``Assertion failed: ... completion passed an earlier DMA write``
-       (23,735 states)
+       (24,030 states)
    * - 4
      - error
      - no quarantine after a time-out
@@ -433,7 +556,7 @@ Fault variants
      - error
      - the read-out takes any ended read, not the oldest
      - ``Assertion failed: ... read data out of request order``
-       (12,974 states)
+       (13,108 states)
    * - 6
      - credit
      - the gearbox sends host reads without ``fab_m_np_credit``
@@ -442,7 +565,7 @@ Fault variants
      - error
      - a read's packet starts after its first completion
      - ``Assertion failed: ... read data sent before all of its
-       completions`` (1,861 states)
+       completions`` (1,864 states)
 
 Test cases for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,4 +612,18 @@ Test cases for the testbench
    A read is answered with two completions, split at the 64-byte boundary,
    with other traffic between them. Its packet must start only after the
    second one, and carry all of the data.
+
+``msg_host_write_behind_mark`` (``msg_host_writes``, the design's own rule)
+   The shortest trace, from a run with one DMA read on one thread: the fabric
+   sends read R and grants one ``fab_m_np_credit``, and R is granted and its
+   MRd goes out. The host sends host write W1 and then host read HR, and both
+   are queued. At the next boundary HR has credit and W1 waits, so the queue
+   is marked behind W1 and W1 goes out. The host then sends host write W2 and
+   R's completion, in that order. At the next boundary the mark has been
+   reached and both HR and R are ready, and R's packet goes out ahead of W2.
+   In the bench: hold ``fab_m_tready`` so that a host write and then a host
+   read with credit wait at a packet boundary, then send a second host write
+   and after it the last CplD of a waiting DMA read. The second host write
+   must be on ``fab_m`` before the read's packet. The same case with the turn
+   set the other way must pass as well.
 

@@ -22,7 +22,7 @@ mkdir -p "$build"
 
 # Sizes of the pipeline drain check, which proves a liveness property and
 # is too slow at the full sizes.
-pipe_drain="CHECK_DRAIN=true MAX_LEN=2 WQ_DEPTH=3 HOLD_MARGIN=2"
+pipe_drain="CHECK_DRAIN=true RING_LINES=2 MAX_LEN=2 WQ_DEPTH=3 HOLD_MARGIN=2"
 
 # RUNS: name, model, expected result, constant overrides.
 # Expected "pass", or a text that the failing run must print.
@@ -36,14 +36,20 @@ runs=(
     "pipe_fault5|reasm_pipe|late completion counted against a live read|FAULT=5"
     "pipe_fault6|reasm_pipe|write queue overflow|FAULT=6"
     "pipe_fault7|reasm_pipe|invariant \"tag leaked\" failed|FAULT=7"
-    "pipe_fault8|reasm_pipe|ring write after its lines were freed|FAULT=8"
+    "pipe_fault8|reasm_pipe|ring write after its line was read out|FAULT=8"
     "pipe_fault9|reasm_pipe|liveness property \"every read ends and every tag returns\" violated|FAULT=9 $pipe_drain"
+    "pipe_fault10|reasm_pipe|ring write after its line was read out|FAULT=10"
+    "pipe_fault11|reasm_pipe|ring write after its line was read out|FAULT=11"
+    "pipe_fault12|reasm_pipe|ring write after its line was read out|FAULT=12"
 )
-# The message model's second configuration, for credits and the deadlock case.
+# The message model's second configuration, for credits and the deadlock case,
+# and a third with two host writes for the gearbox's mark.
 msg_credit="READS=3 HOST_READS=2 DMA_WRITES=1 HOST_WRITES=1 ERRORS=false"
+msg_host_writes="READS=2 HOST_READS=1 DMA_WRITES=1 HOST_WRITES=2 ERRORS=false"
 runs+=(
     "msg|tag_ring_msg|pass|"
     "msg_credit|tag_ring_msg|pass|$msg_credit"
+    "msg_host_writes|tag_ring_msg|pass|$msg_host_writes"
     "msg_fault1|tag_ring_msg|deadlock|FAULT=1 $msg_credit"
     "msg_fault2|tag_ring_msg|read data passed an earlier host write|FAULT=2"
     "msg_fault3|tag_ring_msg|completion passed an earlier DMA write|FAULT=3 $msg_credit"

@@ -14,7 +14,8 @@ const
 -- answered by one or two completions, UR or CA, or a time-out with late
 -- completions, beside a host write and a host read.  The credit
 -- configuration (run by model/run.sh) adds a second host read and a DMA
--- write and leaves out the errors.
+-- write and leaves out the errors.  The host write configuration has two
+-- host writes, so that a write can arrive behind the gearbox's mark.
   READS : 3;                     -- DMA read commands from the fabric
   DMA_WRITES : 0;
   HOST_WRITES : 1;
@@ -130,6 +131,8 @@ var
   host_table_read : array [handle_t] of 0..HOST_READS;
   host_writes_received : 0..HOST_WRITES;
   fab_m_credit : 0..FABRIC_SLOTS;
+  mark_set : boolean;            -- host write queue marked at its tail
+  mark_left : 0..HP_DEPTH;       -- writes still ahead of the mark
 
 -- FABRIC
   reads_sent : 0..READS;
@@ -590,7 +593,7 @@ begin
   return hn_count > 0 & hn_posted_ahead[0] = 0 & (fab_m_credit > 0 | FAULT = 6);
 end;
 
-ruleset i : 0..NUM_TAGS - 1 do
+ruleset i : 0..NUM_TAGS - 1; pick_data : boolean do
   rule "gearbox starts a fab_m packet"
     !fab_m_valid
     & (i = 0 | FAULT = 5)
@@ -598,14 +601,45 @@ ruleset i : 0..NUM_TAGS - 1 do
   ==>
   var t : tag_t;
   var data_first : boolean;
+  var data_ready : boolean;
+  var read_want : boolean;
+  var write_next : boolean;
   begin
     clear_msg(fab_m);
-    data_first := FAULT = 2 & i < order_count;
-    if data_first then
-      data_first := ended(order[i]);
+    data_ready := i < order_count;
+    if data_ready then
+      data_ready := ended(order[i]);
+    endif;
+    read_want := hn_count > 0 & (fab_m_credit > 0 | FAULT = 6);
+    data_first := FAULT = 2 & data_ready;
+
+    -- mark the host write queue when read data or a host read must wait
+    write_next := hp_count > 0 & (!mark_set | mark_left > 0);
+    if write_next & !mark_set & (data_ready | read_want) then
+      mark_set := true;
+      mark_left := hp_count;
+    endif;
+    if !write_next & !data_ready & !host_read_ready() then
+      write_next := true;
+      mark_set := false;
+      mark_left := 0;
+    endif;
+    if !write_next then
+      mark_set := false;
+      mark_left := 0;
+      -- a host read and read data take turns, and their order is otherwise
+      -- free, so either may go here
+      if data_ready & host_read_ready() then
+        data_first := pick_data;
+      else
+        data_first := data_ready;
+      endif;
     endif;
 
-    if hp_count > 0 & !data_first then
+    if write_next & !data_first then
+      if mark_set then
+        mark_left := mark_left - 1;
+      endif;
       fab_m.kind := M_WRITE;
       fab_m.host_writes_before := hp_index[0];
       cover "host write passes a host read that waits for credit" ERRORS | (hn_count > 0 & fab_m_credit = 0);
@@ -837,6 +871,8 @@ begin
   undefine host_table_read;
   host_writes_received := 0;
   fab_m_credit := 0;
+  mark_set := false;
+  mark_left := 0;
 
   reads_sent := 0;
   np_credit := NP_DEPTH;

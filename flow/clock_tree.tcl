@@ -311,6 +311,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source flow/hold_chains.tcl
+
 detailed_placement
 check_placement -verbose
 

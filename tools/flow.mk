@@ -74,7 +74,7 @@ $(eval $(call stage,global_place,$(PLACE_DIR)/2_7_scan.odb constraints/func.sdc,
 $(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_global.odb,3_2_stitched.odb))
 $(eval $(call stage,detail_place,$(PLACE_DIR)/3_2_stitched.odb constraints/func.sdc,3_3_placed.odb))
 $(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/report.tcl,report_place.txt))
-$(eval $(call stage,clock_tree,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc,4_1_cts.odb))
+$(eval $(call stage,clock_tree,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/hold_chains.tcl,4_1_cts.odb))
 $(eval $(call stage,cts_repair,$(PLACE_DIR)/4_1_cts.odb constraints/func.sdc flow/scan_ends.tcl tools/hooks/timing_aim.tcl,4_2_repaired.odb))
 $(eval $(call stage,report_cts,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sdc flow/report.tcl,report_cts.txt))
 $(eval $(call stage,global_route,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sdc tools/hooks/timing_aim.tcl,5_1_grt.odb))

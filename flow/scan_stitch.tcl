@@ -121,6 +121,9 @@ dict for {domain chains} $scan_chains {
     set last [[lindex $order end] getLocation]
     $buffer setLocation [lindex $last 0] [lindex $last 1]
     $buffer setPlacementStatus PLACED
+    # Setup repair removes buffers it finds idle, and the later stages find the
+    # chain's end by this buffer, so it is kept.
+    $buffer setDoNotTouch 1
     puts "SCAN chain $chain on $domain: [llength $order] flops"
   }
 }

@@ -31,16 +31,29 @@ set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_area [expr {$flops * double([$scan_master getWidth] - [$flop_master getWidth]) * [$flop_master getHeight] / $dbu / $dbu}]
 
 # OUTLINE
-# core = (cells + scan + macros) / (utilization - tap share), as a 2:1
-# rectangle on whole rows (an even number, so the rails pair up) and sites.
-set core_area [expr {($cell_area + $scan_area + $macro_area) / ($utilization - $tap_share)}]
+# The routed layout adds clock trees, port buffers, hold cells and repair to
+# the scan netlist, so the core holds the cells at their routed size:
+# core = (growth x (cells + scan) + macros) / (utilization - tap share), as a
+# 2:1 rectangle on whole rows (an even number, so the rails pair up) and
+# sites. Where that die would exceed the outline goal, the core takes the
+# largest such rectangle inside it instead.
+proc outline {rows} {
+  global row_height aspect macro_grid_x core_margin
+  set height [expr {$rows * $row_height}]
+  set width [expr {int(ceil($aspect * $height / $macro_grid_x)) * $macro_grid_x}]
+  list $width $height [expr {($width + 2 * $core_margin) * ($height + 2 * $core_margin)}]
+}
+set routed_area [expr {$layout_growth * ($cell_area + $scan_area) + $macro_area}]
+set core_area [expr {$routed_area / ($utilization - $tap_share)}]
 set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {int(ceil($aspect * $core_height / $macro_grid_x)) * $macro_grid_x}]
+while {[lindex [outline $rows] 2] > $die_area_limit} { incr rows -2 }
+lassign [outline $rows] core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set planned [expr {100.0 * ($routed_area + $tap_share * $core_width * $core_height) / ($core_width * $core_height)}]
 puts [format "FLOORPLAN cells %.1f um2, scan %.1f um2 (%d flops), macros %.1f um2" $cell_area $scan_area $flops $macro_area]
-puts [format "FLOORPLAN core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+puts [format "FLOORPLAN core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.0f um2)" $core_width $core_height $rows $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "FLOORPLAN routed cells and macros expected at %.1f %% of the core" $planned]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

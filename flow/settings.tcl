@@ -57,7 +57,9 @@ set aspect 2.0
 set core_margin 2.16                   ;# eight rows, and a whole number of sites
 set row_height 0.27
 set site_width 0.054
-set tap_share 0.0022                   ;# taps and end caps over the core at a 25 um pitch
+set tap_share 0.0040                   ;# taps and end caps over the core at a 25 um pitch (run hold_1)
+set layout_growth 1.135                ;# routed cells over the scan netlist's (run hold_1)
+set die_area_limit 62300.0             ;# the specification's outline goal, um2
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -22,8 +22,8 @@ step() {
 }
 
 # FUNCTION
-# Coverage runs from RTL freeze on.
-step "signoff function and coverage" signoff run signoff/marias_brg.toml --only lock,design,bench,coverage --out build/signoff/ci_function
+# Coverage runs from RTL freeze on; mutants are drawn once every bench run passes.
+step "signoff function, coverage and mutants" signoff run signoff/marias_brg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 step "four-state check" make --no-print-directory xcheck
 step "four-state check refuses a design without reset" make --no-print-directory xcheck-bad
 

@@ -40,7 +40,9 @@ foreach chain [concat {*}[dict values $scan_chains]] {
   [$first findITerm SI] connect $chain_in
   [$mover findITerm SI] disconnect
   [$mover findITerm SI] connect $last_out
+  $buffer setDoNotTouch 0
   $out_input disconnect
   $out_input connect $mover_out
+  $buffer setDoNotTouch 1
   puts "SCAN chain $chain ended on [$last getName]; [$mover getName] now ends it"
 }

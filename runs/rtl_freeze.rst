@@ -1,7 +1,8 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6d84df6. From here on an RTL change needs a reason
+The RTL was first frozen at commit 6d84df6, and the freeze was reopened once
+for the changes listed under *Second freeze*. From here on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded here with it.
 
 The last changes before the freeze came from the first routed layouts and
@@ -35,3 +36,48 @@ Die                              336.096 x 170.100 um
 The sign-off configuration holds the four outline sizes as goals. Coverage
 runs in CI from the freeze on, through the sign-off function checks. Its
 figure stays open while the unaligned run fails (see the pending list).
+
+Second freeze
+-------------
+
+The freeze was reopened for these items only, each with the run or review
+case that called for it (commits ba17791 and c348118, merged at e76d616):
+
+- Tag range. Every NUM_TAGS from 32 to 96 must work, and 40 and 48 stopped on
+  the reassembly assertion ``ring_order`` (96 hung): the read order queue's
+  pointers wrapped at the next power of two. They now wrap at NUM_TAGS.
+- Unaligned rate (``+test=unaligned``, 88.39% of clk_tl cycles on
+  ``ctl_rx``). A cycle account showed the tag count as the limit at 32 tags
+  and the ring lines from 36 up. NUM_TAGS is 36, the smallest count at which
+  tags cost no rate, and reads that cover whole lines pass the write-queue
+  pacing. The run reaches 97.54% in the sign-off bench and still misses
+  99.5% (see *Tag count* and the pending list).
+- Host writes at full rate. The queue passed one word every other clk_fab
+  cycle (16 bytes per ns). It now shows two words, passes each word on as it
+  completes and returns credits word by word, with 32 posted data credits.
+- Second review case S3. A host write stream kept finished read data off
+  ``fab_m``. The host queue is now marked at its tail when read data or a
+  host read waits, and the marked writes go first.
+- Second review case S4. A ``fab_s`` packet offered during ``rst_tl_n`` and
+  not taken was executed after it. It is now dropped up to its ``tlast`` and
+  counted.
+
+The changed sections went to a design review before the RTL landed
+(third round in *Design review*).
+
+===============================  ==========================================
+Figure                           Value (second freeze, run ``route_rtl2``)
+===============================  ==========================================
+Synthesized cells                130,185
+Flops                            31,052 (all scan flops after the swap)
+Clock gates, macros              5, 6
+Standard cell area               18,724 um2, and 2,264 um2 of scan growth
+Macro area                       8,730 um2
+Core                             346.032 x 172.800 um (640 rows)
+Die                              350.352 x 177.120 um (62,054 um2)
+===============================  ==========================================
+
+The core is the largest 2:1 core whose die stays within the outline goal of
+62,300 um2. Sized for 50% at the routed size of run ``hold_1`` (1.135 times
+the scan netlist), it would need about 65,600 um2 of core, so the routed
+layout sits above the 50% target (see the pending list).

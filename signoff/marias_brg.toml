@@ -74,28 +74,29 @@ names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
 reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"
 
 # OUTLINE AT RTL FREEZE
-# The frozen netlist (114,554 cells, 27,405 flops) with its scan flops,
-# taps and macros takes 50% of this core, a 2:1 rectangle on whole rows and
-# sites, with an eight-row margin to the die.
+# The frozen netlist (130,185 cells, 31,052 flops) at its routed size with
+# taps and macros would need a larger core than the outline goal allows, so
+# the core is the largest 2:1 rectangle on whole rows and sites whose die,
+# with an eight-row margin, stays within that goal.
 [[goal]]
 figure = "core_width_um"
-min = 331.77
-max = 331.78
+min = 346.03
+max = 346.04
 
 [[goal]]
 figure = "core_height_um"
-min = 165.77
-max = 165.79
+min = 172.79
+max = 172.81
 
 [[goal]]
 figure = "die_width_um"
-min = 336.09
-max = 336.10
+min = 350.35
+max = 350.36
 
 [[goal]]
 figure = "die_height_um"
-min = 170.09
-max = 170.11
+min = 177.11
+max = 177.13
 
 # COVERAGE
 [[coverage.exclude]]

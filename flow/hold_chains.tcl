@@ -103,13 +103,14 @@ dict for {domain chains} $scan_chains {
     if {$buffer eq "NULL"} { error "chain $chain has no scan_out_buffer_$chain" }
     set out_input [$buffer findITerm A]
     lappend orphans [$out_input getNet]
+    # The buffer now sits at the chain's new end and may be far from its
+    # pin, so from here on repair may size it and buffer its wire.
     $buffer setDoNotTouch 0
     $out_input disconnect
     $out_input connect $previous
     set place [$last_inst getLocation]
     $buffer setLocation [lindex $place 0] [lindex $place 1]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     puts "SCAN chain $chain on $domain: [llength $order] flops by clock leaf"
   }
 }

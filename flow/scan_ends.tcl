@@ -43,6 +43,5 @@ foreach chain [concat {*}[dict values $scan_chains]] {
   $buffer setDoNotTouch 0
   $out_input disconnect
   $out_input connect $mover_out
-  $buffer setDoNotTouch 1
   puts "SCAN chain $chain ended on [$last getName]; [$mover getName] now ends it"
 }

@@ -77,7 +77,14 @@ gated regions arrive 20 to 40 ps after the padded taps, because their leaf
 wires grow while the pads are cells. The balance is still made on placement
 estimates.
 
-The tree builder reorders the flops of each scan chain. On one layout it left
-chain 15 ending on two synchronizer first stages, so the repair after the
-tree moves the nearest other flop to the end of such a chain
-(``flow/scan_ends.tcl``).
+Chains are stitched by location after the first global placement, before
+the tree exists, so neighbours on a chain sat under different leaves and
+often in different regions. A scan link has no logic to cover the derated
+clock difference, and 4,783 of the routed layout's 13,277 hold cells sat on
+such links (run ``route_base``). At the end of the tree stage the flops of
+each domain are therefore ordered by clock leaf, later leaves first, and cut
+into chains of the same lengths as before (``flow/hold_chains.tcl``). The
+links' hold cells fell to 365 and all hold cells to 10,396 (run ``hold_1``,
+see *Hold repair at its causes*). The chain end can then land on a
+synchronizer's first stage, so the repair after the tree moves the nearest
+other flop to the end of such a chain (``flow/scan_ends.tcl``).

@@ -14,8 +14,9 @@ go to ``build/model/``.
 
 The pipeline figures below come from one run of ``make model``, which took
 21 minutes in all on four threads on a loaded machine. The message model's
-figures come from the run of ``bash model/run.sh msg`` that followed the
-change of its gearbox rule (2.4 minutes).
+figures come from one run of ``bash model/run.sh msg`` after its gearbox
+was brought to the RTL's mark rule (5.4 minutes with compiling, on a lightly
+loaded machine).
 
 Each model has a constant ``FAULT`` that plants one known fault. The script
 also runs every fault variant on one thread, so that its trace is a shortest
@@ -391,7 +392,9 @@ takes. The parties are the fabric (on ``fab_s`` and ``fab_m``), the bridge
 controller with the host behind it (on ``ctl_tx`` and ``ctl_rx``). Each link
 is a FIFO. Every rule that takes a message matches it against the state of
 the party that takes it, and a message that the state does not expect is an
-error.
+error. The gearbox and the host queues step at clk_fab edges instead, in one
+rule that fires only when the edge changes something, so that a stuck state
+is still seen.
 
 The model contains:
 
@@ -409,13 +412,23 @@ The model contains:
   controller has already issued, which is the PCIe ordering rule.
 * the time-out of an open read, the quarantine, and late completions until
   the quarantine ends
-* the read-out in request order into one ``fab_m`` packet per read, and the
-  gearbox with its mark. At a packet boundary a waiting host write goes
-  first. When read data or a host read with ``fab_m_np_credit`` is ready and
-  host writes wait, the host write queue is marked at its tail, the writes
-  ahead of the mark go, and then the read data or the host read, which
-  removes the mark. When both are ready either may go, because the
-  specification leaves their order free beyond taking turns.
+* the read-out in request order, which moves the oldest ended read into
+  the gearbox's line slots
+* the gearbox and the two host queues at each clk_fab edge, with the
+  registers that the rule rests on. At a packet boundary a shown host write
+  word goes first, then a host read with credit or read data, which take
+  turns (``host_read_last``). Read data starts only while ``hp_block`` is
+  low and not in the edge after a read passed a mark (``hp_marked`` and
+  ``read_started``). The gearbox raises ``hold_request`` when a host read
+  with credit or read data waits, and ``hold_read`` when read data waits.
+  At the next edge the host write queue marks its tail (``mark_active``,
+  ``mark_read`` from ``hold_read``, ``mark_count``), shows only the marked
+  writes, and lifts the mark when the request it was placed for stops
+  waiting. ``hp_block`` counts the marked writes under a mark placed while
+  read data waited, and every queued write otherwise. A take is counted at
+  the edge after it, and the gearbox then uses the word behind the head. A
+  host read is shown one edge after every older host write was counted.
+  Every ``fab_m`` packet is one beat.
 * a fabric that takes a host read only against a credit it has granted, and
   that holds ``fab_m_tready`` low for every packet while a completion it
   sent for a host read is still in ``fab_s``
@@ -438,14 +451,18 @@ What it checks:
   read waiting for ring lines, host writes and read data that pass a host
   read waiting for credit, the fabric holding ``fab_m`` with read data
   waiting, a late completion on its way to a quarantined tag and a full ring
-  with a command waiting
+  with a command waiting. With two host writes it must also reach read data
+  passing the writes behind its own mark, read data waiting under a mark
+  placed for a host read alone, a second read held for one edge after a read
+  passed a mark, and a host read and read data each going on its turn.
 
 We run it in three configurations, because the traffic together takes more
 than five minutes. All have 2 tags, 2 ring lines, one read command entry
 (``NP_DEPTH``), one posted and one completion entry, one host write entry,
 two host read entries, one fabric host read slot and links that hold two
-messages. The third has two host writes, the smallest number at which a
-write can arrive behind the mark.
+messages. The third has two host writes and two host reads. Two writes is
+the smallest number at which a write arrives behind a mark, and the second
+host read is needed for read data to take its turn beside a host read.
 
 .. list-table::
    :header-rows: 1
@@ -457,38 +474,38 @@ write can arrive behind the mark.
      - States
      - Time
    * - ``msg``
-     - 3 DMA reads (with UR, CA, time-out and late completions), 1 host
+     - 2 DMA reads (with UR, CA, time-out and late completions), 1 host
        write, 1 host read
      - no error, covers reached
-     - 6,738,688
-     - 32 s
+     - 8,585,394
+     - 48 s
    * - ``msg_credit``
-     - 3 DMA reads (no errors), 1 DMA write, 1 host write, 2 host reads
+     - 3 DMA reads (no errors), 1 DMA write, 1 host write, 1 host read
      - no error, covers reached
-     - 8,234,322
-     - 33 s
+     - 7,039,656
+     - 39 s
    * - ``msg_host_writes``
-     - 2 DMA reads (no errors), 1 DMA write, 2 host writes, 1 host read
-     - fails, ``read data passed an earlier host write``
-     - 23,010 at the error
-     - 0 s
+     - 2 DMA reads (no errors), 2 host writes, 2 host reads
+     - no error, covers reached
+     - 5,184,628
+     - 27 s
 
-The first two configurations pass. The third fails, and ``make model``
-therefore fails until the rule is changed. The failing case is the one below
-(``msg_host_write_behind_mark``). The mark is placed for a host read, a host
-write and then the read's last completion arrive behind it, and once the
-writes ahead of the mark have gone, the read's packet leaves before that host
-write. A host write that arrived before a read's last completion must go out
-first, so the single mark does not keep the order. With one mark for read
-data and one for host reads, each placed when its own class first waits,
-this configuration passed with every cover reached (1,051,398 states, 8 s on
-two threads). That variant was run on a copy of the model and is not in the
-repository, because the specification does not state it yet.
+The mark rule of the RTL passes in all three. The clk_fab edges made the
+earlier sizes too large, so we cut them. ``msg`` has two reads instead of
+three, and ``msg_credit`` one host read instead of two. A run of ``msg`` at
+three reads passed 40 million states in 162 s with its queue still growing,
+and ``msg_credit`` at two host reads stopped at the five-minute limit after
+49 million states. ``msg_host_writes`` with a DMA write added passed with
+38,120,118 states in 214 s on four threads, which is too close to the limit
+to keep, so the DMA write is left out of that configuration. The cover of a
+read that waits behind a DMA write is therefore reached only in
+``msg_credit``. These longer runs were made by hand on copies of the model.
 
-With all the traffic together, in one run, the model did not finish in five
-minutes. A run with 3 DMA reads, errors, a DMA write, a host write and one
-host read took 41.5 million states and 184 s under the previous gearbox rule,
-and was left out of ``make model`` to keep its margin.
+The review case of one mark for both waiting classes (read data passing
+the writes behind a mark placed for a host read) is planted as fault 8 and
+fails, and so does fault 9, in which a second read starts on the stale
+``hp_block`` in the edge after a read passed a mark. The guard on
+``hp_marked`` and ``read_started`` is therefore needed.
 
 The message model needs the following rules, which the specification
 carries.
@@ -501,25 +518,34 @@ carries.
   arrived before it. A completion may pass a read that waits for a tag, ring
   lines or credit.
 * The read-out sends reads in request order, each once it has ended.
-* At every packet boundary the gearbox takes a waiting host write first,
-  unless the writes ahead of the mark have gone. A host read goes only
-  against ``fab_m_np_credit``, and while it waits for credit, host writes and
-  read data pass it. The single mark breaks the order of host writes and read
-  data, as the third configuration shows.
+* At every packet boundary the gearbox takes a shown host write first. A
+  host read goes only against ``fab_m_np_credit``, and while it waits for
+  credit, host writes and read data pass it.
+* Read data passes the writes behind a mark only under a mark placed while
+  read data waited. Under a mark placed for a host read alone it waits for
+  every queued write (fault 8).
+* One read passes a mark. The next read waits for the edge at which the mark
+  is lifted and ``hp_block`` counts every queued write again (fault 9).
 * A timed-out tag is not granted again before its quarantine ends.
-* The receive side puts a host request into its queue before the first ring
-  line of any read whose last completion came after that request. The model
-  takes ``ctl_rx`` in order, one TLP at a time, so it assumes this rule.
+* The receive side puts a host write into its queue at least one clk_fab
+  edge before the first line of any read whose last completion came after
+  that write reaches the gearbox. The RTL gives at least five clk_tl cycles.
+  The model assumes this and does not check it. Without it, read data can
+  start on an ``hp_block`` that has not yet seen the write, and the model
+  fails at once.
 
 The model also rests on these assumptions about the parties outside the
 bridge: the time-out is longer than an MRd's stay in the transmit path, late
 completions arrive before the quarantine ends, and the fabric takes a host
 read for which it has granted a credit.
 
-What the model leaves out: cycles and beats (the pipeline model has them),
-more than one read per command (the cut of a transfer), poisoned data,
-resets, the gearbox's line slots (a read's lines are held until the fabric
-takes its packet, which stands for the ring lines and the slots together),
+What the model leaves out: clk_tl cycles and beats (the pipeline model has
+them), packets of more than one beat (a host write of several words, a read
+of several lines), the split of host write words between the buffer and the
+two output registers (a queued write is shown at the next edge), more than
+one read per command (the cut of a transfer), poisoned data, resets, the
+line slots' own credits (a read's lines are held until the fabric takes its
+packet, which stands for the ring lines and the slots together),
 and credit limits on ``ctl_tx`` for non-posted requests and completions
 (they are always available here, and only the posted credit is withheld).
 
@@ -537,35 +563,47 @@ Fault variants
    * - 1
      - credit
      - the fabric sends read commands without ``fab_s_np_credit``
-     - ``deadlock`` (1,838,639 states)
+     - ``deadlock`` (2,048,381 states)
    * - 2
      - error
      - the gearbox picks read data ahead of a waiting host write
      - ``Assertion failed: ... read data passed an earlier host write``
-       (8,214 states)
+       (30,255 states)
    * - 3
      - credit
      - a fabric completion leaves ahead of an older DMA write
      - ``Assertion failed: ... completion passed an earlier DMA write``
-       (24,030 states)
+       (31,074 states)
    * - 4
      - error
      - no quarantine after a time-out
-     - ``completion for a tag with no open read`` (748 states)
+     - ``completion for a tag with no open read`` (777 states)
    * - 5
      - error
      - the read-out takes any ended read, not the oldest
      - ``Assertion failed: ... read data out of request order``
-       (13,108 states)
+       (25,611 states)
    * - 6
      - credit
      - the gearbox sends host reads without ``fab_m_np_credit``
-     - ``host read on fab_m without fab_m_np_credit`` (286 states)
+     - ``host read on fab_m without fab_m_np_credit`` (547 states)
    * - 7
      - error
      - a read's packet starts after its first completion
      - ``Assertion failed: ... read data sent before all of its
-       completions`` (1,864 states)
+       completions`` (821 states)
+   * - 8
+     - host writes
+     - read data passes the writes behind any mark, also one placed for a
+       host read alone
+     - ``Assertion failed: ... read data passed an earlier host write``
+       (919,809 states)
+   * - 9
+     - host writes
+     - no guard on ``hp_marked`` and ``read_started``, so a second read
+       starts in the edge after a read passed a mark
+     - ``Assertion failed: ... read data passed an earlier host write``
+       (2,016,087 states)
 
 Test cases for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,17 +651,29 @@ Test cases for the testbench
    with other traffic between them. Its packet must start only after the
    second one, and carry all of the data.
 
-``msg_host_write_behind_mark`` (``msg_host_writes``, the design's own rule)
-   The shortest trace, from a run with one DMA read on one thread: the fabric
-   sends read R and grants one ``fab_m_np_credit``, and R is granted and its
-   MRd goes out. The host sends host write W1 and then host read HR, and both
-   are queued. At the next boundary HR has credit and W1 waits, so the queue
-   is marked behind W1 and W1 goes out. The host then sends host write W2 and
-   R's completion, in that order. At the next boundary the mark has been
-   reached and both HR and R are ready, and R's packet goes out ahead of W2.
-   In the bench: hold ``fab_m_tready`` so that a host write and then a host
-   read with credit wait at a packet boundary, then send a second host write
-   and after it the last CplD of a waiting DMA read. The second host write
-   must be on ``fab_m`` before the read's packet. The same case with the turn
-   set the other way must pass as well.
+``msg_host_write_behind_mark`` (FAULT 8, review case of one mark)
+   The shortest trace: the fabric sends read R and grants one
+   ``fab_m_np_credit``, and R is granted and its MRd goes out. The host sends
+   host read HR and then host write W1. At the next boundary both are shown,
+   W1 goes first and HR waits, so the queue is marked for HR alone, behind
+   W1. The host
+   sends host write W2, which waits behind the mark, and HR goes out. The
+   controller then sends R's only completion. With the fault, R's packet
+   leaves ahead of W2. In the bench: hold ``fab_m_tready`` so that a host
+   write and then a host read with credit wait at a packet boundary, then
+   send a second host write and after it the last CplD of a waiting DMA read.
+   The second host write must be on ``fab_m`` before the read's packet. The
+   same case with the turn set the other way must pass as well.
 
+``msg_read_behind_read_mark`` (FAULT 9)
+   The shortest trace: reads R0 and R1 are granted and their MRds go out.
+   R0's completion arrives, then host write W1. W1 goes out while R0 waits,
+   so the queue is marked for read data behind W1. Host write W2 arrives
+   behind the mark, and R0 passes it. R1's completion arrives and R1's line
+   reaches the gearbox in the clk_fab cycle after R0's packet started. With
+   the fault, R1's packet starts in that cycle, ahead of W2. In the bench:
+   two single-beat DMA reads, a host write held at a boundary by
+   ``fab_m_tready`` while the first read waits, a second host write, then
+   the second read's CplD at once, so that its line reaches the gearbox
+   within one clk_fab cycle of the first read's packet. W2 must be on
+   ``fab_m`` before the second read's packet.

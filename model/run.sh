@@ -43,9 +43,9 @@ runs=(
     "pipe_fault12|reasm_pipe|ring write after its line was read out|FAULT=12"
 )
 # The message model's second configuration, for credits and the deadlock case,
-# and a third with two host writes for the gearbox's mark.
-msg_credit="READS=3 HOST_READS=2 DMA_WRITES=1 HOST_WRITES=1 ERRORS=false"
-msg_host_writes="READS=2 HOST_READS=1 DMA_WRITES=1 HOST_WRITES=2 ERRORS=false"
+# and a third with two host writes and two host reads for the gearbox's mark.
+msg_credit="READS=3 HOST_READS=1 DMA_WRITES=1 HOST_WRITES=1 ERRORS=false"
+msg_host_writes="READS=2 HOST_READS=2 DMA_WRITES=0 HOST_WRITES=2 ERRORS=false"
 runs+=(
     "msg|tag_ring_msg|pass|"
     "msg_credit|tag_ring_msg|pass|$msg_credit"
@@ -57,6 +57,8 @@ runs+=(
     "msg_fault5|tag_ring_msg|read data out of request order|FAULT=5"
     "msg_fault6|tag_ring_msg|host read on fab_m without fab_m_np_credit|FAULT=6 $msg_credit"
     "msg_fault7|tag_ring_msg|read data sent before all of its completions|FAULT=7"
+    "msg_fault8|tag_ring_msg|read data passed an earlier host write|FAULT=8 $msg_host_writes"
+    "msg_fault9|tag_ring_msg|read data passed an earlier host write|FAULT=9 $msg_host_writes"
 )
 
 # Write a copy of the model with the given constants replaced, and fail if

@@ -10,13 +10,14 @@ const
   FABRIC_SLOTS : 1;              -- host reads the fabric takes at once
   CHANNEL : 2;                   -- messages in flight on one link
 
--- Traffic.  The default is the error configuration: three DMA reads, each
+-- Traffic.  The default is the error configuration: two DMA reads, each
 -- answered by one or two completions, UR or CA, or a time-out with late
 -- completions, beside a host write and a host read.  The credit
--- configuration (run by model/run.sh) adds a second host read and a DMA
--- write and leaves out the errors.  The host write configuration has two
--- host writes, so that a write can arrive behind the gearbox's mark.
-  READS : 3;                     -- DMA read commands from the fabric
+-- configuration (run by model/run.sh) has a third read and a DMA write and
+-- leaves out the errors.  The host write configuration has two host writes
+-- and two host reads, so that a write can arrive behind the mark of the host
+-- write queue ahead of a read's last completion.
+  READS : 2;                     -- DMA read commands from the fabric
   DMA_WRITES : 0;
   HOST_WRITES : 1;
   HOST_READS : 1;
@@ -31,6 +32,9 @@ const
 --   5 the read-out takes any ended read, not the oldest
 --   6 the gearbox sends host reads without fab_m_np_credit
 --   7 a read's packet starts after its first completion
+--   8 read data passes the writes behind any mark, also one placed for a
+--     host read alone
+--   9 a second read starts at the edge after a read passed a mark
   FAULT : 0;
 
 type
@@ -88,6 +92,35 @@ type
     writes_before : 0..DMA_WRITES;
   end;
 
+  emit_t : enum { E_NONE, E_WRITE, E_HOST_READ, E_DATA };
+
+  slot_read_t : record           -- a read whose lines are in the gearbox
+    read : read_t;
+    lines : lines_t;
+    len : count_t;
+    status : status_t;
+    host_writes_before : 0..HOST_WRITES;
+  end;
+
+  -- registers that change at a clk_fab edge
+  edge_t : record
+    hp_pop : boolean;            -- gearbox took a host write word
+    hn_pop : boolean;            -- gearbox took a host read
+    hold_request : boolean;
+    hold_read : boolean;
+    read_started : boolean;
+    host_read_last : boolean;
+    hp_valid : boolean;          -- shown by the host write queue
+    hp_next_valid : boolean;
+    hp_block : boolean;
+    hp_marked : boolean;
+    hn_valid : boolean;          -- shown by the host read queue
+    mark_active : boolean;
+    mark_read : boolean;
+    mark_count : 0..HP_DEPTH;
+    writes_seen : 0..HOST_WRITES;  -- host writes queued before the edge
+  end;
+
   host_read_state_t : enum { H_IDLE, H_QUEUED, H_PACKET, H_FABRIC, H_ANSWERED, H_CPL };
 
   host_request_t : record
@@ -131,8 +164,9 @@ var
   host_table_read : array [handle_t] of 0..HOST_READS;
   host_writes_received : 0..HOST_WRITES;
   fab_m_credit : 0..FABRIC_SLOTS;
-  mark_set : boolean;            -- host write queue marked at its tail
-  mark_left : 0..HP_DEPTH;       -- writes still ahead of the mark
+  slots : array [0..RING_LINES - 1] of slot_read_t;
+  slot_count : 0..RING_LINES;
+  edge : edge_t;
 
 -- FABRIC
   reads_sent : 0..READS;
@@ -249,6 +283,14 @@ begin
   return false;
 end;
 
+function take_count() : 0..1;
+begin
+  if edge.hp_pop then
+    return 1;
+  endif;
+  return 0;
+end;
+
 function all_done() : boolean;
 begin
   return reads_sent = READS & next_read_data = READS
@@ -257,7 +299,8 @@ begin
     & host_reads_sent = HOST_READS
     & (forall k : 0..HOST_READS do !host_reads_open[k] end)
     & (forall t : tag_t do tags[t].state = T_FREE & !tags[t].quar & !host_req[t].valid end)
-    & fab_s.count = 0 & ctl_tx.count = 0 & ctl_rx.count = 0 & !fab_m_valid;
+    & fab_s.count = 0 & ctl_tx.count = 0 & ctl_rx.count = 0 & !fab_m_valid
+    & slot_count = 0 & hp_count = 0;
 end;
 
 -- FABRIC
@@ -586,129 +629,273 @@ ruleset t : tag_t do
   end;
 end;
 
--- GEARBOX
+-- READ-OUT
 
-function host_read_ready() : boolean;
+-- The oldest ended read moves into the gearbox's line slots.  Its ring lines
+-- stay reserved until the fabric takes its packet.  A host write that arrived
+-- before the read's last completion is queued at least five clk_tl cycles
+-- before the read's first line reaches the gearbox, so a clk_fab edge has
+-- seen it by then.
+function writes_queued_before(t : tag_t) : boolean;
 begin
-  return hn_count > 0 & hn_posted_ahead[0] = 0 & (fab_m_credit > 0 | FAULT = 6);
+  if tags[t].state = T_OPEN then
+    return edge.writes_seen = host_writes_received;
+  endif;
+  return edge.writes_seen >= tags[t].host_writes_before;
 end;
 
-ruleset i : 0..NUM_TAGS - 1; pick_data : boolean do
-  rule "gearbox starts a fab_m packet"
-    !fab_m_valid
-    & (i = 0 | FAULT = 5)
-    & (hp_count > 0 | host_read_ready() | (i < order_count & ended(order[i])))
+ruleset i : 0..NUM_TAGS - 1 do
+  rule "read-out moves a read into the line slots"
+    (i = 0 | FAULT = 5) & i < order_count & slot_count < RING_LINES
+    & ended(order[i]) & writes_queued_before(order[i])
   ==>
   var t : tag_t;
-  var data_first : boolean;
-  var data_ready : boolean;
-  var read_want : boolean;
-  var write_next : boolean;
+  var r : slot_read_t;
   begin
-    clear_msg(fab_m);
-    data_ready := i < order_count;
-    if data_ready then
-      data_ready := ended(order[i]);
-    endif;
-    read_want := hn_count > 0 & (fab_m_credit > 0 | FAULT = 6);
-    data_first := FAULT = 2 & data_ready;
-
-    -- mark the host write queue when read data or a host read must wait
-    write_next := hp_count > 0 & (!mark_set | mark_left > 0);
-    if write_next & !mark_set & (data_ready | read_want) then
-      mark_set := true;
-      mark_left := hp_count;
-    endif;
-    if !write_next & !data_ready & !host_read_ready() then
-      write_next := true;
-      mark_set := false;
-      mark_left := 0;
-    endif;
-    if !write_next then
-      mark_set := false;
-      mark_left := 0;
-      -- a host read and read data take turns, and their order is otherwise
-      -- free, so either may go here
-      if data_ready & host_read_ready() then
-        data_first := pick_data;
-      else
-        data_first := data_ready;
-      endif;
-    endif;
-
-    if write_next & !data_first then
-      if mark_set then
-        mark_left := mark_left - 1;
-      endif;
-      fab_m.kind := M_WRITE;
-      fab_m.host_writes_before := hp_index[0];
-      cover "host write passes a host read that waits for credit" ERRORS | (hn_count > 0 & fab_m_credit = 0);
-      for j : 0..HP_DEPTH - 1 do
-        if j + 1 < hp_count then
-          hp_index[j] := hp_index[j + 1];
-        endif;
-      endfor;
-      hp_count := hp_count - 1;
-      undefine hp_index[hp_count];
-      for j : 0..HOST_TABLE - 1 do
-        if j < hn_count then
-          if hn_posted_ahead[j] > 0 then
-            hn_posted_ahead[j] := hn_posted_ahead[j] - 1;
-          endif;
-        endif;
-      endfor;
-      ph_credit := ph_credit + 1;
-    elsif host_read_ready() & !data_first then
-      fab_m.kind := M_READ;
-      fab_m.handle := hn[0];
-      fab_m.host_writes_before := hn_writes_before[0];
-      if fab_m_credit > 0 then
-        fab_m_credit := fab_m_credit - 1;
-      endif;
-      host_table[hn[0]] := H_PACKET;
-      for j : 0..HOST_TABLE - 2 do
-        if j + 1 < hn_count then
-          hn[j] := hn[j + 1];
-          hn_posted_ahead[j] := hn_posted_ahead[j + 1];
-          hn_writes_before[j] := hn_writes_before[j + 1];
-        endif;
-      endfor;
-      hn_count := hn_count - 1;
-      undefine hn[hn_count];
-      undefine hn_posted_ahead[hn_count];
-      undefine hn_writes_before[hn_count];
+    t := order[i];
+    undefine r;
+    r.read := tags[t].read;
+    r.lines := tags[t].lines;
+    if tags[t].state = T_OPEN then
+      r.status := ST_OK;
+      r.len := READ_LEN - tags[t].rem;
+      r.host_writes_before := host_writes_received;
     else
-      -- read-out of a read into its fab_m packet
-      cover "read data passes a host read that waits for credit" ERRORS | hn_count > 0;
-      t := order[i];
-      fab_m.kind := M_DATA;
-      fab_m.read := tags[t].read;
-      fab_m.lines := tags[t].lines;
-      if tags[t].state = T_OPEN then
-        fab_m.status := ST_OK;
-        fab_m.len := READ_LEN - tags[t].rem;
-        fab_m.host_writes_before := host_writes_received;
-      else
-        fab_m.status := tags[t].status;
-        if tags[t].status = ST_OK then
-          fab_m.len := READ_LEN;
-        endif;
-        fab_m.host_writes_before := tags[t].host_writes_before;
+      r.status := tags[t].status;
+      if tags[t].status = ST_OK then
+        r.len := READ_LEN;
       endif;
-      pop_order(i);
-      if tags[t].quar then
-        tags[t].state := T_RETIRED;
-        undefine tags[t].read;
-        undefine tags[t].rem;
-        undefine tags[t].lines;
-        undefine tags[t].status;
-        undefine tags[t].host_writes_before;
-      else
-        clear_tag(t);
-      endif;
+      r.host_writes_before := tags[t].host_writes_before;
+    endif;
+    assert r.status != ST_OK | r.len = READ_LEN "read data sent before all of its completions";
+    slots[slot_count] := r;
+    slot_count := slot_count + 1;
+    pop_order(i);
+    if tags[t].quar then
+      tags[t].state := T_RETIRED;
+      undefine tags[t].read;
+      undefine tags[t].rem;
+      undefine tags[t].lines;
+      undefine tags[t].status;
+      undefine tags[t].host_writes_before;
+    else
+      clear_tag(t);
+    endif;
+  end;
+end;
+
+-- GEARBOX AND HOST QUEUES AT A CLK_FAB EDGE
+
+-- After a take the queue still shows the word just taken as its head, so the
+-- gearbox looks at the word behind it.
+function hp_visible() : boolean;
+begin
+  if edge.hp_pop then
+    return edge.hp_next_valid;
+  endif;
+  return edge.hp_valid;
+end;
+
+function hn_visible() : boolean;
+begin
+  return edge.hn_valid & !edge.hn_pop & (fab_m_credit > 0 | FAULT = 6);
+end;
+
+function read_ready() : boolean;
+begin
+  return slot_count > 0 & !edge.hp_block
+    & (!(edge.hp_marked & edge.read_started) | FAULT = 9);
+end;
+
+-- Packet boundary: host write words, then host reads and read data in turn.
+-- Every packet is one beat here.
+function gb_emit() : emit_t;
+begin
+  if fab_m_valid then
+    return E_NONE;
+  endif;
+  if FAULT = 2 & slot_count > 0 then
+    return E_DATA;
+  endif;
+  if hp_visible() then
+    return E_WRITE;
+  endif;
+  if hn_visible() & !(read_ready() & edge.host_read_last) then
+    return E_HOST_READ;
+  endif;
+  if read_ready() then
+    return E_DATA;
+  endif;
+  return E_NONE;
+end;
+
+-- Registers after the edge, from the values before it.  The queues act in
+-- the clk_tl cycle that closes on the edge, with the gearbox's registers of
+-- the clk_fab cycle that ends there.
+procedure edge_next(var n : edge_t);
+var e : emit_t;
+var read_start : boolean;
+var take : 0..1;
+var open : 0..HP_DEPTH;
+begin
+  e := gb_emit();
+  read_start := (e = E_DATA);
+  n.hp_pop := (e = E_WRITE);
+  n.hn_pop := (e = E_HOST_READ);
+  n.hold_request := (hn_visible() | slot_count > 0) & !read_start & e != E_HOST_READ;
+  n.hold_read := slot_count > 0 & !read_start;
+  n.read_started := read_start;
+  n.host_read_last := (e = E_HOST_READ) | (edge.host_read_last & !read_start);
+
+  -- tail mark
+  take := 0;
+  if edge.hp_pop then
+    take := 1;
+  endif;
+  open := hp_count - take;
+  n.mark_active := edge.mark_active;
+  n.mark_read := edge.mark_read;
+  n.mark_count := edge.mark_count;
+  if edge.mark_count > 0 then
+    n.mark_count := edge.mark_count - take;
+  endif;
+  if !edge.mark_active & edge.hold_request then
+    n.mark_active := true;
+    n.mark_read := edge.hold_read;
+    n.mark_count := open;
+  elsif edge.mark_active
+        & !((edge.mark_read & edge.hold_read) | (!edge.mark_read & edge.hold_request)) then
+    n.mark_active := false;
+  endif;
+  if !n.mark_active then
+    n.mark_read := false;
+    n.mark_count := 0;
+  endif;
+
+  -- shown words and the block
+  n.hp_valid := open >= 1 & (!n.mark_active | n.mark_count >= 1);
+  n.hp_next_valid := open >= 2 & (!n.mark_active | n.mark_count >= 2);
+  if n.mark_active & (n.mark_read | FAULT = 8) then
+    n.hp_block := n.mark_count != 0;
+  else
+    n.hp_block := open != 0;
+  endif;
+  n.hp_marked := n.mark_active & n.mark_read;
+
+  -- a host read is shown once every older host write has been taken
+  if e = E_HOST_READ | hn_count = 0 then
+    n.hn_valid := false;
+  else
+    n.hn_valid := hn_posted_ahead[0] = 0;
+  endif;
+  n.writes_seen := host_writes_received;
+end;
+
+function edge_moves() : boolean;
+var n : edge_t;
+begin
+  edge_next(n);
+  return n.hp_pop != edge.hp_pop | n.hn_pop != edge.hn_pop
+    | n.hold_request != edge.hold_request | n.hold_read != edge.hold_read
+    | n.read_started != edge.read_started | n.host_read_last != edge.host_read_last
+    | n.hp_valid != edge.hp_valid | n.hp_next_valid != edge.hp_next_valid
+    | n.hp_block != edge.hp_block | n.hp_marked != edge.hp_marked
+    | n.hn_valid != edge.hn_valid | n.mark_active != edge.mark_active
+    | n.mark_read != edge.mark_read | n.mark_count != edge.mark_count
+    | n.writes_seen != edge.writes_seen;
+end;
+
+-- An edge that changes nothing is left out, so that a stuck state is seen.
+rule "clk_fab edge"
+  gb_emit() != E_NONE | edge_moves()
+==>
+var n : edge_t;
+var e : emit_t;
+var passing : boolean;
+begin
+  e := gb_emit();
+  edge_next(n);
+  passing := hp_count > take_count();
+
+  switch e
+  case E_WRITE:
+    clear_msg(fab_m);
+    fab_m.kind := M_WRITE;
+    if edge.hp_pop then
+      assert hp_count >= 2 "host write word shown that the queue does not hold";
+      fab_m.host_writes_before := hp_index[1];
+    else
+      assert hp_count >= 1 "host write word shown that the queue does not hold";
+      fab_m.host_writes_before := hp_index[0];
     endif;
     fab_m_valid := true;
-  end;
+    cover "host write passes a host read that waits for credit" ERRORS | (hn_count > 0 & fab_m_credit = 0);
+  case E_HOST_READ:
+    cover "host read goes on its turn beside read data that may go" HOST_WRITES < 2 | read_ready();
+    clear_msg(fab_m);
+    fab_m.kind := M_READ;
+    fab_m.handle := hn[0];
+    fab_m.host_writes_before := hn_writes_before[0];
+    if fab_m_credit > 0 then
+      fab_m_credit := fab_m_credit - 1;
+    endif;
+    host_table[hn[0]] := H_PACKET;
+    for j : 0..HOST_TABLE - 2 do
+      if j + 1 < hn_count then
+        hn[j] := hn[j + 1];
+        hn_posted_ahead[j] := hn_posted_ahead[j + 1];
+        hn_writes_before[j] := hn_writes_before[j + 1];
+      endif;
+    endfor;
+    hn_count := hn_count - 1;
+    undefine hn[hn_count];
+    undefine hn_posted_ahead[hn_count];
+    undefine hn_writes_before[hn_count];
+    fab_m_valid := true;
+  case E_DATA:
+    cover "read data passes a host read that waits for credit" ERRORS | hn_count > 0;
+    cover "read data passes the writes behind its own mark" HOST_WRITES < 2 | (edge.hp_marked & passing);
+    cover "read data goes on its turn beside a host read" HOST_READS < 2 | hn_visible();
+    clear_msg(fab_m);
+    fab_m.kind := M_DATA;
+    fab_m.read := slots[0].read;
+    fab_m.lines := slots[0].lines;
+    fab_m.status := slots[0].status;
+    if slots[0].status = ST_OK then
+      fab_m.len := slots[0].len;
+    endif;
+    fab_m.host_writes_before := slots[0].host_writes_before;
+    for j : 0..RING_LINES - 2 do
+      if j + 1 < slot_count then
+        slots[j] := slots[j + 1];
+      endif;
+    endfor;
+    slot_count := slot_count - 1;
+    undefine slots[slot_count];
+    fab_m_valid := true;
+  else
+  endswitch;
+
+  -- the take of the previous edge is counted now
+  if edge.hp_pop then
+    for j : 0..HP_DEPTH - 1 do
+      if j + 1 < hp_count then
+        hp_index[j] := hp_index[j + 1];
+      endif;
+    endfor;
+    hp_count := hp_count - 1;
+    undefine hp_index[hp_count];
+    for j : 0..HOST_TABLE - 1 do
+      if j < hn_count then
+        if hn_posted_ahead[j] > 0 then
+          hn_posted_ahead[j] := hn_posted_ahead[j] - 1;
+        endif;
+      endif;
+    endfor;
+    ph_credit := ph_credit + 1;
+  endif;
+
+  edge := n;
 end;
 
 -- CONTROLLER AND HOST
@@ -871,8 +1058,23 @@ begin
   undefine host_table_read;
   host_writes_received := 0;
   fab_m_credit := 0;
-  mark_set := false;
-  mark_left := 0;
+  undefine slots;
+  slot_count := 0;
+  edge.hp_pop := false;
+  edge.hn_pop := false;
+  edge.hold_request := false;
+  edge.hold_read := false;
+  edge.read_started := false;
+  edge.host_read_last := false;
+  edge.hp_valid := false;
+  edge.hp_next_valid := false;
+  edge.hp_block := false;
+  edge.hp_marked := false;
+  edge.hn_valid := false;
+  edge.mark_active := false;
+  edge.mark_read := false;
+  edge.mark_count := 0;
+  edge.writes_seen := 0;
 
   reads_sent := 0;
   np_credit := NP_DEPTH;
@@ -902,8 +1104,8 @@ end;
 invariant "ring overfilled"
   ring_used <= RING_LINES;
 
-function lines_owned() : 0..2 * RING_LINES + NUM_TAGS * RING_LINES;
-var lines : 0..2 * RING_LINES + NUM_TAGS * RING_LINES;
+function lines_owned() : 0..(NUM_TAGS + RING_LINES + 1) * RING_LINES;
+var lines : 0..(NUM_TAGS + RING_LINES + 1) * RING_LINES;
 begin
   lines := 0;
   for t : tag_t do
@@ -916,6 +1118,11 @@ begin
       lines := lines + fab_m.lines;
     endif;
   endif;
+  for j : 0..RING_LINES - 1 do
+    if j < slot_count then
+      lines := lines + slots[j].lines;
+    endif;
+  endfor;
   return lines;
 end;
 
@@ -949,5 +1156,9 @@ cover "timed-out read retired while in quarantine"
   !ERRORS | exists t : tag_t do tags[t].state = T_RETIRED end;
 cover "fabric holds fab_m with read data waiting"
   ERRORS | (fab_m_valid & fab_m.kind = M_DATA & fabric_holds());
+cover "read data waits under a mark placed for a host read alone"
+  HOST_WRITES < 2 | (edge.mark_active & !edge.mark_read & slot_count > 0 & hp_count > 0);
+cover "second read held for one edge after a read passed a mark"
+  HOST_WRITES < 2 | (slot_count > 0 & edge.hp_marked & edge.read_started & !edge.hp_block & !fab_m_valid);
 cover "read waits behind a DMA write that waits for credit"
-  ERRORS | (p_count > 0 & tx_posted_credit = 0 & np_count > 0 & np_queue[0].posted_ahead > 0);
+  ERRORS | DMA_WRITES = 0 | (p_count > 0 & tx_posted_credit = 0 & np_count > 0 & np_queue[0].posted_ahead > 0);

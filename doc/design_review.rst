@@ -8,7 +8,8 @@ errors and mode changes, and the budgets), worked concrete cases through the
 plan step by step and recomputed its budgets. Only faults that could be shown
 with a failing case were reported, and faults found by more than one reviewer
 were merged. The plan was then fixed, and the specification carries the fixes.
-A second review of the fixed plan, done the same way, added S1 to S5.
+A second review of the fixed plan, done the same way, added S1 to S5, and a
+review of the sections changed after the RTL was written added T1 to T8.
 
 Tests are named as the testbench names its runs. The pipeline and message
 models are the Murphi models described in *Marias-BRG model checking*.
@@ -192,11 +193,13 @@ models are the Murphi models described in *Marias-BRG model checking*.
        always go first, and finished DMA reads never start, so the ring fills
        and DMA reads stop for as long as the stream lasts.
      - Medium
-     - Open. The fix is to mark the host request queue's tail once when the
-       next read in order is complete, and to send that read after the
-       requests up to the mark and before any later one. It touches the
-       receive parser, reassembly and the gearbox and is not built yet.
-     - None yet. Listed as an open item of the sign-off configuration.
+     - The host write queue is marked at its tail when read data or a host
+       read with credit waits at a packet boundary. The writes queued then go
+       first, and later ones wait until the waiting request has started.
+       Host reads and read data take turns.
+     - ``+test=host_writes`` (256-byte and 4-byte host write streams with
+       DMA reads, each read's wait bounded by the writes ahead of it, posted
+       order checked).
    * - S4
      - The fabric offers the first beat of a packet, ``rst_tl_n`` asserts
        before the beat is taken, and AXI4-Stream forbids withdrawing it. After
@@ -204,13 +207,13 @@ models are the Murphi models described in *Marias-BRG model checking*.
        reset reaches the host, or a completion with a stale handle is
        answered.
      - Medium
-     - Open. A stale completion is now dropped and counted, because its
-       handle has no host read waiting at the fabric. A stale write is still
-       executed. The fix is a generation number in clk_fab that advances on
-       each ``rst_tl_n``, shown beside ``fab_tl_active`` and required in every
-       ``fab_s`` descriptor. It adds ports and is not built yet.
-     - ``+test=resets`` and ``+test=errors`` (stale and second completions
-       dropped). The stale write has no test yet.
+     - A ``fab_s`` packet whose first beat is offered while ``fab_tl_active``
+       is low after a clk_tl reset is dropped up to its ``tlast`` and counted
+       in ``DROPPED_FAB``. No generation number or new port is needed.
+     - ``+test=reset_tl`` (stale read command, write and completion held at
+       the pins through the reset, and a write first offered during it).
+       ``+test=resets`` and ``+test=errors`` (stale and second completions
+       dropped).
    * - S5
      - If write data on ``fab_s`` starts in lane 0 while the transmit path
        expects bytes in their address lanes, unaligned writes land one or more
@@ -222,3 +225,152 @@ models are the Murphi models described in *Marias-BRG model checking*.
        TLP.
      - ``+test=unaligned`` and ``+test=random`` (payload bytes of unaligned
        writes checked on ``ctl_tx``).
+
+Review of the changed sections
+------------------------------
+
+The sections of the specification and the interface that changed after the
+RTL was written were reviewed in the same way: host writes at full rate, the
+fixes of S3 and S4, and the read path's tag range, write queue pacing, sizing,
+ring budget and per-line read-out. The reviewer had no part in the design and
+was given only the statement of work and the changed sections. Concrete cases
+were worked through the text step by step and its budgets were recomputed from
+its own figures. Nothing was simulated. T3 and T5 were worked again against a
+later version of the read path's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Host writes W1 to W4 are queued when a host read with credit waits at
+       a boundary, so the queue is marked behind W4. Host write W5 then
+       arrives on ``ctl_rx``, and after it the last completion of DMA read R.
+       At the boundary after W4 the host read and R are both ready, and if
+       the turn goes to R, its packet leaves before W5, which arrived before
+       R's last completion. A flag that the host sets after writing its data
+       can then reach the fabric before the data.
+     - High
+     - Read data passes the writes behind a mark only when the mark was
+       placed while it was already waiting. Under a mark placed for a host
+       read alone, read data waits for every queued host write, W5 included.
+       The message model, with this rule taken from the RTL, finds no
+       counterexample.
+     - Message model (``msg_host_writes``, two DMA reads, two host writes
+       and two host reads, 5,184,628 states). ``+test=host_writes`` checks
+       posted order in its streams. A directed bench case of this sequence is
+       not built yet.
+   * - T2
+     - A 256-byte host write is passed on to ``fab_m`` word by word, and
+       ``rst_tl_n`` asserts when its first words have left on ``fab_m`` and
+       its last two are still in the receive buffer or the output registers.
+       The buffer is cleared, AXI4-Stream cannot withdraw the words already
+       sent, and the changed text gives no outcome. The fabric may append the
+       next host write to the open packet or execute a truncated write.
+     - High
+     - Open, not built. The fix proposed is to close an open host write
+       packet at ``rst_tl_n`` with a flagged closing beat that the fabric
+       must discard, and to count such packets. The interface closes an open
+       ``fab_m`` packet at ``rst_tl_n`` with a beat of status 5, but no text
+       says what the fabric must do with the part of a host write already
+       delivered, and no test cuts a host write this way.
+     - None yet.
+   * - T3
+     - An unaligned 4 KB transfer reserves 65 lines in 136.5 ns, 0.476 lines
+       a ns. With the measured line life of 533.8 ns and 6.8 idle lines the
+       ring needs 260.9 lines against 256, so unaligned transfers cannot run
+       at full rate at a 500 ns round trip. The first version of the text
+       stated no rate at all.
+     - High
+     - Partly fixed. The specification states the ring budget as 0.476 x
+       line life + idle lines <= 256 with its measured terms. Whole-line
+       reads are no longer held by the write queue pacing, which raised the
+       unaligned run from 96.5% to 97.8% on average over five seeds at 64
+       tags. Counting freed lines into the eligibility a cycle earlier, as
+       proposed, gave no gain, and lines are already freed one by one. The
+       rest of the gap needs a change of the architecture, and the run stays
+       a listed miss at 98.25%. Letting the gearbox take a read's lines
+       before the read has ended was not built, and it must not start the
+       packet before the last completion because of S3.
+     - ``+test=unaligned`` (fails at 98.25%, listed as a miss).
+   * - T4
+     - ``rst_tl_n`` is low for clk_fab cycles 0 to 100 and ``rst_fab_n`` for
+       cycles 10 to 20. A ``fab_s`` packet first offered in cycle 15 falls
+       under the exemption for the clk_fab reset and is taken after cycle
+       100, although it was offered during the clk_tl reset, while the drop
+       rule marks it at cycle 21. The two rules contradict each other, and
+       the same holds when ``rst_tl_n`` lies wholly inside the clk_fab reset.
+     - Medium
+     - Open, not built. The fix proposed applies the exemption only when the
+       clk_tl side was out of reset through the whole clk_fab reset, with a
+       flop in clk_tl that holds each clk_tl reset until the clk_fab side has
+       seen it.
+     - None yet. The testbench has no overlapping-reset case of this kind.
+   * - T5
+     - 32 tags carry at most 32 / 537 ns = 0.060 reads a ns, 90% of the 0.066
+       that unaligned 4 KB transfers need, while the package held 32 and the
+       text said only that every count works. The later text claimed full
+       rate at 36 tags down to reads of about 450 bytes, but 452-byte aligned
+       reads take eight lines for 15 beats and need 285 lines. The cell
+       counts are 2.4 to 2.7 times the 50,000 instances of the statement of
+       work.
+     - Medium
+     - ``NUM_TAGS`` is 36, the smallest count at which the tags do not limit
+       unaligned transfers (94.29% at 34, 98.25% at every count from 36 to
+       96). The specification states the rate of other reads as the lower
+       of the tag bound and the ring bound. The cell count is stated with its
+       cause, the port, skid and queue registers, and is not brought back to
+       50,000.
+     - ``+test=unaligned`` at the package value, and the tag range sweep
+       (*Tag count* under ``runs/``). Streams of 452-byte and 512-byte
+       aligned reads: none yet.
+   * - T6
+     - The S3 bound gave 33 clk_fab cycles for six writes of four words, one
+       host read and two cycles, which make 27. It also ignored the credits,
+       which keep at most eight words of 256-byte writes in the buffer and
+       two in the output registers. A loose bound lets a testbench miss a
+       slip of several writes.
+     - Low
+     - The bound is derived from the receive credits, in the specification
+       and in the testbench. The testbench allows the smaller of 4 x (words
+       per write) and 11 words, the two output registers, one host read, two
+       clk_fab cycles for the mark and 24 clk_tl cycles of read-out, which
+       gives 56 clk_tl cycles for 256-byte writes, 68 at ``fab_m_tready``
+       three cycles in four and 42 for 4-byte writes. It measures 23, 25 and
+       21.
+     - ``+test=host_writes``
+   * - T7
+     - At 99.5% of ``ctl_rx`` cycles a stream of 256-byte host writes fills
+       0.995 x 8 / 8.5 = 93.6% of ``fab_m`` cycles, below the 94% floor that
+       had been proposed for ``fab_m``, so the two thresholds disagree. The
+       idle figure of the first read path text had no unit.
+     - Low
+     - The testbench derives the ``fab_m`` floor from the ``ctl_rx`` floor,
+       93.6%. The stream measures 100.00% on ``ctl_rx`` and 94.10% on
+       ``fab_m``. Idle ring figures are given in lines.
+     - ``+test=host_writes``
+   * - T8
+     - Two one-DW host writes with 3-DW headers share one ``ctl_rx`` beat,
+       and both words complete in it. If both moved to the output registers
+       in the next cycle, two posted header credits would fall due in one
+       cycle, while ``ctl_rx_cr_ph`` returns one a cycle.
+     - Low
+     - No change. The receive buffer moves one word a cycle, so the second
+       write's word and its header credit follow a cycle later, and header
+       returns that fall due together with those of a dropped TLP wait in a
+       counter. This was read in the RTL and not run as a directed case. The
+       specification and the interface now say so.
+     - None directed. Every run checks that the returned receive credits
+       never exceed those advertised.
+
+The review did not cover two completions of one tag in one beat and the
+count update, the time-out scan, the order queue full and empty at
+``NUM_TAGS``, a clk_fab reset alone during a host write on ``fab_m``, and
+the per-line read-out against the stages between the tag check and the ring
+writer, which the text did not give. The queue bound behind the pacing
+exemption was read, and no failing case was found.

@@ -56,7 +56,7 @@ Clocks, resets and test
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
-     - scan chains, bits 9 to 0 on clk_tl, 12 to 10 on clk_fab, 14 and 13 on
+     - scan chains, bits 10 to 0 on clk_tl, 13 to 11 on clk_fab, 14 on
        clk_noc, 15 on clk_apb
 
 Controller, clk_tl
@@ -277,12 +277,13 @@ Beats
 ~~~~~
 
 A beat carries up to two TLPs. A TLP starts at a slot boundary (DW 0 or DW
-4) and its DWs follow without gaps across beats. After its last DW the rest of
-that slot is idle, so a second TLP can start in slot 1 of the beat in which
-one ends in slot 0. Header DWs are 32-bit values in PCIe bit numbering (DW 0
-bits 31 to 29 are Fmt, 28 to 24 Type, 22 to 20 TC, bit 14 EP, 9 to 0 the
-length in DW with 0 meaning 1024). A data DW holds the byte at the lowest
-address in bits [7:0]. ``ctl_tx`` uses exactly the format of ``ctl_rx``.
+4) and its DWs follow without gaps across beats. ``ctl_rx_valid`` may be low
+between two beats of one TLP, and the TLP then goes on in the next valid
+beat. After its last DW the rest of that slot is idle, so a second TLP can
+start in slot 1 of the beat in which one ends in slot 0. Header DWs are
+32-bit values in PCIe bit numbering (DW 0 bits 31 to 29 are Fmt, 28 to 24
+Type, 22 to 20 TC, bit 14 EP, 9 to 0 the length in DW with 0 meaning 1024).
+A data DW holds the byte at the lowest address in bits [7:0]. ``ctl_tx`` uses exactly the format of ``ctl_rx``.
 
 The block handles these TLPs:
 
@@ -356,7 +357,11 @@ sized to its receive queues:
 
 Returns are registered outputs. Each of ``ctl_rx_cr_ph`` and
 ``ctl_rx_cr_nph`` returns one credit in each cycle in which it is high, and
-``ctl_rx_cr_pd`` returns its value, at most 16, in each cycle.
+``ctl_rx_cr_pd`` returns its value, at most 16, in each cycle. Receive
+buffer words move out one a cycle, so two host writes that end in one beat
+return their header credits in two cycles. Header credits that fall due
+together, such as those of a host write and of dropped TLPs, are held and
+returned one a cycle.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -776,8 +781,9 @@ resource, or says that their order is free.
        if it is still open.
    * - One ring line
      - write of a completion and read-out of the same line
-     - a line is read only after all writes of its read has reached the
-       macro, and a line is reserved again only after it has been read out
+     - a line is read only after every write of its read's data to that line
+       has reached the macro, and a line is reserved again only after it has
+       been read out
    * - One write buffer line
      - ``fab_s`` data and ``ctl_tx`` read-out
      - a line is written again only after the TLP that reads it has been read
@@ -815,7 +821,8 @@ resource, or says that their order is free.
    * - ``fab_m`` packet boundary
      - host read with credit and DMA read data both ready
      - they take turns, and read data may pass a host read that arrived
-       before its last completion
+       before its last completion. Read data takes its turn only when no host
+       write that arrived before its last completion is still queued.
    * - One host address
      - DMA write, then DMA read on ``fab_s``
      - the MRd goes out after the MWr, so the read returns the written data

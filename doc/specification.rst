@@ -4,7 +4,7 @@ Marias-BRG specification
 Marias-BRG is the transaction-layer bridge between one PCIe Gen5 x8 controller
 and the FPGA fabric. The device carries four copies, one behind each
 controller. The block is built on ASAP7 for 1.0 GHz, holds six SRAM macros
-and about 113,000 cells (the plan counted on about 50,000), and is
+and about 121,000 cells at 36 tags (the plan counted on about 50,000), and is
 implemented flat as one level named
 ``marias_brg``. At this size a flat flow reaches GDS in about an hour, while a
 partition would add budgets, abstracts and a flat timing step without
@@ -105,9 +105,9 @@ Units
      -
      - macros, integrated clock gates and synchronizers
 
-The sizing parameter is the tag count ``NUM_TAGS``. It is 64 in the plan and
-may be set anywhere from 32 to 96 once the first synthesis has counted the
-cells.
+The sizing parameter is the tag count ``NUM_TAGS``, set to 36. The function
+works at every count from 32 to 96, and 36 is the smallest count at which the
+tags do not limit the read rate (see Tag count under Sizes and margins).
 
 Pipeline
 --------
@@ -135,7 +135,9 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
   two clk_fab cycles (4 ns) after the capture of the last line it needs.
 * Host write data is packed by DW into 64-byte words in a buffer of 11 words
   in the receive region. A word moves from the buffer to one of two output
-  registers in the cycle after its last DW is written, and the gearbox sees
+  registers in the cycle after its last DW is written. At most one word
+  moves in each cycle, so of two words completed in one beat the second
+  moves a cycle later. The gearbox sees
   both output registers. It takes one word in each clk_fab cycle, the head
   word, or the word behind it when it took the head at the previous edge, so
   host writes need no clk_tl to clk_fab round trip for each word. A host
@@ -196,13 +198,22 @@ spread over the macros. Bursts of short or unaligned completions load one
 macro, and the splitter paces reads against the write queues (see Tags and
 credits).
 
-The read-out takes the oldest read once it has ended, no completion of it is
-still in the ring writer and no word for its lines waits in a write queue. It
-reads one line in each read cycle while the gearbox has a free line slot, and
-frees each line as it goes. A read with data goes to the gearbox line by
-line. An error, time-out or zero-length read sends one slot without data and
-frees its other lines without slots. A read granted before or during a
-clk_fab reset frees its lines and sends nothing.
+The read-out takes the oldest read once it has ended and reads its lines in
+ring order, one in each read cycle while the gearbox has a free line slot,
+freeing each line as it goes. A line of a read with data is read once no
+word for that line waits in a write queue and, in the cycle before, the ring
+writer was not on that line for the read's tag, either with the completion
+that it is writing or with the first word of a completion in slot 1. A read
+with data goes to the gearbox line by line. An error, time-out or zero-length
+read sends one slot without data and frees its other lines without slots,
+each once no completion of its tag is in the ring writer and no word for
+that line is queued. A read granted before or during a clk_fab reset frees
+its lines and sends nothing.
+
+Note that the check on the ring writer is registered and looks one cycle
+back. It is enough because the read-out sees a read as ended two cycles after
+its last completion has left the update stage, and by then the writer has
+been on that completion's first line for one cycle.
 
 Write buffer
 ------------
@@ -256,6 +267,10 @@ Ordering
   lifted. When both a host read with credit and read data can go, they take
   turns. Completions therefore never pass an earlier posted request, and no
   stream of host writes or host reads can keep read data off ``fab_m``.
+  The rule rests on the receive timing: a host write that arrived on
+  ``ctl_rx`` before a read's last completion is in the host write queue at
+  least five clk_tl cycles before the read's first line can reach the
+  gearbox.
 * Host reads never pass earlier host writes. Host writes and read data pass
   host reads that wait for credit, and read data may pass a host read that
   arrived before its last completion.
@@ -274,6 +289,12 @@ line count, the read's address bits, transfer and offset (the fields that its
 entry at the end of its cycle, and a completion for the new read reads it in
 the lookup stage one cycle later at the earliest. The grant therefore needs
 no forwarding.
+
+Reassembly keeps the tags of the granted reads in request order in a queue of
+``NUM_TAGS`` entries, and the read-out takes its reads from the head. The
+queue's pointers wrap at ``NUM_TAGS`` and not at a power of two. The tag
+table, the free tag map, the order queue and the time-out scan all count to
+``NUM_TAGS``, so every count from 32 to 96 works.
 
 A read ends when its count reaches zero, when a UR or CA completion arrives,
 or at its time-out. Its entry stays in use until its last line has been read
@@ -313,6 +334,14 @@ of the 8 words cover the words between the tag check and the queues and one
 read granted before the hold reaches the splitter. The allowance for the
 same-cycle grant is needed because the arbiter's next grant cannot see the
 registered hold.
+
+The hold does not apply to a read of whole lines, whose address and length
+are multiples of 64 bytes and whose length is not zero. Such a read gives
+every macro the same number of words and has no charge. It adds nothing to
+the sum that the hold protects, and because its completions can arrive at
+any later time, the hold at its grant says nothing about the queues when its
+data comes. Holding such reads only bunched them, and their lines then lived
+longer.
 
 The block keeps these credits:
 
@@ -370,9 +399,9 @@ read it was meant for then ends at its time-out.
 * A zero-length read takes one line and a count of one byte. Its completion
   (one DW) ends it without writing data, and it goes out on ``fab_m`` as a
   one-beat packet with ``tkeep`` zero.
-* The read-out of any read, error and time-out reads included, waits until
-  none of its words is left in a write queue, because its lines are reserved
-  again as soon as they are freed.
+* An error, time-out or zero-length read frees each of its lines only once
+  no completion of its tag is in the ring writer and no word for that line
+  waits in a write queue, because a freed line can be reserved again at once.
 * A TLP of a type that the block does not handle, or a poisoned host write,
   is dropped and counted, and so is a ``fab_s`` packet with the reserved
   operation.
@@ -437,22 +466,23 @@ inside it:
    * - Chains
      - Clock
      - Contents
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - clk_tl
      - controller ports, receive, splitter, reassembly, transmit, clock
        control, clk_tl side of the configuration
-   * - ``scan_in[12:10]``, ``scan_out[12:10]``
+   * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - clk_fab
      - fabric ports, gearbox
-   * - ``scan_in[14:13]``, ``scan_out[14:13]``
+   * - ``scan_in[14]``, ``scan_out[14]``
      - clk_noc
      - NoC stages
    * - ``scan_in[15]``, ``scan_out[15]``
      - clk_apb
      - APB registers and their synchronizers
 
-The split gives chains of similar length on the planned flop counts and is
-checked against the first synthesis count.
+The split follows the synthesized flop counts, which put about three
+quarters of the flops on clk_tl. The flop count of each chain is given in
+*Marias-BRG integration notes* (section Scan).
 
 Resets
 ------
@@ -828,7 +858,8 @@ cells and half of the cell area. The floorplan sizes the core from the
 netlist as the cells, the growth of each flop into a scan flop and the
 macros over 50% utilization less the 0.22% of the core that the tap cells
 take at a 25 um pitch. For the count of commit 62fd652 that is a 2:1 core of
-330.5 x 165.2 um (*Floorplan, pins and power grid*).
+330.5 x 165.2 um (*Floorplan, pins and power grid*). ``NUM_TAGS`` is now 36
+(see Tag count), at which the tag range sweep counted 120,834 cells.
 
 The ring macros, 84 um high, then leave about 40 um above and below them, and
 the write buffer macros, 46.8 um high, fit inside the 50 um band.
@@ -844,38 +875,100 @@ ns. The ring's 16,384 bytes last 544 ns at that rate.
 
 The round trip is counted from a read request's first beat on ``ctl_tx`` to
 the first beat of its first completion on ``ctl_rx``. Every line of a read is
-held from its reservation until it is read out. For a 512-byte read:
+held from its reservation until it is read out. The plan counted 533 ns of
+line life for a 512-byte read, a margin of 11 ns against the 544 ns. The
+measured terms below come from the ``+test=unaligned`` run (default seed) at
+40 and 64 tags, which give the same figures, with a monitor added to a copy of
+the testbench. *Tag count* under ``runs/`` (section Tag range sweep) gives
+their summary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Term
-     - ns
-   * - Reservation to ``ctl_tx`` (at most four cycles)
+     - Plan (ns)
+     - Measured (ns)
+   * - Grant and reservation to the MRd's first beat on ``ctl_tx`` (at most
+       four cycles)
      - 4
-   * - Round trip
+     - 2.4
+   * - Round trip, as the controller model gives it
      - 500
-   * - Two completions of 8.5 beats arriving
+     - 500
+   * - First completion waiting in the controller model's queue behind other
+       completions
+     - 0
+     - 8.6
+   * - ``ctl_rx`` port register to the tag check
+     - 0
+     - about 4
+   * - First to last completion of the read through the tag check (mean over
+       8-line and 1-line reads)
      - 16
+     - 7.3
    * - Last completion to the first line read (at most four cycles)
      - 4
-   * - Read-out, one line every 2 ns, on average over eight lines
-     - 9
-   * - Line life
-     - 533
+     - 3.4
+   * - Read-out, one line every 2 ns
+     - 9 (mean over eight lines)
+     - 12.4 (whole read)
+   * - Line life, mean over lines
+     - 533 (541 unaligned)
+     - 533.8 (533.0 to 536.9 over five seeds)
 
-Lines are reserved at the payload rate, so 533 ns of line life needs
-533 x 30.1 = 16,040 bytes, against 16,384. The margin is 11 ns, or about
-5 lines. An unaligned 4 KB transfer touches 65 lines instead of 64, so its
-line life counts as 533 x 65 / 64 = 541 ns, a margin of 3 ns. Full rate is
-claimed for 4 KB DMA reads, aligned or not. Short and unaligned small reads
-are slower, because each costs a whole line and its partial words load one
-macro, and the pacing keeps them from losing data.
+The target is full rate for 4 KB DMA reads, aligned or not, at a 500 ns
+round trip.
+An aligned transfer is eight reads of eight lines, and the ``+test=workload``
+run measures 100.00% of clk_tl cycles on both ``ctl_rx`` and ``ctl_tx`` at
+each count of the sweep (32, 36, 40, 48, 64 and 96).
 
-At a 500 ns round trip 16 KB in flight is 32 reads of 512 bytes, so 64 tags
-keep reads at full rate down to 256 bytes each, and 32 tags down to 512
-bytes.
+An unaligned 4 KB transfer reserves 65 lines for 4,096 bytes, which arrive in
+136.5 beats at full rate, so it uses 0.476 lines a ns. The ring carries it at
+full rate only when
+
+   0.476 x line life + idle lines <= 256
+
+where idle lines are lines that have been freed and not yet reserved again.
+The run gives 0.476 x 533.8 + 6.8 = 260.9 lines, which allows 256 / 260.9 =
+98.1% of full rate. The run measures 98.25% of clk_tl cycles on ``ctl_rx``
+at each count of the sweep from 36 to 96 (97.23% to 98.48% over five
+simulator seeds). This misses the full-rate target of 99.5%, and the run is
+listed as a miss with its figure. Idle lines have these causes (mean lines, at 40 tags):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Cause
+     - Lines
+   * - A read with its lines waits for a place on ``ctl_tx`` behind the TLP
+       under way (a 256-byte write is 8.5 beats)
+     - 2.77
+   * - Not enough free lines yet for the next read in order, which needs all
+       of them (eight for a 512-byte read) while lines return one every 2 ns
+     - 2.56
+   * - The grant cycle
+     - 0.66
+   * - Registered eligibility one cycle behind
+     - 0.44
+   * - Write queue pacing
+     - 0.27
+   * - Other
+     - 0.09
+   * - Total
+     - 6.80
+
+The controller model's queue lies outside the 500 ns. Counted inside it, the
+line life is 525.2 ns and the ring still needs 256.8 lines. The two terms move
+together, because holding reads back empties the controller's queue but leaves
+lines idle, and releasing them fills it. No change inside the read path's own
+units has closed the gap, and closing it needs a change of the architecture
+(see *Marias-BRG design review*, T3).
+
+Short reads and reads that are not aligned to 64 bytes are slower, because
+each costs whole lines and its partial words load one macro. The pacing keeps
+them from losing data.
 
 ``ctl_tx`` uses the same two-slot beat format as ``ctl_rx``. A 256-byte write
 with its 4-DW header takes 8.5 beats and a read request half a beat.
@@ -886,6 +979,55 @@ in the measuring window), ``FIGURE tx_beat_pct`` (the same on ``ctl_tx``) and
 ``FIGURE read_rtt_ns`` (the shortest round trip that the controller model gave
 a read in that window). The limits require both beat shares to be at least
 99.5% and the round trip at least 500 ns.
+
+Tag count
+~~~~~~~~~
+
+A tag is held from the grant to the end of the read's read-out, about 537 ns
+in the unaligned run. An unaligned 4 KB transfer is nine reads in 136.5 ns at
+full rate, so it keeps 9 x 537 / 136.5 = 35.4 tags busy, and ``NUM_TAGS`` =
+36 is the smallest count at which the tags do not limit it. The sweep
+measured these rates on ``ctl_rx`` in the unaligned run (*Tag count* under
+``runs/``, section Tag range sweep):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``NUM_TAGS``
+     - Cells
+     - ``ctl_rx`` (%)
+     - Limit
+   * - 32
+     - 118,458
+     - 89.19
+     - tags
+   * - 34
+     - not synthesized
+     - 94.29
+     - tags
+   * - 36
+     - 120,834
+     - 98.25
+     - ring
+   * - 40, 48, 64, 96
+     - 122,723 to 155,468
+     - 98.25
+     - ring
+
+Going from 32 to 36 tags costs 2,376 cells. The cells were counted
+on the RTL of this round with the host write changes still in progress, and
+no run has yet recorded the count of the final RTL.
+
+Other reads run at most at the lower of two bounds. The tags allow
+``NUM_TAGS`` / tag life reads a ns, 0.067 at 36 tags. The ring allows
+(256 - idle lines) / (lines per read x line life) reads a ns. Each read costs
+whole lines, so the ring bound falls first for reads that are short or not
+aligned to 64 bytes. For example, 452-byte reads at 64-byte aligned addresses
+take 15 beats and eight lines each. The tags carry the 0.0667 reads a ns that
+full rate needs, but with the line life and idle lines of the unaligned run
+the ring allows about 88% of it. That figure is an estimate, since line life
+depends on the traffic, and no run measures streams of short reads.
 
 Host writes
 ~~~~~~~~~~~
@@ -919,12 +1061,15 @@ Host writes of fewer than 256 bytes are slower, because each is at least one
 limits the stream, and the queue moves a word in every cycle in which
 ``fab_m_tready`` is high once words are waiting.
 
-Read data that is ready at a packet boundary waits at most for the host writes
-that were in the queue when the mark was placed, at most six (four with a
-header credit still out and two whose last words are in the output
-registers), and one host read. With ``fab_m_tready`` high and 256-byte writes
-that is 24 words and one host read, plus up to four clk_fab cycles to place
-the mark and to refresh the block after a read passes it, 29 clk_fab cycles.
+Read data that is ready at a packet boundary waits at most for the host
+write words that were queued when the mark was placed, and for one host read.
+The posted credits bound those words. The four header credits allow at most
+four writes in the buffer, the data credits at most 11 words, and the two
+output registers add two words. With ``fab_m_tready`` high the wait is
+therefore at most *W* + 2 words and one host read, where *W* is the smaller
+of 4 x (words per write) and 11, plus up to four clk_fab cycles to place the
+mark and to refresh the block after a read passes it. That is 18 clk_fab
+cycles for 256-byte writes and 11 for writes of one word.
 
 Write buffer bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -78,7 +78,8 @@ it loses 9%.
 No count reaches 99.5% on ``ctl_rx`` for the unaligned run, so the rule that
 picks the smallest count at which both runs reach it cannot be applied yet.
 The smallest count at which the tags cost no rate is 36, for 2,376 cells
-(2.0%) more than 32. The package keeps 32 until the ring shortfall is settled.
+(2.0%) more than 32, and the package is set to 36. The ring shortfall stays
+listed as a miss of the unaligned run.
 
 The unaligned rate was 96.5% on average over the five seeds before the change
 to the write queue pacing (whole-line reads are no longer held) and 97.8%

@@ -17,3 +17,7 @@ route_ports,2026-12-23,449f4dd,signoff,123.1,0.0,11.4,0,0,21109,,"port buffers, 
 rtl_freeze,2026-12-23,6d84df6,synth,,,,,,16539.5,114554,"RTL freeze declared (runs/rtl_freeze.rst): 27,405 flops; core 331.776 x 165.780 um, die 336.096 x 170.100 um at 50% for the scan netlist"
 route_final,2026-12-23,1ec857a,signoff,101.0,0.0,11.7,0,0,21086.2,145467,"layout at RTL freeze and whole sign-off signoff_final (-j 4 --record): crossings, rtl, equiv, drc, lvs, routing, slack, power and ir (VDD 1.09%, VSS 1.22%) pass; electrical fails on 25 scan_en tree pins (0.351 ns at SS); bench, coverage, mutants and gatesim open on the unaligned run; own checks: clock targets pass (279.8/298.8/251.5 ps, skew 40.1 ps, gates 48-89 ps), SLVT 5.89%, utilization 54.61%"
 route_slew,2026-12-23,c225aa8,signoff,105.7,0.0,12.1,0,,21059.2,145107,"scan_en and scan_mode trees sized with their case analysis lifted; signoff --only electrical,slack passes; own checks: clock targets pass (280.9/281.7/234.9 ps, skew 26.2 ps, gates 48-94 ps), SLVT 5.95%, utilization 54.56%, scan shift and floorplan checker pass"
+route_base,2026-12-23,503a15d,route,113.5,0.0,35.2,0,,21059.2,145107,"layout of the scripts of route_slew rebuilt from an empty build folder: same cell count and clock figures (insertion 280.9/281.7/234.9 ps, skew 26.2 ps, gates 48-94 ps; hold figure at SS from the clock target run); 13,277 hold cells counted by class (runs/hold_repair.rst); base of the hand-off views and the integration notes"
+hold_1,2026-12-23,d1f43a7,signoff,129.6,0.0,11.6,,,21040.9,143585,"scan chains ordered by clock leaf after the tree: 10,396 hold cells against 13,277 (route_base), scan links 4,783 to 365; signoff --only slack,electrical passes; clock targets pass (279.1/282.2/231.7 ps, skew 27.3 ps), SLVT 6.59%, utilization 54.52%, scan shift passes; RTL of 6d84df6"
+hold_9,2026-12-23,d1f43a7,signoff,89.1,0.0,,,,,,"hold_1 with a macro clock branch beside the macros (useful skew, not kept): 9,449 hold cells, slack and electrical pass, but setup +89.1 ps, insertion up about 20 ps and skew 61.1 ps"
+bench_rtl2,2026-12-23,e76d616,bench,,,,,,,,"sign-off function checks on the RTL of the second freeze: 11 of 12 runs pass; workload rx 100.00% tx 100.00% rtt 501 ns; host_writes rx 100.00%, fab_m 94.1%, every ready cycle used at ready 3 of 4; unaligned rx 97.54% (open); coverage open behind it"

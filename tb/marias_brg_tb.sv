@@ -3085,6 +3085,40 @@ module marias_brg_tb;
     s3_stream("256-byte host writes, fab_m ready three cycles in four", 256, host_base64, 4);
     s3_stream("256-byte host writes, fab_m always ready", 256, host_base64, 0);
     s3_stream("4-byte host writes, fab_m always ready", 4, host_base, 0);
+
+    host_write_mix(600);
+  endtask
+
+  // One-DW writes that start in slot 1, one for each word of the host write
+  // queue and more, then writes of mixed sizes with both header sizes, packed
+  // two to a beat where they fit, so that a write can start in slot 1 right
+  // behind the end of another at any DW position of its 64-byte word.
+  task automatic host_write_mix(int count);
+    rx_item it;
+    longint unsigned a;
+    int len;
+    ctl_rtt = 200;
+    for (int i = 0; i < 24; i++) begin
+      it = host_write_item(host_base + 64'h10_0000 + longint'(i * 64), 4, tl_cycle + 1);
+      it.in_slot1 = 1'b1;
+    end
+    for (int i = 0; i < count; i++) begin
+      while (host_waiting() >= 6) @(posedge clk_tl);
+      a = ($urandom_range(1, 0) ? host_base : host_base64) + 64'h20_0000
+          + longint'($urandom_range(20'hfffff, 0));
+      case ($urandom_range(3, 0))
+        0: len = $urandom_range(4 - int'(a[1:0]), 1);
+        1: len = $urandom_range(16, 1);
+        2: len = $urandom_range(80, 40);
+        default: len = $urandom_range(256 - int'(a[1:0]), 1);
+      endcase
+      if (int'(a[11:0]) + len > 4096) begin
+        len = 4096 - int'(a[11:0]);
+      end
+      it = host_write_item(a, len, tl_cycle + 1);
+      it.in_slot1 = ($urandom_range(9, 0) == 0);
+    end
+    drain(8000, "host writes of mixed sizes");
   endtask
 
   task automatic run_review();
@@ -3199,6 +3233,37 @@ module marias_brg_tb;
         drain(2000, "filler read");
       end
     end
+
+    for (int word = 0; word < 4; word++) begin
+      ring_turn(word);
+    end
+  endtask
+
+  // One turn of the ring in which macro `word` gets few words: a whole-line
+  // read, 255 one-line reads of which six have a word in that macro, and a
+  // last read that takes the first read's line again. The read before the
+  // last is answered late, so that the last read waits in the ring, in
+  // request order, after its words are written.
+  task automatic ring_turn(int word);
+    fab_packet p;
+    longint unsigned a;
+    int other;
+    int placed;
+    ctl_rtt = 60;
+    a = read_base + 64'h0500_0000 + longint'(word) * 64'h10_0000;
+    p = dma_read(a, 64);
+    placed = 0;
+    for (int i = 1; i < 256; i++) begin
+      if (i % 40 == 0 && placed < 6) begin
+        other = word;
+        placed++;
+      end else begin
+        other = (word + 1 + i % 3) % 4;
+      end
+      p = dma_read(a + longint'(i) * 64 + longint'(16 * other), 4, ACT_OK, -1, (i == 255) ? 400 : 0);
+    end
+    p = dma_read(a + 64'h8000, 64);
+    drain(8000, $sformatf("ring turn with six words in macro %0d", word));
   endtask
 
   task automatic run_ordering();
@@ -3677,6 +3742,7 @@ module marias_brg_tb;
     fab_packet r;
     fab_packet w;
     host_read h;
+    host_read held_reads [8];
     longint t0;
     int base;
     ctl_rtt = 100;
@@ -3771,6 +3837,39 @@ module marias_brg_tb;
       wait_tl_up();
       drain(4000, "host read answered with CA on an idle block");
     end
+
+    // All eight host reads sent to the fabric and unanswered at rst_fab_n:
+    // each is answered with CA.
+    hr_credit_init = 8;
+    pulse_fab_reset(16);
+    wait_tl_up();
+    base = aborts_seen;
+    for (int k = 0; k < 8; k++) begin
+      held_reads[k] = host_read_req(host_base + 64'hd000 + longint'(k * 64), 64, 0, 3'd0, 3'd0,
+                                    tl_cycle + 1);
+      held_reads[k].answer_delay = 3000;
+    end
+    t0 = tl_cycle;
+    for (int k = 0; k < 8; k++) begin
+      while (!held_reads[k].sent_fab_m && tl_cycle - t0 < 2000) @(posedge clk_tl);
+      if (!held_reads[k].sent_fab_m) begin
+        fail($sformatf("bench: host read %0d of eight did not reach fab_m before rst_fab_n", k));
+      end
+    end
+    pulse_fab_reset(16);
+    t0 = tl_cycle;
+    for (int k = 0; k < 8; k++) begin
+      while (host_read_open(held_reads[k].tag) && tl_cycle - t0 < 400) @(posedge clk_tl);
+      if (host_read_open(held_reads[k].tag)) begin
+        fail($sformatf("host read %0d of eight cut off by rst_fab_n not answered within 400 cycles", k));
+      end
+    end
+    if (aborts_seen - base != 8) begin
+      fail($sformatf("%0d CA completions for the eight host reads cut off by rst_fab_n", aborts_seen - base));
+    end
+    hr_credit_init = 4;
+    wait_tl_up();
+    drain(4000, "eight host reads answered with CA");
   endtask
 
   // A burst of NUM_TAGS reads, all outstanding at once: every tag and line
@@ -3947,7 +4046,7 @@ module marias_brg_tb;
     per_line_readout();
   endtask
 
-  // Held completions of the reads since base_count, in request order.
+  // Takes the held completions, in request order, once count of them are held.
   task automatic take_held(int count, ref rx_item items[$]);
     longint t0;
     items.delete();

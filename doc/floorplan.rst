@@ -18,30 +18,33 @@ that RTL (commit dbb2bf6, runs ``place_tags32`` and ``place_gates``).
 Outline
 -------
 
-The core holds the standard cells, the growth of every flop into a scan flop,
-the macros and the taps at 50% utilization:
+The core is sized for the routed layout, not for the synthesized netlist.
+The clock trees, port buffers, hold cells and repair add to the scan
+netlist, and on run ``hold_1`` the routed cells came to 1.135 times the
+synthesized cells with their scan growth. Taps and end caps take 0.40% of
+the core at a 25 um pitch. So
 
-- standard cells 15,560 um2 (LEF area of the 106,589 synthesized cells),
-- scan 1,882 um2, the SDFHx1 over DFFHQNx1 area of each of the 25,812 flops,
-- macros 8,730 um2, four of 16.72 x 84.0 um and two of 33.25 x 46.8 um,
-- taps and end caps, 0.22% of the core at a 25 um pitch.
+  core = (1.135 x (cells + scan) + macros) / (0.50 - 0.0040)
 
-So the core is (15,560 + 1,882 + 8,730) / (0.50 - 0.0022) = 52,575 um2. As a
-2:1 rectangle on an even number of 0.27 um rows (the rails pair up) and a
-width on the 0.432 um macro grid, that is 325.3 x 162.5 um on 602 rows, with
-a margin of eight rows (2.16 um) to a die of 329.6 x 166.9 um. The plan's
-270 x 135 um rested on an estimate of 9,500 um2 of cells; the outline follows
-the count, by script, and joins the limits at RTL freeze.
+as a 2:1 rectangle on an even number of 0.27 um rows (the rails pair up) and
+a width on the 0.432 um macro grid, with a margin of eight rows (2.16 um) to
+the die. The outline goal of the specification caps the die at 62,300 um2,
+and where the rule asks for more the core is the largest such rectangle
+inside the goal (``flow/floorplan.tcl``).
 
-After placement and repair, cells, taps and macros take 51.9% of the core.
+At the second RTL freeze synthesis gives 130,185 cells with 31,052 flops,
+18,724 um2 of cells and 2,264 um2 of scan growth, and the macros take 8,730
+um2 (four of 16.72 x 84.0 um and two of 33.25 x 46.8 um). The rule asks for
+about 65,600 um2 of core, which the goal does not allow, so the core is
+346.032 x 172.800 um on 640 rows in a die of 350.352 x 177.120 um (62,054
+um2). The sign-off configuration holds these four sizes as goals. On the
+routed layout cells, taps and macros take 54.37% of the core (run
+``release_1_0``), against the 50% target; the miss is listed.
 
-At RTL freeze (commit 6d84df6)
-synthesis gives 114,554 cells with 27,405 flops, 16,540 um2 of cells and
-1,998 um2 of scan growth, and the same rule gives a core of 331.776 x 165.780 um
-on 614 rows and a die of 336.096 x 170.100 um. The sign-off configuration
-holds these four sizes as goals. After the clock trees, the port buffers,
-about 13,000 hold buffers and repair, cells, taps and macros take 54.6% of
-the core (run ``route_final``), against the 50% target.
+The band, the corridor and the macro channels keep their sizes (50 um, 10 um
+and 10 um), which the NoC repeaters, the trunk and the macros' hold cells set,
+and the macros and pins are placed from the core's centre lines, so they
+follow the outline.
 
 Macros
 ------

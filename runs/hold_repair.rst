@@ -96,6 +96,23 @@ Global route       4,666       4,100       3,295
 Routed repair      3,068       2,597       2,165
 =================  ==========  ==========  ==========
 
+On the RTL of the second freeze, with 15,600 more synthesized cells and the
+chain order in the flow, the release layout carries 11,003 hold cells (run
+``release_1_0``, same count by the same script):
+
+==============  ==========  ============
+Class           route_slew  release_1_0
+==============  ==========  ============
+Input ports     2,817       3,289
+Scan inputs     15          20
+Scan links      4,783       474
+Registers       3,217       5,324
+Into macros     2,442       1,873
+Output ports    2           22
+Untraced        1           1
+Total           13,277      11,003
+==============  ==========  ============
+
 Which class a cell falls in moves from run to run, because the setup repair
 before each hold repair resizes thousands of cells differently. The scan
 class falls in every run with the new order, and the totals are what we

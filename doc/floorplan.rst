@@ -182,7 +182,7 @@ The picture shows the placed cells in grey, the six macros in blue, the NoC
 band hatched in green, the trunk corridor hatched in orange and the five
 regional clock gates as red squares (each drawn 4 um wide, far larger than the
 cell). ``make placement-image`` draws it from the placed DEF, before the
-clock tree, and this one comes from run ``route_base``.
+clock tree, and this one comes from run ``release_1_0``.
 
 .. image:: floorplan_placement.png
 

@@ -8,9 +8,8 @@ edge, and the NoC link passes through it from west to east. Ports and
 registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
-Unless a figure names another run, it comes from the layout that the flow
-builds now (run ``route_base``) and from the views that ``make views`` wrote
-from it. These figures will be measured again on the final layout.
+Unless a figure names another run, it comes from the release layout, run
+``release_1_0``, and from the views that ``make views`` wrote from it.
 
 Clocks
 ------
@@ -56,7 +55,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``route_base``)
+.. list-table:: Mean clock arrival at the registers (run ``release_1_0``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -65,21 +64,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 247.8 ps
-     - 191.1 ps
-     - 160.0 ps
+     - 251.1 ps
+     - 193.5 ps
+     - 162.3 ps
    * - ``clk_fab``
-     - 254.1 ps
-     - 198.7 ps
-     - 168.5 ps
+     - 258.1 ps
+     - 202.6 ps
+     - 172.6 ps
    * - ``clk_noc``
-     - 206.3 ps
-     - 162.5 ps
-     - 138.6 ps
+     - 227.0 ps
+     - 178.2 ps
+     - 151.8 ps
    * - ``clk_apb``
-     - 146.2 ps
-     - 115.8 ps
-     - 99.4 ps
+     - 139.3 ps
+     - 109.7 ps
+     - 93.5 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -165,7 +164,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``route_base``. Buses
+The counts and layers are those of the abstract of run ``release_1_0``. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -183,11 +182,13 @@ latency. Both stages clear to zero on ``rst_noc_n``.
 Scan
 ----
 
-The 16 chains are stitched by location, each inside one clock domain. The
-top shifts each chain on its own clock, with ``scan_en`` and ``scan_mode``
-high and the four reset pins held high.
+There are 16 chains, each inside one clock domain. The top shifts each chain
+on its own clock, with ``scan_en`` and ``scan_mode`` high and the four reset
+pins held high. The chain lengths below come from a scan shift of the routed
+netlist of run ``route_rtl2``, which is the same file as that of run
+``release_1_0``.
 
-.. list-table:: Scan chains (scan shift of the netlist of run ``route_base``)
+.. list-table:: Scan chains (run ``release_1_0``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -196,10 +197,10 @@ high and the four reset pins held high.
      - Flops per chain
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - ``clk_tl``
-     - 1,917 (chain 10 1,918)
+     - 2,248 (chain 10 2,251)
    * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - ``clk_fab``
-     - 1,670 (chain 13 1,672)
+     - 1,672
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``clk_noc``
      - 1,154
@@ -208,7 +209,7 @@ high and the four reset pins held high.
      - 151
 
 The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
-inverted once for each flop of the chain. The longest chain takes 1,918
+inverted once for each flop of the chain. The longest chain takes 2,251
 shift cycles at 100 MHz.
 
 Port timing
@@ -270,7 +271,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``route_base``)
+.. list-table:: Model against block, worst difference at a data port (run ``release_1_0``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -280,22 +281,22 @@ slack at each data port, model less block.
      - FF
    * - ``func``
      - +2.0 / -0.7 ps
-     - +2.0 / -0.6 ps
+     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
    * - ``shift``
      - +2.0 / -0.7 ps
-     - +2.0 / -0.6 ps
+     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one is the
-setup of the ``noc_e_in`` inputs (``noc_e_in[42]``), and the most
-pessimistic arc is ``apb_paddr[10]``. In ``func`` 6,278 port checks were
-compared, and in ``shift`` 6,274.
+setup of the ``noc_w_in`` inputs (``noc_w_in[149]`` at SS), and the most
+pessimistic arc is the hold of ``ctl_rx_cr_pd[3]`` at SS. In ``func`` 6,278
+port checks were compared, and in ``shift`` 6,274.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 239.4 ps at
-SS (``rst_fab_n``), 190.3 ps at TT and 163.4 ps at FF. The top must time its
+reads it with the insertion as credit. It is optimistic by up to 243.6 ps at
+SS (``rst_fab_n``), 193.3 ps at TT and 165.3 ps at FF. The top must time its
 reset wires flat with the block's netlist, parasitics and constraints, or
 take the model's slack on a reset pin less these figures.
 
@@ -303,7 +304,7 @@ What the top must provide
 -------------------------
 
 * The controller advertises the block's receive credits as 4 posted headers,
-  16 posted data credits (256 bytes), 8 non-posted headers and unlimited
+  32 posted data credits (512 bytes), 8 non-posted headers and unlimited
   completions, sends only MRd, MWr, Cpl and CplD to the block, and grants the
   link partner's initial transmit credits on ``ctl_tx_cr_*`` after each
   ``rst_tl_n``, as ordinary grants. After ``rst_tl_n`` rises it offers its
@@ -321,6 +322,12 @@ What the top must provide
   because the credits keep ``fab_s`` from waiting on ``fab_m``.
 * The fabric treats all transfers outstanding on ``fab_s`` and ``fab_m`` as
   lost when ``fab_tl_active`` falls.
+* The fabric starts a ``fab_s`` packet that it wants executed only while
+  ``fab_tl_active`` is high. A packet whose first beat is offered at a
+  clk_fab edge at which ``fab_tl_active`` is low is dropped up to its
+  ``tlast`` once ``fab_s_tready`` rises, and is counted in ``DROPPED_FAB``.
+  Only during a clk_fab reset and in the first clk_fab cycle after it is an
+  offered packet taken as usual.
 * The top's mesh reaches the block's M8 and M9 supply pins (see Power).
 
 Constraints at the top
@@ -355,19 +362,20 @@ to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
 specification*, section IR budget). Sign-off measured 1.09% on VDD and 1.22%
-on VSS on the layout at RTL freeze (run ``route_final``). The drop of the
-top's grid and package up to those pins is the top's own share of the
+on VSS on the layout of the first RTL freeze (run ``route_final``). The drop
+of the top's grid and package up to those pins is the top's own share of the
 device's budget, and must be planned there.
 
 The block drew 99.76 mW at SS on the sustained workload (sign-off of run
-``route_final``). Its leakage, which the models carry, is 1.83 mW at SS,
-0.92 mW at TT and 0.87 mW at FF (run ``route_base``). The macros' share of
-both rests on their typical-only views and is an estimate.
+``route_final``, the layout of the first RTL freeze). Its leakage, which the
+models carry, is 2.03 mW at SS, 0.95 mW at TT and 0.89 mW at FF (run
+``release_1_0``). The macros' share of both rests on their typical-only views
+and is an estimate.
 
 Abstract
 --------
 
-The LEF abstract gives the 336.096 x 170.1 um outline, every signal pin on
+The LEF abstract gives the 350.352 x 177.12 um outline, every signal pin on
 its layer and edge, and the VDD and VSS pins as the M8 and M9 straps of the
 mesh. M1 to M7 are blocked over the whole block, since signals, the lower
 straps and the macros fill them. The top may route over the block on M8 and

@@ -453,7 +453,7 @@ Modes and scan
 clocked during shift. ``scan_mode`` makes each reset pin drive its domain's
 synchronized reset directly. Every flop becomes an SDFH scan flop after the
 floorplan, and the chains are stitched by location after a first global
-placement. The SDFH flop has only an inverted output, so a bit is inverted at
+placement and ordered again by clock leaf once the clock tree is built. The SDFH flop has only an inverted output, so a bit is inverted at
 each stage of a chain, and ``scan_out`` shows ``scan_in`` inverted once for
 each flop of the chain. No chain ends on the first stage of a synchronizer.
 There are 16 chains, each within one clock domain and balanced by flop count

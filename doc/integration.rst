@@ -361,8 +361,8 @@ The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
 to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
-specification*, section IR budget). Sign-off measured 1.09% on VDD and 1.22%
-on VSS on the layout of the first RTL freeze (run ``route_final``). The drop
+specification*, section IR budget). Sign-off measured 1.02% on VDD and 0.97%
+on VSS on the release layout (run ``release_1_0``). The drop
 of the top's grid and package up to those pins is the top's own share of the
 device's budget, and must be planned there.
 

@@ -21,3 +21,5 @@ route_base,2026-12-23,503a15d,route,113.5,0.0,35.2,0,,21059.2,145107,"layout of 
 hold_1,2026-12-23,d1f43a7,signoff,129.6,0.0,11.6,,,21040.9,143585,"scan chains ordered by clock leaf after the tree: 10,396 hold cells against 13,277 (route_base), scan links 4,783 to 365; signoff --only slack,electrical passes; clock targets pass (279.1/282.2/231.7 ps, skew 27.3 ps), SLVT 6.59%, utilization 54.52%, scan shift passes; RTL of 6d84df6"
 hold_9,2026-12-23,d1f43a7,signoff,89.1,0.0,,,,,,"hold_1 with a macro clock branch beside the macros (useful skew, not kept): 9,449 hold cells, slack and electrical pass, but setup +89.1 ps, insertion up about 20 ps and skew 61.1 ps"
 bench_rtl2,2026-12-23,e76d616,bench,,,,,,,,"sign-off function checks on the RTL of the second freeze: 11 of 12 runs pass; workload rx 100.00% tx 100.00% rtt 501 ns; host_writes rx 100.00%, fab_m 94.1%, every ready cycle used at ready 3 of 4; unaligned rx 97.54% (open); coverage open behind it"
+route_rtl2,2026-12-23,e398238,signoff,132.2,0.0,12.2,0,,23553.2,160194,"RTL of the second freeze (130,185 cells, 31,052 flops) through the flow with the chain reorder, in the largest 2:1 core within the die goal (346.032 x 172.800 um); signoff --only slack,electrical passes; clock targets pass (292.4/284.7/251.1 ps, skew 29.6 ps, gates 34-91 ps), SLVT 6.28%, utilization 54.37%, scan shift, checker and four-state check pass; 11,003 hold cells"
+release_1_0,2026-12-23,1126522,signoff,132.2,0.0,12.2,0,0,23553.2,160194,"make signoff from a clean checkout, 8,096 s, exit 2 (runs/release_1_0.rst): SIGNOFF FAIL, 19 passed; clocks, sdc, constrained, exceptions stopped by the 60-minute time-out of their audit; record holds the first freeze's figures; bench, coverage, mutants, gatesim open on the unaligned run (97.54%); drc, lvs, routing, slack, electrical, power (106.73 mW), ir (VDD 1.02%, VSS 0.97%), goals pass; own checks pass but utilization (54.37%); layout identical to route_rtl2; make views 139 s"

@@ -1,6 +1,11 @@
 include = "signoff/marias_brg.limits.toml"
 design = "design.json"
 
+# The timing audit of the routed block (about 165,000 cells) ran past the
+# stock time-out of 60 minutes in the release run, so every tool gets three
+# times as long.
+patience = 3
+
 # clk_fab is divided from the controller PLL that gives clk_tl, with rising
 # edges aligned, and the two are timed together as one synchronous pair.
 related_clocks = [["clk_fab", "clk_tl"]]

@@ -9,74 +9,107 @@ direction through the block from west to east. Completions are reassembled in a
 16 KB ring of four 256x128 SRAMs and write payload waits in a 4 KB buffer of two
 64x256 SRAMs.
 
-![Routed layout: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
+![Routed layout of release 1.0: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS at 1 GHz with scan
-chains, the planned clock trunk and five regional clock gates, and the whole
-sign-off has run on it (run `signoff_final`): SIGNOFF FAIL, with 23 checks passed, one failed and four open. Timing in
-both modes at every corner, DRC, LVS, routing, crossings, the proofs of the
-final netlist, power and IR drop pass. The one check that failed, the slew
-of the scan_en tree, is mended in the flow (run `route_slew`). What stays open is in
-`signoff/pending`: the bench's unaligned run misses its rate, which also
-holds coverage, mutants and the netlist simulations of that run open;
-utilization is above its target; two cases of the second design review are
-not built. RTL freeze is declared (commit 6d84df6, `runs/rtl_freeze.rst`).
+**Status: not signed off.** Release 1.0 is commit 1126522, from which
+`make signoff` ran end to end from a clean checkout with an empty build
+folder (run `release_1_0`, record in `runs/release_1_0.rst`). Its verdict is
+SIGNOFF FAIL: 19 checks passed; clocks, sdc, constrained and
+exceptions failed because their timing audit ran past the command's 60-minute
+time-out (the configuration now allows three times as long); record failed
+because the recorded figures are those of the first freeze; bench, coverage,
+mutants and gatesim are open under their pending rows. The make run took
+2 h 15 min and exited 2, with the own utilization check failing. The block is routed to GDS at 1 GHz with sixteen scan chains
+ordered by clock leaf, the planned clock trunk and five regional clock gates.
+Timing in both modes at every corner, the clock targets, slew and load
+limits, the SLVT share, the scan shift and the four-state check pass on that
+layout. What stays open is listed in `signoff/pending` and below: the bench's
+unaligned run misses its rate at 97.54%, which also holds coverage, mutants
+and the netlist simulations of that run open; the routed core is 54.4% full
+against 50%, because the outline goal caps the die; two findings of the
+third design review are not built. RTL freeze is declared at the second
+freeze (merged at e76d616, `runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Runs are rows of `runs/runs.csv` with records in `runs/`. `route_final` is
-the layout at RTL freeze (scripts of commit 1ec857a) and `signoff_final` the
-whole sign-off run on it. `route_slew` is the layout that the flow builds
-now (commit c225aa8), with one repair fix after `signoff_final`. On it the
-own checks and sign-off's electrical and slack checks ran, not the whole
-sign-off.
+Every figure comes from run `release_1_0` (commit 1126522), the layout that
+`make signoff` built from a clean checkout, unless the row names another run.
+Run `route_rtl2` built the same layout (identical DEF) from commit e398238
+first, and its own checks and sign-off slack and electrical checks are quoted
+where the release run's whole sign-off gives the same item. Runs are rows of
+`runs/runs.csv` with records in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, FF and TT, extracted | not negative  `signoff_final` |
-| Hold slack, same | not negative | +11.7 ps (FF); +12.1 ps on `route_slew` | `signoff_final`, `route_slew` |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 280.9, 281.7, 234.9 ps (FF 179.3, 190.9, 156.3) | `route_slew`, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 26.2 ps (FF 29.4) | `route_slew`, `make clock-targets` |
-| Skew within clk_noc | at most 80 ps | 10.0 ps (FF 9.5) | `route_slew`, `make clock-targets` |
-| Clock at each regional gate | at most 150 ps | 48 to 94 ps (FF 33 to 62) | `route_slew`, `make clock-targets` |
-| ctl_rx beats in the workload window | at least 99.5% | 100.00% (unaligned run 88.39%, open) | `signoff_final` |
-| ctl_tx beats in the workload window | at least 99.5% | 100.00% | `signoff_final` |
-| Shortest read round trip in the window | at least 500 ns | 501 ns | `signoff_final` |
-| SLVT share of cells | at most 25% | 5.95% | `route_slew`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% | 54.56%, open | `route_slew`, `make utilization` |
-| Outline | 2:1, long side east-west | core 331.776 x 165.780 um, die 336.096 x 170.100 um | `route_final` |
-| Static IR drop per rail | at most 3% | VDD 1.09%, VSS 1.22% | `signoff_final` |
-| Power at SS on the workload | none | 99.76 mW: 73.8 mW in the cells (49.8 internal, 22.2 switching, 1.8 leakage) and 26 mW in the six macros as stated | `signoff_final` |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | `signoff_final` |
-| Slew, capacitance and fanout limits | met | 25 pins of the scan_en tree at up to 0.351 ns against 0.32 ns at SS; met on `route_slew` | `signoff_final`, `route_slew` |
-| Scan shift through all 16 chains | every bit | 27,405 flops on 16 chains, pass | `route_slew`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `make xcheck` |
-| Coverage of lines and branches | at least 90% | no figure while the unaligned run fails; 100% and 100% with its rate check off | `signoff_final`, scratch run |
-| Cells after synthesis | planned about 50,000; check at 150,000 | 114,554 (27,405 flops) | `route_final` |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +132.2 ps (func SS); func TT +257.1, FF +320.9; shift +464.1 at SS | `release_1_0`, 1126522 |
+| Hold slack, same | not negative | +12.2 ps (FF); +30.4 at SS, +19.6 at TT | `release_1_0`, 1126522 |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 292.4, 284.7, 251.1 ps (FF 188.4, 187.1, 167.5) | `route_rtl2`, e398238, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 29.6 ps (FF 23.6) | `route_rtl2`, e398238 |
+| Skew within clk_noc | at most 80 ps | 8.4 ps (FF 11.8) | `route_rtl2`, e398238 |
+| Clock at each regional gate | at most 150 ps | 33.9 to 90.5 ps (FF 20.6 to 60.2) | `route_rtl2`, e398238 |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_0`, 1126522 |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 97.54%, open | `release_1_0`, 1126522 |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_0`, 1126522 |
+| Shortest read round trip in the window | at least 500 ns | 501 ns | `release_1_0`, 1126522 |
+| SLVT share of cells | at most 25% | 6.28% | `release_1_0`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% | 54.37%, open | `release_1_0`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_0` |
+| Static IR drop per rail | at most 3% | VDD 1.02%, VSS 0.97% (estimates: the macros count only their stated power) | `release_1_0`, 1126522 |
+| Power at SS on the workload | none | 106.73 mW (estimate: the six macros count their stated 26 mW) | `release_1_0`, 1126522 |
+| DRC, LVS, routing on M1 to M7 | clean | clean: drc (130 of 648 windows, as the command samples), lvs and routing pass | `release_1_0`, 1126522 |
+| Slew, capacitance and fanout limits | met | met | `release_1_0`, 1126522 |
+| Scan shift through all 16 chains | every bit | 31,052 flops on 16 chains, pass | `release_1_0`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `release_1_0`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_0`, `make equivalence` |
+| Coverage of lines and branches | at least 90% | no figure while the unaligned run fails; 100% and 99.9% with that run left out | `release_1_0`; scratch run |
+| Mutants caught | 26 of 30, 14 of 20 in control | not drawn while the unaligned run fails; 26 of 30 and 16 of 20 with that run left out, testbench of b23989f | scratch run |
+| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,185 (31,052 flops) | `release_1_0` |
+| Hold cells in the routed layout | as few as the paths need | 11,003 (13,277 before the chain reorder, on the smaller RTL of run `route_base`) | `release_1_0` |
 
-The regional clock gates' locations, clocks and enable slacks are in
-`doc/clock_gates.rst`.
+The regional clock gates' locations, clocks and enable slacks at SS and FF
+are in `doc/clock_gates.rst`, generated from the release layout.
 
 ## Open items
 
-- The bench's unaligned run reaches 88.39% on `ctl_rx`: at NUM_TAGS = 32 an
-  unaligned 4 KB transfer runs out of tags before ring lines, and 64 tags
-  gave 95.16%, still short. The same run fails on the synthesized and final
-  netlists, and its failure keeps coverage from a figure and mutants from
-  being drawn. Tag counts that are not a power of two stop on a reassembly
-  assertion.
-- Utilization is 54.61% against 50%: the outline gives the scan netlist 50%,
-  and the clock trees, port buffers, about 13,000 hold buffers and repair
-  add the rest.
-- Second review cases S3 (host writes can starve DMA read data on `fab_m`)
-  and S4 (a `fab_s` write offered during `rst_tl_n` is executed after it) are
-  open (`doc/design_review.rst`).
-- Host writes reach `fab_m` at one 64-byte word every two clk_fab cycles.
-- The hand-off views (LEF, Liberty, SPEF) are not built by make yet.
-- `make signoff` has not been run end to end as one command from a clean
-  checkout. Its parts have: the flow to GDS in a clean build folder, the own
-  checks, and the sign-off run. CI runs the flow through placement and the
-  own checks' failing cases.
+- The bench's unaligned run reaches 97.54% on `ctl_rx`. From 36 tags up the
+  ring's 256 lines set the rate: a line lives about 534 ns and 6.8 lines lie
+  idle on average, while unaligned transfers need 0.476 lines a ns. Three
+  attempts at the cause moved it from 88.39% (the pacing exemption for
+  whole-line reads and the tag count of 36 were kept). The same run fails
+  on the netlists, and its failure keeps coverage from a figure and the
+  mutants from being drawn.
+- Utilization is 54.37% against 50%. At 50% the routed layout would need
+  about 65,600 um2 of core, and the outline goal allows a die of 62,300 um2,
+  so the core is the largest 2:1 core inside the goal.
+- Third review T2 (a transaction-layer reset in the middle of a host write
+  that already flows to `fab_m`) and T4 (overlapping clk_tl and clk_fab
+  resets and a `fab_s` packet offered between them) have no specified
+  outcome and are not built (`doc/design_review.rst`).
+- The whole sign-off of the release has no result for clocks, sdc,
+  constrained and exceptions: their audit session ran past 60 minutes. The
+  same audits passed on the layout of the first freeze (run
+  `signoff_final`). The next whole run, with `patience = 3` and
+  `--record`, must settle them and the record check.
+- The mutant figures above come from a scratch configuration without the
+  unaligned run, on a testbench committed after the release commit.
+
+## Release 1.0
+
+The views are built from the routed database by `make views` into
+`build/marias_brg/views/` and are never committed. `doc/integration.rst`
+says how the chip top uses them.
+
+| View | File | Make target |
+|---|---|---|
+| GDS with the cell layouts merged | `marias_brg.gds` | `make gds`, `make views` |
+| Netlist for timing, without fill, decap and taps | `marias_brg.v` | `make views` |
+| Netlist for LVS, every cell with its supply | `marias_brg_lvs.v` | `make views` |
+| SPEF at SS, TT and FF | `marias_brg_ss.spef` and so on | `make views` |
+| SDC for func and shift, as the top applies them | `marias_brg_func.sdc`, `marias_brg_shift.sdc` | `make views` |
+| LEF abstract | `marias_brg.lef` | `make views` |
+| Liberty timing models of each mode at SS, TT and FF | `marias_brg_func_ss.lib` and so on | `make views` |
+| Models against the block's own timing | `model_compare.txt` | `make views` |
+| Regional clock gate report | `doc/clock_gates.rst` | `make gate-report` |
 
 ## Using the repository
 
@@ -94,6 +127,7 @@ The test command is `make ci` (what CI runs, through `.ci/run`). Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the testbench's twelve runs on the RTL, through the sign-off function checks |
+| `make mutants`, `make coverage` | the mutant and coverage checks of the sign-off command |
 | `make model` | the Murphi models of the tag and ring protocol (outside CI) |
 | `make synth` | synthesis at the SS corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, placement, chains |
@@ -106,6 +140,7 @@ The test command is `make ci` (what CI runs, through `.ci/run`). Other targets:
 | `make scan-shift` | shift through every scan chain of the routed netlist |
 | `make utilization`, `make vt-share` | utilization and SLVT share of the routed layout |
 | `make clock-targets`, `make gate-report` | insertion, skew and gate clocks at SS and FF on extracted parasitics, and the gate report |
+| `make views`, `make placement-image` | the hand-off views, and the placement picture of `doc/floorplan.rst` |
 | `make signoff` | the flow to GDS, the own checks and the whole sign-off run |
 
 Each own check has a target ending in `-bad` that runs it on a bad input,

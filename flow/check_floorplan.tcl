@@ -232,7 +232,17 @@ proc driver_through_buffers {net} {
   return ""
 }
 
+# Memoized by net, since every flop on a leaf asks for the same trace and an
+# unbuilt clock is one net with thousands of pins.
 proc clock_root {net} {
+  if {[dict exists $::clock_roots $net]} { return [dict get $::clock_roots $net] }
+  set root [clock_trace $net]
+  dict set ::clock_roots $net $root
+  return $root
+}
+
+set clock_roots [dict create]
+proc clock_trace {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set inst [driver_through_buffers $net]
     if {[string match "port *" $inst]} { return [lindex $inst 1] }

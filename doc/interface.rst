@@ -567,9 +567,21 @@ data.
      - One beat with ``tkeep`` zero. Sent only against a host read credit.
    * - Closed by ``rst_tl_n``
      - When the clk_tl side enters reset during a read data or host write
-       packet, the beats already built are delivered and one closing beat
-       follows, with ``tlast``, ``tkeep`` zero and the packet's tuser with
-       status 5.
+       packet whose first beat has been offered, the beats already built are
+       delivered and exactly one closing beat follows, with ``tlast``,
+       ``tkeep`` zero and the packet's tuser with status 5. No beat of the
+       cut packet follows it. The closing beat waits for ``fab_m_tready``
+       like any beat, also past the end of the reset, and the next packet
+       starts after it with a first beat of its own.
+
+A host write is passed to ``fab_m`` word by word as it arrives on
+``ctl_rx``, so its packet can start before its last bytes have reached the
+block, and ``rst_tl_n`` can then cut it. The fabric must therefore hold a
+host write until its ``tlast`` beat and execute it only if that beat
+carries status 0. A packet whose ``tlast`` beat carries status 5 must be
+discarded whole, with no byte of a host write written, and read data closed
+this way is discarded likewise. The block counts nothing for such a packet,
+since its counters clear on ``rst_tl_n``.
 
 The block holds no host read credits after ``rst_fab_n``. Each pulse on
 ``fab_m_np_credit`` grants one, and each host read sent uses one. The fabric
@@ -720,10 +732,19 @@ transfers from the cycle after the edge at which the domain leaves reset:
        cycle after the clk_fab side has seen the clk_tl side leave reset. A
        ``fab_s`` packet whose first beat is offered at a clk_fab edge at which
        ``fab_tl_active`` is low is dropped up to its ``tlast`` once
-       ``fab_s_tready`` rises, and counted in ``DROPPED_FAB``. Only during a
-       clk_fab reset and in the first clk_fab cycle after it, while
-       ``fab_tl_active`` is low because the clk_fab side itself was in reset,
-       is an offered packet taken as usual.
+       ``fab_s_tready`` rises, and counted in ``DROPPED_FAB``. A packet
+       offered during a clk_fab reset or in the first clk_fab cycle after it
+       is taken as usual only when ``fab_tl_active`` is low because of the
+       clk_fab reset alone, that is when the clk_tl side was out of reset
+       from the clk_fab edge at which the clk_fab side entered reset until
+       ``fab_tl_active`` rises again. When a clk_tl reset overlaps the
+       clk_fab reset, lies wholly inside it or holds it wholly inside, a
+       packet whose first beat is offered at any time while
+       ``fab_tl_active`` is low is dropped up to its ``tlast`` after both
+       resets and counted in ``DROPPED_FAB``, and the next packet is taken
+       as usual. Near the boundaries between these cases the outcome may go
+       either way (the window is given in *Marias-BRG specification*,
+       Overlapping resets).
    * - ``rst_fab_n``
      - ``fab_s_tready`` rises and ``fab_m_np_credit`` pulses are counted from
        the first clk_fab cycle after the domain leaves reset.
@@ -838,6 +859,12 @@ resource, or says that their order is free.
        after a clk_tl reset, none of whose beats was taken before the reset
      - dropped up to its ``tlast`` after the reset and counted in
        ``DROPPED_FAB``. The next packet is taken as usual.
+   * - One host read
+     - ``rst_fab_n`` while the host read waits in the gearbox or in the
+       ``fab_m`` port registers, not yet taken by the fabric
+     - answered with one Cpl with CA, or kept queued and sent on ``fab_m``
+       after the reset (which of the two is given in *Marias-BRG
+       specification*, Resets). It never gets both, and never neither.
    * - One handle
      - ``rst_fab_n`` while the fabric's completion for a host read is on
        ``fab_s``

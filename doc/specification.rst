@@ -494,9 +494,11 @@ flop has an asynchronous reset. Assertion and release each take two edges of
 the domain's clock. The regional gates open while their domain's reset is
 asserted, and the gated flops see the reset at the gate's next edge. The
 clock control keeps a sampled copy of each of the two synchronous domains'
-resets in the other domain, and the APB side sees the clk_tl and clk_fab
-resets through a two-flop synchronizer on clk_apb. No port accepts a
-transfer while the logic behind it is in reset.
+resets in the other domain, and also a notice of each clk_tl reset that
+stays until the clk_fab side has acknowledged it (see Overlapping resets
+below). The APB side sees the clk_tl and clk_fab resets through a two-flop
+synchronizer on clk_apb. No port accepts a transfer while the logic behind
+it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +518,13 @@ transfer while the logic behind it is in reset.
        because AXI4-Stream does not let the fabric withdraw a beat. The fabric
        must therefore start a packet that it wants executed only while
        ``fab_tl_active`` is high. The gearbox clears its line slots and
-       closes an open ``fab_m`` packet with the reset status. Transmit credits
-       restart from zero. The configuration copy in clk_tl keeps its values
-       and is refreshed after the reset. The reset comes with the controller's
+       closes an open ``fab_m`` packet, read data or host write, with the
+       reset status. The beats already built still go out, and one closing
+       beat follows them, even when ``fab_m`` stalls past the end of the
+       reset. New packets wait for it. Nothing is counted, because the
+       counters clear with the reset. Transmit credits restart from zero.
+       The configuration copy in clk_tl keeps its values and is refreshed
+       after the reset. The reset comes with the controller's
        transaction-layer reset, so no completion for an earlier tag follows
        it.
    * - ``rst_fab_n``
@@ -533,7 +539,14 @@ transfer while the logic behind it is in reset.
        already sent on ``fab_m`` is answered on ``ctl_tx`` with a
        completer-abort completion, and the rest of a partly sent host write is
        dropped and its credits returned. Host requests not yet sent stay
-       queued and are sent after the reset.
+       queued and are sent after the reset. A host read counts as sent once
+       the gearbox has taken it into its stage register, so one held in the
+       stage or the ``fab_m`` port register at the reset, which the reset
+       clears, is answered with CA. The clk_tl side counts the take at the
+       next clk_fab edge, and skips it when the clk_fab side enters reset
+       at the edge of the take. That host read stays at the head of the
+       queue and is sent after the reset, because the reset clears the stage
+       before the read can reach ``fab_m``.
    * - ``rst_noc_n``
      - All four NoC stages clear to zero, and flits in flight are lost.
    * - ``rst_apb_n``
@@ -557,6 +570,9 @@ terms are:
   gate's enable in the cycle before it.
 * Sampled copy. The other clock of the synchronous pair needs one of its
   edges inside the synchronized reset (2 ns for clk_fab, 1 ns for clk_tl).
+* Reset notice. The acknowledge of the previous clk_tl reset notice must have
+  fallen in clk_tl before a clk_tl reset ends, which takes up to 6 ns from
+  the start of the reset.
 * APB side. A level is seen by a two-flop synchronizer for certain only if one
   sampling edge falls clear of both its transitions, so it must last more than
   one clk_apb period. We take two periods, 20 ns.
@@ -571,8 +587,8 @@ terms are:
      - Margin
    * - ``rst_tl_n``
      - 32 clk_tl cycles (32 ns)
-     - APB side, 20 ns (own flops 1 ns, clk_fab copy 2 ns), plus 1 ns of pin
-       phase: 21 ns
+     - APB side, 20 ns (own flops 1 ns, clk_fab copy 2 ns, reset notice
+       6 ns), plus 1 ns of pin phase: 21 ns
      - 11 ns
    * - ``rst_fab_n``
      - 16 clk_fab cycles (32 ns)
@@ -596,6 +612,47 @@ acknowledge are low, and a copy in flight completes its four phases before
 the next one starts. The clk_fab logic needs clk_tl running as well, since
 both clocks come from one PLL and the clk_fab phase is found in clk_tl. The
 resets may be asserted in any order and may overlap.
+
+Overlapping resets
+~~~~~~~~~~~~~~~~~~
+
+A ``fab_s`` packet offered while ``fab_tl_active`` is low is taken as usual
+only when the clk_fab reset alone held ``fab_tl_active`` low (the rule is in
+*Marias-BRG interface*, Resets at the ports). The clk_fab copy of the clk_tl
+reset cannot tell this, because a clk_tl reset that lies wholly inside a
+clk_fab reset has passed before the clk_fab side leaves reset. The clock
+control therefore hands each clk_tl reset across with a request and an
+acknowledge:
+
+* The request is a clk_tl flop that the clk_tl reset sets. It stays set
+  after the reset until the acknowledge arrives through a two-flop
+  synchronizer (``brg_sync``) on clk_tl.
+* The request reaches clk_fab through a two-flop synchronizer as the
+  notice. A clk_fab flop acknowledges it while the clk_fab side is out of
+  reset and its copy of the clk_tl reset is low, and falls with the notice.
+  The clk_fab reset clears the acknowledge, so a notice that arrives during
+  a clk_fab reset is still pending when that reset ends.
+* In the first clk_fab cycle after a clk_fab reset, ``fab_tl_active`` is low
+  but the copy of the clk_tl reset has been cleared by the reset. A first
+  beat offered in that cycle while the notice is pending marks its packet to
+  be dropped, and because a beat once offered stays until taken, this
+  catches every packet offered during the clk_fab reset. In every later
+  cycle ``fab_tl_active`` is low only while the clk_fab side sees the clk_tl
+  reset, and the usual drop applies.
+
+The acknowledge rises one clk_fab cycle after the clk_fab side has seen the
+clk_tl side leave reset, so a notice is still pending if the clk_fab side
+enters reset at the first clk_fab edge after the clk_tl side has left it.
+That clk_tl reset, which ended one clk_fab cycle before the clk_fab reset
+began, is then handled as an overlapping one. At the other end the rule
+holds to the edge, and a clk_tl reset that starts before ``fab_tl_active``
+rises after a clk_fab reset drops the packet. Seen from the pins, each side
+moves two or three of its own edges after its pin, so the outcome near a
+boundary depends on the pin phases.
+We give the window as K = 3 clk_fab cycles (6 ns). When ``rst_fab_n`` falls
+within K of the rise of ``rst_tl_n``, before or after it, or ``rst_tl_n``
+falls within K after the rise of ``rst_fab_n``, the packet may be taken or
+dropped. Outside these windows the outcome is the one that the rule gives.
 
 Floorplan
 ---------

@@ -17,6 +17,7 @@ module brg_clk_ctrl (
   output logic tick,
   output logic tl_rst_fab,
   output logic fab_rst_tl,
+  output logic tl_rst_notice,  // clk_fab view of a clk_tl reset not yet acknowledged
 
   // Gate enables
   output logic rx_gate_en,
@@ -31,6 +32,9 @@ module brg_clk_ctrl (
   logic [7:0] tl_prescale;
   logic [6:0] fab_prescale;
   logic       fab_tick;
+  logic       tl_reset_req;   // clk_tl, from each clk_tl reset until acknowledged
+  logic       tl_reset_ack;   // clk_fab
+  logic       tl_reset_ack_tl;
 
   // CLK_FAB PHASE
   always_ff @(posedge clk_fab) begin
@@ -79,6 +83,39 @@ module brg_clk_ctrl (
   always_ff @(posedge clk_tl) begin
     fab_rst_tl <= rst_fab;
   end
+
+  // CLK_TL RESET NOTICE
+  // A clk_tl reset that lies inside a clk_fab reset has left tl_rst_fab before the
+  // clk_fab side leaves reset, so each clk_tl reset also sets a request that stays
+  // until the clk_fab side, out of its own reset, acknowledges it after the clk_tl
+  // side has left reset.
+  always_ff @(posedge clk_tl) begin
+    if (rst_tl) begin
+      tl_reset_req <= 1'b1;
+    end else if (tl_reset_ack_tl) begin
+      tl_reset_req <= 1'b0;
+    end
+  end
+
+  brg_sync u_sync_tl_reset_req (
+    .clk (clk_fab),
+    .d   (tl_reset_req),
+    .q   (tl_rst_notice)
+  );
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      tl_reset_ack <= 1'b0;
+    end else begin
+      tl_reset_ack <= tl_rst_notice & ~tl_rst_fab;
+    end
+  end
+
+  brg_sync u_sync_tl_reset_ack (
+    .clk (clk_tl),
+    .d   (tl_reset_ack),
+    .q   (tl_reset_ack_tl)
+  );
 
   // GATE ENABLES
   // Nothing is registered after the requests: rx_clk_req carries the ctl_rx valid

@@ -3,6 +3,7 @@ module brg_fab_port (
   input  logic         clk,            // clk_fab, ungated
   input  logic         rst,            // rst_fab
   input  logic         tl_rst_fab,     // clk_tl side in reset
+  input  logic         tl_rst_notice,  // a clk_tl reset not yet acknowledged
 
   // fab_s pins
   input  logic         fab_s_tvalid,
@@ -68,7 +69,9 @@ module brg_fab_port (
   // A beat taken while the clk_tl side is in reset is dropped, and so is the rest of
   // its packet, so the splitter never starts in the middle of a packet. A first beat
   // offered while fab_tl_active is low for a clk_tl reset cannot be withdrawn, so
-  // its packet is dropped when it is taken after the reset.
+  // its packet is dropped when it is taken after the reset. In the first cycle after
+  // a clk_fab reset tl_reset_seen is still clear, and a pending clk_tl reset notice
+  // there means that the two resets overlapped, so a beat offered then is dropped too.
   assign fab_s_take = fab_s_tvalid & fab_s_tready;
   assign drop_beat = tl_rst_fab | drop_packet | (~in_packet & (fab_s_tuser[1:0] == OP_RESERVED));
   assign fs_push = fab_s_take & ~drop_beat;
@@ -85,7 +88,7 @@ module brg_fab_port (
         drop_packet <= drop_beat & ~fab_s_tlast;
       end else if (tl_rst_fab & in_packet) begin
         drop_packet <= 1'b1;
-      end else if (tl_reset_seen & fab_s_tvalid) begin
+      end else if ((tl_reset_seen | (tl_rst_notice & ~fab_tl_active)) & fab_s_tvalid) begin
         drop_packet <= 1'b1;
       end
       tl_reset_seen <= tl_rst_fab;

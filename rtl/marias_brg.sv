@@ -103,6 +103,7 @@ module marias_brg
   logic tick;
   logic tl_rst_fab;
   logic fab_rst_tl;
+  logic tl_rst_notice;
 
   // CONTROLLER PORT SIGNALS
   logic         rxb_valid;
@@ -293,6 +294,7 @@ module marias_brg
     .tick          (tick),
     .tl_rst_fab    (tl_rst_fab),
     .fab_rst_tl    (fab_rst_tl),
+    .tl_rst_notice (tl_rst_notice),
     .rx_gate_en    (rx_gate_en),
     .ra_gate_en    (ra_gate_en),
     .tx_gate_en    (tx_gate_en),
@@ -632,6 +634,7 @@ module marias_brg
     .clk             (clk_fab),
     .rst             (rst_fab),
     .tl_rst_fab      (tl_rst_fab),
+    .tl_rst_notice   (tl_rst_notice),
     .fab_s_tvalid    (fab_s_tvalid),
     .fab_s_tdata     (fab_s_tdata),
     .fab_s_tkeep     (fab_s_tkeep),

@@ -215,10 +215,14 @@ package brg_tb_pkg;
     int answer_delay;
     bit answer_short;                    // the fabric ends its completion early
     bit aborted;                         // lost by rst_fab_n, answered with CA
+    bit either;                          // unsent at rst_fab_n: CA, or sent after the reset
+    bit lost_ca;                         // answered with CA without reaching fab_m
 
     function new();
       answer_short = 0;
       aborted = 0;
+      either = 0;
+      lost_ca = 0;
       handle = -1;
       rxseq = -1;
       cpl_seq = -1;

@@ -251,6 +251,9 @@ module marias_brg_tb;
   logic [5:0] n_cr_cd = 6'h0;
   bit rx_beat_in_reset = 1'b0;           // offer one host write while rst_tl_n is held
   bit tl_early_offer = 1'b0;             // a host write and every grant at LOST_EDGE after rst_tl_n
+  bit rx_stall_on = 1'b0;                // rx_stall_item is held on ctl_rx from DW rx_stall_dw on
+  rx_item rx_stall_item;
+  int rx_stall_dw = 0;
 
   // scoreboard
   read_cut ctl_tag_read[256];
@@ -400,10 +403,12 @@ module marias_brg_tb;
 
   function automatic void rx_build_beat(longint cyc);
     int used;
+    bit held;
     n_rx_valid = 1'b0;
     n_rx_sop = 2'b00;
     n_rx_eop = 2'b00;
     n_rx_eop_dw = 4'h0;
+    held = 1'b0;
     for (int i = 0; i < 8; i++) begin
       n_rx_data[32*i +: 32] = $urandom;
     end
@@ -411,6 +416,17 @@ module marias_brg_tb;
       return;
     end
     for (int k = 0; k < 2; k++) begin
+      // A held item skips both slots with continue. With a break in this
+      // loop one simulator built a bench that sent other beats in the
+      // host_writes run.
+      if (rx_stall_on) begin
+        if (rx_cur == rx_stall_item && rx_pos >= rx_stall_dw) begin
+          held = 1'b1;
+        end
+      end
+      if (held) begin
+        continue;
+      end
       if (k == 0 && rx_cur == null && rx_q.size() > 0) begin
         if (rx_q[0].in_slot1 && rx_q[0].ready <= cyc) begin
           continue;
@@ -825,13 +841,29 @@ module marias_brg_tb;
                      tag, txp_dw[0], txp_dw[1], txp_dw[2]));
       return;
     end
-    if (!hr.sent_fab_m && !hr.optional) begin
+    if (!hr.sent_fab_m && !hr.optional && !hr.either) begin
       fail($sformatf("completion for host read tag %0d before it went to the fabric", tag));
     end
     if (!req_id_ok(txp_dw[1][31:16])) begin
       fail($sformatf("completer ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
     end
     st = txp_dw[1][15:13];
+    if (hr.either && !hr.sent_fab_m) begin
+      // lost by rst_fab_n between the clk_tl queue and fab_m
+      if (txp_dw[0][31:24] != FT_CPL || st != CPL_CA) begin
+        fail($sformatf("host read tag %0d lost by rst_fab_n before fab_m: expected Cpl with CA, got %h %h %h",
+                       tag, txp_dw[0], txp_dw[1], txp_dw[2]));
+      end
+      foreach (hr_expect[i]) begin
+        if (hr_expect[i] == hr) begin
+          hr_expect.delete(i);
+          break;
+        end
+      end
+      hr.lost_ca = 1'b1;
+      host_read_finished(hr);
+      return;
+    end
     if (hr.exp_status != 0) begin
       exp0 = hdr_dw0(FT_CPL, 0, hr.tc, hr.attr, 1'b0);
       if (txp_dw[0][31:24] != FT_CPL || st != 3'(hr.exp_status)) begin
@@ -1197,7 +1229,7 @@ module marias_brg_tb;
 
   // settings
   int fs_idle_pct = 0;                   // gaps between fab_s beats
-  int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic, 3 never, 4 three cycles of four
+  int fm_ready_mode = 0;                 // 0 always, 1 random, 2 periodic, 3 never, 4 three cycles of four, 5 every other cycle
   int fm_ready_pct = 100;
   int hr_credit_init = 4;                // host read credits granted after rst_fab_n
   bit hr_answer_random = 1'b0;
@@ -1212,6 +1244,12 @@ module marias_brg_tb;
   bit fs_stale = 1'b0;                   // first beat offered while fab_tl_active was low
   int stale_dropped = 0;                 // such packets dropped to their tlast
   bit fs_eager = 1'b0;                   // offer packets while fab_tl_active is low
+  fab_packet fs_force_pkt = null;        // offered from fs_force_cycle, inside rst_fab_n too
+  longint fs_force_cycle = 0;
+  bit fs_force_drop = 1'b0;              // the bridge must drop it to its tlast
+  bit fs_force_on = 1'b0;
+  bit fs_force_in_reset = 1'b0;          // it was first offered while rst_fab_n was held
+  bit hr_either_on_reset = 1'b0;         // rst_fab_n may answer an unsent host read with CA
   bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets
   int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held
   bit fab_early_offer = 1'b0;            // a fab_m_np_credit pulse at LOST_EDGE after rst_fab_n
@@ -1248,6 +1286,14 @@ module marias_brg_tb;
   longint fcpl_due[$];
   bit tl_close_pending = 1'b0;           // an open read packet must close with status 5
   int tl_close_budget = 0;
+
+  // fab_m beats in the order taken, for the directed cases
+  bit fm_log_on = 1'b0;
+  logic [127:0] fm_log_user[$];
+  logic [63:0] fm_log_keep[$];
+  logic [511:0] fm_log_data[$];
+  bit fm_log_last[$];
+  longint fm_log_cycle[$];
 
   function automatic logic [127:0] desc(int op, int xfer, int len, int status, longint unsigned addr);
     logic [127:0] u;
@@ -1510,9 +1556,49 @@ module marias_brg_tb;
     end
     if (last) begin
       fs_cur = null;
+      fs_force_on = 1'b0;
     end else begin
       fs_beat++;
     end
+  endfunction
+
+  // A packet offered while rst_fab_n is held stays offered until the bridge
+  // takes it, because AXI4-Stream does not let the fabric withdraw a beat.
+  function automatic void fs_force_offer();
+    bit due;
+    bit idle;
+    due = 1'b0;
+    if (fs_force_pkt != null) begin
+      due = (fab_cycle >= fs_force_cycle);
+    end
+    if (due) begin
+      idle = (fs_cur == null);
+      if (!idle) begin
+        fail("bench: fab_s is busy where the forced packet is due");
+      end
+      fs_cur = fs_force_pkt;
+      fs_force_pkt = null;
+      fs_beat = 0;
+      fs_stale = fs_force_drop;
+      fs_force_on = 1'b1;
+      fs_force_in_reset = fab_in_reset;
+    end
+    if (fs_force_on) begin
+      fs_valid_now = 1'b1;
+      n_fs_valid = 1'b1;
+      n_fs_data = fs_cur.data[fs_beat];
+      n_fs_keep = fs_cur.keep[fs_beat];
+      n_fs_last = (fs_beat == fs_cur.data.size() - 1);
+      n_fs_user = (fs_beat == 0) ? fs_cur.user : ~fs_cur.user;
+    end
+  endfunction
+
+  function automatic void fm_log_clear();
+    fm_log_user.delete();
+    fm_log_keep.delete();
+    fm_log_data.delete();
+    fm_log_last.delete();
+    fm_log_cycle.delete();
   endfunction
 
   // FAB_M PACKETS
@@ -1867,6 +1953,7 @@ module marias_brg_tb;
           fm_credit_in_reset--;
         end
       end
+      fs_force_offer();
       return;
     end
 
@@ -1887,7 +1974,7 @@ module marias_brg_tb;
     // low is dropped to its tlast, except just after a clk_fab reset, where
     // fab_tl_active is low only because the clk_fab side was in reset.
     busy = (fs_cur != null);
-    if (busy && fs_beat == 0 && fs_valid_now && !fab_tl_active && !fs_tail_drop
+    if (busy && fs_beat == 0 && fs_valid_now && !fab_tl_active && !fs_tail_drop && !fs_force_on
         && fab_cycle - fab_reset_edge > SYNC_CYCLES) begin
       fs_stale = 1'b1;
     end
@@ -1926,6 +2013,13 @@ module marias_brg_tb;
       end
     end
     if (fab_m_tvalid && fm_ready_now) begin
+      if (fm_log_on) begin
+        fm_log_user.push_back(fab_m_tuser);
+        fm_log_keep.push_back(fab_m_tkeep);
+        fm_log_data.push_back(fab_m_tdata);
+        fm_log_last.push_back(fab_m_tlast);
+        fm_log_cycle.push_back(tl_cycle);
+      end
       fm_take_beat();
     end
     if (tl_close_pending) begin
@@ -1963,6 +2057,10 @@ module marias_brg_tb;
       4: begin
         fm_stall_phase = (fm_stall_phase + 1) % 4;
         ready_next = (fm_stall_phase != 0);
+      end
+      5: begin
+        fm_stall_phase = (fm_stall_phase + 1) % 2;
+        ready_next = (fm_stall_phase == 0);
       end
       default: ready_next = 1'b1;
     endcase
@@ -2376,6 +2474,7 @@ module marias_brg_tb;
       end
     end
     fs_cur = null;
+    fs_force_on = 1'b0;
     fs_tail_drop = 1'b0;
     fs_stale = 1'b0;
     fs_q.delete();
@@ -2390,6 +2489,11 @@ module marias_brg_tb;
         end
       end
       hr_by_handle[h] = null;
+    end
+    if (hr_either_on_reset) begin
+      foreach (hr_expect[i]) begin
+        hr_expect[i].either = 1'b1;
+      end
     end
     foreach (wr_expect[i]) begin
       if (!wr_expect[i].complete_in) begin
@@ -3237,6 +3341,11 @@ module marias_brg_tb;
     for (int word = 0; word < 4; word++) begin
       ring_turn(word);
     end
+
+    // R-T2 and T1
+    review_t2(0, "ready always");
+    review_t2(4, "ready three cycles of four");
+    review_t1_cases();
   endtask
 
   // One turn of the ring in which macro `word` gets few words: a whole-line
@@ -3264,6 +3373,276 @@ module marias_brg_tb;
     end
     p = dma_read(a + 64'h8000, 64);
     drain(8000, $sformatf("ring turn with six words in macro %0d", word));
+  endtask
+
+  int cut_next = 0;
+  int t1_next = 0;
+
+  // R-T2: a 256-byte host write is held on ctl_rx after `words` of its four
+  // words, and rst_tl_n falls `delay` clk_tl cycles after its first beat has
+  // moved on fab_m. The words delivered, one closing beat and the next host
+  // write are checked beat by beat from the fab_m log.
+  task automatic host_write_cut(int words, int delay, output int delivered);
+    rx_item it;
+    longint unsigned cut_addr;
+    longint unsigned next_addr;
+    logic [127:0] u0;
+    logic [127:0] u;
+    longint t0;
+    int close;
+    delivered = -1;
+    fm_log_clear();
+    fm_log_on = 1'b1;
+    cut_addr = host_base64 + 64'h0300_0000 + longint'(cut_next) * 64'h1000;
+    next_addr = cut_addr + 64'h800;
+    cut_next++;
+    it = host_write_item(cut_addr, 256, tl_cycle + 1);
+    rx_stall_item = it;
+    rx_stall_dw = 4 + 16 * words;
+    rx_stall_on = 1'b1;
+    t0 = tl_cycle;
+    while (fm_log_user.size() == 0 && tl_cycle - t0 < 500) @(posedge clk_tl);
+    if (fm_log_user.size() == 0) begin
+      fail($sformatf("R-T2: host write to %h never reached fab_m", cut_addr));
+    end
+    tl_wait(delay);
+    tl_rst_next = 1'b0;
+    while (rst_tl_n) @(posedge clk_tl);
+    rx_stall_on = 1'b0;
+    tl_wait(32);
+    tl_rst_next = 1'b1;
+    while (!rst_tl_n) @(posedge clk_tl);
+    wait_tl_up();
+    cfg_settle();
+    void'(host_write_item(next_addr, 256, tl_cycle + 1));
+    drain(4000, "R-T2 host write after the cut");
+    fm_log_on = 1'b0;
+
+    // words of the cut write, then its closing beat
+    close = 0;
+    while (close < fm_log_user.size() && !fm_log_last[close]) begin
+      close++;
+    end
+    if (close >= fm_log_user.size()) begin
+      fail($sformatf("R-T2: host write to %h (%0d words in, reset %0d cycles after its first beat) never closed on fab_m",
+                     cut_addr, words, delay));
+      return;
+    end
+    delivered = close;
+    u0 = fm_log_user[0];
+    for (int i = 0; i <= close; i++) begin
+      u = fm_log_user[i];
+      if (u[1:0] != KIND_HOST_WRITE || u[95:32] != cut_addr || u[28:16] != 13'd256) begin
+        fail($sformatf("R-T2: beat %0d on fab_m has tuser %h, expected the host write to %h", i, u,
+                       cut_addr));
+      end
+    end
+    if (close < 1 || close > words) begin
+      fail($sformatf("R-T2: host write to %h closed after %0d words, with %0d words sent on ctl_rx",
+                     cut_addr, close, words));
+    end
+    u = fm_log_user[close];
+    if (u[31:29] != ST_RESET || fm_log_keep[close] != 64'h0) begin
+      fail($sformatf("R-T2: host write to %h closed with status %0d and tkeep %h, expected status 5 and tkeep zero",
+                     cut_addr, u[31:29], fm_log_keep[close]));
+    end
+    if (u[127:32] != u0[127:32] || u[28:0] != u0[28:0]) begin
+      fail($sformatf("R-T2: closing beat tuser %h is not the packet's tuser %h", u, u0));
+    end
+
+    // the next host write, whole and on its own
+    if (fm_log_user.size() != close + 5) begin
+      fail($sformatf("R-T2: %0d beats on fab_m after the closing beat, expected the 4 of the next host write",
+                     fm_log_user.size() - close - 1));
+    end
+    for (int i = close + 1; i < fm_log_user.size(); i++) begin
+      u = fm_log_user[i];
+      if (u[1:0] != KIND_HOST_WRITE || u[95:32] != next_addr) begin
+        fail($sformatf("R-T2: beat %0d after the closing beat has tuser %h, expected the host write to %h",
+                       i - close, u, next_addr));
+      end
+      if (fm_log_last[i] != (i == fm_log_user.size() - 1)) begin
+        fail($sformatf("R-T2: tlast %0d on beat %0d of the host write after the cut", fm_log_last[i],
+                       i - close));
+      end
+      if (fm_log_last[i] && u[31:29] != 3'd0) begin
+        fail($sformatf("R-T2: host write after the cut ends with status %0d", u[31:29]));
+      end
+    end
+  endtask
+
+  task automatic review_t2(int ready_mode, string what);
+    int errors_before;
+    int delivered;
+    int fewest;
+    int most;
+    int cuts;
+    errors_before = error_count;
+    fm_ready_mode = ready_mode;
+    fewest = 99;
+    most = -1;
+    cuts = 0;
+    for (int words = 1; words <= 3; words++) begin
+      for (int delay = 0; delay <= 8; delay += 4) begin
+        host_write_cut(words, delay, delivered);
+        if (delivered >= 0) begin
+          cuts++;
+          fewest = (delivered < fewest) ? delivered : fewest;
+          most = (delivered > most) ? delivered : most;
+        end
+      end
+    end
+    fm_ready_mode = 0;
+    check_counters("after the host writes cut by rst_tl_n");
+    $display("CASE R-T2 host write cut by rst_tl_n, fab_m %s: %0d of 9 cuts closed, %0d to %0d words before the closing beat: %s",
+             what, cuts, fewest, most, (error_count == errors_before) ? "PASS" : "FAIL");
+  endtask
+
+  // T1: fab_m is stalled with the two words of host write W0 in its output
+  // registers while W1, a host read with credit and W2 to W4 arrive. fab_m
+  // then moves until W2 has started, so that the read has waited at the
+  // boundary after W1 while W2 went, and the host write queue is marked
+  // behind W4 for it. With fab_m stalled again W5 arrives, and right behind
+  // it the last completion of DMA read R, which is then ready long before
+  // fab_m resumes in `resume_mode`. The read must go between W4 and W5, and
+  // W5 must leave before R. With read_first clear the host read arrives
+  // after W4 instead, and only the order of W5 and R is checked.
+  task automatic review_t1(int resume_mode, int latency, bit read_first);
+    fab_packet r;
+    host_read h;
+    host_write w[6];
+    rx_item it;
+    longint unsigned base;
+    longint t0;
+    longint w2_start;
+    longint resume_cycle;
+    int start_w5;
+    int start_r;
+    int start_h;
+    int w4_last;
+    int errors_before;
+    string where;
+    string pace;
+    string verdict;
+    logic [127:0] u;
+    errors_before = error_count;
+    base = host_base64 + 64'h0400_0000 + longint'(t1_next) * 64'h1_0000;
+    fm_log_clear();
+    fm_log_on = 1'b1;
+
+    // R's completion parked
+    ctl_rtt = 60;
+    ctl_hold = 1'b1;
+    r = dma_read(read_base + 64'h0700_0000 + longint'(t1_next) * 64'h1000, 64);
+    t1_next++;
+    t0 = tl_cycle;
+    while (rx_held.size() == 0 && tl_cycle - t0 < 1000) @(posedge clk_tl);
+
+    // W0 stalled on fab_m, W1 to W4 and the host read behind it
+    fm_ready_mode = 3;
+    it = host_write_item(base, 128, tl_cycle + 1);
+    w[0] = it.hw;
+    t0 = tl_cycle;
+    while (!fab_m_tvalid && tl_cycle - t0 < 500) @(posedge clk_tl);
+    for (int i = 1; i <= 4; i++) begin
+      it = host_write_item(base + longint'(i) * 64'h100, 128, tl_cycle + 1);
+      w[i] = it.hw;
+      if (i == 1 && read_first) begin
+        h = host_read_req(base + 64'h800, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+      end
+    end
+    if (!read_first) begin
+      h = host_read_req(base + 64'h800, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    end
+    tl_wait(80);
+    if (rx_q.size() > 0 || rx_cur != null || !fab_m_tvalid) begin
+      fail("T1: W1 to W4 and the host read did not all arrive while W0 waited on fab_m");
+    end
+
+    // W0 and W1 leave and W2 starts, then fab_m stops again
+    fm_ready_mode = 5;
+    t0 = tl_cycle;
+    while (fm_log_user.size() < 5 && tl_cycle - t0 < 200) @(posedge clk_tl);
+    fm_ready_mode = 3;
+    tl_wait(4);
+    if (fm_log_user.size() < 5 || fm_log_user.size() > 8) begin
+      fail($sformatf("T1: fab_m stopped after %0d beats, not inside W2 or W3", fm_log_user.size()));
+    end
+    w2_start = fm_log_cycle[4];
+
+    // W5, R's last completion, and R ready while fab_m waits
+    it = host_write_item(base + 64'h600, 16, tl_cycle + 1);
+    w[5] = it.hw;
+    release_held();
+    tl_wait(latency + 30);
+    fm_ready_mode = resume_mode;
+    resume_cycle = tl_cycle;
+    drain(4000, "T1 sequence");
+    fm_ready_mode = 0;
+    fm_log_on = 1'b0;
+
+    // packet order on fab_m
+    start_w5 = -1;
+    start_r = -1;
+    start_h = -1;
+    w4_last = -1;
+    for (int i = 0; i < fm_log_user.size(); i++) begin
+      u = fm_log_user[i];
+      if (u[1:0] == KIND_HOST_WRITE && u[95:32] == w[4].addr && fm_log_last[i]) begin
+        w4_last = i;
+      end
+      if (i > 0 && !fm_log_last[i - 1]) begin
+        continue;
+      end
+      if (u[1:0] == KIND_HOST_WRITE && u[95:32] == w[5].addr) begin
+        start_w5 = i;
+      end else if (u[1:0] == KIND_READ_DATA && u[15:8] == 8'(r.xfer)) begin
+        start_r = i;
+      end else if (u[1:0] == KIND_HOST_READ && u[95:32] == h.addr) begin
+        start_h = i;
+      end
+    end
+    if (start_w5 < 0 || start_r < 0 || start_h < 0 || w4_last < 0) begin
+      fail($sformatf("T1: packets missing from fab_m (W5 at beat %0d, R at %0d, host read at %0d, W4 ended at %0d)",
+                     start_w5, start_r, start_h, w4_last));
+      return;
+    end
+    if (start_r < start_w5) begin
+      fail($sformatf("T1: read R left fab_m at beat %0d, before W5 at beat %0d", start_r, start_w5));
+    end
+
+    // the case is reached only if W5 came after W2 had started and R was
+    // ready before fab_m resumed
+    if (w[5].rx_cycle <= w2_start || w[5].rxseq > r.cuts[0].last_cpl_rxseq) begin
+      fail($sformatf("T1 not reached: W5 started on ctl_rx in cycle %0d, W2 on fab_m in cycle %0d, W5 order %0d against R's last completion %0d",
+                     w[5].rx_cycle, w2_start, w[5].rxseq, r.cuts[0].last_cpl_rxseq));
+    end
+    if (r.cuts[0].last_cpl_end + longint'(latency) > resume_cycle) begin
+      fail($sformatf("T1 not reached: R's last completion ended in cycle %0d, less than %0d cycles before fab_m resumed in cycle %0d",
+                     r.cuts[0].last_cpl_end, latency, resume_cycle));
+    end
+    if (read_first && (start_h != w4_last + 1 || start_w5 < start_h)) begin
+      fail($sformatf("T1: the host read left fab_m at beat %0d, not between W4 (last beat %0d) and W5 (beat %0d), although W5 arrived behind the mark placed for it",
+                     start_h, w4_last, start_w5));
+    end
+    where = read_first ? "between W1 and W2" : "after W4";
+    pace = (resume_mode == 0) ? "always ready" : "every other cycle";
+    verdict = (error_count == errors_before) ? "PASS" : "FAIL";
+    $display("CASE T1 host read %s, fab_m resumed %s, fab_m order W4 to beat %0d, host read %0d, W5 %0d, R %0d: %s",
+             where, pace, w4_last, start_h, start_w5, start_r, verdict);
+  endtask
+
+  task automatic review_t1_cases();
+    fab_packet p;
+    int latency;
+    ctl_rtt = 60;
+    p = dma_read(read_base + 64'h06ff_f000, 64);
+    drain(2000, "T1 read latency");
+    latency = int'(p.cuts[0].fabm_start - p.cuts[0].last_cpl_end);
+    for (int resume = 0; resume <= 5; resume += 5) begin
+      review_t1(resume, latency, 1'b1);
+      review_t1(resume, latency, 1'b0);
+    end
   endtask
 
   task automatic run_ordering();
@@ -4208,6 +4587,185 @@ module marias_brg_tb;
     drain(12000, "traffic after all resets");
     apb_expect(REG_SCRATCH, 32'h0);
     check_counters("after all resets");
+
+    // R-T4 and R-HR
+    reset_overlap("(a) rst_tl_n 0 to 100, rst_fab_n 20 to 40, offered at 30", 0, 100, 20, 40, 30, 1'b1);
+    reset_overlap("(b) rst_fab_n 0 to 100, rst_tl_n 30 to 50, offered at 60", 30, 50, 0, 100, 60, 1'b1);
+    reset_overlap("(c) rst_fab_n 0 to 40 alone, offered at 20", -1, -1, 0, 40, 20, 1'b0);
+    reset_host_reads();
+  endtask
+
+  // R-T4: rst_tl_n and rst_fab_n pins low over the given clk_fab cycles,
+  // counted from the start (-1 for a reset that is not used), and a DMA
+  // write first offered on fab_s at cycle `offer`, while fab_tl_active is
+  // low. A second write is queued behind it and must be taken and executed.
+  int overlap_next = 0;
+
+  task automatic reset_overlap(string name, int tl_fall, int tl_rise, int fab_fall, int fab_rise,
+                               int offer, bit drop);
+    fab_packet p;
+    fab_packet q;
+    logic [31:0] r;
+    int last;
+    int errors_before;
+    int writes_before;
+    int stale_before;
+    bit low_at_offer;
+    bit pending;
+    longint t0;
+    string outcome;
+    string verdict;
+    errors_before = error_count;
+    fm_ready_mode = 0;
+    drain(8000, {name, ": traffic before the resets"});
+    writes_before = writes_done;
+    stale_before = stale_dropped;
+    p = dma_write_req(write_base + 64'h0700_0000 + longint'(overlap_next) * 64'h2000, 200);
+    void'(fs_q.pop_back());
+    last = (tl_rise > fab_rise) ? tl_rise : fab_rise;
+    low_at_offer = 1'b0;
+    @(posedge clk_fab);
+    fs_force_drop = drop;
+    fs_force_cycle = fab_cycle + longint'(offer);
+    fs_force_pkt = p;
+    for (int k = 0; k <= last; k++) begin
+      if (k == tl_fall) begin
+        tl_rst_next = 1'b0;
+      end
+      if (k == tl_rise) begin
+        tl_rst_next = 1'b1;
+      end
+      if (k == fab_fall) begin
+        fab_rst_next = 1'b0;
+      end
+      if (k == fab_rise) begin
+        fab_rst_next = 1'b1;
+      end
+      if (k == offer) begin
+        low_at_offer = !fab_tl_active;
+        q = dma_write_req(write_base + 64'h0700_1000 + longint'(overlap_next) * 64'h2000, 100);
+      end
+      @(posedge clk_fab);
+    end
+    overlap_next++;
+    wait_tl_up();
+    if (tl_fall >= 0) begin
+      cfg_settle();
+    end
+    t0 = tl_cycle;
+    pending = 1'b1;
+    while (pending && tl_cycle - t0 < 1000) begin
+      @(posedge clk_tl);
+      pending = (fs_force_pkt != null);
+      pending = pending || fs_force_on;
+    end
+    drain(8000, name);
+    if (!fs_force_in_reset) begin
+      fail($sformatf("R-T4 %s: the packet was not first offered inside rst_fab_n", name));
+    end
+    if (!low_at_offer) begin
+      fail($sformatf("R-T4 %s: fab_tl_active was high when the packet was first offered", name));
+    end
+    if (pending) begin
+      fail($sformatf("R-T4 %s: the bridge never took the packet offered during the resets", name));
+    end
+    if (drop && (stale_dropped - stale_before != 1 || writes_done - writes_before != 1)) begin
+      fail($sformatf("R-T4 %s: %0d DMA writes executed, expected the second alone", name,
+                     writes_done - writes_before));
+    end
+    if (!drop && writes_done - writes_before != 2) begin
+      fail($sformatf("R-T4 %s: %0d of the two DMA writes executed", name, writes_done - writes_before));
+    end
+    check_counters(name);
+
+    // A miss is reported once: the next case starts from the bridge's count.
+    apb_read(REG_DROPPED_FAB, r);
+    cnt_dropped_fab = int'(r[15:0]);
+    outcome = drop ? "expected dropped" : "expected taken";
+    verdict = (error_count == errors_before) ? "PASS" : "FAIL";
+    $display("CASE R-T4 %s: packet %s, DROPPED_FAB %0d, next packet executed: %s", name, outcome,
+             r[15:0], verdict);
+  endtask
+
+  // R-HR: rst_fab_n falls `offset` clk_fab cycles after a host read is
+  // placed on ctl_rx, so that the sweep moves the reset across its passage
+  // to fab_m. Each host read must get exactly one answer.
+  task automatic host_read_fab_reset(int offset, int reads, ref int fabric, ref int ca_sent,
+                                     ref int ca_unsent);
+    host_read h[2];
+    int done_before;
+    longint t0;
+    done_before = host_reads_done;
+    for (int i = 0; i < reads; i++) begin
+      h[i] = host_read_req(host_base + 64'hf000 + longint'(offset * 256 + i * 64), 64, 0, 3'd0, 3'd0,
+                           tl_cycle + 1);
+    end
+    t0 = tl_cycle;
+    while (h[0].rxseq < 0 && tl_cycle - t0 < 200) @(posedge clk_tl);
+    @(posedge clk_fab);
+    fab_wait(offset);
+    hr_either_on_reset = 1'b1;
+    fab_rst_next = 1'b0;
+    while (rst_fab_n) @(posedge clk_fab);
+    hr_either_on_reset = 1'b0;
+    fab_wait(16);
+    fab_rst_next = 1'b1;
+    while (!rst_fab_n) @(posedge clk_fab);
+    wait_tl_up();
+    drain(4000, $sformatf("R-HR host reads at rst_fab_n offset %0d", offset));
+    if (host_reads_done - done_before != reads) begin
+      fail($sformatf("R-HR: %0d answers for %0d host reads at rst_fab_n offset %0d",
+                     host_reads_done - done_before, reads, offset));
+    end
+    for (int i = 0; i < reads; i++) begin
+      if (h[i].lost_ca) begin
+        ca_unsent++;
+      end else if (h[i].aborted) begin
+        ca_sent++;
+      end else if (h[i].sent_fab_m && h[i].done_bytes == h[i].len) begin
+        fabric++;
+      end
+    end
+  endtask
+
+  task automatic reset_host_reads();
+    host_read h;
+    int errors_before;
+    int span;
+    int last;
+    int fabric;
+    int ca_sent;
+    int ca_unsent;
+    longint t0;
+    errors_before = error_count;
+    fm_ready_mode = 0;
+
+    // clk_fab cycles from the ctl_rx beat to fab_m, with no reset
+    h = host_read_req(host_base + 64'hef00, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    t0 = tl_cycle;
+    while (h.rxseq < 0 && tl_cycle - t0 < 200) @(posedge clk_tl);
+    span = 0;
+    while (!h.sent_fab_m && span < 200) begin
+      @(posedge clk_fab);
+      span++;
+    end
+    drain(2000, "R-HR host read without a reset");
+    last = (span + 4 > 12) ? span + 4 : 12;
+
+    fabric = 0;
+    ca_sent = 0;
+    ca_unsent = 0;
+    for (int reads = 1; reads <= 2; reads++) begin
+      for (int offset = 0; offset <= last; offset++) begin
+        host_read_fab_reset(offset, reads, fabric, ca_sent, ca_unsent);
+      end
+    end
+    if (fabric == 0 || ca_sent == 0) begin
+      fail("R-HR: the sweep did not straddle the host read's passage to fab_m");
+    end
+    check_counters("after the R-HR sweep");
+    $display("CASE R-HR rst_fab_n at clk_fab offsets 0 to %0d from a host read on ctl_rx (%0d cycles to fab_m): %0d answered by the fabric, %0d CA after fab_m, %0d CA before fab_m: %s",
+             last, span, fabric, ca_sent, ca_unsent, (error_count == errors_before) ? "PASS" : "FAIL");
   endtask
 
   // Counts the clk_fab edges from each edge of a rst_fab_n pulse, the first
@@ -4742,3 +5300,4 @@ module marias_brg_tb;
     end
   end
 endmodule
+

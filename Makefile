@@ -52,10 +52,13 @@ ci:
 # routed layout, and the sign-off run follows whatever they found; a failed
 # own check is reported again at the end.
 OWN_CHECKS := equivalence check-floorplan xcheck scan-shift utilization vt-share clock-targets gate-report
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a
+# change that moves them.
+SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory route gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; fi; \
 	  test $$status = 0 && test -z "$$failed"

@@ -263,8 +263,8 @@ later version of the read path's text.
        counterexample.
      - Message model (``msg_host_writes``, two DMA reads, two host writes
        and two host reads, 5,184,628 states). ``+test=host_writes`` checks
-       posted order in its streams. A directed bench case of this sequence is
-       not built yet.
+       posted order in its streams, and ``+test=review`` runs this sequence
+       in four variants (W5 leaves ``fab_m`` before R in each).
    * - T2
      - A 256-byte host write is passed on to ``fab_m`` word by word, and
        ``rst_tl_n`` asserts when its first words have left on ``fab_m`` and
@@ -273,13 +273,15 @@ later version of the read path's text.
        sent, and the changed text gives no outcome. The fabric may append the
        next host write to the open packet or execute a truncated write.
      - High
-     - Open, not built. The fix proposed is to close an open host write
-       packet at ``rst_tl_n`` with a flagged closing beat that the fabric
-       must discard, and to count such packets. The interface closes an open
-       ``fab_m`` packet at ``rst_tl_n`` with a beat of status 5, but no text
-       says what the fabric must do with the part of a host write already
-       delivered, and no test cuts a host write this way.
-     - None yet.
+     - Fixed in the interface. The block already closes a cut packet:
+       the beats built go out, then one closing beat with ``tlast``,
+       ``tkeep`` zero and status 5, and the next host write starts a packet
+       of its own. The interface now requires the fabric to hold a host
+       write until its ``tlast`` beat and to discard a packet closed with
+       status 5 whole. Nothing is counted, because the counters clear with
+       ``rst_tl_n``.
+     - ``+test=review``, 18 cuts of a 256-byte host write after one to three
+       words, with ``fab_m`` always ready and ready three cycles of four.
    * - T3
      - An unaligned 4 KB transfer reserves 65 lines in 136.5 ns, 0.476 lines
        a ns. With the measured line life of 533.8 ns and 6.8 idle lines the
@@ -306,11 +308,17 @@ later version of the read path's text.
        rule marks it at cycle 21. The two rules contradict each other, and
        the same holds when ``rst_tl_n`` lies wholly inside the clk_fab reset.
      - Medium
-     - Open, not built. The fix proposed applies the exemption only when the
-       clk_tl side was out of reset through the whole clk_fab reset, with a
-       flop in clk_tl that holds each clk_tl reset until the clk_fab side has
-       seen it.
-     - None yet. The testbench has no overlapping-reset case of this kind.
+     - Fixed. Each clk_tl reset sets a clk_tl notice that stays until the
+       clk_fab side, out of its own reset, acknowledges it, and a packet
+       offered while the notice is pending in the first clk_fab cycle after
+       a clk_fab reset is dropped after both resets. The specification gives
+       the rule and a window of 3 clk_fab cycles near each boundary.
+     - ``+test=resets``: the clk_fab reset inside the clk_tl reset, the
+       clk_tl reset inside the clk_fab reset, and the clk_fab reset alone
+       (packet taken). The first case already passed before the fix,
+       because the packet is still offered when the clk_fab reset ends and
+       the clk_tl reset marks it then. The second failed before the fix
+       (the packet was executed).
    * - T5
      - 32 tags carry at most 32 / 537 ns = 0.060 reads a ns, 90% of the 0.066
        that unaligned 4 KB transfers need, while the package held 32 and the

@@ -3342,7 +3342,7 @@ module marias_brg_tb;
       ring_turn(word);
     end
 
-    // R-T2 and T1
+    // T2 and T1
     review_t2(0, "ready always");
     review_t2(4, "ready three cycles of four");
     review_t1_cases();
@@ -3378,7 +3378,7 @@ module marias_brg_tb;
   int cut_next = 0;
   int t1_next = 0;
 
-  // R-T2: a 256-byte host write is held on ctl_rx after `words` of its four
+  // T2: a 256-byte host write is held on ctl_rx after `words` of its four
   // words, and rst_tl_n falls `delay` clk_tl cycles after its first beat has
   // moved on fab_m. The words delivered, one closing beat and the next host
   // write are checked beat by beat from the fab_m log.
@@ -3403,7 +3403,7 @@ module marias_brg_tb;
     t0 = tl_cycle;
     while (fm_log_user.size() == 0 && tl_cycle - t0 < 500) @(posedge clk_tl);
     if (fm_log_user.size() == 0) begin
-      fail($sformatf("R-T2: host write to %h never reached fab_m", cut_addr));
+      fail($sformatf("T2: host write to %h never reached fab_m", cut_addr));
     end
     tl_wait(delay);
     tl_rst_next = 1'b0;
@@ -3415,7 +3415,7 @@ module marias_brg_tb;
     wait_tl_up();
     cfg_settle();
     void'(host_write_item(next_addr, 256, tl_cycle + 1));
-    drain(4000, "R-T2 host write after the cut");
+    drain(4000, "T2 host write after the cut");
     fm_log_on = 1'b0;
 
     // words of the cut write, then its closing beat
@@ -3424,7 +3424,7 @@ module marias_brg_tb;
       close++;
     end
     if (close >= fm_log_user.size()) begin
-      fail($sformatf("R-T2: host write to %h (%0d words in, reset %0d cycles after its first beat) never closed on fab_m",
+      fail($sformatf("T2: host write to %h (%0d words in, reset %0d cycles after its first beat) never closed on fab_m",
                      cut_addr, words, delay));
       return;
     end
@@ -3433,40 +3433,40 @@ module marias_brg_tb;
     for (int i = 0; i <= close; i++) begin
       u = fm_log_user[i];
       if (u[1:0] != KIND_HOST_WRITE || u[95:32] != cut_addr || u[28:16] != 13'd256) begin
-        fail($sformatf("R-T2: beat %0d on fab_m has tuser %h, expected the host write to %h", i, u,
+        fail($sformatf("T2: beat %0d on fab_m has tuser %h, expected the host write to %h", i, u,
                        cut_addr));
       end
     end
     if (close < 1 || close > words) begin
-      fail($sformatf("R-T2: host write to %h closed after %0d words, with %0d words sent on ctl_rx",
+      fail($sformatf("T2: host write to %h closed after %0d words, with %0d words sent on ctl_rx",
                      cut_addr, close, words));
     end
     u = fm_log_user[close];
     if (u[31:29] != ST_RESET || fm_log_keep[close] != 64'h0) begin
-      fail($sformatf("R-T2: host write to %h closed with status %0d and tkeep %h, expected status 5 and tkeep zero",
+      fail($sformatf("T2: host write to %h closed with status %0d and tkeep %h, expected status 5 and tkeep zero",
                      cut_addr, u[31:29], fm_log_keep[close]));
     end
     if (u[127:32] != u0[127:32] || u[28:0] != u0[28:0]) begin
-      fail($sformatf("R-T2: closing beat tuser %h is not the packet's tuser %h", u, u0));
+      fail($sformatf("T2: closing beat tuser %h is not the packet's tuser %h", u, u0));
     end
 
     // the next host write, whole and on its own
     if (fm_log_user.size() != close + 5) begin
-      fail($sformatf("R-T2: %0d beats on fab_m after the closing beat, expected the 4 of the next host write",
+      fail($sformatf("T2: %0d beats on fab_m after the closing beat, expected the 4 of the next host write",
                      fm_log_user.size() - close - 1));
     end
     for (int i = close + 1; i < fm_log_user.size(); i++) begin
       u = fm_log_user[i];
       if (u[1:0] != KIND_HOST_WRITE || u[95:32] != next_addr) begin
-        fail($sformatf("R-T2: beat %0d after the closing beat has tuser %h, expected the host write to %h",
+        fail($sformatf("T2: beat %0d after the closing beat has tuser %h, expected the host write to %h",
                        i - close, u, next_addr));
       end
       if (fm_log_last[i] != (i == fm_log_user.size() - 1)) begin
-        fail($sformatf("R-T2: tlast %0d on beat %0d of the host write after the cut", fm_log_last[i],
+        fail($sformatf("T2: tlast %0d on beat %0d of the host write after the cut", fm_log_last[i],
                        i - close));
       end
       if (fm_log_last[i] && u[31:29] != 3'd0) begin
-        fail($sformatf("R-T2: host write after the cut ends with status %0d", u[31:29]));
+        fail($sformatf("T2: host write after the cut ends with status %0d", u[31:29]));
       end
     end
   endtask
@@ -3494,7 +3494,7 @@ module marias_brg_tb;
     end
     fm_ready_mode = 0;
     check_counters("after the host writes cut by rst_tl_n");
-    $display("CASE R-T2 host write cut by rst_tl_n, fab_m %s: %0d of 9 cuts closed, %0d to %0d words before the closing beat: %s",
+    $display("CASE T2 host write cut by rst_tl_n, fab_m %s: %0d of 9 cuts closed, %0d to %0d words before the closing beat: %s",
              what, cuts, fewest, most, (error_count == errors_before) ? "PASS" : "FAIL");
   endtask
 
@@ -4588,14 +4588,14 @@ module marias_brg_tb;
     apb_expect(REG_SCRATCH, 32'h0);
     check_counters("after all resets");
 
-    // R-T4 and R-HR
+    // T4 and host reads at rst_fab_n
     reset_overlap("(a) rst_tl_n 0 to 100, rst_fab_n 20 to 40, offered at 30", 0, 100, 20, 40, 30, 1'b1);
     reset_overlap("(b) rst_fab_n 0 to 100, rst_tl_n 30 to 50, offered at 60", 30, 50, 0, 100, 60, 1'b1);
     reset_overlap("(c) rst_fab_n 0 to 40 alone, offered at 20", -1, -1, 0, 40, 20, 1'b0);
     reset_host_reads();
   endtask
 
-  // R-T4: rst_tl_n and rst_fab_n pins low over the given clk_fab cycles,
+  // T4: rst_tl_n and rst_fab_n pins low over the given clk_fab cycles,
   // counted from the start (-1 for a reset that is not used), and a DMA
   // write first offered on fab_s at cycle `offer`, while fab_tl_active is
   // low. A second write is queued behind it and must be taken and executed.
@@ -4661,20 +4661,20 @@ module marias_brg_tb;
     end
     drain(8000, name);
     if (!fs_force_in_reset) begin
-      fail($sformatf("R-T4 %s: the packet was not first offered inside rst_fab_n", name));
+      fail($sformatf("T4 %s: the packet was not first offered inside rst_fab_n", name));
     end
     if (!low_at_offer) begin
-      fail($sformatf("R-T4 %s: fab_tl_active was high when the packet was first offered", name));
+      fail($sformatf("T4 %s: fab_tl_active was high when the packet was first offered", name));
     end
     if (pending) begin
-      fail($sformatf("R-T4 %s: the bridge never took the packet offered during the resets", name));
+      fail($sformatf("T4 %s: the bridge never took the packet offered during the resets", name));
     end
     if (drop && (stale_dropped - stale_before != 1 || writes_done - writes_before != 1)) begin
-      fail($sformatf("R-T4 %s: %0d DMA writes executed, expected the second alone", name,
+      fail($sformatf("T4 %s: %0d DMA writes executed, expected the second alone", name,
                      writes_done - writes_before));
     end
     if (!drop && writes_done - writes_before != 2) begin
-      fail($sformatf("R-T4 %s: %0d of the two DMA writes executed", name, writes_done - writes_before));
+      fail($sformatf("T4 %s: %0d of the two DMA writes executed", name, writes_done - writes_before));
     end
     check_counters(name);
 
@@ -4683,11 +4683,11 @@ module marias_brg_tb;
     cnt_dropped_fab = int'(r[15:0]);
     outcome = drop ? "expected dropped" : "expected taken";
     verdict = (error_count == errors_before) ? "PASS" : "FAIL";
-    $display("CASE R-T4 %s: packet %s, DROPPED_FAB %0d, next packet executed: %s", name, outcome,
+    $display("CASE T4 %s: packet %s, DROPPED_FAB %0d, next packet executed: %s", name, outcome,
              r[15:0], verdict);
   endtask
 
-  // R-HR: rst_fab_n falls `offset` clk_fab cycles after a host read is
+  // Host reads at rst_fab_n: the pin falls `offset` clk_fab cycles after a host read is
   // placed on ctl_rx, so that the sweep moves the reset across its passage
   // to fab_m. Each host read must get exactly one answer.
   task automatic host_read_fab_reset(int offset, int reads, ref int fabric, ref int ca_sent,
@@ -4712,9 +4712,9 @@ module marias_brg_tb;
     fab_rst_next = 1'b1;
     while (!rst_fab_n) @(posedge clk_fab);
     wait_tl_up();
-    drain(4000, $sformatf("R-HR host reads at rst_fab_n offset %0d", offset));
+    drain(4000, $sformatf("host read, rst_fab_n at offset %0d", offset));
     if (host_reads_done - done_before != reads) begin
-      fail($sformatf("R-HR: %0d answers for %0d host reads at rst_fab_n offset %0d",
+      fail($sformatf("host reads: %0d answers for %0d host reads with rst_fab_n at offset %0d",
                      host_reads_done - done_before, reads, offset));
     end
     for (int i = 0; i < reads; i++) begin
@@ -4749,7 +4749,7 @@ module marias_brg_tb;
       @(posedge clk_fab);
       span++;
     end
-    drain(2000, "R-HR host read without a reset");
+    drain(2000, "host read without a reset");
     last = (span + 4 > 12) ? span + 4 : 12;
 
     fabric = 0;
@@ -4761,10 +4761,10 @@ module marias_brg_tb;
       end
     end
     if (fabric == 0 || ca_sent == 0) begin
-      fail("R-HR: the sweep did not straddle the host read's passage to fab_m");
+      fail("host reads: the rst_fab_n sweep did not straddle the host read's passage to fab_m");
     end
-    check_counters("after the R-HR sweep");
-    $display("CASE R-HR rst_fab_n at clk_fab offsets 0 to %0d from a host read on ctl_rx (%0d cycles to fab_m): %0d answered by the fabric, %0d CA after fab_m, %0d CA before fab_m: %s",
+    check_counters("after the host reads at rst_fab_n sweep");
+    $display("CASE host reads, rst_fab_n at clk_fab offsets 0 to %0d from a host read on ctl_rx (%0d cycles to fab_m): %0d answered by the fabric, %0d CA after fab_m, %0d CA before fab_m: %s",
              last, span, fabric, ca_sent, ca_unsent, (error_count == errors_before) ? "PASS" : "FAIL");
   endtask
 

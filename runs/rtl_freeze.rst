@@ -1,8 +1,8 @@
 RTL freeze
 ==========
 
-The RTL was first frozen at commit 6d84df6, and the freeze was reopened once
-for the changes listed under *Second freeze*. From here on an RTL change needs a reason
+The RTL was first frozen at commit 6d84df6, and the freeze was reopened twice
+for the changes listed under *Second freeze* and *Third freeze*. From here on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded here with it.
 
 The last changes before the freeze came from the first routed layouts and
@@ -81,3 +81,38 @@ The core is the largest 2:1 core whose die stays within the outline goal of
 62,300 um2. Sized for 50% at the routed size of run ``hold_1`` (1.135 times
 the scan netlist), it would need about 65,600 um2 of core, so the routed
 layout sits above the 50% target (see the pending list).
+
+Third freeze
+------------
+
+The freeze was reopened for the two cases of the third review that had no
+outcome built (commit 6f1f679, merged at d3ef7c1):
+
+- Review case T4. With the clk_tl reset wholly inside a clk_fab reset, a
+  ``fab_s`` packet offered after the clk_tl reset but while the clk_fab
+  side was still in reset was executed, although it was offered during the
+  clk_tl reset. Each clk_tl reset now leaves a notice that the clk_fab side
+  acknowledges once out of its own reset, and such a packet is dropped
+  after both resets. The directed case in ``+test=resets`` failed before
+  the change and passes after it.
+- Review case T2. The RTL already closed a host write cut by ``rst_tl_n``
+  with a status 5 beat, and the new directed cases in ``+test=review``
+  pass on the unchanged RTL. Only the interface text changed: the fabric
+  holds a host write until its ``tlast`` beat and discards a packet closed
+  with status 5.
+- A host read held in the gearbox at ``rst_fab_n`` is answered with CA, as
+  the RTL already did; the specification now says so, and a sweep of the
+  reset over 13 clk_fab offsets in ``+test=resets`` finds every host read
+  answered exactly once.
+
+===============================  ==========================================
+Figure                           Value (third freeze, run ``route_rtl3``)
+===============================  ==========================================
+Synthesized cells                130,174
+Flops                            31,058 (all scan flops after the swap)
+Clock gates, macros              5, 6
+Standard cell area               18,736 um2, and 2,264 um2 of scan growth
+Macro area                       8,730 um2
+Core                             346.032 x 172.800 um (640 rows), unchanged
+Die                              350.352 x 177.120 um (62,054 um2)
+===============================  ==========================================

@@ -280,7 +280,10 @@ A beat carries up to two TLPs. A TLP starts at a slot boundary (DW 0 or DW
 4) and its DWs follow without gaps across beats. ``ctl_rx_valid`` may be low
 between two beats of one TLP, and the TLP then goes on in the next valid
 beat. After its last DW the rest of that slot is idle, so a second TLP can
-start in slot 1 of the beat in which one ends in slot 0. Header DWs are
+start in slot 1 of the beat in which one ends in slot 0. The controller
+passes on only well-formed TLPs, whose DWs from start to end are the header
+and the Length field's data. The block does not check this, and its result
+for a malformed TLP is undefined. Header DWs are
 32-bit values in PCIe bit numbering (DW 0 bits 31 to 29 are Fmt, 28 to 24
 Type, 22 to 20 TC, bit 14 EP, 9 to 0 the length in DW with 0 meaning 1024).
 A data DW holds the byte at the lowest address in bits [7:0]. ``ctl_tx`` uses exactly the format of ``ctl_rx``.

@@ -404,6 +404,7 @@ module marias_brg_tb;
   function automatic void rx_build_beat(longint cyc);
     int used;
     bit held;
+    bit idle;
     n_rx_valid = 1'b0;
     n_rx_sop = 2'b00;
     n_rx_eop = 2'b00;
@@ -416,9 +417,7 @@ module marias_brg_tb;
       return;
     end
     for (int k = 0; k < 2; k++) begin
-      // A held item skips both slots with continue. With a break in this
-      // loop one simulator built a bench that sent other beats in the
-      // host_writes run.
+      // A held item skips both slots.
       if (rx_stall_on) begin
         if (rx_cur == rx_stall_item && rx_pos >= rx_stall_dw) begin
           held = 1'b1;
@@ -427,7 +426,10 @@ module marias_brg_tb;
       if (held) begin
         continue;
       end
-      if (k == 0 && rx_cur == null && rx_q.size() > 0) begin
+      // A compare with null joined to other terms in one expression is lost
+      // in one simulator's build, so it stands in a statement of its own.
+      idle = (rx_cur == null);
+      if (k == 0 && idle && rx_q.size() > 0) begin
         if (rx_q[0].in_slot1 && rx_q[0].ready <= cyc) begin
           continue;
         end
@@ -3508,6 +3510,7 @@ module marias_brg_tb;
   // W5 must leave before R. With read_first clear the host read arrives
   // after W4 instead, and only the order of W5 and R is checked.
   task automatic review_t1(int resume_mode, int latency, bit read_first);
+    bit sending;
     fab_packet r;
     host_read h;
     host_write w[6];
@@ -3555,7 +3558,8 @@ module marias_brg_tb;
       h = host_read_req(base + 64'h800, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
     end
     tl_wait(80);
-    if (rx_q.size() > 0 || rx_cur != null || !fab_m_tvalid) begin
+    sending = (rx_cur != null);
+    if (rx_q.size() > 0 || sending || !fab_m_tvalid) begin
       fail("T1: W1 to W4 and the host read did not all arrive while W0 waited on fab_m");
     end
 

@@ -9,7 +9,9 @@ registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
 Unless a figure names another run, it comes from the release layout, run
-``release_1_0``, and from the views that ``make views`` wrote from it.
+``release_1_1``, and from its views. ``make views`` wrote them from the layout
+of run ``route_rtl3``, whose DEF is identical to the one that the release run
+built from a clean checkout of the same commit.
 
 Clocks
 ------
@@ -55,7 +57,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``release_1_0``)
+.. list-table:: Mean clock arrival at the registers (run ``release_1_1``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -64,21 +66,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 251.1 ps
-     - 193.5 ps
-     - 162.3 ps
+     - 266.1 ps
+     - 205.2 ps
+     - 172.1 ps
    * - ``clk_fab``
-     - 258.1 ps
-     - 202.6 ps
-     - 172.6 ps
+     - 278.1 ps
+     - 218.2 ps
+     - 185.8 ps
    * - ``clk_noc``
-     - 227.0 ps
-     - 178.2 ps
-     - 151.8 ps
+     - 246.1 ps
+     - 193.9 ps
+     - 165.2 ps
    * - ``clk_apb``
-     - 139.3 ps
-     - 109.7 ps
-     - 93.5 ps
+     - 146.8 ps
+     - 116.7 ps
+     - 100.3 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -164,7 +166,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``release_1_0``. Buses
+The counts and layers are those of the abstract of run ``release_1_1``. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -184,11 +186,11 @@ Scan
 
 There are 16 chains, each inside one clock domain. The top shifts each chain
 on its own clock, with ``scan_en`` and ``scan_mode`` high and the four reset
-pins held high. The chain lengths below come from a scan shift of the routed
-netlist of run ``route_rtl2``, which is the same file as that of run
-``release_1_0``.
+pins held high. The chain lengths below come from the scan shift of the
+routed netlist of run ``release_1_1``, which is the same file as the
+``marias_brg.v`` view.
 
-.. list-table:: Scan chains (run ``release_1_0``)
+.. list-table:: Scan chains (run ``release_1_1``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -197,10 +199,10 @@ netlist of run ``route_rtl2``, which is the same file as that of run
      - Flops per chain
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - ``clk_tl``
-     - 2,248 (chain 10 2,251)
+     - 2,248 (chain 10 2,254)
    * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - ``clk_fab``
-     - 1,672
+     - 1,673
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``clk_noc``
      - 1,154
@@ -209,7 +211,7 @@ netlist of run ``route_rtl2``, which is the same file as that of run
      - 151
 
 The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
-inverted once for each flop of the chain. The longest chain takes 2,251
+inverted once for each flop of the chain. The longest chain takes 2,254
 shift cycles at 100 MHz.
 
 Port timing
@@ -271,7 +273,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``release_1_0``)
+.. list-table:: Model against block, worst difference at a data port (run ``release_1_1``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -280,23 +282,23 @@ slack at each data port, model less block.
      - TT
      - FF
    * - ``func``
-     - +2.0 / -0.7 ps
-     - +2.0 / -0.4 ps
+     - +3.7 / -0.6 ps
+     - +2.6 / -0.5 ps
      - +2.0 / -0.3 ps
    * - ``shift``
-     - +2.0 / -0.7 ps
-     - +2.0 / -0.4 ps
+     - +3.7 / -0.6 ps
+     - +2.6 / -0.5 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one is the
-setup of the ``noc_w_in`` inputs (``noc_w_in[149]`` at SS), and the most
-pessimistic arc is the hold of ``ctl_rx_cr_pd[3]`` at SS. In ``func`` 6,278
-port checks were compared, and in ``shift`` 6,274.
+setup of ``fab_m_tready`` at SS, and the most pessimistic arcs are the holds
+of ``fab_m_tkeep[53]`` and ``scan_out[13]`` at SS. In ``func`` 6,278 port
+checks were compared, and in ``shift`` 6,274.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 243.6 ps at
-SS (``rst_fab_n``), 193.3 ps at TT and 165.3 ps at FF. The top must time its
+reads it with the insertion as credit. It is optimistic by up to 265.0 ps at
+SS (``rst_fab_n``), 210.3 ps at TT and 180.4 ps at FF. The top must time its
 reset wires flat with the block's netlist, parasitics and constraints, or
 take the model's slack on a reset pin less these figures.
 

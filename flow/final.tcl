@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/place/5_3_repaired.odb
+read_db $build/place/5_4_ports.odb
 
 # FILL
 # The corridor's blockages go first: fill must run through the corridor rows,

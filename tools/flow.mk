@@ -46,7 +46,7 @@ $(PLACE_DIR)/$(3): $(PLACE_DIR)/$(1).sha
 	@echo "stage $(1)"
 	@STAGE=$(1) $(LAYPNR) --no-guess -exit tools/stage.tcl > $(PLACE_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/$(1).log; exit 1; }
-	@grep -h "^FLOORPLAN\|^MACRO\|^TAPS\|^GATE\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
+	@grep -h "^FLOORPLAN\|^PORTS\|^MACRO\|^TAPS\|^GATE\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
 endef
 
 # SYNTHESIS
@@ -80,7 +80,8 @@ $(eval $(call stage,report_cts,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sd
 $(eval $(call stage,global_route,$(PLACE_DIR)/4_2_repaired.odb constraints/func.sdc tools/hooks/timing_aim.tcl,5_1_grt.odb))
 $(eval $(call stage,detail_route,$(PLACE_DIR)/5_1_grt.odb constraints/func.sdc tools/hooks/timing_aim.tcl,5_2_route.odb))
 $(eval $(call stage,route_repair,$(PLACE_DIR)/5_2_route.odb constraints/func.sdc tools/hooks/timing_aim.tcl tools/hooks/routed_repair.tcl,5_3_repaired.odb))
-$(eval $(call stage,final,$(PLACE_DIR)/5_3_repaired.odb,6_final.odb))
+$(eval $(call stage,port_buffers,$(PLACE_DIR)/5_3_repaired.odb constraints/func.sdc,5_4_ports.odb))
+$(eval $(call stage,final,$(PLACE_DIR)/5_4_ports.odb,6_final.odb))
 
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/3_3_placed.odb
 $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(PLACE_DIR)/6_final.odb

@@ -15,6 +15,7 @@ set end_checks {
   global_route {placement power_grid clocked}
   detail_route {placement power_grid clocked routed}
   route_repair {placement power_grid clocked routed}
+  port_buffers {placement power_grid clocked routed}
   final {placement power_grid routed}
 }
 

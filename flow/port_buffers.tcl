@@ -81,4 +81,8 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route
 
+# The end checks time the result on its extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
 write_db $build/place/5_4_ports.odb

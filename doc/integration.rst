@@ -363,15 +363,15 @@ The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
 to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
-specification*, section IR budget). Sign-off measured 1.02% on VDD and 0.97%
-on VSS on the release layout (run ``release_1_0``). The drop
+specification*, section IR budget). Sign-off measured 1.22% on VDD and 1.16%
+on VSS on the release layout (run ``release_1_1``). The drop
 of the top's grid and package up to those pins is the top's own share of the
 device's budget, and must be planned there.
 
-The block drew 99.76 mW at SS on the sustained workload (sign-off of run
-``route_final``, the layout of the first RTL freeze). Its leakage, which the
-models carry, is 2.03 mW at SS, 0.95 mW at TT and 0.89 mW at FF (run
-``release_1_0``). The macros' share of both rests on their typical-only views
+The block drew 107.42 mW at SS on the sustained workload (sign-off of run
+``release_1_1``). Its leakage, which the models carry, is 2.20 mW at SS,
+0.98 mW at TT and 0.91 mW at FF (the views of run ``release_1_1``). The
+macros' share of both rests on their typical-only views
 and is an estimate.
 
 Abstract

@@ -23,3 +23,7 @@ hold_9,2026-12-23,d1f43a7,signoff,89.1,0.0,,,,,,"hold_1 with a macro clock branc
 bench_rtl2,2026-12-23,e76d616,bench,,,,,,,,"sign-off function checks on the RTL of the second freeze: 11 of 12 runs pass; workload rx 100.00% tx 100.00% rtt 501 ns; host_writes rx 100.00%, fab_m 94.1%, every ready cycle used at ready 3 of 4; unaligned rx 97.54% (open); coverage open behind it"
 route_rtl2,2026-12-23,e398238,signoff,132.2,0.0,12.2,0,,23553.2,160194,"RTL of the second freeze (130,185 cells, 31,052 flops) through the flow with the chain reorder, in the largest 2:1 core within the die goal (346.032 x 172.800 um); signoff --only slack,electrical passes; clock targets pass (292.4/284.7/251.1 ps, skew 29.6 ps, gates 34-91 ps), SLVT 6.28%, utilization 54.37%, scan shift, checker and four-state check pass; 11,003 hold cells"
 release_1_0,2026-12-23,1126522,signoff,132.2,0.0,12.2,0,0,23553.2,160194,"make signoff from a clean checkout, 8,096 s, exit 2 (runs/release_1_0.rst): SIGNOFF FAIL, 19 passed; clocks, sdc, constrained, exceptions stopped by the 60-minute time-out of their audit; record holds the first freeze's figures; bench, coverage, mutants, gatesim open on the unaligned run (97.54%); drc, lvs, routing, slack, electrical, power (106.73 mW), ir (VDD 1.02%, VSS 0.97%), goals pass; own checks pass but utilization (54.37%); layout identical to route_rtl2; make views 139 s"
+bench_rtl3,2026-12-24,e232044,bench,,,,,,,,"sign-off function checks on the third freeze with the review cases T1, T2, T4 and host reads at rst_fab_n: 11 of 12 runs pass (resets and review included); unaligned rx 97.54% (open); the T4 case with the clk_tl reset inside the clk_fab reset fails on the RTL before the change"
+route_rtl3,2026-12-24,6f1f679,signoff,103.3,0.0,13.4,0,,23739.8,,"RTL of the third freeze (130,174 cells, 31,058 flops) through the flow in the unchanged core; routed DEF identical to release_1_1; signoff --only crossings,structure passes; 12,495 hold cells; make views 185 s"
+release_1_1,2026-12-24,395378e,signoff,103.3,0.0,13.4,0,0,23739.8,,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 12,541 s, exit 2 (runs/release_1_1.rst): SIGNOFF FAIL, 23 passed; clocks, sdc, constrained, exceptions pass with patience 3; electrical fails on noc_e_in[13] without a port buffer; bench, coverage, mutants, gatesim open on the unaligned run (97.54%); power 107.42 mW, ir VDD 1.22% VSS 1.16%; own checks pass but utilization (54.68%); figures recorded in runs/signoff.csv"
+ports_1,2026-12-24,cbc92f5,signoff,,,,,,,,"port buffer stage on the route_rtl3 database: 1 port buffered (noc_e_in[13]), 2 nets rerouted, 0 violations; signoff --only electrical (13 of 13), slack (36 of 36), parasitics, corners, macros, rtl pass; the routing check of that run was stopped by memory beside release_1_1 and ran again alone (ports_1 routing)"

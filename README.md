@@ -9,62 +9,65 @@ direction through the block from west to east. Completions are reassembled in a
 16 KB ring of four 256x128 SRAMs and write payload waits in a 4 KB buffer of two
 64x256 SRAMs.
 
-![Routed layout of release 1.0: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
+![Routed layout of release 1.1: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 is commit 1126522, from which
-`make signoff` ran end to end from a clean checkout with an empty build
-folder (run `release_1_0`, record in `runs/release_1_0.rst`). Its verdict is
-SIGNOFF FAIL: 19 checks passed; clocks, sdc, constrained and
-exceptions failed because their timing audit ran past the command's 60-minute
-time-out (the configuration now allows three times as long); record failed
-because the recorded figures are those of the first freeze; bench, coverage,
-mutants and gatesim are open under their pending rows. The make run took
-2 h 15 min and exited 2, with the own utilization check failing. The block is routed to GDS at 1 GHz with sixteen scan chains
-ordered by clock leaf, the planned clock trunk and five regional clock gates.
-Timing in both modes at every corner, the clock targets, slew and load
-limits, the SLVT share, the scan shift and the four-state check pass on that
-layout. What stays open is listed in `signoff/pending` and below: the bench's
-unaligned run misses its rate at 97.54%, which also holds coverage, mutants
-and the netlist simulations of that run open; the routed core is 54.4% full
-against 50%, because the outline goal caps the die; two findings of the
-third design review are not built. RTL freeze is declared at the second
-freeze (merged at e76d616, `runs/rtl_freeze.rst`).
+**Status: not signed off.** Release 1.1 is commit 395378e, from which
+`make signoff SIGNOFF_FLAGS=--record` ran end to end from a clean checkout
+with an empty build folder (run `release_1_1`, record in
+`runs/release_1_1.rst`). Its verdict is SIGNOFF FAIL: 23 checks passed, the
+four timing audits (clocks, sdc, constrained, exceptions) among them;
+electrical failed on one port, `noc_e_in[13]`, whose buffer setup repair had
+taken out; bench, coverage, mutants and gatesim are open under their pending
+rows. The make run took 3 h 29 min and exited 2, with the own utilization
+check failing. Since that commit the flow puts a buffer back on such a port
+on the routed database (`flow/port_buffers.tcl`), and the repaired layout
+passed electrical, slack and the other layout checks that were run on it
+(run `ports_1`); a whole run on it has not been made.
+
+The block is routed to GDS at 1 GHz with sixteen scan chains ordered by
+clock leaf, the planned clock trunk and five regional clock gates. Timing in
+both modes at every corner, the clock targets, slew and load limits, the
+SLVT share, the scan shift and the four-state check pass. What stays open is
+listed in `signoff/pending` and below: the bench's unaligned run misses its
+rate at 97.54%, which also holds coverage, mutants and the netlist
+simulations of that run open, and the routed core is 54.7% full against 50%,
+because the outline goal caps the die. RTL freeze is declared at the third
+freeze (merged at d3ef7c1, `runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Every figure comes from run `release_1_0` (commit 1126522), the layout that
+Every figure comes from run `release_1_1` (commit 395378e), the layout that
 `make signoff` built from a clean checkout, unless the row names another run.
-Run `route_rtl2` built the same layout (identical DEF) from commit e398238
-first, and its own checks and sign-off slack and electrical checks are quoted
-where the release run's whole sign-off gives the same item. Runs are rows of
-`runs/runs.csv` with records in `runs/`.
+Run `route_rtl3` built the same layout (identical DEF) in a working copy.
+Runs are rows of `runs/runs.csv` with records in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +132.2 ps (func SS); func TT +257.1, FF +320.9; shift +464.1 at SS | `release_1_0`, 1126522 |
-| Hold slack, same | not negative | +12.2 ps (FF); +30.4 at SS, +19.6 at TT | `release_1_0`, 1126522 |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 292.4, 284.7, 251.1 ps (FF 188.4, 187.1, 167.5) | `route_rtl2`, e398238, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 29.6 ps (FF 23.6) | `route_rtl2`, e398238 |
-| Skew within clk_noc | at most 80 ps | 8.4 ps (FF 11.8) | `route_rtl2`, e398238 |
-| Clock at each regional gate | at most 150 ps | 33.9 to 90.5 ps (FF 20.6 to 60.2) | `route_rtl2`, e398238 |
-| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_0`, 1126522 |
-| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 97.54%, open | `release_1_0`, 1126522 |
-| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_0`, 1126522 |
-| Shortest read round trip in the window | at least 500 ns | 501 ns | `release_1_0`, 1126522 |
-| SLVT share of cells | at most 25% | 6.28% | `release_1_0`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% | 54.37%, open | `release_1_0`, `make utilization` |
-| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_0` |
-| Static IR drop per rail | at most 3% | VDD 1.02%, VSS 0.97% (estimates: the macros count only their stated power) | `release_1_0`, 1126522 |
-| Power at SS on the workload | none | 106.73 mW (estimate: the six macros count their stated 26 mW) | `release_1_0`, 1126522 |
-| DRC, LVS, routing on M1 to M7 | clean | clean: drc (130 of 648 windows, as the command samples), lvs and routing pass | `release_1_0`, 1126522 |
-| Slew, capacitance and fanout limits | met | met | `release_1_0`, 1126522 |
-| Scan shift through all 16 chains | every bit | 31,052 flops on 16 chains, pass | `release_1_0`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `release_1_0`, `make xcheck` |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_0`, `make equivalence` |
-| Coverage of lines and branches | at least 90% | no figure while the unaligned run fails; 100% and 99.9% with that run left out | `release_1_0`; scratch run |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +103.3 ps (func SS); func TT +236.9, FF +305.5; shift +505.0 at SS | `release_1_1`, 395378e |
+| Hold slack, same | not negative | +13.4 ps (FF); +38.1 at SS, +22.3 at TT | `release_1_1`, 395378e |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 304.9, 313.1, 270.2 ps (FF 194.9, 208.9, 178.0) | `release_1_1`, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 37.0 ps (FF 35.2) | `release_1_1`, 395378e |
+| Skew within clk_noc | at most 80 ps | 8.8 ps (FF 11.5) | `release_1_1`, 395378e |
+| Clock at each regional gate | at most 150 ps | 46.7 to 106.8 ps (FF 32.3 to 65.4) | `release_1_1`, 395378e |
+| Slew, capacitance, fanout and port buffers | met | one port without a buffer; met after the port buffer stage | `release_1_1`; `ports_1`, cbc92f5 |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_1`, 395378e |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 97.54%, open | `release_1_1`, 395378e |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_1`, 395378e |
+| Shortest read round trip in the window | at least 500 ns | 501 ns | `release_1_1`, 395378e |
+| SLVT share of cells | at most 25% | 7.14% | `release_1_1`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% | 54.68%, open | `release_1_1`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_1` |
+| Static IR drop per rail | at most 3% | VDD 1.22%, VSS 1.16% (estimates: the macros count only their stated power) | `release_1_1`, 395378e |
+| Power at SS on the workload | none | 107.42 mW, 2.27 mW of it leakage (estimate: the six macros count their stated 42.4 mW) | `release_1_1`, 395378e |
+| DRC, LVS, routing on M1 to M7 | clean | pass (DRC on 130 of 648 windows, as the command samples them) | `release_1_1`, 395378e |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass | `release_1_1`, 395378e |
+| Scan shift through all 16 chains | every bit | 31,058 flops on 16 chains, pass | `release_1_1`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `release_1_1`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_1`, `make equivalence` |
+| Coverage of lines and branches | at least 90% | no figure while the unaligned run fails; 100% and 99.9% with that run left out | `release_1_1`; scratch run |
 | Mutants caught | 26 of 30, 14 of 20 in control | not drawn while the unaligned run fails; 26 of 30 and 16 of 20 with that run left out, testbench of b23989f | scratch run |
-| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,185 (31,052 flops) | `release_1_0` |
-| Hold cells in the routed layout | as few as the paths need | 11,003 (13,277 before the chain reorder, on the smaller RTL of run `route_base`) | `release_1_0` |
+| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,174 (31,058 flops) | `release_1_1` |
+| Hold cells in the routed layout | as few as the paths need | 12,495 (11,003 in `release_1_0`; 13,277 before the chain reorder, run `route_base`) | `release_1_1` |
 
 The regional clock gates' locations, clocks and enable slacks at SS and FF
 are in `doc/clock_gates.rst`, generated from the release layout.
@@ -78,22 +81,23 @@ are in `doc/clock_gates.rst`, generated from the release layout.
   whole-line reads and the tag count of 36 were kept). The same run fails
   on the netlists, and its failure keeps coverage from a figure and the
   mutants from being drawn.
-- Utilization is 54.37% against 50%. At 50% the routed layout would need
+- Utilization is 54.68% against 50%. At 50% the routed layout would need
   about 65,600 um2 of core, and the outline goal allows a die of 62,300 um2,
   so the core is the largest 2:1 core inside the goal.
-- Third review T2 (a transaction-layer reset in the middle of a host write
-  that already flows to `fab_m`) and T4 (overlapping clk_tl and clk_fab
-  resets and a `fab_s` packet offered between them) have no specified
-  outcome and are not built (`doc/design_review.rst`).
-- The whole sign-off of the release has no result for clocks, sdc,
-  constrained and exceptions: their audit session ran past 60 minutes. The
-  same audits passed on the layout of the first freeze (run
-  `signoff_final`). The next whole run, with `patience = 3` and
-  `--record`, must settle them and the record check.
+- The port buffer stage has been run on the layout of `route_rtl3` and
+  judged by sign-off with `--only` (run `ports_1`); a whole sign-off of the
+  final commit's layout, which `make signoff` builds with that stage, has
+  not been made.
+- The release run recorded its own figures (`--record`), so its record
+  check had nothing older to compare with; `runs/signoff.csv` now holds them.
 - The mutant figures above come from a scratch configuration without the
-  unaligned run, on a testbench committed after the release commit.
+  unaligned run, on a testbench committed after release 1.0.
+- The sign-off's simulator build dropped a compare of a class handle with
+  null that shared a condition with other terms, which weakened one check
+  of the T1 case. The testbench now keeps such compares in statements of
+  their own, and no other such condition is left in it.
 
-## Release 1.0
+## Hand-off views
 
 The views are built from the routed database by `make views` into
 `build/marias_brg/views/` and are never committed. `doc/integration.rst`

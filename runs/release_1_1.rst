@@ -71,8 +71,9 @@ no violation, and took about a minute. Run ``ports_1`` is that stage on the ``ro
 cbc92f5. Sign-off of its layout with ``--only`` (not a whole run) passed
 electrical (13 of 13, the port buffer item included), slack (36 of 36),
 parasitics, corners, macros and rtl; its routing check was stopped by the
-machine running out of memory beside the release run, and ran again alone
-(see the run table).
+machine running out of memory beside the release run, and passed when run
+again alone (5 of 5). DRC, LVS, power, IR and the timing audits were not
+run on the repaired layout.
 
 Own checks
 ----------

@@ -26,4 +26,5 @@ release_1_0,2026-12-23,1126522,signoff,132.2,0.0,12.2,0,0,23553.2,160194,"make s
 bench_rtl3,2026-12-24,e232044,bench,,,,,,,,"sign-off function checks on the third freeze with the review cases T1, T2, T4 and host reads at rst_fab_n: 11 of 12 runs pass (resets and review included); unaligned rx 97.54% (open); the T4 case with the clk_tl reset inside the clk_fab reset fails on the RTL before the change"
 route_rtl3,2026-12-24,6f1f679,signoff,103.3,0.0,13.4,0,,23739.8,,"RTL of the third freeze (130,174 cells, 31,058 flops) through the flow in the unchanged core; routed DEF identical to release_1_1; signoff --only crossings,structure passes; 12,495 hold cells; make views 185 s"
 release_1_1,2026-12-24,395378e,signoff,103.3,0.0,13.4,0,0,23739.8,,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 12,541 s, exit 2 (runs/release_1_1.rst): SIGNOFF FAIL, 23 passed; clocks, sdc, constrained, exceptions pass with patience 3; electrical fails on noc_e_in[13] without a port buffer; bench, coverage, mutants, gatesim open on the unaligned run (97.54%); power 107.42 mW, ir VDD 1.22% VSS 1.16%; own checks pass but utilization (54.68%); figures recorded in runs/signoff.csv"
-ports_1,2026-12-24,cbc92f5,signoff,,,,,,,,"port buffer stage on the route_rtl3 database: 1 port buffered (noc_e_in[13]), 2 nets rerouted, 0 violations; signoff --only electrical (13 of 13), slack (36 of 36), parasitics, corners, macros, rtl pass; the routing check of that run was stopped by memory beside release_1_1 and ran again alone (ports_1 routing)"
+ports_1,2026-12-24,cbc92f5,signoff,,,,,,,,"port buffer stage on the route_rtl3 database: 1 port buffered (noc_e_in[13]), 2 nets rerouted, 0 violations; signoff --only electrical (13 of 13), slack (36 of 36), parasitics, corners, macros, rtl pass; the routing check of that run was stopped by memory beside release_1_1 and ran again alone: routing 5 of 5 pass (2,024 s); drc, lvs, power, ir and the timing audits not run on this layout"
+ci_rtl3,2026-12-24,cbc92f5,ci,,,,,,,,"make ci through .ci/run in a clean clone: 14 passed, 0 failed in 1,643 s (27.4 min) with a routing check beside it; signoff --early 856 s, floorplan checker 31 s (from about 290 s)"

@@ -21,8 +21,9 @@ taken out; bench, coverage, mutants and gatesim are open under their pending
 rows. The make run took 3 h 29 min and exited 2, with the own utilization
 check failing. Since that commit the flow puts a buffer back on such a port
 on the routed database (`flow/port_buffers.tcl`), and the repaired layout
-passed electrical, slack and the other layout checks that were run on it
-(run `ports_1`); a whole run on it has not been made.
+passed electrical, slack, routing and the other layout checks that were
+run on it (run `ports_1`); DRC, LVS, power, IR and the timing audits were
+not run on it, and a whole run on it has not been made.
 
 The block is routed to GDS at 1 GHz with sixteen scan chains ordered by
 clock leaf, the planned clock trunk and five regional clock gates. Timing in

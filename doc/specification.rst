@@ -21,13 +21,14 @@ Data flow
 ---------
 
 A DMA read starts as a read command on ``fab_s``. The splitter cuts it into
-read requests, reserves ring lines in the reassembly buffer, allocates a tag
-and takes non-posted credit, and the transmit assembler sends each memory read
-on ``ctl_tx``. Completions return on ``ctl_rx``. The receive parser passes them
-to reassembly, which checks them against the tag table, writes their data into
-the ring and counts down the tag's remaining bytes. Lines leave the ring in
-request order and are captured on clk_fab. Each read request goes out on
-``fab_m`` as a separate packet, rotated so that its first byte is in lane 0.
+read requests, allocates a tag and takes non-posted credit, and the transmit
+assembler reserves ring lines in the reassembly buffer and sends each memory
+read on ``ctl_tx``. Completions return on ``ctl_rx``. The receive parser
+passes them to reassembly, which checks them against the tag table, writes
+their data into the ring and counts down the tag's remaining bytes. Lines
+leave the ring in request order and are captured on clk_fab. Each read
+request goes out on ``fab_m`` as a separate packet, rotated so that its first
+byte is in lane 0.
 
 A DMA write arrives on ``fab_s`` with its data. The data goes into the write
 buffer, the splitter cuts the write at 256-byte payloads and 4 KB boundaries
@@ -65,7 +66,7 @@ Units
      - ``brg_req_split``
      - clk_tl, splitter
      - ``fab_s`` intake, posted, non-posted and completion queues in arrival
-       order, cutting, transmit arbiter, tag allocation, ring reservation,
+       order, cutting, transmit arbiter, tag allocation, ring line assignment,
        transmit credit counters, host read completions
    * - Completion reassembly
      - ``brg_cpl_reasm``
@@ -75,8 +76,8 @@ Units
    * - Transmit assembler
      - ``brg_tx_asm``
      - clk_tl, transmit
-     - write buffer in two 64x256 macros, header build, payload byte rotator,
-       two-slot beat packing
+     - write buffer in two 64x256 macros, read queue and ring reservation,
+       header build, payload byte rotator, two-slot beat packing
    * - Realigner and gearbox
      - ``brg_gearbox``
      - clk_fab, gearbox
@@ -121,10 +122,11 @@ Every unit is pipelined for one clk_tl stage of about 840 ps of logic and wire
   register. The lookup stage of the tag check takes the next cycle and the
   update stage the one after, and the ring writer and the write queues
   follow.
-* The transmit arbiter in the splitter grants a read, reserves its tag and
-  ring lines, takes its credit and hands the MRd to the transmit assembler in
-  one cycle. An MRd that finds the assembler's command queue empty is on the
-  ``ctl_tx`` port register three cycles later.
+* The transmit arbiter in the splitter grants a read, allocates its tag,
+  assigns its ring lines, takes its credit and hands the MRd to the transmit
+  assembler in one cycle. The MRd waits in the assembler's read queue until
+  the ring has its lines, and then takes the next TLP boundary. It is on the
+  ``ctl_tx`` port register three cycles after it is placed in a beat.
 * A payload TLP's first beat follows its command by about six cycles (buffer
   read, capture, rotator, packer), and later TLPs overlap.
 * ``ctl_tx`` has its output registers and a one-beat skid. A stall of
@@ -153,8 +155,9 @@ Two latencies set the ring budget. Each is fixed and carries an assertion in
 the RTL:
 
 * A read request's first beat leaves the ``ctl_tx`` port register at most four
-  clk_tl cycles after the transmit arbiter grants the read and its ring lines
-  are reserved, not counting cycles in which ``ctl_tx`` is held.
+  clk_tl cycles after its ring lines are reserved, which happens when the
+  transmit assembler places it in a beat, not counting cycles in which
+  ``ctl_tx`` is held.
 * A read's first ring line is read at most four clk_tl cycles after the last
   beat of its last completion has left the update stage of the tag check, not
   counting cycles without a free gearbox line slot, cycles of a clk_fab reset,
@@ -183,10 +186,21 @@ sits at its address offset within the line, so a completion split at the
 and only the first and last words of a read can be partial. Receive data is
 rotated by DW into line position before it is queued.
 
-The ring is reserved in request order, one line for each 64-byte block that a
-read touches, in the cycle in which the transmit arbiter grants the read. Each
-line is freed when it is read out, and lines are therefore freed in ring
+The splitter assigns lines in request order at the grant, one line for each
+64-byte block that a read touches. The lines are reserved only in the cycle
+in which the transmit assembler places the read's MRd in a ``ctl_tx`` beat.
+Until then the MRd waits in the assembler's read queue, which holds one read,
+and posted writes and completions pass it there. A read that has its lines
+takes the next TLP boundary, which can be up to 8.5 cycles away behind a
+256-byte write. Reserving at the placement keeps the lines free during that
+wait, and the splitter can grant the next read as soon as the queue is empty.
+Each line is freed when it is read out, and lines are therefore freed in ring
 order.
+
+The assembler counts a line as free from the cycle in which the read-out
+reads it, one cycle before the free reaches the counter. An MRd placed in the
+next cycle leaves the port three cycles later, and no completion for it can
+reach the ring before the macro read of the old line.
 
 The macros alternate write and read cycles in a fixed phase with clk_fab. A
 read is presented at the clk_tl edge that falls between two clk_fab edges, and
@@ -319,8 +333,8 @@ in each cycle. A completion whose entry, after forwarding, has no open read
 is unexpected, and it writes and forwards nothing.
 
 Completion credit is advertised as unlimited, so ``ctl_rx`` is never held off,
-and every read holds its ring lines from the grant. The splitter also holds
-back a read while its words could overfill one macro's write queue. For each
+and every read holds its ring lines from the placement of its MRd, before the
+MRd can reach the controller. The splitter also holds back a read while its words could overfill one macro's write queue. For each
 macro, reassembly charges each open read with the words that it can still
 deliver to that macro beyond its balanced share, in sixteenths of a word:
 each payload DW of a read gives each macro one sixteenth of a word of drain
@@ -369,9 +383,12 @@ is taken only when it is a CplD, its byte count equals the read's remaining
 count, its lower address is where that count puts the next byte (bits 6 to 2
 only for a zero-length read), and it ends on a 16-byte word boundary unless it
 is the read's last, which may run on only to the end of its last DW. A
-completion for a tag with no open read, or a successful one that fails these
-checks, is unexpected. It is dropped, its data is not written, and it is counted. The
-read it was meant for then ends at its time-out.
+completion for a tag with no open read, for the read whose MRd still waits in
+the transmit assembler, or a successful one that fails these checks, is
+unexpected. It is dropped, its data is not written, and it is counted. The
+read it was meant for then ends at its time-out. A waiting read thus cannot
+end, by data or by an error status, before its lines are reserved, and the
+read-out never frees lines that were not reserved.
 
 * A completion with any status other than SC ends the read at once, whatever
   its count, and discards the data already received. UR gives the UR status,
@@ -382,12 +399,16 @@ read it was meant for then ends at its time-out.
 * A poisoned completion (EP set) is written as usual. The read is delivered
   whole, with the poisoned status. The status on ``fab_m`` is chosen in the
   order time-out, UR, CA, poisoned, OK.
-* Each entry keeps the tick count at its grant, and a scan visits one entry
-  a cycle. A read times out once more than ``CPL_TIMEOUT`` ticks of 256 clk_tl
-  cycles have passed since its grant, that is between ``CPL_TIMEOUT`` and
-  ``CPL_TIMEOUT`` + 1 tick periods after the grant, plus up to ``NUM_TAGS`` + 2
-  cycles for the scan. A time-out is not taken in a cycle in which a
-  completion for that tag is in the tag check, and waits for the next visit.
+* Each entry keeps the tick count at the placement of its MRd, and a scan
+  visits one entry a cycle. The grant writes a first count and the placement
+  writes it again, and a read whose MRd still waits in the transmit
+  assembler does not time out, because its wait for ring lines depends on
+  ``fab_m``. A read times out once more than ``CPL_TIMEOUT`` ticks of 256
+  clk_tl cycles have passed since its placement, that is between
+  ``CPL_TIMEOUT`` and ``CPL_TIMEOUT`` + 1 tick periods after the placement,
+  plus up to ``NUM_TAGS`` + 2 cycles for the scan. A time-out is not taken in
+  a cycle in which a completion for that tag is in the tag check, and waits
+  for the next visit.
   The read ends with the time-out status, and its tag stays out of use for
   one more time-out period, timed the same way from the time-out (at the next
   visit when ``CPL_TIMEOUT`` is 0), so that a late completion for it is taken
@@ -507,7 +528,11 @@ it is in reset.
    * - Reset
      - A reset of this domain alone
    * - ``rst_tl_n``
-     - Tags, ring, credits, queues and counters go idle or to zero. No
+     - Tags, ring, credits, queues and counters go idle or to zero: the
+       splitter's line pointer, the transmit assembler's read queue and its
+       count of free lines (back to 256) and the read-out pointer clear at
+       the same edge, so an MRd that waited for lines is dropped with its
+       tag. No
        ``ctl_rx`` beat is taken and no receive credit is returned while it is
        held, ``ctl_tx_valid`` is low, and ``fab_s_tready`` and
        ``fab_tl_active`` are low, which tells the fabric that its outstanding
@@ -534,7 +559,9 @@ it is in reset.
        yet granted and the read command credits not yet returned are dropped,
        because the fabric starts again with a full set of credits. Reads
        granted before or during the reset are still taken into the ring and
-       discarded at read-out. A write or completion whose packet is not complete is
+       discarded at read-out. A granted MRd that waits in the transmit
+       assembler at the reset is still placed once its lines are free, so its
+       lines are reserved before its read-out frees them. A write or completion whose packet is not complete is
        dropped, while complete ones stay queued and are sent. Every host read
        already sent on ``fab_m`` is answered on ``ctl_tx`` with a
        completer-abort completion, and the rest of a partly sent host write is
@@ -932,53 +959,53 @@ ns. The ring's 16,384 bytes last 544 ns at that rate.
 
 The round trip is counted from a read request's first beat on ``ctl_tx`` to
 the first beat of its first completion on ``ctl_rx``. Every line of a read is
-held from its reservation until it is read out. The plan counted 533 ns of
-line life for a 512-byte read, a margin of 11 ns against the 544 ns. The
-measured terms below come from the ``+test=unaligned`` run (default seed) at
-40 and 64 tags, which give the same figures, with a monitor added to a copy of
-the testbench. *Tag count* under ``runs/`` (section Tag range sweep) gives
-their summary.
+held from its reservation, at the placement of its MRd, until it is read out.
+The plan counted 533 ns of line life for a 512-byte read, a margin of 11 ns
+against the 544 ns. The measured terms below come from the
+``+test=unaligned`` run (default seed) with a monitor added to a copy of the
+testbench, once on the earlier RTL, which reserved the lines at the grant,
+and once with the lines reserved at the placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Term
      - Plan (ns)
-     - Measured (ns)
-   * - Grant and reservation to the MRd's first beat on ``ctl_tx`` (at most
-       four cycles)
+     - At the grant (ns)
+     - At the placement (ns)
+   * - Reservation to the MRd's first beat on ``ctl_tx`` (at most four
+       cycles)
      - 4
-     - 2.4
+     - 4.4
+     - 3.0
    * - Round trip, as the controller model gives it
+     - 500
      - 500
      - 500
    * - First completion waiting in the controller model's queue behind other
        completions
      - 0
-     - 8.6
-   * - ``ctl_rx`` port register to the tag check
+     - 7.8
+     - 4.2
+   * - First completion to the line's read (tag check, the read's later
+       completions, read-out in ring order)
+     - 29
+     - 20.7
+     - 20.7
+   * - Read to the free signal
      - 0
-     - about 4
-   * - First to last completion of the read through the tag check (mean over
-       8-line and 1-line reads)
-     - 16
-     - 7.3
-   * - Last completion to the first line read (at most four cycles)
-     - 4
-     - 3.4
-   * - Read-out, one line every 2 ns
-     - 9 (mean over eight lines)
-     - 12.4 (whole read)
+     - 1
+     - 1
    * - Line life, mean over lines
      - 533 (541 unaligned)
-     - 533.8 (533.0 to 536.9 over five seeds)
+     - 533.8
+     - 528.9 (528.9 to 529.8 over seeds 1 to 5)
 
 The target is full rate for 4 KB DMA reads, aligned or not, at a 500 ns
 round trip.
 An aligned transfer is eight reads of eight lines, and the ``+test=workload``
-run measures 100.00% of clk_tl cycles on both ``ctl_rx`` and ``ctl_tx`` at
-each count of the sweep (32, 36, 40, 48, 64 and 96).
+run measures 100.00% of clk_tl cycles on both ``ctl_rx`` and ``ctl_tx``.
 
 An unaligned 4 KB transfer reserves 65 lines for 4,096 bytes, which arrive in
 136.5 beats at full rate, so it uses 0.476 lines a ns. The ring carries it at
@@ -987,11 +1014,12 @@ full rate only when
    0.476 x line life + idle lines <= 256
 
 where idle lines are lines that have been freed and not yet reserved again.
-The run gives 0.476 x 533.8 + 6.8 = 260.9 lines, which allows 256 / 260.9 =
-98.1% of full rate. The run measures 98.25% of clk_tl cycles on ``ctl_rx``
-at each count of the sweep from 36 to 96 (97.23% to 98.48% over five
-simulator seeds). This misses the full-rate target of 99.5%, and the run is
-listed as a miss with its figure. Idle lines have these causes (mean lines, at 40 tags):
+With the reservation at the grant the run gave 0.476 x 533.8 + 6.8 = 260.9
+lines, which allows 98.1% of full rate, and it measured 98.25% on
+``ctl_rx`` (97.23% to 98.48% over simulator seeds 1 to 5). A read then took
+its lines only when all of them were free and a TLP boundary was at most
+four cycles away, and its lines lay idle meanwhile. The idle lines had these
+causes (mean lines):
 
 .. list-table::
    :header-rows: 1
@@ -999,29 +1027,46 @@ listed as a miss with its figure. Idle lines have these causes (mean lines, at 4
 
    * - Cause
      - Lines
-   * - A read with its lines waits for a place on ``ctl_tx`` behind the TLP
-       under way (a 256-byte write is 8.5 beats)
-     - 2.77
+   * - A read with its lines free waits for a place on ``ctl_tx`` behind the
+       TLP under way (a 256-byte write is 8.5 beats)
+     - 3.16
    * - Not enough free lines yet for the next read in order, which needs all
        of them (eight for a 512-byte read) while lines return one every 2 ns
-     - 2.56
-   * - The grant cycle
-     - 0.66
+     - 2.52
    * - Registered eligibility one cycle behind
      - 0.44
-   * - Write queue pacing
-     - 0.27
-   * - Other
-     - 0.09
+   * - No free tag
+     - 0.30
+   * - The grant cycle
+     - 0.23
+   * - Write queue pacing, grant spacing and no read command
+     - 0.15
    * - Total
      - 6.80
 
-The controller model's queue lies outside the 500 ns. Counted inside it, the
-line life is 525.2 ns and the ring still needs 256.8 lines. The two terms move
-together, because holding reads back empties the controller's queue but leaves
-lines idle, and releasing them fills it. No change inside the read path's own
-units has closed the gap, and closing it needs a change of the architecture
-(see *Marias-BRG design review*, T3).
+With the reservation at the placement the MRd is granted as soon as the read
+queue is empty and waits there, so the lines are reserved at the boundary
+itself and counted free from the cycle of their read. The run gives 0.476 x
+528.9 + 5.2 = 257.0 lines, which allows 99.6% of full rate, and it measures
+99.77% on ``ctl_rx`` and 100.00% on ``ctl_tx`` (99.62% to 99.77% on
+``ctl_rx`` over seeds 1 to 5), which meets the full-rate target of 99.5%. The idle lines are 1.7 while the read at the head
+of the read queue lacks lines, 2.0 while it has them and waits for a TLP
+boundary, and 1.5 while the queue is empty or the MRd is being placed.
+
+The margin is thin. At 99.5% the ring needs 0.995 x 0.476 x 528.9 + 5.2 =
+255.7 lines, 0.3 lines or about 0.6 ns of line life short of 256, and one
+more cycle anywhere between the placement and the read costs about 0.5
+lines. The free count's path from the read-out to the assembler therefore
+stays unregistered. The equation is an estimate from mean terms: at the
+longest seed's line life of 529.8 ns it allows 99.4%, while that seed
+measured 99.62%, so the bench run, not the equation, decides. Of the 4.9 ns
+that the placement saves, 3.6 ns is the controller model's queueing of a
+read's first completion, which depends on the traffic. The table's line life
+runs from the reservation to the free signal, although at the placement the
+count takes a line back in the cycle of its read, one cycle earlier. The first
+term of the at-grant column (4.4 ns) is above the four cycles that the RTL
+asserted from the grant to the port; the monitor's cycle boundaries were not
+compared with the assertion's, so that difference is not explained.
 
 Short reads and reads that are not aligned to 64 bytes are slower, because
 each costs whole lines and its partial words load one macro. The pacing keeps
@@ -1040,12 +1085,14 @@ a read in that window). The limits require both beat shares to be at least
 Tag count
 ~~~~~~~~~
 
-A tag is held from the grant to the end of the read's read-out, about 537 ns
-in the unaligned run. An unaligned 4 KB transfer is nine reads in 136.5 ns at
-full rate, so it keeps 9 x 537 / 136.5 = 35.4 tags busy, and ``NUM_TAGS`` =
-36 is the smallest count at which the tags do not limit it. The sweep
-measured these rates on ``ctl_rx`` in the unaligned run (*Tag count* under
-``runs/``, section Tag range sweep):
+A tag is held from the grant to the end of the read's read-out, which
+includes the wait in the read queue, about 545 ns in the unaligned run. An
+unaligned 4 KB transfer is nine reads in 136.5 ns at full rate, so it keeps
+9 x 545 / 136.5 = 35.9 tags busy, and ``NUM_TAGS`` = 36 is the smallest count
+at which the tags do not limit it. These rates on ``ctl_rx`` were measured in
+the unaligned run (default seed) with the reservation at the placement. The
+cells come from the tag range sweep (*Tag count* under ``runs/``), which
+synthesized an earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1057,34 +1104,34 @@ measured these rates on ``ctl_rx`` in the unaligned run (*Tag count* under
      - Limit
    * - 32
      - 118,458
-     - 89.19
+     - 90.05
      - tags
-   * - 34
+   * - 35
      - not synthesized
-     - 94.29
+     - 97.98
      - tags
    * - 36
      - 120,834
-     - 98.25
+     - 99.77
      - ring
-   * - 40, 48, 64, 96
-     - 122,723 to 155,468
-     - 98.25
+   * - 40, 96
+     - 122,723 and 155,468
+     - 99.77
      - ring
 
-Going from 32 to 36 tags costs 2,376 cells. The cells were counted
-on the RTL of this round with the host write changes still in progress, and
-no run has yet recorded the count of the final RTL.
+Going from 32 to 36 tags costs 2,376 cells. The cells were counted on an
+earlier RTL, and no run has yet recorded the count of the final RTL.
 
 Other reads run at most at the lower of two bounds. The tags allow
-``NUM_TAGS`` / tag life reads a ns, 0.067 at 36 tags. The ring allows
+``NUM_TAGS`` / tag life reads a ns, 0.066 at 36 tags. The ring allows
 (256 - idle lines) / (lines per read x line life) reads a ns. Each read costs
 whole lines, so the ring bound falls first for reads that are short or not
 aligned to 64 bytes. For example, 452-byte reads at 64-byte aligned addresses
-take 15 beats and eight lines each. The tags carry the 0.0667 reads a ns that
-full rate needs, but with the line life and idle lines of the unaligned run
-the ring allows about 88% of it. That figure is an estimate, since line life
-depends on the traffic, and no run measures streams of short reads.
+take 15 beats and eight lines each. The tags carry about 99% of the 0.0667
+reads a ns that full rate needs, but with the line life and idle lines of the
+unaligned run the ring allows about 89% of it. That figure is an estimate,
+since line life depends on the traffic, and no run measures streams of short
+reads.
 
 Host writes
 ~~~~~~~~~~~

@@ -30,7 +30,14 @@ module brg_cpl_reasm
   output logic         tag_free_valid,
   output logic [6:0]   tag_free_tag,
   output logic         ring_free,
+  output logic         ring_step,        // a line leaves the ring in this cycle, ring_free follows
   output logic         wq_hold,
+
+  // MRds in the transmit assembler
+  input  logic         rd_wait_valid,
+  input  logic [6:0]   rd_wait_tag,
+  input  logic         rd_sent_valid,
+  input  logic [6:0]   rd_sent_tag,
 
   // Ring read-out to the gearbox
   output logic         rl_valid,
@@ -225,7 +232,9 @@ module brg_cpl_reasm
         lk_after[k] <= hdr_after[k];
         lk_last[k] <= hdr_last[k];
         lk_shape_ok[k] <= hdr_shape_ok[k];
-        lk_open[k] <= hdr_tag_ok[k] && tag_open[tag];
+        // A completion for the read whose MRd still waits in the assembler
+        // is unexpected: its lines are not reserved yet.
+        lk_open[k] <= hdr_tag_ok[k] && tag_open[tag] && !(rd_wait_valid && hdr_tag[k] == rd_wait_tag);
         lk_count[k] <= tag_count[tag];
         lk_addr[k] <= tag_addr[tag];
         lk_len[k] <= tag_len[tag];
@@ -501,7 +510,9 @@ module brg_cpl_reasm
 
   // TIME-OUT SCAN
   // One tag a cycle: stamp read, then compare, then the time-out or the end of
-  // the quarantine. A grant of the scanned tag in between cancels the step.
+  // the quarantine. A grant or a placement of the scanned tag in between
+  // cancels the step. The stamp is taken again when the MRd is placed, and a
+  // read whose MRd still waits in the assembler does not time out.
   logic [ORDER_W-1:0] scan_tag;
   logic [6:0]  scan1_tag;
   logic [15:0] scan1_stamp;
@@ -530,8 +541,10 @@ module brg_cpl_reasm
       end else begin
         scan_tag <= scan_tag + ORDER_W'(1);
       end
-      scan1_cancel <= rd_issue_valid && rd_issue_tag == 7'(scan_tag);
-      scan2_cancel <= scan1_cancel || (rd_issue_valid && rd_issue_tag == scan1_tag);
+      scan1_cancel <= (rd_issue_valid && rd_issue_tag == 7'(scan_tag))
+                      || (rd_sent_valid && rd_sent_tag == 7'(scan_tag));
+      scan2_cancel <= scan1_cancel || (rd_issue_valid && rd_issue_tag == scan1_tag)
+                      || (rd_sent_valid && rd_sent_tag == scan1_tag);
     end
   end
 
@@ -557,7 +570,9 @@ module brg_cpl_reasm
     end
   end
 
-  assign timeout_now = scan2_expired && !scan2_cancel && tag_open[scan2_tag[INDEX_W-1:0]] && !in_pipe;
+  assign timeout_now = scan2_expired && !scan2_cancel && tag_open[scan2_tag[INDEX_W-1:0]] && !in_pipe
+                       && !(rd_wait_valid && rd_wait_tag == scan2_tag)
+                       && !(rd_sent_valid && rd_sent_tag == scan2_tag);
   assign quar_end_want = scan2_quar_over && !scan2_cancel && tag_quar[scan2_tag[INDEX_W-1:0]];
 
   // READ ORDER
@@ -673,6 +688,7 @@ module brg_cpl_reasm
   assign slot_now = step && need_slot;
   assign read_valid = step && kind_data;
   assign readout_done = step && (line_index + 4'd1 == head_nlines);
+  assign ring_step = step;
 
   always_comb begin
     if (head_timeout) begin
@@ -869,6 +885,9 @@ module brg_cpl_reasm
       tag_timeout[scan2_tag[INDEX_W-1:0]] <= 1'b1;
       tag_stamp[scan2_tag[INDEX_W-1:0]] <= now;
     end
+    if (rd_sent_valid) begin
+      tag_stamp[rd_sent_tag[INDEX_W-1:0]] <= now;
+    end
     if (rd_issue_valid) begin
       tag_count[rd_issue_tag[INDEX_W-1:0]] <= (rd_issue_len == 10'd0) ? 10'd1 : rd_issue_len;
       tag_stamp[rd_issue_tag[INDEX_W-1:0]] <= now;
@@ -1035,13 +1054,13 @@ module brg_cpl_reasm
                 || (poison_pending != 4'd0)
                 || ev_unexp_cpl || ev_ur || ev_ca || ev_poison || ev_timeout;
 
-  assign ra_clk_req = rxc_valid || rd_issue_valid || gb_line_pop
+  assign ra_clk_req = rxc_valid || rd_issue_valid || rd_sent_valid || gb_line_pop
                       || (fab_rst_tl && gb_credit != 3'(GB_LINES)) || busy;
 
   // CHECKS
   inputs_open_gate: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    (rxc_valid || rd_issue_valid || gb_line_pop) |-> ra_clk_req);
+    (rxc_valid || rd_issue_valid || rd_sent_valid || gb_line_pop) |-> ra_clk_req);
 
   grant_of_free_tag: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

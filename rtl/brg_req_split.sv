@@ -37,7 +37,6 @@ module brg_req_split
   output logic [11:0]  rd_issue_offset,
   input  logic         tag_free_valid,
   input  logic [6:0]   tag_free_tag,
-  input  logic         ring_free,
   input  logic         wq_hold,
 
   // Host read table
@@ -68,6 +67,7 @@ module brg_req_split
   output logic [11:0]  tlp_buf_addr,
   output logic         tlp_continues,
   output logic         tlp_packet_end,
+  output logic [3:0]   tlp_lines,        // ring lines of an MRd
   input  logic [1:0]   tx_free,
   input  logic         tx_read_ok,
   input  logic [3:0]   tx_started,
@@ -290,7 +290,6 @@ module brg_req_split
   logic [TAG_W-1:0] next_tag;
   logic [TAG_W-1:0] first_free_tag;
   logic [7:0]   ring_ptr;
-  logic [8:0]   ring_avail;
 
   // ARBITER
   logic         elig_p;
@@ -988,17 +987,14 @@ module brg_req_split
   end
 
   // RING LINES
-  // Reserved in request order at the grant, one line for each 64-byte block
-  // of the read, and freed in ring order by reassembly.
+  // Assigned in request order at the grant, one line for each 64-byte block
+  // of the read. The assembler counts them as reserved when it sends the MRd,
+  // and reassembly frees them in ring order.
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_ptr <= 8'd0;
-      ring_avail <= 9'd256;
-    end else begin
-      if (grant_n) begin
-        ring_ptr <= ring_ptr + {4'd0, nc_lines};
-      end
-      ring_avail <= ring_avail + {8'd0, ring_free} - (grant_n ? {5'd0, nc_lines} : 9'd0);
+    end else if (grant_n) begin
+      ring_ptr <= ring_ptr + {4'd0, nc_lines};
     end
   end
 
@@ -1016,7 +1012,7 @@ module brg_req_split
       elig_p <= pc_valid & (avail_ph != 8'd0) & (avail_pd >= {7'd0, pc_pd})
               & (~head_open | piece_arrived) & ~cut_start & ~cut_step;
       elig_n <= nc_valid & (nq_ahead[nq_rd] == 3'd0) & ~nq_bar_wait[nq_rd] & (avail_nph != 8'd0) & (tag_free_map != '0)
-              & (ring_avail >= {5'd0, nc_lines}) & ~fab_rst_tl;
+              & ~fab_rst_tl;
       balanced_n <= (nc_addr[5:0] == 6'd0) & (nc_len[5:0] == 6'd0) & (nc_len != 10'd0);
       elig_c <= (ce_state == CE_READY) & (ce_abort | (cq_ahead[cq_rd] == 3'd0)) & (avail_cplh != 8'd0)
               & (ce_nodata | (avail_cd >= {7'd0, cc_cd}));
@@ -1026,8 +1022,9 @@ module brg_req_split
   // ARBITER
   // Reads and completions that are eligible are older than every waiting
   // posted write, so they go first, reads and completions taking turns. A
-  // write passes them while they wait for ring lines, tags, credit or, for a
-  // read, a place in the assembler's stream that meets its budget.
+  // write passes them while they wait for tags, credit or, for a read, an
+  // empty read queue in the assembler. There a read waits for its ring lines,
+  // and writes pass it too.
   assign cmd_room = (tx_free >= 2'd2) | ((tx_free == 2'd1) & ~(tlp_valid & (tlp_kind != TLP_MRD)));
 
   // A read of whole lines passes the pacing hold. It gives every macro its
@@ -1082,6 +1079,7 @@ module brg_req_split
     end else if (grant_n) begin
       tlp_addr <= nc_addr;
       tlp_len <= nc_len;
+      tlp_lines <= nc_lines;
       tlp_tag <= {1'b0, next_tag};
       tlp_buf_addr <= 12'd0;
       tlp_continues <= 1'b0;
@@ -1174,7 +1172,7 @@ module brg_req_split
     end
   end
 
-  assign sp_clk_req = fs_valid | tag_free_valid | ring_free | wb_free | hrd_abort_valid
+  assign sp_clk_req = fs_valid | tag_free_valid | wb_free | hrd_abort_valid
                     | txcr_ph | txcr_nph | txcr_ch | (txcr_pd != 6'd0) | (txcr_cd != 6'd0)
                     | (cfg_enable ^ cfg_enable_seen) | (fab_rst_tl ^ fab_rst_seen)
                     | in_valid | pkt_open | enq_p | enq_n | enq_c | enq_credit
@@ -1275,14 +1273,6 @@ module brg_req_split
     @(posedge clk) disable iff (rst !== 1'b0)
     (ce_state == CE_FETCH) & ~ce_abort |-> (hrd_byte_count != 13'd0) & (hrd_byte_count <= 13'd4096));
 
-  ring_lines_kept: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    grant_n |-> ring_avail >= {5'd0, nc_lines});
-
-  ring_lines_bound: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    ring_avail <= 9'd256);
-
   buffer_lines_kept: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     beat_line |-> free_lines != 7'd0);
@@ -1311,7 +1301,7 @@ module brg_req_split
 
   gate_open_for_inputs: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    fs_valid | tag_free_valid | ring_free | wb_free | hrd_abort_valid | txcr_ph | txcr_nph | txcr_ch
+    fs_valid | tag_free_valid | wb_free | hrd_abort_valid | txcr_ph | txcr_nph | txcr_ch
     | (txcr_pd != 6'd0) | (txcr_cd != 6'd0) |-> sp_clk_req);
 
 endmodule

@@ -26,9 +26,18 @@ module brg_tx_asm (
   input  logic [11:0]  tlp_buf_addr,
   input  logic         tlp_continues,
   input  logic         tlp_packet_end,
+  input  logic [3:0]   tlp_lines,
   output logic [1:0]   tx_free,          // free slots for MWr, CplD and Cpl
-  output logic         tx_read_ok,       // an MRd granted in this cycle meets its budget
+  output logic         tx_read_ok,       // the read queue takes an MRd granted in this cycle
   output logic [3:0]   tx_started,       // MWr, CplD and Cpl started, modulo 16
+
+  // Ring lines
+  input  logic         ring_free,
+  input  logic         ring_step,
+  output logic         rd_wait_valid,    // an MRd waits in the read queue
+  output logic [6:0]   rd_wait_tag,
+  output logic         rd_sent_valid,    // an MRd was placed in the previous cycle
+  output logic [6:0]   rd_sent_tag,
 
   // Beats to the controller port
   output logic         txb_valid,
@@ -120,15 +129,16 @@ module brg_tx_asm (
 
   // READ QUEUE (MRd)
   logic [127:0] rq_header [2];
+  logic [6:0]   rq_tag [2];
+  logic [3:0]   rq_lines [2];
   logic         rq_head;
   logic [1:0]   rq_count;
   logic         rq_push;
   logic [1:0]   rq_pops;
   logic [1:0]   rq_count_next;
   logic         in_read;                // an MRd arrives in this cycle
-  logic [1:0]   reads_here;             // MRds this cycle could place, queued or arriving
-  logic [127:0] read_header0;
-  logic [127:0] read_header1;
+  logic         read_ready;             // the queued MRd has its ring lines
+  logic [127:0] read_header;
 
   // BUFFER READER
   logic         rd_active;
@@ -260,7 +270,7 @@ module brg_tx_asm (
   logic         next_word_zero;
   logic [3:0]   next_pops;
   logic         advance;
-  logic         read_window;            // registered part of tx_read_ok
+  logic         read_room;              // the read queue is empty after this cycle
 
   // COMMAND DECODE
   // Header fields follow the TLP layout of the controller interface. Requests
@@ -391,12 +401,12 @@ module brg_tx_asm (
   end
 
   // READ QUEUE
-  // An MRd takes the next TLP boundary, ahead of queued writes and
-  // completions; the splitter grants it only after the last older write has
-  // started. With an empty queue the arriving MRd is placed in its own cycle.
-  assign reads_here = rq_count + {1'b0, in_read};
-  assign read_header0 = (rq_count != 2'd0) ? rq_header[rq_head] : cmd_header;
-  assign read_header1 = (rq_count == 2'd2) ? rq_header[~rq_head] : cmd_header;
+  // An MRd waits here until the ring has its lines, and then takes the next
+  // TLP boundary, ahead of queued writes and completions. The splitter grants
+  // it only after the last older write has started, and only into an empty
+  // queue, so one MRd waits at a time.
+  assign read_ready = (rq_count != 2'd0) & ring_ok;
+  assign read_header = rq_header[rq_head];
   assign rq_push = in_read & ({1'b0, rq_pops} <= {1'b0, rq_count});
   assign rq_count_next = rq_count + {1'b0, rq_push} - ((rq_pops > rq_count) ? rq_count : rq_pops);
 
@@ -413,8 +423,54 @@ module brg_tx_asm (
   always_ff @(posedge clk) begin
     if (rq_push) begin
       rq_header[rq_head ^ rq_count[0]] <= cmd_header;
+      rq_tag[rq_head ^ rq_count[0]] <= tlp_tag[6:0];
+      rq_lines[rq_head ^ rq_count[0]] <= tlp_lines;
     end
   end
+
+  // RING LINES
+  // Lines are reserved in the cycle in which the MRd is placed in a beat, so
+  // they are not held while the MRd waits. A line counts as free from the
+  // cycle of its read, one cycle ahead of ring_free: an MRd placed in the next
+  // cycle gets its data back long after the macro read.
+  logic [8:0]   ring_avail;
+  logic [8:0]   ring_avail_next;
+  logic [3:0]   next_head_lines;
+  logic         ring_ok;                // the head of the read queue has its lines
+
+  assign ring_avail_next = ring_avail + {8'd0, ring_free} - ((rq_pops != 2'd0) ? {5'd0, rq_lines[rq_head]} : 9'd0);
+  assign next_head_lines = ((rq_count != 2'd0) & (rq_pops == 2'd0)) ? rq_lines[rq_head] : tlp_lines;
+
+  // ring_step comes late in the cycle, so both compares are ready before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_avail <= 9'd256;
+      ring_ok <= 1'b0;
+    end else begin
+      ring_avail <= ring_avail_next;
+      ring_ok <= (rq_count_next != 2'd0)
+               & ((ring_avail_next >= {5'd0, next_head_lines})
+                  | (ring_step & ({1'b0, ring_avail_next} + 10'd1 >= {6'd0, next_head_lines})));
+    end
+  end
+
+  // Time-out of a read counts from its placement
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_sent_valid <= 1'b0;
+    end else begin
+      rd_sent_valid <= (rq_pops != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_pops != 2'd0) begin
+      rd_sent_tag <= rq_tag[rq_head];
+    end
+  end
+
+  assign rd_wait_valid = (rq_count != 2'd0);
+  assign rd_wait_tag = rq_tag[rq_head];
 
   // BUFFER READER
   // Runs ahead of the beat generator through the queued payload commands.
@@ -586,7 +642,7 @@ module brg_tx_asm (
   // Builds one ctl_tx beat a cycle. Slot 0 holds the next beat of the TLP
   // under way, or at a TLP boundary an MRd first, else the next queued TLP.
   // When slot 0 ends a TLP, slot 1 takes the next TLP whose first slot is all
-  // header: another MRd first, else an MWr (which then runs one slot on) or a
+  // header: a waiting MRd first, else an MWr (which then runs one slot on) or a
   // Cpl. A CplD always starts in slot 0.
   assign xh = mq_head;
   assign xn = mq_inc(mq_head);
@@ -607,15 +663,15 @@ module brg_tx_asm (
   assign x_last = (x_left_now <= 9'd32);
   assign x_end0 = (x_left_now <= 9'd16);
 
-  assign slot0_x = x_valid & (x_started | (reads_here == 2'd0)) & x_ready;
-  assign slot0_read = ~(x_valid & x_started) & (reads_here != 2'd0);
+  assign slot0_x = x_valid & (x_started | ~read_ready) & x_ready;
+  assign slot0_read = ~(x_valid & x_started) & read_ready;
   assign beat = r1_free & (slot0_x | slot0_read);
   assign x_done = beat & slot0_x & x_last;
-  assign preload_now = r1_free & x_valid & ~x_started & (reads_here == 2'd0) & x_preload & (wq_count != 2'd0);
+  assign preload_now = r1_free & x_valid & ~x_started & ~read_ready & x_preload & (wq_count != 2'd0);
   assign slot1_free = (slot0_x & x_last & x_end0) | slot0_read;
 
   // Slot 1 filler
-  assign fill_read = slot1_free & (slot0_read ? (reads_here == 2'd2) : (reads_here != 2'd0));
+  assign fill_read = slot1_free & ~slot0_read & read_ready;
   assign fill_idx = slot0_read ? xh : xn;
   assign fill_mwr = mq_data[fill_idx];
   assign fill_pop = fill_mwr & ~mq_late_word[fill_idx] & ~mq_shared[fill_idx] & (mq_reads[fill_idx] != 4'd0);
@@ -649,7 +705,7 @@ module brg_tx_asm (
     r1_eop_dw_next = 4'd0;
     r1_read_next = 2'b00;
     if (slot0_read) begin
-      r1_bytes_next[127:0] = read_header0;
+      r1_bytes_next[127:0] = read_header;
       r1_hdr3_next = 1'b1;
       r1_hdr4_next = 1'b1;
       r1_sop_next[0] = 1'b1;
@@ -677,7 +733,7 @@ module brg_tx_asm (
       end
     end
     if (fill_read) begin
-      r1_fill_next = slot0_read ? read_header1 : read_header0;
+      r1_fill_next = read_header;
       r1_fill3_next = 1'b1;
       r1_fill4_next = 1'b1;
       r1_sop_next[1] = 1'b1;
@@ -774,28 +830,18 @@ module brg_tx_asm (
     end
   end
 
-  // Read window for the splitter. An MRd granted now arrives next cycle and
-  // is placed in that cycle or the one after: at the end of the TLP under way
-  // (in slot 1 when it ends in slot 0), or at once when nothing is queued.
-  // A TLP ending in slot 0 in the very next beat gives its slot 1 to a queued
-  // TLP, so then the window needs the queue to hold nothing else. The TLP under
-  // way must have all its words queued, so that it cannot stall, and txb must
-  // move in this cycle, since a stall would shift the window.
+  // Read queue room for the splitter. Reads are never granted in consecutive
+  // cycles, so a queue empty after this cycle still has room for the MRd
+  // granted in the next.
   always_ff @(posedge clk) begin
-    logic end0;
-    end0 = ((next_left - 9'd1) & 9'd16) == 9'd0;
     if (rst) begin
-      read_window <= 1'b0;
+      read_room <= 1'b0;
     end else begin
-      read_window <= (rq_count_next == 2'd0)
-                  & (next_started ? (next_pops <= {2'd0, wq_count_next})
-                                    & (end0 ? ((next_left > 9'd32) & (next_left <= 9'd96)) | ((next_left <= 9'd32) & (mq_count_next < 2'd2))
-                                            : (next_left <= 9'd64))
-                                  : (mq_count_next == 2'd0));
+      read_room <= (rq_count_next == 2'd0);
     end
   end
 
-  assign tx_read_ok = read_window & advance;
+  assign tx_read_ok = read_room;
 
   // ROTATOR STAGE
   assign r1_free = ~r1_valid | advance;
@@ -877,13 +923,14 @@ module brg_tx_asm (
   end
 
   // GATE REQUEST
-  assign tx_clk_req = tlp_valid | (fs_valid & fs_ready) | (mq_count != 2'd0) | (rq_count != 2'd0) | rd_active
-                    | rd_pending | (wq_count != 2'd0) | r1_valid | txb_valid | line_reclaim | wb_free;
+  assign tx_clk_req = tlp_valid | ring_free | (fs_valid & fs_ready) | (mq_count != 2'd0) | (rq_count != 2'd0)
+                    | rd_sent_valid | rd_active | rd_pending | (wq_count != 2'd0) | r1_valid | txb_valid
+                    | line_reclaim | wb_free;
 
   // CHECKS
-  // Read requests are counted into and out of the assembler. One that
-  // arrived three unstalled cycles ago must have left on txb, so that it
-  // leaves the ctl_tx port register at most four cycles after its grant.
+  // Read requests are counted when placed and when they leave. One placed
+  // three unstalled cycles ago must have left on txb, so that it leaves the
+  // ctl_tx port register at most four cycles after its lines are reserved.
   logic [1:0]   txb_read;               // slots of txb that start a read request
   logic [7:0]   reads_in;
   logic [7:0]   reads_out;
@@ -893,7 +940,7 @@ module brg_tx_asm (
   logic         txb_stall;
 
   assign txb_stall = txb_valid & ~txb_ready;
-  assign reads_in_now = reads_in + {7'd0, in_read};
+  assign reads_in_now = reads_in + {6'd0, rq_pops};
   assign reads_out_now = reads_out + ((txb_valid & txb_ready) ? {7'd0, txb_read[0]} + {7'd0, txb_read[1]} : 8'd0);
 
   always_ff @(posedge clk) begin
@@ -924,7 +971,19 @@ module brg_tx_asm (
 
   gate_open_for_inputs: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    tlp_valid | (fs_valid & fs_ready) |-> tx_clk_req);
+    tlp_valid | ring_free | (fs_valid & fs_ready) |-> tx_clk_req);
+
+  ring_lines_kept: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (rq_pops != 2'd0) |-> ({1'b0, ring_avail} + {9'd0, ring_free} >= {6'd0, rq_lines[rq_head]}));
+
+  ring_lines_bound: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    ring_avail <= 9'd256);
+
+  one_read_waits: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    rq_count <= 2'd1);
 
   // fen_q is fresh while the reader works
   reader_clock_on: assert property (

@@ -184,6 +184,11 @@ module marias_brg
   logic         tag_free_valid;
   logic [6:0]   tag_free_tag;
   logic         ring_free;
+  logic         ring_step;
+  logic         rd_wait_valid;
+  logic [6:0]   rd_wait_tag;
+  logic         rd_sent_valid;
+  logic [6:0]   rd_sent_tag;
   logic         wq_hold;
 
   // RING READ-OUT
@@ -215,6 +220,7 @@ module marias_brg
   logic [11:0]  tlp_buf_addr;
   logic         tlp_continues;
   logic         tlp_packet_end;
+  logic [3:0]   tlp_lines;
   logic [1:0]   tx_free;
   logic         tx_read_ok;
   logic [3:0]   tx_started;
@@ -462,6 +468,11 @@ module marias_brg
     .tag_free_valid  (tag_free_valid),
     .tag_free_tag    (tag_free_tag),
     .ring_free       (ring_free),
+    .ring_step       (ring_step),
+    .rd_wait_valid   (rd_wait_valid),
+    .rd_wait_tag     (rd_wait_tag),
+    .rd_sent_valid   (rd_sent_valid),
+    .rd_sent_tag     (rd_sent_tag),
     .wq_hold         (wq_hold),
     .rl_valid        (rl_valid),
     .ring_rdata      (ring_rdata),
@@ -509,7 +520,6 @@ module marias_brg
     .rd_issue_offset  (rd_issue_offset),
     .tag_free_valid   (tag_free_valid),
     .tag_free_tag     (tag_free_tag),
-    .ring_free        (ring_free),
     .wq_hold          (wq_hold),
     .hrd_sel          (hrd_sel),
     .hrd_req_id       (hrd_req_id),
@@ -538,6 +548,7 @@ module marias_brg
     .tlp_buf_addr     (tlp_buf_addr),
     .tlp_continues    (tlp_continues),
     .tlp_packet_end   (tlp_packet_end),
+    .tlp_lines        (tlp_lines),
     .tx_free          (tx_free),
     .tx_read_ok       (tx_read_ok),
     .tx_started       (tx_started),
@@ -552,6 +563,12 @@ module marias_brg
     .fab_edge_next  (fab_edge_next),
     .tx_read_ok     (tx_read_ok),
     .tx_started     (tx_started),
+    .ring_free      (ring_free),
+    .ring_step      (ring_step),
+    .rd_wait_valid  (rd_wait_valid),
+    .rd_wait_tag    (rd_wait_tag),
+    .rd_sent_valid  (rd_sent_valid),
+    .rd_sent_tag    (rd_sent_tag),
     .cfg_req_id     (cfg_req_id),
     .fs_valid       (fs_valid),
     .fs_data        (fs_data),
@@ -571,6 +588,7 @@ module marias_brg
     .tlp_buf_addr   (tlp_buf_addr),
     .tlp_continues  (tlp_continues),
     .tlp_packet_end (tlp_packet_end),
+    .tlp_lines      (tlp_lines),
     .tx_free        (tx_free),
     .txb_valid      (txb_valid),
     .txb_data       (txb_data),

@@ -130,6 +130,7 @@ package brg_tb_pkg;
     bit tl_victim;                       // outstanding when rst_tl_n asserted
     int exp_status;
     int late_delay;
+    int got_status;                      // status of its fab_m packet, -1 before it
 
     function new();
       tag = -1;
@@ -146,6 +147,7 @@ package brg_tb_pkg;
       split_mode = SPLIT_MAX;
       rtt = 0;
       late_delay = 0;
+      got_status = -1;
     endfunction
   endclass
 
@@ -280,9 +282,13 @@ package brg_tb_pkg;
     longint unsigned addr;
     int len;
     bit drop_expected;                   // reserved op, dropped and counted
+    longint first_cycle;                 // clk_fab cycles of its first and last beats on fab_s
+    longint last_cycle;
 
     function new();
       drop_expected = 0;
+      first_cycle = -1;
+      last_cycle = -1;
     endfunction
   endclass
 

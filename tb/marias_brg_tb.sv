@@ -222,6 +222,8 @@ module marias_brg_tb;
   logic [31:0] txp_dw[$];
   bit txp_open = 1'b0;
   longint txp_start = 0;
+  int txp_start_slot = 0;
+  int txp_end_slot = 0;
   bit tx_ready_now = 1'b0;
   bit tx_prev_held = 1'b0;               // a ctl_tx beat waited for ready in the last cycle
   logic [255:0] tx_prev_data = '0;
@@ -278,6 +280,13 @@ module marias_brg_tb;
   int host_writes_done = 0;
   int host_reads_done = 0;
   int timeout_value = 16'h0f42;          // CPL_TIMEOUT as the bridge should use it
+
+  // ctl_tx TLPs in the order sent, by slot position (two slots a beat)
+  bit tx_log_on = 1'b0;
+  logic [7:0] tx_log_type[$];
+  longint unsigned tx_log_addr[$];
+  longint tx_log_first[$];
+  longint tx_log_last[$];
 
   // measuring window
   bit win_on = 1'b0;
@@ -957,6 +966,12 @@ module marias_brg_tb;
     end
     ft = txp_dw[0][31:24];
     len = hdr_len(txp_dw[0]);
+    if (tx_log_on) begin
+      tx_log_type.push_back(ft);
+      tx_log_addr.push_back((ft == FT_MRD4 || ft == FT_MWR4) ? {txp_dw[2], txp_dw[3]} : 64'h0);
+      tx_log_first.push_back(2 * txp_start + longint'(txp_start_slot));
+      tx_log_last.push_back(2 * tl_cycle + longint'(txp_end_slot));
+    end
     if (txp_dw.size() != tlp_dws(txp_dw[0])) begin
       fail($sformatf("TLP on ctl_tx of %0d DW, header %h says %0d", txp_dw.size(), txp_dw[0],
                      tlp_dws(txp_dw[0])));
@@ -1002,10 +1017,12 @@ module marias_brg_tb;
         txp_open = 1'b1;
         txp_dw.delete();
         txp_start = tl_cycle;
+        txp_start_slot = k;
       end else if (s) begin
         fail("ctl_tx sop inside an open TLP");
         txp_dw.delete();
         txp_start = tl_cycle;
+        txp_start_slot = k;
       end
       any = 1'b1;
       for (int i = 0; i <= last; i++) begin
@@ -1023,6 +1040,7 @@ module marias_brg_tb;
       end
       if (e && txp_open) begin
         txp_open = 1'b0;
+        txp_end_slot = k;
         tx_tlp_done();
       end
     end
@@ -1508,6 +1526,7 @@ module marias_brg_tb;
       end
     end else begin
       if (fs_beat == 0) begin
+        p.first_cycle = fab_cycle;
         fs_seq++;
         // a packet that starts while rst_tl_n is asserted is lost with the clk_tl side
         fs_lost = tl_in_reset;
@@ -1557,6 +1576,7 @@ module marias_brg_tb;
       end
     end
     if (last) begin
+      p.last_cycle = fab_cycle;
       fs_cur = null;
       fs_force_on = 1'b0;
     end else begin
@@ -1665,6 +1685,7 @@ module marias_brg_tb;
     if (c == null) begin
       return;
     end
+    c.got_status = st;
     if (st == int'(ST_RESET)) begin
       if (!c.tl_victim) begin
         fail($sformatf("fab_m read xfer %0d offset %0d closed with status 5 and no rst_tl_n",
@@ -3348,6 +3369,20 @@ module marias_brg_tb;
     review_t2(0, "ready always");
     review_t2(4, "ready three cycles of four");
     review_t1_cases();
+
+    // reads that wait in the transmit assembler for ring lines
+    writes_pass_waiting_read();
+    reset_while_read_waits(0);
+    reset_while_read_waits(1);
+    reset_while_read_waits(2);
+    read_waits_past_timeout();
+    cpl_for_waiting_read(1'b0);
+    cpl_for_waiting_read(1'b1);
+
+    // a DMA read behind DMA writes to its address
+    read_behind_write(0);
+    read_behind_write(1);
+    read_behind_write(2);
   endtask
 
   // One turn of the ring in which macro `word` gets few words: a whole-line
@@ -3647,6 +3682,630 @@ module marias_brg_tb;
       review_t1(resume, latency, 1'b1);
       review_t1(resume, latency, 1'b0);
     end
+  endtask
+
+  // READ QUEUE CASES
+  // Four 4 KB commands give 32 reads of 512 bytes, which hold all 256 ring
+  // lines, so that one more read waits in the transmit assembler.
+
+  task automatic fill_ring(longint unsigned base, int action, ref fab_packet fill[$]);
+    fill.delete();
+    for (int i = 0; i < 4; i++) begin
+      fill.push_back(dma_read(base + longint'(i) * 64'h1000, 4096, action));
+    end
+  endtask
+
+  // The read's command credit returns once the read has been granted into
+  // the read queue, where its MRd must wait.
+  task automatic wait_read_queued(fab_packet w, string what);
+    longint t0;
+    t0 = tl_cycle;
+    while ((w.cuts[0].fab_seq <= 0 || fs_credits != NP_CMD_DEPTH) && !w.cuts[0].mrd_seen
+           && tl_cycle - t0 < 400) @(posedge clk_tl);
+    if (w.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: the MRd of the 33rd read left while 32 reads held all 256 ring lines", what));
+    end else if (fs_credits != NP_CMD_DEPTH) begin
+      fail($sformatf("%s: %0d of %0d read command credits back 400 cycles after the 33rd command, so its read was not granted into the read queue",
+                     what, fs_credits, NP_CMD_DEPTH));
+    end
+  endtask
+
+  function automatic int delivered_count(fab_packet fill[$]);
+    int n;
+    n = 0;
+    foreach (fill[i]) begin
+      foreach (fill[i].cuts[k]) begin
+        n += int'(fill[i].cuts[k].delivered);
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic string verdict(int errors_before);
+    return (error_count == errors_before) ? "PASS" : "FAIL";
+  endfunction
+
+  // The 32 reads get no completion and free their lines only at their
+  // time-outs. The non-posted credits are used up beforehand, so that the
+  // first of them is placed only after the 33rd command has been taken, and
+  // the 33rd read then waits longer than the time-out period. It is granted
+  // about 100 cycles after the first placement and answered 440 cycles after
+  // its MRd, inside the time-out period counted from its placement but past
+  // the latest time-out counted from its grant.
+  task automatic read_waits_past_timeout();
+    fab_packet fill[$];
+    fab_packet w;
+    read_cut c;
+    longint t0;
+    longint command_cycle;
+    longint first_mrd;
+    longint first_status;
+    longint period;
+    int held;
+    int base;
+    int errors_before;
+    errors_before = error_count;
+    ctl_rtt = 100;
+    set_timeout(2);
+    period = 2 * 256;
+
+    // non-posted credits used up
+    withhold_np = 1'b1;
+    tl_wait(2);
+    held = g_nph - u_nph;
+    base = mrd_count;
+    for (int i = 0; i < held; i++) begin
+      void'(dma_read(read_base + 64'h0800_0000 + longint'(i * 64), 64));
+    end
+    wait_mrds(base + held, 300);
+    drain(3000, "reads that use the non-posted credits");
+    if (g_nph != u_nph) begin
+      fail($sformatf("read waits past the time-out: the bridge still holds %0d non-posted credits",
+                     g_nph - u_nph));
+    end
+
+    // ring filled, then the 33rd read
+    base = mrd_count;
+    fill_ring(read_base + 64'h0900_0000, ACT_DROP, fill);
+    w = dma_read(read_base + 64'h0904_0000, 512, ACT_OK, -1, 440);
+    t0 = tl_cycle;
+    while (w.cuts[0].fab_seq <= 0 && tl_cycle - t0 < 500) @(posedge clk_tl);
+    command_cycle = tl_cycle;
+    tl_wait(10);
+    withhold_np = 1'b0;
+    wait_mrds(base + 32, 400);
+    if (mrd_count - base != 32) begin
+      fail($sformatf("read waits past the time-out: %0d of the 32 reads that fill the ring went out",
+                     mrd_count - base));
+    end
+    wait_read_queued(w, "read waits past the time-out");
+    first_mrd = fill[0].cuts[0].mrd_cycle;
+
+    t0 = tl_cycle;
+    while (!w.cuts[0].mrd_seen && tl_cycle - t0 < 4 * period) @(posedge clk_tl);
+    drain(4000, "read that waited past the time-out");
+
+    // order of the MRd against the time-outs
+    first_status = 64'h7fff_ffff;
+    foreach (fill[i]) begin
+      foreach (fill[i].cuts[k]) begin
+        c = fill[i].cuts[k];
+        if (c.delivered && c.fabm_start < first_status) begin
+          first_status = c.fabm_start;
+        end
+      end
+    end
+    if (delivered_count(fill) != 32) begin
+      fail($sformatf("read waits past the time-out: %0d of the 32 older reads ended on fab_m",
+                     delivered_count(fill)));
+    end
+    if (!w.cuts[0].mrd_seen || !w.cuts[0].delivered) begin
+      fail("read waits past the time-out: the waiting read never went out or never ended on fab_m");
+    end else begin
+      // The MRd may reach ctl_tx a few cycles before the status that freed
+      // its lines reaches fab_m, so the second check allows 16 cycles.
+      if (w.cuts[0].mrd_cycle - first_mrd <= period) begin
+        fail($sformatf("read waits past the time-out: its MRd left %0d cycles after the first older MRd, before any older read could time out",
+                       w.cuts[0].mrd_cycle - first_mrd));
+      end
+      if (w.cuts[0].mrd_cycle < first_status - 16) begin
+        fail($sformatf("read waits past the time-out: its MRd left in cycle %0d, ahead of the first time-out status on fab_m in cycle %0d",
+                       w.cuts[0].mrd_cycle, first_status));
+      end
+      if (w.cuts[0].mrd_cycle - command_cycle <= period) begin
+        fail($sformatf("read waits past the time-out not reached: the read waited %0d cycles from its command, not more than the time-out period of %0d",
+                       w.cuts[0].mrd_cycle - command_cycle, period));
+      end
+    end
+    check_counters("after the read that waited past the time-out");
+    $display("CASE read waits past the time-out: checked that with 32 reads without completions on all 256 ring lines the 33rd is granted and its MRd waits for the time-outs (it waited %0d cycles from its command against a time-out period of %0d, its MRd left %0d cycles after the first older MRd and %0d cycles from the first time-out status on fab_m), that the %0d older reads ended with the time-out status, and that the waiting read, answered 440 cycles after its MRd, ended with its data and status 0 (status %0d seen): %s",
+             w.cuts[0].mrd_cycle - command_cycle, period, w.cuts[0].mrd_cycle - first_mrd,
+             w.cuts[0].mrd_cycle - first_status, delivered_count(fill), w.cuts[0].got_status,
+             verdict(errors_before));
+
+    // quarantine of the timed-out tags at the short time-out
+    tl_wait(3 * int'(period) + 100);
+    set_timeout(16'h0f42);
+  endtask
+
+  // A DMA write behind the waiting read on fab_s, then the fabric's answer
+  // to a host read behind the write.
+  task automatic writes_pass_waiting_read();
+    fab_packet fill[$];
+    fab_packet w;
+    fab_packet d;
+    host_read h;
+    longint t0;
+    longint passed_cycle;
+    int writes_before;
+    int base;
+    int errors_before;
+    errors_before = error_count;
+    ctl_rtt = 100;
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0a00_0000, ACT_OK, fill);
+    wait_mrds(base + 32, 400);
+    w = dma_read(read_base + 64'h0a04_0000, 512);
+    wait_read_queued(w, "writes pass a waiting read");
+
+    writes_before = writes_done;
+    d = dma_write_req(write_base + 64'h0a00_0024, 300);
+    h = host_read_req(host_base + 64'h0a000, 64, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h.answer_delay = 40;
+    t0 = tl_cycle;
+    while ((writes_done == writes_before || h.done_bytes < h.len) && !w.cuts[0].mrd_seen
+           && tl_cycle - t0 < 1500) @(posedge clk_tl);
+    passed_cycle = tl_cycle;
+    if (w.cuts[0].mrd_seen) begin
+      fail("writes pass a waiting read: the read's MRd left while its lines were held");
+    end else if (writes_done == writes_before || h.done_bytes < h.len) begin
+      fail($sformatf("writes pass a waiting read: after 1500 cycles the DMA write is %0s and the host read completion %0s, behind a read that waits for ring lines",
+                     (writes_done == writes_before) ? "not out" : "out",
+                     (h.done_bytes < h.len) ? "not out" : "out"));
+    end
+    if (d.wr.fab_seq <= w.cuts[0].fab_seq || h.cpl_seq <= d.wr.fab_seq) begin
+      fail($sformatf("writes pass a waiting read not reached: fab_s order read %0d, write %0d, completion %0d",
+                     w.cuts[0].fab_seq, d.wr.fab_seq, h.cpl_seq));
+    end
+
+    release_held();
+    drain(6000, "read after the write and completion that passed it");
+    if (!w.cuts[0].delivered || delivered_count(fill) != 32) begin
+      fail("writes pass a waiting read: the reads did not all end on fab_m");
+    end
+    $display("CASE writes pass a waiting read: checked that with 32 reads on all 256 ring lines and the 33rd granted and waiting, a 300-byte DMA write and then a host read completion, both behind it on fab_s, went out on ctl_tx in that order with their data (by cycle %0d), and that the read's MRd followed once lines were free (cycle %0d) and the read ended with its data and status 0 (status %0d seen): %s",
+             passed_cycle, w.cuts[0].mrd_cycle, w.cuts[0].got_status, verdict(errors_before));
+  endtask
+
+  // rst_tl_n while the 33rd read waits with all lines held (mode 0), in the
+  // cycle in which its MRd is placed on the lines of the oldest read (mode 2),
+  // or once that MRd is on ctl_tx (mode 1). Mode 1 measures the cycles from
+  // the oldest read's answer to the MRd, which mode 2 then uses. No read from
+  // before the reset may show later, save the oldest in modes 1 and 2, and
+  // the ring must then take exactly 256 lines of new reads.
+  longint placed_delay = 0;
+
+  task automatic reset_while_read_waits(int mode);
+    fab_packet fill[$];
+    fab_packet fresh[$];
+    fab_packet w;
+    fab_packet x;
+    read_cut r1;
+    read_cut c;
+    rx_item items[$];
+    logic [127:0] u;
+    longint t0;
+    longint released;
+    longint unsigned offset;
+    int old_xfer[$];
+    int base;
+    int mrds_at_reset;
+    int errors_before;
+    int leaked;
+    bit low_seen;
+    bit is_old;
+    string what;
+    string oldest;
+    errors_before = error_count;
+    case (mode)
+      1: what = "reset while a read waits, once its MRd is on ctl_tx";
+      2: what = "reset while a read waits, as its MRd is placed";
+      default: what = "reset while a read waits in the read queue";
+    endcase
+    offset = longint'(mode) * 64'h10_0000;
+    ctl_rtt = 100;
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0b00_0000 + offset, ACT_OK, fill);
+    wait_mrds(base + 32, 400);
+    w = dma_read(read_base + 64'h0b08_0000 + offset, 512);
+    wait_read_queued(w, what);
+    foreach (fill[i]) begin
+      old_xfer.push_back(fill[i].xfer);
+    end
+    old_xfer.push_back(w.xfer);
+    r1 = fill[0].cuts[0];
+    fm_log_clear();
+    fm_log_on = 1'b1;
+
+    // oldest read answered alone, at a clk_fab edge
+    if (mode > 0) begin
+      @(posedge clk_fab);
+      items.delete();
+      for (int i = rx_held.size() - 1; i >= 0; i--) begin
+        if (rx_held[i].cut == r1) begin
+          items.push_front(rx_held[i]);
+          rx_held.delete(i);
+        end
+      end
+      released = tl_cycle;
+      foreach (items[i]) begin
+        items[i].ready = released + 1;
+        rx_push(items[i]);
+      end
+      if (mode == 2) begin
+        // three cycles from placement to the ctl_tx port register
+        wait_until(released + placed_delay - 3);
+      end else begin
+        t0 = tl_cycle;
+        while (!w.cuts[0].mrd_seen && tl_cycle - t0 < 1000) @(posedge clk_tl);
+        if (!w.cuts[0].mrd_seen) begin
+          fail($sformatf("%s: the MRd never left after the oldest read was answered", what));
+        end
+        placed_delay = w.cuts[0].mrd_cycle - released;
+      end
+    end else begin
+      tl_wait(20);
+    end
+
+    // rst_tl_n
+    tl_rst_next = 1'b0;
+    while (rst_tl_n) @(posedge clk_tl);
+    mrds_at_reset = mrd_count;
+    for (int i = fabm_expect.size() - 1; i >= 0; i--) begin
+      c = fabm_expect[i];
+      if (c != r1 || mode == 0) begin
+        fabm_expect.delete(i);
+      end
+    end
+    low_seen = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      @(posedge clk_tl);
+      low_seen |= !fab_tl_active;
+    end
+    tl_rst_next = 1'b1;
+    while (!rst_tl_n) @(posedge clk_tl);
+    if (!low_seen) begin
+      fail($sformatf("%s: fab_tl_active stayed high through rst_tl_n", what));
+    end
+    wait_tl_up();
+    cfg_settle();
+    if (mrd_count != mrds_at_reset) begin
+      fail($sformatf("%s: %0d MRds after the reset before any new read", what,
+                     mrd_count - mrds_at_reset));
+    end
+
+    // whole ring for new reads, 32 going and the 33rd waiting
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0c00_0000 + offset, ACT_OK, fresh);
+    x = dma_read(read_base + 64'h0c08_0000 + offset, 512);
+    wait_mrds(base + 32, 400);
+    tl_wait(100);
+    if (mrd_count - base != 32 || x.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: after the reset %0d MRds went out for 33 reads of 512 bytes, expected 32 with the 33rd waiting",
+                     what, mrd_count - base));
+    end
+    release_held();
+    drain(6000, $sformatf("%s, reads after the reset", what));
+    fm_log_on = 1'b0;
+    if (mrd_count - base != 33 || !x.cuts[0].delivered || delivered_count(fresh) != 32) begin
+      fail($sformatf("%s: %0d MRds and %0d of 33 reads ended after the reset", what, mrd_count - base,
+                     delivered_count(fresh) + int'(x.cuts[0].delivered)));
+    end
+
+    // fab_m packets of reads from before the reset
+    leaked = 0;
+    oldest = (mode == 0) ? "not answered" : "absent";
+    for (int i = 0; i < fm_log_user.size(); i++) begin
+      u = fm_log_user[i];
+      if (u[1:0] != KIND_READ_DATA) begin
+        continue;
+      end
+      is_old = 1'b0;
+      foreach (old_xfer[k]) begin
+        is_old |= (int'(u[15:8]) == old_xfer[k]);
+      end
+      if (!is_old) begin
+        continue;
+      end
+      if (mode > 0 && int'(u[15:8]) == r1.xfer && int'(u[43:32]) == r1.offset) begin
+        if (fm_log_last[i]) begin
+          oldest = (u[31:29] == ST_RESET) ? "closed with status 5"
+                                          : $sformatf("whole with status %0d", u[31:29]);
+        end
+        continue;
+      end
+      leaked++;
+      if (leaked == 1) begin
+        fail($sformatf("%s: fab_m beat in cycle %0d for xfer %0d offset %0d, a read from before the reset",
+                       what, fm_log_cycle[i], u[15:8], u[43:32]));
+      end
+    end
+    check_counters($sformatf("after %s", what));
+    $display("CASE %s: checked that fab_tl_active fell, that no MRd and no fab_m beat of the 33 reads from before the reset came after it (the oldest read's packet %s%s), and that 32 new reads of 512 bytes then went out while the 33rd waited, all 33 ending with their data: %s",
+             what, oldest,
+             (mode == 2) ? $sformatf(", rst_tl_n fell %0d cycles after the answer, against %0d cycles to the MRd on ctl_tx without the reset, and the MRd %0s",
+                                     placed_delay - 3, placed_delay,
+                                     w.cuts[0].mrd_seen ? "reached ctl_tx" : "never reached ctl_tx") : "",
+             verdict(errors_before));
+  endtask
+
+  // COMPLETIONS FOR A WAITING READ
+  // The 33rd read waits in the read queue with a tag that ctl_tx has not
+  // shown, so every tag without an MRd on ctl_tx gets a completion shaped for
+  // it: a CplD of its 256 bytes with every data bit inverted, or a CA
+  // completion. The first count is read before the held completions are
+  // released, because a taken completion for the waiting tag is made up by
+  // the unexpected real one once its MRd has left.
+  task automatic cpl_for_waiting_read(bit abort);
+    fab_packet fill[$];
+    fab_packet fresh[$];
+    fab_packet w;
+    fab_packet x;
+    read_cut c;
+    rx_item it;
+    logic [31:0] dws[$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint unsigned offset;
+    longint t0;
+    int tags[$];
+    int open_count;
+    int fab_m_beats;
+    int base;
+    int errors_before;
+    bit busy;
+    bit tag_hit;
+    string what;
+    errors_before = error_count;
+    what = abort ? "CA completion for a waiting read" : "completion for a waiting read";
+    offset = abort ? 64'h10_0000 : 64'h0;
+    ctl_rtt = 100;
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0d00_0000 + offset, ACT_OK, fill);
+    wait_mrds(base + 32, 400);
+    w = dma_read(read_base + 64'h0d08_0000 + offset, 256);
+    wait_read_queued(w, what);
+
+    // tags with no MRd on ctl_tx
+    tags.delete();
+    open_count = 0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      busy = (ctl_tag_read[t] != null);
+      if (busy) begin
+        open_count++;
+      end else begin
+        tags.push_back(t);
+      end
+    end
+    if (open_count != 32) begin
+      fail($sformatf("%s: %0d tags with an MRd on ctl_tx, expected the 32 of the reads on the ring",
+                     what, open_count));
+    end
+
+    // one completion for each of them
+    apb_read(REG_UNEXPECTED_CPL, count_before);
+    fm_log_clear();
+    fm_log_on = 1'b1;
+    foreach (tags[i]) begin
+      c = new();
+      c.tag = tags[i];
+      brg_ref_model::dma_cpl(c, w.addr, abort ? 0 : 256, 256, cfg_req_id, abort ? CPL_CA : CPL_SC,
+                             1'b0, dws);
+      for (int k = 3; k < dws.size(); k++) begin
+        dws[k] = ~dws[k];
+      end
+      it = new();
+      it.dw = dws;
+      it.unexpected = 1'b1;
+      it.ready = tl_cycle + 1;
+      rx_push(it);
+    end
+    t0 = tl_cycle;
+    forever begin
+      busy = (rx_cur != null);
+      if ((!busy && rx_q.size() == 0) || tl_cycle - t0 > 500) begin
+        break;
+      end
+      @(posedge clk_tl);
+    end
+    tl_wait(60);
+    apb_read(REG_UNEXPECTED_CPL, count_after);
+    fab_m_beats = fm_log_user.size();
+    fm_log_on = 1'b0;
+    if (count_after - count_before != 32'(tags.size())) begin
+      fail($sformatf("%s: UNEXPECTED_CPL rose by %0d for %0d completions", what, count_after - count_before,
+                     tags.size()));
+    end
+    if (fab_m_beats != 0) begin
+      fail($sformatf("%s: %0d fab_m beats while every read waited for its completions", what,
+                     fab_m_beats));
+    end
+    if (w.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: the waiting read's MRd left while all ring lines were held", what));
+    end
+    check_counters($sformatf("after the %s", what));
+
+    // the held completions, then the waiting read's own
+    release_held();
+    drain(8000, what);
+    tag_hit = 1'b0;
+    foreach (tags[i]) begin
+      tag_hit |= (tags[i] == w.cuts[0].tag);
+    end
+    if (!tag_hit) begin
+      fail($sformatf("%s: the waiting read took tag %0d, which got no completion", what,
+                     w.cuts[0].tag));
+    end
+    if (delivered_count(fill) != 32 || !w.cuts[0].delivered || w.cuts[0].got_status != 0) begin
+      fail($sformatf("%s: %0d of the 32 older reads ended, and the waiting read %0s with status %0d",
+                     what, delivered_count(fill), w.cuts[0].delivered ? "ended" : "did not end",
+                     w.cuts[0].got_status));
+    end
+
+    // A whole ring again, 32 reads going and the 33rd waiting. The 33rd
+    // takes one line, so that a single line counted free twice lets it go.
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0d20_0000 + offset, ACT_OK, fresh);
+    x = dma_read(read_base + 64'h0d28_0000 + offset, 64);
+    wait_mrds(base + 32, 400);
+    tl_wait(100);
+    if (mrd_count - base != 32 || x.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: next round, %0d MRds went out for 32 reads of 512 bytes and one of 64, expected 32 with the last waiting",
+                     what, mrd_count - base));
+    end
+    release_held();
+    drain(6000, $sformatf("%s, next round", what));
+    if (!x.cuts[0].delivered || delivered_count(fresh) != 32) begin
+      fail($sformatf("%s: next round, %0d of 33 reads ended", what,
+                     delivered_count(fresh) + int'(x.cuts[0].delivered)));
+    end
+    check_counters($sformatf("after the %s and the next round", what));
+    $display("CASE %s: checked that with 32 reads on all 256 ring lines and the 33rd (256 bytes) waiting, %0d %0s for every tag without an MRd on ctl_tx (tags %0d to %0d, the waiting read's tag %0d among them) raised UNEXPECTED_CPL by %0d and put no beat on fab_m, that the 32 older reads then ended with their own data, that the waiting read went out and ended with its data and status %0d, and that in a next round 32 reads of 512 bytes went out while a 64-byte read behind them waited until lines were freed: %s",
+             what, tags.size(), abort ? "CA completions" : "CplDs of 256 bytes with inverted data",
+             (tags.size() > 0) ? tags[0] : -1, (tags.size() > 0) ? tags[tags.size() - 1] : -1,
+             w.cuts[0].tag, count_after - count_before, w.cuts[0].got_status, verdict(errors_before));
+  endtask
+
+  // READ BEHIND A WRITE TO THE SAME ADDRESS
+  // A 256-byte DMA write to one address, then a 64-byte DMA read of it, back
+  // to back on fab_s (variant 0), with two writes ahead of the read (variant
+  // 1), or with the ring held (variant 2). The MRd must start in a slot after
+  // the last slot of every MWr ahead of it. In variant 2 a second write to
+  // the address follows once the read waits in the read queue, and it must
+  // pass the read there.
+  task automatic read_behind_write(int variant);
+    fab_packet fill[$];
+    fab_packet ahead[$];
+    fab_packet r;
+    fab_packet behind;
+    longint unsigned a;
+    longint mrd_first;
+    longint mwr_last[$];
+    longint released;
+    longint t0;
+    int writes_before;
+    int mrds;
+    int base;
+    int errors_before;
+    bit fab_s_ok;
+    string what;
+    string gaps;
+    errors_before = error_count;
+    case (variant)
+      1: what = "read behind two writes to the same address";
+      2: what = "read behind a write to the same address, waiting for lines";
+      default: what = "read behind a write to the same address";
+    endcase
+    a = write_base + 64'h00e0_0000 + longint'(variant) * 64'h1000;
+    ctl_rtt = 100;
+    drain(4000, $sformatf("%s, idle before", what));
+    tl_wait(20);
+    if (variant == 2) begin
+      ctl_hold = 1'b1;
+      base = mrd_count;
+      fill_ring(read_base + 64'h0e00_0000, ACT_OK, fill);
+      wait_mrds(base + 32, 400);
+      tl_wait(20);
+    end
+    tx_log_type.delete();
+    tx_log_addr.delete();
+    tx_log_first.delete();
+    tx_log_last.delete();
+    tx_log_on = 1'b1;
+
+    // write, read and write on fab_s
+    writes_before = writes_done;
+    ahead.push_back(dma_write_req(a, 256));
+    if (variant == 1) begin
+      ahead.push_back(dma_write_req(a, 256));
+    end
+    r = dma_read(a, 64);
+    if (variant == 2) begin
+      wait_read_queued(r, what);
+      behind = dma_write_req(a, 256);
+      t0 = tl_cycle;
+      while (writes_done < writes_before + 2 && !r.cuts[0].mrd_seen && tl_cycle - t0 < 1500) begin
+        @(posedge clk_tl);
+      end
+      if (r.cuts[0].mrd_seen) begin
+        fail($sformatf("%s: the MRd left while all ring lines were held", what));
+      end else if (writes_done < writes_before + 2) begin
+        fail($sformatf("%s: the write behind the read did not pass it in 1500 cycles", what));
+      end
+      released = tl_cycle;
+      release_held();
+    end
+    drain(8000, what);
+    tx_log_on = 1'b0;
+
+    // back to back on fab_s
+    fab_s_ok = (r.first_cycle == ahead[ahead.size() - 1].last_cycle + 1);
+    for (int i = 1; i < ahead.size(); i++) begin
+      fab_s_ok &= (ahead[i].first_cycle == ahead[i - 1].last_cycle + 1);
+    end
+    if (!fab_s_ok) begin
+      fail($sformatf("%s not reached: the packets were not taken back to back on fab_s", what));
+    end
+
+    // slots of the MRd and the MWrs on ctl_tx
+    mrds = 0;
+    mrd_first = -1;
+    mwr_last.delete();
+    foreach (tx_log_type[i]) begin
+      if (tx_log_addr[i] != a) begin
+        continue;
+      end
+      if (tx_log_type[i] == FT_MRD4) begin
+        mrds++;
+        mrd_first = tx_log_first[i];
+      end else if (tx_log_type[i] == FT_MWR4) begin
+        mwr_last.push_back(tx_log_last[i]);
+      end
+    end
+    if (mrds != 1 || mwr_last.size() != ahead.size() + int'(variant == 2)) begin
+      fail($sformatf("%s: %0d MRd and %0d MWr of the address on ctl_tx", what, mrds, mwr_last.size()));
+    end else begin
+      gaps = "";
+      foreach (mwr_last[i]) begin
+        if (mrd_first <= mwr_last[i]) begin
+          fail($sformatf("%s: the MRd starts in cycle %0d slot %0d, not after the end of MWr %0d in cycle %0d slot %0d",
+                         what, mrd_first / 2, mrd_first % 2, i, mwr_last[i] / 2, mwr_last[i] % 2));
+        end
+        gaps = {gaps, $sformatf("%s%0d", (i == 0) ? "" : " and ", mrd_first - mwr_last[i])};
+      end
+      if (variant == 2 && mrd_first / 2 <= released) begin
+        fail($sformatf("%s: the MRd left in cycle %0d, before the ring lines were freed after cycle %0d",
+                       what, mrd_first / 2, released));
+      end
+    end
+    if (!r.cuts[0].delivered || r.cuts[0].got_status != 0) begin
+      fail($sformatf("%s: the read %0s with status %0d", what,
+                     r.cuts[0].delivered ? "ended" : "did not end", r.cuts[0].got_status));
+    end
+    $display("CASE %s: checked that %0s gave the MRd's first slot on ctl_tx after the last slot of %0s (by %0s slots)%0s, and that the read ended with status %0d: %s",
+             what,
+             (variant == 1) ? "two 256-byte DMA writes to one address and a 64-byte DMA read of it, back to back on fab_s,"
+             : ((variant == 2) ? "with the ring held, a 256-byte DMA write and a 64-byte DMA read of its address back to back on fab_s, then a second write to it while the read waited for lines,"
+                               : "a 256-byte DMA write and a 64-byte DMA read of its address, back to back on fab_s,"),
+             (variant == 2) ? "both MWrs, the second having passed the waiting read" :
+             ((variant == 1) ? "both MWrs" : "the MWr"),
+             gaps, (variant == 2) ? ", the MRd leaving only once the held completions freed lines" : "",
+             r.cuts[0].got_status, verdict(errors_before));
   endtask
 
   task automatic run_ordering();
@@ -5157,6 +5816,9 @@ module marias_brg_tb;
       end
       "model": begin
         watchdog_ns = 90000.0;
+      end
+      "review": begin
+        watchdog_ns = 80000.0;
       end
       default: ;
     endcase

@@ -385,10 +385,11 @@ only for a zero-length read), and it ends on a 16-byte word boundary unless it
 is the read's last, which may run on only to the end of its last DW. A
 completion for a tag with no open read, for the read whose MRd still waits in
 the transmit assembler, or a successful one that fails these checks, is
-unexpected. It is dropped, its data is not written, and it is counted. The
-read it was meant for then ends at its time-out. A waiting read thus cannot
-end, by data or by an error status, before its lines are reserved, and the
-read-out never frees lines that were not reserved.
+unexpected. It is dropped, its data is not written, and it is counted. A
+read that such a completion was meant for then ends at its time-out, or, if
+its MRd was still waiting, is placed and answered as usual. A waiting read
+thus cannot end, by data or by an error status, before its lines are
+reserved, and the read-out never frees lines that were not reserved.
 
 * A completion with any status other than SC ends the read at once, whatever
   its count, and discards the data already received. UR gives the UR status,

@@ -22,8 +22,19 @@ step() {
 }
 
 # FUNCTION
-# Coverage runs from RTL freeze on; mutants are drawn once every bench run passes.
-step "signoff function, coverage and mutants" signoff run signoff/marias_brg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
+# The bench, coverage and mutants (about 16 minutes on six jobs) run beside the
+# flow steps below, which use eight threads; their result is counted at the end.
+mkdir -p build/signoff
+function_log=build/signoff/ci_function.log
+signoff run signoff/marias_brg.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/signoff/ci_function > "$function_log" 2>&1 &
+function_pid=$!
+function_checks() {
+  local status=0
+  wait "$function_pid" || status=$?
+  cat "$function_log"
+  return "$status"
+}
 step "four-state check" make --no-print-directory xcheck
 step "four-state check refuses a design without reset" make --no-print-directory xcheck-bad
 
@@ -41,6 +52,9 @@ step "scan shift refuses broken chains" make --no-print-directory scan-shift-bad
 step "utilization check refuses an over-full core" make --no-print-directory utilization-bad
 step "SLVT check refuses an SLVT-heavy layout" make --no-print-directory vt-share-bad
 step "clock target check refuses a layout without a tree" make --no-print-directory clock-targets-bad
+
+# FUNCTION, counted
+step "signoff function, coverage and mutants" function_checks
 
 echo
 for name in "${failures[@]}"; do

@@ -12,11 +12,10 @@ them with ``model/run.sh``, outside CI. The script needs the Debian package
 a missing tool, a compile error, a time-out or an error trace. Build products
 go to ``build/model/``.
 
-The pipeline figures below come from one run of ``make model``, which took
-21 minutes in all on four threads on a loaded machine. The message model's
-figures come from one run of ``bash model/run.sh msg`` after its gearbox
-was brought to the RTL's mark rule (5.4 minutes with compiling, on a lightly
-loaded machine).
+The figures below come from one run of ``make model`` after the ring lines
+moved from the grant to the placement of the MRd. It took 37 minutes in all
+on a machine shared with a layout run, and every run ended with its expected
+result. Figures from before that change are marked as such.
 
 Each model has a constant ``FAULT`` that plants one known fault. The script
 also runs every fault variant on one thread, so that its trace is a shortest
@@ -41,9 +40,11 @@ The model contains:
 * the lookup stage, which reads both slots' entries, and the update stage with
   two lanes, the three-input subtract when both slots name one tag, and
   forwarding registers that feed both slots of the next beat from both lanes
-* the grant (``rd_issue``), which lands in the table at the end of its cycle,
-  may reuse a tag in the cycle of its ``tag_free``, and may be answered by a
-  completion in the very next cycle
+* the grant, which stands for the splitter's grant (``rd_issue``) and the
+  placement of the MRd together. It lands in the table at the end of its
+  cycle, may reuse a tag in the cycle of its ``tag_free`` and a line in the
+  cycle after the line's read, and may be answered by a completion in the
+  very next cycle.
 * the time-out, which may fire in any cycle for an open read, the quarantine
   of one more time-out period, and late completions from the completer until
   the quarantine ends
@@ -106,6 +107,34 @@ for every line that the completion covers, which is the worst case for short
 completions. The read-out's check of all four queues for a word of its line is
 a check of this one queue.
 
+The ring lines of a read are reserved when the transmit assembler places its
+MRd in a ``ctl_tx`` beat, not at the grant. We kept the model's single grant
+event and did not change its rules, for these reasons:
+
+* A line read out in cycle *n* is free for a grant of the model from cycle
+  *n* + 1. The assembler counts the line as free in cycle *n* and registers
+  its ring check, so its earliest placement on that line is also cycle
+  *n* + 1. The model was ahead of the earlier RTL, whose splitter counted a
+  free line only after ``ring_free`` had reached its counter, and it now
+  matches the RTL.
+* The model lets the completer answer in the cycle of the grant, so the
+  first completion can be in lookup one cycle later. In the RTL the MRd is
+  on the ``ctl_tx`` port register three cycles after its placement. Even a
+  controller that answered in the next cycle would put the completion on the
+  ``ctl_rx`` port register two cycles after that, and the parser and lookup
+  take two more, so lookup comes at least seven cycles after the placement.
+  The model's completions thus include every timing that the RTL allows.
+* The check on ring writes after read-out needs no bound on the round trip.
+  A read granted in cycle *n* + 1 pushes its first word in cycle *n* + 4 and
+  writes it in cycle *n* + 5 at the earliest, four cycles after the old
+  line's read. Lines are reserved and freed in ring order, and the check
+  already holds every word to a line that its own read still holds.
+* Between its grant and its placement a read has its entry, its place in the
+  order queue and its charge in the pacing hold, but no completion and no
+  time-out. Nothing in the tag check or the read-out acts on it then, and
+  the hold only rises earlier. The model leaves this wait out. The message
+  model has it.
+
 What it checks, at every state or step:
 
 * no remaining count underflows, and no open read is left with nothing still
@@ -153,11 +182,16 @@ Results
    * - ``pipe``
      - no error, all covers reached
      - 594,650
-     - 180 s
+     - 229 s
    * - ``pipe_drain``
      - no error
      - 48,140
-     - 88 s
+     - 134 s
+
+The pipeline rules did not change, so the state counts are those of the run
+before the change. The times are longer on the loaded machine. Fault 9 took
+279 s and fault 6 took 258 s on one thread, close to the five-minute limit,
+so a run on a busier machine can fail them by time-out.
 
 The design passed with the per-line read-out. While we wrote the model we
 had to settle the points below. Each has a fault variant that breaks it and
@@ -336,7 +370,12 @@ back (a further burst of ``NUM_TAGS`` reads must all issue).
    CplD, two in one beat and the third in slot 1 of the next, and in the
    cycle after its grant a second short read whose words fall in the same
    macro. The splitter must not grant the second read while the hold covers
-   the first, and no data may be lost (R2).
+   the first, and no data may be lost (R2). With the read queue the RTL
+   grants the second read three cycles after the first at the earliest (the
+   MRd enters the queue in the cycle after its grant and is placed in the
+   cycle after that), so the model's grant in the next cycle is a harder
+   case than the bench can make, and the bench sends the second read as
+   early as the splitter takes it.
 
 ``pipe_retire_at_quarantine_end`` (FAULT 7)
    Cycle 1: grant tag 0 for a zero-length read. Cycle 2: its time-out.
@@ -401,17 +440,20 @@ The model contains:
 * DMA read commands, sent by the fabric against ``fab_s_np_credit``, DMA
   writes and the fabric's completions for host reads, which fill the posted,
   non-posted and completion queues in arrival order
-* the transmit arbiter, which grants reads in command order and reserves the
-  tag (the lowest free one) and one or two ring lines in the grant, and sends
-  DMA writes and completions on ``ctl_tx``, a read or completion only after
-  every older DMA write
+* the transmit arbiter, which grants reads in command order, each with a
+  tag (the lowest free one) and its non-posted credit, into the transmit
+  assembler's read queue of one MRd, and only while that queue is empty
+* the placement of the MRd in the assembler, which waits until the ring has
+  the read's one or two lines, reserves them and sends the MRd on ``ctl_tx``
+* DMA writes and completions on ``ctl_tx``, each only after every older DMA
+  write, which pass an MRd in the read queue
 * the controller, which answers each MRd with one or two completions (the
   split at the 64-byte boundary) or with UR or CA, in any interleaving
   between tags, and which sends host writes against PH credit and host reads
   against NPH credit. A completion does not pass a host write that the
   controller has already issued, which is the PCIe ordering rule.
-* the time-out of an open read, the quarantine, and late completions until
-  the quarantine ends
+* the time-out of an open read whose MRd has been placed, the quarantine,
+  and late completions until the quarantine ends
 * the read-out in request order, which moves the oldest ended read into
   the gearbox's line slots
 * the gearbox and the two host queues at each clk_fab edge, with the
@@ -435,9 +477,11 @@ The model contains:
 
 What it checks:
 
-* ownership: every ring line in use belongs to exactly one read (until the
-  fabric takes its packet), no tag is held by two reads, and every
-  completion is counted against the read that owns its tag
+* ownership: every ring line in use belongs to exactly one read whose MRd
+  has been placed (until the fabric takes its packet), a read in the read
+  queue owns no line, no tag is held by two reads, and every completion is
+  counted against the read that owns its tag
+* no read ends while its MRd waits in the read queue
 * data and status: a packet with status OK carries all of its read's data,
   and an error or time-out status matches what happened to the read
 * order: read data in request order on ``fab_m``, host writes in order, no
@@ -447,8 +491,9 @@ What it checks:
   the state in which every read has been delivered and every request
   answered. Every rule uses up a finite budget or moves a message on, so
   with no stuck state every run ends with all reads delivered exactly once.
-* cover points that must be reached, among them a completion that passes a
-  read waiting for ring lines, host writes and read data that pass a host
+* cover points that must be reached, among them an MRd waiting in the read
+  queue for ring lines, a completion that passes it, a DMA write that passes
+  an earlier read, host writes and read data that pass a host
   read waiting for credit, the fabric holding ``fab_m`` with read data
   waiting, a late completion on its way to a quarantined tag and a full ring
   with a command waiting. With two host writes it must also reach read data
@@ -463,32 +508,41 @@ two host read entries, one fabric host read slot and links that hold two
 messages. The third has two host writes and two host reads. Two writes is
 the smallest number at which a write arrives behind a mark, and the second
 host read is needed for read data to take its turn beside a host read.
+Fault 1 runs in a fourth configuration of four reads and one host read,
+with no writes and no errors (``msg_deadlock`` in ``model/run.sh``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 16 12 12
+   :widths: 16 36 16 12 12 8
 
    * - Run
      - Traffic
      - Result
      - States
+     - States, lines at the grant
      - Time
    * - ``msg``
      - 2 DMA reads (with UR, CA, time-out and late completions), 1 host
        write, 1 host read
      - no error, covers reached
+     - 8,924,234
      - 8,585,394
-     - 48 s
+     - 56 s
    * - ``msg_credit``
      - 3 DMA reads (no errors), 1 DMA write, 1 host write, 1 host read
      - no error, covers reached
+     - 11,770,612
      - 7,039,656
-     - 39 s
+     - 72 s
    * - ``msg_host_writes``
      - 2 DMA reads (no errors), 2 host writes, 2 host reads
      - no error, covers reached
+     - 6,591,174
      - 5,184,628
-     - 27 s
+     - 38 s
+
+The column of lines at the grant gives the figures of the earlier run of
+``bash model/run.sh msg``, on the model before the change.
 
 The mark rule of the RTL passes in all three. The clk_fab edges made the
 earlier sizes too large, so we cut them. ``msg`` has two reads instead of
@@ -499,7 +553,28 @@ and ``msg_credit`` at two host reads stopped at the five-minute limit after
 38,120,118 states in 214 s on four threads, which is too close to the limit
 to keep, so the DMA write is left out of that configuration. The cover of a
 read that waits behind a DMA write is therefore reached only in
-``msg_credit``. These longer runs were made by hand on copies of the model.
+``msg_credit``, and so is the cover of a DMA write that passes an earlier
+read. These longer runs were made by hand on copies of the model,
+before the read queue was added.
+
+With the ring lines reserved at the placement the three configurations
+still pass. The read queue adds states, most in ``msg_credit``, whose third
+read can now wait in the read queue while the first two hold the ring.
+
+Fault 1 no longer deadlocks in the credit configuration. A granted read now
+waits in the read queue and frees its command entry, so the three reads of
+that configuration cannot both fill the command queue and hold a read
+command at the head of ``fab_s``. A run of fault 1 in the credit
+configuration on four threads found no error in 12,825,724 states (87 s, by
+hand on a copy of the model). The deadlock needs a fourth read, and fault 1
+now runs in a configuration of its own.
+
+Fault 11 fails on the new invariant as soon as the time-out fires. Without
+that invariant it fails one step later on the ownership check, because the
+timed-out read is read out and its packet is counted with lines that were
+never reserved (177 states, by hand on a copy). In the RTL the read-out would
+return those lines to the assembler's count, and a later MRd could overfill
+the ring.
 
 The review case of one mark for both waiting classes (read data passing
 the writes behind a mark placed for a host read) is planted as fault 8 and
@@ -515,8 +590,13 @@ carries.
   never waits at the head of ``fab_s``, so the completions and writes behind
   it always reach their queues.
 * A read or completion leaves for ``ctl_tx`` only after every DMA write that
-  arrived before it. A completion may pass a read that waits for a tag, ring
-  lines or credit.
+  arrived before it. A DMA write or a completion may pass a read that waits
+  for a tag, for credit or for the read queue, and an MRd that waits in the
+  read queue for ring lines.
+* The arbiter grants a read only into an empty read queue. The read's lines
+  are reserved when its MRd is placed, and it owns none before (fault 10).
+* A read whose MRd waits in the read queue does not time out, because its
+  time-out counts from the placement (fault 11).
 * The read-out sends reads in request order, each once it has ended.
 * At every packet boundary the gearbox takes a shown host write first. A
   host read goes only against ``fab_m_np_credit``, and while it waits for
@@ -535,19 +615,23 @@ carries.
   fails at once.
 
 The model also rests on these assumptions about the parties outside the
-bridge: the time-out is longer than an MRd's stay in the transmit path, late
-completions arrive before the quarantine ends, and the fabric takes a host
-read for which it has granted a credit.
+bridge: the time-out is longer than an MRd's stay in ``ctl_tx`` after its
+placement, late completions arrive before the quarantine ends, and the
+fabric takes a host read for which it has granted a credit.
 
 What the model leaves out: clk_tl cycles and beats (the pipeline model has
 them), packets of more than one beat (a host write of several words, a read
 of several lines), the split of host write words between the buffer and the
 two output registers (a queued write is shown at the next edge), more than
-one read per command (the cut of a transfer), poisoned data, resets, the
-line slots' own credits (a read's lines are held until the fabric takes its
-packet, which stands for the ring lines and the slots together),
-and credit limits on ``ctl_tx`` for non-posted requests and completions
-(they are always available here, and only the posted credit is withheld).
+one read per command (the cut of a transfer), the TLP boundary that an MRd
+waits for (a placement here is one step), poisoned data, resets, the line
+slots' own credits (a read's lines are held until the fabric takes its
+packet, which stands for the ring lines and the slots together), and credit
+limits on ``ctl_tx`` for non-posted requests and completions (they are
+always available here, and only the posted credit is withheld). The
+controller here sends completions only for MRds that it has taken, late ones
+included, so the RTL's drop of a completion for the tag of a read that waits
+in the read queue is not exercised.
 
 Fault variants
 ~~~~~~~~~~~~~~
@@ -561,61 +645,71 @@ Fault variants
      - Planted fault
      - What the run printed
    * - 1
-     - credit
+     - deadlock
      - the fabric sends read commands without ``fab_s_np_credit``
-     - ``deadlock`` (2,048,381 states)
+     - ``deadlock`` (187,884 states)
    * - 2
      - error
      - the gearbox picks read data ahead of a waiting host write
      - ``Assertion failed: ... read data passed an earlier host write``
-       (30,255 states)
+       (33,569 states)
    * - 3
      - credit
      - a fabric completion leaves ahead of an older DMA write
      - ``Assertion failed: ... completion passed an earlier DMA write``
-       (31,074 states)
+       (29,879 states)
    * - 4
      - error
      - no quarantine after a time-out
-     - ``completion for a tag with no open read`` (777 states)
+     - ``completion for a tag with no open read`` (1,223 states)
    * - 5
      - error
      - the read-out takes any ended read, not the oldest
      - ``Assertion failed: ... read data out of request order``
-       (25,611 states)
+       (48,882 states)
    * - 6
      - credit
      - the gearbox sends host reads without ``fab_m_np_credit``
-     - ``host read on fab_m without fab_m_np_credit`` (547 states)
+     - ``host read on fab_m without fab_m_np_credit`` (545 states)
    * - 7
      - error
      - a read's packet starts after its first completion
      - ``Assertion failed: ... read data sent before all of its
-       completions`` (821 states)
+       completions`` (1,267 states)
    * - 8
      - host writes
      - read data passes the writes behind any mark, also one placed for a
        host read alone
      - ``Assertion failed: ... read data passed an earlier host write``
-       (919,809 states)
+       (1,128,477 states)
    * - 9
      - host writes
      - no guard on ``hp_marked`` and ``read_started``, so a second read
        starts in the edge after a read passed a mark
      - ``Assertion failed: ... read data passed an earlier host write``
-       (2,016,087 states)
+       (2,844,440 states)
+   * - 10
+     - error
+     - the assembler places an MRd without waiting for its ring lines
+     - ``invariant "ring overfilled" failed`` (1,134 states)
+   * - 11
+     - error
+     - a read times out while its MRd waits in the read queue
+     - ``invariant "read ended while its MRd waits in the read queue"
+       failed`` (76 states)
 
 Test cases for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``msg_read_command_blocks_fab_s`` (FAULT 1, the deadlock without credits)
-   The fabric sends read R0 (one line) and read R1 (two lines), and then read
-   R2 (one line). R0 is granted and answered, and R1 waits in the command
-   queue for the lines that R0 holds. The host sends host read H1, which goes
-   out on ``fab_m``, and the fabric answers H1 on ``fab_s`` behind R2. R0's
-   packet starts on ``fab_m``, and the fabric holds ``fab_m_tready`` low
+   The fabric sends read R0 (one line), read R1 (two lines), and then reads
+   R2 and R3 (one line each). R0 is granted, placed and answered. R1 is
+   granted and waits in the read queue for the line that R0 holds, and R2
+   waits in the command queue behind it. The host sends host read H1, which
+   goes out on ``fab_m``, and the fabric answers H1 on ``fab_s`` behind R3.
+   R0's packet starts on ``fab_m``, and the fabric holds ``fab_m_tready`` low
    until H1's completion has left ``fab_s``. Without the read command credit
-   R2 waits at the head of ``fab_s`` and nothing moves. In the bench the
+   R3 waits at the head of ``fab_s`` and nothing moves. In the bench the
    fabric model uses up its ``NP_CMD_DEPTH`` credits with reads that fill the
    ring, sends one more read and then the completion, and holds
    ``fab_m_tready`` as above. The bench must see that the fabric's read
@@ -677,3 +771,21 @@ Test cases for the testbench
    the second read's CplD at once, so that its line reaches the gearbox
    within one clk_fab cycle of the first read's packet. W2 must be on
    ``fab_m`` before the second read's packet.
+
+``msg_mrd_waits_for_lines`` (FAULT 10)
+   The shortest trace: read R0 (one line) is granted and placed, and read R1
+   (two lines) is granted while R0 holds one of the two lines. With the fault
+   R1's MRd is placed at once and the ring is overfilled. In the bench: hold
+   ``fab_m_tready`` low until the ring is full, then send a 512-byte read and
+   behind it a DMA write and the fabric's completion for a host read. The
+   read's MRd must not be on ``ctl_tx`` before eight lines have been read
+   out, the write and the completion must go out ahead of it, and every read
+   must be delivered with its data.
+
+``msg_no_timeout_while_waiting`` (FAULT 11)
+   The shortest trace: read R0 is granted into the read queue and times out
+   there. In the bench: ``CPL_TIMEOUT`` at 1 tick, a ring held full by
+   ``fab_m_tready`` for more than two time-out periods while a read waits in
+   the read queue, then ``fab_m_tready`` released. The waiting read must be
+   placed, answered and delivered with status OK, and ``UNEXPECTED_CPL``
+   must not count.

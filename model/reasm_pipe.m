@@ -1041,6 +1041,10 @@ begin
     if shape_len(shape) > MAX_LEN then
       return false;
     endif;
+    -- The grant stands for the placement of the MRd as well. A line read out
+    -- in the previous cycle counts as free, as in the assembler's registered
+    -- ring check, and the completer may answer at once, well ahead of the
+    -- round trip.
     return ring_used + shape_lines(shape) <= RING_LINES;
   elsif side <= QEND_BASE then
     t := side - TIMEOUT_BASE - 1;

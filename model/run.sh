@@ -46,11 +46,14 @@ runs=(
 # and a third with two host writes and two host reads for the gearbox's mark.
 msg_credit="READS=3 HOST_READS=1 DMA_WRITES=1 HOST_WRITES=1 ERRORS=false"
 msg_host_writes="READS=2 HOST_READS=2 DMA_WRITES=0 HOST_WRITES=2 ERRORS=false"
+# The deadlock without read command credit needs a fourth read, because the
+# assembler's read queue holds one granted read beside the command queue.
+msg_deadlock="READS=4 HOST_READS=1 DMA_WRITES=0 HOST_WRITES=0 ERRORS=false"
 runs+=(
     "msg|tag_ring_msg|pass|"
     "msg_credit|tag_ring_msg|pass|$msg_credit"
     "msg_host_writes|tag_ring_msg|pass|$msg_host_writes"
-    "msg_fault1|tag_ring_msg|deadlock|FAULT=1 $msg_credit"
+    "msg_fault1|tag_ring_msg|deadlock|FAULT=1 $msg_deadlock"
     "msg_fault2|tag_ring_msg|read data passed an earlier host write|FAULT=2"
     "msg_fault3|tag_ring_msg|completion passed an earlier DMA write|FAULT=3 $msg_credit"
     "msg_fault4|tag_ring_msg|completion for a tag with no open read|FAULT=4"
@@ -59,6 +62,8 @@ runs+=(
     "msg_fault7|tag_ring_msg|read data sent before all of its completions|FAULT=7"
     "msg_fault8|tag_ring_msg|read data passed an earlier host write|FAULT=8 $msg_host_writes"
     "msg_fault9|tag_ring_msg|read data passed an earlier host write|FAULT=9 $msg_host_writes"
+    "msg_fault10|tag_ring_msg|invariant \"ring overfilled\" failed|FAULT=10"
+    "msg_fault11|tag_ring_msg|invariant \"read ended while its MRd waits in the read queue\" failed|FAULT=11"
 )
 
 # Write a copy of the model with the given constants replaced, and fail if

@@ -35,6 +35,8 @@ const
 --   8 read data passes the writes behind any mark, also one placed for a
 --     host read alone
 --   9 a second read starts at the edge after a read passed a mark
+--  10 the assembler places an MRd without waiting for its ring lines
+--  11 a read times out while its MRd waits in the read queue
   FAULT : 0;
 
 type
@@ -71,7 +73,7 @@ type
     entry : array [0..CHANNEL - 1] of msg_t;
   end;
 
-  tag_state_t : enum { T_FREE, T_OPEN, T_ENDED, T_RETIRED };
+  tag_state_t : enum { T_FREE, T_WAIT, T_OPEN, T_ENDED, T_RETIRED };
 
   tag_entry_t : record
     state : tag_state_t;
@@ -147,11 +149,16 @@ var
   c_count : 0..C_DEPTH;
   tx_posted_credit : 0..1;      -- non-posted and completion credit never run out here
 
+-- ASSEMBLER READ QUEUE, ONE MRD
+  rq_valid : boolean;
+  rq_tag : tag_t;
+  rq_writes_before : 0..DMA_WRITES;
+
 -- TAGS, RING AND READ-OUT
   tags : array [tag_t] of tag_entry_t;
   order : array [0..NUM_TAGS - 1] of tag_t;
   order_count : 0..NUM_TAGS;
-  ring_used : 0..RING_LINES;
+  ring_used : 0..2 * RING_LINES;   -- wide enough for an overfill to reach its check
 
 -- RECEIVE SIDE AND GEARBOX
   hp_count : 0..HP_DEPTH;
@@ -300,7 +307,7 @@ begin
     & (forall k : 0..HOST_READS do !host_reads_open[k] end)
     & (forall t : tag_t do tags[t].state = T_FREE & !tags[t].quar & !host_req[t].valid end)
     & fab_s.count = 0 & ctl_tx.count = 0 & ctl_rx.count = 0 & !fab_m_valid
-    & slot_count = 0 & hp_count = 0;
+    & !rq_valid & slot_count = 0 & hp_count = 0;
 end;
 
 -- FABRIC
@@ -447,32 +454,28 @@ end;
 
 -- BRIDGE, TRANSMIT ARBITER
 
+-- The grant takes a tag and the non-posted credit and moves the MRd into
+-- the assembler's read queue, which must be empty.  The tag's entry gets the
+-- line count here, but the lines are reserved only at the placement.
 ruleset t : tag_t do
-  rule "arbiter grants a read, reserving its tag and lines"
-    np_count > 0 & np_queue[0].posted_ahead = 0
+  rule "arbiter grants a read into the empty read queue"
+    np_count > 0 & np_queue[0].posted_ahead = 0 & !rq_valid
     & tags[t].state = T_FREE & !tags[t].quar
-    & ring_used + np_queue[0].lines <= RING_LINES
-    & ctl_tx.count < CHANNEL
     & (forall u : tag_t do u < t -> !(tags[u].state = T_FREE & !tags[u].quar) end)
   ==>
-  var m : msg_t;
   begin
-    tags[t].state := T_OPEN;
+    tags[t].state := T_WAIT;
     tags[t].read := np_queue[0].read;
     tags[t].rem := READ_LEN;
     tags[t].lines := np_queue[0].lines;
     tags[t].status := ST_OK;
     undefine tags[t].host_writes_before;
-    ring_used := ring_used + np_queue[0].lines;
     order[order_count] := t;
     order_count := order_count + 1;
 
-    clear_msg(m);
-    m.kind := TX_MRD;
-    m.tag := t;
-    m.read := np_queue[0].read;
-    m.writes_before := np_queue[0].writes_before;
-    push(ctl_tx, m);
+    rq_valid := true;
+    rq_tag := t;
+    rq_writes_before := np_queue[0].writes_before;
 
     for i : 0..NP_DEPTH - 1 do
       if i + 1 < np_count then
@@ -485,6 +488,29 @@ ruleset t : tag_t do
       np_credit := np_credit + 1;
     endif;
   end;
+end;
+
+-- DMA writes and completions pass the MRd while it waits here.
+rule "assembler places the MRd, reserving its lines"
+  rq_valid
+  & (ring_used + tags[rq_tag].lines <= RING_LINES | FAULT = 10)
+  & ctl_tx.count < CHANNEL
+==>
+var m : msg_t;
+begin
+  tags[rq_tag].state := T_OPEN;
+  ring_used := ring_used + tags[rq_tag].lines;
+
+  clear_msg(m);
+  m.kind := TX_MRD;
+  m.tag := rq_tag;
+  m.read := tags[rq_tag].read;
+  m.writes_before := rq_writes_before;
+  push(ctl_tx, m);
+
+  rq_valid := false;
+  undefine rq_tag;
+  undefine rq_writes_before;
 end;
 
 rule "transmit sends a DMA write"
@@ -513,6 +539,7 @@ begin
   m.writes_before := c_queue[0].writes_before;
   push(ctl_tx, m);
   cover "completion passes a read that waits" ERRORS | np_count > 0;
+  cover "completion passes a read waiting in the read queue" ERRORS | rq_valid;
   host_table[c_queue[0].handle] := H_IDLE;
   undefine host_table_read[c_queue[0].handle];
   nph_credit := nph_credit + 1;
@@ -591,9 +618,10 @@ begin
 end;
 
 ruleset t : tag_t do
-  -- The time-out is far longer than the MRd's stay in ctl_tx.
+  -- The time-out is far longer than the MRd's stay in ctl_tx.  It counts
+  -- from the placement, so a read in the read queue never times out.
   rule "time-out of an open read"
-    ERRORS & tags[t].state = T_OPEN & !tags[t].quar
+    ERRORS & (tags[t].state = T_OPEN | (FAULT = 11 & tags[t].state = T_WAIT)) & !tags[t].quar
     & !(exists i : 0..CHANNEL - 1 do
           i < ctl_tx.count & ctl_tx.entry[i].kind = TX_MRD & ctl_tx.entry[i].tag = t
         end)
@@ -638,7 +666,7 @@ end;
 -- seen it by then.
 function writes_queued_before(t : tag_t) : boolean;
 begin
-  if tags[t].state = T_OPEN then
+  if tags[t].state = T_OPEN | tags[t].state = T_WAIT then
     return edge.writes_seen = host_writes_received;
   endif;
   return edge.writes_seen >= tags[t].host_writes_before;
@@ -910,6 +938,7 @@ begin
   switch m.kind
   case TX_MRD:
     assert dma_writes_seen >= m.writes_before "read request passed an earlier DMA write";
+    cover "DMA write passes an earlier read" ERRORS | DMA_WRITES = 0 | dma_writes_seen > m.writes_before;
     if host_req[m.tag].valid then
       error "MRd reuses a tag that the controller still owes completions for";
     endif;
@@ -1035,6 +1064,9 @@ begin
   undefine c_queue;
   c_count := 0;
   tx_posted_credit := 0;
+  rq_valid := false;
+  undefine rq_tag;
+  undefine rq_writes_before;
 
   for t : tag_t do
     clear_tag(t);
@@ -1108,8 +1140,9 @@ function lines_owned() : 0..(NUM_TAGS + RING_LINES + 1) * RING_LINES;
 var lines : 0..(NUM_TAGS + RING_LINES + 1) * RING_LINES;
 begin
   lines := 0;
+  -- a read whose MRd is in the read queue owns none yet
   for t : tag_t do
-    if tags[t].state = T_OPEN | tags[t].state = T_ENDED then
+    if (tags[t].state = T_OPEN | tags[t].state = T_ENDED) & !(rq_valid & rq_tag = t) then
       lines := lines + tags[t].lines;
     endif;
   endfor;
@@ -1129,6 +1162,9 @@ end;
 invariant "ring line without exactly one owner"
   lines_owned() = ring_used;
 
+invariant "read ended while its MRd waits in the read queue"
+  !rq_valid | tags[rq_tag].state = T_WAIT;
+
 invariant "tag held by two reads"
   forall t : tag_t do
     forall u : tag_t do
@@ -1140,6 +1176,8 @@ invariant "tag held by two reads"
 
 cover "ring full while a read command waits"
   ring_used = RING_LINES & np_count > 0;
+cover "MRd waits in the read queue for ring lines"
+  rq_valid & ring_used + tags[rq_tag].lines > RING_LINES;
 cover "late completion on its way to a quarantined tag"
   !ERRORS | exists i : 0..CHANNEL - 1 do
     i < ctl_rx.count & ctl_rx.entry[i].kind = RX_CPL & tags[ctl_rx.entry[i].tag].quar

@@ -9,7 +9,9 @@ plan step by step and recomputed its budgets. Only faults that could be shown
 with a failing case were reported, and faults found by more than one reviewer
 were merged. The plan was then fixed, and the specification carries the fixes.
 A second review of the fixed plan, done the same way, added S1 to S5, and a
-review of the sections changed after the RTL was written added T1 to T8.
+review of the sections changed after the RTL was written added T1 to T8. A
+review of the read queue, which moved the reservation of ring lines from the
+grant to the placement of the MRd, added U1 to U6.
 
 Tests are named as the testbench names its runs. The pipeline and message
 models are the Murphi models described in *Marias-BRG model checking*.
@@ -145,14 +147,16 @@ models are the Murphi models described in *Marias-BRG model checking*.
        half of it. The plan's terms gave 539 ns of line life against the
        544 ns that 16 KB lasts at 30.1 B/ns, and the sum was misstated.
      - Medium
-     - The ring is reserved when the transmit arbiter grants the read, at most
-       four cycles before ``ctl_tx``, and a read's packet starts at most four
-       cycles after its last completion has passed the tag check. Line life is
-       then 533 ns, a margin of 11 ns for aligned 4 KB transfers, and 541 ns
-       for unaligned ones.
+     - The ring was first reserved when the transmit arbiter granted the
+       read, at most four cycles before ``ctl_tx``. It is now reserved when
+       the MRd is placed in a ``ctl_tx`` beat (U1 to U6), and the MRd leaves
+       the port at most four cycles after that; a read's packet starts at
+       most four cycles after its last completion has passed the tag check.
+       The unaligned run measures a line life of 528.9 ns (533.8 ns with the
+       reservation at the grant).
      - ``+test=workload`` and ``+test=unaligned`` at a 500 ns round trip,
-       with the figures held by the limits. RTL assertions on the two
-       four-cycle latencies.
+       with the figures held by the limits (100.00% and 99.77% on
+       ``ctl_rx``). RTL assertions on the two four-cycle latencies.
    * - S1
      - DMA reads hold all 256 ring lines and the non-posted command queue is
        full. The next packet on ``fab_s`` is another read command, so
@@ -294,12 +298,15 @@ later version of the read path's text.
        reads are no longer held by the write queue pacing, which raised the
        unaligned run from 96.5% to 97.8% on average over five seeds at 64
        tags. Counting freed lines into the eligibility a cycle earlier, as
-       proposed, gave no gain, and lines are already freed one by one. The
-       rest of the gap needs a change of the architecture, and the run stays
-       a listed miss at 98.25%. Letting the gearbox take a read's lines
-       before the read has ended was not built, and it must not start the
-       packet before the last completion because of S3.
-     - ``+test=unaligned`` (fails at 98.25%, listed as a miss).
+       proposed, gave no gain, and lines are already freed one by one.
+       Fixed later at its cause: a cycle account of the run showed most idle
+       lines held while a read with its lines waited for a ``ctl_tx``
+       boundary, and the lines are now reserved at the placement of the MRd
+       (U1 to U6), which takes the run to 99.77%. Letting the gearbox take a
+       read's lines before the read has ended was not built, and it must not
+       start the packet before the last completion because of S3.
+     - ``+test=unaligned`` (99.77% on ``ctl_rx``; 97.54% to 98.25% before
+       the read queue).
    * - T4
      - ``rst_tl_n`` is low for clk_fab cycles 0 to 100 and ``rst_fab_n`` for
        cycles 10 to 20. A ``fab_s`` packet first offered in cycle 15 falls
@@ -382,3 +389,107 @@ count update, the time-out scan, the order queue full and empty at
 the per-line read-out against the stages between the tag check and the ring
 writer, which the text did not give. The queue bound behind the pacing
 exemption was read, and no failing case was found.
+
+Review of the read queue
+------------------------
+
+The reservation of ring lines moved from the transmit arbiter's grant to the
+placement of the MRd on ``ctl_tx``, with the granted MRd waiting in a
+one-entry read queue of the transmit assembler, a line counted free from the
+cycle of its read, and the time-out counted from the placement. The changed
+sections of the specification (Data flow, Units, Pipeline, Ring, Tags and
+credits, Error handling, Throughput and ring, Tag count) went to a reviewer
+who had no part in the design and was given only the statement of work and
+those sections. The reviewer worked concrete cases through the text cycle by
+cycle and recomputed its budgets. Nothing was simulated. The review came
+after the change had been built and measured in a working copy, and before
+it was merged; U2 was then fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - A 256-byte write W to address A is granted in cycle 0, and a read R
+       of A in cycle 1 with the ring empty and ``ctl_tx`` idle. If R takes
+       the next TLP boundary, it reaches the port before W and returns old
+       data, against the PCIe rule that a read does not pass a posted
+       request.
+     - High
+     - No change in the RTL. The unchanged ordering rule already stops it:
+       the splitter grants a read only after the last older write piece has
+       started in the assembler (its bar), so W is under way when R enters
+       the read queue and R follows W's last beat. The changed sections did
+       not repeat that rule; the Ring section now names it.
+     - ``+test=review``, case "read behind a write to the same address" (one
+       write, two writes, and a write passing a read that waits for lines).
+       It fails on a copy of the RTL whose splitter ignores the bar.
+   * - U2
+     - Read R of tag 5 waits for lines while its tag is open. A stray CplD
+       for tag 5 writes into lines that another read still holds, or a UR or
+       CA for tag 5 ends R before it is placed, and the read-out then frees
+       eight lines that R never reserved, so the free count passes 256.
+     - Medium
+     - Fixed. A completion for the read whose MRd still waits is
+       unexpected: dropped, not written and counted, and the waiting read is
+       placed and answered as usual. Only one read waits at a time, so the
+       tag check compares with the queue's tag.
+     - ``+test=review``, case "completion for a waiting read" (a CplD and a
+       CA for every tag without an MRd out, the waiting read's among them).
+       It fails on the RTL without the rule (wrong data on ``fab_m`` and a
+       CA status). RTL assertion ``ring_lines_bound``.
+   * - U3
+     - ``rst_fab_n`` while the ring is full and a read waits: if the discard
+       rule frees the waiting read's lines, the count reaches 264 once the
+       placed reads drain. The text gave no outcome for the read queue under
+       either reset.
+     - Medium
+     - Specified. Under ``rst_fab_n`` the waiting MRd is still placed once
+       its lines are free, so its lines are reserved before its read-out
+       frees them. ``rst_tl_n`` clears the line pointer, the read queue, the
+       free count and the read-out pointer at one edge, and the waiting read
+       is dropped with its tag.
+     - ``+test=review``, case "reset while a read waits" (``rst_tl_n`` while
+       the MRd waits, after it left, and at its placement; a full round of
+       32 reads and a waiting one after the reset). The ``rst_fab_n`` case
+       with a waiting read has no directed test yet.
+   * - U4
+     - At 99.5% the ring needs 0.995 x 0.476 x 528.9 + 5.2 = 255.8 of 256
+       lines, a margin of about 0.4 ns of line life, less than the spread
+       over seeds, and the equation's 99.4% at the longest seed disagrees
+       with the 99.62% measured.
+     - Medium
+     - The specification states the margin, that the equation is an estimate
+       from mean terms and the bench run decides, that most of the gain is
+       the controller model's queueing, and that the free path from the
+       read-out stays unregistered.
+     - ``+test=unaligned`` (99.77%), and seeds 1 to 5 (99.62% to 99.77%), run
+       in a working copy.
+   * - U5
+     - The line life table gave the at-grant term as 4.4 ns against a
+       four-cycle bound, and kept a read-to-free term of 1 ns although a line
+       now counts as free at its read.
+     - Low
+     - The text now says that the table's line life runs to the free signal
+       while the count takes the line back a cycle earlier, and that the
+       4.4 ns against the bound was not explained (the monitor's cycle
+       boundaries were not compared with the assertion's).
+     - None beyond the monitor runs.
+   * - U6
+     - With a time-out of one tick a read that waited long is placed; if the
+       scan sees the waiting mark cleared but the old stamp, it times the read
+       out as its MRd leaves.
+     - Low
+     - No change. The scan's step is cancelled when the scanned tag is placed
+       in its stamp-read or compare cycle, and the time-out is blocked while
+       the tag waits or was placed in the cycle before, which covers every
+       cycle between the old stamp and the new one (read in the RTL).
+     - ``+test=review``, case "read waits past the time-out" (time-out of two
+       ticks, a wait of 659 cycles, the read then ends with its data). It
+       fails on a copy of the RTL without the new stamp.
+

@@ -190,7 +190,9 @@ The splitter assigns lines in request order at the grant, one line for each
 64-byte block that a read touches. The lines are reserved only in the cycle
 in which the transmit assembler places the read's MRd in a ``ctl_tx`` beat.
 Until then the MRd waits in the assembler's read queue, which holds one read,
-and posted writes and completions pass it there. A read that has its lines
+and posted writes and completions pass it there. The splitter grants a read
+only once the last posted write piece granted before it has started in the
+assembler, so a read in the queue never passes an older write. A read that has its lines
 takes the next TLP boundary, which can be up to 8.5 cycles away behind a
 256-byte write. Reserving at the placement keeps the lines free during that
 wait, and the splitter can grant the next read as soon as the queue is empty.

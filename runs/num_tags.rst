@@ -89,3 +89,28 @@ is full at about 538 ns with no line idle. Lines are idle for 6.8 on average
 (a read waits until all its lines are free, and then for its place on
 ``ctl_tx`` behind a 256-byte write), and the controller model queues each
 read's first completion for 8 to 12 ns behind others.
+
+With the read queue (fourth freeze)
+-----------------------------------
+
+With ring lines reserved at the placement of the MRd, the unaligned run was
+repeated at several counts in a working copy of the fourth freeze's RTL,
+with the testbench of that time and the package value overridden at
+compile time (default seed; not synthesized, so the cell counts of the
+table above stand for the other counts):
+
+==========  ====================
+NUM_TAGS    Unaligned ``ctl_rx``
+==========  ====================
+32          90.05%
+35          97.98%
+36          99.77%
+40          99.77%
+96          99.77%
+==========  ====================
+
+Both the workload run (100.00% on ``ctl_rx`` and ``ctl_tx``) and the
+unaligned run reach 99.5% from 36 tags on, and 36 is the smallest count
+tried at which they do, so the package stays at 36. Synthesized at that
+count the fourth freeze has 130,152 cells and 31,093 flops (run
+``route_rtl4``).

@@ -116,3 +116,45 @@ Macro area                       8,730 um2
 Core                             346.032 x 172.800 um (640 rows), unchanged
 Die                              350.352 x 177.120 um (62,054 um2)
 ===============================  ==========================================
+
+Fourth freeze
+-------------
+
+The freeze was reopened for the unaligned run, the one bench run that
+missed its limit (97.54% of clk_tl cycles on ``ctl_rx`` against 99.5%,
+commit 3ab4f5e):
+
+- A cycle account of the run, in a copy of the testbench with a monitor,
+  charged each idle ``ctl_rx`` cycle to what the splitter was doing one
+  round trip earlier: 1.23% of the window to a read that had its lines but
+  waited for a ``ctl_tx`` boundary, 0.46% to grant spacing and the
+  controller model's queueing, 0.05% to missing lines and none to tags. The
+  lines of a read were reserved at its grant and lay unused during that
+  wait.
+- Ring lines are now reserved when the MRd is placed in a ``ctl_tx`` beat.
+  The granted MRd waits in a one-entry read queue in the transmit
+  assembler, posted writes and completions pass it there, and a line
+  counts as free from the cycle of its read. The time-out counts from the
+  placement. Line life falls from 533.8 to 528.9 ns and idle lines from
+  6.8 to 5.2, and the run reaches 99.77% (99.62% to 99.77% over simulator
+  seeds 1 to 5) at 36 tags.
+- Review case U2 of the review of the read queue (*Design review*): a
+  completion for the read whose MRd still waits is unexpected, so that a
+  read never ends before its lines are reserved.
+
+The changed sections went to a design review before the change was merged
+(*Design review*, review of the read queue). NUM_TAGS stays at 36: in the
+working copy, 35 tags gave 97.98% and 32 gave 90.05% on the unaligned run,
+and 36, 40 and 96 gave 99.77% (*Tag count* under ``runs/``).
+
+===============================  ==========================================
+Figure                           Value (fourth freeze, run ``route_rtl4``)
+===============================  ==========================================
+Synthesized cells                130,152
+Flops                            31,093 (all scan flops after the swap)
+Clock gates, macros              5, 6
+Standard cell area               18,720 um2, and 2,267 um2 of scan growth
+Macro area                       8,730 um2
+Core                             346.032 x 172.800 um (640 rows), unchanged
+Die                              350.352 x 177.120 um (62,054 um2)
+===============================  ==========================================

@@ -4537,6 +4537,16 @@ module marias_brg_tb;
     p = dma_read(read_base + 64'h8000, 128);
     w = dma_write_req(write_base + 64'h8000, 128);
     drain(2000, "traffic after malformed fab_s packets");
+
+    // Writes cut short by an early tlast before their first piece is whole,
+    // more of them than the write buffer has lines, so that a line kept back
+    // by any of them stops fab_s. A 4 KB write follows them.
+    for (int i = 0; i < 72; i++) begin
+      p = fab_bad_write(4096, 2 + i % 2);
+    end
+    drain(4000, "writes cut short by an early tlast");
+    w = dma_write_req(write_base + 64'h9000, 4096);
+    drain(3000, "4 KB write after the short writes");
     check_counters("after the error cases");
 
     // a second completion for a handle that is free again

@@ -504,9 +504,13 @@ Packets that the block does not take as they are:
      - dropped, counted in ``DROPPED_FAB``
    * - read command longer than 4096 bytes
      - dropped, its credit returned at once
-   * - write of length 0 or longer than 4096 bytes, or whose ``tlast`` comes
-       before beat ceiling(length / 64)
+   * - write of length 0 or longer than 4096 bytes
      - dropped whole
+   * - write whose ``tlast`` comes before beat ceiling(length / 64)
+     - its 256-byte pieces (the first up to the next 256-byte boundary)
+       whose bytes have all arrived are sent as MWr TLPs, the rest is
+       dropped, and nothing is counted; dropped whole if its first piece is
+       not complete (*Marias-BRG specification*, Write buffer)
    * - completion with status UR
      - one Cpl with UR to the host
    * - completion with status CA or any other non-SC code, longer than 4096

@@ -250,10 +250,16 @@ second. The buffer therefore moves 32 bytes in and 32 bytes out in each
 clk_tl cycle. While the clk_fab side is in reset the phase mark stays low, so
 payload reads from the first macro wait for the end of that reset.
 
-A write or a completion is queued only after its last beat has been taken,
-so its first TLP starts only when the whole packet is in the buffer. A write
-cut short by a reset therefore never starts, and its lines are given back at
-once. The transmit assembler rotates the payload from the buffer, whose first
+A completion is queued only after its last beat has been taken, so it
+starts only when the whole packet is in the buffer. A write is queued at its
+first beat and sent piece by piece as its data arrives: each 256-byte piece
+(the first one up to the next 256-byte boundary) may go once its own bytes
+and those of the piece after it are in the buffer, and the last piece once
+the packet's last beat is. A write whose ``tlast`` comes early, or that is
+cut by ``rst_fab_n``, keeps the pieces whose bytes have all arrived, which
+are sent, and gives back the lines after them; the bytes of a piece that had
+not wholly arrived are dropped, and nothing is counted. A write that ends
+before its first piece is whole is dropped entirely. The transmit assembler rotates the payload from the buffer, whose first
 byte is in lane 0, into PCIe DW lanes by its address.
 
 Ordering
@@ -564,8 +570,10 @@ it is in reset.
        granted before or during the reset are still taken into the ring and
        discarded at read-out. A granted MRd that waits in the transmit
        assembler at the reset is still placed once its lines are free, so its
-       lines are reserved before its read-out frees them. A write or completion whose packet is not complete is
-       dropped, while complete ones stay queued and are sent. Every host read
+       lines are reserved before its read-out frees them. A completion whose packet is not complete is
+       dropped, and a write whose packet is not complete keeps the pieces
+       whose bytes have all arrived (see Write buffer); complete packets stay
+       queued and are sent. Every host read
        already sent on ``fab_m`` is answered on ``ctl_tx`` with a
        completer-abort completion, and the rest of a partly sent host write is
        dropped and its credits returned. Host requests not yet sent stay

@@ -8,10 +8,9 @@ edge, and the NoC link passes through it from west to east. Ports and
 registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
-Unless a figure names another run, it comes from the release layout, run
-``release_1_1``, and from its views. ``make views`` wrote them from the layout
-of run ``route_rtl3``, whose DEF is identical to the one that the release run
-built from a clean checkout of the same commit.
+Unless a figure names another run, it comes from run ``route_rtl4`` (commit
+44d271d, the fourth RTL freeze), which was routed from a clean clone, and from
+the views that ``make views`` wrote from its layout.
 
 Clocks
 ------
@@ -57,7 +56,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``release_1_1``)
+.. list-table:: Mean clock arrival at the registers (run ``route_rtl4``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -66,21 +65,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 266.1 ps
-     - 205.2 ps
-     - 172.1 ps
+     - 257.0 ps
+     - 198.0 ps
+     - 166.0 ps
    * - ``clk_fab``
-     - 278.1 ps
-     - 218.2 ps
-     - 185.8 ps
+     - 264.0 ps
+     - 206.5 ps
+     - 175.1 ps
    * - ``clk_noc``
-     - 246.1 ps
-     - 193.9 ps
-     - 165.2 ps
+     - 245.0 ps
+     - 193.3 ps
+     - 165.1 ps
    * - ``clk_apb``
-     - 146.8 ps
-     - 116.7 ps
-     - 100.3 ps
+     - 139.4 ps
+     - 110.0 ps
+     - 94.1 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -166,7 +165,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``release_1_1``. Buses
+The counts and layers are those of the abstract of run ``route_rtl4``. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -187,10 +186,10 @@ Scan
 There are 16 chains, each inside one clock domain. The top shifts each chain
 on its own clock, with ``scan_en`` and ``scan_mode`` high and the four reset
 pins held high. The chain lengths below come from the scan shift of the
-routed netlist of run ``release_1_1``, which is the same file as the
+routed netlist of run ``route_rtl4``, which is the same file as the
 ``marias_brg.v`` view.
 
-.. list-table:: Scan chains (run ``release_1_1``)
+.. list-table:: Scan chains (run ``route_rtl4``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -199,7 +198,7 @@ routed netlist of run ``release_1_1``, which is the same file as the
      - Flops per chain
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - ``clk_tl``
-     - 2,248 (chain 10 2,254)
+     - 2,251 (chain 10 2,259)
    * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - ``clk_fab``
      - 1,673
@@ -211,7 +210,7 @@ routed netlist of run ``release_1_1``, which is the same file as the
      - 151
 
 The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
-inverted once for each flop of the chain. The longest chain takes 2,254
+inverted once for each flop of the chain. The longest chain takes 2,259
 shift cycles at 100 MHz.
 
 Port timing
@@ -273,7 +272,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``release_1_1``)
+.. list-table:: Model against block, worst difference at a data port (run ``route_rtl4``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -282,23 +281,24 @@ slack at each data port, model less block.
      - TT
      - FF
    * - ``func``
-     - +3.7 / -0.6 ps
-     - +2.6 / -0.5 ps
+     - +2.0 / -0.5 ps
+     - +2.0 / -0.5 ps
      - +2.0 / -0.3 ps
    * - ``shift``
-     - +3.7 / -0.6 ps
-     - +2.6 / -0.5 ps
+     - +2.0 / -0.5 ps
+     - +2.0 / -0.5 ps
      - +2.0 / -0.3 ps
 
-A positive difference means the model is optimistic. The largest one is the
-setup of ``fab_m_tready`` at SS, and the most pessimistic arcs are the holds
-of ``fab_m_tkeep[53]`` and ``scan_out[13]`` at SS. In ``func`` 6,278 port
+A positive difference means the model is optimistic. The largest one, 2.0 ps
+at every corner, is the setup of 16 NoC inputs (``noc_w_in[216]`` at SS) and
+of ``apb_pwdata[8]``. The most pessimistic arcs, at -0.5 ps, are output holds
+at SS, most of them on ``fab_m_*`` and ``noc_w_out``. In ``func`` 6,278 port
 checks were compared, and in ``shift`` 6,274.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 265.0 ps at
-SS (``rst_fab_n``), 210.3 ps at TT and 180.4 ps at FF. The top must time its
+reads it with the insertion as credit. It is optimistic by up to 251.7 ps at
+SS (``rst_fab_n``), 200.7 ps at TT and 172.6 ps at FF. The top must time its
 reset wires flat with the block's netlist, parasitics and constraints, or
 take the model's slack on a reset pin less these figures.
 
@@ -364,15 +364,16 @@ to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
 specification*, section IR budget). Sign-off measured 1.22% on VDD and 1.16%
-on VSS on the release layout (run ``release_1_1``). The drop
-of the top's grid and package up to those pins is the top's own share of the
+on VSS on the layout of the third freeze (run ``release_1_1``). The drop of
+the top's grid and package up to those pins is the top's own share of the
 device's budget, and must be planned there.
 
-The block drew 107.42 mW at SS on the sustained workload (sign-off of run
-``release_1_1``). Its leakage, which the models carry, is 2.20 mW at SS,
-0.98 mW at TT and 0.91 mW at FF (the views of run ``release_1_1``). The
-macros' share of both rests on their typical-only views
-and is an estimate.
+The block drew 107.42 mW at SS on the sustained workload, also in the
+sign-off of run ``release_1_1``. Its leakage, which the models carry, is
+2.08 mW at SS, 0.96 mW at TT and 0.89 mW at FF (the views of run
+``route_rtl4``). The macros' share of both rests on their typical-only views
+and is an estimate. The IR drop and the workload power have not yet been
+measured on the layout of run ``route_rtl4``.
 
 Abstract
 --------

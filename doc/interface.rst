@@ -477,8 +477,10 @@ to ``tlast``.
 A read command may cross 4 KB boundaries. The block cuts it into reads of at
 most 512 bytes at 512-byte address boundaries, and each read comes back as one
 ``fab_m`` packet. A write is cut into MWr TLPs at 256-byte address
-boundaries. A write or completion is stored whole before its first TLP
-starts, so the 4 KB write buffer holds at most one write of 4 KB.
+boundaries. A completion is stored whole before its TLP starts. A write
+is sent piece by piece as its data arrives (*Marias-BRG specification*,
+Write buffer), and the 4 KB write buffer holds its pieces until they have
+been sent.
 
 After ``fab_tl_active`` rises the fabric holds 8 read command credits. It
 sends a read command only against a credit, and ``fab_s_np_credit`` returns

@@ -338,6 +338,22 @@ package brg_tb_pkg;
       return int'(boundary - addr);
     endfunction
 
+    // A write whose tlast comes early keeps the pieces whose bytes have all
+    // arrived, and nothing if its first piece is not whole.
+    static function int write_kept_len(longint unsigned addr, int len, int beats);
+      int arrived;
+      int first;
+      arrived = 64 * beats;
+      if (arrived >= len) begin
+        return len;
+      end
+      first = write_chunk_len(addr, len);
+      if (arrived < first) begin
+        return 0;
+      end
+      return first + (arrived - first) / 256 * 256;
+    endfunction
+
     static function void mrd_header(read_cut c, logic [15:0] req_id, logic [7:0] tag,
                                     ref logic [31:0] hdr[4]);
       int ndw;

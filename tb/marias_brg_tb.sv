@@ -1415,9 +1415,40 @@ module marias_brg_tb;
     return p;
   endfunction
 
-  // A write that the bridge drops whole: length 0, or tlast before its last beat.
+  // A write whose tlast comes on the given beat, before beat ceiling(len / 64).
+  // The pieces that the model keeps are expected on ctl_tx, and nothing else.
+  function automatic fab_packet dma_write_cut(longint unsigned addr, int len, int beats);
+    fab_packet p;
+    int kept;
+    logic [511:0] d;
+    p = new();
+    p.op = 1;
+    p.addr = addr;
+    p.len = len;
+    p.user = desc(1, 0, len, 0, addr);
+    kept = brg_ref_model::write_kept_len(addr, len, beats);
+    if (kept > 0) begin
+      p.wr = new(write_id_next, addr, kept);
+    end
+    for (int b = 0; b < beats; b++) begin
+      for (int j = 0; j < 64; j++) begin
+        d[8*j +: 8] = write_byte(write_id_next, 64 * b + j);
+      end
+      p.data.push_back(d);
+      p.keep.push_back(64'hffff_ffff_ffff_ffff);
+    end
+    write_id_next++;
+    fs_q.push_back(p);
+    return p;
+  endfunction
+
+  // A write of length 0, which the bridge drops whole, or one whose tlast
+  // comes early.
   function automatic fab_packet fab_bad_write(int len, int nbeats);
     fab_packet p;
+    if (len > 0) begin
+      return dma_write_cut(write_base + 64'h00ff_0000, len, nbeats);
+    end
     p = new();
     p.op = 1;
     p.len = len;
@@ -2492,7 +2523,7 @@ module marias_brg_tb;
   // The fabric resets with rst_fab_n: what it had under way is lost.
   function automatic void fab_reset_actions();
     if (fs_cur != null) begin
-      if (fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1) begin
+      if (fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1 && fs_cur.wr != null) begin
         fs_cur.wr.optional = 1'b1;
       end
     end
@@ -4548,6 +4579,7 @@ module marias_brg_tb;
     w = dma_write_req(write_base + 64'h9000, 4096);
     drain(3000, "4 KB write after the short writes");
     check_counters("after the error cases");
+    writes_cut_after_pieces();
 
     // a second completion for a handle that is free again
     h = host_read_req(host_base + 64'h380, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
@@ -4556,6 +4588,46 @@ module marias_brg_tb;
     drain(1000, "second completion for a free handle");
     h = host_read_req(host_base + 64'h3a0, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
     drain(3000, "host read after a second completion");
+  endtask
+
+  // Writes whose tlast comes early, each followed by a whole 4 KB write. The
+  // model expects exactly the pieces whose bytes have all arrived, so a lost,
+  // extra or partial piece shows as a missing or mismatched MWr.
+  task automatic writes_cut_after_pieces();
+    fab_packet p;
+    fab_packet w;
+    longint unsigned addr[16] = '{64'h00ff_1000, 64'h00ff_1000, 64'h00ff_1000, 64'h00ff_1000,
+                                64'h00ff_1000, 64'h00ff_1000, 64'h00ff_2040, 64'h00ff_2040,
+                                64'h00ff_2040, 64'h00ff_2040, 64'h00ff_3013, 64'h00ff_3013,
+                                64'h00ff_3013, 64'h00ff_4000, 64'h00ff_4f00, 64'h00ff_4f00};
+    int len[16] = '{4096, 4096, 4096, 4096, 4096, 4096, 1000, 1000, 1000, 1000, 2000, 2000, 2000,
+                   300, 512, 512};
+    int beats[16] = '{1, 4, 5, 8, 10, 63, 2, 3, 6, 7, 4, 7, 8, 4, 4, 7};
+    int kept;
+    int done;
+
+    for (int i = 0; i < 16; i++) begin
+      kept = brg_ref_model::write_kept_len(write_base + addr[i], len[i], beats[i]);
+      done = writes_done;
+      p = dma_write_cut(write_base + addr[i], len[i], beats[i]);
+      w = dma_write_req(write_base + 64'h00fe_0000 + longint'(i) * 64'h1000, 4096);
+      drain(3000, $sformatf("write of %0d bytes at %h cut after %0d beats, keeping %0d bytes",
+                            len[i], addr[i], beats[i], kept));
+      if (writes_done != done + ((kept > 0) ? 2 : 1)) begin
+        fail($sformatf("write at %h cut after %0d beats: %0d writes finished, expected %0d",
+                       addr[i], beats[i], writes_done - done, (kept > 0) ? 2 : 1));
+      end
+    end
+
+    // More cut writes than the buffer has lines, each with a line to give back
+    for (int i = 0; i < 66; i++) begin
+      p = dma_write_cut(write_base + 64'h00fd_0000 + longint'(i % 16) * 64'h1000, 4096,
+                        5 + 5 * (i % 2));
+    end
+    w = dma_write_req(write_base + 64'h00fc_0000, 4096);
+    drain(8000, "writes cut after whole pieces, then a 4 KB write");
+    tl_wait(100);
+    check_counters("after writes cut after whole pieces");
   endtask
 
   // A run of beats that each carry two locked completions, or two

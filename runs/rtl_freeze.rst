@@ -158,3 +158,15 @@ Macro area                       8,730 um2
 Core                             346.032 x 172.800 um (640 rows), unchanged
 Die                              350.352 x 177.120 um (62,054 um2)
 ===============================  ==========================================
+
+After the freeze a probe of the testbench found that a DMA write whose
+``tlast`` comes early sent the 256-byte pieces that had wholly arrived,
+while the interface said such a write was dropped whole and the
+specification that a write starts only once whole. The RTL has sent writes
+piece by piece since the transmit changes before the first freeze, and the
+documents had not followed; they now state the design's rule (the arrived
+pieces are kept and sent, the rest dropped, nothing counted), and
+``+test=errors`` checks it on 16 shapes of cut writes. The RTL did not
+change. Writes cut by ``rst_fab_n`` are checked more loosely: the bench
+accepts any run of leading arrived pieces, none included, because it
+cannot tell which beats the reset lost at the port register.

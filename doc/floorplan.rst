@@ -32,14 +32,14 @@ the die. The outline goal of the specification caps the die at 62,300 um2,
 and where the rule asks for more the core is the largest such rectangle
 inside the goal (``flow/floorplan.tcl``).
 
-At the third RTL freeze synthesis gives 130,174 cells with 31,058 flops,
-18,736 um2 of cells and 2,264 um2 of scan growth, and the macros take 8,730
+At the fourth RTL freeze synthesis gives 130,152 cells with 31,093 flops,
+18,720 um2 of cells and 2,267 um2 of scan growth, and the macros take 8,730
 um2 (four of 16.72 x 84.0 um and two of 33.25 x 46.8 um). The rule asks for
 about 65,600 um2 of core, which the goal does not allow, so the core is
 346.032 x 172.800 um on 640 rows in a die of 350.352 x 177.120 um (62,054
 um2). The sign-off configuration holds these four sizes as goals. On the
-routed layout cells, taps and macros take 54.68% of the core (run
-``release_1_1``), against the 50% target; the miss is listed.
+routed layout cells, taps and macros take 54.45% of the core (run
+``route_rtl4``), against the 50% target; the miss is listed.
 
 The band, the corridor and the macro channels keep their sizes (50 um, 10 um
 and 10 um), which the NoC repeaters, the trunk and the macros' hold cells set,
@@ -182,7 +182,7 @@ The picture shows the placed cells in grey, the six macros in blue, the NoC
 band hatched in green, the trunk corridor hatched in orange and the five
 regional clock gates as red squares (each drawn 4 um wide, far larger than the
 cell). ``make placement-image`` draws it from the placed DEF, before the
-clock tree, and this one comes from run ``release_1_1``.
+clock tree, and this one comes from run ``route_rtl4``.
 
 .. image:: floorplan_placement.png
 

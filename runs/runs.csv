@@ -28,3 +28,9 @@ route_rtl3,2026-12-24,6f1f679,signoff,103.3,0.0,13.4,0,,23739.8,,"RTL of the thi
 release_1_1,2026-12-24,395378e,signoff,103.3,0.0,13.4,0,0,23739.8,,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 12,541 s, exit 2 (runs/release_1_1.rst): SIGNOFF FAIL, 23 passed; clocks, sdc, constrained, exceptions pass with patience 3; electrical fails on noc_e_in[13] without a port buffer; bench, coverage, mutants, gatesim open on the unaligned run (97.54%); power 107.42 mW, ir VDD 1.22% VSS 1.16%; own checks pass but utilization (54.68%); figures recorded in runs/signoff.csv"
 ports_1,2026-12-24,cbc92f5,signoff,,,,,,,,"port buffer stage on the route_rtl3 database: 1 port buffered (noc_e_in[13]), 2 nets rerouted, 0 violations; signoff --only electrical (13 of 13), slack (36 of 36), parasitics, corners, macros, rtl pass; the routing check of that run was stopped by memory beside release_1_1 and ran again alone: routing 5 of 5 pass (2,024 s); drc, lvs, power, ir and the timing audits not run on this layout"
 ci_rtl3,2026-12-24,cbc92f5,ci,,,,,,,,"make ci through .ci/run in a clean clone: 14 passed, 0 failed in 1,643 s (27.4 min) with a routing check beside it; signoff --early 856 s, floorplan checker 31 s (from about 290 s)"
+release_1_2,2026-12-24,7336a26,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone of the third freeze with the port buffer stage, stopped after 2 h 37 min to free the machine for the fourth freeze (runs/route_rtl4.rst): 17 checks passed, electrical 13 of 13 and slack 36 of 36 among them; bench, coverage, mutants open on the unaligned run; drc, routing, goals, gatesim and the timing audits not finished, no verdict; own checks pass but utilization (54.68%)"
+read_queue,2026-12-24,3ab4f5e,bench,,,,,,,,"fourth attempt at the unaligned rate in a working copy (runs/read_queue.rst): cycle account (1.23% of the window lost to reads holding their lines while waiting for ctl_tx), variants B, A0, A2, A4; reservation at the placement of the MRd kept: 99.77% on ctl_rx (99.62% to 99.77% over seeds 1 to 5), 36 tags still the smallest count"
+model_rtl4,2026-12-24,0ffb3c1,model,,,,,,,,"make model with the read queue in the message model: every run ends with its expected result in 2,209 s (message model 8,924,234 states; two new planted faults caught)"
+route_rtl4,2026-12-24,44d271d,signoff,143.3,0.0,12.0,0,0,23599.0,130152,"fourth freeze (RTL of 3ab4f5e) to GDS from a clean clone in 1,541 s; own checks pass but utilization (54.45%): clock targets 301.7/293.8/265.1 ps, skew 33.5 ps, gates 47.7-97.4 ps, SLVT 6.60%, scan 31,093 flops; 10,250 hold cells; signoff --only runs (runs/route_rtl4.rst): layout run with --record passes 20 checks (slack 36/36, electrical 13/13, drc, lvs, routing, gatesim 24/24, power 107.59 mW, ir VDD 1.05% VSS 1.03%), its goals errored only on the three bench figures that it did not measure"
+bench_rtl4,2026-12-24,e73a7da,bench,,,,,,,,"sign-off function checks on the final testbench in a clean clone (-j 2, 1,541 s): bench 18 of 18 (unaligned 99.77%, workload 100.00%/100.00%, rtt 504 ns), coverage 100% lines and 99.9% branches, mutants 26 of 30 and 16 of 20 in control (8 survivors, none reachable by a port test); the same checks at 44d271d gave 26 of 30 and 15 of 20"
+ci_rtl4,2026-12-24,dc7a87e,ci,,,,,,,,"make ci through .ci/run in a clean clone, function checks beside the flow steps: 14 passed, 0 failed in 1,479 s (24.7 min) beside the timing audits of route_rtl4; mutants drawn (26 of 30, 16 of 20) in 592 s"

@@ -9,94 +9,91 @@ direction through the block from west to east. Completions are reassembled in a
 16 KB ring of four 256x128 SRAMs and write payload waits in a 4 KB buffer of two
 64x256 SRAMs.
 
-![Routed layout of release 1.1: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
+![Routed layout of run route_rtl4: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: not signed off.** Release 1.1 is commit 395378e, from which
-`make signoff SIGNOFF_FLAGS=--record` ran end to end from a clean checkout
-with an empty build folder (run `release_1_1`, record in
-`runs/release_1_1.rst`). Its verdict is SIGNOFF FAIL: 23 checks passed, the
-four timing audits (clocks, sdc, constrained, exceptions) among them;
-electrical failed on one port, `noc_e_in[13]`, whose buffer setup repair had
-taken out; bench, coverage, mutants and gatesim are open under their pending
-rows. The make run took 3 h 29 min and exited 2, with the own utilization
-check failing. Since that commit the flow puts a buffer back on such a port
-on the routed database (`flow/port_buffers.tcl`), and the repaired layout
-passed electrical, slack, routing and the other layout checks that were
-run on it (run `ports_1`); DRC, LVS, power, IR and the timing audits were
-not run on it, and a whole run on it has not been made.
-
-The block is routed to GDS at 1 GHz with sixteen scan chains ordered by
-clock leaf, the planned clock trunk and five regional clock gates. Timing in
-both modes at every corner, the clock targets, slew and load limits, the
-SLVT share, the scan shift and the four-state check pass. What stays open is
-listed in `signoff/pending` and below: the bench's unaligned run misses its
-rate at 97.54%, which also holds coverage, mutants and the netlist
-simulations of that run open, and the routed core is 54.7% full against 50%,
-because the outline goal caps the die. RTL freeze is declared at the third
-freeze (merged at d3ef7c1, `runs/rtl_freeze.rst`).
+**Status: not signed off.** RTL freeze is declared at the fourth freeze
+(commit 3ab4f5e, `runs/rtl_freeze.rst`): ring lines are reserved when a read
+request is placed on `ctl_tx`, which takes the bench's unaligned run from
+97.54% to 99.77% and leaves no bench run failing. Its layout was built to
+GDS from a clean clone at commit 44d271d (run `route_rtl4`, record in
+`runs/route_rtl4.rst`) and judged by sign-off in separate `--only` runs that
+together take in every check: every check passed except goals, whose
+outline items passed in the layout run and whose three bench items passed
+in the function run, since each run measured only its own figures (record
+not applicable: those runs wrote `runs/signoff.csv`). A whole `make signoff` of this
+layout as one command, from a clean checkout, has not been made; that run
+(about 3.5 hours here) is the next step. The own checks pass on the layout
+except utilization (54.45% against 50%, listed). The make signoff run of
+the third freeze (run `release_1_2`, commit 7336a26) was stopped after
+2 h 37 min to free the machine for the fourth freeze; the 17 checks that
+had finished passed, electrical with the new port buffer stage among them.
 
 ## Targets and results
 
-Every figure comes from run `release_1_1` (commit 395378e), the layout that
-`make signoff` built from a clean checkout, unless the row names another run.
-Run `route_rtl3` built the same layout (identical DEF) in a working copy.
-Runs are rows of `runs/runs.csv` with records in `runs/`.
+Every figure comes from run `route_rtl4` (the fourth freeze, commit 44d271d,
+routed from a clean clone) and the sign-off runs on its layout, unless the
+row names another run. Runs are rows of `runs/runs.csv` with records in
+`runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +103.3 ps (func SS); func TT +236.9, FF +305.5; shift +505.0 at SS | `release_1_1`, 395378e |
-| Hold slack, same | not negative | +13.4 ps (FF); +38.1 at SS, +22.3 at TT | `release_1_1`, 395378e |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 304.9, 313.1, 270.2 ps (FF 194.9, 208.9, 178.0) | `release_1_1`, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 37.0 ps (FF 35.2) | `release_1_1`, 395378e |
-| Skew within clk_noc | at most 80 ps | 8.8 ps (FF 11.5) | `release_1_1`, 395378e |
-| Clock at each regional gate | at most 150 ps | 46.7 to 106.8 ps (FF 32.3 to 65.4) | `release_1_1`, 395378e |
-| Slew, capacitance, fanout and port buffers | met | one port without a buffer; met after the port buffer stage | `release_1_1`; `ports_1`, cbc92f5 |
-| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_1`, 395378e |
-| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 97.54%, open | `release_1_1`, 395378e |
-| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_1`, 395378e |
-| Shortest read round trip in the window | at least 500 ns | 501 ns | `release_1_1`, 395378e |
-| SLVT share of cells | at most 25% | 7.14% | `release_1_1`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% | 54.68%, open | `release_1_1`, `make utilization` |
-| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_1` |
-| Static IR drop per rail | at most 3% | VDD 1.22%, VSS 1.16% (estimates: the macros count only their stated power) | `release_1_1`, 395378e |
-| Power at SS on the workload | none | 107.42 mW, 2.27 mW of it leakage (estimate: the six macros count their stated 42.4 mW) | `release_1_1`, 395378e |
-| DRC, LVS, routing on M1 to M7 | clean | pass (DRC on 130 of 648 windows, as the command samples them) | `release_1_1`, 395378e |
-| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass | `release_1_1`, 395378e |
-| Scan shift through all 16 chains | every bit | 31,058 flops on 16 chains, pass | `release_1_1`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `release_1_1`, `make xcheck` |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_1`, `make equivalence` |
-| Coverage of lines and branches | at least 90% | no figure while the unaligned run fails; 100% and 99.9% with that run left out | `release_1_1`; scratch run |
-| Mutants caught | 26 of 30, 14 of 20 in control | not drawn while the unaligned run fails; 26 of 30 and 16 of 20 with that run left out, testbench of b23989f | scratch run |
-| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,174 (31,058 flops) | `release_1_1` |
-| Hold cells in the routed layout | as few as the paths need | 12,495 (11,003 in `release_1_0`; 13,277 before the chain reorder, run `route_base`) | `release_1_1` |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +143.3 ps (func SS); func TT +253.5, FF +308.6; shift +529.6 at SS | `route_rtl4`, 44d271d |
+| Hold slack, same | not negative | +12.0 ps (FF); +31.9 at SS, +19.3 at TT | `route_rtl4`, 44d271d |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.7, 293.8, 265.1 ps (FF 196.5, 192.5, 176.5) | `route_rtl4`, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 33.5 ps (FF 27.4) | `route_rtl4`, `make clock-targets` |
+| Skew within clk_noc | at most 80 ps | 10.1 ps (FF 7.7) | `route_rtl4`, `make clock-targets` |
+| Clock at each regional gate | at most 150 ps | 47.7 to 97.4 ps (FF 30.5 to 65.2) | `route_rtl4`, `make clock-targets` |
+| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `route_rtl4`, 44d271d |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `bench_rtl4`, e73a7da |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `bench_rtl4`, e73a7da |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `bench_rtl4`, e73a7da |
+| Shortest read round trip in the window | at least 500 ns | 504 ns | `bench_rtl4`, e73a7da |
+| SLVT share of cells | at most 25% | 6.60% | `route_rtl4`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% | 54.45%, open | `route_rtl4`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `route_rtl4` |
+| Static IR drop per rail | at most 3% | VDD 1.05%, VSS 1.03% (estimates: the macros count only their stated power) | `route_rtl4`, 44d271d |
+| Power at SS on the workload | none | 107.59 mW, 2.16 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `route_rtl4`, 44d271d |
+| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows) | `route_rtl4`, 44d271d |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items, in 9,264 s) | `route_rtl4`, 44d271d |
+| Scan shift through all 16 chains | every bit | 31,093 flops on 16 chains, pass | `route_rtl4`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `route_rtl4`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | equivalent | `route_rtl4`, `make equivalence` |
+| Coverage of lines and branches | at least 90% | 100% of 2,500 lines, 99.9% of branches (982 of 983) | `bench_rtl4`, e73a7da |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | `bench_rtl4`, e73a7da |
+| Gate-level simulation, synthesized and final netlists | every run passes | every run passes on both netlists (24 of 24), testbench of 44d271d | `route_rtl4`, 44d271d |
+| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,152 (31,093 flops) | `route_rtl4` |
+| Hold cells in the routed layout | as few as the paths need | 10,250 (12,495 in `release_1_1`; 13,277 before the chain reorder, run `route_base`) | `route_rtl4` |
 
 The regional clock gates' locations, clocks and enable slacks at SS and FF
-are in `doc/clock_gates.rst`, generated from the release layout.
+are in `doc/clock_gates.rst`, generated from the layout of `route_rtl4`.
 
 ## Open items
 
-- The bench's unaligned run reaches 97.54% on `ctl_rx`. From 36 tags up the
-  ring's 256 lines set the rate: a line lives about 534 ns and 6.8 lines lie
-  idle on average, while unaligned transfers need 0.476 lines a ns. Three
-  attempts at the cause moved it from 88.39% (the pacing exemption for
-  whole-line reads and the tag count of 36 were kept). The same run fails
-  on the netlists, and its failure keeps coverage from a figure and the
-  mutants from being drawn.
-- Utilization is 54.68% against 50%. At 50% the routed layout would need
+- No whole sign-off run of the fourth freeze's layout as one command from a
+  clean checkout (`make signoff`) has been made; the checks were run in
+  separate `--only` runs on the layout of `route_rtl4`.
+- Utilization is 54.45% against 50%. At 50% the routed layout would need
   about 65,600 um2 of core, and the outline goal allows a die of 62,300 um2,
   so the core is the largest 2:1 core inside the goal.
-- The port buffer stage has been run on the layout of `route_rtl3` and
-  judged by sign-off with `--only` (run `ports_1`); a whole sign-off of the
-  final commit's layout, which `make signoff` builds with that stage, has
-  not been made.
-- The release run recorded its own figures (`--record`), so its record
-  check had nothing older to compare with; `runs/signoff.csv` now holds them.
-- The mutant figures above come from a scratch configuration without the
-  unaligned run, on a testbench committed after release 1.0.
+- Eight of the 50 drawn mutants survive in run `bench_rtl4` (four of 30
+  over all modules, four of 20 in control; a ninth, which survived the
+  draw on the testbench of 44d271d, is caught by a new case in
+  `+test=errors`). Read in the RTL and compared output by output over all
+  twelve runs with and without each mutant, four change nothing at the
+  ports and four change only timing that the specification leaves free, so
+  no test was written for them.
+- The gate-level simulations ran with the testbench of 44d271d; the cases
+  added after it (writes cut by an early tlast) have run on the RTL only.
+- Writes cut by `rst_fab_n` are checked loosely: the bench accepts any run
+  of leading arrived pieces, none included.
+- A `rst_fab_n` while a read waits in the read queue (review case U3) has
+  no directed test.
+- The IR drop and power figures of the integration notes are those of run
+  `release_1_1` (the third freeze's layout).
 - The sign-off's simulator build dropped a compare of a class handle with
   null that shared a condition with other terms, which weakened one check
-  of the T1 case. The testbench now keeps such compares in statements of
-  their own, and no other such condition is left in it.
+  of the T1 case. The testbench keeps such compares in statements of their
+  own, and no other such condition is left in it.
 
 ## Hand-off views
 

@@ -72,6 +72,8 @@ are in `doc/clock_gates.rst`, generated from the layout of `route_rtl4`.
 - No whole sign-off run of the fourth freeze's layout as one command from a
   clean checkout (`make signoff`) has been made; the checks were run in
   separate `--only` runs on the layout of `route_rtl4`.
+- CI took 24.7 minutes in a clean clone (run `ci_rtl4`), above the aim of
+  about 20, now that the mutants are drawn; it ran beside sign-off runs.
 - Utilization is 54.45% against 50%. At 50% the routed layout would need
   about 65,600 um2 of core, and the outline goal allows a die of 62,300 um2,
   so the core is the largest 2:1 core inside the goal.

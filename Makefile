@@ -50,7 +50,8 @@ ci:
 # SIGN-OFF
 # Every result is rebuilt from the committed files, the own checks run on the
 # routed layout, and the sign-off run follows whatever they found; a failed
-# own check is reported again at the end.
+# own check is reported again at the end. Eight cores let the two hours of
+# timing audits run beside the layout checks.
 OWN_CHECKS := equivalence check-floorplan xcheck scan-shift utilization vt-share clock-targets gate-report
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a
 # change that moves them.
@@ -59,6 +60,6 @@ signoff:
 	@$(MAKE) --no-print-directory route gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; fi; \
 	  test $$status = 0 && test -z "$$failed"

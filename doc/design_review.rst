@@ -456,8 +456,14 @@ it was merged; U2 was then fixed in the RTL.
        is dropped with its tag.
      - ``+test=review``, case "reset while a read waits" (``rst_tl_n`` while
        the MRd waits, after it left, and at its placement; a full round of
-       32 reads and a waiting one after the reset). The ``rst_fab_n`` case
-       with a waiting read has no directed test yet.
+       32 reads and a waiting one after the reset); cases "rst_fab_n while
+       a read waits in the read queue" and "rst_fab_n while a read waits, as
+       its MRd is placed" (the waiting MRd leaves once lines are free, no data
+       of a read granted before the reset reaches ``fab_m``, and a new round
+       of 32 reads takes all 256 lines with a 33rd waiting). Seen to fail on
+       two bad copies of the RTL: one where ``rst_fab_n`` clears the read
+       queue, and one where the waiting read is placed without reserving its
+       lines (33 MRds for 33 reads, and the assertion ``ring_lines_bound``).
    * - U4
      - At 99.5% the ring needs 0.995 x 0.476 x 528.9 + 5.2 = 255.8 of 256
        lines, a margin of about 0.4 ns of line life, less than the spread

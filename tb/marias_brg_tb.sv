@@ -3406,6 +3406,8 @@ module marias_brg_tb;
     reset_while_read_waits(0);
     reset_while_read_waits(1);
     reset_while_read_waits(2);
+    fab_reset_while_read_waits(0);
+    fab_reset_while_read_waits(1, 7);
     read_waits_past_timeout();
     cpl_for_waiting_read(1'b0);
     cpl_for_waiting_read(1'b1);
@@ -4071,6 +4073,180 @@ module marias_brg_tb;
                                      placed_delay - 3, placed_delay,
                                      w.cuts[0].mrd_seen ? "reached ctl_tx" : "never reached ctl_tx") : "",
              verdict(errors_before));
+  endtask
+
+  // rst_fab_n while the 33rd read waits in the read queue with all lines held
+  // (mode 0), or at its placement on the lines of the oldest read (mode 1).
+  // Mode 1 answers the oldest read alone and lowers the pin `lead` cycles
+  // ahead of the placement that the rst_tl_n case measured. With a lead of 7
+  // the pin falls after the first beat of the oldest read on fab_m and about
+  // six cycles before the MRd is placed, so the reset reaches clk_tl near the
+  // placement. Every read granted before the reset is
+  // discarded at read-out, the waiting one included, and the ring must then
+  // take exactly 256 lines of new reads.
+  task automatic fab_reset_while_read_waits(int mode, int lead = 0);
+    fab_packet fill[$];
+    fab_packet fresh[$];
+    fab_packet w;
+    fab_packet x;
+    read_cut r1;
+    rx_item items[$];
+    logic [127:0] u;
+    longint t0;
+    longint released;
+    longint reset_fall;
+    longint reset_rise;
+    longint unsigned offset;
+    int old_xfer[$];
+    int base;
+    int errors_before;
+    int leaked;
+    int early_beats;
+    int old_delivered;
+    bit low_seen;
+    bit is_old;
+    bit early_mrd;
+    string what;
+    string placed;
+    errors_before = error_count;
+    what = (mode == 1) ? "rst_fab_n while a read waits, as its MRd is placed"
+                       : "rst_fab_n while a read waits in the read queue";
+    offset = longint'(mode) * 64'h10_0000;
+    ctl_rtt = 100;
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0d00_0000 + offset, ACT_OK, fill);
+    wait_mrds(base + 32, 400);
+    w = dma_read(read_base + 64'h0d08_0000 + offset, 512);
+    wait_read_queued(w, what);
+    foreach (fill[i]) begin
+      old_xfer.push_back(fill[i].xfer);
+    end
+    old_xfer.push_back(w.xfer);
+    r1 = fill[0].cuts[0];
+    fm_log_clear();
+    fm_log_on = 1'b1;
+
+    // oldest read answered alone, at a clk_fab edge
+    if (mode == 1) begin
+      if (placed_delay <= 0) begin
+        fail($sformatf("bench: %s needs the MRd delay of the rst_tl_n case, which is not set", what));
+      end
+      @(posedge clk_fab);
+      items.delete();
+      for (int i = rx_held.size() - 1; i >= 0; i--) begin
+        if (rx_held[i].cut == r1) begin
+          items.push_front(rx_held[i]);
+          rx_held.delete(i);
+        end
+      end
+      released = tl_cycle;
+      foreach (items[i]) begin
+        items[i].ready = released + 1;
+        rx_push(items[i]);
+      end
+      wait_until(released + placed_delay - 3 - lead);
+    end else begin
+      tl_wait(20);
+    end
+
+    // rst_fab_n at its minimum length
+    early_mrd = w.cuts[0].mrd_seen;
+    fab_rst_next = 1'b0;
+    while (rst_fab_n) @(posedge clk_fab);
+    reset_fall = tl_cycle;
+    low_seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      @(posedge clk_fab);
+      low_seen |= !fab_tl_active;
+    end
+    fab_rst_next = 1'b1;
+    while (!rst_fab_n) @(posedge clk_fab);
+    reset_rise = tl_cycle;
+    if (!low_seen) begin
+      fail($sformatf("%s: fab_tl_active stayed high through rst_fab_n", what));
+    end
+    if (mode == 0 && w.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: the waiting MRd left during rst_fab_n while all 256 ring lines were held",
+                     what));
+    end
+    wait_tl_up();
+
+    // held completions released, the waiting MRd goes out once lines are free
+    release_held();
+    t0 = tl_cycle;
+    while (!w.cuts[0].mrd_seen && tl_cycle - t0 < 3000) @(posedge clk_tl);
+    if (!w.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: the waiting MRd never reached ctl_tx after the held completions freed the ring",
+                     what));
+    end
+    drain(8000, $sformatf("%s, reads from before the reset", what));
+    fm_log_on = 1'b0;
+
+    // no fab_m beat of a read granted before the reset
+    leaked = 0;
+    early_beats = 0;
+    for (int i = 0; i < fm_log_user.size(); i++) begin
+      u = fm_log_user[i];
+      if (u[1:0] != KIND_READ_DATA) begin
+        continue;
+      end
+      is_old = 1'b0;
+      foreach (old_xfer[k]) begin
+        is_old |= (int'(u[15:8]) == old_xfer[k]);
+      end
+      if (!is_old) begin
+        continue;
+      end
+      if (mode == 1 && int'(u[15:8]) == r1.xfer && fm_log_cycle[i] < reset_fall) begin
+        early_beats++;
+        continue;
+      end
+      leaked++;
+      if (leaked == 1) begin
+        fail($sformatf("%s: fab_m beat in cycle %0d for xfer %0d offset %0d, a read granted before rst_fab_n",
+                       what, fm_log_cycle[i], u[15:8], u[43:32]));
+      end
+    end
+    old_delivered = delivered_count(fill) + int'(w.cuts[0].delivered);
+    if (mode == 1 && r1.delivered && r1.fabm_start < reset_fall) begin
+      old_delivered--;
+    end
+    if (old_delivered != 0) begin
+      fail($sformatf("%s: %0d of the 33 reads granted before rst_fab_n ended on fab_m", what,
+                     old_delivered));
+    end
+
+    // whole ring for new reads, 32 going and the 33rd waiting
+    ctl_hold = 1'b1;
+    base = mrd_count;
+    fill_ring(read_base + 64'h0e00_0000 + offset, ACT_OK, fresh);
+    x = dma_read(read_base + 64'h0e08_0000 + offset, 512);
+    wait_mrds(base + 32, 400);
+    tl_wait(100);
+    if (mrd_count - base != 32 || x.cuts[0].mrd_seen) begin
+      fail($sformatf("%s: after the reset %0d MRds went out for 33 reads of 512 bytes, expected 32 with the 33rd waiting",
+                     what, mrd_count - base));
+    end
+    release_held();
+    drain(6000, $sformatf("%s, reads after the reset", what));
+    if (mrd_count - base != 33 || !x.cuts[0].delivered || delivered_count(fresh) != 32) begin
+      fail($sformatf("%s: %0d MRds and %0d of 33 reads ended after the reset", what, mrd_count - base,
+                     delivered_count(fresh) + int'(x.cuts[0].delivered)));
+    end
+    check_credits_home($sformatf("after %s", what));
+    check_counters($sformatf("after %s", what));
+
+    if (!w.cuts[0].mrd_seen) begin
+      placed = "never";
+    end else if (early_mrd) begin
+      placed = $sformatf("before the pin fell, %0d cycles ahead", reset_fall - w.cuts[0].mrd_cycle);
+    end else begin
+      placed = $sformatf("%0d cycles after the pin fell (rose at %0d)", w.cuts[0].mrd_cycle - reset_fall,
+                         reset_rise - reset_fall);
+    end
+    $display("CASE %s: checked that fab_tl_active fell, that the waiting MRd reached ctl_tx once lines were free (on ctl_tx %0s), that none of the 33 reads granted before the reset put a beat on fab_m after it (%0d such beats, %0d beats of the oldest read before the pin fell), and that 32 new reads of 512 bytes then went out while the 33rd waited, all 33 ending with their data: %s",
+             what, placed, leaked, early_beats, verdict(errors_before));
   endtask
 
   // COMPLETIONS FOR A WAITING READ

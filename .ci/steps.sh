@@ -42,6 +42,17 @@ step "four-state check refuses a design without reset" make --no-print-directory
 step "synthesis" make --no-print-directory synth
 step "placement" make --no-print-directory place
 step "equivalence" make --no-print-directory equivalence
+# The clock target check on the placed layout (about 400 s) runs beside the
+# early sign-off (about 800 s); its result is counted at the end.
+clock_bad_log=build/signoff/ci_clock_targets_bad.log
+make --no-print-directory clock-targets-bad > "$clock_bad_log" 2>&1 &
+clock_bad_pid=$!
+clock_targets_bad() {
+  local status=0
+  wait "$clock_bad_pid" || status=$?
+  cat "$clock_bad_log"
+  return "$status"
+}
 step "signoff early" signoff run signoff/marias_brg.toml --early build/marias_brg/place/placed.def --out build/signoff/ci_early
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan checker refuses a bad floorplan" make --no-print-directory check-floorplan-bad
@@ -51,9 +62,9 @@ step "scan shift through every chain of the placed netlist" make --no-print-dire
 step "scan shift refuses broken chains" make --no-print-directory scan-shift-bad SCAN_NETLIST=build/marias_brg/place/placed.v
 step "utilization check refuses an over-full core" make --no-print-directory utilization-bad
 step "SLVT check refuses an SLVT-heavy layout" make --no-print-directory vt-share-bad
-step "clock target check refuses a layout without a tree" make --no-print-directory clock-targets-bad
 
-# FUNCTION, counted
+# BACKGROUND STEPS, counted
+step "clock target check refuses a layout without a tree" clock_targets_bad
 step "signoff function, coverage and mutants" function_checks
 
 echo

@@ -363,17 +363,18 @@ The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
 to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
-specification*, section IR budget). Sign-off measured 1.22% on VDD and 1.16%
-on VSS on the layout of the third freeze (run ``release_1_1``). The drop of
-the top's grid and package up to those pins is the top's own share of the
-device's budget, and must be planned there.
+specification*, section IR budget). Sign-off measured 1.05% on VDD and 1.03%
+on VSS on the layout of run ``route_rtl4``. The drop of the top's grid and
+package up to those pins is the top's own share of the device's budget, and
+must be planned there.
 
-The block drew 107.42 mW at SS on the sustained workload, also in the
-sign-off of run ``release_1_1``. Its leakage, which the models carry, is
-2.08 mW at SS, 0.96 mW at TT and 0.89 mW at FF (the views of run
-``route_rtl4``). The macros' share of both rests on their typical-only views
-and is an estimate. The IR drop and the workload power have not yet been
-measured on the layout of run ``route_rtl4``.
+The block drew 107.59 mW at SS on the sustained workload, 2.16 mW of it
+leakage, in the sign-off of run ``route_rtl4``. The leakage that the models
+carry is 2.08 mW at SS, 0.96 mW at TT and 0.89 mW at FF (the views of run
+``route_rtl4``, from the power report of the session that writes each
+model; the cause of its difference from the sign-off's 2.16 mW was not
+traced). The macros' share of both rests on their typical-only
+views and is an estimate.
 
 Abstract
 --------

@@ -34,3 +34,4 @@ model_rtl4,2026-12-24,0ffb3c1,model,,,,,,,,"make model with the read queue in th
 route_rtl4,2026-12-24,44d271d,signoff,143.3,0.0,12.0,0,0,23599.0,130152,"fourth freeze (RTL of 3ab4f5e) to GDS from a clean clone in 1,541 s; own checks pass but utilization (54.45%): clock targets 301.7/293.8/265.1 ps, skew 33.5 ps, gates 47.7-97.4 ps, SLVT 6.60%, scan 31,093 flops; 10,250 hold cells; signoff --only runs (runs/route_rtl4.rst): layout run with --record passes 20 checks (slack 36/36, electrical 13/13, drc, lvs, routing, gatesim 24/24, power 107.59 mW, ir VDD 1.05% VSS 1.03%), its goals errored only on the three bench figures that it did not measure"
 bench_rtl4,2026-12-24,e73a7da,bench,,,,,,,,"sign-off function checks on the final testbench in a clean clone (-j 2, 1,541 s): bench 18 of 18 (unaligned 99.77%, workload 100.00%/100.00%, rtt 504 ns), coverage 100% lines and 99.9% branches, mutants 26 of 30 and 16 of 20 in control (8 survivors, none reachable by a port test); the same checks at 44d271d gave 26 of 30 and 15 of 20"
 ci_rtl4,2026-12-24,dc7a87e,ci,,,,,,,,"make ci through .ci/run in a clean clone, function checks beside the flow steps: 14 passed, 0 failed in 1,479 s (24.7 min) beside the timing audits of route_rtl4; mutants drawn (26 of 30, 16 of 20) in 592 s"
+bench_u3,2026-12-24,fc9c8a9,bench,,,,,,,,"signoff --only lock,design,bench -j 4 in a working copy with the testbench of fc9c8a9 (cases rst_fab_n while a read waits, review case U3): design and bench pass, 12 of 12 runs in 11.9 s of simulation walltime (review 58.4 us simulated); the case failed on two bad RTL copies in a scratch folder (read queue cleared by rst_fab_n: 200 errors; waiting read placed without reserving its lines: 33 MRds for 33 reads and ring_lines_bound)"

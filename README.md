@@ -11,87 +11,77 @@ direction through the block from west to east. Completions are reassembled in a
 
 ![Routed layout of run route_rtl4: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: not signed off.** RTL freeze is declared at the fourth freeze
-(commit 3ab4f5e, `runs/rtl_freeze.rst`): ring lines are reserved when a read
-request is placed on `ctl_tx`, which takes the bench's unaligned run from
-97.54% to 99.77% and leaves no bench run failing. Its layout was built to
-GDS from a clean clone at commit 44d271d (run `route_rtl4`, record in
-`runs/route_rtl4.rst`) and judged by sign-off in separate `--only` runs that
-together take in every check: every check passed except goals, whose
-outline items passed in the layout run and whose three bench items passed
-in the function run, since each run measured only its own figures (record
-not applicable: those runs wrote `runs/signoff.csv`). A whole `make signoff` of this
-layout as one command, from a clean checkout, has not been made; that run
-(about 3.5 hours here) is the next step. The own checks pass on the layout
-except utilization (54.45% against 50%, listed). The make signoff run of
-the third freeze (run `release_1_2`, commit 7336a26) was stopped after
-2 h 37 min to free the machine for the fourth freeze; the 17 checks that
-had finished passed, electrical with the new port buffer stage among them.
+**Status: SIGNOFF PASS on `marias_brg`, with one own check open.**
+`make signoff`, run once as one command from a clean checkout of commit
+857c312 with an empty build folder (run `release_1_3`, record in
+`runs/release_1_3.rst`), rebuilt the fourth freeze (RTL of commit 3ab4f5e,
+`runs/rtl_freeze.rst`) to GDS, ran the own checks on the routed layout and
+then the whole sign-off, which ended `SIGNOFF PASS marias_brg: 29 passed`
+(frozen, antenna, rebuilt, levels and faults not applicable) in 2 h 54 min
+in all. Every own check passed but utilization (54.45% against 50%), which
+is listed in `signoff/pending` with its figure and cause, so the make
+target exits with status 2. The layout repeated that of run `route_rtl4`
+(same RTL and flow, an earlier commit): the record check found all 31
+figures within 2% of `runs/signoff.csv`, and slack, power, wire length
+and cell area agree to the digits recorded.
 
 ## Targets and results
 
-Every figure comes from run `route_rtl4` (the fourth freeze, commit 44d271d,
-routed from a clean clone) and the sign-off runs on its layout, unless the
-row names another run. Runs are rows of `runs/runs.csv` with records in
-`runs/`.
+Every figure comes from run `release_1_3` (`make signoff` of commit
+857c312 from a clean checkout) unless the row names another run. Runs are
+rows of `runs/runs.csv` with records in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +143.3 ps (func SS); func TT +253.5, FF +308.6; shift +529.6 at SS | `route_rtl4`, 44d271d |
-| Hold slack, same | not negative | +12.0 ps (FF); +31.9 at SS, +19.3 at TT | `route_rtl4`, 44d271d |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.7, 293.8, 265.1 ps (FF 196.5, 192.5, 176.5) | `route_rtl4`, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 33.5 ps (FF 27.4) | `route_rtl4`, `make clock-targets` |
-| Skew within clk_noc | at most 80 ps | 10.1 ps (FF 7.7) | `route_rtl4`, `make clock-targets` |
-| Clock at each regional gate | at most 150 ps | 47.7 to 97.4 ps (FF 30.5 to 65.2) | `route_rtl4`, `make clock-targets` |
-| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `route_rtl4`, 44d271d |
-| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `bench_rtl4`, e73a7da |
-| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `bench_rtl4`, e73a7da |
-| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `bench_rtl4`, e73a7da |
-| Shortest read round trip in the window | at least 500 ns | 504 ns | `bench_rtl4`, e73a7da |
-| SLVT share of cells | at most 25% | 6.60% | `route_rtl4`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% | 54.45%, open | `route_rtl4`, `make utilization` |
-| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `route_rtl4` |
-| Static IR drop per rail | at most 3% | VDD 1.05%, VSS 1.03% (estimates: the macros count only their stated power) | `route_rtl4`, 44d271d |
-| Power at SS on the workload | none | 107.59 mW, 2.16 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `route_rtl4`, 44d271d |
-| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows) | `route_rtl4`, 44d271d |
-| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items, in 9,264 s) | `route_rtl4`, 44d271d |
-| Scan shift through all 16 chains | every bit | 31,093 flops on 16 chains, pass | `route_rtl4`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `route_rtl4`, `make xcheck` |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `route_rtl4`, `make equivalence` |
-| Coverage of lines and branches | at least 90% | 100% of 2,500 lines, 99.9% of branches (982 of 983) | `bench_rtl4`, e73a7da |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | `bench_rtl4`, e73a7da |
-| Gate-level simulation, synthesized and final netlists | every run passes | every run passes on both netlists (24 of 24), testbench of 44d271d | `route_rtl4`, 44d271d |
-| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,152 (31,093 flops) | `route_rtl4` |
-| Hold cells in the routed layout | as few as the paths need | 10,250 (12,495 in `release_1_1`; 13,277 before the chain reorder, run `route_base`) | `route_rtl4` |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +143.3 ps (func SS); func TT +253.5, FF +308.6; shift +529.6 at SS | `release_1_3`, 857c312 |
+| Hold slack, same | not negative | +12.0 ps (FF); +31.9 at SS, +19.3 at TT | `release_1_3`, 857c312 |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.7, 293.8, 265.1 ps (FF 196.5, 192.5, 176.5) | `release_1_3`, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 33.5 ps (FF 27.4) | `release_1_3`, `make clock-targets` |
+| Skew within clk_noc | at most 80 ps | 10.1 ps (FF 7.7) | `release_1_3`, `make clock-targets` |
+| Clock at each regional gate | at most 150 ps | 47.7 to 97.4 ps (FF 30.5 to 65.2) | `release_1_3`, `make clock-targets` |
+| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `release_1_3`, 857c312 |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_3`, 857c312 |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `release_1_3`, 857c312 |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_3`, 857c312 |
+| Shortest read round trip in the window | at least 500 ns | 504 ns | `release_1_3`, 857c312 |
+| SLVT share of cells | at most 25% | 6.60% | `release_1_3`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% | 54.45%, open | `release_1_3`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_3` |
+| Static IR drop per rail | at most 3% | VDD 1.05%, VSS 1.03% (estimates: the macros count only their stated power) | `release_1_3`, 857c312 |
+| Power at SS on the workload | none | 107.59 mW, 2.16 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `release_1_3`, 857c312 |
+| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows: 130 of 648) | `release_1_3`, 857c312 |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items) | `release_1_3`, 857c312 |
+| Scan shift through all 16 chains | every bit | 31,093 flops on 16 chains, pass | `release_1_3`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `release_1_3`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_3`, `make equivalence` |
+| Coverage of lines and branches | at least 90% | 100% of 2,500 lines, 99.9% of branches | `release_1_3`, 857c312 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | `release_1_3`, 857c312 |
+| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24, testbench of 857c312 | `release_1_3`, 857c312 |
+| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,146 in the sign-off's count (130,152 in synthesis's, 31,093 flops) | `release_1_3` |
+| Hold cells in the routed layout | as few as the paths need | 10,250 (12,495 in `release_1_1`; 13,277 before the chain reorder, run `route_base`) | `route_rtl4`, same layout |
 
 The regional clock gates' locations, clocks and enable slacks at SS and FF
 are in `doc/clock_gates.rst`, generated from the layout of `route_rtl4`.
 
 ## Open items
 
-- No whole sign-off run of the fourth freeze's layout as one command from a
-  clean checkout (`make signoff`) has been made; the checks were run in
-  separate `--only` runs on the layout of `route_rtl4`.
-- CI took 24.7 minutes in a clean clone (run `ci_rtl4`), above the aim of
-  about 20, now that the mutants are drawn; it ran beside sign-off runs.
-- Utilization is 54.45% against 50%. At 50% the routed layout would need
-  about 65,600 um2 of core, and the outline goal allows a die of 62,300 um2,
-  so the core is the largest 2:1 core inside the goal.
-- Eight of the 50 drawn mutants survive in run `bench_rtl4` (four of 30
-  over all modules, four of 20 in control; a ninth, which survived the
-  draw on the testbench of 44d271d, is caught by a new case in
-  `+test=errors`). Read in the RTL and compared output by output over all
-  twelve runs with and without each mutant, four change nothing at the
-  ports and four change only timing that the specification leaves free, so
-  no test was written for them.
-- The gate-level simulations ran with the testbench of 44d271d; the cases
-  added after it (writes cut by an early tlast) have run on the RTL only.
+- Utilization is 54.45% against 50% (run `release_1_3`), listed in
+  `signoff/pending`. At 50% the routed layout would need about 65,600 um2
+  of core, and the outline goal allows a die of 62,300 um2, so the core is
+  the largest 2:1 core inside the goal. `make signoff` therefore exits with
+  status 2 although the sign-off passes.
+- Eight of the 50 drawn mutants survive (run `release_1_3`: survivors 8,
+  20, 22 and 27 of the whole draw, 94, 100, 104 and 107 in control; the
+  same in run `bench_rtl4`). Read in the RTL and compared output by output
+  over all twelve runs with and without each mutant (on the testbench of
+  e73a7da), four change nothing at the ports and four change only timing
+  that the specification leaves free, so no test was written for them.
 - Writes cut by `rst_fab_n` are checked loosely: the bench accepts any run
   of leading arrived pieces, none included.
-- A `rst_fab_n` while a read waits in the read queue (review case U3) has
-  no directed test.
-- The IR drop and power figures of the integration notes are those of run
-  `release_1_1` (the third freeze's layout).
+- The `rst_fab_n` case of a waiting read (review case U3) lowers the pin
+  near the placement of the read's MRd, but the bench cannot see the clk_tl
+  copy of the reset, so the reset landing exactly in the placement cycle is
+  not shown.
 - The sign-off's simulator build dropped a compare of a class handle with
   null that shared a condition with other terms, which weakened one check
   of the T1 case. The testbench keeps such compares in statements of their
@@ -126,7 +116,9 @@ stream), Verilator, and, for `make model` only, the Debian package rumur.
 Where no tool is named, `signoff` makes the check; the own checks below cover
 the targets that it does not measure.
 
-The test command is `make ci` (what CI runs, through `.ci/run`). Other targets:
+The test command is `make ci` (what CI runs, through `.ci/run`); in a clean
+clone of commit 9fd4e73 it passed 14 of 14 steps in 776 s (run `ci_rel3`).
+Other targets:
 
 | Target | What it does |
 |---|---|

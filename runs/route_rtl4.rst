@@ -101,3 +101,7 @@ CI in a clean clone of commit dc7a87e (``.ci/run``, with the function checks
 beside the flow steps and mutants drawn) passed 14 of 14 steps in 1,479 s
 (24.7 min), beside the last sign-off runs, which is above the aim of about
 20 minutes.
+
+The whole ``make signoff`` of this layout followed as run ``release_1_3``
+(``runs/release_1_3.rst``): SIGNOFF PASS, with the same slack, power, wire
+length and cell area.

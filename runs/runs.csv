@@ -37,3 +37,4 @@ ci_rtl4,2026-12-24,dc7a87e,ci,,,,,,,,"make ci through .ci/run in a clean clone, 
 bench_u3,2026-12-24,fc9c8a9,bench,,,,,,,,"signoff --only lock,design,bench -j 4 in a working copy with the testbench of fc9c8a9 (cases rst_fab_n while a read waits, review case U3): design and bench pass, 12 of 12 runs in 11.9 s of simulation walltime (review 58.4 us simulated); the case failed on two bad RTL copies in a scratch folder (read queue cleared by rst_fab_n: 200 errors; waiting read placed without reserving its lines: 33 MRds for 33 reads and ring_lines_bound)"
 release_1_3,2026-12-24,857c312,signoff,143.3,0.0,12.0,0,0,23599.0,130146,"make signoff from a clean clone with an empty build folder, one command, 10,477 s (sign-off 8,456 s on eight cores): SIGNOFF PASS marias_brg, 29 passed, frozen, antenna, rebuilt, levels and faults not applicable, record 31 of 31 within 2% of runs/signoff.csv; own checks pass but utilization (54.45%, listed), so make exits 2; IR VDD 1.05% VSS 1.03%, 107.59 mW, mutants 26 of 30 and 16 of 20, gatesim 24 of 24 (runs/release_1_3.rst)"
 ci_rel3,2026-12-24,9fd4e73,ci,,,,,,,,".ci/run in a clean clone, alone on the machine: 14 passed, 0 failed in 776 s (12.9 min), with the clock target check on the placed layout beside the early sign-off"
+ci_final,2026-12-24,2c61e83,ci,,,,,,,,".ci/run in a clean clone of the commit with the release records, alone on the machine: 14 passed, 0 failed in 928 s (15.5 min)"

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/place/3_1_global.odb
+read_db $build/place/3_1_spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

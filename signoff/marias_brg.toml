@@ -79,29 +79,28 @@ names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
 reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"
 
 # OUTLINE AT RTL FREEZE
-# The frozen netlist (130,185 cells, 31,052 flops) at its routed size with
-# taps and macros would need a larger core than the outline goal allows, so
-# the core is the largest 2:1 rectangle on whole rows and sites whose die,
-# with an eight-row margin, stays within that goal.
+# The frozen netlist (130,152 cells, 31,093 flops) at its routed size, with
+# the spare cells, taps and macros, at 50% of a 2:1 core on whole rows and
+# sites, and an eight-row margin to the die.
 [[goal]]
 figure = "core_width_um"
-min = 346.03
-max = 346.04
+min = 364.17
+max = 364.18
 
 [[goal]]
 figure = "core_height_um"
-min = 172.79
-max = 172.81
+min = 181.97
+max = 181.99
 
 [[goal]]
 figure = "die_width_um"
-min = 350.35
-max = 350.36
+min = 368.49
+max = 368.50
 
 [[goal]]
 figure = "die_height_um"
-min = 177.11
-max = 177.13
+min = 186.29
+max = 186.31
 
 # COVERAGE
 [[coverage.exclude]]

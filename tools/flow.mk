@@ -46,7 +46,7 @@ $(PLACE_DIR)/$(3): $(PLACE_DIR)/$(1).sha
 	@echo "stage $(1)"
 	@STAGE=$(1) $(LAYPNR) --no-guess -exit tools/stage.tcl > $(PLACE_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/$(1).log; exit 1; }
-	@grep -h "^FLOORPLAN\|^PORTS\|^MACRO\|^TAPS\|^GATE\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
+	@grep -h "^FLOORPLAN\|^SPARE\|^PORTS\|^MACRO\|^TAPS\|^GATE\|^SCAN\|^REPORT\|^The run ends" $(PLACE_DIR)/$(1).log || true
 endef
 
 # SYNTHESIS
@@ -71,7 +71,8 @@ $(eval $(call stage,gates,$(PLACE_DIR)/2_4_taps.odb,2_5_gates.odb))
 $(eval $(call stage,pdn,$(PLACE_DIR)/2_5_gates.odb,2_6_pdn.odb))
 $(eval $(call stage,scan_swap,$(PLACE_DIR)/2_6_pdn.odb,2_7_scan.odb))
 $(eval $(call stage,global_place,$(PLACE_DIR)/2_7_scan.odb constraints/func.sdc,3_1_global.odb))
-$(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_global.odb,3_2_stitched.odb))
+$(eval $(call stage,spares,$(PLACE_DIR)/3_1_global.odb,3_1_spares.odb))
+$(eval $(call stage,scan_stitch,$(PLACE_DIR)/3_1_spares.odb,3_2_stitched.odb))
 $(eval $(call stage,detail_place,$(PLACE_DIR)/3_2_stitched.odb constraints/func.sdc,3_3_placed.odb))
 $(eval $(call stage,report_place,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/report.tcl,report_place.txt))
 $(eval $(call stage,clock_tree,$(PLACE_DIR)/3_3_placed.odb constraints/func.sdc flow/hold_chains.tcl,4_1_cts.odb))

@@ -110,6 +110,13 @@ module marias_brg_tb;
   localparam int LOST_EDGE = 2;
   localparam int TAKE_EDGE = 4;
 
+  // Cycles from the last beat of a read's last completion on ctl_rx to its
+  // first beat taken on fab_m (bench cycles, fab_m always ready): port
+  // register, parser, lookup and update, one cycle each, at most four to the
+  // ring read, one to the clk_fab capture, then two clk_fab cycles to the pins
+  // and the clk_fab edge that takes the beat.
+  localparam int CPL_TO_FAB_M = 15;
+
   // BENCH STATE
   longint tl_cycle = 0;
   longint fab_cycle = 0;
@@ -4764,6 +4771,7 @@ module marias_brg_tb;
     drain(1000, "second completion for a free handle");
     h = host_read_req(host_base + 64'h3a0, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
     drain(3000, "host read after a second completion");
+    cpl_behind_last_cases();
   endtask
 
   // Writes whose tlast comes early, each followed by a whole 4 KB write. The
@@ -5988,6 +5996,61 @@ module marias_brg_tb;
       random_phase(14000);
       drain(20000, "random traffic");
     end
+  endtask
+
+  // COMPLETIONS BEHIND A READ'S LAST ONE
+  // A completion that the bridge drops must not hold back the read-out of a
+  // read whose data is all in. Two cases follow the last completion of a read
+  // in the next ctl_rx slots: a second copy of that completion (tag, byte
+  // count and lower address of the read, so it points at the read's own
+  // lines), and a beat whose slot 0 holds a dropped message and whose slot 1
+  // starts a completion for a tag beyond NUM_TAGS. Each read must reach fab_m
+  // within the same bound as a read with nothing behind it. Both round trips
+  // of each case are run, so that the last completion ends on either phase
+  // of clk_fab.
+  task automatic cpl_behind_last_read(int shape, int rtt);
+    fab_packet p;
+    read_cut c;
+    longint unsigned a;
+    longint ready;
+    int latency;
+    string what;
+    ctl_rtt = rtt;
+    a = read_base + 64'h0b00_0000 + longint'(shape * 4096 + rtt * 64);
+    p = dma_read(a, (shape == 2) ? 32 : 64);
+    c = p.cuts[0];
+    while (!c.mrd_seen) @(posedge clk_tl);
+    ready = c.mrd_cycle + longint'(rtt);
+    case (shape)
+      1: begin
+        send_unexpected(c.tag, c.addr, 64, ready);
+        what = "a second copy of its completion";
+      end
+      2: begin
+        host_message(ready);
+        host_message(ready);
+        send_unexpected(NUM_TAGS + 5, c.addr, 16, ready);
+        what = "a message and a completion starting in slot 1";
+      end
+      default: what = "nothing";
+    endcase
+    drain(2000, $sformatf("read with %s behind its last completion", what));
+    latency = int'(c.fabm_start - c.last_cpl_end);
+    note($sformatf("read with %s behind its last completion (round trip %0d): on fab_m %0d cycles after it",
+                   what, rtt, latency));
+    if (!c.delivered || latency > CPL_TO_FAB_M) begin
+      fail($sformatf("read with %s behind its last completion reached fab_m %0d cycles after it, more than %0d",
+                     what, latency, CPL_TO_FAB_M));
+    end
+  endtask
+
+  task automatic cpl_behind_last_cases();
+    for (int shape = 0; shape < 3; shape++) begin
+      for (int rtt = 60; rtt < 62; rtt++) begin
+        cpl_behind_last_read(shape, rtt);
+      end
+    end
+    check_counters("after completions behind a read's last one");
   endtask
 
   //==========================================================================

@@ -38,3 +38,8 @@ bench_u3,2026-12-24,fc9c8a9,bench,,,,,,,,"signoff --only lock,design,bench -j 4 
 release_1_3,2026-12-24,857c312,signoff,143.3,0.0,12.0,0,0,23599.0,130146,"make signoff from a clean clone with an empty build folder, one command, 10,477 s (sign-off 8,456 s on eight cores): SIGNOFF PASS marias_brg, 29 passed, frozen, antenna, rebuilt, levels and faults not applicable, record 31 of 31 within 2% of runs/signoff.csv; own checks pass but utilization (54.45%, listed), so make exits 2; IR VDD 1.05% VSS 1.03%, 107.59 mW, mutants 26 of 30 and 16 of 20, gatesim 24 of 24 (runs/release_1_3.rst)"
 ci_rel3,2026-12-24,9fd4e73,ci,,,,,,,,".ci/run in a clean clone, alone on the machine: 14 passed, 0 failed in 776 s (12.9 min), with the clock target check on the placed layout beside the early sign-off"
 ci_final,2026-12-24,2c61e83,ci,,,,,,,,".ci/run in a clean clone of the commit with the release records, alone on the machine: 14 passed, 0 failed in 928 s (15.5 min)"
+ports_mut,2026-12-24,ea0bb99,bench,,,,,,,,"every output of the twelve bench runs printed at each change and compared with and without each of the eight survivors of release_1_3, on the sign-off's mutated netlist in a scratch build: all runs pass; 8, 20, 27, 94, 100 and 104 change no output, 22 only fab_m_tdata under tkeep zero, 107 the time of time-out packets (-26 to +14 ns) and what follows (runs/mutants.rst)"
+bench_mut,2026-12-24,4daa4c5,bench,,,,,,,,"signoff --only lock,design,bench -j 4 with the case of dropped completions behind a read's last one (errors run, bound 15 cycles to fab_m): 12 of 12 runs pass in 11.0 s of simulation, 67 s in all; figures unchanged (100.00%, 100.00%, 504 ns; unaligned 99.77%, 99.98%)"
+bench_mut8,2026-12-24,4daa4c5,bench,,,,,,,,"design and bench on a scratch copy with mutant 8 applied by hand and the two assertions of brg_cpl_stream left out: the errors run fails (read behind a message and a slot-1 completion start on fab_m after 16 cycles, more than 15); with the assertions kept, nine runs stop on late_start_after_main"
+bench_mut100,2026-12-24,4daa4c5,bench,,,,,,,,"design and bench on a scratch copy with mutant 100 applied by hand: the errors run fails (read behind a second copy of its completion on fab_m after 17 and 16 cycles, more than 15)"
+mutants_mut,2026-12-24,4daa4c5,mutants,,,,,,,,"signoff --only mutants -j 4, same draw: 27 of 30 and 17 of 20 caught in 702 s (8 and 100 caught by the errors run); 20, 22, 27, 94, 104 and 107 survive, proofs undecided (runs/mutants.rst)"

@@ -204,3 +204,10 @@ a proof, since the sign-off's proof did not finish. Mutants 20, 27, 94 and
 104 also show logic that never decides an output: the reset's clear of
 ``tag_discard``, the first wrap in ``tail_after_main``, the
 ``x_word_zero`` path of shared write pieces and ``block_next``.
+
+The bound of the new case has no slack: the reference read takes exactly
+15 cycles on one clk_fab phase. It counts each stage that the specification
+names as one cycle of its own, and reads the wait for a free gearbox slot,
+``fab_m_tready`` and queued host writes as absent, which holds in this case
+because the block is idle around it. A change of one cycle anywhere on that
+path will fail it, and the bound then has to be derived again.

@@ -52,25 +52,32 @@ most 150 ps to the clock pin of every regional gate. ``checks/clock_targets.tcl`
 measures them on the routed layout with extracted parasitics, and
 ``checks/gate_report.tcl`` writes the report of the gates.
 
-On the routed layout that the flow builds at RTL freeze (run ``route_slew``),
-with parasitics extracted by ``make clock-targets``:
+On the routed layout of the fourth freeze with spare cells (run
+``route_spares``), with parasitics extracted by ``make clock-targets``:
 
 ==========================================  ============  ============  =======
 Figure                                      SS            FF            Limit
 ==========================================  ============  ============  =======
-Insertion clk_tl                            280.9 ps      179.3 ps      350 ps
-Insertion clk_fab                           281.7 ps      190.9 ps      350 ps
-Insertion clk_noc                           234.9 ps      156.3 ps      350 ps
-Skew, clk_tl and clk_fab sinks together     26.2 ps       29.4 ps       80 ps
-Skew, clk_noc                               10.0 ps       9.5 ps        80 ps
-Clock at the regional gates                 48 to 94 ps   33 to 62 ps   150 ps
+Insertion clk_tl                            301.9 ps      191.6 ps      350 ps
+Insertion clk_fab                           303.8 ps      199.9 ps      350 ps
+Insertion clk_noc                           254.8 ps      170.2 ps      350 ps
+Skew, clk_tl and clk_fab sinks together     29.3 ps       29.7 ps       80 ps
+Skew, clk_noc                               21.3 ps       14.8 ps       80 ps
+Clock at the regional gates                 33 to 104 ps  20 to 64 ps   150 ps
 ==========================================  ============  ============  =======
 
-clk_tl has 21,094 sinks (1,001 ungated registers, 20,087 behind the gates and
-six macro clock pins), clk_fab 5,012 and clk_noc 1,154. Skew is the spread of
-the late arrivals. Measured from the earliest early arrival instead, it is
-57.3 ps at SS. The gates' locations, clocks and enable slacks are in the
-regional clock gate report, which ``make gate-report`` writes.
+clk_tl has 24,971 sinks (1,010 ungated registers, 23,955 behind the gates and
+six macro clock pins), clk_fab 5,057 and clk_noc 1,172, the spare flops
+included. Skew is the spread of the late arrivals. Measured from the earliest
+early arrival instead, it is 64.7 ps at SS. The gates' locations, clocks and
+enable slacks are in the regional clock gate report, which ``make
+gate-report`` writes.
+
+The outline of this run is 5% wider and taller than that of run
+``release_1_3``, so the trunk from the south pins to the northern gates is
+about 10 um longer. Insertion grew by 0.2 ps on clk_tl and 10.0 ps on clk_fab,
+and the transmit gate's clock by 7 ps, to 104.4 ps, all inside their limits.
+The slowest clk_tl sink is still a ring macro's clock pin.
 
 On placement estimates the branches met within 14.3 ps. Once routed, the
 gated regions arrive 20 to 40 ps after the padded taps, because their leaf

@@ -10,8 +10,9 @@ The first synthesis of the whole RTL, with 64 tags (commit 0d549ba), counted
 124,221 cells and 29,827 flops, 18,007 um2 of standard cells against the 9,500
 that the plan estimated, and gave a core of 341.7 x 170.6 um (see *First
 synthesis count* and *First placement* under ``runs/``). The tag count was
-then set to 32. Every figure below comes from the synthesis and placement of
-that RTL (commit dbb2bf6, runs ``place_tags32`` and ``place_gates``).
+then set to 32. Every figure below comes from the fourth RTL freeze (commit
+3ab4f5e) placed and routed on the outline below (run ``route_spares``) unless
+it names another run.
 
 .. image:: layout.png
 
@@ -28,18 +29,26 @@ the core at a 25 um pitch. So
 
 as a 2:1 rectangle on an even number of 0.27 um rows (the rails pair up) and
 a width on the 0.432 um macro grid, with a margin of eight rows (2.16 um) to
-the die. The outline goal of the specification caps the die at 62,300 um2,
+the die. The outline goal of the specification caps the die at 69,000 um2,
 and where the rule asks for more the core is the largest such rectangle
 inside the goal (``flow/floorplan.tcl``).
 
+Spare cells (see below) count at their own size, one cluster for every
+point of their grids, so the rule reads
+
+  core = (1.135 x (cells + scan) + spares + macros) / (0.50 - 0.0040)
+
 At the fourth RTL freeze synthesis gives 130,152 cells with 31,093 flops,
-18,720 um2 of cells and 2,267 um2 of scan growth, and the macros take 8,730
-um2 (four of 16.72 x 84.0 um and two of 33.25 x 46.8 um). The rule asks for
-about 65,600 um2 of core, which the goal does not allow, so the core is
-346.032 x 172.800 um on 640 rows in a die of 350.352 x 177.120 um (62,054
-um2). The sign-off configuration holds these four sizes as goals. On the
-routed layout cells, taps and macros take 54.45% of the core (run
-``route_rtl4``), against the 50% target; the miss is listed.
+18,720 um2 of cells and 2,267 um2 of scan growth, the spare grids hold 157
+clusters of 1.87 um2 (293 um2), and the macros take 8,730 um2 (four of 16.72 x
+84.0 um and two of 33.25 x 46.8 um). The rule asks for 66,270 um2 of core, so
+the core is 364.176 x 181.980 um on 674 rows in a die of 368.496 x 186.300 um
+(68,651 um2), inside the outline goal of 69,000 um2. The sign-off
+configuration holds these four sizes as goals. On the routed layout cells,
+taps and macros take 49.71% of the core (run ``route_spares``).
+
+The outline of the first three freezes was capped by an older goal of 62,300
+um2, which left the routed layout at 54.45% (run ``release_1_3``).
 
 The band, the corridor and the macro channels keep their sizes (50 um, 10 um
 and 10 um), which the NoC repeaters, the trunk and the macros' hold cells set,
@@ -56,12 +65,12 @@ where the sites (0.054 um) and the M5 tracks (0.048 um) agree.
 =========================  ======  ===========================  ==============
 Macro                      Orient  Core corner (die, um)        Role
 =========================  ======  ===========================  ==============
-``u_reasm.u_ring0``        MY      (14.256, 41.040)             ring, pair 0
-``u_reasm.u_ring1``        R0      (41.040, 41.040)             ring, pair 0
-``u_reasm.u_ring2``        MY      (65.664, 41.040)             ring, pair 1
-``u_reasm.u_ring3``        R0      (92.448, 41.040)             ring, pair 1
-``u_tx_asm.u_wbuf0``       MY      (207.792, 60.480)            write buffer
-``u_tx_asm.u_wbuf1``       R0      (250.992, 60.480)            write buffer
+``u_reasm.u_ring0``        MY      (14.256, 51.840)             ring, pair 0
+``u_reasm.u_ring1``        R0      (41.040, 51.840)             ring, pair 0
+``u_reasm.u_ring2``        MY      (65.664, 51.840)             ring, pair 1
+``u_reasm.u_ring3``        R0      (92.448, 51.840)             ring, pair 1
+``u_tx_asm.u_wbuf0``       MY      (237.168, 69.120)            write buffer
+``u_tx_asm.u_wbuf1``       R0      (280.368, 69.120)            write buffer
 =========================  ======  ===========================  ==============
 
 - The ring macros start 12 um from the west core edge, which leaves the west
@@ -69,22 +78,22 @@ Macro                      Orient  Core corner (die, um)        Role
   macros of a pair stand 10.06 um apart, and the pairs 7.9 um back to back.
   Their pins are on the macro's west edge, so the western macro of each pair
   is mirrored and both face the channel.
-- The rings are centred on the core's height within the 2.16 um grid (83.04
-  against 83.43 um), so they reach 42 um above and below the centre of the
+- The rings are centred on the core's height within the 2.16 um grid (93.84
+  against 93.15 um), so they reach 42 um above and below the centre of the
   50 um NoC band.
-- 51 um stay between the last ring macro and the corridor for the tag table
+- 70 um stay between the last ring macro and the corridor for the tag table
   and the reassembly control.
 - The write buffers face each other across 9.95 um in the east half, the pair
   centred between the corridor and the east core edge, and lie inside the
-  band (60.5 to 107.3 um against 58.4 to 108.4 um).
+  band (69.1 to 115.9 um against 68.2 to 118.2 um).
 - Each macro is locked in place and has a 1 um halo in which the rows are cut,
   so no cell lies there.
 
 Trunk corridor
 --------------
 
-A hard placement blockage 10.04 um wide stands on the centre line (x = 159.8
-to 169.8 um) over the full core height, for the clk_tl and clk_fab trunk from
+A hard placement blockage 10.04 um wide stands on the centre line (x = 179.2
+to 189.3 um) over the full core height, for the clk_tl and clk_fab trunk from
 the south pins. It keeps every cell out. The tap cells that fall into it are
 moved to its west edge, or to its east edge where a tap already stands
 there, which keeps every cell within the tap distance. The trunk buffers go
@@ -99,11 +108,11 @@ of its region nearest the spine, before the grid and placement:
 ==================  =========================  ====================================
 Gate                Place (um)                 Region
 ==================  =========================  ====================================
-``u_cg_rx``         156.8, 7.0 (west side)     receive, at the foot of the spine
-``u_cg_tx``         171.9, 7.0 (east side)     transmit, at the foot of the spine
-``u_cg_reasm``      156.8, 83.4 (west side)    reassembly, at the centre of the band
-``u_cg_gearbox``    156.8, 113.4 (west side)   gearbox (clk_fab), north of the band
-``u_cg_split``      171.9, 113.4 (east side)   splitter, north of the band
+``u_cg_rx``         175.8, 7.0 (west side)     receive, at the foot of the spine
+``u_cg_tx``         191.3, 7.0 (east side)     transmit, at the foot of the spine
+``u_cg_reasm``      176.2, 93.2 (west side)    reassembly, at the centre of the band
+``u_cg_gearbox``    176.2, 123.1 (west side)   gearbox (clk_fab), north of the band
+``u_cg_split``      191.3, 123.1 (east side)   splitter, north of the band
 ==================  =========================  ====================================
 
 The ``ctl_rx`` valid, start, end and end-pointer pins are at the corridor end
@@ -111,11 +120,64 @@ of the receive pins, so the valid port register and the receive gate that it
 opens a cycle ahead stand close together (enable slack +424 ps with ideal
 clocks, run ``place_gates``).
 
+Spare cells
+-----------
+
+Spare gates and flops stand ready for metal-only changes after hand-off. The
+flow adds them after the first global placement (``flow/spares.tcl``), in
+clusters of fifteen cells that share one tie cell:
+
+================  =====  ====================================================
+Cell              Count  Use
+================  =====  ====================================================
+``NAND2x1``       2      any two-input function with the inverters
+``NOR2x1``        2      the same, for active-low terms
+``INVx2``         2      inversions, and the select of the multiplexer
+``INVx4``         1      a stronger inversion or a repeater
+``BUFx2``         1      a delay or a repeater on a short net
+``BUFx4``         1      a repeater on a long net
+``AO22x1``        1      a 2:1 multiplexer, with an inverter for its select
+``AOI21x1``       1      an and-or term in one stage
+``OAI21x1``       1      an or-and term in one stage
+``SDFHx1``        2      a register, on a scan chain
+``TIELOx1``       1      holds every input of the cluster low
+================  =====  ====================================================
+
+All are RVT cells of the sizes that synthesis uses most, 1.87 um2 a cluster.
+
+- One cluster stands at each point of a 16 x 7 grid over the core, that is
+  one every 22.8 x 26.0 um, which keeps any cell within about 17 um of a
+  spare. Points on a macro, its halo with a 2 um margin, or the corridor are
+  left out.
+- The receive, reassembly and splitter regions, where most control logic
+  sits, get a 5 x 3 grid each on top, over the box between the 10th and 90th
+  percentile of the flops behind the region's clock gate. Their logic spreads
+  wide (the receive box is 119.5 x 93.2 um, the reassembly box 187.7 x 102.8
+  um around the ring macros, the splitter box 74.3 x 33.4 um), so the boxes
+  are taken from the placement rather than drawn.
+- Run ``route_spares`` placed 127 clusters (92 on the even grid, 12 over
+  the receive region, 8 over the reassembly region, where the ring macros take
+  seven points, and 15 over the splitter), 1,905 cells and 237.0 um2, 0.99% of
+  the routed cell area. They count in the utilization like every other cell.
+- A spare flop takes the clock net of the flop nearest to its cluster before
+  the tree is built, so the tree builder hangs it on a leaf of the same tree
+  as its neighbours, behind the same regional gate (of the 127 clusters, 108
+  are behind a regional gate). An ECO flop is then clocked like the logic
+  around it.
+- The spare flops are scan flops with D tied low and SE on ``scan_en``, and
+  the chain stitching takes them like every other flop of their domain, so
+  the shift test covers them and a change that uses one leaves its chain as
+  it is. They add 254 flops to the chains.
+- Gate outputs stay open. The gates and tie cells are kept from repair, which
+  would otherwise size or remove them. The flops are left free, because the
+  tree builder refuses a sink that is kept from change.
+- Every spare is named ``spare_<cluster>_<cell>_<index>``.
+
 Rows and taps
 -------------
 
 Taps are placed at a 25 um pitch, with a tap cell as end cap at each row end
-(2,786 taps and 1,204 end caps, 160 of them moved out of the corridor). The rows in the 10 um macro channels are
+(3,845 taps and 1,348 end caps, 161 of them moved out of the corridor). The rows in the 10 um macro channels are
 8.06 um long once the halos are cut, shorter than tapcell serves, but their
 end caps are taps, so every row piece holds one. The tap stage places a tap in
 any row piece left bare; on this floorplan there are none.
@@ -129,21 +191,21 @@ spread evenly over the unit that takes it, on tracks of its layer.
 =======  =====  ======  ===========================================================
 Edge     Pins   Layer   Interfaces, west to east or south to north
 =======  =====  ======  ===========================================================
-South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 155 um, its
+South    555    M5      ``ctl_rx`` over the receive side (x = 5 to 174 um, its
                         credits first and its valid bit last),
-                        ``clk_tl`` and ``clk_fab`` at 164 and 166 um, at the foot
-                        of the corridor, ``ctl_tx`` over the transmit side (175 to
-                        325 um)
+                        ``clk_tl`` and ``clk_fab`` at 183 and 185 um, at the foot
+                        of the corridor, ``ctl_tx`` over the transmit side (194 to
+                        363 um)
 North    1,417  M5      ``fab_m`` and ``fab_tl_active`` over the gearbox (5 to
-                        155 um), ``fab_s`` over the splitter (175 to 325 um)
+                        174 um), ``fab_s`` over the splitter (194 to 363 um)
 West     704    M4, M6  APB, ``clk_apb`` and the resets below the band, ``clk_noc``
                         and ``rst_noc_n`` at its foot, ``noc_w_in`` on M4 and
                         ``noc_w_out`` on M6 across it, the scan ports above it
 East     576    M4, M6  ``noc_e_out`` on M4 and ``noc_e_in`` on M6 across the band
 =======  =====  ======  ===========================================================
 
-The densest edge is the north one: 709 pins over 150 um, one every 0.211 um
-(4.4 M5 tracks). Each NoC bus puts 288 pins over the 48 um of the band, one
+The densest edge is the north one: 709 pins over 169 um, one every 0.239 um
+(5.0 M5 tracks). Each NoC bus puts 288 pins over the 48 um of the band, one
 every 0.167 um (3.5 M4 or 2.6 M6 tracks).
 
 Power grid
@@ -182,7 +244,7 @@ The picture shows the placed cells in grey, the six macros in blue, the NoC
 band hatched in green, the trunk corridor hatched in orange and the five
 regional clock gates as red squares (each drawn 4 um wide, far larger than the
 cell). ``make placement-image`` draws it from the placed DEF, before the
-clock tree, and this one comes from run ``route_rtl4``.
+clock tree, and this one comes from run ``route_spares``.
 
 .. image:: floorplan_placement.png
 

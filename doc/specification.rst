@@ -956,6 +956,13 @@ take at a 25 um pitch. For the count of commit 62fd652 that is a 2:1 core of
 330.5 x 165.2 um (*Floorplan, pins and power grid*). ``NUM_TAGS`` is now 36
 (see Tag count), at which the tag range sweep counted 120,834 cells.
 
+The design as frozen counts about 130,000 cells and 31,000 flops (130,152 at
+the fourth freeze), which is the corrected planned size. The outline is sized
+so that the routed layout, with its clock trees, port buffers, hold repair,
+spare cells and taps, sits at 50%, and the die may take at most 69,000 um2.
+For the fourth freeze that is a core of 364.176 x 181.980 um
+(*Floorplan, pins and power grid*).
+
 The ring macros, 84 um high, then leave about 40 um above and below them, and
 the write buffer macros, 46.8 um high, fit inside the 50 um band.
 

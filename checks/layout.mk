@@ -12,7 +12,7 @@ RUN_NAME ?= $(notdir $(BUILD_DIR))
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECK_RUN = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_splash -exit
 
-.PHONY: utilization utilization-bad vt-share vt-share-bad clock-targets clock-targets-bad gate-report layout-cases
+.PHONY: utilization utilization-bad vt-share vt-share-bad clock-targets clock-targets-bad gate-report layout-cases worst-paths worst-paths-bad
 
 # $(call own_check,SCRIPT,SETTINGS,LOG,TAG) runs SCRIPT with the SETTINGS in
 # its environment, shows the lines of its tag and keeps its exit status.
@@ -78,3 +78,27 @@ clock-targets-bad:
 gate-report:
 	@if [ ! -f $(LAYOUT_DEF) ] || [ ! $(CHECKS_DIR)/clock_targets_ff.log -nt $(LAYOUT_DEF) ]; then $(MAKE) --no-print-directory clock-targets || true; fi
 	@tclsh checks/gate_report.tcl $(LAYOUT_DEF) $(CHECKS_DIR)/clock_targets_ss.log $(CHECKS_DIR)/clock_targets_ff.log $(GATE_REPORT) $(RUN_NAME) $(RUN_COMMIT)
+
+# WORST PATHS
+# Setup at SS and hold at FF are timed again in two sessions side by side, two
+# threads each, and the tables are made only when both agree with the sign-off.
+SIGNOFF_RUN_DIR ?= build/signoff/$(DESIGN)
+WORST_PATHS := $(CHECKS_DIR)/worst_paths
+WORST_RUN = WORST_RUN_DIR=$(SIGNOFF_RUN_DIR) $(OPENROAD) -no_splash -threads 2 -exit flow/worst_paths.tcl
+
+worst-paths:
+	@mkdir -p $(CHECKS_DIR); rm -f $(WORST_PATHS).rst $(WORST_PATHS)_ss.tsv $(WORST_PATHS)_ff.tsv
+	@WORST_CORNER=SS WORST_SIDE=setup WORST_TABLE=$(WORST_PATHS)_ss.tsv $(WORST_RUN) > $(WORST_PATHS)_ss.log 2>&1 & slow=$$!; \
+	  WORST_CORNER=FF WORST_SIDE=hold WORST_TABLE=$(WORST_PATHS)_ff.tsv $(WORST_RUN) > $(WORST_PATHS)_ff.log 2>&1; status=$$?; \
+	  wait $$slow || status=1; \
+	  for log in $(WORST_PATHS)_ss.log $(WORST_PATHS)_ff.log; do grep "^WORST\|^CHECK" $$log; \
+	    grep -q "^CHECK RESULT" $$log || { tail -5 $$log; echo "flow/worst_paths.tcl stopped before its result"; status=1; }; done; \
+	  exit $$status
+	@python3 flow/worst_paths.py $(SIGNOFF_RUN_DIR) $(WORST_PATHS)_ss.tsv $(WORST_PATHS)_ff.tsv $(WORST_PATHS).rst > $(WORST_PATHS)_table.log 2>&1; \
+	  status=$$?; grep "^WORST\|^CHECK" $(WORST_PATHS)_table.log; exit $$status
+
+# One path of the case has a slack that is not its required less its arrival
+# time, and the fast corner has no hold report.
+worst-paths-bad:
+	$(call refused,flow/worst_paths.tcl,WORST_RUN_DIR=tests/cases/worst_paths_bad WORST_CORNER=SS WORST_SIDE=setup WORST_TABLE=$(CHECKS_DIR)/worst_paths_bad_ss.tsv,$(CHECKS_DIR)/worst_paths_bad_ss.log,WORST,sign-off slack,a setup report with a wrong slack)
+	$(call refused,flow/worst_paths.tcl,WORST_RUN_DIR=tests/cases/worst_paths_bad WORST_CORNER=FF WORST_SIDE=hold WORST_TABLE=$(CHECKS_DIR)/worst_paths_bad_ff.tsv,$(CHECKS_DIR)/worst_paths_bad_ff.log,WORST,no hold.rpt,a run without its hold report)

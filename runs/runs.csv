@@ -43,3 +43,5 @@ bench_mut,2026-12-24,4daa4c5,bench,,,,,,,,"signoff --only lock,design,bench -j 4
 bench_mut8,2026-12-24,4daa4c5,bench,,,,,,,,"design and bench on a scratch copy with mutant 8 applied by hand and the two assertions of brg_cpl_stream left out: the errors run fails (read behind a message and a slot-1 completion start on fab_m after 16 cycles, more than 15); with the assertions kept, nine runs stop on late_start_after_main"
 bench_mut100,2026-12-24,4daa4c5,bench,,,,,,,,"design and bench on a scratch copy with mutant 100 applied by hand: the errors run fails (read behind a second copy of its completion on fab_m after 17 and 16 cycles, more than 15)"
 mutants_mut,2026-12-24,4daa4c5,mutants,,,,,,,,"signoff --only mutants -j 4, same draw: 27 of 30 and 17 of 20 caught in 702 s (8 and 100 caught by the errors run); 20, 22, 27, 94, 104 and 107 survive, proofs undecided (runs/mutants.rst)"
+route_spares,2026-12-24,7776b6f,route,,,12.0,0,,23968,161522,"fourth freeze with 127 spare clusters (1,905 cells, 237.0 um2) on the 69,000 um2 outline, core 364.176 x 181.980 um; make route gds in 19 min 35 s; utilization 49.71%, equivalent, chains 31,347 flops, clock targets pass (insertion 301.9/303.8/254.8 ps, skew 29.3 ps, gates 33.2 to 104.4 ps) (runs/route_spares.rst)"
+rec_spares,2026-12-24,7776b6f,signoff,112.5,0,12.0,,0,23968,161522,"signoff --only (all but bench, coverage, mutants, gatesim and the four timing audits) -j 8 --record on route_spares in 65 min 53 s: 19 checks pass, goals short of the bench figures; setup +112.5 ps SS, hold +12.0 ps FF, 107.95 mW, IR 1.22%/1.32%, 0 router violations; nine figures recorded"

@@ -15,16 +15,16 @@ marias_brg,bench_unaligned_window_end_ns,11872.5
 marias_brg,bench_unaligned_window_start_ns,1872.5
 marias_brg,bench_window_end_ns,11872.5
 marias_brg,bench_window_start_ns,1872.5
-marias_brg,cell_area_um2,23599
-marias_brg,core_area_um2,59794.3
-marias_brg,die_area_um2,62054.3
+marias_brg,cell_area_um2,23968.2
+marias_brg,core_area_um2,66272.7
+marias_brg,die_area_um2,68650.8
 marias_brg,excepted_endpoints,298
 marias_brg,exceptions,17
-marias_brg,hold_slack_ns,0.011955
+marias_brg,hold_slack_ns,0.012026
 marias_brg,max_delays_ns,1
 marias_brg,period_ns,1
-marias_brg,power_mw,107.591
-marias_brg,setup_slack_ns,0.14325
+marias_brg,power_mw,107.952
+marias_brg,setup_slack_ns,0.112514
 marias_brg,synth_cells,130146
 marias_brg,timed_endpoints,129569
-marias_brg,wire_length_um,1.47802e+06
+marias_brg,wire_length_um,1.48794e+06

@@ -62,6 +62,7 @@ step "scan shift through every chain of the placed netlist" make --no-print-dire
 step "scan shift refuses broken chains" make --no-print-directory scan-shift-bad SCAN_NETLIST=build/marias_brg/place/placed.v
 step "utilization check refuses an over-full core" make --no-print-directory utilization-bad
 step "SLVT check refuses an SLVT-heavy layout" make --no-print-directory vt-share-bad
+step "worst path report refuses a bad sign-off report" make --no-print-directory worst-paths-bad
 
 # BACKGROUND STEPS, counted
 step "clock target check refuses a layout without a tree" clock_targets_bad

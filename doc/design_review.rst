@@ -456,14 +456,27 @@ it was merged; U2 was then fixed in the RTL.
        is dropped with its tag.
      - ``+test=review``, case "reset while a read waits" (``rst_tl_n`` while
        the MRd waits, after it left, and at its placement; a full round of
-       32 reads and a waiting one after the reset); cases "rst_fab_n while
-       a read waits in the read queue" and "rst_fab_n while a read waits, as
-       its MRd is placed" (the waiting MRd leaves once lines are free, no data
-       of a read granted before the reset reaches ``fab_m``, and a new round
-       of 32 reads takes all 256 lines with a 33rd waiting). Seen to fail on
-       two bad copies of the RTL: one where ``rst_fab_n`` clears the read
-       queue, and one where the waiting read is placed without reserving its
-       lines (33 MRds for 33 reads, and the assertion ``ring_lines_bound``).
+       32 reads and a waiting one after the reset), and three ``rst_fab_n``
+       cases: while the read waits, just after its MRd is placed, and with
+       the clk_tl copy of the reset entering in the cycle in which the MRd
+       is placed. In the last two the oldest read is answered with CA, which
+       frees its lines one a cycle, so that the placement falls in the clk_fab
+       phase in which the reset can enter clk_tl. The testbench finds both
+       cycles at the ports (the MRd is seen on ``ctl_tx`` three cycles after
+       its placement, the reset enters clk_tl one cycle before
+       ``fab_tl_active`` falls) and fails the run unless they coincide. Each
+       case checks that the waiting MRd leaves once, that no data of a read
+       granted before the reset reaches ``fab_m``, and that a new round of
+       32 reads takes all 256 lines with a 33rd waiting. The two latencies
+       were confirmed once with probes on the RTL in a build outside the
+       sign-off, whose testbench may not reach inside the design. The exact
+       cycle case fails on a copy of the RTL that reserves no lines for an
+       MRd placed in the first cycle of the reset (33 MRds for 33 reads, and
+       the assertion ``ring_lines_bound``), on which the earlier case, whose
+       reset entered three cycles before the placement, passed. The earlier
+       cases were seen to fail on copies where ``rst_fab_n`` clears the read
+       queue or the waiting read is placed without reserving its lines, and
+       those copies were not run again on the new cases.
    * - U4
      - At 99.5% the ring needs 0.995 x 0.476 x 528.9 + 5.2 = 255.8 of 256
        lines, a margin of about 0.4 ns of line life, less than the spread

@@ -160,7 +160,6 @@ package brg_tb_pkg;
     int bytes_in;                        // bytes the fabric handed over
     int next_byte;                       // next byte expected on ctl_tx
     bit complete_in;                     // last beat taken
-    bit optional;                        // its payload was cut by a reset
 
     function new(int id_value, longint unsigned addr_value, int len_value);
       id = id_value;
@@ -173,7 +172,6 @@ package brg_tb_pkg;
       bytes_in = 0;
       next_byte = 0;
       complete_in = 0;
-      optional = 0;
       fab_seq = -1;
     endfunction
   endclass

@@ -275,6 +275,9 @@ module marias_brg_tb;
   int closes_seen = 0;                   // fab_m packets closed by rst_tl_n
   int aborts_seen = 0;                   // host reads answered with CA after rst_fab_n
   int tails_dropped = 0;                 // fab_s packets whose rest rst_tl_n cut off
+  int fab_cut_writes = 0;                // DMA writes cut by rst_fab_n
+  int fab_cut_pieces = 0;                // their pieces kept
+  int fab_cut_dropped = 0;               // of them, dropped whole
   int race_timeouts = 0;
   int writes_done = 0;
   int host_writes_done = 0;
@@ -702,7 +705,7 @@ module marias_brg_tb;
 
   function automatic void write_passed_check(longint seq, string what);
     foreach (wr_expect[i]) begin
-      if (wr_expect[i].fab_seq < seq && !wr_expect[i].optional) begin
+      if (wr_expect[i].fab_seq < seq) begin
         fail($sformatf("%s passed the older DMA write %0d (fab_s order %0d < %0d)",
                        what, wr_expect[i].id, wr_expect[i].fab_seq, seq));
         return;
@@ -762,17 +765,6 @@ module marias_brg_tb;
     int ndw;
     int bad;
     logic [7:0] got;
-    logic [63:0] taddr;
-    taddr = {txp_dw[2], txp_dw[3]};
-    while (wr_expect.size() > 0) begin
-      w = wr_expect[0];
-      a = w.addr + longint'(w.next_byte);
-      if (w.optional && (a != taddr || w.next_byte >= w.bytes_in)) begin
-        void'(wr_expect.pop_front());
-        continue;
-      end
-      break;
-    end
     if (wr_expect.size() == 0) begin
       fail($sformatf("MWr with no DMA write expected: %h %h %h %h", txp_dw[0], txp_dw[1],
                      txp_dw[2], txp_dw[3]));
@@ -792,9 +784,6 @@ module marias_brg_tb;
     end
     if (!req_id_ok(txp_dw[1][31:16])) begin
       fail($sformatf("MWr requester ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
-    end
-    if (w.optional && w.next_byte + n > w.bytes_in) begin
-      fail($sformatf("MWr of DMA write %0d carries bytes that never arrived", w.id));
     end
     ndw = hdr_len(txp_dw[0]);
     dw_addr = a & ~64'h3;
@@ -2520,13 +2509,70 @@ module marias_brg_tb;
     cfg_req_id_settle = tl_cycle + 400;
   endfunction
 
-  // The fabric resets with rst_fab_n: what it had under way is lost.
-  function automatic void fab_reset_actions();
-    if (fs_cur != null) begin
-      if (fs_beat > 0 && !fs_tail_drop && fs_cur.op == 1 && fs_cur.wr != null) begin
-        fs_cur.wr.optional = 1'b1;
+  // Write buffer lines that fab_s packets may still hold, counted at the
+  // ports: each beat taken of a DMA write not yet wholly on ctl_tx, and of a
+  // successful completion not yet answered on ctl_tx.
+  function automatic int buffer_lines_bound();
+    int n;
+    bit taken;
+    n = 0;
+    foreach (wr_expect[i]) begin
+      n += (wr_expect[i].bytes_in + 63) / 64;
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (hr_by_tag[t] == null) begin
+        continue;
+      end
+      taken = hr_by_tag[t].cpl_taken && hr_by_tag[t].fab_status == 0;
+      if (taken) begin
+        n += (hr_by_tag[t].len + 63) / 64;
       end
     end
+    return n;
+  endfunction
+
+  // A DMA write cut by rst_fab_n keeps exactly the pieces whose bytes had
+  // all been taken on fab_s when the pin fell, and the rest is dropped. The
+  // fabric stops offering at the fall, and while the write buffer has free
+  // lines every beat taken before it reaches the buffer ahead of the clk_fab
+  // reset. Beats still in the fab_s port registers when the buffer is full
+  // are lost with the reset, which the ports cannot show, so the bench never
+  // cuts a write near a full buffer.
+  function automatic void write_cut_by_reset(dma_write w);
+    int beats;
+    int kept;
+    int pieces;
+    int lines;
+    longint unsigned a;
+    lines = buffer_lines_bound();
+    if (lines > 60) begin
+      fail($sformatf("bench: DMA write %0d cut by rst_fab_n with up to %0d write buffer lines in use, so the beats that reached the buffer are not known",
+                     w.id, lines));
+    end
+    beats = (w.bytes_in + 63) / 64;
+    kept = brg_ref_model::write_kept_len(w.addr, w.len, beats);
+    pieces = 0;
+    a = w.addr;
+    while (a < w.addr + longint'(kept)) begin
+      a += longint'(brg_ref_model::write_chunk_len(a, kept - int'(a - w.addr)));
+      pieces++;
+    end
+    if (w.next_byte > kept) begin
+      fail($sformatf("DMA write %0d cut by rst_fab_n after %0d of %0d bytes: %0d bytes already on ctl_tx, beyond the %0d whose pieces had arrived",
+                     w.id, w.bytes_in, w.len, w.next_byte, kept));
+    end
+    note($sformatf("DMA write %0d at %h cut by rst_fab_n after %0d of %0d bytes: %0d bytes in %0d pieces kept, %0d bytes on ctl_tx before the cut",
+                   w.id, w.addr, w.bytes_in, w.len, kept, pieces, w.next_byte));
+    fab_cut_writes++;
+    fab_cut_pieces += pieces;
+    if (kept == 0) begin
+      fab_cut_dropped++;
+    end
+    w.len = kept;
+  endfunction
+
+  // The fabric resets with rst_fab_n: what it had under way is lost.
+  function automatic void fab_reset_actions();
     fs_cur = null;
     fs_force_on = 1'b0;
     fs_tail_drop = 1'b0;
@@ -2549,9 +2595,12 @@ module marias_brg_tb;
         hr_expect[i].either = 1'b1;
       end
     end
-    foreach (wr_expect[i]) begin
+    for (int i = wr_expect.size() - 1; i >= 0; i--) begin
       if (!wr_expect[i].complete_in) begin
-        wr_expect[i].optional = 1'b1;
+        write_cut_by_reset(wr_expect[i]);
+        if (wr_expect[i].next_byte >= wr_expect[i].len) begin
+          wr_expect.delete(i);
+        end
       end
     end
     foreach (fabm_expect[i]) begin
@@ -2935,10 +2984,8 @@ module marias_brg_tb;
         return 1'b0;
       end
     end
-    foreach (wr_expect[i]) begin
-      if (!wr_expect[i].optional) begin
-        return 1'b0;
-      end
+    if (wr_expect.size() > 0) begin
+      return 1'b0;
     end
     foreach (hw_expect[i]) begin
       if (!hw_expect[i].optional) begin
@@ -3407,7 +3454,8 @@ module marias_brg_tb;
     reset_while_read_waits(1);
     reset_while_read_waits(2);
     fab_reset_while_read_waits(0);
-    fab_reset_while_read_waits(1, 7);
+    fab_reset_while_read_waits(1);
+    fab_reset_while_read_waits(2);
     read_waits_past_timeout();
     cpl_for_waiting_read(1'b0);
     cpl_for_waiting_read(1'b1);
@@ -4076,15 +4124,30 @@ module marias_brg_tb;
   endtask
 
   // rst_fab_n while the 33rd read waits in the read queue with all lines held
-  // (mode 0), or at its placement on the lines of the oldest read (mode 1).
-  // Mode 1 answers the oldest read alone and lowers the pin `lead` cycles
-  // ahead of the placement that the rst_tl_n case measured. With a lead of 7
-  // the pin falls after the first beat of the oldest read on fab_m and about
-  // six cycles before the MRd is placed, so the reset reaches clk_tl near the
-  // placement. Every read granted before the reset is
-  // discarded at read-out, the waiting one included, and the ring must then
-  // take exactly 256 lines of new reads.
-  task automatic fab_reset_while_read_waits(int mode, int lead = 0);
+  // (mode 0), just after its MRd has been placed (mode 1), or so that the
+  // clk_tl copy of the reset enters in the cycle in which the MRd is placed
+  // (mode 2). In modes 1 and 2 the oldest read is answered alone with CA. Its
+  // status takes a line slot at a clk_fab edge and its other seven lines are
+  // freed one a cycle, so the MRd is placed in a cycle that closes on a
+  // clk_fab edge, as the first cycle of the clk_tl copy of the reset does.
+  // After the lines of a read with data the MRd is placed a cycle off that
+  // phase, where the reset can never enter.
+  //
+  // The bench sees both cycles at the ports. The MRd's first beat is sampled
+  // on ctl_tx MRD_PORT_CYCLES after its placement, and the clk_tl copy of
+  // the clk_fab reset enters one clk_tl cycle before fab_tl_active falls,
+  // because both are single flops behind the synchronized reset. Mode 1
+  // measures the MRd's delay from the answer and the reset's delay from the
+  // pin, and mode 2 lowers the pin by both and requires that the two cycles
+  // coincide. Every read granted before the reset is discarded at read-out,
+  // the waiting one included, and the ring must then take exactly 256 lines
+  // of new reads.
+  localparam int MRD_PORT_CYCLES = 3;
+
+  longint fab_mrd_delay = 0;             // answer of the oldest read to the MRd on ctl_tx
+  longint fab_reset_delay = 0;           // pin edge to the clk_tl copy of the clk_fab reset
+
+  task automatic fab_reset_while_read_waits(int mode);
     fab_packet fill[$];
     fab_packet fresh[$];
     fab_packet w;
@@ -4094,8 +4157,12 @@ module marias_brg_tb;
     logic [127:0] u;
     longint t0;
     longint released;
+    longint pin_cycle;
     longint reset_fall;
     longint reset_rise;
+    longint fall_seen;
+    longint reset_cycle;
+    longint placed_cycle;
     longint unsigned offset;
     int old_xfer[$];
     int base;
@@ -4108,14 +4175,28 @@ module marias_brg_tb;
     bit early_mrd;
     string what;
     string placed;
+    string timing;
     errors_before = error_count;
-    what = (mode == 1) ? "rst_fab_n while a read waits, as its MRd is placed"
-                       : "rst_fab_n while a read waits in the read queue";
+    case (mode)
+      1: what = "rst_fab_n while a read waits, just after its MRd is placed";
+      2: what = "rst_fab_n while a read waits, entering clk_tl in the cycle its MRd is placed";
+      default: what = "rst_fab_n while a read waits in the read queue";
+    endcase
     offset = longint'(mode) * 64'h10_0000;
     ctl_rtt = 100;
     ctl_hold = 1'b1;
     base = mrd_count;
-    fill_ring(read_base + 64'h0d00_0000 + offset, ACT_OK, fill);
+    if (mode == 0) begin
+      fill_ring(read_base + 64'h0d00_0000 + offset, ACT_OK, fill);
+    end else begin
+      // oldest read of 512 bytes answered with CA, then 31 more
+      fill.delete();
+      fill.push_back(dma_read(read_base + 64'h0d00_0000 + offset, 512, ACT_CA));
+      for (int i = 0; i < 4; i++) begin
+        fill.push_back(dma_read(read_base + 64'h0d00_0200 + offset + longint'(i) * 64'h1000,
+                                (i < 3) ? 4096 : 3584));
+      end
+    end
     wait_mrds(base + 32, 400);
     w = dma_read(read_base + 64'h0d08_0000 + offset, 512);
     wait_read_queued(w, what);
@@ -4128,11 +4209,10 @@ module marias_brg_tb;
     fm_log_on = 1'b1;
 
     // oldest read answered alone, at a clk_fab edge
-    if (mode == 1) begin
-      if (placed_delay <= 0) begin
-        fail($sformatf("bench: %s needs the MRd delay of the rst_tl_n case, which is not set", what));
-      end
+    released = 0;
+    if (mode > 0) begin
       @(posedge clk_fab);
+      #(tl_skew / 2.0);
       items.delete();
       for (int i = rx_held.size() - 1; i >= 0; i--) begin
         if (rx_held[i].cut == r1) begin
@@ -4145,14 +4225,59 @@ module marias_brg_tb;
         items[i].ready = released + 1;
         rx_push(items[i]);
       end
-      wait_until(released + placed_delay - 3 - lead);
-    end else begin
-      tl_wait(20);
     end
 
-    // rst_fab_n at its minimum length
+    // The pin is lowered just after a clk_fab edge, ahead of the bench's own
+    // drive, so that it falls in the cycle that this edge starts.
+    case (mode)
+      1: begin
+        t0 = tl_cycle;
+        while (!w.cuts[0].mrd_seen && tl_cycle - t0 < 1000) @(posedge clk_tl);
+        if (!w.cuts[0].mrd_seen) begin
+          fail($sformatf("%s: the MRd never left after the oldest read was answered", what));
+        end
+        fab_mrd_delay = w.cuts[0].mrd_cycle - released;
+        @(posedge clk_fab);
+        #(tl_skew / 2.0);
+      end
+      2: begin
+        if (fab_mrd_delay <= 0 || fab_reset_delay <= 0) begin
+          fail($sformatf("bench: %s needs the delays that the case just after the placement measures", what));
+        end
+        t0 = released + fab_mrd_delay - longint'(MRD_PORT_CYCLES) - fab_reset_delay;
+        wait_until(t0 - 4);
+        do begin
+          @(posedge clk_fab);
+          #(tl_skew / 2.0);
+        end while (tl_cycle < t0);
+        if (tl_cycle != t0) begin
+          fail($sformatf("bench: %s: the pin can fall only in cycle %0d, not %0d, because the placement is off the clk_fab phase",
+                         what, tl_cycle, t0));
+        end
+      end
+      default: begin
+        tl_wait(20);
+        @(posedge clk_fab);
+        #(tl_skew / 2.0);
+      end
+    endcase
     early_mrd = w.cuts[0].mrd_seen;
+    pin_cycle = tl_cycle;
     fab_rst_next = 1'b0;
+
+    // rst_fab_n at its minimum length, and the cycle in which fab_tl_active falls
+    fall_seen = 0;
+    while (fall_seen == 0 && tl_cycle - pin_cycle < 20) begin
+      @(posedge clk_tl);
+      #(tl_skew / 2.0);
+      if (!fab_tl_active) begin
+        fall_seen = tl_cycle;
+      end
+    end
+    reset_cycle = fall_seen - 1;
+    if (fall_seen == 0) begin
+      fail($sformatf("%s: fab_tl_active stayed high for 20 cycles after the pin fell", what));
+    end
     while (rst_fab_n) @(posedge clk_fab);
     reset_fall = tl_cycle;
     low_seen = 1'b0;
@@ -4180,10 +4305,24 @@ module marias_brg_tb;
       fail($sformatf("%s: the waiting MRd never reached ctl_tx after the held completions freed the ring",
                      what));
     end
+    placed_cycle = w.cuts[0].mrd_cycle - MRD_PORT_CYCLES;
+    if (mode == 1) begin
+      fab_reset_delay = reset_cycle - pin_cycle;
+      if (reset_cycle <= placed_cycle) begin
+        fail($sformatf("%s: the clk_fab reset entered clk_tl in cycle %0d, not after the placement in cycle %0d",
+                       what, reset_cycle, placed_cycle));
+      end
+    end
+    if (mode == 2 && reset_cycle != placed_cycle) begin
+      fail($sformatf("%s: the clk_fab reset entered clk_tl in cycle %0d (fab_tl_active fell in %0d) and the MRd was placed in cycle %0d (on ctl_tx in %0d), %0d apart",
+                     what, reset_cycle, fall_seen, placed_cycle, w.cuts[0].mrd_cycle,
+                     placed_cycle - reset_cycle));
+    end
     drain(8000, $sformatf("%s, reads from before the reset", what));
     fm_log_on = 1'b0;
 
-    // no fab_m beat of a read granted before the reset
+    // No fab_m beat of a read granted before the reset, except the oldest
+    // read's status, which may leave before the clk_fab side enters reset.
     leaked = 0;
     early_beats = 0;
     for (int i = 0; i < fm_log_user.size(); i++) begin
@@ -4198,7 +4337,8 @@ module marias_brg_tb;
       if (!is_old) begin
         continue;
       end
-      if (mode == 1 && int'(u[15:8]) == r1.xfer && fm_log_cycle[i] < reset_fall) begin
+      if (mode > 0 && int'(u[15:8]) == r1.xfer && int'(u[43:32]) == r1.offset
+          && fm_log_cycle[i] < fall_seen) begin
         early_beats++;
         continue;
       end
@@ -4209,7 +4349,7 @@ module marias_brg_tb;
       end
     end
     old_delivered = delivered_count(fill) + int'(w.cuts[0].delivered);
-    if (mode == 1 && r1.delivered && r1.fabm_start < reset_fall) begin
+    if (mode > 0 && r1.delivered && early_beats > 0) begin
       old_delivered--;
     end
     if (old_delivered != 0) begin
@@ -4240,13 +4380,18 @@ module marias_brg_tb;
     if (!w.cuts[0].mrd_seen) begin
       placed = "never";
     end else if (early_mrd) begin
-      placed = $sformatf("before the pin fell, %0d cycles ahead", reset_fall - w.cuts[0].mrd_cycle);
+      placed = $sformatf("before the pin fell, %0d cycles ahead", pin_cycle - w.cuts[0].mrd_cycle);
     end else begin
-      placed = $sformatf("%0d cycles after the pin fell (rose at %0d)", w.cuts[0].mrd_cycle - reset_fall,
-                         reset_rise - reset_fall);
+      placed = $sformatf("%0d cycles after the pin fell (rose at %0d)", w.cuts[0].mrd_cycle - pin_cycle,
+                         reset_rise - pin_cycle);
     end
-    $display("CASE %s: checked that fab_tl_active fell, that the waiting MRd reached ctl_tx once lines were free (on ctl_tx %0s), that none of the 33 reads granted before the reset put a beat on fab_m after it (%0d such beats, %0d beats of the oldest read before the pin fell), and that 32 new reads of 512 bytes then went out while the 33rd waited, all 33 ending with their data: %s",
-             what, placed, leaked, early_beats, verdict(errors_before));
+    timing = "";
+    if (mode > 0) begin
+      timing = $sformatf(", the clk_fab reset entering clk_tl in cycle %0d and the MRd placed in cycle %0d, both as seen at the ports",
+                         reset_cycle - released, placed_cycle - released);
+    end
+    $display("CASE %s: checked that fab_tl_active fell, that the waiting MRd reached ctl_tx once lines were free (on ctl_tx %0s%0s), that none of the 33 reads granted before the reset put a beat on fab_m after it (%0d such beats, %0d status beats of the oldest read before the clk_fab side entered reset), and that 32 new reads of 512 bytes then went out while the 33rd waited, all 33 ending with their data: %s",
+             what, placed, timing, leaked, early_beats, verdict(errors_before));
   endtask
 
   // COMPLETIONS FOR A WAITING READ
@@ -5170,6 +5315,55 @@ module marias_brg_tb;
     hr_credit_init = 4;
     wait_tl_up();
     drain(4000, "eight host reads answered with CA");
+    writes_cut_by_fab_reset();
+  endtask
+
+  // DMA writes cut by rst_fab_n after each beat count short of their last,
+  // aligned and unaligned, with posted credit withheld through the reset or
+  // granted. The model keeps exactly the pieces that arrived whole, so a lost,
+  // extra or partial piece shows as a missing or mismatched MWr, and the next
+  // write shows that the lines after the kept pieces came back.
+  task automatic writes_cut_by_fab_reset();
+    fab_packet w;
+    fab_packet next;
+    longint unsigned addr[3] = '{64'h0300_0000, 64'h0310_00c0, 64'h0320_0013};
+    int len[3] = '{1024, 1000, 700};
+    longint t0;
+    int errors_before;
+    int cuts_before;
+    int pieces_before;
+    int dropped_before;
+    int cases;
+    errors_before = error_count;
+    cuts_before = fab_cut_writes;
+    pieces_before = fab_cut_pieces;
+    dropped_before = fab_cut_dropped;
+    cases = 0;
+    fm_ready_mode = 0;
+    drain(4000, "traffic before the writes cut by rst_fab_n");
+    for (int shape = 0; shape < 3; shape++) begin
+      for (int beats = 1; beats < (len[shape] + 63) / 64; beats++) begin
+        withhold_posted = (beats % 2 == 0);
+        w = dma_write_req(write_base + addr[shape] + longint'(cases) * 64'h2000, len[shape]);
+        t0 = tl_cycle;
+        while (w.wr.bytes_in < 64 * beats && tl_cycle - t0 < 2000) @(posedge clk_tl);
+        if (w.wr.complete_in || w.wr.bytes_in < 64 * beats) begin
+          fail($sformatf("bench: write of %0d bytes at %h not cut after %0d beats (%0d bytes taken)",
+                         len[shape], w.addr, beats, w.wr.bytes_in));
+        end
+        pulse_fab_reset(16);
+        withhold_posted = 1'b0;
+        wait_tl_up();
+        next = dma_write_req(write_base + addr[shape] + longint'(cases) * 64'h2000 + 64'h1000, 256);
+        drain(4000, $sformatf("write of %0d bytes at %h cut by rst_fab_n after %0d beats", len[shape],
+                              w.addr, beats));
+        cases++;
+      end
+    end
+    check_counters("after the writes cut by rst_fab_n");
+    $display("CASE DMA writes cut by rst_fab_n: %0d writes of 1024, 1000 and 700 bytes at offsets 0x000, 0x0c0 and 0x013, cut after 1 beat up to one short of their last, each checked for exactly the %0d pieces that had arrived whole (%0d writes dropped whole, %0d cuts in all in the run) and followed by a write that must go whole: %s",
+             cases, fab_cut_pieces - pieces_before, fab_cut_dropped - dropped_before, fab_cut_writes,
+             verdict(errors_before));
   endtask
 
   // A burst of NUM_TAGS reads, all outstanding at once: every tag and line
@@ -6024,6 +6218,10 @@ module marias_brg_tb;
     end
     note($sformatf("%0d DMA reads, %0d DMA writes, %0d host writes, %0d host reads finished",
                    reads_done, writes_done, host_writes_done, host_reads_done));
+    if (fab_cut_writes > 0) begin
+      note($sformatf("%0d DMA writes cut by rst_fab_n, each checked for exactly its whole pieces: %0d pieces kept, %0d writes dropped whole",
+                     fab_cut_writes, fab_cut_pieces, fab_cut_dropped));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

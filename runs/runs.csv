@@ -45,3 +45,5 @@ bench_mut100,2026-12-24,4daa4c5,bench,,,,,,,,"design and bench on a scratch copy
 mutants_mut,2026-12-24,4daa4c5,mutants,,,,,,,,"signoff --only mutants -j 4, same draw: 27 of 30 and 17 of 20 caught in 702 s (8 and 100 caught by the errors run); 20, 22, 27, 94, 104 and 107 survive, proofs undecided (runs/mutants.rst)"
 route_spares,2026-12-24,7776b6f,route,,,12.0,0,,23968,161522,"fourth freeze with 127 spare clusters (1,905 cells, 237.0 um2) on the 69,000 um2 outline, core 364.176 x 181.980 um; make route gds in 19 min 35 s; utilization 49.71%, equivalent, chains 31,347 flops, clock targets pass (insertion 301.9/303.8/254.8 ps, skew 29.3 ps, gates 33.2 to 104.4 ps) (runs/route_spares.rst)"
 rec_spares,2026-12-24,7776b6f,signoff,112.5,0,12.0,,0,23968,161522,"signoff --only (all but bench, coverage, mutants, gatesim and the four timing audits) -j 8 --record on route_spares in 65 min 53 s: 19 checks pass, goals short of the bench figures; setup +112.5 ps SS, hold +12.0 ps FF, 107.95 mW, IR 1.22%/1.32%, 0 router violations; nine figures recorded"
+bench_cuts,2026-12-24,98f91f2,bench,,,,,,,,"make bench with DMA writes cut by rst_fab_n checked for exactly the pieces whose bytes were all taken on fab_s (40-write sweep in reset_fab) and the U3 case with the clk_tl reset entering in the placement cycle, found at the ports: 18 of 18 items, figures unchanged; seen to fail on RTL copies that keep one beat fewer at a cut and that reserve no lines for an MRd placed in that cycle"
+fn_merged,2026-12-24,931063e,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 8 on the merged testbench and the route_spares netlists: all pass; coverage 100% of lines, 99.9% of branches; mutants 27 of 30 and 17 of 20 (20, 22, 27, 94, 104, 107 survive); gatesim 24 of 24; 941 s"

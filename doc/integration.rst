@@ -8,9 +8,10 @@ edge, and the NoC link passes through it from west to east. Ports and
 registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
-Unless a figure names another run, it comes from run ``route_rtl4`` (commit
-44d271d, the fourth RTL freeze), which was routed from a clean clone, and from
-the views that ``make views`` wrote from its layout.
+Unless a figure names another run, it comes from the layout of run
+``route_spares`` (commit 7776b6f, the fourth RTL freeze with spare cells on a
+die of 368.496 x 186.300 um), from the views that ``make views`` wrote from
+that layout (run ``views_spares``), or from its sign-off run ``rec_spares``.
 
 Clocks
 ------
@@ -56,7 +57,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``route_rtl4``)
+.. list-table:: Mean clock arrival at the registers (run ``views_spares``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -65,28 +66,29 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 257.0 ps
-     - 198.0 ps
-     - 166.0 ps
+     - 264.4 ps
+     - 202.8 ps
+     - 169.4 ps
    * - ``clk_fab``
-     - 264.0 ps
-     - 206.5 ps
-     - 175.1 ps
+     - 271.9 ps
+     - 213.5 ps
+     - 181.9 ps
    * - ``clk_noc``
-     - 245.0 ps
-     - 193.3 ps
-     - 165.1 ps
+     - 225.3 ps
+     - 177.5 ps
+     - 151.6 ps
    * - ``clk_apb``
-     - 139.4 ps
-     - 110.0 ps
-     - 94.1 ps
+     - 140.3 ps
+     - 111.1 ps
+     - 95.1 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
 insertion target of *Marias-BRG specification* (section Clock plan), which
-*Clock trees* reports. The clock pins of the six macros count in these means
-through their typical-only views, so the figures are estimates until views at
-each corner exist.
+*Clock trees* reports for the same layout. The spare flops count in these
+means like every other register. The clock pins of the six macros count in
+them through their typical-only views, so the figures are estimates until
+views at each corner exist.
 
 Resets
 ------
@@ -165,7 +167,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``route_rtl4``. Buses
+The counts and layers are those of the abstract of run ``views_spares``. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -185,11 +187,13 @@ Scan
 
 There are 16 chains, each inside one clock domain. The top shifts each chain
 on its own clock, with ``scan_en`` and ``scan_mode`` high and the four reset
-pins held high. The chain lengths below come from the scan shift of the
-routed netlist of run ``route_rtl4``, which is the same file as the
-``marias_brg.v`` view.
+pins held high. The chains hold 31,347 flops, 254 of them spare flops (see
+Spare cells), each on a chain of its own clock domain. The lengths below are
+those of the chain stitching and the floorplan check of run
+``route_spares``, and ``make scan-shift`` shifted every chain of its routed
+netlist (31,347 of 31,347 flops).
 
-.. list-table:: Scan chains (run ``route_rtl4``)
+.. list-table:: Scan chains (run ``route_spares``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -198,20 +202,34 @@ routed netlist of run ``route_rtl4``, which is the same file as the
      - Flops per chain
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - ``clk_tl``
-     - 2,251 (chain 10 2,259)
+     - 2,269 (chain 10 2,275)
    * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - ``clk_fab``
-     - 1,673
+     - 1,685 (chain 13 1,687)
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``clk_noc``
-     - 1,154
+     - 1,172
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_apb``
-     - 151
+     - 153
 
 The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
-inverted once for each flop of the chain. The longest chain takes 2,259
+inverted once for each flop of the chain. The longest chain takes 2,275
 shift cycles at 100 MHz.
+
+Spare cells
+-----------
+
+The block carries 127 clusters of spare cells for metal-only changes after
+hand-off, 1,905 cells in all, spread over the core and denser over the
+receive, reassembly and splitter regions (see *Floorplan, pins and power
+grid*, section Spare cells). Every spare is named
+``spare_<cluster>_<cell>_<index>`` (``spare_0_flop_1``, for example) and
+appears in both netlist views. The gate inputs are tied low through the
+cluster's tie cell and their outputs are open. The two flops of a cluster
+are scan flops on the clock of their neighbours, with D tied low, and they
+are stitched into the chains above, so the shift test covers them. A flow at
+the top that removes unloaded cells must be kept off ``spare_*``.
 
 Port timing
 -----------
@@ -272,7 +290,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``route_rtl4``)
+.. list-table:: Model against block, worst difference at a data port (run ``views_spares``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -282,25 +300,27 @@ slack at each data port, model less block.
      - FF
    * - ``func``
      - +2.0 / -0.5 ps
-     - +2.0 / -0.5 ps
+     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
    * - ``shift``
      - +2.0 / -0.5 ps
-     - +2.0 / -0.5 ps
+     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one, 2.0 ps
-at every corner, is the setup of 16 NoC inputs (``noc_w_in[216]`` at SS) and
-of ``apb_pwdata[8]``. The most pessimistic arcs, at -0.5 ps, are output holds
-at SS, most of them on ``fab_m_*`` and ``noc_w_out``. In ``func`` 6,278 port
-checks were compared, and in ``shift`` 6,274.
+at every corner, is the setup of 11 to 13 NoC inputs (``noc_w_in[165]`` at
+SS), and ``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs, at
+-0.5 ps, are output holds at SS, most of them on ``fab_m_*`` and
+``noc_w_out``. In ``func`` 6,278 port checks were compared, and in ``shift``
+6,274.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 251.7 ps at
-SS (``rst_fab_n``), 200.7 ps at TT and 172.6 ps at FF. The top must time its
-reset wires flat with the block's netlist, parasitics and constraints, or
-take the model's slack on a reset pin less these figures.
+reads it with the insertion as credit. It is optimistic by up to 261.9 ps at
+SS (``rst_fab_n``), 209.8 ps at TT and 181.2 ps at FF (run
+``views_spares``). The top must time its reset wires flat with the block's
+netlist, parasitics and constraints, or take the model's slack on a reset pin
+less these figures.
 
 What the top must provide
 -------------------------
@@ -363,28 +383,29 @@ The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
 to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
-specification*, section IR budget). Sign-off measured 1.05% on VDD and 1.03%
-on VSS on the layout of run ``route_rtl4``. The drop of the top's grid and
-package up to those pins is the top's own share of the device's budget, and
-must be planned there.
+specification*, section IR budget). Sign-off measured 1.22% (7.66 mV) on VDD
+and 1.32% (8.32 mV) on VSS on the layout of run ``route_spares`` (run
+``rec_spares``). The drop of the top's grid and package up to those pins is
+the top's own share of the device's budget, and must be planned there.
 
-The block drew 107.59 mW at SS on the sustained workload, 2.16 mW of it
-leakage, in the sign-off of run ``route_rtl4``. The leakage that the models
-carry is 2.08 mW at SS, 0.96 mW at TT and 0.89 mW at FF (the views of run
-``route_rtl4``, from the power report of the session that writes each
-model; the cause of its difference from the sign-off's 2.16 mW was not
-traced). The macros' share of both rests on their typical-only
-views and is an estimate.
+The block drew 107.95 mW at SS on the sustained workload in run
+``rec_spares``, 2.31 mW of it leakage, 12.83 mW in the clock network and
+42.77 mW in the macros. The leakage that the models carry is 2.21 mW at SS,
+0.98 mW at TT and 0.91 mW at FF (run ``views_spares``, from the power report
+of the session that writes each model). The cause of its difference from the
+sign-off's 2.31 mW was not traced. The macros' share of these figures rests on
+their typical-only views and is an estimate.
 
 Abstract
 --------
 
-The LEF abstract gives the 350.352 x 177.12 um outline, every signal pin on
-its layer and edge, and the VDD and VSS pins as the M8 and M9 straps of the
-mesh. M1 to M7 are blocked over the whole block, since signals, the lower
-straps and the macros fill them. The top may route over the block on M8 and
-M9 between the block's straps, about 16.8 um of free width in each pitch,
-and must keep its own straps on those layers in line with the block's.
+The LEF abstract of run ``views_spares`` gives the 368.496 x 186.300 um
+outline, every signal pin on its layer and edge, and the VDD and VSS pins as
+the M8 and M9 straps of the mesh. M1 to M7 are blocked over the whole
+block, since signals, the lower straps and the macros fill them. The top may
+route over the block on M8 and M9 between the block's straps, 16.8 um of
+free width in each 21.6 um pitch, and must keep its own straps on those
+layers in line with the block's.
 
 Hand-off views
 --------------

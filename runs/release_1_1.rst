@@ -1,5 +1,5 @@
-Release 1.1: make signoff from a clean checkout
-================================================
+Release run of the third freeze
+===============================
 
 Commit 395378e was cloned into an empty folder with an empty build folder,
 and ``make signoff SIGNOFF_FLAGS=--record`` ran there end to end as one

@@ -19,7 +19,10 @@ the 16 x 7 grid, 35 over the receive, reassembly and splitter regions),
 1,905 cells and 237.0 um2, 0.99% of the routed cell area. A first try with a
 14 x 6 grid and 4 x 2 over each region gave 103 clusters and 0.87%, with the
 region grids no denser than the even one, so both grids were raised before
-routing. 108 clusters hang behind a regional gate, the rest on the ungated
+routing. That first try was judged after the tree (``make cts cts-report``):
+setup met at every clock after the repair, hold +8.9 ps with estimated
+wires, the gates' clocks 47.7 to 110.6 ps and 48.4% of the core taken, so
+the larger grids went straight on to GDS. 108 clusters hang behind a regional gate, the rest on the ungated
 taps, clk_noc and clk_apb. The 254 spare flops joined their domains' chains.
 
 ::

@@ -48,3 +48,4 @@ rec_spares,2026-12-24,7776b6f,signoff,112.5,0,12.0,,0,23968,161522,"signoff --on
 bench_cuts,2026-12-24,98f91f2,bench,,,,,,,,"make bench with DMA writes cut by rst_fab_n checked for exactly the pieces whose bytes were all taken on fab_s (40-write sweep in reset_fab) and the U3 case with the clk_tl reset entering in the placement cycle, found at the ports: 18 of 18 items, figures unchanged; seen to fail on RTL copies that keep one beat fewer at a cut and that reserve no lines for an MRd placed in that cycle"
 fn_merged,2026-12-24,931063e,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 8 on the merged testbench and the route_spares netlists: all pass; coverage 100% of lines, 99.9% of branches; mutants 27 of 30 and 17 of 20 (20, 22, 27, 94, 104, 107 survive); gatesim 24 of 24; 941 s"
 ci_rel4,2026-12-24,9b60a19,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the timing audits of release_1_4: 15 of 15 steps in 1,021 s (early sign-off 723 s; function, coverage and mutants 613 s in the background)"
+release_1_4,2026-12-24,1b6eb84,release,112.5,0,12.0,0,0,23968,161522,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 1b6eb84 with an empty build folder: SIGNOFF PASS marias_brg, 29 passed, record 31 of 31 within 2%, every own check passing (utilization 49.71%), 11,895 s (sign-off 9,813 s, peak 21.3 GB); DEF and netlist identical to route_spares; worst paths re-timed by make worst-paths in 291 s (runs/release_1_4.rst)"

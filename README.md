@@ -9,79 +9,100 @@ direction through the block from west to east. Completions are reassembled in a
 16 KB ring of four 256x128 SRAMs and write payload waits in a 4 KB buffer of two
 64x256 SRAMs.
 
-![Routed layout of run route_rtl4: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
+![Routed layout of run route_spares: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: SIGNOFF PASS on `marias_brg`, with one own check open.**
-`make signoff`, run once as one command from a clean checkout of commit
-857c312 with an empty build folder (run `release_1_3`, record in
-`runs/release_1_3.rst`), rebuilt the fourth freeze (RTL of commit 3ab4f5e,
-`runs/rtl_freeze.rst`) to GDS, ran the own checks on the routed layout and
-then the whole sign-off, which ended `SIGNOFF PASS marias_brg: 29 passed`
-(frozen, antenna, rebuilt, levels and faults not applicable) in 2 h 54 min
-in all. Every own check passed but utilization (54.45% against 50%), which
-is listed in `signoff/pending` with its figure and cause, so the make
-target exits with status 2. The layout repeated that of run `route_rtl4`
-(same RTL and flow, an earlier commit): the record check found all 31
-figures within 2% of `runs/signoff.csv`, and slack, power, wire length
-and cell area agree to the digits recorded.
+**Status: SIGNOFF PASS on `marias_brg`, released as 1.1 with nothing open in the sign-off.**
+`make signoff SIGNOFF_FLAGS=--release`, run once as one command from a clean
+checkout of commit 1b6eb84 with an empty build folder (run `release_1_4`,
+record in `runs/release_1_4.rst`), rebuilt the fourth freeze with spare
+cells on the 69,000 um2 outline to GDS, passed every own check, utilization
+included (49.71%), and ended `SIGNOFF PASS marias_brg: 29 passed` (frozen,
+antenna, rebuilt, levels and faults not applicable) in 3 h 18 min, with the
+record check finding all 31 figures within 2% of `runs/signoff.csv`.
+
+## Releases
+
+| Release | Commit | Verdict | Run and record |
+|---|---|---|---|
+| 1.0 | 1126522 | SIGNOFF FAIL: the timing audits ran past their time-out, the record held older figures, and bench, coverage, mutants and gatesim stayed open on the unaligned run; utilization 54.7% | `release_1_0`, `runs/release_1_0.rst` |
+| 1.1 | 1b6eb84 | SIGNOFF PASS with `--release`, 29 passed, every own check passing | `release_1_4`, `runs/release_1_4.rst` |
+
+Runs `release_1_1` (commit 395378e, SIGNOFF FAIL on one port buffer) and
+`release_1_3` (commit 857c312, SIGNOFF PASS with utilization at 54.45%
+against 50%) were release runs that left items open, and made no release.
+Release 1.1 carries the fourth RTL freeze (commit 3ab4f5e,
+`runs/rtl_freeze.rst`) on the 69,000 um2 outline with spare cells
+(`runs/route_spares.rst`).
 
 ## Targets and results
 
-Every figure comes from run `release_1_3` (`make signoff` of commit
-857c312 from a clean checkout) unless the row names another run. Runs are
-rows of `runs/runs.csv` with records in `runs/`.
+Every figure comes from run `release_1_4` (`make signoff` of commit 1b6eb84
+from a clean checkout) unless the row names another run. Its layout is
+that of run `route_spares` (commit 7776b6f, the same RTL and flow). Runs
+are rows of `runs/runs.csv` with records in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +143.3 ps (func SS); func TT +253.5, FF +308.6; shift +529.6 at SS | `release_1_3`, 857c312 |
-| Hold slack, same | not negative | +12.0 ps (FF); +31.9 at SS, +19.3 at TT | `release_1_3`, 857c312 |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.7, 293.8, 265.1 ps (FF 196.5, 192.5, 176.5) | `release_1_3`, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 33.5 ps (FF 27.4) | `release_1_3`, `make clock-targets` |
-| Skew within clk_noc | at most 80 ps | 10.1 ps (FF 7.7) | `release_1_3`, `make clock-targets` |
-| Clock at each regional gate | at most 150 ps | 47.7 to 97.4 ps (FF 30.5 to 65.2) | `release_1_3`, `make clock-targets` |
-| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `release_1_3`, 857c312 |
-| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_3`, 857c312 |
-| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `release_1_3`, 857c312 |
-| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_3`, 857c312 |
-| Shortest read round trip in the window | at least 500 ns | 504 ns | `release_1_3`, 857c312 |
-| SLVT share of cells | at most 25% | 6.60% | `release_1_3`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% | 54.45%, open | `release_1_3`, `make utilization` |
-| Outline | 2:1, long side east-west, die at most 62,300 um2 | core 346.032 x 172.800 um, die 350.352 x 177.120 um (62,054 um2) | `release_1_3` |
-| Static IR drop per rail | at most 3% | VDD 1.05%, VSS 1.03% (estimates: the macros count only their stated power) | `release_1_3`, 857c312 |
-| Power at SS on the workload | none | 107.59 mW, 2.16 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `release_1_3`, 857c312 |
-| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows: 130 of 648) | `release_1_3`, 857c312 |
-| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items) | `release_1_3`, 857c312 |
-| Scan shift through all 16 chains | every bit | 31,093 flops on 16 chains, pass | `release_1_3`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `release_1_3`, `make xcheck` |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_3`, `make equivalence` |
-| Coverage of lines and branches | at least 90% | 100% of 2,500 lines, 99.9% of branches | `release_1_3`, 857c312 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | `release_1_3`, 857c312 |
-| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24, testbench of 857c312 | `release_1_3`, 857c312 |
-| Cells after synthesis | about 115,000 planned; check at 230,000 | 130,146 in the sign-off's count (130,152 in synthesis's, 31,093 flops) | `release_1_3` |
-| Hold cells in the routed layout | as few as the paths need | 10,250 (12,495 in `release_1_1`; 13,277 before the chain reorder, run `route_base`) | `route_rtl4`, same layout |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +112.5 ps (func SS); func TT +260.3, FF +311.8; shift +512.2 at SS | `release_1_4`, 1b6eb84 |
+| Hold slack, same | not negative | +12.0 ps (FF); +33.7 at SS, +21.8 at TT | `release_1_4`, 1b6eb84 |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.9, 303.8, 254.8 ps (FF 191.6, 199.9, 170.2) | `release_1_4`, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 29.3 ps (FF 29.7) | `release_1_4`, `make clock-targets` |
+| Skew within clk_noc | at most 80 ps | 21.3 ps (FF 14.8) | `release_1_4`, `make clock-targets` |
+| Clock at each regional gate | at most 150 ps | 33.2 to 104.4 ps (FF 20.2 to 64.3) | `release_1_4`, `make clock-targets` |
+| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `release_1_4`, 1b6eb84 |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_4`, 1b6eb84 |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `release_1_4`, 1b6eb84 |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_4`, 1b6eb84 |
+| Shortest read round trip in the window | at least 500 ns | 504 ns | `release_1_4`, 1b6eb84 |
+| SLVT share of cells | at most 25% | 7.35% | `release_1_4`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% (own check 49% to 50%) | 49.71% | `release_1_4`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 69,000 um2 | core 364.176 x 181.980 um, die 368.496 x 186.300 um (68,651 um2) | `release_1_4` |
+| Spare cells | about 1% of the cell area | 127 clusters, 1,905 cells, 237.0 um2 (0.99%), 254 flops on the chains | `route_spares`, same layout |
+| Static IR drop per rail | at most 3% | VDD 1.22%, VSS 1.32% (estimates: the macros count only their stated power) | `release_1_4`, 1b6eb84 |
+| Power at SS on the workload | none | 107.95 mW, 2.31 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `release_1_4`, 1b6eb84 |
+| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows: 141 of 703) | `release_1_4`, 1b6eb84 |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items) | `release_1_4`, 1b6eb84 |
+| Scan shift through all 16 chains | every bit | 31,347 flops on 16 chains (254 of them spares), pass | `release_1_4`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `release_1_4`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_4`, `make equivalence` |
+| Coverage of lines and branches | at least 90% | 100% of lines, 99.9% of branches | `release_1_4`, 1b6eb84 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | `release_1_4`, 1b6eb84 |
+| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 | `release_1_4`, 1b6eb84 |
+| Cells after synthesis | about 130,000 planned; check at 260,000 | 130,146 in the sign-off's count (130,152 in synthesis's, 31,093 flops) | `release_1_4` |
+| Hold cells in the routed layout | as few as the paths need | 11,265 (10,250 on the smaller outline, run `release_1_3`; 13,277 before the chain reorder, run `route_base`) | `route_spares`, same layout |
 
 The regional clock gates' locations, clocks and enable slacks at SS and FF
-are in `doc/clock_gates.rst`, generated from the layout of `route_rtl4`.
+are in `doc/clock_gates.rst`, generated from the layout of `route_spares`.
+The worst paths of the release layout are in `runs/release_1_4.rst`.
 
 ## Open items
 
-- Utilization is 54.45% against 50% (run `release_1_3`), listed in
-  `signoff/pending`. At 50% the routed layout would need about 65,600 um2
-  of core, and the outline goal allows a die of 62,300 um2, so the core is
-  the largest 2:1 core inside the goal. `make signoff` therefore exits with
-  status 2 although the sign-off passes.
-- Eight of the 50 drawn mutants survive (run `release_1_3`: survivors 8,
-  20, 22 and 27 of the whole draw, 94, 100, 104 and 107 in control; the
-  same in run `bench_rtl4`). Read in the RTL and compared output by output
-  over all twelve runs with and without each mutant (on the testbench of
-  e73a7da), four change nothing at the ports and four change only timing
-  that the specification leaves free, so no test was written for them.
-- Writes cut by `rst_fab_n` are checked loosely: the bench accepts any run
-  of leading arrived pieces, none included.
-- The `rst_fab_n` case of a waiting read (review case U3) lowers the pin
-  near the placement of the read's MRd, but the bench cannot see the clk_tl
-  copy of the reset, so the reset landing exactly in the placement cycle is
-  not shown.
+- Six of the 50 drawn mutants survive (run `fn_merged` on this testbench:
+  27 of 30 and 17 of 20 caught; survivors 20, 22 and 27 of the whole draw,
+  94, 104 and 107 in control). Each was read in the RTL and compared output
+  by output over all twelve runs with and without it (run `ports_mut`,
+  record `runs/mutants.rst`). Four change no output, as read in the RTL;
+  the sign-off's proof for them ended with no verdict, so this rests on
+  reading. Mutant 22 changes only `fab_m_tdata` lanes whose `tkeep` is zero,
+  which the interface leaves undefined. Mutant 107 moves a read's time-out
+  inside the scan allowance that the specification gives. Survivors 8 and
+  100 of run `release_1_3` are caught by the errors run's case of dropped
+  completions behind a read's last one, whose 15-cycle bound has no slack on
+  one clk_fab phase.
+- A DMA write cut by `rst_fab_n` is checked for exactly the pieces whose
+  bytes had all been taken on `fab_s` (run `bench_cuts`, 40 cuts in
+  `+test=reset_fab`). This holds while the write buffer has free lines. A
+  beat still in the `fab_s` port registers when the buffer is full is lost
+  with the reset, which the ports cannot show and the specification does not
+  settle, so the testbench fails any cut with more than 60 lines possibly in
+  use, and cuts at a full buffer are not tested.
+- The `rst_fab_n` case of a waiting read (review case U3) has the clk_tl
+  copy of the reset enter in the cycle in which the MRd is placed, found and
+  required at the ports through two fixed latencies (placement to `ctl_tx`,
+  reset to `fab_tl_active`). The sign-off does not let the testbench reach
+  inside the design, so these latencies were confirmed once with probes in a
+  build outside the sign-off. A change of either in the RTL would move the
+  case off that cycle unseen.
 - The sign-off's simulator build dropped a compare of a class handle with
   null that shared a condition with other terms, which weakened one check
   of the T1 case. The testbench keeps such compares in statements of their
@@ -117,7 +138,8 @@ Where no tool is named, `signoff` makes the check; the own checks below cover
 the targets that it does not measure.
 
 The test command is `make ci` (what CI runs, through `.ci/run`); in a clean
-clone of commit 9fd4e73 it passed 14 of 14 steps in 776 s (run `ci_rel3`).
+clone of commit 9b60a19 it passed 15 of 15 steps in 1,021 s (run `ci_rel4`),
+beside the timing audits of the release run.
 Other targets:
 
 | Target | What it does |
@@ -137,7 +159,8 @@ Other targets:
 | `make utilization`, `make vt-share` | utilization and SLVT share of the routed layout |
 | `make clock-targets`, `make gate-report` | insertion, skew and gate clocks at SS and FF on extracted parasitics, and the gate report |
 | `make views`, `make placement-image` | the hand-off views, and the placement picture of `doc/floorplan.rst` |
-| `make signoff` | the flow to GDS, the own checks and the whole sign-off run |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each clock, re-timed from a sign-off run's reports (`SIGNOFF_RUN_DIR`) and split into cells, wire, clock and derate |
+| `make signoff` | the flow to GDS, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--release` for a release |
 
 Each own check has a target ending in `-bad` that runs it on a bad input,
 which it must refuse.

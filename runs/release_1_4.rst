@@ -130,19 +130,15 @@ sign-off report within 0.05 ps. The tables are the same as those of run
 
 Setup at SS, the worst path of each group:
 
-============  ==========================================  ======  ======  ======  =====
-Group         Path                                        Slack   Cells   Wire    Clock
-============  ==========================================  ======  ======  ======  =====
-clk_tl        ``u_reasm.now[0]`` to ``scan2_expired``     +112.5  835.4   3.2     -40.5
-clk_fab       ``fab_m_tready`` to ``u_gearbox.stage_      +219.0  632.3   20.8    -38.0
-              bytes[62]``
-clk_noc       ``noc_e_in[226]`` to ``u_noc.west_          +161.9  285.6   12.2    -27.2
-              stage1[226]``
-clk_apb       ``apb_paddr[3]`` to ``u_apb.apb_            +3470.5 1137.8  47.9    -19.7
-              prdata[19]``
-path delay    ``u_apb.snapshot_index[2]`` to              +512.2  442.7   3.8     0.0
-              ``snapshot_data[4]``
-============  ==========================================  ======  ======  ======  =====
+==========  =========================================================  =======  ======  ====  =====
+Group       Path                                                       Slack    Cells   Wire  Clock
+==========  =========================================================  =======  ======  ====  =====
+clk_tl      ``u_reasm.now[0]`` to ``u_reasm.scan2_expired``            +112.5   835.4   3.2   -40.5
+clk_fab     ``fab_m_tready`` to ``u_gearbox.stage_bytes[62]``          +219.0   632.3   20.8  -38.0
+clk_noc     ``noc_e_in[226]`` to ``u_noc.west_stage1[226]``            +161.9   285.6   12.2  -27.2
+clk_apb     ``apb_paddr[3]`` to ``u_apb.apb_prdata[19]``               +3470.5  1137.8  47.9  -19.7
+path delay  ``u_apb.snapshot_index[2]`` to ``u_apb.snapshot_data[4]``  +512.2   442.7   3.8   0.0
+==========  =========================================================  =======  ======  ====  =====
 
 - clk_tl. The two worst paths are the reassembly time-out scan, from the
   free-running time ``u_reasm.now`` through the compare with an entry's

@@ -36,25 +36,22 @@ The 1.07% counts the cells at global placement, before the tree and repair.
 Outline and results
 -------------------
 
-==========================================  ==============  ==============
-Figure                                      release_1_3     route_spares
-==========================================  ==============  ==============
-Core (um)                                   346.0 x 172.8   364.2 x 182.0
-Die (um2)                                   62,054          68,651
-Cell area, routed (um2)                     23,599          23,968
-Utilization, own check                      54.45%          49.71%
-Setup, func SS / TT / FF (ps)               +143.3 / +253.5 +112.5 / +260.3
-                                            / +308.6        / +311.8
-Hold, func SS / TT / FF (ps)                +31.9 / +19.3   +33.7 / +21.8
-                                            / +12.0         / +12.0
-Wire (mm)                                   1,478           1,488
-Power at SS (mW)                            107.59          107.95
-Static IR drop VDD / VSS                    1.05% / 1.03%   1.22% / 1.32%
-Insertion clk_tl / clk_fab / clk_noc (ps)   301.7 / 293.8   301.9 / 303.8
-                                            / 265.1         / 254.8
-Skew clk_tl and clk_fab (ps)                33.5            29.3
-Clock at the gates (ps)                     47.7 to 97.4    33.2 to 104.4
-==========================================  ==============  ==============
+=========================================  ========================  ========================
+Figure                                     release_1_3               route_spares
+=========================================  ========================  ========================
+Core (um)                                  346.0 x 172.8             364.2 x 182.0
+Die (um2)                                  62,054                    68,651
+Cell area, routed (um2)                    23,599                    23,968
+Utilization, own check                     54.45%                    49.71%
+Setup, func SS / TT / FF (ps)              +143.3 / +253.5 / +308.6  +112.5 / +260.3 / +311.8
+Hold, func SS / TT / FF (ps)               +31.9 / +19.3 / +12.0     +33.7 / +21.8 / +12.0
+Wire (mm)                                  1,478                     1,488
+Power at SS (mW)                           107.59                    107.95
+Static IR drop VDD / VSS                   1.05% / 1.03%             1.22% / 1.32%
+Insertion clk_tl / clk_fab / clk_noc (ps)  301.7 / 293.8 / 265.1     301.9 / 303.8 / 254.8
+Skew clk_tl and clk_fab (ps)               33.5                      29.3
+Clock at the gates (ps)                    47.7 to 97.4              33.2 to 104.4
+=========================================  ========================  ========================
 
 - The worst setup path at SS moved from the splitter's address cut to the
   reassembly time-out scan (``u_reasm.now[0]`` to

@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include eco/rev_b.mk
 include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk

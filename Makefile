@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
 include eco/rev_b.mk
+include tools/eco.mk
 include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk

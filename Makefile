@@ -12,6 +12,7 @@ include eco/rev_b.mk
 include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk
+include checks/masks.mk
 
 .PHONY: help bench mutants coverage model xcheck xcheck-bad ci signoff
 

@@ -28,6 +28,7 @@ help:
 	@echo "make scan-shift  shift through every scan chain of the routed netlist"
 	@echo "make xcheck      four-state check of the control outputs after reset"
 	@echo "make ci          everything that CI runs"
+	@echo "make mask-diff   layers changed between two GDS files (MASK_OLD, MASK_NEW)"
 	@echo "make views       hand-off views of the routed block: GDS, netlists, LEF, SPEF, SDC, Liberty"
 	@echo "make placement-image  the placement picture of doc/floorplan.rst"
 	@echo "make signoff     every level rebuilt and the whole sign-off run"

@@ -1,5 +1,5 @@
 include = "signoff/marias_brg.limits.toml"
-design = "design.json"
+design = "build/rev_b/design.json"
 
 # The timing audit of the routed block (about 165,000 cells) ran past the
 # stock time-out of 60 minutes in the release run, so every tool gets three
@@ -10,14 +10,26 @@ patience = 3
 # edges aligned, and the two are timed together as one synchronous pair.
 related_clocks = [["clk_fab", "clk_tl"]]
 
-# The flow's results; another build folder is named by -D build=FOLDER.
+# Revision B is the base layout of release 1.1 with a metal-only ECO on its
+# spare cells. The base is rebuilt in $base, the patched layout and revision
+# B's synthesis in $build; another build folder is named by -D build=FOLDER.
 [vars]
-build = "build/marias_brg"
+base = "build/marias_brg"
+build = "build/rev_b"
 
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/route/final.def"
 gds = "$build/route/final.gds"
+
+# METAL-ONLY ECO
+# Only the listed masks may change: the patch routes on M2 to M4 and reaches
+# the cells' M1 pins through V1.
+[frozen]
+start = "$base/route/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
+reason = "revision B reaches silicon as a metal change of release 1.1, on its spare cells"
 
 # MODES
 [[mode]]
@@ -75,8 +87,8 @@ reason = "the counter index and the snapshot are held while the request and ackn
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot"]
-reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; APB protection attributes are ignored by the register map"
+names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; the register map reads only the privileged bit of the APB protection attributes"
 
 # OUTLINE AT RTL FREEZE
 # The frozen netlist (130,152 cells, 31,093 flops) at its routed size, with

@@ -51,7 +51,7 @@ REV_B_EQ_REAL = $(realpath $(REV_B_DIR))/eqcheck
 $(REV_B_EQ)/result.txt: $(REV_B_ROUTE)/final.v $(REV_B_DIR)/synth/synth.v tools/eqcheck.yaml tools/eqcheck_netlist.tcl
 	@rm -rf $(REV_B_EQ) && mkdir -p $(REV_B_EQ)/in
 	@cp $(REV_B_DIR)/synth/ref.v $(REV_B_DIR)/synth/ref.v.boxes $(REV_B_EQ)/in/
-	@cp -r $(REV_B_DIR)/synth/stages $(REV_B_EQ)/in/stages
+	@cp -r $(SYNTH_DIR)/stages $(REV_B_EQ)/in/stages
 	@tclsh tools/eqcheck_netlist.tcl $(REV_B_ROUTE)/final.v $(REV_B_EQ)/in/net.v $(DESIGN) scan_out
 	@sed -e 's|@LIBS@|[$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS)))]|' tools/eqcheck.yaml > $(REV_B_EQ)/job.yaml
 	@cd $(REV_B_EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code

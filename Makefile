@@ -32,7 +32,10 @@ help:
 	@echo "make mask-diff   layers changed between two GDS files (MASK_OLD, MASK_NEW)"
 	@echo "make views       hand-off views of the routed block: GDS, netlists, LEF, SPEF, SDC, Liberty"
 	@echo "make placement-image  the placement picture of doc/floorplan.rst"
-	@echo "make signoff     every level rebuilt and the whole sign-off run"
+	@echo "make rev-b-sources  revision B's RTL and testbench: rtl/ and tb/ with eco/rev_b/*.patch"
+	@echo "make eco         revision B's metal-only ECO on the base layout"
+	@echo "make eco-gds     the patched layout streamed to GDS"
+	@echo "make signoff     the base layout, revision B's ECO and the whole sign-off run"
 
 # FUNCTION
 bench:
@@ -52,18 +55,21 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# Every result is rebuilt from the committed files, the own checks run on the
-# routed layout, and the sign-off run follows whatever they found; a failed
-# own check is reported again at the end. Eight cores let the two hours of
-# timing audits run beside the layout checks.
-OWN_CHECKS := equivalence check-floorplan xcheck scan-shift utilization vt-share clock-targets gate-report
+# The base layout of release 1.1 is rebuilt from rtl/, revision B's ECO is
+# made on its routed database, the own checks run on the patched layout and
+# revision B's sources, and the sign-off run follows whatever they found; a
+# failed own check is reported again at the end. Eight cores let the two
+# hours of timing audits run beside the layout checks.
+OWN_CHECKS := eco-equivalence check-floorplan eco-xcheck scan-shift utilization vt-share clock-targets gate-report mask-diff
+REV_B_CHECKS = LAYOUT_DEF=$(REV_B_DIR)/route/final.def CHECKS_DIR=$(REV_B_DIR)/checks RUN_NAME=rev_b \
+  SCAN_NETLIST=$(REV_B_DIR)/route/final.v
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a
 # change that moves them.
 SIGNOFF_FLAGS ?=
 signoff:
-	@$(MAKE) --no-print-directory route gds
+	@$(MAKE) --no-print-directory route gds eco-gds
 	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  $(MAKE) --no-print-directory $$check $(REV_B_CHECKS) || failed="$$failed $$check"; done; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; fi; \
 	  test $$status = 0 && test -z "$$failed"

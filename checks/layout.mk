@@ -102,3 +102,21 @@ worst-paths:
 worst-paths-bad:
 	$(call refused,flow/worst_paths.tcl,WORST_RUN_DIR=tests/cases/worst_paths_bad WORST_CORNER=SS WORST_SIDE=setup WORST_TABLE=$(CHECKS_DIR)/worst_paths_bad_ss.tsv,$(CHECKS_DIR)/worst_paths_bad_ss.log,WORST,sign-off slack,a setup report with a wrong slack)
 	$(call refused,flow/worst_paths.tcl,WORST_RUN_DIR=tests/cases/worst_paths_bad WORST_CORNER=FF WORST_SIDE=hold WORST_TABLE=$(CHECKS_DIR)/worst_paths_bad_ff.tsv,$(CHECKS_DIR)/worst_paths_bad_ff.log,WORST,no hold.rpt,a run without its hold report)
+
+# ECO PATHS
+# The worst setup path at SS and hold path at FF through each net that the
+# ECO routed, with its driver's slew and its load, from a sign-off run of the
+# patched layout.
+ECO_NETS ?= build/rev_b/place/eco_nets.txt
+ECO_PATHS := $(CHECKS_DIR)/eco_paths
+ECO_RUN = ECO_RUN_DIR=$(SIGNOFF_RUN_DIR) ECO_NETS=$(ECO_NETS) $(OPENROAD) -no_splash -threads 2 -exit flow/eco_paths.tcl
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@ECO_CORNER=SS ECO_TABLE=$(ECO_PATHS)_ss.tsv $(ECO_RUN) > $(ECO_PATHS)_ss.log 2>&1 & slow=$$!; \
+	  ECO_CORNER=FF ECO_TABLE=$(ECO_PATHS)_ff.tsv $(ECO_RUN) > $(ECO_PATHS)_ff.log 2>&1; status=$$?; \
+	  wait $$slow || status=1; \
+	  for log in $(ECO_PATHS)_ss.log $(ECO_PATHS)_ff.log; do grep "^CHECK" $$log; \
+	    grep -q "^CHECK RESULT" $$log || { tail -5 $$log; echo "flow/eco_paths.tcl stopped before its result"; status=1; }; done; \
+	  exit $$status

@@ -19,3 +19,8 @@ $(REV_B_DIR)/design.json: $(REV_B_DIR)/sources.sha
 	@echo "revision B sources in $(REV_B_SRC)"
 
 rev-b-sources: $(REV_B_DIR)/design.json
+
+# Four-state check of revision B's RTL.
+.PHONY: eco-xcheck
+eco-xcheck: $(REV_B_DIR)/design.json
+	@$(MAKE) --no-print-directory xcheck RTL_FILES="$(REV_B_SRC)/rtl/brg_pkg.sv $$(ls $(REV_B_SRC)/rtl/*.sv | grep -v brg_pkg.sv | tr "\n" " ")"

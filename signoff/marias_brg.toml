@@ -23,12 +23,13 @@ def = "$build/route/final.def"
 gds = "$build/route/final.gds"
 
 # METAL-ONLY ECO
-# Only the listed masks may change: the patch routes on M2 to M4 and reaches
-# the cells' M1 pins through V1.
+# The patch routes on M2 to M4 and reaches the cells' M1 pins through V1, so
+# it may change V1, M2, V2, M3, V3 and M4 alone. Every other metal and via
+# mask is named here and held unchanged, and base_layers holds the rest.
 [frozen]
 start = "$base/route/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "revision B reaches silicon as a metal change of release 1.1, on its spare cells"
 
 # MODES

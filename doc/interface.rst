@@ -256,7 +256,8 @@ APB, clk_apb
    * - ``apb_pprot``
      - in
      - 3
-     - ignored
+     - bit 0 marks a privileged access, which alone may write ``CTRL``,
+       ``REQUESTER_ID`` and ``CPL_TIMEOUT``. Bits 2 and 1 are not read.
    * - ``apb_prdata``
      - out
      - 32
@@ -607,13 +608,14 @@ Configuration registers
 -----------------------
 
 The registers are 32 bits wide at byte offsets on APB4. A register access
-ends in its first access cycle, with no wait state. A counter read waits,
-with ``apb_pready`` low, while a snapshot of the counter crosses into clk_tl
-and back, about four clk_apb cycles. A transfer to an unmapped offset, to an
-offset that is not a multiple of four, or a write to a read-only register ends
-with ``apb_pslverr``, reads 0 and changes nothing. ``apb_pstrb`` selects the
-bytes written, and a write with no strobe set changes nothing and ends
-without error. Fields not listed read as zero and ignore writes.
+ends in its first access cycle, with no wait state, and so does every access
+that ends with ``apb_pslverr``. A counter read waits, with ``apb_pready``
+low, while a snapshot of the counter crosses into clk_tl and back, about four
+clk_apb cycles. ``apb_pstrb`` selects the bytes written. Fields not listed
+read as zero and ignore writes. The three configuration registers, marked
+RWP, can be read by any access but written only by a privileged one, with
+``apb_pprot[0]`` at 1. The outcome of each access is given in the table
+after the register map.
 
 .. list-table::
    :header-rows: 1
@@ -627,22 +629,23 @@ without error. Fields not listed read as zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4252_4701
-     -
+     - 0x4252_4702
+     - [7:0] revision, 0x02 for revision B and 0x01 for revision A.
+       [31:8] 0x42_5247.
    * - 0x004
      - ``CTRL``
-     - RW
+     - RWP
      - 0x0000_0001
      - [0] enable. At 0 the block takes no new ``fab_s`` packet. Packets
        already taken, and the reads of commands already taken, go on.
    * - 0x008
      - ``REQUESTER_ID``
-     - RW
+     - RWP
      - 0x0000_0000
      - [15:0] Requester ID of MRd and MWr, and Completer ID of completions
    * - 0x00C
      - ``CPL_TIMEOUT``
-     - RW
+     - RWP
      - 0x0000_0F42
      - [15:0] completion time-out in ticks of 256 clk_tl cycles (0x0F42 is
        3,906 ticks, about 1 ms), timed as *Marias-BRG specification* (Error
@@ -652,7 +655,8 @@ without error. Fields not listed read as zero and ignore writes.
      - RO
      - see text
      - [0] clk_tl side out of reset, [1] clk_fab side out of reset, [2] a
-       configuration copy is owed or not yet acknowledged
+       configuration copy is owed or not yet acknowledged, [3] a write was
+       refused since the last ``STATUS`` read that returned this bit
    * - 0x020
      - ``UNEXPECTED_CPL``
      - RO
@@ -699,10 +703,63 @@ without error. Fields not listed read as zero and ignore writes.
      - 0x0000_0000
      - [31:0]
 
+The access decides the outcome as follows. An offset that is not a
+multiple of four is unmapped, whichever register its word holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Access
+     - ``apb_pslverr``
+     - Effect
+   * - Read of ``ID``, ``CTRL``, ``REQUESTER_ID``, ``CPL_TIMEOUT``,
+       ``STATUS`` or ``SCRATCH``, any ``apb_pprot``
+     - 0
+     - returns the register. A ``STATUS`` read clears ``STATUS[3]``.
+   * - Read of a counter, any ``apb_pprot``
+     - 0
+     - returns the count after its wait states. While the clk_tl side is in
+       reset it ends with ``apb_pslverr`` and data 0 instead (see Where
+       requests meet).
+   * - Write to ``SCRATCH``, any ``apb_pprot``
+     - 0
+     - the strobed bytes are written
+   * - Write to ``CTRL``, ``REQUESTER_ID`` or ``CPL_TIMEOUT`` with
+       ``apb_pprot[0]`` at 1
+     - 0
+     - the strobed bytes of the register's fields are written, and a
+       configuration copy into clk_tl follows, also when no strobe is set
+   * - Write to ``CTRL``, ``REQUESTER_ID`` or ``CPL_TIMEOUT`` with
+       ``apb_pprot[0]`` at 0, whatever its strobes (a refused write)
+     - 1
+     - no register changes and no configuration copy starts.
+       ``STATUS[3]`` is set.
+   * - Write to ``ID``, ``STATUS`` or a counter, any ``apb_pprot``
+     - 1
+     - none
+   * - Read or write of an unmapped offset, any ``apb_pprot``
+     - 1
+     - none, and a read returns 0
+
+Revision A takes every write to the RWP registers as a privileged one and
+has no ``STATUS[3]`` (*Marias-BRG specification*, Revisions). Every other
+outcome in the table is the same in both revisions.
+
 ``STATUS`` bits 0 and 1 are seen through a two-flop synchronizer on
 clk_apb, so they follow a reset by two to three clk_apb cycles. Bit 2 is 1
 after ``rst_apb_n`` until the configuration copy that follows it has been
 acknowledged.
+
+``STATUS[3]`` is set at the clk_apb edge that registers the refused write's
+response, which is the end of its setup phase, so every ``STATUS`` read after
+that write returns 1 until one of them has returned it. That read clears the
+bit at the edge that registers its own response, and the next ``STATUS``
+read returns 0 unless a write has been refused in between. Other accesses,
+including reads of 0x011 to 0x013, privileged writes and further refused
+writes, leave the bit set. ``rst_apb_n`` clears it, through its
+synchronizer, together with the registers. ``rst_tl_n`` and ``rst_fab_n``
+leave it as it is.
 
 The counters saturate at 0xFFFF. They live in clk_tl, keep their values
 through ``rst_apb_n`` and clear on ``rst_tl_n``. Two events of one kind in
@@ -710,10 +767,10 @@ one beat are counted in two successive cycles, so a count can fall short
 only after more than eight beats in a row that each carry two such events.
 
 ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
-four-phase handshake after each write to any of them, after ``rst_apb_n``,
-and when the APB side sees the clk_tl side leave reset. The new values take
-effect in clk_tl about 13 ns after the write's setup phase when no copy is in
-flight, and about five clk_apb cycles later when one is. The clk_tl copy
+four-phase handshake after each privileged write to any of them, after
+``rst_apb_n``, and when the APB side sees the clk_tl side leave reset. The
+new values take effect in clk_tl about 13 ns after the write's setup phase
+when no copy is in flight, and about five clk_apb cycles later when one is. The clk_tl copy
 keeps its values through ``rst_tl_n``, so the first TLP after that reset
 already carries the programmed Requester ID, and ``rst_apb_n`` returns it to
 the reset values within two clk_tl cycles of the APB side's own reset.
@@ -826,13 +883,26 @@ resource, or says that their order is free.
      - the command uses a credit that the fabric held before the pulse
    * - APB access
      - during ``rst_apb_n``
-     - ``apb_pready`` stays low, and the access ends after the reset
+     - ``apb_pready`` stays low, and the access ends after the reset. A
+       write decoded in its access phase this way is refused or taken by the
+       same rule as any other, and a refused one sets ``STATUS[3]``.
    * - APB access
      - during ``rst_tl_n``
      - a counter read that starts while the APB side sees the clk_tl side in
        reset, or during which it sees a clk_tl reset, ends at once with
        ``apb_pslverr`` and data 0. Other registers are accessed as usual, and
-       a write is copied into clk_tl after the reset ends.
+       a privileged write is copied into clk_tl after the reset ends. A
+       refused write is refused as at any other time.
+   * - Configuration copy
+     - a refused write while a copy is owed or in flight
+     - the copy goes on with the values that it holds, and the refused
+       write neither changes them nor starts another copy
+   * - Configuration registers
+     - a refused write followed at once by a privileged write, to the same
+       register or another
+     - each is decided by its own ``apb_pprot[0]``. The refused write
+       changes nothing and sets ``STATUS[3]``, and the privileged write is
+       taken and copied into clk_tl as usual.
    * - APB access
      - in the first cycle after ``rst_tl_n`` ends
      - until ``STATUS[0]`` reads 1 a counter read may still end with

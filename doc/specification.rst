@@ -15,7 +15,8 @@ credit returns. The fabric side is a 512-bit AXI4-Stream in each direction at
 500 MHz, and configuration is a 32-bit APB4 port. A 288-bit NoC link in each
 direction passes through the block from west to east. Ports, beat formats and
 registers are specified in *Marias-BRG interface*, and what the chip top must
-provide is in *Marias-BRG integration notes*.
+provide is in *Marias-BRG integration notes*. Both documents describe
+revision B, and Revisions below says where revision A differs.
 
 Data flow
 ---------
@@ -440,6 +441,44 @@ Every error read ends as a one-beat ``fab_m`` packet with ``tkeep`` zero,
 except a poisoned one. The status codes and the counters are given in
 *Marias-BRG interface*.
 
+Configuration port
+------------------
+
+The APB registers, the answer to each transfer and the clk_apb side of the
+configuration copy are on clk_apb. A transfer is decoded at the clk_apb edge
+that ends its setup phase, and its response (``apb_pready``,
+``apb_pslverr`` and ``apb_prdata``) is registered at that edge, so a
+register access ends at the next edge without a wait state. When the setup
+phase falls in the last cycles of the synchronized clk_apb reset, the
+decode moves to the edge that ends the access phase, and the transfer takes
+one wait state. A counter read goes on through the snapshot handshake.
+
+The decode reads ``apb_pprot[0]`` with the address and ``apb_pwrite``, at the
+same edge. A write to ``CTRL``, ``REQUESTER_ID`` or ``CPL_TIMEOUT`` with
+``apb_pprot[0]`` at 0 is refused there:
+
+* Its response is the error response that a write to a read-only register
+  gets, registered at the same edge.
+* No byte of the register is written, whatever the strobes, and the flag
+  that owes a configuration copy is not set. A copy that was owed or in
+  flight goes on unchanged, because it takes its values from the registers
+  and the refused write changed none of them.
+* The refusal flag, ``STATUS[3]``, is set at the same edge.
+
+The refusal flag is one clk_apb flop. The decode of a ``STATUS`` read
+registers the flag into ``apb_prdata`` and clears it at the same edge, so
+the read returns 1 and the next one returns 0 unless a write has been
+refused between them. A refusal and a ``STATUS`` read cannot meet, because
+APB carries one transfer at a time. The synchronized clk_apb reset clears
+the flag at each edge while it is asserted, and the clk_tl and clk_fab
+resets do not reach it.
+
+The clk_tl copy changes only through the handshake, so a refused write that
+was taken by mistake shows in clk_tl only through the copy's effects: the
+Requester ID of the TLPs that follow (``REQUESTER_ID``), whether ``fab_s``
+takes new packets (``CTRL``) and when a read with a late completion times
+out (``CPL_TIMEOUT``).
+
 Clock gating
 ------------
 
@@ -588,10 +627,10 @@ it is in reset.
    * - ``rst_noc_n``
      - All four NoC stages clear to zero, and flits in flight are lost.
    * - ``rst_apb_n``
-     - The registers return to their reset values, the clk_tl copy of the
-       configuration returns to the reset values within two clk_tl cycles,
-       and a configuration copy follows. The counters live in clk_tl and are
-       kept.
+     - The registers return to their reset values and the refusal flag
+       (``STATUS[3]``) clears. The clk_tl copy of the configuration returns
+       to the reset values within two clk_tl cycles, and a configuration copy
+       follows. The counters live in clk_tl and are kept.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1245,3 +1284,31 @@ checking* describes the models, their sizes, what they leave out, their
 results and the planted faults, and gives each counterexample as a test for
 the testbench. The rules that the models settled are part of this
 specification, in Tags and credits, Ring and Error handling.
+
+Revisions
+---------
+
+Revision A is the design of release 1.1. Revision B changes only the
+configuration port, and the rest of the block is the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Revision
+     - ``ID``
+     - Configuration port
+   * - A
+     - 0x4252_4701
+     - ``apb_pprot`` is not read. Every write to ``CTRL``, ``REQUESTER_ID``
+       and ``CPL_TIMEOUT`` is taken, and ``STATUS[3]`` reads 0.
+   * - B
+     - 0x4252_4702
+     - a write to ``CTRL``, ``REQUESTER_ID`` or ``CPL_TIMEOUT`` is taken only
+       with ``apb_pprot[0]`` at 1. Otherwise it ends with ``apb_pslverr``,
+       changes nothing, starts no configuration copy and sets ``STATUS[3]``
+       (see Configuration port). ``apb_pprot[2:1]`` are not read.
+
+Revision A's RTL stays in ``rtl/``, and revision B's is that RTL with the
+patches of ``eco/rev_b/`` applied by ``make rev-b-sources``, which also
+patches a copy of the testbench.

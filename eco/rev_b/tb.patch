@@ -1,0 +1,620 @@
+diff -ruN a/tb/brg_tb_pkg.sv b/tb/brg_tb_pkg.sv
+--- a/tb/brg_tb_pkg.sv
++++ b/tb/brg_tb_pkg.sv
+@@ -488,4 +488,110 @@
+ 
+   endclass
+ 
++  // CONFIGURATION REGISTER MODEL
++  // Register map and outcome of each APB access, revision B. STATUS[2:0]
++  // follow the resets and the copy handshake, and the counters follow the
++  // bench's own mirrors, so a read returns the bits that the model decides
++  // in its mask.
++
++  class brg_apb_model;
++
++    static const logic [31:0] ID_VALUE = 32'h4252_4702;
++
++    static logic        enable = 1'b1;
++    static logic [15:0] req_id = 16'h0000;
++    static logic [15:0] timeout = 16'h0f42;
++    static logic [31:0] scratch = 32'h0;
++    static bit          refused = 1'b0;  // STATUS[3]
++
++    static function void reset();
++      enable = 1'b1;
++      req_id = 16'h0000;
++      timeout = 16'h0f42;
++      scratch = 32'h0;
++      refused = 1'b0;
++    endfunction
++
++    // CTRL, REQUESTER_ID and CPL_TIMEOUT take only privileged writes.
++    static function bit config_offset(logic [11:0] addr);
++      return (addr == 12'h004) || (addr == 12'h008) || (addr == 12'h00c);
++    endfunction
++
++    static function bit counter_offset(logic [11:0] addr);
++      return (addr[1:0] == 2'b00) && (addr >= 12'h020) && (addr <= 12'h038);
++    endfunction
++
++    // Returns PSLVERR. copy is set when a configuration copy into clk_tl
++    // follows the write.
++    static function bit write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
++                              logic [2:0] prot, output bit copy);
++      copy = 1'b0;
++      if (config_offset(addr) && !prot[0]) begin
++        refused = 1'b1;
++        return 1'b1;
++      end
++      case (addr)
++        12'h004: begin
++          if (strb[0]) begin
++            enable = data[0];
++          end
++          copy = 1'b1;
++          return 1'b0;
++        end
++        12'h008: begin
++          for (int b = 0; b < 2; b++) begin
++            if (strb[b]) begin
++              req_id[8*b +: 8] = data[8*b +: 8];
++            end
++          end
++          copy = 1'b1;
++          return 1'b0;
++        end
++        12'h00c: begin
++          for (int b = 0; b < 2; b++) begin
++            if (strb[b]) begin
++              timeout[8*b +: 8] = data[8*b +: 8];
++            end
++          end
++          copy = 1'b1;
++          return 1'b0;
++        end
++        12'h03c: begin
++          for (int b = 0; b < 4; b++) begin
++            if (strb[b]) begin
++              scratch[8*b +: 8] = data[8*b +: 8];
++            end
++          end
++          return 1'b0;
++        end
++        default: return 1'b1;
++      endcase
++    endfunction
++
++    // Returns PSLVERR, which for a counter also depends on the clk_tl reset.
++    static function bit read(logic [11:0] addr, output logic [31:0] value, output logic [31:0] mask);
++      value = 32'h0;
++      mask = 32'hffff_ffff;
++      if (counter_offset(addr)) begin
++        mask = 32'hffff_0000;
++        return 1'b0;
++      end
++      case (addr)
++        12'h000: value = ID_VALUE;
++        12'h004: value = {31'h0, enable};
++        12'h008: value = {16'h0, req_id};
++        12'h00c: value = {16'h0, timeout};
++        12'h010: begin
++          value = {28'h0, refused, 3'b000};
++          mask = 32'hffff_fff8;
++          refused = 1'b0;
++        end
++        12'h03c: value = scratch;
++        default: return 1'b1;
++      endcase
++      return 1'b0;
++    endfunction
++
++  endclass
++
+ endpackage
+diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
+--- a/tb/marias_brg_tb.sv
++++ b/tb/marias_brg_tb.sv
+@@ -2291,7 +2291,7 @@
+   bit apb_rst_next = 1'b0;
+   bit apb_in_reset = 1'b1;
+   longint apb_reset_edge = 0;
+-  bit apb_first_access = 1'b0;           // start an access with the first cycle after rst_apb_n
++  bit apb_first_access = 1'b0;           // start an access with the first cycle after rst_apb_n, or at once after the last
+ 
+   // One process carries out every APB transfer, so that the bench's many
+   // register accesses share a single copy of the protocol.
+@@ -2300,10 +2300,45 @@
+   logic [11:0] apb_req_addr = 12'h0;
+   logic [31:0] apb_req_wdata = 32'h0;
+   logic [3:0] apb_req_strb = 4'h0;
++  bit apb_req_prot_set = 1'b0;           // apb_req_prot as given, else random with a privileged configuration write
++  logic [2:0] apb_req_prot = 3'h0;
+   logic [31:0] apb_rsp_data = 32'h0;
+   bit apb_rsp_err = 1'b0;
+   bit apb_rsp_done = 1'b0;
+ 
++  // Every access that ends is held to the register model.
++  function automatic void apb_model_check(bit write, logic [11:0] addr, logic [31:0] wdata,
++                                          logic [3:0] strb, logic [2:0] prot, logic [31:0] rdata,
++                                          bit err);
++    bit expect_err;
++    bit copy;
++    logic [31:0] value;
++    logic [31:0] mask;
++    if (write) begin
++      expect_err = brg_apb_model::write(addr, wdata, strb, prot, copy);
++      if (err != expect_err) begin
++        fail($sformatf("APB write to %h, PPROT %b, PSTRB %b: PSLVERR %0d, the register model gives %0d",
++                       addr, prot, strb, err, expect_err));
++      end
++      return;
++    end
++    expect_err = brg_apb_model::read(addr, value, mask);
++    if (brg_apb_model::counter_offset(addr) && err) begin
++      if (rdata != 32'h0) begin
++        fail($sformatf("counter read of %h ends with PSLVERR and data %h", addr, rdata));
++      end
++      return;
++    end
++    if (err != expect_err) begin
++      fail($sformatf("APB read of %h, PPROT %b: PSLVERR %0d, the register model gives %0d", addr, prot,
++                     err, expect_err));
++    end
++    if ((rdata & mask) != (value & mask)) begin
++      fail($sformatf("APB read of %h, PPROT %b: %h, the register model gives %h (mask %h)", addr, prot,
++                     rdata, value, mask));
++    end
++  endfunction
++
+   task automatic apb_server();
+     int waits;
+     forever begin
+@@ -2323,6 +2358,11 @@
+       apb_pwdata = apb_req_write ? apb_req_wdata : $urandom;
+       apb_pstrb = apb_req_write ? apb_req_strb : 4'h0;
+       apb_pprot = 3'($urandom);
++      if (apb_req_prot_set) begin
++        apb_pprot = apb_req_prot;
++      end else if (apb_req_write && brg_apb_model::config_offset(apb_req_addr)) begin
++        apb_pprot[0] = 1'b1;
++      end
+       @(posedge clk_apb);
+       #(apb_skew);
+       apb_penable = 1'b1;
+@@ -2333,6 +2373,8 @@
+           apb_rsp_data = apb_prdata;
+           apb_rsp_err = apb_pslverr;
+           apb_rsp_done = 1'b1;
++          apb_model_check(apb_req_write, apb_req_addr, apb_pwdata, apb_pstrb, apb_pprot, apb_prdata,
++                          apb_pslverr);
+           break;
+         end
+         waits++;
+@@ -2712,6 +2754,9 @@
+         rst_apb_n = apb_rst_next;
+         apb_in_reset = !apb_rst_next;
+         apb_reset_edge = apb_cycle;
++        if (!apb_rst_next) begin
++          brg_apb_model::reset();
++        end
+         if (!apb_rst_next && apb_cycle > 20) begin
+           // the clk_tl copy of the configuration returns to its reset values
+           cfg_req_id_old = cfg_req_id;
+@@ -5931,7 +5976,7 @@
+     int scan_rise;
+ 
+     // reset values
+-    apb_expect(REG_ID, 32'h4252_4701);
++    apb_expect(REG_ID, brg_apb_model::ID_VALUE);
+     apb_expect(REG_CTRL, 32'h1);
+     apb_expect(REG_REQUESTER_ID, 32'h0);
+     apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
+@@ -5988,7 +6033,7 @@
+ 
+     // read-only and unmapped
+     apb_write(REG_ID, 32'h0, 1'b1);
+-    apb_expect(REG_ID, 32'h4252_4701);
++    apb_expect(REG_ID, brg_apb_model::ID_VALUE);
+     apb_write(REG_STATUS, 32'h0, 1'b1);
+     apb_write(REG_UNEXPECTED_CPL, 32'h5, 1'b1);
+     apb_write(REG_TIMEOUTS, 32'h5, 1'b1);
+@@ -6168,6 +6213,364 @@
+     repeat (20) @(posedge clk_noc);
+     noc_mode = 1;
+     repeat (600) @(posedge clk_noc);
++    run_privilege();
++  endtask
++
++  //==========================================================================
++  // PRIVILEGED CONFIGURATION WRITES
++  //==========================================================================
++
++  string privilege_case = "all";         // +case=NAME runs one case of the privilege run
++  longint unsigned privilege_base = 64'h0000_0012_0800_0000;
++  int privilege_traffic = 0;
++
++  function automatic bit privilege_selected(string name);
++    if (privilege_case == "all" || privilege_case == name) begin
++      note($sformatf("privilege case %s", name));
++      return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++  task automatic prot_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
++                             logic [2:0] prot, bit at_once, output logic [31:0] rdata,
++                             output bit err);
++    bit done;
++    apb_req_prot = prot;
++    apb_req_prot_set = 1'b1;
++    apb_first_access = at_once;
++    apb_access(write, addr, wdata, strb, rdata, err, done);
++    apb_req_prot_set = 1'b0;
++  endtask
++
++  task automatic prot_write(logic [11:0] addr, logic [31:0] data, logic [2:0] prot, bit expect_err,
++                            logic [3:0] strb = 4'hf, bit at_once = 1'b0);
++    logic [31:0] r;
++    bit err;
++    prot_access(1'b1, addr, data, strb, prot, at_once, r, err);
++    if (err != expect_err) begin
++      fail($sformatf("write to %h with PPROT %b, PSTRB %b: PSLVERR %0d, expected %0d", addr, prot, strb,
++                     err, expect_err));
++    end
++  endtask
++
++  task automatic prot_expect(logic [11:0] addr, logic [2:0] prot, logic [31:0] value, bit expect_err,
++                             logic [31:0] mask = 32'hffff_ffff, bit at_once = 1'b0);
++    logic [31:0] r;
++    bit err;
++    prot_access(1'b0, addr, 32'h0, 4'h0, prot, at_once, r, err);
++    if (err != expect_err || (r & mask) != (value & mask)) begin
++      fail($sformatf("read of %h with PPROT %b: %h PSLVERR %0d, expected %h PSLVERR %0d (mask %h)", addr,
++                     prot, r, err, value, expect_err, mask));
++    end
++  endtask
++
++  // STATUS[3:0] against value where mask is set
++  task automatic status_expect(logic [3:0] value, logic [3:0] mask = 4'hf, bit at_once = 1'b0,
++                               logic [2:0] prot = 3'b000);
++    prot_expect(REG_STATUS, prot, {28'h0, value}, 1'b0, {28'hfff_ffff, mask}, at_once);
++  endtask
++
++  // A privileged REQUESTER_ID write, with the bench's copy of the value that
++  // the TLPs must carry
++  task automatic privileged_requester_id(logic [15:0] id, logic [2:0] prot);
++    cfg_req_id_old = cfg_req_id;
++    cfg_req_id = id;
++    cfg_req_id_settle = 64'h7fff_ffff_ffff;
++    prot_write(REG_REQUESTER_ID, {16'h0, id}, prot, 1'b0);
++    cfg_settle();
++    cfg_req_id_settle = tl_cycle + 50;
++  endtask
++
++  // A DMA read, a DMA write and a host read, each checked for REQUESTER_ID
++  // in its MRd, MWr or CplD. The read also needs CTRL.enable at 1 in clk_tl.
++  task automatic id_traffic(string what);
++    fab_packet p;
++    longint unsigned offset;
++    offset = longint'(privilege_traffic) * 64'h1000;
++    privilege_traffic++;
++    ctl_rtt = 80;
++    p = dma_read(privilege_base + offset, 200);
++    p = dma_write_req(write_base + 64'h0800_0000 + offset, 300);
++    void'(host_read_req(host_base + 64'h0800_0000 + offset, 100, 0, 3'd0, 3'd0, tl_cycle + 1));
++    drain(3000, what);
++  endtask
++
++  task automatic run_privilege();
++    logic [3:0] strobes[4];
++    logic [3:0] ctrl_strobes[4];
++    logic [2:0] refused_prot[4];
++    logic [11:0] counter_addr[7];
++    int counter_value[7];
++    logic [15:0] id;
++    logic [15:0] id_now;
++    logic [15:0] timeout_now;
++    logic [2:0] prot;
++    fab_packet p;
++    int n;
++    strobes = '{4'hf, 4'b0001, 4'b0010, 4'b0000};
++    ctrl_strobes = '{4'hf, 4'b0001, 4'b1110, 4'b0000};
++    refused_prot = '{3'b000, 3'b010, 3'b100, 3'b110};
++    void'($value$plusargs("case=%s", privilege_case));
++    ctl_rtt = 80;
++    cfg_settle();
++    apb_expect(REG_CTRL, 32'h1);
++    apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
++
++    // Refused writes to CTRL, with and without strobes: PSLVERR, the register
++    // and the clk_tl copy unchanged, no copy owed, STATUS[3] set
++    if (privilege_selected("refuse_ctrl")) begin
++      for (int i = 0; i < 4; i++) begin
++        prot_write(REG_CTRL, 32'h0, refused_prot[i], 1'b1, ctrl_strobes[i]);
++        status_expect(4'b1011);
++        prot_expect(REG_CTRL, refused_prot[i], 32'h1, 1'b0);
++      end
++      n = mrd_count;
++      p = dma_read(privilege_base + 64'h0010_0000, 64);
++      drain(3000, "read after refused writes of CTRL.enable = 0");
++      if (mrd_count == n) begin
++        fail("no MRd after refused writes of CTRL.enable = 0");
++      end
++    end
++
++    // Refused writes to REQUESTER_ID: the next TLPs keep the programmed ID
++    if (privilege_selected("refuse_requester_id")) begin
++      privileged_requester_id(16'h1234, 3'b001);
++      for (int i = 0; i < 4; i++) begin
++        prot_write(REG_REQUESTER_ID, 32'hfedc_beef, refused_prot[i], 1'b1, strobes[i]);
++        status_expect(4'b1011);
++        prot_expect(REG_REQUESTER_ID, refused_prot[i], 32'h1234, 1'b0);
++      end
++      id_traffic("TLPs after refused writes to REQUESTER_ID");
++    end
++
++    // Refused writes to CPL_TIMEOUT: a read whose completion comes 1.5 us
++    // late must not time out, as it would after 1 tick
++    if (privilege_selected("refuse_cpl_timeout")) begin
++      for (int i = 0; i < 4; i++) begin
++        prot_write(REG_CPL_TIMEOUT, 32'h0000_0001, refused_prot[i], 1'b1, strobes[i]);
++        status_expect(4'b1011);
++        prot_expect(REG_CPL_TIMEOUT, refused_prot[i], 32'h0f42, 1'b0);
++      end
++      p = dma_read(privilege_base + 64'h0020_0000, 64, ACT_OK, -1, 1500);
++      drain(4000, "read with a late completion after refused writes to CPL_TIMEOUT");
++    end
++
++    // Every apb_pprot value: a write is taken with bit 0 set, whatever bits
++    // 2 and 1 are, and refused with it clear
++    if (privilege_selected("privileged")) begin
++      id_now = cfg_req_id;
++      timeout_now = 16'h0f42;
++      for (int v = 0; v < 8; v++) begin
++        prot = 3'(v);
++        id = 16'h5a00 | 16'(v);
++        if (prot[0]) begin
++          privileged_requester_id(id, prot);
++          id_now = id;
++          prot_write(REG_CPL_TIMEOUT, 32'h0000_0f40 | 32'(v), prot, 1'b0);
++          timeout_now = 16'h0f40 | 16'(v);
++          timeout_value = 32'(timeout_now);
++          status_expect(4'b0111, 4'b1111, 1'b1);
++        end else begin
++          prot_write(REG_REQUESTER_ID, {16'h0, id}, prot, 1'b1);
++          prot_write(REG_CPL_TIMEOUT, 32'h0000_0f40 | 32'(v), prot, 1'b1);
++          status_expect(4'b1011, 4'b1111, 1'b1);
++        end
++        prot_write(REG_CTRL, 32'h1, prot, !prot[0]);
++        prot_expect(REG_REQUESTER_ID, 3'(v + 3), {16'h0, id_now}, 1'b0);
++        prot_expect(REG_CPL_TIMEOUT, 3'(v + 5), {16'h0, timeout_now}, 1'b0);
++        cfg_settle();
++        if (v == 1 || v == 6) begin
++          id_traffic($sformatf("TLPs after writes with PPROT %b", prot));
++        end
++      end
++      prot_write(REG_CPL_TIMEOUT, 32'h0000_0f42, 3'b111, 1'b0);
++      timeout_value = 16'h0f42;
++
++      // CTRL.enable off with PPROT 001, back on with PPROT 011
++      prot_write(REG_CTRL, 32'h0, 3'b001, 1'b0);
++      cfg_settle();
++      n = mrd_count;
++      p = dma_read(privilege_base + 64'h0030_0000, 64);
++      tl_wait(1500);
++      if (mrd_count != n) begin
++        fail("a DMA read went out after a privileged write of CTRL.enable = 0");
++      end
++      prot_write(REG_CTRL, 32'h1, 3'b011, 1'b0);
++      drain(3000, "read after a privileged write of CTRL.enable = 1");
++
++      // CPL_TIMEOUT of 2 ticks with PPROT 101: a lost completion times out
++      prot_write(REG_CPL_TIMEOUT, 32'h0000_0002, 3'b101, 1'b0);
++      cfg_settle();
++      timeout_value = 2;
++      tl_wait(50);
++      p = dma_read(privilege_base + 64'h0040_0000, 64, ACT_DROP);
++      drain(3000, "lost completion after a privileged write of CPL_TIMEOUT = 2");
++      prot_write(REG_CPL_TIMEOUT, 32'h0000_0f42, 3'b111, 1'b0);
++      cfg_settle();
++      timeout_value = 16'h0f42;
++    end
++
++    // STATUS[3]: set by a refused write and seen by a STATUS read at once,
++    // held across other accesses and time, cleared by the read that returns it
++    if (privilege_selected("flag")) begin
++      cfg_settle();
++      status_expect(4'b0011);
++      prot_write(REG_CTRL, 32'h0, 3'b000, 1'b1);
++      status_expect(4'b1011, 4'b1111, 1'b1);
++      status_expect(4'b0011);
++      prot_write(REG_REQUESTER_ID, 32'h0, 3'b110, 1'b1, 4'b0011);
++      tl_wait(300);
++      prot_write(REG_SCRATCH, 32'h1357_9bdf, 3'b000, 1'b0);
++      prot_expect(REG_SCRATCH, 3'b000, 32'h1357_9bdf, 1'b0);
++      prot_expect(REG_ID, 3'b000, brg_apb_model::ID_VALUE, 1'b0);
++      prot_expect(REG_TIMEOUTS, 3'b000, 32'(cnt_timeouts), 1'b0);
++      prot_expect(REG_CTRL, 3'b010, 32'h1, 1'b0);
++      prot_write(REG_STATUS, 32'h0, 3'b001, 1'b1);
++      prot_write(REG_STATUS, 32'hffff_ffff, 3'b000, 1'b1);
++      prot_expect(REG_STATUS + 12'h1, 3'b000, 32'h0, 1'b1);
++      prot_expect(REG_STATUS + 12'h2, 3'b001, 32'h0, 1'b1);
++      prot_expect(REG_STATUS + 12'h3, 3'b000, 32'h0, 1'b1);
++      prot_write(REG_ID, 32'h0, 3'b000, 1'b1);
++      prot_write(REG_DROPPED_FAB, 32'h0, 3'b000, 1'b1);
++      prot_write(12'h044, 32'h0, 3'b000, 1'b1);
++      prot_write(REG_REQUESTER_ID, {16'h0, cfg_req_id}, 3'b001, 1'b0);
++      status_expect(4'b1011, 4'b1011);
++      status_expect(4'b0011, 4'b1011);
++
++      // a second refusal before the read, and STATUS reads with either PPROT[0]
++      prot_write(REG_CTRL, 32'h0, 3'b000, 1'b1);
++      prot_write(REG_CPL_TIMEOUT, 32'h1, 3'b100, 1'b1, 4'hf, 1'b1);
++      status_expect(4'b1011, 4'b1111, 1'b1, 3'b000);
++      status_expect(4'b0011, 4'b1111, 1'b1, 3'b111);
++      prot_write(REG_REQUESTER_ID, 32'h0, 3'b010, 1'b1);
++      status_expect(4'b1011, 4'b1111, 1'b0, 3'b111);
++      status_expect(4'b0011, 4'b1111, 1'b0, 3'b000);
++      prot_write(REG_SCRATCH, 32'h0, 3'b000, 1'b0);
++    end
++
++    // STATUS[3] through each reset alone, and a refused write as the first
++    // access after rst_apb_n
++    if (privilege_selected("flag_resets")) begin
++      prot_write(REG_REQUESTER_ID, 32'h0, 3'b000, 1'b1);
++      pulse_tl_reset(32);
++      wait_tl_up();
++      status_expect(4'b1000, 4'b1000);
++      cfg_settle();
++      prot_write(REG_CTRL, 32'h0, 3'b010, 1'b1);
++      pulse_fab_reset(16);
++      wait_tl_up();
++      status_expect(4'b1000, 4'b1000);
++      cfg_settle();
++      prot_write(REG_CPL_TIMEOUT, 32'h1, 3'b100, 1'b1);
++      pulse_apb_reset(8);
++      status_expect(4'b0000, 4'b1000, 1'b1);
++      cfg_settle();
++      pulse_apb_reset(8);
++      prot_write(REG_REQUESTER_ID, 32'h9999, 3'b000, 1'b1, 4'hf, 1'b1);
++      status_expect(4'b1000, 4'b1000);
++      prot_expect(REG_REQUESTER_ID, 3'b000, 32'h0, 1'b0);
++      cfg_settle();
++      id_traffic("TLPs after a refused write in the first cycle after rst_apb_n");
++    end
++
++    // SCRATCH, ID and counters under every apb_pprot value, which sets no
++    // flag, then a refused write between them that leaves them alone
++    if (privilege_selected("other_offsets")) begin
++      counter_addr = '{REG_UNEXPECTED_CPL, REG_TIMEOUTS, REG_UR_CPL, REG_CA_CPL, REG_POISONED_CPL,
++                       REG_DROPPED_TLP, REG_DROPPED_FAB};
++      counter_value = '{cnt_unexpected, cnt_timeouts, cnt_ur, cnt_ca, cnt_poisoned, cnt_dropped_tlp,
++                        cnt_dropped_fab};
++      cfg_settle();
++      for (int v = 0; v < 8; v++) begin
++        prot = 3'(v);
++        prot_write(REG_SCRATCH, 32'h0101_0101 * 32'(v + 1), prot, 1'b0);
++        prot_expect(REG_SCRATCH, prot ^ 3'b001, 32'h0101_0101 * 32'(v + 1), 1'b0);
++        prot_write(REG_SCRATCH, 32'hffff_ffff, prot, 1'b0, 4'b0100);
++        prot_expect(REG_SCRATCH, prot, (32'h0101_0101 * 32'(v + 1)) | 32'h00ff_0000, 1'b0);
++        prot_expect(REG_ID, prot, brg_apb_model::ID_VALUE, 1'b0);
++        prot_expect(counter_addr[v % 7], prot, 32'(counter_value[v % 7]), 1'b0);
++        prot_write(counter_addr[(v + 3) % 7], 32'h5, prot, 1'b1);
++        prot_write(12'h005, 32'h0, prot, 1'b1);
++        prot_write(12'h00a, 32'h0, prot, 1'b1, 4'b0011);
++        prot_write(12'h040, 32'h0, prot, 1'b1);
++      end
++      status_expect(4'b0011);
++      prot_write(REG_SCRATCH, 32'h2468_ace0, 3'b000, 1'b0);
++      prot_write(REG_REQUESTER_ID, 32'h0000_ffff, 3'b000, 1'b1);
++      prot_expect(REG_SCRATCH, 3'b000, 32'h2468_ace0, 1'b0);
++      for (int i = 0; i < 7; i++) begin
++        prot_expect(counter_addr[i], 3'(i), 32'(counter_value[i]), 1'b0);
++      end
++      status_expect(4'b1011);
++      prot_write(REG_SCRATCH, 32'h0, 3'b001, 1'b0);
++    end
++
++    // The revision in ID under every apb_pprot value. A write to ID ends
++    // with PSLVERR like any write to a read-only register, and sets no flag.
++    if (privilege_selected("id")) begin
++      for (int v = 0; v < 8; v++) begin
++        prot_expect(REG_ID, 3'(v), 32'h4252_4702, 1'b0);
++      end
++      prot_write(REG_ID, 32'h4252_4701, 3'b000, 1'b1);
++      prot_write(REG_ID, 32'h4252_4701, 3'b001, 1'b1);
++      prot_expect(REG_ID, 3'b000, 32'h4252_4702, 1'b0);
++      status_expect(4'b0011);
++    end
++
++    // A refused write while the copy of a privileged one is in flight, and
++    // one while the clk_tl side is in reset
++    if (privilege_selected("in_flight")) begin
++      cfg_req_id_old = cfg_req_id;
++      cfg_req_id = 16'h2222;
++      cfg_req_id_settle = 64'h7fff_ffff_ffff;
++      prot_write(REG_REQUESTER_ID, 32'h2222, 3'b001, 1'b0);
++      prot_write(REG_REQUESTER_ID, 32'h3333, 3'b000, 1'b1, 4'hf, 1'b1);
++      prot_write(REG_CTRL, 32'h0, 3'b000, 1'b1, 4'hf, 1'b1);
++      prot_write(REG_CPL_TIMEOUT, 32'h1, 3'b010, 1'b1, 4'hf, 1'b1);
++      status_expect(4'b1011, 4'b1011, 1'b1);
++      cfg_settle();
++      cfg_req_id_settle = tl_cycle + 50;
++      prot_expect(REG_REQUESTER_ID, 3'b000, 32'h2222, 1'b0);
++      prot_expect(REG_CTRL, 3'b000, 32'h1, 1'b0);
++      prot_expect(REG_CPL_TIMEOUT, 3'b000, 32'h0f42, 1'b0);
++      id_traffic("TLPs after refused writes during a copy in flight");
++
++      tl_rst_next = 1'b0;
++      while (rst_tl_n) @(posedge clk_tl);
++      tl_wait(30);
++      prot_write(REG_REQUESTER_ID, 32'h4444, 3'b110, 1'b1);
++      prot_write(REG_CTRL, 32'h0, 3'b100, 1'b1, 4'hf, 1'b1);
++      status_expect(4'b1000, 4'b1001, 1'b1);
++      tl_wait(10);
++      tl_rst_next = 1'b1;
++      wait_tl_up();
++      cfg_settle();
++      prot_expect(REG_REQUESTER_ID, 3'b000, 32'h2222, 1'b0);
++      id_traffic("TLPs after refused writes during rst_tl_n");
++    end
++
++    // A refused write followed at once by a privileged one, to the same
++    // register and to another
++    if (privilege_selected("refuse_then_privileged")) begin
++      cfg_req_id_old = cfg_req_id;
++      cfg_req_id = 16'h6666;
++      cfg_req_id_settle = 64'h7fff_ffff_ffff;
++      prot_write(REG_REQUESTER_ID, 32'h5555, 3'b010, 1'b1);
++      prot_write(REG_REQUESTER_ID, 32'h6666, 3'b011, 1'b0, 4'hf, 1'b1);
++      status_expect(4'b1111, 4'b1111, 1'b1);
++      cfg_settle();
++      cfg_req_id_settle = tl_cycle + 50;
++      prot_expect(REG_REQUESTER_ID, 3'b000, 32'h6666, 1'b0);
++      id_traffic("TLPs after a refused and a privileged REQUESTER_ID write");
++      prot_write(REG_CTRL, 32'h0, 3'b100, 1'b1);
++      prot_write(REG_CPL_TIMEOUT, 32'h0f42, 3'b101, 1'b0, 4'hf, 1'b1);
++      status_expect(4'b1111, 4'b1111, 1'b1);
++      cfg_settle();
++      prot_expect(REG_CTRL, 3'b000, 32'h1, 1'b0);
++      id_traffic("TLPs after a refused CTRL write and a privileged CPL_TIMEOUT write");
++      privileged_requester_id(16'h0000, 3'b111);
++    end
+   endtask
+ 
+   task automatic run_random(int unsigned s);
+@@ -6336,6 +6739,9 @@
+       "model": begin
+         watchdog_ns = 90000.0;
+       end
++      "apb", "privilege": begin
++        watchdog_ns = 120000.0;
++      end
+       "review": begin
+         watchdog_ns = 80000.0;
+       end
+@@ -6387,7 +6793,7 @@
+     note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
+     case (test_name)
+       "workload", "unaligned", "host_writes", "review", "ordering", "errors", "reset_tl",
+-      "reset_fab", "resets", "apb", "random", "model": begin
++      "reset_fab", "resets", "apb", "privilege", "random", "model": begin
+         test_go = 1'b1;
+         wait (test_done);
+       end
+@@ -6468,6 +6874,14 @@
+       test_done = 1'b1;
+     end
+   end
++
++  initial begin
++    wait (test_go);
++    if (test_name == "privilege") begin
++      run_privilege();
++      test_done = 1'b1;
++    end
++  end
+ 
+   initial begin
+     wait (test_go);

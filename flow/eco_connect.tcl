@@ -55,9 +55,12 @@ foreach {spare function pins} $eco_cells {
 }
 
 # SPARE FLOP
+# The flop takes its register's name; a name is in no mask.
 lassign $eco_flop spare pins
 set inst [find_inst $spare]
 foreach {pin net} $pins { reconnect $inst $pin $net }
+$inst rename $eco_flop_register
+puts "ECO $spare renamed $eco_flop_register"
 
 # MOVED LOADS
 foreach {old new loads} $eco_moves {

@@ -44,7 +44,7 @@ def tcl_list(text):
 def read_patch(path):
     text = open(path).read()
     values = {}
-    for name in ("eco_cells", "eco_flop", "eco_moves"):
+    for name in ("eco_cells", "eco_flop", "eco_moves", "eco_flop_register"):
         match = re.search(r"^set " + name + r" \{(.+)\}$", text, re.M) or \
             re.search(r"^set " + name + r" \{\n(.*?)^\}", text, re.M | re.S)
         if not match:
@@ -76,8 +76,10 @@ def apply_patch(netlist, patch):
             if cells[name][1].get(pin) != old:
                 sys.exit(f"{name}/{pin} is not on {old}")
             connect(name, pin, new)
+    register = patch["eco_flop_register"][0]
+    cells[register] = cells.pop(flop)
     netlist.index()
-    return flop
+    return register
 
 
 def differing(first, second, registers):
@@ -100,17 +102,17 @@ def main():
         return 0
     if command == "check":
         base, revision_b = netsim.Netlist(sys.argv[3]), netsim.Netlist(sys.argv[4])
-        flop = apply_patch(base, read_patch(sys.argv[5]))
-        stimulus = netsim.ApbStimulus(aliases={flop: FLAG})
+        register = apply_patch(base, read_patch(sys.argv[5]))
+        if register != FLAG:
+            sys.exit(f"the patch names the flag's register {register}, not {FLAG}")
+        stimulus = netsim.ApbStimulus()
         patched = netsim.Simulation(base, functions, stimulus)
         b = netsim.Simulation(revision_b, functions, stimulus)
         registers = base.registers("u_apb.")
         wrong = differing(patched, b, registers)
-        if patched.next_state(flop) != b.next_state(FLAG):
-            wrong.append(f"{flop} as {FLAG}")
         for name in wrong:
             print(f"CONE differs {name}")
-        print(f"CONE RESULT {'fail' if wrong else 'pass'}: {len(registers) + 1} registers of the patched "
+        print(f"CONE RESULT {'fail' if wrong else 'pass'}: {len(registers)} registers of the patched "
               f"netlist against revision B on {netsim.N} samples, {len(wrong)} differ")
         return 1 if wrong else 0
     sys.exit(f"unknown command {command}")

@@ -20,10 +20,12 @@ import netsim  # noqa: E402
 # phase; _039149_ the write decode behind reg_enable, cfg_pending and
 # pslverr; _070375_ and _070378_ the REQUESTER_ID and CPL_TIMEOUT write
 # enables; _038978_, _039146_ and _100651_ terms of apb_prdata bits 1, 0 and 3;
-# _038975_ and _038973_ the ID and STATUS offsets; _070406_ the setup phase
-# out of reset; _037934_ apb_pwrite; _070398_ the clk_apb reset, low active.
+# _038975_ and _038973_ the ID and STATUS words at any byte offset, net14095
+# an offset that is a multiple of four; _070406_ the setup phase out of reset;
+# _037934_ apb_pwrite; _070398_ the clk_apb reset, low active.
 GATES = [
-    ("pprot_buffer", "BUFx4", {"A": "apb_pprot[0]"}, "eco_pprot"),
+    ("pprot_buffer", "BUFx4", {"A": "apb_pprot[0]"}, "eco_pprot_west"),
+    ("pprot_repeater", "BUFx4", {"A": "eco_pprot_west"}, "eco_pprot"),
     ("pprot_invert", "INVx2", {"A": "eco_pprot"}, "eco_pprot_n"),
     ("refuse", "NAND2x1", {"A": "_039251_", "B": "eco_pprot_n"}, "eco_refuse_n"),
     ("config_write", "AO22x1", {"A1": "_039149_", "A2": "eco_refuse_n"}, "eco_config_write"),
@@ -34,7 +36,8 @@ GATES = [
     ("read_bit0_invert", "AOI21x1", {"A1": "_037952_", "A2": "_038974_", "B": "_039145_"}, "eco_read_bit0_n"),
     ("read_bit0", "NOR2x1", {"A": "eco_read_bit0_n", "B": "_038975_"}, "eco_read_bit0"),
     ("status_select", "NAND2x1", {"A": "_070406_", "B": "_038973_"}, "eco_status_select_n"),
-    ("status_read", "NOR2x1", {"A": "eco_status_select_n", "B": "_037934_"}, "eco_status_read"),
+    ("status_read_word", "NOR2x1", {"A": "eco_status_select_n", "B": "_037934_"}, "eco_status_read_word"),
+    ("status_read", "AO22x1", {"A1": "eco_status_read_word", "A2": "net14095"}, "eco_status_read"),
     ("flag_buffer", "BUFx4", {"A": "FLAG_QN"}, "eco_refused_n"),
     ("flag_invert", "INVx2", {"A": "eco_refused_n"}, "eco_refused"),
     ("read_bit3", "AO22x1", {"A1": "_100651_", "A2": "_100651_", "B1": "eco_status_read", "B2": "eco_refused"}, "eco_read_bit3"),
@@ -56,9 +59,11 @@ MOVES = [
 ]
 
 # The only spare flops on clk_apb sit in cluster 0 by the APB pins; the flag's
-# input and output cross the core through a buffer at each end.
+# input and output cross the core through a buffer at each end. The flop takes
+# the name of revision B's register, so that the equivalence checks pair them.
 FLAG_FLOP = "spare_0_flop_0"
 FLAG_D = "eco_refused_d"
+FLAG_REGISTER = "u_apb.refused$_DFFE_PP_"
 PIN = (0.0, 31.0)
 REGISTERS = (164.0, 23.0)                  # centre of the APB register logic
 
@@ -107,6 +112,9 @@ def main():
     for function, kind, inputs, output in GATES:
         if function == "pprot_buffer":
             anchor = PIN
+        elif function == "pprot_repeater":
+            start = [entry[2] for entry in chosen if entry[0] == "pprot_buffer"][0]
+            anchor = ((start[0] + REGISTERS[0]) / 2, (start[1] + REGISTERS[1]) / 2)
         elif function == "flag_buffer":
             anchor = places[FLAG_FLOP][1:]
         elif function == "flag_d_buffer":
@@ -133,6 +141,7 @@ def main():
     print()
     print("# SPARE FLOP")
     print(f"set eco_flop {{{FLAG_FLOP} {{D {FLAG_D}}}}}")
+    print(f"set eco_flop_register {{{FLAG_REGISTER}}}")
     print()
     print("# LOADS MOVED TO NEW NETS")
     print("set eco_moves {")

@@ -183,19 +183,21 @@ class Simulation:
 
 # APB STIMULUS
 class ApbStimulus:
-    """Samples biased towards the register map: mapped, unmapped and misaligned
-    offsets, the three states of the transfer machine, and the clk_apb reset
+    """Samples biased towards the register map: mapped and unmapped words at
+    aligned and misaligned offsets, the four codes of the transfer machine, and the clk_apb reset
     mostly released. Every other register and port takes seeded random bits,
     the same in every netlist, so that registers are matched by name."""
 
     OFFSETS = [0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x028,
-               0x02C, 0x030, 0x034, 0x038, 0x03C, 0x040, 0x005, 0x00A, 0x00F, 0x104, 0x408, 0x80C, 0x410]
+               0x02C, 0x030, 0x034, 0x038, 0x03C, 0x040, 0x104, 0x408, 0x80C, 0x410]
 
     def __init__(self, aliases=None, seed=1):
         rng = random.Random(seed)
         self.aliases = aliases or {}
-        self.address = [rng.choice(self.OFFSETS) if rng.random() < 0.9 else rng.getrandbits(12) for _ in range(N)]
-        state = [rng.choice([0, 0, 0, 1, 2]) for _ in range(N)]
+        # a mapped word at a random byte offset in a quarter of the samples
+        self.address = [rng.choice(self.OFFSETS) | (rng.getrandbits(2) if rng.random() < 0.25 else 0)
+                        if rng.random() < 0.8 else rng.getrandbits(12) for _ in range(N)]
+        state = [rng.choice([0, 0, 0, 1, 2, 3]) for _ in range(N)]
         select = [int(rng.random() < 0.85) for _ in range(N)]
         released = [int(rng.random() < 0.85) for _ in range(N)]
         self.ports = {f"apb_paddr[{bit}]": pack(self.address, bit) for bit in range(12)}

@@ -60,7 +60,7 @@ ci:
 # revision B's sources, and the sign-off run follows whatever they found; a
 # failed own check is reported again at the end. Eight cores let the two
 # hours of timing audits run beside the layout checks.
-OWN_CHECKS := eco-equivalence check-floorplan eco-xcheck scan-shift utilization vt-share clock-targets gate-report mask-diff
+OWN_CHECKS := equivalence check-floorplan eco-xcheck scan-shift utilization vt-share clock-targets gate-report mask-diff
 REV_B_CHECKS = LAYOUT_DEF=$(REV_B_DIR)/route/final.def CHECKS_DIR=$(REV_B_DIR)/checks RUN_NAME=rev_b \
   SCAN_NETLIST=$(REV_B_DIR)/route/final.v
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a

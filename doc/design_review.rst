@@ -11,7 +11,8 @@ were merged. The plan was then fixed, and the specification carries the fixes.
 A second review of the fixed plan, done the same way, added S1 to S5, and a
 review of the sections changed after the RTL was written added T1 to T8. A
 review of the read queue, which moved the reservation of ring lines from the
-grant to the placement of the MRd, added U1 to U6.
+grant to the placement of the MRd, added U1 to U6, and a review of
+revision B's configuration port added V1 to V5.
 
 Tests are named as the testbench names its runs. The pipeline and message
 models are the Murphi models described in *Marias-BRG model checking*.
@@ -511,4 +512,90 @@ it was merged; U2 was then fixed in the RTL.
      - ``+test=review``, case "read waits past the time-out" (time-out of two
        ticks, a wait of 659 cycles, the read then ends with its data). It
        fails on a copy of the RTL without the new stamp.
+
+Review of revision B
+--------------------
+
+Revision B changes only the configuration port (*Marias-BRG specification*,
+Revisions) and reaches silicon as a metal-only change of release 1.1 on its
+spare cells. The revision B RTL, its specification and the spare cells within
+reach went to a reviewer who had no part in the change. The reviewer worked
+each case below edge by edge through the RTL and ran the directed cases in a
+small bench of its own that drove revision A and revision B side by side,
+with 3,000 random privileged transfers compared after every clk_apb edge.
+The layout figures of V1 were read from release 1.1's routed DEF and the
+kit's slow-corner tables before the patch existed; the patched layout's own
+figures are in the ECO record (``runs/eco_rev_b.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The only clk_apb spare flops sit by the APB pins, about 150 um from the
+       register logic. Driven from the flop's QN or any x1 spare gate, a
+       crossing of about 27 fF rises in about 390 ps at SS against the 320 ps
+       limit, and ``apb_pprot[0]`` has no port buffer.
+     - High
+     - Each crossing starts at a spare BUFx4, and ``apb_pprot[0]`` enters
+       through a spare BUFx4 beside its pin. The first patched layout still
+       broke the limit at the far end of the ``apb_pprot[0]`` net (369 ps),
+       so a second BUFx4 repeats it half way.
+     - Sign-off slack and electrical on the patched layout, and the slew and
+       load of every ECO net in the ECO record.
+   * - V2
+     - The testbench drew a random ``apb_pprot`` for every access and expected
+       ID 0x4252_4701, so on revision B half of its configuration writes
+       would be refused and fail, while its ``STATUS`` checks masked bit 3.
+     - Low
+     - Configuration writes go out privileged unless a case sets
+       ``apb_pprot``, bits 2 and 1 stay random, and a register model checks
+       every APB access of every run, ``STATUS[3]`` included.
+     - Every run. The privilege cases of ``+test=apb`` fail on revision A's
+       RTL.
+   * - V3
+     - The interface text that revision B contradicts: ``apb_pprot``
+       ignored, a write with no strobe ending without error, the ID value,
+       ``STATUS`` without bit 3, a copy after each write.
+     - Low
+     - *Marias-BRG interface* (Configuration registers) gives the outcome of
+       every access in a table, and the revisions are listed in the
+       specification.
+     - Read against this list.
+   * - V4
+     - Revision A documented ``apb_pprot`` as ignored, so a top may tie it
+       low. On revision B every configuration write from such a top is
+       refused and the block keeps its reset configuration.
+     - Low
+     - *Marias-BRG integration* says that ``apb_pprot[0]`` must carry the
+       master's privilege, and gives the pin's load and budget.
+     - The integration notes.
+   * - V5
+     - The flag is set at the edge that registers the refused write's
+       response, one edge before the transfer ends, not at its end.
+     - None
+     - No master can see the difference: every transfer that follows
+       samples the flag after the write has ended, and a reset at either
+       edge gives the same result. The specification names the edge.
+     - Privilege case ``flag``: a refused write, then ``STATUS`` reads back
+       to back.
+
+The reviewer found no fault in these cases, each worked edge by edge and
+each a directed case of the privilege cases in ``+test=apb``: a refused
+write to each of the three registers with and without strobes
+(``refuse_ctrl``, ``refuse_requester_id``, ``refuse_cpl_timeout``), a
+``STATUS`` read right after a refusal (``flag``), a refused write followed at
+once by a privileged one (``refuse_then_privileged``), a refused write while
+a configuration copy is in flight and refused writes during ``rst_tl_n``
+(``in_flight``), the flag through each reset alone and a refused write as the
+first access after ``rst_apb_n`` (``flag_resets``), misaligned and unprivileged writes to ``SCRATCH``,
+``STATUS``, ``ID`` and the counters (``other_offsets``), and every
+``apb_pprot`` value on privileged writes (``privileged``). The timing of the
+new paths was estimated in the review at more than 3 ns of setup slack at
+SS; the patched layout's figures are in the ECO record.
 

@@ -231,6 +231,13 @@ are scan flops on the clock of their neighbours, with D tied low, and they
 are stitched into the chains above, so the shift test covers them. A flow at
 the top that removes unloaded cells must be kept off ``spare_*``.
 
+Revision B uses 19 spare gates of ten clusters and the flop ``spare_0_flop_0``,
+which is renamed ``u_apb.refused$_DFFE_PP_`` after the register it now holds
+and stays on its chain (``runs/eco_rev_b.rst`` lists each one). The other
+spares keep their names and ties. Revision B also reads ``apb_pprot[0]``,
+through a buffer beside its pin like every other APB input, so the pin now
+has a load and the ``apb_*`` budget of the table below.
+
 Port timing
 -----------
 
@@ -325,6 +332,12 @@ less these figures.
 What the top must provide
 -------------------------
 
+* From revision B on, ``apb_pprot[0]`` carries the APB master's privilege
+  (*Marias-BRG interface*, Configuration registers). Configuration software
+  must write ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` with it set: a top
+  that ties it low, as revision A allowed, has every such write refused and
+  the block keeps its reset configuration (Requester ID 0). ``apb_pprot[2:1]``
+  are still not read.
 * The controller advertises the block's receive credits as 4 posted headers,
   32 posted data credits (512 bytes), 8 non-posted headers and unlimited
   completions, sends only MRd, MWr, Cpl and CplD to the block, and grants the

@@ -49,3 +49,8 @@ bench_cuts,2026-12-24,98f91f2,bench,,,,,,,,"make bench with DMA writes cut by rs
 fn_merged,2026-12-24,931063e,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 8 on the merged testbench and the route_spares netlists: all pass; coverage 100% of lines, 99.9% of branches; mutants 27 of 30 and 17 of 20 (20, 22, 27, 94, 104, 107 survive); gatesim 24 of 24; 941 s"
 ci_rel4,2026-12-24,9b60a19,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the timing audits of release_1_4: 15 of 15 steps in 1,021 s (early sign-off 723 s; function, coverage and mutants 613 s in the background)"
 release_1_4,2026-12-24,1b6eb84,release,112.5,0,12.0,0,0,23968,161522,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 1b6eb84 with an empty build folder: SIGNOFF PASS marias_brg, 29 passed, record 31 of 31 within 2%, every own check passing (utilization 49.71%), 11,895 s (sign-off 9,813 s, peak 21.3 GB); DEF and netlist identical to route_spares; worst paths re-timed by make worst-paths in 291 s (runs/release_1_4.rst)"
+base_rev_a,2026-12-24,ed70506,route,,,,,,,,"make route gds of revision A (rtl/) in this checkout with an empty build folder, eight threads, 23 min 47 s: routed DEF and netlist byte for byte those of release_1_4"
+eco_rev_b1,2026-12-25,06c4a2f,eco,112.5,0,12.0,,0,,,"first ECO layout, 18 spare gates and one flop, 44 nets routed on M2-M4 with the rest held: slack pass; frozen fail (its layers list is held, not changed); equiv and rtl fail on apb_prdata[3] (spare flop unpaired); electrical fail, 369 ps at SS on apb_pprot[0]'s far loads (runs/eco_rev_b.rst)"
+eco_rev_b2,2026-12-25,06c4a2f+,eco,,,,,,,,"working tree after 06c4a2f, committed with the fix in e402865: flop renamed after its register, apb_pprot[0] repeated: frozen fail (renamed flop, V1 vias counted on M1); equiv fail on apb_prdata[3] and refused, the STATUS word net ignores the byte offset (runs/eco_rev_b.rst)"
+eco_rev_b3,2026-12-25,e402865,eco,112.5,0,12.0,,0,,,"third ECO layout, 20 spare gates of 11 clusters and one flop, 49 nets rerouted: frozen 20 of 20 (1 cell added and 1 removed, the renamed flop, excepted), equiv and rtl pass, slack 36 of 36, electrical 13 of 13; masks V1 M2 V2 M3 V3 M4 changed, no base layer (make mask-diff); new paths at least +607.1 ps setup at SS and +114.3 ps hold at FF (make eco-paths)"
+eco_eq_rev_b,2026-12-25,e402865,equivalence,,,,,,,,"eqcheck of the routed revision B netlist against revision B's reference: INCONCLUSIVE twice (16 and 20 min; 388 registers unpaired, the spare flops among them), with the revision B synthesis's hints and with the base's; the sign-off's equiv and rtl prove the same netlist"

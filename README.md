@@ -20,6 +20,21 @@ included (49.71%), and ended `SIGNOFF PASS marias_brg: 29 passed` (frozen,
 antenna, rebuilt, levels and faults not applicable) in 3 h 18 min, with the
 record check finding all 31 figures within 2% of `runs/signoff.csv`.
 
+## Revisions
+
+| Revision | What it is | How it is built |
+|---|---|---|
+| A | The design of release 1.1: `rtl/` and `tb/` as they stand | `make route gds` into `build/marias_brg`; the routed DEF equals release 1.1's (run `base_rev_a`). Release 1.1 itself is built from its commit, 1b6eb84 |
+| B | Revision A with the configuration port of *Marias-BRG interface* (Configuration registers): writes to `CTRL`, `REQUESTER_ID` and `CPL_TIMEOUT` need `apb_pprot[0]`, a refused write sets `STATUS[3]`, and `ID` reads 0x4252_4702. Made as a metal-only ECO on revision A's spare cells | `make rev-b-sources` patches a copy of `rtl/`, `tb/` and the design description with `eco/rev_b/*.patch` into `build/rev_b/src`; `make eco eco-gds` connects the spares that `eco/rev_b/patch.tcl` lists on revision A's routed database and routes the changed nets into `build/rev_b`; `make signoff` builds both and signs off revision B |
+
+`eco/rev_b/make_patch.py` writes the patch from its gate list and the base
+layout, and `eco/rev_b/cones.py` lists the registers whose next state
+differs between the revisions' netlists and simulates the patched netlist
+against revision B; the equivalence checks prove it. The sign-off
+configuration, `signoff/marias_brg.toml`, is revision B's, with a `[frozen]`
+table that holds the base layout's cells, pins, outline, clock tree and
+every mask above M4.
+
 ## Releases
 
 | Release | Commit | Verdict | Run and record |

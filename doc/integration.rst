@@ -231,7 +231,7 @@ are scan flops on the clock of their neighbours, with D tied low, and they
 are stitched into the chains above, so the shift test covers them. A flow at
 the top that removes unloaded cells must be kept off ``spare_*``.
 
-Revision B uses 19 spare gates of ten clusters and the flop ``spare_0_flop_0``,
+Revision B uses 20 spare gates of eleven clusters and the flop ``spare_0_flop_0``,
 which is renamed ``u_apb.refused$_DFFE_PP_`` after the register it now holds
 and stays on its chain (``runs/eco_rev_b.rst`` lists each one). The other
 spares keep their names and ties. Revision B also reads ``apb_pprot[0]``,

@@ -9,7 +9,7 @@ direction through the block from west to east. Completions are reassembled in a
 16 KB ring of four 256x128 SRAMs and write payload waits in a 4 KB buffer of two
 64x256 SRAMs.
 
-![Routed layout of run route_spares: ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
+![Routed layout of revision B, run eco_rev_b3 (the base of release 1.1 with the metal-only ECO): ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
 **Status: SIGNOFF PASS on `marias_brg`, released as 1.1 with nothing open in the sign-off.**
 `make signoff SIGNOFF_FLAGS=--release`, run once as one command from a clean

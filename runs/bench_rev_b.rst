@@ -183,25 +183,109 @@ three scratch builds:
   the master, on revision A's RTL,
 * revision B's bench on revision A's RTL.
 
-A monitor on ``fab_m`` in a scratch copy shows the case. A read packet
-(transfer 16, offset 0) is open on ``fab_m`` with ``fab_m_tready`` at 60%
-when ``rst_tl_n`` falls at 7,293 ns. Its ``tlast`` beat is offered at 7,298.5
-ns and taken at 7,308.5 ns. At 7,310.5 ns the gearbox offers the first beat of
-the next read (offset 512, ``tkeep`` all ones), nine clk_fab cycles after
-the clk_tl reset took effect, and then a closing beat with ``tkeep`` zero.
-*Marias-BRG interface* (``fab_m``, Closed by ``rst_tl_n``) closes only a
-packet whose first beat was offered when the reset came, so the beat of
-offset 512 should not be sent. Read against the trace, the gearbox counts a
-packet as open once its first beat is in its stage register
-(``pkt_open``), and closes that packet at the reset. The first beat of
-offset 512 was in the stage behind the port register, which held the
-``tlast`` beat of offset 0 while ``fab_m_tready`` was low, so it went out
-after that beat. A fabric that discards packets closed with status 5 loses
-no data, but the RTL and the interface disagree, and the bench's allowance
-of eight clk_fab cycles after the reset does not cover a stall. Nothing was
-changed for it: it stands as a miss of revision A and revision B alike, and
-the bench, coverage and mutant checks cannot pass on revision B until the
-RTL, the interface or the check is settled.
+The case was traced in a scratch copy of revision B's bench, with a monitor
+that prints the ``fab_m`` port, the gearbox's stage register and packet
+state, and both views of the clk_tl reset in every clk_fab cycle. Cycles are
+the bench's clk_fab count, and the cycle of the pin's fall is the check's
+``tl_assert_fab_cycle``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - clk_fab cycle
+     - From (ns)
+     - After the pin
+     - Seen
+   * - 3647
+     - 7,292.5
+     - 0
+     - ``rst_tl_n`` falls at 7,292.6 ns. The port holds a middle beat of
+       transfer 16, offset 0, with ``fab_m_tready`` low, and the stage holds
+       its ``tlast`` beat.
+   * - 3648
+     - 7,294.5
+     - 1
+     - The clk_tl side enters reset at the clk_tl edge of 7,294.5 ns. Its
+       clk_fab copy (``tl_rst_fab``) is still low, and the gearbox chooses
+       the first beat of offset 512 as a new packet.
+   * - 3649
+     - 7,296.5
+     - 2
+     - ``tl_rst_fab`` rises. At the same edge the stage register takes the
+       first beat of offset 512 (``pkt_open`` set) and the port register
+       takes the ``tlast`` beat of offset 0.
+   * - 3649 to 3653
+     - 7,296.5
+     - 2 to 6
+     - ``fab_m_tready`` low. ``pkt_cut`` is set from 3650.
+   * - 3654
+     - 7,306.5
+     - 7
+     - The ``tlast`` beat of offset 0 is taken.
+   * - 3655
+     - 7,308.5
+     - 8
+     - ``fab_m_tvalid`` first high with the first beat of offset 512
+       (status 0, ``tkeep`` all ones). This is also the last cycle of the
+       check's allowance, ``tl_assert_fab_cycle`` + ``SYNC_CYCLES`` + 2.
+   * - 3656
+     - 7,310.5
+     - 9
+     - That beat is taken, and the check fails (reported at 7,312.4 ns).
+   * - 3657
+     - 7,312.5
+     - 10
+     - The closing beat (status 5, ``tkeep`` zero, ``tlast``) is taken.
+
+The trace is the same on revision A's RTL. To see what sets the cycle of
+the offer, the scratch bench also held ``fab_m_tready`` low in chosen
+cycles, without drawing from the random stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - ``fab_m_tready`` also held low in
+     - First beat of offset 512 offered in
+     - ``reset_tl`` run
+   * - no cycle (the run as it is)
+     - 3655, 8 cycles after the pin
+     - fails at 7,312.4 ns
+   * - 3654
+     - 3657, 10 cycles after the pin
+     - fails at 7,314.4 ns
+   * - 3654 to 3670
+     - 3673, 26 cycles after the pin, after ``rst_tl_n`` rose in 3663
+     - passes
+
+The first beat of offset 512 was not offered before the reset took effect.
+It was built at the clk_fab edge at which the clk_fab side saw the reset,
+waited six cycles in the stage register behind the port register, and
+reached ``fab_m`` only in the last cycle of the check's allowance. Judged at
+the offer, this run would pass by that one cycle, but the cycle is set by
+``fab_m_tready`` and not by the reset: one more stall cycle puts it past
+the allowance, and a long stall puts it after the end of the reset. The
+check was therefore not moved to the offer cycle, and ``eco/rev_b/tb.patch``
+is unchanged.
+
+The two documents part in exactly this case. *Marias-BRG interface*
+(``fab_m``, Closed by ``rst_tl_n``) closes a packet "whose first beat has
+been offered", and at the port a beat is offered while ``fab_m_tvalid`` is
+high with it. *Marias-BRG specification* (Resets) has the gearbox close "an
+open ``fab_m`` packet" and send "the beats already built", and the RTL
+follows that text, with a packet open once its first beat is in the stage
+register. A fabric that discards packets closed with status 5 loses no
+data. Either the gearbox drops a first beat that has not reached the port
+register when ``tl_rst_fab`` rises, or the interface says that a packet
+starts when its first beat is built, with the check judged on that. Until
+one is chosen the case stands as a miss of revision A and revision B alike,
+and the bench, coverage and mutant checks cannot pass on revision B.
+
+The third probe shows a weakness of the check itself: it runs only while
+the bench holds ``rst_tl_n`` low, so a read packet cut by the reset whose
+first beat is offered after the pin rises passes unseen. It is listed here
+and not yet changed.
 
 To see what the new cases add while that stands, coverage and mutants were
 also run from a second uncommitted copy of the design description that
@@ -280,11 +364,15 @@ Commands
   signoff run build/diag/marias_brg_rev_b_no_reset_tl.toml --only coverage -j 4 --out build/signoff/coverage_b_diag
   signoff run build/diag/marias_brg_rev_b_no_reset_tl.toml --only mutants -j 4 --out build/signoff/mutants_b_diag
   bench +verilator+seed+1 +test=privilege +case=NAME +period_ns=1
+  bench +verilator+seed+1 +test=reset_tl +period_ns=1 +trace_fm +stall_from=FIRST +stall_to=LAST
 
 The two configuration copies differ from ``signoff/marias_brg.toml`` only in
 ``design``, which names ``build/rev_b/design.json`` or a copy of it without
-``+test=reset_tl``. The last line is one scratch build for each of the three
-RTLs above and each hand-made fault.
+``+test=reset_tl``. The ``privilege`` line is one scratch build for each of
+the three RTLs above and each hand-made fault. The trace of ``reset_tl`` came from
+two more scratch builds, of revision B's bench with the monitor on revision
+B's and revision A's RTL, whose options print the trace and hold
+``fab_m_tready`` low from cycle FIRST to LAST. The monitor is not committed.
 
 Not run
 -------

@@ -576,13 +576,30 @@ data.
    * - Host read
      - One beat with ``tkeep`` zero. Sent only against a host read credit.
    * - Closed by ``rst_tl_n``
-     - When the clk_tl side enters reset during a read data or host write
-       packet whose first beat has been offered, the beats already built are
-       delivered and exactly one closing beat follows, with ``tlast``,
+     - A read data or host write packet starts when the gearbox builds its
+       first beat. Packets can start up to the clk_fab edge at which the
+       clk_fab side sees the clk_tl reset, one clk_fab edge after the clk_tl
+       side enters reset and so two or three clk_fab edges after
+       ``rst_tl_n`` falls. A packet started by that edge whose ``tlast`` beat
+       has not been built is cut. Its beats built by that edge are
+       delivered, and exactly one closing beat follows, with ``tlast``,
        ``tkeep`` zero and the packet's tuser with status 5. No beat of the
-       cut packet follows it. The closing beat waits for ``fab_m_tready``
-       like any beat, also past the end of the reset, and the next packet
-       starts after it with a first beat of its own.
+       cut packet follows it, and no packet of any kind starts after that
+       edge until the reset ends.
+
+       The block holds at most two ``fab_m`` beats, one in the gearbox's
+       stage register and one in the port register, and a beat built at
+       that edge reaches the port behind the beats built before it, as
+       ``fab_m_tready`` allows. Counting the clk_fab cycle that starts at
+       that edge as cycle 0, at most two beats other than closing beats
+       therefore appear on ``fab_m`` from cycle 0 on, the one on the port in
+       cycle 0 and one behind it, or one if ``fab_m_tvalid`` is low in cycle
+       0. None of them appears after a later cycle in which ``fab_m_tvalid``
+       is low. The fabric sees at most the packets started by the time the
+       reset reached clk_fab, the cut one closed by its status 5 beat, and
+       nothing new until the reset ends. The closing beat waits for
+       ``fab_m_tready`` like any beat, also past the end of the reset, and
+       the next packet starts after it with a first beat of its own.
 
 A host write is passed to ``fab_m`` word by word as it arrives on
 ``ctl_rx``, so its packet can start before its last bytes have reached the

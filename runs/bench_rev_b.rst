@@ -139,12 +139,13 @@ write no configuration register with ``apb_pprot[0]`` at 1, and pass on the
 ``apb_pprot[1]`` copy, as expected. The whole ``apb`` run, privilege cases
 included, passes on revision B at 27.6 us of simulated time.
 
-Sign-off on revision B
-----------------------
+First sign-off run and the ``reset_tl`` miss
+--------------------------------------------
 
-``make rev-b-sources``, then ``signoff run`` with an uncommitted copy of
-``signoff/marias_brg.toml`` whose design is ``build/rev_b/design.json``, with
-``-j 4``:
+The first run on revision B used the ten cases above and the check of
+``fab_m`` after ``rst_tl_n`` as revision A had it. ``make rev-b-sources``,
+then ``signoff run`` with an uncommitted copy of ``signoff/marias_brg.toml``
+whose design is ``build/rev_b/design.json``, with ``-j 4``:
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,7 @@ Sign-off on revision B
      - error
      - ``with no mutant on, run test=reset_tl of marias_brg_tb does not pass``
 
-The ``reset_tl`` failure does not come from revision B's RTL or from the
+The ``reset_tl`` failure did not come from revision B's RTL or from the
 privilege cases. Revision A's bench draws a random ``apb_pprot`` for each
 access, but revision A reads no bit of it, and the simulator then removes
 the draw, so the draw never took a number from the random stream. In
@@ -261,33 +262,19 @@ cycles, without drawing from the random stream:
 
 The first beat of offset 512 was not offered before the reset took effect.
 It was built at the clk_fab edge at which the clk_fab side saw the reset,
-waited six cycles in the stage register behind the port register, and
-reached ``fab_m`` only in the last cycle of the check's allowance. Judged at
-the offer, this run would pass by that one cycle, but the cycle is set by
-``fab_m_tready`` and not by the reset: one more stall cycle puts it past
-the allowance, and a long stall puts it after the end of the reset. The
-check was therefore not moved to the offer cycle, and ``eco/rev_b/tb.patch``
-is unchanged.
+waited in the stage register behind the port register, and reached
+``fab_m`` in the last cycle of the old check's allowance
+(``tl_assert_fab_cycle`` + ``SYNC_CYCLES`` + 2, judged at the take). That
+cycle is set by ``fab_m_tready`` and not by the reset. The interface then
+closed a packet "whose first beat has been offered", while *Marias-BRG
+specification* (Resets) closes "an open ``fab_m`` packet" and sends "the
+beats already built", and the RTL follows the specification, with a packet
+open once its first beat is in the stage register. The third probe also
+showed a weakness of the old check: it ran only while the bench held
+``rst_tl_n`` low, so a read cut by the reset whose first beat came after
+the pin rose passed unseen.
 
-The two documents part in exactly this case. *Marias-BRG interface*
-(``fab_m``, Closed by ``rst_tl_n``) closes a packet "whose first beat has
-been offered", and at the port a beat is offered while ``fab_m_tvalid`` is
-high with it. *Marias-BRG specification* (Resets) has the gearbox close "an
-open ``fab_m`` packet" and send "the beats already built", and the RTL
-follows that text, with a packet open once its first beat is in the stage
-register. A fabric that discards packets closed with status 5 loses no
-data. Either the gearbox drops a first beat that has not reached the port
-register when ``tl_rst_fab`` rises, or the interface says that a packet
-starts when its first beat is built, with the check judged on that. Until
-one is chosen the case stands as a miss of revision A and revision B alike,
-and the bench, coverage and mutant checks cannot pass on revision B.
-
-The third probe shows a weakness of the check itself: it runs only while
-the bench holds ``rst_tl_n`` low, so a read packet cut by the reset whose
-first beat is offered after the pin rises passes unseen. It is listed here
-and not yet changed.
-
-To see what the new cases add while that stands, coverage and mutants were
+To see what the new cases added while that stood, coverage and mutants were
 also run from a second uncommitted copy of the design description that
 leaves ``+test=reset_tl`` out. These figures are lower bounds for the whole
 bench, since a run left out can only lose covered points and caught
@@ -313,14 +300,187 @@ mutants:
      - 17 of 20 (bar 14)
      - 17 of 20
 
-The eleven runs miss the bar over all modules by one mutant. The survivors
-are 0 (``u_split.avail_cplh``, the completion header credit count), 13
-(``has_line`` of the second write queue in reassembly), and 20, 22, 27, 94,
-104 and 107, which ``runs/mutants.rst`` already answers. Neither 0 nor 13
-is in the configuration port, and both lie in logic that a clk_tl reset
-exercises, so the run that was left out may be the one that catches them.
-That was not tried, because ``reset_tl`` fails without a mutant. The draw
-put no mutant on the new logic of revision B.
+The eleven runs missed the bar over all modules by one mutant, with
+survivors 0 (``u_split.avail_cplh``, the completion header credit count)
+and 13 (``has_line`` of the second write queue in reassembly) besides the
+six that ``runs/mutants.rst`` answers.
+
+Decision
+--------
+
+The RTL stays as it is, because release 1.1 is in silicon form and revision
+B changes only the configuration port, in metal. The interface was
+corrected to the specification's rule, which the RTL follows: a read data or
+host write packet starts when the gearbox builds its first beat, which can
+happen up to the clk_fab edge at which the clk_fab side sees the reset, two
+or three clk_fab edges after ``rst_tl_n`` falls. Such a packet is delivered
+and closed like one already offered, and no packet starts after that edge
+until the reset ends (*Marias-BRG interface*, ``fab_m``, row Closed by
+``rst_tl_n``).
+
+The check after ``rst_tl_n``
+----------------------------
+
+By that edge every beat except a closing beat has been built, and the
+built beats wait in the port register and the gearbox's stage register,
+which take a beat from the stage whenever the port is empty or taken. The
+check in ``fab_sample`` (``fm_tl_judge``) follows this at the port, with no
+allowance that depends on ``fab_m_tready``:
+
+* It starts at clk_fab cycle ``tl_assert_fab_cycle`` + 3, the latest edge at
+  which the specification lets the clk_fab side see the reset.
+* In that cycle two beats may still come if ``fab_m_tvalid`` is high (the
+  one on the port and one in the stage), and one if it is low.
+* Each new beat offered from then on, other than a beat with status 5, uses
+  one. A later cycle with ``fab_m_tvalid`` low leaves none.
+* A beat offered with none left fails (``fab_m first beat ... built after
+  rst_tl_n reached clk_fab``, or ``later beat`` for a beat inside a packet).
+* It is judged of every packet kind, through the reset and until the third
+  clk_fab cycle after the pin rises. The clk_fab side sees the reset's end
+  two edges after the pin at the earliest, and a beat built after that is
+  on the port from the fourth cycle.
+
+It replaces the old check, which judged only first beats of reads cut by the
+reset, at the take, more than ``SYNC_CYCLES`` + 2 = 8 clk_fab cycles after
+the pin and only while the pin was low. That bound was not tight: a beat
+built up to six edges after the reset had reached clk_fab either reached
+the port within it or sat behind a stalled port, so it passed. The new
+bound is tight to one edge. The bench drives the pin just after a clk_tl
+edge, so in simulation the clk_fab side always sees the reset at the second
+edge, and a beat built at the third cannot be told from the pin phase that
+the specification allows.
+
+The sweep of ``rst_tl_n`` over open packets met no packet start near the
+edge, so the ``reset_tl`` run got a case at its end. Eight times, twelve
+64-byte reads wait for ``fab_m_tready`` and then leave as one-beat packets
+back to back, and ``rst_tl_n`` falls 4 to 7 clk_tl cycles after
+``fab_m_tready`` rises, with ``fab_m_tready`` always high in the first four
+steps and high in every other cycle in the last four. Each step drains and
+checks the counters. The ``reset_tl`` run now ends at 24.4 us.
+
+The check on bad copies
+-----------------------
+
+Copies of revision B's RTL in a scratch folder, never committed, feed the
+gearbox a copy of ``tl_rst_fab`` delayed by one, two or four clk_fab edges,
+so that it starts packets and builds beats after the clk_fab side has seen
+the reset. A monitor in each copy printed every packet start in that
+window. The scratch bench is ``eco/rev_b/tb.patch`` with the trace monitor
+of the earlier investigation, run with simulator seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - RTL
+     - Packet starts after the clk_fab side saw the reset
+     - ``reset_tl``
+     - First errors
+   * - revision B
+     - none
+     - pass
+     -
+   * - one edge late
+     - 8, each at the third edge after the pin
+     - pass
+     - none, as the bound above allows
+   * - two edges late
+     - 13
+     - fail, 10 errors
+     - ``later beat of kind 0 (xfer 0 offset 512 ...)`` at 438.4 ns, and
+       three more in the first sweep; ``first beat of kind 0 (xfer 38
+       offset 0 ...)`` at 14,758.4 ns and three more in the new case
+   * - four edges late
+     - 22
+     - fail, 23 errors
+     - ``later beat`` and ``first beat`` errors from 438.4 ns in the first
+       sweep, and ``first beat of kind 0 (xfer 38 offset 0 ...)`` at
+       14,758.4 ns in the new case
+
+The other eleven runs pass on every copy. No packet starts in the window
+there, so only ``reset_tl`` can see these faults. An earlier form of the
+check, which judged only first beats and counted beats taken, passed the
+two-edge copy on all twelve runs before the new case was added: the only
+start in the window was at the third edge (xfer 10, offset 512, at
+4,652.5 ns), and the second beat of that packet, built one edge later, was
+not judged. Judging every beat other than a closing beat catches it.
+
+The earlier investigation's stalls, on revision B with the new bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - ``fab_m_tready`` also held low in
+     - First beat of offset 512 offered in
+     - ``reset_tl`` run
+   * - no cycle (the run as it is)
+     - 3655, with one of two beats left and ``fab_m_tvalid`` high since
+       3650
+     - passes
+   * - 3654
+     - 3657, the same
+     - passes
+   * - 3654 to 3670
+     - 3673, after the check stopped in 3666 with one beat left, followed
+       by the closing beat in 3674
+     - passes
+
+In each the port carried beats in every cycle from the reset to the closing
+beat, as the interface row says.
+
+Sign-off on revision B
+----------------------
+
+``signoff run signoff/marias_brg.toml`` (design ``build/rev_b/design.json``)
+with the committed ``eco/rev_b/tb.patch``, ``-j 4``, each with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Check
+     - Result
+     - Lines from the report
+   * - lock, design, bench (``bench_b3``)
+     - pass
+     - bench 18 of 18 items passed, every run ``BENCH PASS``. Workload
+       figures as before (``bench_rx_beat_pct=100``,
+       ``bench_unaligned_rx_beat_pct=99.67``, ``bench_read_rtt_ns=504``).
+   * - coverage (``coverage_b3``)
+     - pass
+     - lines 100% (2,512 of 2,512), branches 99.9% (987 of 988, not
+       ``brg_rx_parser.sv:395``), bar 90% each
+   * - mutants (``mutants_b3``)
+     - pass
+     - all 26 of 30 (86.7%, bar 85%), control 17 of 20 (85%, bar 70%)
+
+A first run with the check alone, before the new case and before the check
+took in every beat (``bench_b``, ``coverage_b``, ``mutants_b``), gave the
+same figures.
+
+Surviving mutants
+-----------------
+
+Mutant 0 (``u_split.avail_cplh`` with the completion grant inverted), a
+survivor of the runs without ``reset_tl``, is caught by ``reset_tl``, which
+grants one completion header credit at a time. Seven survive:
+
+* 20, 22 and 27 over all modules, and 94, 104 and 107 in control, are the
+  survivors that ``runs/mutants.rst`` answers with the same changes and
+  lines.
+* 13, ``brg_cpl_write_queue.sv:72``, bit 1 of each queued line stuck at 0
+  in the line search of the second ring macro's write queue, has no case.
+  Reading the ring control, the search holds the read-out of a line while a
+  word of it waits to be written. With the mutant a line with bit 1 set is
+  read while its word for that macro is still queued, so ``fab_m`` would
+  carry stale bytes 16 to 31 of that line, and a line with bit 1 clear
+  waits behind a word of the line two above it, which only delays it. The
+  runs never read a line while the second macro's queue held its word. A
+  case would need that queue backed up at a read-out, for example many
+  short reads whose data lands in that macro with completions arriving two
+  to a beat. This was not written, because the bar is met.
 
 Faults in the configuration port
 --------------------------------
@@ -358,27 +518,39 @@ Commands
 ::
 
   make rev-b-sources
-  signoff run build/marias_brg_rev_b.toml --only lock,design,bench -j 4 --out build/signoff/bench_b
-  signoff run build/marias_brg_rev_b.toml --only coverage -j 4 --out build/signoff/coverage_b
-  signoff run build/marias_brg_rev_b.toml --only mutants -j 4 --out build/signoff/mutants_b
-  signoff run build/diag/marias_brg_rev_b_no_reset_tl.toml --only coverage -j 4 --out build/signoff/coverage_b_diag
-  signoff run build/diag/marias_brg_rev_b_no_reset_tl.toml --only mutants -j 4 --out build/signoff/mutants_b_diag
+  signoff run signoff/marias_brg.toml --only lock,design,bench -j 4 --out build/signoff/bench_b3
+  signoff run signoff/marias_brg.toml --only coverage -j 4 --out build/signoff/coverage_b3
+  signoff run signoff/marias_brg.toml --only mutants -j 4 --out build/signoff/mutants_b3
   bench +verilator+seed+1 +test=privilege +case=NAME +period_ns=1
-  bench +verilator+seed+1 +test=reset_tl +period_ns=1 +trace_fm +stall_from=FIRST +stall_to=LAST
+  bench +verilator+seed+1 +test=TEST +period_ns=1 +trace_fm +stall_from=FIRST +stall_to=LAST
 
-The two configuration copies differ from ``signoff/marias_brg.toml`` only in
-``design``, which names ``build/rev_b/design.json`` or a copy of it without
-``+test=reset_tl``. The ``privilege`` line is one scratch build for each of
-the three RTLs above and each hand-made fault. The trace of ``reset_tl`` came from
-two more scratch builds, of revision B's bench with the monitor on revision
-B's and revision A's RTL, whose options print the trace and hold
-``fab_m_tready`` low from cycle FIRST to LAST. The monitor is not committed.
+The first sign-off run and the runs without ``reset_tl`` used uncommitted
+copies of the configuration that differ from ``signoff/marias_brg.toml``
+only in ``design``. The ``bench`` lines are scratch builds with the
+sign-off's bench options, one for each RTL above (revision A, revision B,
+the ``apb_pprot[1]`` copy, the configuration port faults and the three
+delayed-reset copies), of the patched bench with a trace monitor whose
+options print the ``fab_m`` port and the gearbox state around each clk_tl
+reset and hold ``fab_m_tready`` low from cycle FIRST to LAST. The monitor
+and the copies are not committed.
 
-Not run
--------
+Not run, and open
+-----------------
 
+* Mutant 13 has no case. The bar over all modules is met without it.
+* A beat built one clk_fab edge after the clk_fab side saw the reset passes
+  the check, because the specification allows the third edge for the pin
+  phase (the one-edge copy above).
+* The check stops in the third clk_fab cycle after the pin rises. A beat
+  built during the reset that waits behind a stalled port past that cycle
+  is not judged, because beats built after the reset can follow it.
+* The idle rule (no beat after a cycle with ``fab_m_tvalid`` low) was not
+  seen to fail on a bad copy: every error on the delayed copies came from
+  the count of beats held at the edge.
+* The delayed copies start read data packets only. Host write and host read
+  packets fall under the same rule, but no copy started one late.
 * The whole patched bench on revision A's RTL, beyond the ten cases alone
-  and the ``reset_tl`` run above.
+  and the ``reset_tl`` run of the first investigation.
 * Gate-level runs of the bench on revision B, which has no netlist yet.
 * A change of ``apb_pprot`` between the setup and access phases of one
   transfer, which APB4 forbids and the bench never drives.

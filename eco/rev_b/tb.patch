@@ -115,7 +115,108 @@ diff -ruN a/tb/brg_tb_pkg.sv b/tb/brg_tb_pkg.sv
 diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
 --- a/tb/marias_brg_tb.sv
 +++ b/tb/marias_brg_tb.sv
-@@ -2291,7 +2291,7 @@
+@@ -110,6 +110,11 @@
+   localparam int LOST_EDGE = 2;
+   localparam int TAKE_EDGE = 4;
+ 
++  // The clk_fab side sees a clk_tl reset one clk_fab edge after the clk_tl
++  // side does, two or three clk_fab edges after the pin moves.
++  localparam int TL_FAB_EDGES_MIN = 2;
++  localparam int TL_FAB_EDGES_MAX = 3;
++
+   // Cycles from the last beat of a read's last completion on ctl_rx to its
+   // first beat taken on fab_m (bench cycles, fab_m always ready): port
+   // register, parser, lookup and update, one cycle each, at most four to the
+@@ -131,6 +136,7 @@
+   longint tl_reset_edge = 0;             // clk_tl cycle of the last rst_tl_n edge
+   longint fab_reset_edge = 0;            // clk_fab cycle of the last rst_fab_n edge
+   longint tl_assert_fab_cycle = 0;       // clk_fab cycle in which rst_tl_n was last asserted
++  longint tl_release_fab_cycle = 0;      // clk_fab cycle in which rst_tl_n was last released
+   bit fab_active_seen = 1'b0;
+ 
+   // COUNTER MIRRORS
+@@ -1289,6 +1295,9 @@
+   bit fm_open = 1'b0;
+   bit fm_prev_valid = 1'b0;
+   bit fm_prev_ready = 1'b0;
++  bit fm_tl_watch = 1'b0;                // fab_m packet starts judged against rst_tl_n
++  bit fm_tl_idle = 1'b0;                 // fab_m_tvalid low since the reset reached clk_fab
++  int fm_tl_left = 0;                    // beats built before the reset still to come on fab_m
+   logic [511:0] fm_prev_data = '0;
+   logic [63:0] fm_prev_keep = '0;
+   logic [127:0] fm_prev_user = '0;
+@@ -1933,6 +1942,47 @@
+     fab_answer(hr);
+   endfunction
+ 
++  // Beats are built up to the clk_fab edge that sees rst_tl_n, and after it
++  // only a closing beat. At that edge the beats built wait in the port
++  // register and the gearbox's stage register, so from then on at most the
++  // beat on the port and one behind it may come, only the one in the stage
++  // if the port is idle, and none after a cycle with fab_m_tvalid low.
++  // Judged from the latest edge that the specification allows, until beats
++  // built after the reset's end can reach the port.
++  function automatic void fm_tl_judge();
++    longint seen;
++    bit offer;
++    string which;
++    seen = tl_assert_fab_cycle + TL_FAB_EDGES_MAX;
++    if (!tl_in_reset && fab_cycle > tl_release_fab_cycle + TL_FAB_EDGES_MIN + 1) begin
++      fm_tl_watch = 1'b0;
++      return;
++    end
++    if (fab_cycle < seen) begin
++      return;
++    end
++    offer = fab_m_tvalid && fab_m_tuser[31:29] != ST_RESET;
++    if (fab_cycle == seen) begin
++      fm_tl_left = fab_m_tvalid ? 2 : 1;
++    end else begin
++      offer = offer && !(fm_prev_valid && !fm_prev_ready);
++    end
++    if (offer) begin
++      if (fm_tl_left == 0) begin
++        which = fm_open ? "later" : "first";
++        fail($sformatf("fab_m %s beat of kind %0d (xfer %0d offset %0d, address %h) built after rst_tl_n reached clk_fab, %s",
++                       which, fab_m_tuser[1:0], fab_m_tuser[15:8], fab_m_tuser[43:32], fab_m_tuser[95:32],
++                       fm_tl_idle ? "after fab_m_tvalid was low" : "behind the beats held then"));
++      end else begin
++        fm_tl_left--;
++      end
++    end
++    if (fab_cycle > seen && !fab_m_tvalid) begin
++      fm_tl_idle = 1'b1;
++      fm_tl_left = 0;
++    end
++  endfunction
++
+   function automatic void fm_take_beat();
+     logic [127:0] u;
+     u = fab_m_tuser;
+@@ -1945,12 +1995,6 @@
+       fm_cut = null;
+       if (u[1:0] == KIND_READ_DATA) begin
+         fm_cut = match_read(int'(u[15:8]), int'(u[43:32]));
+-        if (fm_cut != null) begin
+-          if (fm_cut.tl_victim && tl_in_reset && fab_cycle - tl_assert_fab_cycle > SYNC_CYCLES + 2) begin
+-            fail($sformatf("fab_m read xfer %0d offset %0d started after rst_tl_n took effect",
+-                           fm_cut.xfer, fm_cut.offset));
+-          end
+-        end
+       end else if (u[1:0] == 2'd3) begin
+         fail("fab_m packet of kind 3");
+       end
+@@ -2053,6 +2097,9 @@
+         fail("fab_m beat changed or withdrawn before it was taken");
+       end
+     end
++    if (fm_tl_watch) begin
++      fm_tl_judge();
++    end
+     if (win_on && tl_cycle >= win_start && tl_cycle < win_end) begin
+       win_fm_cycles++;
+       if (fm_ready_now) begin
+@@ -2291,7 +2338,7 @@
    bit apb_rst_next = 1'b0;
    bit apb_in_reset = 1'b1;
    longint apb_reset_edge = 0;
@@ -124,7 +225,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
  
    // One process carries out every APB transfer, so that the bench's many
    // register accesses share a single copy of the protocol.
-@@ -2300,10 +2300,45 @@
+@@ -2300,10 +2347,45 @@
    logic [11:0] apb_req_addr = 12'h0;
    logic [31:0] apb_req_wdata = 32'h0;
    logic [3:0] apb_req_strb = 4'h0;
@@ -170,7 +271,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    task automatic apb_server();
      int waits;
      forever begin
-@@ -2323,6 +2358,11 @@
+@@ -2323,6 +2405,11 @@
        apb_pwdata = apb_req_write ? apb_req_wdata : $urandom;
        apb_pstrb = apb_req_write ? apb_req_strb : 4'h0;
        apb_pprot = 3'($urandom);
@@ -182,7 +283,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        @(posedge clk_apb);
        #(apb_skew);
        apb_penable = 1'b1;
-@@ -2333,6 +2373,8 @@
+@@ -2333,6 +2420,8 @@
            apb_rsp_data = apb_prdata;
            apb_rsp_err = apb_pslverr;
            apb_rsp_done = 1'b1;
@@ -191,7 +292,21 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
            break;
          end
          waits++;
-@@ -2712,6 +2754,9 @@
+@@ -2641,9 +2730,13 @@
+       if (!tl_rst_next) begin
+         tl_in_reset = 1'b1;
+         tl_assert_fab_cycle = fab_cycle;
++        fm_tl_watch = 1'b1;
++        fm_tl_idle = 1'b0;
++        fm_tl_left = 0;
+         tl_reset_actions();
+       end else begin
+         tl_in_reset = 1'b0;
++        tl_release_fab_cycle = fab_cycle;
+         tl_release_actions();
+       end
+     end
+@@ -2712,6 +2805,9 @@
          rst_apb_n = apb_rst_next;
          apb_in_reset = !apb_rst_next;
          apb_reset_edge = apb_cycle;
@@ -201,7 +316,35 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          if (!apb_rst_next && apb_cycle > 20) begin
            // the clk_tl copy of the configuration returns to its reset values
            cfg_req_id_old = cfg_req_id;
-@@ -5931,7 +5976,7 @@
+@@ -5107,6 +5203,27 @@
+     withhold_posted = 1'b0;
+     drain(6000, "accesses in the first cycle after rst_tl_n");
+     grant_start_delay = SYNC_CYCLES;
++
++    // One-beat read packets wait for fab_m_tready and then leave back to
++    // back, so that a packet starts at every clk_fab edge around the one
++    // that sees the reset. The reset falls in a different clk_tl cycle of
++    // the stream at each step, with fab_m_tready high and then high in
++    // every other cycle.
++    for (int k = 0; k < 8; k++) begin
++      fm_ready_mode = 3;
++      for (int j = 0; j < 12; j++) begin
++        r = dma_read(read_base + 64'h0600_0000 + longint'(k * 65536 + j * 4096), 64);
++      end
++      tl_wait(600);
++      fm_ready_mode = (k < 4) ? 0 : 5;
++      tl_wait(4 + k % 4);
++      pulse_tl_reset(32);
++      fm_ready_mode = 0;
++      wait_tl_up();
++      cfg_settle();
++      drain(6000, $sformatf("one-beat reads cut by rst_tl_n at step %0d", k));
++      check_counters($sformatf("after one-beat reads cut by rst_tl_n at step %0d", k));
++    end
+   endtask
+ 
+   // S4: a read command, a write and a completion each wait at their first
+@@ -5931,7 +6048,7 @@
      int scan_rise;
  
      // reset values
@@ -210,7 +353,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_expect(REG_CTRL, 32'h1);
      apb_expect(REG_REQUESTER_ID, 32'h0);
      apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
-@@ -5988,7 +6033,7 @@
+@@ -5988,7 +6105,7 @@
  
      // read-only and unmapped
      apb_write(REG_ID, 32'h0, 1'b1);
@@ -219,7 +362,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_write(REG_STATUS, 32'h0, 1'b1);
      apb_write(REG_UNEXPECTED_CPL, 32'h5, 1'b1);
      apb_write(REG_TIMEOUTS, 32'h5, 1'b1);
-@@ -6168,6 +6213,364 @@
+@@ -6168,6 +6285,364 @@
      repeat (20) @(posedge clk_noc);
      noc_mode = 1;
      repeat (600) @(posedge clk_noc);
@@ -584,7 +727,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    endtask
  
    task automatic run_random(int unsigned s);
-@@ -6336,6 +6739,9 @@
+@@ -6336,6 +6811,9 @@
        "model": begin
          watchdog_ns = 90000.0;
        end
@@ -594,7 +737,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        "review": begin
          watchdog_ns = 80000.0;
        end
-@@ -6387,7 +6793,7 @@
+@@ -6387,7 +6865,7 @@
      note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
      case (test_name)
        "workload", "unaligned", "host_writes", "review", "ordering", "errors", "reset_tl",
@@ -603,7 +746,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          test_go = 1'b1;
          wait (test_done);
        end
-@@ -6468,6 +6874,14 @@
+@@ -6468,6 +6946,14 @@
        test_done = 1'b1;
      end
    end

@@ -38,13 +38,13 @@ help:
 	@echo "make signoff     the base layout, revision B's ECO and the whole sign-off run"
 
 # FUNCTION
-bench:
+bench: rev-b-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: rev-b-sources
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: rev-b-sources
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 model:

@@ -11,7 +11,7 @@ direction through the block from west to east. Completions are reassembled in a
 
 ![Routed layout of revision B, run eco_rev_b3 (the base of release 1.1 with the metal-only ECO): ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: SIGNOFF PASS on `marias_brg`, released as 1.1 with nothing open in the sign-off.**
+**Status: release 1.1 (revision A) is signed off with SIGNOFF PASS. Revision B, which changes the configuration port, is built as a metal-only ECO of release 1.1; its sign-off checks were run group by group on the patched layout (section Revision B below), and release 1.2, one `make signoff SIGNOFF_FLAGS=--release` run of revision B from a clean checkout, has not been made yet.**
 `make signoff SIGNOFF_FLAGS=--release`, run once as one command from a clean
 checkout of commit 1b6eb84 with an empty build folder (run `release_1_4`,
 record in `runs/release_1_4.rst`), rebuilt the fourth freeze with spare
@@ -41,6 +41,7 @@ every mask above M4.
 |---|---|---|---|
 | 1.0 | 1126522 | SIGNOFF FAIL: the timing audits ran past their time-out, the record held older figures, and bench, coverage, mutants and gatesim stayed open on the unaligned run; utilization 54.7% | `release_1_0`, `runs/release_1_0.rst` |
 | 1.1 | 1b6eb84 | SIGNOFF PASS with `--release`, 29 passed, every own check passing | `release_1_4`, `runs/release_1_4.rst` |
+| 1.2 | not made | revision B, a metal-only ECO of 1.1 that changes the masks V1, M2, V2, M3, V3 and M4 (run `eco_rev_b3`); its release run is still to come | `runs/eco_rev_b.rst` |
 
 Runs `release_1_1` (commit 395378e, SIGNOFF FAIL on one port buffer) and
 `release_1_3` (commit 857c312, SIGNOFF PASS with utilization at 54.45%
@@ -159,7 +160,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the testbench's twelve runs on the RTL, through the sign-off function checks |
+| `make bench` | the testbench's twelve runs on revision B's RTL, through the sign-off function checks |
 | `make mutants`, `make coverage` | the mutant and coverage checks of the sign-off command |
 | `make model` | the Murphi models of the tag and ring protocol (outside CI) |
 | `make synth` | synthesis at the SS corner |
@@ -175,7 +176,12 @@ Other targets:
 | `make clock-targets`, `make gate-report` | insertion, skew and gate clocks at SS and FF on extracted parasitics, and the gate report |
 | `make views`, `make placement-image` | the hand-off views, and the placement picture of `doc/floorplan.rst` |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each clock, re-timed from a sign-off run's reports (`SIGNOFF_RUN_DIR`) and split into cells, wire, clock and derate |
-| `make signoff` | the flow to GDS, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--release` for a release |
+| `make rev-b-sources`, `make rev-b-synth` | revision B's sources (the patched copy) and its synthesis |
+| `make eco`, `make eco-gds` | revision B's ECO on the base layout, and its GDS |
+| `make mask-diff` | the masks that differ between the base and the patched GDS (`mask-diff-cases` is its bad-input test) |
+| `make eco-paths` | slack at SS and FF, slew and load through every net of the ECO, from a sign-off run (`SIGNOFF_RUN_DIR`) |
+| `make eco-xcheck`, `make eco-equivalence` | the four-state check on revision B's RTL, and the equivalence checker on the patched netlist |
+| `make signoff` | the base flow to GDS, revision B's ECO, the own checks and the whole sign-off run; `SIGNOFF_FLAGS=--release` for a release |
 
 Each own check has a target ending in `-bad` that runs it on a bad input,
 which it must refuse.

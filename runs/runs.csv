@@ -54,3 +54,5 @@ eco_rev_b1,2026-12-25,06c4a2f,eco,112.5,0,12.0,,0,,,"first ECO layout, 18 spare 
 eco_rev_b2,2026-12-25,06c4a2f+,eco,,,,,,,,"working tree after 06c4a2f, committed with the fix in e402865: flop renamed after its register, apb_pprot[0] repeated: frozen fail (renamed flop, V1 vias counted on M1); equiv fail on apb_prdata[3] and refused, the STATUS word net ignores the byte offset (runs/eco_rev_b.rst)"
 eco_rev_b3,2026-12-25,e402865,eco,112.5,0,12.0,,0,,,"third ECO layout, 20 spare gates of 11 clusters and one flop, 49 nets rerouted: frozen 20 of 20 (1 cell added and 1 removed, the renamed flop, excepted), equiv and rtl pass, slack 36 of 36, electrical 13 of 13; masks V1 M2 V2 M3 V3 M4 changed, no base layer (make mask-diff); new paths at least +607.1 ps setup at SS and +114.3 ps hold at FF (make eco-paths)"
 eco_eq_rev_b,2026-12-25,e402865,equivalence,,,,,,,,"eqcheck of the routed revision B netlist against revision B's reference: INCONCLUSIVE twice (16 and 20 min; 388 registers unpaired, the spare flops among them), with the revision B synthesis's hints and with the base's; the sign-off's equiv and rtl prove the same netlist"
+ci_rev_b,2026-12-25,1416a45,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the sign-off's timing audits and the function record of revision B: 17 of 17 steps in 1,373 s (early sign-off 814 s; function, coverage and mutants of revision B in the background: bench 18 of 18, mutants pass)"
+own_rev_b,2026-12-25,e402865,own checks,,,,,,,,"own checks on the layout of eco_rev_b3 and revision B's sources: scan shift 31,347 flops on 16 chains pass, utilization 49.71%, SLVT 7.35%, clock targets unchanged (insertion 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps), gate report, four-state check of revision B's RTL, floorplan and scan targets, mask difference (V1 M2 V2 M3 V3 M4, no base layer): all pass"

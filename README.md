@@ -50,6 +50,30 @@ Release 1.1 carries the fourth RTL freeze (commit 3ab4f5e,
 `runs/rtl_freeze.rst`) on the 69,000 um2 outline with spare cells
 (`runs/route_spares.rst`).
 
+## Revision B
+
+Revision B's layout is run `eco_rev_b3` (commit e402865, record
+`runs/eco_rev_b.rst`): release 1.1's routed database rebuilt from `rtl/`
+(run `base_rev_a`, DEF identical to release 1.1's) with 20 spare gates and
+one spare flop connected and 49 nets routed on M2 to M4. Its sign-off
+checks were run group by group on that layout, not yet as the one release
+run.
+
+| Check | Result | Run |
+|---|---|---|
+| Frozen: ports, placement, base layers, pins, pin order, outline, clock tree, layers V4 to M9 | pass, 20 of 20; cells added 1 and removed 1 (the spare flop renamed after its register, excepted), resized 0, moved 0; nets rerouted 49 | `eco_rev_b3` |
+| Masks changed (own `make mask-diff`) | V1, M2, V2, M3, V3, M4; no base layer | `eco_rev_b3` |
+| Equivalence with revision B's synthesis, and with its RTL | pass, pass | `eco_rev_b3` |
+| Setup and hold, func and shift, SS, TT and FF | pass, 36 of 36: +112.5 ps setup at SS, +12.0 ps hold at FF | `eco_rev_b3` |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | `eco_rev_b3` |
+| New paths of the ECO | at least +607.1 ps of setup at SS and +114.3 ps of hold at FF | `eco_rev_b3`, `make eco-paths` |
+| Scan shift through all 16 chains | 31,347 flops, pass (the used spare flop among them) | `eco_rev_b3`, `make scan-shift` |
+| Utilization, SLVT share | 49.71%, 7.35% | `eco_rev_b3`, own checks |
+| Insertion, skew and gate clocks at SS | unchanged: 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps; gates 33.2 to 104.4 ps | `eco_rev_b3`, `make clock-targets` |
+| Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `bench_b3`, `runs/bench_rev_b.rst` |
+
+REV_B_MORE
+
 ## Targets and results
 
 Every figure comes from run `release_1_4` (`make signoff` of commit 1b6eb84
@@ -154,8 +178,10 @@ Where no tool is named, `signoff` makes the check; the own checks below cover
 the targets that it does not measure.
 
 The test command is `make ci` (what CI runs, through `.ci/run`); in a clean
-clone of commit 9b60a19 it passed 15 of 15 steps in 1,021 s (run `ci_rel4`),
-beside the timing audits of the release run.
+clone of commit 1416a45 it passed 17 of 17 steps in 1,373 s (run
+`ci_rev_b`), beside the timing audits and the function record of revision B,
+which slowed it; the clean clone of commit 9b60a19 had taken 1,021 s (run
+`ci_rel4`).
 Other targets:
 
 | Target | What it does |

@@ -9,8 +9,8 @@ marias_brg,bench_read_rtt_ns,504
 marias_brg,bench_rx_beat_pct,100
 marias_brg,bench_tx_beat_pct,100
 marias_brg,bench_unaligned_read_rtt_ns,500
-marias_brg,bench_unaligned_rx_beat_pct,99.77
-marias_brg,bench_unaligned_tx_beat_pct,99.98
+marias_brg,bench_unaligned_rx_beat_pct,99.67
+marias_brg,bench_unaligned_tx_beat_pct,99.94
 marias_brg,bench_unaligned_window_end_ns,11872.5
 marias_brg,bench_unaligned_window_start_ns,1872.5
 marias_brg,bench_window_end_ns,11872.5

@@ -70,9 +70,16 @@ run.
 | Scan shift through all 16 chains | 31,347 flops, pass (the used spare flop among them) | `eco_rev_b3`, `make scan-shift` |
 | Utilization, SLVT share | 49.71%, 7.35% | `eco_rev_b3`, own checks |
 | Insertion, skew and gate clocks at SS | unchanged: 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps; gates 33.2 to 104.4 ps | `eco_rev_b3`, `make clock-targets` |
-| Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `bench_b3`, `runs/bench_rev_b.rst` |
+| Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `fn_rev_b`, `runs/bench_rev_b.rst` |
+| Gate-level simulation, synthesized and patched netlists | 22 of 24: `test=resets` fails from random start seed2 on both netlists (a host read answered with a completion without data before it reached `fab_m`); seeds 1 and 3 and all-ones pass | `fn_rev_b` |
+| Layout record: placement, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, goals | REC_B_RESULT | `rec_rev_b` |
 
-REV_B_MORE
+The timing audits (clocks, SDC, constrained paths, exceptions) were started
+on revision B's layout beside the layout record and stopped when the two
+ran the machine out of memory, so they have not run on revision B. The
+figures of the layout record and of the function record were written to
+`runs/signoff.csv` with `--record`; the audits' four figures there are still
+those of release 1.1.
 
 ## Targets and results
 
@@ -117,6 +124,27 @@ The worst paths of the release layout are in `runs/release_1_4.rst`.
 
 ## Open items
 
+- Release 1.2 has not been made: revision B's sign-off ran group by group
+  (section Revision B), not as one `make signoff SIGNOFF_FLAGS=--release`
+  run, and its gate-level simulation fails `test=resets` from random start
+  seed2 on both netlists (run `fn_rev_b`), which is being diagnosed. The
+  timing audits have not run on revision B, and the hand-off views and the
+  figures of `doc/integration.rst` are still those of release 1.1's layout.
+- The equivalence checker gave no verdict on revision B's patched netlist
+  (run `eco_eq_rev_b`, INCONCLUSIVE twice, 388 registers unpaired, the spare
+  flops among them). The sign-off's equiv and rtl checks prove that netlist
+  (run `eco_rev_b3`), and `make signoff` keeps the checker's proof of the
+  base's placed netlist as its own check.
+- The `fab_m` rule at `rst_tl_n` was corrected in *Marias-BRG interface* to
+  the specification's: a packet whose first beat the gearbox built before
+  the reset reached clk_fab is delivered and closed, which release 1.1 does
+  too. The testbench judges it at the port (`runs/bench_rev_b.rst`); its
+  branch for a port left idle was not seen to fail on a bad copy, host write
+  and host read packets were not started late on one, and a beat that waits
+  behind a stalled port past the end of the reset is not judged.
+- Mutant 13 of revision B's draw (a stuck bit of the second ring macro's
+  write queue search) survives without a test; the bar is met without it
+  (26 of 30, run `fn_rev_b`).
 - Six of the 50 drawn mutants survive (run `fn_merged` on this testbench:
   27 of 30 and 17 of 20 caught; survivors 20, 22 and 27 of the whole draw,
   94, 104 and 107 in control). Each was read in the RTL and compared output

@@ -56,3 +56,5 @@ eco_rev_b3,2026-12-25,e402865,eco,112.5,0,12.0,,0,,,"third ECO layout, 20 spare 
 eco_eq_rev_b,2026-12-25,e402865,equivalence,,,,,,,,"eqcheck of the routed revision B netlist against revision B's reference: INCONCLUSIVE twice (16 and 20 min; 388 registers unpaired, the spare flops among them), with the revision B synthesis's hints and with the base's; the sign-off's equiv and rtl prove the same netlist"
 ci_rev_b,2026-12-25,1416a45,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the sign-off's timing audits and the function record of revision B: 17 of 17 steps in 1,373 s (early sign-off 814 s; function, coverage and mutants of revision B in the background: bench 18 of 18, mutants pass)"
 own_rev_b,2026-12-25,e402865,own checks,,,,,,,,"own checks on the layout of eco_rev_b3 and revision B's sources: scan shift 31,347 flops on 16 chains pass, utilization 49.71%, SLVT 7.35%, clock targets unchanged (insertion 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps), gate report, four-state check of revision B's RTL, floorplan and scan targets, mask difference (V1 M2 V2 M3 V3 M4, no base layer): all pass"
+fn_rev_b,2026-12-25,1416a45,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 4 --record on revision B's sources and the netlists of eco_rev_b3: bench 18 of 18, coverage 100% of lines and 99.9% of branches, mutants pass (26 of 30, 17 of 20), gatesim 22 of 24 (test=resets fails from seed2 on the synthesized and the patched netlist: a host read answered with a completion without data before it reached fab_m); 16 bench figures recorded; 1,932 s"
+audits_rev_b,2026-12-25,1416a45,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions on the layout of eco_rev_b3, beside the layout record: stopped after 43 min, when the two runs and CI ran the machine out of memory and the layout record's first try was killed; not run again"

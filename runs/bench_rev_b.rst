@@ -554,3 +554,42 @@ Not run, and open
 * Gate-level runs of the bench on revision B, which has no netlist yet.
 * A change of ``apb_pprot`` between the setup and access phases of one
   transfer, which APB4 forbids and the bench never drives.
+
+Gate-level simulation
+---------------------
+
+The sign-off's gate-level run of revision B (run ``fn_rev_b``) passed 22 of
+24 items. ``test=resets`` fails from start seed2 on both the synthesized and
+the patched netlist: host read tag 138 is answered with a completion without
+data (status CA) on ``ctl_tx``, the testbench expected it on ``fab_m``, and
+every later error follows from that one (200 in all).
+
+The start state plays no part. ``+verilator+seed+2`` also reseeds the
+testbench's stimulus, and the same errors, byte for byte, came from the
+netlists with all-zero, all-one and random starts, from revision B's RTL,
+from revision A's RTL and from revision A's synthesized netlist, each run
+with revision B's testbench in a build outside the sign-off. Release 1.1
+passed only because its random stream never made this timing. Revision B's
+testbench draws ``apb_pprot`` and moves the stream.
+
+The reset is ``rst_fab_n`` in the run's "rst_fab_n alone" phase. A credit
+arrives at 7589 ns, the gearbox takes tag 138 into its stage register, and
+the read waits in the ``fab_m`` port register with ``fab_m_tready`` low when
+the pin falls (about 7593 ns). The clk_fab side enters reset at 7597.5 ns,
+the port register is cleared, and the Cpl with CA follows at 7610.4 ns.
+*Marias-BRG specification* (Resets, ``rst_fab_n``) requires exactly that: a
+host read counts as sent once the gearbox has taken it, so one in the stage
+or port register at the reset is answered with CA. The testbench's reset
+model expects a CA only for reads whose packet the fabric had already taken,
+and allows either outcome only in the ``host_read_fab_reset`` sweep. The
+fault is the testbench's and has been in it since release 1.1.
+
+Not yet mended. The mend models the specification's rule: a host read shown
+on ``fab_m`` and not taken when the reset reaches clk_fab gets exactly one
+CA and never goes out, at most the next queued read may go either way, and
+the rest go out in order after the reset; seed2 then joins the runs as a
+regression. A diagnostic copy with only the first of these rules passed the
+``rst_fab_n`` phase on both revisions' RTL and failed later in the
+``rst_tl_n`` phase, where ``DROPPED_FAB`` read 2 and the model expected 1, on
+both revisions' RTL too. Whether the block or the model counts that drop
+wrongly is not known yet.

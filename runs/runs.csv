@@ -58,3 +58,4 @@ ci_rev_b,2026-12-25,1416a45,ci,,,,,,,,".ci/run in a clean clone with an empty HO
 own_rev_b,2026-12-25,e402865,own checks,,,,,,,,"own checks on the layout of eco_rev_b3 and revision B's sources: scan shift 31,347 flops on 16 chains pass, utilization 49.71%, SLVT 7.35%, clock targets unchanged (insertion 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps), gate report, four-state check of revision B's RTL, floorplan and scan targets, mask difference (V1 M2 V2 M3 V3 M4, no base layer): all pass"
 fn_rev_b,2026-12-25,1416a45,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 4 --record on revision B's sources and the netlists of eco_rev_b3: bench 18 of 18, coverage 100% of lines and 99.9% of branches, mutants pass (26 of 30, 17 of 20), gatesim 22 of 24 (test=resets fails from seed2 on the synthesized and the patched netlist: a host read answered with a completion without data before it reached fab_m); 16 bench figures recorded; 1,932 s"
 audits_rev_b,2026-12-25,1416a45,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions on the layout of eco_rev_b3, beside the layout record: stopped after 43 min, when the two runs and CI ran the machine out of memory and the layout record's first try was killed; not run again"
+rec_rev_b,2026-12-25,1416a45,signoff,112.5,0,12.0,0,0,23968,161522,"signoff -j 6 --record on the layout of eco_rev_b3, all but the function checks and the timing audits (a first try was killed by the out-of-memory killer beside the audits and CI): 20 checks pass (frozen, equiv, rtl, slack, electrical, LVS, DRC on 141 of 703 windows, routing, power 107.96 mW, IR 1.32%); goals erred only on the three bench goals it did not measure; 9 figures recorded; 77 min"

@@ -23,8 +23,8 @@ marias_brg,exceptions,17
 marias_brg,hold_slack_ns,0.012026
 marias_brg,max_delays_ns,1
 marias_brg,period_ns,1
-marias_brg,power_mw,107.952
+marias_brg,power_mw,107.956
 marias_brg,setup_slack_ns,0.112514
-marias_brg,synth_cells,130146
+marias_brg,synth_cells,126285
 marias_brg,timed_endpoints,129569
-marias_brg,wire_length_um,1.48794e+06
+marias_brg,wire_length_um,1.48928e+06

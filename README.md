@@ -72,7 +72,7 @@ run.
 | Insertion, skew and gate clocks at SS | unchanged: 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps; gates 33.2 to 104.4 ps | `eco_rev_b3`, `make clock-targets` |
 | Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `fn_rev_b`, `runs/bench_rev_b.rst` |
 | Gate-level simulation, synthesized and patched netlists | 22 of 24: `test=resets` fails from seed2 on both netlists, a fault of the testbench's reset model that revision A's RTL and netlist show too (`runs/bench_rev_b.rst`); seeds 1 and 3 and all-ones pass | `fn_rev_b` |
-| Layout record: placement, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, goals | REC_B_RESULT | `rec_rev_b` |
+| Layout record: placement, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, goals | pass, 20 checks (placement, grid, routing, power 107.96 mW with 2.31 mW leakage, IR drop 1.32%, DRC on 141 of 703 windows with 0 violations, LVS, corners, parasitics, size, structure, crossings, macros, frozen, equiv, rtl, slack, electrical); the goals check erred on the three bench goals, which this run did not measure and run `fn_rev_b` passed; 9 figures recorded (wire 1,489.3 mm, 126,285 cells in revision B's synthesis against 130,146 in revision A's) | `rec_rev_b` |
 
 The timing audits (clocks, SDC, constrained paths, exceptions) were started
 on revision B's layout beside the layout record and stopped when the two

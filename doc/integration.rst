@@ -8,10 +8,13 @@ edge, and the NoC link passes through it from west to east. Ports and
 registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
-Unless a figure names another run, it comes from the layout of run
-``route_spares`` (commit 7776b6f, the fourth RTL freeze with spare cells on a
-die of 368.496 x 186.300 um), from the views that ``make views`` wrote from
-that layout (run ``views_spares``), or from its sign-off run ``rec_spares``.
+These notes describe revision B. Unless a figure names another run, it
+comes from revision B's layout, run ``eco_rev_b3`` (commit e402865, release
+1.1's layout of the fourth RTL freeze with spare cells, on a die of 368.496 x
+186.300 um, with the metal-only ECO), from the views that
+``make rev-b-views`` wrote from it (run ``views_rev_b``), or from its sign-off
+run ``rec_rev_b``. Figures that the ECO cannot change, such as the chain
+stitching, come from release 1.1's layout, run ``route_spares``.
 
 Clocks
 ------
@@ -57,7 +60,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``views_spares``)
+.. list-table:: Mean clock arrival at the registers (run ``views_rev_b``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -66,21 +69,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 264.4 ps
-     - 202.8 ps
-     - 169.4 ps
+     - 269.6 ps
+     - 208.1 ps
+     - 175.0 ps
    * - ``clk_fab``
-     - 271.9 ps
-     - 213.5 ps
-     - 181.9 ps
+     - 276.5 ps
+     - 218.2 ps
+     - 186.7 ps
    * - ``clk_noc``
-     - 225.3 ps
-     - 177.5 ps
-     - 151.6 ps
+     - 230.3 ps
+     - 182.8 ps
+     - 157.2 ps
    * - ``clk_apb``
-     - 140.3 ps
-     - 111.1 ps
-     - 95.1 ps
+     - 143.9 ps
+     - 114.8 ps
+     - 99.0 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -89,6 +92,16 @@ insertion target of *Marias-BRG specification* (section Clock plan), which
 means like every other register. The clock pins of the six macros count in
 them through their typical-only views, so the figures are estimates until
 views at each corner exist.
+
+These means are 3.6 to 5.6 ps above those of release 1.1's views (run
+``views_spares``), though the ECO left the clock tree as it was. Revision B's
+database is read back from its routed DEF, and in that database the
+extraction gives the clock trunk's vias about twice the resistance (15.6
+against 8.1 ohm on ``clknet_0_clk_apb`` at SS) and splits the wires at more
+points. The views of release 1.1's layout, written again from its own
+database in this checkout (run ``views_base``), gave release 1.1's means to
+the tenth of a picosecond. The sign-off also reads the layout from the DEF,
+so these means are the ones that agree with its timing.
 
 Resets
 ------
@@ -167,7 +180,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``views_spares``. Buses
+The counts and layers are those of the abstract of run ``views_rev_b``, whose pins are those of release 1.1's. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -297,7 +310,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``views_spares``)
+.. list-table:: Model against block, worst difference at a data port (run ``views_rev_b``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -306,26 +319,26 @@ slack at each data port, model less block.
      - TT
      - FF
    * - ``func``
-     - +2.0 / -0.5 ps
+     - +2.0 / -0.6 ps
      - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
    * - ``shift``
-     - +2.0 / -0.5 ps
+     - +2.0 / -0.6 ps
      - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one, 2.0 ps
-at every corner, is the setup of 11 to 13 NoC inputs (``noc_w_in[165]`` at
-SS), and ``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs, at
--0.5 ps, are output holds at SS, most of them on ``fab_m_*`` and
-``noc_w_out``. In ``func`` 6,278 port checks were compared, and in ``shift``
-6,274.
+at every corner, is the setup of NoC inputs (``noc_w_in[150]`` at SS), and
+``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs are output
+holds at SS, -0.6 ps at ``scan_out[3]`` and -0.5 ps on the other groups. In
+``func`` 6,280 port checks were compared, and in ``shift`` 6,276, two more
+than for release 1.1 because ``apb_pprot[0]`` is now read.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 261.9 ps at
-SS (``rst_fab_n``), 209.8 ps at TT and 181.2 ps at FF (run
-``views_spares``). The top must time its reset wires flat with the block's
+reads it with the insertion as credit. It is optimistic by up to 265.6 ps at
+SS (``rst_fab_n``), 213.5 ps at TT and 184.9 ps at FF (run
+``views_rev_b``). The top must time its reset wires flat with the block's
 netlist, parasitics and constraints, or take the model's slack on a reset pin
 less these figures.
 
@@ -397,14 +410,14 @@ to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
 specification*, section IR budget). Sign-off measured 1.22% (7.66 mV) on VDD
-and 1.32% (8.32 mV) on VSS on the layout of run ``route_spares`` (run
-``rec_spares``). The drop of the top's grid and package up to those pins is
+and 1.32% (8.32 mV) on VSS on revision B's layout (run ``rec_rev_b``), as on
+release 1.1's. The drop of the top's grid and package up to those pins is
 the top's own share of the device's budget, and must be planned there.
 
-The block drew 107.95 mW at SS on the sustained workload in run
-``rec_spares``, 2.31 mW of it leakage, 12.83 mW in the clock network and
+The block drew 107.96 mW at SS on the sustained workload in run
+``rec_rev_b``, 2.31 mW of it leakage, 12.83 mW in the clock network and
 42.77 mW in the macros. The leakage that the models carry is 2.21 mW at SS,
-0.98 mW at TT and 0.91 mW at FF (run ``views_spares``, from the power report
+0.98 mW at TT and 0.91 mW at FF (run ``views_rev_b``, from the power report
 of the session that writes each model). The cause of its difference from the
 sign-off's 2.31 mW was not traced. The macros' share of these figures rests on
 their typical-only views and is an estimate.
@@ -412,7 +425,7 @@ their typical-only views and is an estimate.
 Abstract
 --------
 
-The LEF abstract of run ``views_spares`` gives the 368.496 x 186.300 um
+The LEF abstract of run ``views_rev_b`` gives the 368.496 x 186.300 um
 outline, every signal pin on its layer and edge, and the VDD and VSS pins as
 the M8 and M9 straps of the mesh. M1 to M7 are blocked over the whole
 block, since signals, the lower straps and the macros fill them. The top may
@@ -423,8 +436,10 @@ layers in line with the block's.
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database into
-``build/marias_brg/views``. The views are generated and never committed.
+``make rev-b-views`` writes every view of revision B from its patched
+database and GDS into ``build/rev_b/views``, and ``make views`` writes those
+of revision A from its routed database into ``build/marias_brg/views``. The
+views are generated and never committed.
 
 .. list-table::
    :header-rows: 1

@@ -24,3 +24,8 @@ rev-b-sources: $(REV_B_DIR)/design.json
 .PHONY: eco-xcheck
 eco-xcheck: $(REV_B_DIR)/design.json
 	@$(MAKE) --no-print-directory xcheck RTL_FILES="$(REV_B_SRC)/rtl/brg_pkg.sv $$(ls $(REV_B_SRC)/rtl/*.sv | grep -v brg_pkg.sv | tr "\n" " ")"
+
+# Hand-off views of revision B, from the patched database and GDS.
+.PHONY: rev-b-views
+rev-b-views:
+	@$(MAKE) --no-print-directory views VIEWS_DB=$(REV_B_DIR)/place/7_3_eco.odb VIEWS_GDS=$(REV_B_DIR)/route/final.gds VIEWS_DIR=$(REV_B_DIR)/views

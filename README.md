@@ -184,8 +184,9 @@ The worst paths of the release layout are in `runs/release_1_4.rst`.
 
 ## Hand-off views
 
-The views are built from the routed database by `make views` into
-`build/marias_brg/views/` and are never committed. `doc/integration.rst`
+Revision B's views are built from its patched database by `make rev-b-views`
+into `build/rev_b/views/`, and revision A's by `make views` into
+`build/marias_brg/views/`. They are never committed. `doc/integration.rst`
 says how the chip top uses them.
 
 | View | File | Make target |

@@ -69,21 +69,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 269.6 ps
-     - 208.1 ps
-     - 175.0 ps
+     - 264.4 ps
+     - 202.8 ps
+     - 169.4 ps
    * - ``clk_fab``
-     - 276.5 ps
-     - 218.2 ps
-     - 186.7 ps
+     - 271.9 ps
+     - 213.5 ps
+     - 181.9 ps
    * - ``clk_noc``
-     - 230.3 ps
-     - 182.8 ps
-     - 157.2 ps
+     - 225.3 ps
+     - 177.5 ps
+     - 151.6 ps
    * - ``clk_apb``
-     - 143.9 ps
-     - 114.8 ps
-     - 99.0 ps
+     - 140.4 ps
+     - 111.2 ps
+     - 95.2 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -93,15 +93,12 @@ means like every other register. The clock pins of the six macros count in
 them through their typical-only views, so the figures are estimates until
 views at each corner exist.
 
-These means are 3.6 to 5.6 ps above those of release 1.1's views (run
-``views_spares``), though the ECO left the clock tree as it was. Revision B's
-database is read back from its routed DEF, and in that database the
-extraction gives the clock trunk's vias about twice the resistance (15.6
-against 8.1 ohm on ``clknet_0_clk_apb`` at SS) and splits the wires at more
-points. The views of release 1.1's layout, written again from its own
-database in this checkout (run ``views_base``), gave release 1.1's means to
-the tenth of a picosecond. The sign-off also reads the layout from the DEF,
-so these means are the ones that agree with its timing.
+The means are those of release 1.1's views, and clk_apb's is 0.1 ps later
+with the used spare flop among its registers. The first views of revision B
+read 3.6 to 5.6 ps later (run ``views_rev_b1``), because the database read
+back from the patched DEF lacked the via resistances that every flow stage
+sets from the platform's RC settings, so the extraction gave a trunk via
+15.6 ohm in place of 8.1 at SS. The ECO's last stage now sets them too.
 
 Resets
 ------
@@ -319,25 +316,25 @@ slack at each data port, model less block.
      - TT
      - FF
    * - ``func``
-     - +2.0 / -0.6 ps
+     - +2.0 / -0.5 ps
      - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
    * - ``shift``
-     - +2.0 / -0.6 ps
+     - +2.0 / -0.5 ps
      - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one, 2.0 ps
-at every corner, is the setup of NoC inputs (``noc_w_in[150]`` at SS), and
-``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs are output
-holds at SS, -0.6 ps at ``scan_out[3]`` and -0.5 ps on the other groups. In
+at every corner, is the setup of NoC inputs (``noc_w_in[165]`` at SS), and
+``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs, at -0.5 ps,
+are output holds at SS in every group of ports. In
 ``func`` 6,280 port checks were compared, and in ``shift`` 6,276, two more
 than for release 1.1 because ``apb_pprot[0]`` is now read.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 265.6 ps at
-SS (``rst_fab_n``), 213.5 ps at TT and 184.9 ps at FF (run
+reads it with the insertion as credit. It is optimistic by up to 261.9 ps at
+SS (``rst_fab_n``), 209.8 ps at TT and 181.2 ps at FF (run
 ``views_rev_b``). The top must time its reset wires flat with the block's
 netlist, parasitics and constraints, or take the model's slack on a reset pin
 less these figures.

@@ -198,7 +198,10 @@ a special net with its wires as fixed shapes, and routes the 49 on M2 to M4
 (global route, then detailed route: 0 violations in about 15 s).
 ``flow/eco_splice.py`` takes their wires back into the layout. One base net,
 ``_039146_``, keeps only its driver and no wire, since its load moved to the
-new ID bit 0.
+new ID bit 0. ``flow/eco_final.tcl`` reads the patched DEF into the database
+that the views are written from, and sets the platform's RC values on it as
+every flow stage does. Without them the first views read the clock trunk's
+vias at about twice their resistance (run ``views_rev_b1``).
 
 Masks
 -----

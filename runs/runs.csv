@@ -59,5 +59,6 @@ own_rev_b,2026-12-25,e402865,own checks,,,,,,,,"own checks on the layout of eco_
 fn_rev_b,2026-12-25,1416a45,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 4 --record on revision B's sources and the netlists of eco_rev_b3: bench 18 of 18, coverage 100% of lines and 99.9% of branches, mutants pass (26 of 30, 17 of 20), gatesim 22 of 24 (test=resets fails from seed2 on the synthesized and the patched netlist: a host read answered with a completion without data before it reached fab_m); 16 bench figures recorded; 1,932 s"
 audits_rev_b,2026-12-25,1416a45,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions on the layout of eco_rev_b3, beside the layout record: stopped after 43 min, when the two runs and CI ran the machine out of memory and the layout record's first try was killed; not run again"
 rec_rev_b,2026-12-25,1416a45,signoff,112.5,0,12.0,0,0,23968,161522,"signoff -j 6 --record on the layout of eco_rev_b3, all but the function checks and the timing audits (a first try was killed by the out-of-memory killer beside the audits and CI): 20 checks pass (frozen, equiv, rtl, slack, electrical, LVS, DRC on 141 of 703 windows, routing, power 107.96 mW, IR 1.32%); goals erred only on the three bench goals it did not measure; 9 figures recorded; 77 min"
-views_rev_b,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views on the database of eco_rev_b3 (read back from its routed DEF), 7 min 8 s beside the timing audits: every view written; mean clock arrivals at SS 269.6, 276.5, 230.3 and 143.9 ps (clk_tl, clk_fab, clk_noc, clk_apb), 3.6 to 5.6 ps above release 1.1's views; models within +2.0/-0.6 ps of the block at the data ports (6,280 port checks in func); reset pins optimistic by up to 265.6 ps at SS; the same 3,254 pins in the abstract"
-views_base,2026-12-25,bede8e0+,views,,,,,,,,"make views on revision A's routed database of this checkout (run base_rev_a), as a control for views_rev_b: mean arrivals and model differences equal to those of views_spares (clk_tl 264.4 ps at SS); the clock trunk's vias extract at 8.1 ohm there and at 15.6 ohm in the database read back from the DEF"
+views_rev_b1,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views on the database of eco_rev_b3 as its last ECO stage wrote it, read back from the routed DEF: mean clock arrivals 3.6 to 5.6 ps above release 1.1's views (clk_tl 269.6 ps at SS against 264.4); the trunk's vias extracted at 15.6 ohm against 8.1, since that database lacked the via resistances that the flow stages set; views discarded"
+views_base,2026-12-25,bede8e0+,views,,,,,,,,"make views on revision A's routed database of this checkout (run base_rev_a), as the control for views_rev_b1: mean arrivals and model differences equal to those of views_spares (clk_tl 264.4 ps at SS)"
+views_rev_b,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views after the last ECO stage sets the platform's RC values before writing the database (final DEF and netlist unchanged): every view written in 4 min 6 s; mean arrivals those of release 1.1 (clk_tl 264.4, clk_fab 271.9, clk_noc 225.3 ps at SS; clk_apb 140.4, 0.1 ps later with the used spare flop); models within +2.0/-0.5 ps of the block at the data ports (6,280 port checks in func, two more for apb_pprot[0]); reset pins optimistic by up to 261.9 ps at SS; the same 3,254 pins in the abstract; leakage in the models 2.21, 0.98 and 0.91 mW"

@@ -584,12 +584,106 @@ model expects a CA only for reads whose packet the fabric had already taken,
 and allows either outcome only in the ``host_read_fab_reset`` sweep. The
 fault is the testbench's and has been in it since release 1.1.
 
-Not yet mended. The mend models the specification's rule: a host read shown
-on ``fab_m`` and not taken when the reset reaches clk_fab gets exactly one
-CA and never goes out, at most the next queued read may go either way, and
-the rest go out in order after the reset; seed2 then joins the runs as a
-regression. A diagnostic copy with only the first of these rules passed the
-``rst_fab_n`` phase on both revisions' RTL and failed later in the
-``rst_tl_n`` phase, where ``DROPPED_FAB`` read 2 and the model expected 1, on
-both revisions' RTL too. Whether the block or the model counts that drop
-wrongly is not known yet.
+We mended the reset model to that rule. A host read that shows on
+``fab_m`` while ``rst_fab_n`` is low is never taken, because the fabric
+holds ``fab_m_tready`` low, so the testbench takes it off the reads expected
+on ``fab_m`` and expects exactly one Cpl with CA for it. The run fails if it
+shows on ``fab_m`` again or drains without its CA. The next unsent read may
+sit in the gearbox's stage register, which the ports cannot show, so it
+alone may end either way. Its CA is taken only while no host read has gone
+out since the reset and only if it arrived on ``ctl_rx`` before the pin
+fell, and if the first read after the reset skips it, it too owes a CA and
+must never go out. Every later read must go out in order. The
+``host_read_fab_reset`` sweep no longer lets every read end either way, so
+it is held to the same rule.
+
+With the first rule alone, seed2 failed in the ``rst_tl_n`` phase with
+``DROPPED_FAB`` at 2 against 1. A monitor on the counter's event showed two
+drops after the reset: the tail of a DMA write cut by the reset
+(10760.5 ns), which the model counted, and a fabric completion for host
+read handle 5 (10771.5 ns), which it did not. ``rst_tl_n`` fell at
+10672.5 ns, and the fabric took that read from ``fab_m`` at the clk_fab edge
+after the one at which ``fab_tl_active`` fell (about 10679 ns). The
+testbench's fabric gives up its outstanding transfers when it sees the
+fall, but it answered this later read at 10768 ns, after the reset. The
+clk_tl side then had no host read for handle 5, so the block dropped the
+completion and counted it. *Marias-BRG interface* (Configuration registers)
+counts in ``DROPPED_FAB`` "a completion for a handle that has no host read
+waiting for its answer", so the block is right. The model was wrong: a
+fabric treats every transfer as lost once ``fab_tl_active`` has fallen
+(*Marias-BRG integration notes*, What the top must provide), and the model
+did not count the drop that its late answer caused. The testbench's fabric
+now leaves a host read that it takes while ``fab_tl_active`` is low
+unanswered and grants its credit again, as it already did for the reads
+outstanding at the fall.
+
+Runs of ``+test=resets`` with the mended testbench (``+verilator+seed+1
++test=resets +period_ns=1 +verilator+seed+N``, and ``+verilator+rand+reset+2``
+on the netlist), in scratch builds with the sign-off's bench options:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Design
+     - Seeds
+     - Result
+   * - revision B, RTL
+     - 1 to 8
+     - pass, 0 errors (seed2 failed with 200 before the mend)
+   * - revision A, RTL, revision B's testbench
+     - 1 to 8
+     - pass, 0 errors
+   * - revision B, synthesized netlist
+     - 1 to 8
+     - pass, 0 errors (seed2 failed with 200 before the mend)
+
+In every run the sweep held 11 reads on ``fab_m`` at ``rst_fab_n`` and had
+one read answered with CA from the stage, and seeds 2 and 6 held one more
+in the earlier phases. Only seed2 took a host read while ``fab_tl_active``
+was low. The sign-off's ``lock``, ``design`` and ``bench`` on revision B
+passed (bench 18 of 18 items).
+
+Each check was seen to fail on a bad input, each a copy in the build folder
+that is not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Bad input, revision B, seeds 1 to 3
+     - Result
+   * - testbench before the mend
+     - seed2 fails, 200 errors, first "completion for host read tag 138
+       before it went to the fabric". Seeds 1 and 3 pass.
+   * - testbench that only lets the held read end either way
+     - seed2 fails, ``DROPPED_FAB`` reads 2, expected 1
+   * - ``fab_m`` port register keeps a host read through the reset and
+       sends it again after it
+     - fail, 9 to 19 errors, first "fab_m host read ... with none expected",
+       or at seed2 "expected ... length 480" for tag 138
+   * - the read last taken by the gearbox is left out of the aborts, so a
+       held read gets no CA
+     - fail, "host read tag 138 owed CA by rst_fab_n" (seed2) and the
+       same for tags 47 and 48 in the sweep, then the watchdog
+   * - ``DROPPED_FAB`` counts a ``fab_s`` drop in both clk_tl cycles of its
+       pulse
+     - fail, ``DROPPED_FAB`` reads 2, expected 1, after ``rst_tl_n``
+
+Not run, and open:
+
+* The routed netlist of revision B and both netlists of revision A were not
+  run with the mended testbench, and the netlist ran with random start
+  states only (``+verilator+rand+reset+2``).
+* The first netlist build failed seeds 2 and 8 at 4.4 ns, because the
+  held-read check took the random port register in the power-up reset for a
+  held read. The check now starts with the first ``rst_fab_n`` after
+  power-up, and the table shows the runs after that change.
+* A replayed held read is caught only after its CA has gone out, as a read
+  with none expected, not by the message of the held-read check.
+* The three RTL faults ran with the testbench before its last change, which
+  skips the held-read check in the power-up reset. RTL starts from zero, so
+  that check saw no host read there.
+* A fabric completion for a host read that the clk_tl reset lost now has no
+  case in ``test=resets``. Stray completions are still sent and counted in
+  ``test=errors``.

@@ -1,10 +1,26 @@
 diff -ruN a/tb/brg_tb_pkg.sv b/tb/brg_tb_pkg.sv
 --- a/tb/brg_tb_pkg.sv
 +++ b/tb/brg_tb_pkg.sv
-@@ -488,4 +488,110 @@
+@@ -216,12 +216,14 @@
+     bit answer_short;                    // the fabric ends its completion early
+     bit aborted;                         // lost by rst_fab_n, answered with CA
+     bit either;                          // unsent at rst_fab_n: CA, or sent after the reset
++    bit held;                            // on fab_m, not taken, when rst_fab_n reached clk_fab
+     bit lost_ca;                         // answered with CA without reaching fab_m
+ 
+     function new();
+       answer_short = 0;
+       aborted = 0;
+       either = 0;
++      held = 0;
+       lost_ca = 0;
+       handle = -1;
+       rxseq = -1;
+@@ -487,5 +489,111 @@
+     endfunction
  
    endclass
- 
++
 +  // CONFIGURATION REGISTER MODEL
 +  // Register map and outcome of each APB access, revision B. STATUS[2:0]
 +  // follow the resets and the copy handshake, and the counters follow the
@@ -110,7 +126,7 @@ diff -ruN a/tb/brg_tb_pkg.sv b/tb/brg_tb_pkg.sv
 +    endfunction
 +
 +  endclass
-+
+ 
  endpackage
 diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
 --- a/tb/marias_brg_tb.sv
@@ -135,7 +151,53 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    bit fab_active_seen = 1'b0;
  
    // COUNTER MIRRORS
-@@ -1289,6 +1295,9 @@
+@@ -273,6 +279,9 @@
+   dma_write wr_expect[$];
+   host_write hw_expect[$];
+   host_read hr_expect[$];
++  host_read hr_held[$];                  // owed one CA and never to go out on fab_m
++  bit hr_stage_open = 1'b0;              // the read in the gearbox stage at rst_fab_n may still get CA
++  longint hr_stage_rxseq = 0;            // last ctl_rx TLP before that rst_fab_n
+   host_read hr_by_tag[256];
+   host_read hr_by_handle[8];
+   int host_tag_next = 0;
+@@ -819,6 +828,12 @@
+   endfunction
+ 
+   function automatic void host_read_finished(host_read hr);
++    foreach (hr_held[i]) begin
++      if (hr_held[i] == hr) begin
++        hr_held.delete(i);
++        break;
++      end
++    end
+     hr_by_tag[hr.tag] = null;
+     if (hr.handle >= 0) begin
+       if (hr_by_handle[hr.handle] == hr) begin
+@@ -848,7 +863,13 @@
+                      tag, txp_dw[0], txp_dw[1], txp_dw[2]));
+       return;
+     end
+-    if (!hr.sent_fab_m && !hr.optional && !hr.either) begin
++    if (!hr.sent_fab_m && !hr.optional && !hr.either && !hr.held && hr_stage_open
++        && hr == first_unsent_read() && hr.rxseq <= hr_stage_rxseq) begin
++      note($sformatf("host read tag %0d answered with CA from the gearbox stage at rst_fab_n", tag));
++      hr.either = 1'b1;
++      hr_stage_open = 1'b0;
++    end
++    if (!hr.sent_fab_m && !hr.optional && !hr.either && !hr.held) begin
+       fail($sformatf("completion for host read tag %0d before it went to the fabric", tag));
+     end
+     if (!req_id_ok(txp_dw[1][31:16])) begin
+@@ -1265,7 +1286,6 @@
+   bit fs_force_drop = 1'b0;              // the bridge must drop it to its tlast
+   bit fs_force_on = 1'b0;
+   bit fs_force_in_reset = 1'b0;          // it was first offered while rst_fab_n was held
+-  bit hr_either_on_reset = 1'b0;         // rst_fab_n may answer an unsent host read with CA
+   bit fs_reads_first = 1'b0;             // a read command with credit goes before other packets
+   int fm_credit_in_reset = 0;            // fab_m_np_credit pulses to offer while rst_fab_n is held
+   bit fab_early_offer = 1'b0;            // a fab_m_np_credit pulse at LOST_EDGE after rst_fab_n
+@@ -1289,6 +1309,9 @@
    bit fm_open = 1'b0;
    bit fm_prev_valid = 1'b0;
    bit fm_prev_ready = 1'b0;
@@ -145,7 +207,80 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    logic [511:0] fm_prev_data = '0;
    logic [63:0] fm_prev_keep = '0;
    logic [127:0] fm_prev_user = '0;
-@@ -1933,6 +1942,47 @@
+@@ -1883,12 +1906,56 @@
+     host_writes_done++;
+   endfunction
+ 
++  function automatic host_read first_unsent_read();
++    foreach (hr_expect[i]) begin
++      if (!hr_expect[i].optional) begin
++        return hr_expect[i];
++      end
++    end
++    return null;
++  endfunction
++
+   function automatic void fm_host_read_packet();
+     host_read hr;
++    host_read skipped;
+     longint unsigned a;
+     int h;
+     hr = null;
+     a = fm_user0[95:32];
++    foreach (hr_held[i]) begin
++      if (hr_held[i].addr == a && hr_held[i].len == int'(fm_user0[28:16])) begin
++        hr = hr_held[i];
++        break;
++      end
++    end
++    if (hr != null && (first_unsent_read() == null || first_unsent_read().addr != a
++                       || first_unsent_read().len != int'(fm_user0[28:16]))) begin
++      fail($sformatf("fab_m host read of %h length %0d (tag %0d), owed CA by rst_fab_n, went out after the reset",
++                     a, hr.len, hr.tag));
++      return;
++    end
++    hr = null;
++
++    // The first read after rst_fab_n may skip one that the reset caught in
++    // the gearbox stage, which then owes its CA.
++    if (hr_stage_open) begin
++      skipped = first_unsent_read();
++      hr_stage_open = 1'b0;
++      if (skipped != null && skipped.rxseq <= hr_stage_rxseq
++          && (skipped.addr != a || skipped.len != int'(fm_user0[28:16]))) begin
++        foreach (hr_expect[i]) begin
++          if (hr_expect[i] == skipped) begin
++            hr_expect.delete(i);
++            break;
++          end
++        end
++        skipped.either = 1'b1;
++        hr_held.push_back(skipped);
++        note($sformatf("host read tag %0d of %h caught in the gearbox stage at rst_fab_n, owes CA", skipped.tag,
++                       skipped.addr));
++      end
++    end
++
+     while (hr_expect.size() > 0) begin
+       if (hr_expect[0].addr == a && hr_expect[0].len == int'(fm_user0[28:16])) begin
+         hr = hr_expect.pop_front();
+@@ -1920,6 +1987,15 @@
+     end
+     check_posted_order(hr.rxseq, $sformatf("host read of %h", a));
+     h = int'(fm_user0[98:96]);
++    // A read taken while fab_tl_active is low is lost with the clk_tl side,
++    // so the fabric does not answer it and grants its credit again.
++    if (!fab_tl_active) begin
++      note($sformatf("host read of %h taken with fab_tl_active low, not answered", a));
++      hr.handle = h;
++      hr.sent_fab_m = 1'b1;
++      fm_grant_pending++;
++      return;
++    end
+     // A handle is free once the bridge has the fabric's completion and has
+     // queued its TLPs, which can be before they show on ctl_tx.
+     if (hr_by_handle[h] != null) begin
+@@ -1933,6 +2009,47 @@
      fab_answer(hr);
    endfunction
  
@@ -193,7 +328,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    function automatic void fm_take_beat();
      logic [127:0] u;
      u = fab_m_tuser;
-@@ -1945,12 +1995,6 @@
+@@ -1945,12 +2062,6 @@
        fm_cut = null;
        if (u[1:0] == KIND_READ_DATA) begin
          fm_cut = match_read(int'(u[15:8]), int'(u[43:32]));
@@ -206,7 +341,58 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        end else if (u[1:0] == 2'd3) begin
          fail("fab_m packet of kind 3");
        end
-@@ -2053,6 +2097,9 @@
+@@ -1978,6 +2089,42 @@
+   endfunction
+ 
+   // FABRIC CYCLE
++  // A host read on fab_m while rst_fab_n is low is never taken, because the
++  // fabric holds fab_m_tready low, and the reset clears it from the port
++  // register, so it owes exactly one CA.
++  function automatic void fm_held_read();
++    host_read hr;
++    // The power-up reset starts from a random port register.
++    if (fab_reset_edge == 0) begin
++      return;
++    end
++    if (!fab_m_tvalid || fab_m_tuser[1:0] != KIND_HOST_READ) begin
++      return;
++    end
++    foreach (hr_held[i]) begin
++      if (hr_held[i].addr == fab_m_tuser[95:32] && hr_held[i].len == int'(fab_m_tuser[28:16])) begin
++        return;
++      end
++    end
++    hr = first_unsent_read();
++    if (hr == null || hr.addr != fab_m_tuser[95:32] || hr.len != int'(fab_m_tuser[28:16])) begin
++      fail($sformatf("fab_m shows host read of %h length %0d at rst_fab_n, expected the oldest unsent one",
++                     fab_m_tuser[95:32], fab_m_tuser[28:16]));
++      return;
++    end
++    foreach (hr_expect[i]) begin
++      if (hr_expect[i] == hr) begin
++        hr_expect.delete(i);
++        break;
++      end
++    end
++    hr.held = 1'b1;
++    hr.exp_status = 4;
++    hr.aborted = 1'b1;
++    hr_held.push_back(hr);
++    note($sformatf("host read tag %0d of %h held on fab_m at rst_fab_n, owes CA", hr.tag, hr.addr));
++  endfunction
++
+   function automatic void fab_sample();
+     bit ready_next;
+     bit gap;
+@@ -1995,6 +2142,7 @@
+           fail("fab_s_tready while rst_fab_n is asserted");
+         end
+       end
++      fm_held_read();
+       fab_idle_inputs();
+       // credit pulses while the gearbox is held in reset must not count
+       if (fm_credit_in_reset > 0 && fab_cycle - fab_reset_edge > 2) begin
+@@ -2053,6 +2201,9 @@
          fail("fab_m beat changed or withdrawn before it was taken");
        end
      end
@@ -216,7 +402,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      if (win_on && tl_cycle >= win_start && tl_cycle < win_end) begin
        win_fm_cycles++;
        if (fm_ready_now) begin
-@@ -2291,7 +2338,7 @@
+@@ -2291,7 +2442,7 @@
    bit apb_rst_next = 1'b0;
    bit apb_in_reset = 1'b1;
    longint apb_reset_edge = 0;
@@ -225,7 +411,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
  
    // One process carries out every APB transfer, so that the bench's many
    // register accesses share a single copy of the protocol.
-@@ -2300,10 +2347,45 @@
+@@ -2300,10 +2451,45 @@
    logic [11:0] apb_req_addr = 12'h0;
    logic [31:0] apb_req_wdata = 32'h0;
    logic [3:0] apb_req_strb = 4'h0;
@@ -271,7 +457,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    task automatic apb_server();
      int waits;
      forever begin
-@@ -2323,6 +2405,11 @@
+@@ -2323,6 +2509,11 @@
        apb_pwdata = apb_req_write ? apb_req_wdata : $urandom;
        apb_pstrb = apb_req_write ? apb_req_strb : 4'h0;
        apb_pprot = 3'($urandom);
@@ -283,7 +469,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        @(posedge clk_apb);
        #(apb_skew);
        apb_penable = 1'b1;
-@@ -2333,6 +2420,8 @@
+@@ -2333,6 +2524,8 @@
            apb_rsp_data = apb_prdata;
            apb_rsp_err = apb_pslverr;
            apb_rsp_done = 1'b1;
@@ -292,7 +478,30 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
            break;
          end
          waits++;
-@@ -2641,9 +2730,13 @@
+@@ -2493,6 +2686,8 @@
+     foreach (hr_expect[i]) begin
+       hr_expect[i].optional = 1'b1;
+     end
++    hr_held.delete();
++    hr_stage_open = 1'b0;
+     cnt_unexpected = 0;
+     cnt_timeouts = 0;
+     cnt_ur = 0;
+@@ -2597,11 +2792,8 @@
+       end
+       hr_by_handle[h] = null;
+     end
+-    if (hr_either_on_reset) begin
+-      foreach (hr_expect[i]) begin
+-        hr_expect[i].either = 1'b1;
+-      end
+-    end
++    hr_stage_open = 1'b1;
++    hr_stage_rxseq = rx_seq;
+     for (int i = wr_expect.size() - 1; i >= 0; i--) begin
+       if (!wr_expect[i].complete_in) begin
+         write_cut_by_reset(wr_expect[i]);
+@@ -2641,9 +2833,13 @@
        if (!tl_rst_next) begin
          tl_in_reset = 1'b1;
          tl_assert_fab_cycle = fab_cycle;
@@ -306,7 +515,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          tl_release_actions();
        end
      end
-@@ -2712,6 +2805,9 @@
+@@ -2712,6 +2908,9 @@
          rst_apb_n = apb_rst_next;
          apb_in_reset = !apb_rst_next;
          apb_reset_edge = apb_cycle;
@@ -316,7 +525,27 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          if (!apb_rst_next && apb_cycle > 20) begin
            // the clk_tl copy of the configuration returns to its reset values
            cfg_req_id_old = cfg_req_id;
-@@ -5107,6 +5203,27 @@
+@@ -3004,6 +3203,9 @@
+         return 1'b0;
+       end
+     end
++    if (hr_held.size() > 0) begin
++      return 1'b0;
++    end
+     for (int t = 0; t < 256; t++) begin
+       if (hr_by_tag[t] != null) begin
+         return 1'b0;
+@@ -3018,6 +3220,9 @@
+                   rx_q.size() + rx_held.size(), fs_q.size(), (fs_cur != null) ? " and one under way" : "",
+                   mrd_expect.size(), fabm_expect.size(), wr_expect.size(), hw_expect.size(),
+                   hr_expect.size());
++    if (hr_held.size() > 0) begin
++      s = {s, $sformatf("; host read tag %0d owed CA by rst_fab_n", hr_held[0].tag)};
++    end
+     if (mrd_expect.size() > 0) begin
+       s = {s, $sformatf("; next MRd xfer %0d offset %0d", mrd_expect[0].xfer, mrd_expect[0].offset)};
+     end
+@@ -5107,6 +5312,27 @@
      withhold_posted = 1'b0;
      drain(6000, "accesses in the first cycle after rst_tl_n");
      grant_start_delay = SYNC_CYCLES;
@@ -344,7 +573,18 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    endtask
  
    // S4: a read command, a write and a completion each wait at their first
-@@ -5931,7 +6048,7 @@
+@@ -5827,10 +6053,8 @@
+     while (h[0].rxseq < 0 && tl_cycle - t0 < 200) @(posedge clk_tl);
+     @(posedge clk_fab);
+     fab_wait(offset);
+-    hr_either_on_reset = 1'b1;
+     fab_rst_next = 1'b0;
+     while (rst_fab_n) @(posedge clk_fab);
+-    hr_either_on_reset = 1'b0;
+     fab_wait(16);
+     fab_rst_next = 1'b1;
+     while (!rst_fab_n) @(posedge clk_fab);
+@@ -5931,7 +6155,7 @@
      int scan_rise;
  
      // reset values
@@ -353,7 +593,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_expect(REG_CTRL, 32'h1);
      apb_expect(REG_REQUESTER_ID, 32'h0);
      apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
-@@ -5988,7 +6105,7 @@
+@@ -5988,7 +6212,7 @@
  
      // read-only and unmapped
      apb_write(REG_ID, 32'h0, 1'b1);
@@ -362,7 +602,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_write(REG_STATUS, 32'h0, 1'b1);
      apb_write(REG_UNEXPECTED_CPL, 32'h5, 1'b1);
      apb_write(REG_TIMEOUTS, 32'h5, 1'b1);
-@@ -6168,6 +6285,364 @@
+@@ -6168,6 +6392,364 @@
      repeat (20) @(posedge clk_noc);
      noc_mode = 1;
      repeat (600) @(posedge clk_noc);
@@ -727,7 +967,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    endtask
  
    task automatic run_random(int unsigned s);
-@@ -6336,6 +6811,9 @@
+@@ -6336,6 +6918,9 @@
        "model": begin
          watchdog_ns = 90000.0;
        end
@@ -737,7 +977,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        "review": begin
          watchdog_ns = 80000.0;
        end
-@@ -6387,7 +6865,7 @@
+@@ -6387,7 +6972,7 @@
      note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
      case (test_name)
        "workload", "unaligned", "host_writes", "review", "ordering", "errors", "reset_tl",
@@ -746,7 +986,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          test_go = 1'b1;
          wait (test_done);
        end
-@@ -6468,6 +6946,14 @@
+@@ -6468,6 +7053,14 @@
        test_done = 1'b1;
      end
    end

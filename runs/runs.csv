@@ -62,3 +62,4 @@ rec_rev_b,2026-12-25,1416a45,signoff,112.5,0,12.0,0,0,23968,161522,"signoff -j 6
 views_rev_b1,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views on the database of eco_rev_b3 as its last ECO stage wrote it, read back from the routed DEF: mean clock arrivals 3.6 to 5.6 ps above release 1.1's views (clk_tl 269.6 ps at SS against 264.4); the trunk's vias extracted at 15.6 ohm against 8.1, since that database lacked the via resistances that the flow stages set; views discarded"
 views_base,2026-12-25,bede8e0+,views,,,,,,,,"make views on revision A's routed database of this checkout (run base_rev_a), as the control for views_rev_b1: mean arrivals and model differences equal to those of views_spares (clk_tl 264.4 ps at SS)"
 views_rev_b,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views after the last ECO stage sets the platform's RC values before writing the database (final DEF and netlist unchanged): every view written in 4 min 6 s; mean arrivals those of release 1.1 (clk_tl 264.4, clk_fab 271.9, clk_noc 225.3 ps at SS; clk_apb 140.4, 0.1 ps later with the used spare flop); models within +2.0/-0.5 ps of the block at the data ports (6,280 port checks in func, two more for apb_pprot[0]); reset pins optimistic by up to 261.9 ps at SS; the same 3,254 pins in the abstract; leakage in the models 2.21, 0.98 and 0.91 mW"
+gatesim_rev_b,2026-12-25,1516371,function,,,,,,,,"signoff --only lock,design,gatesim -j 4 with the mended reset model of the testbench, on the synthesized and patched netlists of eco_rev_b3: gatesim 24 of 24 in 1,357 s (test=resets from seed2 failed before the mend, run fn_rev_b)"

@@ -71,7 +71,7 @@ run.
 | Utilization, SLVT share | 49.71%, 7.35% | `eco_rev_b3`, own checks |
 | Insertion, skew and gate clocks at SS | unchanged: 301.9, 303.8, 254.8 ps; skew 29.3 and 21.3 ps; gates 33.2 to 104.4 ps | `eco_rev_b3`, `make clock-targets` |
 | Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `fn_rev_b`, `runs/bench_rev_b.rst` |
-| Gate-level simulation, synthesized and patched netlists | 22 of 24: `test=resets` fails from seed2 on both netlists, a fault of the testbench's reset model that revision A's RTL and netlist show too (`runs/bench_rev_b.rst`); seeds 1 and 3 and all-ones pass | `fn_rev_b` |
+| Gate-level simulation, synthesized and patched netlists | 22 of 24 at first: `test=resets` failed from seed2 on both netlists, a fault of the testbench's reset model that revision A's RTL and netlist showed too; 24 of 24 with the model mended (`runs/bench_rev_b.rst`, Gate-level simulation) | `fn_rev_b`, `gatesim_rev_b` |
 | Layout record: placement, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, goals | pass, 20 checks (placement, grid, routing, power 107.96 mW with 2.31 mW leakage, IR drop 1.32%, DRC on 141 of 703 windows with 0 violations, LVS, corners, parasitics, size, structure, crossings, macros, frozen, equiv, rtl, slack, electrical); the goals check erred on the three bench goals, which this run did not measure and run `fn_rev_b` passed; 9 figures recorded (wire 1,489.3 mm, 126,285 cells in revision B's synthesis against 130,146 in revision A's) | `rec_rev_b` |
 
 The timing audits (clocks, SDC, constrained paths, exceptions) were started
@@ -124,18 +124,17 @@ The worst paths of the release layout are in `runs/release_1_4.rst`.
 
 ## Open items
 
-- Release 1.2 has not been made: revision B's sign-off ran group by group
-  (section Revision B), not as one `make signoff SIGNOFF_FLAGS=--release`
-  run, and its gate-level simulation fails `test=resets` from start seed2 on
-  both netlists (run `fn_rev_b`). The failure is the testbench's reset model,
-  in it since release 1.1: the block answers a host read held in the `fab_m`
-  port register at `rst_fab_n` with CA, as the specification requires, and
-  the model expected the read on `fab_m`. Revision A's RTL and netlist fail
-  the same way with the same stimulus (`runs/bench_rev_b.rst`, Gate-level
-  simulation). The model is not mended yet, and a second difference behind
-  it (a `DROPPED_FAB` count) is not yet explained. The
-  timing audits have not run on revision B, and the hand-off views and the
-  figures of `doc/integration.rst` are still those of release 1.1's layout.
+- Release 1.2 has not been made yet: revision B's sign-off ran group by
+  group (section Revision B), not as one `make signoff
+  SIGNOFF_FLAGS=--release` run.
+- The testbench's reset model was mended after run `fn_rev_b` (a host read
+  held on `fab_m` at `rst_fab_n` owes exactly one CA, and the fabric model
+  leaves unanswered a host read that it takes after `fab_tl_active` falls),
+  and gate-level simulation passed 24 of 24 with it (run `gatesim_rev_b`).
+  Revision A's netlists were not run with the mended testbench, a replayed
+  held read is reported as a read with none expected rather than by the
+  held-read check, and a fabric completion for a host read lost at
+  `rst_tl_n` now has a case only in `test=errors`.
 - The equivalence checker gave no verdict on revision B's patched netlist
   (run `eco_eq_rev_b`, INCONCLUSIVE twice, 388 registers unpaired, the spare
   flops among them). The sign-off's equiv and rtl checks prove that netlist

@@ -67,7 +67,7 @@ REV_B_CHECKS = LAYOUT_DEF=$(REV_B_DIR)/route/final.def CHECKS_DIR=$(REV_B_DIR)/c
 # change that moves them.
 SIGNOFF_FLAGS ?=
 signoff:
-	@$(MAKE) --no-print-directory route gds rev-b-synth eco-gds
+	@$(MAKE) --no-print-directory route gds rev-b-synth eco eco-gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(REV_B_CHECKS) || failed="$$failed $$check"; done; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \

@@ -64,3 +64,4 @@ views_base,2026-12-25,bede8e0+,views,,,,,,,,"make views on revision A's routed d
 views_rev_b,2026-12-25,bede8e0+,views,,,,,,,,"make rev-b-views after the last ECO stage sets the platform's RC values before writing the database (final DEF and netlist unchanged): every view written in 4 min 6 s; mean arrivals those of release 1.1 (clk_tl 264.4, clk_fab 271.9, clk_noc 225.3 ps at SS; clk_apb 140.4, 0.1 ps later with the used spare flop); models within +2.0/-0.5 ps of the block at the data ports (6,280 port checks in func, two more for apb_pprot[0]); reset pins optimistic by up to 261.9 ps at SS; the same 3,254 pins in the abstract; leakage in the models 2.21, 0.98 and 0.91 mW"
 gatesim_rev_b,2026-12-25,1516371,function,,,,,,,,"signoff --only lock,design,gatesim -j 4 with the mended reset model of the testbench, on the synthesized and patched netlists of eco_rev_b3: gatesim 24 of 24 in 1,357 s (test=resets from seed2 failed before the mend, run fn_rev_b)"
 release_1_5,2026-12-25,d60e2a3,release,,,,,,,,"make signoff SIGNOFF_FLAGS=--release in a clean clone of d60e2a3 with an empty build folder, stopped after 36 min by hand: the base flow and the ECO rebuilt the routed DEFs of base_rev_a and eco_rev_b3 byte for byte, the equivalence, floorplan and four-state checks passed, but the scan shift check failed for want of build/rev_b/route/final.v, which only the ECO's last stage writes and make signoff did not run; made no release"
+audits_rev_b2,2026-12-25,bede8e0,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions -j 8 on the layout of eco_rev_b3, beside the views, the gate-level run and the release run's flow: clocks 28 of 28, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 in 9,153 s (2 h 33 min); 130,220 timed endpoints, 17 exceptions over 298 endpoints"

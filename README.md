@@ -73,13 +73,14 @@ run.
 | Testbench, coverage, mutants on revision B | bench 18 of 18; 100% of lines, 99.9% of branches; mutants 26 of 30 and 17 of 20 | `fn_rev_b`, `runs/bench_rev_b.rst` |
 | Gate-level simulation, synthesized and patched netlists | 22 of 24 at first: `test=resets` failed from seed2 on both netlists, a fault of the testbench's reset model that revision A's RTL and netlist showed too; 24 of 24 with the model mended (`runs/bench_rev_b.rst`, Gate-level simulation) | `fn_rev_b`, `gatesim_rev_b` |
 | Layout record: placement, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, goals | pass, 20 checks (placement, grid, routing, power 107.96 mW with 2.31 mW leakage, IR drop 1.32%, DRC on 141 of 703 windows with 0 violations, LVS, corners, parasitics, size, structure, crossings, macros, frozen, equiv, rtl, slack, electrical); the goals check erred on the three bench goals, which this run did not measure and run `fn_rev_b` passed; 9 figures recorded (wire 1,489.3 mm, 126,285 cells in revision B's synthesis against 130,146 in revision A's) | `rec_rev_b` |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass (28, 23, 19 and 3 items) | `audits_rev_b2` |
 
-The timing audits (clocks, SDC, constrained paths, exceptions) were started
-on revision B's layout beside the layout record and stopped when the two
-ran the machine out of memory, so they have not run on revision B. The
-figures of the layout record and of the function record were written to
-`runs/signoff.csv` with `--record`; the audits' four figures there are still
-those of release 1.1.
+The timing audits (clocks, SDC, constrained paths, exceptions) ran on
+revision B's layout on their own in run `audits_rev_b2` and passed (28, 23,
+19 and 3 items), after a first try beside the layout record was stopped when
+the machine ran out of memory. The figures of the layout record and of the
+function record were written to `runs/signoff.csv` with `--record`; the
+audits' figures there are still those of release 1.1.
 
 ## Targets and results
 

@@ -573,7 +573,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    endtask
  
    // S4: a read command, a write and a completion each wait at their first
-@@ -5595,21 +5821,27 @@
+@@ -5595,21 +5821,37 @@
  
      // Two and four 4-byte reads on one macro, answered two a beat in reverse
      // order, so that the oldest read's word waits behind the others' words.
@@ -588,12 +588,22 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
 -        for (int i = n - 1; i >= 0; i--) begin
 -          items[i].ready = x;
 -          rx_push(items[i]);
-+    // Each macro has its own queue and line search, so every macro is taken
-+    // in turn. A round with its filler takes three or five lines, so the four
-+    // rounds put the oldest read on a line of each value modulo 4.
++    // Each macro has its own queue, so every macro is taken in turn.
 +    for (int m = 0; m < 4; m++) begin
 +      for (int n = 2; n <= 4; n += 2) begin
-+        for (int round = 0; round < 4; round++) begin
++        for (int round = 0; round < ((n == 2) ? 4 : 16); round++) begin
++          // A round and its filler take n + 1 lines and queue n + 1 words on
++          // the macro, so eight rounds of four put the oldest read's word in
++          // each of the eight queue entries. Two reads on another macro after
++          // the first eight move the lines by two against the entries, so
++          // that every entry is searched with bit 1 of the line both set and
++          // clear.
++          if (round == 8) begin
++            for (int i = 0; i < 2; i++) begin
++              p = dma_read(read_base + 64'h6e000 + longint'(m * 128 + i * 64 + ((m + 2) % 4) * 16), 4);
++            end
++            drain(2000, "reads that move the lines against the queue entries");
++          end
 +          ctl_hold = 1'b1;
 +          for (int i = 0; i < n; i++) begin
 +            p = dma_read(read_base + 64'h68000 + longint'(round * 4096 + i * 64 + m * 16), 4);
@@ -606,7 +616,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
 +          end
 +          drain(2000, $sformatf("%0d reads on macro %0d answered in reverse order, round %0d",
 +                                n, m, round));
-+          p = dma_read(read_base + 64'h6c000 + longint'((m * 4 + round) * 64), 64);
++          p = dma_read(read_base + 64'h6c000 + longint'((m * 16 + round) * 64), 64);
 +          drain(2000, "filler read");
          end
 -        drain(2000, $sformatf("%0d reads answered in reverse order, round %0d", n, round));
@@ -615,7 +625,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        end
      end
      tag_burst("tags after the per-line read-out cases");
-@@ -5827,10 +6059,8 @@
+@@ -5827,10 +6069,8 @@
      while (h[0].rxseq < 0 && tl_cycle - t0 < 200) @(posedge clk_tl);
      @(posedge clk_fab);
      fab_wait(offset);
@@ -626,7 +636,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      fab_wait(16);
      fab_rst_next = 1'b1;
      while (!rst_fab_n) @(posedge clk_fab);
-@@ -5931,7 +6161,7 @@
+@@ -5931,7 +6171,7 @@
      int scan_rise;
  
      // reset values
@@ -635,7 +645,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_expect(REG_CTRL, 32'h1);
      apb_expect(REG_REQUESTER_ID, 32'h0);
      apb_expect(REG_CPL_TIMEOUT, 32'h0f42);
-@@ -5988,7 +6218,7 @@
+@@ -5988,7 +6228,7 @@
  
      // read-only and unmapped
      apb_write(REG_ID, 32'h0, 1'b1);
@@ -644,7 +654,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
      apb_write(REG_STATUS, 32'h0, 1'b1);
      apb_write(REG_UNEXPECTED_CPL, 32'h5, 1'b1);
      apb_write(REG_TIMEOUTS, 32'h5, 1'b1);
-@@ -6168,6 +6398,364 @@
+@@ -6168,6 +6408,364 @@
      repeat (20) @(posedge clk_noc);
      noc_mode = 1;
      repeat (600) @(posedge clk_noc);
@@ -1009,7 +1019,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
    endtask
  
    task automatic run_random(int unsigned s);
-@@ -6336,6 +6924,9 @@
+@@ -6336,6 +6934,9 @@
        "model": begin
          watchdog_ns = 90000.0;
        end
@@ -1019,7 +1029,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
        "review": begin
          watchdog_ns = 80000.0;
        end
-@@ -6387,7 +6978,7 @@
+@@ -6387,7 +6988,7 @@
      note($sformatf("test %s, clk_tl period %0.3f ns", test_name, period_ns));
      case (test_name)
        "workload", "unaligned", "host_writes", "review", "ordering", "errors", "reset_tl",
@@ -1028,7 +1038,7 @@ diff -ruN a/tb/marias_brg_tb.sv b/tb/marias_brg_tb.sv
          test_go = 1'b1;
          wait (test_done);
        end
-@@ -6468,6 +7059,14 @@
+@@ -6468,6 +7069,14 @@
        test_done = 1'b1;
      end
    end

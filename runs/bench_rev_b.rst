@@ -470,17 +470,14 @@ grants one completion header credit at a time. Seven survive:
 * 20, 22 and 27 over all modules, and 94, 104 and 107 in control, are the
   survivors that ``runs/mutants.rst`` answers with the same changes and
   lines.
-* 13, ``brg_cpl_write_queue.sv:72``, bit 1 of each queued line stuck at 0
-  in the line search of the second ring macro's write queue, has no case.
-  Reading the ring control, the search holds the read-out of a line while a
-  word of it waits to be written. With the mutant a line with bit 1 set is
-  read while its word for that macro is still queued, so ``fab_m`` would
-  carry stale bytes 16 to 31 of that line, and a line with bit 1 clear
-  waits behind a word of the line two above it, which only delays it. The
-  runs never read a line while the second macro's queue held its word. A
-  case would need that queue backed up at a read-out, for example many
-  short reads whose data lands in that macro with completions arriving two
-  to a beat. This was not written, because the bar is met.
+* 13, ``brg_cpl_write_queue.sv:72``, bit 1 of queue entry 1's line stuck at
+  0 in the line search of the second ring macro's write queue, had no case.
+  A line with bit 1 set is then read while its word for that macro waits
+  in entry 1, and ``fab_m`` carries the line's old bytes 16 to 31. The
+  model run now makes its reverse-order reads on every macro, with the
+  oldest read's word in every queue entry, and fails on the mutant in the
+  sign-off's check (run ``sig_mut2``). ``runs/mutants.rst`` (Mutant 13 of revision B's draw) has the
+  case and its runs.
 
 Faults in the configuration port
 --------------------------------
@@ -537,7 +534,9 @@ and the copies are not committed.
 Not run, and open
 -----------------
 
-* Mutant 13 has no case. The bar over all modules is met without it.
+* Mutant 13 is caught by the model run since commit dd30dba (run
+  ``sig_mut2``: 27 of 30 and 17 of 20). Coverage and the gate-level runs
+  were not run again with that case.
 * A beat built one clk_fab edge after the clk_fab side saw the reset passes
   the check, because the specification allows the third edge for the pin
   phase (the one-edge copy above).

@@ -211,3 +211,164 @@ names as one cycle of its own, and reads the wait for a free gearbox slot,
 ``fab_m_tready`` and queued host writes as absent, which holds in this case
 because the block is idle around it. A change of one cycle anywhere on that
 path will fail it, and the bound then has to be derived again.
+
+Mutant 13 of revision B's draw
+------------------------------
+
+The sign-off's mutant check of revision B (run ``fn_rev_b``) caught 26 of
+30 and 17 of 20. Its survivors 20, 22, 27, 94, 104 and 107 are the changes
+answered above. Mutant 13 was new and had no case.
+
+The fault
+~~~~~~~~~
+
+``rtl/brg_cpl_write_queue.sv:72``: bit 1 of ``entry_line[i]`` stuck at 0 in
+the line search of the second ring macro's write queue
+(``u_reasm.u_ring_ctrl.g_macro[1].u_queue.has_line``). The search tells the
+read-out that a word of the line it is about to read still waits in a
+queue, and the read-out holds the line until that word is written
+(*Marias-BRG specification*, Ring). The mutated netlist shows that the
+change sits on the read of entry 1 only: the netlist's ``entry_line[3'h1]``,
+bit 1, is ANDed with the mutant's select. A word in entry 1 whose line has
+bit 1 set is then searched as the line two below it.
+
+* A line with bit 1 set is read while its word for bytes 16 to 31 is still
+  queued in entry 1, so ``fab_m`` carries the bytes that the line held
+  before.
+* A line with bit 1 clear can wait for a word of the line two above it in
+  entry 1. That only delays it.
+
+As we read the ring control, a line's word waits in its queue at the
+read-out only when words of later lines were queued ahead of it, that is,
+when a younger read's completion reaches a macro before the oldest read's.
+With completions in request order each read cycle follows the write cycle
+that wrote its line's word, so the search never decides. The model run had the reverse-order case
+(``pipe_word_behind_other_read`` of *Marias-BRG model checking*) on macro 0
+only, and no run put such traffic on macros 1 to 3.
+
+The case
+~~~~~~~~
+
+The model run (``+test=model``) now makes the reverse-order reads on each
+macro in turn, with 4-byte reads at offsets 0, 16, 32 and 48 of their lines.
+For each macro there are four rounds of two reads and sixteen rounds of four
+reads, each answered two a beat in reverse order and followed by a 64-byte
+filler read. Every read must go out on ``fab_m`` with its data.
+
+A round and its filler take n + 1 ring lines and queue n + 1 words on the
+macro, so the line and the queue entry of the oldest read move together.
+Eight rounds of four reads put the oldest read's word in each of the eight
+entries. Two 4-byte reads on another macro after the first eight rounds
+move the lines by two against the entries, so every entry is searched for
+a line with bit 1 set and for one with bit 1 clear, whatever line and entry
+the case starts on. The bench cannot see the line numbers, and the cover
+does not depend on them.
+
+The run now ends at 72.3 us instead of 61.8 us (1.7 s on the RTL build of
+the simulator).
+
+Runs
+~~~~
+
+The hand-made copies are revision B's RTL in a scratch folder, never
+committed, built outside the sign-off with its bench options:
+
+* ``mut13``: bit 1 of entry 1 cleared in the search of macro 1's queue, as
+  in the draw,
+* ``mut_k_e``: bit 1 cleared in entry E (or in all eight) of macro K's
+  queue, chosen by plusargs.
+
+==========================  ==================  ===================================
+RTL                         Bench               ``+test=model``
+==========================  ==================  ===================================
+revision B                  new                 pass, seeds 1, 2 and 3
+``mut13``                   revision B before   pass (the survivor)
+``mut13``                   new                 fail, seeds 1, 2 and 3
+==========================  ==================  ===================================
+
+The same fault on every queue, in copies that clear bit 1 in one entry or
+in all eight entries of one macro's search:
+
+==================================  ======================  ======================
+Fault                               Revision B's bench      New bench
+                                    before
+==================================  ======================  ======================
+macro 0, all entries                fail (4 reads)          fail (10 reads)
+macro 1, 2 or 3, all entries        pass                    fail (10 reads each)
+each entry of each macro, 32        not run                 fail, every copy
+copies                                                      (1 or 2 reads each)
+==================================  ======================  ======================
+
+With the copy of mutant 13 the new bench fails on one read, the oldest of
+the fifteenth round of four on macro 1, after the move of the lines: its
+word waited in entry 1 and its line had bit 1 set. Its bytes 0 to 3 came
+out with the line's old contents (``got d5, expected 64`` for byte 0).
+
+A first form of the case, four rounds of each size on each macro without
+the move of the lines, was caught by the sign-off's check as well (run
+``sig_mut`` below), but by one read only (xfer 71, the same on the RTL copy
+with seeds 1 to 3), which happened to have its word in entry 1 and a line
+with bit 1 set. A change in the traffic before the
+case would have moved it, so the rounds of four were doubled around the
+move.
+
+The sign-off on the worktree, with ``-j 4`` and each run in its own
+``--out`` folder:
+
+===============  ================================  ========================================
+Run              What                              Result
+===============  ================================  ========================================
+``sig_bench``    lock, design, bench, first form   pass, bench 18 of 18, model run 65.0 us
+                 (commit d4089b3)
+``sig_mut``      lock, design, mutants, first      27 of 30 and 17 of 20, 743 s; 13 caught
+                 form                              by ``test=model`` (xfer 71)
+``sig_bench2``   lock, design, bench, commit       pass, bench 18 of 18 in 88 s, model run
+                 dd30dba                           72.3 us
+``sig_mut2``     lock, design, mutants, commit     27 of 30 and 17 of 20, 715 s; 13 caught
+                 dd30dba                           by ``test=model`` (xfer 195)
+===============  ================================  ========================================
+
+``sig_mut2`` drew the same 50 mutants as ``fn_rev_b``, and ended with these
+lines::
+
+  PASS  mutants      2 of 2 items passed, 715 s
+  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+  control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its run of mutant 13 failed on the read and the bytes that the RTL copy
+gave (``fab_m read xfer 195 offset 0 byte 0: got d5, expected 64``). The
+bench figures did not move (``bench_rx_beat_pct=100``,
+``bench_unaligned_rx_beat_pct=99.67``, ``bench_read_rtt_ns=504``,
+``bench_cpl_to_fab_m_ns=15``). The six survivors are those of the first
+part of this record.
+
+=============  ============  ============  ======================================
+Run            Whole draw    Control       Survivors
+=============  ============  ============  ======================================
+``fn_rev_b``   26 of 30      17 of 20      13, 20, 22, 27, 94, 104, 107
+``sig_mut2``   27 of 30      17 of 20      20, 22, 27, 94, 104, 107
+=============  ============  ============  ======================================
+
+Commands
+~~~~~~~~
+
+::
+
+  make rev-b-sources
+  signoff run signoff/marias_brg.toml --only lock,design,bench -j 4 --out build/sig_bench2
+  signoff run signoff/marias_brg.toml --only lock,design,mutants -j 4 --out build/sig_mut2
+  bench +verilator+seed+N +test=model +period_ns=1 [+mut_macro=K +mut_entry=E]
+
+The ``bench`` line is a scratch build of the patched bench with the
+sign-off's bench options on each RTL copy, with seeds 1 to 3 for revision B
+and ``mut13`` and seed 1 for the others. The ``+mut_`` plusargs exist only
+in the selectable copy.
+
+Not run
+~~~~~~~
+
+* Coverage and the gate-level runs were not run with the new case.
+* The testbench of ``tb/`` (release 1.1) keeps the case on macro 0 only,
+  and *Marias-BRG model checking* describes that form.
+* The case covers bit 1 of the line in every entry of every queue. Other
+  bits of the search are not covered entry by entry.

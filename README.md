@@ -149,8 +149,13 @@ The worst paths of the release layout are in `runs/release_1_4.rst`.
   and host read packets were not started late on one, and a beat that waits
   behind a stalled port past the end of the reset is not judged.
 - Mutant 13 of revision B's draw (a stuck bit of the second ring macro's
-  write queue search) survives without a test; the bar is met without it
-  (26 of 30, run `fn_rev_b`).
+  write queue search) survived run `fn_rev_b` without a case. The model
+  run's reverse-order reads now run on every ring macro and put the oldest
+  read's word in every queue entry with bit 1 of its line set and clear, and
+  catch it (run `mut13_rev_b`: 27 of 30 and 17 of 20, record
+  `runs/mutants.rst`). Release 1.2's run was started before this case
+  existed. Coverage and gate-level runs were not repeated with it, and other
+  bits of the line search are not covered entry by entry.
 - Six of the 50 drawn mutants survive (run `fn_merged` on this testbench:
   27 of 30 and 17 of 20 caught; survivors 20, 22 and 27 of the whole draw,
   94, 104 and 107 in control). Each was read in the RTL and compared output

@@ -66,3 +66,4 @@ gatesim_rev_b,2026-12-25,1516371,function,,,,,,,,"signoff --only lock,design,gat
 release_1_5,2026-12-25,d60e2a3,release,,,,,,,,"make signoff SIGNOFF_FLAGS=--release in a clean clone of d60e2a3 with an empty build folder, stopped after 36 min by hand: the base flow and the ECO rebuilt the routed DEFs of base_rev_a and eco_rev_b3 byte for byte, the equivalence, floorplan and four-state checks passed, but the scan shift check failed for want of build/rev_b/route/final.v, which only the ECO's last stage writes and make signoff did not run; made no release"
 audits_rev_b2,2026-12-25,bede8e0,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions -j 8 on the layout of eco_rev_b3, beside the views, the gate-level run and the release run's flow: clocks 28 of 28, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 in 9,153 s (2 h 33 min); 130,220 timed endpoints, 17 exceptions over 298 endpoints"
 mut13_rev_b,2026-12-25,dd30dba,mutants,,,,,,,,"signoff --only lock,design,bench and --only lock,design,mutants -j 4 with the reverse-order reads of the model run on all four ring macros (sixteen rounds of four, lines moved by two after eight): bench 18 of 18 with its figures unchanged; mutants 27 of 30 and 17 of 20 in 715 s on the draw of fn_rev_b, mutant 13 caught by the model run; the hand-made copy of mutant 13 and 32 single-entry copies fail the case (runs/mutants.rst)"
+ci_main9,2026-12-25,9ba3305,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release run's sign-off (its processes given the higher out-of-memory score): 17 of 17 steps in 912 s (15.2 min), with revision B's function, coverage and mutant checks on the testbench that catches mutant 13"

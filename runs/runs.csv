@@ -67,3 +67,6 @@ release_1_5,2026-12-25,d60e2a3,release,,,,,,,,"make signoff SIGNOFF_FLAGS=--rele
 audits_rev_b2,2026-12-25,bede8e0,audits,,,,,,,,"signoff --only clocks,sdc,constrained,exceptions -j 8 on the layout of eco_rev_b3, beside the views, the gate-level run and the release run's flow: clocks 28 of 28, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 in 9,153 s (2 h 33 min); 130,220 timed endpoints, 17 exceptions over 298 endpoints"
 mut13_rev_b,2026-12-25,dd30dba,mutants,,,,,,,,"signoff --only lock,design,bench and --only lock,design,mutants -j 4 with the reverse-order reads of the model run on all four ring macros (sixteen rounds of four, lines moved by two after eight): bench 18 of 18 with its figures unchanged; mutants 27 of 30 and 17 of 20 in 715 s on the draw of fn_rev_b, mutant 13 caught by the model run; the hand-made copy of mutant 13 and 32 single-entry copies fail the case (runs/mutants.rst)"
 ci_main9,2026-12-25,9ba3305,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release run's sign-off (its processes given the higher out-of-memory score): 17 of 17 steps in 912 s (15.2 min), with revision B's function, coverage and mutant checks on the testbench that catches mutant 13"
+release_1_6,2026-12-25,d68230d,release,112.5,0,12.0,0,0,23968,161522,"make signoff SIGNOFF_FLAGS=--release in a clean clone of d68230d with an empty build folder, one command, 12,733 s (sign-off 10,048 s on eight cores): SIGNOFF PASS marias_brg, 29 passed (lock, antenna, rebuilt, levels, faults not applicable; lock N/A because the clone stood outside the project folder, see lock_1_6), frozen 20 of 20 (cells added 1, removed 1, resized 0, moved 0, nets rerouted 49), record 31 of 31 within 2%, every own check passing; base and patched DEFs byte for byte those of base_rev_a and eco_rev_b3; masks changed V1 M2 V2 M3 V3 M4; release 1.2 (runs/release_1_6.rst)"
+lock_1_6,2026-12-25,d68230d,signoff,,,,,,,,"signoff --only lock on commit d68230d in a worktree inside the project folder: 2 of 2 items pass, the project's copy of the locked limits equals the lock"
+worst_1_6,2026-12-25,d68230d,paths,112.5,0,12.0,,,,,"make worst-paths and make eco-paths with CHECKS_DIR=build/rev_b/checks in the clone of release_1_6, 4 min 31 s in all: 25 setup and 20 hold paths re-timed within 0.05 ps of the sign-off (runs/release_1_6_paths.rst); new paths at least +607.1 ps setup at SS and +19.8 ps hold at FF (+114.3 on functional paths)"

@@ -11,14 +11,18 @@ direction through the block from west to east. Completions are reassembled in a
 
 ![Routed layout of revision B, run eco_rev_b3 (the base of release 1.1 with the metal-only ECO): ring macros in the west half, write buffer macros in the east half, clock trunk corridor on the centre line](doc/layout.png)
 
-**Status: release 1.1 (revision A) is signed off with SIGNOFF PASS. Revision B, which changes the configuration port, is built as a metal-only ECO of release 1.1; its sign-off checks were run group by group on the patched layout (section Revision B below), and release 1.2, one `make signoff SIGNOFF_FLAGS=--release` run of revision B from a clean checkout, has not been made yet.**
+**Status: release 1.2 (revision B, a metal-only ECO of release 1.1) is signed off with SIGNOFF PASS.**
 `make signoff SIGNOFF_FLAGS=--release`, run once as one command from a clean
-checkout of commit 1b6eb84 with an empty build folder (run `release_1_4`,
-record in `runs/release_1_4.rst`), rebuilt the fourth freeze with spare
-cells on the 69,000 um2 outline to GDS, passed every own check, utilization
-included (49.71%), and ended `SIGNOFF PASS marias_brg: 29 passed` (frozen,
-antenna, rebuilt, levels and faults not applicable) in 3 h 18 min, with the
-record check finding all 31 figures within 2% of `runs/signoff.csv`.
+checkout of commit d68230d with an empty build folder (run `release_1_6`,
+record in `runs/release_1_6.rst`), rebuilt release 1.1's layout to the same
+DEF, made the ECO on its spare cells, passed every own check on the patched
+layout, and ended `SIGNOFF PASS marias_brg: 29 passed` (lock, antenna,
+rebuilt, levels and faults not applicable) in 3 h 32 min, with the frozen
+check passing 20 of 20 items and the record check finding all 31 figures
+within 2% of `runs/signoff.csv`. The lock check was not applicable there
+because the clone stood outside the project's folder; on its own, for the
+same commit, it passed (run `lock_1_6`). Masks to make again: V1, M2, V2, M3,
+V3 and M4.
 
 ## Revisions
 
@@ -41,11 +45,13 @@ every mask above M4.
 |---|---|---|---|
 | 1.0 | 1126522 | SIGNOFF FAIL: the timing audits ran past their time-out, the record held older figures, and bench, coverage, mutants and gatesim stayed open on the unaligned run; utilization 54.7% | `release_1_0`, `runs/release_1_0.rst` |
 | 1.1 | 1b6eb84 | SIGNOFF PASS with `--release`, 29 passed, every own check passing | `release_1_4`, `runs/release_1_4.rst` |
-| 1.2 | not made | revision B, a metal-only ECO of 1.1 that changes the masks V1, M2, V2, M3, V3 and M4 (run `eco_rev_b3`); its release run is still to come | `runs/eco_rev_b.rst` |
+| 1.2 | d68230d | SIGNOFF PASS with `--release`, 29 passed, every own check passing. Revision B, a metal-only ECO of 1.1: masks V1, M2, V2, M3, V3 and M4 changed, no base layer | `release_1_6`, `runs/release_1_6.rst`, `runs/eco_rev_b.rst` |
 
 Runs `release_1_1` (commit 395378e, SIGNOFF FAIL on one port buffer) and
 `release_1_3` (commit 857c312, SIGNOFF PASS with utilization at 54.45%
 against 50%) were release runs that left items open, and made no release.
+Run `release_1_5` (commit d60e2a3) was stopped when its scan shift check
+found no patched netlist, which `make signoff` did not then build.
 Release 1.1 carries the fourth RTL freeze (commit 3ab4f5e,
 `runs/rtl_freeze.rst`) on the 69,000 um2 outline with spare cells
 (`runs/route_spares.rst`).
@@ -56,8 +62,9 @@ Revision B's layout is run `eco_rev_b3` (commit e402865, record
 `runs/eco_rev_b.rst`): release 1.1's routed database rebuilt from `rtl/`
 (run `base_rev_a`, DEF identical to release 1.1's) with 20 spare gates and
 one spare flop connected and 49 nets routed on M2 to M4. Its sign-off
-checks were run group by group on that layout, not yet as the one release
-run.
+checks were first run group by group on that layout (the table below), and
+then as release 1.2's one run (`release_1_6`), which rebuilt the same
+layout byte for byte.
 
 | Check | Result | Run |
 |---|---|---|
@@ -84,50 +91,53 @@ audits' figures there are still those of release 1.1.
 
 ## Targets and results
 
-Every figure comes from run `release_1_4` (`make signoff` of commit 1b6eb84
-from a clean checkout) unless the row names another run. Its layout is
-that of run `route_spares` (commit 7776b6f, the same RTL and flow). Runs
+Every figure comes from run `release_1_6` (`make signoff` of commit d68230d
+from a clean checkout, release 1.2, revision B) unless the row names another
+run. Its base layout is that of run `route_spares` (commit 7776b6f, the same
+RTL and flow), and its patched layout that of run `eco_rev_b3`. Runs
 are rows of `runs/runs.csv` with records in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +112.5 ps (func SS); func TT +260.3, FF +311.8; shift +512.2 at SS | `release_1_4`, 1b6eb84 |
-| Hold slack, same | not negative | +12.0 ps (FF); +33.7 at SS, +21.8 at TT | `release_1_4`, 1b6eb84 |
-| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.9, 303.8, 254.8 ps (FF 191.6, 199.9, 170.2) | `release_1_4`, `make clock-targets` |
-| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 29.3 ps (FF 29.7) | `release_1_4`, `make clock-targets` |
-| Skew within clk_noc | at most 80 ps | 21.3 ps (FF 14.8) | `release_1_4`, `make clock-targets` |
-| Clock at each regional gate | at most 150 ps | 33.2 to 104.4 ps (FF 20.2 to 64.3) | `release_1_4`, `make clock-targets` |
-| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `release_1_4`, 1b6eb84 |
-| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_4`, 1b6eb84 |
-| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.77% (ctl_tx 99.98%) | `release_1_4`, 1b6eb84 |
-| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_4`, 1b6eb84 |
-| Shortest read round trip in the window | at least 500 ns | 504 ns | `release_1_4`, 1b6eb84 |
-| SLVT share of cells | at most 25% | 7.35% | `release_1_4`, `make vt-share` |
-| Utilization (cells, taps, macros over the core) | 50% (own check 49% to 50%) | 49.71% | `release_1_4`, `make utilization` |
-| Outline | 2:1, long side east-west, die at most 69,000 um2 | core 364.176 x 181.980 um, die 368.496 x 186.300 um (68,651 um2) | `release_1_4` |
-| Spare cells | about 1% of the cell area | 127 clusters, 1,905 cells, 237.0 um2 (0.99%), 254 flops on the chains | `route_spares`, same layout |
-| Static IR drop per rail | at most 3% | VDD 1.22%, VSS 1.32% (estimates: the macros count only their stated power) | `release_1_4`, 1b6eb84 |
-| Power at SS on the workload | none | 107.95 mW, 2.31 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `release_1_4`, 1b6eb84 |
-| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows: 141 of 703) | `release_1_4`, 1b6eb84 |
-| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items) | `release_1_4`, 1b6eb84 |
-| Scan shift through all 16 chains | every bit | 31,347 flops on 16 chains (254 of them spares), pass | `release_1_4`, `make scan-shift` |
-| No control output unknown after reset | none | pass | `release_1_4`, `make xcheck` |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `release_1_4`, `make equivalence` |
-| Coverage of lines and branches | at least 90% | 100% of lines, 99.9% of branches | `release_1_4`, 1b6eb84 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | `release_1_4`, 1b6eb84 |
-| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 | `release_1_4`, 1b6eb84 |
-| Cells after synthesis | about 130,000 planned; check at 260,000 | 130,146 in the sign-off's count (130,152 in synthesis's, 31,093 flops) | `release_1_4` |
+| Setup slack, func and shift, SS, TT and FF, extracted | not negative | +112.5 ps (func SS); func TT +260.3, FF +311.8; shift +512.3 at SS | `release_1_6`, d68230d |
+| Hold slack, same | not negative | +12.0 ps (FF); +33.7 at SS, +21.8 at TT | `release_1_6`, d68230d |
+| Insertion delay clk_tl, clk_fab, clk_noc (SS, extracted) | at most 350 ps | 301.9, 303.8, 254.8 ps (FF 191.6, 199.9, 170.2) | `release_1_6`, `make clock-targets` |
+| Skew across clk_tl and clk_fab sinks, gated sinks and macros included | at most 80 ps | 29.3 ps (FF 29.7) | `release_1_6`, `make clock-targets` |
+| Skew within clk_noc | at most 80 ps | 21.3 ps (FF 14.8) | `release_1_6`, `make clock-targets` |
+| Clock at each regional gate | at most 150 ps | 33.2 to 104.4 ps (FF 20.2 to 64.3) | `release_1_6`, `make clock-targets` |
+| Slew, capacitance, fanout and port buffers | met | met (electrical 13 of 13) | `release_1_6`, d68230d |
+| ctl_rx and ctl_tx beats in the workload window | at least 99.5% | 100.00%, 100.00% | `release_1_6`, d68230d |
+| ctl_rx beats, unaligned 4 KB transfers | at least 99.5% | 99.67% (ctl_tx 99.94%) | `release_1_6`, d68230d |
+| ctl_rx beats, sustained host writes (fab_m always ready) | at least 99.5% | 100.00%; at fab_m ready 3 of 4 every ready cycle moves a word | `release_1_6`, d68230d |
+| Shortest read round trip in the window | at least 500 ns | 504 ns (500 ns in the unaligned run) | `release_1_6`, d68230d |
+| SLVT share of cells | at most 25% | 7.35% | `release_1_6`, `make vt-share` |
+| Utilization (cells, taps, macros over the core) | 50% (own check 49% to 50%) | 49.71% | `release_1_6`, `make utilization` |
+| Outline | 2:1, long side east-west, die at most 69,000 um2 | core 364.176 x 181.980 um, die 368.496 x 186.300 um (68,651 um2) | `release_1_6` |
+| Spare cells | about 1% of the cell area | 127 clusters, 1,905 cells, 237.0 um2 (0.99%), 254 flops on the chains; revision B uses 20 gates of 11 clusters and one flop | `route_spares`, `eco_rev_b3` |
+| Static IR drop per rail | at most 3% | VDD 1.22%, VSS 1.32% (estimates: the macros count only their stated power) | `release_1_6`, d68230d |
+| Power at SS on the workload | none | 107.96 mW, 2.31 mW of it leakage (estimate: the six macros count their stated 42.8 mW) | `release_1_6`, d68230d |
+| DRC, LVS, routing on M1 to M7 | clean | pass (DRC as the command samples the windows: 141 of 703) | `release_1_6`, d68230d |
+| Timing audits: clocks, SDC, constrained paths, exceptions | pass | pass (28, 23, 19 and 3 items) | `release_1_6`, d68230d |
+| Scan shift through all 16 chains | every bit | 31,347 flops on 16 chains (254 of them spares), pass | `release_1_6`, `make scan-shift` |
+| No control output unknown after reset | none | pass | `release_1_6`, `make xcheck` |
+| Equivalence of the placed netlist with the RTL | proved | revision A's placed netlist equivalent (`make equivalence`); revision B's patched layout equivalent to its synthesis and its RTL (sign-off equiv 6 of 6, rtl 6 of 6) | `release_1_6`, d68230d |
+| Coverage of lines and branches | at least 90% | 100% of lines, 99.9% of branches | `release_1_6`, d68230d |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control; 27 of 30 with the later case for mutant 13 (run `mut13_rev_b`) | `release_1_6`, d68230d |
+| Gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 | `release_1_6`, d68230d |
+| Cells after synthesis | about 130,000 planned; check at 260,000 | revision B: 126,285 in the sign-off's count (126,291 in synthesis's, 31,094 flops); revision A 130,146 (run `release_1_4`) | `release_1_6` |
 | Hold cells in the routed layout | as few as the paths need | 11,265 (10,250 on the smaller outline, run `release_1_3`; 13,277 before the chain reorder, run `route_base`) | `route_spares`, same layout |
 
 The regional clock gates' locations, clocks and enable slacks at SS and FF
-are in `doc/clock_gates.rst`, generated from the layout of `route_spares`.
-The worst paths of the release layout are in `runs/release_1_4.rst`.
+are in `doc/clock_gates.rst`, generated from the patched layout of `eco_rev_b3`,
+which run `release_1_6` rebuilt byte for byte and reported again unchanged.
+The worst paths of the release layout are in `runs/release_1_6.rst` and
+`runs/release_1_6_paths.rst`.
 
 ## Open items
 
-- Release 1.2 has not been made yet: revision B's sign-off ran group by
-  group (section Revision B), not as one `make signoff
-  SIGNOFF_FLAGS=--release` run.
+- Release 1.2's run (`release_1_6`) did not compare the lock, because its
+  clone stood outside the project's folder; the lock check passed on the
+  same commit on its own (run `lock_1_6`).
 - The testbench's reset model was mended after run `fn_rev_b` (a host read
   held on `fab_m` at `rst_fab_n` owes exactly one CA, and the fabric model
   leaves unanswered a host read that it takes after `fab_tl_active` falls),

@@ -411,16 +411,16 @@ carry no timed path. The block's figures are unchanged by the patch: setup
 Not run
 -------
 
-* The release run of revision B (release 1.2) has not been made. The checks
-  above, the layout record ``rec_rev_b``, the timing audits ``audits_rev_b``
-  and the function record ``fn_rev_b`` ran group by group on this layout.
+* The checks above, the layout record ``rec_rev_b``, the timing audits
+  ``audits_rev_b2`` and the function record ``fn_rev_b`` ran group by group
+  on this layout. Release 1.2's one run (``release_1_6``,
+  ``runs/release_1_6.rst``) later rebuilt it byte for byte and passed.
 * The equivalence checker gave no verdict on the patched netlist against
   revision B's reference (run ``eco_eq_rev_b``, twice, INCONCLUSIVE with 388
   registers unpaired, the spare flops among them). The sign-off's equiv and
   rtl checks prove it, and ``make signoff`` keeps the base's proof of the
   placed netlist as its own check.
-* The hand-off views (LEF, Liberty, SPEF, netlists) were not rebuilt from the
-  patched layout, so the figures of *Marias-BRG integration* are still those
-  of release 1.1's layout, where ``apb_pprot[0]`` was not read.
+* The hand-off views were rebuilt from the patched layout later (run
+  ``views_rev_b``), and *Marias-BRG integration* takes their figures.
 * The tie nets of the eleven used clusters were routed again to their
   remaining pins; no unused spare changed connection.

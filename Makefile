@@ -8,8 +8,6 @@ SIGNOFF_OUT := build/signoff
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
-include eco/rev_b.mk
-include tools/eco.mk
 include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk
@@ -32,19 +30,16 @@ help:
 	@echo "make mask-diff   layers changed between two GDS files (MASK_OLD, MASK_NEW)"
 	@echo "make views       hand-off views of the routed block: GDS, netlists, LEF, SPEF, SDC, Liberty"
 	@echo "make placement-image  the placement picture of doc/floorplan.rst"
-	@echo "make rev-b-sources  revision B's RTL and testbench: rtl/ and tb/ with eco/rev_b/*.patch"
-	@echo "make eco         revision B's metal-only ECO on the base layout"
-	@echo "make eco-gds     the patched layout streamed to GDS"
-	@echo "make signoff     the base layout, revision B's ECO and the whole sign-off run"
+	@echo "make signoff     the layout, the own checks and the whole sign-off run"
 
 # FUNCTION
-bench: rev-b-sources
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants: rev-b-sources
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage: rev-b-sources
+coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 model:
@@ -55,21 +50,18 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# The base layout of release 1.1 is rebuilt from rtl/, revision B's ECO is
-# made on its routed database, the own checks run on the patched layout and
-# revision B's sources, and the sign-off run follows whatever they found; a
-# failed own check is reported again at the end. Eight cores let the two
-# hours of timing audits run beside the layout checks.
-OWN_CHECKS := equivalence check-floorplan eco-xcheck scan-shift utilization vt-share clock-targets gate-report mask-diff
-REV_B_CHECKS = LAYOUT_DEF=$(REV_B_DIR)/route/final.def CHECKS_DIR=$(REV_B_DIR)/checks RUN_NAME=rev_b \
-  SCAN_NETLIST=$(REV_B_DIR)/route/final.v
+# The layout is built from rtl/, the own checks run on it, and the sign-off
+# run follows whatever they found; a failed own check is reported again at the
+# end. Eight cores let the two hours of timing audits run beside the layout
+# checks.
+OWN_CHECKS := equivalence check-floorplan xcheck scan-shift utilization vt-share clock-targets gate-report
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, after a
 # change that moves them.
 SIGNOFF_FLAGS ?=
 signoff:
-	@$(MAKE) --no-print-directory route gds rev-b-synth eco eco-gds
+	@$(MAKE) --no-print-directory route gds
 	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(REV_B_CHECKS) || failed="$$failed $$check"; done; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); status=$$?; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; fi; \
 	  test $$status = 0 && test -z "$$failed"

@@ -24,9 +24,7 @@ step() {
 # FUNCTION
 # The bench, coverage and mutants (about 16 minutes on six jobs) run beside the
 # flow steps below, which use eight threads; their result is counted at the end.
-# The sign-off configuration is revision B's, whose sources are a patched copy.
 mkdir -p build/signoff
-make --no-print-directory rev-b-sources || exit 1
 function_log=build/signoff/ci_function.log
 signoff run signoff/marias_brg.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_function > "$function_log" 2>&1 &
@@ -42,7 +40,6 @@ step "four-state check refuses a design without reset" make --no-print-directory
 
 # FLOW THROUGH PLACEMENT
 step "synthesis" make --no-print-directory synth
-step "synthesis of revision B" make --no-print-directory rev-b-synth
 step "placement" make --no-print-directory place
 step "equivalence" make --no-print-directory equivalence
 # The clock target check on the placed layout (about 400 s) runs beside the

@@ -71,7 +71,7 @@ module marias_brg
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,
   input  logic [3:0]   apb_pstrb,
-  input  logic [2:0]   apb_pprot,      // ignored
+  input  logic [2:0]   apb_pprot,      // bit 0 only
   output logic [31:0]  apb_prdata,
   output logic         apb_pready,
   output logic         apb_pslverr
@@ -708,6 +708,7 @@ module marias_brg
     .apb_paddr     (apb_paddr),
     .apb_pwdata    (apb_pwdata),
     .apb_pstrb     (apb_pstrb),
+    .apb_privileged (apb_pprot[0]),
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),

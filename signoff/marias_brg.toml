@@ -1,5 +1,5 @@
 include = "signoff/marias_brg.limits.toml"
-design = "build/rev_b/design.json"
+design = "design.json"
 
 # The timing audit of the routed block (about 165,000 cells) ran past the
 # stock time-out of 60 minutes in the release run, so every tool gets three
@@ -10,35 +10,13 @@ patience = 3
 # edges aligned, and the two are timed together as one synchronous pair.
 related_clocks = [["clk_fab", "clk_tl"]]
 
-# Revision B is the base layout of release 1.1 with a metal-only ECO on its
-# spare cells. The base is rebuilt in $base, the patched layout and revision
-# B's synthesis in $build; another build folder is named by -D build=FOLDER.
 [vars]
-base = "build/marias_brg"
-build = "build/rev_b"
+build = "build/marias_brg"
 
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/route/final.def"
 gds = "$build/route/final.gds"
-
-# METAL-ONLY ECO
-# The patch routes on M2 to M4 and reaches the cells' M1 pins through V1, so
-# it may change V1, M2, V2, M3, V3 and M4 alone. The other metal and via
-# masks above M4 are named here and held unchanged, and base_layers holds the
-# cells. M1 is left out because this check counts each new or removed V1 via
-# on M1 too, though its M1 enclosure lies inside the cell's pin; the mask
-# compare (make mask-diff) finds the M1 mask unchanged. The spare flop
-# spare_0_flop_0 takes the name of revision B's register u_apb.refused, so
-# that the equivalence checks pair the two; it keeps its master, place, clock
-# net and scan links, so it is excepted from the placement and clock tree
-# items as a removed and an added cell.
-[frozen]
-start = "$base/route/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_0_flop_0", "u_apb.refused$_DFFE_PP_"]
-reason = "revision B reaches silicon as a metal change of release 1.1 on its spare cells; the one spare flop used is renamed after its register, which no mask holds"
 
 # MODES
 [[mode]]

@@ -216,12 +216,14 @@ package brg_tb_pkg;
     bit answer_short;                    // the fabric ends its completion early
     bit aborted;                         // lost by rst_fab_n, answered with CA
     bit either;                          // unsent at rst_fab_n: CA, or sent after the reset
+    bit held;                            // on fab_m, not taken, when rst_fab_n reached clk_fab
     bit lost_ca;                         // answered with CA without reaching fab_m
 
     function new();
       answer_short = 0;
       aborted = 0;
       either = 0;
+      held = 0;
       lost_ca = 0;
       handle = -1;
       rxseq = -1;
@@ -484,6 +486,112 @@ package brg_tb_pkg;
         dws.push_back(dw_addr[63:32]);
       end
       dws.push_back({dw_addr[31:2], 2'b00});
+    endfunction
+
+  endclass
+
+  // CONFIGURATION REGISTER MODEL
+  // Register map and outcome of each APB access, revision B. STATUS[2:0]
+  // follow the resets and the copy handshake, and the counters follow the
+  // bench's own mirrors, so a read returns the bits that the model decides
+  // in its mask.
+
+  class brg_apb_model;
+
+    static const logic [31:0] ID_VALUE = 32'h4252_4702;
+
+    static logic        enable = 1'b1;
+    static logic [15:0] req_id = 16'h0000;
+    static logic [15:0] timeout = 16'h0f42;
+    static logic [31:0] scratch = 32'h0;
+    static bit          refused = 1'b0;  // STATUS[3]
+
+    static function void reset();
+      enable = 1'b1;
+      req_id = 16'h0000;
+      timeout = 16'h0f42;
+      scratch = 32'h0;
+      refused = 1'b0;
+    endfunction
+
+    // CTRL, REQUESTER_ID and CPL_TIMEOUT take only privileged writes.
+    static function bit config_offset(logic [11:0] addr);
+      return (addr == 12'h004) || (addr == 12'h008) || (addr == 12'h00c);
+    endfunction
+
+    static function bit counter_offset(logic [11:0] addr);
+      return (addr[1:0] == 2'b00) && (addr >= 12'h020) && (addr <= 12'h038);
+    endfunction
+
+    // Returns PSLVERR. copy is set when a configuration copy into clk_tl
+    // follows the write.
+    static function bit write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                              logic [2:0] prot, output bit copy);
+      copy = 1'b0;
+      if (config_offset(addr) && !prot[0]) begin
+        refused = 1'b1;
+        return 1'b1;
+      end
+      case (addr)
+        12'h004: begin
+          if (strb[0]) begin
+            enable = data[0];
+          end
+          copy = 1'b1;
+          return 1'b0;
+        end
+        12'h008: begin
+          for (int b = 0; b < 2; b++) begin
+            if (strb[b]) begin
+              req_id[8*b +: 8] = data[8*b +: 8];
+            end
+          end
+          copy = 1'b1;
+          return 1'b0;
+        end
+        12'h00c: begin
+          for (int b = 0; b < 2; b++) begin
+            if (strb[b]) begin
+              timeout[8*b +: 8] = data[8*b +: 8];
+            end
+          end
+          copy = 1'b1;
+          return 1'b0;
+        end
+        12'h03c: begin
+          for (int b = 0; b < 4; b++) begin
+            if (strb[b]) begin
+              scratch[8*b +: 8] = data[8*b +: 8];
+            end
+          end
+          return 1'b0;
+        end
+        default: return 1'b1;
+      endcase
+    endfunction
+
+    // Returns PSLVERR, which for a counter also depends on the clk_tl reset.
+    static function bit read(logic [11:0] addr, output logic [31:0] value, output logic [31:0] mask);
+      value = 32'h0;
+      mask = 32'hffff_ffff;
+      if (counter_offset(addr)) begin
+        mask = 32'hffff_0000;
+        return 1'b0;
+      end
+      case (addr)
+        12'h000: value = ID_VALUE;
+        12'h004: value = {31'h0, enable};
+        12'h008: value = {16'h0, req_id};
+        12'h00c: value = {16'h0, timeout};
+        12'h010: begin
+          value = {28'h0, refused, 3'b000};
+          mask = 32'hffff_fff8;
+          refused = 1'b0;
+        end
+        12'h03c: value = scratch;
+        default: return 1'b1;
+      endcase
+      return 1'b0;
     endfunction
 
   endclass

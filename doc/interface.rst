@@ -333,6 +333,7 @@ Receive side
 A host MRd or MWr goes to the fabric on ``fab_m`` (see Fabric interface). A
 completion goes to reassembly and is checked against its tag (see Where
 requests meet). A zero-length request is one DW with both byte enables zero.
+Host writes carry at most 64 DW of payload (Max_Payload_Size 256 bytes).
 
 The controller advertises these receive credits for the block, which are
 sized to its receive queues:
@@ -354,7 +355,8 @@ sized to its receive queues:
        DW) / 4, with its last word
    * - Non-posted header
      - 8
-     - all completions for that host read have been sent on ``ctl_tx``
+     - the last completion for that host read has been granted for
+       ``ctl_tx``
    * - Completion header and data
      - unlimited
      - never
@@ -414,10 +416,14 @@ counted as PCIe counts them, the ceiling of (Length field in DW) / 4, which
 for an unaligned TLP can be one more than the ceiling of its bytes / 16. An
 MRd takes one non-posted header credit, an MWr one posted header credit and
 its data credits, and a Cpl or CplD one completion header credit and its data
-credits. A grant and a use in the same cycle both count.
+credits. A grant and a use in the same cycle both count. The link uses no
+scaled flow control, so at most 127 header and 2047 data credits of each type
+are granted and unused.
 
 Idle DWs of a beat, the rest of a slot after a TLP's last DW, and the bytes
-of the first and last payload DW outside the byte enables are zero.
+of the first and last payload DW outside the byte enables (for a CplD,
+outside the span from the host read's first to its last enabled byte) are
+zero.
 
 Fabric interface
 ----------------
@@ -492,8 +498,8 @@ command does not hold up a write or a completion on ``fab_s``. When
 restarts at 8 when it rises again.
 
 ``fab_s_tready`` is low at the start of a packet while ``CTRL.enable`` is 0,
-or while the posted or the completion queue has no free entry, and inside a
-packet while the write buffer has no free line.
+or while the posted (4 writes) or the completion queue (8 completions) has no
+free entry, and inside a packet while the write buffer has no free line.
 
 Packets that the block does not take as they are:
 
@@ -550,7 +556,7 @@ Packets that the block does not take as they are:
        of a zero-length request (kinds 1 and 2)
    * - [98:96]
      - host read handle (kind 2), returned by the fabric in its completion
-   * - others
+   * - others, and the fields of another kind
      - 0
 
 ``fab_m_tuser`` is the same on all beats of a packet, except that the status
@@ -612,8 +618,9 @@ since its counters clear on ``rst_tl_n``.
 
 The block holds no host read credits after ``rst_fab_n``. Each pulse on
 ``fab_m_np_credit`` grants one, and each host read sent uses one. The fabric
-never has more than 8 credits granted and unused. Host writes and read data
-pass a host read that waits for credit.
+never has more than 8 credits granted and unused. ``rst_tl_n`` keeps the host
+read credits. Host writes and read data pass a host read that waits for
+credit.
 
 ``fab_tl_active`` is a clk_fab register. It is low while the clk_fab side
 or the clk_tl side is in reset, and its fall tells the fabric that all

@@ -597,9 +597,9 @@ it is in reset.
        reset. New packets wait for it. Nothing is counted, because the
        counters clear with the reset. Transmit credits restart from zero.
        The configuration copy in clk_tl keeps its values and is refreshed
-       after the reset. The reset comes with the controller's
-       transaction-layer reset, so no completion for an earlier tag follows
-       it.
+       after the reset. ``rst_tl_n`` keeps the host read credits. The reset
+       comes with the controller's transaction-layer reset, so no completion
+       for an earlier tag follows it.
    * - ``rst_fab_n``
      - The fabric ports and the gearbox go idle, ``fab_s_tready``,
        ``fab_m_tvalid`` and ``fab_tl_active`` are low, and the host read

@@ -81,6 +81,12 @@ module xcheck_tb;
 
   marias_brg dut (.*);
 
+  // RESET LENGTHS
+  localparam realtime RESET_TL_NS = 32.0;   // 32 clk_tl cycles
+  localparam realtime RESET_FAB_NS = 32.0;  // 16 clk_fab cycles
+  localparam realtime RESET_NOC_NS = 8.0;   // 8 clk_noc cycles at 1 GHz
+  localparam realtime RESET_APB_NS = 80.0;  // 8 clk_apb cycles
+
   // CONTROL OUTPUTS
   // Data buses may stay unknown until written; every valid, ready, framing,
   // credit and status output must be known once reset has acted.
@@ -110,6 +116,7 @@ module xcheck_tb;
     int failures;
     int cycle;
     failures = 0;
+    $timeformat(-9, 1, " ns", 0);
     rst_tl_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_noc_n = 1'b0;
@@ -125,11 +132,16 @@ module xcheck_tb;
     end
 
     // RESET AT THE MINIMUM LENGTHS
-    #400;
-    rst_tl_n = 1'b1;
-    rst_fab_n = 1'b1;
-    rst_noc_n = 1'b1;
-    rst_apb_n = 1'b1;
+    // All four pins are low from the start with every clock running, and
+    // each rises after its own minimum. No release meets a rising edge of
+    // its own clock, so each synchronized reset lasts as many cycles as the
+    // pin covers.
+    fork
+      #(RESET_TL_NS) rst_tl_n = 1'b1;
+      #(RESET_FAB_NS) rst_fab_n = 1'b1;
+      #(RESET_NOC_NS) rst_noc_n = 1'b1;
+      #(RESET_APB_NS) rst_apb_n = 1'b1;
+    join
 
     // SETTLE, THEN SAMPLE EVERY CLK_TL CYCLE
     #200;
@@ -138,7 +150,7 @@ module xcheck_tb;
       if (unknown_controls() != 0) begin
         failures++;
         if (failures <= 5) begin
-          $display("XCHECK unknown control output at %0t ns", $time);
+          $display("XCHECK unknown control output at %0t", $realtime);
         end
       end
     end

@@ -102,8 +102,8 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def flow/gds.py
 
 # PICTURE
 # The full-size picture is several hundred kB; the committed one is scaled
-# and reduced to 32 colours. It shows the signed-off layout, revision B's.
-LAYOUT_IMAGE_DEF ?= build/rev_b/route/final.def
+# and reduced to 32 colours.
+LAYOUT_IMAGE_DEF ?= $(ROUTE_DIR)/final.def
 doc/layout.png: $(LAYOUT_IMAGE_DEF) flow/layout_image.tcl
 	@IMAGE_DEF=$< IMAGE=$(PLACE_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl \
 	  > $(PLACE_DIR)/layout_image.log 2>&1 || { tail -20 $(PLACE_DIR)/layout_image.log; exit 1; }

@@ -5,7 +5,7 @@ package brg_pkg;
 `ifdef BRG_NUM_TAGS
   localparam int NUM_TAGS = `BRG_NUM_TAGS;
 `else
-  localparam int NUM_TAGS = 36;          // tag count, 32 to 96; 36 keeps unaligned 4 KB reads off the tag limit
+  localparam int NUM_TAGS = 38;          // tag count, 32 to 96; 38 keeps unaligned 4 KB reads off the tag limit
 `endif
   localparam int TAG_W = 7;
 

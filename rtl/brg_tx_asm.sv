@@ -70,6 +70,8 @@ module brg_tx_asm (
 
   // COMMAND DECODE
   logic         cmd_cpl;                // completion kinds, 3-DW header
+  logic         cmd_addr32;             // request below 4 GB, 3-DW header
+  logic         cmd_hdr3;               // 3-DW header
   logic         cmd_data;               // payload follows the header
   logic         cmd_read;
   logic         cmd_zero;               // zero-length MRd or CplD: one DW, no buffer data
@@ -103,7 +105,6 @@ module brg_tx_asm (
 
   // MAIN QUEUE (MWr, CplD, Cpl)
   logic [127:0] mq_header [MQ_DEPTH];
-  logic         mq_cpl [MQ_DEPTH];
   logic         mq_four [MQ_DEPTH];
   logic         mq_data [MQ_DEPTH];
   logic [4:0]   mq_data_byte [MQ_DEPTH];
@@ -131,6 +132,7 @@ module brg_tx_asm (
   logic [127:0] rq_header [2];
   logic [6:0]   rq_tag [2];
   logic [3:0]   rq_lines [2];
+  logic         rq_four [2];
   logic         rq_head;
   logic [1:0]   rq_count;
   logic         rq_push;
@@ -139,6 +141,7 @@ module brg_tx_asm (
   logic         in_read;                // an MRd arrives in this cycle
   logic         read_ready;             // the queued MRd has its ring lines
   logic [127:0] read_header;
+  logic         read_four;              // the queued MRd has a 4-DW header
 
   // BUFFER READER
   logic         rd_active;
@@ -276,6 +279,8 @@ module brg_tx_asm (
   // Header fields follow the TLP layout of the controller interface. Requests
   // carry TC 0 and no attributes.
   assign cmd_cpl = tlp_kind[1];
+  assign cmd_addr32 = (tlp_addr[63:32] == 32'd0);
+  assign cmd_hdr3 = cmd_cpl | cmd_addr32;
   assign cmd_data = ((tlp_kind == TLP_MWR) | (tlp_kind == TLP_CPLD)) & (tlp_len != 10'd0);
   assign cmd_read = (tlp_kind == TLP_MRD);
   assign cmd_zero = ~tlp_kind[0] & (tlp_len == 10'd0);
@@ -299,8 +304,8 @@ module brg_tx_asm (
 
   always_comb begin
     case (tlp_kind)
-      TLP_MRD: cmd_fmt = 3'b001;
-      TLP_MWR: cmd_fmt = 3'b011;
+      TLP_MRD: cmd_fmt = {2'b00, ~cmd_addr32};
+      TLP_MWR: cmd_fmt = {2'b01, ~cmd_addr32};
       TLP_CPLD: cmd_fmt = 3'b010;
       default: cmd_fmt = 3'b000;
     endcase
@@ -316,8 +321,13 @@ module brg_tx_asm (
     end else begin
       cmd_dw0 = {cmd_fmt, 5'b00000, 14'd0, cmd_ldw};
       cmd_dw1 = {cfg_req_id, tlp_tag, cmd_lbe, cmd_fbe};
-      cmd_dw2 = tlp_addr[63:32];
-      cmd_dw3 = {tlp_addr[31:2], 2'b00};
+      if (cmd_addr32) begin
+        cmd_dw2 = {tlp_addr[31:2], 2'b00};
+        cmd_dw3 = 32'd0;
+      end else begin
+        cmd_dw2 = tlp_addr[63:32];
+        cmd_dw3 = {tlp_addr[31:2], 2'b00};
+      end
     end
   end
 
@@ -327,8 +337,9 @@ module brg_tx_asm (
   // TLP starting in slot 0 takes buffer bytes from buf - data_byte + 32c on,
   // so the window of two buffer words moves by one word per beat. Starting in
   // slot 1 moves the stream by 16 bytes, which flips bit 4 of the rotation.
-  assign cmd_data_byte = {~cmd_cpl, cmd_cpl, cmd_cpl, cmd_addr_low};
-  assign cmd_four = ~cmd_cpl | cmd_zero;
+  // An MWr below 4 GB has the 3-DW header and the payload place of a CplD.
+  assign cmd_data_byte = {~cmd_hdr3, cmd_hdr3, cmd_hdr3, cmd_addr_low};
+  assign cmd_four = cmd_cpl ? cmd_zero : ~cmd_addr32;
   assign cmd_end_byte = cmd_data ? ({4'd0, cmd_data_byte} + tlp_len[8:0]) : (cmd_four ? 9'd16 : 9'd12);
   assign cmd_buf_low = tlp_buf_addr[4:0];
   assign cmd_rotate = cmd_buf_low - cmd_data_byte;
@@ -382,7 +393,6 @@ module brg_tx_asm (
   always_ff @(posedge clk) begin
     if (mq_push) begin
       mq_header[mq_tail] <= cmd_header;
-      mq_cpl[mq_tail] <= cmd_cpl;
       mq_four[mq_tail] <= cmd_four;
       mq_data[mq_tail] <= cmd_data;
       mq_data_byte[mq_tail] <= cmd_data_byte;
@@ -407,6 +417,7 @@ module brg_tx_asm (
   // queue, so one MRd waits at a time.
   assign read_ready = (rq_count != 2'd0) & ring_ok;
   assign read_header = rq_header[rq_head];
+  assign read_four = rq_four[rq_head];
   assign rq_push = in_read & ({1'b0, rq_pops} <= {1'b0, rq_count});
   assign rq_count_next = rq_count + {1'b0, rq_push} - ((rq_pops > rq_count) ? rq_count : rq_pops);
 
@@ -425,6 +436,7 @@ module brg_tx_asm (
       rq_header[rq_head ^ rq_count[0]] <= cmd_header;
       rq_tag[rq_head ^ rq_count[0]] <= tlp_tag[6:0];
       rq_lines[rq_head ^ rq_count[0]] <= tlp_lines;
+      rq_four[rq_head ^ rq_count[0]] <= cmd_four;
     end
   end
 
@@ -642,8 +654,9 @@ module brg_tx_asm (
   // Builds one ctl_tx beat a cycle. Slot 0 holds the next beat of the TLP
   // under way, or at a TLP boundary an MRd first, else the next queued TLP.
   // When slot 0 ends a TLP, slot 1 takes the next TLP whose first slot is all
-  // header: a waiting MRd first, else an MWr (which then runs one slot on) or a
-  // Cpl. A CplD always starts in slot 0.
+  // header: a waiting MRd first, else an MWr with a 4-DW header (which then
+  // runs one slot on) or a Cpl. A CplD or an MWr with a 3-DW header always
+  // starts in slot 0.
   assign xh = mq_head;
   assign xn = mq_inc(mq_head);
   assign x_valid = mq_valid[xh];
@@ -675,7 +688,7 @@ module brg_tx_asm (
   assign fill_idx = slot0_read ? xh : xn;
   assign fill_mwr = mq_data[fill_idx];
   assign fill_pop = fill_mwr & ~mq_late_word[fill_idx] & ~mq_shared[fill_idx] & (mq_reads[fill_idx] != 4'd0);
-  assign fill_ok = mq_valid[fill_idx] & ~(mq_data[fill_idx] & mq_cpl[fill_idx])
+  assign fill_ok = mq_valid[fill_idx] & ~(mq_data[fill_idx] & ~mq_four[fill_idx])
                  & (slot0_read ? ~x_started : 1'b1)
                  & (~fill_pop | (wq_count > {1'b0, slot0_x & x_pop}));
   assign fill_main = slot1_free & ~fill_read & fill_ok;
@@ -707,10 +720,10 @@ module brg_tx_asm (
     if (slot0_read) begin
       r1_bytes_next[127:0] = read_header;
       r1_hdr3_next = 1'b1;
-      r1_hdr4_next = 1'b1;
+      r1_hdr4_next = read_four;
       r1_sop_next[0] = 1'b1;
       r1_eop_next[0] = 1'b1;
-      r1_eop_dw_next[1:0] = 2'd3;
+      r1_eop_dw_next[1:0] = {1'b1, read_four};
       r1_read_next[0] = 1'b1;
     end else begin
       if (x_first_now) begin
@@ -735,10 +748,10 @@ module brg_tx_asm (
     if (fill_read) begin
       r1_fill_next = read_header;
       r1_fill3_next = 1'b1;
-      r1_fill4_next = 1'b1;
+      r1_fill4_next = read_four;
       r1_sop_next[1] = 1'b1;
       r1_eop_next[1] = 1'b1;
-      r1_eop_dw_next[3:2] = 2'd3;
+      r1_eop_dw_next[3:2] = {1'b1, read_four};
       r1_read_next[1] = 1'b1;
     end else if (fill_main) begin
       r1_fill_next = mq_header[fill_idx];

@@ -25,17 +25,17 @@ module brg_apb_regs (
 
   // Status events in clk_tl
   input  logic        fab_edge_next,
-  input  logic        ev_unexp_cpl,
+  input  logic [1:0]  ev_unexp_cpl,    // events in this cycle, 0 to 2
   input  logic        ev_timeout,
-  input  logic        ev_ur,
-  input  logic        ev_ca,
-  input  logic        ev_poison,
-  input  logic        ev_drop_tlp,
+  input  logic [1:0]  ev_ur,
+  input  logic [1:0]  ev_ca,
+  input  logic [1:0]  ev_poison,
+  input  logic [1:0]  ev_drop_tlp,
   input  logic        ev_drop_fab,     // fabric completion for a handle with no host read waiting
   input  logic        fab_drop         // clk_fab register, two clk_tl cycles long
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4252_4702;
+  localparam logic [31:0] ID_VALUE = 32'h4252_4703;
   localparam logic        ENABLE_RESET = 1'b1;
   localparam logic [15:0] REQ_ID_RESET = 16'h0000;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0F42;
@@ -70,7 +70,7 @@ module brg_apb_regs (
   logic [15:0] hold_timeout;
   logic        cfg_ack_apb;
   logic        snapshot_req;
-  logic [2:0]  snapshot_index;
+  logic [2:0]  snapshot_index;    // kept through rst_apb, clk_tl may still load from it
   logic        snapshot_ack_apb;
   logic        tl_reset_apb;
   logic        tl_reset_apb_prev;
@@ -98,7 +98,7 @@ module brg_apb_regs (
   logic [15:0] snapshot_data;
   logic        apb_reset_tl;
   logic [15:0] counter [COUNTERS];
-  logic [COUNTERS-1:0] counter_event;
+  logic [1:0]  counter_step [COUNTERS];
 
   // SYNCHRONIZERS
   brg_sync #(.WIDTH(4)) u_sync_apb (
@@ -161,7 +161,6 @@ module brg_apb_regs (
       reg_timeout <= TIMEOUT_RESET;
       reg_scratch <= '0;
       snapshot_req <= 1'b0;
-      snapshot_index <= '0;
     end else begin
       case (apb_state)
         APB_IDLE: begin
@@ -311,28 +310,41 @@ module brg_apb_regs (
 
   // STATUS COUNTERS
   // fab_drop lasts one clk_fab cycle and is counted in its second clk_tl cycle.
-  assign counter_event = {(fab_drop & fab_edge_next) | ev_drop_fab, ev_drop_tlp, ev_poison, ev_ca, ev_ur, ev_timeout, ev_unexp_cpl};
+  assign counter_step[0] = ev_unexp_cpl;
+  assign counter_step[1] = {1'b0, ev_timeout};
+  assign counter_step[2] = ev_ur;
+  assign counter_step[3] = ev_ca;
+  assign counter_step[4] = ev_poison;
+  assign counter_step[5] = ev_drop_tlp;
+  assign counter_step[6] = {1'b0, fab_drop & fab_edge_next} + {1'b0, ev_drop_fab};
 
   always_ff @(posedge clk_tl) begin
     for (int i = 0; i < COUNTERS; i++) begin
+      logic [16:0] sum;
+      sum = {1'b0, counter[i]} + {15'd0, counter_step[i]};
       if (rst_tl) begin
         counter[i] <= '0;
-      end else if (counter_event[i] && counter[i] != 16'hFFFF) begin
-        counter[i] <= counter[i] + 16'd1;
+      end else begin
+        counter[i] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
   end
 
   // COUNTER SNAPSHOT, CLK_TL SIDE
+  // rst_tl clears only the acknowledge. The clk_apb side may take the snapshot
+  // at the edge where it first sees the acknowledge, before it sees the reset,
+  // and the snapshot must not change under it.
   always_ff @(posedge clk_tl) begin
     if (rst_tl) begin
       snapshot_ack <= 1'b0;
-      snapshot_data <= '0;
     end else begin
       snapshot_ack <= snapshot_req_tl;
-      if (snapshot_req_tl & ~snapshot_ack) begin
-        snapshot_data <= counter[snapshot_index];
-      end
+    end
+  end
+
+  always_ff @(posedge clk_tl) begin
+    if (snapshot_req_tl & ~snapshot_ack & ~rst_tl) begin
+      snapshot_data <= counter[snapshot_index];
     end
   end
 
@@ -344,6 +356,14 @@ module brg_apb_regs (
   snapshot_index_held: assert property (
     @(posedge clk_apb) disable iff (rst_apb !== 1'b0)
     snapshot_req |=> $stable(snapshot_index));
+
+  snapshot_held: assert property (
+    @(posedge clk_apb) disable iff (rst_apb !== 1'b0)
+    snapshot_ack_apb |-> $stable(snapshot_data));
+
+  snapshot_held_tl: assert property (
+    @(posedge clk_tl) disable iff (apb_reset_tl !== 1'b0)
+    snapshot_ack |=> $stable(snapshot_data));
 
   response_one_cycle: assert property (
     @(posedge clk_apb) disable iff (rst_apb !== 1'b0)

@@ -53,11 +53,11 @@ module brg_cpl_reasm
   input  logic         gb_line_pop,
 
   // Events and gate request
-  output logic         ev_unexp_cpl,
+  output logic [1:0]   ev_unexp_cpl,
   output logic         ev_timeout,
-  output logic         ev_ur,
-  output logic         ev_ca,
-  output logic         ev_poison,
+  output logic [1:0]   ev_ur,
+  output logic [1:0]   ev_ca,
+  output logic [1:0]   ev_poison,
   output logic         ra_clk_req
 );
 
@@ -978,11 +978,7 @@ module brg_cpl_reasm
   end
 
   // EVENTS
-  // Two completions a beat can each raise an event; the second goes out a cycle later.
-  logic [3:0] unexp_pending;           // each holds eight
-  logic [3:0] ur_pending;
-  logic [3:0] ca_pending;
-  logic [3:0] poison_pending;
+  // Events of one kind in a beat, 0 to 2
   logic [1:0] unexp_new;
   logic [1:0] ur_new;
   logic [1:0] ca_new;
@@ -1001,38 +997,19 @@ module brg_cpl_reasm
     end
   end
 
-  function automatic logic [4:0] pending_total(logic [3:0] pending, logic [1:0] arriving);
-    return {1'b0, pending} + {3'd0, arriving};
-  endfunction
-
-  function automatic logic [3:0] pending_left(logic [4:0] total);
-    if (total > 5'd9) begin
-      return 4'd8;
-    end
-    return 4'(total - {4'd0, total != 5'd0});
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      unexp_pending <= '0;
-      ur_pending <= '0;
-      ca_pending <= '0;
-      poison_pending <= '0;
-      ev_unexp_cpl <= 1'b0;
-      ev_ur <= 1'b0;
-      ev_ca <= 1'b0;
-      ev_poison <= 1'b0;
+      ev_unexp_cpl <= '0;
+      ev_ur <= '0;
+      ev_ca <= '0;
+      ev_poison <= '0;
       ev_timeout <= 1'b0;
     end else begin
-      ev_unexp_cpl <= (pending_total(unexp_pending, unexp_new) != 5'd0);
-      ev_ur <= (pending_total(ur_pending, ur_new) != 5'd0);
-      ev_ca <= (pending_total(ca_pending, ca_new) != 5'd0);
-      ev_poison <= (pending_total(poison_pending, poison_new) != 5'd0);
+      ev_unexp_cpl <= unexp_new;
+      ev_ur <= ur_new;
+      ev_ca <= ca_new;
+      ev_poison <= poison_new;
       ev_timeout <= timeout_now;
-      unexp_pending <= pending_left(pending_total(unexp_pending, unexp_new));
-      ur_pending <= pending_left(pending_total(ur_pending, ur_new));
-      ca_pending <= pending_left(pending_total(ca_pending, ca_new));
-      poison_pending <= pending_left(pending_total(poison_pending, poison_new));
     end
   end
 
@@ -1050,9 +1027,8 @@ module brg_cpl_reasm
   assign busy = lk_any || stream_open || ctl_main_active || ctl_late_start || ring_busy
                 || (order_count != '0) || any_quar
                 || tag_free_valid || ring_free || rl_valid
-                || (unexp_pending != 4'd0) || (ur_pending != 4'd0) || (ca_pending != 4'd0)
-                || (poison_pending != 4'd0)
-                || ev_unexp_cpl || ev_ur || ev_ca || ev_poison || ev_timeout;
+                || (ev_unexp_cpl != 2'd0) || (ev_ur != 2'd0) || (ev_ca != 2'd0) || (ev_poison != 2'd0)
+                || ev_timeout;
 
   assign ra_clk_req = rxc_valid || rd_issue_valid || rd_sent_valid || gb_line_pop
                       || (fab_rst_tl && gb_credit != 3'(GB_LINES)) || busy;

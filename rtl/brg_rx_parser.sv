@@ -69,7 +69,7 @@ module brg_rx_parser
   output logic [2:0]   hrd_abort_handle,
 
   // Events and gate request
-  output logic         ev_drop_tlp,
+  output logic [1:0]   ev_drop_tlp,
   output logic         rx_clk_req
 );
 
@@ -382,29 +382,25 @@ module brg_rx_parser
   logic [2:0] ph_pending;
   logic [5:0] pd_pending;
   logic [3:0] nph_pending;
-  logic [3:0] drop_pending;            // holds eight, so eight beats of two drops lose none
   logic [3:0] ph_total;
   logic [4:0] nph_total;
   logic [6:0] pd_total;
   logic [4:0] pd_send;
-  logic [4:0] drop_total;
 
   assign ph_total = {1'b0, ph_pending} + {3'd0, free_header} + {3'd0, drop_ph[0]} + {3'd0, drop_ph[1]};
   assign nph_total = {1'b0, nph_pending} + {4'd0, hrd_done_valid} + {4'd0, drop_nph[0]} + {4'd0, drop_nph[1]};
   assign pd_total = {1'b0, pd_pending} + {4'd0, free_data} + {2'd0, drop_pd[0]} + {2'd0, drop_pd[1]};
   assign pd_send = (pd_total > 7'd16) ? 5'd16 : pd_total[4:0];
-  assign drop_total = {1'b0, drop_pending} + {4'd0, drop_event[0]} + {4'd0, drop_event[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ph_pending <= '0;
       pd_pending <= '0;
       nph_pending <= '0;
-      drop_pending <= '0;
       cr_ph <= 1'b0;
       cr_pd <= '0;
       cr_nph <= 1'b0;
-      ev_drop_tlp <= 1'b0;
+      ev_drop_tlp <= '0;
     end else begin
       cr_ph <= (ph_total != 4'd0);
       ph_pending <= 3'(ph_total - {3'd0, ph_total != 4'd0});
@@ -412,12 +408,7 @@ module brg_rx_parser
       pd_pending <= 6'(pd_total - {2'd0, pd_send});
       cr_nph <= (nph_total != 5'd0);
       nph_pending <= 4'(nph_total - {4'd0, nph_total != 5'd0});
-      ev_drop_tlp <= (drop_total != 5'd0);
-      if (drop_total > 5'd9) begin
-        drop_pending <= 4'd8;
-      end else begin
-        drop_pending <= 4'(drop_total - {4'd0, drop_total != 5'd0});
-      end
+      ev_drop_tlp <= {1'b0, drop_event[0]} + {1'b0, drop_event[1]};
     end
   end
 
@@ -425,8 +416,8 @@ module brg_rx_parser
   logic busy;
 
   assign busy = beat_valid || post_busy || reads_busy
-                || (ph_pending != 3'd0) || (pd_pending != 6'd0) || (nph_pending != 4'd0) || (drop_pending != 4'd0)
-                || cr_ph || (cr_pd != 5'd0) || cr_nph || ev_drop_tlp;
+                || (ph_pending != 3'd0) || (pd_pending != 6'd0) || (nph_pending != 4'd0)
+                || cr_ph || (cr_pd != 5'd0) || cr_nph || (ev_drop_tlp != 2'd0);
 
   assign rx_clk_req = rxb_valid || hp_pop || hold_request || hn_pop || hrd_done_valid || abort_work || busy;
 

@@ -246,12 +246,12 @@ module marias_brg
   logic         cfg_enable;
   logic [15:0]  cfg_req_id;
   logic [15:0]  cfg_timeout;
-  logic         ev_unexp_cpl;
+  logic [1:0]   ev_unexp_cpl;
   logic         ev_timeout;
-  logic         ev_ur;
-  logic         ev_ca;
-  logic         ev_poison;
-  logic         ev_drop_tlp;
+  logic [1:0]   ev_ur;
+  logic [1:0]   ev_ca;
+  logic [1:0]   ev_poison;
+  logic [1:0]   ev_drop_tlp;
 
   // Chains are stitched in the layout
   assign scan_out = '0;

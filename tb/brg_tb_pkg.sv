@@ -498,7 +498,7 @@ package brg_tb_pkg;
 
   class brg_apb_model;
 
-    static const logic [31:0] ID_VALUE = 32'h4252_4702;
+    static const logic [31:0] ID_VALUE = 32'h4252_4703;
 
     static logic        enable = 1'b1;
     static logic [15:0] req_id = 16'h0000;

@@ -6705,11 +6705,11 @@ module marias_brg_tb;
     // with PSLVERR like any write to a read-only register, and sets no flag.
     if (privilege_selected("id")) begin
       for (int v = 0; v < 8; v++) begin
-        prot_expect(REG_ID, 3'(v), 32'h4252_4702, 1'b0);
+        prot_expect(REG_ID, 3'(v), 32'h4252_4703, 1'b0);
       end
       prot_write(REG_ID, 32'h4252_4701, 3'b000, 1'b1);
       prot_write(REG_ID, 32'h4252_4701, 3'b001, 1'b1);
-      prot_expect(REG_ID, 3'b000, 32'h4252_4702, 1'b0);
+      prot_expect(REG_ID, 3'b000, 32'h4252_4703, 1'b0);
       status_expect(4'b0011);
     end
 

@@ -70,3 +70,6 @@ ci_main9,2026-12-25,9ba3305,ci,,,,,,,,".ci/run in a clean clone with an empty HO
 release_1_6,2026-12-25,d68230d,release,112.5,0,12.0,0,0,23968,161522,"make signoff SIGNOFF_FLAGS=--release in a clean clone of d68230d with an empty build folder, one command, 12,733 s (sign-off 10,048 s on eight cores): SIGNOFF PASS marias_brg, 29 passed (lock, antenna, rebuilt, levels, faults not applicable; lock N/A because the clone stood outside the project folder, see lock_1_6), frozen 20 of 20 (cells added 1, removed 1, resized 0, moved 0, nets rerouted 49), record 31 of 31 within 2%, every own check passing; base and patched DEFs byte for byte those of base_rev_a and eco_rev_b3; masks changed V1 M2 V2 M3 V3 M4; release 1.2 (runs/release_1_6.rst)"
 lock_1_6,2026-12-25,d68230d,signoff,,,,,,,,"signoff --only lock on commit d68230d in a worktree inside the project folder: 2 of 2 items pass, the project's copy of the locked limits equals the lock"
 worst_1_6,2026-12-25,d68230d,paths,112.5,0,12.0,,,,,"make worst-paths and make eco-paths with CHECKS_DIR=build/rev_b/checks in the clone of release_1_6, 4 min 31 s in all: 25 setup and 20 hold paths re-timed within 0.05 ps of the sign-off (runs/release_1_6_paths.rst); new paths at least +607.1 ps setup at SS and +19.8 ps hold at FF (+114.3 on functional paths)"
+route_fold_b,2026-12-25,fd2054c,route,90.3,0,13.0,,,,,"make route gds from rtl/ holding revision B's RTL (no ECO), eight threads, 25 min to GDS: the flow's first layout of revision B from scratch; same outline as release 1.1 (674 rows, die 368.496 x 186.300 um); signoff --only slack,electrical (run slack_fold) passes 36 of 36 and 13 of 13, setup +90.3 ps, hold +13.0 ps"
+xcheck_min,2026-12-25,f6bd461,xcheck,,,,,,,,"make xcheck with each reset pin held for its own minimum length (32, 32, 8 and 80 ns): XCHECK PASS; make xcheck-bad refuses the design without reset (XCHECK FAIL 500 cycles with unknown control outputs); the check also passes with resets far shorter than the minimums (probes at half and at one synchronized cycle each), so it does not show that the minimums are needed"
+bench_c1,2026-12-25,31bbbfe,bench,,,,,,,,"signoff --only lock,design,bench -j 4 on the 32-bit request format, 38 tags, the counters that take two events a cycle and the held snapshot: lock 2 of 2, design 14 of 14, bench 18 of 18 with every figure as before (unaligned ctl_rx 99.67%)"

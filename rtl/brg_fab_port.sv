@@ -16,12 +16,19 @@ module brg_fab_port (
 
   // Beats to the splitter
   output logic         fs_valid,
+  output logic         fs_wb_valid,    // the beat at fs_valid takes a write buffer line
   output logic [511:0] fs_data,
   output logic [63:0]  fs_keep,
   output logic [127:0] fs_user,
   output logic         fs_last,
   input  logic         fs_ready,
   input  logic         np_credit,
+
+  // Room left in the splitter, saturated at 3
+  input  logic         fs_enable,
+  input  logic [1:0]   fs_line_room,
+  input  logic [1:0]   fs_p_room,
+  input  logic [1:0]   fs_c_room,
 
   // Dropped fab_s packet, one clk_fab cycle
   output logic         fab_drop,
@@ -46,6 +53,8 @@ module brg_fab_port (
   output logic         fab_tl_active
 );
 
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_CPL = 2'd2;
   localparam logic [1:0] OP_RESERVED = 2'd3;
 
   // fab_s skid
@@ -54,6 +63,11 @@ module brg_fab_port (
   logic [63:0]  fs_skid_keep;
   logic [127:0] fs_skid_user;
   logic         fs_skid_last;
+  logic         fs_p;           // the beat at fs_valid starts a write
+  logic         fs_c;           // it starts a completion
+  logic         fs_skid_line;
+  logic         fs_skid_p;
+  logic         fs_skid_c;
 
   // fab_s packet tracking
   logic         in_packet;      // a beat without tlast was taken at the pins
@@ -64,6 +78,22 @@ module brg_fab_port (
   logic         fs_push;
   logic         fs_load;
   logic         fs_skid_valid_next;
+
+  // fab_s room
+  logic [1:0]   take_op;
+  logic [12:0]  take_len;
+  logic         take_data;      // the packet starting at the pins has data lines
+  logic         take_line;      // the beat at the pins takes a line
+  logic         take_p;
+  logic         take_c;
+  logic [5:0]   lines_left;     // lines still to come in the packet at the pins
+  logic         next_start;
+  logic         next_line;
+  logic [1:0]   held_lines;
+  logic [1:0]   held_p;
+  logic [1:0]   held_c;
+  logic         line_ok;
+  logic         start_ok;
 
   // FAB_S PACKET BOUNDARIES
   // A beat taken while the clk_tl side is in reset is dropped, and so is the rest of
@@ -96,8 +126,47 @@ module brg_fab_port (
     end
   end
 
+  // FAB_S ROOM
+  // The splitter's room is counted at the last clk_fab edge, so it leaves out
+  // the beats held here and the beat taken at this edge. fab_s_tready rises
+  // only when the room also covers the next beat: a line for a beat within
+  // the data, and a queue entry of each kind for a first beat. So every beat
+  // taken reaches the splitter within two clk_fab cycles. Beats after the
+  // data take no line and are taken whatever the room.
+  assign take_op = fab_s_tuser[1:0];
+  assign take_len = fab_s_tuser[28:16];
+  assign take_data = ((take_op == OP_WRITE) | ((take_op == OP_CPL) & (fab_s_tuser[31:29] == 3'd0)))
+                   & (take_len != 13'd0) & (take_len <= 13'd4096) & ~drop_beat;
+  assign take_line = in_packet ? (lines_left != 6'd0) : take_data;
+  assign take_p = ~in_packet & (take_op == OP_WRITE);
+  assign take_c = ~in_packet & (take_op == OP_CPL);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lines_left <= 6'd0;
+    end else if (fab_s_take) begin
+      if (~in_packet) begin
+        lines_left <= take_data ? 6'((take_len - 13'd1) >> 6) : 6'd0;
+      end else if (lines_left != 6'd0) begin
+        lines_left <= lines_left - 6'd1;
+      end
+    end
+  end
+
+  assign next_start = fab_s_take ? fab_s_tlast : ~in_packet;
+  assign next_line = fab_s_take ? (in_packet ? (lines_left > 6'd1) : (take_data & (take_len > 13'd64)))
+                   : (lines_left != 6'd0);
+
+  assign held_lines = 2'(fs_wb_valid) + 2'(fs_skid_valid & fs_skid_line) + 2'(fs_push & take_line);
+  assign held_p = 2'(fs_valid & fs_p) + 2'(fs_skid_valid & fs_skid_p) + 2'(fs_push & take_p);
+  assign held_c = 2'(fs_valid & fs_c) + 2'(fs_skid_valid & fs_skid_c) + 2'(fs_push & take_c);
+  assign line_ok = fs_line_room > held_lines;
+  assign start_ok = fs_enable & (fs_p_room > held_p) & (fs_c_room > held_c) & line_ok;
+
   // FAB_S PORT WITH SKID
   // fs_ready comes from a clk_tl register that changes only at clk_fab edges.
+  // Only beats that take a line are written to the write buffer, because with
+  // every line in use the splitter's write line is the oldest line in use.
   assign fs_load = ~fs_valid | fs_ready;
 
   always_comb begin
@@ -112,14 +181,16 @@ module brg_fab_port (
   always_ff @(posedge clk) begin
     if (rst | tl_rst_fab) begin
       fs_valid <= 1'b0;
+      fs_wb_valid <= 1'b0;
       fs_skid_valid <= 1'b0;
       fab_s_tready <= 1'b0;
     end else begin
       if (fs_load) begin
         fs_valid <= fs_skid_valid | fs_push;
+        fs_wb_valid <= fs_skid_valid ? fs_skid_line : (fs_push & take_line);
       end
       fs_skid_valid <= fs_skid_valid_next;
-      fab_s_tready <= ~fs_skid_valid_next;
+      fab_s_tready <= ~fs_skid_valid_next & (next_start ? start_ok : (~next_line | line_ok));
     end
   end
 
@@ -129,6 +200,8 @@ module brg_fab_port (
       fs_keep <= fs_skid_valid ? fs_skid_keep : fab_s_tkeep;
       fs_user <= fs_skid_valid ? fs_skid_user : fab_s_tuser;
       fs_last <= fs_skid_valid ? fs_skid_last : fab_s_tlast;
+      fs_p <= fs_skid_valid ? fs_skid_p : take_p;
+      fs_c <= fs_skid_valid ? fs_skid_c : take_c;
     end
   end
 
@@ -138,6 +211,9 @@ module brg_fab_port (
       fs_skid_keep <= fab_s_tkeep;
       fs_skid_user <= fab_s_tuser;
       fs_skid_last <= fab_s_tlast;
+      fs_skid_line <= take_line;
+      fs_skid_p <= take_p;
+      fs_skid_c <= take_c;
     end
   end
 
@@ -185,6 +261,11 @@ module brg_fab_port (
   fs_skid_never_overrun: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     fab_s_tready |-> !fs_skid_valid);
+
+  // Only a cut in the splitter holds a beat, for one cycle.
+  fs_beat_held_one_cycle: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    fs_valid && !fs_ready && !tl_rst_fab |=> fs_ready || tl_rst_fab);
 
   fs_quiet_in_tl_reset: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)

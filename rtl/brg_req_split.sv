@@ -15,6 +15,12 @@ module brg_req_split
   output logic         fs_ready,
   output logic         np_credit,
 
+  // Room left for fab_s at the last clk_fab edge, saturated at 3
+  output logic         fs_enable,
+  output logic [1:0]   fs_line_room,
+  output logic [1:0]   fs_p_room,
+  output logic [1:0]   fs_c_room,
+
   // Write buffer lines
   output logic [5:0]   wb_wr_line,
   input  logic         wb_free,
@@ -141,6 +147,8 @@ module brg_req_split
   logic         cur_data;
   logic [6:0]   cur_needed;
   logic         cur_short;
+  logic         first_whole;            // a first write piece of at most 64 bytes
+  logic         keep_first;
   logic         rewind;
   logic [6:0]   rewind_lines;
   logic [5:0]   rewind_line;
@@ -151,9 +159,13 @@ module brg_req_split
   logic [6:0]   free_lines;
   logic         resv_c;
   logic         ready_target;
+  logic [1:0]   line_room_next;
+  logic [1:0]   p_room_next;
+  logic [1:0]   c_room_next;
 
   // ENQUEUE
   logic         enq_p;
+  logic         enq_first_only;         // a write that ended on its first beat keeps its first piece
   logic         enq_n;
   logic         enq_c;
   logic         enq_c_nodata;
@@ -314,7 +326,6 @@ module brg_req_split
   logic [3:0]   np_owed;
 
   // GATE
-  logic         cfg_enable_seen;
   logic         fab_rst_seen;
 
   // INTAKE COPY
@@ -353,12 +364,15 @@ module brg_req_split
   assign first_needed = 7'((in_len + 13'd63) >> 6);
 
   // A completion whose handle already has one queued, or whose host read is
-  // not waiting at the fabric, is dropped and counted.
+  // not waiting at the fabric, is dropped and counted. The host read table
+  // frees an answered entry only in the cycle after hrd_done_valid, so the
+  // handle counts as owned in that cycle too.
   always_comb begin
     case (in_op)
       OP_READ: first_kind = len_read_ok ? PKT_N : PKT_DROP;
       OP_WRITE: first_kind = len_data_ok ? PKT_P : PKT_DROP;
-      OP_CPL: first_kind = (cpl_owned[in_handle] | ~hrd_sent[in_handle]) ? PKT_DROP : PKT_C;
+      OP_CPL: first_kind = (cpl_owned[in_handle] | (hrd_done_valid & (hrd_done_handle == in_handle))
+                            | ~hrd_sent[in_handle]) ? PKT_DROP : PKT_C;
       default: first_kind = PKT_DROP;
     endcase
   end
@@ -387,9 +401,14 @@ module brg_req_split
   // A short packet gives its lines back at its last beat, and a packet cut
   // by rst_fab_n at once. Both are the newest lines, so the write pointer
   // steps back. This happens only at a clk_fab edge or with fs_valid low, so
-  // both halves of every beat see one line.
+  // both halves of every beat see one line. A write that ends short on its
+  // first beat has its first piece whole when that piece is at most 64
+  // bytes, which is when it starts at offset 0xC0 or above in its 256-byte
+  // block. It then keeps the line and is queued with that piece alone.
   assign fab_drop_open = fab_rst_tl & pkt_open;
-  assign rewind = ((last_beat & cur_short) | fab_drop_open) & ((cur_kind != PKT_P) | ~pkt_open);
+  assign first_whole = (in_addr[7:6] == 2'b11);
+  assign keep_first = last_beat & ~pkt_open & (first_kind == PKT_P) & first_whole;
+  assign rewind = ((last_beat & cur_short) | fab_drop_open) & ((cur_kind != PKT_P) | ~pkt_open) & ~keep_first;
   assign cut_start = ((last_beat & cur_short) | fab_drop_open) & (cur_kind == PKT_P) & pkt_open;
   assign rewind_lines = fab_drop_open ? pkt_taken : taken_after;
   assign rewind_line = pkt_open ? pkt_line : wr_line;
@@ -471,18 +490,24 @@ module brg_req_split
 
   assign wb_wr_line = wr_line;
 
-  // The next beat needs a line, and a queue entry if it starts a packet.
+  // FAB_S ROOM
+  // The port holds fab_s_tready low unless the room left here after this
+  // clk_fab edge covers the beats that it holds and the one that it takes
+  // next. A beat that reaches fs_valid can therefore always be taken, and
+  // fs_ready falls only for a cut and for rst_fab_n.
   always_comb begin
     logic       open_next;
     logic [6:0] free_next;
-    logic [2:0] p_next;
-    logic [3:0] c_next;
+    logic [2:0] p_free;
+    logic [3:0] c_free;
     open_next = accept ? ~in_last : pkt_open;
     free_next = free_lines - {6'd0, beat_line};
-    p_next = p_count + {2'd0, first_beat & (first_kind == PKT_P)};
-    c_next = c_count + {3'd0, resv_c | (first_beat & (first_kind == PKT_C))};
-    ready_target = ~fab_rst_tl & ~cut_start & ~cut_step & (free_next != 7'd0)
-                 & (open_next | (cfg_enable & (p_next < 3'(P_DEPTH)) & (c_next < 4'(C_DEPTH))));
+    p_free = 3'(P_DEPTH) - p_count - {2'd0, first_beat & (first_kind == PKT_P)};
+    c_free = 4'(C_DEPTH) - c_count - {3'd0, resv_c | (first_beat & (first_kind == PKT_C))};
+    ready_target = ~fab_rst_tl & ~cut_start & ~cut_step;
+    line_room_next = (free_next >= 7'd3) ? 2'd3 : free_next[1:0];
+    p_room_next = (p_free >= 3'd3) ? 2'd3 : p_free[1:0];
+    c_room_next = (c_free >= 4'd3) ? 2'd3 : c_free[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -493,6 +518,26 @@ module brg_req_split
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fs_line_room <= 2'd3;
+      fs_p_room <= 2'd3;
+      fs_c_room <= 2'd3;
+    end else if (fab_edge_next) begin
+      fs_line_room <= line_room_next;
+      fs_p_room <= p_room_next;
+      fs_c_room <= c_room_next;
+    end
+  end
+
+  // The clk_tl copy of CTRL keeps its value through rst_tl_n, so the port
+  // sees it again as soon as the reset ends.
+  always_ff @(posedge clk) begin
+    if (rst | fab_edge_next) begin
+      fs_enable <= cfg_enable;
+    end
+  end
+
   // ENQUEUE
   // A posted packet joins its queue in the cycle after its first beat, the
   // others in the cycle after their last beat, with the first piece worked
@@ -500,6 +545,7 @@ module brg_req_split
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_p <= 1'b0;
+      enq_first_only <= 1'b0;
       enq_n <= 1'b0;
       enq_c <= 1'b0;
       enq_c_nodata <= 1'b0;
@@ -510,7 +556,8 @@ module brg_req_split
       p_open <= 1'b0;
       p_open_idx <= 2'd0;
     end else begin
-      enq_p <= first_beat & (first_kind == PKT_P) & ~(in_last & cur_short);
+      enq_p <= first_beat & (first_kind == PKT_P) & (~(in_last & cur_short) | keep_first);
+      enq_first_only <= keep_first & cur_short;
       enq_n <= last_beat & (cur_kind == PKT_N);
       enq_c <= last_beat & (cur_kind == PKT_C);
       enq_c_nodata <= ~((in_status == CPL_SC) & len_read_ok) | cur_short;
@@ -544,7 +591,7 @@ module brg_req_split
       pq_line[pq_wr] <= pkt_line;
       pq_first_len[pq_wr] <= pkt_first_len[8:0];
       pq_first_pd[pq_wr] <= enq_first_pd;
-      pq_rem[pq_wr] <= enq_rem;
+      pq_rem[pq_wr] <= enq_first_only ? 13'd0 : enq_rem;
     end else if (cut_step & ~cut_none) begin
       pq_rem[cut_idx] <= cut_rem;
     end
@@ -1158,23 +1205,20 @@ module brg_req_split
   end
 
   // GATE REQUEST
-  // A change of CTRL.enable keeps the clock running until fs_ready has been
-  // loaded with it at a clk_fab edge.
+  // A change of CTRL.enable or of the room keeps the clock running until the
+  // port's copy has been loaded at a clk_fab edge.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_enable_seen <= 1'b1;
       fab_rst_seen <= 1'b0;
     end else begin
-      if (fab_edge_next) begin
-        cfg_enable_seen <= cfg_enable;
-      end
       fab_rst_seen <= fab_rst_tl;
     end
   end
 
   assign sp_clk_req = fs_valid | tag_free_valid | wb_free | hrd_abort_valid
                     | txcr_ph | txcr_nph | txcr_ch | (txcr_pd != 6'd0) | (txcr_cd != 6'd0)
-                    | (cfg_enable ^ cfg_enable_seen) | (fab_rst_tl ^ fab_rst_seen)
+                    | (cfg_enable ^ fs_enable) | (fab_rst_tl ^ fab_rst_seen)
+                    | ({line_room_next, p_room_next, c_room_next} != {fs_line_room, fs_p_room, fs_c_room})
                     | in_valid | pkt_open | enq_p | enq_n | enq_c | enq_credit
                     | (p_count != 3'd0) | (n_count != 4'd0) | (c_count != 4'd0) | (ce_state != CE_IDLE)
                     | (abort_pend != 8'd0) | tlp_valid | rd_issue_valid | hrd_done_valid | done_late_valid
@@ -1287,7 +1331,8 @@ module brg_req_split
 
   fabric_side_stable: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    ~fab_edge_next & ~fab_rst_tl |=> $stable(fs_ready) & $stable(np_credit));
+    ~fab_edge_next & ~fab_rst_tl |=> $stable(fs_ready) & $stable(np_credit)
+                                      & $stable({fs_line_room, fs_p_room, fs_c_room}));
 
   // A beat under way keeps its line. Only rst_fab_n moves the line early,
   // while no beat can be taken.

@@ -227,11 +227,16 @@ module marias_brg
 
   // FABRIC PORT SIGNALS
   logic         fs_valid;
+  logic         fs_wb_valid;
   logic [511:0] fs_data;
   logic [63:0]  fs_keep;
   logic [127:0] fs_user;
   logic         fs_last;
   logic         fs_ready;
+  logic         fs_enable;
+  logic [1:0]   fs_line_room;
+  logic [1:0]   fs_p_room;
+  logic [1:0]   fs_c_room;
   logic         np_credit;
   logic         fab_drop;
   logic         np_grant;
@@ -505,6 +510,10 @@ module marias_brg
     .fs_last          (fs_last),
     .fs_ready         (fs_ready),
     .np_credit        (np_credit),
+    .fs_enable        (fs_enable),
+    .fs_line_room     (fs_line_room),
+    .fs_p_room        (fs_p_room),
+    .fs_c_room        (fs_c_room),
     .txcr_ph          (txcr_ph),
     .txcr_nph         (txcr_nph),
     .txcr_ch          (txcr_ch),
@@ -570,7 +579,7 @@ module marias_brg
     .rd_sent_valid  (rd_sent_valid),
     .rd_sent_tag    (rd_sent_tag),
     .cfg_req_id     (cfg_req_id),
-    .fs_valid       (fs_valid),
+    .fs_valid       (fs_wb_valid),
     .fs_data        (fs_data),
     .fs_ready       (fs_ready),
     .wb_wr_line     (wb_wr_line),
@@ -661,12 +670,17 @@ module marias_brg
     .fab_s_tready    (fab_s_tready),
     .fab_s_np_credit (fab_s_np_credit),
     .fs_valid        (fs_valid),
+    .fs_wb_valid     (fs_wb_valid),
     .fs_data         (fs_data),
     .fs_keep         (fs_keep),
     .fs_user         (fs_user),
     .fs_last         (fs_last),
     .fs_ready        (fs_ready),
     .np_credit       (np_credit),
+    .fs_enable       (fs_enable),
+    .fs_line_room    (fs_line_room),
+    .fs_p_room       (fs_p_room),
+    .fs_c_room       (fs_c_room),
     .fab_drop        (fab_drop),
     .gbm_valid       (gbm_valid),
     .gbm_data        (gbm_data),

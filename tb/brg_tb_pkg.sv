@@ -218,8 +218,14 @@ package brg_tb_pkg;
     bit either;                          // unsent at rst_fab_n: CA, or sent after the reset
     bit held;                            // on fab_m, not taken, when rst_fab_n reached clk_fab
     bit lost_ca;                         // answered with CA without reaching fab_m
+    bit wrong_answer;                    // a completion on ctl_tx did not match the expected one
+    int answer_extra;                    // beats past the data, up to tlast
+    int second_gap;                      // clk_fab cycles to a second answer for the handle, 0 for none
 
     function new();
+      answer_extra = 0;
+      second_gap = 0;
+      wrong_answer = 0;
       answer_short = 0;
       aborted = 0;
       either = 0;
@@ -284,9 +290,15 @@ package brg_tb_pkg;
     bit drop_expected;                   // reserved op, dropped and counted
     longint first_cycle;                 // clk_fab cycles of its first and last beats on fab_s
     longint last_cycle;
+    real first_ns;
+    real last_ns;
+    int beats_taken;
 
     function new();
       drop_expected = 0;
+      first_ns = -1.0;
+      last_ns = -1.0;
+      beats_taken = 0;
       first_cycle = -1;
       last_cycle = -1;
     endfunction
@@ -354,6 +366,22 @@ package brg_tb_pkg;
       return first + (arrived - first) / 256 * 256;
     endfunction
 
+    // Requests below 4 GB use the 32-bit format, with the address in DW 2
+    // of a 3-DW header, and DW 3 of the array is left zero.
+    static function bit wide_address(longint unsigned addr);
+      return addr >= 64'h1_0000_0000;
+    endfunction
+
+    static function void request_address(longint unsigned dw_addr, ref logic [31:0] hdr[4]);
+      if (wide_address(dw_addr)) begin
+        hdr[2] = dw_addr[63:32];
+        hdr[3] = {dw_addr[31:2], 2'b00};
+      end else begin
+        hdr[2] = {dw_addr[31:2], 2'b00};
+        hdr[3] = 32'h0;
+      end
+    endfunction
+
     static function void mrd_header(read_cut c, logic [15:0] req_id, logic [7:0] tag,
                                     ref logic [31:0] hdr[4]);
       int ndw;
@@ -362,10 +390,9 @@ package brg_tb_pkg;
       longint unsigned dw_addr;
       req_shape(c.addr, c.len, ndw, fbe, lbe);
       dw_addr = c.addr & ~64'h3;
-      hdr[0] = hdr_dw0(FT_MRD4, ndw, 3'd0, 3'd0, 1'b0);
+      hdr[0] = hdr_dw0(wide_address(c.addr) ? FT_MRD4 : FT_MRD3, ndw, 3'd0, 3'd0, 1'b0);
       hdr[1] = {req_id, tag, lbe, fbe};
-      hdr[2] = dw_addr[63:32];
-      hdr[3] = {dw_addr[31:2], 2'b00};
+      request_address(dw_addr, hdr);
     endfunction
 
     static function void mwr_header(longint unsigned addr, int len, logic [15:0] req_id,
@@ -376,10 +403,9 @@ package brg_tb_pkg;
       longint unsigned dw_addr;
       req_shape(addr, len, ndw, fbe, lbe);
       dw_addr = addr & ~64'h3;
-      hdr[0] = hdr_dw0(FT_MWR4, ndw, 3'd0, 3'd0, 1'b0);
+      hdr[0] = hdr_dw0(wide_address(addr) ? FT_MWR4 : FT_MWR3, ndw, 3'd0, 3'd0, 1'b0);
       hdr[1] = {req_id, 8'h00, lbe, fbe};
-      hdr[2] = dw_addr[63:32];
-      hdr[3] = {dw_addr[31:2], 2'b00};
+      request_address(dw_addr, hdr);
     endfunction
 
     // Completer split: each completion but the last ends on a 64-byte
@@ -491,10 +517,9 @@ package brg_tb_pkg;
   endclass
 
   // CONFIGURATION REGISTER MODEL
-  // Register map and outcome of each APB access, revision B. STATUS[2:0]
-  // follow the resets and the copy handshake, and the counters follow the
-  // bench's own mirrors, so a read returns the bits that the model decides
-  // in its mask.
+  // Register map and outcome of each APB access. STATUS[2:0] follow the
+  // resets and the copy handshake, and the counters follow the bench's own
+  // mirrors, so a read returns the bits that the model decides in its mask.
 
   class brg_apb_model;
 

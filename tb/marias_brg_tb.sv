@@ -298,6 +298,7 @@ module marias_brg_tb;
   int writes_done = 0;
   int host_writes_done = 0;
   int host_reads_done = 0;
+  int stray_cpls = 0;                    // completions on ctl_tx with no host read outstanding
   int timeout_value = 16'h0f42;          // CPL_TIMEOUT as the bridge should use it
 
   // ctl_tx TLPs in the order sent, by slot position (two slots a beat)
@@ -729,6 +730,25 @@ module marias_brg_tb;
     end
   endfunction
 
+  // The format follows the address: a 4-DW header whose upper address DW is
+  // zero breaks the rule of the PCIe base specification.
+  function automatic void address_format_check(string kind, string what);
+    if (txp_dw[0][29] && txp_dw[2] == 32'h0) begin
+      fail($sformatf("%s for %s at %h in the 64-bit format: Fmt %b with a 4-DW header whose address DW 2 is 0 (PCI Express Base Specification, Address-Based Routing Rules: below 4 GB a requester must use the 32-bit format)",
+                     kind, what, {txp_dw[2], txp_dw[3]}, txp_dw[0][31:29]));
+    end
+  endfunction
+
+  function automatic logic [63:0] request_address(logic [7:0] ft);
+    if (ft == FT_MRD4 || ft == FT_MWR4) begin
+      return {txp_dw[2], txp_dw[3]};
+    end
+    if (ft == FT_MRD3 || ft == FT_MWR3) begin
+      return {32'h0, txp_dw[2]};
+    end
+    return 64'h0;
+  endfunction
+
   function automatic void got_mrd();
     read_cut c;
     logic [31:0] hdr[4];
@@ -741,7 +761,9 @@ module marias_brg_tb;
     end
     c = mrd_expect.pop_front();
     brg_ref_model::mrd_header(c, txp_dw[1][31:16], 8'(tag), hdr);
-    if (txp_dw[0] != hdr[0] || txp_dw[1] != hdr[1] || txp_dw[2] != hdr[2] || txp_dw[3] != hdr[3]) begin
+    address_format_check("MRd", $sformatf("xfer %0d offset %0d", c.xfer, c.offset));
+    if (txp_dw[0] != hdr[0] || txp_dw[1] != hdr[1] || txp_dw[2] != hdr[2]
+        || (hdr_dws(hdr[0]) == 4 && txp_dw[3] != hdr[3])) begin
       fail($sformatf("MRd for xfer %0d offset %0d: got %h %h %h %h, expected %h %h %h %h",
                      c.xfer, c.offset, txp_dw[0], txp_dw[1], txp_dw[2], txp_dw[3],
                      hdr[0], hdr[1], hdr[2], hdr[3]));
@@ -779,6 +801,7 @@ module marias_brg_tb;
     longint unsigned x;
     int n;
     int ndw;
+    int hdws;
     int bad;
     logic [7:0] got;
     if (wr_expect.size() == 0) begin
@@ -790,8 +813,9 @@ module marias_brg_tb;
     a = w.addr + longint'(w.next_byte);
     n = brg_ref_model::write_chunk_len(a, w.len - w.next_byte);
     brg_ref_model::mwr_header(a, n, txp_dw[1][31:16], hdr);
+    address_format_check("MWr", $sformatf("DMA write %0d at byte %0d", w.id, w.next_byte));
     if (txp_dw[0] != hdr[0] || txp_dw[1][31:16] != hdr[1][31:16] || txp_dw[1][7:0] != hdr[1][7:0]
-        || txp_dw[2] != hdr[2] || txp_dw[3] != hdr[3]) begin
+        || txp_dw[2] != hdr[2] || (hdr_dws(hdr[0]) == 4 && txp_dw[3] != hdr[3])) begin
       fail($sformatf("MWr of DMA write %0d at byte %0d: got %h %h %h %h, expected %h %h %h %h",
                      w.id, w.next_byte, txp_dw[0], txp_dw[1], txp_dw[2], txp_dw[3],
                      hdr[0], hdr[1], hdr[2], hdr[3]));
@@ -802,12 +826,13 @@ module marias_brg_tb;
       fail($sformatf("MWr requester ID %h, REQUESTER_ID is %h", txp_dw[1][31:16], cfg_req_id));
     end
     ndw = hdr_len(txp_dw[0]);
+    hdws = hdr_dws(txp_dw[0]);
     dw_addr = a & ~64'h3;
     bad = 0;
-    for (int i = 0; i < ndw && 4 + i < txp_dw.size(); i++) begin
+    for (int i = 0; i < ndw && hdws + i < txp_dw.size(); i++) begin
       for (int b = 0; b < 4; b++) begin
         x = dw_addr + longint'(4 * i + b);
-        got = txp_dw[4 + i][8*b +: 8];
+        got = txp_dw[hdws + i][8*b +: 8];
         if (x >= a && x < a + longint'(n)) begin
           if (got != w.data[x - w.addr] && bad < 4) begin
             fail($sformatf("MWr of DMA write %0d byte %0d: got %h, expected %h", w.id,
@@ -859,6 +884,7 @@ module marias_brg_tb;
     tag = int'(txp_dw[2][15:8]);
     hr = hr_by_tag[tag];
     if (hr == null) begin
+      stray_cpls++;
       fail($sformatf("completion on ctl_tx for tag %0d with no host read outstanding: %h %h %h",
                      tag, txp_dw[0], txp_dw[1], txp_dw[2]));
       return;
@@ -879,6 +905,7 @@ module marias_brg_tb;
     if (hr.either && !hr.sent_fab_m) begin
       // lost by rst_fab_n between the clk_tl queue and fab_m
       if (txp_dw[0][31:24] != FT_CPL || st != CPL_CA) begin
+        hr.wrong_answer = 1'b1;
         fail($sformatf("host read tag %0d lost by rst_fab_n before fab_m: expected Cpl with CA, got %h %h %h",
                        tag, txp_dw[0], txp_dw[1], txp_dw[2]));
       end
@@ -895,6 +922,7 @@ module marias_brg_tb;
     if (hr.exp_status != 0) begin
       exp0 = hdr_dw0(FT_CPL, 0, hr.tc, hr.attr, 1'b0);
       if (txp_dw[0][31:24] != FT_CPL || st != 3'(hr.exp_status)) begin
+        hr.wrong_answer = 1'b1;
         fail($sformatf("host read tag %0d: expected Cpl with status %0d, got %h %h %h", tag,
                        hr.exp_status, txp_dw[0], txp_dw[1], txp_dw[2]));
       end
@@ -923,6 +951,7 @@ module marias_brg_tb;
     exp0 = hdr_dw0(FT_CPLD, ndw, hr.tc, hr.attr, 1'b0);
     exp2 = {hr.req_id, 8'(hr.tag), 1'b0, a[6:0]};
     if (txp_dw[0] != exp0 || txp_dw[1][15:0] != exp1[15:0] || txp_dw[2] != exp2) begin
+      hr.wrong_answer = 1'b1;
       fail($sformatf("CplD for host read tag %0d at byte %0d: got %h %h %h, expected %h ....%h %h",
                      tag, hr.done_bytes, txp_dw[0], txp_dw[1], txp_dw[2], exp0, exp1[15:0], exp2));
       // follow the TLP's own length, so that the rest of the read is still checked
@@ -985,7 +1014,7 @@ module marias_brg_tb;
     len = hdr_len(txp_dw[0]);
     if (tx_log_on) begin
       tx_log_type.push_back(ft);
-      tx_log_addr.push_back((ft == FT_MRD4 || ft == FT_MWR4) ? {txp_dw[2], txp_dw[3]} : 64'h0);
+      tx_log_addr.push_back(request_address(ft));
       tx_log_first.push_back(2 * txp_start + longint'(txp_start_slot));
       tx_log_last.push_back(2 * tl_cycle + longint'(txp_end_slot));
     end
@@ -994,10 +1023,10 @@ module marias_brg_tb;
                      tlp_dws(txp_dw[0])));
       return;
     end
-    if (ft == FT_MRD4) begin
+    if (ft == FT_MRD4 || ft == FT_MRD3) begin
       credit_use(0, 0, 1, 0, 0);
       got_mrd();
-    end else if (ft == FT_MWR4) begin
+    end else if (ft == FT_MWR4 || ft == FT_MWR3) begin
       credit_use(1, ceil4(len), 0, 0, 0);
       got_mwr();
     end else if (ft == FT_CPLD) begin
@@ -1276,6 +1305,8 @@ module marias_brg_tb;
   fab_packet fs_q[$];
   fab_packet fs_cur = null;
   int fs_beat = 0;
+  longint fs_beats_taken = 0;
+  bit fs_in_order = 1'b0;                // a read command without credit holds up the packets behind it
   bit fs_tail_drop = 1'b0;
   bit fs_lost = 1'b0;
   bit fs_stale = 1'b0;                   // first beat offered while fab_tl_active was low
@@ -1526,14 +1557,54 @@ module marias_brg_tb;
         p.data.push_back(d);
         p.keep.push_back((rem >= 64) ? 64'hffff_ffff_ffff_ffff : ((64'h1 << rem) - 1));
       end
+      for (int b = 0; b < hr.answer_extra; b++) begin
+        p.data.push_back({16{$urandom}});
+        p.keep.push_back(64'hffff_ffff_ffff_ffff);
+      end
     end
     fcpl_sched.push_back(p);
     fcpl_due.push_back(fab_cycle + longint'(hr_answer_random ? $urandom_range(2 * hr.answer_delay, 4)
                                                              : hr.answer_delay));
   endfunction
 
+  // A second answer goes in ahead of the answers that fall due after it.
+  function automatic void fab_schedule(fab_packet p, longint due);
+    int i;
+    i = fcpl_due.size();
+    while (i > 0 && fcpl_due[i - 1] > due) begin
+      i--;
+    end
+    fcpl_sched.insert(i, p);
+    fcpl_due.insert(i, due);
+  endfunction
+
+  // A second answer for a handle whose host read has been answered, one beat
+  // with status UR and tkeep zero, which the bridge drops and counts.
+  function automatic fab_packet fab_second_answer(int handle);
+    fab_packet p;
+    logic [127:0] u;
+    p = new();
+    p.op = 2;
+    u = desc(2, 0, 0, 1, 64'h0);
+    u[34:32] = 3'(handle);
+    p.user = u;
+    p.data.push_back({16{$urandom}});
+    p.keep.push_back(64'h0);
+    p.drop_expected = 1'b1;
+    return p;
+  endfunction
+
   function automatic fab_packet fs_pick();
     fab_packet p;
+    if (fs_in_order) begin
+      if (fs_q.size() == 0) begin
+        return null;
+      end
+      if (fs_q[0].op == 0 && fs_credits <= 0) begin
+        return null;
+      end
+      return fs_q.pop_front();
+    end
     if (fs_reads_first && fs_credits > 0) begin
       for (int i = 0; i < fs_q.size(); i++) begin
         if (fs_q[i].op == 0) begin
@@ -1562,6 +1633,11 @@ module marias_brg_tb;
     bit has_read;
     p = fs_cur;
     last = (fs_beat == p.data.size() - 1);
+    p.beats_taken++;
+    fs_beats_taken++;
+    if (fs_beat == 0) begin
+      p.first_ns = $realtime;
+    end
     if (fs_stale) begin
       if (last) begin
         cnt_dropped_fab++;
@@ -1604,6 +1680,9 @@ module marias_brg_tb;
           2: begin
             if (p.hr != null) begin
               p.hr.cpl_seq = fs_seq;
+              if (p.hr.second_gap > 0) begin
+                fab_schedule(fab_second_answer(p.hr.handle), fab_cycle + longint'(p.hr.second_gap) - 1);
+              end
             end
           end
           default: ;
@@ -1627,6 +1706,7 @@ module marias_brg_tb;
     end
     if (last) begin
       p.last_cycle = fab_cycle;
+      p.last_ns = $realtime;
       fs_cur = null;
       fs_force_on = 1'b0;
     end else begin
@@ -2103,6 +2183,13 @@ module marias_brg_tb;
     end
     foreach (hr_held[i]) begin
       if (hr_held[i].addr == fab_m_tuser[95:32] && hr_held[i].len == int'(fab_m_tuser[28:16])) begin
+        return;
+      end
+    end
+    // A host read that rst_tl_n has already lost with the clk_tl side owes nothing.
+    foreach (hr_expect[i]) begin
+      if (hr_expect[i].optional && hr_expect[i].addr == fab_m_tuser[95:32]
+          && hr_expect[i].len == int'(fab_m_tuser[28:16])) begin
         return;
       end
     end
@@ -2735,22 +2822,14 @@ module marias_brg_tb;
 
   // A DMA write cut by rst_fab_n keeps exactly the pieces whose bytes had
   // all been taken on fab_s when the pin fell, and the rest is dropped. The
-  // fabric stops offering at the fall, and while the write buffer has free
-  // lines every beat taken before it reaches the buffer ahead of the clk_fab
-  // reset. Beats still in the fab_s port registers when the buffer is full
-  // are lost with the reset, which the ports cannot show, so the bench never
-  // cuts a write near a full buffer.
+  // fabric stops offering at the fall. A beat taken is kept through the
+  // clk_fab reset also where it still waits in the port registers for a
+  // write buffer line.
   function automatic void write_cut_by_reset(dma_write w);
     int beats;
     int kept;
     int pieces;
-    int lines;
     longint unsigned a;
-    lines = buffer_lines_bound();
-    if (lines > 60) begin
-      fail($sformatf("bench: DMA write %0d cut by rst_fab_n with up to %0d write buffer lines in use, so the beats that reached the buffer are not known",
-                     w.id, lines));
-    end
     beats = (w.bytes_in + 63) / 64;
     kept = brg_ref_model::write_kept_len(w.addr, w.len, beats);
     pieces = 0;
@@ -2993,7 +3072,8 @@ module marias_brg_tb;
   longint unsigned read_next = 0;
   longint unsigned write_next = 0;
   bit gen_on = 1'b0;
-  int gen_kind = 0;                      // 0 aligned workload, 1 unaligned workload, 2 random
+  int gen_kind = 0;                      // 0 aligned workload, 1 unaligned reads with writes, 2 random
+  int mix_step = 0;
   bit gen_reads = 1'b1;
   bit gen_writes = 1'b1;
   int gen_host_pct = 0;
@@ -3075,29 +3155,43 @@ module marias_brg_tb;
   task automatic traffic_gen();
     longint unsigned a;
     int len;
+    int offset;
     forever begin
       @(posedge clk_fab);
       if (!gen_on || !fab_tl_active || fab_in_reset || tl_in_reset) begin
         continue;
       end
-      if (gen_kind < 2) begin
+      if (gen_kind == 1) begin
+        // Eight 4 KB reads, each from a random start that is not a multiple of
+        // 64, and seven 4 KB writes at offsets 1 to 255 between them, in this
+        // order on fab_s with three packets kept queued.
+        while (fs_q.size() < 3) begin
+          if (mix_step % 2 == 0) begin
+            do begin
+              offset = $urandom_range(4095, 1);
+            end while (offset % 64 == 0);
+            a = read_base + read_next + longint'(offset);
+            read_next += 64'h2000;
+            void'(dma_read(a, 4096));
+          end else begin
+            a = write_base + write_next + longint'($urandom_range(255, 1));
+            write_next += 64'h2000;
+            void'(dma_write_req(a, 4096));
+          end
+          mix_step = (mix_step + 1) % 15;
+        end
+      end else if (gen_kind == 0) begin
         // Read commands are one beat each and wait only for credit, so two are
         // kept ready and go ahead of the next write: the command queue stays
         // full and no read waits behind a write that arrived before it.
         if (gen_reads && count_op(0) < 2) begin
           a = read_base + read_next;
           read_next += 64'h1000;
-          if (gen_kind == 1) begin
-            a += longint'($urandom_range(63, 1));
-          end
           void'(dma_read(a, 4096));
         end
         if (gen_writes && count_op(1) == 0) begin
           a = write_base + write_next;
           write_next += 64'h1000;
-          if (gen_kind == 1) begin
-            a += longint'($urandom_range(63, 1));
-          end
           void'(dma_write_req(a, 4096));
         end
       end else begin
@@ -3326,6 +3420,10 @@ module marias_brg_tb;
   // TESTS
   //==========================================================================
 
+  // The aligned run keeps two read commands ready ahead of each write. The
+  // unaligned run sends its reads and writes in a fixed order, so that reads
+  // wait behind writes on fab_s, over a longer window because its margin to
+  // full rate is small.
   task automatic run_workload(bit unaligned);
     real rx_pct;
     real tx_pct;
@@ -3333,9 +3431,10 @@ module marias_brg_tb;
     ctl_rtt = 500;
     ctl_split = SPLIT_MAX;
     gen_kind = unaligned ? 1 : 0;
-    fs_reads_first = 1'b1;
-    win_start = tl_cycle + 1600;
-    win_end = win_start + 10000;
+    fs_reads_first = !unaligned;
+    fs_in_order = unaligned;
+    win_start = tl_cycle + (unaligned ? 2000 : 1600);
+    win_end = win_start + (unaligned ? 40000 : 10000);
     win_on = 1'b1;
     gen_on = 1'b1;
     while (tl_cycle < win_end) begin
@@ -3357,7 +3456,13 @@ module marias_brg_tb;
     rx_pct = 100.0 * real'(win_rx_beats) / real'(win_cycles);
     tx_pct = 100.0 * real'(win_tx_beats) / real'(win_cycles);
     prefix = unaligned ? "unaligned_" : "";
-    $display("FIGURE %srx_beat_pct %0.2f", prefix, rx_pct);
+    // The ctl_rx share that the limits hold comes from the unaligned run.
+    if (unaligned) begin
+      $display("FIGURE rx_beat_pct %0.2f", rx_pct);
+      $display("FIGURE unaligned_rx_beat_pct %0.2f", rx_pct);
+    end else begin
+      $display("FIGURE aligned_rx_beat_pct %0.2f", rx_pct);
+    end
     $display("FIGURE %stx_beat_pct %0.2f", prefix, tx_pct);
     if (win_reads > 0) begin
       $display("FIGURE %sread_rtt_ns %0.1f", prefix, real'(win_min_rtt) * period_ns);
@@ -3373,9 +3478,9 @@ module marias_brg_tb;
     if (real'(win_min_rtt) * period_ns < 500.0) begin
       fail("controller model gave a read less than 500 ns");
     end
-    if (unaligned && (rx_pct < 99.5 || tx_pct < 99.5)) begin
-      fail($sformatf("unaligned 4 KB transfers below full rate: ctl_rx %0.2f%%, ctl_tx %0.2f%%",
-                     rx_pct, tx_pct));
+    if (unaligned && rx_pct < 99.5) begin
+      fail($sformatf("ctl_rx carries a beat in %0.2f%% of clk_tl cycles with unaligned 4 KB DMA reads and 4 KB DMA writes ahead of them on fab_s, below 99.5%% (specification, Throughput and ring: full rate for 4 KB DMA reads, aligned or not, at a 500 ns round trip)",
+                     rx_pct));
     end
   endtask
 
@@ -4834,10 +4939,10 @@ module marias_brg_tb;
       if (tx_log_addr[i] != a) begin
         continue;
       end
-      if (tx_log_type[i] == FT_MRD4) begin
+      if (tx_log_type[i] == FT_MRD4 || tx_log_type[i] == FT_MRD3) begin
         mrds++;
         mrd_first = tx_log_first[i];
-      end else if (tx_log_type[i] == FT_MWR4) begin
+      end else if (tx_log_type[i] == FT_MWR4 || tx_log_type[i] == FT_MWR3) begin
         mwr_last.push_back(tx_log_last[i]);
       end
     end
@@ -5068,13 +5173,13 @@ module marias_brg_tb;
     p = fab_reserved(2);
     drain(1000, "reserved fab_s operation");
 
-    // Two counted events in each beat of a run: eight such beats are counted
-    // in full, and a longer run may fall short but counts at least those.
-    event_burst(1'b0, 8, 1'b1);
-    event_burst(1'b1, 8, 1'b1);
-    event_burst(1'b0, 12, 1'b0);
-    event_burst(1'b1, 12, 1'b0);
+    // Two counted events in each beat of a run, all of them counted
+    event_burst(1'b0, 8);
+    event_burst(1'b1, 8);
+    event_burst(1'b0, 12);
+    event_burst(1'b1, 12);
     check_counters("after runs of beats with two counted events");
+    double_event_runs();
 
     // host reads that the fabric answers with UR, CA, another code or a short
     // packet, a one-byte and a zero-length one
@@ -5113,6 +5218,8 @@ module marias_brg_tb;
     drain(3000, "4 KB write after the short writes");
     check_counters("after the error cases");
     writes_cut_after_pieces();
+    writes_cut_on_first_beat();
+    requests_below_4gb();
 
     // a second completion for a handle that is free again
     h = host_read_req(host_base + 64'h380, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
@@ -5121,7 +5228,11 @@ module marias_brg_tb;
     drain(1000, "second completion for a free handle");
     h = host_read_req(host_base + 64'h3a0, 32, 0, 3'd0, 3'd0, tl_cycle + 1);
     drain(3000, "host read after a second completion");
+    second_answers();
     cpl_behind_last_cases();
+
+    // last, because on a fault it leaves fab_s stopped
+    cpl_beats_past_data();
   endtask
 
   // Writes whose tlast comes early, each followed by a whole 4 KB write. The
@@ -5166,7 +5277,7 @@ module marias_brg_tb;
 
   // A run of beats that each carry two locked completions, or two
   // completions for tags beyond NUM_TAGS, all dropped and counted.
-  task automatic event_burst(bit unexpected, int beats, bit exact);
+  task automatic event_burst(bit unexpected, int beats);
     logic [11:0] addr;
     logic [31:0] r;
     longint t;
@@ -5189,18 +5300,543 @@ module marias_brg_tb;
     drain(1000, what);
     tl_wait(50);
     apb_read(addr, r);
-    if (exact && r != 32'(count_start + 2 * beats)) begin
-      fail($sformatf("%s: counter %h reads %0d, expected %0d", what, addr, r, count_start + 2 * beats));
-    end
-    if (!exact && (r < 32'(count_start + 16) || r > 32'(count_start + 2 * beats))) begin
-      fail($sformatf("%s: counter %h reads %0d, expected %0d to %0d", what, addr, r, count_start + 16,
-                     count_start + 2 * beats));
+    if (r != 32'(count_start + 2 * beats)) begin
+      fail($sformatf("%s: counter %h reads %0d, expected %0d (interface, Configuration registers: two events of one kind in one beat are both counted)",
+                     what, addr, r, count_start + 2 * beats));
     end
     if (unexpected) begin
       cnt_unexpected = int'(r);
     end else begin
       cnt_dropped_tlp = int'(r);
     end
+  endtask
+
+  // COUNTS OF TWO EVENTS IN ONE BEAT
+
+  // A Cpl with UR for a tag at or above NUM_TAGS, dropped as unexpected.
+  function automatic void send_unexpected_ur(int tag, longint ready);
+    read_cut c;
+    rx_item it;
+    logic [31:0] dws[$];
+    c = new();
+    c.tag = tag;
+    c.addr = read_base;
+    c.len = 4;
+    it = new();
+    brg_ref_model::dma_cpl(c, read_base, 0, 4, cfg_req_id, CPL_UR, 1'b0, dws);
+    it.dw = dws;
+    it.unexpected = 1'b1;
+    it.ready = ready;
+    rx_push(it);
+  endfunction
+
+  // Runs of ctl_rx beats that each carry two Cpl with UR for tags at or above
+  // NUM_TAGS, or two locked completions, with idle beats between the runs.
+  task automatic event_runs(bit unexpected, int runs, int beats, int idle);
+    logic [11:0] addr;
+    logic [31:0] r;
+    longint t;
+    int count_start;
+    int expected;
+    string what;
+    string counter;
+    string events;
+    addr = unexpected ? REG_UNEXPECTED_CPL : REG_DROPPED_TLP;
+    count_start = unexpected ? cnt_unexpected : cnt_dropped_tlp;
+    counter = "DROPPED_TLP";
+    events = "locked completions";
+    if (unexpected) begin
+      counter = "UNEXPECTED_CPL";
+      events = "Cpl with UR for tags at or above NUM_TAGS";
+    end
+    what = $sformatf("%0d runs of %0d ctl_rx beats, each beat with two %s, %0d idle beats between runs",
+                     runs, beats, events, idle);
+    t = tl_cycle + 4;
+    for (int k = 0; k < runs; k++) begin
+      for (int i = 0; i < 2 * beats; i++) begin
+        if (unexpected) begin
+          send_unexpected_ur(NUM_TAGS + (i % 8), t);
+        end else begin
+          host_locked_cpl(i, t);
+        end
+      end
+      t += longint'(beats + idle);
+    end
+    drain(2000, what);
+    tl_wait(50);
+    apb_read(addr, r);
+    expected = count_start + 2 * runs * beats;
+    if (r != 32'(expected)) begin
+      fail($sformatf("%s counts %0d of %0d after %s (interface, Configuration registers: two events of one kind in one beat are both counted)",
+                     counter, int'(r) - count_start, expected - count_start, what));
+    end
+    if (unexpected) begin
+      cnt_unexpected = int'(r);
+    end else begin
+      cnt_dropped_tlp = int'(r);
+    end
+  endtask
+
+  task automatic double_event_runs();
+    fab_packet p;
+    logic [11:0] addr[3] = '{REG_UR_CPL, REG_CA_CPL, REG_POISONED_CPL};
+    int action[3] = '{ACT_UR, ACT_CA, ACT_POISON};
+    string name[3] = '{"UR_CPL", "CA_CPL", "POISONED_CPL"};
+    logic [31:0] r;
+    int expected;
+    int base;
+    int errors_before;
+    errors_before = error_count;
+    for (int u = 0; u < 2; u++) begin
+      event_runs(u == 1, 8, 4, 1);
+      event_runs(u == 1, 8, 4, 2);
+      event_runs(u == 1, 8, 8, 1);
+      event_runs(u == 1, 8, 8, 2);
+      event_runs(u == 1, 8, 8, 4);
+    end
+
+    // 32 reads answered two a beat with UR, CA or poisoned data
+    ctl_rtt = 60;
+    for (int k = 0; k < 3; k++) begin
+      ctl_hold = 1'b1;
+      base = mrd_count;
+      for (int i = 0; i < 32; i++) begin
+        p = dma_read(read_base + 64'h0c00_0000 + longint'(k * 4096 + i * 64), 4, action[k]);
+      end
+      wait_mrds(base + 32, 400);
+      release_held();
+      drain(3000, $sformatf("32 reads answered two a beat for %s", name[k]));
+      tl_wait(50);
+      expected = (k == 0) ? cnt_ur : ((k == 1) ? cnt_ca : cnt_poisoned);
+      apb_read(addr[k], r);
+      if (r != 32'(expected)) begin
+        fail($sformatf("%s counts %0d, expected %0d, after 32 reads whose completions came two in each of 16 ctl_rx beats in a row (interface, Configuration registers: two events of one kind in one beat are both counted)",
+                       name[k], r, expected));
+        case (k)
+          0: cnt_ur = int'(r);
+          1: cnt_ca = int'(r);
+          default: cnt_poisoned = int'(r);
+        endcase
+      end
+    end
+    check_counters("after runs of double events");
+    $display("CASE two counted events in every beat: runs of 4 and 8 beats of two unexpected UR completions or two locked completions with 1 to 4 idle beats between runs, and 16 beats in a row of two UR, CA or poisoned completions of outstanding reads, each count checked exactly: %s",
+             verdict(errors_before));
+  endtask
+
+  // REQUESTS BELOW 4 GB
+  // MRd and MWr below 4 GB take the 32-bit format, at and above it the
+  // 64-bit format.
+  task automatic requests_below_4gb();
+    fab_packet p;
+    int errors_before;
+    int mrds_before;
+    int writes_before;
+    errors_before = error_count;
+    mrds_before = mrd_count;
+    writes_before = writes_done;
+    ctl_rtt = 100;
+    p = dma_read(64'h0000_0000_8000_0000, 256);
+    p = dma_write_req(64'h0000_0000_8000_1000, 256);
+    p = dma_read(64'h0000_0000_ffff_fe00, 512);
+    p = dma_write_req(64'h0000_0000_ffff_ff00, 256);
+    p = dma_read(64'h0000_0000_7fff_e0c4, 1500);
+    p = dma_write_req(64'h0000_0000_7fff_d0a3, 700);
+    p = dma_read(64'h0000_0000_0000_1010, 100);
+    p = dma_read(64'h0000_0001_0000_0000, 64);
+    p = dma_write_req(64'h0000_0001_0000_0040, 100);
+    drain(4000, "DMA reads and writes below and at 4 GB");
+    $display("CASE requests below 4 GB: %0d MRd and %0d DMA writes at 0x8000_0000, up to 4 GB and at 4 GB, each header checked for the 32-bit format below 4 GB and the 64-bit format at 4 GB: %s",
+             mrd_count - mrds_before, writes_done - writes_before, verdict(errors_before));
+  endtask
+
+  // WRITES ENDING ON THEIR FIRST BEAT
+  // tlast on the first beat of a longer write, whose first piece ends inside
+  // that beat: the piece is sent, the rest dropped.
+  task automatic writes_cut_on_first_beat();
+    longint unsigned offset[3] = '{64'hc0, 64'he3, 64'hfc};
+    int len[4] = '{100, 65, 300, 1000};
+    fab_packet p;
+    longint unsigned a;
+    longint t0;
+    int kept;
+    int cases;
+    int errors_before;
+    errors_before = error_count;
+    cases = 0;
+    for (int o = 0; o < 3; o++) begin
+      for (int l = 0; l < 4; l++) begin
+        a = write_base + 64'h00fb_0000 + longint'(cases) * 64'h1000 + offset[o];
+        kept = brg_ref_model::write_kept_len(a, len[l], 1);
+        p = dma_write_cut(a, len[l], 1);
+        t0 = tl_cycle;
+        while (p.wr.next_byte < p.wr.len && tl_cycle - t0 < 1500) @(posedge clk_tl);
+        if (p.wr.next_byte < p.wr.len) begin
+          fail($sformatf("DMA write of %0d bytes at %h with tlast on its first beat: its first piece of %0d bytes had all arrived, and no MWr carried it within 1500 cycles (interface, fab_s: a write whose tlast comes early sends the 256-byte pieces whose bytes have all arrived)",
+                         len[l], a, kept));
+          foreach (wr_expect[i]) begin
+            if (wr_expect[i] == p.wr) begin
+              wr_expect.delete(i);
+              break;
+            end
+          end
+        end
+        drain(2000, $sformatf("write of %0d bytes at %h ending on its first beat", len[l], a));
+        cases++;
+      end
+    end
+    $display("CASE writes ending on their first beat: %0d DMA writes of 65 to 1000 bytes at offsets 0xC0, 0xE3 and 0xFC with tlast on beat 1, each checked for one MWr with its first piece of 64, 29 or 4 bytes: %s",
+             cases, verdict(errors_before));
+  endtask
+
+  // SECOND ANSWERS FOR ONE HANDLE
+  // The fabric answers a short host read, then offers a second answer for
+  // its handle (UR, tkeep zero) 1 to 8 clk_fab cycles after the first. The
+  // second is dropped and counted, and the host gets one completion.
+  task automatic second_answers();
+    host_read h;
+    int stray_before;
+    int errors_before;
+    errors_before = error_count;
+    for (int gap = 1; gap <= 8; gap++) begin
+      stray_before = stray_cpls;
+      h = host_read_req(host_base + 64'h0600 + longint'(gap * 64), 1 + (gap * 9) % 64, 0, 3'd0, 3'd0,
+                        tl_cycle + 1);
+      h.second_gap = gap;
+      note($sformatf("host read tag %0d answered twice, %0d clk_fab cycles apart", h.tag, gap));
+      drain(3000, $sformatf("host read answered twice, %0d clk_fab cycles apart", gap));
+      tl_wait(100);
+      if (stray_cpls != stray_before) begin
+        fail($sformatf("a second fabric answer for the handle of host read tag %0d, offered %0d clk_fab cycles after its first answer, reached ctl_tx as a completion (interface, Where requests meet: a completion for a handle that has no host read waiting for its answer is dropped and counted in DROPPED_FAB)",
+                       h.tag, gap));
+      end
+    end
+    check_counters("after second answers for one handle");
+    $display("CASE second answers for one handle: 8 host reads of 1 to 64 bytes, each answered with SC and then a second time with UR 1 to 8 clk_fab cycles later, checked for one completion to the host and DROPPED_FAB: %s",
+             verdict(errors_before));
+  endtask
+
+  // COMPLETIONS WITH BEATS PAST THEIR DATA
+  // A fabric answer with beats after beat ceiling(length / 64), up to its
+  // tlast. First with a write holding lines for want of posted credit, so
+  // that the data fills the buffer and a beat past it written into a line
+  // in use would corrupt the write, then alone at 4033 to 4096 bytes.
+  task automatic cpl_beats_past_data();
+    host_read h;
+    fab_packet w;
+    longint t0;
+    int len[5] = '{4033, 4095, 4096, 4096, 4096};
+    int extra[5] = '{3, 1, 1, 2, 3};
+    int errors_before;
+    errors_before = error_count;
+    ctl_rtt = 100;
+    drain(3000, "traffic before the completions with beats past their data");
+    withhold_posted = 1'b1;
+    pulse_tl_reset(32);
+    wait_tl_up();
+    cfg_settle();
+    w = dma_write_req(write_base + 64'h00fa_0000, 1024);
+    h = host_read_req(host_base + 64'h5800_9000, 3072, 0, 3'd0, 3'd0, tl_cycle + 1);
+    h.answer_extra = 2;
+    t0 = tl_cycle;
+    while (!h.cpl_taken && tl_cycle - t0 < 3000) @(posedge clk_tl);
+    tl_wait(200);
+    withhold_posted = 1'b0;
+    drain(8000, "a 3072-byte answer with two beats past its data, behind a 1024-byte write");
+    for (int i = 0; i < 5; i++) begin
+      h = host_read_req(64'h0000_0000_5800_3000 + longint'(i) * 64'h1000, len[i], 0, 3'd0, 3'd0,
+                        tl_cycle + 1);
+      h.answer_extra = extra[i];
+      t0 = tl_cycle;
+      while (!h.cpl_taken && tl_cycle - t0 < 3000) @(posedge clk_tl);
+      if (!h.cpl_taken) begin
+        fail($sformatf("fab_s_tready stayed low for 3000 cycles after %0d beats of the fabric's %0d-byte answer to host read tag %0d, whose %0d beats past its data were never taken (interface, fab_s: beats of a write or completion after beat ceiling(length / 64) are ignored up to tlast)",
+                       (fs_cur != null) ? fs_cur.beats_taken : 0, len[i], h.tag, extra[i]));
+        return;
+      end
+      drain(6000, $sformatf("a %0d-byte answer with %0d beats past its data", len[i], extra[i]));
+    end
+    $display("CASE completions with beats past their data: answers of 3072 bytes with 2 extra beats behind a waiting write, and of 4033, 4095 and 4096 bytes with 1 to 3 extra beats, each checked for its CplDs and data: %s",
+             verdict(errors_before));
+  endtask
+
+  // FAB_S_TREADY AT PACKET BOUNDARIES
+  // With no posted credit the posted queue fills, and fab_s must then stop
+  // at the start of a packet. Inside a packet it may stop only while no
+  // write buffer line is free.
+  task automatic tready_at_packet_start();
+    int len[4] = '{256, 700, 65, 300};
+    longint unsigned offset[4] = '{64'h0, 64'h40, 64'h3f, 64'he3};
+    fab_packet w;
+    longint last;
+    int idle;
+    int whole;
+    int lines;
+    int errors_before;
+    errors_before = error_count;
+    for (int s = 0; s < 4; s++) begin
+      drain(4000, "traffic before twelve writes with no posted credit");
+      withhold_posted = 1'b1;
+      pulse_tl_reset(32);
+      wait_tl_up();
+      cfg_settle();
+      for (int i = 0; i < 12; i++) begin
+        w = dma_write_req(write_base + 64'h00f0_0000 + longint'(s * 16 + i) * 64'h1000 + offset[s], len[s]);
+      end
+      last = fs_beats_taken;
+      idle = 0;
+      while (idle < 200) begin
+        @(posedge clk_fab);
+        idle = (fs_beats_taken == last) ? idle + 1 : 0;
+        last = fs_beats_taken;
+      end
+      whole = 12 - fs_q.size() - ((fs_cur != null) ? 1 : 0);
+      lines = buffer_lines_bound();
+      if (fs_cur != null && fs_cur.beats_taken > 0 && lines < 64) begin
+        fail($sformatf("fab_s_tready held low inside a DMA write of %0d bytes at %h after %0d of its %0d beats, %0d whole writes ahead of it waiting for posted credit, with at most %0d of the 64 write buffer lines in use (interface, fab_s: fab_s_tready is low at the start of a packet while the posted queue has no free entry, and inside a packet only while the write buffer has no free line)",
+                       fs_cur.len, fs_cur.addr, fs_cur.beats_taken, fs_cur.data.size(), whole, lines));
+      end
+      note($sformatf("twelve %0d-byte writes with no posted credit: fab_s stopped after %0d whole writes and %0d beats of the next, %0d lines at most in use",
+                     len[s], whole, (fs_cur != null) ? fs_cur.beats_taken : 0, lines));
+      withhold_posted = 1'b0;
+      drain(8000, "writes after posted credit returns");
+    end
+    $display("CASE fab_s_tready at packet starts: twelve DMA writes of 256, 700, 65 and 300 bytes back to back with no posted credit, checked that fab_s stops at a packet's start while lines are free: %s",
+             verdict(errors_before));
+  endtask
+
+  // DMA writes taken whole on fab_s and not yet wholly on ctl_tx
+  function automatic string complete_writes_unsent();
+    string list;
+    list = "";
+    foreach (wr_expect[i]) begin
+      if (wr_expect[i].complete_in && wr_expect[i].next_byte < wr_expect[i].len) begin
+        if (list.len() > 0) begin
+          list = {list, ", "};
+        end
+        list = {list, $sformatf("%0d-byte write at %h with %0d bytes sent", wr_expect[i].len,
+                                wr_expect[i].addr, wr_expect[i].next_byte)};
+      end
+    end
+    return list;
+  endfunction
+
+  // Waits for the DMA writes taken whole to go out after rst_fab_n, and
+  // fails for any that does not.
+  task automatic complete_writes_sent(string what);
+    longint t0;
+    t0 = tl_cycle;
+    while (complete_writes_unsent().len() > 0 && tl_cycle - t0 < 3000) @(posedge clk_tl);
+    if (complete_writes_unsent().len() > 0) begin
+      fail($sformatf("DMA writes taken whole on fab_s %s not sent after rst_fab_n: %s (specification, Resets: at rst_fab_n complete packets stay queued and are sent)",
+                     what, complete_writes_unsent()));
+      for (int i = wr_expect.size() - 1; i >= 0; i--) begin
+        if (wr_expect[i].complete_in) begin
+          wr_expect.delete(i);
+        end
+      end
+    end
+  endtask
+
+  // FULL WRITE BUFFER
+  // A write waits for posted credit on 63 of the 64 lines. Behind it a
+  // complete one-beat write across a 256-byte boundary can take the last
+  // line, and the one-beat answer to a host read follows with no line free.
+  // rst_fab_n then falls, and the complete packets taken must be sent. Then
+  // a write waits on 62 lines, and a four-beat write behind it must stop
+  // inside itself once its second beat has taken the last line. rst_fab_n
+  // cuts it, and the piece whose bytes had all arrived is sent.
+  task automatic full_write_buffer();
+    fab_packet full;
+    fab_packet whole;
+    fab_packet part;
+    host_read h;
+    longint t0;
+    int errors_before;
+    bit whole_taken;
+    bit answer_taken;
+    int part_beats;
+    errors_before = error_count;
+    ctl_rtt = 100;
+    for (int phase = 0; phase < 2; phase++) begin
+      drain(4000, "traffic before the full write buffer");
+      withhold_posted = 1'b1;
+      pulse_tl_reset(32);
+      wait_tl_up();
+      cfg_settle();
+      full = dma_write_req(write_base + 64'h00f8_0000 + longint'(phase) * 64'h1_0000, 4096 - 64 * (phase + 1));
+      t0 = tl_cycle;
+      while (!full.wr.complete_in && tl_cycle - t0 < 2000) @(posedge clk_tl);
+      if (!full.wr.complete_in) begin
+        fail("bench: the write that fills the write buffer was not taken whole");
+      end
+      if (phase == 0) begin
+        whole = dma_write_req(write_base + 64'h00f8_10df, 44);
+        t0 = tl_cycle;
+        while (!whole.wr.complete_in && tl_cycle - t0 < 200) @(posedge clk_tl);
+        h = host_read_req(host_base + 64'h0900, 44, 0, 3'd0, 3'd0, tl_cycle + 1);
+        h.answer_delay = 4;
+        t0 = tl_cycle;
+        while ((!h.sent_fab_m || fcpl_sched.size() > 0) && tl_cycle - t0 < 2000) @(posedge clk_tl);
+        fab_wait(300);
+        answer_taken = h.cpl_taken;
+        whole_taken = whole.wr.complete_in;
+      end else begin
+        part = dma_write_req(write_base + 64'h00f9_8080, 250);
+        fab_wait(300);
+        part_beats = part.beats_taken;
+        if (part_beats > 2) begin
+          fail($sformatf("fab_s took %0d beats of a four-beat DMA write behind a write waiting for posted credit on 62 of the 64 write buffer lines, beyond the 2 that had lines (interface, fab_s: inside a packet fab_s_tready is low while the write buffer has no free line)",
+                         part_beats));
+        end
+      end
+      pulse_fab_reset(16);
+      wait_tl_up();
+      withhold_posted = 1'b0;
+      complete_writes_sent("with the write buffer full");
+      drain(6000, "packets taken at a full write buffer, after rst_fab_n");
+      if (phase == 0 && answer_taken && (h.wrong_answer || h.done_bytes < h.len)) begin
+        fail($sformatf("host read tag %0d, whose one-beat answer was taken whole on fab_s with the write buffer full, did not get its data after rst_fab_n (interface, Where requests meet: a completion whose last beat was taken before the reset is sent)",
+                       h.tag));
+      end
+      check_counters("after rst_fab_n at a full write buffer");
+    end
+    $display("CASE full write buffer: a write waiting for posted credit on 63 lines, then a one-beat 44-byte write across a 256-byte boundary (%0s) and a one-beat answer to a host read (%0s), then rst_fab_n; a write on 62 lines, then a four-beat write (%0d beats taken), then rst_fab_n; checked that fab_s stops inside a write with no line free and that the complete packets and whole pieces taken are sent: %s",
+             whole_taken ? "taken" : "not taken", answer_taken ? "taken" : "not taken", part_beats,
+             verdict(errors_before));
+  endtask
+
+  // Four one-beat writes wait for posted credit in the posted queue. Behind
+  // them the fabric offers a two-beat write, a read command and a one-beat
+  // write, and rst_fab_n falls once fab_s has stopped. Whatever fab_s took
+  // whole must be sent.
+  task automatic fab_reset_queued_packets();
+    fab_packet w[4];
+    fab_packet two;
+    fab_packet command;
+    fab_packet one;
+    longint last;
+    int idle;
+    int errors_before;
+    errors_before = error_count;
+    ctl_rtt = 100;
+    drain(4000, "traffic before the writes queued at rst_fab_n");
+    withhold_posted = 1'b1;
+    pulse_tl_reset(32);
+    wait_tl_up();
+    cfg_settle();
+    for (int i = 0; i < 4; i++) begin
+      w[i] = dma_write_req(write_base + 64'h00f9_0000 + longint'(i) * 64'h100, 64 - 4 * i);
+    end
+    two = dma_write_req(write_base + 64'h00f9_1000, 93);
+    command = dma_read(read_base + 64'h00f9_0000, 256);
+    one = dma_write_req(write_base + 64'h00f9_20df, 44);
+    last = fs_beats_taken;
+    idle = 0;
+    while (idle < 100) begin
+      @(posedge clk_fab);
+      idle = (fs_beats_taken == last) ? idle + 1 : 0;
+      last = fs_beats_taken;
+    end
+    pulse_fab_reset(16);
+    wait_tl_up();
+    withhold_posted = 1'b0;
+    complete_writes_sent("behind four writes waiting for posted credit");
+    drain(6000, "writes queued at rst_fab_n");
+    check_counters("after rst_fab_n with writes queued");
+    $display("CASE packets in the fab_s registers at rst_fab_n: four one-beat writes waiting for posted credit, then a two-beat write (%0d beats taken), a read command (%0d) and a one-beat write (%0d), then rst_fab_n; checked that the complete packets taken are sent: %s",
+             two.beats_taken, command.beats_taken, one.beats_taken, verdict(errors_before));
+  endtask
+
+  // CTRL.enable falls while a 57-beat write arrives, with a second one
+  // offered straight behind it. No beat of the second may be taken while
+  // enable is 0, allowing 30 ns after the write access for the copy into
+  // clk_tl.
+  task automatic enable_between_packets();
+    fab_packet first;
+    fab_packet next;
+    real written_ns;
+    longint t0;
+    int errors_before;
+    bit early;
+    errors_before = error_count;
+    drain(3000, "traffic before CTRL.enable falls between packets");
+    first = dma_write_req(write_base + 64'h00f6_0000, 57 * 64);
+    next = dma_write_req(write_base + 64'h00f6_1000, 57 * 64);
+    t0 = tl_cycle;
+    while (first.first_cycle < 0 && tl_cycle - t0 < 500) @(posedge clk_tl);
+    apb_write(REG_CTRL, 32'h0);
+    written_ns = $realtime;
+    cfg_settle();
+    tl_wait(600);
+    if (first.last_ns < 0.0 || first.last_ns < written_ns + 30.0) begin
+      fail($sformatf("bench: CTRL.enable case not reached, the first write ended at %0.1f ns, the register write at %0.1f ns",
+                     first.last_ns, written_ns));
+    end
+    early = (next.first_ns >= 0.0 && next.first_ns > written_ns + 30.0);
+    if (early) begin
+      fail($sformatf("fab_s took %0d beats of a new packet, the first at %0.1f ns, %0.1f ns after a privileged write set CTRL.enable to 0 (interface, CTRL: at 0 the block takes no new fab_s packet)",
+                     next.beats_taken, next.first_ns, next.first_ns - written_ns));
+    end
+    apb_write(REG_CTRL, 32'h1);
+    drain(4000, "writes after CTRL.enable returns to 1");
+    $display("CASE CTRL.enable between packets: a privileged write set CTRL.enable to 0 while a 57-beat DMA write arrived, with a second offered behind it; checked that no beat of the second was taken until enable returned to 1 (first beat %0s): %s",
+             early ? "taken early" : "held", verdict(errors_before));
+  endtask
+
+  // COUNTER READS MET BY RST_TL_N
+  // rst_tl_n falls in each clk_tl cycle from the setup phase of a counter
+  // read to past its end. The read returns the count of three, or ends with
+  // PSLVERR and data 0. A snapshot cleared under its acknowledge shows as a
+  // read that ends OKAY with 0.
+  task automatic snapshot_reset_sweep();
+    logic [31:0] r;
+    bit err;
+    bit done;
+    int count;
+    int errored;
+    int counted;
+    int errors_before;
+    errors_before = error_count;
+    errored = 0;
+    counted = 0;
+    for (int k = 0; k < 64; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        send_unexpected(NUM_TAGS + 1 + i, read_base + 64'h0d00_0000 + longint'(i * 64), 4, tl_cycle + 2);
+      end
+      drain(1000, "unexpected completions before a counter read");
+      tl_wait(20);
+      count = cnt_unexpected;
+      fork
+        apb_access(1'b0, REG_UNEXPECTED_CPL, 32'h0, 4'h0, r, err, done);
+        begin
+          wait (apb_psel);
+          tl_wait(k);
+          tl_rst_next = 1'b0;
+        end
+      join
+      if (!done) begin
+        fail($sformatf("counter read met by rst_tl_n %0d clk_tl cycles after its start never ended", k));
+      end else if (!err && r != 32'(count)) begin
+        fail($sformatf("counter read of UNEXPECTED_CPL met by rst_tl_n %0d clk_tl cycles after its start ended OKAY with %0d, not the count %0d (interface, Where requests meet: a counter read during which the APB side sees a clk_tl reset ends with apb_pslverr and data 0, and otherwise returns the count)",
+                       k, r, count));
+      end
+      errored += int'(err);
+      counted += int'(!err);
+      while (rst_tl_n) @(posedge clk_tl);
+      tl_wait(32);
+      tl_rst_next = 1'b1;
+      while (!rst_tl_n) @(posedge clk_tl);
+      wait_tl_up();
+      cfg_settle();
+    end
+    if (errored == 0 || counted == 0) begin
+      fail($sformatf("bench: counter reads met by rst_tl_n gave %0d errors and %0d counts, not both", errored,
+                     counted));
+    end
+    check_counters("after counter reads met by rst_tl_n");
+    $display("CASE counter reads met by rst_tl_n: 64 reads of UNEXPECTED_CPL at 3 with the reset falling 0 to 63 clk_tl cycles after the setup phase, %0d ended with PSLVERR and %0d with the count: %s",
+             errored, counted, verdict(errors_before));
   endtask
 
   // rst_tl_n swept over the cycles of a fab_m packet and a fab_s packet
@@ -5338,8 +5974,7 @@ module marias_brg_tb;
   // S4: a read command, a write and a completion each wait at their first
   // beat when rst_tl_n asserts, and a write is first offered while the reset
   // is held. Each is dropped to its tlast after the reset, and the packets
-  // behind it are taken from the first cycle. With CTRL.enable at 0 two read
-  // commands fill the fab_s port register and its skid, so that the next
+  // behind it are taken from the first cycle. With CTRL.enable at 0 the
   // packet's first beat is held at the pins.
   task automatic stale_packets();
     fab_packet p;
@@ -5348,6 +5983,7 @@ module marias_brg_tb;
     longint t0;
     int dropped_start;
     bit offered;
+    string taken;
     dropped_start = stale_dropped;
     ctl_rtt = 100;
     for (int op = 0; op < 4; op++) begin
@@ -5362,8 +5998,6 @@ module marias_brg_tb;
       if (op < 3) begin
         apb_write(REG_CTRL, 32'h0);
         cfg_settle();
-        w = dma_read(read_base + 64'h0500_0000, 64);
-        w = dma_read(read_base + 64'h0500_0040, 64);
       end
       case (op)
         0: p = dma_read(read_base + 64'h0500_0080, 256);
@@ -5382,7 +6016,14 @@ module marias_brg_tb;
           end
         end
         if (!offered) begin
-          fail($sformatf("S4 case %0d: the packet's first beat was never held at the pins", op));
+          taken = "";
+          if (p != null) begin
+            if (p.beats_taken > 0) begin
+              taken = ", it was taken";
+            end
+          end
+          fail($sformatf("S4 case %0d: the packet's first beat was never held at the pins with CTRL.enable at 0%s (interface, CTRL: at 0 the block takes no new fab_s packet)",
+                         op, taken));
         end
         tl_wait(10);
       end
@@ -5550,6 +6191,9 @@ module marias_brg_tb;
     wait_tl_up();
     drain(4000, "eight host reads answered with CA");
     writes_cut_by_fab_reset();
+    tready_at_packet_start();
+    full_write_buffer();
+    fab_reset_queued_packets();
   endtask
 
   // DMA writes cut by rst_fab_n after each beat count short of their last,
@@ -6270,6 +6914,7 @@ module marias_brg_tb;
     end
     apb_write(REG_CTRL, 32'h1);
     drain(3000, "read after CTRL.enable returns to 1");
+    enable_between_packets();
 
     // counters track events and read back
     p = dma_read(read_base + 64'h300, 64, ACT_UR);
@@ -6317,6 +6962,7 @@ module marias_brg_tb;
     wait_tl_up();
     cfg_settle();
     check_counters("after a counter read cut by rst_tl_n");
+    snapshot_reset_sweep();
 
     // counter reads while the clk_tl side is in reset
     tl_rst_next = 1'b0;
@@ -6705,11 +7351,11 @@ module marias_brg_tb;
     // with PSLVERR like any write to a read-only register, and sets no flag.
     if (privilege_selected("id")) begin
       for (int v = 0; v < 8; v++) begin
-        prot_expect(REG_ID, 3'(v), 32'h4252_4703, 1'b0);
+        prot_expect(REG_ID, 3'(v), brg_apb_model::ID_VALUE, 1'b0);
       end
       prot_write(REG_ID, 32'h4252_4701, 3'b000, 1'b1);
       prot_write(REG_ID, 32'h4252_4701, 3'b001, 1'b1);
-      prot_expect(REG_ID, 3'b000, 32'h4252_4703, 1'b0);
+      prot_expect(REG_ID, 3'b000, brg_apb_model::ID_VALUE, 1'b0);
       status_expect(4'b0011);
     end
 
@@ -6937,8 +7583,11 @@ module marias_brg_tb;
       "apb", "privilege": begin
         watchdog_ns = 120000.0;
       end
-      "review": begin
+      "review", "unaligned": begin
         watchdog_ns = 80000.0;
+      end
+      "errors": begin
+        watchdog_ns = 90000.0;
       end
       default: ;
     endcase
@@ -7094,4 +7743,3 @@ module marias_brg_tb;
     end
   end
 endmodule
-

@@ -5605,6 +5605,80 @@ module marias_brg_tb;
              verdict(errors_before));
   endtask
 
+  // WRITE START BEHIND A HELD BEAT
+  // With no posted credit, one or two one-beat writes wait in the posted
+  // queue. Back to back behind them come a two-beat write that ends short
+  // but keeps its 128-byte first piece, two beats that are not a write's
+  // first beat, and a one-beat write. The block stops for a cycle at the
+  // short write's end, so the port takes the second of the two beats while
+  // the first still waits in its register. When the last write is offered,
+  // three writes are in the queue or the port and one entry is free.
+  task automatic tready_behind_held_beat();
+    string shape[3] = '{"a two-beat write", "a one-beat write and a read command",
+                        "a read command and a completion for a free handle"};
+    longint unsigned base;
+    fab_packet w;
+    fab_packet short_write;
+    fab_packet first;
+    fab_packet second;
+    fab_packet next;
+    longint t0;
+    int stall[3];
+    int errors_before;
+    errors_before = error_count;
+    for (int v = 0; v < 3; v++) begin
+      drain(4000, "traffic before a write start behind a held beat");
+      withhold_posted = 1'b1;
+      pulse_tl_reset(32);
+      wait_tl_up();
+      cfg_settle();
+      base = write_base + 64'h00fb_0000 + longint'(v) * 64'h1_0000;
+      for (int i = 0; i < ((v == 2) ? 2 : 1); i++) begin
+        w = dma_write_req(base + longint'(i) * 64'h100, 64);
+      end
+      fab_wait(20);
+
+      // one stream, offered back to back
+      short_write = dma_write_cut(base + 64'h1080, 384, 2);
+      case (v)
+        0: begin
+          first = dma_write_req(base + 64'h2000, 128);
+          second = first;
+        end
+        1: begin
+          first = dma_write_req(base + 64'h2000, 64);
+          second = dma_read(read_base + 64'h00fb_0000 + longint'(v) * 64'h1000, 64);
+        end
+        default: begin
+          first = dma_read(read_base + 64'h00fb_0000 + longint'(v) * 64'h1000, 64);
+          second = fab_stray_cpl(6);
+        end
+      endcase
+      next = dma_write_req(base + 64'h3000, 64);
+      t0 = fab_cycle;
+      while (next.beats_taken == 0 && fab_cycle - t0 < 200) @(posedge clk_fab);
+
+      // Both port registers are full for one cycle after the short write's
+      // end, and the splitter's room reaches the port one clk_fab edge late,
+      // so the write start may wait two cycles and no more.
+      stall[v] = int'(next.first_cycle - second.last_cycle) - 1;
+      if (short_write.last_cycle != short_write.first_cycle + 1 || first.first_cycle != short_write.last_cycle + 1
+          || second.last_cycle != short_write.last_cycle + 2) begin
+        fail($sformatf("bench: the stream behind the short write was not taken back to back (%s): short write at clk_fab cycles %0d to %0d, then %0d and %0d",
+                       shape[v], short_write.first_cycle, short_write.last_cycle, first.first_cycle,
+                       second.last_cycle));
+      end else if (next.beats_taken == 0 || stall[v] > 2) begin
+        fail($sformatf("fab_s_tready held low for %0s clk_fab cycles at the start of a one-beat DMA write offered behind a short write and %s, with three writes taken and waiting for posted credit, so one of the 4 posted entries free (interface, fab_s: fab_s_tready is low at the start of a packet only while CTRL.enable is 0, a queue has no free entry or the write buffer no free line, counting the packets in the port's registers as held)",
+                       (next.beats_taken == 0) ? "over 200" : $sformatf("%0d", stall[v]), shape[v]));
+      end
+      withhold_posted = 1'b0;
+      drain(8000, $sformatf("writes behind %s after posted credit returns", shape[v]));
+    end
+    check_counters("after write starts behind a held beat");
+    $display("CASE write start behind a held beat: with no posted credit, a short two-beat write followed by %s, by %s and by %s, each then a one-beat write for the last free posted entry, which waited %0d, %0d and %0d clk_fab cycles; checked for at most 2: %s",
+             shape[0], shape[1], shape[2], stall[0], stall[1], stall[2], verdict(errors_before));
+  endtask
+
   // DMA writes taken whole on fab_s and not yet wholly on ctl_tx
   function automatic string complete_writes_unsent();
     string list;
@@ -6192,6 +6266,7 @@ module marias_brg_tb;
     drain(4000, "eight host reads answered with CA");
     writes_cut_by_fab_reset();
     tready_at_packet_start();
+    tready_behind_held_beat();
     full_write_buffer();
     fab_reset_queued_packets();
   endtask

@@ -383,14 +383,16 @@ valid stays unchanged until it is taken. The block sends these TLPs:
      - Header
      - Fields
    * - MRd
-     - 4-DW, Fmt 001
+     - 3-DW, Fmt 000 below 4 GB; 4-DW, Fmt 001 from 4 GB up
      - Requester ID from ``REQUESTER_ID``, tag 0 to ``NUM_TAGS`` - 1, TC 0, no
-       attributes, 64-bit address. A read is at most 512 bytes and does not
+       attributes, 32-bit address in DW 2 below 4 GB, 64-bit address in DW 2
+       and 3 from 4 GB up. A read is at most 512 bytes and does not
        cross a 512-byte or 4 KB boundary. A zero-length read is one DW with
        both byte enables zero.
    * - MWr
-     - 4-DW, Fmt 011
-     - Requester ID from ``REQUESTER_ID``, tag 0, TC 0, no attributes. A
+     - 3-DW, Fmt 010 below 4 GB; 4-DW, Fmt 011 from 4 GB up
+     - Requester ID from ``REQUESTER_ID``, tag 0, TC 0, no attributes, address
+       as for an MRd. A
        write is at most 256 bytes and does not cross a 256-byte or 4 KB
        boundary.
    * - CplD
@@ -499,7 +501,16 @@ restarts at 8 when it rises again.
 
 ``fab_s_tready`` is low at the start of a packet while ``CTRL.enable`` is 0,
 or while the posted (4 writes) or the completion queue (8 completions) has no
-free entry, and inside a packet while the write buffer has no free line.
+free entry or the write buffer no free line, and inside a packet while the
+write buffer has no free line for the next beat. A beat after beat
+ceiling(length / 64) of a write or completion takes no line and is taken
+whatever the room. The port counts the packets and beats in its own
+registers as held, so ``fab_s_tready`` can be low while one or two lines are
+free, and a beat every cycle needs three. The room reaches the port one
+clk_fab edge after it is freed, and a write whose ``tlast`` comes early holds
+``fab_s_tready`` low for one cycle after its last beat. ``CTRL.enable`` at 0
+stops packet starts from the second clk_fab edge after the value takes effect
+in clk_tl.
 
 Packets that the block does not take as they are:
 
@@ -626,7 +637,8 @@ credit.
 or the clk_tl side is in reset, and its fall tells the fabric that all
 transfers outstanding on either stream are lost, a beat taken at the edge
 where it falls included. It falls at the same edge as ``fab_s_tready``, and
-both rise together (see Resets at the ports).
+both rise together unless the rule above holds ``fab_s_tready`` low (see
+Resets at the ports).
 
 Configuration registers
 -----------------------
@@ -653,8 +665,9 @@ after the register map.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4252_4702
-     - [7:0] revision, 0x02 for revision B and 0x01 for revision A.
+     - 0x4252_4703
+     - [7:0] revision, 0x03 for revision C, 0x02 for revision B and 0x01 for
+       revision A.
        [31:8] 0x42_5247.
    * - 0x004
      - ``CTRL``
@@ -786,9 +799,9 @@ synchronizer, together with the registers. ``rst_tl_n`` and ``rst_fab_n``
 leave it as it is.
 
 The counters saturate at 0xFFFF. They live in clk_tl, keep their values
-through ``rst_apb_n`` and clear on ``rst_tl_n``. Two events of one kind in
-one beat are counted in two successive cycles, so a count can fall short
-only after more than eight beats in a row that each carry two such events.
+through ``rst_apb_n`` and clear on ``rst_tl_n``. Each counter adds every
+event of its kind in the cycle in which it is raised, two when both TLPs of a
+beat raise one, so no event is lost before the counter saturates.
 
 ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` are copied into clk_tl by a
 four-phase handshake after each privileged write to any of them, after
@@ -836,8 +849,9 @@ transfers from the cycle after the edge at which the domain leaves reset:
        either way (the window is given in *Marias-BRG specification*,
        Overlapping resets).
    * - ``rst_fab_n``
-     - ``fab_s_tready`` rises and ``fab_m_np_credit`` pulses are counted from
-       the first clk_fab cycle after the domain leaves reset.
+     - ``fab_s_tready`` rises, unless the ``fab_s`` rule holds it low, and
+       ``fab_m_np_credit`` pulses are counted from the first clk_fab cycle
+       after the domain leaves reset.
        ``fab_m_tvalid`` and ``fab_s_np_credit`` stay low until then.
    * - ``rst_noc_n``
      - ``noc_w_in`` and ``noc_e_in`` are taken from the first clk_noc cycle

@@ -16,7 +16,7 @@ credit returns. The fabric side is a 512-bit AXI4-Stream in each direction at
 direction passes through the block from west to east. Ports, beat formats and
 registers are specified in *Marias-BRG interface*, and what the chip top must
 provide is in *Marias-BRG integration notes*. Both documents describe
-revision B, and Revisions below says where revision A differs.
+revision C, and Revisions below says where revisions A and B differ.
 
 Data flow
 ---------
@@ -107,9 +107,10 @@ Units
      -
      - macros, integrated clock gates and synchronizers
 
-The sizing parameter is the tag count ``NUM_TAGS``, set to 36. The function
-works at every count from 32 to 96, and 36 is the smallest count at which the
-tags do not limit the read rate (see Tag count under Sizes and margins).
+The sizing parameter is the tag count ``NUM_TAGS``, set to 38. The function
+works at every count from 32 to 96, and 38 keeps one tag spare over the
+smallest count at which the tags do not limit the read rate (see Tag count
+under Sizes and margins).
 
 Pipeline
 --------
@@ -1130,7 +1131,9 @@ each costs whole lines and its partial words load one macro. The pacing keeps
 them from losing data.
 
 ``ctl_tx`` uses the same two-slot beat format as ``ctl_rx``. A 256-byte write
-with its 4-DW header takes 8.5 beats and a read request half a beat.
+with its 4-DW header takes 8.5 beats and a read request half a beat. A write
+below 4 GB has a 3-DW header and, like a CplD, starts only in slot 0, so such
+writes back to back take 9 beats each.
 
 The sustained workload checks these figures at a 500 ns round trip. It prints
 ``FIGURE rx_beat_pct`` (the share of clk_tl cycles with a beat on ``ctl_rx``
@@ -1143,13 +1146,16 @@ Tag count
 ~~~~~~~~~
 
 A tag is held from the grant to the end of the read's read-out, which
-includes the wait in the read queue, about 545 ns in the unaligned run. An
-unaligned 4 KB transfer is nine reads in 136.5 ns at full rate, so it keeps
-9 x 545 / 136.5 = 35.9 tags busy, and ``NUM_TAGS`` = 36 is the smallest count
-at which the tags do not limit it. These rates on ``ctl_rx`` were measured in
-the unaligned run (default seed) with the reservation at the placement. The
-cells come from the tag range sweep (*Tag count* under ``runs/``), which
-synthesized an earlier RTL.
+includes the wait in the read queue, about 545 ns with reads alone. Where DMA
+writes share ``ctl_tx``, a read whose lines are free also waits for the end
+of the write under way, up to 9 cycles for a 256-byte write with a 3-DW
+header. An unaligned 4 KB transfer is nine reads in 136.5 ns at full rate, so
+it keeps up to 9 x 554 / 136.5 = 36.5 tags busy. 37 tags are the smallest
+count that does not limit it, and ``NUM_TAGS`` = 38 keeps one spare. The
+rates below were measured on ``ctl_rx`` with reads alone in the unaligned
+run of an earlier testbench (default seed), and the cells come from the tag
+range sweep (*Tag count* under ``runs/``), which synthesized an earlier
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1176,17 +1182,16 @@ synthesized an earlier RTL.
      - 99.77
      - ring
 
-Going from 32 to 36 tags costs 2,376 cells. The cells were counted on an
-earlier RTL, and no run has yet recorded the count of the final RTL.
+Going from 32 to 36 tags cost 2,376 cells in that sweep.
 
 Other reads run at most at the lower of two bounds. The tags allow
-``NUM_TAGS`` / tag life reads a ns, 0.066 at 36 tags. The ring allows
+``NUM_TAGS`` / tag life reads a ns, 0.069 at 38 tags. The ring allows
 (256 - idle lines) / (lines per read x line life) reads a ns. Each read costs
 whole lines, so the ring bound falls first for reads that are short or not
 aligned to 64 bytes. For example, 452-byte reads at 64-byte aligned addresses
-take 15 beats and eight lines each. The tags carry about 99% of the 0.0667
-reads a ns that full rate needs, but with the line life and idle lines of the
-unaligned run the ring allows about 89% of it. That figure is an estimate,
+take 15 beats and eight lines each. The tags carry the 0.0667 reads a ns
+that full rate needs, but with the line life and idle lines of the unaligned
+run the ring allows about 89% of it. That figure is an estimate,
 since line life depends on the traffic, and no run measures streams of short
 reads.
 
@@ -1288,8 +1293,11 @@ specification, in Tags and credits, Ring and Error handling.
 Revisions
 ---------
 
-Revision A is the design of release 1.1. Revision B changes only the
-configuration port, and the rest of the block is the same in both.
+Revision A is the design of release 1.1. Revision B, release 1.2, changes
+only the configuration port, as a metal-only change of revision A's layout.
+Revision C is laid out anew from revision B's RTL with the faults below
+mended, and ``rtl/`` holds it. Revisions A and B are built at release 1.2's
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -1297,18 +1305,24 @@ configuration port, and the rest of the block is the same in both.
 
    * - Revision
      - ``ID``
-     - Configuration port
+     - Differs from the next revision
    * - A
      - 0x4252_4701
      - ``apb_pprot`` is not read. Every write to ``CTRL``, ``REQUESTER_ID``
        and ``CPL_TIMEOUT`` is taken, and ``STATUS[3]`` reads 0.
    * - B
      - 0x4252_4702
-     - a write to ``CTRL``, ``REQUESTER_ID`` or ``CPL_TIMEOUT`` is taken only
-       with ``apb_pprot[0]`` at 1. Otherwise it ends with ``apb_pslverr``,
-       changes nothing, starts no configuration copy and sets ``STATUS[3]``
-       (see Configuration port). ``apb_pprot[2:1]`` are not read.
-
-Revision A's RTL stays in ``rtl/``, and revision B's is that RTL with the
-patches of ``eco/rev_b/`` applied by ``make rev-b-sources``, which also
-patches a copy of the testbench.
+     - ``fab_s_tready`` follows only the port's skid register, so the port
+       takes up to two beats of a packet that cannot start (also while
+       ``CTRL.enable`` is 0), and ``rst_fab_n`` clears them, complete packets
+       included. A completion of 4033 to 4096 bytes with beats after its
+       data holds ``fab_s`` for good. A write whose ``tlast`` comes on its
+       first beat sends no first piece. A second fabric answer for a handle
+       can reach the host in one clk_tl cycle after the first answer's last
+       CplD is granted. MRd and MWr always use the 64-bit format. A counter
+       holds the second event of a beat in a backlog of eight that drains
+       only in cycles without events. ``rst_tl_n`` clears the counter
+       snapshot while a read may load it. ``NUM_TAGS`` is 36.
+   * - C
+     - 0x4252_4703
+     - as this specification and *Marias-BRG interface* describe

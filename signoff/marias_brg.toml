@@ -77,10 +77,12 @@ what = "unread_input"
 names = ["fab_s_tkeep", "fab_s_tuser", "apb_pprot[1]", "apb_pprot[2]"]
 reason = "the fab_s descriptor's length field decides which bytes a packet carries, so tkeep and the reserved descriptor bits are not read; the register map reads only the privileged bit of the APB protection attributes"
 
-# OUTLINE AT RTL FREEZE
-# The frozen netlist (130,152 cells, 31,093 flops) at its routed size, with
-# the spare cells, taps and macros, at 50% of a 2:1 core on whole rows and
-# sites, and an eight-row margin to the die.
+# OUTLINE
+# Revision C's netlist (128,459 cells and 31,285 flops in synthesis) at its
+# routed size, with the spare cells, taps and macros, at 50% of a 2:1 core on
+# whole rows and sites, and an eight-row margin to the die. The estimate asks
+# for 50.1%, so the die-area goal sets the core: 674 rows, as for the frozen
+# netlist of release 1.1 (130,152 cells).
 [[goal]]
 figure = "core_width_um"
 min = 364.17

@@ -73,3 +73,8 @@ worst_1_6,2026-12-25,d68230d,paths,112.5,0,12.0,,,,,"make worst-paths and make e
 route_fold_b,2026-12-25,fd2054c,route,90.3,0,13.0,,,,,"make route gds from rtl/ holding revision B's RTL (no ECO), eight threads, 25 min to GDS: the flow's first layout of revision B from scratch; same outline as release 1.1 (674 rows, die 368.496 x 186.300 um); signoff --only slack,electrical (run slack_fold) passes 36 of 36 and 13 of 13, setup +90.3 ps, hold +13.0 ps"
 xcheck_min,2026-12-25,f6bd461,xcheck,,,,,,,,"make xcheck with each reset pin held for its own minimum length (32, 32, 8 and 80 ns): XCHECK PASS; make xcheck-bad refuses the design without reset (XCHECK FAIL 500 cycles with unknown control outputs); the check also passes with resets far shorter than the minimums (probes at half and at one synchronized cycle each), so it does not show that the minimums are needed"
 bench_c1,2026-12-25,31bbbfe,bench,,,,,,,,"signoff --only lock,design,bench -j 4 on the 32-bit request format, 38 tags, the counters that take two events a cycle and the held snapshot: lock 2 of 2, design 14 of 14, bench 18 of 18 with every figure as before (unaligned ctl_rx 99.67%)"
+bench_c2,2026-12-25,6d1fa3d,bench,,,,,,,,"signoff --only lock,design,bench -j 6 on revision C's RTL and the testbench with a case for each mended fault: lock 2 of 2, design 14 of 14, bench 18 of 18; ctl_rx 99.72% in the unaligned mix of writes and reads (now bench_rx_beat_pct), 100% in the workload (aligned_rx_beat_pct), ctl_tx 100%, shortest round trip 504 ns"
+fn_c2,2026-12-25,6d1fa3d,function,,,,,,,,"signoff --only lock,design,coverage,mutants -j 4: coverage 100% of lines (2,534), 99.80% of branches (1,021 of 1,023); mutants 26 of 30 and 17 of 20, survivor 4 new (fab_port take_p stuck at 1 in the skid load), 20, 22, 28, 94, 104 and 107 as before"
+route_c2,2026-12-25,6d1fa3d,route,148.6,0,12.1,0,,23965.2,161122,"make route gds of revision C from scratch, eight threads, 24 min: 128,459 cells and 31,285 flops in synthesis, the same 674-row outline (the die-area goal caps it; estimate 50.1%), routed utilization 49.71%; own checks pass: equivalence EQUIVALENT, floorplan checker, xcheck, scan shift 31,533 flops on 16 chains, utilization, SLVT share, clock targets, gate report (own_c)"
+rec_c,2026-12-25,6d1fa3d,signoff,148.6,0,12.1,,,23965.2,,"signoff --only bench,size,placement,slack,electrical,power,routing --record -j 8 on route_c2, 54 min: all pass; setup +148.6 ps, hold +12.1 ps, power 107.27 mW, wire 1,473.6 mm, 128,453 cells counted; 26 figures written to runs/signoff.csv"
+mut4_c,2026-12-25,6d1fa3d+,mutants,,,,,,,,"the case for mutant 4 (fab_s_tready behind a held skid beat with one posted entry free): the hand-made mutant copy holds it 3 cycles and fails reset_fab; clean RTL 18 of 18; signoff --only lock,design,mutants -j 4: 27 of 30 and 17 of 20, survivors 20, 22, 28, 94, 104, 107"

@@ -11,7 +11,6 @@ include tools/flow.mk
 include tools/views.mk
 include tools/checks.mk
 -include checks/layout.mk
-include checks/masks.mk
 
 .PHONY: help bench mutants coverage model xcheck xcheck-bad ci signoff
 
@@ -27,7 +26,6 @@ help:
 	@echo "make scan-shift  shift through every scan chain of the routed netlist"
 	@echo "make xcheck      four-state check of the control outputs after reset"
 	@echo "make ci          everything that CI runs"
-	@echo "make mask-diff   layers changed between two GDS files (MASK_OLD, MASK_NEW)"
 	@echo "make views       hand-off views of the routed block: GDS, netlists, LEF, SPEF, SDC, Liberty"
 	@echo "make placement-image  the placement picture of doc/floorplan.rst"
 	@echo "make signoff     the layout, the own checks and the whole sign-off run"

@@ -63,7 +63,6 @@ step "scan shift refuses broken chains" make --no-print-directory scan-shift-bad
 step "utilization check refuses an over-full core" make --no-print-directory utilization-bad
 step "SLVT check refuses an SLVT-heavy layout" make --no-print-directory vt-share-bad
 step "worst path report refuses a bad sign-off report" make --no-print-directory worst-paths-bad
-step "mask difference passes a metal change and refuses a moved cell" make --no-print-directory mask-diff-cases
 
 # BACKGROUND STEPS, counted
 step "clock target check refuses a layout without a tree" clock_targets_bad

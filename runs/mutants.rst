@@ -372,3 +372,34 @@ Not run
   and *Marias-BRG model checking* describes that form.
 * The case covers bit 1 of the line in every entry of every queue. Other
   bits of the search are not covered entry by entry.
+
+Revision C's draw
+-----------------
+
+The mutant check of revision C's RTL (run ``fn_c2``) caught 26 of 30 and 17
+of 20. Its survivors 20, 22 and 28 of the whole draw and 94, 104 and 107 in
+control are the changes answered above (28 is the first wrap in
+``tail_after_main``, numbered 27 in the earlier draws). Mutant 4 was new:
+
+``rtl/brg_fab_port.sv:209``: ``take_p`` stuck at 1 in the skid load, so a
+beat taken into the skid register always counts as the start of a posted
+write. The port then holds ``fab_s_tready`` low at a packet start while the
+posted queue has one free entry and the skid holds a beat that starts no
+write. The ``reset_fab`` run now offers a one-beat write for the last free
+posted entry behind a short write and two beats that start no write (the two
+beats of a two-beat write, a write and a read command, or a read command and
+a completion for a free handle), and fails when ``fab_s_tready`` stays low at
+that start for more than two clk_fab cycles, one for the port's full
+registers after the short write and one for the room that reaches the port
+an edge late. On the clean RTL it waits one cycle in each variant, on a
+hand-made copy of the mutant three, and that copy fails ``reset_fab``.
+
+=============  ============  ============  ======================================
+Run            Whole draw    Control       Survivors
+=============  ============  ============  ======================================
+``fn_c2``      26 of 30      17 of 20      4, 20, 22, 28, 94, 104, 107
+``mut4_c``     27 of 30      17 of 20      20, 22, 28, 94, 104, 107
+=============  ============  ============  ======================================
+
+The case depends on the stream being taken back to back; where it is not,
+it fails with its own message rather than passing unchecked.

@@ -23,7 +23,8 @@ Trunk
   buffers locked at the corridor's edge, at the mean height of their sinks.
   clk_tl has four taps and clk_fab two.
 - Gates. The five regional gates stay where the floorplan locked them, beside
-  the corridor at the corner of their region nearest the spine. They are
+  the corridor at the corner of their planned region nearest the spine (see
+  *Floorplan, pins and power grid*, Regional clock gates). They are
   ICGx1 in the LVT flavour, which passes the clock 17 ps sooner than the RVT
   one on the same footprint.
 - Wires. The spines and the builder's upper levels (nets that drive only
@@ -52,37 +53,32 @@ most 150 ps to the clock pin of every regional gate. ``checks/clock_targets.tcl`
 measures them on the routed layout with extracted parasitics, and
 ``checks/gate_report.tcl`` writes the report of the gates.
 
-On the routed layout of the fourth freeze with spare cells (run
-``route_spares``), with parasitics extracted by ``make clock-targets``:
+On the routed layout of run ``route_c2``, with parasitics extracted by ``make
+clock-targets`` (run ``own_c``):
 
 ==========================================  ============  ============  =======
 Figure                                      SS            FF            Limit
 ==========================================  ============  ============  =======
-Insertion clk_tl                            301.9 ps      191.6 ps      350 ps
-Insertion clk_fab                           303.8 ps      199.9 ps      350 ps
-Insertion clk_noc                           254.8 ps      170.2 ps      350 ps
-Skew, clk_tl and clk_fab sinks together     29.3 ps       29.7 ps       80 ps
-Skew, clk_noc                               21.3 ps       14.8 ps       80 ps
-Clock at the regional gates                 33 to 104 ps  20 to 64 ps   150 ps
+Insertion clk_tl                            287.4 ps      185.0 ps      350 ps
+Insertion clk_fab                           306.2 ps      210.1 ps      350 ps
+Insertion clk_noc                           255.1 ps      169.9 ps      350 ps
+Skew, clk_tl and clk_fab sinks together     42.9 ps       42.9 ps       80 ps
+Skew, clk_noc                               13.2 ps       12.7 ps       80 ps
+Clock at the regional gates                 34 to 102 ps  21 to 70 ps   150 ps
 ==========================================  ============  ============  =======
 
-clk_tl has 24,971 sinks (1,010 ungated registers, 23,955 behind the gates and
-six macro clock pins), clk_fab 5,057 and clk_noc 1,172, the spare flops
-included. Skew is the spread of the late arrivals. Measured from the earliest
-early arrival instead, it is 64.7 ps at SS. The gates' locations, clocks and
-enable slacks are in the regional clock gate report, which ``make
-gate-report`` writes.
+clk_tl has 25,150 sinks (1,012 ungated registers, 24,132 behind the gates and
+six macro clock pins), clk_fab 5,065 (1,961 ungated, 3,104 behind the gearbox
+gate) and clk_noc 1,168, the spare flops included. Skew is the spread of the
+late arrivals. Measured from the earliest early arrival instead, it is 75.4 ps
+at SS. The slowest sink at SS is a clk_fab reset synchronizer flop
+(``u_rst_fab.chain[0]``), and the slowest clk_tl sink a splitter register.
+The gates' locations, clocks and enable slacks are in the regional clock gate
+report, which ``make gate-report`` writes.
 
-The outline of this run is 5% wider and taller than that of run
-``release_1_3``, so the trunk from the south pins to the northern gates is
-about 10 um longer. Insertion grew by 0.2 ps on clk_tl and 10.0 ps on clk_fab,
-and the transmit gate's clock by 7 ps, to 104.4 ps, all inside their limits.
-The slowest clk_tl sink is still a ring macro's clock pin.
-
-On placement estimates the branches met within 14.3 ps. Once routed, the
-gated regions arrive 20 to 40 ps after the padded taps, because their leaf
-wires grow while the pads are cells. The balance is still made on placement
-estimates.
+On placement estimates the eleven branches met within 4.5 ps of one another,
+at about 276 ps (run ``route_c2``). The balance is made on placement
+estimates, and the routed spread of the late arrivals is the skew above.
 
 Chains are stitched by location after the first global placement, before
 the tree exists, so neighbours on a chain sat under different leaves and

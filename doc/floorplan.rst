@@ -6,13 +6,9 @@ Floorplan) on an outline that the flow computes from the synthesized netlist.
 The scripts are in ``flow/``, one for each stage, with their settings in
 ``flow/settings.tcl``.
 
-The first synthesis of the whole RTL, with 64 tags (commit 0d549ba), counted
-124,221 cells and 29,827 flops, 18,007 um2 of standard cells against the 9,500
-that the plan estimated, and gave a core of 341.7 x 170.6 um (see *First
-synthesis count* and *First placement* under ``runs/``). The tag count was
-then set to 32. Every figure below comes from the fourth RTL freeze (commit
-3ab4f5e) placed and routed on the outline below (run ``route_spares``) unless
-it names another run.
+Every figure below comes from revision C with 38 tags, placed and routed on
+the outline below in run ``route_c2`` (commit 6d1fa3d), unless it names
+another run.
 
 .. image:: layout.png
 
@@ -38,17 +34,16 @@ point of their grids, so the rule reads
 
   core = (1.135 x (cells + scan) + spares + macros) / (0.50 - 0.0040)
 
-At the fourth RTL freeze synthesis gives 130,152 cells with 31,093 flops,
-18,720 um2 of cells and 2,267 um2 of scan growth, the spare grids hold 157
-clusters of 1.87 um2 (293 um2), and the macros take 8,730 um2 (four of 16.72 x
-84.0 um and two of 33.25 x 46.8 um). The rule asks for 66,270 um2 of core, so
-the core is 364.176 x 181.980 um on 674 rows in a die of 368.496 x 186.300 um
-(68,651 um2), inside the outline goal of 69,000 um2. The sign-off
+Synthesis gives 128,459 cells with 31,285 flops, 18,818 um2 of cells and
+2,281 um2 of scan growth, the spare grids hold 157 clusters of 1.87 um2 (293
+um2), and the macros take 8,730 um2 (four of 16.72 x 84.0 um and two of 33.25
+x 46.8 um). The rule asks for 66,470 um2 of core. The next 2:1 outline on an
+even number of rows (676 rows, 365.040 x 182.520 um) would need a die of
+69,011 um2, above the outline goal, so the core is the largest one inside the
+goal: 364.176 x 181.980 um on 674 rows in a die of 368.496 x 186.300 um
+(68,651 um2), where the routed layout is expected at 50.1%. The sign-off
 configuration holds these four sizes as goals. On the routed layout cells,
-taps and macros take 49.71% of the core (run ``route_spares``).
-
-The outline of the first three freezes was capped by an older goal of 62,300
-um2, which left the routed layout at 54.45% (run ``release_1_3``).
+taps and macros take 49.71% of the core (run ``own_c``).
 
 The band, the corridor and the macro channels keep their sizes (50 um, 10 um
 and 10 um), which the NoC repeaters, the trunk and the macros' hold cells set,
@@ -73,11 +68,15 @@ Macro                      Orient  Core corner (die, um)        Role
 ``u_tx_asm.u_wbuf1``       R0      (280.368, 69.120)            write buffer
 =========================  ======  ===========================  ==============
 
-- The ring macros start 12 um from the west core edge, which leaves the west
-  strip to the APB registers, the synchronizers and the west NoC stages. The
-  macros of a pair stand 10.06 um apart, and the pairs 7.9 um back to back.
-  Their pins are on the macro's west edge, so the western macro of each pair
-  is mirrored and both face the channel.
+- The ring macros start 12 um from the west core edge, which leaves a west
+  strip for the APB registers, the synchronizers and the west NoC stages. No
+  region holds them there, and in run ``route_c2`` the placer put most APB
+  registers 17 to 30 um above the south edge across the west half, the
+  eastbound stage 1 and the westbound stage 2 of the NoC link 88 to 300 um
+  from the west edge, and the other two stages 43 to 128 um inside the east
+  edge. The macros of a pair stand 10.06 um apart, and the pairs 7.9 um back
+  to back. Their pins are on the macro's west edge, so the western macro of
+  each pair is mirrored and both face the channel.
 - The rings are centred on the core's height within the 2.16 um grid (93.84
   against 93.15 um), so they reach 42 um above and below the centre of the
   50 um NoC band.
@@ -120,6 +119,13 @@ of the receive pins, so the valid port register and the receive gate that it
 opens a cycle ahead stand close together (enable slack +424 ps with ideal
 clocks, run ``place_gates``).
 
+The placer does not keep the receive region in the south half. In run
+``route_c2`` most of the receive parser's flops, among them the 7,406 of its
+posted queue (``u_rx_parser.u_post``), which feeds ``fab_m``, stand between
+the middle of the band and the north edge (see Spare cells), so the tree
+below ``u_cg_rx`` climbs from the foot of the spine. Its sinks still arrive
+within the skew of the other regions (see *Clock trees*).
+
 Spare cells
 -----------
 
@@ -152,22 +158,24 @@ All are RVT cells of the sizes that synthesis uses most, 1.87 um2 a cluster.
 - The receive, reassembly and splitter regions, where most control logic
   sits, get a 5 x 3 grid each on top, over the box between the 10th and 90th
   percentile of the flops behind the region's clock gate. Their logic spreads
-  wide (the receive box is 119.5 x 93.2 um, the reassembly box 187.7 x 102.8
-  um around the ring macros, the splitter box 74.3 x 33.4 um), so the boxes
-  are taken from the placement rather than drawn.
-- Run ``route_spares`` placed 127 clusters (92 on the even grid, 12 over
-  the receive region, 8 over the reassembly region, where the ring macros take
-  seven points, and 15 over the splitter), 1,905 cells and 237.0 um2, 0.99% of
-  the routed cell area. They count in the utilization like every other cell.
+  wide (the receive box is 168.6 x 86.7 um, from the middle of the band north,
+  the reassembly box 183.3 x 95.9 um around the ring macros, the splitter box
+  71.5 x 33.1 um), so the boxes are taken from the placement rather than
+  drawn.
+- Run ``route_c2`` placed 124 clusters (92 on the even grid, 6 over the
+  receive region, 11 over the reassembly region and 15 over the splitter,
+  where the macros and the corridor take the other points), 1,860 cells and
+  231.4 um2, 0.97% of the routed cell area. They count in the utilization
+  like every other cell.
 - A spare flop takes the clock net of the flop nearest to its cluster before
   the tree is built, so the tree builder hangs it on a leaf of the same tree
-  as its neighbours, behind the same regional gate (of the 127 clusters, 108
+  as its neighbours, behind the same regional gate (of the 124 clusters, 105
   are behind a regional gate). An ECO flop is then clocked like the logic
   around it.
 - The spare flops are scan flops with D tied low and SE on ``scan_en``, and
   the chain stitching takes them like every other flop of their domain, so
   the shift test covers them and a change that uses one leaves its chain as
-  it is. They add 254 flops to the chains.
+  it is. They add 248 flops to the chains.
 - Gate outputs stay open. The gates and tie cells are kept from repair, which
   would otherwise size or remove them. The flops are left free, because the
   tree builder refuses a sink that is kept from change.
@@ -244,7 +252,7 @@ The picture shows the placed cells in grey, the six macros in blue, the NoC
 band hatched in green, the trunk corridor hatched in orange and the five
 regional clock gates as red squares (each drawn 4 um wide, far larger than the
 cell). ``make placement-image`` draws it from the placed DEF, before the
-clock tree, and this one comes from run ``route_spares``.
+clock tree, and this one comes from run ``route_c2``.
 
 .. image:: floorplan_placement.png
 
@@ -252,7 +260,7 @@ clock tree, and this one comes from run ``route_spares``.
   the band and north of it.
 - Each macro is clear of cells within its halo, and the 10 um channels of
   the ring pairs hold cells over most of their length.
-- The band east of the write buffers holds few cells.
+- The band east of the write buffers and the west strip hold few cells.
 
 Checks
 ------

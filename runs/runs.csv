@@ -78,3 +78,5 @@ fn_c2,2026-12-25,6d1fa3d,function,,,,,,,,"signoff --only lock,design,coverage,mu
 route_c2,2026-12-25,6d1fa3d,route,148.6,0,12.1,0,,23965.2,161122,"make route gds of revision C from scratch, eight threads, 24 min: 128,459 cells and 31,285 flops in synthesis, the same 674-row outline (the die-area goal caps it; estimate 50.1%), routed utilization 49.71%; own checks pass: equivalence EQUIVALENT, floorplan checker, xcheck, scan shift 31,533 flops on 16 chains, utilization, SLVT share, clock targets, gate report (own_c)"
 rec_c,2026-12-25,6d1fa3d,signoff,148.6,0,12.1,,,23965.2,,"signoff --only bench,size,placement,slack,electrical,power,routing --record -j 8 on route_c2, 54 min: all pass; setup +148.6 ps, hold +12.1 ps, power 107.27 mW, wire 1,473.6 mm, 128,453 cells counted; 26 figures written to runs/signoff.csv"
 mut4_c,2026-12-25,6d1fa3d+,mutants,,,,,,,,"the case for mutant 4 (fab_s_tready behind a held skid beat with one posted entry free): the hand-made mutant copy holds it 3 cycles and fails reset_fab; clean RTL 18 of 18; signoff --only lock,design,mutants -j 4: 27 of 30 and 17 of 20, survivors 20, 22, 28, 94, 104, 107"
+ci_c,2026-12-25,209bb8b,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, beside release_1_7's own checks and first sign-off hour: 16 of 16 steps passed in about 1,050 s; its function checks: bench 18 of 18, coverage 100% of lines and 99.80% of branches (counter saturation after a double event and posted data credits beyond 16 in one cycle never taken), mutants 27 of 30 and 17 of 20"
+views_c,2026-12-25,209bb8b,views,,,,,,,,"make views on route_c2's database: every view written; mean arrivals at SS clk_tl 253.1, clk_fab 264.1, clk_noc 226.8, clk_apb 141.2 ps; models within +2.0/-0.6 ps of the block at every corner and mode"

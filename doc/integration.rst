@@ -8,13 +8,17 @@ edge, and the NoC link passes through it from west to east. Ports and
 registers are in *Marias-BRG interface*, and the design and its budgets in
 *Marias-BRG specification*.
 
-These notes describe revision B. Unless a figure names another run, it
-comes from revision B's layout, run ``eco_rev_b3`` (commit e402865, release
-1.1's layout of the fourth RTL freeze with spare cells, on a die of 368.496 x
-186.300 um, with the metal-only ECO), from the views that
-``make rev-b-views`` wrote from it (run ``views_rev_b``), or from its sign-off
-run ``rec_rev_b``. Figures that the ECO cannot change, such as the chain
-stitching, come from release 1.1's layout, run ``route_spares``.
+These notes describe revision C (``ID`` 0x4252_4703). Its layout is run
+``route_c2`` (commit 6d1fa3d), on a die of 368.496 x 186.300 um. Each
+measured figure below names the run that gave it, and every such run works
+on that layout:
+
+* ``route_c2``, the layout run itself,
+* ``views_c``, which wrote the hand-off views,
+* ``own_c``, which ran the project's own checks,
+* ``rec_c``, the sign-off run of the testbench, size, placement, timing,
+  electrical rules, power and routing,
+* ``release_1_7``, the full sign-off run.
 
 Clocks
 ------
@@ -60,7 +64,7 @@ The top's tree must match the block's insertion delay, which is the mean
 clock arrival at the block's registers counted from the pin. The port budgets
 count from the same mean.
 
-.. list-table:: Mean clock arrival at the registers (run ``views_rev_b``)
+.. list-table:: Mean clock arrival at the registers (run ``views_c``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -69,21 +73,21 @@ count from the same mean.
      - TT
      - FF
    * - ``clk_tl``
-     - 264.4 ps
-     - 202.8 ps
-     - 169.4 ps
+     - 253.1 ps
+     - 194.9 ps
+     - 163.5 ps
    * - ``clk_fab``
-     - 271.9 ps
-     - 213.5 ps
-     - 181.9 ps
+     - 264.1 ps
+     - 208.4 ps
+     - 178.4 ps
    * - ``clk_noc``
-     - 225.3 ps
-     - 177.5 ps
-     - 151.6 ps
+     - 226.8 ps
+     - 177.7 ps
+     - 151.0 ps
    * - ``clk_apb``
-     - 140.4 ps
+     - 141.2 ps
      - 111.2 ps
-     - 95.2 ps
+     - 95.0 ps
 
 These are the means of the late and early arrivals with the 5% derates and
 extracted parasitics, with no slew at the clock pin. The latest sink sets the
@@ -92,13 +96,6 @@ insertion target of *Marias-BRG specification* (section Clock plan), which
 means like every other register. The clock pins of the six macros count in
 them through their typical-only views, so the figures are estimates until
 views at each corner exist.
-
-The means are those of release 1.1's views, and clk_apb's is 0.1 ps later
-with the used spare flop among its registers. The first views of revision B
-read 3.6 to 5.6 ps later (run ``views_rev_b1``), because the database read
-back from the patched DEF lacked the via resistances that every flow stage
-sets from the platform's RC settings, so the extraction gave a trunk via
-15.6 ohm in place of 8.1 at SS. The ECO's last stage now sets them too.
 
 Resets
 ------
@@ -177,7 +174,7 @@ Pins
      -
      -
 
-The counts and layers are those of the abstract of run ``views_rev_b``, whose pins are those of release 1.1's. Buses
+The counts and layers are those of the abstract of run ``views_c``. Buses
 are placed in bit order. The NoC pins of the west and east edges span the same
 band at the same heights, ``noc_e_out`` on M4 opposite ``noc_w_in`` and
 ``noc_e_in`` on M6 opposite ``noc_w_out``, so two copies placed side by side
@@ -187,23 +184,30 @@ NoC link
 --------
 
 Each direction of the 288-bit link has exactly two register stages on
-``clk_noc`` inside the block. Eastbound, stage 1 sits in the west strip and
-stage 2 in the east strip. Westbound it is the other way round. The NoC
-neighbours must count these two cycles in each direction in the ring's
-latency. Both stages clear to zero on ``rst_noc_n``.
+``clk_noc`` inside the block. The NoC neighbours must count these two cycles
+in each direction in the ring's latency. Both stages clear to zero on
+``rst_noc_n``.
+
+The stages are not held at the edges of the block. In run ``route_c2`` the
+eastbound stage 1 flops, which take ``noc_w_in``, stand 189 to 300 um from
+the west edge (median 212 um), and the westbound stage 2 flops, which drive
+``noc_w_out``, 88 to 277 um from it (median 189 um). The east pins meet their
+flops 43 to 128 um inside the east edge. Sign-off timing meets the port
+budgets below on these paths (run ``rec_c``).
 
 Scan
 ----
 
 There are 16 chains, each inside one clock domain. The top shifts each chain
 on its own clock, with ``scan_en`` and ``scan_mode`` high and the four reset
-pins held high. The chains hold 31,347 flops, 254 of them spare flops (see
+pins held high. The chains hold 31,533 flops, 248 of them spare flops (see
 Spare cells), each on a chain of its own clock domain. The lengths below are
-those of the chain stitching and the floorplan check of run
-``route_spares``, and ``make scan-shift`` shifted every chain of its routed
-netlist (31,347 of 31,347 flops).
+those of the chain stitching of run ``route_c2``. The floorplan check of run
+``own_c`` found the same chains on the placed layout, and ``make scan-shift``
+in that run shifted every chain of the routed netlist (31,533 of 31,533
+flops).
 
-.. list-table:: Scan chains (run ``route_spares``)
+.. list-table:: Scan chains (run ``route_c2``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -212,28 +216,28 @@ netlist (31,347 of 31,347 flops).
      - Flops per chain
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - ``clk_tl``
-     - 2,269 (chain 10 2,275)
+     - 2,285 (chain 10 2,294)
    * - ``scan_in[13:11]``, ``scan_out[13:11]``
      - ``clk_fab``
-     - 1,685 (chain 13 1,687)
+     - 1,688 (chain 13 1,689)
    * - ``scan_in[14]``, ``scan_out[14]``
      - ``clk_noc``
-     - 1,172
+     - 1,168
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_apb``
-     - 153
+     - 156
 
 The scan flop has only an inverted output, so ``scan_out`` shows ``scan_in``
-inverted once for each flop of the chain. The longest chain takes 2,275
+inverted once for each flop of the chain. The longest chain takes 2,294
 shift cycles at 100 MHz.
 
 Spare cells
 -----------
 
-The block carries 127 clusters of spare cells for metal-only changes after
-hand-off, 1,905 cells in all, spread over the core and denser over the
-receive, reassembly and splitter regions (see *Floorplan, pins and power
-grid*, section Spare cells). Every spare is named
+The block carries 124 clusters of spare cells for metal-only changes after
+hand-off, 1,860 cells in all (run ``route_c2``), spread over the core and
+denser over the receive, reassembly and splitter regions (see *Floorplan,
+pins and power grid*, section Spare cells). Every spare is named
 ``spare_<cluster>_<cell>_<index>`` (``spare_0_flop_1``, for example) and
 appears in both netlist views. The gate inputs are tied low through the
 cluster's tie cell and their outputs are open. The two flops of a cluster
@@ -241,12 +245,7 @@ are scan flops on the clock of their neighbours, with D tied low, and they
 are stitched into the chains above, so the shift test covers them. A flow at
 the top that removes unloaded cells must be kept off ``spare_*``.
 
-Revision B uses 20 spare gates of eleven clusters and the flop ``spare_0_flop_0``,
-which is renamed ``u_apb.refused$_DFFE_PP_`` after the register it now holds
-and stays on its chain (``runs/eco_rev_b.rst`` lists each one). The other
-spares keep their names and ties. Revision B also reads ``apb_pprot[0]``,
-through a buffer beside its pin like every other APB input, so the pin now
-has a load and the ``apb_*`` budget of the table below.
+No spare is in use, so every one keeps its name and its ties.
 
 Port timing
 -----------
@@ -273,7 +272,7 @@ top owns the rest of each path.
    * - ``noc_*``
      - ``clk_noc``
      - 450 ps
-     - each direction is registered at both edges of the block
+     - each direction has two register stages inside the block
    * - ``apb_*``
      - ``clk_apb``
      - 5 ns
@@ -307,7 +306,7 @@ extracted parasitics of its corner. Both were timed in the same constraints
 10 fF at every output), and we took the difference of the worst setup and hold
 slack at each data port, model less block.
 
-.. list-table:: Model against block, worst difference at a data port (run ``views_rev_b``)
+.. list-table:: Model against block, worst difference at a data port (run ``views_c``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -316,38 +315,35 @@ slack at each data port, model less block.
      - TT
      - FF
    * - ``func``
+     - +2.0 / -0.6 ps
      - +2.0 / -0.5 ps
-     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
    * - ``shift``
+     - +2.0 / -0.6 ps
      - +2.0 / -0.5 ps
-     - +2.0 / -0.4 ps
      - +2.0 / -0.3 ps
 
 A positive difference means the model is optimistic. The largest one, 2.0 ps
-at every corner, is the setup of NoC inputs (``noc_w_in[165]`` at SS), and
-``apb_paddr[2]`` follows at 1.9 ps. The most pessimistic arcs, at -0.5 ps,
-are output holds at SS in every group of ports. In
-``func`` 6,280 port checks were compared, and in ``shift`` 6,276, two more
-than for release 1.1 because ``apb_pprot[0]`` is now read.
+at every corner, is the setup of NoC and APB inputs (``noc_w_in[161]`` and
+``apb_pwdata[15]`` at SS). The most pessimistic arcs, at -0.6 ps, are output
+holds at SS on ``ctl_rx_cr_pd[4]``, ``noc_w_out[31]`` and ``scan_out[0]``.
+In ``func`` 6,280 port checks were compared, and in ``shift`` 6,276.
 
 The reset pins are the exception. Their 1,000 ps bound ignores the clock's
 latency inside the block, which a cell model can't express, so the model
-reads it with the insertion as credit. It is optimistic by up to 261.9 ps at
-SS (``rst_fab_n``), 209.8 ps at TT and 181.2 ps at FF (run
-``views_rev_b``). The top must time its reset wires flat with the block's
-netlist, parasitics and constraints, or take the model's slack on a reset pin
-less these figures.
+reads it with the insertion as credit. It is optimistic by up to 268.7 ps at
+SS (``rst_fab_n``), 216.0 ps at TT and 186.7 ps at FF (run ``views_c``). The
+top must time its reset wires flat with the block's netlist, parasitics and
+constraints, or take the model's slack on a reset pin less these figures.
 
 What the top must provide
 -------------------------
 
-* From revision B on, ``apb_pprot[0]`` carries the APB master's privilege
-  (*Marias-BRG interface*, Configuration registers). Configuration software
-  must write ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` with it set: a top
-  that ties it low, as revision A allowed, has every such write refused and
-  the block keeps its reset configuration (Requester ID 0). ``apb_pprot[2:1]``
-  are still not read.
+* ``apb_pprot[0]`` carries the APB master's privilege (*Marias-BRG
+  interface*, Configuration registers). Configuration software must write
+  ``CTRL``, ``REQUESTER_ID`` and ``CPL_TIMEOUT`` with it set. A top that ties
+  it low has every such write refused, and the block keeps its reset
+  configuration (Requester ID 0). ``apb_pprot[2:1]`` are not read.
 * The controller advertises the block's receive credits as 4 posted headers,
   32 posted data credits (512 bytes), 8 non-posted headers and unlimited
   completions, sends only MRd, MWr, Cpl and CplD to the block, and grants the
@@ -406,23 +402,23 @@ The supply enters the block on its M8 and M9 supply pins, VDD and VSS straps
 to 3% per rail at SS, and because the drops of the levels of a hierarchy add,
 that limit is shared between them. The block takes its share as 3% measured
 from its own supply pins, 18.9 mV at 0.63 V (derived in *Marias-BRG
-specification*, section IR budget). Sign-off measured 1.22% (7.66 mV) on VDD
-and 1.32% (8.32 mV) on VSS on revision B's layout (run ``rec_rev_b``), as on
-release 1.1's. The drop of the top's grid and package up to those pins is
-the top's own share of the device's budget, and must be planned there.
+specification*, section IR budget). Sign-off measured 1.09% (6.87 mV) on
+VDD and 1.09% (6.84 mV) on VSS (run ``release_1_7``). The drop of the top's
+grid and package up to those pins is the top's own share of the device's
+budget, and must be planned there.
 
-The block drew 107.96 mW at SS on the sustained workload in run
-``rec_rev_b``, 2.31 mW of it leakage, 12.83 mW in the clock network and
-42.77 mW in the macros. The leakage that the models carry is 2.21 mW at SS,
-0.98 mW at TT and 0.91 mW at FF (run ``views_rev_b``, from the power report
-of the session that writes each model). The cause of its difference from the
-sign-off's 2.31 mW was not traced. The macros' share of these figures rests on
+The block drew 107.27 mW at SS on the sustained workload in run ``rec_c``,
+2.09 mW of it leakage, 13.43 mW in the clock network and 42.75 mW in the
+macros. The leakage that the models carry is 2.01 mW at SS, 0.95 mW at TT
+and 0.89 mW at FF (run ``views_c``, from the power report of the session
+that writes each model). The cause of its difference from the sign-off's
+2.09 mW was not traced. The macros' share of these figures rests on
 their typical-only views and is an estimate.
 
 Abstract
 --------
 
-The LEF abstract of run ``views_rev_b`` gives the 368.496 x 186.300 um
+The LEF abstract of run ``views_c`` gives the 368.496 x 186.300 um
 outline, every signal pin on its layer and edge, and the VDD and VSS pins as
 the M8 and M9 straps of the mesh. M1 to M7 are blocked over the whole
 block, since signals, the lower straps and the macros fill them. The top may
@@ -433,10 +429,8 @@ layers in line with the block's.
 Hand-off views
 --------------
 
-``make rev-b-views`` writes every view of revision B from its patched
-database and GDS into ``build/rev_b/views``, and ``make views`` writes those
-of revision A from its routed database into ``build/marias_brg/views``. The
-views are generated and never committed.
+``make views`` writes every view from the routed database and GDS into
+``build/marias_brg/views``. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1

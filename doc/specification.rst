@@ -4,7 +4,7 @@ Marias-BRG specification
 Marias-BRG is the transaction-layer bridge between one PCIe Gen5 x8 controller
 and the FPGA fabric. The device carries four copies, one behind each
 controller. The block is built on ASAP7 for 1.0 GHz, holds six SRAM macros
-and about 121,000 cells at 36 tags (the plan counted on about 50,000), and is
+and about 128,000 cells at 38 tags (the plan counted on about 50,000), and is
 implemented flat as one level named
 ``marias_brg``. At this size a flat flow reaches GDS in about an hour, while a
 partition would add budgets, abstracts and a flat timing step without
@@ -993,14 +993,16 @@ cells and half of the cell area. The floorplan sizes the core from the
 netlist as the cells, the growth of each flop into a scan flop and the
 macros over 50% utilization less the 0.22% of the core that the tap cells
 take at a 25 um pitch. For the count of commit 62fd652 that is a 2:1 core of
-330.5 x 165.2 um (*Floorplan, pins and power grid*). ``NUM_TAGS`` is now 36
-(see Tag count), at which the tag range sweep counted 120,834 cells.
+330.5 x 165.2 um (*Floorplan, pins and power grid*). ``NUM_TAGS`` is now 38
+(see Tag count).
 
-The design as frozen counts about 130,000 cells and 31,000 flops (130,152 at
-the fourth freeze), which is the corrected planned size. The outline is sized
-so that the routed layout, with its clock trees, port buffers, hold repair,
-spare cells and taps, sits at 50%, and the die may take at most 69,000 um2.
-For the fourth freeze that is a core of 364.176 x 181.980 um
+The design counts about 130,000 cells and 31,000 flops, which is the
+corrected planned size (130,152 cells at the fourth freeze, 128,459 cells and
+31,285 flops in revision C's synthesis). The outline is sized so that the
+routed layout, with its clock trees, port buffers, hold repair, spare cells
+and taps, sits at 50%, and the die may take at most 69,000 um2. For revision
+C the rule asks for slightly more than that goal allows, so the goal sets a
+core of 364.176 x 181.980 um, on which the routed layout takes 49.71%
 (*Floorplan, pins and power grid*).
 
 The ring macros, 84 um high, then leave about 40 um above and below them, and

@@ -82,3 +82,4 @@ ci_c,2026-12-25,209bb8b,ci,,,,,,,,".ci/run in a clean clone with an empty HOME, 
 views_c,2026-12-25,209bb8b,views,,,,,,,,"make views on route_c2's database: every view written; mean arrivals at SS clk_tl 253.1, clk_fab 264.1, clk_noc 226.8, clk_apb 141.2 ps; models within +2.0/-0.6 ps of the block at every corner and mode"
 release_1_7,2026-12-25,209bb8b,release,148.6,0,12.1,0,0,23965.2,161122,"make signoff SIGNOFF_FLAGS=--release on 209bb8b in the project's folder, one command, reusing route_c2's layout (same RTL, flow and constraints), sign-off 21:19 to 23:59 UTC (9,570 s) on eight cores: SIGNOFF PASS marias_brg, 29 passed (frozen, antenna, rebuilt, levels, faults not applicable), lock 2 of 2, record 32 of 32, every own check passing; IR 1.09% on each rail, DRC 0 on 141 of 703 windows, coverage 100/99.80, mutants 27/30 and 17/20, gatesim 24 of 24, audits 28, 23, 19 and 3 items; release 1.3 (runs/release_1_7.rst)"
 worst_c,2026-12-25,209bb8b,paths,148.6,0,12.1,,,,,"make worst-paths on release_1_7's timing reports, 5 min 17 s: 25 setup and 20 hold paths re-timed within 0.05 ps of the sign-off (runs/release_1_7_paths.rst)"
+ci_d,2026-12-25,7fcd39f,ci,,,,,,,,".ci/run in a clean clone with an empty HOME after the mask difference left CI: 15 of 15 steps passed in about 900 s (23:58 to 00:13 UTC)"

@@ -163,8 +163,9 @@ the targets that it does not measure.
 
 The test command is `make ci` (what CI runs, through `.ci/run`); in a clean
 clone of commit 209bb8b it passed 16 of 16 steps in about 1,050 s (run
-`ci_c`), beside the own checks of release 1.3's run. The mask difference of
-release 1.2's ECO has since left CI, which now has 15 steps.
+`ci_c`), beside the own checks of release 1.3's run; without the mask
+difference of release 1.2's ECO, a clean clone of commit 7fcd39f passed 15 of
+15 steps in about 900 s (run `ci_d`).
 Other targets:
 
 | Target | What it does |

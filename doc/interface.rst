@@ -732,8 +732,9 @@ after the register map.
      - 0
      - [15:0] ``fab_s`` packets dropped for op 3, as the rest of a packet
        interrupted by ``rst_tl_n``, as a packet offered while
-       ``fab_tl_active`` was low, or as a completion for a handle that has no
-       host read waiting for its answer
+       ``fab_tl_active`` was low (these three counted when the packet's
+       ``tlast`` is taken), or as a completion for a handle that has no host
+       read waiting for its answer
    * - 0x03C
      - ``SCRATCH``
      - RW
